@@ -263,8 +263,8 @@ register. A candidate carries its score clamped to 24-bit signed.
 Candidates and boxes
 --------------------
 
-Candidates are ordered by one total order: higher score first, then smaller scale k, then smaller
-window row, then smaller window column. The candidate unit of each camera keeps the first 2048
+Candidates are ordered by one total order: higher clamped score first, then smaller scale k, then
+smaller window row, then smaller window column. The candidate unit of each camera keeps the first 2048
 candidates of a frame in this order. When more arrive, it keeps exactly the 2048 best and sets the
 list's overflow flag, so the result does not depend on the order in which engines finish.
 

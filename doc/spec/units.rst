@@ -161,3 +161,4 @@ status is set.
 .. include:: sdram.rst
 .. include:: host.rst
 .. include:: scenes.rst
+.. include:: model.rst
