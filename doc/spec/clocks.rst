@@ -42,7 +42,7 @@ Clocks
      - 125 MHz, 5.6 ns after ``clk_sdram``
      - PLL B, ``CLKOS``
      - ``rst_sdram``
-     - DQ pad registers only
+     - DQ pad registers, write side of the controller's capture FIFO
    * - ``CAM0_PCLK``
      - 74.25 MHz nominal, constrained at 75 MHz
      - sensor 0, pin N6 (``PCLKT7_0``)
@@ -139,12 +139,15 @@ The PLL sets phase in steps of 0.2 ns, and the nearest step is 5.6 ns
 (252 degrees). That leaves 2.7 ns of setup margin and 2.6 ns of hold margin
 at the pins before the setup and hold of the I/O register.
 
-Transfers between the SDRAM clocks
-----------------------------------
+SDRAM pads
+----------
 
-All three registers of a DQ pin (output, tristate and input) sit in its I/O
-cell, and an I/O cell has one clock, so they all run on ``clk_capture``. The
-controller talks to ``rtl/top/sdram_pads.v`` on ``clk_sdram`` alone.
+``rtl/top/sdram_pads.v`` sits between the SDRAM pair controller and the pins.
+The controller drives it from its own ``clk_sdram`` registers with the port
+names of its pin side (``cke``, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``,
+``ba``, ``a``, ``dqm``, ``dq_out``, ``dq_oe``) and reads ``dq_in`` back. All
+three registers of a DQ pin (output, tristate and input) sit in its I/O
+cell, and an I/O cell has one clock, so they all run on ``clk_capture``.
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +155,33 @@ controller talks to ``rtl/top/sdram_pads.v`` on ``clk_sdram`` alone.
    * - Signal presented in cycle n
      - Pad register
      - Reaches the device or the controller
-   * - command, address, ``DQM``
+   * - ``cke``, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``a``,
+       ``dqm``
      - ``clk_sdram`` edge n + 1
      - device clock edge n + 1, 4.0 ns later
-   * - ``write_data``, ``drive_data``
+   * - ``dq_out``, ``dq_oe``
      - ``clk_capture``, 5.6 ns after edge n
      - the same device clock edge as the command, with 6.4 ns of setup and
        1.6 ns of hold before pad skew
    * - ``READ`` command
      - ``clk_sdram`` edge n + 1
-     - ``read_data`` holds the first word in cycle n + CL + 2
+     - first word on ``dq_in`` from the ``clk_capture`` edge 5.6 ns after
+       edge n + CL + 1
 
-The transfers inside PLL B are phase related but nextpnr times them as
-unrelated clocks, so ``flow/timing_report.py`` reads their routed delays
-from the cross-domain section of the nextpnr report and checks them against
-the phase offset less 0.3 ns of skew between the two global trees (an
-assumed figure).
+Compared with driving the pins straight from the controller registers, the
+pads delay every command by one ``clk_sdram`` cycle and keep write data
+aligned with its command. Read data reaches ``dq_in`` two cycles later than
+it would reach an unregistered pin, one cycle for the command register and
+one for the input register, and the controller's read delay must include
+both.
+
+The ``clk_sdram`` to ``clk_capture`` transfer carries ``dq_out``, ``dq_oe``
+and ``rst_sdram``. The two clocks are phase related but nextpnr times them as
+unrelated, so ``flow/timing_report.py`` reads the routed delay of this
+transfer from the cross-domain section of the nextpnr report. It must stay
+within the 5.6 ns phase offset less 0.3 ns of skew between the two global
+trees (an assumed figure). Only the maximum delay matters, because the hold
+check falls on the edge before the launch and always passes.
 
 .. list-table::
    :header-rows: 1
@@ -177,19 +191,14 @@ assumed figure).
      - Budget
      - Limit checked
      - Routed (``make pnr``, seed 1)
-   * - ``clk_capture``
-     - ``clk_sdram``
-     - 2.4 ns
-     - 2.1 ns
-     - 1.38 ns
    * - ``clk_sdram``
      - ``clk_capture``
      - 5.6 ns
      - 5.3 ns
-     - 3.08 ns
+     - 2.82 ns
 
-Only the maximum delay matters on both transfers. The hold check of each
-falls on the edge before the launch, which always passes.
+The way back from ``dq_in`` to ``clk_sdram`` belongs to the controller's
+capture FIFO.
 
 Forwarded clocks
 ----------------
@@ -248,7 +257,8 @@ requests come from core-domain registers, so they are glitch free.
 
 ``clk_capture`` has no reset of its own. The DQ pad registers share one set
 and reset line per I/O cell and use ``rst_sdram`` as a synchronous reset,
-which crosses with the same 5.6 ns budget as the write data.
+which crosses with the same 5.6 ns budget as the write data. In reset every
+DQ pin is released and its input register is cleared.
 
 What each reset clears, and what the other domains see meanwhile, is given
 with the units.
@@ -260,7 +270,9 @@ Timing checks
 default 1) and then runs ``flow/timing_report.py``, which fails if a clock in
 ``flow/timing_targets.txt`` misses its target, is missing from the report or
 was constrained at another frequency, if a crossing above exceeds its limit,
-or if a PLL input is not constrained at 25 MHz. ``make pnr-seeds`` runs seeds
+or if a PLL input is not constrained at 25 MHz. ``clk_capture`` has no
+interior paths in the shell and gets its own line once the controller's
+capture FIFO is in place. ``make pnr-seeds`` runs seeds
 1 to 4 and passes when the committed seed and at least one other meet every
 target. ``make flow-selftest`` shows each check failing on broken copies of
 the reports and on a routed run with a raised LPF target.
@@ -276,20 +288,20 @@ the reports and on a routed run with a raised LPF target.
      - Seed 4
    * - ``clk_core``
      - 90 MHz
-     - 936.3
-     - 936.3
-     - 877.2
      - 789.3
+     - 936.3
+     - 1127.4
+     - 934.6
    * - ``clk_sdram``
      - 125 MHz
-     - 252.9
-     - 246.8
-     - 253.3
-     - 249.6
+     - 237.5
+     - 246.9
+     - 253.6
+     - 270.5
    * - ``CAM0_PCLK``
      - 75 MHz
      - 189.7
-     - 188.1
+     - 189.7
      - 188.1
      - 188.1
    * - ``CAM1_PCLK``
@@ -297,7 +309,7 @@ the reports and on a routed run with a raised LPF target.
      - 134.9
      - 134.9
      - 134.9
-     - 135.8
+     - 134.9
 
 These figures cover the shell with the units tied off and say nothing about
 the full design. nextpnr does not time I/O paths, so the sensor input timing

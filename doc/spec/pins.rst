@@ -212,9 +212,10 @@ Checks
        without ``FREQUENCY``, and any LPF line it cannot parse.
    * - ``make pins-test``
      - ``tests/pins/test_pincheck.py`` runs the pin check on the frozen LPF
-       and on eleven broken copies (one moved pin, two swapped pins and so
-       on) and checks that the generator still writes the frozen files
-       byte for byte.
+       and on ten broken inputs (a moved pin, two swapped pins, a top level
+       with an extra port and so on). It also checks that the generator
+       still writes the frozen files byte for byte and refuses to overwrite
+       them.
    * - ``make pack``
      - runs the pin check on the synthesized netlist, packs with the frozen
        LPF and runs ``flow/pack_check.py``, which checks every pad site,

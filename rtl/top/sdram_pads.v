@@ -1,0 +1,100 @@
+// SDRAM pads
+`default_nettype none
+
+module sdram_pads (
+    input  wire        clk,
+    input  wire        clk_capture,
+    input  wire        rst,
+
+    input  wire        cke,
+    input  wire        cs_n,
+    input  wire        ras_n,
+    input  wire        cas_n,
+    input  wire        we_n,
+    input  wire [1:0]  ba,
+    input  wire [12:0] a,
+    input  wire [7:0]  dqm,
+    input  wire [63:0] dq_out,
+    input  wire [63:0] dq_oe,
+    output wire [63:0] dq_in,
+
+    output wire [1:0]  pad_clk,
+    output wire        pad_cke,
+    output wire        pad_cs_n,
+    output wire        pad_ras_n,
+    output wire        pad_cas_n,
+    output wire        pad_we_n,
+    output wire [1:0]  pad_ba,
+    output wire [12:0] pad_a,
+    output wire [7:0]  pad_dqm,
+    inout  wire [63:0] pad_dq
+);
+
+    genvar i;
+
+    // Forward one clock to each device
+    clock_forward device0_clock (.clk(clk), .pad(pad_clk[0]));
+    clock_forward device1_clock (.clk(clk), .pad(pad_clk[1]));
+
+    // Command, address and mask registers in the I/O cells
+    // Instantiated with keep because equal bits would otherwise be merged
+    // into one register, which cannot sit in several I/O cells.
+    wire [27:0] command_in = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
+    wire [27:0] command_q;
+
+    // Bits that idle high in reset: CS_N, RAS_N, CAS_N, WE_N and DQM
+    localparam [27:0] IDLE_HIGH = {1'b0, 4'b1111, 2'b00, 13'd0, 8'hff};
+
+    generate
+        for (i = 0; i < 28; i = i + 1) begin : command_bit
+            if (IDLE_HIGH[i]) begin : high
+                (* keep *)
+                OFS1P3JX #(.GSR("DISABLED")) register (
+                    .D(command_in[i]), .SP(1'b1), .SCLK(clk), .PD(rst), .Q(command_q[i])
+                );
+            end else begin : low
+                (* keep *)
+                OFS1P3IX #(.GSR("DISABLED")) register (
+                    .D(command_in[i]), .SP(1'b1), .SCLK(clk), .CD(rst), .Q(command_q[i])
+                );
+            end
+        end
+    endgenerate
+
+    assign {pad_cke, pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_ba, pad_a, pad_dqm} = command_q;
+
+    // Data pins, every register on the capture clock
+    // One I/O cell has one clock and one reset line, so the output, tristate
+    // and input registers of a DQ pin all run on clk_capture and all take
+    // rst. Write data presented with its command in one cycle reaches the
+    // device at the same clock edge.
+    wire [63:0] dq_pin;
+    wire [63:0] dq_out_q;
+    wire [63:0] dq_release_q;
+
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : dq_bit
+            // Output registers kept apart as the command registers are
+            (* keep *)
+            OFS1P3JX #(.GSR("DISABLED")) release_register (
+                .D(~dq_oe[i]), .SP(1'b1), .SCLK(clk_capture), .PD(rst), .Q(dq_release_q[i])
+            );
+
+            (* keep *)
+            OFS1P3IX #(.GSR("DISABLED")) out_register (
+                .D(dq_out[i]), .SP(1'b1), .SCLK(clk_capture), .CD(rst), .Q(dq_out_q[i])
+            );
+
+            IFS1P3IX #(.GSR("DISABLED")) in_register (
+                .D(dq_pin[i]), .SP(1'b1), .SCLK(clk_capture), .CD(rst), .Q(dq_in[i])
+            );
+
+            BB buffer (
+                .I(dq_out_q[i]), .T(dq_release_q[i]), .O(dq_pin[i]), .B(pad_dq[i])
+            );
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire
