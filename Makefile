@@ -1,8 +1,7 @@
 # mimulus-pdet build and test entry point
 
-GEOMETRY ?= ci
 BUILD ?= build
-export GEOMETRY BUILD
+export BUILD
 
 .PHONY: test lint tables-check unit-tests release model
 .DEFAULT_GOAL := test

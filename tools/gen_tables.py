@@ -106,7 +106,7 @@ def verilog_geometry(path, width, height, scales):
     out += case("scale_source", 4, "src")
     out += case("scale_step_x", 18, "step_x")
     out += case("scale_step_y", 18, "step_y")
-    out += case("scale_box_q", 14, "box_q")
+    out += case("scale_box_q", 15, "box_q")
     for g, name in enumerate(["scale_gain_luv", "scale_gain_mag", "scale_gain_orient"]):
         for s in scales:
             s["g%d" % g] = s["gain"][g]

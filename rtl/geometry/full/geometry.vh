@@ -140,20 +140,20 @@ function [17:0] scale_step_y;
     endcase
 endfunction
 
-function [13:0] scale_box_q;
+function [14:0] scale_box_q;
     input [3:0] k;
     case (k)
-        4'd0: scale_box_q = 14'd4096;
-        4'd1: scale_box_q = 14'd4871;
-        4'd2: scale_box_q = 14'd5793;
-        4'd3: scale_box_q = 14'd6889;
-        4'd4: scale_box_q = 14'd8192;
-        4'd5: scale_box_q = 14'd9742;
-        4'd6: scale_box_q = 14'd11585;
-        4'd7: scale_box_q = 14'd13777;
-        4'd8: scale_box_q = 14'd16384;
-        4'd9: scale_box_q = 14'd19484;
-        default: scale_box_q = 14'd0;
+        4'd0: scale_box_q = 15'd4096;
+        4'd1: scale_box_q = 15'd4871;
+        4'd2: scale_box_q = 15'd5793;
+        4'd3: scale_box_q = 15'd6889;
+        4'd4: scale_box_q = 15'd8192;
+        4'd5: scale_box_q = 15'd9742;
+        4'd6: scale_box_q = 15'd11585;
+        4'd7: scale_box_q = 15'd13777;
+        4'd8: scale_box_q = 15'd16384;
+        4'd9: scale_box_q = 15'd19484;
+        default: scale_box_q = 15'd0;
     endcase
 endfunction
 

@@ -1,0 +1,567 @@
+Interface guide
+===============
+
+The detector sits between two sensors and two video monitors, and the vehicle controller reaches
+it through an SPI register port. Each sensor sends 16-bit YCbCr 4:2:2 video on its own pixel clock.
+The detector passes each feed to its video output a few pixel clocks later with the newest
+detection boxes drawn on it, and it keeps the newest detection list of each camera in a mailbox
+that you read over SPI. An interrupt line tells you when a list arrives, when a camera is lost or
+comes back, and when something went wrong. Two lamps show that the device runs and whether a fault
+is present.
+
+This guide gives what you see at the pins and registers. The detection arithmetic and the list
+contents are defined in ``doc/specification.rst``, and the tree record format is its "Tree table
+and scoring" table.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Bank voltage
+     - Meaning
+   * - ``REF_CLK``
+     - in
+     - 3.3 V
+     - 25 MHz reference for the core and SDRAM PLLs
+   * - ``HOST_RESET_N``
+     - in
+     - 3.3 V
+     - resets the whole device while low
+   * - ``CAMn_PCLK``
+     - in
+     - 1.8 V
+     - pixel clock of sensor n, at most 75 MHz
+   * - ``CAMn_D[15:0]``
+     - in
+     - 1.8 V
+     - ``D[15:8]`` is Y, ``D[7:0]`` is Cb on even columns and Cr on odd columns
+   * - ``CAMn_HSYNC``, ``CAMn_VSYNC``, ``CAMn_DE``
+     - in
+     - 1.8 V
+     - line sync, frame sync and data enable, all high active
+   * - ``CAMn_RESET_N``
+     - out
+     - 1.8 V
+     - sensor reset, low while the core is in reset or ``SENSOR_RESET`` is set
+   * - ``CAMn_PWDN``
+     - out
+     - 1.8 V
+     - sensor power-down, high while ``POWER_DOWN`` is set
+   * - ``VIDn_PCLK``
+     - out
+     - 3.3 V
+     - forwarded pixel clock of camera n, the inverse of ``CAMn_PCLK``
+   * - ``VIDn_D[15:0]``, ``VIDn_HSYNC``, ``VIDn_VSYNC``, ``VIDn_DE``
+     - out
+     - 3.3 V
+     - video of camera n with boxes, same format and polarity as the sensor
+   * - ``SPI_SCLK``, ``SPI_CS_N``, ``SPI_MOSI``
+     - in
+     - 3.3 V
+     - SPI from the vehicle controller, mode 0
+   * - ``SPI_MISO``
+     - out
+     - 3.3 V
+     - SPI data to the controller, always driven, low while ``SPI_CS_N`` is high
+   * - ``HOST_IRQ_N``
+     - out
+     - 3.3 V
+     - interrupt, low active level
+   * - ``LED[0]``, ``LED[1]``
+     - out
+     - 3.3 V
+     - heartbeat and fault lamps, high lights the lamp
+   * - ``SDRAM_*``
+     - both
+     - 3.3 V
+     - the two SDRAM devices, described in ``doc/spec/sdram.rst``
+
+Pins
+----
+
+The site, bank and I/O type of every pin are listed in ``constraints/pinmap.frozen``, which is
+frozen with the board layout, and this section lists them in the same order.
+
+Sensor timing
+-------------
+
+The detector samples ``CAMn_D``, ``CAMn_HSYNC``, ``CAMn_VSYNC`` and ``CAMn_DE`` in the input
+registers of the I/O cells on the rising edge of ``CAMn_PCLK``. All three sync signals are high
+active. DE marks the active pixels and is the only signal that decides which samples are pixels.
+HSYNC and VSYNC are checked for presence, not for their width or position.
+
+A sensor in either of these modes meets every requirement below: 720p30 with 3300 clocks a line
+and 750 lines a frame at 74.25 MHz, or 1650 clocks a line and 750 lines at 37.125 MHz. Your sensor
+must keep to these rules.
+
+* DE is high for exactly 1280 consecutive pixel clocks on each of 720 lines of a frame, and low
+  while VSYNC is high.
+* HSYNC is high for at least one pixel clock between the end of DE on one line and the start of DE
+  on the next, and between the rise of VSYNC and the first line of a frame. Sensors that pulse
+  HSYNC on every line, blanking included, meet this.
+* VSYNC is high for at least one pixel clock once per frame, in the vertical blanking. A frame
+  starts when VSYNC falls.
+* The line period (DE rise to DE rise) is at least 1000 pixel clocks, and VSYNC rises at least
+  1000 pixel clocks before the first DE of the frame. Shorter timing is still captured, but the
+  overlay may then leave lines without boxes.
+
+The detector numbers frames from 0 after each reset of the camera. A frame that breaks a rule is
+reported as bad and its list carries the bad status. The detector then waits for the next VSYNC,
+so the frame after a fault is captured normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule broken
+     - What you see
+   * - a line shorter or longer than 1280 pixels
+     - the frame is bad, ``FAULT_CAUSE`` 1 or 2
+   * - no HSYNC before a line
+     - the frame is bad, ``FAULT_CAUSE`` 3
+   * - lines continue after line 720 with no VSYNC
+     - the frame is good, and the extra lines form one more frame that is bad,
+       ``FAULT_CAUSE`` 4
+   * - VSYNC before line 720
+     - the frame is bad, ``FAULT_CAUSE`` 5, and the next frame starts at this VSYNC
+   * - the pixel clock stops for 100 us
+     - the camera is lost, as described below
+
+``FAULT_CAUSE`` 6 means that the core fell more than 2048 words behind the sensor, which
+ordinary operation never causes.
+
+Lost camera
+~~~~~~~~~~~
+
+When ``CAMn_PCLK`` shows no edge for 100 us, the camera is flagged lost, ``LOST`` is set in its
+status, ``LOST_COUNT`` counts up, and the camera's logic is held in reset. The frame that was being
+captured is closed with the lost status. Frames whose last line had already arrived are finished
+and published as usual, and the other camera is not affected. When the clock returns, the
+detector waits for 1 ms in which no two clock edges are more than 178 ns (16 core cycles) apart,
+then releases the camera without a reset of the device and starts capture at the next VSYNC, with
+the frame number back at 0. A clock that stops again during that millisecond restarts the wait.
+``PCLK_KHZ`` shows the pixel clock counted over the last millisecond, so you can tell a 74.25 MHz
+sensor from a 37.125 MHz one.
+
+Video output timing
+-------------------
+
+Each video output carries its sensor's bus four pixel clocks later, with the same HSYNC, VSYNC
+and DE, which are never changed. ``VIDn_PCLK`` is the inverse of ``CAMn_PCLK``, so every output
+changes on the falling edge of ``VIDn_PCLK`` and is stable for half a clock period before its
+rising edge (6.7 ns at 75 MHz, before pad and board skew). Your monitor samples on the rising edge
+of ``VIDn_PCLK``.
+
+The boxes are the outlines of the newest list of that camera, two pixels thick inside each box.
+A drawn pixel takes Y from ``COLOR_Y`` and C from ``COLOR_CB`` on even columns or ``COLOR_CR``
+on odd columns. The list is taken a few pixel clocks after VSYNC rises and is used for the whole
+frame. A list is drawn only if ``OVERLAY_ENABLE`` is set, detection is enabled, and the list is at
+most two frames older than the frame being output. With both cameras in phase and a table at the
+budget, the list of frame N is complete about 5 ms after the frame's last line, so frame N + 1 is
+output before it and the list appears on frame N + 2. The mailbox header of each camera names the
+list drawn on the most recent output frame.
+
+While a camera is held in reset, because it was lost, during the first millisecond after a core
+reset, or after a ``RESET_REQUEST``, its video data and sync outputs are driven low. ``VIDn_PCLK``
+follows ``CAMn_PCLK`` and stops with it.
+
+SPI protocol
+------------
+
+The port is an SPI slave in mode 0 (SCLK idles low, data is sampled on the rising edge and
+changes after the falling edge), most significant bit first, with SCLK up to 6 MHz. Every select
+carries one command byte, a 16-bit byte address, most significant byte first, and then any number
+of data bytes. The address advances by one after each data byte, except inside the table data
+window, where it wraps from ``0x0041`` back to ``0x0030``.
+
+=======  =======  ===========================================================
+Command  Name     Bytes after the command
+=======  =======  ===========================================================
+0x02     WRITE    address high, address low, data bytes
+0x03     READ     address high, address low, one dummy byte, data bytes
+=======  =======  ===========================================================
+
+The dummy byte of a read gives the detector a full byte time to fetch the first data byte. Its
+MISO value is 0, and so is MISO during the command and address bytes and during a write. Any
+other command byte sets ``BAD_COMMAND`` in ``ERROR``, and the rest of the select is ignored. A
+byte cut short by the end of the select is discarded. Reads of unmapped addresses return 0 and
+writes to them or to read-only registers are ignored.
+
+::
+
+    CS_N  --\____________________________________ ... ______________/---
+    SCLK  _____/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_ ... _/-\_/-\_/-\______
+    MOSI  ---X 7 X 6 X 5 X 4 X 3 X 2 X 1 X 0 X ... ________________
+    MISO  ____________________________________ ... ___X 7 X 6 X 5 X ...
+               ^                                        ^
+               MOSI is sampled on each rising edge      MISO changes after each falling edge
+
+    WRITE  | 0x02 | A[15:8] | A[7:0] | D0 | D1 | ... |
+    READ   | 0x03 | A[15:8] | A[7:0] | dummy | D0 | D1 | ... |
+
+The port samples the pins with the 90 MHz core clock, which sets the limits below. MISO is
+updated 22 to 44 ns after SCLK falls, plus the output pad delay, and must be valid at your next
+rising edge.
+
+==============================================  =========  =========
+Parameter                                       Min        Max
+==============================================  =========  =========
+SCLK frequency                                             6 MHz
+SCLK high time, SCLK low time                   83 ns
+CS_N fall to first SCLK rise                    83 ns
+last SCLK rise to CS_N rise                     83 ns
+CS_N high between selects                       100 ns
+MOSI setup before SCLK rise                     5 ns
+MOSI hold after SCLK rise                       25 ns
+MISO valid after SCLK fall, before pad delay               44.4 ns
+==============================================  =========  =========
+
+The 44.4 ns is four core cycles, the worst case of the pin synchronizer. At 6 MHz it leaves
+38.9 ns for the output pad, the board and your setup time. Run SCLK slower if your board needs
+more.
+
+Register map
+------------
+
+All registers are bytes. A field of several bytes is stored least significant byte first at the
+lower address. When you write such a field, its lower bytes are held until its most significant
+byte is written, and the whole field then changes at once, so write it lowest byte first in one
+select, as the auto-increment does. When you read, every status byte of one select (``STATUS``,
+``ERROR``, ``IRQ_STATUS``, camera status and counters) is taken at the same instant, when the
+address has arrived. RW1C bits are cleared by writing 1, and an event in the same cycle as the
+clear leaves the bit set.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 12 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000-0x0003
+     - ``ID``
+     - R
+     - ``PDET``
+     - ASCII ``P``, ``D``, ``E``, ``T`` at 0x0000 to 0x0003
+   * - 0x0004
+     - ``VERSION_MAJOR``
+     - R
+     - 1
+     -
+   * - 0x0005
+     - ``VERSION_MINOR``
+     - R
+     - 0
+     -
+   * - 0x0006-0x0007
+     - ``IMAGE_WIDTH``
+     - R
+     - 1280
+     - active pixels a line
+   * - 0x0008-0x0009
+     - ``IMAGE_HEIGHT``
+     - R
+     - 720
+     - active lines a frame
+   * - 0x0010
+     - ``CONTROL``
+     - RW
+     - 0x00
+     - bit 0 ``DETECT_ENABLE``
+   * - 0x0011
+     - ``STATUS``
+     - R
+     -
+     - bit 0 ``DETECT_IDLE``, bit 1 ``CAM0_LOST``, bit 2 ``CAM1_LOST``, bit 3
+       ``TABLE_BUSY``, bit 4 ``SETTINGS_PENDING``, bit 5 ``SDRAM_LOCKED``
+   * - 0x0012
+     - ``ERROR``
+     - RW1C
+     - 0x00
+     - bit 0 ``TABLE_REJECTED``, bit 1 ``BAD_COMMAND``, bit 2 ``OVERLAY0_LATE``, bit 3
+       ``OVERLAY1_LATE``
+   * - 0x0013
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00
+     - one enable for each bit of ``IRQ_STATUS``
+   * - 0x0014
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x00
+     - bit 0 ``LIST0``, bit 1 ``LIST1``, bit 2 ``CAM0_CHANGE``, bit 3 ``CAM1_CHANGE``,
+       bit 4 ``ERROR``, bit 5 ``IDLE``
+   * - 0x0015
+     - ``RESET_REQUEST``
+     - W
+     -
+     - write 1 to reset a domain: bit 0 core, bit 1 SDRAM, bit 2 camera 0, bit 3 camera 1
+   * - 0x0018-0x001A
+     - ``DET_THRESHOLD``
+     - RW
+     - 0
+     - detection threshold, 24-bit signed
+   * - 0x001C-0x001E
+     - ``CLOSE_TIMER``
+     - RW
+     - 2,880,000
+     - time from a frame's end to its forced close, in 90 MHz core cycles
+   * - 0x0020-0x0021
+     - ``TABLE_INDEX``
+     - RW
+     - 0
+     - index of the next tree record, 0 to 2047
+   * - 0x0030-0x0041
+     - ``TABLE_DATA``
+     - W
+     -
+     - the 18 bytes of one tree record, reads as 0
+
+``DETECT_IDLE`` is set while detection has stopped and every open frame has been closed.
+``TABLE_BUSY`` is set while a tree record waits to be written. ``SETTINGS_PENDING`` is set while
+a written ``DET_THRESHOLD`` or ``CLOSE_TIMER`` has not yet reached the detector. ``LIST0`` and
+``LIST1`` are set for each published list, ``CAM0_CHANGE`` and ``CAM1_CHANGE`` whenever the lost
+flag of that camera changes either way, ``ERROR`` whenever a bit of ``ERROR`` is set, and
+``IDLE`` when ``DETECT_IDLE`` rises. ``HOST_IRQ_N`` is low while any bit of ``IRQ_STATUS`` is set
+with its enable. The reset value of ``CLOSE_TIMER`` (32.0 ms) leaves 1.33 ms of the 33.33 ms
+frame period for suppression. The frame control's specification derives the close time, and you
+set ``CLOSE_TIMER`` from it.
+
+Camera registers
+~~~~~~~~~~~~~~~~
+
+Camera 0 uses 0x0080 to 0x00BF and camera 1 uses 0x00C0 to 0x00FF, at the offsets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 12 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``OVERLAY_CONTROL``
+     - RW
+     - 0x01
+     - bit 0 ``OVERLAY_ENABLE``
+   * - 0x01-0x03
+     - ``COLOR_Y``, ``COLOR_CB``, ``COLOR_CR``
+     - RW
+     - 63, 102, 240
+     - box color, one field that changes when ``COLOR_CR`` is written
+   * - 0x04
+     - ``CAMERA_STATUS``
+     - R
+     -
+     - bit 0 ``LOST``, bits 6:4 ``FAULT_CAUSE`` of the most recent bad frame, 0 after a reset of
+       the camera
+   * - 0x05
+     - ``SENSOR_CONTROL``
+     - RW
+     - 0x00
+     - bit 0 ``SENSOR_RESET`` drives ``CAMn_RESET_N`` low, bit 1 ``POWER_DOWN`` drives
+       ``CAMn_PWDN`` high
+   * - 0x06-0x07
+     - ``LOST_COUNT``
+     - R
+     - 0
+     - times the camera was lost
+   * - 0x08-0x0A
+     - ``PCLK_KHZ``
+     - R
+     - 0
+     - pixel clock edges in the last millisecond, 17 bits
+   * - 0x0C-0x0D
+     - ``LISTS``
+     - R
+     - 0
+     - lists published
+   * - 0x0E-0x0F
+     - ``GOOD``
+     - R
+     - 0
+     - lists with status good
+   * - 0x10-0x11
+     - ``PARTIAL``
+     - R
+     - 0
+     - lists with status partial
+   * - 0x12-0x13
+     - ``BAD``
+     - R
+     - 0
+     - lists with status bad
+   * - 0x14-0x15
+     - ``LOST_FRAMES``
+     - R
+     - 0
+     - lists with status lost
+   * - 0x16-0x17
+     - ``DROPPED``
+     - R
+     - 0
+     - lists with status dropped
+
+The counters are 16 bits and wrap. They count from the last core reset.
+
+Mailbox
+-------
+
+Each camera has a mailbox with its newest complete detection list: camera 0 at 0x0400 and camera
+1 at 0x0800. A list is a 16-byte header followed by one 12-byte record for each box, in the order
+of the list (highest score first). Bytes beyond the last box read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Offset
+     - Field
+     - Contents
+   * - 0x000-0x001
+     - ``FRAME``
+     - frame number of the list
+   * - 0x002
+     - ``LIST_STATUS``
+     - 0 good, 1 partial (closed by the timer), 2 bad, 3 lost, 4 dropped
+   * - 0x003
+     - ``LIST_FLAGS``
+     - bit 0 candidate overflow, bit 1 box limit, bit 7 ``VALID`` (a list has arrived
+       since the last core reset)
+   * - 0x004-0x005
+     - ``CANDIDATES``
+     - candidates kept for the frame, 0 to 2048
+   * - 0x006
+     - ``BOXES``
+     - boxes in the list, 0 to 64
+   * - 0x007
+     - ``DRAWN``
+     - bit 0 set if a list was drawn on the most recent output frame
+   * - 0x008-0x009
+     - ``DRAWN_FRAME``
+     - frame number of the list drawn on the most recent output frame
+   * - 0x00A-0x00B
+     - ``OUTPUT_FRAME``
+     - frame number of that output frame
+   * - 0x00C-0x00D
+     - ``SEQUENCE``
+     - number of this list among the camera's lists since the last core reset, from 1
+   * - 0x00E-0x00F
+     -
+     - 0
+   * - 0x010 + 12 i
+     - box i
+     - the 96-bit box word of the list, least significant byte first
+
+A box word holds x in bits 10:0, y in 26:16, w in 42:32, h in 58:48, the score (24-bit signed) in
+87:64 and the scale in 91:88, as the specification defines them. In bytes, x is at offsets 0 and
+1 of the record, y at 2 and 3, w at 4 and 5, h at 6 and 7, the score at 8 to 10, and the scale in
+the low four bits of offset 11.
+
+The mailbox has two buffers. A read of any byte of a camera's mailbox locks the buffer you are
+reading until ``SPI_CS_N`` rises, and lists published in the meantime wait in the other buffer.
+To read a consistent list, read its header and the boxes you need in one select, starting at the
+header. A typical handler reads 16 + 12 x ``BOXES`` bytes from 0x0400 after ``LIST0`` and then
+clears ``LIST0``. If more than one list is published during your select, you see the newest
+afterwards, and ``SEQUENCE`` tells you how many you missed.
+
+Loading the tree table
+----------------------
+
+The tree table holds 2048 records of 144 bits, in the format of the specification's tree record
+table. You load it in 18-byte records, least significant byte first: byte n of a record holds bits
+8n + 7 to 8n. The detector writes each record to both table copies when its byte 17 is written.
+
+1. Write ``CONTROL`` = 0 and wait for ``DETECT_IDLE`` (or the ``IDLE`` interrupt).
+2. Write ``TABLE_INDEX`` with the first record's index.
+3. Write the records to ``TABLE_DATA`` starting at 0x0030. The address wraps inside the window,
+   so all 2048 records (36,864 bytes) can go in one select.
+4. Read ``ERROR`` and check that ``TABLE_REJECTED`` is clear.
+5. Write ``CONTROL`` = 1. Detection starts at each camera's next frame.
+
+``TABLE_INDEX`` advances by one after each accepted record and wraps from 2047 to 0. A record is
+rejected, ``TABLE_REJECTED`` is set and ``TABLE_INDEX`` stays put if ``DETECT_ENABLE`` is set,
+if ``DETECT_IDLE`` is clear, or if the previous record is still waiting (``TABLE_BUSY``). Each
+record takes a few core cycles, so at 6 MHz the last case cannot arise unless the table memory is
+held in reset. The bytes of a partly written record are kept across selects.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A read of a camera's mailbox and a publish of a new list for that camera
+     - The read locks the buffer at its first mailbox byte and gets one whole list. The new list
+       becomes readable when ``SPI_CS_N`` rises. A publish in the same core cycle as the first
+       mailbox byte is treated as after the lock.
+   * - Two publishes during one locked read
+     - The second overwrites the first in the waiting buffer. You see the newest, and
+       ``SEQUENCE`` counts both.
+   * - Lists of both cameras in the same cycle
+     - Independent, the order is free.
+   * - A write of 1 to an RW1C bit and a new event for that bit in the same cycle
+     - The bit stays set.
+   * - ``DET_THRESHOLD`` or ``CLOSE_TIMER`` written while detection runs
+     - The value reads back at once and reaches the detector when ``DETECT_IDLE`` is next set.
+       ``SETTINGS_PENDING`` shows the wait.
+   * - ``CONTROL`` written while a tree record waits
+     - The detector sees ``DETECT_ENABLE`` only after the record has been written.
+   * - A tree record completed while detecting or behind a waiting record
+     - Rejected with ``TABLE_REJECTED``.
+   * - ``OVERLAY_CONTROL`` or a color written while a frame is output
+     - Applied from the next VSYNC of that camera. A color that reaches the camera's clock in the
+       last few pixel clocks before the VSYNC waits one more frame.
+   * - A list published near a camera's VSYNC
+     - A list published before the overlay asks for it, a few pixel clocks after VSYNC rises, is
+       drawn on that frame, and a later one on the next frame.
+   * - Writes to one field from two selects
+     - The field takes the lower bytes last written when its top byte arrives.
+   * - ``RESET_REQUEST`` bit 0 (core)
+     - The core resets at once. The rest of the select that wrote it is ignored.
+   * - A select during a reset of the core
+     - Ignored until ``SPI_CS_N`` has been seen high after the reset.
+
+Reset behaviour
+---------------
+
+``HOST_RESET_N`` low resets every domain, a loss of the core PLL lock resets the core and both
+camera domains, and a loss of the SDRAM PLL lock resets the SDRAM domain. ``RESET_REQUEST``
+resets the domains you select. A lost camera resets only that camera's domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - What you see
+   * - Core, during
+     - ``SPI_MISO`` and both lamps low, ``HOST_IRQ_N`` high, ``CAMn_RESET_N`` low,
+       ``CAMn_PWDN`` low. SPI is ignored.
+   * - Core, after
+     - Every register at its reset value, both mailboxes empty (``VALID`` 0), counters 0.
+       ``CAMn_RESET_N`` rises one core cycle after the reset. A select that starts in the first
+       core cycle after the reset is served, and one that began during the reset is ignored until
+       ``SPI_CS_N`` rises. Each camera shows ``LOST`` until its pixel clock has run for 1 ms, and
+       ``CAMn_CHANGE`` is set when it clears. Its video outputs stay low for that time, and
+       capture starts at the next VSYNC with frame 0. ``LOST_COUNT`` does not count this wait.
+   * - Camera n
+     - ``VIDn_D``, ``VIDn_HSYNC``, ``VIDn_VSYNC`` and ``VIDn_DE`` low. When it ends, the overlay
+       has no list until the next publish, and capture starts at the next VSYNC with frame 0.
+       Registers and the mailbox are kept.
+   * - SDRAM
+     - No change at these ports. Frames whose reads were lost are closed as bad.

@@ -1,0 +1,692 @@
+// Host port testbench: SPI registers, table load, mailbox
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vhost.h"
+#include "verilated.h"
+
+namespace {
+
+constexpr uint64_t kCoreHalf = 5556;  // ps, 90 MHz
+constexpr int kCoreHz = CORE_HZ;
+
+int failures = 0;
+
+void fail(const std::string& what, double us) {
+    if (failures < 30)
+        std::printf("host-test: FAIL at %.2f us: %s\n", us, what.c_str());
+    ++failures;
+}
+
+struct Box {
+    int x, y, w, h, score, scale;
+};
+
+struct List {
+    uint16_t frame = 0;
+    int status = 0;
+    bool overflow = false;
+    bool box_limit = false;
+    int candidates = 0;
+    std::vector<Box> boxes;
+};
+
+struct TableWrite {
+    int addr;
+    std::array<uint8_t, 18> bytes;
+};
+
+struct Bench {
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vhost> dut;
+    std::mt19937 rng{77};
+
+    uint64_t now = 0;
+    uint64_t next_core = kCoreHalf;
+    bool core_level = false;
+    uint64_t sclk_half = 83334;  // 6 MHz
+    uint64_t miso_changed = 0;
+    int last_miso = 0;
+    uint64_t miso_margin = ~0ull;
+    uint64_t miso_worst = ~0ull;
+    int ready_percent = 50;
+    bool ready_stuck_low = false;
+    std::deque<TableWrite> table_writes;
+    uint64_t core_cycles = 0;
+
+    // Heartbeat and lamp watch
+    int heartbeat_last = 0;
+    uint64_t heartbeat_toggle_cycle = 0;
+    std::vector<uint64_t> heartbeat_periods;
+
+    // List port work, one box per cycle
+    std::deque<std::pair<int, List>> lists_to_send;
+    size_t send_index = 0;
+
+    Bench() : context(new VerilatedContext), dut(new Vhost(context.get())) {
+        dut->clk = 0;
+        dut->rst = 1;
+        dut->spi_cs_n = 1;
+        dut->spi_sclk = 0;
+        dut->spi_mosi = 0;
+        dut->detect_idle = 1;
+        dut->tbl_wr_ready = 0;
+        dut->locked_sdram = 1;
+        dut->eval();
+    }
+
+    // The core reset synchronizer: asserted by the pin or the request, released two edges later
+    bool reset_pin = true;
+    int reset_release = 2;
+    int core_requests = 0;
+    int longest_request = 0;
+    int request_cycles = 0;
+
+    double us() const { return now / 1e6; }
+
+    void set_list_inputs(int camera, bool wr, int index, const Box* box, bool publish, const List* list) {
+        uint32_t word[3] = {0, 0, 0};
+        if (box) {
+            uint64_t low = (static_cast<uint64_t>(box->x) & 0x7ff) | ((static_cast<uint64_t>(box->y) & 0x7ff) << 16) |
+                           ((static_cast<uint64_t>(box->w) & 0x7ff) << 32) |
+                           ((static_cast<uint64_t>(box->h) & 0x7ff) << 48);
+            word[0] = static_cast<uint32_t>(low);
+            word[1] = static_cast<uint32_t>(low >> 32);
+            word[2] = (static_cast<uint32_t>(box->score) & 0xffffff) | ((box->scale & 15) << 24);
+        }
+        if (camera == 0) {
+            dut->list0_wr_valid = wr;
+            dut->list0_wr_index = index;
+            for (int i = 0; i < 3; ++i) dut->list0_wr_box[i] = word[i];
+            dut->list0_publish = publish;
+            if (list) {
+                dut->list0_pub_frame = list->frame;
+                dut->list0_pub_status = list->status;
+                dut->list0_pub_overflow = list->overflow;
+                dut->list0_pub_box_limit = list->box_limit;
+                dut->list0_pub_candidates = list->candidates;
+                dut->list0_pub_boxes = static_cast<uint32_t>(list->boxes.size());
+            }
+        } else {
+            dut->list1_wr_valid = wr;
+            dut->list1_wr_index = index;
+            for (int i = 0; i < 3; ++i) dut->list1_wr_box[i] = word[i];
+            dut->list1_publish = publish;
+            if (list) {
+                dut->list1_pub_frame = list->frame;
+                dut->list1_pub_status = list->status;
+                dut->list1_pub_overflow = list->overflow;
+                dut->list1_pub_box_limit = list->box_limit;
+                dut->list1_pub_candidates = list->candidates;
+                dut->list1_pub_boxes = static_cast<uint32_t>(list->boxes.size());
+            }
+        }
+    }
+
+    void core_edge() {
+        ++core_cycles;
+        bool table_take = dut->tbl_wr_valid && dut->tbl_wr_ready;
+        TableWrite write{};
+        if (table_take) {
+            write.addr = dut->tbl_wr_addr;
+            for (int i = 0; i < 18; ++i)
+                write.bytes[i] = static_cast<uint8_t>(dut->tbl_wr_data[i / 4] >> (8 * (i % 4)));
+        }
+        dut->clk = 1;
+        dut->eval();
+        if (table_take)
+            table_writes.push_back(write);
+        if (dut->led_heartbeat != heartbeat_last) {
+            if (heartbeat_toggle_cycle)
+                heartbeat_periods.push_back(core_cycles - heartbeat_toggle_cycle);
+            heartbeat_toggle_cycle = core_cycles;
+            heartbeat_last = dut->led_heartbeat;
+        }
+        dut->tbl_wr_ready = !ready_stuck_low && static_cast<int>(rng() % 100) < ready_percent;
+        if (dut->sdram_reset_request || dut->cam0_reset_request || dut->cam1_reset_request) {
+            ++request_cycles;
+        } else {
+            if (request_cycles > longest_request)
+                longest_request = request_cycles;
+            request_cycles = 0;
+        }
+        if (dut->core_reset_request)
+            ++core_requests;
+        if (reset_pin || dut->core_reset_request)
+            reset_release = 2;
+        else if (reset_release > 0)
+            --reset_release;
+        dut->rst = reset_pin || dut->core_reset_request || reset_release > 0;
+
+        // Drive the list ports
+        set_list_inputs(0, false, 0, nullptr, false, nullptr);
+        set_list_inputs(1, false, 0, nullptr, false, nullptr);
+        for (int camera = 0; camera < 2; ++camera) {
+            for (auto& entry : lists_to_send) {
+                if (entry.first != camera)
+                    continue;
+                List& list = entry.second;
+                if (send_index < list.boxes.size())
+                    set_list_inputs(camera, true, static_cast<int>(send_index), &list.boxes[send_index], false,
+                                    &list);
+                else if (send_index == list.boxes.size())
+                    set_list_inputs(camera, false, 0, nullptr, true, &list);
+            }
+        }
+        if (!lists_to_send.empty()) {
+            size_t longest = 0;
+            for (auto& entry : lists_to_send)
+                longest = std::max(longest, entry.second.boxes.size());
+            if (++send_index > longest) {
+                lists_to_send.clear();
+                send_index = 0;
+            }
+        }
+        dut->eval();
+        if (dut->spi_miso != last_miso) {
+            last_miso = dut->spi_miso;
+            miso_changed = now;
+        }
+    }
+
+    void step() {
+        now = next_core;
+        core_level = !core_level;
+        if (core_level) {
+            core_edge();
+        } else {
+            dut->clk = 0;
+            dut->eval();
+        }
+        next_core += kCoreHalf;
+    }
+
+    void wait_ps(uint64_t ps) {
+        uint64_t end = now + ps;
+        while (next_core <= end)
+            step();
+        now = end;
+    }
+
+    void wait_cycles(int cycles) {
+        for (int i = 0; i < 2 * cycles; ++i)
+            step();
+    }
+
+    // Publish lists on one or both ports, boxes one a cycle, both ports in the same cycles
+    void publish(int camera, const List& list) {
+        lists_to_send.push_back({camera, list});
+    }
+
+    void publish_now(int camera, const List& list) {
+        publish(camera, list);
+        while (!lists_to_send.empty())
+            step();
+        wait_cycles(2);
+    }
+
+    // One SPI byte, MSB first, mode 0
+    uint8_t spi_byte(uint8_t out) {
+        uint8_t in = 0;
+        for (int bit = 7; bit >= 0; --bit) {
+            dut->spi_mosi = (out >> bit) & 1;
+            dut->eval();
+            wait_ps(sclk_half);
+            uint64_t margin = now - miso_changed;
+            if (margin < miso_margin)
+                miso_margin = margin;
+            in = static_cast<uint8_t>((in << 1) | dut->spi_miso);
+            dut->spi_sclk = 1;
+            dut->eval();
+            wait_ps(sclk_half);
+            dut->spi_sclk = 0;
+            dut->eval();
+        }
+        return in;
+    }
+
+    void select() {
+        dut->spi_cs_n = 0;
+        dut->eval();
+        wait_ps(100000);
+    }
+
+    void deselect() {
+        wait_ps(100000);
+        dut->spi_cs_n = 1;
+        dut->eval();
+        wait_ps(200000);
+    }
+
+    void write(int addr, const std::vector<uint8_t>& data) {
+        select();
+        spi_byte(0x02);
+        spi_byte(static_cast<uint8_t>(addr >> 8));
+        spi_byte(static_cast<uint8_t>(addr));
+        for (uint8_t b : data)
+            spi_byte(b);
+        deselect();
+    }
+
+    std::vector<uint8_t> read(int addr, int count) {
+        miso_margin = ~0ull;
+        select();
+        spi_byte(0x03);
+        spi_byte(static_cast<uint8_t>(addr >> 8));
+        spi_byte(static_cast<uint8_t>(addr));
+        spi_byte(0x00);
+        std::vector<uint8_t> data;
+        for (int i = 0; i < count; ++i)
+            data.push_back(spi_byte(0x00));
+        deselect();
+        if (miso_margin < miso_worst)
+            miso_worst = miso_margin;
+        if (miso_margin < 20000)
+            fail("MISO changed " + std::to_string(miso_margin / 1000.0) + " ns before a rising SCLK edge", us());
+        return data;
+    }
+
+    uint32_t read_value(int addr, int bytes) {
+        std::vector<uint8_t> data = read(addr, bytes);
+        uint32_t value = 0;
+        for (int i = bytes - 1; i >= 0; --i)
+            value = (value << 8) | data[i];
+        return value;
+    }
+
+    void expect(const std::string& what, uint32_t got, uint32_t want) {
+        if (got != want) {
+            char text[200];
+            std::snprintf(text, sizeof text, "%s is 0x%x, expected 0x%x", what.c_str(), got, want);
+            fail(text, us());
+        }
+    }
+};
+
+std::vector<uint8_t> header_bytes(const List& list, int sequence, bool drawn, int drawn_list, int output) {
+    std::vector<uint8_t> h(16, 0);
+    h[0] = list.frame & 0xff;
+    h[1] = list.frame >> 8;
+    h[2] = static_cast<uint8_t>(list.status);
+    h[3] = static_cast<uint8_t>(0x80 | (list.box_limit << 1) | list.overflow);
+    h[4] = list.candidates & 0xff;
+    h[5] = static_cast<uint8_t>(list.candidates >> 8);
+    h[6] = static_cast<uint8_t>(list.boxes.size());
+    h[7] = drawn;
+    h[8] = drawn_list & 0xff;
+    h[9] = static_cast<uint8_t>(drawn_list >> 8);
+    h[10] = output & 0xff;
+    h[11] = static_cast<uint8_t>(output >> 8);
+    h[12] = sequence & 0xff;
+    h[13] = static_cast<uint8_t>(sequence >> 8);
+    return h;
+}
+
+std::vector<uint8_t> box_bytes(const Box& b) {
+    uint64_t low = (static_cast<uint64_t>(b.x) & 0x7ff) | ((static_cast<uint64_t>(b.y) & 0x7ff) << 16) |
+                   ((static_cast<uint64_t>(b.w) & 0x7ff) << 32) | ((static_cast<uint64_t>(b.h) & 0x7ff) << 48);
+    uint32_t high = (static_cast<uint32_t>(b.score) & 0xffffff) | ((b.scale & 15) << 24);
+    std::vector<uint8_t> out;
+    for (int i = 0; i < 8; ++i) out.push_back(static_cast<uint8_t>(low >> (8 * i)));
+    for (int i = 0; i < 4; ++i) out.push_back(static_cast<uint8_t>(high >> (8 * i)));
+    return out;
+}
+
+List random_list(std::mt19937& rng, uint16_t frame, int status, int count) {
+    List list;
+    list.frame = frame;
+    list.status = status;
+    list.candidates = static_cast<int>(rng() % 2049);
+    list.overflow = rng() & 1;
+    list.box_limit = count == 64;
+    for (int i = 0; i < count; ++i) {
+        Box b;
+        b.x = static_cast<int>(rng() % 1280);
+        b.y = static_cast<int>(rng() % 720);
+        b.w = static_cast<int>(rng() % 305);
+        b.h = static_cast<int>(rng() % 610);
+        b.score = static_cast<int>(rng() % (1 << 24)) - (1 << 23);
+        b.scale = static_cast<int>(rng() % 10);
+        list.boxes.push_back(b);
+    }
+    return list;
+}
+
+void check_list(Bench& bench, int camera, const List& list, int sequence, const std::string& what) {
+    int base = 0x400 * (camera + 1);
+    std::vector<uint8_t> got = bench.read(base, 16 + 12 * static_cast<int>(list.boxes.size()) + 12);
+    std::vector<uint8_t> want = header_bytes(list, sequence, false, 0, 0);
+    for (const Box& b : list.boxes)
+        for (uint8_t v : box_bytes(b))
+            want.push_back(v);
+    for (int i = 0; i < 12; ++i)
+        want.push_back(0);
+    for (size_t i = 0; i < want.size(); ++i) {
+        if (i >= 7 && i < 12)
+            continue;
+        if (got[i] != want[i]) {
+            char text[160];
+            std::snprintf(text, sizeof text, "%s: mailbox %d byte %zu is 0x%02x, expected 0x%02x", what.c_str(),
+                          camera, i, got[i], want[i]);
+            fail(text, bench.us());
+            return;
+        }
+    }
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    Bench bench;
+    Vhost* dut = bench.dut.get();
+
+    // A select that spans the end of reset is ignored
+    bench.wait_cycles(5);
+    dut->spi_cs_n = 0;
+    dut->eval();
+    bench.wait_cycles(3);
+    bench.reset_pin = false;
+    bench.wait_cycles(3);
+    bench.spi_byte(0x02);
+    bench.spi_byte(0x00);
+    bench.spi_byte(0x10);
+    bench.spi_byte(0x01);
+    bench.deselect();
+    bench.expect("CONTROL after a select that spanned reset", bench.read_value(0x10, 1), 0);
+
+    // A select in the first cycle after a reset works
+    bench.reset_pin = true;
+    bench.wait_cycles(4);
+    bench.reset_pin = false;
+    while (dut->rst)
+        bench.step();
+    bench.step();
+    bench.step();
+    dut->spi_cs_n = 0;
+    dut->eval();
+    bench.wait_ps(100000);
+    bench.spi_byte(0x03);
+    bench.spi_byte(0x00);
+    bench.spi_byte(0x00);
+    bench.spi_byte(0x00);
+    std::string id;
+    for (int i = 0; i < 4; ++i)
+        id.push_back(static_cast<char>(bench.spi_byte(0)));
+    bench.deselect();
+    std::printf("host-test: identification \"%s\" read in the first cycle after reset\n", id.c_str());
+    if (id != "PDET")
+        fail("identification read as " + id, bench.us());
+
+    // Identification, version and geometry
+    std::vector<uint8_t> ident = bench.read(0x0000, 10);
+    bench.expect("VERSION", ident[4] | (ident[5] << 8), 0x0001);
+    bench.expect("IMAGE_WIDTH", ident[6] | (ident[7] << 8), IMAGE_WIDTH);
+    bench.expect("IMAGE_HEIGHT", ident[8] | (ident[9] << 8), IMAGE_HEIGHT);
+    bench.expect("unmapped byte", bench.read_value(0x0300, 1), 0);
+
+    // Reset values
+    bench.expect("overlay 0 color", bench.read_value(0x81, 3), 0xf0663f);
+    bench.expect("overlay 1 enable", bench.read_value(0xc0, 1), 1);
+    bench.expect("overlay color output", dut->overlay_color0, (63u << 16) | (102u << 8) | 240u);
+    bench.expect("STATUS", bench.read_value(0x11, 1), 0x21);
+    bench.expect("CLOSE_TIMER reset", bench.read_value(0x1c, 3), 2880000);
+
+    // Settings written while idle reach the detector at once
+    bench.write(0x18, {0x34, 0x12, 0xfe});
+    bench.write(0x1c, {0x40, 0x42, 0x0f});
+    bench.wait_cycles(4);
+    bench.expect("DET_THRESHOLD", bench.read_value(0x18, 3), 0xfe1234);
+    bench.expect("det_threshold output", dut->det_threshold, 0xfe1234);
+    bench.expect("close_timer output", dut->close_timer, 0x0f4240);
+
+    // A field changes only when its last byte arrives
+    bench.write(0x18, {0x99, 0x88});
+    bench.expect("DET_THRESHOLD with two of three bytes written", bench.read_value(0x18, 3), 0xfe1234);
+    bench.write(0x1a, {0x00});
+    bench.expect("DET_THRESHOLD after its last byte", bench.read_value(0x18, 3), 0x008899);
+
+    // Settings written during detection wait for idle
+    bench.write(0x10, {0x01});
+    dut->detect_idle = 0;
+    bench.wait_cycles(4);
+    bench.write(0x18, {0x05, 0x00, 0x00});
+    bench.expect("det_threshold during detection", dut->det_threshold, 0x008899);
+    bench.expect("STATUS during detection", bench.read_value(0x11, 1), 0x30);
+    if (!dut->detect_enable)
+        fail("detect_enable not driven", bench.us());
+
+    // Table load while detecting is rejected
+    bench.write(0x13, {0x10});
+    bench.write(0x20, {0x05, 0x00});
+    std::vector<uint8_t> record(18);
+    for (int i = 0; i < 18; ++i)
+        record[i] = static_cast<uint8_t>(0x11 * (i + 1));
+    bench.write(0x30, record);
+    bench.wait_cycles(10);
+    bench.expect("table writes during detection", static_cast<uint32_t>(bench.table_writes.size()), 0);
+    bench.expect("ERROR after a rejected record", bench.read_value(0x12, 1), 0x01);
+    bench.expect("HOST_IRQ_N after a rejected record", dut->host_irq_n, 0);
+    bench.expect("TABLE_INDEX after a rejected record", bench.read_value(0x20, 2), 5);
+    bench.write(0x12, {0x01});
+    bench.write(0x14, {0x3f});
+    bench.wait_cycles(4);
+    bench.expect("ERROR after clear", bench.read_value(0x12, 1), 0);
+    bench.expect("HOST_IRQ_N after clear", dut->host_irq_n, 1);
+
+    // Disable, reach idle, and load three records in one transaction
+    bench.write(0x10, {0x00});
+    dut->detect_idle = 1;
+    bench.wait_cycles(4);
+    bench.expect("det_threshold once idle", dut->det_threshold, 0x000005);
+    std::vector<uint8_t> stream;
+    for (int r = 0; r < 3; ++r)
+        for (int i = 0; i < 18; ++i)
+            stream.push_back(static_cast<uint8_t>(r * 40 + i * 3 + 1));
+    bench.write(0x30, stream);
+    bench.wait_cycles(20);
+    std::printf("host-test: %zu table records written\n", bench.table_writes.size());
+    bench.expect("table records", static_cast<uint32_t>(bench.table_writes.size()), 3);
+    for (size_t r = 0; r < bench.table_writes.size() && r < 3; ++r) {
+        bench.expect("record address", bench.table_writes[r].addr, static_cast<uint32_t>(5 + r));
+        for (int i = 0; i < 18; ++i)
+            if (bench.table_writes[r].bytes[i] != stream[r * 18 + i]) {
+                fail("record " + std::to_string(r) + " byte " + std::to_string(i) + " differs", bench.us());
+                break;
+            }
+    }
+    bench.expect("TABLE_INDEX after three records", bench.read_value(0x20, 2), 8);
+
+    // A record that arrives while the table port still holds the last one is rejected
+    bench.ready_stuck_low = true;
+    bench.write(0x30, stream);
+    bench.expect("STATUS with a record held", bench.read_value(0x11, 1) & 0x08, 0x08);
+    bench.ready_stuck_low = false;
+    bench.wait_cycles(20);
+    bench.expect("records after the held one", static_cast<uint32_t>(bench.table_writes.size()), 4);
+    bench.expect("ERROR after a record behind a held one", bench.read_value(0x12, 1), 0x01);
+    bench.write(0x12, {0xff});
+    bench.table_writes.clear();
+
+    // Bad command
+    bench.select();
+    bench.spi_byte(0x55);
+    bench.spi_byte(0x00);
+    bench.spi_byte(0x10);
+    bench.spi_byte(0x01);
+    bench.deselect();
+    bench.expect("ERROR after a bad command", bench.read_value(0x12, 1), 0x02);
+    bench.expect("CONTROL after a bad command", bench.read_value(0x10, 1), 0);
+    bench.write(0x12, {0xff});
+
+    // Overlay settings and camera status
+    bench.write(0x80, {0x00, 0x10, 0x80, 0x80});
+    bench.expect("overlay 0 enable output", dut->overlay_enable & 1, 0);
+    bench.expect("overlay 0 color output", dut->overlay_color0, 0x108080);
+    dut->cam_lost = 2;
+    dut->cam_lost_count = 3u << 16;
+    dut->cam_rate_khz = 74250ull << 17 | 37125;
+    dut->cam_fault_cause = 5 << 3;
+    bench.write(0x13, {0x0c});
+    bench.wait_cycles(4);
+    std::vector<uint8_t> cam1 = bench.read(0xc4, 7);
+    bench.expect("camera 1 status", cam1[0], 0x51);
+    bench.expect("camera 1 lost count", cam1[2] | (cam1[3] << 8), 3);
+    bench.expect("camera 1 clock", cam1[4] | (cam1[5] << 8) | (cam1[6] << 16), 74250);
+    bench.expect("camera 0 clock", bench.read_value(0x88, 3), 37125);
+    bench.expect("IRQ_STATUS after a loss", bench.read_value(0x14, 1) & 0x0c, 0x08);
+    bench.expect("HOST_IRQ_N after a loss", dut->host_irq_n, 0);
+    bench.wait_cycles(8);
+    bench.expect("fault lamp while a camera is lost", dut->led_fault, 1);
+    bench.write(0x14, {0x0c});
+    dut->cam_lost = 0;
+    bench.wait_cycles(4);
+    bench.expect("IRQ_STATUS after recovery", bench.read_value(0x14, 1) & 0x0c, 0x08);
+    bench.write(0x14, {0x0c});
+    bench.write(0x13, {0x00});
+
+    // Mailbox: one list per camera, then reads of each
+    List a0 = random_list(bench.rng, 100, 0, 5);
+    List a1 = random_list(bench.rng, 200, 1, 64);
+    bench.publish(0, a0);
+    bench.publish(1, a1);
+    while (!bench.lists_to_send.empty())
+        bench.step();
+    bench.wait_cycles(4);
+    check_list(bench, 0, a0, 1, "first list of camera 0");
+    check_list(bench, 1, a1, 1, "first list of camera 1");
+    std::vector<uint8_t> tail = bench.read(0x800 + 16 + 12 * 64, 1024 - 16 - 12 * 64);
+    for (size_t i = 0; i < tail.size(); ++i)
+        if (tail[i] != 0) {
+            fail("mailbox byte " + std::to_string(16 + 12 * 64 + i) + " beyond the last box is not 0", bench.us());
+            break;
+        }
+    std::printf("host-test: lists of 5 and 64 boxes read back\n");
+
+    // Drawn-list report in the header
+    dut->drawn_valid = 1;
+    dut->drawn_list_frame = 99;
+    dut->drawn_output_frame = 101;
+    bench.wait_cycles(2);
+    std::vector<uint8_t> drawn = bench.read(0x407, 5);
+    bench.expect("drawn flag", drawn[0], 1);
+    bench.expect("drawn list frame", drawn[1] | (drawn[2] << 8), 99);
+    bench.expect("drawn output frame", drawn[3] | (drawn[4] << 8), 101);
+
+    // A read that starts with the header keeps its list while new ones are published
+    List b0 = random_list(bench.rng, 101, 0, 40);
+    List c0 = random_list(bench.rng, 102, 2, 3);
+    bench.miso_margin = ~0ull;
+    bench.select();
+    bench.spi_byte(0x03);
+    bench.spi_byte(0x04);
+    bench.spi_byte(0x00);
+    bench.spi_byte(0x00);
+    std::vector<uint8_t> during;
+    for (int i = 0; i < 16 + 12 * 5; ++i) {
+        during.push_back(bench.spi_byte(0));
+        if (i == 20)
+            bench.publish(0, b0);
+        if (i == 50)
+            bench.publish(0, c0);
+    }
+    bench.deselect();
+    std::vector<uint8_t> want = header_bytes(a0, 1, true, 99, 101);
+    for (const Box& b : a0.boxes)
+        for (uint8_t v : box_bytes(b))
+            want.push_back(v);
+    bool same = during.size() == want.size();
+    for (size_t i = 0; same && i < want.size(); ++i)
+        same = during[i] == want[i];
+    std::printf("host-test: read during two publications returned the %s list\n", same ? "old" : "WRONG");
+    if (!same)
+        fail("list changed during a locked read", bench.us());
+    dut->drawn_valid = 0;
+    check_list(bench, 0, c0, 3, "newest list after a locked read");
+
+    // Counters by status
+    const int statuses[] = {0, 0, 1, 2, 3, 4, 4};
+    for (int s : statuses)
+        bench.publish_now(1, random_list(bench.rng, 300, s, 1));
+    std::vector<uint8_t> counts = bench.read(0xcc, 12);
+    const int want_counts[] = {8, 2, 2, 1, 1, 2};
+    for (int i = 0; i < 6; ++i)
+        bench.expect("camera 1 counter " + std::to_string(i), counts[2 * i] | (counts[2 * i + 1] << 8),
+                     want_counts[i]);
+    bench.expect("camera 0 lists", bench.read_value(0x8c, 2), 3);
+
+    // A publication in mid-write of the next list after an unlock
+    List d0 = random_list(bench.rng, 103, 0, 10);
+    bench.publish_now(0, d0);
+    check_list(bench, 0, d0, 4, "list published after a locked read");
+
+    // Heartbeat period
+    bench.wait_cycles(kCoreHz * 2 / 2 + 10);
+    if (bench.heartbeat_periods.empty()) {
+        fail("heartbeat did not toggle", bench.us());
+    } else {
+        uint64_t period = bench.heartbeat_periods.back();
+        std::printf("host-test: heartbeat toggles every %llu cycles\n", static_cast<unsigned long long>(period));
+        bench.expect("heartbeat half period", static_cast<uint32_t>(period), kCoreHz / 2);
+    }
+
+    // A slow clock with an uneven duty cycle
+    bench.sclk_half = 400000;
+    bench.expect("identification at 1.25 MHz", bench.read_value(0x00, 4), 0x54454450);
+    bench.sclk_half = 83334;
+
+    // Reset in mid-transaction: the rest of the select is ignored
+    bench.write(0x10, {0x01});
+    bench.select();
+    bench.spi_byte(0x02);
+    bench.spi_byte(0x00);
+    bench.spi_byte(0x13);
+    bench.reset_pin = true;
+    bench.wait_cycles(5);
+    bench.reset_pin = false;
+    bench.spi_byte(0x3f);
+    bench.deselect();
+    bench.expect("CONTROL after a reset in mid-transaction", bench.read_value(0x10, 1), 0);
+    bench.expect("IRQ_ENABLE after a reset in mid-transaction", bench.read_value(0x13, 1), 0);
+    bench.expect("mailbox valid flag after reset", bench.read_value(0x403, 1), 0);
+
+    // Sensor control pins
+    bench.write(0x85, {0x03});
+    bench.wait_cycles(3);
+    bench.expect("camera 0 sensor reset pin", dut->sensor_reset_n, 0x2);
+    bench.expect("camera 0 power-down pin", dut->sensor_power_down, 0x1);
+    bench.expect("SENSOR_CONTROL", bench.read_value(0x85, 1), 0x03);
+    bench.write(0x85, {0x00});
+
+    // Domain reset requests, and the camera request of a lost camera
+    bench.longest_request = 0;
+    bench.write(0x15, {0x0e});
+    bench.wait_cycles(40);
+    std::printf("host-test: domain reset requests held %d cycles\n", bench.longest_request);
+    bench.expect("domain reset request length", bench.longest_request, 16);
+    dut->cam_lost = 1;
+    bench.wait_cycles(2);
+    bench.expect("camera 0 request while lost", dut->cam0_reset_request, 1);
+    dut->cam_lost = 0;
+    bench.wait_cycles(2);
+
+    // Core reset through its own register
+    bench.write(0x13, {0x3f});
+    bench.write(0x15, {0x01});
+    bench.wait_cycles(10);
+    std::printf("host-test: core reset request held %d cycle(s)\n", bench.core_requests);
+    if (bench.core_requests < 1 || bench.core_requests > 2)
+        fail("core reset request held " + std::to_string(bench.core_requests) + " cycles", bench.us());
+    bench.expect("IRQ_ENABLE after a core reset request", bench.read_value(0x13, 1), 0);
+
+    std::printf("host-test: MISO settled at least %.1f ns before each rising SCLK edge\n", bench.miso_worst / 1000.0);
+    std::printf("host-test: %d failure(s)\n", failures);
+    std::printf("host-test: %s\n", failures ? "FAILED" : "passed");
+    return failures ? 1 : 0;
+}
