@@ -86,6 +86,8 @@ Pins
 The site, bank and I/O type of every pin are listed in ``constraints/pinmap.frozen``, which is
 frozen with the board layout, and this section lists them in the same order.
 
+.. include:: pin_table.rst
+
 Sensor timing
 -------------
 
