@@ -1,0 +1,95 @@
+# Resampler groups and pyramid writer: lint, unit testbench, out-of-context timing
+
+PYRAMID_BUILD := $(BUILD)/pyramid
+PYRAMID_RTL := rtl/pyramid/resample_ram.v rtl/pyramid/resample_group.v \
+	rtl/pyramid/pyramid_stage_ram.v rtl/pyramid/pyramid_writer.v
+PYRAMID_TB := tb/pyramid/pyramid_tb_top.v tb/pyramid/pyramid_tb.cpp
+PYRAMID_MODEL_LIB := build/model/libpdetmodel.a
+PYRAMID_SIZE = $(shell sed -n 's/^localparam IMAGE_\(WIDTH\|HEIGHT\) = \([0-9]*\);/-DIMAGE_\1=\2/p' \
+	rtl/geometry/$(1)/geometry.vh)
+
+.PHONY: pyramid-test pyramid-full pyramid-lint pyramid-timing pyramid-plant
+
+# Lint both units with both geometries, and fail on any yosys warning from this unit's files
+pyramid-lint:
+	@mkdir -p $(PYRAMID_BUILD)
+	@for geometry in ci full; do \
+		for top in resample_group pyramid_writer; do \
+			echo "pyramid-lint: verilator -Wall on $$top ($$geometry geometry)"; \
+			verilator --lint-only -Wall -Irtl/geometry/$$geometry --top-module $$top $(PYRAMID_RTL) || exit 1; \
+		done; \
+	done
+	@echo "pyramid-lint: yosys read of the unit"
+	yosys -q -l $(PYRAMID_BUILD)/read.log -p "read_verilog -Irtl/geometry/full $(PYRAMID_RTL); \
+	  hierarchy -top resample_group; proc; design -reset; read_verilog -Irtl/geometry/full $(PYRAMID_RTL); \
+	  hierarchy -top pyramid_writer; proc"
+	@if grep -i warning $(PYRAMID_BUILD)/read.log | grep -v -e 'geometry.vh' -e '^Warnings: '; then \
+		echo "pyramid-lint: FAILED, yosys warnings above"; exit 1; fi
+	@echo "pyramid-lint: passed"
+
+$(PYRAMID_BUILD)/%/Vpyramid_tb_top: $(PYRAMID_RTL) $(PYRAMID_TB) rtl/geometry/%/geometry.vh $(PYRAMID_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	@echo "pyramid: building the testbench ($* geometry)"
+	verilator --cc --exe --build -O2 -j 2 --Mdir $(dir $@) -Irtl/geometry/$* \
+	  --top-module pyramid_tb_top -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
+	  -CFLAGS "-O2 -std=c++17 -I$(abspath model/include) $(call PYRAMID_SIZE,$*)" \
+	  -LDFLAGS "$(abspath $(PYRAMID_MODEL_LIB))" $(PYRAMID_RTL) $(PYRAMID_TB)
+
+$(PYRAMID_MODEL_LIB):
+	$(MAKE) -C model lib
+
+# Short runs, all with random back-pressure on the client port
+PYRAMID_CI_RUNS := \
+	drop:+frames=6+seed=1+drop_camera=1+drop_frame=2 \
+	late_drop:+frames=6+seed=5+drop_camera=0+drop_frame=3+drop_late+port_down \
+	reset:+frames=5+seed=2+reset_frame=2+cmd_ready=30+wdata_ready=50 \
+	frame_order:+frames=3+seed=6+paced+no_gap+hold_last_row+cmd_ready=10+wdata_ready=30
+
+pyramid-test: pyramid-lint pyramid-plant $(PYRAMID_BUILD)/ci/Vpyramid_tb_top $(PYRAMID_BUILD)/full/Vpyramid_tb_top
+	@for run in $(PYRAMID_CI_RUNS); do \
+		name=$${run%%:*}; arguments=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+		echo "pyramid-test: 320x256 run '$$name':$$arguments"; \
+		if ! $(PYRAMID_BUILD)/ci/Vpyramid_tb_top $$arguments > $(PYRAMID_BUILD)/ci_$$name.log; then \
+			tail -30 $(PYRAMID_BUILD)/ci_$$name.log; echo "pyramid-test: FAILED in run '$$name'"; exit 1; fi; \
+		tail -5 $(PYRAMID_BUILD)/ci_$$name.log; \
+	done
+	@echo "pyramid-test: 1280x720 run, one frame a camera"
+	@if ! $(PYRAMID_BUILD)/full/Vpyramid_tb_top +frames=1 +seed=3 > $(PYRAMID_BUILD)/full.log; then \
+		tail -30 $(PYRAMID_BUILD)/full.log; echo "pyramid-test: FAILED in the 1280x720 run"; exit 1; fi
+	@tail -5 $(PYRAMID_BUILD)/full.log
+	@echo "pyramid-test: passed"
+
+# The testbench must fail when the expected cells are wrong
+pyramid-plant: $(PYRAMID_BUILD)/ci/Vpyramid_tb_top
+	@echo "pyramid-plant: one model byte of scale 5 changed, the run must fail"
+	@if $(PYRAMID_BUILD)/ci/Vpyramid_tb_top +frames=1 +plant=1 > $(PYRAMID_BUILD)/plant.log; then \
+		echo "pyramid-plant: FAILED, the planted error was not caught"; exit 1; fi
+	@grep -m1 "FAIL at" $(PYRAMID_BUILD)/plant.log
+	@echo "pyramid-plant: caught"
+
+# Full-rate run: two 1280x720 frames a camera with octave cells at the channel unit's average rate
+pyramid-full: $(PYRAMID_BUILD)/full/Vpyramid_tb_top
+	@echo "pyramid-full: 1280x720, two paced frames a camera"
+	$(PYRAMID_BUILD)/full/Vpyramid_tb_top +frames=2 +seed=4 +paced | tee $(PYRAMID_BUILD)/full_paced.log | \
+	  grep -v "^pyramid-test: cycle"
+	@grep -q '^PASS' $(PYRAMID_BUILD)/full_paced.log
+
+# Out-of-context timing of each unit at 120 MHz, product geometry
+PYRAMID_TIMING := $(PYRAMID_BUILD)/timing
+
+pyramid-timing:
+	@mkdir -p $(PYRAMID_TIMING)
+	@for top in resample_group pyramid_writer; do \
+		echo "pyramid-timing: synthesizing $$top"; \
+		yosys -q -l $(PYRAMID_TIMING)/$$top.yosys.log -p "read_verilog -Irtl/geometry/full $(PYRAMID_RTL); \
+		  synth_ecp5 -nowidelut -top $$top -json $(PYRAMID_TIMING)/$$top.json; \
+		  tee -q -o $(PYRAMID_TIMING)/$$top.stat stat" || exit 1; \
+		echo "pyramid-timing: placing and routing $$top at 120 MHz"; \
+		rm -f $(PYRAMID_TIMING)/$$top.report.json; \
+		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \
+		  --json $(PYRAMID_TIMING)/$$top.json --report $(PYRAMID_TIMING)/$$top.report.json \
+		  -q -l $(PYRAMID_TIMING)/$$top.pnr.log || echo "pyramid-timing: nextpnr failed on $$top"; \
+		grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(PYRAMID_TIMING)/$$top.pnr.log | tail -6; \
+	done
+	python3 rtl/pyramid/timing_check.py --clock-mhz 120 \
+	  $(PYRAMID_TIMING)/resample_group.report.json $(PYRAMID_TIMING)/pyramid_writer.report.json
