@@ -1,6 +1,354 @@
 SDRAM pair controller
 =====================
 
+Two 512 Mbit x32 SDR SDRAMs share one command bus at 125 MHz and act as one 64-bit memory of
+16M words. Device 0 holds DQ[31:0] with DQM[3:0] and device 1 holds DQ[63:32] with DQM[7:4]. The
+unit ``sdram_pair`` (``rtl/sdram/``) takes commands from two clients in the core domain, crosses
+them into the SDRAM domain through asynchronous FIFOs, and runs the memories with CAS latency 3,
+bursts of two and an open-row policy. The top level owns the pins, the pad registers
+(``rtl/top/sdram_pads.v``), the forwarded clocks and the PLL.
+
+====================  ==========================  ==============================================
+Module                Clock                       Contents
+====================  ==========================  ==============================================
+``sdram_arbiter``     core                        grant, write data routing, read data return,
+                                                  error words after an SDRAM reset
+``async_fifo`` (3)    core and sdram              commands (16 x 30), write data (512 x 72),
+                                                  read data (512 x 64)
+``reset_bridge``      core and sdram              joint reset of the three FIFOs
+``sdram_controller``  sdram                       initialization, refresh, bank scheduling,
+                                                  command, DQ and DQM registers
+``sdram_capture``     sdram and capture           read strobe, capture FIFO (16 x 64)
+====================  ==========================  ==============================================
+
+Ports
+-----
+
+Both client ports have the same form. Client 0 (``c0_``) is the pyramid writer and client 1
+(``c1_``) the band reader, but either may read and write.
+
+==================  ===  =====  ============================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ============================================================
+cN_cmd_valid        in   1      command present
+cN_cmd_ready        out  1      command taken
+cN_cmd_write        in   1      1 write, 0 read
+cN_cmd_addr         in   24     64-bit word address, even
+cN_cmd_len          in   6      words, even, 2 to 32, within one 512-word row
+cN_wdata_valid      in   1      write word present
+cN_wdata_ready      out  1      write word taken
+cN_wdata, cN_wmask  in   64, 8  write word and byte enables (1 writes the byte)
+cN_rdata_valid      out  1      one read word, always accepted
+cN_rdata            out  64     read word
+cN_rdata_error      out  1      word of a read lost in an SDRAM reset
+cN_port_up          out  1      the port takes commands
+sdram_reset_seen    out  1      one-cycle pulse when an SDRAM reset has begun
+==================  ===  =====  ============================================================
+
+A write command must be followed by exactly ``cmd_len`` words, in order, from the cycle after its
+grant on. The pin side has ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[7:0]``, ``sdram_dq_out[63:0]``
+and ``sdram_dq_oe[63:0]`` (1 drives) as registers on ``sdram_clk``, and takes ``sdram_dq_in[63:0]``
+from the DQ input registers of the pads on ``capture_clk``. The clocks and resets are
+``core_clk``, ``core_rst``, ``sdram_clk``, ``sdram_rst`` and ``capture_clk``, which has no reset
+of its own.
+
+=================  =======  ===========================================================
+Parameter          Default  Meaning
+=================  =======  ===========================================================
+INIT_WAIT          25024    clocks of NOP after CKE rises, 200 us at 125 MHz
+REFRESH_INTERVAL   937      clocks between refresh requests, 7.5 us at 125 MHz
+READ_DELAY         4        clocks from a READ at the controller to its strobe, CL + 1
+=================  =======  ===========================================================
+
+Address map
+-----------
+
+A word address maps to both devices at once. Bits [8:0] are the column, [10:9] the bank and
+[23:11] the row, so a 400-word cell row of the pyramid fills one SDRAM row and consecutive cell
+rows fall in consecutive banks. A command never crosses a row. The controller drives the column
+on A[8:0] with A10 low, so it never uses auto precharge.
+
+Ordering and arbitration
+------------------------
+
+Commands from both clients enter one command FIFO in the order the arbiter grants them, and the
+controller performs their data transfers in exactly that order. A read granted after a write
+therefore returns that write's data, and read data return in grant order. The writer can report
+a row as readable once it has seen the grant of its last write command.
+
+The arbiter grants at most one command a cycle, round robin per command: when both clients
+present a command, the one not granted last wins. Neither client waits for more than one command
+of the other. A command is held back only while the queue for its kind is full. The arbiter keeps
+the client and length of every granted write whose data have not all arrived (16 entries) and of
+every granted read whose data have not all returned (16 entries). Write data are taken only from
+the client that owns the oldest of those writes.
+
+The controller starts a write command only when all its words are in the write FIFO, and it
+starts each read burst only when the read FIFO has room for it and one burst more. The core
+drains read data at one word a cycle, so it never refuses a word.
+
+Controller
+----------
+
+After ``sdram_rst`` the controller holds CKE low for one clock, raises it, waits INIT_WAIT clocks
+of NOP, then issues PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER (burst length 2,
+sequential, CAS latency 3). A refresh is requested every REFRESH_INTERVAL clocks and served
+between commands with PRECHARGE ALL and AUTO REFRESH. 8192 refreshes then take 61.4 ms, within
+the 64 ms of the device.
+
+Rows stay open after a command. The controller holds the current command, whose bursts it
+issues, and the next command, whose bank it prepares. The next command sits in a register that
+refills from the command FIFO whenever it is empty. In a cycle that the current command cannot
+use (none is current, or its row is open and the bus is busy with its previous burst), the next
+command precharges its bank or activates its row, provided it uses another bank. Each bank has a
+counter and a ready flag for tRCD, for the earliest PRECHARGE and for the earliest ACTIVE, and
+the scheduler decides from these registered flags only.
+
+The device figures are assumed and must be replaced by those of the chosen part.
+
+=======================  =============  =======  ======================================
+Figure                   Value          Clocks   Rule in the controller
+=======================  =============  =======  ======================================
+tRCD (assumed)           18 ns          3        ACTIVE to READ or WRITE
+tRP (assumed)            18 ns          3        PRECHARGE to ACTIVE or REFRESH
+tRAS min (assumed)       42 ns          6        ACTIVE to PRECHARGE
+tRC (assumed)            60 ns          8        ACTIVE to ACTIVE or REFRESH, one bank
+tRRD (assumed)           12 ns          2        ACTIVE to ACTIVE, two banks
+tWR (assumed)            2 clocks       2        last write word to PRECHARGE
+tRFC (assumed)           60 ns          8        REFRESH to any command
+tMRD (assumed)           2 clocks       2        LOAD MODE REGISTER to any command
+Refresh (assumed)        8192 in 64 ms  937      one request every 7.5 us
+Power-up wait (assumed)  200 us         25024    CKE high to the first command
+tHZ (assumed)            5.4 ns         6        READ to WRITE, so DQ is released
+READ to PRECHARGE        one burst      2        no burst is cut short
+=======================  =============  =======  ======================================
+
+A WRITE sends its first word with the command and the second on the next clock. The data come
+from two local slots that refill from the write FIFO whenever one is empty, so neither FIFO waits
+on a scheduling decision. DQM is low except for masked bytes of write words.
+
+Reset behaviour
+---------------
+
+``core_rst`` and ``sdram_rst`` are joined by a ``reset_bridge``, so either one resets both sides
+of all three crossing FIFOs together. A port takes no transfer while its side is in reset.
+
+An SDRAM reset clears the controller, the capture logic and both sides of every FIFO. Queued
+commands and write data are lost. Because refresh stops and the devices are initialized again,
+the contents of the whole memory are lost too. The core side sees the following:
+
+* ``sdram_reset_seen`` pulses once, a few core cycles after the reset begins. The frame control
+  must close every open frame as bad.
+* ``port_up`` falls with the pulse and rises only when the memory has been initialized again,
+  about 200 us after the reset ends.
+* Every read granted before the reset returns its full length. Words that did not arrive before
+  the reset come back with ``rdata_error`` set and ``rdata`` zero, one a cycle, in grant order.
+* Write data still owed for writes granted before the reset are taken and dropped, so the client
+  finishes its command as usual. The write data port takes them during the reset, because the
+  arbiter behind it is not in reset.
+
+A core reset clears the arbiter and both sides of the FIFOs. The controller keeps refreshing. It
+drops its current and next command, masks with DQM the second word of a write burst it had
+started, drops the read data still in flight and issues no read until they have all arrived.
+The memory keeps its contents, except for writes that had not completed. ``port_up`` rises a few
+cycles after the reset ends.
+
+Clock crossings and I/O timing
+------------------------------
+
+The timer checks each clock alone, so every bound below is arithmetic that the release run must
+confirm from the routed delays.
+
+==========================  ====================  =========================  =====================
+From                        To                    Method                     Bound on routed delay
+==========================  ====================  =========================  =====================
+core                        sdram                 command and write FIFOs,   one period of
+                                                  Gray pointers              ``sdram_clk``, 8.0 ns
+sdram                       core                  read FIFO, Gray pointers   8.0 ns
+core and sdram              each other            ``reset_bridge`` request   none, levels held
+                                                  and echo, init done        until seen
+``sdram_clk`` strobe        ``capture_clk``       one flop, fixed phase      5.6 - 0.3 - tSU ns
+``capture_clk``             ``sdram_clk``         capture FIFO, Gray         8.0 ns
+                                                  pointers
+==========================  ====================  =========================  =====================
+
+Read data reach the DQ input registers through the forwarded clock, which the devices see 4.0 ns
+after an internal edge, the access time (tAC 5.4 ns, assumed), the output hold (tOH 2.7 ns,
+assumed) and 1.5 ns back to the pads (assumed). A word is therefore valid at the registers from
+10.9 to 16.2 ns after the internal edge that clocked its device edge. ``capture_clk`` trails
+``sdram_clk`` by 5.6 ns, so its edge at 13.6 ns leaves 2.7 ns of setup and 2.6 ns of hold before
+the register's own figures. The pads register write data on ``capture_clk`` too, which puts them
+at the device from 5.6 to 13.6 ns against a device edge at 12.0 ns: 6.4 ns of setup and 1.6 ns of
+hold against tIS 1.5 ns and tIH 0.8 ns (assumed). Commands change 4.0 ns away from the device
+edge on both sides.
+
+A READ leaves the controller in cycle n, reaches the device one clock later through the command
+pad register, and its first word is in the DQ input registers after the ``capture_clk`` edge that
+follows internal edge n + 4. The controller raises ``capture_strobe`` after edges n + 4 and n + 5,
+and ``sdram_capture`` samples it on the ``capture_clk`` edge 5.6 ns later, together with the DQ
+registers of that edge, and writes the word into the capture FIFO one edge on. The strobe is a
+single bit, so its only risk is its own delay: the flop-to-flop delay plus 0.3 ns of skew between
+the two clock trees (assumed) must stay below 5.6 ns less the setup time. The hold check falls on
+the edge 2.4 ns before the launch and always passes. The data themselves never cross on a phase
+offset: they enter the capture FIFO on ``capture_clk`` and leave it through Gray pointers, so two
+bits of one word cannot be split across cycles (design review finding R10). The capture FIFO
+holds 16 words, because its write side sees a word leave about nine cycles after writing it.
+
+The testbench checks the phase window with ideal registers: a ``capture_clk`` delay of 4.1 and
+7.9 ns must pass and 3.9 and 8.1 ns must fail (``sdram-window``). Below 4.0 ns the write data meet
+the previous device edge, and from 8.0 ns the pad and strobe registers take the next cycle.
+
+Bus model
+---------
+
+``tb/sdram/sdram_device.sv`` models one device, and ``tb/sdram/sdram_pair_model.sv`` joins two of
+them into the pins of the pair. They are Verilog that samples on the device clock edge, with no
+delays, so they build in Verilator without ``--timing``. Storage is a sparse associative array
+per device. The model follows the mode register (CAS latency 2 or 3, burst length 1, 2, 4 or 8,
+sequential) and stops the simulation with a message of the form ``ERROR sdram_model devN cycle
+C: <rule> violated: <detail>`` on any of the rules below.
+
+==================  ======================================================================
+Rule                Violation
+==================  ======================================================================
+tRCD, tRP, tRAS,    a command earlier than the figure after the one it depends on
+tRC, tRRD, tWR,
+tRFC, tMRD
+refresh interval    more than 8 refreshes owed, counted at one per 7.8125 us from the end
+                    of initialization
+power-up            any command within 200 us of CKE rising
+initialization      REFRESH or LOAD MODE REGISTER before the first PRECHARGE ALL, or
+                    ACTIVE, READ or WRITE before two refreshes and the mode register
+CAS latency         a reserved latency, or latency 2 with a clock faster than 10 ns
+                    (assumed)
+burst               a READ or WRITE that cuts an earlier burst short, a PRECHARGE that cuts
+                    a read burst short, auto precharge, interleaved bursts
+DQM                 DQM high two clocks before a read data edge
+DQ contention       the controller drives DQ while the device drives read data, checked
+                    on both clock edges with tLZ 1.0 ns and tHZ 5.4 ns (assumed)
+DQ write data       a write data edge with an unmasked byte that the controller does not
+                    drive
+bank state          ACTIVE to an open bank, READ or WRITE to a closed bank, REFRESH or
+                    LOAD MODE REGISTER with a bank open
+==================  ======================================================================
+
+CKE low on any edge restarts the power-up sequence and drops the stored contents. The controller
+holds CKE low only in reset. Reads of words never written return a marker pattern.
+
+The model has no delays, so the instant at which the FPGA sees the pins is given by the input
+``view_age_ps``: the time from the last device clock edge already simulated to that instant,
+negative when the instant lies before that edge (down to minus one period). The word of an edge
+holds for tOH after it, the word of the next edge is valid from tAC, and other values read as a
+marker pattern. The unit testbench sets ``view_age_ps`` at every ``capture_clk`` edge from the
+capture phase and the 1.5 ns board delay. A testbench that does not model phases can tie it to 0,
+which samples at the device edge. Set ``+sdram_max_errors=N`` to report more than one violation
+before the model stops.
+
+Unit testbench
+--------------
+
+``tb/sdram/sdram_tb.cpp`` drives ``tb/sdram/sdram_tb_top.sv``, which holds ``sdram_pair``, pad
+registers with the timing of ``rtl/top/sdram_pads.v`` and the bus model. The C++ side runs the
+three clocks on a picosecond time line (core 11.112 ns, SDRAM 8.0 ns, capture 5.6 ns after
+SDRAM), keeps a byte-accurate reference of the memory updated in grant order and compares every
+read word. Run it with ``make -f rtl/sdram/sdram.mk sdram-test``. The target lints the RTL, runs
+the planted faults and the phase window, then the cases below, and fails on any error.
+
+=======================  ===========================================================================
+Case                     What it checks
+=======================  ===========================================================================
+power-up                 ``port_up`` rises after initialization
+pyramid fill             47 cell rows of 400 words written in 32-word commands
+pyramid pattern          writer rows and band reads of 24 words in successive rows of different
+                         banks, both clients saturated, then the writer held to 30% of the words;
+                         data edges counted by the model
+pyramid read-back        the rows written during the pattern
+random traffic           1,200 commands of random length, address in six rows of every bank,
+                         direction and byte mask on both clients, with gaps in the write data
+core reset               reset in mid-traffic, commands waiting when it ends must be taken on the
+                         first ``port_up`` cycle, later reads of older data must match
+SDRAM reset              held 20 cycles and 1 cycle in mid-traffic: one ``sdram_reset_seen``, error
+                         words only for reads granted before ``port_up`` fell, waiting commands
+                         taken on the first ``port_up`` cycle
+=======================  ===========================================================================
+
+Every check was seen to fail once. The fault build (``-DSDRAM_FAULTS``) takes ``+fault=N`` and
+breaks the controller in one way each, and ``sdram-faults`` requires that the model stops and
+names the expected rule. ``sdram-compare`` flips one bit of the 5,000th read word
+(``+corrupt=5000``) and requires the data comparison to fail. It also runs with ``+break=1``,
+which expects a third ``sdram_reset_seen`` pulse, and ``+break=2``, which expects error words
+only on reads granted after an SDRAM reset, and requires both checks to fail.
+
+=====  ==========================================================  ===================
+Fault  Change in the controller                                    Rule reported
+=====  ==========================================================  ===================
+1      tRCD one clock short                                        tRCD
+2      tRP one clock short                                         tRP
+3      tRAS two clocks short                                       tRAS
+4      tRC two, tRAS two and tRP one clock short                   tRC
+5      tWR one clock short                                         tWR
+6      tRFC one clock short                                        tRFC
+7      refresh every 72 us                                         refresh interval
+8      mode register loaded between the refreshes, REFRESH next    tMRD
+9      CAS latency 2 in the mode register                          CAS latency
+10     bursts on every clock                                       burst
+11     DQM raised during reads                                     DQM
+12     power-up wait 100 clocks short                              power-up
+13     tRRD one clock short, preparation during tRCD               tRRD
+14     READ to WRITE two clocks short                              DQ contention
+15     second write word not driven                                DQ write data
+=====  ==========================================================  ===================
+
+tRC cannot fail alone at this clock, because tRAS and tRP together already exceed it, so fault 4
+breaks those as well. The first-access check has no planted fault. It failed while the
+testbench was written, on a command held back by a full queue, and now allows for that case.
+
+Results
+~~~~~~~
+
+Data-bus efficiency is the share of SDRAM clocks with a word on DQ, counted by the model over the
+whole pattern including refresh (``make -f rtl/sdram/sdram.mk sdram-test``, seed 1).
+
+==============================  ===========  ==============  ===========  ==========
+Pattern                         Write words  Read words      Efficiency   Budget
+==============================  ===========  ==============  ===========  ==========
+Writer and reader saturated     19,200       14,688          88.6%        70%
+Writer held to 30% of words     9,600        21,504          93.3%        70%
+==============================  ===========  ==============  ===========  ==========
+
+The same run reports the reset figures: after a core reset the waiting commands are taken 6 and 7
+core cycles after it ends, and after an SDRAM reset 18,036 to 18,038 core cycles (200 us) after
+it ends, once the memory is initialized. The two SDRAM resets completed 219 and 168 words with
+``rdata_error``.
+
+Out-of-context timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -f rtl/sdram/sdram.mk sdram-timing SDRAM_SEED=N`` synthesizes ``sdram_pair`` with
+``synth_ecp5 -nowidelut`` and places and routes it alone at 167 MHz for ``sdram_clk`` and
+``capture_clk`` and 120 MHz for ``core_clk`` (``rtl/sdram/sdram_ooc.py``).
+
+==============  ===========  ===========  ===========  ===========
+Clock           Seed 1       Seed 2       Seed 3       Seed 4
+==============  ===========  ===========  ===========  ===========
+sdram_clk       164.7 MHz    175.3 MHz    167.7 MHz    163.3 MHz
+capture_clk     241.9 MHz    217.9 MHz    219.4 MHz    243.7 MHz
+core_clk        146.7 MHz    155.7 MHz    154.3 MHz    152.8 MHz
+==============  ===========  ===========  ===========  ===========
+
+``sdram_clk`` misses 167 MHz on seeds 1 and 4 by up to 2.2%, and nextpnr then exits with an
+error, so ``sdram-timing`` fails on those seeds. The failing paths run from the registered bank
+and data flags through the burst decision to the load of the current command, six or seven
+LUTs with about 0.7 ns of routing each. Every seed leaves at least 30% over the 125 MHz of the
+product. The cross-domain section of the report names only the worst path between each pair of
+clocks, so the strobe's own delay against its 5.3 ns limit was not read.
+
+Synthesis gives 1,083 LUT4, 159 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
+capture and arbiter queues), 1,141 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
+MULT18X18D. nextpnr packs this into 1,739 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
+block RAMs.
+
 Shared crossing primitives
 --------------------------
 
@@ -14,25 +362,27 @@ not sampled together.
 
 ``reset_bridge`` joins the resets of two domains A and B.
 
-==========  ===  ==============================================================
-Port        Dir  Meaning
-==========  ===  ==============================================================
-a_clk       in   clock of domain A
-a_rst_in    in   reset of domain A, synchronous to a_clk
-a_rst_out   out  reset for the A side of the crossing, synchronous to a_clk
-b_clk       in   clock of domain B
-b_rst_in    in   reset of domain B, synchronous to b_clk
-b_rst_out   out  reset for the B side of the crossing, synchronous to b_clk
-==========  ===  ==============================================================
+============  ===  ===============================================================
+Port          Dir  Meaning
+============  ===  ===============================================================
+a_clk         in   clock of domain A
+a_rst_in      in   reset of domain A, synchronous to a_clk
+a_rst_out     out  reset for the A side of the crossing, synchronous to a_clk
+a_far_reset   out  domain B has been reset and asks A to join, a level on a_clk
+b_clk         in   clock of domain B
+b_rst_in      in   reset of domain B, synchronous to b_clk
+b_rst_out     out  reset for the B side of the crossing, synchronous to b_clk
+b_far_reset   out  domain A has been reset and asks B to join, a level on b_clk
+============  ===  ===============================================================
 
-A reset of either domain, even of one cycle, asserts both outputs. The side that was reset
-raises a request, holds it until the far side echoes it back through a second synchronizer and
-only then drops it, so the two outputs are always asserted together for several cycles of each
-clock. Each output is released only after both input resets have been released. The far side is
-released first, two to four of its cycles before the side that was reset. The outputs power up
-asserted. Every crossing logic flop (pointers, synchronizer outputs, handshake state) must be
-cleared by its own side's ``*_rst_out``, and a port of the crossing accepts no transfer while its
-side's ``*_rst_out`` is asserted.
+A reset of either domain, even of one cycle, asserts both outputs. The side that was reset raises
+a request, holds it until the far side echoes it back through a second synchronizer and only then
+drops it, so the two outputs are always asserted together for several cycles of each clock. Each
+output is released only after both input resets have been released. The far side is released
+first, two to four of its cycles before the side that was reset. The outputs power up asserted.
+Every crossing flop (pointers, synchronizer outputs, handshake state) must be cleared by its own
+side's ``*_rst_out``, and a port of the crossing takes no transfer while its side's ``*_rst_out``
+is asserted. A rising edge of ``a_far_reset`` marks the start of a reset of domain B.
 
 ``async_fifo`` is a first-word-fall-through FIFO of ``2**ADDR_BITS`` words of ``WIDTH`` bits with
 Gray-coded pointers crossed by ``sync_bits``. Its two sides must be reset by the two outputs of one
@@ -49,12 +399,16 @@ wr_data     in   WIDTH        write data
 wr_level    out  ADDR_BITS+1  words held, as seen by the write side (never low)
 rd_clk      in   1            read clock
 rd_rst      in   1            read-side reset (from ``reset_bridge``)
-rd_valid    out  1            a word is at the output, a register
+rd_valid    out  1            a word is at the output
 rd_ready    in   1            read acknowledge
 rd_data     out  WIDTH        output word, a register
-rd_level    out  ADDR_BITS+1  words readable, including the output word (never high)
+rd_level    out  ADDR_BITS+1  words readable, the output word included (never high)
 ==========  ===  ===========  =================================================
 
-The storage is inferred and maps to DP16KD above about 64 words of 36 bits. The pointer and
-handshake bits must reach their first synchronizer flop within one period of the faster of the two
-clocks. The timer does not check this, so it is read from the routed delays of each release run.
+Every next-state value is prepared for both outcomes of the handshake, so ``wr_valid`` and
+``rd_ready`` reach only the final selects. The far pointer passes two synchronizer flops and one
+register, so a word becomes visible to the far side three or four of its cycles after it was
+written or read. The storage is inferred and maps to DP16KD above about 64 words of 36 bits and to
+distributed RAM below. The pointer and handshake bits must reach their first synchronizer flop
+within one period of the faster of the two clocks. The timer does not check this, so it is read
+from the routed delays of each release run.
