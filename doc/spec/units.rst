@@ -162,3 +162,4 @@ status is set.
 .. include:: host.rst
 .. include:: scenes.rst
 .. include:: model.rst
+.. include:: verification.rst

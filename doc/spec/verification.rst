@@ -1,0 +1,304 @@
+Top-level verification
+======================
+
+The top-level testbench runs ``pdet_top`` in Verilator with a model of everything on the board
+around it: the 25 MHz oscillator, two sensors on their own drifting clocks, the two SDRAM devices,
+the vehicle controller's SPI host and two video monitors. A C++ harness drives the pins, follows
+what the design does through a few observation points, and compares every result bit for bit with
+the reference model (``model/``) on the same video and tree table. A check that finds no data to
+compare fails, so a unit that is missing from the top level shows up as failed checks, never as
+a pass.
+
+Structure
+---------
+
+=====================================  ===========================================================
+File                                   Contents
+=====================================  ===========================================================
+``tb/top/tb_top.sv``                   wrapper: ``pdet_top``, the SDRAM bus model at the pins,
+                                       observers that report to the harness through DPI
+``tb/top/main.cpp``                    options and case selection
+``tb/top/bench.h``, ``bench.cpp``      event loop, pins, host port use, comparisons, figures
+``tb/top/cases.cpp``                   the test cases
+``tb/top/reference.cpp``               model results for each camera frame and table
+``tb/top/selftest.cpp``                the ``harness`` case
+``tb/top/find_taps.py``                finds the observation points in the elaborated design
+``tb/top/run_cases.py``                runs cases, prints the final count
+``tb/top/top.mk``                      make targets
+``tb/models/ehxplll.v``                PLL model
+``tb/models/ecp5_cells.v``             models of the other ECP5 cells the design instantiates
+``tb/models/clock_source.h``           clocks with offset, drift and stops
+``tb/models/sensor.*``                 sensor model
+``tb/models/spi_host.*``               SPI host, mode 0
+``tb/models/video_checker.*``          output video checker
+``tb/sdram/``                          bus model of the two SDRAM devices, used as it is
+=====================================  ===========================================================
+
+The harness owns simulated time. Each step advances to the earliest of the next reference clock
+edge, pixel clock edge, SPI edge, harness timer and event of the Verilated model, applies the pins
+and evaluates the model once. The design is built with ``--timing`` because the PLL model makes its
+clocks with delays.
+
+Clocks and cell models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The harness drives ``REF_CLK`` at 25 MHz with a fixed offset. The PLL model derives its outputs
+from its own parameters and the measured reference period, as the device does: the VCO runs at
+``CLKFB_DIV * CLKOP_DIV`` times the phase detector frequency, each output divides it, and
+``CPHASE`` and ``FPHASE`` set the phase against ``CLKOP`` in whole and eighth VCO cycles. With the
+settings of the top level this gives 90 MHz, 125 MHz and the 125 MHz copy 5.6 ns later. ``LOCK``
+rises after 250 reference edges within 0.1 % of each other (10 us) and falls if the reference stops
+for four periods. The model is compiled only with ``PDET_SIM_PLL`` defined, and the other cell
+models (``ODDRX1F``, ``OFS1P3IX``, ``OFS1P3JX``, ``IFS1P3IX``, ``BB``, ``DP16KD``) only with
+``PDET_SIM_CELLS``, so no other flow picks them up. They are written from the cell descriptions,
+and no vendor cell library is used.
+
+Each pixel clock runs at 74.25 MHz with an offset in ppm, a sinusoidal drift and a start time of
+its own. A stopped clock keeps running inside its source, as a sensor behind a cut cable does, so
+the stream resumes at the point it has reached when the pin follows again.
+
+Sensor model
+~~~~~~~~~~~~
+
+The sensor model sends frames of a video file (two bytes a pixel, sidecar ``NAME.txt`` with
+``width height frames camera``) with the timing of the interface guide. Its outputs change on the
+falling edge of the pixel clock. HSYNC is high for the first clocks of every line and VSYNC for the
+first five lines of every frame, and a frame starts when VSYNC falls. The sensor holds its outputs
+low and abandons its frame while ``CAMn_RESET_N`` is low or ``CAMn_PWDN`` is high.
+
+================  =========  ===========  ======  ======  ===========  ===========
+Geometry          Line       Frame        HSYNC   DE      VSYNC        First DE
+================  =========  ===========  ======  ======  ===========  ===========
+1280 x 720        3300       750 lines    40      260     lines 0-4    line 25
+320 x 256         1000       286 lines    12      78      lines 0-4    line 25
+================  =========  ===========  ======  ======  ===========  ===========
+
+The short geometry keeps 30 blanking lines and the shortest line period that the interface guide
+allows (1000 pixel clocks), so a frame lasts 3.852 ms. On command the model breaks one rule in a
+chosen frame: a short line, a long line, a line without HSYNC, a frame without VSYNC, or a frame
+with fewer lines. The harness stops a pixel clock for a given time.
+
+Host port
+~~~~~~~~~
+
+The SPI host drives mode 0 at 6 MHz with the protocol and register map of the interface guide. It
+samples MISO just before each rising edge and records how long MISO had been stable. The
+``host port`` check fails if MISO ever changed more than 44.4 ns after SCLK fell. The harness
+serves ``HOST_IRQ_N``: it reads and clears ``IRQ_STATUS``, reads a published list as a 16-byte
+header and then header and boxes in one select, and reads ``ERROR`` after an error interrupt. At
+the middle of every output frame it reads the mailbox header of that camera to learn which list
+was drawn on the frame.
+
+The cases that do not test the host's table path write the tree table through the table port of
+``detect_engines`` (``tbl_wr_*``) at the core clock, which takes 23 us instead of the 49 ms that
+2048 records need at 6 MHz. The ``table`` case loads over SPI.
+
+SDRAM
+~~~~~
+
+The two devices of ``tb/sdram/`` are connected at the SDRAM pins and check every timing rule,
+the refresh interval and bus contention. They see each device clock edge on the forwarded
+``SDRAM_CLK`` and return read data 1.5 ns after their pins (the assumed board figure of the
+clocking plan). The wrapper reads the words back from the devices for the pyramid comparison.
+
+Observation points
+------------------
+
+``tb/top/find_taps.py`` reads the design that Verilator elaborates and finds each observation
+point by the module that carries it. A point is used only if its module is instantiated and has
+every signal below, so the testbench builds on a partly integrated top level. For modules with one
+instance per camera, the two instance paths must differ in exactly one character, ``0`` for
+camera 0 and ``1`` for camera 1 (``capture0`` and ``capture1``, or ``camera[0].units`` and
+``camera[1].units``).
+
+==================  ====================  ==================================================
+Point               Module                Signals
+==================  ====================  ==================================================
+``SDRAM_PADS``      ``sdram_pads``        ``dq_release_q``, ``dq_out_q`` (required)
+``CAPTURE_STREAM``  ``channel_unit``      ``cap_valid``, ``cap_ready``, ``cap_kind``,
+                                          ``cap_data``
+``OCTAVE_CELLS``    ``channel_unit``      ``sc_*``
+``WINDOWS``         ``detect_engines``    ``win_*``, ``done_valid``, ``done_camera``,
+                                          ``done_frame``
+``CANDIDATES``      ``detect_engines``    ``cand_*``
+``WINDOW_REPORT``   ``detect_engines``    ``report_*``, see below
+``TABLE_PORT``      ``detect_engines``    ``tbl_wr_*``
+``CLOSE``           ``candidate_unit``    ``close_*``
+``LIST``            ``candidate_unit``    ``list_wr_*``, ``list_publish``, ``list_frame``,
+                                          ``list_status``, ``list_overflow``,
+                                          ``list_box_limit``, ``list_candidates``,
+                                          ``list_boxes``
+``SDRAM_CLIENTS``   ``sdram_pair``        ``c0_cmd_*``, ``c1_cmd_*``, ``sdram_reset_seen``
+``REFRESH``         ``sdram_controller``  ``refresh_count``, used to add refreshes
+==================  ====================  ==================================================
+
+No unit interface carries the score of a window, so ``detect_engines`` must provide the
+following signals for simulation. They are plain internal signals that synthesis removes.
+
+=================  =====  ========================================================
+Signal             Width  Meaning
+=================  =====  ========================================================
+``report_valid``   1      one cycle for each window whose result is final
+``report_camera``  1
+``report_frame``   16
+``report_scale``   4
+``report_row``     8      window row in cells
+``report_col``     9      window column in cells
+``report_score``   28     signed score at the exit or after tree 2047
+``report_exit``    12     tree at which the cascade test failed, 2048 if none did
+=================  =====  ========================================================
+
+Windows abandoned by a flush are not reported. The wrapper also forces the top-level net
+``core_reset_request`` for the ``resets`` case, and reads ``clk_capture`` and the four ``rst_*``
+nets of ``pdet_top``.
+
+Checks
+------
+
+Each check counts its comparisons. The harness prints every failure as it happens and a table at
+the end, and a case passes when every check it expects has compared something and failed nothing.
+
+==========================  ===================================================================
+Check                       What is compared
+==========================  ===================================================================
+``host port``               identity and image size over SPI, MISO timing
+``register access``         threshold and enable read back
+``camera status``           both cameras leave ``LOST`` after their clocks start
+``table load``              table index after 2048 records, ``TABLE_REJECTED`` clear
+``frame numbering``         each capture frame start belongs to one sensor frame, numbers count
+                            up by one or restart at 0
+``capture``                 each frame ends good, or bad after a sensor fault
+``octave cells``            every octave cell against the model, and the count of each frame
+``pyramid cells``           every byte of every cell row of all ten scales in the SDRAM
+                            devices, 20 us after the frame closes (padding must be 0)
+``windows``                 every window of a good frame admitted once and done once
+``window scores``           score and exit tree of every reported window
+``window coverage``         every window of a good frame reported
+``candidates``              each candidate is a window that passed with a score at or above
+                            the threshold, clamped score, count per frame
+``frame close``             close status against what the case expects
+``published lists``         each list at the list write port against the model's list (boxes,
+                            flags, candidate count), or empty with status bad or lost
+``mailbox lists``           each list read over SPI, the same way
+``list latency``            each good list published within one frame period of its frame's
+                            last line
+``drawn list report``       the output frame number in the mailbox header names the frame
+                            being output
+``drawn list age``          the drawn list is one or two frames older than the output frame
+``output video sync``       HSYNC, VSYNC and DE at the output equal the input a fixed number of
+                            clocks earlier, at every clock
+``video delay``             that delay is at most two lines
+``output video pixels``     every pixel of every output frame equals the model's
+                            ``draw_boxes`` of the list that the mailbox names, on the input frame
+``host errors``             no ``ERROR`` bit the case does not expect
+==========================  ===================================================================
+
+The cases add ``refresh pressure``, ``lost camera``, ``reset access``, ``reset isolation``,
+``table write rejected``, ``detection idle``, ``fetch rate`` and ``harness self-test``, described
+below. The harness also reports the video delay, the time from each frame's last line to its list
+at the list port and in the mailbox, the list drawn on each output frame with its age, the feature
+fetch rate while any window is in flight (two fetches for each tree the model says a reported
+window evaluated), and the SDRAM words of each client.
+
+Test cases
+----------
+
+Every case configures the design the same way: ``HOST_RESET_N`` for 2 us, identity read, table,
+threshold of ``tests/cases/detection_thresholds.txt``, a close timer of one frame period less
+1.37 ms (at least half a frame, 223,366 core cycles at 320 x 256), both box colors and all
+interrupts, then the pixel clocks start and both cameras must leave ``LOST``. The frames that a
+case expects to be detected are followed by two frames that only carry the last lists to the
+video outputs.
+
+============  =====================================================================  ===========
+Case          What it does                                                           Covers
+============  =====================================================================  ===========
+``harness``   drives every comparison once with the model's value and once with one  all checks
+              value changed, without simulating the design, and fails unless each
+              passes the first and fails the second
+``smoke``     320 x 256, two frames a camera, budget table, camera 0 at +50 ppm and  R5, R13
+              camera 1 at -70 ppm with 25 ppm of drift, 123.4 us apart
+``stalls``    as ``smoke`` with the reference at +30 ppm, cameras at -100 and +100   R1, R6
+              ppm, an extra refresh every 0.3 to 4 us, and mailbox reads at 400 kHz
+              that hold a camera's buffer for 400 us every 0.2 to 0.9 ms
+``faults``    camera 0: a frame with three lines missing, a line without HSYNC and   R7, R9, D4
+              a frame without VSYNC, each followed by normal frames. Camera 1: its
+              clock cut for 2 ms early in frame 2 while frame 1 still has windows
+              in flight, then a short and a long line. Camera 1 must be flagged
+              lost within two frames, frame 1 published good, frame 2 lost, the
+              frames after recovery good, and camera 0 must lose nothing
+``resets``    each domain reset alone in the middle of a frame: camera 0 and camera  R6, D3
+              1 and the SDRAM through ``RESET_REQUEST``, the core by holding its
+              request for 2 us. A select starts in the first core cycle after the
+              core reset, the frames after each reset must be good, every frame
+              open at the SDRAM reset must close bad, and no SDRAM command may be
+              granted while the SDRAM domain is in reset
+``table``     runs detection on the table the block RAMs hold after configuration,   R8
+              writes a record (rejected, index unchanged), disables detection,
+              waits for ``DETECT_IDLE``, loads ``table_deep.tbl`` over SPI and
+              checks the next frames against the model on the new table
+``full``      1280 x 720, two frames a camera, budget table over SPI, and the fetch  R1, R12,
+              rate while busy must reach 650 million a second                        R5, R13
+============  =====================================================================  ===========
+
+The short cases use ``tests/cases/ci_cam0.yc`` and ``ci_cam1.yc``, and ``full`` uses the
+full-size test scenes of ``tools/scenes/`` (``build/scenes/test_cam0.yc``). The ``stalls`` case
+adds refreshes by holding the refresh counter of ``sdram_controller`` at zero for one cycle,
+which is always legal for the devices. The design has no other input that may stall, so the
+back-pressure of the case is the host holding a mailbox buffer while lists are published.
+
+Running
+-------
+
+=========================  ================================================================
+Target                     Result
+=========================  ================================================================
+``make tb-build``          the model library and ``build/tb/ci/Vtb_top`` (320 x 256)
+``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets`` and
+                           ``table``, two at a time, ending with ``N passed, N failed``
+``make tb-full``           the full-size scenes and ``build/tb/full/Vtb_top``, then ``full``
+=========================  ================================================================
+
+The logs are in ``build/tb/ci/logs/``. To run one case by hand, start the binary from the
+repository root, because the design reads its tables from there::
+
+    build/tb/ci/Vtb_top --case faults --seed 3
+
+=======================  ===================================================================
+Option                   Meaning
+=======================  ===================================================================
+``--case NAME``          one of the cases above
+``--cam0``, ``--cam1``   video files
+``--table``              first table, ``--second-table`` the one the ``table`` case loads
+``--thresholds``         threshold file
+``--frames N``           frames a camera that must be detected
+``--seed N``             random seed of ``stalls``
+``--limit-ms T``         simulated time limit
+``--line-total N``       sensor clocks a line, ``--frame-lines N`` lines a frame
+``--table-load HOW``     ``spi``, ``port`` or ``none``
+``--plant``              change one score, one pyramid byte and one box of the model's
+                         results, so that the comparisons fail on a real run
+=======================  ===================================================================
+
+Choices where the specification leaves room
+-------------------------------------------
+
+* A core reset keeps the tree table, so the ``resets`` case sets the registers again after it
+  but does not reload the table.
+* A camera whose own domain is reset, or that waits for its clock monitor after a core reset,
+  drives its video low (interface guide, "Reset behaviour"). The sync comparison skips that
+  camera until its next frame, and until 1.2 ms and one frame after a core reset. It skips a
+  lost camera from the cut until 3 ms after its clock returns.
+* A frame that the design cannot detect fully in a case (cut, reset, or with the power-up table)
+  has no expected status, and its list is compared only if it is good.
+* The pyramid of a frame is compared 20 us after its close (or its list, when the close is not
+  observable). Two frames pass before its buffer is written again.
+
+Results
+-------
+
+The committed ``pdet_top`` holds the clocks, resets and pads, with the units tied off. On it
+``make tb-short`` builds, ``harness`` passes and every other case fails with the host port not
+answering (``host port: the identity register never read PDET over SPI within 2000.000 us``) and
+no output frame seen. Each comparison was seen to fail on a corrupted input in the ``harness``
+case. The cases are run again as the units are integrated.

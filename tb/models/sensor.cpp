@@ -1,0 +1,144 @@
+// Camera sensor model
+#include "sensor.h"
+
+#include <algorithm>
+
+namespace tb {
+
+SensorTiming SensorTiming::product() { return SensorTiming{}; }
+
+// Keep the product's sync widths and porches in proportion to the line and frame totals
+SensorTiming SensorTiming::scaled(int width, int height, int line_total, int frame_lines) {
+    SensorTiming t;
+    t.width = width;
+    t.height = height;
+    t.line_total = line_total;
+    t.frame_lines = frame_lines;
+    t.hsync_width = std::max(4, 40 * line_total / 3300);
+    t.h_active = t.hsync_width + std::max(4, 220 * line_total / 3300);
+    t.vsync_lines = 5;
+    t.v_active = 25;
+    return t;
+}
+
+std::string SensorTiming::check() const {
+    if (h_active + width + 4 > line_total)
+        return "line of " + std::to_string(line_total) + " clocks cannot hold " + std::to_string(width) +
+               " pixels after " + std::to_string(h_active) + " clocks of sync and porch";
+    if (v_active + height + 1 > frame_lines)
+        return "frame of " + std::to_string(frame_lines) + " lines cannot hold " + std::to_string(height) +
+               " active lines after " + std::to_string(v_active);
+    if (vsync_lines < 1 || hsync_width < 1 || vsync_lines >= v_active || hsync_width >= h_active)
+        return "sync pulses must end before the active region";
+    return "";
+}
+
+const char* fault_name(SensorFault fault) {
+    switch (fault) {
+    case SensorFault::kNone: return "none";
+    case SensorFault::kShortLine: return "short line";
+    case SensorFault::kLongLine: return "long line";
+    case SensorFault::kMissingHsync: return "missing HSYNC";
+    case SensorFault::kMissingVsync: return "missing VSYNC";
+    case SensorFault::kShortFrame: return "short frame";
+    }
+    return "?";
+}
+
+void Sensor::configure(int camera, const SensorTiming& timing, const std::vector<pdet::Frame>* frames) {
+    camera_ = camera;
+    timing_ = timing;
+    frames_ = frames;
+}
+
+const FaultPlan* Sensor::fault_for(int ordinal, int line) const {
+    for (const FaultPlan& f : faults_) {
+        if (f.ordinal != ordinal)
+            continue;
+        bool whole_frame = f.kind == SensorFault::kMissingVsync || f.kind == SensorFault::kShortFrame;
+        if (whole_frame || f.line == line)
+            return &f;
+    }
+    return nullptr;
+}
+
+void Sensor::begin_frame() {
+    in_frame_ = true;
+    ordinal_++;
+    source_ = queue_[next_++];
+    line_ = 0;
+    column_ = 0;
+    frame_lines_ = timing_.frame_lines;
+    active_lines_ = timing_.height;
+    const FaultPlan* f = fault_for(ordinal_, -1);
+    if (f && f->kind == SensorFault::kShortFrame)
+        active_lines_ = timing_.height - f->amount;
+}
+
+void Sensor::tick(uint64_t t_ps) {
+    if (held_) {
+        in_frame_ = false;
+        pins_ = SensorPins{};
+        de_last_ = false;
+        return;
+    }
+    if (!in_frame_) {
+        if (next_ >= queue_.size()) {
+            pins_ = SensorPins{};
+            de_last_ = false;
+            return;
+        }
+        begin_frame();
+    }
+
+    // Outputs for this clock
+    int active_line = line_ - timing_.v_active;
+    bool active = active_line >= 0 && active_line < active_lines_;
+    const FaultPlan* frame_fault = fault_for(ordinal_, -1);
+    const FaultPlan* line_fault = active ? fault_for(ordinal_, active_line) : nullptr;
+
+    bool vsync = line_ < timing_.vsync_lines;
+    if (frame_fault && frame_fault->kind == SensorFault::kMissingVsync)
+        vsync = false;
+
+    bool hsync = column_ < timing_.hsync_width;
+    if (line_fault && line_fault->kind == SensorFault::kMissingHsync)
+        hsync = false;
+
+    int width = timing_.width;
+    if (line_fault && line_fault->kind == SensorFault::kShortLine)
+        width -= line_fault->amount;
+    if (line_fault && line_fault->kind == SensorFault::kLongLine)
+        width += line_fault->amount;
+
+    int x = column_ - timing_.h_active;
+    bool de = active && x >= 0 && x < width;
+
+    SensorPins next;
+    next.vsync = vsync;
+    next.hsync = hsync;
+    next.de = de;
+    if (de) {
+        const pdet::Frame& frame = (*frames_)[static_cast<size_t>(source_)];
+        int column = std::min(x, timing_.width - 1);
+        size_t index = static_cast<size_t>(active_line) * static_cast<size_t>(frame.width) + static_cast<size_t>(column);
+        next.data = static_cast<uint16_t>((frame.y[index] << 8) | frame.c[index]);
+    }
+
+    // Report the frame start and the end of its last line
+    if (line_ == timing_.vsync_lines && column_ == 0 && events_.frame_start)
+        events_.frame_start(ordinal_, source_, t_ps);
+    if (de_last_ && !de && active_line == active_lines_ - 1 && events_.last_line_done)
+        events_.last_line_done(ordinal_, source_, t_ps);
+    de_last_ = de;
+    pins_ = next;
+
+    // Step the position
+    if (++column_ == timing_.line_total) {
+        column_ = 0;
+        if (++line_ == frame_lines_)
+            in_frame_ = false;
+    }
+}
+
+}  // namespace tb

@@ -1,0 +1,22 @@
+// Top-level test cases
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "bench.h"
+
+namespace tb {
+
+struct CaseInfo {
+    std::string name;
+    bool short_case;      // runs in CI at 320x256
+    int frames;           // frames a camera that must be detected
+    double limit_ms;      // simulated time limit
+    bool (*run)(Bench&);
+    bool simulates = true;
+};
+
+const std::vector<CaseInfo>& case_list();
+
+}  // namespace tb
