@@ -20,6 +20,9 @@ export BUILD
 -include rtl/host/host.mk
 -include rtl/video/video.mk
 -include tb/top/top.mk
+-include rtl/bands/bands.mk
+-include flow/checks.mk
+-include flow/release.mk
 
 # Check that the generated tables match their generator
 tables-check:
@@ -32,7 +35,12 @@ tables-check:
 model-lib:
 	$(MAKE) -C model lib
 
-unit-tests: sdram-test channels-test pyramid-test frames-test engines-test candidates-test \
-	capture-test host-test video-test
+unit-tests: sdram-test channels-test pyramid-test bands-test frames-test engines-test \
+	candidates-test capture-test host-test video-test
 
-test: tables-check model-lib model-test pincheck lint unit-tests tb-short synth pack mutants
+lint: lint-top
+
+mutants:
+	python3 tools/mutants.py run
+
+test: tables-check model-lib model-test pins-test pincheck lint unit-tests tb-short synth pack mutants

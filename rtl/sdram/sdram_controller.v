@@ -638,9 +638,6 @@ module sdram_controller #(
     wire [4:0] inflight_more = read_inflight + 5'd1;
     wire [4:0] inflight_more2 = read_inflight + 5'd2;
 
-    always @(posedge clk)
-        link_rst_seen <= link_rst;
-
     always @(posedge clk) begin
         if (rst) begin
             read_inflight <= 5'd0;

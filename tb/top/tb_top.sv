@@ -322,18 +322,18 @@ module tb_top (
         if (`TAP_LIST0.list_wr_valid)
             tb_list_box(0, int'(`TAP_LIST0.list_wr_index), `TAP_LIST0.list_wr_box);
         if (`TAP_LIST0.list_publish)
-            tb_list_publish(0, int'(`TAP_LIST0.list_frame), int'(`TAP_LIST0.list_status),
-                            int'(`TAP_LIST0.list_overflow), int'(`TAP_LIST0.list_box_limit),
-                            int'(`TAP_LIST0.list_candidates), int'(`TAP_LIST0.list_boxes));
+            tb_list_publish(0, int'(`TAP_LIST0.list_pub_frame), int'(`TAP_LIST0.list_pub_status),
+                            int'(`TAP_LIST0.list_pub_overflow), int'(`TAP_LIST0.list_pub_box_limit),
+                            int'(`TAP_LIST0.list_pub_candidates), int'(`TAP_LIST0.list_pub_boxes));
     end
 
     always @(posedge `TAP_LIST1.clk) begin
         if (`TAP_LIST1.list_wr_valid)
             tb_list_box(1, int'(`TAP_LIST1.list_wr_index), `TAP_LIST1.list_wr_box);
         if (`TAP_LIST1.list_publish)
-            tb_list_publish(1, int'(`TAP_LIST1.list_frame), int'(`TAP_LIST1.list_status),
-                            int'(`TAP_LIST1.list_overflow), int'(`TAP_LIST1.list_box_limit),
-                            int'(`TAP_LIST1.list_candidates), int'(`TAP_LIST1.list_boxes));
+            tb_list_publish(1, int'(`TAP_LIST1.list_pub_frame), int'(`TAP_LIST1.list_pub_status),
+                            int'(`TAP_LIST1.list_pub_overflow), int'(`TAP_LIST1.list_pub_box_limit),
+                            int'(`TAP_LIST1.list_pub_candidates), int'(`TAP_LIST1.list_pub_boxes));
     end
 `endif
 
