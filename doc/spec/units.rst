@@ -163,3 +163,4 @@ status is set.
 .. include:: scenes.rst
 .. include:: model.rst
 .. include:: verification.rst
+.. include:: timing.rst

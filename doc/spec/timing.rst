@@ -1,0 +1,450 @@
+Clock crossings and interface timing
+====================================
+
+nextpnr times each clock on its own and never sees a pin, so the project carries two kinds of
+timing itself. Every path between two clocks is found in the synthesized netlist, checked against
+a committed list of intended crossings and bounded in the routed delays. Every external interface
+has a budget built from the I/O cell figures of the Trellis timing database (speed grade 8) and
+from device and board figures that are assumed until the parts and the board are fixed. Assumed
+figures are marked "(assumed)" wherever they appear.
+
+Clocks
+------
+
+=====================  ==========  =======  ==================================================
+Domain                 Frequency   Period   Relation
+=====================  ==========  =======  ==================================================
+core                   90 MHz      11.11    ``clk_core`` from PLL A, unrelated to the others
+sdram                  125 MHz     8.00     ``clk_sdram``, PLL B ``CLKOP``
+capture                125 MHz     8.00     ``clk_capture``, PLL B ``CLKOS``, 5.6 ns after
+                                            ``clk_sdram``
+cam0, cam1             75 MHz      13.33    ``CAMn_PCLK``, 74.25 MHz nominal
+async                  none        none     pins without a clock and PLL lock outputs
+=====================  ==========  =======  ==================================================
+
+``clk_sdram`` and ``clk_capture`` come from one PLL, so a transfer between them is timed against
+the phase offset. The tree skew between them is 0.3 ns (assumed), which leaves 5.3 ns from a
+``clk_sdram`` edge to the next ``clk_capture`` edge and 2.1 ns back. All other pairs are
+unrelated.
+
+Crossing methods
+----------------
+
+``tools/cdc/crossings.py`` reads the yosys JSON after ``synth_ecp5`` and marks every flop, block
+RAM port and distributed RAM write port whose data, enable or reset input depends on a flop,
+RAM or pin of another domain. It traces through LUTs, carry chains, wide multiplexers and
+distributed RAM read ports. A block RAM written on one clock and read on another is a crossing
+of its own. Each crossing gets one of the methods below, and any other structure is unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Structure in the netlist
+     - Routed bound
+   * - two-flop
+     - the first flop takes one bit from one other domain, has no enable and feeds only a
+       second flop of its own domain
+     - faster period
+   * - Gray FIFO
+     - a synchronizer of several bits whose source register passes the Gray test, or data and
+       memory whose load is controlled by such a synchronizer
+     - faster period
+   * - handshake
+     - data whose load is controlled by a one-bit synchronizer from the same source domain
+     - faster period
+   * - quasi-static
+     - a synchronizer of several bits that can change together, so the receiver samples it at a
+       safe time or waits for two equal samples
+     - destination period
+   * - phase
+     - a transfer between ``clk_sdram`` and ``clk_capture`` with no synchronizer
+     - offset less 0.3 ns skew
+
+The Gray test simulates the source register and the flops that feed it directly for 256 random
+lanes at once, with reset nets held inactive. It passes when no cycle changes two bits and every
+bit changes at least once. A load counts as controlled when a synchronizer from the source domain
+lies within five flops behind the enable or data path, reset nets left out.
+
+The bound of a two-flop synchronizer, a Gray pointer or a handshake is one period of the faster
+clock, so a pointer or request is never older than a cycle when it is sampled. A quasi-static
+bus gets one destination period, because two equal samples of a bus whose bits arrive a period
+apart could hold a mix of two values. Crossings from pins and PLL lock have no bound, as their
+timing is that of the external interface. The routed figure is the clock-to-output of the source,
+the routing and logic delays and the setup of the first destination flop, all taken from the SDF
+that nextpnr writes for the routed design. The SDF has no arc from the write clock of a
+distributed RAM to its read data, so ``tools/cdc/routed.py`` takes 0.717 ns from the ``SDPRAME``
+cell of the Trellis database. A block RAM crossing has no routed path.
+
+Running the checks
+------------------
+
+========================  ===========================================================================
+Command                   What it does
+========================  ===========================================================================
+``make cdc``              synthesizes each unit with crossings alone and checks it, then checks
+                          ``pdet_top`` from ``make synth`` (about 20 s)
+``make cdc-routed``       routes each unit out of context at its product clocks and ``pdet_top`` with
+                          the frozen LPF on the committed seed, keeps the routed JSON and SDF, and
+                          checks every crossing against its bound (about 2 minutes)
+``make cdc-selftest``     plants faults and requires each check to catch them
+========================  ===========================================================================
+
+The targets are in ``flow/checks.mk`` and write under ``build/cdc/``. The inventory fails on an
+unknown crossing, on a crossing missing from ``tools/cdc/crossings.txt``, on a listed crossing
+that has gone, on a method that differs from the list and on a listed file that does not hold
+the crossing. The routed check fails when a crossing exceeds its bound, when a listed
+destination or source is not in the routed design or when a delay is missing from the SDF.
+
+``tools/cdc/crossings.txt`` has one section per design, made of the lines below.
+
+=================================================  ================================================
+Line                                               Meaning
+=================================================  ================================================
+``design NAME``                                    starts the section of one synthesized top module
+``clock DOMAIN MHZ NET...``                        product frequency of a domain and the nets or
+                                                   ports that carry its clock
+``port DOMAIN PATTERN...``                         domain of the input ports that match, ``async``
+                                                   for pins without a clock
+``related FROM TO OFFSET SKEW``                    a FROM edge is followed by a TO edge OFFSET ns
+                                                   later, with SKEW ns between the two trees
+``crossing FROM TO METHOD SOURCES DEST FILE``      one intended crossing
+``instance PREFIX DESIGN UNIT=TOP...``             the crossings of DESIGN under PREFIX, with its
+                                                   domains renamed
+=================================================  ================================================
+
+A crossing line names the source registers (comma separated), the destination register and the
+file that implements the crossing, for example::
+
+    crossing pixel core gray fifo.wr_gray fifo.sync_wr_gray.chain rtl/common/async_fifo.v
+
+Registers are named by their hierarchical path in the flattened netlist, and the method is one
+of ``sync``, ``gray``, ``handshake``, ``quasi-static`` and ``phase``. When you place a unit in
+``pdet_top``, add an ``instance`` line to the ``pdet_top`` section, for example
+``instance cam0_capture capture_port pixel=cam0 core=core``, and the unit's lines are expected
+under that prefix. Lines whose sources are ports of the unit are not carried over, so you must
+add a ``pdet_top`` line that names the register that drives the port. A crossing that synthesis
+removes in the top level, for example behind an output that nothing reads, is then reported as
+gone, and the section needs its own lines instead. ``python3 tools/cdc/crossings.py NETLIST
+--design pdet_top --print-lines`` prints a line for every crossing it finds, which you can check
+and copy into the list.
+
+``make cdc-selftest`` ran these cases, and each check failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Reported
+   * - clock monitor samples the pixel toggle without its synchronizer (copy of
+       ``capture_port``)
+     - ``unknown crossing pixel -> core: monitor.toggle -> monitor.toggle_last``, and unlisted
+   * - FIFO pointers left binary (copy of ``async_fifo`` in ``capture_port``)
+     - both pointer synchronizers ``listed as gray, found quasi-static``, the FIFO memory
+       unknown
+   * - list without the clock monitor line and with one invented line
+     - the ``monitor.toggle`` crossing unlisted, the invented line ``was not found``
+   * - one Gray pointer net raised to 20 ns in a copy of the SDF
+     - ``routed 20.395 ns exceeds the 11.111 ns bound``
+   * - synchronizer cells renamed in a copy of the routed JSON
+     - ``cannot be found in the routed design``
+
+Crossing table
+--------------
+
+The figures come from one ``make cdc-routed`` run. Each unit was synthesized alone with
+``synth_ecp5 -nowidelut`` and placed and routed out of context at its product clocks
+(static placer, seed 1, one thread). ``pdet_top`` is the shell from ``make synth`` with the units
+still tied off, routed with the frozen LPF on seed 1. Delays and bounds are in ns. "in RAM"
+marks a block RAM crossing, and "at top" a source that is a port of the unit, whose figure comes
+with the integrated top level. ``python3 tools/cdc/table.py`` prints the table from the
+``delays.json`` files of the run.
+
+============  =======  =======  ===========================================  ================================  ============  =====  ======
+Run           From     To       Source                                       Destination                       Method        Bound  Routed
+============  =======  =======  ===========================================  ================================  ============  =====  ======
+capture_port  core     pixel    bridge.a_state                               bridge.sync_into_b.chain          two-flop      11.11  1.25
+capture_port  core     pixel    bridge.sync_into_a.chain                     bridge.sync_into_b.chain          two-flop      11.11  0.97
+capture_port  core     pixel    fifo.rd_gray                                 fifo.sync_rd_gray.chain           Gray FIFO     11.11  1.19
+capture_port  pixel    core     bridge.b_state                               bridge.sync_into_a.chain          two-flop      11.11  1.24
+capture_port  pixel    core     bridge.sync_into_b.chain                     bridge.sync_into_a.chain          two-flop      11.11  0.97
+capture_port  pixel    core     fifo.memory                                  fifo.memory                       Gray FIFO     11.11  in RAM
+capture_port  pixel    core     fifo.wr_gray                                 fifo.sync_wr_gray.chain           Gray FIFO     11.11  1.15
+capture_port  pixel    core     monitor.toggle                               monitor.sync_toggle.chain         two-flop      11.11  0.91
+capture_port  pixel    core     capture.fault_cause                          sync_fault.chain                  quasi-static  11.11  1.02
+overlay_unit  core     pixel    list.list_info                               overlay.frame_draw                handshake     11.11  6.48
+overlay_unit  core     pixel    list.list_info                               overlay.list_count                handshake     11.11  1.38
+overlay_unit  core     pixel    list.list_info                               overlay.list_slot                 handshake     11.11  1.16
+overlay_unit  core     pixel    list.list_info                               overlay.report_latest             handshake     11.11  5.92
+overlay_unit  core     pixel    list.list_ack                                overlay.sync_in.chain             two-flop      11.11  0.99
+overlay_unit  core     pixel    list.report_ack                              overlay.sync_in.chain             two-flop      11.11  1.28
+overlay_unit  core     pixel    port:overlay_color                           overlay.sync_in.chain             quasi-static  13.33  at top
+overlay_unit  core     pixel    port:overlay_enable                          overlay.sync_in.chain             two-flop      11.11  at top
+overlay_unit  core     pixel    ram.memory                                   ram.memory                        handshake     11.11  in RAM
+overlay_unit  pixel    core     overlay.report_info                          list.drawn_list_frame             handshake     11.11  1.13
+overlay_unit  pixel    core     overlay.report_info                          list.drawn_output_frame           handshake     11.11  0.96
+overlay_unit  pixel    core     overlay.report_info                          list.drawn_valid                  handshake     11.11  0.94
+overlay_unit  pixel    core     overlay.late_toggle                          list.sync_in.chain                two-flop      11.11  0.76
+overlay_unit  pixel    core     overlay.list_req                             list.sync_in.chain                two-flop      11.11  0.78
+overlay_unit  pixel    core     overlay.report_req                           list.sync_in.chain                two-flop      11.11  0.94
+sdram_pair    capture  sdram    capture.bridge.b_state                       capture.bridge.sync_into_a.chain  two-flop      8.00   1.24
+sdram_pair    capture  sdram    capture.bridge.sync_into_b.chain             capture.bridge.sync_into_a.chain  two-flop      8.00   0.91
+sdram_pair    capture  sdram    capture.fifo.memory                          capture.fifo.rd_data              Gray FIFO     8.00   0.83
+sdram_pair    capture  sdram    capture.fifo.wr_gray                         capture.fifo.sync_wr_gray.chain   Gray FIFO     8.00   1.13
+sdram_pair    core     sdram    cmd_fifo.memory                              cmd_fifo.rd_data                  Gray FIFO     8.00   0.83
+sdram_pair    core     sdram    cmd_fifo.wr_gray                             cmd_fifo.sync_wr_gray.chain       Gray FIFO     8.00   0.94
+sdram_pair    core     sdram    link_bridge.a_state                          link_bridge.sync_into_b.chain     two-flop      8.00   1.25
+sdram_pair    core     sdram    link_bridge.sync_into_a.chain                link_bridge.sync_into_b.chain     two-flop      8.00   0.92
+sdram_pair    core     sdram    rdata_fifo.rd_gray                           rdata_fifo.sync_rd_gray.chain     Gray FIFO     8.00   1.23
+sdram_pair    core     sdram    wdata_fifo.memory                            wdata_fifo.memory                 Gray FIFO     8.00   in RAM
+sdram_pair    core     sdram    wdata_fifo.wr_gray                           wdata_fifo.sync_wr_gray.chain     Gray FIFO     8.00   1.15
+sdram_pair    sdram    capture  capture.bridge.a_state                       capture.bridge.sync_into_b.chain  two-flop      8.00   1.24
+sdram_pair    sdram    capture  capture.bridge.sync_into_a.chain             capture.bridge.sync_into_b.chain  two-flop      8.00   0.91
+sdram_pair    sdram    capture  capture.fifo.rd_gray                         capture.fifo.sync_rd_gray.chain   Gray FIFO     8.00   0.94
+sdram_pair    sdram    capture  controller.capture_strobe                    capture.strobe_sample             phase         5.30   0.78
+sdram_pair    sdram    core     cmd_fifo.rd_gray                             cmd_fifo.sync_rd_gray.chain       Gray FIFO     8.00   1.02
+sdram_pair    sdram    core     link_bridge.b_state                          link_bridge.sync_into_a.chain     two-flop      8.00   1.23
+sdram_pair    sdram    core     link_bridge.sync_into_b.chain                link_bridge.sync_into_a.chain     two-flop      8.00   0.95
+sdram_pair    sdram    core     rdata_fifo.memory                            rdata_fifo.memory                 Gray FIFO     8.00   in RAM
+sdram_pair    sdram    core     rdata_fifo.wr_gray                           rdata_fifo.sync_wr_gray.chain     Gray FIFO     8.00   0.96
+sdram_pair    sdram    core     controller.init_done                         sync_ready.chain                  two-flop      8.00   0.78
+sdram_pair    sdram    core     wdata_fifo.rd_gray                           wdata_fifo.sync_rd_gray.chain     Gray FIFO     8.00   1.12
+host          async    core     port:locked_sdram                            regs.sync_lock.chain              two-flop      none   at top
+host          async    core     port:spi_cs_n                                spi.sync_pins.chain               two-flop      none   at top
+host          async    core     port:spi_mosi                                spi.sync_pins.chain               two-flop      none   at top
+host          async    core     port:spi_sclk                                spi.sync_pins.chain               two-flop      none   at top
+pdet_top      async    cam0     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_cam0.stage            two-flop      none   7.72
+pdet_top      async    cam1     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_cam1.stage            two-flop      none   6.44
+pdet_top      async    core     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_core.stage            two-flop      none   5.75
+pdet_top      async    sdram    pll:clocks.pll_sdram.LOCK,port:HOST_RESET_N  clocks.sync_sdram.stage           two-flop      none   4.55
+pdet_top      sdram    capture  clocks.sync_sdram.stage                      sdram.dq_in                       phase         5.30   2.82
+pdet_top      sdram    capture  clocks.sync_sdram.stage                      sdram.dq_out_q                    phase         5.30   2.82
+pdet_top      sdram    capture  clocks.sync_sdram.stage                      sdram.dq_release_q                phase         5.30   2.82
+============  =======  =======  ===========================================  ================================  ============  =====  ======
+
+The requests of every ``reset_bridge`` reach their synchronizer through one LUT that decodes
+``a_state == ASK`` (and ``b_state``), and the check reports them as a source through logic. The
+decode cannot glitch high, because every transition of the two state bits that ends in ``ASK``
+or leaves it passes only through codes that decode low. The reset synchronizers take their
+asynchronous set through the OR of lock, reset pin and request. A glitch there can only assert
+a reset early or hold it, because the release needs two clock edges with the set low.
+
+The table does not yet hold the crossings between units, which appear only when ``pdet_top``
+holds the units. The port-driven rows get their routed figures at the same time, and so do the
+``clk_sdram`` to ``clk_capture`` write data and enable paths, which the shell ties off. The
+check cannot tell which data a synchronizer protects, so every handshake and FIFO line of the
+list stands for a protocol that the unit's own document describes.
+
+I/O cell figures
+----------------
+
+The figures below are the minimum and maximum values in ``ECP5/timing/speed_8/cells.json`` of
+the Trellis database. The database has one figure per I/O
+type, so drive strength and slew rate are not reflected. nextpnr has no delay for the global
+clock trees, and neither has the database, so clock insertion is either cancelled between two
+leaves of one tree or left as a variable.
+
+=====================================  ==============  ======================================
+Figure                                 Value (ns)      Database cell and arc
+=====================================  ==============  ======================================
+LVCMOS18 input buffer                  1.145 to 1.237  ``PIO:IOTYPE=LVCMOS18`` PAD to PADDI
+LVCMOS33 input buffer                  0.921 to 0.970  ``PIO:IOTYPE=LVCMOS33`` PAD to PADDI
+LVCMOS33 output buffer                 1.819 to 2.193  ``PIO:IOTYPE=LVCMOS33`` PADDO to PAD
+LVCMOS33 output enable                 2.113 to 2.542  ``PIO:IOTYPE=LVCMOS33`` PADDT to PAD
+input register setup and hold          0.317, 0.258    ``IOLOGIC:MODE=IREG`` DI
+output register clock to output        1.018           ``IOLOGIC:MODE=OREG`` CLK to IOLDO
+tristate register clock to output      0.763           ``IOLOGIC:MODE=TSREG`` CLK to IOLTO
+``ODDRX1F`` clock to output            0.739 to 0.743  ``IOLOGIC:MODE=ODDRX1F`` CLK to IOLDO
+=====================================  ==============  ======================================
+
+The budgets below use the following assumed figures as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (assumed)
+     - Value
+   * - pixel clock duty cycle
+     - 45 to 55%
+   * - sensor data change after the falling PCLK edge
+     - 0.5 to 5.0 ns
+   * - skew between PCLK and data on the sensor board
+     - 0.5 ns
+   * - video receiver setup and hold
+     - 1.5 and 1.0 ns
+   * - skew between video clock and data on the board
+     - 0.5 ns
+   * - skew between two leaves of one clock tree
+     - 0.1 ns
+   * - skew between the ``clk_sdram`` and ``clk_capture`` trees
+     - 0.3 ns
+   * - SDRAM trace delay each way
+     - 0.5 ns
+   * - skew between two SDRAM traces
+     - 0.2 ns
+   * - SDRAM tAC, tOH, tIS and tIH
+     - 5.4, 2.7, 1.5 and 0.8 ns
+   * - SPI routing from pin to synchronizer, and from the MISO register to its pin
+     - 3.0 ns each
+   * - ``SPI_MISO`` slow slew at 4 mA, beyond the database figure
+     - 2.0 ns
+   * - SPI board delay, also taken as the skew between two SPI traces
+     - 1.0 ns
+   * - SPI host setup
+     - 10.0 ns
+
+Sensor input
+------------
+
+The sensor launches data on the falling edge of PCLK (assumed), and the input register samples
+it on the rising edge after the global clock tree. At 75 MHz with a 45% duty cycle the low and
+high times are 6.00 ns each at least.
+
+====================================================  ===========  ===========
+Term                                                  Setup        Hold
+====================================================  ===========  ===========
+PCLK low time before, high time after the edge        6.00         6.00
+sensor data change (assumed)                          -5.00        +0.50
+board skew (assumed)                                  -0.50        -0.50
+margin at the FPGA pins                               0.50         6.00
+mismatch of two LVCMOS18 input buffers                -0.09        -0.09
+input register setup and hold                         -0.32        -0.26
+clock insertion after the PCLK input buffer           +Tins        -Tins
+margin                                                0.09 + Tins  5.65 - Tins
+====================================================  ===========  ===========
+
+The sensor bus is therefore sampled correctly for any clock insertion Tins from 0 to 5.65 ns.
+Tins is the path from the PCLK input buffer through the primary clock input and the global tree
+to the input register, which neither nextpnr nor the database gives. It has to be measured on
+the board before you rely on this margin.
+
+Video output
+------------
+
+Each video output register launches on the rising edge of ``CAMn_PCLK``, and ``VIDn_PCLK`` from
+an ``ODDRX1F`` rises at the falling edge, so the receiver samples in the middle of the bit. Both
+registers sit on the same clock tree in the same bank, and their LVCMOS33 buffers cancel.
+
+====================================================  ========  ========
+Term                                                  Setup     Hold
+====================================================  ========  ========
+PCLK high time before, low time after the video edge  6.00      6.00
+``ODDRX1F`` against output register                   -0.28     +0.28
+leaf skew (assumed)                                   -0.10     -0.10
+board skew (assumed)                                  -0.50     -0.50
+receiver setup and hold (assumed)                     -1.50     -1.00
+margin                                                3.62      4.68
+====================================================  ========  ========
+
+SDRAM command
+-------------
+
+Commands, addresses and masks leave output registers on ``clk_sdram``, and each ``SDRAM_CLK``
+leaves an ``ODDRX1F`` on the same clock, inverted, so the device samples half a period (4.0 ns)
+after the command changes. Clock and command use the same bank and buffer type.
+
+====================================================  ========  ========
+Term                                                  Setup     Hold
+====================================================  ========  ========
+half period                                           4.00      4.00
+``ODDRX1F`` against output register                   -0.28     +0.28
+leaf skew (assumed)                                   -0.10     -0.10
+trace skew (assumed)                                  -0.20     -0.20
+device tIS and tIH (assumed)                          -1.50     -0.80
+margin                                                1.92      3.18
+====================================================  ========  ========
+
+SDRAM write data
+----------------
+
+Write data and the DQ output enable leave registers on ``clk_capture``, 5.6 ns after the
+``clk_sdram`` edge, and the device samples them with the command at the device clock edge 12.0 ns
+after that ``clk_sdram`` edge, delayed by the ``ODDRX1F``. The data change again at the next
+``clk_capture`` edge, 13.6 ns after it.
+
+====================================================  ========  ========
+Term                                                  Setup     Hold
+====================================================  ========  ========
+device edge less launch edge, next launch less edge   6.40      1.60
+``ODDRX1F`` against output register                   -0.28     +0.28
+tree skew (assumed)                                   -0.30     -0.30
+trace skew (assumed)                                  -0.20     -0.20
+device tIS and tIH (assumed)                          -1.50     -0.80
+margin                                                4.12      0.58
+====================================================  ========  ========
+
+The output enable path (0.763 ns register and 2.113 to 2.542 ns enable) turns the driver on at
+most 3.31 ns after the ``clk_capture`` edge, 0.1 ns after the data, which the setup margin
+covers.
+
+SDRAM read capture
+------------------
+
+The device drives read data tAC after its clock edge and holds it tOH after the next one. Its
+clock edge comes 4.0 ns after the internal ``clk_sdram`` edge, plus the ``ODDRX1F``, the LVCMOS33
+output buffer and the trace, which is 7.06 to 7.44 ns. The data then pass the trace and the
+LVCMOS33 input buffer to the DQ input register.
+
+====================================================  ==============
+Term                                                  Value (ns)
+====================================================  ==============
+device clock edge after the internal edge             7.06 to 7.44
+data valid at the input register from                 14.31
+data valid at the input register until                19.18
+``clk_capture`` sampling edge                         13.60
+setup margin (tree skew, register setup)              -1.32
+hold margin (tree skew, register hold)                5.02
+====================================================  ==============
+
+The read capture is not met. The 5.6 ns phase in ``doc/spec/clocks.rst`` assumes that the device
+clock edge falls exactly half a period after the internal edge, and the 3.06 to 3.44 ns of
+``ODDRX1F``, output buffer and trace move the whole window later. The window at the register is
+4.87 ns wide and its centre lies 16.77 ns after the internal edge. A ``CLKOS`` phase of 0.8 ns,
+sampling on the ``clk_capture`` edge 16.8 ns after the internal edge and so one cycle later than
+now, would leave 1.88 ns of setup and 1.82 ns of hold. Launched on the ``clk_capture`` edge
+after the command's ``clk_sdram`` edge, the write data would then have 0.92 ns of setup and 3.78
+ns of hold. The same phase leaves only 0.5 ns for the ``clk_sdram`` to ``clk_capture`` transfers
+(strobe, reset, write data), which would then have to be timed to the following ``clk_capture``
+edge, 8.5 ns after launch. The SDRAM controller and the clock plan own that change.
+
+SPI
+---
+
+The three SPI inputs pass one two-flop synchronizer in the core clock, so the port needs no
+timing relation between SCLK and the core. MOSI is taken from the same core sample as the first
+high sample of SCLK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Needed
+     - Interface
+   * - MOSI setup before SCLK rise (path and board skew)
+     - 4.05 ns
+     - 5 ns
+   * - MOSI hold after SCLK rise (one core period, skew and synchronizer hold)
+     - 15.39 ns
+     - 25 ns
+   * - SCLK high and low time (one core period, skew and synchronizer hold)
+     - 14.39 ns
+     - 83 ns
+
+MISO must settle within half an SCLK period, 83.33 ns at 6 MHz, after the falling edge. It is a
+core register updated two to four core cycles after the edge reaches the synchronizer.
+
+====================================================  ==========
+Term                                                  Value (ns)
+====================================================  ==========
+SCLK input buffer and routing to the synchronizer     3.97
+synchronizer and update, four core cycles             44.44
+MISO register clock to output                         0.40
+routing, output buffer and slow slew                  7.19
+board and host setup (assumed)                        11.00
+total                                                 67.00
+margin at 6 MHz                                       16.33
+====================================================  ==========
+
+The routing figures of this interface are assumed until the host unit is in the routed
+``pdet_top``. The ``make cdc-routed`` run of the full image will then give the pin to
+synchronizer delays, and they should replace the 3.0 ns above.
