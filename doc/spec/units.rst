@@ -8,8 +8,9 @@ Top level, clocks, resets  ``rtl/top/``                           ``spec/clocks.
 Capture, clock monitor     ``rtl/capture/``                       ``spec/capture.rst``
 Channel pipelines          ``rtl/channels/``                      ``spec/channels.rst``
 Resamplers, writer         ``rtl/pyramid/``                       ``spec/pyramid.rst``
-Frame control, scheduler,  ``rtl/frames/``                        ``spec/frames.rst``
-band reader, ring
+Frame control, scheduler,  ``rtl/sched/``                         ``spec/sched.rst``
+ring admission
+Band reader                ``rtl/bands/``                         ``spec/bands.rst``
 Engines, crossbar, cache,  ``rtl/engines/``                       ``spec/engines.rst``
 tree tables
 Candidate units            ``rtl/candidates/``                    ``spec/candidates.rst``
@@ -155,6 +156,8 @@ status is set.
 .. include:: capture.rst
 .. include:: channels.rst
 .. include:: pyramid.rst
+.. include:: sched.rst
+.. include:: bands.rst
 .. include:: frames.rst
 .. include:: engines.rst
 .. include:: candidates.rst
