@@ -39,7 +39,8 @@ the README's known issues until the cover has run.
      - major
      - Linear split between the two nearest bins in the model and the RTL (specification,
        "Magnitude and orientation").
-     - Model unit test with edges at 0, 15 and 30 degrees and hand-computed cell sums.
+     - Model unit tests ``orientation_split`` (exact half split at 15 degrees) and
+       ``r3_edge_cells`` (ramps at 0, 15.3 and 30.3 degrees with hand-computed cell bytes).
    * - R4
      - The overlay switched lists at the first active line, so row 0 of a frame came from the
        outgoing list while the mailbox named the new one.
