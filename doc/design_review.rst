@@ -97,8 +97,8 @@ the README's known issues until the cover has run.
      - major
      - The read-capture transfer is a listed crossing with a small FIFO, and its bound is
        derived from the phase offset with the assumed figures marked.
-     - SDRAM timing budget in ``doc/spec/sdram.rst`` and the routed-delay check of the release
-       run.
+     - SDRAM timing budget in ``doc/spec/timing.rst``, the capture-window sweep of the SDRAM
+       testbench, and the routed crossing check (``make cdc-routed``) of the release run.
    * - R11
      - The line buffers worked from the DP16KD shapes needed about 180 of 208 blocks against a
        budget of 144, and the octave scales had no cell-row storage.

@@ -89,7 +89,7 @@ def main():
 
     tight = os.path.join(workdir, "tight.txt")
     with open(tight, "w") as handle:
-        handle.write(targets.replace("clk_sdram>clk_capture   5.3 ns", "clk_sdram>clk_capture   0.5 ns"))
+        handle.write(targets.replace("clk_sdram>clk_capture   4.1 ns", "clk_sdram>clk_capture   0.5 ns"))
     cases.append(("crossing over its limit", [timing, report_path, "--log", log_path, "--targets", tight],
                   1, "clk_sdram>clk_capture"))
 

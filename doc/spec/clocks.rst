@@ -39,7 +39,7 @@ Clocks
      - ``rst_sdram``
      - SDRAM controller, command and address pads, forwarded ``SDRAM_CLK``
    * - ``clk_capture``
-     - 125 MHz, 5.6 ns after ``clk_sdram``
+     - 125 MHz, 0.4 ns after ``clk_sdram``
      - PLL B, ``CLKOS``
      - ``rst_sdram``
      - DQ pad registers, write side of the controller's capture FIFO
@@ -89,7 +89,7 @@ output frequency times ``CLKOP_DIV`` and must stay within 400 to 800 MHz.
      - 5, 2, 0
    * - ``CLKOS_DIV``, ``CLKOS_CPHASE``, ``CLKOS_FPHASE``
      - disabled
-     - 5, 5, 4
+     - 5, 2, 2
    * - VCO
      - 630 MHz
      - 625 MHz
@@ -98,10 +98,10 @@ output frequency times ``CLKOP_DIV`` and must stay within 400 to 800 MHz.
      - 125.000 MHz on ``CLKOP`` and ``CLKOS``
 
 The dividers agree with ``ecppll -i 25 -o 90`` and with
-``ecppll -i 25 -o 125 --clkout1 125 --phase1 252``. The ``CPHASE`` of an
+``ecppll -i 25 -o 125 --clkout1 125 --phase1 18``. The ``CPHASE`` of an
 output counts whole VCO cycles and ``FPHASE`` counts eighths of one, so
-``CLKOS`` trails ``CLKOP`` by (5 - 2) + 4/8 = 3.5 VCO cycles, which is 5.6 ns
-or 252 degrees at 1.6 ns a cycle.
+``CLKOS`` trails ``CLKOP`` by (2 - 2) + 2/8 = 0.25 VCO cycles, which is
+0.4 ns or 18 degrees at 1.6 ns a cycle.
 
 PLL B sits in the upper right corner, next to the ``REF_CLK`` pin, and takes
 the reference through the dedicated input path. PLL A is placed in the lower
@@ -109,35 +109,25 @@ right corner and receives ``REF_CLK`` over general routing, because one pin
 can serve only one PLL directly. Both sites are fixed with a ``BEL``
 attribute.
 
-Read capture phase
-------------------
+Capture phase
+-------------
 
 The SDRAM clock leaves through an ``ODDRX1F`` that drives the inverse of
-``clk_sdram``, so each device sees its rising edge half a period after the
-internal edge and samples commands and write data in the middle of their bit.
-The read timing below uses assumed figures that must be replaced by those of
-the chosen device and board.
+``clk_sdram``. Its rising edge leaves the FPGA half a period after the
+internal edge, and the ``ODDRX1F``, the output buffer and the trace bring it
+to the devices 7.06 to 7.44 ns after that edge. A read word leaves the
+devices tAC after such a late edge and comes back through the trace and the
+input buffer, so it is valid at the DQ input registers from 14.31 to
+19.18 ns after the internal edge whose device edge it follows.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (assumed)
-     - Value
-   * - Internal edge to device clock edge
-     - 4.0 ns
-   * - Device access time from clock (tAC)
-     - 5.4 ns
-   * - Device output hold (tOH)
-     - 2.7 ns
-   * - Device pins back to the DQ register
-     - 1.5 ns
-
-Read data is then valid at the DQ registers from 4.0 + 5.4 + 1.5 = 10.9 ns
-to 4.0 + 8.0 + 2.7 + 1.5 = 16.2 ns after an internal edge. The middle of that
-window falls 13.55 ns after the edge, which is 5.55 ns after the next one.
-The PLL sets phase in steps of 0.2 ns, and the nearest step is 5.6 ns
-(252 degrees). That leaves 2.7 ns of setup margin and 2.6 ns of hold margin
-at the pins before the setup and hold of the I/O register.
+The output, tristate and input registers of a DQ pin share the clock of their
+I/O cell, so ``clk_capture`` times the read capture and the write data
+together. Its 0.4 ns phase samples read data on the edge 16.4 ns after the
+internal edge, with 1.48 ns of setup and 2.22 ns of hold, and launches write
+data 0.4 ns after the command's edge, with 1.23 ns of setup for the first
+word and 3.38 ns of hold at the devices. ``doc/spec/timing.rst`` derives
+these margins, compares the phases from 0.2 to 0.8 ns and marks every
+assumed figure.
 
 SDRAM pads
 ----------
@@ -145,9 +135,11 @@ SDRAM pads
 ``rtl/top/sdram_pads.v`` sits between the SDRAM pair controller and the pins.
 The controller drives it from its own ``clk_sdram`` registers with the port
 names of its pin side (``cke``, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``,
-``ba``, ``a``, ``dqm``, ``dq_out``, ``dq_oe``) and reads ``dq_in`` back. All
-three registers of a DQ pin (output, tristate and input) sit in its I/O
-cell, and an I/O cell has one clock, so they all run on ``clk_capture``.
+``ba``, ``a``, ``dqm``, ``dq_out``, ``dq_oe``) and reads ``dq_in`` back. The
+command registers run on ``clk_sdram``. All three registers of a DQ pin sit in
+its I/O cell on ``clk_capture``, and ``dq_out`` and ``dq_oe`` reach them
+through one flop each on the falling edge of ``clk_sdram``. The enable is
+inverted into the release of the tristate register after its flop.
 
 .. list-table::
    :header-rows: 1
@@ -158,30 +150,32 @@ cell, and an I/O cell has one clock, so they all run on ``clk_capture``.
    * - ``cke``, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``a``,
        ``dqm``
      - ``clk_sdram`` edge n + 1
-     - device clock edge n + 1, 4.0 ns later
+     - device clock edge of n + 1
    * - ``dq_out``, ``dq_oe``
-     - ``clk_capture``, 5.6 ns after edge n
-     - the same device clock edge as the command, with 6.4 ns of setup and
-       1.6 ns of hold before pad skew
+     - falling edge of ``clk_sdram`` after edge n, then ``clk_capture``
+       0.4 ns after edge n + 1
+     - the same device clock edge as the command
    * - ``READ`` command
      - ``clk_sdram`` edge n + 1
-     - first word on ``dq_in`` from the ``clk_capture`` edge 5.6 ns after
-       edge n + CL + 1
+     - first word on ``dq_in`` from the ``clk_capture`` edge 0.4 ns after
+       edge n + CL + 2
 
 Compared with driving the pins straight from the controller registers, the
 pads delay every command by one ``clk_sdram`` cycle and keep write data
-aligned with its command. Read data reaches ``dq_in`` two cycles later than
-it would reach an unregistered pin, one cycle for the command register and
-one for the input register, and the controller's read delay must include
-both.
+aligned with its command. The first word of a ``READ`` presented in cycle n
+is on ``dq_in`` CL + 2 cycles and 0.4 ns later, and the controller's read
+delay meets it through the falling-edge stage of its strobe
+(``doc/spec/sdram.rst``).
 
-The ``clk_sdram`` to ``clk_capture`` transfer carries ``dq_out``, ``dq_oe``
-and ``rst_sdram``. The two clocks are phase related but nextpnr times them as
-unrelated, so ``flow/timing_report.py`` reads the routed delay of this
-transfer from the cross-domain section of the nextpnr report. It must stay
-within the 5.6 ns phase offset less 0.3 ns of skew between the two global
-trees (an assumed figure). Only the maximum delay matters, because the hold
-check falls on the edge before the launch and always passes.
+A transfer from a rising ``clk_sdram`` edge into ``clk_capture`` would have
+only 0.4 ns, so none exists. The falling-edge flops give the write data and
+the enables 4.4 ns to the ``clk_capture`` edge, less 0.3 ns of skew between
+the two global trees (assumed). The step into the falling-edge flops has half
+a period of ``clk_sdram``, which nextpnr times. nextpnr treats the two clocks
+as unrelated, so ``flow/timing_report.py`` reads the routed delay of the
+second step from the cross-domain section of the nextpnr report. Only the
+maximum delay matters, because the hold check falls on the ``clk_capture``
+edge 3.6 ns before the launch and always passes.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +185,17 @@ check falls on the edge before the launch and always passes.
      - Budget
      - Limit checked
      - Routed (``make pnr``, seed 1)
-   * - ``clk_sdram``
+   * - falling edge of ``clk_sdram``
      - ``clk_capture``
-     - 5.6 ns
-     - 5.3 ns
-     - 2.82 ns
+     - 4.4 ns
+     - 4.1 ns
+     - none in the shell
 
-The way back from ``dq_in`` to ``clk_sdram`` belongs to the controller's
-capture FIFO.
+The shell ties the controller outputs off, so the falling-edge flops are
+constant and synthesis removes them. ``make pnr`` on the shell then fails
+with the crossing missing from the report, and the routed figure comes with
+the controller in place. The way back from ``dq_in`` to ``clk_sdram`` belongs
+to the controller's capture FIFO.
 
 Forwarded clocks
 ----------------
@@ -255,10 +252,12 @@ side of every camera crossing. A camera whose pixel clock has stopped stays
 in reset once it is requested, since its release needs clock edges. The
 requests come from core-domain registers, so they are glitch free.
 
-``clk_capture`` has no reset of its own. The DQ pad registers share one set
-and reset line per I/O cell and use ``rst_sdram`` as a synchronous reset,
-which crosses with the same 5.6 ns budget as the write data. In reset every
-DQ pin is released and its input register is cleared.
+``clk_capture`` has no reset of its own, and the DQ pad registers have none,
+so no reset crosses into ``clk_capture``. The controller clears its DQ
+enables on the first ``clk_sdram`` edge that sees ``rst_sdram``, and every DQ
+pin is released 8.4 ns after that edge. The input registers keep sampling
+the pins. The capture FIFO behind them is in reset and its strobe is low, so
+nothing is taken from them.
 
 What each reset clears, and what the other domains see meanwhile, is given
 with the units.
@@ -288,19 +287,19 @@ the reports and on a routed run with a raised LPF target.
      - Seed 4
    * - ``clk_core``
      - 90 MHz
-     - 789.3
-     - 936.3
-     - 1127.4
-     - 934.6
+     - 782.5
+     - 926.8
+     - 1105.0
+     - 1041.7
    * - ``clk_sdram``
      - 125 MHz
-     - 237.5
-     - 246.9
-     - 253.6
-     - 270.5
+     - 204.0
+     - 220.5
+     - 260.9
+     - 236.2
    * - ``CAM0_PCLK``
      - 75 MHz
-     - 189.7
+     - 188.1
      - 189.7
      - 188.1
      - 188.1
@@ -308,10 +307,12 @@ the reports and on a routed run with a raised LPF target.
      - 75 MHz
      - 134.9
      - 134.9
-     - 134.9
-     - 134.9
+     - 135.8
+     - 135.8
 
 These figures cover the shell with the units tied off and say nothing about
-the full design. nextpnr does not time I/O paths, so the sensor input timing
+the full design. Every seed meets its clock targets and is reported as
+failed only for the ``clk_sdram>clk_capture`` crossing, which the shell no
+longer has. nextpnr does not time I/O paths, so the sensor input timing
 in the pin plan and the SDRAM pad budgets above stand on assumed figures
 until they are checked against the board.

@@ -18,7 +18,8 @@ Module                Clock                       Contents
 ``reset_bridge``      core and sdram              joint reset of the three FIFOs
 ``sdram_controller``  sdram                       initialization, refresh, bank scheduling,
                                                   command, DQ and DQM registers
-``sdram_capture``     sdram and capture           read strobe, capture FIFO (16 x 64)
+``sdram_capture``     sdram and capture           read strobe with its falling-edge stage,
+                                                  capture FIFO (16 x 64)
 ====================  ==========================  ==============================================
 
 Ports
@@ -168,36 +169,48 @@ core                        sdram                 command and write FIFOs,   one
 sdram                       core                  read FIFO, Gray pointers   8.0 ns
 core and sdram              each other            ``reset_bridge`` request   none, levels held
                                                   and echo, init done        until seen
-``sdram_clk`` strobe        ``capture_clk``       one flop, fixed phase      5.6 - 0.3 - tSU ns
+``sdram_clk`` strobe        ``capture_clk``       falling-edge flop, fixed   4.4 - 0.3 = 4.1 ns
+                                                  phase
 ``capture_clk``             ``sdram_clk``         capture FIFO, Gray         8.0 ns
                                                   pointers
 ==========================  ====================  =========================  =====================
 
-Read data reach the DQ input registers through the forwarded clock, which the devices see 4.0 ns
-after an internal edge, the access time (tAC 5.4 ns, assumed), the output hold (tOH 2.7 ns,
-assumed) and 1.5 ns back to the pads (assumed). A word is therefore valid at the registers from
-10.9 to 16.2 ns after the internal edge that clocked its device edge. ``capture_clk`` trails
-``sdram_clk`` by 5.6 ns, so its edge at 13.6 ns leaves 2.7 ns of setup and 2.6 ns of hold before
-the register's own figures. The pads register write data on ``capture_clk`` too, which puts them
-at the device from 5.6 to 13.6 ns against a device edge at 12.0 ns: 6.4 ns of setup and 1.6 ns of
-hold against tIS 1.5 ns and tIH 0.8 ns (assumed). Commands change 4.0 ns away from the device
-edge on both sides.
+The pin budgets, with the choice of the 0.4 ns capture phase, are in ``doc/spec/timing.rst``, and
+the pads in ``doc/spec/clocks.rst``. For the controller they come down to the cycle timing below.
 
-A READ leaves the controller in cycle n, reaches the device one clock later through the command
-pad register, and its first word is in the DQ input registers after the ``capture_clk`` edge that
-follows internal edge n + 4. The controller raises ``capture_strobe`` after edges n + 4 and n + 5,
-and ``sdram_capture`` samples it on the ``capture_clk`` edge 5.6 ns later, together with the DQ
-registers of that edge, and writes the word into the capture FIFO one edge on. The strobe is a
-single bit, so its only risk is its own delay: the flop-to-flop delay plus 0.3 ns of skew between
-the two clock trees (assumed) must stay below 5.6 ns less the setup time. The hold check falls on
-the edge 2.4 ns before the launch and always passes. The data themselves never cross on a phase
-offset: they enter the capture FIFO on ``capture_clk`` and leave it through Gray pointers, so two
-bits of one word cannot be split across cycles (design review finding R10). The capture FIFO
-holds 16 words, because its write side sees a word leave about nine cycles after writing it.
+A READ enters the command register of the controller on edge n, leaves the command pad register
+on edge n + 1 and is sampled by the devices at the device clock edge of n + 1, which reaches them
+7.06 to 7.44 ns after edge n + 1. With CAS latency 3 the DQ input registers take the first word on
+the ``capture_clk`` edge 0.4 ns after edge n + 5. The controller raises ``capture_strobe`` after
+edges n + 4 and n + 5 (``READ_DELAY`` is 4), ``sdram_capture`` moves it to a flop on the falling
+edge of ``sdram_clk`` and samples that on the next ``capture_clk`` edge, 4.4 ns later, together
+with the DQ registers of that edge. The word enters the capture FIFO one edge on. The strobe is a
+single bit, so its only risk is its own delay. The step from the controller to the falling-edge
+flop has half a period, which nextpnr times, and the step into ``capture_clk`` has the 4.1 ns
+bound above. The data themselves never cross on a phase offset: they enter the capture FIFO on
+``capture_clk`` and leave it through Gray pointers, so two bits of one word cannot be split across
+cycles (design review finding R10). The capture FIFO holds 16 words, because its write side sees a
+word leave about nine cycles after writing it.
 
-The testbench checks the phase window with ideal registers: a ``capture_clk`` delay of 4.1 and
-7.9 ns must pass and 3.9 and 8.1 ns must fail (``sdram-window``). Below 4.0 ns the write data meet
-the previous device edge, and from 8.0 ns the pad and strobe registers take the next cycle.
+The testbench checks the capture window with ideal registers (``sdram-window``). With the nominal
+flight of the forwarded clock (3.25 ns) and return delay (1.45 ns) of the testbench, the first
+word is seen at the DQ input registers from 1.9 ns before to 3.4 ns after a ``clk_sdram`` edge,
+that is from tAC plus flight plus return less 12 ns to tOH plus flight plus return less 4 ns.
+
+====================================================================  ===========
+Capture phase, flight and return                                      Expected
+====================================================================  ===========
+0.4 ns at every corner of 3.058 to 3.436 ns and 1.421 to 1.470 ns     pass
+-1.9 and 3.3 ns, nominal flight and return                            pass
+-2.0 and 3.4 ns, nominal flight and return                            fail
+5.6 ns (the former phase), nominal flight and return                  fail
+====================================================================  ===========
+
+The bus model samples commands and write data at the pin clock with no flight time, so write data
+would pass for any phase from -4 to 4 ns and the window test does not reach their edge. Write data
+one edge early or late are caught by the data comparison and the DQ write data rule instead. A
+copy of ``sdram_pads`` without the falling-edge stage stopped on that rule, and a copy of
+``sdram_capture`` without it failed the data comparison.
 
 Bus model
 ---------
@@ -236,24 +249,49 @@ bank state          ACTIVE to an open bank, READ or WRITE to a closed bank, REFR
 CKE low on any edge restarts the power-up sequence and drops the stored contents. The controller
 holds CKE low only in reset. Reads of words never written return a marker pattern.
 
-The model has no delays, so the instant at which the FPGA sees the pins is given by the input
-``view_age_ps``: the time from the last device clock edge already simulated to that instant,
-negative when the instant lies before that edge (down to minus one period). The word of an edge
-holds for tOH after it, the word of the next edge is valid from tAC, and other values read as a
-marker pattern. The unit testbench sets ``view_age_ps`` at every ``capture_clk`` edge from the
-capture phase and the 1.5 ns board delay. A testbench that does not model phases can tie it to 0,
-which samples at the device edge. Set ``+sdram_max_errors=N`` to report more than one violation
-before the model stops.
+The clock input of the model is the forwarded clock at the FPGA pin, and commands and write data
+are sampled on its edge. The model has no delays, so the instant at which the FPGA sees the pins is
+given by the input ``view_age_ps``: the time from the last edge of that clock already simulated to
+the instant, less the return delay of the board, negative when the instant lies before that edge.
+The model adds the flight of the clock to the devices, ``FORWARD_DELAY_PS`` (3250 ps, the middle of
+the 3.06 to 3.44 ns of the ``ODDRX1F``, the LVCMOS33 buffer and the 0.5 ns trace), which
+``+sdram_forward_ps=N`` overrides. The word of a device edge holds for tOH after it, the word of
+the next edge is valid from tAC, and other values read as a marker pattern. ``view_age_ps`` less
+the flight must not fall below minus one period. The unit testbench sets ``view_age_ps`` at every
+``capture_clk`` edge from the capture phase and a return delay of 1.45 ns (trace and LVCMOS33
+input buffer), which ``+return_ps=N`` overrides. Set ``+sdram_max_errors=N`` to report more than
+one violation before the model stops.
 
 Unit testbench
 --------------
 
-``tb/sdram/sdram_tb.cpp`` drives ``tb/sdram/sdram_tb_top.sv``, which holds ``sdram_pair``, pad
-registers with the timing of ``rtl/top/sdram_pads.v`` and the bus model. The C++ side runs the
-three clocks on a picosecond time line (core 11.112 ns, SDRAM 8.0 ns, capture 5.6 ns after
-SDRAM), keeps a byte-accurate reference of the memory updated in grant order and compares every
-read word. Run it with ``make -f rtl/sdram/sdram.mk sdram-test``. The target lints the RTL, runs
-the planted faults and the phase window, then the cases below, and fails on any error.
+``tb/sdram/sdram_tb.cpp`` drives ``tb/sdram/sdram_tb_top.sv``, which holds ``sdram_pair``, the
+pads of ``rtl/top/sdram_pads.v`` with the project's I/O cell models (``tb/models/ecp5_cells.v``)
+and the bus model on the forwarded clocks. The C++ side runs the three clocks on a picosecond time
+line (core 11.112 ns, SDRAM 8.0 ns, capture 0.4 ns after SDRAM), keeps a byte-accurate reference
+of the memory updated in grant order and compares every read word. It also fails if a forwarded
+clock is not the inverse of ``sdram_clk`` at a ``capture_clk`` edge, which a copy of
+``clock_forward`` with ``D0`` and ``D1`` swapped showed. Run it with ``make -f rtl/sdram/sdram.mk
+sdram-test`` (``BUILD=dir`` moves the outputs from ``build/sdram``). The target lints the RTL and
+the pads, checks the phase crossings (below), runs the planted faults and the capture window, then
+the cases below, and fails on any error.
+
+=============================  ==============================================================
+Argument                       Meaning
+=============================  ==============================================================
+``+seed=N``                    traffic seed
+``+capture_shift_ps=N``        ``capture_clk`` after ``sdram_clk``, 400 by default
+``+sdram_forward_ps=N``        flight of the forwarded clock, 3250 by default
+``+return_ps=N``               board and input buffer delay back to the pads, 1450 by default
+``+fault=N``                   planted controller fault, in the fault build only
+``+corrupt=N``, ``+break=N``   broken checks of ``sdram-compare``
+=============================  ==============================================================
+
+``sdram-phase`` synthesizes ``sdram_pads`` and ``sdram_pair`` alone, runs the crossing inventory
+of ``tools/cdc/crossings.txt`` on each and then ``rtl/sdram/phase_check.py``, which requires every
+``clk_sdram`` to ``clk_capture`` phase crossing to leave a falling-edge flop and end in a
+rising-edge one. It then checks a copy of ``sdram_pads`` whose stage runs on the rising edge and
+requires that check to fail.
 
 =======================  ===========================================================================
 Case                     What it checks
@@ -314,12 +352,12 @@ whole pattern including refresh (``make -f rtl/sdram/sdram.mk sdram-test``, seed
 Pattern                         Write words  Read words      Efficiency   Budget
 ==============================  ===========  ==============  ===========  ==========
 Writer and reader saturated     19,200       14,688          88.6%        70%
-Writer held to 30% of words     9,600        21,504          93.3%        70%
+Writer held to 30% of words     9,600        21,480          93.3%        70%
 ==============================  ===========  ==============  ===========  ==========
 
-The same run reports the reset figures: after a core reset the waiting commands are taken 6 and 7
-core cycles after it ends, and after an SDRAM reset 18,036 to 18,038 core cycles (200 us) after
-it ends, once the memory is initialized. The two SDRAM resets completed 219 and 168 words with
+The same run reports the reset figures: after a core reset the waiting commands are taken 7 and 8
+core cycles after it ends, and after an SDRAM reset 18,036 and 18,037 core cycles (200 us) after
+it ends, once the memory is initialized. The two SDRAM resets completed 154 and 145 words with
 ``rdata_error``.
 
 Out-of-context timing
@@ -329,25 +367,33 @@ Out-of-context timing
 ``synth_ecp5 -nowidelut`` and places and routes it alone at 167 MHz for ``sdram_clk`` and
 ``capture_clk`` and 120 MHz for ``core_clk`` (``rtl/sdram/sdram_ooc.py``).
 
-==============  ===========  ===========  ===========  ===========
-Clock           Seed 1       Seed 2       Seed 3       Seed 4
-==============  ===========  ===========  ===========  ===========
-sdram_clk       164.7 MHz    175.3 MHz    167.7 MHz    163.3 MHz
-capture_clk     241.9 MHz    217.9 MHz    219.4 MHz    243.7 MHz
-core_clk        146.7 MHz    155.7 MHz    154.3 MHz    152.8 MHz
-==============  ===========  ===========  ===========  ===========
+==============================  ===========  ===========  ===========  ===========
+Clock or path                   Seed 1       Seed 2       Seed 3       Seed 4
+==============================  ===========  ===========  ===========  ===========
+sdram_clk                       154.0 MHz    176.0 MHz    163.6 MHz    163.0 MHz
+capture_clk                     238.8 MHz    243.1 MHz    233.1 MHz    226.0 MHz
+core_clk                        145.7 MHz    142.1 MHz    137.5 MHz    150.1 MHz
+strobe, falling edge to         0.76 ns      0.91 ns      0.91 ns      0.91 ns
+``capture_clk``
+==============================  ===========  ===========  ===========  ===========
 
-``sdram_clk`` misses 167 MHz on seeds 1 and 4 by up to 2.2%, and nextpnr then exits with an
-error, so ``sdram-timing`` fails on those seeds. The failing paths run from the registered bank
-and data flags through the burst decision to the load of the current command, six or seven
-LUTs with about 0.7 ns of routing each. Every seed leaves at least 30% over the 125 MHz of the
-product. The cross-domain section of the report names only the worst path between each pair of
-clocks, so the strobe's own delay against its 5.3 ns limit was not read.
+``sdram_clk`` misses 167 MHz on seeds 1, 3 and 4, by up to 7.8% on seed 1, and nextpnr then exits
+with an error, so ``sdram-timing`` fails on those seeds. The failing paths are in the controller:
+from the command FIFO output through the row comparison of the next command (seed 1, seven LUTs),
+and from the current bank through the burst decision (seeds 3 and 4, six or seven LUTs), with
+about 0.7 ns of routing a LUT. Before the capture clock moved, seeds 1 and 4 missed on the same
+kind of path by up to 2.2%. The controller is unchanged and the netlist has one flop more and two
+LUTs fewer, so the changed figures come from placement. Every seed
+leaves at least 23% over the 125 MHz of the product. The path from the strobe register to its
+falling-edge flop is timed by nextpnr at half the period and is not among the failing paths. The
+falling-edge flop is the only source of the ``negedge sdram_clk`` to ``capture_clk`` pair, so the
+report gives the strobe's own delay, well inside its 4.1 ns bound.
 
-Synthesis gives 1,083 LUT4, 159 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
-capture and arbiter queues), 1,141 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
-MULT18X18D. nextpnr packs this into 1,739 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
-block RAMs.
+Synthesis gives 1,072 LUT4, 159 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
+capture and arbiter queues), 1,142 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
+MULT18X18D. nextpnr packs this into 1,728 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
+block RAMs. The pads add one falling-edge flop for the data and one for the enable of each DQ
+pin, 128 in all.
 
 Shared crossing primitives
 --------------------------

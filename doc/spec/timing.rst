@@ -16,16 +16,18 @@ Domain                 Frequency   Period   Relation
 =====================  ==========  =======  ==================================================
 core                   90 MHz      11.11    ``clk_core`` from PLL A, unrelated to the others
 sdram                  125 MHz     8.00     ``clk_sdram``, PLL B ``CLKOP``
-capture                125 MHz     8.00     ``clk_capture``, PLL B ``CLKOS``, 5.6 ns after
+capture                125 MHz     8.00     ``clk_capture``, PLL B ``CLKOS``, 0.4 ns after
                                             ``clk_sdram``
 cam0, cam1             75 MHz      13.33    ``CAMn_PCLK``, 74.25 MHz nominal
 async                  none        none     pins without a clock and PLL lock outputs
 =====================  ==========  =======  ==================================================
 
 ``clk_sdram`` and ``clk_capture`` come from one PLL, so a transfer between them is timed against
-the phase offset. The tree skew between them is 0.3 ns (assumed), which leaves 5.3 ns from a
-``clk_sdram`` edge to the next ``clk_capture`` edge and 2.1 ns back. All other pairs are
-unrelated.
+the phase offset. A rising ``clk_sdram`` edge is followed by a ``clk_capture`` edge only 0.4 ns
+later, so every transfer into ``clk_capture`` leaves a flop on the falling edge of ``clk_sdram``
+and has 4.4 ns to the next ``clk_capture`` edge. The tree skew between the two clocks is 0.3 ns
+(assumed), which leaves 4.1 ns. Transfers back to ``clk_sdram`` would have 7.6 ns, but none exists
+outside a FIFO. All other pairs are unrelated.
 
 Crossing methods
 ----------------
@@ -58,7 +60,8 @@ of its own. Each crossing gets one of the methods below, and any other structure
        safe time or waits for two equal samples
      - destination period
    * - phase
-     - a transfer between ``clk_sdram`` and ``clk_capture`` with no synchronizer
+     - a transfer from a falling-edge flop of ``clk_sdram`` into ``clk_capture`` with no
+       synchronizer
      - offset less 0.3 ns skew
 
 The Gray test simulates the source register and the flops that feed it directly for 256 random
@@ -75,6 +78,13 @@ the routing and logic delays and the setup of the first destination flop, all ta
 that nextpnr writes for the routed design. The SDF has no arc from the write clock of a
 distributed RAM to its read data, so ``tools/cdc/routed.py`` takes 0.717 ns from the ``SDPRAME``
 cell of the Trellis database. A block RAM crossing has no routed path.
+
+The bound of a phase crossing is the offset of its ``related`` line less the skew. The inventory
+does not see which edge a flop uses, so a rising-edge source, which has only 0.4 ns, would pass
+against the 4.1 ns meant for a falling-edge one. ``rtl/sdram/phase_check.py``, run by ``make
+sdram-test``, therefore requires every source of a phase crossing to be a falling-edge flop and
+every destination a rising-edge one. It failed as it should on a copy of ``sdram_pads`` with a
+rising-edge stage.
 
 Running the checks
 ------------------
@@ -187,39 +197,36 @@ overlay_unit  pixel    core     overlay.report_info                          lis
 overlay_unit  pixel    core     overlay.late_toggle                          list.sync_in.chain                two-flop      11.11  0.76
 overlay_unit  pixel    core     overlay.list_req                             list.sync_in.chain                two-flop      11.11  0.78
 overlay_unit  pixel    core     overlay.report_req                           list.sync_in.chain                two-flop      11.11  0.94
-sdram_pair    capture  sdram    capture.bridge.b_state                       capture.bridge.sync_into_a.chain  two-flop      8.00   1.24
-sdram_pair    capture  sdram    capture.bridge.sync_into_b.chain             capture.bridge.sync_into_a.chain  two-flop      8.00   0.91
+sdram_pair    capture  sdram    capture.bridge.b_state                       capture.bridge.sync_into_a.chain  two-flop      8.00   1.38
+sdram_pair    capture  sdram    capture.bridge.sync_into_b.chain             capture.bridge.sync_into_a.chain  two-flop      8.00   0.93
 sdram_pair    capture  sdram    capture.fifo.memory                          capture.fifo.rd_data              Gray FIFO     8.00   0.83
-sdram_pair    capture  sdram    capture.fifo.wr_gray                         capture.fifo.sync_wr_gray.chain   Gray FIFO     8.00   1.13
+sdram_pair    capture  sdram    capture.fifo.wr_gray                         capture.fifo.sync_wr_gray.chain   Gray FIFO     8.00   0.92
 sdram_pair    core     sdram    cmd_fifo.memory                              cmd_fifo.rd_data                  Gray FIFO     8.00   0.83
-sdram_pair    core     sdram    cmd_fifo.wr_gray                             cmd_fifo.sync_wr_gray.chain       Gray FIFO     8.00   0.94
-sdram_pair    core     sdram    link_bridge.a_state                          link_bridge.sync_into_b.chain     two-flop      8.00   1.25
-sdram_pair    core     sdram    link_bridge.sync_into_a.chain                link_bridge.sync_into_b.chain     two-flop      8.00   0.92
-sdram_pair    core     sdram    rdata_fifo.rd_gray                           rdata_fifo.sync_rd_gray.chain     Gray FIFO     8.00   1.23
+sdram_pair    core     sdram    cmd_fifo.wr_gray                             cmd_fifo.sync_wr_gray.chain       Gray FIFO     8.00   0.97
+sdram_pair    core     sdram    link_bridge.a_state                          link_bridge.sync_into_b.chain     two-flop      8.00   1.42
+sdram_pair    core     sdram    link_bridge.sync_into_a.chain                link_bridge.sync_into_b.chain     two-flop      8.00   0.93
+sdram_pair    core     sdram    rdata_fifo.rd_gray                           rdata_fifo.sync_rd_gray.chain     Gray FIFO     8.00   1.22
 sdram_pair    core     sdram    wdata_fifo.memory                            wdata_fifo.memory                 Gray FIFO     8.00   in RAM
-sdram_pair    core     sdram    wdata_fifo.wr_gray                           wdata_fifo.sync_wr_gray.chain     Gray FIFO     8.00   1.15
-sdram_pair    sdram    capture  capture.bridge.a_state                       capture.bridge.sync_into_b.chain  two-flop      8.00   1.24
-sdram_pair    sdram    capture  capture.bridge.sync_into_a.chain             capture.bridge.sync_into_b.chain  two-flop      8.00   0.91
-sdram_pair    sdram    capture  capture.fifo.rd_gray                         capture.fifo.sync_rd_gray.chain   Gray FIFO     8.00   0.94
-sdram_pair    sdram    capture  controller.capture_strobe                    capture.strobe_sample             phase         5.30   0.78
-sdram_pair    sdram    core     cmd_fifo.rd_gray                             cmd_fifo.sync_rd_gray.chain       Gray FIFO     8.00   1.02
-sdram_pair    sdram    core     link_bridge.b_state                          link_bridge.sync_into_a.chain     two-flop      8.00   1.23
-sdram_pair    sdram    core     link_bridge.sync_into_b.chain                link_bridge.sync_into_a.chain     two-flop      8.00   0.95
+sdram_pair    core     sdram    wdata_fifo.wr_gray                           wdata_fifo.sync_wr_gray.chain     Gray FIFO     8.00   1.12
+sdram_pair    sdram    capture  capture.bridge.a_state                       capture.bridge.sync_into_b.chain  two-flop      8.00   1.23
+sdram_pair    sdram    capture  capture.bridge.sync_into_a.chain             capture.bridge.sync_into_b.chain  two-flop      8.00   0.94
+sdram_pair    sdram    capture  capture.fifo.rd_gray                         capture.fifo.sync_rd_gray.chain   Gray FIFO     8.00   0.97
+sdram_pair    sdram    capture  capture.falling_strobe                       capture.strobe_sample             phase         4.10   0.76
+sdram_pair    sdram    core     cmd_fifo.rd_gray                             cmd_fifo.sync_rd_gray.chain       Gray FIFO     8.00   1.19
+sdram_pair    sdram    core     link_bridge.b_state                          link_bridge.sync_into_a.chain     two-flop      8.00   1.42
+sdram_pair    sdram    core     link_bridge.sync_into_b.chain                link_bridge.sync_into_a.chain     two-flop      8.00   0.97
 sdram_pair    sdram    core     rdata_fifo.memory                            rdata_fifo.memory                 Gray FIFO     8.00   in RAM
-sdram_pair    sdram    core     rdata_fifo.wr_gray                           rdata_fifo.sync_wr_gray.chain     Gray FIFO     8.00   0.96
-sdram_pair    sdram    core     controller.init_done                         sync_ready.chain                  two-flop      8.00   0.78
+sdram_pair    sdram    core     rdata_fifo.wr_gray                           rdata_fifo.sync_wr_gray.chain     Gray FIFO     8.00   1.11
+sdram_pair    sdram    core     controller.init_done                         sync_ready.chain                  two-flop      8.00   0.92
 sdram_pair    sdram    core     wdata_fifo.rd_gray                           wdata_fifo.sync_rd_gray.chain     Gray FIFO     8.00   1.12
 host          async    core     port:locked_sdram                            regs.sync_lock.chain              two-flop      none   at top
 host          async    core     port:spi_cs_n                                spi.sync_pins.chain               two-flop      none   at top
 host          async    core     port:spi_mosi                                spi.sync_pins.chain               two-flop      none   at top
 host          async    core     port:spi_sclk                                spi.sync_pins.chain               two-flop      none   at top
-pdet_top      async    cam0     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_cam0.stage            two-flop      none   7.72
-pdet_top      async    cam1     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_cam1.stage            two-flop      none   6.44
-pdet_top      async    core     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_core.stage            two-flop      none   5.75
-pdet_top      async    sdram    pll:clocks.pll_sdram.LOCK,port:HOST_RESET_N  clocks.sync_sdram.stage           two-flop      none   4.55
-pdet_top      sdram    capture  clocks.sync_sdram.stage                      sdram.dq_in                       phase         5.30   2.82
-pdet_top      sdram    capture  clocks.sync_sdram.stage                      sdram.dq_out_q                    phase         5.30   2.82
-pdet_top      sdram    capture  clocks.sync_sdram.stage                      sdram.dq_release_q                phase         5.30   2.82
+pdet_top      async    cam0     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_cam0.stage            two-flop      none   7.19
+pdet_top      async    cam1     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_cam1.stage            two-flop      none   5.97
+pdet_top      async    core     pll:clocks.pll_core.LOCK,port:HOST_RESET_N   clocks.sync_core.stage            two-flop      none   5.99
+pdet_top      async    sdram    pll:clocks.pll_sdram.LOCK,port:HOST_RESET_N  clocks.sync_sdram.stage           two-flop      none   5.42
 ============  =======  =======  ===========================================  ================================  ============  =====  ======
 
 The requests of every ``reset_bridge`` reach their synchronizer through one LUT that decodes
@@ -231,8 +238,12 @@ a reset early or hold it, because the release needs two clock edges with the set
 
 The table does not yet hold the crossings between units, which appear only when ``pdet_top``
 holds the units. The port-driven rows get their routed figures at the same time, and so do the
-``clk_sdram`` to ``clk_capture`` write data and enable paths, which the shell ties off. The
-check cannot tell which data a synchronizer protects, so every handshake and FIFO line of the
+write data and enable paths of ``sdram_pads``. The shell ties the controller outputs off, so
+synthesis removes the falling-edge flops of those paths and no ``clk_sdram`` to ``clk_capture``
+crossing is left in it. Their lines are in the ``sdram_pads`` section of the list, and ``make
+sdram-test`` checks them on ``sdram_pads`` synthesized alone. When the controller drives the
+pads, add ``instance sdram sdram_pads sdram=sdram capture=capture`` to the ``pdet_top`` section.
+The check cannot tell which data a synchronizer protects, so every handshake and FIFO line of the
 list stands for a protocol that the unit's own document describes.
 
 I/O cell figures
@@ -357,25 +368,44 @@ margin                                                1.92      3.18
 SDRAM write data
 ----------------
 
-Write data and the DQ output enable leave registers on ``clk_capture``, 5.6 ns after the
-``clk_sdram`` edge, and the device samples them with the command at the device clock edge 12.0 ns
-after that ``clk_sdram`` edge, delayed by the ``ODDRX1F``. The data change again at the next
-``clk_capture`` edge, 13.6 ns after it.
+Write data and the DQ enables leave the controller on the same ``clk_sdram`` edge as the command
+bits. In ``sdram_pads`` they pass a flop on the falling edge of ``clk_sdram`` and enter the output
+and tristate registers of the I/O cells on the ``clk_capture`` edge 0.4 ns after the next rising
+edge, the edge on which the command register launches the command. The device samples data and
+command at the device clock edge of that ``clk_sdram`` edge, 4.0 ns later plus the ``ODDRX1F``,
+and the data change again at the next ``clk_capture`` edge, 8.4 ns after the rising edge.
 
 ====================================================  ========  ========
 Term                                                  Setup     Hold
 ====================================================  ========  ========
-device edge less launch edge, next launch less edge   6.40      1.60
+device edge less launch edge, next launch less edge   3.60      4.40
 ``ODDRX1F`` against output register                   -0.28     +0.28
 tree skew (assumed)                                   -0.30     -0.30
 trace skew (assumed)                                  -0.20     -0.20
 device tIS and tIH (assumed)                          -1.50     -0.80
-margin                                                4.12      0.58
+margin                                                1.32      3.38
 ====================================================  ========  ========
 
-The output enable path (0.763 ns register and 2.113 to 2.542 ns enable) turns the driver on at
-most 3.31 ns after the ``clk_capture`` edge, 0.1 ns after the data, which the setup margin
-covers.
+The first word of a burst is on the pin only once the driver is on. The tristate register
+(0.763 ns) and the LVCMOS33 enable (2.113 to 2.542 ns) turn it on at most 3.31 ns after the
+``clk_capture`` edge, 0.09 ns after the data (1.018 and 2.193 ns), so the first word has 1.23 ns
+of setup.
+
+The bus changes direction without overlap. Times below are at the device pins, from the edge on
+which the first command leaves its pad register.
+
+============================================================  ==========  ==========
+Turnaround                                                    Released    Driven
+============================================================  ==========  ==========
+READ, then WRITE six clocks later (controller minimum)        44.84       51.78
+WRITE, then READ two clocks later (next burst)                20.21       40.06
+============================================================  ==========  ==========
+
+After a read the devices release DQ tHZ (5.4 ns, assumed) after the edge of the second word, and
+the FPGA drivers of the WRITE turn on at the earliest 0.4 + 0.763 + 2.113 + 0.5 ns after its pad
+edge. After a write the FPGA drivers turn off at the latest 0.763 + 2.542 + 0.5 ns after the
+release edge, 16.4 ns after the WRITE, and the devices drive no earlier than tLZ (1.0 ns, assumed)
+after the device edge before the first read word.
 
 SDRAM read capture
 ------------------
@@ -383,7 +413,8 @@ SDRAM read capture
 The device drives read data tAC after its clock edge and holds it tOH after the next one. Its
 clock edge comes 4.0 ns after the internal ``clk_sdram`` edge, plus the ``ODDRX1F``, the LVCMOS33
 output buffer and the trace, which is 7.06 to 7.44 ns. The data then pass the trace and the
-LVCMOS33 input buffer to the DQ input register.
+LVCMOS33 input buffer to the DQ input register, which samples on the ``clk_capture`` edge two
+periods and 0.4 ns after the internal edge.
 
 ====================================================  ==============
 Term                                                  Value (ns)
@@ -391,21 +422,66 @@ Term                                                  Value (ns)
 device clock edge after the internal edge             7.06 to 7.44
 data valid at the input register from                 14.31
 data valid at the input register until                19.18
-``clk_capture`` sampling edge                         13.60
-setup margin (tree skew, register setup)              -1.32
-hold margin (tree skew, register hold)                5.02
+``clk_capture`` sampling edge                         16.40
+setup margin (tree skew, register setup)              1.48
+hold margin (tree skew, register hold)                2.22
 ====================================================  ==============
 
-The read capture is not met. The 5.6 ns phase in ``doc/spec/clocks.rst`` assumes that the device
-clock edge falls exactly half a period after the internal edge, and the 3.06 to 3.44 ns of
-``ODDRX1F``, output buffer and trace move the whole window later. The window at the register is
-4.87 ns wide and its centre lies 16.77 ns after the internal edge. A ``CLKOS`` phase of 0.8 ns,
-sampling on the ``clk_capture`` edge 16.8 ns after the internal edge and so one cycle later than
-now, would leave 1.88 ns of setup and 1.82 ns of hold. Launched on the ``clk_capture`` edge
-after the command's ``clk_sdram`` edge, the write data would then have 0.92 ns of setup and 3.78
-ns of hold. The same phase leaves only 0.5 ns for the ``clk_sdram`` to ``clk_capture`` transfers
-(strobe, reset, write data), which would then have to be timed to the following ``clk_capture``
-edge, 8.5 ns after launch. The SDRAM controller and the clock plan own that change.
+A longer trace moves the read window later by twice its extra delay, so the setup margin allows
+0.74 ns more trace each way than the assumed 0.5 ns. The write data margins do not depend on the
+trace, because clock and data travel together.
+
+Capture phase
+-------------
+
+An ECP5 I/O cell has one clock input for its input, output and tristate registers. The Trellis
+database gives each side of the cell only a choice between that clock and its inverse
+(``CLKIMUX`` and ``CLKOMUX``), and the nextpnr packer stops on two clocks in one cell. The inverse
+would launch write data 4.4 ns after the internal edge, within 0.4 ns of the device edge, so every
+DQ register runs on the rising edge of ``clk_capture`` and one phase serves the read capture and
+the write data. Each step of 0.2 ns later adds 0.2 ns of read setup and takes 0.2 ns of write
+setup. The table gives the margins near the balance point in ns, worked as in the two budgets
+above, with the first write word behind the enable.
+
+=====  ==========  =========  ===========  ==========  ========
+Phase  Read setup  Read hold  Write setup  Write hold  Smallest
+=====  ==========  =========  ===========  ==========  ========
+0.2    1.28        2.42       1.43         3.18        1.28
+0.4    1.48        2.22       1.23         3.38        1.23
+0.6    1.68        2.02       1.03         3.58        1.03
+0.8    1.88        1.82       0.83         3.78        0.83
+=====  ==========  =========  ===========  ==========  ========
+
+The design uses 0.4 ns (``CLKOS_CPHASE`` 2, ``CLKOS_FPHASE`` 2). Its smallest margin is within
+0.05 ns of the best, and its read setup of 1.48 ns, against 1.28 ns at 0.2 ns, is kept for traces
+longer than assumed. The sampling edge comes one period later than with the former 5.6 ns phase.
+The falling-edge stage of the strobe adds the same period, so ``READ_DELAY`` stays at CAS
+latency + 1 (``doc/spec/sdram.rst``).
+
+Transfers into the capture clock
+--------------------------------
+
+Three transfers go from ``clk_sdram`` into ``clk_capture``: the write data and the DQ enables in
+``sdram_pads`` and the read strobe in ``sdram_capture``. The controller clears the enables in
+reset, so the I/O registers have no reset and no reset crosses. Each transfer has two steps.
+
+==================================================  ===========  ====================================
+Step                                                Budget (ns)  Checked by
+==================================================  ===========  ====================================
+rising ``clk_sdram`` register to falling-edge flop  4.0          nextpnr, half period of
+                                                                 ``clk_sdram``
+falling-edge flop to ``clk_capture`` register       4.1          ``make cdc-routed`` and the
+                                                                 ``clk_sdram>clk_capture`` line of
+                                                                 ``flow/timing_targets.txt``
+==================================================  ===========  ====================================
+
+The hold check of the second step falls on the ``clk_capture`` edge 3.6 ns before the launch and
+always passes. nextpnr times only the first step and is free to place the falling-edge flops of
+the pads next to the DQ pins, so the half period from the controller to them is the step to watch
+when the controller is placed far from the pins. In the ``make cdc-routed`` run above the strobe
+takes 0.76 ns against its 4.10 ns bound. The write data and enable paths get their figures once
+the controller drives the pads, because the shell removes them. Until then ``make pnr`` on the
+shell fails its ``clk_sdram>clk_capture`` line with the crossing missing from the report.
 
 SPI
 ---

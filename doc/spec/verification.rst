@@ -46,7 +46,7 @@ The harness drives ``REF_CLK`` at 25 MHz with a fixed offset. The PLL model deri
 from its own parameters and the measured reference period, as the device does: the VCO runs at
 ``CLKFB_DIV * CLKOP_DIV`` times the phase detector frequency, each output divides it, and
 ``CPHASE`` and ``FPHASE`` set the phase against ``CLKOP`` in whole and eighth VCO cycles. With the
-settings of the top level this gives 90 MHz, 125 MHz and the 125 MHz copy 5.6 ns later. ``LOCK``
+settings of the top level this gives 90 MHz, 125 MHz and the 125 MHz copy 0.4 ns later. ``LOCK``
 rises after 250 reference edges within 0.1 % of each other (10 us) and falls if the reference stops
 for four periods. The model is compiled only with ``PDET_SIM_PLL`` defined, and the other cell
 models (``ODDRX1F``, ``OFS1P3IX``, ``OFS1P3JX``, ``IFS1P3IX``, ``BB``, ``DP16KD``) only with

@@ -1,21 +1,23 @@
 # SDRAM pair unit: testbench, planted timing faults and out-of-context timing
 
-SDRAM_BUILD := build/sdram
+SDRAM_BUILD := $(or $(BUILD),build)/sdram
 SDRAM_RTL := rtl/common/sync_bits.v rtl/common/reset_bridge.v rtl/common/async_fifo.v \
 	rtl/sdram/sdram_arbiter.v rtl/sdram/sdram_controller.v rtl/sdram/sdram_capture.v \
 	rtl/sdram/sdram_pair.v
+SDRAM_PADS := rtl/top/clock_forward.v rtl/top/sdram_pads.v
 SDRAM_MODEL := tb/sdram/sdram_device.sv tb/sdram/sdram_pair_model.sv
-SDRAM_TB := $(SDRAM_MODEL) tb/sdram/sdram_tb_top.sv tb/sdram/sdram_tb.cpp
-SDRAM_VERILATOR := verilator --cc --exe --build -j 2 --top-module sdram_tb_top \
-	-Wno-fatal -CFLAGS -std=c++17 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
+SDRAM_TB := tb/models/ecp5_cells.v $(SDRAM_MODEL) tb/sdram/sdram_tb_top.sv tb/sdram/sdram_tb.cpp
+SDRAM_VERILATOR := verilator --cc --exe --build -j 2 --top-module sdram_tb_top -DPDET_SIM_CELLS \
+	--timescale 1ps/1ps -Wno-fatal -CFLAGS -std=c++17 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
+SDRAM_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
 # Faults planted in the controller and the rule the bus model must report for each
 SDRAM_FAULTS := 1:tRCD 2:tRP 3:tRAS 4:tRC 5:tWR 6:tRFC 7:refresh_interval 8:tMRD \
 	9:CAS_latency 10:burst 11:DQM 12:power-up 13:tRRD 14:DQ_contention 15:DQ_write_data
 
-.PHONY: sdram-test sdram-lint sdram-faults sdram-window sdram-compare sdram-timing
+.PHONY: sdram-test sdram-lint sdram-phase sdram-faults sdram-window sdram-compare sdram-timing
 
-sdram-test: sdram-lint $(SDRAM_BUILD)/tb/Vsdram_tb_top sdram-faults sdram-window sdram-compare
+sdram-test: sdram-lint sdram-phase $(SDRAM_BUILD)/tb/Vsdram_tb_top sdram-faults sdram-window sdram-compare
 	@echo "sdram: running the unit testbench"
 	$(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=1 | tee $(SDRAM_BUILD)/tb.log
 	@grep -q '^PASS' $(SDRAM_BUILD)/tb.log
@@ -37,37 +39,83 @@ sdram-compare: $(SDRAM_BUILD)/tb/Vsdram_tb_top
 		echo "sdram: error words were not checked"; exit 1; fi
 	@grep -m1 "error word for a read" $(SDRAM_BUILD)/break2.log
 
-# With ideal registers the capture clock edge must come after the device clock edge (4.0 ns),
-# so that write data meet their own command, and before the next clk_sdram edge (8.0 ns), where
-# the pad and strobe registers would take the next cycle. Phases of 4.1 and 7.9 ns must pass
-# and 3.9 and 8.1 ns must fail.
+# With ideal registers the first read word is seen at the DQ input registers from tAC + F + R - 12 ns
+# to tOH + F + R - 4 ns after a clk_sdram edge, where F is the flight time of the forwarded clock and
+# R the return delay (-1.9 to 3.4 ns at the nominal 3.25 and 1.45 ns). The 0.4 ns phase must pass
+# at every corner of F (3.058 to 3.436 ns) and R (1.421 to 1.470 ns), the nominal window must hold
+# -1.9 and 3.3 ns but not -2.0 and 3.4 ns, and the former 5.6 ns phase must fail.
+SDRAM_WINDOW_PASS := 400:3058:1421 400:3058:1470 400:3436:1421 400:3436:1470 6100:3250:1450 3300:3250:1450
+SDRAM_WINDOW_FAIL := 6000:3250:1450 3400:3250:1450 5600:3250:1450
+
 sdram-window: $(SDRAM_BUILD)/tb/Vsdram_tb_top
-	@for shift in 4100 7900; do \
-		echo "sdram: capture clock $$shift ps after clk_sdram, expecting a pass"; \
-		$(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=2 +capture_shift_ps=$$shift > $(SDRAM_BUILD)/window$$shift.log 2>&1 \
-			|| { tail -5 $(SDRAM_BUILD)/window$$shift.log; exit 1; }; \
+	@for point in $(SDRAM_WINDOW_PASS); do \
+		shift=$${point%%:*}; rest=$${point#*:}; forward=$${rest%%:*}; return=$${rest#*:}; \
+		echo "sdram: capture $$shift ps, clock flight $$forward ps, return $$return ps, expecting a pass"; \
+		$(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=2 +capture_shift_ps=$$shift +sdram_forward_ps=$$forward \
+			+return_ps=$$return > $(SDRAM_BUILD)/window_$${shift}_$${forward}_$${return}.log 2>&1 \
+			|| { tail -5 $(SDRAM_BUILD)/window_$${shift}_$${forward}_$${return}.log; exit 1; }; \
 	done
-	@for shift in 3900 8100; do \
-		echo "sdram: capture clock $$shift ps after clk_sdram, expecting a failure"; \
-		if $(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=2 +capture_shift_ps=$$shift > $(SDRAM_BUILD)/window$$shift.log 2>&1; then \
+	@for point in $(SDRAM_WINDOW_FAIL); do \
+		shift=$${point%%:*}; rest=$${point#*:}; forward=$${rest%%:*}; return=$${rest#*:}; \
+		echo "sdram: capture $$shift ps, clock flight $$forward ps, return $$return ps, expecting a failure"; \
+		if $(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=2 +capture_shift_ps=$$shift +sdram_forward_ps=$$forward \
+			+return_ps=$$return > $(SDRAM_BUILD)/window_$${shift}_$${forward}_$${return}.log 2>&1; then \
 			echo "sdram: capture at $$shift ps was not caught"; exit 1; fi; \
+		grep -m1 "^FAIL" $(SDRAM_BUILD)/window_$${shift}_$${forward}_$${return}.log; \
 	done
 	@echo "sdram: capture window as budgeted"
+
+# Every phase crossing between clk_sdram and clk_capture leaves a falling-edge flop, in the pads and
+# in the pair. A copy of the pads with a rising-edge stage must fail the check.
+SDRAM_PHASE := $(SDRAM_BUILD)/phase
+SDRAM_CDC := python3 tools/cdc/crossings.py
+
+sdram-phase: $(SDRAM_RTL) $(SDRAM_PADS) tools/cdc/crossings.txt rtl/sdram/phase_check.py
+	@echo "sdram: phase crossings of the pads and the pair"
+	mkdir -p $(SDRAM_PHASE)
+	yosys -q -l $(SDRAM_PHASE)/pads.log -p "read_verilog $(SDRAM_PADS)" \
+		-p "synth_ecp5 -nowidelut -top sdram_pads -json $(SDRAM_PHASE)/sdram_pads.json"
+	$(SDRAM_CDC) $(SDRAM_PHASE)/sdram_pads.json --design sdram_pads --json $(SDRAM_PHASE)/pads.json \
+		> $(SDRAM_PHASE)/pads_crossings.log || { tail -5 $(SDRAM_PHASE)/pads_crossings.log; exit 1; }
+	python3 rtl/sdram/phase_check.py $(SDRAM_PHASE)/pads.json $(SDRAM_PHASE)/sdram_pads.json
+	yosys -q -l $(SDRAM_PHASE)/pair.log -p "read_verilog $(SDRAM_RTL)" \
+		-p "synth_ecp5 -nowidelut -top sdram_pair -json $(SDRAM_PHASE)/sdram_pair.json"
+	$(SDRAM_CDC) $(SDRAM_PHASE)/sdram_pair.json --design sdram_pair --json $(SDRAM_PHASE)/pair.json \
+		> $(SDRAM_PHASE)/pair_crossings.log || { tail -5 $(SDRAM_PHASE)/pair_crossings.log; exit 1; }
+	python3 rtl/sdram/phase_check.py $(SDRAM_PHASE)/pair.json $(SDRAM_PHASE)/sdram_pair.json
+	@echo "sdram: pads with a rising-edge stage, expecting a failed phase check"
+	sed 's/always @(negedge clk)/always @(posedge clk)/' rtl/top/sdram_pads.v > $(SDRAM_PHASE)/rising_pads.v
+	! cmp -s rtl/top/sdram_pads.v $(SDRAM_PHASE)/rising_pads.v
+	rm -f $(SDRAM_PHASE)/rising.json
+	yosys -q -l $(SDRAM_PHASE)/rising.log -p "read_verilog rtl/top/clock_forward.v $(SDRAM_PHASE)/rising_pads.v" \
+		-p "synth_ecp5 -nowidelut -top sdram_pads -json $(SDRAM_PHASE)/rising_pads.json"
+	$(SDRAM_CDC) $(SDRAM_PHASE)/rising_pads.json --design sdram_pads \
+		--json $(SDRAM_PHASE)/rising.json > $(SDRAM_PHASE)/rising_crossings.log || true
+	test -s $(SDRAM_PHASE)/rising.json
+	@if python3 rtl/sdram/phase_check.py $(SDRAM_PHASE)/rising.json $(SDRAM_PHASE)/rising_pads.json \
+		> $(SDRAM_PHASE)/rising_check.log; then \
+		echo "sdram: the rising-edge stage was not caught"; exit 1; fi
+	@grep -m1 "FAIL" $(SDRAM_PHASE)/rising_check.log
 
 sdram-lint:
 	@echo "sdram: lint"
 	verilator --lint-only -Wall --top-module sdram_pair $(SDRAM_RTL)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --bbox-unsup -I$(SDRAM_CELLS) --top-module sdram_pads \
+		flow/lint.vlt -v $(SDRAM_CELLS)/cells_bb.v -v $(SDRAM_CELLS)/common_sim.vh $(SDRAM_PADS)
 	mkdir -p $(SDRAM_BUILD)
 	yosys -q -l $(SDRAM_BUILD)/read.log -p "read_verilog $(SDRAM_RTL); hierarchy -top sdram_pair; proc"
 	@! grep -i warning $(SDRAM_BUILD)/read.log
+	yosys -q -l $(SDRAM_BUILD)/read_pads.log \
+		-p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog $(SDRAM_PADS); hierarchy -top sdram_pads; proc"
+	@! grep -i warning $(SDRAM_BUILD)/read_pads.log
 
-$(SDRAM_BUILD)/tb/Vsdram_tb_top: $(SDRAM_RTL) $(SDRAM_TB)
+$(SDRAM_BUILD)/tb/Vsdram_tb_top: $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_TB)
 	@echo "sdram: building the testbench"
-	$(SDRAM_VERILATOR) --Mdir $(SDRAM_BUILD)/tb $(SDRAM_RTL) $(SDRAM_TB)
+	$(SDRAM_VERILATOR) --Mdir $(SDRAM_BUILD)/tb $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_TB)
 
-$(SDRAM_BUILD)/faults/Vsdram_tb_top: $(SDRAM_RTL) $(SDRAM_TB)
+$(SDRAM_BUILD)/faults/Vsdram_tb_top: $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_TB)
 	@echo "sdram: building the testbench with planted faults"
-	$(SDRAM_VERILATOR) -DSDRAM_FAULTS --Mdir $(SDRAM_BUILD)/faults $(SDRAM_RTL) $(SDRAM_TB)
+	$(SDRAM_VERILATOR) -DSDRAM_FAULTS --Mdir $(SDRAM_BUILD)/faults $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_TB)
 
 # Every planted fault must stop the simulation with its own rule named
 sdram-faults: $(SDRAM_BUILD)/faults/Vsdram_tb_top

@@ -32,12 +32,18 @@ module sdram_capture (
         .b_far_reset (capture_far_reset)
     );
 
-    // Sample the strobe on the edge that loads the DQ input registers of the pads. The strobe
-    // leaves a sdram_clk flop and must arrive within the phase offset of the capture clock.
+    // Sample the strobe on the edge that loads the DQ input registers of the pads
+    // The capture clock trails sdram_clk by only 0.4 ns, so the strobe is first moved to the
+    // falling edge of sdram_clk. It then reaches the capture register 4.4 ns after launch, one
+    // capture edge later, and the DQ input registers take its word on that same edge.
+    reg falling_strobe;
     reg strobe_sample;
 
+    always @(negedge sdram_clk)
+        falling_strobe <= strobe;
+
     always @(posedge capture_clk)
-        strobe_sample <= strobe;
+        strobe_sample <= falling_strobe;
 
     // Move captured words into sdram_clk
     /* verilator lint_off UNUSEDSIGNAL */

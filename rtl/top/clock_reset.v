@@ -79,8 +79,9 @@ module clock_reset (
     );
 
     // PLL B, SDRAM clock: 25 MHz * 5 = 125 MHz, VCO 625 MHz
-    // CLKOS trails CLKOP by 3.5 VCO cycles (5.6 ns, 252 degrees) to sample
-    // read data in the middle of its valid window.
+    // CLKOS trails CLKOP by a quarter VCO cycle (0.4 ns, 18 degrees). It
+    // clocks every DQ register, so the phase balances the read capture
+    // against the write data setup at the devices.
     (* BEL = "X125/Y4/EHXPLL_UR" *)
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
@@ -105,8 +106,8 @@ module clock_reset (
         .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(5),
-        .CLKOS_CPHASE(5),
-        .CLKOS_FPHASE(4),
+        .CLKOS_CPHASE(2),
+        .CLKOS_FPHASE(2),
         .CLKOS2_ENABLE("DISABLED"),
         .CLKOS3_ENABLE("DISABLED")
     ) pll_sdram (

@@ -63,30 +63,45 @@ module sdram_pads (
 
     assign {pad_cke, pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_ba, pad_a, pad_dqm} = command_q;
 
-    // Data pins, every register on the capture clock
-    // One I/O cell has one clock and one reset line, so the output, tristate
-    // and input registers of a DQ pin all run on clk_capture and all take
-    // rst. Write data presented with its command in one cycle reaches the
-    // device at the same clock edge.
+    // Data pins
+    // The output, tristate and input registers of a DQ pin share the clock
+    // of their I/O cell, so all three run on clk_capture, 0.4 ns after clk.
+    // A transfer from a rising edge of clk would have those 0.4 ns, so write
+    // data and enables pass a falling-edge stage first and then have 4.4 ns.
+    // The I/O registers need no reset, because the controller clears its
+    // enables in reset.
     wire [63:0] dq_pin;
     wire [63:0] dq_out_q;
     wire [63:0] dq_release_q;
 
     generate
         for (i = 0; i < 64; i = i + 1) begin : dq_bit
-            // Output registers kept apart as the command registers are
+            reg falling_data;
+            reg falling_drive;
+
+            // Retime on the falling edge, one pair of flops per pin
+            // Kept because the equal enables would otherwise be merged into
+            // one flop with a fanout of 64. The enable is inverted after the
+            // flop, where the half period into it carries no logic.
+            (* keep *)
+            always @(negedge clk) begin
+                falling_data <= dq_out[i];
+                falling_drive <= dq_oe[i];
+            end
+
+            // I/O cell registers, kept apart as the command registers are
             (* keep *)
             OFS1P3JX #(.GSR("DISABLED")) release_register (
-                .D(~dq_oe[i]), .SP(1'b1), .SCLK(clk_capture), .PD(rst), .Q(dq_release_q[i])
+                .D(!falling_drive), .SP(1'b1), .SCLK(clk_capture), .PD(1'b0), .Q(dq_release_q[i])
             );
 
             (* keep *)
             OFS1P3IX #(.GSR("DISABLED")) out_register (
-                .D(dq_out[i]), .SP(1'b1), .SCLK(clk_capture), .CD(rst), .Q(dq_out_q[i])
+                .D(falling_data), .SP(1'b1), .SCLK(clk_capture), .CD(1'b0), .Q(dq_out_q[i])
             );
 
             IFS1P3IX #(.GSR("DISABLED")) in_register (
-                .D(dq_pin[i]), .SP(1'b1), .SCLK(clk_capture), .CD(rst), .Q(dq_in[i])
+                .D(dq_pin[i]), .SP(1'b1), .SCLK(clk_capture), .CD(1'b0), .Q(dq_in[i])
             );
 
             BB buffer (

@@ -18,7 +18,8 @@ module sdram_device #(
     parameter longint T_AC_PS = 5400,
     parameter longint T_OH_PS = 2700,
     parameter longint T_LZ_PS = 1000,
-    parameter longint T_HZ_PS = 5400
+    parameter longint T_HZ_PS = 5400,
+    parameter longint FORWARD_DELAY_PS = 3250
 ) (
     input  logic        clk,
     input  logic        cke,
@@ -401,16 +402,30 @@ module sdram_device #(
             violation("DQ contention", "the controller drives DQ while the device drives read data");
     end
 
-    // Output as seen view_age_ps after the last rising edge, or before it when negative: the
-    // word of an edge holds for tOH after it, the word of the next edge is valid from tAC, and the
-    // bus floats from tHZ after the last word
+    // Flight time of the forwarded clock from its pin to the device, which +sdram_forward_ps=N
+    // overrides. The clock input of this model is the clock at the FPGA pin.
+    longint forward_ps;
+
+    initial begin
+        if (!$value$plusargs("sdram_forward_ps=%d", forward_ps))
+            forward_ps = FORWARD_DELAY_PS;
+        if (forward_ps < 0 || forward_ps >= CLOCK_PERIOD_PS / 2)
+            $fatal(1, "sdram_model: forward delay %0d ps outside 0 to half a period", forward_ps);
+        if (DEVICE == 0)
+            $display("INFO sdram_model: forwarded clock reaches the devices %0d ps after its pin", forward_ps);
+    end
+
+    // Output as seen view_age_ps after the last rising edge at the clock pin, or before it when
+    // negative: the device edge comes forward_ps after the pin edge, the word of an edge holds for
+    // tOH after it, the word of the next edge is valid from tAC, and the bus floats from tHZ after
+    // the last word
     always_comb begin
         longint age;
         bit     first_valid;
         bit     second_valid;
         bit [31:0] first_data;
         bit [31:0] second_data;
-        age = longint'(view_age_ps);
+        age = longint'(view_age_ps) - forward_ps;
         if (age < 0) begin
             age = age + CLOCK_PERIOD_PS;
             first_valid = old_valid;

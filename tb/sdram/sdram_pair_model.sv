@@ -1,7 +1,8 @@
 // Bus model of the SDRAM pair
 
 module sdram_pair_model #(
-    parameter longint CLOCK_PERIOD_PS = 8000
+    parameter longint CLOCK_PERIOD_PS = 8000,
+    parameter longint FORWARD_DELAY_PS = 3250
 ) (
     input  logic [1:0]  clk,
     input  logic        cke,
@@ -22,8 +23,9 @@ module sdram_pair_model #(
     logic [1:0]  device_enable;
 
     sdram_device #(
-        .DEVICE          (0),
-        .CLOCK_PERIOD_PS (CLOCK_PERIOD_PS)
+        .DEVICE           (0),
+        .CLOCK_PERIOD_PS  (CLOCK_PERIOD_PS),
+        .FORWARD_DELAY_PS (FORWARD_DELAY_PS)
     ) dev0 (
         .clk           (clk[0]),
         .cke           (cke),
@@ -42,8 +44,9 @@ module sdram_pair_model #(
     );
 
     sdram_device #(
-        .DEVICE          (1),
-        .CLOCK_PERIOD_PS (CLOCK_PERIOD_PS)
+        .DEVICE           (1),
+        .CLOCK_PERIOD_PS  (CLOCK_PERIOD_PS),
+        .FORWARD_DELAY_PS (FORWARD_DELAY_PS)
     ) dev1 (
         .clk           (clk[1]),
         .cke           (cke),

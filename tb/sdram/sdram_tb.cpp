@@ -18,7 +18,6 @@ namespace {
 constexpr int64_t CORE_HALF_PS = 5556;
 constexpr int64_t SDRAM_HALF_PS = 4000;
 constexpr int64_t SDRAM_PERIOD_PS = 8000;
-constexpr int64_t RETURN_DELAY_PS = 1500;
 
 struct Command {
     bool write;
@@ -70,6 +69,9 @@ public:
         arg = context->commandArgsPlusMatch("capture_shift_ps=");
         if (arg && *arg)
             capture_shift = std::strtoll(arg + 18, nullptr, 10);
+        arg = context->commandArgsPlusMatch("return_ps=");
+        if (arg && *arg)
+            return_delay = std::strtoll(arg + 11, nullptr, 10);
         arg = context->commandArgsPlusMatch("fault=");
         if (arg && *arg)
             fault = std::atoi(arg + 7);
@@ -113,11 +115,12 @@ public:
                 next_sdram += SDRAM_HALF_PS;
             }
             if (t == next_capture) {
-                // The pins are seen RETURN_DELAY_PS late. The age is measured from the last device
-                // clock edge (a falling edge of sdram_clk) already simulated, so it is negative
-                // when the pins are seen as they were before that edge.
+                // The pins are seen return_delay late. The age is measured from the last edge of
+                // the forwarded clock pin (a falling edge of sdram_clk) already simulated, so it is
+                // negative when the pins are seen as they were before that edge. The bus model
+                // adds the flight time of the clock to the devices.
                 int64_t last_edge = (t / SDRAM_PERIOD_PS) * SDRAM_PERIOD_PS;
-                int64_t age = t - RETURN_DELAY_PS - last_edge;
+                int64_t age = t - return_delay - last_edge;
                 top->view_age_ps = static_cast<int>(age);
                 top->capture_clk = !top->capture_clk;
                 next_capture += SDRAM_HALF_PS;
@@ -134,6 +137,8 @@ public:
                     sdram_reset_hold--;
                 if (top->read_fifo_overflow)
                     fail("read data FIFO full on a push");
+                if (sdram_cycles > 2 && top->forward_mismatch)
+                    fail("forwarded clock is not the inverse of sdram_clk");
                 top->eval();
             }
             if (top->capture_clk && t + SDRAM_HALF_PS == next_capture && top->capture_fifo_overflow)
@@ -577,7 +582,8 @@ private:
     std::unique_ptr<VerilatedContext> context;
     std::unique_ptr<Vsdram_tb_top> top;
     std::mt19937 random{1};
-    int64_t capture_shift = 5600;
+    int64_t capture_shift = 400;
+    int64_t return_delay = 1450;
     int64_t now = 0;
     int64_t next_core = CORE_HALF_PS;
     int64_t next_sdram = SDRAM_HALF_PS;

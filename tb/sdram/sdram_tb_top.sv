@@ -25,7 +25,8 @@ module sdram_tb_top (
 
     output longint       data_edges,
     output logic         read_fifo_overflow,
-    output logic         capture_fifo_overflow
+    output logic         capture_fifo_overflow,
+    output logic         forward_mismatch
 );
 
     logic        sdram_cke;
@@ -86,8 +87,8 @@ module sdram_tb_top (
         .sdram_dq_oe      (sdram_dq_oe)
     );
 
-    // Pad registers as the top level places them in the I/O cells: commands on sdram_clk, every
-    // DQ register on capture_clk
+    // Pads of the top level, with the I/O cell models of the project
+    logic [1:0]  pad_clk;
     logic        pad_cke;
     logic        pad_cs_n;
     logic        pad_ras_n;
@@ -96,40 +97,43 @@ module sdram_tb_top (
     logic [1:0]  pad_ba;
     logic [12:0] pad_a;
     logic [7:0]  pad_dqm;
-    logic [63:0] pad_dq_out;
-    logic [63:0] pad_dq_oe;
-    logic [63:0] pin_dq;
+    wire  [63:0] pin_dq;
 
-    always @(posedge sdram_clk) begin
-        if (sdram_rst) begin
-            {pad_cke, pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n} <= 5'b01111;
-            pad_ba <= 2'd0;
-            pad_a <= 13'd0;
-            pad_dqm <= 8'hff;
-        end else begin
-            {pad_cke, pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n} <=
-                {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-            pad_ba <= sdram_ba;
-            pad_a <= sdram_a;
-            pad_dqm <= sdram_dqm;
-        end
-    end
+    sdram_pads pads (
+        .clk         (sdram_clk),
+        .clk_capture (capture_clk),
+        .rst         (sdram_rst),
+        .cke         (sdram_cke),
+        .cs_n        (sdram_cs_n),
+        .ras_n       (sdram_ras_n),
+        .cas_n       (sdram_cas_n),
+        .we_n        (sdram_we_n),
+        .ba          (sdram_ba),
+        .a           (sdram_a),
+        .dqm         (sdram_dqm),
+        .dq_out      (sdram_dq_out),
+        .dq_oe       (sdram_dq_oe),
+        .dq_in       (sdram_dq_in),
+        .pad_clk     (pad_clk),
+        .pad_cke     (pad_cke),
+        .pad_cs_n    (pad_cs_n),
+        .pad_ras_n   (pad_ras_n),
+        .pad_cas_n   (pad_cas_n),
+        .pad_we_n    (pad_we_n),
+        .pad_ba      (pad_ba),
+        .pad_a       (pad_a),
+        .pad_dqm     (pad_dqm),
+        .pad_dq      (pin_dq)
+    );
 
-    always @(posedge capture_clk) begin
-        if (sdram_rst) begin
-            pad_dq_out <= 64'd0;
-            pad_dq_oe <= 64'd0;
-            sdram_dq_in <= 64'd0;
-        end else begin
-            pad_dq_out <= sdram_dq_out;
-            pad_dq_oe <= sdram_dq_oe;
-            sdram_dq_in <= pin_dq;
-        end
-    end
+    // Devices on the forwarded clocks. The pads say which DQ pins the design drives, and the
+    // devices drive the others, so the bus has one driver at any time.
+    wire [63:0] fpga_drive = ~pads.dq_release_q;
+    wire [63:0] fpga_data = pads.dq_out_q;
+    wire [63:0] device_data;
 
-    // The forwarded clocks are inverted, so the devices sample in the middle of each command
     sdram_pair_model model (
-        .clk                 ({~sdram_clk, ~sdram_clk}),
+        .clk                 (pad_clk),
         .cke                 (pad_cke),
         .cs_n                (pad_cs_n),
         .ras_n               (pad_ras_n),
@@ -138,11 +142,19 @@ module sdram_tb_top (
         .ba                  (pad_ba),
         .a                   (pad_a),
         .dqm                 (pad_dqm),
-        .dq_from_fpga        (pad_dq_out),
-        .dq_from_fpga_enable (pad_dq_oe),
+        .dq_from_fpga        (fpga_data),
+        .dq_from_fpga_enable (fpga_drive),
         .view_age_ps         (view_age_ps),
-        .dq_to_fpga          (pin_dq)
+        .dq_to_fpga          (device_data)
     );
+
+    for (genvar i = 0; i < 64; i++) begin : dq_pin
+        assign pin_dq[i] = fpga_drive[i] ? 1'bz : device_data[i];
+    end
+
+    // Check that both forwarded clocks are the inverse of sdram_clk
+    always @(posedge capture_clk)
+        forward_mismatch <= pad_clk != {2{~sdram_clk}};
 
     assign data_edges = model.dev0.data_cycles;
 
