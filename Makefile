@@ -21,6 +21,7 @@ export BUILD
 -include rtl/video/video.mk
 -include tb/top/top.mk
 -include rtl/bands/bands.mk
+-include rtl/sched/sched.mk
 -include flow/checks.mk
 -include flow/release.mk
 
@@ -35,7 +36,7 @@ tables-check:
 model-lib:
 	$(MAKE) -C model lib
 
-unit-tests: sdram-test channels-test pyramid-test bands-test frames-test engines-test \
+unit-tests: sdram-test channels-test pyramid-test bands-test sched-test engines-test \
 	candidates-test capture-test host-test video-test
 
 lint: lint-top

@@ -85,9 +85,9 @@ $(FLOW_BUILD)/sweep/seed%/status: $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
 FLOW_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
 lint-top:
-	cd $(FLOW_ROOT) && verilator --lint-only -Wall -Wno-SPECIFYIGN --bbox-unsup \
+	cd $(FLOW_ROOT) && verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MODDUP --bbox-unsup \
 	    -I$(FLOW_CELLS) $(FLOW_INCLUDES) --top-module pdet_top $(FLOW_DIR)/lint.vlt \
-	    -v $(FLOW_CELLS)/cells_bb.v -v $(FLOW_CELLS)/common_sim.vh $(FLOW_SOURCES)
+	    -v $(FLOW_CELLS)/cells_bb.v -v $(FLOW_CELLS)/cells_sim.v $(FLOW_SOURCES)
 
 # Checks seen to fail on broken inputs
 flow-selftest: $(FLOW_PACKED) $(FLOW_BUILD)/seed$(SEED)/pdet_top.config

@@ -44,12 +44,9 @@ module pdet_top (
     output wire [7:0]  SDRAM_DQM,
     inout  wire [63:0] SDRAM_DQ,
 
-    // Read by the host unit, which is not in place yet
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        SPI_SCLK,
     input  wire        SPI_CS_N,
     input  wire        SPI_MOSI,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire        SPI_MISO,
     output wire        HOST_IRQ_N,
     output wire [1:0]  LED
@@ -64,11 +61,11 @@ module pdet_top (
     wire rst_cam0;
     wire rst_cam1;
 
-    // Lock status for the clock monitors of the host unit
+    // Lock status, read by the host unit
     /* verilator lint_off UNUSEDSIGNAL */
     wire locked_core;
-    wire locked_sdram;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire locked_sdram;
 
     // Per-domain reset requests, raised in the core domain
     wire core_reset_request;
@@ -171,11 +168,7 @@ module pdet_top (
     wire [7:0]  sdram_dqm;
     wire [63:0] sdram_dq_out;
     wire [63:0] sdram_dq_oe;
-
-    // Keep the read capture registers until the controller reads them
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) wire [63:0] sdram_dq_in;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [63:0] sdram_dq_in;
 
     sdram_pads sdram (
         .clk(clk_sdram),
@@ -204,73 +197,586 @@ module pdet_top (
         .pad_dq(SDRAM_DQ)
     );
 
-    // Unit instance points
-    // Each block below stands in for one unit. Until the unit is placed
-    // there, the block ties off the shell signals that the unit will drive.
+    // Camera buses as arrays
+    wire [1:0]  pclk         = {CAM1_PCLK, CAM0_PCLK};
+    wire [1:0]  rst_pclk     = {rst_cam1, rst_cam0};
+    wire [31:0] sensor_data  = {cam1_data, cam0_data};
+    wire [1:0]  sensor_hsync = {cam1_hsync, cam0_hsync};
+    wire [1:0]  sensor_vsync = {cam1_vsync, cam0_vsync};
+    wire [1:0]  sensor_de    = {cam1_de, cam0_de};
+    wire [31:0] video_data;
+    wire [1:0]  video_hsync;
+    wire [1:0]  video_vsync;
+    wire [1:0]  video_de;
 
-    // Capture, color and three-octave channels, one per camera
-    // Inputs: camN_data, camN_hsync, camN_vsync, camN_de on CAMn_PCLK and
-    // rst_camN, clk_core and rst_core on the core side.
+    assign {video1_data, video0_data} = video_data;
+    assign {video1_hsync, video0_hsync} = video_hsync;
+    assign {video1_vsync, video0_vsync} = video_vsync;
+    assign {video1_de, video0_de} = video_de;
 
-    // Intermediate-scale resamplers, three per camera (core)
+    // Host controls
+    wire         detect_enable;
+    wire         detect_idle;
+    wire [23:0]  det_threshold;
+    wire [23:0]  close_timer;
+    wire [1:0]   overlay_enable;
+    wire [23:0]  overlay_color0;
+    wire [23:0]  overlay_color1;
+    wire [47:0]  overlay_color = {overlay_color1, overlay_color0};
+    wire [1:0]   sensor_reset_n;
+    wire [1:0]   sensor_power_down;
+    wire         led_heartbeat;
+    wire         led_fault;
 
-    // Pyramid writer, band reader and window cache (core)
+    // Per-camera signals
+    wire [1:0]   camera_pclk_rst;
+    wire [31:0]  pclk_frame_number;
+    wire [1:0]   camera_rst;
+    wire [1:0]   cam_lost;
+    wire [31:0]  cam_lost_count;
+    wire [33:0]  cam_rate_khz;
+    wire [5:0]   cam_fault_cause;
 
-    // Detect core: tree engines, tree tables and sequencer (core)
+    wire [1:0]   cap_valid;
+    wire [1:0]   cap_ready;
+    wire [3:0]   cap_kind;
+    wire [31:0]  cap_data;
+    wire [1:0]   cap_sol;
 
-    // Candidate rescale, sort and suppression, one per camera (core)
+    wire [1:0]   channel_flush;
+    wire [1:0]   oct_valid;
+    wire [1:0]   oct_ready;
+    wire [31:0]  oct_frame;
+    wire [7:0]   oct_scale;
+    wire [15:0]  oct_row;
+    wire [17:0]  oct_col;
+    wire [159:0] oct_data;
 
-    // SDRAM pair controller and arbiter (clk_sdram, rst_sdram)
-    // Inputs: sdram_dq_in on clk_capture. Holds the bus idle with every DQ
-    // released.
-    assign sdram_cke    = 1'b0;
-    assign sdram_cs_n   = 1'b1;
-    assign sdram_ras_n  = 1'b1;
-    assign sdram_cas_n  = 1'b1;
-    assign sdram_we_n   = 1'b1;
-    assign sdram_ba     = 2'd0;
-    assign sdram_a      = 13'd0;
-    assign sdram_dqm    = 8'hff;
-    assign sdram_dq_out = 64'd0;
-    assign sdram_dq_oe  = 64'd0;
+    wire [1:0]   frame_start;
+    wire [1:0]   frame_end;
+    wire [1:0]   frame_good;
+    wire [31:0]  frame_number;
 
-    // Box overlay, one per camera (CAMn_PCLK)
-    // Passes each registered sensor bus straight to its video output.
-    assign video0_data  = cam0_data;
-    assign video0_hsync = cam0_hsync;
-    assign video0_vsync = cam0_vsync;
-    assign video0_de    = cam0_de;
+    wire [1:0]   sc_valid;
+    wire [1:0]   sc_ready;
+    wire [31:0]  sc_frame;
+    wire [7:0]   sc_scale;
+    wire [15:0]  sc_row;
+    wire [17:0]  sc_col;
+    wire [159:0] sc_data;
 
-    assign video1_data  = cam1_data;
-    assign video1_hsync = cam1_hsync;
-    assign video1_vsync = cam1_vsync;
-    assign video1_de    = cam1_de;
+    wire [1:0]   cu_cand_valid;
+    wire [1:0]   cu_cand_ready;
+    wire [1:0]   cu_close_valid;
+    wire [1:0]   cu_close_ready;
 
-    // Host registers, mailbox and clock monitors (core)
-    // Inputs: SPI_SCLK, SPI_CS_N, SPI_MOSI, locked_core, locked_sdram.
-    // Holds no reset request, releases both sensors once the core is out of
-    // reset and shows each domain leaving reset on the LEDs.
-    assign core_reset_request  = 1'b0;
-    assign sdram_reset_request = 1'b0;
-    assign cam0_reset_request  = 1'b0;
-    assign cam1_reset_request  = 1'b0;
+    wire [1:0]   list_wr_valid;
+    wire [11:0]  list_wr_index;
+    wire [191:0] list_wr_box;
+    wire [1:0]   list_publish;
+    wire [31:0]  list_pub_frame;
+    wire [5:0]   list_pub_status;
+    wire [1:0]   list_pub_overflow;
+    wire [1:0]   list_pub_box_limit;
+    wire [23:0]  list_pub_candidates;
+    wire [13:0]  list_pub_boxes;
 
-    reg sensor_release;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0]   drawn_update;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]   drawn_valid;
+    wire [31:0]  drawn_list_frame;
+    wire [31:0]  drawn_output_frame;
+    wire [1:0]   overlay_late;
 
-    always @(posedge clk_core) begin
-        if (rst_core)
-            sensor_release <= 1'b0;
-        else
-            sensor_release <= 1'b1;
-    end
+    // Engine candidates and frame closes, steered to each camera's unit
+    wire         cand_valid;
+    wire         cand_ready;
+    wire         cand_camera;
+    wire [15:0]  cand_frame;
+    wire [3:0]   cand_scale;
+    wire [7:0]   cand_row;
+    wire [8:0]   cand_col;
+    wire [23:0]  cand_score;
 
-    assign CAM0_RESET_N = sensor_release;
-    assign CAM1_RESET_N = sensor_release;
-    assign CAM0_PWDN    = 1'b0;
-    assign CAM1_PWDN    = 1'b0;
-    assign SPI_MISO     = 1'b0;
-    assign HOST_IRQ_N   = 1'b1;
-    assign LED          = {~rst_sdram, ~rst_core};
+    wire         close_valid;
+    wire         close_ready;
+    wire         close_camera;
+    wire [15:0]  close_frame;
+    wire [2:0]   close_status;
+
+    assign cu_cand_valid = {cand_valid & cand_camera, cand_valid & ~cand_camera};
+    assign cand_ready = cu_cand_ready[cand_camera];
+    assign cu_close_valid = {close_valid & close_camera, close_valid & ~close_camera};
+    assign close_ready = cu_close_ready[close_camera];
+
+    genvar camera;
+    generate
+        for (camera = 0; camera < 2; camera = camera + 1) begin : cam
+
+            // Capture and its crossing into the core
+            capture_port #(.CORE_HZ(90000000)) capture (
+                .pclk            (pclk[camera]),
+                .pclk_rst        (rst_pclk[camera]),
+                .sensor_data     (sensor_data[16*camera +: 16]),
+                .sensor_hsync    (sensor_hsync[camera]),
+                .sensor_vsync    (sensor_vsync[camera]),
+                .sensor_de       (sensor_de[camera]),
+                .camera_pclk_rst (camera_pclk_rst[camera]),
+                .frame_number    (pclk_frame_number[16*camera +: 16]),
+                .clk             (clk_core),
+                .rst             (rst_core),
+                .camera_rst      (camera_rst[camera]),
+                .cam_lost        (cam_lost[camera]),
+                .cam_lost_count  (cam_lost_count[16*camera +: 16]),
+                .cam_rate_khz    (cam_rate_khz[17*camera +: 17]),
+                .cam_fault_cause (cam_fault_cause[3*camera +: 3]),
+                .cap_valid       (cap_valid[camera]),
+                .cap_ready       (cap_ready[camera]),
+                .cap_kind        (cap_kind[2*camera +: 2]),
+                .cap_data        (cap_data[16*camera +: 16]),
+                .cap_sol         (cap_sol[camera])
+            );
+
+            // Color and the three octave pipelines
+            /* verilator lint_off PINCONNECTEMPTY */
+            channel_unit channels (
+                .clk          (clk_core),
+                .rst          (camera_rst[camera]),
+                .flush        (channel_flush[camera]),
+                .cap_valid    (cap_valid[camera]),
+                .cap_ready    (cap_ready[camera]),
+                .cap_kind     (cap_kind[2*camera +: 2]),
+                .cap_data     (cap_data[16*camera +: 16]),
+                .cap_sol      (cap_sol[camera]),
+                .sc_valid     (oct_valid[camera]),
+                .sc_ready     (oct_ready[camera]),
+                .sc_frame     (oct_frame[16*camera +: 16]),
+                .sc_scale     (oct_scale[4*camera +: 4]),
+                .sc_row       (oct_row[8*camera +: 8]),
+                .sc_col       (oct_col[9*camera +: 9]),
+                .sc_data      (oct_data[80*camera +: 80]),
+                .frame_start  (frame_start[camera]),
+                .frame_end    (frame_end[camera]),
+                .frame_good   (frame_good[camera]),
+                .frame_number (frame_number[16*camera +: 16]),
+                .luv0_valid   (),
+                .luv0_data    (),
+                .luv1_valid   (),
+                .luv1_data    (),
+                .luv2_valid   (),
+                .luv2_data    ()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+
+            // Intermediate scales
+            resample_group resample (
+                .clk       (clk_core),
+                .rst       (camera_rst[camera]),
+                .in_valid  (oct_valid[camera]),
+                .in_ready  (oct_ready[camera]),
+                .in_frame  (oct_frame[16*camera +: 16]),
+                .in_scale  (oct_scale[4*camera +: 4]),
+                .in_row    (oct_row[8*camera +: 8]),
+                .in_col    (oct_col[9*camera +: 9]),
+                .in_data   (oct_data[80*camera +: 80]),
+                .out_valid (sc_valid[camera]),
+                .out_ready (sc_ready[camera]),
+                .out_frame (sc_frame[16*camera +: 16]),
+                .out_scale (sc_scale[4*camera +: 4]),
+                .out_row   (sc_row[8*camera +: 8]),
+                .out_col   (sc_col[9*camera +: 9]),
+                .out_data  (sc_data[80*camera +: 80])
+            );
+
+            // Keep, rescale, sort and suppress
+            candidate_unit #(.CAMERA(camera)) candidates (
+                .clk                 (clk_core),
+                .rst                 (rst_core),
+                .cand_valid          (cu_cand_valid[camera]),
+                .cand_ready          (cu_cand_ready[camera]),
+                .cand_camera         (cand_camera),
+                .cand_frame          (cand_frame),
+                .cand_scale          (cand_scale),
+                .cand_row            (cand_row),
+                .cand_col            (cand_col),
+                .cand_score          (cand_score),
+                .close_valid         (cu_close_valid[camera]),
+                .close_ready         (cu_close_ready[camera]),
+                .close_camera        (close_camera),
+                .close_frame         (close_frame),
+                .close_status        (close_status),
+                .list_wr_valid       (list_wr_valid[camera]),
+                .list_wr_index       (list_wr_index[6*camera +: 6]),
+                .list_wr_box         (list_wr_box[96*camera +: 96]),
+                .list_publish        (list_publish[camera]),
+                .list_pub_frame      (list_pub_frame[16*camera +: 16]),
+                .list_pub_status     (list_pub_status[3*camera +: 3]),
+                .list_pub_overflow   (list_pub_overflow[camera]),
+                .list_pub_box_limit  (list_pub_box_limit[camera]),
+                .list_pub_candidates (list_pub_candidates[12*camera +: 12]),
+                .list_pub_boxes      (list_pub_boxes[7*camera +: 7])
+            );
+
+            // Box overlay and video output
+            overlay_unit overlay (
+                .pclk               (pclk[camera]),
+                .camera_pclk_rst    (camera_pclk_rst[camera]),
+                .sensor_data        (sensor_data[16*camera +: 16]),
+                .sensor_hsync       (sensor_hsync[camera]),
+                .sensor_vsync       (sensor_vsync[camera]),
+                .sensor_de          (sensor_de[camera]),
+                .frame_number       (pclk_frame_number[16*camera +: 16]),
+                .video_data         (video_data[16*camera +: 16]),
+                .video_hsync        (video_hsync[camera]),
+                .video_vsync        (video_vsync[camera]),
+                .video_de           (video_de[camera]),
+                .clk                (clk_core),
+                .camera_rst         (camera_rst[camera]),
+                .detect_enable      (detect_enable),
+                .overlay_enable     (overlay_enable[camera]),
+                .overlay_color      (overlay_color[24*camera +: 24]),
+                .list_wr_valid      (list_wr_valid[camera]),
+                .list_wr_index      (list_wr_index[6*camera +: 6]),
+                .list_wr_box        (list_wr_box[96*camera +: 96]),
+                .list_publish       (list_publish[camera]),
+                .list_pub_frame     (list_pub_frame[16*camera +: 16]),
+                .list_pub_boxes     (list_pub_boxes[7*camera +: 7]),
+                .drawn_update       (drawn_update[camera]),
+                .drawn_valid        (drawn_valid[camera]),
+                .drawn_list_frame   (drawn_list_frame[16*camera +: 16]),
+                .drawn_output_frame (drawn_output_frame[16*camera +: 16]),
+                .late_event         (overlay_late[camera])
+            );
+        end
+    endgenerate
+
+    // Pyramid writer for both cameras
+    wire         wr_cmd_valid;
+    wire         wr_cmd_ready;
+    wire         wr_cmd_write;
+    wire [23:0]  wr_cmd_addr;
+    wire [5:0]   wr_cmd_len;
+    wire         wr_wdata_valid;
+    wire         wr_wdata_ready;
+    wire [63:0]  wr_wdata;
+    wire [7:0]   wr_wmask;
+    wire         wr_port_up;
+
+    wire [3:0]   drop_buffer;
+    wire         row_done_valid;
+    wire         row_done_camera;
+    wire [15:0]  row_done_frame;
+    wire [3:0]   row_done_scale;
+    wire [7:0]   row_done_row;
+    wire         frame_written_valid;
+    wire         frame_written_camera;
+    wire [15:0]  frame_written_frame;
+
+    pyramid_writer writer (
+        .clk                  (clk_core),
+        .rst                  (rst_core),
+        .cam0_valid           (sc_valid[0]),
+        .cam0_ready           (sc_ready[0]),
+        .cam0_frame           (sc_frame[15:0]),
+        .cam0_scale           (sc_scale[3:0]),
+        .cam0_row             (sc_row[7:0]),
+        .cam0_col             (sc_col[8:0]),
+        .cam0_data            (sc_data[79:0]),
+        .cam1_valid           (sc_valid[1]),
+        .cam1_ready           (sc_ready[1]),
+        .cam1_frame           (sc_frame[31:16]),
+        .cam1_scale           (sc_scale[7:4]),
+        .cam1_row             (sc_row[15:8]),
+        .cam1_col             (sc_col[17:9]),
+        .cam1_data            (sc_data[159:80]),
+        .drop_buffer          (drop_buffer),
+        .cmd_valid            (wr_cmd_valid),
+        .cmd_ready            (wr_cmd_ready),
+        .cmd_write            (wr_cmd_write),
+        .cmd_addr             (wr_cmd_addr),
+        .cmd_len              (wr_cmd_len),
+        .wdata_valid          (wr_wdata_valid),
+        .wdata_ready          (wr_wdata_ready),
+        .wdata                (wr_wdata),
+        .wmask                (wr_wmask),
+        .port_up              (wr_port_up),
+        .row_done_valid       (row_done_valid),
+        .row_done_camera      (row_done_camera),
+        .row_done_frame       (row_done_frame),
+        .row_done_scale       (row_done_scale),
+        .row_done_row         (row_done_row),
+        .frame_written_valid  (frame_written_valid),
+        .frame_written_camera (frame_written_camera),
+        .frame_written_frame  (frame_written_frame)
+    );
+
+    // SDRAM pair controller and arbiter
+    wire         rd_cmd_valid;
+    wire         rd_cmd_ready;
+    wire         rd_cmd_write;
+    wire [23:0]  rd_cmd_addr;
+    wire [5:0]   rd_cmd_len;
+    wire         rd_rdata_valid;
+    wire [63:0]  rd_rdata;
+    wire         rd_rdata_error;
+    wire         rd_port_up;
+    wire         sdram_reset_seen;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    sdram_pair memory (
+        .core_clk         (clk_core),
+        .core_rst         (rst_core),
+        .sdram_clk        (clk_sdram),
+        .sdram_rst        (rst_sdram),
+        .capture_clk      (clk_capture),
+        .c0_cmd_valid     (wr_cmd_valid),
+        .c0_cmd_ready     (wr_cmd_ready),
+        .c0_cmd_write     (wr_cmd_write),
+        .c0_cmd_addr      (wr_cmd_addr),
+        .c0_cmd_len       (wr_cmd_len),
+        .c0_wdata_valid   (wr_wdata_valid),
+        .c0_wdata_ready   (wr_wdata_ready),
+        .c0_wdata         (wr_wdata),
+        .c0_wmask         (wr_wmask),
+        .c0_rdata_valid   (),
+        .c0_rdata         (),
+        .c0_rdata_error   (),
+        .c0_port_up       (wr_port_up),
+        .c1_cmd_valid     (rd_cmd_valid),
+        .c1_cmd_ready     (rd_cmd_ready),
+        .c1_cmd_write     (rd_cmd_write),
+        .c1_cmd_addr      (rd_cmd_addr),
+        .c1_cmd_len       (rd_cmd_len),
+        .c1_wdata_valid   (1'b0),
+        .c1_wdata_ready   (),
+        .c1_wdata         (64'd0),
+        .c1_wmask         (8'd0),
+        .c1_rdata_valid   (rd_rdata_valid),
+        .c1_rdata         (rd_rdata),
+        .c1_rdata_error   (rd_rdata_error),
+        .c1_port_up       (rd_port_up),
+        .sdram_reset_seen (sdram_reset_seen),
+        .sdram_cke        (sdram_cke),
+        .sdram_cs_n       (sdram_cs_n),
+        .sdram_ras_n      (sdram_ras_n),
+        .sdram_cas_n      (sdram_cas_n),
+        .sdram_we_n       (sdram_we_n),
+        .sdram_ba         (sdram_ba),
+        .sdram_a          (sdram_a),
+        .sdram_dqm        (sdram_dqm),
+        .sdram_dq_in      (sdram_dq_in),
+        .sdram_dq_out     (sdram_dq_out),
+        .sdram_dq_oe      (sdram_dq_oe)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Frame control, scheduler, band reader and ring
+    wire         cache_wr_valid;
+    wire         cache_wr_ready;
+    wire [5:0]   cache_wr_col;
+    wire [5:0]   cache_wr_row;
+    wire [79:0]  cache_wr_data;
+
+    wire         win_valid;
+    wire         win_ready;
+    wire         win_camera;
+    wire [15:0]  win_frame;
+    wire [3:0]   win_scale;
+    wire [7:0]   win_row;
+    wire [8:0]   win_col;
+    wire [5:0]   win_ring_col;
+    wire [3:0]   win_ring_row;
+
+    wire         done_valid;
+    wire [5:0]   done_ring_col;
+    wire         done_camera;
+    wire [15:0]  done_frame;
+    wire         flush_valid;
+    wire         flush_camera;
+    wire [15:0]  flush_frame;
+    wire         flush_done;
+    wire         engines_idle;
+
+    // The status counters below are not yet mapped into host registers
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0]  frame_counters;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    detect_sched frames (
+        .clk                  (clk_core),
+        .rst                  (rst_core),
+        .detect_enable        (detect_enable),
+        .detect_idle          (detect_idle),
+        .close_timer          (close_timer),
+        .camera_rst           (camera_rst),
+        .cam_lost             (cam_lost),
+        .frame_start          (frame_start),
+        .frame_end            (frame_end),
+        .frame_good           (frame_good),
+        .frame_number         (frame_number),
+        .channel_flush        (channel_flush),
+        .row_done_valid       (row_done_valid),
+        .row_done_camera      (row_done_camera),
+        .row_done_frame       (row_done_frame),
+        .row_done_scale       (row_done_scale),
+        .row_done_row         (row_done_row),
+        .frame_written_valid  (frame_written_valid),
+        .frame_written_camera (frame_written_camera),
+        .frame_written_frame  (frame_written_frame),
+        .drop_buffer          (drop_buffer),
+        .cmd_valid            (rd_cmd_valid),
+        .cmd_ready            (rd_cmd_ready),
+        .cmd_write            (rd_cmd_write),
+        .cmd_addr             (rd_cmd_addr),
+        .cmd_len              (rd_cmd_len),
+        .rdata_valid          (rd_rdata_valid),
+        .rdata                (rd_rdata),
+        .rdata_error          (rd_rdata_error),
+        .port_up              (rd_port_up),
+        .sdram_reset_seen     (sdram_reset_seen),
+        .cache_wr_valid       (cache_wr_valid),
+        .cache_wr_ready       (cache_wr_ready),
+        .cache_wr_col         (cache_wr_col),
+        .cache_wr_row         (cache_wr_row),
+        .cache_wr_data        (cache_wr_data),
+        .win_valid            (win_valid),
+        .win_ready            (win_ready),
+        .win_camera           (win_camera),
+        .win_frame            (win_frame),
+        .win_scale            (win_scale),
+        .win_row              (win_row),
+        .win_col              (win_col),
+        .win_ring_col         (win_ring_col),
+        .win_ring_row         (win_ring_row),
+        .done_valid           (done_valid),
+        .done_ring_col        (done_ring_col),
+        .done_camera          (done_camera),
+        .done_frame           (done_frame),
+        .flush_valid          (flush_valid),
+        .flush_camera         (flush_camera),
+        .flush_frame          (flush_frame),
+        .flush_done           (flush_done),
+        .engines_idle         (engines_idle),
+        .close_valid          (close_valid),
+        .close_ready          (close_ready),
+        .close_camera         (close_camera),
+        .close_frame          (close_frame),
+        .close_status         (close_status),
+        .counters             (frame_counters)
+    );
+
+    // Tree engines, crossbar, window cache and tree tables
+    wire         tbl_wr_valid;
+    wire         tbl_wr_ready;
+    wire [10:0]  tbl_wr_addr;
+    wire [143:0] tbl_wr_data;
+
+    detect_engines engines (
+        .clk            (clk_core),
+        .rst            (rst_core),
+        .cache_wr_valid (cache_wr_valid),
+        .cache_wr_ready (cache_wr_ready),
+        .cache_wr_col   (cache_wr_col),
+        .cache_wr_row   (cache_wr_row),
+        .cache_wr_data  (cache_wr_data),
+        .win_valid      (win_valid),
+        .win_ready      (win_ready),
+        .win_camera     (win_camera),
+        .win_frame      (win_frame),
+        .win_scale      (win_scale),
+        .win_row        (win_row),
+        .win_col        (win_col),
+        .win_ring_col   (win_ring_col),
+        .win_ring_row   (win_ring_row),
+        .done_valid     (done_valid),
+        .done_ring_col  (done_ring_col),
+        .done_camera    (done_camera),
+        .done_frame     (done_frame),
+        .flush_valid    (flush_valid),
+        .flush_camera   (flush_camera),
+        .flush_frame    (flush_frame),
+        .flush_done     (flush_done),
+        .cand_valid     (cand_valid),
+        .cand_ready     (cand_ready),
+        .cand_camera    (cand_camera),
+        .cand_frame     (cand_frame),
+        .cand_scale     (cand_scale),
+        .cand_row       (cand_row),
+        .cand_col       (cand_col),
+        .cand_score     (cand_score),
+        .det_threshold  (det_threshold),
+        .tbl_wr_valid   (tbl_wr_valid),
+        .tbl_wr_ready   (tbl_wr_ready),
+        .tbl_wr_addr    (tbl_wr_addr),
+        .tbl_wr_data    (tbl_wr_data),
+        .engines_idle   (engines_idle)
+    );
+
+    // Host registers, mailbox and interrupt
+    host #(.CORE_HZ(90000000)) host (
+        .clk                  (clk_core),
+        .rst                  (rst_core),
+        .spi_sclk             (SPI_SCLK),
+        .spi_cs_n             (SPI_CS_N),
+        .spi_mosi             (SPI_MOSI),
+        .spi_miso             (SPI_MISO),
+        .host_irq_n           (HOST_IRQ_N),
+        .led_heartbeat        (led_heartbeat),
+        .led_fault            (led_fault),
+        .detect_enable        (detect_enable),
+        .detect_idle          (detect_idle),
+        .det_threshold        (det_threshold),
+        .close_timer          (close_timer),
+        .tbl_wr_valid         (tbl_wr_valid),
+        .tbl_wr_ready         (tbl_wr_ready),
+        .tbl_wr_addr          (tbl_wr_addr),
+        .tbl_wr_data          (tbl_wr_data),
+        .overlay_enable       (overlay_enable),
+        .overlay_color0       (overlay_color0),
+        .overlay_color1       (overlay_color1),
+        .locked_sdram         (locked_sdram),
+        .core_reset_request   (core_reset_request),
+        .sdram_reset_request  (sdram_reset_request),
+        .cam0_reset_request   (cam0_reset_request),
+        .cam1_reset_request   (cam1_reset_request),
+        .sensor_reset_n       (sensor_reset_n),
+        .sensor_power_down    (sensor_power_down),
+        .cam_lost             (cam_lost),
+        .cam_lost_count       (cam_lost_count),
+        .cam_rate_khz         (cam_rate_khz),
+        .cam_fault_cause      (cam_fault_cause),
+        .overlay_late         (overlay_late),
+        .drawn_valid          (drawn_valid),
+        .drawn_list_frame     (drawn_list_frame),
+        .drawn_output_frame   (drawn_output_frame),
+        .list0_wr_valid       (list_wr_valid[0]),
+        .list0_wr_index       (list_wr_index[5:0]),
+        .list0_wr_box         (list_wr_box[95:0]),
+        .list0_publish        (list_publish[0]),
+        .list0_pub_frame      (list_pub_frame[15:0]),
+        .list0_pub_status     (list_pub_status[2:0]),
+        .list0_pub_overflow   (list_pub_overflow[0]),
+        .list0_pub_box_limit  (list_pub_box_limit[0]),
+        .list0_pub_candidates (list_pub_candidates[11:0]),
+        .list0_pub_boxes      (list_pub_boxes[6:0]),
+        .list1_wr_valid       (list_wr_valid[1]),
+        .list1_wr_index       (list_wr_index[11:6]),
+        .list1_wr_box         (list_wr_box[191:96]),
+        .list1_publish        (list_publish[1]),
+        .list1_pub_frame      (list_pub_frame[31:16]),
+        .list1_pub_status     (list_pub_status[5:3]),
+        .list1_pub_overflow   (list_pub_overflow[1]),
+        .list1_pub_box_limit  (list_pub_box_limit[1]),
+        .list1_pub_candidates (list_pub_candidates[23:12]),
+        .list1_pub_boxes      (list_pub_boxes[13:7])
+    );
+
+    assign CAM0_RESET_N = sensor_reset_n[0];
+    assign CAM1_RESET_N = sensor_reset_n[1];
+    assign CAM0_PWDN    = sensor_power_down[0];
+    assign CAM1_PWDN    = sensor_power_down[1];
+    assign LED          = {led_fault, led_heartbeat};
 
 endmodule
 

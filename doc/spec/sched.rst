@@ -1,0 +1,296 @@
+Frame control and band scheduler
+================================
+
+``detect_sched`` owns the four pyramid frame buffers, decides when each camera frame is opened,
+killed, closed and released, chooses the next band to read, and admits the windows of the band
+being read to the engines once their 16 columns are in the window-cache ring. It contains the band
+reader (``band_reader``, ``doc/spec/bands.rst``) and drives it through its start, ring limit and
+abort ports. The unit runs in the core clock domain and is reset by ``rst_core``.
+
+The RTL is in ``rtl/sched/``: ``detect_sched.v`` (frame control, close port, flush sequence),
+``sched_pick.v`` (band tables and band choice) and ``sched_ring.v`` (band slots, window walker,
+ring retirement). The testbench is ``tb/sched/`` and the make targets are in ``rtl/sched/sched.mk``.
+The buffer ownership rules follow the protocol model ``murphi/buffer_protocol.m``.
+
+Ports
+-----
+
+=======================================  ======  =====  =====================================================
+Port                                     Dir     Width  Meaning
+=======================================  ======  =====  =====================================================
+clk, rst                                 in      1      core clock and its synchronous reset
+detect_enable                            in      1      detection enabled by the host
+detect_idle                              out     1      disabled, every frame closed, engines and reader idle
+close_timer                              in      24     core cycles from a frame's good end to its timer close
+camera_rst                               in      2      core-side reset of each camera's crossing logic
+cam_lost                                 in      2      pixel clock of each camera lost
+frame_start, frame_end, frame_good       in      2      one-cycle events from the channel units
+frame_number                             in      32     camera c in bits 16c+15..16c, valid with the events
+channel_flush                            out     2      drop the frame in progress, to each channel unit
+row_done_*                               in             writer report: camera, frame, scale, cell row
+frame_written_*                          in             writer report: camera, frame
+drop_buffer                              out     4      the writer discards cells for buffer b while bit b is set
+cmd_*, rdata*, port_up                   out/in         SDRAM arbiter client port 1, passed to the band reader
+sdram_reset_seen                         in      1      one-cycle pulse after an SDRAM reset
+cache_wr_*                               out/in         ring write port, passed from the band reader
+win_*                                    out/in         window stream to the engines
+done_valid, done_ring_col, done_camera,  in             one report per admitted window, at most one a cycle
+done_frame
+flush_valid, flush_camera, flush_frame   out            abandon the windows of one frame
+flush_done, engines_idle                 in      1      from the engines
+close_valid, close_ready, close_camera,  out/in         close of one frame to the candidate units
+close_frame, close_status
+counters                                 out     64     per camera 8-bit counts of dropped, partial, bad and
+                                                        lost frames, camera 0 dropped in bits 7:0, camera 1
+                                                        lost in bits 63:56, wrapping
+=======================================  ======  =====  =====================================================
+
+Every input event and report is registered once before it is used, so the unit reacts to a frame
+start, a report or a done in the second cycle after it. The parameter ``DRAIN_BITS`` (16) sets the
+drain time of an unsettled buffer, described below.
+
+Frame buffers
+-------------
+
+Frame F of camera c uses buffer 2c + F[0]. Each buffer is in one of four states:
+
+=======  ===================================================================================
+State    Meaning
+=======  ===================================================================================
+free     no frame owns the buffer
+open     a frame owns it and is being written, read and scored
+killed   the frame was ended early or by the timer and is waiting for its windows to drain
+closed   the close is sent or waiting, and the buffer is released when no read of it is left
+=======  ===================================================================================
+
+A frame start opens the buffer of its frame when detection is enabled, the buffer is free and the
+buffer is settled. Otherwise the frame is not taken and the writer discards its cells. A frame that
+is not taken while detection is enabled is counted as dropped and gets a close with status 4
+(dropped), so the candidate unit publishes an empty list and the host counts it. A frame that
+starts while detection is disabled is neither counted nor closed.
+
+``drop_buffer`` bit b is low only while buffer b is open and not yet reported written. It is also
+forced high while the camera captures a frame into that buffer's parity that was not taken, so a
+late cell of that frame can never reach the older frame still held there.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A good frame end starts the buffer's close timer from ``close_timer``. The writer reports rows in
+order for each scale, and band b of scale k becomes ready when row min(16b + 47, cells_h - 1) is
+reported. The frame closes good when its end has arrived, the writer has reported it written,
+every band of every scale has been read without error and admitted, and every admitted window has
+been reported done. ``geometry.vh`` gives 42 bands a frame at 1280x720 and 8 at 320x256.
+
+Band choice
+~~~~~~~~~~~
+
+The scheduler considers every open, not disabled buffer with a ready band that has not been
+started. Within a camera the older frame goes first, then the smallest scale, then the band order.
+When both cameras have a band waiting, the camera that has been given fewer windows is served. A
+signed balance counts camera 0's admitted windows up and camera 1's down, and it is cleared
+whenever a band is started while only one camera has work, so only contended time is shared.
+When the balance is zero the cameras alternate. With equal bands this is plain alternation, and
+with unequal bands it shares windows rather than bands. The choice is pipelined over two cycles
+and is held off for three cycles after each start.
+
+Ring admission and retirement
+-----------------------------
+
+Bands occupy the 64-column ring one after another in column order. The unit keeps two absolute
+column counters, modulo 4096: the allocation pointer, where the next band starts, and the retire
+pointer R, below which every column is free. A band of width w starting at absolute column S writes
+band column c to ring column (S + c) mod 64, and the reader's ``ring_limit`` is
+R + 64 - S, clipped to 0 .. w.
+
+At most two bands are in the unit: the head band, whose windows are being admitted, and the
+reader's band. A new band is started only when the reader has ended its last band and a slot is
+free. The walker admits the head band's windows in column order, then row order, window column c
+once ``cols_ready`` is at least c + 16, with ``win_ring_col`` = (S + c) mod 64 and
+``win_ring_row`` the window row less 16b. After the last window of a column it marks the column
+closed. The last 15 columns of a band start no window and are marked closed once written.
+
+The walker loads at most one window a cycle into two registers, the offered window and one behind
+it, and loads only while the second is empty, so it never waits on ``win_ready`` in the same
+cycle. The column count and the closed mark of each load are applied one cycle later, together,
+and the walker ignores ``cols_ready`` for one cycle after a band enters the head slot.
+
+Each ring column counts the windows whose first column it is, up when the walker loads a window
+and down on each done report. The oldest column retires when it is closed and its count is zero.
+A closed column with no window stays so until it retires, so this condition is registered per
+column and can only be late. Retiring in order is enough, because a window that uses column j
+starts at one of the columns j - 15 .. j, all of which retire before or with j.
+
+Ending a frame early
+--------------------
+
+A frame is killed by a bad frame end, a frame start inside it, ``cam_lost`` or ``camera_rst`` while
+it is being captured, an SDRAM reset, a band that ends with a read error or an abort, the close
+timer, or the disable sequence. The status is lost for ``cam_lost``, bad for the others except
+the timer and the disable, which give partial. ``camera_rst`` alone (a camera domain reset) gives
+bad. A killed frame goes through these steps:
+
+1. No band of it is started, the walker stops admitting its windows, and if the reader holds its
+   band, ``abort`` is raised (registered, one cycle after the kill).
+2. Once its windows are no longer in the window registers, ``flush_valid`` is sent if any of its
+   windows are in the engines. Flushes go one at a time, because ``flush_done`` names no frame.
+3. When ``flush_done`` has arrived and every window is reported done, the close is queued.
+4. The walker skips the killed band's remaining columns once the reader has ended it, marking each
+   closed when its ring slot is free, so the retire pointer passes them.
+5. After the close has been taken, the buffer is freed when no slot holds a band of it and the
+   reader is not busy on it.
+
+A frame that was killed before it was reported written leaves its buffer unsettled, because a write
+command of it may still be offered to the arbiter. The buffer is settled again after 2^DRAIN_BITS
+cycles with ``port_up`` high, counted from the end of that frame's capture. A dropped frame makes
+its buffer unsettled in the same way. With 65,536 cycles (0.73 ms) the drain is far shorter than the
+two frame periods before the buffer is used again.
+
+Lost camera
+~~~~~~~~~~~
+
+``cam_lost`` or ``camera_rst`` ends the capture of the camera's current frame, which is killed as
+lost (or bad without ``cam_lost``), and raises ``channel_flush`` for as long as either is high.
+Frames of that camera whose end had already arrived are finished as usual, and the other camera is
+not affected. After the camera returns, its frames are numbered from 0 again. A new frame 0 is
+simply dropped if an older frame of the same parity still holds the buffer.
+
+SDRAM reset
+~~~~~~~~~~~
+
+``sdram_reset_seen`` kills every open frame of both cameras as bad, including frames still being
+written. Their later cells are discarded by the writer, and each camera writes again from its next
+frame start.
+
+Disable and idle
+~~~~~~~~~~~~~~~~
+
+While ``detect_enable`` is low every open buffer is marked stopped. No band of a stopped buffer is
+started and no window of it is admitted. When every stopped buffer has no window in the engines,
+all of them are killed as partial together, except a frame that is complete by then, which closes
+good. ``detect_idle`` is set when detection is disabled, every buffer is free, the ring and the
+reader are empty, the engines report idle and no close or flush is waiting. A frame is taken again
+only at a frame start while ``detect_enable`` is high, so a new enable takes effect at each
+camera's next frame start.
+
+Close port
+~~~~~~~~~~
+
+Closes leave one at a time through a register held until ``close_ready``. Buffer closes go first,
+the older frame of camera 0, then its newer frame, then camera 1 the same way. Dropped-frame closes
+follow from a queue of four in the order of the drops. A fifth drop while four wait loses its close,
+which takes the close port blocked for four frame starts. ``counters`` count every kill by status
+in the cycle it happens and every drop while enabled.
+
+Decisions
+~~~~~~~~~
+
+These points were left open by the unit interfaces and were decided here:
+
+* Dropped frames are closed with status 4, which the candidate units and the host already accept.
+* ``camera_rst`` without ``cam_lost`` closes the frame in capture as bad.
+* A band of an open frame that ends aborted or with a read error makes the frame bad, since the
+  protocol model treats an aborted band of an open frame as an error.
+* Only the parity of ``done_frame`` is used. With ``done_camera`` it names the buffer.
+* The share between cameras counts windows, not bands, as described above.
+
+Verification
+------------
+
+``make -f rtl/sched/sched.mk sched-test`` lints the unit with Verilator and Yosys for both
+geometries, runs the planted faults and then the testbench cases below. The testbench
+(``tb/sched/sched_tb.cpp``) drives ``detect_sched`` with the real band reader and models its
+neighbours:
+
+* a writer that writes random cells of every scale of each frame into a memory model in the
+  pyramid memory map, one row report a cycle, with rows of later scales running a quarter of a
+  frame period past the frame end, discarding a frame for good once its ``drop_buffer`` bit is seen;
+* client port 1 with 75% command acceptance, 6 to 30 cycles of latency and read errors after an
+  SDRAM reset;
+* the ring, with 80% write acceptance;
+* engines with 96 slots and random delays of 40 to 1,000 cycles, 1% of windows taking 2,000 to
+  10,000 cycles, the window of the oldest ring column never left slower than the others, and
+  flushes that report the frame's windows within 30 cycles;
+* candidate units that take one close at a time per camera.
+
+It checks every cell of every admitted window (16 columns by 32 rows) against ``smooth_cells`` of
+the model, that no ring column is written while an admitted or offered window uses it, that every
+window is admitted at most once and, for a good close, that every window of every band was
+admitted, that a close comes after every done report of its frame and only with an allowed status,
+that good and partial closes of a camera come in frame order, that no buffer is written while an
+earlier frame holds it or a read of it is in flight, that no window is admitted after a flush, a
+close or a disable, the counters, ``channel_flush``, ``detect_idle`` and the valid and ready rules of
+every stream. Every run ends by disabling detection and waiting for ``detect_idle``.
+
+The 320x256 cases use a frame period of 160,000 cycles, so the band reads (31,810 words a camera
+frame) load the read port to about 40%, close to the 54% of the product. The close timer is 85% of
+the period and ``DRAIN_BITS`` is 12.
+
+============  ===============================================================================
+Case          What it covers
+============  ===============================================================================
+basic         four frames a camera, cameras a third of a period apart, all good
+bad           camera 1 frame 2 ends bad half way through
+lost          camera 1 lost just after frame 2 starts, while frame 1 is still being scored,
+              then back after 40,000 cycles with frames numbered from 0
+camreset      ``camera_rst`` alone for 40 cycles in camera 0 frame 1
+sdram         SDRAM reset in camera 0 frame 2, port down for 3,000 cycles, reads in flight fail
+timer         close timer of 1,500 cycles, every frame closes partial
+disable       detection disabled in camera 0 frame 1 and enabled again before frame 4
+drop          camera 0 closes held from frame 1 to frame 3, so later frames are dropped
+share         eight frames a camera half a period apart, engines at about half the budget
+1280x720      basic, two frames a camera, period 1,500,000 cycles
+============  ===============================================================================
+
+The reader withdraws an offered read command in the cycle after it stops on an abort or a read
+error, as ``doc/spec/bands.rst`` states and the arbiter allows, so the testbench reads the
+registered abort (``tb/sched/sched_tb.vlt``) and accepts a withdrawal only then.
+
+All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (80 s). The nine
+320x256 cases also pass with seeds 2 to 6. Some figures from the seed 1 logs:
+
+=========  ==========================================================================
+Case       Result
+=========  ==========================================================================
+basic      8 good closes, 32,896 windows, 254,480 words read
+lost       frame 101 still open at the loss and closed good 4,807 cycles after it with
+           all 4,112 windows, frame 102 closed lost 5 cycles after the loss, frames 0
+           to 2 after the return good
+disable    the frame in capture closed partial 9 cycles after the disable, the frame
+           before it partial 14 cycles after, frames from frame 4 on good
+drop       camera 0 frames 2 and 3 and camera 1 frame 102 dropped and closed with
+           status 4 while the close port was held, all others good
+share      camera 0 16,589 and camera 1 16,056 windows (50.8%), all 16 frames partial
+1280x720   4 good closes, 517,560 windows, 2,629,512 words read
+=========  ==========================================================================
+
+Three faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
+must be caught: one expected ring byte changed (caught by the ring cell check), ring columns
+retired without waiting for their windows (caught by the column reuse check) and a good close
+without waiting for the done reports (caught by the close check). The last one is run with every
+scale ending at the frame end (``+tail=0``), because with the later scales running on, the
+writer's report comes long after the last window is done and the fault has no effect.
+
+The protocol model ``murphi/buffer_protocol.m`` has no recorded counterexamples yet, so none is a
+case here.
+
+Not run: a reset of the unit in mid-traffic, a four-state simulation, a coverage measurement and a
+simulation with the real writer, arbiter and engines.
+
+Timing and resources
+--------------------
+
+``make -f rtl/sched/sched.mk sched-timing`` synthesizes ``detect_sched`` with the band reader and
+the 1280x720 geometry, fails on any Yosys warning, and places and routes it out of context at
+120 MHz, a third above the 90 MHz core clock. LUTs are the ``TRELLIS_COMB`` cells of nextpnr.
+
+==========================  ==========  =====  =====  =======  ======  ==========
+Unit                        Fmax (MHz)  LUTs   FFs    LUT RAM  DP16KD  MULT18X18D
+==========================  ==========  =====  =====  =======  ======  ==========
+detect_sched with reader    129.28      6,938  2,912  58       2       0
+==========================  ==========  =====  =====  =======  ======  ==========
+
+The LUT RAM and both block RAMs belong to the band reader. Synthesized without flattening, the
+three modules of this unit take 3,006 LUT4 and 450 carry cells (``sched_ring`` 1,093 and 268,
+``sched_pick`` 899 and 34, ``detect_sched`` 1,014 and 148) and 1,829 flip-flops. The 64 column
+counters and the band tables are most of it.

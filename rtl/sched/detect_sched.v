@@ -1,0 +1,649 @@
+// Frame control, band scheduler and ring admission
+`default_nettype none
+
+module detect_sched #(
+    parameter DRAIN_BITS = 16
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    // Host settings and status
+    input  wire         detect_enable,
+    output reg          detect_idle,
+    input  wire [23:0]  close_timer,
+
+    // Camera events
+    input  wire [1:0]   camera_rst,
+    input  wire [1:0]   cam_lost,
+    input  wire [1:0]   frame_start,
+    input  wire [1:0]   frame_end,
+    input  wire [1:0]   frame_good,
+    input  wire [31:0]  frame_number,
+    output reg  [1:0]   channel_flush,
+
+    // Pyramid writer
+    input  wire         row_done_valid,
+    input  wire         row_done_camera,
+    input  wire [15:0]  row_done_frame,
+    input  wire [3:0]   row_done_scale,
+    input  wire [7:0]   row_done_row,
+    input  wire         frame_written_valid,
+    input  wire         frame_written_camera,
+    input  wire [15:0]  frame_written_frame,
+    output reg  [3:0]   drop_buffer,
+
+    // SDRAM arbiter client port 1
+    output wire         cmd_valid,
+    input  wire         cmd_ready,
+    output wire         cmd_write,
+    output wire [23:0]  cmd_addr,
+    output wire [5:0]   cmd_len,
+    input  wire         rdata_valid,
+    input  wire [63:0]  rdata,
+    input  wire         rdata_error,
+    input  wire         port_up,
+    input  wire         sdram_reset_seen,
+
+    // Window cache ring
+    output wire         cache_wr_valid,
+    input  wire         cache_wr_ready,
+    output wire [5:0]   cache_wr_col,
+    output wire [5:0]   cache_wr_row,
+    output wire [79:0]  cache_wr_data,
+
+    // Engines
+    output wire         win_valid,
+    input  wire         win_ready,
+    output wire         win_camera,
+    output wire [15:0]  win_frame,
+    output wire [3:0]   win_scale,
+    output wire [7:0]   win_row,
+    output wire [8:0]   win_col,
+    output wire [5:0]   win_ring_col,
+    output wire [3:0]   win_ring_row,
+    input  wire         done_valid,
+    input  wire [5:0]   done_ring_col,
+    input  wire         done_camera,
+    // Only the parity is needed, which with the camera names the buffer
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]  done_frame,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg          flush_valid,
+    output reg          flush_camera,
+    output reg  [15:0]  flush_frame,
+    input  wire         flush_done,
+    input  wire         engines_idle,
+
+    // Candidate units
+    output reg          close_valid,
+    input  wire         close_ready,
+    output reg          close_camera,
+    output reg  [15:0]  close_frame,
+    output reg  [2:0]   close_status,
+
+    output wire [63:0]  counters
+);
+
+    /* verilator lint_off UNUSEDPARAM */
+    /* verilator lint_off UNUSEDSIGNAL */
+`include "geometry.vh"
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_on UNUSEDPARAM */
+
+    localparam [1:0] BUFFER_FREE   = 2'd0;
+    localparam [1:0] BUFFER_OPEN   = 2'd1;
+    localparam [1:0] BUFFER_KILLED = 2'd2;
+    localparam [1:0] BUFFER_CLOSED = 2'd3;
+
+    localparam [2:0] STATUS_GOOD    = 3'd0;
+    localparam [2:0] STATUS_PARTIAL = 3'd1;
+    localparam [2:0] STATUS_BAD     = 3'd2;
+    localparam [2:0] STATUS_LOST    = 3'd3;
+    localparam [2:0] STATUS_DROPPED = 3'd4;
+
+    localparam [5:0] TOTAL_BANDS = {2'd0, scale_bands(4'd0)} + {2'd0, scale_bands(4'd1)}
+                                   + {2'd0, scale_bands(4'd2)} + {2'd0, scale_bands(4'd3)}
+                                   + {2'd0, scale_bands(4'd4)} + {2'd0, scale_bands(4'd5)}
+                                   + {2'd0, scale_bands(4'd6)} + {2'd0, scale_bands(4'd7)}
+                                   + {2'd0, scale_bands(4'd8)} + {2'd0, scale_bands(4'd9)};
+
+    integer b, c, e, f, h, j;
+
+    // Register the inputs
+    reg        enable_q;
+    reg [1:0]  start_q, end_q, good_q, gone_q, lost_q;
+    reg [31:0] number_q;
+    reg        row_valid_q, row_camera_q;
+    reg [15:0] row_frame_q;
+    reg [3:0]  row_scale_q;
+    reg [7:0]  row_row_q;
+    reg        written_valid_q, written_camera_q;
+    reg [15:0] written_frame_q;
+    reg        done_valid_q, done_camera_q, done_parity_q;
+    reg [5:0]  done_col_q;
+    reg        flush_done_q, sdram_reset_q, port_up_q, engines_idle_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            enable_q <= 1'b0;
+            start_q <= 2'd0;
+            end_q <= 2'd0;
+            gone_q <= 2'b11;
+            lost_q <= 2'b11;
+            row_valid_q <= 1'b0;
+            written_valid_q <= 1'b0;
+            done_valid_q <= 1'b0;
+            flush_done_q <= 1'b0;
+            sdram_reset_q <= 1'b0;
+            port_up_q <= 1'b0;
+            engines_idle_q <= 1'b0;
+        end else begin
+            enable_q <= detect_enable;
+            start_q <= frame_start;
+            end_q <= frame_end;
+            gone_q <= cam_lost | camera_rst;
+            lost_q <= cam_lost;
+            row_valid_q <= row_done_valid;
+            written_valid_q <= frame_written_valid;
+            done_valid_q <= done_valid;
+            flush_done_q <= flush_done;
+            sdram_reset_q <= sdram_reset_seen;
+            port_up_q <= port_up;
+            engines_idle_q <= engines_idle;
+        end
+        good_q <= frame_good;
+        number_q <= frame_number;
+        row_camera_q <= row_done_camera;
+        row_frame_q <= row_done_frame;
+        row_scale_q <= row_done_scale;
+        row_row_q <= row_done_row;
+        written_camera_q <= frame_written_camera;
+        written_frame_q <= frame_written_frame;
+        done_camera_q <= done_camera;
+        done_parity_q <= done_frame[0];
+        done_col_q <= done_ring_col;
+    end
+
+    // Buffer state
+    (* mem2reg *) reg [1:0]  state       [0:3];
+    (* mem2reg *) reg [15:0] frame       [0:3];
+    (* mem2reg *) reg [2:0]  status      [0:3];
+    (* mem2reg *) reg [10:0] windows     [0:3];
+    (* mem2reg *) reg [5:0]  bands_left  [0:3];
+    (* mem2reg *) reg [23:0] timer       [0:3];
+    (* mem2reg *) reg [DRAIN_BITS-1:0] drain [0:3];
+    reg [3:0]  ended, written, stopped, flush_wanted, close_wanted, close_sent, unsettled;
+
+    // Capture state per camera
+    reg [1:0]  capturing, taken, newest_parity;
+    (* mem2reg *) reg [15:0] capture_frame [0:1];
+
+    // Dropped-frame closes, in order of the drops
+    (* mem2reg *) reg [16:0] drop_queue [0:3];
+    reg [2:0]  drop_write, drop_read;
+    wire       drop_wanted = drop_write != drop_read;
+    wire [16:0] drop_head = drop_queue[drop_read[1:0]];
+
+    // Counters per camera: dropped, partial, bad, lost
+    (* mem2reg *) reg [7:0]  count_dropped [0:1];
+    (* mem2reg *) reg [7:0]  count_partial [0:1];
+    (* mem2reg *) reg [7:0]  count_bad     [0:1];
+    (* mem2reg *) reg [7:0]  count_lost    [0:1];
+
+    assign counters = {count_lost[1], count_bad[1], count_partial[1], count_dropped[1],
+                       count_lost[0], count_bad[0], count_partial[0], count_dropped[0]};
+
+    // Ring and scheduler wires
+    wire [3:0]  buffer_busy;
+    wire [3:0]  buffer_queued;
+    wire        ring_empty;
+    wire        load_valid, band_done_valid, read_error_valid;
+    wire [1:0]  load_buffer, band_done_buffer, read_error_buffer;
+    wire        pick_valid;
+    wire [1:0]  pick_buffer;
+    wire [3:0]  pick_scale, pick_band;
+    wire        band_room;
+    reg         flush_active;
+    reg  [1:0]  flush_buffer;
+
+    wire [3:0] buffer_live;
+    wire [3:0] buffer_eligible;
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_live
+            assign buffer_live[g] = state[g] == BUFFER_OPEN;
+            assign buffer_eligible[g] = state[g] == BUFFER_OPEN && !stopped[g];
+        end
+    endgenerate
+
+    wire take = pick_valid && band_room && buffer_eligible[pick_buffer];
+
+    // Disabled frames close together once every window of them is done
+    wire stop_drained = (!stopped[0] || windows[0] == 11'd0) && (!stopped[1] || windows[1] == 11'd0)
+                        && (!stopped[2] || windows[2] == 11'd0) && (!stopped[3] || windows[3] == 11'd0);
+
+    // Per-buffer events
+    reg [3:0] open_now, drop_now, kill_now, good_close;
+    (* mem2reg *) reg [2:0] kill_status [0:3];
+
+    always @(*) begin
+        for (e = 0; e < 4; e = e + 1) begin
+            f = e / 2;
+            open_now[e] = 1'b0;
+            drop_now[e] = 1'b0;
+            kill_now[e] = 1'b0;
+            kill_status[e] = STATUS_PARTIAL;
+            good_close[e] = 1'b0;
+
+            // frame start
+            if (start_q[f] && number_q[16*f] == e[0]) begin
+                if (enable_q && state[e] == BUFFER_FREE && !unsettled[e])
+                    open_now[e] = 1'b1;
+                else
+                    drop_now[e] = 1'b1;
+            end
+
+            if (state[e] == BUFFER_OPEN) begin
+                good_close[e] = ended[e] && written[e] && bands_left[e] == 6'd0 && windows[e] == 11'd0;
+
+                // close timer and disable
+                if (((ended[e] && timer[e] == 24'd0) || (stopped[e] && stop_drained)) && !good_close[e]) begin
+                    kill_now[e] = 1'b1;
+                    kill_status[e] = STATUS_PARTIAL;
+                end
+
+                // bad end, frame start inside the frame, read error, SDRAM reset
+                if ((capturing[f] && taken[f] && capture_frame[f][0] == e[0]
+                     && ((end_q[f] && !good_q[f]) || start_q[f]))
+                    || (read_error_valid && read_error_buffer == e[1:0])
+                    || sdram_reset_q) begin
+                    kill_now[e] = 1'b1;
+                    kill_status[e] = STATUS_BAD;
+                end
+
+                // loss or reset of the camera in mid-frame
+                if (gone_q[f] && capturing[f] && taken[f] && capture_frame[f][0] == e[0]) begin
+                    kill_now[e] = 1'b1;
+                    kill_status[e] = lost_q[f] ? STATUS_LOST : STATUS_BAD;
+                end
+
+                if (kill_now[e])
+                    good_close[e] = 1'b0;
+            end
+        end
+    end
+
+    // Kills by status, for the counters
+    reg [3:0] kills_partial, kills_bad, kills_lost;
+
+    always @(*) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            kills_partial[j] = kill_now[j] && kill_status[j] == STATUS_PARTIAL;
+            kills_bad[j] = kill_now[j] && kill_status[j] == STATUS_BAD;
+            kills_lost[j] = kill_now[j] && kill_status[j] == STATUS_LOST;
+        end
+    end
+
+    // Drops of frame starts while enabled
+    wire [1:0] dropped = {enable_q && (drop_now[2] || drop_now[3]), enable_q && (drop_now[0] || drop_now[1])};
+    wire [2:0] drop_space = 3'd4 - (drop_write - drop_read);
+    wire       drop_full = drop_space == 3'd0;
+    wire [2:0] drop_pushes = (dropped == 2'b11) ? ((drop_space >= 3'd2) ? 3'd2 : drop_space) :
+                             (dropped != 2'b00 && !drop_full) ? 3'd1 : 3'd0;
+
+    // Close arbiter: older frame of each camera first, dropped frames last
+    reg        close_pick_valid;
+    reg [2:0]  close_pick;
+
+    always @(*) begin
+        close_pick_valid = 1'b1;
+        if (close_wanted[{1'b0, ~newest_parity[0]}])
+            close_pick = {1'b0, 1'b0, ~newest_parity[0]};
+        else if (close_wanted[{1'b0, newest_parity[0]}])
+            close_pick = {1'b0, 1'b0, newest_parity[0]};
+        else if (close_wanted[{1'b1, ~newest_parity[1]}])
+            close_pick = {1'b0, 1'b1, ~newest_parity[1]};
+        else if (close_wanted[{1'b1, newest_parity[1]}])
+            close_pick = {1'b0, 1'b1, newest_parity[1]};
+        else if (drop_wanted)
+            close_pick = {2'b10, drop_head[16]};
+        else begin
+            close_pick_valid = 1'b0;
+            close_pick = 3'b000;
+        end
+    end
+
+    wire       close_free = !close_valid || close_ready;
+    wire       close_issue = close_free && close_pick_valid;
+    reg  [2:0] close_source;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            close_valid <= 1'b0;
+            close_camera <= 1'b0;
+            close_frame <= 16'd0;
+            close_status <= 3'd0;
+            close_source <= 3'd0;
+        end else begin
+            if (close_valid && close_ready)
+                close_valid <= 1'b0;
+            if (close_issue) begin
+                close_valid <= 1'b1;
+                close_source <= close_pick;
+                if (close_pick[2]) begin
+                    close_camera <= close_pick[0];
+                    close_frame <= drop_head[15:0];
+                    close_status <= STATUS_DROPPED;
+                end else begin
+                    close_camera <= close_pick[1];
+                    close_frame <= frame[close_pick[1:0]];
+                    close_status <= status[close_pick[1:0]];
+                end
+            end
+        end
+    end
+
+    // Flush sequencer: one frame at a time, because the engines report no frame with flush_done
+    reg        flush_pick_valid;
+    reg [1:0]  flush_pick;
+
+    always @(*) begin
+        flush_pick_valid = 1'b0;
+        flush_pick = 2'd0;
+        for (h = 3; h >= 0; h = h - 1) begin
+            if (flush_wanted[h] && !buffer_queued[h]) begin
+                flush_pick_valid = 1'b1;
+                flush_pick = h[1:0];
+            end
+        end
+    end
+
+    // Frame control
+    always @(posedge clk) begin
+        flush_valid <= 1'b0;
+        if (rst) begin
+            for (b = 0; b < 4; b = b + 1) begin
+                state[b] <= BUFFER_FREE;
+                frame[b] <= 16'd0;
+                status[b] <= STATUS_GOOD;
+                windows[b] <= 11'd0;
+                bands_left[b] <= 6'd0;
+                timer[b] <= 24'd0;
+                drain[b] <= {DRAIN_BITS{1'b0}};
+            end
+            ended <= 4'd0;
+            written <= 4'd0;
+            stopped <= 4'd0;
+            flush_wanted <= 4'd0;
+            close_wanted <= 4'd0;
+            close_sent <= 4'd0;
+            unsettled <= 4'd0;
+            capturing <= 2'd0;
+            taken <= 2'd0;
+            newest_parity <= 2'd0;
+            drop_write <= 3'd0;
+            drop_read <= 3'd0;
+            flush_active <= 1'b0;
+            flush_buffer <= 2'd0;
+            flush_camera <= 1'b0;
+            flush_frame <= 16'd0;
+            drop_buffer <= 4'hf;
+            channel_flush <= 2'd0;
+            for (c = 0; c < 2; c = c + 1) begin
+                capture_frame[c] <= 16'd0;
+                count_dropped[c] <= 8'd0;
+                count_partial[c] <= 8'd0;
+                count_bad[c] <= 8'd0;
+                count_lost[c] <= 8'd0;
+            end
+        end else begin
+            channel_flush <= gone_q;
+
+            // capture state
+            for (c = 0; c < 2; c = c + 1) begin
+                if (start_q[c]) begin
+                    capturing[c] <= 1'b1;
+                    capture_frame[c] <= number_q[16*c +: 16];
+                    taken[c] <= open_now[2*c] || open_now[2*c+1];
+                    if (open_now[2*c] || open_now[2*c+1])
+                        newest_parity[c] <= number_q[16*c];
+                    if (dropped[c])
+                        count_dropped[c] <= count_dropped[c] + 8'd1;
+                end else if (end_q[c] || gone_q[c]) begin
+                    capturing[c] <= 1'b0;
+                end
+                count_partial[c] <= count_partial[c] + {6'd0, kills_partial[2*c+1 -: 2] == 2'b11,
+                                                        ^kills_partial[2*c+1 -: 2]};
+                count_bad[c] <= count_bad[c] + {6'd0, kills_bad[2*c+1 -: 2] == 2'b11, ^kills_bad[2*c+1 -: 2]};
+                count_lost[c] <= count_lost[c] + {6'd0, kills_lost[2*c+1 -: 2] == 2'b11, ^kills_lost[2*c+1 -: 2]};
+            end
+
+            // Queue the closes of dropped frames. A full queue loses the close, which takes the
+            // close port blocked for four frame starts.
+            if (close_issue && close_pick[2])
+                drop_read <= drop_read + 3'd1;
+            if (dropped[0] && !drop_full) begin
+                drop_queue[drop_write[1:0]] <= {1'b0, number_q[15:0]};
+                if (dropped[1] && drop_space > 3'd1)
+                    drop_queue[drop_write[1:0] + 2'd1] <= {1'b1, number_q[31:16]};
+            end else if (dropped[1] && !drop_full) begin
+                drop_queue[drop_write[1:0]] <= {1'b1, number_q[31:16]};
+            end
+            drop_write <= drop_write + drop_pushes;
+
+            for (b = 0; b < 4; b = b + 1) begin
+                c = b / 2;
+
+                // windows in flight
+                windows[b] <= windows[b] + {10'd0, load_valid && load_buffer == b[1:0]}
+                              - {10'd0, done_valid_q && {done_camera_q, done_parity_q} == b[1:0]};
+
+                // close timer, started at a good end
+                if (state[b] == BUFFER_OPEN && capturing[c] && taken[c] && capture_frame[c][0] == b[0]
+                    && end_q[c] && good_q[c]) begin
+                    ended[b] <= 1'b1;
+                    timer[b] <= close_timer;
+                end else if (timer[b] != 24'd0) begin
+                    timer[b] <= timer[b] - 24'd1;
+                end
+
+                if (written_valid_q && {written_camera_q, written_frame_q[0]} == b[1:0]
+                    && state[b] == BUFFER_OPEN && frame[b] == written_frame_q)
+                    written[b] <= 1'b1;
+
+                if (band_done_valid && band_done_buffer == b[1:0])
+                    bands_left[b] <= bands_left[b] - 6'd1;
+
+                if (!enable_q && state[b] == BUFFER_OPEN)
+                    stopped[b] <= 1'b1;
+
+                // open, kill, close and release
+                if (open_now[b]) begin
+                    state[b] <= BUFFER_OPEN;
+                    frame[b] <= number_q[16*c +: 16];
+                    status[b] <= STATUS_GOOD;
+                    bands_left[b] <= TOTAL_BANDS;
+                    ended[b] <= 1'b0;
+                    written[b] <= 1'b0;
+                    stopped[b] <= 1'b0;
+                    close_sent[b] <= 1'b0;
+                end else if (kill_now[b]) begin
+                    state[b] <= BUFFER_KILLED;
+                    status[b] <= kill_status[b];
+                    flush_wanted[b] <= 1'b1;
+                end else if (good_close[b]) begin
+                    state[b] <= BUFFER_CLOSED;
+                    close_wanted[b] <= 1'b1;
+                end else if (state[b] == BUFFER_KILLED && !flush_wanted[b] && windows[b] == 11'd0) begin
+                    state[b] <= BUFFER_CLOSED;
+                    close_wanted[b] <= 1'b1;
+                end else if (state[b] == BUFFER_CLOSED && close_sent[b] && !buffer_busy[b]) begin
+                    state[b] <= BUFFER_FREE;
+                end
+
+                if (close_issue && close_pick == {1'b0, b[1:0]})
+                    close_wanted[b] <= 1'b0;
+                if (close_valid && close_ready && close_source == {1'b0, b[1:0]})
+                    close_sent[b] <= 1'b1;
+
+                // A killed frame that was not fully written may still have a write command in
+                // flight, so its buffer waits for the drain time after its capture has ended.
+                if (drop_now[b] || (kill_now[b] && !written[b])) begin
+                    unsettled[b] <= 1'b1;
+                    drain[b] <= {DRAIN_BITS{1'b0}};
+                end else if (capturing[c] && capture_frame[c][0] == b[0]) begin
+                    drain[b] <= {DRAIN_BITS{1'b0}};
+                end else if (unsettled[b] && port_up_q) begin
+                    drain[b] <= drain[b] + {{(DRAIN_BITS-1){1'b0}}, 1'b1};
+                    if (drain[b] == {DRAIN_BITS{1'b1}})
+                        unsettled[b] <= 1'b0;
+                end
+
+                // Also drop while the camera captures a frame into this buffer that was not
+                // taken, so no cell of it can reach the older frame held there.
+                drop_buffer[b] <= !(state[b] == BUFFER_OPEN && !written[b]) || kill_now[b]
+                                  || (capturing[c] && !taken[c] && capture_frame[c][0] == b[0]);
+            end
+
+            // flush one killed frame at a time
+            if (flush_active) begin
+                if (flush_done_q) begin
+                    flush_active <= 1'b0;
+                    flush_wanted[flush_buffer] <= 1'b0;
+                end
+            end else if (flush_pick_valid) begin
+                if (windows[flush_pick] == 11'd0) begin
+                    flush_wanted[flush_pick] <= 1'b0;
+                end else begin
+                    flush_active <= 1'b1;
+                    flush_buffer <= flush_pick;
+                    flush_valid <= 1'b1;
+                    flush_camera <= flush_pick[1];
+                    flush_frame <= frame[flush_pick];
+                end
+            end
+        end
+    end
+
+    // Idle once disabled and drained
+    always @(posedge clk) begin
+        if (rst)
+            detect_idle <= 1'b0;
+        else
+            detect_idle <= !enable_q && !detect_enable && state[0] == BUFFER_FREE && state[1] == BUFFER_FREE
+                           && state[2] == BUFFER_FREE && state[3] == BUFFER_FREE && ring_empty
+                           && !reader_busy && engines_idle_q && !close_valid && !drop_wanted
+                           && !flush_active && flush_wanted == 4'd0;
+    end
+
+    // Band tables and choice
+    wire [3:0] buffer_open = open_now;
+
+    sched_pick pick (
+        .clk             (clk),
+        .rst             (rst),
+        .buffer_open     (buffer_open),
+        .row_valid       (row_valid_q && state[{row_camera_q, row_frame_q[0]}] == BUFFER_OPEN
+                          && frame[{row_camera_q, row_frame_q[0]}] == row_frame_q),
+        .row_buffer      ({row_camera_q, row_frame_q[0]}),
+        .row_scale       (row_scale_q),
+        .row_row         (row_row_q),
+        .buffer_eligible (buffer_eligible),
+        .newest_parity   (newest_parity),
+        .load_valid      (load_valid),
+        .load_camera     (load_buffer[1]),
+        .pick_valid      (pick_valid),
+        .pick_buffer     (pick_buffer),
+        .pick_scale      (pick_scale),
+        .pick_band       (pick_band),
+        .take            (take)
+    );
+
+    // Ring admission and retirement
+    wire        start_valid, start_ready;
+    wire [1:0]  start_buffer;
+    wire [3:0]  start_scale, start_band;
+    wire [5:0]  start_ring_col;
+    wire [9:0]  ring_limit, cols_ready;
+    wire        end_valid, reader_abort, reader_busy;
+    wire [1:0]  end_status;
+
+    sched_ring ring (
+        .clk               (clk),
+        .rst               (rst),
+        .band_valid        (take),
+        .band_room         (band_room),
+        .band_buffer       (pick_buffer),
+        .band_frame        (frame[pick_buffer]),
+        .band_scale        (pick_scale),
+        .band_index        (pick_band),
+        .buffer_live       (buffer_live),
+        .buffer_hold       (stopped),
+        .start_valid       (start_valid),
+        .start_ready       (start_ready),
+        .start_buffer      (start_buffer),
+        .start_scale       (start_scale),
+        .start_band        (start_band),
+        .start_ring_col    (start_ring_col),
+        .ring_limit        (ring_limit),
+        .cols_ready        (cols_ready),
+        .end_valid         (end_valid),
+        .end_status        (end_status),
+        .reader_abort      (reader_abort),
+        .reader_busy       (reader_busy),
+        .win_valid         (win_valid),
+        .win_ready         (win_ready),
+        .win_camera        (win_camera),
+        .win_frame         (win_frame),
+        .win_scale         (win_scale),
+        .win_row           (win_row),
+        .win_col           (win_col),
+        .win_ring_col      (win_ring_col),
+        .win_ring_row      (win_ring_row),
+        .done_valid        (done_valid_q),
+        .done_ring_col     (done_col_q),
+        .load_valid        (load_valid),
+        .load_buffer       (load_buffer),
+        .band_done_valid   (band_done_valid),
+        .band_done_buffer  (band_done_buffer),
+        .read_error_valid  (read_error_valid),
+        .read_error_buffer (read_error_buffer),
+        .buffer_busy       (buffer_busy),
+        .buffer_queued     (buffer_queued),
+        .empty             (ring_empty)
+    );
+
+    band_reader reader (
+        .clk            (clk),
+        .rst            (rst),
+        .start_valid    (start_valid),
+        .start_ready    (start_ready),
+        .start_buffer   (start_buffer),
+        .start_scale    (start_scale),
+        .start_band     (start_band),
+        .start_ring_col (start_ring_col),
+        .ring_limit     (ring_limit),
+        .cols_ready     (cols_ready),
+        .end_valid      (end_valid),
+        .end_status     (end_status),
+        .abort          (reader_abort),
+        .busy           (reader_busy),
+        .cmd_valid      (cmd_valid),
+        .cmd_ready      (cmd_ready),
+        .cmd_write      (cmd_write),
+        .cmd_addr       (cmd_addr),
+        .cmd_len        (cmd_len),
+        .rdata_valid    (rdata_valid),
+        .rdata          (rdata),
+        .rdata_error    (rdata_error),
+        .port_up        (port_up),
+        .cache_wr_valid (cache_wr_valid),
+        .cache_wr_ready (cache_wr_ready),
+        .cache_wr_col   (cache_wr_col),
+        .cache_wr_row   (cache_wr_row),
+        .cache_wr_data  (cache_wr_data)
+    );
+
+endmodule
+
+`default_nettype wire

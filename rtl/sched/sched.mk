@@ -1,0 +1,125 @@
+# Frame control, band scheduler and ring admission: lint, unit testbench, planted faults, timing
+
+BUILD ?= build
+SCHED_BUILD := $(BUILD)/sched
+SCHED_RTL := rtl/sched/detect_sched.v rtl/sched/sched_pick.v rtl/sched/sched_ring.v \
+	rtl/bands/band_reader.v rtl/bands/band_smoother.v
+SCHED_TB := tb/sched/sched_tb.vlt tb/sched/sched_tb.cpp
+SCHED_MODEL_LIB := build/model/libpdetmodel.a
+SCHED_SIZE = $(shell sed -n 's/^localparam IMAGE_\(WIDTH\|HEIGHT\) = \([0-9]*\);/-DIMAGE_\1=\2/p' \
+	rtl/geometry/$(1)/geometry.vh)
+
+# The short testbench frames are 60,000 cycles apart, so it drains for 4,096 cycles, not 65,536
+SCHED_CI_PARAMETERS := -GDRAIN_BITS=12
+
+# Build a testbench: $(1) directory, $(2) geometry, $(3) sources, $(4) parameters
+define SCHED_VERILATE
+	@mkdir -p $(1)
+	verilator --cc --exe --build -O2 -j 2 --Mdir $(1) -Irtl/geometry/$(2) --top-module detect_sched $(4) \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
+	  -CFLAGS "-O2 -std=c++17 -I$(abspath model/include) $(call SCHED_SIZE,$(2))" \
+	  -LDFLAGS "$(abspath $(SCHED_MODEL_LIB))" $(3) $(SCHED_TB)
+endef
+
+.PHONY: sched-test sched-lint sched-plant sched-timing
+
+sched-lint:
+	@mkdir -p $(SCHED_BUILD)
+	@for geometry in ci full; do \
+		echo "sched-lint: verilator -Wall on detect_sched ($$geometry geometry)"; \
+		verilator --lint-only -Wall -Irtl/geometry/$$geometry --top-module detect_sched $(SCHED_RTL) || exit 1; \
+	done
+	@echo "sched-lint: yosys read of the unit"
+	yosys -q -l $(SCHED_BUILD)/read.log -p "read_verilog -Irtl/geometry/full $(SCHED_RTL); \
+	  hierarchy -top detect_sched; proc"
+	@if grep -i warning $(SCHED_BUILD)/read.log | grep -v -e 'geometry.vh' -e '^Warnings: '; then \
+		echo "sched-lint: FAILED, yosys warnings above"; exit 1; fi
+	@echo "sched-lint: passed"
+
+$(SCHED_BUILD)/ci/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) rtl/geometry/ci/geometry.vh $(SCHED_MODEL_LIB)
+	@echo "sched: building the testbench (ci geometry)"
+	$(call SCHED_VERILATE,$(dir $@),ci,$(SCHED_RTL),$(SCHED_CI_PARAMETERS))
+
+$(SCHED_BUILD)/full/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) rtl/geometry/full/geometry.vh $(SCHED_MODEL_LIB)
+	@echo "sched: building the testbench (full geometry)"
+	$(call SCHED_VERILATE,$(dir $@),full,$(SCHED_RTL),)
+
+$(SCHED_MODEL_LIB):
+	$(MAKE) -C model lib
+
+# Short runs, 320x256, both cameras, random stalls on every port
+SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share
+
+sched-test: sched-lint sched-plant $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_BUILD)/full/Vdetect_sched
+	@status=0; for run in $(SCHED_CI_RUNS); do \
+		echo "sched-test: 320x256 case '$$run'"; \
+		if $(SCHED_BUILD)/ci/Vdetect_sched +case=$$run +seed=1 > $(SCHED_BUILD)/ci_$$run.log; then \
+			tail -2 $(SCHED_BUILD)/ci_$$run.log; \
+		else \
+			grep -m5 FAIL $(SCHED_BUILD)/ci_$$run.log; echo "sched-test: case '$$run' FAILED"; status=1; \
+		fi; \
+	done; \
+	echo "sched-test: 1280x720 case 'basic', two frames a camera"; \
+	if $(SCHED_BUILD)/full/Vdetect_sched +case=basic +frames=2 +period=1500000 > $(SCHED_BUILD)/full_basic.log; then \
+		tail -2 $(SCHED_BUILD)/full_basic.log; \
+	else \
+		grep -m5 FAIL $(SCHED_BUILD)/full_basic.log; echo "sched-test: 1280x720 case FAILED"; status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "sched-test: FAILED"; exit 1; fi
+	@echo "sched-test: passed"
+
+# Each planted fault must make the testbench fail with the named check
+SCHED_PLANT := $(SCHED_BUILD)/plant
+
+$(SCHED_PLANT)/retire/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
+	@mkdir -p $(SCHED_PLANT)/retire/rtl
+	sed 's/column_closed\[j\] && column_count\[j\] == 5.d0/column_closed[j]/' rtl/sched/sched_ring.v \
+	  > $(SCHED_PLANT)/retire/rtl/sched_ring.v
+	@if cmp -s rtl/sched/sched_ring.v $(SCHED_PLANT)/retire/rtl/sched_ring.v; then \
+		echo "sched-plant: FAILED, the retire fault was not planted"; exit 1; fi
+	$(call SCHED_VERILATE,$(dir $@),ci,$(filter-out rtl/sched/sched_ring.v,$(SCHED_RTL)) \
+	  $(SCHED_PLANT)/retire/rtl/sched_ring.v,$(SCHED_CI_PARAMETERS))
+
+$(SCHED_PLANT)/close/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
+	@mkdir -p $(SCHED_PLANT)/close/rtl
+	sed 's/bands_left\[e\] == 6.d0 && windows\[e\] == 11.d0;/bands_left[e] == 6'"'"'d0;/' \
+	  rtl/sched/detect_sched.v > $(SCHED_PLANT)/close/rtl/detect_sched.v
+	@if cmp -s rtl/sched/detect_sched.v $(SCHED_PLANT)/close/rtl/detect_sched.v; then \
+		echo "sched-plant: FAILED, the close fault was not planted"; exit 1; fi
+	$(call SCHED_VERILATE,$(dir $@),ci,$(filter-out rtl/sched/detect_sched.v,$(SCHED_RTL)) \
+	  $(SCHED_PLANT)/close/rtl/detect_sched.v,$(SCHED_CI_PARAMETERS))
+
+sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched $(SCHED_PLANT)/close/Vdetect_sched
+	@echo "sched-plant: one expected ring byte changed, the ring check must fail"
+	@if $(SCHED_BUILD)/ci/Vdetect_sched +case=basic +frames=1 +plant=1 > $(SCHED_PLANT)/expected.log; then \
+		echo "sched-plant: FAILED, the wrong expected byte was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*ring cell" $(SCHED_PLANT)/expected.log
+	@echo "sched-plant: columns retired without waiting for their windows, the reuse check must fail"
+	@if $(SCHED_PLANT)/retire/Vdetect_sched +case=basic +frames=2 > $(SCHED_PLANT)/retire.log; then \
+		echo "sched-plant: FAILED, the early retirement was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*rewritten" $(SCHED_PLANT)/retire.log
+	@echo "sched-plant: good close without waiting for the windows, the close check must fail"
+	@if $(SCHED_PLANT)/close/Vdetect_sched +case=basic +frames=2 +tail=0 > $(SCHED_PLANT)/close.log; then \
+		echo "sched-plant: FAILED, the early close was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*windows in the engines" $(SCHED_PLANT)/close.log
+	@echo "sched-plant: all three caught"
+
+# Out-of-context timing at 120 MHz, product geometry
+SCHED_TIMING := $(SCHED_BUILD)/timing
+
+sched-timing:
+	@mkdir -p $(SCHED_TIMING)
+	@echo "sched-timing: synthesizing detect_sched"
+	yosys -q -l $(SCHED_TIMING)/yosys.log -p "read_verilog -Irtl/geometry/full $(SCHED_RTL); \
+	  synth_ecp5 -nowidelut -top detect_sched -json $(SCHED_TIMING)/detect_sched.json; \
+	  tee -q -o $(SCHED_TIMING)/detect_sched.stat stat"
+	@if grep -i warning $(SCHED_TIMING)/yosys.log | grep -v -e 'geometry.vh' -e '^Warnings: ' -e 'ABC: Warning: The network is combinational'; then \
+		echo "sched-timing: FAILED, yosys warnings above"; exit 1; fi
+	@echo "sched-timing: placing and routing detect_sched at 120 MHz"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \
+	  --json $(SCHED_TIMING)/detect_sched.json --report $(SCHED_TIMING)/detect_sched.report.json \
+	  -q -l $(SCHED_TIMING)/detect_sched.pnr.log
+	@grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(SCHED_TIMING)/detect_sched.pnr.log | tail -6
+	@grep -q "Max frequency for clock.*PASS" $(SCHED_TIMING)/detect_sched.pnr.log \
+	  || (echo "sched-timing: FAILED, 120 MHz not met"; exit 1)
+	@echo "sched-timing: passed"

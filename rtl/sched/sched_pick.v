@@ -1,0 +1,192 @@
+// Band tables and band choice
+`default_nettype none
+
+module sched_pick (
+    input  wire        clk,
+    input  wire        rst,
+
+    // Table updates
+    input  wire [3:0]  buffer_open,
+    input  wire        row_valid,
+    input  wire [1:0]  row_buffer,
+    input  wire [3:0]  row_scale,
+    input  wire [7:0]  row_row,
+
+    // Order and eligibility
+    input  wire [3:0]  buffer_eligible,
+    input  wire [1:0]  newest_parity,
+
+    // Window admissions per camera
+    input  wire        load_valid,
+    input  wire        load_camera,
+
+    // Choice, registered
+    output reg         pick_valid,
+    output reg  [1:0]  pick_buffer,
+    output reg  [3:0]  pick_scale,
+    output reg  [3:0]  pick_band,
+    input  wire        take
+);
+
+    /* verilator lint_off UNUSEDPARAM */
+    /* verilator lint_off UNUSEDSIGNAL */
+`include "geometry.vh"
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_on UNUSEDPARAM */
+
+    localparam SCALES = 10;
+
+    integer b, k, m, n, q;
+
+    (* mem2reg *) reg [3:0] ready   [0:4*SCALES-1];
+    (* mem2reg *) reg [3:0] started [0:4*SCALES-1];
+
+    // Bands of a scale readable once its row has been written. Band n needs the row below it,
+    // row min(16n + 47, cells_h - 1), and rows arrive in order, so the count depends on the row
+    // alone.
+    function [3:0] bands_ready;
+        input [3:0] scale;
+        input [7:0] row;
+        // Only the sixteens of the row offset are used
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg [7:0] past;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            past = row - 8'd47;
+            if (row >= scale_cells_h(scale) - 8'd1)
+                bands_ready = scale_bands(scale);
+            else if (row < 8'd47)
+                bands_ready = 4'd0;
+            else if ({1'b0, past[7:4]} + 5'd1 > {1'b0, scale_bands(scale)})
+                bands_ready = scale_bands(scale);
+            else
+                bands_ready = past[7:4] + 4'd1;
+        end
+    endfunction
+
+    // Register the row report and its count
+    reg       row_hit;
+    reg [5:0] row_entry;
+    reg [3:0] row_count;
+
+    always @(posedge clk) begin
+        row_hit <= row_valid && !rst;
+        row_entry <= {1'b0, row_buffer, 3'd0} + {3'd0, row_buffer, 1'b0} + {2'd0, row_scale};
+        row_count <= bands_ready(row_scale, row_row);
+    end
+
+    wire [5:0] take_entry = {1'b0, pick_buffer, 3'd0} + {3'd0, pick_buffer, 1'b0} + {2'd0, pick_scale};
+
+    // Count ready bands from row reports, and started bands from takes
+    always @(posedge clk) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            for (k = 0; k < SCALES; k = k + 1) begin
+                if (rst || buffer_open[b]) begin
+                    ready[b*SCALES+k] <= 4'd0;
+                    started[b*SCALES+k] <= 4'd0;
+                end else begin
+                    if (row_hit && {26'd0, row_entry} == b * SCALES + k && row_count > ready[b*SCALES+k])
+                        ready[b*SCALES+k] <= row_count;
+                    if (take && {26'd0, take_entry} == b * SCALES + k)
+                        started[b*SCALES+k] <= started[b*SCALES+k] + 4'd1;
+                end
+            end
+        end
+    end
+
+    // Stage 1: first scale with a waiting band, per buffer
+    reg [3:0] found_any;
+    (* mem2reg *) reg [3:0] found_scale [0:3];
+    (* mem2reg *) reg [3:0] found_band  [0:3];
+    reg [3:0] buffer_any;
+    (* mem2reg *) reg [3:0] buffer_scale [0:3];
+    (* mem2reg *) reg [3:0] buffer_band  [0:3];
+
+    always @(*) begin
+        for (m = 0; m < 4; m = m + 1) begin
+            found_any[m] = 1'b0;
+            found_scale[m] = 4'd0;
+            found_band[m] = 4'd0;
+            for (n = SCALES - 1; n >= 0; n = n - 1) begin
+                if (started[m*SCALES+n] != ready[m*SCALES+n]) begin
+                    found_any[m] = 1'b1;
+                    found_scale[m] = n[3:0];
+                    found_band[m] = started[m*SCALES+n];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (q = 0; q < 4; q = q + 1) begin
+            buffer_any[q] <= !rst && found_any[q] && buffer_eligible[q] && !buffer_open[q];
+            buffer_scale[q] <= found_scale[q];
+            buffer_band[q] <= found_band[q];
+        end
+    end
+
+    // Stage 2: older frame of each camera first, then the share between cameras
+    wire [1:0] older0 = {1'b0, ~newest_parity[0]};
+    wire [1:0] newer0 = {1'b0, newest_parity[0]};
+    wire [1:0] older1 = {1'b1, ~newest_parity[1]};
+    wire [1:0] newer1 = {1'b1, newest_parity[1]};
+    wire       camera0_any = buffer_any[older0] || buffer_any[newer0];
+    wire       camera1_any = buffer_any[older1] || buffer_any[newer1];
+    wire [1:0] camera0_buffer = buffer_any[older0] ? older0 : newer0;
+    wire [1:0] camera1_buffer = buffer_any[older1] ? older1 : newer1;
+
+    // Share: balance counts camera 0 windows up and camera 1 windows down, and is cleared
+    // whenever only one camera has work, so only contended time is shared.
+    reg signed [13:0] balance;
+    reg               last_camera;
+    reg               pick_shared;
+    reg  [1:0]        settle;
+
+    wire choose_camera1 = camera0_any && camera1_any ?
+                          (balance > 14'sd0 || (balance == 14'sd0 && !last_camera)) : camera1_any;
+    wire [1:0] choice = choose_camera1 ? camera1_buffer : camera0_buffer;
+
+    // Hold the choice off for three cycles after a take, until both stages show the new count
+    always @(posedge clk) begin
+        if (rst) begin
+            pick_valid <= 1'b0;
+            pick_buffer <= 2'd0;
+            pick_scale <= 4'd0;
+            pick_band <= 4'd0;
+            pick_shared <= 1'b0;
+            settle <= 2'd0;
+        end else begin
+            if (take)
+                settle <= 2'd3;
+            else if (settle != 2'd0)
+                settle <= settle - 2'd1;
+            pick_valid <= (camera0_any || camera1_any) && !take && settle == 2'd0;
+            pick_buffer <= choice;
+            pick_scale <= buffer_scale[choice];
+            pick_band <= buffer_band[choice];
+            pick_shared <= camera0_any && camera1_any;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            balance <= 14'sd0;
+            last_camera <= 1'b1;
+        end else begin
+            if (take) begin
+                last_camera <= pick_buffer[1];
+                if (!pick_shared)
+                    balance <= 14'sd0;
+            end
+            if (load_valid && !(take && !pick_shared)) begin
+                if (!load_camera && balance != 14'sd8191)
+                    balance <= balance + 14'sd1;
+                else if (load_camera && balance != -14'sd8192)
+                    balance <= balance - 14'sd1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,3 @@
+`verilator_config
+// The testbench reads the reader abort to allow the command withdrawal that follows it
+public_flat_rd -module "sched_ring" -var "reader_abort"
