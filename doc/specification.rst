@@ -221,7 +221,8 @@ scale k in buffer ``buf`` (camera * 2 + parity) starts at word address::
 so each cell row sits at the start of its own SDRAM row and consecutive cell rows fall in
 consecutive banks. Cell c occupies bytes ``10c`` to ``10c + 9`` of its row, byte ``n`` in word
 ``n >> 3`` at bits ``8*(n & 7) + 7 .. 8*(n & 7)``. The last word of a row is padded with zeros. The
-longest cell row (320 cells) is 400 words. The four buffers use 3.7 MB of the 128 MB.
+longest cell row (320 cells) is 400 words. A buffer spans 928 SDRAM rows (3.7 MB), so the four
+buffers take 14.8 MB of the 128 MB.
 
 Tree table and scoring
 ----------------------

@@ -151,6 +151,7 @@ Tree table write
 one tree record into both table copies. The host port only issues writes while the detection idle
 status is set.
 
+.. include:: budgets.rst
 .. include:: clocks.rst
 .. include:: pins.rst
 .. include:: capture.rst

@@ -1,0 +1,291 @@
+Tree engines, window cache and tree tables
+==========================================
+
+``detect_engines`` scores every window that the scheduler admits. It holds the 64-column ring of
+smoothed cells in 16 block RAMs, eight tree engines that fetch single features from the ring
+through a pipelined crossbar, two copies of the 2048-tree table, and a help unit that lends idle
+engines to the window holding the oldest ring column. Each window leaves the unit as one done
+report, after its candidate when it has one. The arithmetic is that of the specification's section
+"Tree table and scoring", and every score is accumulated in tree order, so the result never
+depends on timing.
+
+=====================  ==================================================================
+Module                 Contents
+=====================  ==================================================================
+``detect_engines``     admission, oldest-window tracking, output stage, flush sequence
+``tree_engine``        one engine: 16 home windows, 16 tree slots, commit pipeline
+``engine_help``        target choice, chunk claims, summary combining, reruns
+``window_cache``       16 cache banks, write placement, crossbar, return path
+``tree_tables``        two table copies, read ports shared by engine pairs, write port
+=====================  ==================================================================
+
+Ports
+-----
+
+Everything is in the core domain. The streams follow the unit interfaces of the specification.
+
+==================  ===  =====  =================================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  =================================================================
+``clk``, ``rst``    in   1      core clock and its synchronous reset
+``cache_wr_*``      in   6/6/80 ring cell from the band reader: ``col``, ``row``, ``data``
+``cache_wr_ready``  out  1      high in every cycle out of reset
+``win_*``           in          window from the scheduler, fields of the unit interfaces
+``win_ready``       out  1      an engine has a free home window
+``done_valid``      out  1      one cycle per finished window, at most one a cycle
+``done_ring_col``   out  6      ring column of the window's first cell column
+``done_camera``     out  1
+``done_frame``      out  16
+``flush_valid``     in   1      one-cycle request to abandon every window of a frame
+``flush_camera``    in   1
+``flush_frame``     in   16
+``flush_done``      out  1      one cycle after the last done report of the flushed frame
+``cand_*``          out         candidate, fields of the unit interfaces, score clamped to 24 bits
+``cand_ready``      in   1
+``det_threshold``   in   24     signed detection threshold, quasi-static
+``tbl_wr_*``        in          table record: ``addr`` 11 bits, ``data`` 144 bits
+``tbl_wr_ready``    out  1      high only while ``engines_idle`` is set
+``engines_idle``    out  1      no window anywhere in the unit
+==================  ===  =====  =================================================================
+
+For simulation the module also holds the ``report_*`` signals that the top-level testbench
+expects (``doc/spec/verification.rst``), plus ``report_flushed``. They go with the done report
+and carry the window's scale, row, column, score and exit tree. Synthesis removes them.
+
+Window cache
+------------
+
+The ring holds 64 columns of 47 cell rows of ten bytes, 30,080 bytes in all. Each bank is a
+DP16KD used as 1024 words of 18 bits on both ports, a word holding one channel pair (channels
+2p and 2p+1 in bits 7:0 and 16:9). Pair ``p`` of the cell at ring column ``c`` and ring row ``r``
+is placed at::
+
+    bank = (c + r + p) mod 16
+    word = (c >> 4) * 235 + r * 5 + p
+
+so a bank uses 940 of its 1024 words. A feature (channel ``ch``, row ``y``, column ``x``) of a
+window at ring column ``C`` and ring row ``R`` is read from ``c = (C + x) mod 64``, ``r = R + y``,
+``p = ch >> 1``, and the byte is chosen by ``ch & 1``. A channel of 10 or more is fetched like any
+other and then read as 0.
+
+Both ports of every bank serve reads. The band reader writes one cell per accepted transfer, and
+``cache_wr_ready`` is high whenever the unit is out of reset. A cell accepted in cycle ``t`` is
+written in cycle ``t + 2`` on port B of its five banks, so port B of those banks is not offered to
+the engines in that cycle. Writing a column in row order moves the five banks by one each cycle.
+At the budget the band reader needs about 0.28 cells a cycle, so the writes take about 4% of the
+read ports.
+
+Crossbar
+--------
+
+Each engine presents at most one fetch a cycle. For every bank, the first requester in a rotating
+priority order takes port A and the second takes port B unless a write holds it. A request that
+loses is presented again two cycles later, ahead of the engine's other requests. A granted fetch
+returns its byte to the engine four cycles after the request register: one cycle for the
+arbitration, one for the bank address, one for the bank and one for its output register and the
+return multiplexer.
+
+Engines
+-------
+
+An engine holds up to 16 home windows and 16 tree slots. Slots are allocated and committed in
+order, so a slot waits for the ones before it, and the score of each window is updated in tree
+order. A slot holds one tree of one window from its start to its commit.
+
+The engine may start a tree every second cycle, in its phase of the table port it shares with its
+neighbour. It takes, in this order:
+
+1. the next tree of a chunk that it has claimed from the help unit;
+2. the next tree of a home window that has no tree in flight;
+3. one more tree of the window that holds the oldest ring column, if that window is its own;
+4. one more tree of a home window that has committed 32 trees.
+
+Cases 3 and 4 start trees before the previous one has passed the cascade test. Trees behind an
+exit are fetched and then discarded at the commit.
+
+=============================  =====  ==============================================
+Step                           Cycle  Notes
+=============================  =====  ==============================================
+start, table address           0      engine's phase only
+table record                   3      output register of the table block
+root request in the crossbar   6      bank and word computed in two stages
+root byte                      10     threshold test, child chosen
+child request in the crossbar  14
+child byte, leaf index         18
+commit stage                   19     leaf chosen, tree order kept by the slot order
+score read                     20     bypass from the two commits ahead chosen
+score added, cascade tested    21
+window updated                 22
+next tree of the window        26     a home window with one tree in flight
+=============================  =====  ==============================================
+
+A window with one tree in flight therefore runs a tree every 26 cycles. The 16 slots cover a loop
+of 32 cycles at one start every two cycles, which leaves room for lost requests. The score of a
+window is kept in 28 bits. A tree that reaches the adder one or two cycles after another tree of
+the same window takes that tree's score from a bypass, because the score RAM is read a cycle
+before the adder and written a cycle after it.
+
+Help unit
+---------
+
+A window that passes every tree needs 4096 fetches. On its own engine it takes at least 4096
+cycles (45.5 us), and while it runs it holds the oldest ring column, so the ring admits windows of
+only 48 more columns. When those are scored, the other engines run dry. The help unit lends them
+to that window.
+
+When an engine has nothing to start and the oldest admitted window has committed 64 trees, the
+help unit asks the window's engine to hand it over. The engine stops starting trees for it and,
+at the commit of its last tree in flight, sends the next tree index, the score and the window
+fields. The entry is then free. The help unit hands out chunks of 16 consecutive trees, one claim
+a cycle, to engines that have nothing to start. An engine holds at most two chunks, and at most
+15 claims are open between the combining point and the next claim.
+
+An engine runs a chunk's trees at full rate, with no cascade test, and commits them in order into
+a summary: the sum ``P`` of the chunk's leaves and the bound ``M``, the largest value of
+``cascade(t) - P(t)`` over the chunk's trees with an enabled test, where ``P(t)`` sums the leaves up
+to and including tree ``t``. The window exits inside the chunk exactly when ``S < M`` for the score
+``S`` before the chunk. The help unit combines summaries in claim order:
+
+* if the window does not exit, ``S`` becomes ``S + P`` and the next summary follows;
+* if it exits, the help unit waits for every open chunk to come back, drops them, and claims the
+  trees again from the chunk's first tree in chunks of one tree, so the exit tree and the score at
+  the exit are found exactly;
+* after tree 2047 the window has passed with score ``S``.
+
+The help unit then sends the window's finish record to the output stage. Only one window is helped
+at a time.
+
+Tree tables
+-----------
+
+Each table copy is 16 DP16KD of 2048 words of 9 bits, block ``k`` holding bits ``9k+8..9k`` of the
+144-bit record. Port A of copy ``c`` serves engines ``4c`` and ``4c+1``, port B engines ``4c+2``
+and ``4c+3``. Engines with an even number start trees in even cycles, the others in odd cycles,
+and each port shows the address of the engine whose phase has just passed. A table write goes to
+port A of both copies in the cycle after it is accepted, and ``tbl_wr_ready`` is high only while
+the unit is idle.
+
+Candidates and done reports
+---------------------------
+
+Finished windows leave the engines and the help unit as finish records. A registered round-robin
+grant moves one record a cycle into a two-entry staging queue, and the output register takes the
+head. A record of a window that passed all 2048 trees with a score at or above ``det_threshold``
+is a candidate. It is presented on ``cand_*`` with the score clamped to 24 bits, and its done
+report follows in the cycle after it is accepted. Any other record gives its done report in the
+cycle after it reaches the output register. Done reports leave at one a cycle when no candidate
+waits.
+
+Flush
+-----
+
+``flush_valid`` starts a flush of the frame (camera, frame number). Every engine scans its 16 home
+windows through its commit pipeline, marks those of the frame finished and sends a finish record
+for each. The help unit drops a window of the frame that it holds, also with a finish record.
+Trees of flushed windows that are still in flight are discarded at their commit. After the scans,
+each engine and the help unit send a marker behind their records, and ``flush_done`` is raised in
+the cycle after the ninth marker passes the output stage, so it follows the last done report of
+the frame. A flush requested while another is in progress is held and started afterwards. The unit
+holds one such request.
+
+Reset
+-----
+
+``rst`` clears every window, slot, claim and queue. Windows in flight are lost without a done
+report, so the scheduler must be reset with the unit. The ring and the tables keep their contents.
+``win_ready``, ``cache_wr_ready`` and ``tbl_wr_ready`` are low during reset and ``cand_valid`` and
+``done_valid`` are low; ``win_ready`` and ``cache_wr_ready`` rise in the second cycle after it
+ends.
+
+Throughput
+----------
+
+The cycle model in ``cyclemodel/`` follows this design cycle by cycle: the engines with their
+slots, home windows and start rules, the crossbar with its banks and write slots, the help unit,
+and the ring with column admission and retirement. It runs a frame pair of both cameras at
+1280x720, bands alternating between the cameras, with every band ready in memory. The band
+reader writes a cell a cycle when the ring has room unless a lower rate is given. Window depths
+come from geometric distributions or from a file that the engine testbench writes from the
+reference model. The figures below come from ``make -C cyclemodel run``, which writes them to
+``build/cyclemodel/figures.txt``. The architecture's plan (12 slots per engine, extra slots after
+64 trees or for the oldest window, no help) is run as ``--policy arch`` for comparison.
+
+==============================================  ============  ============
+Case (frame pair, both cameras)                 Design        Plan
+==============================================  ============  ============
+budget, geometric depths of mean 32: rate       667.1 M/s     637.8 M/s
+budget: frame pair time                         24.83 ms      25.97 ms
+deep, 1,950 passing windows a camera: time      27.22 ms      39.13 ms
+lone passing window among one-tree windows      9.1 us        47.6 us
+deeper, geometric mean 64: time                 48.22 ms      48.82 ms
+==============================================  ============  ============
+
+The deep case places 1,950 windows that pass every tree in each camera's frame, spread over every
+49th window column of every band, with shallow windows around them so that the frame still
+averages 32 trees. Under the plan the frame pair takes 39.1 ms against 33.3 ms, and with the help
+unit 27.2 ms. A single passing window among windows that exit at the first tree finishes in 9.1 us
+instead of 47.6 us. The deeper table is over the budget in both, and its frames close partial.
+
+The same run gives the reasons for the sizes. Each line changes one parameter of the design on
+the budget case.
+
+==============================================  ============
+Change                                          Rate
+==============================================  ============
+none                                            667.1 M/s
+12 slots an engine                              664.2 M/s
+12 home windows an engine                       633.5 M/s
+8 home windows an engine                        502.3 M/s
+engines 0 to 3 on port A only, 4 to 7 on B      597.4 M/s
+bank hash with 7 times the row                  667.3 M/s
+a cell written every second cycle               644.0 M/s
+band reader at 0.55 cells a cycle               651.4 M/s
+help unit without extra trees on home engines   605.8 M/s
+==============================================  ============
+
+Sixteen slots gain little over twelve, but the slot state sits in 16-deep LUT RAM either way.
+Home windows and the full crossbar are what the rate needs. The band reader's own rate matters in
+bands with few window rows: at 0.55 cells a cycle, about what its share of the SDRAM pair allows,
+the engines wait for ring writes often enough to bring the average to 651.4 M/s, and the deep case
+to 28.3 ms. The frame pair still fits in the frame period.
+
+Verification
+------------
+
+``make engines-test`` lints the RTL (Verilator ``-Wall`` and yosys ``read_verilog``), builds the
+Verilator testbench ``tb/engines/`` with the project's cell models (``tb/models/ecp5_cells.v``)
+against the reference model library and runs six cases on two
+320x256 frames, one a camera, drawn by the testbench. Each case loads its table through the table
+port, writes every band of both cameras into the ring from the model's smoothed cells, and admits
+windows in column order once their columns are written, retiring a column when every window that
+uses it is done. Candidates are stalled 30% of the time and ring writes pause 10% of the time.
+
+============  ===================================================================================
+Case          Table and events
+============  ===================================================================================
+budget        trained budget table
+deep          trained deeper table
+deepwin       budget table with cascade tests only at trees 300 and 1400, so many windows pass
+              every tree and the help unit and its reruns are used
+flush         as deepwin, camera 1's frame flushed after 150 of its windows are done
+flushhelp     as deepwin, flushed while the help unit holds a window, whose frame is flushed
+reset         budget table, ``rst`` for six cycles after 3,000 windows with every input valid, then
+              the whole case again from the first cycle after reset without reloading the table
+============  ===================================================================================
+
+Every done report must belong to an admitted window and come once. For each window that was not
+flushed, the exit tree and the score must equal ``score_window`` of the model, and a candidate
+must have come before the done exactly when the window passed with a score at or above the
+threshold, with the clamped score. Flushed windows must belong to the flushed frame, every window
+of that frame admitted before the flush must be reported before ``flush_done``, and none after it.
+At the end every window must be done and ``engines_idle`` must be set. During a reset no port may
+be ready and no done or candidate may appear. The testbench reads the help unit's state and the
+``report_*`` signals through Verilator's public access (``tb/engines/engines.vlt``).
+
+The testbench measures the fetch rate on the budget case (useful fetches from the first admission
+to the last done report) and ``tb/engines/compare_rate.py`` runs the cycle model on the same
+windows and table, with the band reader at 0.9 cells a cycle like the testbench. The test fails
+if the RTL is more than 10% below the model. ``make engines-rate`` does the same on a full-size
+frame pair and also requires 650 million a second.
+
+RESOURCES
