@@ -24,29 +24,29 @@ Ports
 
 Everything is in the core domain. The streams follow the unit interfaces of the specification.
 
-==================  ===  =====  =================================================================
-Port                Dir  Width  Meaning
-==================  ===  =====  =================================================================
-``clk``, ``rst``    in   1      core clock and its synchronous reset
-``cache_wr_*``      in   6/6/80 ring cell from the band reader: ``col``, ``row``, ``data``
-``cache_wr_ready``  out  1      high in every cycle out of reset
-``win_*``           in          window from the scheduler, fields of the unit interfaces
-``win_ready``       out  1      an engine has a free home window
-``done_valid``      out  1      one cycle per finished window, at most one a cycle
-``done_ring_col``   out  6      ring column of the window's first cell column
+==================  ===  ======  ================================================================
+Port                Dir  Width   Meaning
+==================  ===  ======  ================================================================
+``clk``, ``rst``    in   1       core clock and its synchronous reset
+``cache_wr_*``      in   6/6/80  ring cell from the band reader: ``col``, ``row``, ``data``
+``cache_wr_ready``  out  1       high in every cycle out of reset
+``win_*``           in           window from the scheduler, fields of the unit interfaces
+``win_ready``       out  1       an engine has a free home window
+``done_valid``      out  1       one cycle per finished window, at most one a cycle
+``done_ring_col``   out  6       ring column of the window's first cell column
 ``done_camera``     out  1
 ``done_frame``      out  16
-``flush_valid``     in   1      one-cycle request to abandon every window of a frame
+``flush_valid``     in   1       one-cycle request to abandon every window of a frame
 ``flush_camera``    in   1
 ``flush_frame``     in   16
-``flush_done``      out  1      one cycle after the last done report of the flushed frame
-``cand_*``          out         candidate, fields of the unit interfaces, score clamped to 24 bits
+``flush_done``      out  1       one cycle after the last done report of the flushed frame
+``cand_*``          out          candidate, fields of the unit interfaces, score clamped to 24 bits
 ``cand_ready``      in   1
-``det_threshold``   in   24     signed detection threshold, quasi-static
-``tbl_wr_*``        in          table record: ``addr`` 11 bits, ``data`` 144 bits
-``tbl_wr_ready``    out  1      high only while ``engines_idle`` is set
-``engines_idle``    out  1      no window anywhere in the unit
-==================  ===  =====  =================================================================
+``det_threshold``   in   24      signed detection threshold, quasi-static
+``tbl_wr_*``        in           table record: ``addr`` 11 bits, ``data`` 144 bits
+``tbl_wr_ready``    out  1       high only while ``engines_idle`` is set
+``engines_idle``    out  1       no window anywhere in the unit
+==================  ===  ======  ================================================================
 
 For simulation the module also holds the ``report_*`` signals that the top-level testbench
 expects (``doc/spec/verification.rst``), plus ``report_flushed``. They go with the done report
@@ -70,8 +70,8 @@ other and then read as 0.
 
 Both ports of every bank serve reads. The band reader writes one cell per accepted transfer, and
 ``cache_wr_ready`` is high whenever the unit is out of reset. A cell accepted in cycle ``t`` is
-written in cycle ``t + 2`` on port B of its five banks, so port B of those banks is not offered to
-the engines in that cycle. Writing a column in row order moves the five banks by one each cycle.
+written in cycle ``t + 3`` on port B of its five banks, and the arbitration of cycle ``t + 2``
+leaves port B of those banks out. Writing a column in row order moves the five banks by one each cycle.
 At the budget the band reader needs about 0.28 cells a cycle, so the writes take about 4% of the
 read ports.
 
@@ -193,9 +193,8 @@ Reset
 
 ``rst`` clears every window, slot, claim and queue. Windows in flight are lost without a done
 report, so the scheduler must be reset with the unit. The ring and the tables keep their contents.
-``win_ready``, ``cache_wr_ready`` and ``tbl_wr_ready`` are low during reset and ``cand_valid`` and
-``done_valid`` are low; ``win_ready`` and ``cache_wr_ready`` rise in the second cycle after it
-ends.
+During reset ``win_ready``, ``cache_wr_ready``, ``tbl_wr_ready``, ``cand_valid`` and ``done_valid``
+are low. ``cache_wr_ready`` and ``win_ready`` rise within two cycles after reset ends.
 
 Throughput
 ----------
@@ -288,4 +287,58 @@ windows and table, with the band reader at 0.9 cells a cycle like the testbench.
 if the RTL is more than 10% below the model. ``make engines-rate`` does the same on a full-size
 frame pair and also requires 650 million a second.
 
-RESOURCES
+Resources and timing
+--------------------
+
+``make engines-timing`` synthesizes ``detect_engines`` alone with ``synth_ecp5 -nowidelut`` and
+places and routes it out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--placer static --freq 120``. ``tb/engines/timing_summary.py`` reads the log and compares the
+results with the unit's budget.
+
+==================  ==========  ==================================================
+Figure              Result      Budget
+==================  ==========  ==================================================
+TRELLIS_COMB        30,399      19,600 (18,000 engines, 1,600 tables and sequencer)
+TRELLIS_FF          11,565
+DP16KD              48          48 (16 cache, 32 tables)
+MULT18X18D          0
+clock               91.7 MHz    120 MHz
+==================  ==========  ==================================================
+
+Neither the LUT budget nor the clock target is met. Synthesis of each module alone gives the
+split below, counting two cells for each carry cell and six for each 16x4 LUT RAM, as nextpnr
+packs them.
+
+==================  ==========  ==================================================
+Module              Cells       Main contents
+==================  ==========  ==================================================
+``tree_engine``     2,478       per engine, 19,824 for eight; 110 LUT RAMs
+``window_cache``    5,386       crossbar, write placement, return path
+``engine_help``     1,727       handover, claims, summaries, finish queue
+remainder           3,462       admission, output stage, table ports, packing
+==================  ==========  ==================================================
+
+The eight engines alone take about the whole budget. Their slot and window state sits in 110 LUT
+RAMs of 16x4 each, 660 cells an engine, and the crossbar steers 8 requesters to 32 bank ports and
+32 ports back to 8 engines. The cycle model shows that the sizes that cost the most are the ones
+the rate needs: 12 home windows an engine lose 5% of the rate and port groups 10%. The routed clock is limited by long control paths, each of which was pipelined in turn without a
+change of results. Every run of ``make engines-timing`` below reports one worst path.
+
+=========  ====================================================  =====================================
+Clock      Worst path                                            Change before the next run
+=========  ====================================================  =====================================
+53.7 MHz   output-stage round robin (modulo arithmetic) into     registered grant, staging queue,
+           the engines' finish queues                            round robins on masks
+54.6 MHz   help unit: 128-way select of the engines' help flags  flags registered
+81.2 MHz   the same select, now from registers                   each engine reports its oldest window
+83.7 MHz   help unit: combining compare and add into its state   one more stage
+87.0 MHz   engine: cascade compare into the finish queue         compare moved a stage earlier
+80.4 MHz   engine: 16-way entry flag select into the finish      liveness registered a stage earlier
+           queue
+84.7 MHz   engine: score read and bypass select into the adder   separate score-read stage
+78.4 MHz   help unit: flush compare into its combining state     match registered
+91.7 MHz   engine: 16-way entry flag select at the tree start    not yet changed
+=========  ====================================================  =====================================
+
+The figures vary by a few megahertz from run to run with placement. The crossbar and the return
+path have not appeared as the worst path in these runs.

@@ -393,8 +393,8 @@ bool table(Bench& b) {
     b.checks().expect("detection idle");
     b.checks().expect("table load");
 
-    // Detection runs first on the table that the block RAMs hold after configuration
-    if (!bring_up(b, Load::kNone))
+    // Run detection first on the budget table, loaded through the table port of the engines
+    if (!bring_up(b, Load::kPort))
         return false;
     b.queue_frames(0, {0, 1}, FrameExpect::kAny);
     b.queue_frames(1, {0, 1}, FrameExpect::kAny);
