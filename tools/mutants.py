@@ -34,7 +34,15 @@ def apply_operator(name, text):
     for op_name, _pattern, regex, mapping in OPERATORS:
         if op_name != name:
             continue
-        match = re.search(regex, text)
+        match = None
+        for candidate in re.finditer(regex, text):
+            # Take a relational operator only inside parentheses, never a nonblocking assignment
+            if name == "relational-flip":
+                prefix = text[:candidate.start()]
+                if prefix.count("(") <= prefix.count(")"):
+                    continue
+            match = candidate
+            break
         if not match:
             return None
         start, end = match.span(0)
