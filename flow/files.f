@@ -2,6 +2,7 @@
 rtl/common/sync_bits.v
 rtl/common/reset_bridge.v
 rtl/common/async_fifo.v
+rtl/common/reset_pipe.v
 rtl/top/reset_sync.v
 rtl/top/clock_forward.v
 rtl/top/clock_reset.v

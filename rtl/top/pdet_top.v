@@ -232,6 +232,7 @@ module pdet_top (
     wire [1:0]   camera_pclk_rst;
     wire [31:0]  pclk_frame_number;
     wire [1:0]   camera_rst;
+    wire [1:0]   camera_rst_local;
     wire [1:0]   cam_lost;
     wire [31:0]  cam_lost_count;
     wire [33:0]  cam_rate_khz;
@@ -314,6 +315,17 @@ module pdet_top (
     generate
         for (camera = 0; camera < 2; camera = camera + 1) begin : cam
 
+            // Local reset registers of the camera's core-side units
+            wire capture_rst;
+            wire channel_rst;
+            wire candidate_rst;
+
+            reset_pipe capture_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(capture_rst));
+            reset_pipe channel_reset (.clk(clk_core), .rst_in(camera_rst[camera]), .rst_out(channel_rst));
+            reset_pipe candidate_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(candidate_rst));
+
+            assign camera_rst_local[camera] = channel_rst;
+
             // Capture and its crossing into the core
             capture_port #(.CORE_HZ(90000000)) capture (
                 .pclk            (pclk[camera]),
@@ -325,7 +337,7 @@ module pdet_top (
                 .camera_pclk_rst (camera_pclk_rst[camera]),
                 .frame_number    (pclk_frame_number[16*camera +: 16]),
                 .clk             (clk_core),
-                .rst             (rst_core),
+                .rst             (capture_rst),
                 .camera_rst      (camera_rst[camera]),
                 .cam_lost        (cam_lost[camera]),
                 .cam_lost_count  (cam_lost_count[16*camera +: 16]),
@@ -342,7 +354,7 @@ module pdet_top (
             /* verilator lint_off PINCONNECTEMPTY */
             channel_unit channels (
                 .clk          (clk_core),
-                .rst          (camera_rst[camera]),
+                .rst          (channel_rst),
                 .flush        (channel_flush[camera]),
                 .cap_valid    (cap_valid[camera]),
                 .cap_ready    (cap_ready[camera]),
@@ -372,7 +384,7 @@ module pdet_top (
             // Intermediate scales
             resample_group resample (
                 .clk       (clk_core),
-                .rst       (camera_rst[camera]),
+                .rst       (channel_rst),
                 .in_valid  (oct_valid[camera]),
                 .in_ready  (oct_ready[camera]),
                 .in_frame  (oct_frame[16*camera +: 16]),
@@ -392,7 +404,7 @@ module pdet_top (
             // Keep, rescale, sort and suppress
             candidate_unit #(.CAMERA(camera)) candidates (
                 .clk                 (clk_core),
-                .rst                 (rst_core),
+                .rst                 (candidate_rst),
                 .cand_valid          (cu_cand_valid[camera]),
                 .cand_ready          (cu_cand_ready[camera]),
                 .cand_camera         (cand_camera),
@@ -432,7 +444,7 @@ module pdet_top (
                 .video_vsync        (video_vsync[camera]),
                 .video_de           (video_de[camera]),
                 .clk                (clk_core),
-                .camera_rst         (camera_rst[camera]),
+                .camera_rst         (channel_rst),
                 .detect_enable      (detect_enable),
                 .overlay_enable     (overlay_enable[camera]),
                 .overlay_color      (overlay_color[24*camera +: 24]),
@@ -473,9 +485,15 @@ module pdet_top (
     wire         frame_written_camera;
     wire [15:0]  frame_written_frame;
 
+    // The writer and the arbiter's core side share one reset, since a reset of one alone in the
+    // middle of a burst would leave the arbiter waiting for write data.
+    wire memory_rst;
+
+    reset_pipe memory_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(memory_rst));
+
     pyramid_writer writer (
         .clk                  (clk_core),
-        .rst                  (rst_core),
+        .rst                  (memory_rst),
         .cam0_valid           (sc_valid[0]),
         .cam0_ready           (sc_ready[0]),
         .cam0_frame           (sc_frame[15:0]),
@@ -526,7 +544,7 @@ module pdet_top (
     /* verilator lint_off PINCONNECTEMPTY */
     sdram_pair memory (
         .core_clk         (clk_core),
-        .core_rst         (rst_core),
+        .core_rst         (memory_rst),
         .sdram_clk        (clk_sdram),
         .sdram_rst        (rst_sdram),
         .capture_clk      (clk_capture),
@@ -603,13 +621,17 @@ module pdet_top (
     wire [63:0]  frame_counters;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire sched_rst;
+
+    reset_pipe sched_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(sched_rst));
+
     detect_sched frames (
         .clk                  (clk_core),
-        .rst                  (rst_core),
+        .rst                  (sched_rst),
         .detect_enable        (detect_enable),
         .detect_idle          (detect_idle),
         .close_timer          (close_timer),
-        .camera_rst           (camera_rst),
+        .camera_rst           (camera_rst_local),
         .cam_lost             (cam_lost),
         .frame_start          (frame_start),
         .frame_end            (frame_end),
@@ -672,9 +694,13 @@ module pdet_top (
     wire [10:0]  tbl_wr_addr;
     wire [143:0] tbl_wr_data;
 
+    wire engines_rst;
+
+    reset_pipe engines_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(engines_rst));
+
     detect_engines engines (
         .clk            (clk_core),
-        .rst            (rst_core),
+        .rst            (engines_rst),
         .cache_wr_valid (cache_wr_valid),
         .cache_wr_ready (cache_wr_ready),
         .cache_wr_col   (cache_wr_col),
@@ -714,6 +740,7 @@ module pdet_top (
     );
 
     // Host registers, mailbox and interrupt
+    // The host port takes the core reset directly, so it answers in the first cycle after it
     host #(.CORE_HZ(90000000)) host (
         .clk                  (clk_core),
         .rst                  (rst_core),

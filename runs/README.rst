@@ -1,0 +1,16 @@
+Run records
+===========
+
+Each folder holds the record of a run that decided something, failed ones included: the command,
+the figures copied from the tools' reports, a small placement picture where the run placed the
+design, and a few paragraphs on cause and fix. Logs, netlists and bitstreams are not kept here;
+every run can be repeated from the committed files with the command its record names.
+
+=====================  =========================================================================
+Folder                 Runs
+=====================  =========================================================================
+``scenes/``            scene generation, training of both tables, detection rates
+``cyclemodel/``        engine, crossbar and ring cycle model
+``murphi/``            protocol model checking
+``pnr/``               place and route of the whole image
+=====================  =========================================================================
