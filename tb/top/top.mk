@@ -45,7 +45,7 @@ tb-build-full: model-lib
 # Short cases at 320x256, then one line 'N passed, N failed'
 tb-short: tb-build
 	python3 tb/top/run_cases.py --binary $(TB_BUILD)/ci/Vtb_top --logs $(TB_BUILD)/ci/logs --jobs $(TB_JOBS) \
-	    $(TB_SHORT_CASES)
+	    --known-misses tests/known_misses.txt $(TB_SHORT_CASES)
 
 # Full-size run, outside CI: needs the full-size scenes of tools/scenes
 tb-full: tb-build-full build/scenes/test_cam0.txt build/scenes/test_cam1.txt

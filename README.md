@@ -2,12 +2,16 @@
 
 Production image of a two-camera pedestrian detector for city-bus blind-spot warning, in
 Verilog, on a Lattice LFE5U-85F (speed grade 8, CABGA554) with a frozen board pinout. The unit
-draws boxes on both live 1280x720 feeds and reports people to the vehicle controller over SPI.
+passes both live 1280x720 feeds to its video outputs with the newest detection boxes drawn on
+them, and reports people to the vehicle controller through an SPI register port and mailbox.
+Detection follows the aggregate channel features method: LUV, gradient magnitude and six
+orientation channels in 4x4 cells, three computed octaves and seven resampled scales, 128x64
+windows scored by 2048 depth-2 boosted trees with soft-cascade exit, and greedy suppression.
 
-- `doc/specification.rst`: the design, its fixed-point arithmetic and the units' documents.
-- `doc/interface.rst`: ports, timing, SPI protocol, registers and mailbox.
-- `doc/design_review.rst`: faults found in the plan, their fixes and covers.
-- `runs/`: records of the runs that decided something.
+- `doc/specification.rst`: the design, its fixed-point arithmetic, the units and their budgets.
+- `doc/interface.rst`: ports and pins, sensor and video timing, SPI protocol, registers, mailbox.
+- `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
+- `runs/`: records of the runs that decided something, with their figures.
 
 ## Test command
 
@@ -15,24 +19,93 @@ draws boxes on both live 1280x720 feeds and reports people to the vehicle contro
 make test
 ```
 
-`make test` regenerates and checks the constant tables, builds and tests the reference model,
-checks the pin map, lints, runs the unit testbenches and the short top-level testbench,
-synthesizes the whole design, packs it for the device and runs the planted-fault checks. CI runs
-it through `.ci/run`. Runs outside CI:
+`make test` checks the generated constant tables, builds and tests the bit-exact reference
+model, checks the pin map against the frozen list, lints the top level, runs every unit
+testbench and the short top-level testbench at 320x256, synthesizes the whole 1280x720 design,
+packs it for the device and runs the planted-fault checks. CI runs it through `.ci/run`, which
+installs the Debian packages it uses. Runs outside CI:
 
 | Command | What it does |
 |---|---|
+| `make tb-full` | full-length 1280x720 two-camera run on the budget table (about 17 minutes) |
+| `make pnr-seeds GEOMETRY=full` | place and route of the whole image on four seeds, side by side |
 | `make model` | Murphi models of the buffer ownership protocol and the ring pipeline |
-| `make pnr-seeds` | place and route on the four seeds |
-| `make tb-full` | full-length 1280x720 two-camera run |
-| `make scenes tables rates` | synthetic scenes, tree tables and detection rates |
+| `make scenes tables rates` | synthetic scenes, both tree tables and the detection rates |
+| `make -C cyclemodel run` | cycle model of the engines, crossbar and ring |
+| `make four-state netlist-smoke coverage` | release checks: Icarus four-state run, netlist smoke test, line coverage |
+| `make cdc cdc-routed` | clock-crossing inventory and routed crossing delays |
 
 ## Status
 
-Work in progress. The README lists what is met and what is open, with the commit and run each
-figure comes from, as results arrive.
+Figures below name the commit and run they come from.
+
+### Met
+
+- Whole design at full size: two channel units, six resamplers in two groups, the pyramid writer,
+  band reader, scheduler, eight tree engines with 2048-tree tables, two candidate units, the
+  SDRAM pair controller, host port and mailbox, and two overlays, integrated in
+  `rtl/top/pdet_top.v` on the frozen pins.
+- Full-size run (`make tb-full`, commit 8c9fb91, `runs/simulation/`): four 1280x720 frames a
+  camera on the budget table match the model bit for bit in 604,808 octave cells, every pyramid
+  cell, 1,035,120 window scores, 218 candidates, 8 lists, 8 mailbox lists and every output pixel.
+  Lists reach the mailbox at most 2.76 ms after their frame's last line (bound: one frame period).
+  Video passes each camera in 4 pixel clocks (bound: two lines).
+- Tree tables (`runs/scenes/`): the budget table averages 24.36 trees a window on 120 full-size
+  test frames (target at most 32), the deep table 58.99 (target at least 48). Recall 0.789 of the
+  people a window can reach, 0.042 false positives a frame, measured by the model alone.
+- Cycle model (`runs/cyclemodel/`): 667 million fetches a second sustained on the budget workload
+  with every band in memory, and 27.2 ms for the frame pair of the deep-window case (33.3 ms
+  bound).
+- Pin plan: 187 ports on their CABGA554 sites and banks; `make pincheck` fails on any moved,
+  missing or re-typed pin (`tests/pins/`).
+- SDRAM pair: 88.6% data-bus efficiency on the pyramid pattern (`make sdram-test`), against the
+  70% the budget assumes; the bus model checks every device timing rule.
+- Unit testbenches of every unit pass bit-exact against the model (`make unit-tests`).
+
+### Open
+
+- Timing: the first whole-image route (commit 12e3b8a, seeds 3 and 4, `runs/pnr/`) reached
+  75.8 and 71.7 MHz on the core clock (target 90 MHz) and 102.7 and 101.4 MHz on the SDRAM clock
+  (target 125 MHz); both pixel clocks met 75 MHz. Seeds 1 and 2 were still routing when this was
+  written. The image fills 85% of the LUTs (71,774 of 83,640), 164 of 208 DP16KD and 60 of 156
+  multipliers.
+- Sustained fetch rate measured in the full-size run: 608.2 million a second against 650.
+- Short top-level cases (`make tb-short`): 32 of 32,896 window scores of the 320x256 scenes differ
+  from the model, all on windows that pass every tree.
+- The video carries the list of frame N - 2, not of the previous frame: see Known issues.
 
 ## Known issues
 
-- The units are being integrated into the top level; the full detection path has not yet run
-  end to end.
+- **Previous-frame boxes.** The requirement that video carry the previous frame's boxes
+  conflicts with the customer's own rate figures: no k = 0 band is complete before line 188, 42%
+  of the windows become ready after line 540, and the last bands must be read back after the last
+  line, so a list completes after the 1.33 ms vertical blanking (2.76 ms in the full-size run).
+  The overlay draws the newest list complete at vertical sync, two frames old, and the mailbox
+  header of each frame says which list was drawn. The mailbox bound, which carries the warning
+  time, is met. The arithmetic is in the specification's latency section.
+- **Core and SDRAM clocks not met** in the first whole-image route (figures above). The worst
+  paths were resets used in unit logic over long nets, the window admission between the
+  scheduler and the engines, and the SDRAM controller's path to the pad registers.
+- **Engines over their estimate and slow alone.** `detect_engines` takes 30,399 LUTs against the
+  customer's estimate of 19,600 for engines and tables, and closes at 91.7 MHz out of context
+  against 120 MHz (`make engines-timing`).
+- **LUT count over the estimate.** The image uses 71,774 logic cells against the customer's
+  estimate of 47,400; the estimate is neither padded nor cut to, and the largest differences are
+  the engines, the channel units (14,832 for two) and the candidate units (3,329 each, sized for
+  2048 candidates).
+- **Block RAM over the estimate.** 164 against 144, from the channel line buffers, the
+  2048-candidate stores and the capture FIFOs (specification, "Sizes, rates and margins").
+- **Fetch rate.** 608.2 million a second measured in the full-size run against 650 million; the
+  engines wait on the band reader while a frame is arriving.
+- **Score mismatch on the short scenes.** 32 windows that pass every tree differ by 12 to 24 from
+  the model in the 320x256 cases; the full-size run showed none.
+- **Resets case.** One output-frame comparison fails after a camera-1 reset in the 320x256 resets
+  case.
+- **SDRAM pad timing rests on assumed figures.** The read and write margins (1.23 ns smallest) use
+  assumed board trace and device figures, marked in `doc/spec/timing.rst`.
+- **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
+  on the channel unit, so its unit figures come from the heap placer.
+- **Reads above the plan.** The band reader reads each cell 2.77 times (plan 2.32), so detection
+  reads 315 MB/s for both cameras; the SDRAM load is still about 49% of what the pair delivers.
+- **Sensor input timing** depends on the clock insertion delay, which neither nextpnr nor the
+  Trellis database gives; the budget holds if it lies between 0 and 5.65 ns.
