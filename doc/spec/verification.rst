@@ -222,17 +222,21 @@ Case          What it does                                                      
               ppm, an extra refresh every 0.3 to 4 us, and mailbox reads at 400 kHz
               that hold a camera's buffer for 400 us every 0.2 to 0.9 ms
 ``faults``    camera 0: a frame with three lines missing, a line without HSYNC and   R7, R9, D4
-              a frame without VSYNC, each followed by normal frames. Camera 1: its
-              clock cut for 2 ms early in frame 2 while frame 1 still has windows
-              in flight, then a short and a long line. Camera 1 must be flagged
-              lost within two frames, frame 1 published good, frame 2 lost, the
-              frames after recovery good, and camera 0 must lose nothing
+              a frame without VSYNC (frames 3, 5 and 7), each followed by normal
+              frames. The cameras start 38.3 us apart, so the tails of both
+              frames 1 share the engines. Camera 1: its clock cut for 2 ms in the
+              first active lines of frame 2, at the first microsecond at which a
+              window of frame 1 is in the engines (at most 20 lines in), then a
+              short and a long line. Camera 1 must be flagged lost within two
+              frames, frame 1 published good, frame 2 lost, the frames after
+              recovery good, and camera 0 must lose nothing
 ``resets``    each domain reset alone in the middle of a frame: camera 0 and camera  R6, D3
               1 and the SDRAM through ``RESET_REQUEST``, the core by holding its
               request for 2 us. A select starts in the first core cycle after the
               core reset, the frames after each reset must be good, every frame
               open at the SDRAM reset must close bad, and no SDRAM command may be
-              granted while the SDRAM domain is in reset
+              granted while the SDRAM domain is in reset. A camera is reset
+              after the mailbox header of its output frame has been read
 ``table``     runs detection on the table the block RAMs hold after configuration,   R8
               writes a record (rejected, index unchanged), disables detection,
               waits for ``DETECT_IDLE``, loads ``table_deep.tbl`` over SPI and
@@ -289,6 +293,9 @@ Choices where the specification leaves room
   drives its video low (interface guide, "Reset behaviour"). The sync comparison skips that
   camera until its next frame, and until 1.2 ms and one frame after a core reset. It skips a
   lost camera from the cut until 3 ms after its clock returns.
+* A camera reset clears the overlay's list and the drawn-list report, and the lines after it
+  carry no box until the next frame. The pixel comparison uses the list that the header names for
+  the lines completed before the camera's domain reset rises, and no box for the lines after it.
 * A frame that the design cannot detect fully in a case (cut, reset, or with the power-up table)
   has no expected status, and its list is compared only if it is good.
 * The pyramid of a frame is compared 20 us after its close (or its list, when the close is not

@@ -16,6 +16,7 @@ struct OutputFrame {
     uint64_t start_ps = 0;  // output VSYNC fall
     int lines = 0;
     bool regular = true;    // every line had exactly the sensor width
+    int list_cleared = -1;  // lines complete when a camera reset cleared the overlay's list
     std::vector<uint16_t> pixels;
 };
 
@@ -35,6 +36,12 @@ public:
 
     // Skip the sync comparison of outputs up to this time (a known disturbance)
     void excuse_until(uint64_t t_ps) { excuse_until_ = t_ps; }
+
+    // The camera's domain reset rose: the lines of this output frame still to come carry no box
+    void overlay_reset() {
+        if (in_frame_ && current_.list_cleared < 0)
+            current_.list_cleared = current_.lines;
+    }
 
     bool delay_known() const { return delay_ >= 0; }
     long delay_clocks() const { return delay_; }

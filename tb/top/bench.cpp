@@ -313,8 +313,11 @@ void Bench::step() {
         for (int d = 0; d < 4; d++) {
             bool was = reset_last_ & (1 << d);
             bool is = resets & (1 << d);
-            if (!was && is)
+            if (!was && is) {
                 reset_rise_ps_[d] = t;
+                if (d >= 2)
+                    video_[d - 2].overlay_reset();
+            }
             if (was && !is) {
                 auto actions = std::move(release_actions_[d]);
                 release_actions_[d].clear();
@@ -1143,17 +1146,26 @@ void Bench::compare_video(int c) {
                                                    ", " + std::to_string(age) + " frames old");
             else
                 checks_.pass("drawn list age");
-            char text[120];
+            char text[160];
             std::snprintf(text, sizeof text, "%s carries the list of frame %d (age %d)", name.c_str(), report.list_frame,
                           age);
-            progress(text);
+            std::string line = text;
+            if (out.list_cleared >= 0)
+                line += " until line " + std::to_string(out.list_cleared) + ", where a camera reset cleared it";
+            progress(line);
         }
-        pdet::Frame expected = reference_.frames(c)[static_cast<size_t>(in.source)];
+
+        // Lines that start after a reset of the camera's domain carry no box
+        const pdet::Frame& plain = reference_.frames(c)[static_cast<size_t>(in.source)];
+        pdet::Frame expected = plain;
         pdet::draw_boxes(list, cam.color, &expected);
+        size_t cleared = out.list_cleared < 0 ? out.pixels.size()
+                                              : static_cast<size_t>(out.list_cleared) * static_cast<size_t>(timing_.width);
         uint64_t wrong = 0;
         std::string first;
         for (size_t i = 0; i < out.pixels.size(); i++) {
-            uint16_t want = static_cast<uint16_t>(expected.y[i] << 8 | expected.c[i]);
+            const pdet::Frame& model = i < cleared ? expected : plain;
+            uint16_t want = static_cast<uint16_t>(model.y[i] << 8 | model.c[i]);
             if (out.pixels[i] != want && wrong++ == 0) {
                 char text[160];
                 std::snprintf(text, sizeof text, "%s pixel (%zu, %zu) is %04x, expected %04x", name.c_str(),

@@ -192,14 +192,15 @@ bool faults(Bench& b) {
         return false;
 
     // Camera 0: a short frame, a line without HSYNC and a frame without VSYNC, each followed by
-    // normal frames
-    b.queue_frames(0, {0, 1, 0, 1, 0, 1, 0, 1}, FrameExpect::kGood);
-    b.expect_frame(0, 1, FrameExpect::kBad);
+    // normal frames. Its frames 1 and 2 stay good, so its tail of frame 1 shares the engines with
+    // camera 1's and keeps camera 1's frame 1 in flight into the active lines of frame 2.
+    b.queue_frames(0, {0, 1, 0, 1, 0, 1, 0, 1, 0}, FrameExpect::kGood);
     b.expect_frame(0, 3, FrameExpect::kBad);
     b.expect_frame(0, 5, FrameExpect::kBad);
-    b.add_fault(0, {1, SensorFault::kShortFrame, 0, 3});
-    b.add_fault(0, {3, SensorFault::kMissingHsync, 40, 0});
-    b.add_fault(0, {5, SensorFault::kMissingVsync, 0, 0});
+    b.expect_frame(0, 7, FrameExpect::kBad);
+    b.add_fault(0, {3, SensorFault::kShortFrame, 0, 3});
+    b.add_fault(0, {5, SensorFault::kMissingHsync, 40, 0});
+    b.add_fault(0, {7, SensorFault::kMissingVsync, 0, 0});
 
     // Camera 1: its cable is cut early in frame 2 while frame 1 is still being scored, for 2 ms,
     // then a short line and a long line after it has recovered
@@ -214,32 +215,38 @@ bool faults(Bench& b) {
     uint64_t cut_at = 0;
     uint64_t flagged_at = 0;
     uint64_t cut_length = 2 * kMs;
-    bool tail_in_flight = false;
+    uint64_t tail_in_flight = 0;
     std::function<void()> watch_cut = [&]() {
-        // Wait for the start of frame 2 and its first active line
+        // Wait for frame 2 to start, then for its first active line
         const SensorTiming& t = b.timing();
         uint64_t line_ps = static_cast<uint64_t>(t.line_total * 1e12 / 74.25e6);
         bool started = b.sensor(1).frames_started() >= 3 && b.camera(1).frames[2].start_ps > 0;
-        uint64_t active = started ? b.camera(1).frames[2].start_ps +
-                                        static_cast<uint64_t>(t.v_active - t.vsync_lines + 2) * line_ps
-                                  : UINT64_MAX;
-        if (!started || b.now() < active) {
+        if (!started) {
             b.at(b.now() + 2 * kUs, watch_cut);
             return;
         }
+        uint64_t active = b.camera(1).frames[2].start_ps + static_cast<uint64_t>(t.v_active - t.vsync_lines) * line_ps;
+        if (b.now() < active) {
+            b.at(active, watch_cut);
+            return;
+        }
 
-        // Cut while frame 1 still has windows in flight, or after 20 lines at the latest
+        // Cut at the first microsecond at which frame 1 has a window in the engines, or after 20
+        // lines at the latest. The count comes from the window taps, so the cut is measured.
         const FrameRecord& previous = b.camera(1).frames[1];
-        tail_in_flight = previous.windows_started > previous.windows_done;
+        tail_in_flight = previous.windows_started - previous.windows_done;
         if (!tail_in_flight && b.now() < active + 20 * line_ps) {
-            b.at(b.now() + 2 * kUs, watch_cut);
+            b.at(b.now() + kUs, watch_cut);
             return;
         }
         cut_at = b.now();
         b.camera_clock(1).stop_pin(cut_at, cut_length);
         b.video(1).excuse_until(cut_at + cut_length + 3 * kMs);
-        b.progress(std::string("camera 1 clock cut for 2 ms, frame 1 ") +
-                   (tail_in_flight ? "still has windows in flight" : "has no window in flight"));
+        char text[160];
+        std::snprintf(text, sizeof text, "camera 1 clock cut for 2 ms at line %.1f of frame 2, frame 1 has %d windows in flight",
+                      static_cast<double>(cut_at - b.camera(1).frames[2].start_ps) / line_ps + t.vsync_lines,
+                      static_cast<int>(tail_in_flight));
+        b.progress(text);
     };
     b.at(b.now(), watch_cut);
 
@@ -255,6 +262,9 @@ bool faults(Bench& b) {
         }
     });
 
+    const FrameRecord& previous = b.camera(1).frames[1];
+    if (cut_at && previous.close_ps > cut_at)
+        b.progress("camera 1 frame 1 closed " + std::to_string((previous.close_ps - cut_at) / kUs) + " us after the cut");
     if (!b.has_tap("WINDOWS"))
         b.checks().fail("lost camera", "cannot tell whether frame 1 was still scored at the cut (no window taps)");
     else if (!tail_in_flight)
@@ -316,6 +326,12 @@ bool resets(Bench& b) {
         if (b.now() < frame.start_ps + static_cast<uint64_t>(b.frame_period_ps() / 2))
             return;
         int domain = plan.domain;
+
+        // Reset a camera only after the header read of its output frame. The reset clears the
+        // overlay's list and the drawn-list report, and the lines output before it carry the list
+        // that the header names.
+        if ((domain == 2 || domain == 3) && !b.camera(c).drawn.count(plan.ordinal))
+            return;
         next_plan++;
 
         // The video of a camera whose own logic is reset is low until its next frame, and after

@@ -41,7 +41,7 @@ void case_clocks(const std::string& name, tb::Options* o) {
     } else if (name == "faults") {
         o->camera_ppm = {{20, -20}};
         o->camera_drift_ppm = {{0, 10}};
-        o->camera_phase_ns = {{0, 611100}};
+        o->camera_phase_ns = {{0, 38300}};
     } else if (name == "resets") {
         o->camera_ppm = {{-35, 65}};
         o->camera_phase_ns = {{0, 987600}};

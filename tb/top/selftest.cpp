@@ -1,4 +1,5 @@
 // Harness self-test
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 
@@ -174,6 +175,37 @@ bool Bench::self_test() {
         compare_video(0);
     };
     trial("output video pixels", [&] { video(false); }, [&] { video(true); });
+
+    // A camera reset in mid-frame: boxes above the reset line only, then boxes on every line
+    auto cleared = [&](bool corrupt) {
+        if (e.list.boxes.empty()) {
+            checks_.fail("output video pixels", "the model's list of the self-test frame has no box");
+            return;
+        }
+        const pdet::Box& box = e.list.boxes[0];
+        int line = std::max(1, std::min(timing_.height - 1, box.y + box.h / 2));
+        const pdet::Frame& plain = reference_.frames(0)[static_cast<size_t>(frame.source)];
+        pdet::Frame drawn = plain;
+        pdet::draw_boxes(e.list, cameras_[0].color, &drawn);
+        OutputFrame out;
+        out.ordinal = 0;
+        out.lines = timing_.height;
+        out.list_cleared = line;
+        size_t boundary = corrupt ? drawn.y.size() : static_cast<size_t>(line) * static_cast<size_t>(timing_.width);
+        for (size_t i = 0; i < drawn.y.size(); i++) {
+            const pdet::Frame& source = i < boundary ? drawn : plain;
+            out.pixels.push_back(static_cast<uint16_t>(source.y[i] << 8 | source.c[i]));
+        }
+        frame.publish_status = 0;
+        DrawnReport report;
+        report.valid = true;
+        report.list_frame = 5;
+        report.output_frame = 6;
+        cameras_[0].drawn[0] = report;
+        video_[0].frames().push_back(out);
+        compare_video(0);
+    };
+    trial("output video pixels", [&] { cleared(false); }, [&] { cleared(true); });
 
     // Age of the drawn list: one frame, then three
     auto age = [&](int output_frame) {
