@@ -10,7 +10,8 @@ abort ports. The unit runs in the core clock domain and is reset by ``rst_core``
 The RTL is in ``rtl/sched/``: ``detect_sched.v`` (frame control, close port, flush sequence),
 ``sched_pick.v`` (band tables and band choice) and ``sched_ring.v`` (band slots, window walker,
 ring retirement). The testbench is ``tb/sched/`` and the make targets are in ``rtl/sched/sched.mk``.
-The buffer ownership rules follow the protocol model ``murphi/buffer_protocol.m``.
+The buffer ownership rules follow the protocol model ``murphi/buffer_protocol.m``, and the ring
+follows ``murphi/ring_pipeline.m``. ``frames.rst`` lists the rules and how the unit holds each.
 
 Ports
 -----
@@ -115,6 +116,16 @@ it, and loads only while the second is empty, so it never waits on ``win_ready``
 cycle. The column count and the closed mark of each load are applied one cycle later, together,
 and the walker ignores ``cols_ready`` for one cycle after a band enters the head slot.
 
+The window stream leaves the unit through an output slice in ``detect_sched``: the offered window
+on ``win_*`` and a spare register behind it, with the ready toward the ring taken from the spare's
+flag. The engines are placed across the die from the ring, and the slice lets the placer split
+that distance between two register stages. A window in the slice has already been counted in its
+ring column, so the slice adds a cycle of latency and never changes which columns are held. The
+other outputs toward the engines leave from registers already: ``flush_*`` from the flush
+sequencer and ``cache_wr_*`` from the smoother's output register. A slice on ``cache_wr_*`` would
+also have to carry the chunk end, because ``cols_ready`` may count a column only once its last
+cell is in the ring.
+
 Each ring column counts the windows whose first column it is, up when the walker loads a window
 and down on each done report. The oldest column retires when it is closed and its count is zero.
 A closed column with no window stays so until it retires, so this condition is registered per
@@ -132,8 +143,9 @@ bad. A killed frame goes through these steps:
 
 1. No band of it is started, the walker stops admitting its windows, and if the reader holds its
    band, ``abort`` is raised (registered, one cycle after the kill).
-2. Once its windows are no longer in the window registers, ``flush_valid`` is sent if any of its
-   windows are in the engines. Flushes go one at a time, because ``flush_done`` names no frame.
+2. Once its windows are no longer in the window registers of the ring or the output slice,
+   ``flush_valid`` is sent if any of its windows are in the engines. Flushes go one at a time,
+   because ``flush_done`` names no frame.
 3. When ``flush_done`` has arrived and every window is reported done, the close is queued.
 4. The walker skips the killed band's remaining columns once the reader has ended it, marking each
    closed when its ring slot is free, so the retire pointer passes them.
@@ -179,7 +191,13 @@ Close port
 Closes leave one at a time through a register held until ``close_ready``. Buffer closes go first,
 the older frame of camera 0, then its newer frame, then camera 1 the same way. Dropped-frame closes
 follow from a queue of four in the order of the drops. A fifth drop while four wait loses its close,
-which takes the close port blocked for four frame starts. ``counters`` count every kill by status
+which takes the close port blocked for four frame starts.
+
+A dropped close waits at the head of the queue while its buffer holds an earlier frame with the
+same number whose close has not been taken. This happens only after a camera numbers its frames
+from 0 again, and it keeps the candidate unit from ending the open frame with the drop. The wait
+is registered, so a dropped close also waits for one cycle after the queue head changes, after a
+drop is queued and after a buffer opens. ``counters`` count every kill by status
 in the cycle it happens and every drop while enabled.
 
 Decisions
@@ -193,6 +211,8 @@ These points were left open by the unit interfaces and were decided here:
   protocol model treats an aborted band of an open frame as an error.
 * Only the parity of ``done_frame`` is used. With ``done_camera`` it names the buffer.
 * The share between cameras counts windows, not bands, as described above.
+* A dropped close waits while an earlier frame with its number holds the buffer, because the
+  candidate unit keys its stores by frame number.
 
 Verification
 ------------
@@ -205,8 +225,9 @@ neighbours:
 * a writer that writes random cells of every scale of each frame into a memory model in the
   pyramid memory map, one row report a cycle, with rows of later scales running a quarter of a
   frame period past the frame end, discarding a frame for good once its ``drop_buffer`` bit is seen;
-* client port 1 with 75% command acceptance, 6 to 30 cycles of latency and read errors after an
-  SDRAM reset;
+* client port 1 with 75% command acceptance and 6 to 30 cycles of latency. An SDRAM reset loses
+  the memory contents, and ``sdram_reset_seen`` and the fall of ``port_up`` follow it a few cycles
+  later, as ``sdram.rst`` allows. Every read granted before the fall ends with error words;
 * the ring, with 80% write acceptance;
 * engines with 96 slots and random delays of 40 to 1,000 cycles, 1% of windows taking 2,000 to
   10,000 cycles, the window of the oldest ring column never left slower than the others, and
@@ -220,59 +241,90 @@ admitted, that a close comes after every done report of its frame and only with 
 that good and partial closes of a camera come in frame order, that no buffer is written while an
 earlier frame holds it or a read of it is in flight, that no window is admitted after a flush, a
 close or a disable, the counters, ``channel_flush``, ``detect_idle`` and the valid and ready rules of
-every stream. Every run ends by disabling detection and waiting for ``detect_idle``.
+every stream. After a disable, at most four windows (the ring's two window registers and the two of
+the output slice) may still reach the engines. It also follows the buffer states of the unit and
+checks the buffer rules of ``frames.rst``: a row is written only into a buffer that is free or held
+by its own frame, a buffer is released and taken again only after its close has been taken, a
+dropped close never names a frame number that an open frame holds, and every window, flush and
+buffer close belongs to the frame that holds its buffer. Every run ends by disabling detection and
+waiting for ``detect_idle``.
 
 The 320x256 cases use a frame period of 160,000 cycles, so the band reads (31,810 words a camera
 frame) load the read port to about 40%, close to the 54% of the product. The close timer is 85% of
 the period and ``DRAIN_BITS`` is 12.
 
-============  ===============================================================================
-Case          What it covers
-============  ===============================================================================
-basic         four frames a camera, cameras a third of a period apart, all good
-bad           camera 1 frame 2 ends bad half way through
-lost          camera 1 lost just after frame 2 starts, while frame 1 is still being scored,
-              then back after 40,000 cycles with frames numbered from 0
-camreset      ``camera_rst`` alone for 40 cycles in camera 0 frame 1
-sdram         SDRAM reset in camera 0 frame 2, port down for 3,000 cycles, reads in flight fail
-timer         close timer of 1,500 cycles, every frame closes partial
-disable       detection disabled in camera 0 frame 1 and enabled again before frame 4
-drop          camera 0 closes held from frame 1 to frame 3, so later frames are dropped
-share         eight frames a camera half a period apart, engines at about half the budget
-1280x720      basic, two frames a camera, period 1,500,000 cycles
-============  ===============================================================================
+==============  ===============================================================================
+Case            What it covers
+==============  ===============================================================================
+basic           four frames a camera, cameras a third of a period apart, all good
+bad             camera 1 frame 2 ends bad half way through
+lost            camera 1 lost just after frame 2 starts, while frame 1 is still being scored,
+                then back after 40,000 cycles with frames numbered from 0
+camreset        ``camera_rst`` alone for 40 cycles in camera 0 frame 1
+sdram           SDRAM reset in camera 0 frame 2, port down for 3,000 cycles, reads in flight fail
+timer           close timer of 1,500 cycles, every frame closes partial
+disable         detection disabled in camera 0 frame 1 and enabled again before frame 4
+drop            camera 0 closes held from frame 1 to frame 3, so later frames are dropped
+share           eight frames a camera half a period apart, engines at about half the budget
+short           camera 0 frames 0 to 2 end bad early, each next frame follows 500 cycles later
+                while earlier rows still arrive and one write is granted 1,000 cycles late
+restart         camera 0 reset in frame 0, a new frame 0 1,000 cycles later, a late write of the
+                old frame 0 still to come
+relost          both cameras lost in frame 1 while frame 0 is open, back after 2,000 and 20,000
+                cycles with frames numbered from 0, camera 1's closes held over its return
+reset_at_timer  SDRAM reset two cycles before a close timer fires, close timer 30,000 cycles,
+                ``sdram_reset_seen`` 20 cycles after the reset
+1280x720        basic, two frames a camera, period 1,500,000 cycles
+==============  ===============================================================================
 
 The reader withdraws an offered read command in the cycle after it stops on an abort or a read
 error, as ``doc/spec/bands.rst`` states and the arbiter allows, so the testbench reads the
 registered abort (``tb/sched/sched_tb.vlt``) and accepts a withdrawal only then.
 
-All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (80 s). The nine
-320x256 cases also pass with seeds 2 to 6. Some figures from the seed 1 logs:
+All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (3 min 10 s with the
+builds, on a shared machine). The thirteen 320x256 cases also pass with seeds 2 to 6. Some
+figures from the seed 1 logs:
 
-=========  ==========================================================================
-Case       Result
-=========  ==========================================================================
-basic      8 good closes, 32,896 windows, 254,480 words read
-lost       frame 101 still open at the loss and closed good 4,807 cycles after it with
-           all 4,112 windows, frame 102 closed lost 5 cycles after the loss, frames 0
-           to 2 after the return good
-disable    the frame in capture closed partial 9 cycles after the disable, the frame
-           before it partial 14 cycles after, frames from frame 4 on good
-drop       camera 0 frames 2 and 3 and camera 1 frame 102 dropped and closed with
-           status 4 while the close port was held, all others good
-share      camera 0 16,589 and camera 1 16,056 windows (50.8%), all 16 frames partial
-1280x720   4 good closes, 517,560 windows, 2,629,512 words read
-=========  ==========================================================================
+==============  =================================================================================
+Case            Result
+==============  =================================================================================
+basic           8 good closes, 32,896 windows, 254,480 words read
+lost            frame 101 still open at the loss and closed good 4,804 cycles after it with all
+                4,112 windows, frame 102 closed lost 6 cycles after the loss, frames 0 to 2 after
+                the return good
+disable         the frame in capture closed partial 6 cycles after the disable, the frame before
+                it partial 8 cycles after, frames from frame 4 on good
+drop            camera 0 frames 2 and 3 and camera 1 frame 102 dropped and closed with status 4
+                while the close port was held, all others good
+share           camera 0 16,577 and camera 1 16,071 windows (50.8%), all 16 frames partial
+short           camera 0 frames 0 and 1 bad, frames 2 and 3 dropped while a late row of the frame
+                two before was still to come (it came at cycles 9,859 and 13,303), frame 4 and
+                every camera 1 frame good
+restart         old frame 0 bad, new frame 0 dropped 4 cycles after its start with the old
+                frame's late row still to come at cycle 47,021, frames 1 to 3 good
+relost          camera 0 old frame 0 partial, because its last rows were discarded while the new
+                frame 0 was captured into its parity, and the new frame 0's dropped close 174
+                cycles after it. Camera 1 frame 100 good once its closes were no longer held, its
+                new frame 0 dropped, later frames good
+reset_at_timer  camera 0 frame 2 partial with 4,087 windows, because its timer fired before the
+                reset was taken, camera 1 frame 102 bad with 757 windows, all other frames
+                partial
+1280x720        4 good closes, 517,560 windows, 2,629,512 words read
+==============  =================================================================================
 
-Three faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
+Six faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
 must be caught: one expected ring byte changed (caught by the ring cell check), ring columns
-retired without waiting for their windows (caught by the column reuse check) and a good close
-without waiting for the done reports (caught by the close check). The last one is run with every
-scale ending at the frame end (``+tail=0``), because with the later scales running on, the
-writer's report comes long after the last window is done and the fault has no effect.
+retired without waiting for their windows (caught by the column reuse check), a good close
+without waiting for the done reports (caught by the close check), a buffer taken again without
+the drain time (caught by the write check in ``short``), a dropped close sent while an earlier
+frame with its number holds the buffer (caught by the close check in ``relost``) and a closed
+buffer released before its close is taken (caught by the buffer check in ``relost``). The third
+one is run with every scale ending at the frame end (``+tail=0``), because with the later scales
+running on, the writer's report comes long after the last window is done and the fault has no
+effect.
 
-The protocol model ``murphi/buffer_protocol.m`` has no recorded counterexamples yet, so none is a
-case here.
+The last four cases reproduce the counterexamples of the protocol model, as ``frames.rst``
+describes.
 
 Not run: a reset of the unit in mid-traffic, a four-state simulation, a coverage measurement and a
 simulation with the real writer, arbiter and engines.
@@ -287,10 +339,16 @@ the 1280x720 geometry, fails on any Yosys warning, and places and routes it out 
 ==========================  ==========  =====  =====  =======  ======  ==========
 Unit                        Fmax (MHz)  LUTs   FFs    LUT RAM  DP16KD  MULT18X18D
 ==========================  ==========  =====  =====  =======  ======  ==========
-detect_sched with reader    129.28      6,938  2,912  58       2       0
+detect_sched with reader    129.58      7,056  3,003  58       2       0
 ==========================  ==========  =====  =====  =======  ======  ==========
 
-The LUT RAM and both block RAMs belong to the band reader. Synthesized without flattening, the
-three modules of this unit take 3,006 LUT4 and 450 carry cells (``sched_ring`` 1,093 and 268,
-``sched_pick`` 899 and 34, ``detect_sched`` 1,014 and 148) and 1,829 flip-flops. The 64 column
-counters and the band tables are most of it.
+The LUT RAM and both block RAMs belong to the band reader. Synthesized without flattening
+(``synth_ecp5 -nowidelut -noflatten``), the three modules of this unit take 3,147 LUT4 and 450
+carry cells (``sched_ring`` 1,093 and 268, ``sched_pick`` 896 and 34, ``detect_sched`` 1,158 and
+148) and 1,928 flip-flops. The 64 column counters and the band tables are most of it.
+
+The first place and route of the dropped-close wait, with the test of the queue head against the
+buffer's frame number combinational, reached 113.92 MHz. Its critical path ran from
+the band choice in ``sched_pick`` into the band geometry of ``sched_ring`` and did not pass
+through the new test, so the loss came from a different placement. The committed version
+registers the test and reaches 129.58 MHz.

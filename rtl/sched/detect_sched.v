@@ -52,15 +52,15 @@ module detect_sched #(
     output wire [79:0]  cache_wr_data,
 
     // Engines
-    output wire         win_valid,
+    output reg          win_valid,
     input  wire         win_ready,
-    output wire         win_camera,
-    output wire [15:0]  win_frame,
-    output wire [3:0]   win_scale,
-    output wire [7:0]   win_row,
-    output wire [8:0]   win_col,
-    output wire [5:0]   win_ring_col,
-    output wire [3:0]   win_ring_row,
+    output reg          win_camera,
+    output reg  [15:0]  win_frame,
+    output reg  [3:0]   win_scale,
+    output reg  [7:0]   win_row,
+    output reg  [8:0]   win_col,
+    output reg  [5:0]   win_ring_col,
+    output reg  [3:0]   win_ring_row,
     input  wire         done_valid,
     input  wire [5:0]   done_ring_col,
     input  wire         done_camera,
@@ -195,8 +195,10 @@ module detect_sched #(
 
     // Ring and scheduler wires
     wire [3:0]  buffer_busy;
+    wire [3:0]  ring_queued;
     wire [3:0]  buffer_queued;
     wire        ring_empty;
+    wire        slice_empty;
     wire        load_valid, band_done_valid, read_error_valid;
     wire [1:0]  load_buffer, band_done_buffer, read_error_buffer;
     wire        pick_valid;
@@ -291,6 +293,13 @@ module detect_sched #(
     wire [2:0] drop_pushes = (dropped == 2'b11) ? ((drop_space >= 3'd2) ? 3'd2 : drop_space) :
                              (dropped != 2'b00 && !drop_full) ? 3'd1 : 3'd0;
 
+    // A dropped close waits while its buffer holds an earlier frame with the same number and
+    // that frame's close has not been taken. This happens only after a camera numbers its frames
+    // from 0 again, and the candidate unit would otherwise end the open frame with the drop. The
+    // test is registered, so it is also held for the cycle after a new head or a buffer opens.
+    wire [1:0] drop_home = {drop_head[16], drop_head[0]};
+    reg        drop_blocked;
+
     // Close arbiter: older frame of each camera first, dropped frames last
     reg        close_pick_valid;
     reg [2:0]  close_pick;
@@ -305,7 +314,7 @@ module detect_sched #(
             close_pick = {1'b0, 1'b1, ~newest_parity[1]};
         else if (close_wanted[{1'b1, newest_parity[1]}])
             close_pick = {1'b0, 1'b1, newest_parity[1]};
-        else if (drop_wanted)
+        else if (drop_wanted && !drop_blocked)
             close_pick = {2'b10, drop_head[16]};
         else begin
             close_pick_valid = 1'b0;
@@ -315,6 +324,16 @@ module detect_sched #(
 
     wire       close_free = !close_valid || close_ready;
     wire       close_issue = close_free && close_pick_valid;
+
+    always @(posedge clk) begin
+        if (rst)
+            drop_blocked <= 1'b1;
+        else
+            drop_blocked <= (state[drop_home] != BUFFER_FREE && !close_sent[drop_home]
+                             && frame[drop_home] == drop_head[15:0])
+                            || (close_issue && close_pick[2]) || drop_pushes != 3'd0 || open_now != 4'd0;
+    end
+
     reg  [2:0] close_source;
 
     always @(posedge clk) begin
@@ -531,7 +550,7 @@ module detect_sched #(
             detect_idle <= 1'b0;
         else
             detect_idle <= !enable_q && !detect_enable && state[0] == BUFFER_FREE && state[1] == BUFFER_FREE
-                           && state[2] == BUFFER_FREE && state[3] == BUFFER_FREE && ring_empty
+                           && state[2] == BUFFER_FREE && state[3] == BUFFER_FREE && ring_empty && slice_empty
                            && !reader_busy && engines_idle_q && !close_valid && !drop_wanted
                            && !flush_active && flush_wanted == 4'd0;
     end
@@ -591,15 +610,15 @@ module detect_sched #(
         .end_status        (end_status),
         .reader_abort      (reader_abort),
         .reader_busy       (reader_busy),
-        .win_valid         (win_valid),
-        .win_ready         (win_ready),
-        .win_camera        (win_camera),
-        .win_frame         (win_frame),
-        .win_scale         (win_scale),
-        .win_row           (win_row),
-        .win_col           (win_col),
-        .win_ring_col      (win_ring_col),
-        .win_ring_row      (win_ring_row),
+        .win_valid         (ring_win_valid),
+        .win_ready         (ring_win_ready),
+        .win_camera        (ring_win[47]),
+        .win_frame         (ring_win[46:31]),
+        .win_scale         (ring_win[30:27]),
+        .win_row           (ring_win[26:19]),
+        .win_col           (ring_win[18:10]),
+        .win_ring_col      (ring_win[9:4]),
+        .win_ring_row      (ring_win[3:0]),
         .done_valid        (done_valid_q),
         .done_ring_col     (done_col_q),
         .load_valid        (load_valid),
@@ -609,9 +628,47 @@ module detect_sched #(
         .read_error_valid  (read_error_valid),
         .read_error_buffer (read_error_buffer),
         .buffer_busy       (buffer_busy),
-        .buffer_queued     (buffer_queued),
+        .buffer_queued     (ring_queued),
         .empty             (ring_empty)
     );
+
+    // Window output slice. The engines sit across the die from the ring, so the window stream
+    // leaves through a register pair with a registered ready on the ring side. A window in the
+    // slice counts as queued, so a flush of its frame waits until the engines have taken it.
+    wire        ring_win_valid;
+    wire [47:0] ring_win;
+    reg         spare_valid;
+    reg  [47:0] spare_win;
+
+    wire ring_win_ready = !spare_valid;
+    wire slice_free = !win_valid || win_ready;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            win_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (slice_free) begin
+            win_valid <= spare_valid || ring_win_valid;
+            spare_valid <= 1'b0;
+        end else if (ring_win_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (slice_free)
+            {win_camera, win_frame, win_scale, win_row, win_col, win_ring_col, win_ring_row}
+                <= spare_valid ? spare_win : ring_win;
+        if (!slice_free && !spare_valid)
+            spare_win <= ring_win;
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_queued
+            assign buffer_queued[g] = ring_queued[g] || (win_valid && {win_camera, win_frame[0]} == g)
+                                      || (spare_valid && {spare_win[47], spare_win[31]} == g);
+        end
+    endgenerate
+
+    assign slice_empty = !win_valid && !spare_valid;
 
     band_reader reader (
         .clk            (clk),

@@ -48,7 +48,7 @@ $(SCHED_MODEL_LIB):
 	$(MAKE) -C model lib
 
 # Short runs, 320x256, both cameras, random stalls on every port
-SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share
+SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share short restart relost reset_at_timer
 
 sched-test: sched-lint sched-plant $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_BUILD)/full/Vdetect_sched
 	@status=0; for run in $(SCHED_CI_RUNS); do \
@@ -89,7 +89,26 @@ $(SCHED_PLANT)/close/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 	$(call SCHED_VERILATE,$(dir $@),ci,$(filter-out rtl/sched/detect_sched.v,$(SCHED_RTL)) \
 	  $(SCHED_PLANT)/close/rtl/detect_sched.v,$(SCHED_CI_PARAMETERS))
 
-sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched $(SCHED_PLANT)/close/Vdetect_sched
+# Faults in the buffer rules of the protocol model: $(1) name, $(2) sed edit of detect_sched.v
+define SCHED_RULE_PLANT
+$(SCHED_PLANT)/$(1)/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
+	@mkdir -p $(SCHED_PLANT)/$(1)/rtl
+	sed '$(2)' rtl/sched/detect_sched.v > $(SCHED_PLANT)/$(1)/rtl/detect_sched.v
+	@if cmp -s rtl/sched/detect_sched.v $(SCHED_PLANT)/$(1)/rtl/detect_sched.v; then \
+		echo "sched-plant: FAILED, the $(1) fault was not planted"; exit 1; fi
+	$$(call SCHED_VERILATE,$$(dir $$@),ci,$$(filter-out rtl/sched/detect_sched.v,$$(SCHED_RTL)) \
+	  $(SCHED_PLANT)/$(1)/rtl/detect_sched.v,$$(SCHED_CI_PARAMETERS))
+endef
+
+$(eval $(call SCHED_RULE_PLANT,drain,s/state\[e\] == BUFFER_FREE \&\& !unsettled\[e\]/state[e] == BUFFER_FREE/))
+$(eval $(call SCHED_RULE_PLANT,order,s/else if (drop_wanted \&\& !drop_blocked)/else if (drop_wanted)/))
+$(eval $(call SCHED_RULE_PLANT,release,s/BUFFER_CLOSED \&\& close_sent\[b\] \&\& !buffer_busy/BUFFER_CLOSED \&\& !buffer_busy/))
+
+SCHED_RULE_PLANTS := $(SCHED_PLANT)/drain/Vdetect_sched $(SCHED_PLANT)/order/Vdetect_sched \
+	$(SCHED_PLANT)/release/Vdetect_sched
+
+sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched $(SCHED_PLANT)/close/Vdetect_sched \
+	$(SCHED_RULE_PLANTS)
 	@echo "sched-plant: one expected ring byte changed, the ring check must fail"
 	@if $(SCHED_BUILD)/ci/Vdetect_sched +case=basic +frames=1 +plant=1 > $(SCHED_PLANT)/expected.log; then \
 		echo "sched-plant: FAILED, the wrong expected byte was not caught"; exit 1; fi
@@ -102,7 +121,19 @@ sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched
 	@if $(SCHED_PLANT)/close/Vdetect_sched +case=basic +frames=2 +tail=0 > $(SCHED_PLANT)/close.log; then \
 		echo "sched-plant: FAILED, the early close was not caught"; exit 1; fi
 	@grep -m1 "FAIL at.*windows in the engines" $(SCHED_PLANT)/close.log
-	@echo "sched-plant: all three caught"
+	@echo "sched-plant: buffer taken again without the drain time, the write check must fail"
+	@if $(SCHED_PLANT)/drain/Vdetect_sched +case=short > $(SCHED_PLANT)/drain.log; then \
+		echo "sched-plant: FAILED, the missing drain time was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*write into a buffer owned by another frame" $(SCHED_PLANT)/drain.log
+	@echo "sched-plant: dropped close sent while its number is open, the close check must fail"
+	@if $(SCHED_PLANT)/order/Vdetect_sched +case=relost > $(SCHED_PLANT)/order.log; then \
+		echo "sched-plant: FAILED, the early dropped close was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*dropped close of camera 0 frame 0 while" $(SCHED_PLANT)/order.log
+	@echo "sched-plant: buffer released before its close is taken, the buffer check must fail"
+	@if $(SCHED_PLANT)/release/Vdetect_sched +case=relost > $(SCHED_PLANT)/release.log; then \
+		echo "sched-plant: FAILED, the early release was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*released before the close" $(SCHED_PLANT)/release.log
+	@echo "sched-plant: all six caught"
 
 # Out-of-context timing at 120 MHz, product geometry
 SCHED_TIMING := $(SCHED_BUILD)/timing

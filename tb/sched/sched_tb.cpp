@@ -7,7 +7,6 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
-#include <map>
 #include <memory>
 #include <random>
 #include <set>
@@ -82,12 +81,19 @@ struct Settings {
     int cache_ready_percent = 80;
     int close_ready_percent = 50;
     int close_busy_max = 300;
-    int bad_camera = -1, bad_frame = -1;
-    int lost_camera = -1, lost_frame = -1;
-    uint64_t lost_cycles = 40000;
+    int bad_camera = -1, bad_frame = -1, bad_count = 1;
+    double bad_fraction = 0.5;
+    std::array<int, 2> lost_frame{{-1, -1}};
+    std::array<uint64_t, 2> lost_cycles{{40000, 40000}};
+    uint64_t restart_gap = 0;
+    bool tail_after_cut = false;
+    uint64_t stray_delay = 0;
+    std::array<uint64_t, 2> hold_after_restart{{0, 0}};
+    int reset_before_timer = -1;
     int reset_camera = -1, reset_frame = -1;
     int sdram_frame = -1;
     uint64_t port_down = 3000;
+    uint64_t pulse_delay = 4;
     int disable_frame = -1, enable_frame = -1;
     int hold_camera = -1, hold_frame = -1, hold_until = -1;
     bool share = false;
@@ -118,6 +124,9 @@ struct Capture {
     uint64_t windows_total = 0;
     std::unordered_set<uint32_t> admitted;
     bool must_be_open_at_loss = false;
+    int generation = 0;
+    bool restarted = false;
+    bool stray_sent = false;
 };
 
 struct RowEvent {
@@ -125,6 +134,7 @@ struct RowEvent {
     int capture;
     int scale;
     int row;
+    bool forced = false;
     bool operator<(const RowEvent& other) const {
         if (time != other.time) return time < other.time;
         if (capture != other.capture) return capture < other.capture;
@@ -150,6 +160,7 @@ struct EngineWindow {
 
 struct CameraEvents {
     uint64_t lost_on = kNever, lost_off = kNever, reset_on = kNever, reset_off = kNever;
+    uint64_t hold_until = 0;
 };
 
 class Bench {
@@ -170,8 +181,13 @@ private:
     std::array<CameraEvents, 2> camera_events_;
     std::set<RowEvent> rows_;
     std::deque<int> written_queue_;
-    std::map<std::pair<int, int>, int> by_number_;
     std::array<int, 2> capturing_{{-1, -1}};
+
+    // frame that holds each buffer, from the unit's buffer state
+    std::array<int, kBuffers> holder_{{-1, -1, -1, -1}};
+    std::array<int, kBuffers> last_started_{{-1, -1, -1, -1}};
+    std::array<int, kBuffers> last_state_{{0, 0, 0, 0}};
+    std::array<int, kBuffers> strays_pending_{{0, 0, 0, 0}};
 
     // enable timeline
     uint64_t disable_at_ = kNever, enable_at_ = kNever;
@@ -208,6 +224,7 @@ private:
     uint64_t last_win_key_ = 0, last_close_key_ = 0, last_cmd_key_ = 0, last_cache_key_ = 0;
 
     uint64_t admitted_total_ = 0;
+    int late_windows_ = 0;
     uint64_t read_words_ = 0;
     uint64_t last_progress_ = 0;
     bool idle_seen_while_disabled_ = false;
@@ -231,17 +248,20 @@ private:
     void take_close(uint64_t now);
     void write_cache();
     void final_checks();
+    void track_buffers();
+    Capture* held(int camera, int number, const char* what);
 };
 
 // Lay out every frame of both cameras, with the faults of the case
 void Bench::plan() {
     const uint64_t active = static_cast<uint64_t>(s_.active * s_.period);
     for (int camera = 0; camera < 2; ++camera) {
-        uint64_t base = 2000 + camera * s_.phase;
+        int64_t base = 2000 + camera * s_.phase;
         int number = camera == 0 ? 0 : 100;
+        int generation = 0;
         uint64_t not_before = 0;
         for (int index = 0; index < s_.frames; ++index) {
-            const uint64_t start = base + index * s_.period;
+            const uint64_t start = static_cast<uint64_t>(base + index * static_cast<int64_t>(s_.period));
             if (start < not_before) continue;
             Capture capture;
             capture.id = static_cast<int>(captures_.size());
@@ -250,22 +270,32 @@ void Bench::plan() {
             capture.index = index;
             capture.start = start;
             capture.end = start + active;
-            if (camera == s_.bad_camera && index == s_.bad_frame) {
-                capture.end = start + active / 2;
+            capture.generation = generation;
+            capture.restarted = number == 0 && generation > 0;
+            uint64_t back = kNever;
+            if (camera == s_.bad_camera && index >= s_.bad_frame && index < s_.bad_frame + s_.bad_count) {
+                capture.end = start + static_cast<uint64_t>(active * s_.bad_fraction);
                 capture.end_good = false;
                 capture.cut = capture.end;
                 capture.allowed = {kBad};
+                if (s_.bad_count > 1) {
+                    capture.allowed.insert(kDropped);
+                    back = capture.end;
+                }
             }
-            if (camera == s_.lost_camera && index == s_.lost_frame) {
+            if (camera == s_.bad_camera && index == s_.bad_frame + s_.bad_count && s_.bad_count > 1)
+                capture.allowed = {kGood, kDropped};
+            if (index == s_.lost_frame[camera]) {
                 const uint64_t when = start + s_.period / 50;
                 capture.cut = when;
                 capture.end_pulse = false;
                 capture.allowed = {kLost};
                 camera_events_[camera].lost_on = when;
                 camera_events_[camera].reset_on = when + 3;
-                camera_events_[camera].lost_off = when + s_.lost_cycles;
-                camera_events_[camera].reset_off = when + s_.lost_cycles + 20;
-                not_before = when + s_.lost_cycles + 1000;
+                camera_events_[camera].lost_off = when + s_.lost_cycles[camera];
+                camera_events_[camera].reset_off = when + s_.lost_cycles[camera] + 20;
+                not_before = when + s_.lost_cycles[camera] + 1000;
+                back = camera_events_[camera].reset_off;
                 number = -1;
             }
             if (camera == s_.reset_camera && index == s_.reset_frame) {
@@ -276,7 +306,17 @@ void Bench::plan() {
                 camera_events_[camera].reset_on = when;
                 camera_events_[camera].reset_off = when + 40;
                 not_before = when + 100;
+                back = when + 40;
                 number = -1;
+            }
+
+            // The camera may start again soon after it is back or after a short frame
+            if (back != kNever) {
+                if (number == -1) ++generation;
+                if (s_.hold_after_restart[camera] > 0)
+                    camera_events_[camera].hold_until = back + s_.restart_gap + s_.hold_after_restart[camera];
+                if (s_.restart_gap > 0)
+                    base = static_cast<int64_t>(back + s_.restart_gap) - (index + 1) * static_cast<int64_t>(s_.period);
             }
             ++number;
             captures_.push_back(std::move(capture));
@@ -284,24 +324,31 @@ void Bench::plan() {
     }
 
     // previous frame of the lost camera must still be open when the clock stops
-    if (s_.lost_camera >= 0)
-        for (auto& capture : captures_)
-            if (capture.camera == s_.lost_camera && capture.index == s_.lost_frame - 1)
-                capture.must_be_open_at_loss = true;
+    for (auto& capture : captures_)
+        if (capture.index == s_.lost_frame[capture.camera] - 1) capture.must_be_open_at_loss = true;
 
     // enable timeline
     for (const auto& capture : captures_) {
         if (capture.camera != 0) continue;
         if (capture.index == s_.disable_frame) disable_at_ = capture.start + active * 2 / 5;
         if (capture.index == s_.enable_frame) enable_at_ = capture.start - s_.period / 4;
-        if (capture.index == s_.sdram_frame) sdram_reset_at_ = capture.start + active * 3 / 10;
+        if (capture.index == s_.sdram_frame) {
+            sdram_reset_at_ = capture.start + active * 3 / 10;
+            if (s_.reset_before_timer >= 0)
+                sdram_reset_at_ = capture.end + s_.close_timer - static_cast<uint64_t>(s_.reset_before_timer);
+        }
     }
     if (s_.share)
         for (auto& capture : captures_) capture.allowed = {kGood, kPartial};
     if (s_.hold_camera >= 0)
         for (auto& capture : captures_) capture.allowed.insert(kDropped);
-    if (s_.name == "timer")
+    if (s_.name == "timer" || s_.name == "reset_at_timer")
         for (auto& capture : captures_) capture.allowed = {kPartial};
+    if (s_.restart_gap > 0)
+        for (auto& capture : captures_) {
+            if (capture.restarted) capture.allowed = {kGood, kDropped};
+            if (capture.must_be_open_at_loss) capture.allowed = {kGood, kPartial};
+        }
 
     // rows of every scale, later scales lagging into the next frame
     for (auto& capture : captures_) {
@@ -312,7 +359,8 @@ void Bench::plan() {
             for (int row = 0; row < height; ++row) {
                 const uint64_t time = capture.start + (row + 1) * active / height + lag;
                 ++capture.rows_total;
-                if (time >= capture.cut) continue;
+                // With tails after the cut, rows whose source lines came before it still follow
+                if ((s_.tail_after_cut ? time - lag : time) >= capture.cut) continue;
                 rows_.insert({time, capture.id, k, row});
                 ++capture.rows_due;
             }
@@ -398,15 +446,29 @@ void Bench::drive_inputs(uint64_t now) {
             capture.started = true;
             capture.expect_close = enable;
             if (!enable) capture.allowed = {};
-            auto key = std::make_pair(camera, capture.number);
-            auto found = by_number_.find(key);
-            if (found != by_number_.end()) {
-                const Capture& old = captures_[found->second];
-                if (old.expect_close && !old.closed)
+            // A number repeats while the earlier frame is open only after the camera restarts
+            for (const auto& old : captures_)
+                if (old.id != capture.id && old.camera == camera && old.number == capture.number && old.started &&
+                    old.expect_close && !old.closed && old.generation == capture.generation)
                     fail(format("camera %d frame %d starts again while the earlier one is open", camera,
                                 capture.number));
+            const int buffer = camera * 2 + (capture.number & 1);
+            // A frame that follows a restart or a short frame must meet an earlier frame's buffer
+            // still held or still being written
+            if (s_.restart_gap > 0 && (capture.restarted || capture.allowed.count(kDropped))) {
+                if (holder_[buffer] >= 0)
+                    std::printf("sched-test: camera %d frame %d starts at cycle %llu while frame %d holds buffer %d\n",
+                                camera, capture.number, static_cast<unsigned long long>(now),
+                                captures_[holder_[buffer]].number, buffer);
+                else if (strays_pending_[buffer] > 0)
+                    std::printf("sched-test: camera %d frame %d starts at cycle %llu while a late row of buffer %d "
+                                "is still to come\n", camera, capture.number, static_cast<unsigned long long>(now),
+                                buffer);
+                else if (capture.restarted || capture.index >= s_.bad_frame + 2)
+                    fail(format("camera %d frame %d found buffer %d free and written, the case is not exercised",
+                                camera, capture.number, buffer));
             }
-            by_number_[key] = capture.id;
+            last_started_[buffer] = capture.id;
             capturing_[camera] = capture.id;
             top.frame_start |= 1 << camera;
             numbers |= static_cast<uint32_t>(capture.number) << (16 * camera);
@@ -438,7 +500,8 @@ void Bench::drive_inputs(uint64_t now) {
             }
     }
 
-    // SDRAM reset: reads in flight fail, the contents are lost, the port goes down
+    // SDRAM reset: reads in flight fail and the contents are lost. The pulse and the fall of
+    // port_up follow a few cycles later, and reads granted until then fail as well.
     top.sdram_reset_seen = 0;
     if (now == sdram_reset_at_) {
         for (auto& word : reads_) {
@@ -447,21 +510,30 @@ void Bench::drive_inputs(uint64_t now) {
         }
         std::fill(row_owner_.begin(), row_owner_.end(), -1);
         ++garbage_epoch_;
-        port_up_at_ = now + s_.port_down;
+        port_up_at_ = now + s_.pulse_delay + s_.port_down;
         sdram_reset_pulse_ = true;
         for (auto& capture : captures_) {
             if (!capture.started || !capture.expect_close || capture.closed) continue;
             const bool capturing = capturing_[capture.camera] == capture.id;
             capture.allowed = (capturing || capture.rows_written < capture.rows_total) ? std::set<int>{kBad}
                                                                                         : std::set<int>{kBad, kGood};
+            // A close timer that fires before the unit has taken the reset makes the frame partial
+            const uint64_t timer_fires = capture.end + s_.close_timer;
+            if (capture.end_pulse && capture.end_good && timer_fires + 8 >= now &&
+                timer_fires <= now + s_.pulse_delay + 8)
+                capture.allowed.insert(kPartial);
             std::printf("sched-test: SDRAM reset at cycle %llu, camera %d frame %d open and expected bad\n",
                         static_cast<unsigned long long>(now), capture.camera, capture.number);
         }
-    } else if (sdram_reset_pulse_ && now == sdram_reset_at_ + 4) {
+    } else if (sdram_reset_pulse_ && now == sdram_reset_at_ + s_.pulse_delay) {
         top.sdram_reset_seen = 1;
         sdram_reset_pulse_ = false;
+        std::fill(row_owner_.begin(), row_owner_.end(), -1);
+        ++garbage_epoch_;
+        for (auto& word : reads_) word.error = true;
     }
-    const bool port_up = now >= port_up_at_ && now >= 20;
+    const bool port_up = now >= 20 && !(sdram_reset_at_ != kNever && now >= sdram_reset_at_ + s_.pulse_delay &&
+                                        now < port_up_at_);
     top.port_up = port_up;
 
     // writer: one row report a cycle, dropped frames stay dropped
@@ -471,8 +543,26 @@ void Bench::drive_inputs(uint64_t now) {
         rows_.erase(rows_.begin());
         Capture& capture = captures_[event.capture];
         const int buffer = capture.camera * 2 + (capture.number & 1);
-        if (!capture.writer_dropped && ((top.drop_buffer >> buffer) & 1)) capture.writer_dropped = true;
-        if (!capture.writer_dropped) {
+        if (!event.forced && !capture.writer_dropped && ((top.drop_buffer >> buffer) & 1)) {
+            capture.writer_dropped = true;
+            // A write already offered when the bit rises is granted later, with its report
+            if (s_.stray_delay > 0 && capture.rows_written > 0 && !capture.stray_sent) {
+                RowEvent late = event;
+                late.time = now + s_.stray_delay;
+                late.forced = true;
+                rows_.insert(late);
+                capture.stray_sent = true;
+                ++strays_pending_[buffer];
+                std::printf("sched-test: camera %d frame %d scale %d row %d written late, at cycle %llu\n",
+                            capture.camera, capture.number, event.scale, event.row,
+                            static_cast<unsigned long long>(late.time));
+            }
+        }
+        if (event.forced) --strays_pending_[buffer];
+        if (event.forced || !capture.writer_dropped) {
+            if (holder_[buffer] >= 0 && holder_[buffer] != capture.id)
+                fail(format("write into a buffer owned by another frame: camera %d frame %d into buffer %d, held "
+                            "by frame %d", capture.camera, capture.number, buffer, captures_[holder_[buffer]].number));
             const int index = row_index(buffer, event.scale, event.row);
             const int previous = row_owner_[index];
             if (previous >= 0 && previous != capture.id) {
@@ -567,6 +657,9 @@ void Bench::drive_inputs(uint64_t now) {
         }
         hold = now >= from && now < until;
     }
+    const CameraEvents& held_events = camera_events_[close_camera];
+    const uint64_t gone = std::min(held_events.lost_on, held_events.reset_on);
+    if (gone != kNever && now >= gone && now < held_events.hold_until) hold = true;
     top.close_ready = !hold && now >= close_busy_until_[close_camera] && percent() < s_.close_ready_percent;
 }
 
@@ -598,17 +691,17 @@ void Bench::admit_window(uint64_t now) {
     const int col = top.win_col;
     const int ring_col = top.win_ring_col;
     const int ring_row = top.win_ring_row;
-    auto found = by_number_.find({camera, number});
-    if (found == by_number_.end()) {
-        fail(format("window of unknown camera %d frame %d", camera, number));
-        return;
-    }
-    Capture& capture = captures_[found->second];
+    Capture* holder = held(camera, number, "window");
+    if (!holder) return;
+    Capture& capture = *holder;
     const std::string where = format("camera %d frame %d scale %d row %d col %d", camera, number, k, row, col);
     if (!capture.expect_close) fail("window of a frame taken while disabled: " + where);
     if (capture.closed) fail("window after the close: " + where);
     if (capture.flushed) fail("window after the flush: " + where);
-    if (disable_at_ != kNever && now > disable_at_ + 8 && now < enable_at_ && capture.start < disable_at_)
+    // The walker stops within a few cycles of the disable. Windows it loaded before may still
+    // wait in the ring's two window registers and the two of the output slice.
+    if (disable_at_ != kNever && now > disable_at_ + 8 && now < enable_at_ && capture.start < disable_at_ &&
+        ++late_windows_ > 4)
         fail("window admitted after detection was disabled: " + where);
     if (k > 9 || row >= scale(k).win_rows || col >= scale(k).win_cols) {
         fail("window outside its scale: " + where);
@@ -649,12 +742,26 @@ void Bench::take_close(uint64_t now) {
     const int camera = top.close_camera;
     const int number = top.close_frame;
     const int status = top.close_status;
-    auto found = by_number_.find({camera, number});
-    if (found == by_number_.end()) {
-        fail(format("close of unknown camera %d frame %d", camera, number));
-        return;
+    // A buffer close names the frame that holds the buffer. A dropped close names the oldest
+    // frame of that number without a close, and no frame of that number may be open then.
+    Capture* target = nullptr;
+    if (status != kDropped) {
+        target = held(camera, number, "close");
+        if (!target) return;
+    } else {
+        const int holder = holder_[camera * 2 + (number & 1)];
+        if (holder >= 0 && captures_[holder].number == number && !captures_[holder].closed)
+            fail(format("dropped close of camera %d frame %d while frame %d is open", camera, number, number));
+        for (auto& capture : captures_)
+            if (!target && capture.camera == camera && capture.number == number && capture.started &&
+                !capture.closed && capture.id != holder)
+                target = &capture;
+        if (!target) {
+            fail(format("dropped close of unknown camera %d frame %d", camera, number));
+            return;
+        }
     }
-    Capture& capture = captures_[found->second];
+    Capture& capture = *target;
     const std::string where = format("camera %d frame %d", camera, number);
     if (!capture.expect_close) fail("close of a frame started while disabled: " + where);
     if (capture.closed) fail("second close of " + where);
@@ -735,7 +842,8 @@ void Bench::sample_outputs(uint64_t now) {
         const int owner = k <= 9 ? row_owner_[row_index(buffer, k, row)] : -1;
         uint64_t ready = now + between(s_.latency_min, s_.latency_max);
         if (!reads_.empty()) ready = std::max(ready, reads_.back().ready + 1);
-        for (int i = 0; i < length; ++i) reads_.push_back({address + i, ready + i, false, owner});
+        const bool late = sdram_reset_pulse_ && now >= sdram_reset_at_;
+        for (int i = 0; i < length; ++i) reads_.push_back({address + i, ready + i, late, owner});
         read_words_ += length;
         if (owner < 0 && sdram_reset_at_ == kNever)
             fail(format("read of buffer %d scale %d row %d before it was written", buffer, k, row));
@@ -750,11 +858,11 @@ void Bench::sample_outputs(uint64_t now) {
         const int camera = top.flush_camera;
         const int number = top.flush_frame;
         if (flush_pending_) fail("flush while another flush is pending");
-        auto found = by_number_.find({camera, number});
-        if (found == by_number_.end() || captures_[found->second].closed) {
+        Capture* holder = held(camera, number, "flush");
+        if (holder && holder->closed) {
             fail(format("flush of camera %d frame %d, which is not open", camera, number));
-        } else {
-            captures_[found->second].flushed = true;
+        } else if (holder) {
+            holder->flushed = true;
             for (auto& window : engine_)
                 if (window.camera == camera && window.number == number)
                     window.due = std::min(window.due, now + between(1, 30));
@@ -787,6 +895,43 @@ void Bench::sample_outputs(uint64_t now) {
     }
 }
 
+// The frame that holds the buffer of a window, flush or close
+Capture* Bench::held(int camera, int number, const char* what) {
+    const int holder = holder_[camera * 2 + (number & 1)];
+    if (holder < 0 || captures_[holder].number != number) {
+        fail(format("%s of camera %d frame %d, which holds no buffer", what, camera, number));
+        return nullptr;
+    }
+    return &captures_[holder];
+}
+
+// Follow the buffer states after each edge. A buffer is released and taken again only after the
+// close of its frame has been taken.
+void Bench::track_buffers() {
+    Vdetect_sched& top = *top_;
+    for (int b = 0; b < kBuffers; ++b) {
+        const int state = top.rootp->detect_sched__DOT__state[b];
+        if (state == last_state_[b]) continue;
+        if (last_state_[b] == 0) {
+            const int taker = last_started_[b];
+            if (taker < 0) {
+                fail(format("buffer %d taken with no frame start", b));
+            } else {
+                if (holder_[b] >= 0) fail(format("buffer %d taken while frame %d holds it", b,
+                                                  captures_[holder_[b]].number));
+                holder_[b] = taker;
+            }
+        }
+        if (state == 0 && holder_[b] >= 0) {
+            if (!captures_[holder_[b]].closed)
+                fail(format("buffer %d released before the close of frame %d was taken", b,
+                            captures_[holder_[b]].number));
+            holder_[b] = -1;
+        }
+        last_state_[b] = state;
+    }
+}
+
 void Bench::final_checks() {
     Vdetect_sched& top = *top_;
     int expected = 0, closed = 0;
@@ -815,7 +960,8 @@ void Bench::final_checks() {
         }
     }
     if (disable_at_ != kNever && !idle_seen_while_disabled_) fail("detection never went idle while disabled");
-    if (s_.lost_camera >= 0 && !loss_checked_) fail("the loss case found no previous frame");
+    if ((s_.lost_frame[0] >= 0 || s_.lost_frame[1] >= 0) && !loss_checked_)
+        fail("the loss case found no previous frame");
     if (s_.name == "drop") {
         bool dropped = false;
         for (const auto& capture : captures_)
@@ -872,6 +1018,7 @@ int Bench::run() {
         sample_outputs(cycle);
         top.clk = 1;
         top.eval();
+        track_buffers();
 
         if (cycle % 200000 == 0 && cycle > 0)
             std::printf("sched-test: cycle %llu, %llu windows admitted, %zu in the engines\n",
@@ -920,8 +1067,7 @@ Settings preset(const std::string& name) {
         s.bad_frame = 2;
     } else if (name == "lost") {
         s.frames = 6;
-        s.lost_camera = 1;
-        s.lost_frame = 2;
+        s.lost_frame[1] = 2;
     } else if (name == "camreset") {
         s.frames = 5;
         s.reset_camera = 0;
@@ -949,6 +1095,42 @@ Settings preset(const std::string& name) {
         s.delay_min = 800;
         s.delay_max = 1200;
         s.slow_percent = 0;
+    } else if (name == "restart") {
+        // camera 0 reset in frame 0 and started again within the drain time, a row of the old
+        // frame 0 still being written after the new frame 0 starts
+        s.frames = 5;
+        s.reset_camera = 0;
+        s.reset_frame = 0;
+        s.restart_gap = 1000;
+        s.tail_after_cut = true;
+        s.stray_delay = 2000;
+    } else if (name == "relost") {
+        // both cameras lost in frame 1 while frame 0 is open, back after a short time and
+        // numbering from 0, camera 1 with its closes held over the return
+        s.frames = 5;
+        s.lost_frame = {{1, 1}};
+        s.lost_cycles = {{2000, 20000}};
+        s.restart_gap = 1000;
+        s.hold_after_restart = {{0, 20000}};
+    } else if (name == "short") {
+        // camera 0 frames 0 to 2 end bad after a few rows and the next frame follows at once,
+        // while rows of the earlier frames are still being written
+        s.frames = 5;
+        s.bad_camera = 0;
+        s.bad_frame = 0;
+        s.bad_count = 3;
+        s.bad_fraction = 0.023;
+        s.restart_gap = 500;
+        s.tail_after_cut = true;
+        s.stray_delay = 1000;
+    } else if (name == "reset_at_timer") {
+        // SDRAM reset a few cycles before a close timer fires, over budget
+        s.frames = 5;
+        s.sdram_frame = 2;
+        s.reset_before_timer = 2;
+        s.close_timer = 30000;
+        s.port_down = 200;
+        s.pulse_delay = 20;
     } else {
         std::printf("sched-test: unknown case %s\n", name.c_str());
         std::exit(2);
@@ -964,6 +1146,7 @@ int main(int argc, char** argv) {
     Settings settings = preset(name);
     settings.frames = plus_int(argc, argv, "frames", settings.frames);
     settings.plant = plus_int(argc, argv, "plant", 0);
+    settings.reset_before_timer = plus_int(argc, argv, "before", settings.reset_before_timer);
     settings.tail = plus_int(argc, argv, "tail", static_cast<int>(settings.tail * 100)) / 100.0;
     const int period = plus_int(argc, argv, "period", 0);
     if (period > 0) {
@@ -971,7 +1154,8 @@ int main(int argc, char** argv) {
         settings.period = period;
         settings.phase = static_cast<uint64_t>(settings.phase * ratio);
         settings.close_timer = static_cast<uint32_t>(settings.close_timer * ratio);
-        settings.lost_cycles = static_cast<uint64_t>(settings.lost_cycles * ratio);
+        for (auto& cycles : settings.lost_cycles) cycles = static_cast<uint64_t>(cycles * ratio);
+        settings.restart_gap = static_cast<uint64_t>(settings.restart_gap * ratio);
     }
     const uint32_t seed = static_cast<uint32_t>(plus_int(argc, argv, "seed", 1));
     const pdet::Geometry geometry = IMAGE_WIDTH == 1280 ? pdet::Geometry::full() : pdet::Geometry::ci();
