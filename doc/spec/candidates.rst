@@ -60,6 +60,11 @@ Because ``cand_ready`` and ``close_ready`` depend on the camera field, both unit
 engines' single candidate stream and on one close stream. You broadcast valid and the data to both
 and OR their ready outputs.
 
+A candidate that is taken waits in one input register in front of the stores. ``cand_ready`` is
+high while that register is empty, so it comes from a flip-flop and the camera field and does not
+depend on the frame number or on the state of the stores. The register takes a candidate at most
+every other cycle, which is far above the engines' rate below.
+
 ``close_status`` is three bits wide, one more than in the unit interfaces, so that the frame
 control can close a frame the writer dropped. Statuses 2 to 7 publish an empty list with the status
 passed through, so a dropped frame reaches the host's dropped counter through the normal list path.
@@ -114,6 +119,13 @@ boxes, zero candidates and no flags. A bad, lost or dropped close also discards 
 store holds for that frame.
 
 The unit takes one close at a time. ``close_ready`` is low from a close until its list is published.
+It is also low while the input register holds a candidate whose frame number agrees with
+``close_frame`` in its two low bits, so the store has every candidate of the frame before its
+flush. Two bits tell the closed frame from every other frame that can have candidates in flight
+(one before it, and one or two after it in the early case below), and keep the comparison out of
+the close stream's timing. The engines send a candidate's done report once the input register has
+taken it, so that wait takes the place of the wait on ``cand_ready`` that the stream had before,
+and the close bound below counts from the close taken.
 
 Rescale and suppression
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +281,7 @@ its list, and fails when either exceeds the bounds above.
      - 3,351 cycles
      - 3,389 cycles
    * - longest close to publish
-     - 37,727 cycles
+     - 37,731 cycles
      - 42,397 cycles
 
 The small geometry has room for only 33 non-overlapping boxes of scale 0 in the worst-case frame,
@@ -300,14 +312,13 @@ placer.
      - MULT18X18D
      - Core clock
    * - ``candidate_unit``
-     - 3,329
-     - 1,613
+     - 3,341
+     - 1,676
      - 10
      - 4
-     - 127.4 MHz
+     - 122.9 MHz
 
-LUTs are the ``TRELLIS_COMB`` cells of the nextpnr report, which include the LUT RAM. The same
-netlist placed with ``--seed 2`` and ``--seed 3`` reached 129.7 and 125.5 MHz. The target also
+LUTs are the ``TRELLIS_COMB`` cells of the nextpnr report, which include the LUT RAM. The target also
 writes the cells of each module to ``stat_modules.txt``. The keep logic has 890 LUT4, 131 carry
 cells and the 24 staging RAM cells, and the suppression has 564 LUT4, 357 carry cells and the 64
 kept-box RAM cells.
@@ -325,4 +336,7 @@ from both possible successors. The overlap bound followed the kept-box read, so 
 complete a cycle earlier and the bound is taken at the read. The accept logic counted the
 candidate in the cycle it was taken, and now only registers it. Synthesis had moved the factor
 table of ``scale_box_q`` behind the store output by merging its address register, and the gated
-address keeps it between registers.
+address keeps it between registers. In the routed full image the engines' output register reached
+its own load enable through the frame comparison of the store, so the input register described
+under Ports now stands between them. Its longest path out of context (8.14 ns) runs from the held
+frame number through the store's accept logic into the staging address.

@@ -118,6 +118,15 @@ must treat ``camera_rst`` as the end of any frame the camera had open, because t
 never receive its end word. ``camera_rst`` follows ``cam_lost``, a core reset and a reset of the
 camera domain alone.
 
+``camera_rst`` leaves the unit from a flip-flop, one core cycle behind the reset of the FIFO's read
+side, because it fans out to units across the die. The read side is released a cycle before the
+units behind it, and those take nothing from the FIFO while they are still in reset.
+
+The capture stream leaves through a two-entry output slice after the FIFO: ``cap_*`` come from
+registers, and the FIFO's read side sees only the slice's registered ready. The channel unit's
+``cap_ready`` therefore drives two register enables next to the port and never the FIFO's block
+RAM. The slice is cleared with the FIFO's read side.
+
 Overlay
 -------
 
@@ -299,12 +308,12 @@ at 100 MHz and the core clock at 120 MHz.
      - Pixel clock
      - Core clock
    * - ``capture_port`` (``make capture-timing``)
-     - 534
-     - 322
+     - 530
+     - 335
      - 3
      - 0
-     - 182.1 MHz
-     - 224.5 MHz
+     - 195.4 MHz
+     - 208.6 MHz
    * - ``overlay_unit`` (``make video-timing``)
      - 930
      - 868

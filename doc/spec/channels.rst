@@ -152,7 +152,9 @@ Frames
 
 The unit waits for a frame start word, discarding anything else, and takes it only when the previous
 frame has left the pipelines and the output FIFO is empty. ``frame_start`` then pulses with the new
-number, which ``sc_frame`` carries on every cell of the frame.
+number, which ``sc_frame`` carries on every cell of the frame. The empty test is registered, because
+its flags come from pipelines placed all over the unit, so a start is taken a cycle after the unit
+has emptied.
 
 ``frame_end`` pulses when the unit takes a frame end word, before the frame's last cells, which
 follow for three more rows of octave 0 (11,630 cycles, 129 us, at 1280x720 in
@@ -179,7 +181,7 @@ drops a frame discards them.
 
 While ``rst`` is high, ``cap_ready`` and ``sc_valid`` are low. The reset clears the frame state,
 both pipelines, every FIFO including the output FIFO, and the frame number register, and it raises
-no ``frame_end``. The unit takes a frame start from the second cycle after ``rst`` falls.
+no ``frame_end``. The unit takes a frame start from the third cycle after ``rst`` falls.
 
 Verification
 ------------

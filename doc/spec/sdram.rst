@@ -59,7 +59,7 @@ Parameter          Default  Meaning
 =================  =======  ===========================================================
 INIT_WAIT          25024    clocks of NOP after CKE rises, 200 us at 125 MHz
 REFRESH_INTERVAL   937      clocks between refresh requests, 7.5 us at 125 MHz
-READ_DELAY         4        clocks from a READ at the controller to its strobe, CL + 1
+READ_DELAY         5        clocks from a READ at the controller to its strobe, CL + 2
 =================  =======  ===========================================================
 
 Address map
@@ -86,8 +86,10 @@ every granted read whose data have not all returned (16 entries). Write data are
 the client that owns the oldest of those writes.
 
 The controller starts a write command only when all its words are in the write FIFO, and it
-starts each read burst only when the read FIFO has room for it and one burst more. The core
-drains read data at one word a cycle, so it never refuses a word.
+starts each read burst only when the read FIFO has room for it and two bursts more. The second
+spare burst covers the cycle between a READ and its count in the words in flight, which is taken
+from the first stage of the strobe pipe next to the capture logic. The core drains read data at one
+word a cycle, so it never refuses a word.
 
 Controller
 ----------
@@ -135,6 +137,12 @@ Reset behaviour
 ``core_rst`` and ``sdram_rst`` are joined by a ``reset_bridge``, so either one resets both sides
 of all three crossing FIFOs together. A port takes no transfer while its side is in reset.
 
+``sdram_rst`` passes two flip-flops inside ``sdram_pair`` before it reaches the bridge, the
+controller and the capture logic, because the reset synchronizer is placed by the PLLs, far from
+the controller. The pads hold their own registers in reset from the first cycle of ``sdram_rst``
+until a cycle after the controller's reset ends, so no command that the controller issues in the
+two cycles before its reset reaches the pins, and CKE stays low throughout.
+
 An SDRAM reset clears the controller, the capture logic and both sides of every FIFO. Queued
 commands and write data are lost. Because refresh stops and the devices are initialized again,
 the contents of the whole memory are lost too. The core side sees the following:
@@ -178,11 +186,14 @@ core and sdram              each other            ``reset_bridge`` request   non
 The pin budgets, with the choice of the 0.4 ns capture phase, are in ``doc/spec/timing.rst``, and
 the pads in ``doc/spec/clocks.rst``. For the controller they come down to the cycle timing below.
 
-A READ enters the command register of the controller on edge n, leaves the command pad register
-on edge n + 1 and is sampled by the devices at the device clock edge of n + 1, which reaches them
-7.06 to 7.44 ns after edge n + 1. With CAS latency 3 the DQ input registers take the first word on
-the ``capture_clk`` edge 0.4 ns after edge n + 5. The controller raises ``capture_strobe`` after
-edges n + 4 and n + 5 (``READ_DELAY`` is 4), ``sdram_capture`` moves it to a flop on the falling
+Every command, mask, data and enable bit passes one flip-flop on ``sdram_clk`` in the pads before
+the pad registers, so the route from the controller to the pins is split into two whole periods
+with no logic in them. A READ enters the command register of the controller on edge n, the pad
+stage on edge n + 1 and leaves the command pad register on edge n + 2. It is sampled by the devices
+at the device clock edge of n + 2, which reaches them 7.06 to 7.44 ns after edge n + 2. With CAS
+latency 3 the DQ input registers take the first word on the ``capture_clk`` edge 0.4 ns after edge
+n + 6. The controller raises ``capture_strobe`` after edges n + 5 and n + 6 (``READ_DELAY`` is 5),
+``sdram_capture`` moves it to a flop on the falling
 edge of ``sdram_clk`` and samples that on the next ``capture_clk`` edge, 4.4 ns later, together
 with the DQ registers of that edge. The word enters the capture FIFO one edge on. The strobe is a
 single bit, so its only risk is its own delay. The step from the controller to the falling-edge
@@ -352,12 +363,12 @@ whole pattern including refresh (``make -f rtl/sdram/sdram.mk sdram-test``, seed
 Pattern                         Write words  Read words      Efficiency   Budget
 ==============================  ===========  ==============  ===========  ==========
 Writer and reader saturated     19,200       14,688          88.6%        70%
-Writer held to 30% of words     9,600        21,480          93.3%        70%
+Writer held to 30% of words     9,600        21,480          93.2%        70%
 ==============================  ===========  ==============  ===========  ==========
 
 The same run reports the reset figures: after a core reset the waiting commands are taken 7 and 8
-core cycles after it ends, and after an SDRAM reset 18,036 and 18,037 core cycles (200 us) after
-it ends, once the memory is initialized. The two SDRAM resets completed 154 and 145 words with
+core cycles after it ends, and after an SDRAM reset 18,037 to 18,039 core cycles (200 us) after
+it ends, once the memory is initialized. The two SDRAM resets completed 62 and 135 words with
 ``rdata_error``.
 
 Out-of-context timing
@@ -389,11 +400,20 @@ falling-edge flop is timed by nextpnr at half the period and is not among the fa
 falling-edge flop is the only source of the ``negedge sdram_clk`` to ``capture_clk`` pair, so the
 report gives the strobe's own delay, well inside its 4.1 ns bound.
 
+The table above is from the netlist before ``sdram_rst`` got its local register. An input port
+starts no timed path out of context, so those runs never timed the reset. With the register, seed 1
+gives 137.5 MHz for ``sdram_clk``, 243.8 MHz for ``capture_clk``, 148.4 MHz for ``core_clk`` and
+0.91 ns for the strobe, and ``sdram-timing`` fails. Its longest path now starts at the reset
+register and runs through the link reset, the valid of the write data FIFO, the write slot check,
+the burst decision and the promotion of the next command into ``same_bank``, eight LUTs and
+7.27 ns. That is inside the 8.0 ns of the product clock but 1.3 ns over the 167 MHz target, and it
+stays listed as not met.
+
 Synthesis gives 1,072 LUT4, 159 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
 capture and arbiter queues), 1,142 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
 MULT18X18D. nextpnr packs this into 1,728 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
-block RAMs. The pads add one falling-edge flop for the data and one for the enable of each DQ
-pin, 128 in all.
+block RAMs. The pads add 28 flops for the command stage and, for each DQ pin, one rising-edge and
+one falling-edge flop for the data and for the enable, 284 in all.
 
 Shared crossing primitives
 --------------------------

@@ -65,21 +65,46 @@ module candidate_unit #(
     // Lists are built for good and partial frames, other closes publish an empty list
     wire close_builds = close_kind == 3'd0 || close_kind == 3'd1;
 
-    // Take only this camera's transfers, so both units can share one stream
-    wire keep_ready;
-    assign cand_ready = keep_ready && cand_camera == OWN_CAMERA;
-    assign close_ready = !rst && close_camera == OWN_CAMERA && close_state == CLOSE_IDLE;
+    // Take only this camera's transfers, so both units can share one stream. The candidate is
+    // held in a register before the store, so the ready returned to the engines is a flop and
+    // does not wait on the store's frame comparison.
+    wire        keep_ready;
+    reg         held_valid;
+    reg  [15:0] held_frame;
+    reg  [44:0] held_key;
+
+    assign cand_ready = !rst && !held_valid && cand_camera == OWN_CAMERA;
+
+    // A close waits while a candidate of its frame is held, so the store has every candidate of
+    // the frame before the flush. Two bits of the frame number are enough to tell the frame from
+    // the others that can be in flight (one before, one or two after), and keep the close short.
+    assign close_ready = !rst && close_camera == OWN_CAMERA && close_state == CLOSE_IDLE
+                         && !(held_valid && held_frame[1:0] == close_frame[1:0]);
 
     // Order key: smaller is earlier, higher score first, then smaller scale, row and column
     wire [44:0] cand_key = {cand_score[23], ~cand_score[22:0], cand_scale, cand_row, cand_col};
 
+    always @(posedge clk) begin
+        if (rst)
+            held_valid <= 1'b0;
+        else if (held_valid)
+            held_valid <= !keep_ready;
+        else
+            held_valid <= cand_valid && cand_camera == OWN_CAMERA;
+
+        if (!held_valid) begin
+            held_frame <= cand_frame;
+            held_key <= cand_key;
+        end
+    end
+
     candidate_keep keep (
         .clk            (clk),
         .rst            (rst),
-        .in_valid       (cand_valid && cand_camera == OWN_CAMERA),
+        .in_valid       (held_valid),
         .in_ready       (keep_ready),
-        .in_frame       (cand_frame),
-        .in_key         (cand_key),
+        .in_frame       (held_frame),
+        .in_key         (held_key),
         .flush_valid    (flush_valid),
         .flush_frame    (close_number),
         .flush_keep     (close_builds),

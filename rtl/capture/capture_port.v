@@ -25,7 +25,7 @@ module capture_port #(
     output wire [16:0] cam_rate_khz,
     output reg  [2:0]  cam_fault_cause,
 
-    output wire        cap_valid,
+    output reg         cap_valid,
     input  wire        cap_ready,
     output wire [1:0]  cap_kind,
     output wire [15:0] cap_data,
@@ -50,16 +50,29 @@ module capture_port #(
     wire [FIFO_ADDR_BITS:0] read_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire bridge_rst;
+
     reset_bridge bridge (
         .a_clk       (clk),
         .a_rst_in    (rst || cam_lost),
-        .a_rst_out   (camera_rst),
+        .a_rst_out   (bridge_rst),
         .a_far_reset (core_far_reset),
         .b_clk       (pclk),
         .b_rst_in    (pclk_rst),
         .b_rst_out   (camera_pclk_rst),
         .b_far_reset (pclk_far_reset)
     );
+
+    // Register the camera reset for the units beyond the FIFO, which spread over the die. It
+    // follows the FIFO's read reset by a cycle, and those units take nothing while in reset.
+    reg camera_rst_q;
+
+    initial camera_rst_q = 1'b1;
+
+    always @(posedge clk)
+        camera_rst_q <= bridge_rst;
+
+    assign camera_rst = camera_rst_q;
 
     // Check and number frames
     wire        write_valid;
@@ -82,6 +95,8 @@ module capture_port #(
     );
 
     // Cross to the core
+    wire        read_valid;
+    wire        read_ready;
     wire [18:0] read_data;
 
     async_fifo #(.WIDTH(19), .ADDR_BITS(FIFO_ADDR_BITS)) fifo (
@@ -92,16 +107,43 @@ module capture_port #(
         .wr_data  (write_data),
         .wr_level (write_level),
         .rd_clk   (clk),
-        .rd_rst   (camera_rst),
-        .rd_valid (cap_valid),
-        .rd_ready (cap_ready),
+        .rd_rst   (bridge_rst),
+        .rd_valid (read_valid),
+        .rd_ready (read_ready),
         .rd_data  (read_data),
         .rd_level (read_level)
     );
 
-    assign cap_kind = read_data[18:17];
-    assign cap_sol  = read_data[16];
-    assign cap_data = read_data[15:0];
+    // Output slice with a registered ready toward the FIFO. The channel unit's ready comes from
+    // logic spread over its pipelines, and without the slice it drove the FIFO's block RAM enable.
+    reg        spare_valid;
+    reg [18:0] spare_data;
+    reg [18:0] cap_word;
+
+    wire slice_free = !cap_valid || cap_ready;
+
+    assign read_ready = !spare_valid;
+
+    always @(posedge clk) begin
+        if (bridge_rst) begin
+            cap_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (slice_free) begin
+            cap_valid <= spare_valid || read_valid;
+            spare_valid <= 1'b0;
+        end else if (read_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (slice_free)
+            cap_word <= spare_valid ? spare_data : read_data;
+        if (!slice_free && !spare_valid)
+            spare_data <= read_data;
+    end
+
+    assign cap_kind = cap_word[18:17];
+    assign cap_sol  = cap_word[16];
+    assign cap_data = cap_word[15:0];
 
     // Take the fault cause only when two samples agree, since its bits can change together
     wire [2:0] fault_core;

@@ -108,6 +108,22 @@ module channel_unit #(
     wire color_in_ready;
     wire busy;
 
+    // Registered busy flag for the start decision, because busy gathers flags from pipelines
+    // spread over the die. While the front end is idle only a start can make the unit busy, and
+    // a start leaves the idle state, so the flag may lag by a cycle. The clear that follows a
+    // flush is taken from its own copy, kept apart from the widely used clear_pipe.
+    reg busy_q;
+    reg clear_copy;
+
+    always @(posedge clk)
+        busy_q <= rst || busy;
+
+    (* keep *)
+    always @(posedge clk)
+        clear_copy <= rst || abort;
+
+    wire start_free = !busy_q && !clear_copy;
+
     wire is_pixel = cap_kind == 2'd0;
     wire is_start = cap_kind == 2'd1;
     wire pixel_error = (cap_sol != (in_x == 11'd0)) || (in_y == HEIGHT0);
@@ -146,8 +162,8 @@ module channel_unit #(
                     end_frame = !is_pixel;
                 end
                 default: begin
-                    cap_ready = !is_start || !busy;
-                    take_start = is_start && !busy;
+                    cap_ready = !is_start || start_free;
+                    take_start = is_start && start_free;
                 end
             endcase
         end

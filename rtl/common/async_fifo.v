@@ -80,15 +80,19 @@ module async_fifo #(
         end
     end
 
-    // Read side, prepared the same way for both outcomes of rd_ready
+    // Read side, prepared the same way for both outcomes of rd_ready. The incremented pointer
+    // is kept in a register, so the stored-word test compares two registers and the load only
+    // drives the final select.
     reg  [ADDR_BITS:0] rd_pointer;
+    reg  [ADDR_BITS:0] rd_pointer_plus;
     reg  [ADDR_BITS:0] rd_gray;
     reg  [ADDR_BITS:0] rd_far;
     reg                rd_full;
     reg                rd_stored;
     wire [ADDR_BITS:0] rd_far_gray;
     wire [ADDR_BITS:0] rd_far_next = from_gray(rd_far_gray);
-    wire [ADDR_BITS:0] rd_pointer_plus = rd_pointer + 1'b1;
+    wire               rd_stored_if_load = rd_far != rd_pointer_plus;
+    wire               rd_stored_if_hold = rd_far != rd_pointer;
     wire [ADDR_BITS:0] rd_stored_count = rd_far - rd_pointer;
     wire [ADDR_BITS:0] rd_stored_count_plus = rd_stored_count + 1'b1;
 
@@ -104,6 +108,7 @@ module async_fifo #(
     always @(posedge rd_clk) begin
         if (rd_rst) begin
             rd_pointer <= {(ADDR_BITS+1){1'b0}};
+            rd_pointer_plus <= {{ADDR_BITS{1'b0}}, 1'b1};
             rd_gray <= {(ADDR_BITS+1){1'b0}};
             rd_far <= {(ADDR_BITS+1){1'b0}};
             rd_full <= 1'b0;
@@ -113,12 +118,13 @@ module async_fifo #(
             rd_far <= rd_far_next;
             if (rd_load) begin
                 rd_pointer <= rd_pointer_plus;
+                rd_pointer_plus <= rd_pointer_plus + 1'b1;
                 rd_gray <= to_gray(rd_pointer_plus);
                 rd_full <= 1'b1;
-                rd_stored <= rd_far != rd_pointer_plus;
+                rd_stored <= rd_stored_if_load;
             end else begin
                 rd_full <= rd_full && !rd_ready;
-                rd_stored <= rd_far != rd_pointer;
+                rd_stored <= rd_stored_if_hold;
             end
 
             // Words held, the output register included, with new words counted a cycle late

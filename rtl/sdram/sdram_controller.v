@@ -14,7 +14,7 @@ module sdram_controller #(
     parameter T_RRD = 2,
     parameter READ_TO_WRITE = 6,
     parameter CAS_LATENCY = 3,
-    parameter READ_DELAY = 4,
+    parameter READ_DELAY = 5,
     parameter RDATA_ADDR_BITS = 9,
     parameter WDATA_ADDR_BITS = 9
 ) (
@@ -188,14 +188,15 @@ module sdram_controller #(
     reg  [4:0]  read_inflight;
     reg  [READ_DELAY+1:1] read_pipe;
 
-    // Data checks, registered a cycle ahead. The read check leaves room for one more burst, and
-    // the write check counts out the word still to leave for the previous burst.
+    // Data checks, registered a cycle ahead. The read check leaves room for two more bursts,
+    // because a READ is counted in flight only a cycle after it issues, and the write check
+    // counts out the word still to leave for the previous burst.
     reg read_room;
     reg write_ready;
 
     wire [RDATA_ADDR_BITS+1:0] read_need = {1'b0, rdata_level} + {{(RDATA_ADDR_BITS-3){1'b0}}, read_inflight}
                                          + {{(RDATA_ADDR_BITS+1){1'b0}}, rdata_valid}
-                                         + {{(RDATA_ADDR_BITS-1){1'b0}}, 3'd4};
+                                         + {{(RDATA_ADDR_BITS-1){1'b0}}, 3'd6};
     wire [WDATA_ADDR_BITS:0] cur_need = {{(WDATA_ADDR_BITS-5){1'b0}}, cur_bursts, write_second};
     wire [WDATA_ADDR_BITS:0] nxt_need = {{(WDATA_ADDR_BITS-5){1'b0}}, nxt_bursts, write_second};
     wire [WDATA_ADDR_BITS:0] write_words = wdata_level + {{(WDATA_ADDR_BITS-1){1'b0}}, slot_count};
@@ -631,7 +632,8 @@ module sdram_controller #(
         link_rst_seen <= link_rst;
 
     // Read return. After a link reset every read word still in flight is dropped, and no read
-    // is issued until they have all arrived.
+    // is issued until they have all arrived. A READ is counted from the first stage of the strobe
+    // pipe, because the counter sits by the capture logic, away from the command decision.
     reg discard;
 
     wire [4:0] inflight_less = read_inflight - 5'd1;
@@ -644,7 +646,7 @@ module sdram_controller #(
             discard <= 1'b0;
             rdata_valid <= 1'b0;
         end else begin
-            if (issue_read)
+            if (read_pipe[1])
                 read_inflight <= capture_valid ? inflight_more : inflight_more2;
             else if (capture_valid)
                 read_inflight <= inflight_less;

@@ -4,7 +4,7 @@
 module sdram_pair #(
     parameter INIT_WAIT = 25024,
     parameter REFRESH_INTERVAL = 937,
-    parameter READ_DELAY = 4
+    parameter READ_DELAY = 5
 ) (
     input  wire         core_clk,
     input  wire         core_rst,
@@ -61,6 +61,18 @@ module sdram_pair #(
     localparam WDATA_BITS = 9;
     localparam RDATA_BITS = 9;
 
+    // Local copy of the sdram reset. The reset synchronizer sits by the PLLs, far from this
+    // unit, and its net would otherwise start every path through the controller's decisions.
+    reg  [1:0] sdram_rst_pipe;
+    wire       sdram_rst_local = sdram_rst_pipe[1];
+
+    initial sdram_rst_pipe = 2'b11;
+
+    // Kept, or synthesis merges the first stage with the pads' copy of the same reset
+    (* keep *)
+    always @(posedge sdram_clk)
+        sdram_rst_pipe <= {sdram_rst_pipe[0], sdram_rst};
+
     // Joint reset of the three crossing FIFOs
     wire core_link_rst;
     wire sdram_link_rst;
@@ -77,7 +89,7 @@ module sdram_pair #(
         .a_rst_out   (core_link_rst),
         .a_far_reset (core_far_reset),
         .b_clk       (sdram_clk),
-        .b_rst_in    (sdram_rst),
+        .b_rst_in    (sdram_rst_local),
         .b_rst_out   (sdram_link_rst),
         .b_far_reset (sdram_far_reset)
     );
@@ -234,7 +246,7 @@ module sdram_pair #(
         .WDATA_ADDR_BITS  (WDATA_BITS)
     ) controller (
         .clk            (sdram_clk),
-        .rst            (sdram_rst),
+        .rst            (sdram_rst_local),
         .link_rst       (sdram_link_rst),
         .cmd_valid      (cmd_pop_valid),
         .cmd_ready      (cmd_pop_ready),
@@ -264,7 +276,7 @@ module sdram_pair #(
 
     sdram_capture capture (
         .sdram_clk   (sdram_clk),
-        .sdram_rst   (sdram_rst),
+        .sdram_rst   (sdram_rst_local),
         .strobe      (capture_strobe),
         .word_valid  (capture_valid),
         .word_data   (capture_data),
