@@ -176,11 +176,16 @@ def cmd_run(args):
             lines = f.read().split("\n")
         number = int(row["line"])
         if number > len(lines) or lines[number - 1].strip() != row["original"]:
-            print("mutants: %s FAILED, line %s:%d no longer reads %r; redraw" % (
-                row["id"], row["file"], number, row["original"]))
-            failures += 1
-            results.append((row["id"], "line gone"))
-            continue
+            # Follow a line that only moved; a line whose text is gone needs a new draw
+            matches = [i + 1 for i, line in enumerate(lines) if line.strip() == row["original"]]
+            if len(matches) != 1:
+                print("mutants: %s FAILED, line %s:%d is gone (%r); remove the row and draw another" % (
+                    row["id"], row["file"], number, row["original"]))
+                failures += 1
+                results.append((row["id"], "line gone"))
+                continue
+            print("mutants: %s line %s:%d moved to %d" % (row["id"], row["file"], number, matches[0]))
+            number = matches[0]
         destination = os.path.join(work, row["id"])
         copy_tree(destination)
         target = os.path.join(destination, row["file"])
