@@ -54,7 +54,7 @@ pnr: $(FLOW_BUILD)/seed$(SEED)/pdet_top.config
 $(FLOW_BUILD)/seed%/pdet_top.config: $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
 	mkdir -p $(dir $@)
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --seed $* --report $(dir $@)report.json \
+	    --placer static --seed $* --report $(dir $@)report.json --write $(dir $@)routed.json \
 	    --textcfg $@.tmp -q -l $(dir $@)pnr.log
 	python3 $(FLOW_DIR)/timing_report.py $(dir $@)report.json --log $(dir $@)pnr.log
 	mv $@.tmp $@
@@ -75,6 +75,7 @@ $(FLOW_BUILD)/sweep/seed%/status: $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
 	rm -f $(dir $@)report.json
 	if nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
 	        --placer static --seed $* --report $(dir $@)report.json \
+	        --write $(dir $@)routed.json \
 	        --textcfg $(dir $@)pdet_top.config.tmp -q -l $(dir $@)pnr.log && \
 	    python3 $(FLOW_DIR)/timing_report.py $(dir $@)report.json --log $(dir $@)pnr.log \
 	        > $(dir $@)timing.txt; \

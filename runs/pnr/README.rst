@@ -1,0 +1,213 @@
+Whole-image place and route
+===========================
+
+These runs place and route ``pdet_top`` at the product geometry on the frozen pins, with the
+static placer and the clock targets of ``flow/timing_targets.txt``. The figures are the
+``Max frequency`` lines of the nextpnr log and the critical paths of its report. LUTs are the
+``TRELLIS_COMB`` cells of the utilization report.
+
+First run
+---------
+
+The first netlist was synthesized with ``make synth GEOMETRY=full`` and routed with
+``make pnr-seeds GEOMETRY=full`` (``build/flow/full/sweep/seedN/pnr.log``). It filled 71,774
+``TRELLIS_COMB`` (85%), 40,789 flip-flops, 1,565 ``TRELLIS_RAMW``, 164 of 208 DP16KD and 60
+MULT18X18D. Every seed missed the core and sdram clocks. Seed 1 was still routing after 70 minutes
+and gave no figures.
+
+==============  ==========  ==========  ==========  ==========
+Clock           Target      Seed 2      Seed 3      Seed 4
+==============  ==========  ==========  ==========  ==========
+``clk_core``    90 MHz      77.81 MHz   75.75 MHz   71.68 MHz
+``clk_sdram``   125 MHz     87.73 MHz   102.73 MHz  101.35 MHz
+``CAM0_PCLK``   75 MHz      81.63 MHz   92.89 MHz   95.29 MHz
+``CAM1_PCLK``   75 MHz      75.90 MHz   79.27 MHz   113.03 MHz
+==============  ==========  ==========  ==========  ==========
+
+nextpnr prints one critical path a clock, so each seed showed one core path and one sdram path.
+All six ran between units placed far apart, and each began with a long route out of a register
+into logic::
+
+    seed 4 core   13.95 ns  cam[1].capture.monitor.lost -> camera_rst (3.19 ns route)
+                            -> cam[1].channels.octave12.cell_valid (3.85 ns route)
+                            -> cam[1].channels.out_fifo.count
+    seed 3 core   13.20 ns  frames.ring.win_valid (3.83 ns route) -> engines.admit
+                            -> engines.pick_engine (9 LUTs) -> engines.admit_entry
+    seed 2 core   12.85 ns  engines.out_record -> cam[0].candidates (frame comparison, 5 LUTs)
+                            -> cand_ready -> engines.out_load (2.60, 2.13 and 1.86 ns routes)
+                            -> engines.out_record enable
+    seed 2 sdram  11.40 ns  clocks.rst_sdram (3.47 ns route) -> memory.link_bridge
+                            -> memory.controller burst decision -> issue_read (2.94 ns route)
+                            -> memory.controller.read_inflight enable
+    seed 3 sdram   9.73 ns  clocks.rst_sdram (2.29 ns route) -> memory.link_bridge
+                            -> memory.wdata_fifo.rd_load -> rd_stored (8 LUTs)
+    seed 4 sdram   9.87 ns  clocks.rst_sdram (2.62 ns route) -> memory.controller burst decision
+                            -> issue_write (2.28 ns route) -> memory.controller.sdram_dqm
+
+Causes and fixes
+----------------
+
+Resets were used as logic far from where they were made. ``camera_rst`` left ``capture_port``
+from a gate, and ``rst_sdram`` came from the synchronizer by the PLLs straight into the
+controller's command decision. The top level now gives every unit a local two-stage reset
+register, ``capture_port`` registers ``camera_rst`` before it leaves, and ``sdram_pair`` passes
+``sdram_rst`` through two flip-flops of its own.
+
+The window stream crossed the die from the ring into nine LUTs of engine logic. The scheduler
+now sends it through an output slice, so the ring's registers, the slice and the engines' input
+can be placed apart with a whole period between each. A window in the slice counts as queued for
+its frame, so a flush still waits until the engines have taken every window of the frame
+(``make sched-test``, the lost, camreset, sdram and disable cases).
+
+The candidate unit's ready came from the frame comparison of its store, so the engines' output
+register waited on logic at the candidate unit. ``cand_ready`` now comes from an input register
+in front of the store, and a close waits while that register holds a candidate of the closed
+frame (``make candidates-test``, bounds unchanged).
+
+The controller's registers for DQM and write data were pulled to the pins on the right edge
+while the command decision sat near the top. ``sdram_pads`` now stages every command, mask, data
+and enable bit once on the rising edge before the I/O cells, and ``READ_DELAY`` is 5, one more
+than CAS latency + 1. The pads hold their registers in reset from the first cycle of
+``rst_sdram`` until a cycle after the controller's delayed reset ends. The write data FIFO keeps
+its read pointer plus one in a register, so its stored-word test compares two registers.
+
+First round of fixes
+--------------------
+
+The netlist with the fixes above was synthesized with ``make BUILD=build/closure synth pack
+GEOMETRY=full`` and routed on seeds 1 and 2 side by side, each with the nextpnr command of
+``pnr-seeds`` plus ``--sdf``. It filled 72,059 ``TRELLIS_COMB`` (86%) and 42,517 flip-flops, with
+the same block RAMs, multipliers and LUT RAM.
+
+==============  ==========  =================  ==========  ==========
+Clock           Target      First run, worst   Seed 1      Seed 2
+==============  ==========  =================  ==========  ==========
+``clk_core``    90 MHz      71.68 MHz          76.07 MHz   72.96 MHz
+``clk_sdram``   125 MHz     87.73 MHz          102.89 MHz  94.19 MHz
+``CAM0_PCLK``   75 MHz      81.63 MHz          94.80 MHz   95.10 MHz
+``CAM1_PCLK``   75 MHz      75.90 MHz          89.14 MHz   102.42 MHz
+==============  ==========  =================  ==========  ==========
+
+The critical paths moved but the core and sdram figures hardly did, so every long path was listed
+from the routed delays. ``runs/pnr/sdf_paths.py`` reads the SDF that nextpnr writes, propagates
+arrival times from every register to every register of the same clock and prints each endpoint
+over a limit with its worst path, grouped by the units at its two ends. On seed 1 its worst core
+path (13.15 ns) is the one nextpnr reports. The command was::
+
+    python3 runs/pnr/sdf_paths.py build/closure/sweep/seed1/pdet_top.sdf \
+        --clock clk_core=90 --clock clk_sdram=125 --clock CAM0_PCLK=75 --clock CAM1_PCLK=75 \
+        --limit clk_core=9.0 --limit clk_sdram=6.4 --limit CAM0_PCLK=13.33 --limit CAM1_PCLK=13.33
+
+Seed 1 had 1,744 core endpoints over 9.0 ns and 180 sdram endpoints over 6.4 ns, seed 2 had 2,740
+and 194. No pixel clock endpoint was over its period. The worst groups of both seeds were:
+
+==================================================  ===========  ===========  ===================
+Start -> end                                        Seed 1 (ns)  Seed 2 (ns)  Cause
+==================================================  ===========  ===========  ===================
+``frames`` -> ``engines``                           13.15        11.41        window admission
+                                                                              logic in the engines
+``engines`` -> ``engines``                          12.10        11.62        engine logic
+``cam[0].channels`` -> ``cam[0].capture``           under 9      13.71        ``cap_ready`` into
+                                                                              the FIFO's RAM enable
+``cam[0].channels`` -> ``cam[0].channels``          under 9      13.37        busy flag of the
+                                                                              start decision
+reset register -> ``frames``, ``engines``,          10.81        12.38        merged reset
+``writer``, ``memory``                                                        registers
+``cam[0].candidates`` -> ``cam[0].candidates``      9.99         12.18        suppression end test
+``cam[0].channel_reset`` -> ``cam[0].resample``     9.03         11.77        one reset register
+                                                                              for three units
+``frames`` -> ``frames``                            10.74        10.62        close through the
+                                                                              candidate frame test
+``writer`` -> ``writer``                            9.93         10.55        group select
+``memory.link_bridge`` -> ``memory.controller``     9.72         10.62        READ count across
+                                                                              the right edge, sdram
+``memory.controller`` -> ``memory.controller``      8.93         8.13         bank decision, sdram
+==================================================  ===========  ===========  ===================
+
+The local reset registers of the top level did not survive synthesis. ``reset_pipe`` puts
+``keep`` on the register variable, which yosys does not carry to the flip-flop cells, so every
+copy fed by ``rst_core`` was merged into one and ``cam[0].candidate_reset`` drives the scheduler,
+the engines, the writer and the arbiter across the die. A test netlist showed that ``keep`` on
+the ``always`` block keeps each copy.
+
+Second round of fixes
+---------------------
+
+Four causes from that list were in the units of this record and were fixed:
+
+* ``capture_port`` sends the capture stream through a two-entry output slice, so the channel
+  unit's ready no longer reaches the FIFO's block RAM enable.
+* The channel unit takes a frame start on a registered busy flag and its own copy of the clear.
+* The candidate unit compares only the two low bits of the frame number before it takes a close.
+* The SDRAM controller counts a READ in flight from the first stage of the strobe pipe, and its
+  read FIFO check keeps room for one burst more than before to cover that cycle. The local reset registers of ``sdram_pair`` and
+  ``sdram_pads`` carry ``keep`` on their ``always`` blocks.
+
+The netlist was synthesized with ``make BUILD=build/closure/round2 synth pack GEOMETRY=full`` and
+routed as before. It also holds the changes that other units made in the meantime, among them the
+engines' registered window admission. It filled 73,612 ``TRELLIS_COMB`` (88%), 42,911 flip-flops,
+1,541 ``TRELLIS_RAMW``, 164 DP16KD and 60 MULT18X18D.
+
+==============  ==========  =================  ==========  ==========
+Clock           Target      First run, worst   Seed 1      Seed 2
+==============  ==========  =================  ==========  ==========
+``clk_core``    90 MHz      71.68 MHz          74.53 MHz   77.33 MHz
+``clk_sdram``   125 MHz     87.73 MHz          118.48 MHz  96.67 MHz
+``CAM0_PCLK``   75 MHz      81.63 MHz          94.89 MHz   94.89 MHz
+``CAM1_PCLK``   75 MHz      75.90 MHz          95.47 MHz   98.67 MHz
+==============  ==========  =================  ==========  ==========
+
+The strobe crossing into ``clk_capture`` took 2.85 and 3.00 ns against its 4.10 ns bound. The
+window admission is at 9.86 ns at most, the capture stream at 9.67 ns, and the scheduler's close
+logic (10.74 to 11.07 ns) now runs inside the scheduler without the candidate unit's frame test.
+The SDF listing (same command) still has 1,679 and 2,394 core endpoints over 9.0 ns and 203 and 186 sdram
+endpoints over 6.4 ns::
+
+    seed 1 core   13.42 ns  frames.pick band choice -> frames.ring band geometry table
+    seed 2 core   12.93 ns  cam[0].channel_reset (6.41 ns route) -> cam[0].resample
+    seed 2 core   12.28 ns  cam[0].resample, 3.48 ns route inside the unit
+    seed 1 core   12.18 ns  engines.g_engine[5] internal
+    seed 2 core   11.04 ns  cam[0].candidate_reset -> engines
+    seed 2 core   10.87 ns  writer group select
+    seed 1 sdram   8.44 ns  memory.link_bridge -> burst decision -> issue_write -> sdram_dqm
+    seed 2 sdram  10.34 ns  sdram reset register -> burst decision -> issue_write (2.32 ns route)
+                            -> memory.controller.sdram_dqm
+
+Out of context at a third above the product clocks, after the second round: ``capture_port``
+184.6 MHz core and 203.6 MHz pixel clock (``make capture-timing``), ``candidate_unit`` 122.7 MHz
+(``make candidates-timing``), ``sdram_pair`` 157.3 MHz against 167 MHz for ``sdram_clk``, which
+fails (``make -f rtl/sdram/sdram.mk sdram-timing``). ``detect_sched`` was routed after the first
+round only. Every unit testbench of a changed unit passed after each change: ``capture-test``,
+``channels-test``, ``candidates-test``, ``sched-test`` and ``sdram-test``.
+
+Open problems
+-------------
+
+Neither clock is met, and no seed was routed from a clean checkout. These causes remain:
+
+* ``reset_pipe`` copies are merged by synthesis (see above), and one register per camera drives
+  the channel unit, the resampler and the overlay, so resets still cross the die.
+* The band choice of ``sched_pick`` reaches the ring's band geometry table without a register,
+  because synthesis merged the table's address register into the table and moved it behind.
+* The DQM register of the controller follows the burst decision and is placed by the DQM pins.
+  Driving DQM from the current command's state, which the turnaround rules allow, would take the
+  burst decision off that path.
+* The resampler, the writer, the candidate suppression and the engines have internal paths of
+  10 to 12 ns in the full image, mostly routing between distant parts of one unit.
+* ``sdram_pair`` misses 167 MHz out of context on the burst decision (eight LUTs).
+
+Not run: seeds 3 and 4 of either round, the top-level testbench on the changed units, the
+netlist smoke test and a hold check beyond what nextpnr reports.
+
+Placement picture
+-----------------
+
+``placement.png`` shows the placement of the netlist of the first round of fixes on seed 2, one
+colour per unit: engines red, scheduler and band reader orange, channel units blue, resamplers
+green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey, overlays pink,
+capture light green. Because nextpnr writes no routed design when a clock fails, the picture comes
+from a separate placement-only run made for it (``nextpnr-ecp5 ... --placer static --seed 2
+--no-route --timing-allow-fail --write placed.json``, then ``python3 flow/placement_png.py
+placed.json --out placement.png``); that run is not a timing result. The engines fill the middle
+of the die and the channel units sit on both sides of them, so the window stream from the
+scheduler on the right and the camera paths from the sensors on the left cross the engines' area.
