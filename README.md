@@ -76,8 +76,9 @@ Figures below name the commit and run they come from.
   (commit 12e3b8a) reached 77.8, 75.8 and 71.7 MHz on the core clock (target 90 MHz) and 87.7,
   102.7 and 101.4 MHz on the SDRAM clock (target 125 MHz) on seeds 2 to 4; both pixel clocks met
   75 MHz; seed 1 did not finish routing. The image fills 86% of the LUTs, 164 of 208 DP16KD and
-  60 of 156 multipliers. A second route with the reset and pad fixes of `runs/pnr/` was running
-  when this was written.
+  60 of 156 multipliers. The first round of fixes (local reset registers, a pad register stage,
+  the scheduler's output slice) reached 76.1 and 73.0 MHz on the core clock and 102.9 and
+  94.2 MHz on the SDRAM clock on seeds 1 and 2 (`runs/pnr/`).
 - Sustained fetch rate measured in the full-size run: 608.2 million a second against 650.
 - Short top-level cases: windows of the 320x256 scenes that pass every tree score 12 to 24 away
   from the model (listed misses).
@@ -94,7 +95,7 @@ Figures below name the commit and run they come from.
   The overlay draws the newest list complete at vertical sync, two frames old, and the mailbox
   header of each frame says which list was drawn. The mailbox bound, which carries the warning
   time, is met. The arithmetic is in the specification's latency section.
-- **Core and SDRAM clocks not met** in the first whole-image route (figures above). The worst
+- **Core and SDRAM clocks not met** in any whole-image route (figures above). The worst
   paths were resets used in unit logic over long nets, the window admission between the
   scheduler and the engines, and the SDRAM controller's path to the pad registers.
 - **Engines over their estimate and slow alone.** `detect_engines` takes 30,399 LUTs against the
@@ -114,8 +115,11 @@ Figures below name the commit and run they come from.
   there. The checks run in CI and are reported as listed misses until the cause is fixed.
 - **Murphi models leave out** the second camera, the disable sequence and more than one row a
   frame in the buffer model, and the ring model uses 8 columns; `doc/spec/frames.rst` lists them.
-- **No placement picture committed for the routed runs.** The routed designs were not written out
-  (nextpnr stops before writing when a clock fails), so `runs/pnr/` has figures and paths only.
+- **Placement picture from a placement-only run.** nextpnr writes no routed design when a clock
+  fails, so `runs/pnr/placement.png` comes from a separate placement-only run of the same netlist
+  and seed, not from a routed result.
+- **Resets still cross the die.** Synthesis merges some of the local reset registers, and one
+  register per camera drives the channel unit, the resampler and the overlay (`runs/pnr/`).
 - **Dropped-frame closes can overtake.** A dropped frame's close can reach the candidate unit
   after a later frame's close of the same camera, while that unit expects each camera's closes in
   frame order, and the scheduler's queue of dropped closes is shared by both cameras
