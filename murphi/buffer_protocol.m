@@ -72,7 +72,7 @@ var
   expect: array[Buf] of record open: boolean; f: Fno; bad_data: boolean; end;
 
 ------------------------------------------------------------------------------
--- Helpers
+-- Functions
 
 function buf_of(c: Cam; f: Fno): Buf;
 begin

@@ -46,7 +46,7 @@ one in six stands still facing anywhere. Some stand at the image edges and some 
 by vehicles, furniture and each other.
 
 A person standing at feet row ``y`` with stature ``S`` is ``S / mount * (y - cy)`` pixels tall in
-both cameras. The ground-plane gating of the second milestone can take its height bands from this
+both cameras. Per-camera ground-plane gating can take its expected height bands from this
 rule.
 
 Lighting and sensor

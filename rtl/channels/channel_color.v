@@ -259,7 +259,7 @@ module channel_color #(
 
     assign recip_index = fraction;
 
-    // Carry X, Y, the lead, the zero flag and L to the multipliers
+    // Carry X, Y, the leading-one position, the zero flag and L to the multipliers
     reg [84:0] x_delay;
     reg [67:0] y_delay;
     reg [29:0] lead_delay;

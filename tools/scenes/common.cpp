@@ -1,4 +1,4 @@
-// Scene tool helpers
+// Scene tool common functions
 #include "common.h"
 
 #include <algorithm>

@@ -1,4 +1,4 @@
-// Scene tool helpers
+// Scene tool common functions
 #pragma once
 #include <cmath>
 #include <cstdint>
