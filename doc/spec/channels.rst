@@ -232,17 +232,17 @@ Resources and timing of one unit at 1280x720, from ``make channels-timing`` (yos
 ==============================  ==========  =============================
 Item                            One unit    Budget for both units
 ==============================  ==========  =============================
-LUTs (TRELLIS_COMB)             7,416       about 15,000
-flip-flops (TRELLIS_FF)         6,841
+LUTs (TRELLIS_COMB)             7,423       about 15,000
+flip-flops (TRELLIS_FF)         6,843
 distributed RAM (TRELLIS_RAMW)  104
 DP16KD                          28          60 with the capture FIFOs
 MULT18X18D                      21          about 48
-core clock after routing        138.26 MHz  120 MHz, a third above 90 MHz
+core clock after routing        138.27 MHz  120 MHz, a third above 90 MHz
 ==============================  ==========  =============================
 
-Both units together use 14,832 LUTs, 56 blocks and 42 multipliers. The worst routed path runs from a
-pixel's orientation bin through the bin select to the cell-sum adder of octave 0 (7.23 ns, of which
-5.03 ns is routing).
+Both units together use 14,846 LUTs, 56 blocks and 42 multipliers. The worst routed path runs from the
+output of octave 0's magnitude block RAM to its read register (7.23 ns, of which 4.26 ns is the
+block RAM's clock to output and 2.61 ns routing).
 
 The figures come from the heap placer. The static placer does not finish on this unit. On two seeds
 its block RAM overlap stays at 25% for more than 3000 iterations, while 28 independent 512x36 block

@@ -12,8 +12,8 @@ First run
 The first netlist was synthesized with ``make synth GEOMETRY=full`` and routed with
 ``make pnr-seeds GEOMETRY=full`` (``build/flow/full/sweep/seedN/pnr.log``). It filled 71,774
 ``TRELLIS_COMB`` (85%), 40,789 flip-flops, 1,565 ``TRELLIS_RAMW``, 164 of 208 DP16KD and 60
-MULT18X18D. Every seed missed the core and sdram clocks. Seed 1 was still routing after 70 minutes
-and gave no figures.
+MULT18X18D. Every seed missed the core and sdram clocks. Seed 1 was stopped by hand in the router after 78
+minutes and gave no routed figures.
 
 ==============  ==========  ==========  ==========  ==========
 Clock           Target      Seed 2      Seed 3      Seed 4
@@ -69,7 +69,8 @@ while the command decision sat near the top. ``sdram_pads`` now stages every com
 and enable bit once on the rising edge before the I/O cells, and ``READ_DELAY`` is 5, one more
 than CAS latency + 1. The pads hold their registers in reset from the first cycle of
 ``rst_sdram`` until a cycle after the controller's delayed reset ends. The write data FIFO keeps
-its read pointer plus one in a register, so its stored-word test compares two registers.
+its read pointer plus one in a register, so its stored-word test compares two registers. The
+same change applies to every asynchronous FIFO of the design.
 
 First round of fixes
 --------------------

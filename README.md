@@ -78,7 +78,10 @@ Figures below name the commit and run they come from.
   75 MHz; seed 1 did not finish routing. The image fills 86% of the LUTs, 164 of 208 DP16KD and
   60 of 156 multipliers. The first round of fixes (local reset registers, a pad register stage,
   the scheduler's output slice) reached 76.1 and 73.0 MHz on the core clock and 102.9 and
-  94.2 MHz on the SDRAM clock on seeds 1 and 2 (`runs/pnr/`).
+  94.2 MHz on the SDRAM clock on seeds 1 and 2; the second round (capture and candidate slices,
+  channel start flag, the committed RTL) reached 74.5 and 77.3 MHz and 118.5 and 96.7 MHz, with
+  1,679 and 2,394 core endpoints still over 9 ns (`runs/pnr/`). Seeds 3 and 4 of the fixed
+  netlist were not run.
 - Sustained fetch rate measured in the full-size run: 608.2 million a second against 650.
 - Short top-level cases: windows of the 320x256 scenes that pass every tree score 12 to 24 away
   from the model (listed misses).
