@@ -127,6 +127,12 @@ Figures below name the commit and run they come from.
   after a later frame's close of the same camera, while that unit expects each camera's closes in
   frame order, and the scheduler's queue of dropped closes is shared by both cameras
   (`doc/spec/sched.rst`). No test has shown a wrong list from it yet.
+- **Flow timing check lacks the capture clock.** `flow/timing_report.py` fails every routed run
+  because `clk_capture` has no line in `flow/timing_targets.txt`; the capture clock itself passes
+  (193 to 241 MHz against 125). `doc/spec/timing.rst` still gives the read delay before the pad
+  register stage (now `READ_DELAY` 5).
+- **SDRAM pair alone** reaches 157.3 MHz against the 167 MHz out-of-context target, on an
+  eight-LUT burst decision.
 - **SDRAM pad timing rests on assumed figures.** The read and write margins (1.23 ns smallest) use
   assumed board trace and device figures, marked in `doc/spec/timing.rst`.
 - **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
