@@ -49,3 +49,10 @@ same windows failed in the stalls, faults and resets cases. The CI scenes averag
 window, so the engines' help unit is used far more there than in the full-size scenes, which
 showed no mismatch. The resets case also failed one output-frame comparison after a camera-1
 reset. Both are listed as known issues until fixed.
+
+The score mismatch was in the testbench, not the design. The short cases load the table by
+forcing the engines' table port, and in Verilator 5.046 a forced value follows its variable only
+at the variable's next assignment, so record 2046 was written twice and record 2047 never. Every
+window that passed all 2048 trees then missed its last leaf (12 or -24 in these scenes). The
+loader now changes and forces each record at the falling edge and checks at every transfer that
+the port carries the record it holds. With it, all six short cases pass on the same design.

@@ -385,6 +385,9 @@ module tb_top (
     logic         table_valid = 1'b0;
     logic [10:0]  table_addr = '0;
     logic [143:0] table_data = '0;
+    logic         table_forced = 1'b0;
+    logic         table_taken = 1'b0;
+    logic         table_error = 1'b0;
 
     export "DPI-C" function tb_table_record;
     function automatic int tb_table_record(input int index, input bit [143:0] data);
@@ -399,7 +402,7 @@ module tb_top (
 
     export "DPI-C" function tb_table_pending;
     function automatic int tb_table_pending();
-        return table_queue.size() + (table_valid ? 1 : 0);
+        return table_queue.size() + (table_valid ? 1 : 0) + (table_error ? 1 : 0);
     endfunction
 
     export "DPI-C" function tb_table_release;
@@ -408,24 +411,36 @@ module tb_top (
     endfunction
 
 `ifdef TAP_TABLE_PORT
-    always @(table_active) begin
-        if (table_active) begin
-            force `TAP_TABLE_PORT.tbl_wr_valid = table_valid;
-            force `TAP_TABLE_PORT.tbl_wr_addr = table_addr;
-            force `TAP_TABLE_PORT.tbl_wr_data = table_data;
-        end else begin
-            release `TAP_TABLE_PORT.tbl_wr_valid;
-            release `TAP_TABLE_PORT.tbl_wr_addr;
-            release `TAP_TABLE_PORT.tbl_wr_data;
+    // note a transfer, and check that the port carried the record held
+    always @(posedge `TAP_TABLE_PORT.clk) begin
+        table_taken <= table_valid && `TAP_TABLE_PORT.tbl_wr_ready;
+        if (!table_error && table_valid && `TAP_TABLE_PORT.tbl_wr_valid && `TAP_TABLE_PORT.tbl_wr_ready &&
+            (`TAP_TABLE_PORT.tbl_wr_addr != table_addr || `TAP_TABLE_PORT.tbl_wr_data != table_data)) begin
+            $display("tb: FAIL table load: record %0d written as record %0d", table_addr,
+                     `TAP_TABLE_PORT.tbl_wr_addr);
+            table_error <= 1'b1;
         end
     end
 
-    always @(posedge `TAP_TABLE_PORT.clk) begin
-        if ((!table_valid || `TAP_TABLE_PORT.tbl_wr_ready) && table_queue.size() > 0) begin
-            {table_addr, table_data} <= table_queue.pop_front();
-            table_valid <= 1'b1;
-        end else if (`TAP_TABLE_PORT.tbl_wr_ready) begin
-            table_valid <= 1'b0;
+    // Change the record and force it again at the falling edge, where nothing samples the port. In
+    // this simulator version a value forced from a variable follows it only at its next assignment,
+    // and then takes its old value, so the last record of a load never reached the port.
+    always @(negedge `TAP_TABLE_PORT.clk) begin
+        if (table_active) begin
+            if (!table_valid || table_taken) begin
+                table_valid = table_queue.size() > 0;
+                if (table_valid)
+                    {table_addr, table_data} = table_queue.pop_front();
+            end
+            force `TAP_TABLE_PORT.tbl_wr_valid = table_valid;
+            force `TAP_TABLE_PORT.tbl_wr_addr = table_addr;
+            force `TAP_TABLE_PORT.tbl_wr_data = table_data;
+            table_forced = 1'b1;
+        end else if (table_forced) begin
+            release `TAP_TABLE_PORT.tbl_wr_valid;
+            release `TAP_TABLE_PORT.tbl_wr_addr;
+            release `TAP_TABLE_PORT.tbl_wr_data;
+            table_forced = 1'b0;
         end
     end
 `endif

@@ -49,9 +49,8 @@ Figures below name the commit and run they come from.
   cell, 1,035,120 window scores, 218 candidates, 8 lists, 8 mailbox lists and every output pixel.
   Lists reach the mailbox at most 2.76 ms after their frame's last line (bound: one frame period).
   Video passes each camera in 4 pixel clocks (bound: two lines).
-- Short top-level cases (`make tb-short`): harness, table, and the smoke, stalls, faults and
-  resets cases pass every check except the listed score mismatch below
-  (`tests/known_misses.txt`).
+- Short top-level cases (`make tb-short`): harness, smoke, stalls, faults, resets and table pass
+  every check, including every window score, candidate, list and output pixel.
 - Tree tables (`runs/scenes/`): the budget table averages 24.36 trees a window on 120 full-size
   test frames (target at most 32), the deep table 58.99 (target at least 48). Recall 0.789 of the
   people a window can reach, 0.042 false positives a frame, measured by the model alone.
@@ -83,8 +82,6 @@ Figures below name the commit and run they come from.
   1,679 and 2,394 core endpoints still over 9 ns (`runs/pnr/`). Seeds 3 and 4 of the fixed
   netlist were not run.
 - Sustained fetch rate measured in the full-size run: 608.2 million a second against 650.
-- Short top-level cases: windows of the 320x256 scenes that pass every tree score 12 to 24 away
-  from the model (listed misses).
 - The video carries the list of frame N - 2, not of the previous frame: see Known issues.
 - Release checks not yet run on the integrated image: the four-state Icarus run, the netlist
   smoke test and line coverage.
@@ -112,10 +109,6 @@ Figures below name the commit and run they come from.
   2048-candidate stores and the capture FIFOs (specification, "Sizes, rates and margins").
 - **Fetch rate.** 608.2 million a second measured in the full-size run against 650 million; the
   engines wait on the band reader while a frame is arriving.
-- **Score mismatch on the short scenes.** 32 windows that pass every tree differ by 12 to 24 from
-  the model in the 320x256 smoke case (41 to 53 in the longer cases); the full-size run showed
-  none. These scenes average about 45 trees a window, so the engines' help unit works far more
-  there. The checks run in CI and are reported as listed misses until the cause is fixed.
 - **Murphi models leave out** the second camera, the disable sequence and more than one row a
   frame in the buffer model, and the ring model uses 8 columns; `doc/spec/frames.rst` lists them.
 - **Placement picture from a placement-only run.** nextpnr writes no routed design when a clock
