@@ -103,6 +103,16 @@ neighbour. It takes, in this order:
 Cases 3 and 4 start trees before the previous one has passed the cascade test. Trees behind an
 exit are fetched and then discarded at the commit.
 
+The source is chosen in the cycle before the engine's phase, from masks registered in the phase
+before and from the entries that are open in the choice cycle, so the start itself only compares
+registers. It is dropped when the commit or handover probe of the choice cycle closed the chosen
+entry, or when that entry started its tree 2047 in the phase before, because the entry is marked
+spent a cycle after that start. Tree pointers are written in the cycle after the start, and the
+commit that tests for the last tree in flight also counts a start still being written. The
+round-robin order of each source moves at a start and reaches the masks one start later, so an
+extra tree of a window can start twice in a row. This changes which window gets a start, never
+a score.
+
 =============================  =====  ==============================================
 Step                           Cycle  Notes
 =============================  =====  ==============================================
@@ -137,8 +147,11 @@ When an engine has nothing to start and the oldest admitted window has committed
 help unit asks the window's engine to hand it over. The engine stops starting trees for it and,
 at the commit of its last tree in flight, sends the next tree index, the score and the window
 fields. The entry is then free. The help unit hands out chunks of 16 consecutive trees, one claim
-a cycle, to engines that have nothing to start. An engine holds at most two chunks, and at most
-15 claims are open between the combining point and the next claim.
+a cycle, to engines that have nothing to start. It sees the engines' requests a cycle late, so it
+skips an engine granted in the last two cycles. An engine holds at most two chunks, and at most
+15 claims are open between the combining point and the next claim. No chunk is claimed in a
+cycle that applies a summary or drops a flushed target, so a claim never meets a rewind. A summary
+is stored a cycle after it is taken and counts as outstanding until then.
 
 An engine runs a chunk's trees at full rate, with no cascade test, and commits them in order into
 a summary: the sum ``P`` of the chunk's leaves and the bound ``M``, the largest value of
@@ -168,9 +181,10 @@ the unit is idle.
 Candidates and done reports
 ---------------------------
 
-Finished windows leave the engines and the help unit as finish records. A registered round-robin
-grant moves one record a cycle into a two-entry staging queue, and the output register takes the
-head. A record of a window that passed all 2048 trees with a score at or above ``det_threshold``
+Finished windows leave the engines and the help unit as finish records. An engine shows a record
+a cycle after it queues it. A registered round-robin grant moves one record a cycle into a
+four-entry staging queue, and the output register takes the head. A grant is given only while the
+queue holds two records or fewer, which leaves room for the record of the grant before it. A record of a window that passed all 2048 trees with a score at or above ``det_threshold``
 is a candidate. It is presented on ``cand_*`` with the score clamped to 24 bits, and its done
 report follows in the cycle after it is accepted. Any other record gives its done report in the
 cycle after it reaches the output register. Done reports leave at one a cycle when no candidate
@@ -181,12 +195,13 @@ Flush
 
 ``flush_valid`` starts a flush of the frame (camera, frame number). Every engine scans its 16 home
 windows through its commit pipeline, marks those of the frame finished and sends a finish record
-for each. The help unit drops a window of the frame that it holds, also with a finish record.
-Trees of flushed windows that are still in flight are discarded at their commit. After the scans,
-each engine and the help unit send a marker behind their records, and ``flush_done`` is raised in
-the cycle after the ninth marker passes the output stage, so it follows the last done report of
-the frame. A flush requested while another is in progress is held and started afterwards. The unit
-holds one such request.
+for each. The help unit drops a window of the frame that it holds, also with a finish record. It
+compares a window handed over during the flush two cycles after it arrives, so the markers wait
+for six cycles after the last engine has finished its scan. Trees of flushed windows that are
+still in flight are discarded at their commit. After the scans, each engine and the help unit send
+a marker behind their records, and ``flush_done`` is raised in the cycle after the ninth marker
+passes the output stage, so it follows the last done report of the frame. A flush requested while
+another is in progress is held and started afterwards. The unit holds one such request.
 
 Reset
 -----
@@ -292,37 +307,43 @@ Resources and timing
 
 ``make engines-timing`` synthesizes ``detect_engines`` alone with ``synth_ecp5 -nowidelut`` and
 places and routes it out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 8
---placer static --freq 120``. ``tb/engines/timing_summary.py`` reads the log and compares the
-results with the unit's budget.
+--placer static --freq 120``. nextpnr also writes its JSON report with the timing of every net.
+``tb/engines/timing_summary.py`` reads the log and the report, lists the registers whose inputs
+arrive later than 8.33 ns, and compares the results with the unit's budget.
 
 ==================  ==========  ==================================================
 Figure              Result      Budget
 ==================  ==========  ==================================================
-TRELLIS_COMB        30,399      19,600 (18,000 engines, 1,600 tables and sequencer)
-TRELLIS_FF          11,565
+TRELLIS_COMB        31,522      19,600 (18,000 engines, 1,600 tables and sequencer)
+TRELLIS_FF          11,818
 DP16KD              48          48 (16 cache, 32 tables)
 MULT18X18D          0
-clock               91.7 MHz    120 MHz
+clock               116.2 MHz   120 MHz
 ==================  ==========  ==================================================
 
-Neither the LUT budget nor the clock target is met. Synthesis of each module alone gives the
-split below, counting two cells for each carry cell and six for each 16x4 LUT RAM, as nextpnr
-packs them.
+Neither the LUT budget nor the clock target is met. The same logic reached 120.1 MHz in the run
+before the last edit, which only moved declarations and comments, so the clock is within the
+run-to-run variation of the target. Synthesis of each module alone gives the split below,
+counting two cells for each carry cell and six for each 16x4 LUT RAM, as nextpnr packs them.
 
 ==================  ==========  ==================================================
 Module              Cells       Main contents
 ==================  ==========  ==================================================
-``tree_engine``     2,478       per engine, 19,824 for eight; 110 LUT RAMs
+``tree_engine``     2,569       per engine, 20,552 for eight; 108 LUT RAMs
 ``window_cache``    5,386       crossbar, write placement, return path
-``engine_help``     1,727       handover, claims, summaries, finish queue
-remainder           3,462       admission, output stage, table ports, packing
+``engine_help``     1,750       handover, claims, summaries, finish queue
+remainder           3,834       admission, output stage, table ports, packing
 ==================  ==========  ==================================================
 
-The eight engines alone take about the whole budget. Their slot and window state sits in 110 LUT
-RAMs of 16x4 each, 660 cells an engine, and the crossbar steers 8 requesters to 32 bank ports and
-32 ports back to 8 engines. The cycle model shows that the sizes that cost the most are the ones
-the rate needs: 12 home windows an engine lose 5% of the rate and port groups 10%. The routed clock is limited by long control paths, each of which was pipelined in turn without a
-change of results. Every run of ``make engines-timing`` below reports one worst path.
+The eight engines alone take more than the whole budget. Their slot and window state sits in 108
+LUT RAMs of 16x4 each, 648 cells an engine, and the crossbar steers 8 requesters to 32 bank ports
+and 32 ports back to 8 engines. The cycle model shows that the sizes that cost the most are the
+ones the rate needs: 12 home windows an engine lose 5% of the rate and port groups 10%.
+
+The routed clock was limited by long control paths, each of which was pipelined in turn without a
+change of results (``make engines-test`` after every change, ``make engines-rate`` on the final
+logic). Every run below used the commands of ``make engines-timing`` and reports one worst path,
+and from the 112.9 MHz run on, the number of late endpoints.
 
 =========  ====================================================  =====================================
 Clock      Worst path                                            Change before the next run
@@ -337,8 +358,41 @@ Clock      Worst path                                            Change before t
            queue
 84.7 MHz   engine: score read and bypass select into the adder   separate score-read stage
 78.4 MHz   help unit: flush compare into its combining state     match registered
-91.7 MHz   engine: 16-way entry flag select at the tree start    not yet changed
+91.7 MHz   engine: 16-way entry flag select at the tree start    source chosen from open entries, with
+                                                                 the flags of the commit in that cycle
+71.5 MHz   engine: that commit into the choice of the source     commit compared at the start instead;
+                                                                 chunk ends counted down, finish flag
+                                                                 registered, four-entry staging queue,
+                                                                 help requests registered
+90.4 MHz   admission: entry decode of the chosen engine, shared  each engine offers its own first free
+           by yosys between engines placed far apart             entry; cascade tested on each bypass
+                                                                 source in parallel
+100.1 MHz  engine: summary room into the commit and slot count   room conditions registered; one-hot
+                                                                 picks for admission, output stage
+                                                                 and help unit
+108.6 MHz  engine: fresh-score select into the cascade compare   select after the compare; start masks
+                                                                 with the order of the last start
+105.7 MHz  engine: flush match into the finish queue's adder     finish flag without the adder, slot
+                                                                 done cleared at commit, leaf index in
+                                                                 LUT RAM, tree pointers written a cycle
+                                                                 after the start
+112.3 MHz  engine: tree-2047 hold into the start and slot count  next head's done flag registered, help
+                                                                 head flags registered
+112.9 MHz  engine: finish count adder (15 endpoints late)        queue counts from pointers, help flush
+                                                                 match a cycle after arrival
+115.6 MHz  help unit: summary take into the arrival flags        taken summary registered before it is
+           (5 late)                                              stored
+107.3 MHz  help unit: claim into the arrival flags (16 late)     no claim while a summary is applied,
+                                                                 arrivals cleared after a drain
+117.4 MHz  help unit: claim into the live flags (9 late)         live flag set a cycle after the claim,
+                                                                 engine idle registered
+120.1 MHz  help unit: handover arrival into the combining        declarations and comments moved, no
+           sequence (0 late)                                     change of logic
+116.2 MHz  engine: entry flags through the lowest-candidate      not yet changed
+           carry chain into the source choice (2 late)
 =========  ====================================================  =====================================
 
-The figures vary by a few megahertz from run to run with placement. The crossbar and the return
-path have not appeared as the worst path in these runs.
+The figures vary by a few megahertz from run to run with placement. In the last run 9 endpoints
+arrive later than 8.0 ns: the engines' source choice (8.61 ns), their oldest-window flag and
+start masks, and the address inputs of two cache banks (8.15 ns). These are the next paths to
+pipeline. The crossbar and the return path have not appeared as the worst path in these runs.

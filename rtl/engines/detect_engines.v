@@ -60,7 +60,8 @@ module detect_engines (
         phase <= rst ? 1'b0 : ~phase;
 
     // connect the engines
-    wire [ENGINES*16-1:0]  free_entries;
+    wire [ENGINES-1:0]     engine_free;
+    wire [ENGINES*4-1:0]   engine_first;
     wire [ENGINES-1:0]     oldest_ready;
     wire [ENGINES-1:0]     handover_valid, handover_cancel;
     wire [ENGINES*12-1:0]  handover_next;
@@ -70,7 +71,8 @@ module detect_engines (
     wire [3:0]             handover_entry;
     wire [ENGINES-1:0]     chunk_request, chunk_grant;
     wire [3:0]             chunk_seq;
-    wire [11:0]            chunk_start, chunk_end;
+    wire [11:0]            chunk_start;
+    wire [4:0]             chunk_count;
     wire [9:0]             chunk_ring;
     wire [ENGINES-1:0]     summary_valid, summary_ready, summary_bounded;
     wire [ENGINES*4-1:0]   summary_seq;
@@ -88,11 +90,11 @@ module detect_engines (
     wire [(ENGINES+1)*94-1:0] finish_record;
     wire                   help_idle;
 
-    // Admit in turn to engines with a free entry, from registered per-engine summaries. An engine
-    // admitted in the last two cycles is skipped, because its summary is not yet updated.
+    // Admit in turn to engines with a free entry, from registered per-engine summaries. The engine
+    // offered in this cycle and one admitted in the last are skipped, because their summaries are not
+    // yet updated.
     reg        admit_ok;
-    reg [2:0]  admit_engine;
-    reg [3:0]  admit_entry;
+    reg [7:0]  admit_pick;
     reg [7:0]  admit_mask;
     reg [7:0]  seq_head, seq_tail;
     reg [255:0] seq_busy;
@@ -103,45 +105,40 @@ module detect_engines (
     wire admit = win_valid & admit_ok;
     assign win_ready = admit_ok;
 
-    reg [ENGINES-1:0]   engine_free;
-    reg [ENGINES*4-1:0] engine_first;
     reg [ENGINES-1:0]   admitted_1;
-    integer             m, n;
 
-    always @(posedge clk) begin
-        for (m = 0; m < ENGINES; m = m + 1) begin
-            engine_free[m] <= |free_entries[m*16 +: 16];
-            engine_first[m*4 +: 4] <= 4'd0;
-            for (n = 15; n >= 0; n = n - 1)
-                if (free_entries[m*16 + n]) engine_first[m*4 +: 4] <= n[3:0];
-        end
-    end
-
-    wire [ENGINES-1:0] engine_open = engine_free & ~admitted_1 &
-                                     ~(admit ? ({{(ENGINES-1){1'b0}}, 1'b1} << admit_engine) : {ENGINES{1'b0}});
+    wire [ENGINES-1:0] engine_open = engine_free & ~admitted_1 & ~(admit_ok ? admit_pick : {ENGINES{1'b0}});
     wire [ENGINES-1:0] open_high = engine_open & admit_mask;
     wire [ENGINES-1:0] open_pick = |open_high ? open_high : engine_open;
-    reg  [2:0]         pick_engine;
+    wire [ENGINES-1:0] pick_first = open_pick & ~(open_pick - {{(ENGINES-1){1'b0}}, 1'b1});
+
+    // encode the offered engine and select its first free entry
+    reg [2:0] admit_engine;
+    reg [3:0] admit_entry;
 
     always @(*) begin
-        pick_engine = 3'd0;
-        for (e = ENGINES - 1; e >= 0; e = e - 1)
-            if (open_pick[e]) pick_engine = e[2:0];
+        admit_engine = 3'd0;
+        admit_entry = 4'd0;
+        for (e = 0; e < ENGINES; e = e + 1)
+            if (admit_pick[e]) begin
+                admit_engine = admit_engine | e[2:0];
+                admit_entry = admit_entry | engine_first[e*4 +: 4];
+            end
     end
 
     always @(posedge clk) begin
         if (rst) begin
             admit_ok <= 1'b0;
+            admit_pick <= 8'h00;
             admit_mask <= 8'hff;
             admitted_1 <= {ENGINES{1'b0}};
             seq_tail <= 8'd0;
         end else begin
             admit_ok <= (|engine_open) & ((seq_tail - seq_head) < 8'd240);
-            admit_engine <= pick_engine;
-            admit_entry <= engine_first[pick_engine*4 +: 4];
-            admitted_1 <= admit ? ({{(ENGINES-1){1'b0}}, 1'b1} << admit_engine) : {ENGINES{1'b0}};
+            admit_pick <= pick_first;
+            admitted_1 <= admit ? admit_pick : {ENGINES{1'b0}};
             if (admit) begin
-                admit_mask <= 8'hfe << admit_engine;
+                admit_mask <= ~((admit_pick << 1) - 8'd1);
                 seq_tail <= seq_tail + 8'd1;
                 owner[seq_tail] <= {admit_engine, admit_entry};
             end
@@ -151,13 +148,14 @@ module detect_engines (
     wire [55:0] admit_window = {seq_tail, win_ring_row, win_ring_col, win_col, win_row, win_scale, win_frame,
                                 win_camera};
 
-    // Pop one finish record a cycle with a registered grant into a two-entry staging queue. The head
-    // waits in the output register until its candidate, if any, is accepted.
+    // Pop one finish record a cycle with a registered grant into a four-entry staging queue. A grant
+    // is given while two entries are free, which leaves room for the record of the grant before it.
+    // The head waits in the output register until its candidate, if any, is accepted.
     reg  [ENGINES:0]   grant;
     reg  [ENGINES:0]   grant_mask;
-    reg  [1:0]         stage_count;
-    reg                stage_head, stage_tail;
-    reg  [93:0]        stage_record [0:1];
+    reg  [2:0]         stage_count;
+    reg  [1:0]         stage_head, stage_tail;
+    reg  [93:0]        stage_record [0:3];
     reg                out_valid;
     reg  [93:0]        out_record;
     reg                out_cand;
@@ -178,18 +176,13 @@ module detect_engines (
         finish_ready = grant;
     end
 
+    // The round-robin mask follows the registered grant, a cycle after the pick.
     wire [ENGINES:0] want_high = finish_valid & grant_mask;
     wire [ENGINES:0] want_pick = |want_high ? want_high : finish_valid;
-    reg  [ENGINES:0] pick_one;
+    wire [ENGINES:0] pick_one = want_pick & ~(want_pick - {{ENGINES{1'b0}}, 1'b1});
 
-    always @(*) begin
-        pick_one = {(ENGINES+1){1'b0}};
-        for (s = ENGINES; s >= 0; s = s - 1)
-            if (want_pick[s]) pick_one = {{ENGINES{1'b0}}, 1'b1} << s;
-    end
-
-    wire stage_pop = out_load & (stage_count != 2'd0);
-    wire stage_room = ({1'b0, stage_count} + {2'b00, taken} - {2'b00, stage_pop}) < 3'd2;
+    wire stage_pop = out_load & (stage_count != 3'd0);
+    wire stage_room = (stage_count <= 3'd2);
 
     // test for a candidate: passed, at or above the threshold
     wire [93:0] next_record = stage_record[stage_head];
@@ -228,9 +221,9 @@ module detect_engines (
         if (rst) begin
             grant <= {(ENGINES+1){1'b0}};
             grant_mask <= {(ENGINES+1){1'b1}};
-            stage_count <= 2'd0;
-            stage_head <= 1'b0;
-            stage_tail <= 1'b0;
+            stage_count <= 3'd0;
+            stage_head <= 2'd0;
+            stage_tail <= 2'd0;
             out_valid <= 1'b0;
             done_valid <= 1'b0;
             report_valid <= 1'b0;
@@ -238,16 +231,16 @@ module detect_engines (
             seq_busy <= 256'd0;
         end else begin
             grant <= stage_room ? pick_one : {(ENGINES+1){1'b0}};
-            if (stage_room & |pick_one)
-                grant_mask <= ~((pick_one << 1) - {{ENGINES{1'b0}}, 1'b1});
+            if (|grant)
+                grant_mask <= ~((grant << 1) - {{ENGINES{1'b0}}, 1'b1});
             if (taken)
-                stage_tail <= ~stage_tail;
+                stage_tail <= stage_tail + 2'd1;
             if (stage_pop)
-                stage_head <= ~stage_head;
-            stage_count <= stage_count + {1'b0, taken} - {1'b0, stage_pop};
+                stage_head <= stage_head + 2'd1;
+            stage_count <= stage_count + {2'b00, taken} - {2'b00, stage_pop};
 
             if (out_load) begin
-                out_valid <= stage_count != 2'd0;
+                out_valid <= stage_count != 3'd0;
                 out_record <= next_record;
                 out_cand <= next_cand;
             end
@@ -321,7 +314,7 @@ module detect_engines (
             end
             if (scanning && !flush_start && flush_busy == {ENGINES{1'b0}}) begin
                 flush_wait <= flush_wait + 3'd1;
-                if (flush_wait == 3'd4) begin
+                if (flush_wait == 3'd5) begin
                     scanning <= 1'b0;
                     flush_check <= 1'b0;
                     flush_marker <= 1'b1;
@@ -344,10 +337,10 @@ module detect_engines (
                 .clk(clk),
                 .rst(rst),
                 .phase(phase),
-                .admit(admit && admit_engine == g),
-                .admit_entry(admit_entry),
+                .admit(admit & admit_pick[g]),
+                .admit_entry(engine_first[g*4 +: 4]),
                 .admit_window(admit_window),
-                .free_entries(free_entries[g*16 +: 16]),
+                .free_any(engine_free[g]),
                 .oldest_here(oldest_valid && oldest_engine == g),
                 .oldest_entry(oldest_entry),
                 .oldest_ready(oldest_ready[g]),
@@ -362,7 +355,7 @@ module detect_engines (
                 .chunk_grant(chunk_grant[g]),
                 .chunk_seq(chunk_seq),
                 .chunk_start(chunk_start),
-                .chunk_end(chunk_end),
+                .chunk_count(chunk_count),
                 .chunk_ring(chunk_ring),
                 .summary_valid(summary_valid[g]),
                 .summary_ready(summary_ready[g]),
@@ -408,7 +401,7 @@ module detect_engines (
         .chunk_grant(chunk_grant),
         .chunk_seq(chunk_seq),
         .chunk_start(chunk_start),
-        .chunk_end(chunk_end),
+        .chunk_count(chunk_count),
         .chunk_ring(chunk_ring),
         .summary_valid(summary_valid),
         .summary_ready(summary_ready),

@@ -24,7 +24,7 @@ module engine_help #(
     output reg  [ENGINES-1:0]    chunk_grant,
     output reg  [3:0]            chunk_seq,
     output reg  [11:0]           chunk_start,
-    output reg  [11:0]           chunk_end,
+    output reg  [4:0]            chunk_count,
     output reg  [9:0]            chunk_ring,
 
     input  wire [ENGINES-1:0]    summary_valid,
@@ -69,17 +69,19 @@ module engine_help #(
     assign finish_record = finish_queue[finish_head];
 
     // keep claims and summaries in claim order
-    reg [3:0]  claim_seq, combine_seq;
+    reg [3:0]  claim_seq, combine_seq, claimed_seq;
+    reg        claimed;
     reg [4:0]  outstanding;
     reg [15:0] live, arrived;
     reg [12:0] claim_ram [0:15];
     reg [41:0] summary_ram [0:15];
 
-    // pick engines in turn, skipping one granted in the last two cycles, which has not yet counted
-    // its chunk
+    // Pick engines in turn from the requests of the last cycle. An engine granted in the last two
+    // cycles is skipped, because the request seen was made before it counted its chunk.
     reg [ENGINES-1:0] claim_mask, summary_mask;
     reg [ENGINES-1:0] granted_1, granted_2;
-    wire [ENGINES-1:0] claim_open = chunk_request & ~granted_1 & ~granted_2;
+    reg [ENGINES-1:0] request_q;
+    wire [ENGINES-1:0] claim_open = request_q & ~granted_1 & ~granted_2;
     wire [ENGINES-1:0] claim_high = claim_open & claim_mask;
     wire [ENGINES-1:0] claim_set = |claim_high ? claim_high : claim_open;
     wire [ENGINES-1:0] summary_open = summary_valid & ~summary_ready;
@@ -87,18 +89,15 @@ module engine_help #(
     wire [ENGINES-1:0] summary_set = |summary_high ? summary_high : summary_open;
     wire               claim_any = |claim_open;
     wire               summary_any = |summary_open;
-    reg  [2:0]         claim_pick, summary_pick;
+    wire [ENGINES-1:0] claim_first = claim_set & ~(claim_set - {{(ENGINES-1){1'b0}}, 1'b1});
+    wire [ENGINES-1:0] summary_first = summary_set & ~(summary_set - {{(ENGINES-1){1'b0}}, 1'b1});
 
-    always @(*) begin
-        claim_pick = 3'd0;
-        summary_pick = 3'd0;
-        for (e = ENGINES - 1; e >= 0; e = e - 1) begin
-            if (claim_set[e]) claim_pick = e[2:0];
-            if (summary_set[e]) summary_pick = e[2:0];
-        end
-    end
-
+    // Register a taken summary before it is stored. It stays outstanding until stored, so draining
+    // ends and new claims start only after the last write of an old claim.
     wire        summary_take = |(summary_valid & summary_ready);
+    reg         stored;
+    reg  [3:0]  stored_seq;
+    reg  [41:0] stored_summary;
     reg  [3:0]  taken_seq;
     reg  [41:0] taken_summary;
 
@@ -115,10 +114,12 @@ module engine_help #(
     wire [11:0] claim_span = rerun ? 12'd1 : 12'd16;
     wire [12:0] claim_limit = {1'b0, next_claim} + {1'b0, claim_span};
     wire [11:0] claim_stop = claim_limit[12:11] != 2'b00 ? 12'd2048 : claim_limit[11:0];
-    // limit open claims to fifteen, so sequence numbers never wrap
+    wire [4:0]  claim_count = claim_stop[4:0] - next_claim[4:0];
+    // Limit open claims to fifteen, so sequence numbers never wrap. No claim is made while a
+    // summary is applied or the target is flushed, so a claim never meets a rewind or a retire.
     wire [3:0]  claim_span_used = claim_seq - combine_seq;
-    wire        claim = active & ~draining & ~next_claim[11] & (claim_span_used != 4'd15) &
-                        (outstanding != 5'd16) & claim_any;
+    wire        claim = active & ~draining & ~combine_apply & ~flushed & ~next_claim[11] &
+                        (claim_span_used != 4'd15) & (outstanding != 5'd16) & claim_any;
 
     // combine the next summary in claim order
     reg        combine_stage, combine_apply;
@@ -130,8 +131,17 @@ module engine_help #(
 
     wire [41:0] combine_entry = summary_ram[combine_seq];
     wire [12:0] combine_claim = claim_ram[combine_seq];
-    wire        combine_take = active & ~combine_stage & ~combine_apply & arrived[combine_seq] & live[combine_seq] &
+    // The head summary's flags are registered for the sequence number of the next cycle, so a
+    // summary that arrives at the head is combined a cycle later. A stale flag after a rewind or a
+    // retire is masked by draining and active.
+    reg         head_ready;
+    wire [3:0]  combine_next = combine_seq + 4'd1;
+    wire        combine_take = active & ~draining & ~combine_stage & ~combine_apply & head_ready &
                                (finish_count < 3'd2);
+
+    always @(posedge clk)
+        head_ready <= ~rst & (combine_apply ? arrived[combine_next] & live[combine_next] :
+                                              arrived[combine_seq] & live[combine_seq] & ~combine_take);
 
     wire [27:0] bound_wide = {{7{combine_bound[20]}}, combine_bound};
     // compare and add in one stage, apply the result in the next
@@ -143,13 +153,18 @@ module engine_help #(
         score_after <= score + {{8{combine_sum[19]}}, combine_sum};
     end
 
-    // match the target against the flush a cycle ahead, including a target that arrives now
-    reg         flush_match;
+    // Match the target against the flush, including a target that has just arrived. The arriving
+    // window is registered first, so its match comes a cycle after the window, and the match of
+    // the target before it is ignored in that cycle.
+    reg         flush_match, target_new;
+    reg  [16:0] window_seen;
     wire        arriving = pending & handover_valid[pending_engine];
-    wire [16:0] window_next = arriving ? handover_window[pending_engine*56 +: 17] : window[16:0];
-    always @(posedge clk)
-        flush_match <= ~rst & flush_check & (window_next[0] == flush_camera) & (window_next[16:1] == flush_frame);
-    wire        flushed = flush_check & active & flush_match;
+    always @(posedge clk) begin
+        window_seen <= arriving ? handover_window[pending_engine*56 +: 17] : window[16:0];
+        flush_match <= ~rst & flush_check & (window_seen[0] == flush_camera) & (window_seen[16:1] == flush_frame);
+        target_new <= arriving;
+    end
+    wire        flushed = flush_check & active & flush_match & ~target_new;
 
     // register the oldest window's readiness, and wait for its engine and entry to settle
     reg         oldest_any, idle_seen;
@@ -161,6 +176,7 @@ module engine_help #(
         oldest_engine_q <= oldest_engine;
         oldest_entry_q <= oldest_entry;
         idle_seen <= ~rst & (|chunk_request);
+        request_q <= rst ? {ENGINES{1'b0}} : chunk_request;
     end
 
     wire        start_help = ~active & ~pending & (outstanding == 5'd0) & oldest_any & idle_seen &
@@ -215,28 +231,34 @@ module engine_help #(
             next_claim <= handover_next[pending_engine*12 +: 12];
             rerun <= 1'b0;
             combine_seq <= claim_seq;
+            arrived <= 16'h0000;
         end
 
         // grant one chunk a cycle
         if (claim) begin
-            chunk_grant[claim_pick] <= 1'b1;
+            chunk_grant <= claim_first;
             chunk_seq <= claim_seq;
             chunk_start <= next_claim;
-            chunk_end <= claim_stop;
+            chunk_count <= claim_count;
             chunk_ring <= window[47:38];
             claim_ram[claim_seq] <= {claim_stop[11], next_claim};
             claim_seq <= claim_seq + 4'd1;
             next_claim <= claim_stop;
         end
 
-        // take one summary a cycle: the registered ready picks the engine, and the summary is stored
-        // in the cycle of the transfer; stale ones are stored too but never live
-        if (summary_any) begin
-            summary_ready[summary_pick] <= 1'b1;
-            summary_mask <= 8'hfe << summary_pick;
-        end
-        if (summary_take)
-            summary_ram[taken_seq] <= taken_summary;
+        // Take one summary a cycle. The registered ready picks the engine, and the round-robin mask
+        // follows it a cycle later. Stale summaries are stored too but are never live.
+        if (summary_any)
+            summary_ready <= summary_first;
+        if (|summary_ready)
+            summary_mask <= ~((summary_ready << 1) - {{(ENGINES-1){1'b0}}, 1'b1});
+
+        // store the summary taken in the last cycle
+        if (stored)
+            summary_ram[stored_seq] <= stored_summary;
+        stored <= ~rst & summary_take;
+        stored_seq <= taken_seq;
+        stored_summary <= taken_summary;
 
         // combine a summary
         combine_stage <= combine_take & ~flushed;
@@ -249,13 +271,19 @@ module engine_help #(
             combine_final <= combine_claim[12];
         end
 
+        // mark a claim live a cycle later, before a rewind or a retire clears every flag
+        if (claimed)
+            live[claimed_seq] <= 1'b1;
+        claimed <= ~rst & claim;
+        claimed_seq <= claim_seq;
+
         if (retire) begin
             active <= 1'b0;
             live <= 16'h0000;
         end else if (rewind) begin
             rerun <= 1'b1;
             next_claim <= combine_first;
-            combine_seq <= claim_seq + {3'd0, claim};
+            combine_seq <= claim_seq;
             live <= 16'h0000;
             draining <= 1'b1;
         end else if (combine_apply) begin
@@ -263,23 +291,22 @@ module engine_help #(
             combine_seq <= combine_seq + 4'd1;
             live[combine_seq] <= 1'b0;
         end
-        if (claim & ~rewind & ~retire)
-            live[claim_seq] <= 1'b1;
 
-        // record arrivals; stale ones are never live, and a new claim clears its own flag
-        if (claim)
-            arrived[claim_seq] <= 1'b0;
-        if (summary_take)
-            arrived[taken_seq] <= 1'b1;
+        // Record arrivals. Stale ones are never live, and they are cleared when the last of them has
+        // come back, at the end of a drain or when the next target arrives.
+        if (stored)
+            arrived[stored_seq] <= 1'b1;
         if (combine_take)
             arrived[combine_seq] <= 1'b0;
 
-        outstanding <= outstanding + {4'd0, claim} - {4'd0, summary_take};
-        if (draining && outstanding == 5'd0)
+        outstanding <= outstanding + {4'd0, claim} - {4'd0, stored};
+        if (draining && outstanding == 5'd0) begin
             draining <= 1'b0;
-        if (claim)
-            claim_mask <= 8'hfe << claim_pick;
-        granted_1 <= claim ? ({{(ENGINES-1){1'b0}}, 1'b1} << claim_pick) : {ENGINES{1'b0}};
+            arrived <= 16'h0000;
+        end
+        if (|chunk_grant)
+            claim_mask <= ~((chunk_grant << 1) - {{(ENGINES-1){1'b0}}, 1'b1});
+        granted_1 <= claim ? claim_first : {ENGINES{1'b0}};
         granted_2 <= granted_1;
 
         // send a flush marker after any cancelled target

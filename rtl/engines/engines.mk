@@ -52,7 +52,7 @@ engines-rate: engines-deps $(ENGINES_BIN)
 	cd $(ENGINES_ROOT) && python3 tb/engines/compare_rate.py $(ENGINES_CYCLEMODEL) 1280x720 \
 	    $(ENGINES_BUILD)/full_budget tests/cases/table_budget.tbl --target 650
 
-# Out-of-context synthesis and place and route of detect_engines
+# Out-of-context synthesis and place and route of detect_engines, with a report of every endpoint
 engines-timing: $(ENGINES_RTL)
 	mkdir -p $(ENGINES_BUILD)/timing
 	yosys -q -l $(ENGINES_BUILD)/timing/synth.log \
@@ -61,6 +61,7 @@ engines-timing: $(ENGINES_RTL)
 	    -p "tee -o $(ENGINES_BUILD)/timing/synth_stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
 	    --freq $(ENGINES_FREQ) --json $(ENGINES_BUILD)/timing/detect_engines.json \
+	    --report $(ENGINES_BUILD)/timing/report.json --detailed-timing-report \
 	    -l $(ENGINES_BUILD)/timing/pnr.log -q; status=$$?; \
 	    python3 $(ENGINES_ROOT)/tb/engines/timing_summary.py $(ENGINES_BUILD)/timing $(ENGINES_FREQ) \
 	    && test $$status -eq 0

@@ -9,9 +9,9 @@ module tree_engine #(
     input  wire         phase,
 
     input  wire         admit,
-    input  wire [3:0]   admit_entry,
     input  wire [55:0]  admit_window,
-    output wire [15:0]  free_entries,
+    output reg          free_any,
+    output reg  [3:0]   admit_entry,
 
     input  wire         oldest_here,
     input  wire [3:0]   oldest_entry,
@@ -29,7 +29,7 @@ module tree_engine #(
     input  wire         chunk_grant,
     input  wire [3:0]   chunk_seq,
     input  wire [11:0]  chunk_start,
-    input  wire [11:0]  chunk_end,
+    input  wire [4:0]   chunk_count,
     input  wire [9:0]   chunk_ring,
     output reg          summary_valid,
     input  wire         summary_ready,
@@ -57,7 +57,7 @@ module tree_engine #(
     input  wire         finish_ready,
     output wire [93:0]  finish_record,
 
-    output wire         idle
+    output reg          idle
 );
 
     // Window word: camera [0], frame [16:1], scale [20:17], row [28:21], col [37:29],
@@ -66,8 +66,9 @@ module tree_engine #(
     // exit tree [91:80] (2048 when passed), flushed [92], flush marker [93].
 
     // hold entry state
-    // Tree pointers live in two copies of a small RAM, read at the start and at the commit. An entry
-    // that has started no tree reads as tree 0, so admission never writes the RAM.
+    // Tree pointers live in two copies of a small RAM, read at the start and at the commit, and are
+    // written a cycle after the start. An entry that has started no tree reads as tree 0, so
+    // admission never writes the RAM. The start copy also marks the pointer of tree 2047.
     reg [15:0] entry_valid, entry_done, entry_handover, entry_long, entry_help, entry_fresh;
     reg [15:0] entry_unstarted, entry_spent, inflight_zero;
     reg [11:0] next_ram [0:15];
@@ -77,7 +78,14 @@ module tree_engine #(
     reg [9:0]  ring_ram [0:15];
     reg [27:0] score_ram [0:15];
 
-    assign free_entries = ~entry_valid;
+    // offer the first free entry, registered
+    integer k;
+    always @(posedge clk) begin
+        free_any <= ~rst & ~(&entry_valid);
+        admit_entry <= 4'd0;
+        for (k = 15; k >= 0; k = k - 1)
+            if (!entry_valid[k]) admit_entry <= k[3:0];
+    end
 
     // offer the oldest window to the help unit
     always @(posedge clk)
@@ -85,10 +93,13 @@ module tree_engine #(
                         entry_help[oldest_entry] & ~entry_handover[oldest_entry];
 
     // allocate and commit slots in order
-    reg [3:0] slot_head, slot_tail;
-    reg [4:0] slot_count;
+    // slot pointers with a wrap bit, so their difference counts the slots in use
+    reg [4:0] slot_first, slot_next;
+    wire [3:0] slot_head = slot_first[3:0];
+    wire [3:0] slot_tail = slot_next[3:0];
+    wire       slots_full = (slot_next ^ slot_first) == 5'b10000;
     reg [15:0] slot_done;
-    reg [31:0] slot_leaf;
+    reg [1:0]  leaf_ram [0:15];
 
     reg [59:0] node_ram [0:15];
     reg [98:0] commit_ram [0:15];
@@ -99,100 +110,138 @@ module tree_engine #(
     reg [1:0]  chunks_held;
     reg [3:0]  chunk_seq_q [0:1];
     reg [11:0] chunk_next_q [0:1];
-    reg [11:0] chunk_end_q [0:1];
+    reg [4:0]  chunk_left_q [0:1];
     reg [9:0]  chunk_ring_q [0:1];
     reg [1:0]  chunk_first_q;
     reg        chunk_head;
 
     wire start_phase = (phase == PHASE[0]);
 
-    // register start masks a phase ahead
-    reg [15:0] home_mask, spec_mask, last_started;
-    reg        oldest_spec;
-    reg [3:0]  oldest_q;
+    // Register the start masks a phase ahead, with the round-robin order applied. The entry that
+    // may start in this phase is left out of the home mask. The order moves at that start, so it
+    // reaches the masks one start late.
+    reg  [15:0] home_mask, spec_mask, home_high, spec_high;
+    reg         home_high_any, spec_high_any;
+    reg         oldest_spec;
+    reg  [3:0]  oldest_q;
+    reg  [15:0] home_round, spec_round;
+    reg  [1:0]  source;
+    reg  [3:0]  source_entry;
+    reg         source_go;
 
-    integer n;
+    localparam SOURCE_NONE = 2'd0, SOURCE_HOME = 2'd1, SOURCE_SPEC = 2'd2, SOURCE_CHUNK = 2'd3;
+    wire        guess = source_go & (source == SOURCE_HOME || source == SOURCE_SPEC);
+    wire [15:0] guess_bit = guess ? (16'h0001 << source_entry) : 16'h0000;
+    wire [15:0] home_base = entry_valid & ~entry_done & inflight_zero & ~entry_spent & ~guess_bit;
+    wire [15:0] spec_base = entry_valid & ~entry_done & ~entry_handover & ~entry_spent & entry_long;
+
     always @(posedge clk) begin
         if (rst) begin
             home_mask <= 16'h0000;
             spec_mask <= 16'h0000;
+            home_high_any <= 1'b0;
+            spec_high_any <= 1'b0;
             oldest_spec <= 1'b0;
         end else if (start_phase) begin
-            for (n = 0; n < 16; n = n + 1) begin
-                home_mask[n] <= entry_valid[n] & ~entry_done[n] & inflight_zero[n] & ~entry_spent[n];
-                spec_mask[n] <= entry_valid[n] & ~entry_done[n] & ~entry_handover[n] & ~entry_spent[n] &
-                                entry_long[n];
-            end
+            home_mask <= home_base;
+            spec_mask <= spec_base;
+            home_high <= home_base & home_round;
+            spec_high <= spec_base & spec_round;
+            home_high_any <= |(home_base & home_round);
+            spec_high_any <= |(spec_base & spec_round);
             oldest_spec <= oldest_here & entry_valid[oldest_entry] & ~entry_done[oldest_entry] &
                            ~entry_handover[oldest_entry] & ~entry_spent[oldest_entry];
             oldest_q <= oldest_entry;
         end
     end
 
-    // choose the next tree source between the phases
-    reg [15:0] home_round, spec_round;
-    wire [15:0] home_pick = home_mask & ~last_started;
-    wire [15:0] home_high = home_pick & home_round;
-    wire [15:0] spec_high = spec_mask & spec_round;
+    // choose the next tree source between the phases, from entries that can start now
+    wire [15:0] home_open = entry_valid & ~entry_done & ~entry_spent;
+    wire [15:0] spec_open = home_open & ~entry_handover;
+    wire [15:0] home_pick = (home_high_any ? home_high : home_mask) & home_open;
+    wire [15:0] spec_pick = (spec_high_any ? spec_high : spec_mask) & spec_open;
 
-    function [4:0] first_one;
+    function [3:0] encode;
         input [15:0] bits;
         integer m;
         begin
-            first_one = 5'd16;
-            for (m = 15; m >= 0; m = m - 1)
-                if (bits[m]) first_one = m[4:0];
+            encode = 4'd0;
+            for (m = 0; m < 16; m = m + 1)
+                if (bits[m]) encode = encode | m[3:0];
         end
     endfunction
 
-    wire [4:0] home_first = first_one(|home_high ? home_high : home_pick);
-    wire [4:0] spec_first = first_one(|spec_high ? spec_high : spec_mask);
+    // isolate the lowest candidate on the carry chain, then encode it
+    wire [15:0] home_first_bit = home_pick & ~(home_pick - 16'd1);
+    wire [15:0] spec_first_bit = spec_pick & ~(spec_pick - 16'd1);
+    wire [3:0]  home_first = encode(home_first_bit);
+    wire [3:0]  spec_first = encode(spec_first_bit);
 
-    localparam SOURCE_NONE = 2'd0, SOURCE_HOME = 2'd1, SOURCE_SPEC = 2'd2, SOURCE_CHUNK = 2'd3;
-    reg [1:0] source;
-    reg [3:0] source_entry;
-    reg       idle_phase;
+    reg        idle_phase;
 
     always @(posedge clk) begin
         if (rst) begin
             source <= SOURCE_NONE;
             source_entry <= 4'd0;
+            source_go <= 1'b0;
             idle_phase <= 1'b0;
         end else if (!start_phase) begin
             idle_phase <= 1'b0;
-            if (slot_count == 5'd16) begin
+            source_go <= 1'b0;
+            if (slots_full) begin
                 source <= SOURCE_NONE;
             end else if (chunks_started != 2'd0) begin
                 source <= SOURCE_CHUNK;
-            end else if (!home_first[4]) begin
+                source_go <= 1'b1;
+            end else if (|home_pick) begin
                 source <= SOURCE_HOME;
-                source_entry <= home_first[3:0];
+                source_entry <= home_first;
+                source_go <= 1'b1;
             end else if (oldest_spec) begin
                 source <= SOURCE_SPEC;
                 source_entry <= oldest_q;
-            end else if (!spec_first[4]) begin
+                source_go <= spec_open[oldest_q];
+            end else if (|spec_pick) begin
                 source <= SOURCE_SPEC;
-                source_entry <= spec_first[3:0];
+                source_entry <= spec_first;
+                source_go <= 1'b1;
             end else begin
                 source <= SOURCE_NONE;
                 idle_phase <= 1'b1;
             end
+        end else begin
+            source_go <= 1'b0;
         end
     end
 
     assign chunk_request = idle_phase & (chunks_held != 2'd2);
 
-    // start a tree in the engine's phase
-    wire entry_startable = entry_valid[source_entry] & ~entry_done[source_entry] & ~entry_spent[source_entry] &
-                           ~(source == SOURCE_SPEC && entry_handover[source_entry]);
-    wire [10:0] entry_tree = entry_unstarted[source_entry] ? 11'd0 : next_ram[source_entry][10:0];
-    wire start_home = start_phase & (source == SOURCE_HOME || source == SOURCE_SPEC) & entry_startable;
-    wire start_chunk = start_phase & (source == SOURCE_CHUNK);
+    // Start a tree in the engine's phase. The entry was open when it was chosen, and a commit or a
+    // handover probe in that cycle may have closed it since, so the last update is compared here.
+    reg        closed_finish, closed_handover;
+    reg [3:0]  closed_tag;
+
+    always @(posedge clk) begin
+        closed_finish <= w2_finishes;
+        closed_handover <= w2_valid && w2_probe == PROBE_HANDOVER && live;
+        closed_tag <= w2_tag;
+    end
+
+    reg        final_hold;
+    reg [3:0]  final_entry;
+    wire entry_closed = ((closed_finish | (closed_handover & (source == SOURCE_SPEC))) & (closed_tag == source_entry)) |
+                        (final_hold & (final_entry == source_entry));
+    wire [11:0] entry_pointer = next_ram[source_entry];
+    wire        entry_fresh_start = entry_unstarted[source_entry];
+    wire [10:0] entry_tree = entry_fresh_start ? 11'd0 : entry_pointer[10:0];
+    wire        entry_final = ~entry_fresh_start & entry_pointer[11];
+    wire start_home = source_go & (source == SOURCE_HOME || source == SOURCE_SPEC) & ~entry_closed;
+    wire start_chunk = source_go & (source == SOURCE_CHUNK);
     wire start = start_home | start_chunk;
 
     wire        chunk_tail = chunk_head ^ chunks_started[0];
     wire [11:0] chunk_tree = chunk_next_q[chunk_head];
-    wire        chunk_last = (chunk_tree + 12'd1 == chunk_end_q[chunk_head]);
+    wire        chunk_last = (chunk_left_q[chunk_head] == 5'd1);
 
     reg        st1_valid, st2_valid, st3_valid;
     reg [3:0]  st1_slot, st2_slot, st3_slot;
@@ -451,15 +500,37 @@ module tree_engine #(
     reg [55:0] w2_window;
     wire [51:0] w2_record = {w2_window[55:48], w2_window[43:0]};
 
-    reg [4:0]  finish_count;
-    wire       finish_room = (finish_count < 5'd12);
-    wire       summary_room = ~summary_valid & ~(w1_valid & w1_chunk & w1_last) & ~(x_valid & x_chunk & x_last) &
-                              ~(w2_valid & w2_chunk & w2_last);
+    // The room conditions of a commit are registered. The finish queue counts as full at 11 entries,
+    // seen a cycle late, which still leaves room for the commits in flight. The summary has room
+    // when none is held and no last chunk tree is between the commit and the summary.
+    reg        finish_room, summary_room, head_done;
     wire       probe_flush = flush_active & finish_room;
     wire       probe_handover = ~probe_flush & handover_wait & finish_room;
-    wire       commit = ~probe_flush & ~probe_handover & (slot_count != 5'd0) & slot_done[slot_head] &
+    wire       commit = ~probe_flush & ~probe_handover & head_done &
                         finish_room & (~(head_chunk & head_last) | summary_room);
-    wire [1:0] head_leaf_index = slot_leaf[slot_head*2 +: 2];
+    wire       summary_next = ~(summary_valid & summary_ready) & (summary_valid | (w2_valid & w2_chunk & w2_last));
+
+    always @(posedge clk) begin
+        finish_room <= rst | (finish_count <= 5'd10);
+        summary_room <= rst | ~(summary_next | (commit & head_chunk & head_last) | (w1_valid & w1_chunk & w1_last) |
+                                (x_valid & x_chunk & x_last));
+    end
+
+    // Register the done flag of the next head slot. A slot is done only from its child byte to its
+    // commit, so a free slot never reads as done.
+    wire [3:0] head_after = slot_head + 4'd1;
+    wire       done_here = slot_done[slot_head] | (child_back & (track4_slot == slot_head));
+    wire       done_after = slot_done[head_after] | (child_back & (track4_slot == head_after));
+
+    always @(posedge clk)
+        head_done <= ~rst & (commit ? done_after : done_here);
+
+    // keep the leaf index of each slot
+    wire [1:0] head_leaf_index = leaf_ram[slot_head];
+
+    always @(posedge clk)
+        if (child_back)
+            leaf_ram[track4_slot] <= {branch_node[8], leaf_low};
 
     always @(posedge clk) begin
         w1_valid <= (commit | probe_flush | probe_handover) & ~rst;
@@ -511,6 +582,12 @@ module tree_engine #(
     reg  [19:0] chunk_sum;
     reg  [27:0] w3_sum;
     wire [27:0] score_in = x_from_w2 ? w2_sum : x_from_w3 ? w3_sum : (x_fresh ? 28'd0 : x_score);
+
+    // test the cascade on each bypass source in parallel, then select
+    wire [27:0] exit_wide = {{10{x_exit_level[17]}}, x_exit_level};
+    wire        below_w2 = $signed(w2_sum) < $signed(exit_wide);
+    wire        below_w3 = $signed(w3_sum) < $signed(exit_wide);
+    wire        below_ram = x_fresh ? ($signed(x_exit_level) > $signed(18'd0)) : ($signed(x_score) < $signed(exit_wide));
     wire [19:0] part_in = x_first ? 20'd0 : chunk_sum;
     wire [19:0] part_sum = part_in + {{4{x_leaf[15]}}, x_leaf};
     wire [11:0] x_next = next_copy[x_tag];
@@ -533,12 +610,13 @@ module tree_engine #(
         w2_tree <= x_tree;
         w2_sum <= score_in + {{12{x_leaf[15]}}, x_leaf};
         w3_sum <= w2_sum;
-        w2_exits <= x_cascade_on & ($signed(score_in) < $signed({{10{x_exit_level[17]}}, x_exit_level}));
+        w2_exits <= x_cascade_on & (x_from_w2 ? below_w2 : x_from_w3 ? below_w3 : below_ram);
         w2_cascade_on <= x_cascade_on;
         w2_bound_here <= {{4{x_cascade[16]}}, x_cascade} - {part_sum[19], part_sum};
         w2_part <= part_sum;
         w2_window <= x_window;
-        w2_final <= ({1'b0, x_tree} + 12'd1 == x_next) & ~(start_home && start_entry == x_tag);
+        w2_final <= ({1'b0, x_tree} + 12'd1 == x_next) & ~(start_home && start_entry == x_tag) &
+                    ~(started_home && started_entry == x_tag);
         w2_live <= x_live & ~(w2_same & w2_finishes);
         w2_handover <= entry_handover[x_tag] | (w2_same & (w2_probe == PROBE_HANDOVER) & live);
         w2_tree_last <= (x_tree == 11'd2047);
@@ -565,7 +643,8 @@ module tree_engine #(
 
     // queue finished windows
     reg  [93:0] finish_queue [0:15];
-    reg  [3:0]  finish_head, finish_tail;
+    reg  [4:0]  finish_first, finish_next;
+    wire [4:0]  finish_count = finish_next - finish_first;
     reg         finish_push;
     reg  [93:0] finish_entry;
 
@@ -584,22 +663,27 @@ module tree_engine #(
         end
     end
 
-    assign finish_valid = (finish_count != 5'd0);
-    assign finish_record = finish_queue[finish_head];
+    // Count the queue from pointers with a wrap bit. A record becomes visible a cycle after it is
+    // queued, so the flag does not wait for the push.
+    reg        finish_any;
+    wire       finish_pop = finish_valid & finish_ready;
+
+    assign finish_valid = finish_any;
+    assign finish_record = finish_queue[finish_first[3:0]];
 
     always @(posedge clk) begin
         if (finish_push)
-            finish_queue[finish_tail] <= finish_entry;
+            finish_queue[finish_next[3:0]] <= finish_entry;
         if (rst) begin
-            finish_head <= 4'd0;
-            finish_tail <= 4'd0;
-            finish_count <= 5'd0;
+            finish_first <= 5'd0;
+            finish_next <= 5'd0;
+            finish_any <= 1'b0;
         end else begin
             if (finish_push)
-                finish_tail <= finish_tail + 4'd1;
-            if (finish_valid & finish_ready)
-                finish_head <= finish_head + 4'd1;
-            finish_count <= finish_count + {4'd0, finish_push} - {4'd0, finish_valid & finish_ready};
+                finish_next <= finish_next + 5'd1;
+            if (finish_pop)
+                finish_first <= finish_first + 5'd1;
+            finish_any <= (finish_count >= 5'd2) | ((finish_count == 5'd1) & ~finish_pop);
         end
     end
 
@@ -651,10 +735,8 @@ module tree_engine #(
             entry_valid <= 16'h0000;
             entry_done <= 16'h0000;
             entry_handover <= 16'h0000;
-            last_started <= 16'h0000;
-            slot_head <= 4'd0;
-            slot_tail <= 4'd0;
-            slot_count <= 5'd0;
+            slot_first <= 5'd0;
+            slot_next <= 5'd0;
             slot_done <= 16'h0000;
             home_round <= 16'hffff;
             spec_round <= 16'hffff;
@@ -673,7 +755,6 @@ module tree_engine #(
                 entry_help[admit_entry] <= 1'b0;
                 entry_fresh[admit_entry] <= 1'b1;
                 entry_unstarted[admit_entry] <= 1'b1;
-                entry_spent[admit_entry] <= 1'b0;
                 window_ram[admit_entry] <= admit_window;
                 ring_ram[admit_entry] <= admit_window[47:38];
             end
@@ -684,35 +765,28 @@ module tree_engine #(
                     entry_valid[r] <= 1'b0;
 
             // start a tree
-            if (start_phase)
-                last_started <= 16'h0000;
             if (start_home) begin
                 entry_unstarted[start_entry] <= 1'b0;
-                if (entry_tree == 11'd2047)
-                    entry_spent[start_entry] <= 1'b1;
-                last_started <= 16'h0001 << start_entry;
                 if (source == SOURCE_HOME)
                     home_round <= 16'hfffe << start_entry;
                 else
                     spec_round <= 16'hfffe << start_entry;
             end
-            if (start) begin
-                slot_tail <= slot_tail + 4'd1;
-                slot_done[slot_tail] <= 1'b0;
-            end
-            slot_count <= slot_count + {4'd0, start} - {4'd0, commit};
+            if (start)
+                slot_next <= slot_next + 5'd1;
             if (commit)
-                slot_head <= slot_head + 4'd1;
+                slot_first <= slot_first + 5'd1;
 
-            // mark the slot done
-            if (child_back) begin
+            // mark the slot done, and free it at the commit
+            if (child_back)
                 slot_done[track4_slot] <= 1'b1;
-                slot_leaf[track4_slot*2 +: 2] <= {branch_node[8], leaf_low};
-            end
+            if (commit)
+                slot_done[slot_head] <= 1'b0;
 
             // count claimed, started and summarized chunks
             if (start_chunk) begin
                 chunk_next_q[chunk_head] <= chunk_tree + 12'd1;
+                chunk_left_q[chunk_head] <= chunk_left_q[chunk_head] - 5'd1;
                 chunk_first_q[chunk_head] <= 1'b0;
                 if (chunk_last)
                     chunk_head <= ~chunk_head;
@@ -720,7 +794,7 @@ module tree_engine #(
             if (chunk_grant) begin
                 chunk_seq_q[chunk_tail] <= chunk_seq;
                 chunk_next_q[chunk_tail] <= chunk_start;
-                chunk_end_q[chunk_tail] <= chunk_end;
+                chunk_left_q[chunk_tail] <= chunk_count;
                 chunk_ring_q[chunk_tail] <= chunk_ring;
                 chunk_first_q[chunk_tail] <= 1'b1;
             end
@@ -771,15 +845,36 @@ module tree_engine #(
         end
     end
 
-    // Track tree pointers and the in-flight flag. Nothing of an entry is in flight once its last
-    // started tree has gone through the commit pipeline.
+    // Write the tree pointers a cycle after the start. The start of tree 2047 marks the entry spent a
+    // cycle later and is held until the next phase, whose choice could not see it yet.
+    reg        started_home;
+    reg [3:0]  started_entry;
+    reg [10:0] started_tree;
+
     always @(posedge clk) begin
-        if (start_home) begin
-            next_ram[start_entry] <= {1'b0, entry_tree} + 12'd1;
-            next_copy[start_entry] <= {1'b0, entry_tree} + 12'd1;
+        started_home <= start_home & ~rst;
+        started_entry <= start_entry;
+        started_tree <= entry_tree;
+        if (start_phase) begin
+            final_hold <= start_home & entry_final & ~rst;
+            final_entry <= start_entry;
+        end
+        if (started_home) begin
+            next_ram[started_entry] <= {started_tree == 11'd2046, started_tree + 11'd1};
+            next_copy[started_entry] <= {1'b0, started_tree} + 12'd1;
+        end
+        if (rst) begin
+            entry_spent <= 16'h0000;
+        end else begin
+            if (admit)
+                entry_spent[admit_entry] <= 1'b0;
+            if (final_hold && !start_phase)
+                entry_spent[final_entry] <= 1'b1;
         end
     end
 
+    // Track the in-flight flag. Nothing of an entry is in flight once its last started tree has gone
+    // through the commit pipeline.
     integer f;
     always @(posedge clk) begin
         for (f = 0; f < 16; f = f + 1) begin
@@ -793,7 +888,9 @@ module tree_engine #(
     end
 
     assign flush_busy = flush_active | flush_start;
-    assign idle = (entry_valid == 16'h0000) & (slot_count == 5'd0) & (chunks_held == 2'd0) & ~summary_valid &
+    // Report idle a cycle late. The admission count of the unit covers a window admitted meanwhile.
+    always @(posedge clk)
+        idle <= (entry_valid == 16'h0000) & (slot_next == slot_first) & (chunks_held == 2'd0) & ~summary_valid &
                   (finish_count == 5'd0) & ~w1_valid & ~x_valid & ~w2_valid & ~st1_valid & ~st2_valid &
                   ~st3_valid;
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Summarize the out-of-context run of detect_engines: clock and resources against the unit budget."""
+import json
 import os
 import re
 import sys
@@ -16,7 +17,8 @@ def main():
     folder, target = sys.argv[1], float(sys.argv[2])
     log_path = os.path.join(folder, "pnr.log")
     stat_path = os.path.join(folder, "synth_stat.txt")
-    for path in (log_path, stat_path):
+    report_path = os.path.join(folder, "report.json")
+    for path in (log_path, stat_path, report_path):
         if not os.path.exists(path):
             print("timing: FAILED, missing %s" % path)
             return 1
@@ -36,6 +38,27 @@ def main():
         ok &= met
         print("timing: clock %s achieved %.2f MHz against %.1f MHz: %s" % (clock, achieved, target,
                                                                            "met" if met else "FAILED"))
+
+    # group the endpoints that miss the target by register, engines together
+    with open(report_path) as f:
+        report = json.load(f)
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        print("timing: FAILED, no detailed net timings in %s" % report_path)
+        return 1
+    period = 1000.0 / target
+    late = {}
+    for net in nets:
+        for end in net["endpoints"]:
+            delay = end["delay"][1] if isinstance(end["delay"], list) else end["delay"]
+            if delay > period:
+                name = re.sub(r"\[\d+\]", "[*]", end["cell"])
+                name = re.split(r"_(?:TRELLIS|LUT4|CCU2C|PFUMX|L6MUX)|\$|\.\d", name)[0]
+                late.setdefault(name, []).append(delay)
+    count = sum(len(v) for v in late.values())
+    print("timing: %d endpoints over %.2f ns" % (count, period))
+    for name, delays in sorted(late.items(), key=lambda item: -max(item[1]))[:12]:
+        print("timing:   %6.2f ns  %4d  %s" % (max(delays), len(delays), name))
 
     used = {}
     for cell, count in re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*\d+", log, re.M):
