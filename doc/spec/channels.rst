@@ -56,7 +56,9 @@ constrained to, so octave 0 is busy 97.1% of the time in the worst case. Two cyc
 leave more margin, but one datapath could then no longer serve the three channels in turn, so the
 smoothing, gradient and squaring logic would be needed twice. Three cycles a pixel lets one datapath
 serve L, U and V in turn, lets each line memory hold one channel column per word, and lets the color
-stage share three multipliers for X, Y and Z.
+stage share three multipliers for X, Y and Z. The u and v quotients also share one shifter. The
+product XR enters it one cycle before 9YR, and both are shifted right by p + 2, where p is the
+leading-one position of D, because 4XR >> (p + 2) equals XR >> p exactly.
 
 The slots are aligned to a free-running three-cycle phase: the color stage issues in phase 2, octave
 0 in phase 0 and octaves 1 and 2 in phase 1. The reciprocal table's second port and the cell output
@@ -96,8 +98,12 @@ Between images the pipeline switches octave only at row boundaries, where the le
 horizontal history anyway.
 
 The gradient channel is chosen on the exact squared magnitude, through two multipliers shared by the
-three channels. The CORDIC is unrolled, one iteration a cycle, with x and y in 15 bits and the angle
-in 11 bits. The largest value is 1.65 x 4 x 1020 x sqrt(2) = 9502. The normalization reads
+three channels. The CORDIC is unrolled, one iteration a cycle, with x and y in 15 bits. The largest
+value is 1.65 x 4 x 1020 x sqrt(2) = 9502. The angle is not accumulated step by step. Each step
+records whether it turned clockwise (y < 0), and the angle z = 853 - 2T, where T is the sum of the
+arctangents of those steps, is formed once at the end from two 32-entry tables of five steps each.
+This is the accumulated angle exactly, and it needs two table lookups and two adders instead of
+ten 11-bit adders. The normalization reads
 ``NTAB[f]`` as ``RTAB[4f]`` from the reciprocal table, which is exact because 2^26 / (1024 + 4f) =
 2^24 / (256 + f). ``make channels-tables`` checks the two table files against each other.
 
@@ -180,8 +186,10 @@ that frame's number, because a cell offered on ``sc_valid`` must stay offered. A
 drops a frame discards them.
 
 While ``rst`` is high, ``cap_ready`` and ``sc_valid`` are low. The reset clears the frame state,
-both pipelines, every FIFO including the output FIFO, and the frame number register, and it raises
-no ``frame_end``. The unit takes a frame start from the third cycle after ``rst`` falls.
+both pipelines and every FIFO including the output FIFO, and it raises no ``frame_end``. The frame
+number and the input pixel position are loaded by every frame start and have no reset, so
+``frame_number`` is unknown until the first ``frame_start``. No datapath register has a reset. The
+unit takes a frame start from the third cycle after ``rst`` falls.
 
 Verification
 ------------
@@ -197,20 +205,37 @@ mid-frame, with the next frame start offered in the first cycle after it). With 
 arrive at the sensor's timing, 75 MHz and 30 blanking lines, and the testbench fails if more than
 one line of pixels waits.
 
-==========================  ======================================================================
-Target                      What it runs
-==========================  ======================================================================
-``make channels-lint``      ``verilator --lint-only -Wall`` at both geometries
-``make channels-tables``    NTAB[f] == RTAB[4f] over the generated tables
-``make channels-test``      lint, tables, then at 320x256: eleven frames of all six plans with 30%
-                            random and 3000-cycle output stalls and 10% input gaps, and four frames
-                            at sensor timing with 20% output stalls
-``make channels-full``      three 1280x720 frames (good, frame end bad at row 333, good) at sensor
-                            timing with 10% output stalls, outside CI
-``make channels-mutant``    the testbench on a copy whose sixth bin rounds one step high, which
-                            must fail
-``make channels-timing``    synthesis and out-of-context place and route at 120 MHz
-==========================  ======================================================================
+Verilator has two states, so a register left out of the reset would not show there. The testbench
+``tb/channels/channel_reset_tb.v`` therefore runs the 320x256 unit in Icarus with four-state values.
+It holds ``rst`` for three cycles, sends eight rows of a frame, resets the unit for three cycles
+while a pixel is offered, offers a frame start in the first cycle after that reset and sends eight
+more rows. It fails if ``cap_ready`` or ``sc_valid`` is high or unknown in any cycle of reset, if
+any ready, valid or frame pulse is unknown in any cycle after reset, if a cell, LUV pixel or frame
+number is unknown while its valid or pulse is high, or if no cell leaves after the second reset.
+Note that a register whose unknown value only selects a ``case`` branch is not caught, because
+four-state simulation takes the default branch. Leaving the reset out of the frame state was
+missed this way, while leaving it out of ``frame_end`` is caught.
+
+===============================  ======================================================================
+Target                           What it runs
+===============================  ======================================================================
+``make channels-lint``           ``verilator --lint-only -Wall`` at both geometries
+``make channels-tables``         NTAB[f] == RTAB[4f] over the generated tables
+``make channels-test``           lint, tables, the reset test and its planted fault, then at 320x256:
+                                 eleven frames of all six plans with 30% random and 3000-cycle output
+                                 stalls and 10% input gaps, and four frames at sensor timing with 20%
+                                 output stalls
+``make channels-reset``          the four-state reset test in Icarus
+``make channels-reset-plant``    the reset test on a copy whose ``frame_end`` has no reset, which
+                                 must fail
+``make channels-full``           three 1280x720 frames (good, frame end bad at row 333, good) at sensor
+                                 timing with 10% output stalls, outside CI
+``make channels-mutant``         the testbench on a copy whose sixth bin rounds one step high, which
+                                 must fail
+``make channels-timing``         synthesis and out-of-context place and route at 120 MHz, seeds 1 and
+                                 2 side by side, with the worst routed endpoints and the reciprocal
+                                 path
+===============================  ======================================================================
 
 Results
 -------
@@ -220,6 +245,9 @@ Run                                       Result
 ========================================  ==============================================
 ``make channels-test``                    52,624 and 21,580 cells, 0 mismatches, capture
                                           FIFO peak 190 of 320 pixels
+``make channels-reset``                   20,394 cycles, 160 cells, no unknown output
+``make channels-reset-plant``             fails in the first cycle after reset, as
+                                          required
 ``make channels-full``                    185,440 cells, 0 mismatches, capture FIFO peak
                                           766 of 1280 pixels
 ``make channels-mutant``                  fails as required
@@ -227,25 +255,101 @@ Run                                       Result
 ========================================  ==============================================
 
 Resources and timing of one unit at 1280x720, from ``make channels-timing`` (yosys ``synth_ecp5
--nowidelut``, nextpnr-ecp5 out of context, 85k, CABGA554, speed 8, 120 MHz):
+-nowidelut``, nextpnr-ecp5 out of context with the heap placer, 85k, CABGA554, speed 8, 120 MHz).
+The column "Before" is the RTL before the changes described below, run the same way.
 
-==============================  ==========  =============================
-Item                            One unit    Budget for both units
-==============================  ==========  =============================
-LUTs (TRELLIS_COMB)             7,423       about 15,000
-flip-flops (TRELLIS_FF)         6,843
-distributed RAM (TRELLIS_RAMW)  104
-DP16KD                          28          60 with the capture FIFOs
-MULT18X18D                      21          about 48
-core clock after routing        138.27 MHz  120 MHz, a third above 90 MHz
-==============================  ==========  =============================
+==================================  ==========  ==========  ============================
+Item                                Before      After       Budget for both units
+==================================  ==========  ==========  ============================
+LUTs (TRELLIS_COMB)                 7,423       7,086       about 15,000
+flip-flops (TRELLIS_FF)             6,843       6,720
+distributed RAM (TRELLIS_RAMW)      104         104
+DP16KD                              28          28          60 with the capture FIFOs
+MULT18X18D                          21          21          about 48
+core clock, seed 1                  140.75 MHz  137.14 MHz  120 MHz, a third above 90 MHz
+core clock, seed 2                  131.39 MHz  143.14 MHz
+reciprocal path slack, seed 1       not run     1.66 ns
+reciprocal path slack, seed 2       2.32 ns     2.67 ns
+==================================  ==========  ==========  ============================
 
-Both units together use 14,846 LUTs, 56 blocks and 42 multipliers. The worst routed path runs from the
-output of octave 0's magnitude block RAM to its read register (7.23 ns, of which 4.26 ns is the
-block RAM's clock to output and 2.61 ns routing).
+Both units together use 14,172 LUTs, 56 blocks and 42 multipliers. The customer's estimate for
+capture, color and three-octave channels of both cameras is 11,600 LUTs and 36 multipliers, so the
+units alone are over it (see "Size" below).
+
+The reciprocal path runs from the denominator D = X + 15Y + 3Z through the leading-one search,
+the normalization shift, port A of the reciprocal table and the X and Y multipliers to the shared
+u and v shifter. ``make channels-timing`` reports its worst routed endpoint as the path group
+``luv-reciprocal``. After the changes that endpoint is the register after the X or Y multiplier
+(6.67 ns on seed 1, 5.67 ns on seed 2), whose inputs come from registers. Before, on seed 2, it
+was the register after the X multiplier at 6.01 ns. Seed 1 of the RTL before the changes was
+routed without an SDF, so its reciprocal path was not measured.
+
+Worst routed endpoints, from the SDF of each run:
+
+==============================================  ==============  ==============
+Endpoint                                        Before, seed 2  After, seeds
+                                                                1 and 2
+==============================================  ==============  ==============
+``octave12.stack_ram.read_data``                7.61 ns         7.11, 6.99 ns
+``color.blue_product``                          7.37 ns         5.79, 5.87 ns
+``color.pair_green_blue``                       7.22 ns         6.27, 6.40 ns
+``octave0.magnitude_ram.read_data``             7.20 ns         7.29, 6.46 ns
+``color.red_product``                           7.18 ns         5.95, 6.01 ns
+``color.green_product``                         7.14 ns         5.86, 6.00 ns
+``octave12.share_low``                          6.91 ns         7.00, 6.91 ns
+``octave12.norm_product``                       5.69 ns         7.06, 6.08 ns
+==============================================  ==============  ==============
+
+The line memories read through the two-cycle ``channel_ram``. Its first register is the block
+RAM's own output, so the depth multiplexer of the 8 blocks of the octave 1 and 2 row memory sits
+between 4.26 ns of clock-to-output and the second register. The start decision of the frame state
+takes the registered busy flag ``busy_q``, which arrives at 4.57 and 3.67 ns (4.90 ns before),
+far from the worst endpoints. Before the flag was registered, a whole-image route measured
+13.37 ns on it, and the whole-image route made after that change no longer lists it among its
+worst paths. No whole-image route was made with the RTL of this section.
 
 The figures come from the heap placer. The static placer does not finish on this unit. On two seeds
 its block RAM overlap stays at 25% for more than 3000 iterations, while 28 independent 512x36 block
 RAMs converge in 332 iterations, so the stall depends on how this netlist connects its memories
 rather than on their number. ``make channels-timing-static`` runs it with a 20-minute limit and
 fails when it does not finish.
+
+Size
+----
+
+The table gives the cost of each module from ``synth_ecp5 -nowidelut -noflatten``, as LUT4 cells
+plus two for each carry cell. Synthesis without flattening cannot optimize across module
+boundaries, and the 104 LUT RAM cells take 624 more LUTs after packing, so the sum is below the
+``TRELLIS_COMB`` count above.
+
+=====================================  ======  ======  =======  ======  ==========
+Module                                 Before  After   LUT RAM  DP16KD  MULT18X18D
+=====================================  ======  ======  =======  ======  ==========
+``channel_octave`` of octave 0         2,034   1,952   0        14      4
+``channel_octave`` of octaves 1 and 2  2,034   1,950   0        11      4
+``channel_color``                      1,062   988     0        1       13
+``channel_unit`` own logic             678     656     0        0       0
+output FIFO, 32 x 99 bits              150     150     50       0       0
+other FIFOs, queues, memory addresses  417     417     54       2       0
+total                                  6,375   6,113   104      28      21
+=====================================  ======  ======  =======  ======  ==========
+
+These costs were taken out without touching the function:
+
+* The CORDIC angle is formed from the turn of each step instead of ten 11-bit accumulators
+  (see "Pipelines").
+* The u and v quotients share one shifter.
+* Each pipeline quantizes the five stored orientation bins with two saturators instead of five and
+  sums them with one adder instead of four.
+
+The frame number and the input pixel position lost their reset, so ``rst`` now reaches 41 cell
+inputs of the flattened unit instead of 78.
+
+What remains is mostly arithmetic that every pixel needs: the CORDIC x and y adders (about 700
+carry LUTs a unit), the normalization and u, v shifts, the cell sums and the issue decode of each
+pipeline. Folding the CORDIC to three iterations a stage would need a three-way shift multiplexer
+in front of each adder, which by estimate costs about as much as the adders it saves. On an intermediate
+netlist of this work, mapping without ``-nowidelut`` gave more LUT4 cells (3,466 against 3,309)
+plus 387 PFUMX, so the flow setting is not the cause either. Halving the 32-entry output FIFO would save an estimated 250 LUTs,
+but the FIFO absorbs stalls of the resampler input, and no full-rate run has been made with 16
+entries.

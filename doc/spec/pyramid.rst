@@ -52,7 +52,8 @@ A 720p line takes 44.4 us (3300 clocks at 74.25 MHz), so a row of octave 0 cells
 lines, arrives every 177.8 us, or 16,000 core cycles. With 320 cells to the row, octave 0 averages
 one cell every 50 core cycles. Octave 1 delivers 160 cells every 32,000 cycles and octave 2 80
 cells every 64,000 cycles, so all three together average one cell every 38 cycles. The group
-takes a cell in two cycles.
+takes at most one cell every four cycles: two for the ring slot check, which is registered (see
+"Source rows"), one to forward the cell and store its main word, and one to store its O5 byte.
 
 Arithmetic
 ~~~~~~~~~~
@@ -105,6 +106,9 @@ slot of the oldest row while the filter works on the other two, so the rows that
 ready have a whole source row period to finish before their slot is needed again. With two rows
 the filter would have to follow the incoming row cell by cell. A cell of source row R is stored
 only when every active scale of its octave has y0 of at least R - 2. Otherwise the input waits.
+The check is registered and used in the cell's second cycle. While a cell waits, the scales only
+move forward, so a result one cycle old can hold a cell back but never lets it overwrite a row in
+use.
 
 Three rows of 320, 160 and 80 cells hold 1,680 cells, or 134,400 bits, which is 7.3 DP16KD of
 18,432 bits, so 8 is the least that can hold them. The ring is eight lanes of 2,048 x 9 bits, one
@@ -115,8 +119,11 @@ written alone in the cycle after its cell. The straightforward layout, an 80-bit
 would need nine blocks.
 
 The filter reads the four main words and then the four O5 words of the four source cells of a
-destination cell, eight reads in its ten cycles. With the 320x256 geometry the ring holds three
-rows of 80, 40 and 20 cells in the same eight blocks.
+destination cell, eight reads in its ten cycles. Every word that leaves the ring is registered
+before any byte is selected from it, because the block RAM's clock-to-output delay (4.26 ns) is
+about half the 120 MHz period. The last O5 byte therefore arrives in the final cycle of the period and goes
+straight into the work set. With the 320x256 geometry the ring holds three rows of 80, 40 and 20
+cells in the same eight blocks.
 
 Frames
 ~~~~~~
@@ -216,8 +223,11 @@ Reports
 
 ``row_done`` is raised in the cycle after the last command of a cell row is granted. The frame of
 a report is the stream's current frame. The writer keeps one tracker per buffer, which collects
-the last rows of the ten scales, and raises ``frame_written`` when the tenth arrives. A frame
-whose rows were dropped is never reported written.
+the last rows of the ten scales, and raises ``frame_written`` two cycles after the tenth
+``row_done``. The comparison of a report with its tracker is registered before the tracker is
+updated. This is exact because two reports are at least five cycles apart (a grant, two data
+words, the idle and the look cycle of the next chunk). A simulation check stops the testbench if
+two reports ever come one cycle apart. A frame whose rows were dropped is never reported written.
 
 Special cases
 -------------
@@ -268,9 +278,10 @@ Run                     What it covers                                          
 ``make pyramid-full``   two 1280x720 frames a camera at the average input rate     pass
 ======================  =========================================================  ======
 
-In ``make pyramid-full`` the octave input of camera 0 waited 65,622 cycles over two frames and
-that of camera 1 64,813, never more than 6 cycles at a time. These waits come from the two-cycle
-input and the output register, and the ring slot rule never held the input back.
+In ``make pyramid-full`` the octave input of camera 0 waited 98,758 cycles over two frames and
+that of camera 1 97,563, never more than 6 cycles at a time (65,622 and 64,813 before the slot
+check was registered). These waits come from the four-cycle input and the output register, and
+the ring slot rule never held the input back.
 
 Six faults were planted by hand in copies of the RTL, each with a three-frame 320x256 run: the
 rounding constant, the ring slot rule, the zero padding, the order of a stream's chunks, the
@@ -281,26 +292,72 @@ even with the port slowed to 2% grants, because the resampler group always holds
 of a new frame back long enough for the writer to drain. The writer's wait is therefore not
 exercised. A testbench of the writer alone would be needed.
 
-Not run: a simulation with the real arbiter and controller, a four-state simulation and a
-coverage measurement.
+Verilator has two states, so ``make pyramid-test`` also runs ``tb/pyramid/pyramid_reset_tb.v`` in
+Icarus with four-state values (``make pyramid-reset``). It drives both groups and the writer at
+320x256 with random octave bytes in channel-unit order and a port that grants half of the
+commands and three quarters of the words. It holds ``rst`` for three cycles, resets the units
+again after 200 commands while cells are offered, offers the first cell of a new frame in the
+first cycle after that reset and runs one frame a camera to its ``frame_written``. It fails if an
+input ready, ``cmd_valid`` or ``wdata_valid`` is high or unknown in any cycle of reset, if a
+handshake or report valid is unknown after reset, if a cell, command, word or report is unknown
+while its valid is high, or if fewer than two frames are written after the second reset. On the
+last run it took 127,422 cycles. ``make pyramid-reset-plant`` runs it on a copy in which the
+writer's report stage keeps its value through reset, and it fails in the fifth cycle as
+required.
+
+Not run: a simulation with the real arbiter and controller and a coverage measurement.
 
 Timing and resources
 --------------------
 
 ``make pyramid-timing`` synthesizes each unit with the 1280x720 geometry and places and routes it
-out of context at 120 MHz, a third above the 90 MHz core clock. ``rtl/pyramid/timing_check.py``
-fails if either unit misses it or its report is missing. LUTs are the ``TRELLIS_COMB`` cells
-of nextpnr, each a LUT4 or half a carry cell. LUT RAM is counted in ``TRELLIS_RAMW``.
+out of context at 120 MHz, a third above the 90 MHz core clock, on seeds 1 and 2 side by side.
+It lists the worst routed endpoints of each run from the SDF, and ``rtl/pyramid/timing_check.py``
+fails if any run misses 120 MHz or its report is missing. LUTs are the ``TRELLIS_COMB`` cells of
+nextpnr, each a LUT4 or half a carry cell. LUT RAM is counted in ``TRELLIS_RAMW``. The memories
+``resample_ram`` and ``pyramid_stage_ram`` contain only their block RAMs, so every LUT and
+flip-flop of a unit is in its top module.
 
-==================  ==========  =====  =====  =======  ======  ==========
-Unit                Fmax (MHz)  LUTs   FFs    LUT RAM  DP16KD  MULT18X18D
-==================  ==========  =====  =====  =======  ======  ==========
-resample_group      130.96      2,449  2,367  34       8       5
-pyramid_writer      124.98      2,175  880    52       4       0
-Two groups, writer              7,073  5,614  120      20      10
-==================  ==========  =====  =====  =======  ======  ==========
+=======================  ======  ======  =====  =====  =======  ======  ==========
+Unit                     Seed 1  Seed 2  LUTs   FFs    LUT RAM  DP16KD  MULT18X18D
+                         (MHz)   (MHz)
+=======================  ======  ======  =====  =====  =======  ======  ==========
+resample_group, before   129.15  125.87  2,449  2,367  34       8       5
+resample_group           145.24  146.31  2,475  2,455  34       8       5
+pyramid_writer, before   136.39  135.04  2,175  880    52       4       0
+pyramid_writer           152.67  149.45  2,117  805    56       4       0
+Two groups, writer                       7,067  5,715  124      20      10
+=======================  ======  ======  =====  =====  =======  ======  ==========
+
+The rows marked "before" are the RTL before the changes below, run the same way. The added
+pipeline registers cost the group 26 LUTs and 88 flip-flops. The writer lost 58 LUTs and 75
+flip-flops.
+
+The worst paths before the changes and what was done about them:
+
+==========================================  =======  =============================================
+Path (seed 2 for the group, seed 1 writer)  Before   Change
+==========================================  =======  =============================================
+``target_y0`` to ``take_go`` (slot check)   7.95 ns  check registered as ``slot_clear``, a cell
+                                                     waits for ``take_settled``
+``advance_accumulator`` to ``advance_fy``   7.30 ns  sample position registered once more
+ring block RAM to ``stage_cell``            7.14 ns  every ring word registered before the byte
+                                                     selection
+``row_index`` to ``row_base1``              7.07 ns  slot choice registered, bases looked up a
+                                                     cycle later
+``half_ready`` to ``cell_state``            7.33 ns  stream state looked up through the one-hot
+                                                     stream select, not a 40:1 multiplexer
+``row_done_frame`` to ``tracked_scales``    7.41 ns  tracker comparison registered (seed 2)
+pick to ``send_select``                     7.29 ns  ``send_select`` decoded from ``send_index``
+==========================================  =======  =============================================
+
+After the changes the worst endpoints are ``slot_clear`` and the advance stage of the group (6.83
+to 6.88 ns, 1.45 ns slack) and the round robin registers and ``half_behind`` of the writer (6.55
+to 6.69 ns, 1.64 ns slack). In the whole-image route the group had internal paths of 12.28 ns and
+the writer's group select 10.55 to 10.87 ns. Those figures have not been remeasured, because no
+whole-image route was made with this RTL.
 
 The two groups stay within the resamplers' budget of 5,400 LUTs, 18 block RAMs and 36
 multipliers. The writer's 4 blocks leave 2 of the 22 that the plan gives the writer, band reader
-and window cache for the band reader. Its 2,175 LUTs use most of the 3,000 that the customer's
+and window cache for the band reader. Its 2,117 LUTs use most of the 3,000 that the customer's
 estimate gives the writer and the window caches together.

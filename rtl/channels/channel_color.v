@@ -68,6 +68,14 @@ module channel_color #(
         end
     end
 
+    // Chroma terms of the pair: C - 128 is C with its top bit inverted
+    wire signed [21:0] b_wide = {{15{!collect_cb[7]}}, collect_cb[6:0]};
+    wire signed [21:0] r_wide = {{15{!collect_cr[7]}}, collect_cr[6:0]};
+    wire signed [21:0] red_chroma   = r_wide * 22'sd7343;
+    wire signed [21:0] green_blue   = b_wide * 22'sd873;
+    wire signed [21:0] green_red    = r_wide * 22'sd2183;
+    wire signed [21:0] blue_chroma  = b_wide * 22'sd8652;
+
     always @(posedge clk) begin
         if (take && collect_count == 2'd0) begin
             collect_y0 <= in_pixel[15:8];
@@ -86,14 +94,6 @@ module channel_color #(
             pair_blue <= blue_chroma;
         end
     end
-
-    // Chroma terms of the pair: C - 128 is C with its top bit inverted
-    wire signed [21:0] b_wide = {{15{!collect_cb[7]}}, collect_cb[6:0]};
-    wire signed [21:0] r_wide = {{15{!collect_cr[7]}}, collect_cr[6:0]};
-    wire signed [21:0] red_chroma   = r_wide * 22'sd7343;
-    wire signed [21:0] green_blue   = b_wide * 22'sd873;
-    wire signed [21:0] green_red    = r_wide * 22'sd2183;
-    wire signed [21:0] blue_chroma  = b_wide * 22'sd8652;
 
     always @(posedge clk) begin
         if (pair_move) begin
@@ -169,15 +169,16 @@ module channel_color #(
         end
     end
 
-    // XYZ rows on three consecutive cycles through three multipliers
-    wire [1:0] xyz_row = pulse[3] ? 2'd0 : (pulse[4] ? 2'd1 : 2'd2);
+    // XYZ rows on three consecutive cycles through three multipliers. The coefficients are
+    // chosen a cycle ahead, so the multipliers take them from registers.
+    wire [1:0] next_row = pulse[2] ? 2'd0 : (pulse[3] ? 2'd1 : 2'd2);
     reg  [15:0] coef_red, coef_green, coef_blue;
 
-    always @(*) begin
-        case (xyz_row)
-            2'd0: begin coef_red = 16'd28329; coef_green = 16'd22472; coef_blue = 16'd11733; end
-            2'd1: begin coef_red = 16'd14607; coef_green = 16'd46493; coef_blue = 16'd4693; end
-            default: begin coef_red = 16'd1328; coef_green = 16'd8524; coef_blue = 16'd61791; end
+    always @(posedge clk) begin
+        case (next_row)
+            2'd0: begin coef_red <= 16'd28329; coef_green <= 16'd22472; coef_blue <= 16'd11733; end
+            2'd1: begin coef_red <= 16'd14607; coef_green <= 16'd46493; coef_blue <= 16'd4693; end
+            default: begin coef_red <= 16'd1328; coef_green <= 16'd8524; coef_blue <= 16'd61791; end
         endcase
     end
 
@@ -262,14 +263,14 @@ module channel_color #(
     // Carry X, Y, the leading-one position, the zero flag and L to the multipliers
     reg [84:0] x_delay;
     reg [67:0] y_delay;
-    reg [29:0] lead_delay;
+    reg [19:0] lead_delay;
     reg [8:0]  zero_delay;
     reg [95:0] light_delay;
 
     always @(posedge clk) begin
         x_delay <= {x_delay[67:0], cie_x};
         y_delay <= {y_delay[50:0], cie_y};
-        lead_delay <= {lead_delay[24:0], lead};
+        lead_delay <= {lead_delay[14:0], lead};
         zero_delay <= {zero_delay[7:0], denominator == 21'd0};
         light_delay <= {light_delay[87:0], lightness};
     end
@@ -277,29 +278,38 @@ module channel_color #(
     // u = 4X/D and v = 9Y/D with 14 fractional bits
     wire [33:0] x_recip = {17'd0, x_delay[84:68]} * {17'd0, recip_value};
     wire [33:0] y_recip = {17'd0, y_delay[67:51]} * {17'd0, recip_value};
-    wire [4:0]  coarse_lead = lead_delay[29:25];
-    wire [5:0]  v_shift = {1'b0, coarse_lead} + 6'd2;
-    reg  [1:0]  fine_u_shift, fine_v_shift;
 
-    reg [33:0] u_product, u_product_d1, u_coarse;
-    reg [37:0] v_product, v_nine, v_coarse;
-    reg [17:0] u_value, v_value;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [33:0] u_fine = u_coarse >> fine_u_shift;
-    wire [37:0] v_fine = v_coarse >> fine_v_shift;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg [33:0] u_product;
+    reg [37:0] v_product, v_nine;
 
     always @(posedge clk) begin
         u_product <= x_recip;
         v_product <= {4'd0, y_recip};
-        u_product_d1 <= u_product;
         v_nine <= v_product + {v_product[34:0], 3'b000};
-        u_coarse <= u_product_d1 >> {coarse_lead[4:2], 2'b00};
-        v_coarse <= v_nine >> {v_shift[5:2], 2'b00};
-        fine_u_shift <= coarse_lead[1:0];
-        fine_v_shift <= v_shift[1:0];
-        u_value <= u_fine[17:0];
-        v_value <= v_fine[17:0];
+    end
+
+    // Share one shifter between u and v. Both shift by the leading-one position plus two,
+    // because u = 4 * (X * R) >> (p + 2) is X * R >> p exactly. The u product enters in the
+    // cycle before v (pulse[15] marks the v cycle), and u waits a cycle to line up with v.
+    // The shift is loaded in the cycle before u and held for both.
+    wire        shift_v = pulse[15];
+    wire [37:0] shift_input = shift_v ? v_nine : {2'b00, u_product, 2'b00};
+    reg  [5:0]  shift_amount;
+    reg  [37:0] shift_coarse;
+    reg  [1:0]  shift_fine;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [37:0] shift_result = shift_coarse >> shift_fine;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [17:0] u_early, u_value, v_value;
+
+    always @(posedge clk) begin
+        if (pulse[13])
+            shift_amount <= {1'b0, lead_delay[19:15]} + 6'd2;
+        shift_coarse <= shift_input >> {shift_amount[5:2], 2'b00};
+        shift_fine <= shift_amount[1:0];
+        u_early <= shift_result[17:0];
+        u_value <= u_early;
+        v_value <= shift_result[17:0];
     end
 
     // U and V scaled by L

@@ -342,37 +342,54 @@ module channel_octave #(
     wire signed [11:0] fold_gy = fold ? -{best_gy[10], best_gy} : {best_gy[10], best_gy};
 
     // Vectoring CORDIC, one iteration a cycle
-    function [10:0] arctangent;
+    function [9:0] arctangent;
         input integer index;
         case (index)
-            0: arctangent = 11'd384;
-            1: arctangent = 11'd227;
-            2: arctangent = 11'd120;
-            3: arctangent = 11'd61;
-            4: arctangent = 11'd31;
-            5: arctangent = 11'd15;
-            6: arctangent = 11'd8;
-            7: arctangent = 11'd4;
-            8: arctangent = 11'd2;
-            9: arctangent = 11'd1;
-            default: arctangent = 11'd0;
+            0: arctangent = 10'd384;
+            1: arctangent = 10'd227;
+            2: arctangent = 10'd120;
+            3: arctangent = 10'd61;
+            4: arctangent = 10'd31;
+            5: arctangent = 10'd15;
+            6: arctangent = 10'd8;
+            7: arctangent = 10'd4;
+            8: arctangent = 10'd2;
+            9: arctangent = 10'd1;
+            default: arctangent = 10'd0;
         endcase
     endfunction
 
-    // |x| and |y| stay below 1.65 * 4 * 1020 * sqrt(2) = 9502 and |z| below 853, so
-    // 15 and 11 bits suffice. Each step is one adder with a carry-in, which adds
-    // when y >= 0 and subtracts when y < 0. The final y and the low bits of the
-    // final x are not used.
+    // Sums of the angle steps first to first + 4 for every set of turns, ten bits each
+    function [319:0] turn_sums;
+        input integer first;
+        integer entry, index;
+        begin
+            turn_sums = 320'd0;
+            for (entry = 0; entry < 32; entry = entry + 1)
+                for (index = 0; index < 5; index = index + 1)
+                    if (entry[index])
+                        turn_sums[10*entry +: 10] = turn_sums[10*entry +: 10] + arctangent(first + index);
+        end
+    endfunction
+
+    localparam [319:0] UPPER_SUMS = turn_sums(0);
+    localparam [319:0] LOWER_SUMS = turn_sums(5);
+
+    // |x| and |y| stay below 1.65 * 4 * 1020 * sqrt(2) = 9502, so 15 bits suffice.
+    // Each step is one adder with a carry-in, which adds when y >= 0 and subtracts
+    // when y < 0. The final y and the low bits of the final x are not used. The angle
+    // is not accumulated. Each step records its turn instead, and the angle
+    // z = 853 - 2 * (sum of the steps taken while y < 0) is formed once at the end.
     /* verilator lint_off UNUSEDSIGNAL */
     reg [179:0] cordic_x;
     reg [179:0] cordic_y;
+    reg [120:0] cordic_turns;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg [131:0] cordic_z;
 
     always @(posedge clk) begin
         cordic_x[14:0] <= {fold_gy[11], fold_gy[11:0], 2'b00};
         cordic_y[14:0] <= -{fold_gx[11], fold_gx[11:0], 2'b00};
-        cordic_z[10:0] <= 11'd0;
+        cordic_turns[10:0] <= 11'd0;
     end
 
     genvar step;
@@ -383,7 +400,6 @@ module channel_octave #(
             wire        turn = y_in[14];
             wire [14:0] x_shift = $signed(x_in) >>> step;
             wire [14:0] y_shift = $signed(y_in) >>> step;
-            wire [10:0] angle_step = arctangent(step);
 
             // Low bit carries the carry-in only
             /* verilator lint_off UNUSEDSIGNAL */
@@ -394,13 +410,25 @@ module channel_octave #(
             always @(posedge clk) begin
                 cordic_x[15*step+15 +: 15] <= x_sum[15:1];
                 cordic_y[15*step+15 +: 15] <= y_sum[15:1];
-                cordic_z[11*step+11 +: 11] <= cordic_z[11*step +: 11] + (turn ? -angle_step : angle_step);
+            end
+
+            // The last step's angle is zero, so its turn is not needed
+            if (step < 10) begin : record
+                always @(posedge clk)
+                    cordic_turns[11*step+11 +: 11] <= cordic_turns[11*step +: 11] | ({10'd0, turn} << step);
             end
         end
     endgenerate
 
-    // Magnitude and orientation
-    wire signed [12:0] angle = $signed({{2{cordic_z[131]}}, cordic_z[131:121]}) + 13'sd768;
+    // Sum the steps of the recorded turns
+    wire [9:0] turns = cordic_turns[119:110];
+    reg  [9:0] turned;
+
+    always @(posedge clk)
+        turned <= UPPER_SUMS[10*turns[4:0] +: 10] + LOWER_SUMS[10*turns[9:5] +: 10];
+
+    // Magnitude and orientation, where the angle is 768 + z
+    wire signed [12:0] angle = 13'sd1621 - $signed({2'b00, turned, 1'b0});
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [12:0] angle_wrapped = angle[12] ? angle + 13'sd1536 :
                                        (angle >= 13'sd1536) ? angle - 13'sd1536 : angle;
@@ -748,6 +776,8 @@ module channel_octave #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [13:0] luv_rounded = sum_now[13:0] + 14'd32;
+    wire [7:0]  orient_high = saturate_orient({1'b0, sum_now[53:44]});
+    wire [7:0]  orient_low = saturate_orient({1'b0, sum_now[33:24]});
     wire [20:0] m_rounded = {1'b0, sum_now[33:14]} + 21'd4;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [7:0]  byte_l, byte_u, byte_v, byte_m;
@@ -755,26 +785,28 @@ module channel_octave #(
     reg  [20:0] orient_total;
     reg  [11:0] m_total;
 
+    // Sum the five stored orientation bins over the three words with one adder
+    wire [20:0] orient_base = (store_word == 2'd0) ? 21'd0 : orient_total;
+    wire [19:0] orient_second = (store_word == 2'd2) ? 20'd0 : sum_now[33:14];
+
     always @(posedge clk) begin
         if (store_valid && hold_t_emit) begin
+            orient_total <= orient_base + {1'b0, sum_now[53:34]} + {1'b0, orient_second};
             case (store_word)
                 2'd0: begin
                     byte_l <= luv_rounded[13:6];
-                    byte_o0 <= saturate_orient({1'b0, sum_now[53:44]});
-                    byte_o1 <= saturate_orient({1'b0, sum_now[33:24]});
-                    orient_total <= {1'b0, sum_now[53:34]} + {1'b0, sum_now[33:14]};
+                    byte_o0 <= orient_high;
+                    byte_o1 <= orient_low;
                 end
                 2'd1: begin
                     byte_u <= luv_rounded[13:6];
-                    byte_o2 <= saturate_orient({1'b0, sum_now[53:44]});
-                    byte_o3 <= saturate_orient({1'b0, sum_now[33:24]});
-                    orient_total <= orient_total + {1'b0, sum_now[53:34]} + {1'b0, sum_now[33:14]};
+                    byte_o2 <= orient_high;
+                    byte_o3 <= orient_low;
                 end
                 default: begin
                     byte_v <= luv_rounded[13:6];
-                    byte_o4 <= saturate_orient({1'b0, sum_now[53:44]});
+                    byte_o4 <= orient_high;
                     byte_m <= (m_rounded[20:3] > 18'd255) ? 8'd255 : m_rounded[10:3];
-                    orient_total <= orient_total + {1'b0, sum_now[53:34]};
                     m_total <= sum_now[25:14];
                 end
             endcase

@@ -169,6 +169,23 @@ module channel_unit #(
         end
     end
 
+    // The frame number and the pixel position are set by every frame start, so they
+    // need no reset
+    always @(posedge clk) begin
+        if (take_start) begin
+            frame_number <= cap_data;
+            in_x <= 11'd0;
+            in_y <= 10'd0;
+        end else if (pass_pixel) begin
+            if (in_x == WIDTH0 - 11'd1) begin
+                in_x <= 11'd0;
+                in_y <= in_y + 10'd1;
+            end else begin
+                in_x <= in_x + 11'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             state <= STATE_IDLE;
@@ -176,27 +193,11 @@ module channel_unit #(
             frame_start <= 1'b0;
             frame_end <= 1'b0;
             frame_good <= 1'b0;
-            frame_number <= 16'd0;
-            in_x <= 11'd0;
-            in_y <= 10'd0;
         end else begin
             clear_pipe <= abort;
             frame_start <= take_start;
             frame_end <= end_frame;
             frame_good <= end_good;
-            if (take_start) begin
-                frame_number <= cap_data;
-                in_x <= 11'd0;
-                in_y <= 10'd0;
-            end
-            if (pass_pixel) begin
-                if (in_x == WIDTH0 - 11'd1) begin
-                    in_x <= 11'd0;
-                    in_y <= in_y + 10'd1;
-                end else begin
-                    in_x <= in_x + 11'd1;
-                end
-            end
             if (flush)
                 state <= STATE_IDLE;
             else if (take_start)

@@ -9,7 +9,7 @@ CHANNELS_MODEL_SOURCES := $(wildcard model/src/*.cpp model/include/pdet/*.h)
 CHANNELS_BUILD := $(BUILD)/channels
 
 .PHONY: channels-lint channels-tables channels-test channels-full channels-mutant channels-timing \
-	channels-timing-static
+	channels-timing-static channels-reset channels-reset-plant
 
 channels-lint:
 	@echo "channels-lint: verilator -Wall on channel_unit, both geometries"
@@ -44,7 +44,7 @@ $(CHANNELS_BUILD)/full/video.raw: tb/channels/make_video.py
 	@mkdir -p $(dir $@)
 	python3 tb/channels/make_video.py --width 1280 --height 720 --frames 2 $@
 
-channels-test: channels-lint channels-tables $(CHANNELS_BUILD)/ci/obj/channel_tb \
+channels-test: channels-lint channels-tables channels-reset channels-reset-plant $(CHANNELS_BUILD)/ci/obj/channel_tb \
 		$(CHANNELS_BUILD)/ci/video.raw
 	@echo "channels-test: faults and stalls, 320x256"
 	$(CHANNELS_BUILD)/ci/obj/channel_tb --video $(CHANNELS_BUILD)/ci/video.raw --width 320 --height 256 \
@@ -54,6 +54,32 @@ channels-test: channels-lint channels-tables $(CHANNELS_BUILD)/ci/obj/channel_tb
 	$(CHANNELS_BUILD)/ci/obj/channel_tb --video $(CHANNELS_BUILD)/ci/video.raw --width 320 --height 256 \
 	  --plan good,good,short,good --fault-row 60 --rate --stall 0.2 --seed 5
 	@echo "channels-test: passed"
+
+# Four-state reset test in Icarus: no unknown output after reset, at 320x256
+CHANNELS_RESET := $(CHANNELS_BUILD)/reset
+
+$(CHANNELS_RESET)/channel_reset.vvp: $(CHANNELS_RTL) tb/channels/channel_reset_tb.v rtl/geometry/ci/geometry.vh
+	@mkdir -p $(CHANNELS_RESET)
+	iverilog -g2005 -Irtl/geometry/ci -s channel_reset_tb -o $@ tb/channels/channel_reset_tb.v $(CHANNELS_RTL)
+
+channels-reset: $(CHANNELS_RESET)/channel_reset.vvp
+	@echo "channels-reset: reset alone, in mid-traffic and a start offered in the first cycle after it"
+	vvp -n $< | tee $(CHANNELS_RESET)/run.log
+	@grep -q "^channel-reset: passed" $(CHANNELS_RESET)/run.log
+
+# The reset test must catch a frame pulse left out of the reset
+channels-reset-plant: $(CHANNELS_RTL) tb/channels/channel_reset_tb.v
+	@mkdir -p $(CHANNELS_RESET)/plant
+	cp $(CHANNELS_RTL) $(CHANNELS_RESET)/plant/
+	sed -i "/if (rst) begin/,/end else begin/{/frame_end <= 1'b0;/d}" $(CHANNELS_RESET)/plant/channel_unit.v
+	! grep -q "frame_end <= 1'b0;" $(CHANNELS_RESET)/plant/channel_unit.v
+	iverilog -g2005 -Irtl/geometry/ci -s channel_reset_tb -o $(CHANNELS_RESET)/plant/channel_reset.vvp \
+	  tb/channels/channel_reset_tb.v $(addprefix $(CHANNELS_RESET)/plant/,$(notdir $(CHANNELS_RTL)))
+	@echo "channels-reset-plant: running the reset test on the planted fault"
+	@if vvp -n $(CHANNELS_RESET)/plant/channel_reset.vvp > $(CHANNELS_RESET)/plant/run.log; then \
+		echo "channels-reset-plant: FAILED, the fault was not caught"; exit 1; fi
+	@grep -m1 "is unknown" $(CHANNELS_RESET)/plant/run.log
+	@echo "channels-reset-plant: caught"
 
 # Full size, outside CI: three 1280x720 frames at the sensor rate
 channels-full: $(CHANNELS_BUILD)/full/obj/channel_tb $(CHANNELS_BUILD)/full/video.raw
@@ -89,13 +115,25 @@ $(CHANNELS_TIMING)/channel_unit.json: $(CHANNELS_RTL) rtl/geometry/full/geometry
 	@mkdir -p $(CHANNELS_TIMING)
 	@echo "channels-timing: synthesizing channel_unit at 1280x720"
 	yosys -q -l $(CHANNELS_TIMING)/yosys.log -p "read_verilog -Irtl/geometry/full $(CHANNELS_RTL); \
-	  synth_ecp5 -nowidelut -top channel_unit -json $@"
+	  synth_ecp5 -nowidelut -top channel_unit -json $@; tee -q -o $(CHANNELS_TIMING)/channel_unit.stat stat"
+
+# The reciprocal path of the color stage runs from D = X + 15Y + 3Z through the leading-one
+# search, the table and the two multipliers to the shared u and v shifter
+CHANNELS_SEEDS := 1 2
+CHANNELS_RECIPROCAL := ^(color\.(denominator|lead|coarse|fine_shift|fraction|u_product|v_product|v_nine|shift_|u_early|u_value|v_value)|recip_table\.(table_data|read_a|data_a))
 
 channels-timing: $(CHANNELS_TIMING)/channel_unit.json
-	@echo "channels-timing: placing (heap) and routing out of context at 120 MHz"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap --freq 120 \
-	  --json $< --report $(CHANNELS_TIMING)/report.json -l $(CHANNELS_TIMING)/nextpnr.log
-	python3 tb/channels/timing_summary.py $(CHANNELS_TIMING)/nextpnr.log 120
+	@echo "channels-timing: placing (heap) and routing out of context at 120 MHz, seeds $(CHANNELS_SEEDS) side by side"
+	@for seed in $(CHANNELS_SEEDS); do \
+		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap --freq 120 --seed $$seed \
+		  --json $< --report $(CHANNELS_TIMING)/report.seed$$seed.json --sdf $(CHANNELS_TIMING)/seed$$seed.sdf \
+		  -q -l $(CHANNELS_TIMING)/nextpnr.seed$$seed.log & \
+	done; wait
+	@status=0; for seed in $(CHANNELS_SEEDS); do \
+		echo "channels-timing: seed $$seed"; \
+		python3 tb/channels/timing_summary.py $(CHANNELS_TIMING)/nextpnr.seed$$seed.log 120 \
+		  --sdf $(CHANNELS_TIMING)/seed$$seed.sdf --group 'luv-reciprocal=$(CHANNELS_RECIPROCAL)' || status=1; \
+	done; exit $$status
 
 channels-timing-static: $(CHANNELS_TIMING)/channel_unit.json
 	@echo "channels-timing-static: placing (static) and routing out of context at 120 MHz, 20 minute limit"

@@ -8,7 +8,7 @@ PYRAMID_MODEL_LIB := build/model/libpdetmodel.a
 PYRAMID_SIZE = $(shell sed -n 's/^localparam IMAGE_\(WIDTH\|HEIGHT\) = \([0-9]*\);/-DIMAGE_\1=\2/p' \
 	rtl/geometry/$(1)/geometry.vh)
 
-.PHONY: pyramid-test pyramid-full pyramid-lint pyramid-timing pyramid-plant
+.PHONY: pyramid-test pyramid-full pyramid-lint pyramid-timing pyramid-plant pyramid-reset pyramid-reset-plant
 
 # Lint both units with both geometries, and fail on any yosys warning from this unit's files
 pyramid-lint:
@@ -45,7 +45,8 @@ PYRAMID_CI_RUNS := \
 	reset:+frames=5+seed=2+reset_frame=2+cmd_ready=30+wdata_ready=50 \
 	frame_order:+frames=3+seed=6+paced+no_gap+hold_last_row+cmd_ready=10+wdata_ready=30
 
-pyramid-test: pyramid-lint pyramid-plant $(PYRAMID_BUILD)/ci/Vpyramid_tb_top $(PYRAMID_BUILD)/full/Vpyramid_tb_top
+pyramid-test: pyramid-lint pyramid-plant pyramid-reset pyramid-reset-plant $(PYRAMID_BUILD)/ci/Vpyramid_tb_top \
+		$(PYRAMID_BUILD)/full/Vpyramid_tb_top
 	@for run in $(PYRAMID_CI_RUNS); do \
 		name=$${run%%:*}; arguments=$$(echo $${run#*:} | sed 's/+/ +/g'); \
 		echo "pyramid-test: 320x256 run '$$name':$$arguments"; \
@@ -67,6 +68,34 @@ pyramid-plant: $(PYRAMID_BUILD)/ci/Vpyramid_tb_top
 	@grep -m1 "FAIL at" $(PYRAMID_BUILD)/plant.log
 	@echo "pyramid-plant: caught"
 
+# Four-state reset test in Icarus: no unknown output after reset, both units at 320x256
+PYRAMID_RESET := $(PYRAMID_BUILD)/reset
+PYRAMID_RESET_TB := tb/pyramid/pyramid_reset_tb.v tb/pyramid/pyramid_tb_top.v
+
+$(PYRAMID_RESET)/pyramid_reset.vvp: $(PYRAMID_RTL) $(PYRAMID_RESET_TB) rtl/geometry/ci/geometry.vh
+	@mkdir -p $(PYRAMID_RESET)
+	iverilog -g2005 -Irtl/geometry/ci -s pyramid_reset_tb -o $@ $(PYRAMID_RESET_TB) $(PYRAMID_RTL)
+
+pyramid-reset: $(PYRAMID_RESET)/pyramid_reset.vvp
+	@echo "pyramid-reset: reset alone, in mid-traffic and a new frame offered in the first cycle after it"
+	vvp -n $< | tee $(PYRAMID_RESET)/run.log
+	@grep -q "^pyramid-reset: passed" $(PYRAMID_RESET)/run.log
+
+# The reset test must catch a report valid left out of the reset. The planted run stops at the
+# first error.
+pyramid-reset-plant: $(PYRAMID_RTL) $(PYRAMID_RESET_TB)
+	@mkdir -p $(PYRAMID_RESET)/plant
+	cp $(PYRAMID_RTL) $(PYRAMID_RESET)/plant/
+	sed -i "s/\bdone_valid <= 1'b0;/done_valid <= done_valid;/" $(PYRAMID_RESET)/plant/pyramid_writer.v
+	! grep -qw "done_valid <= 1'b0;" $(PYRAMID_RESET)/plant/pyramid_writer.v
+	iverilog -g2005 -Irtl/geometry/ci -s pyramid_reset_tb -o $(PYRAMID_RESET)/plant/pyramid_reset.vvp \
+	  $(PYRAMID_RESET_TB) $(addprefix $(PYRAMID_RESET)/plant/,$(notdir $(PYRAMID_RTL)))
+	@echo "pyramid-reset-plant: running the reset test on the planted fault"
+	@if vvp -n $(PYRAMID_RESET)/plant/pyramid_reset.vvp +stop_on_error > $(PYRAMID_RESET)/plant/run.log; then \
+		echo "pyramid-reset-plant: FAILED, the fault was not caught"; exit 1; fi
+	@grep -m1 "is unknown" $(PYRAMID_RESET)/plant/run.log
+	@echo "pyramid-reset-plant: caught"
+
 # Full-rate run: two 1280x720 frames a camera with octave cells at the channel unit's average rate
 pyramid-full: $(PYRAMID_BUILD)/full/Vpyramid_tb_top
 	@echo "pyramid-full: 1280x720, two paced frames a camera"
@@ -74,8 +103,9 @@ pyramid-full: $(PYRAMID_BUILD)/full/Vpyramid_tb_top
 	  grep -v "^pyramid-test: cycle"
 	@grep -q '^PASS' $(PYRAMID_BUILD)/full_paced.log
 
-# Out-of-context timing of each unit at 120 MHz, product geometry
+# Out-of-context timing of each unit at 120 MHz, product geometry, seeds 1 and 2 side by side
 PYRAMID_TIMING := $(PYRAMID_BUILD)/timing
+PYRAMID_SEEDS := 1 2
 
 pyramid-timing:
 	@mkdir -p $(PYRAMID_TIMING)
@@ -84,12 +114,21 @@ pyramid-timing:
 		yosys -q -l $(PYRAMID_TIMING)/$$top.yosys.log -p "read_verilog -Irtl/geometry/full $(PYRAMID_RTL); \
 		  synth_ecp5 -nowidelut -top $$top -json $(PYRAMID_TIMING)/$$top.json; \
 		  tee -q -o $(PYRAMID_TIMING)/$$top.stat stat" || exit 1; \
-		echo "pyramid-timing: placing and routing $$top at 120 MHz"; \
-		rm -f $(PYRAMID_TIMING)/$$top.report.json; \
-		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \
-		  --json $(PYRAMID_TIMING)/$$top.json --report $(PYRAMID_TIMING)/$$top.report.json \
-		  -q -l $(PYRAMID_TIMING)/$$top.pnr.log || echo "pyramid-timing: nextpnr failed on $$top"; \
-		grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(PYRAMID_TIMING)/$$top.pnr.log | tail -6; \
+		echo "pyramid-timing: placing and routing $$top at 120 MHz, seeds $(PYRAMID_SEEDS)"; \
+		for seed in $(PYRAMID_SEEDS); do \
+			rm -f $(PYRAMID_TIMING)/$$top.seed$$seed.report.json; \
+			( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \
+			  --seed $$seed --json $(PYRAMID_TIMING)/$$top.json --report $(PYRAMID_TIMING)/$$top.seed$$seed.report.json \
+			  --sdf $(PYRAMID_TIMING)/$$top.seed$$seed.sdf -q -l $(PYRAMID_TIMING)/$$top.seed$$seed.pnr.log || \
+			  echo "pyramid-timing: nextpnr failed on $$top seed $$seed" ) & \
+		done; \
+		wait; \
+		for seed in $(PYRAMID_SEEDS); do \
+			echo "pyramid-timing: $$top seed $$seed"; \
+			python3 tb/channels/timing_summary.py $(PYRAMID_TIMING)/$$top.seed$$seed.pnr.log 120 \
+			  --sdf $(PYRAMID_TIMING)/$$top.seed$$seed.sdf --top 5 | tail -7; \
+		done; \
 	done
 	python3 rtl/pyramid/timing_check.py --clock-mhz 120 \
-	  $(PYRAMID_TIMING)/resample_group.report.json $(PYRAMID_TIMING)/pyramid_writer.report.json
+	  $(foreach seed,$(PYRAMID_SEEDS),$(PYRAMID_TIMING)/resample_group.seed$(seed).report.json \
+	  $(PYRAMID_TIMING)/pyramid_writer.seed$(seed).report.json)

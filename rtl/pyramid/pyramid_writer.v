@@ -146,6 +146,15 @@ module pyramid_writer (
     // Chunk records: row end, row, first word in the row, data words
     (* ram_style = "distributed" *) reg [22:0] half_record [0:63];
 
+    // Send state, declared here because the cell stage reads it
+    localparam [1:0] SEND_IDLE = 2'd0;
+    localparam [1:0] SEND_LOOK = 2'd1;
+    localparam [1:0] SEND_CMD  = 2'd2;
+    localparam [1:0] SEND_DATA = 2'd3;
+
+    reg  [1:0]  send_state;
+    reg  [5:0]  send_index;
+
     // Cell stage: a check cycle, then one write per word the cell touches
     localparam [1:0] CELL_EMPTY  = 2'd0;
     localparam [1:0] CELL_CHECK  = 2'd1;
@@ -178,7 +187,6 @@ module pyramid_writer (
 
     // Decide what the cell does
     wire [5:0]  cell_index = {cell_stream, cell_half};
-    wire [5:0]  cell_other = {cell_stream, !cell_half};
     reg  [39:0] cell_select;
     integer     stream;
 
@@ -189,15 +197,30 @@ module pyramid_writer (
         end
     end
 
-    wire [5:0]  stream_first = {cell_stream, 1'b0};
-    wire [5:0]  stream_second = {cell_stream, 1'b1};
+    // Look up the stream's state through its one-hot select, which is shallower than a mux
+    // on the stream number
+    reg  [19:0] stream_ready;
+    reg  [39:0] cell_other_select;
+    integer     lookup;
+
+    always @* begin
+        for (lookup = 0; lookup < 20; lookup = lookup + 1) begin
+            stream_ready[lookup] = half_ready[2*lookup] || half_ready[2*lookup + 1];
+            cell_other_select[2*lookup] = cell_select[2*lookup + 1];
+            cell_other_select[2*lookup + 1] = cell_select[2*lookup];
+        end
+    end
+
     wire        cell_dropped = drop_buffer[{cell_camera, cell_frame[0]}];
-    wire [2:0]  flags = stream_known[cell_stream] ? stream_flags[cell_stream] : 3'd0;
+    wire        cell_known = (stream_known & cell_stream_select) != 20'd0;
+    wire [2:0]  flags = cell_known ? stream_flags[cell_stream] : 3'd0;
     wire        stream_sending = send_state != SEND_IDLE && send_index[5:1] == cell_stream;
-    wire        stream_pending = half_ready[stream_first] || half_ready[stream_second] || stream_sending;
+    wire        stream_pending = (stream_ready & cell_stream_select) != 20'd0 || stream_sending;
     wire        cell_chunk_start = cell_position == 6'd0 || cell_position == 6'd24;
     wire        cell_closes = cell_position == 6'd23 || cell_position == 6'd39 || cell_row_end;
-    wire        half_free = !half_ready[cell_index] && !(stream_sending && send_index[0] == cell_half);
+    wire        cell_half_ready = (half_ready & cell_select) != 40'd0;
+    wire        other_half_ready = (half_ready & cell_other_select) != 40'd0;
+    wire        half_free = !cell_half_ready && !(stream_sending && send_index[0] == cell_half);
 
     // A new frame waits for the stream's previous chunks to leave. The send side only
     // ever frees halves, so a decision taken here still holds in the next cycle.
@@ -320,13 +343,6 @@ module pyramid_writer (
     end
 
     // Send side: pick a chunk, issue its command, stream its words
-    localparam [1:0] SEND_IDLE = 2'd0;
-    localparam [1:0] SEND_LOOK = 2'd1;
-    localparam [1:0] SEND_CMD  = 2'd2;
-    localparam [1:0] SEND_DATA = 2'd3;
-
-    reg  [1:0]  send_state;
-    reg  [5:0]  send_index;
     reg  [13:0] send_record;
     reg  [9:0]  send_base;
     reg  [5:0]  send_fetched;
@@ -337,7 +353,7 @@ module pyramid_writer (
     // out, so the encoder below can work from registers one cycle old.
     reg  [39:0] eligible;
     reg  [39:0] send_after;
-    reg  [39:0] send_select;
+    wire [39:0] send_select = 40'd1 << send_index;
     reg  [2:0]  send_group;
     reg  [2:0]  send_local;
     integer half;
@@ -453,8 +469,6 @@ module pyramid_writer (
             send_index <= pick_index;
             send_group <= pick_group;
             send_local <= pick_local;
-            for (above = 0; above < 40; above = above + 1)
-                send_select[above] <= above[5:3] == pick_group && above[2:0] == pick_local;
         end
         if (send_state == SEND_LOOK) begin
             send_record <= {half_record[send_index][22:14], half_record[send_index][4:0]};
@@ -548,6 +562,8 @@ module pyramid_writer (
             stream_flags[cell_stream] <= flags_next;
     end
 
+    integer marked;
+
     always @(posedge clk) begin
         if (rst) begin
             stream_known <= 20'd0;
@@ -557,16 +573,16 @@ module pyramid_writer (
             if (flags_write)
                 stream_known[cell_stream] <= 1'b1;
 
-            for (half = 0; half < 40; half = half + 1) begin
-                if (cell_state == CELL_SECOND && cell_closes && cell_select[half]) begin
-                    half_ready[half] <= 1'b1;
-                    half_behind[half] <= half_ready[cell_other] ||
-                                         (stream_sending && send_index[0] != cell_half);
+            for (marked = 0; marked < 40; marked = marked + 1) begin
+                if (cell_state == CELL_SECOND && cell_closes && cell_select[marked]) begin
+                    half_ready[marked] <= 1'b1;
+                    half_behind[marked] <= other_half_ready ||
+                                           (stream_sending && send_index[0] != cell_half);
                 end
-                if (send_state == SEND_LOOK && send_select[half])
-                    half_ready[half] <= 1'b0;
-                if (release_half && send_select[half ^ 1])
-                    half_behind[half] <= 1'b0;
+                if (send_state == SEND_LOOK && send_select[marked])
+                    half_ready[marked] <= 1'b0;
+                if (release_half && send_select[marked ^ 1])
+                    half_behind[marked] <= 1'b0;
             end
         end
     end
@@ -588,34 +604,66 @@ module pyramid_writer (
         row_done_row <= send_row;
     end
 
-    // Collect the last rows of the ten scales, one tracker per buffer
+    // Collect the last rows of the ten scales, one tracker per buffer. The frame comparison is
+    // registered before the tracker is updated. Reports come at least five cycles apart (command,
+    // two data words, idle, look), so a tracker is never compared before its last update.
     reg  [15:0] tracked_frame [0:3];
     reg  [9:0]  tracked_scales [0:3];
-    wire [1:0]  done_buffer = {row_done_camera, row_done_frame[0]};
-    wire        done_last_row = row_done_row == scale_cells_h(row_done_scale) - 8'd1;
-    wire [9:0]  done_bit = 10'd1 << row_done_scale;
-    wire        done_same = tracked_frame[done_buffer] == row_done_frame;
+    wire [1:0]  report_buffer = {row_done_camera, row_done_frame[0]};
+    wire        report_last_row = row_done_row == scale_cells_h(row_done_scale) - 8'd1;
+
+    reg         done_valid;
+    reg         done_camera;
+    reg  [15:0] done_frame;
+    reg  [1:0]  done_buffer;
+    reg         done_same;
+    reg  [9:0]  done_bit;
+
+    always @(posedge clk) begin
+        if (rst)
+            done_valid <= 1'b0;
+        else
+            done_valid <= row_done_valid && report_last_row;
+        done_camera <= row_done_camera;
+        done_frame <= row_done_frame;
+        done_buffer <= report_buffer;
+        done_same <= tracked_frame[report_buffer] == row_done_frame;
+        done_bit <= 10'd1 << row_done_scale;
+    end
+
+    // The frame numbers need no reset, because a cleared tracker gives the same result
+    // whether or not its frame matches
     wire [9:0]  done_scales = (done_same ? tracked_scales[done_buffer] : 10'd0) | done_bit;
     integer     tracker;
 
     always @(posedge clk) begin
+        if (done_valid)
+            tracked_frame[done_buffer] <= done_frame;
+    end
+
+    always @(posedge clk) begin
         if (rst) begin
             frame_written_valid <= 1'b0;
-            for (tracker = 0; tracker < 4; tracker = tracker + 1) begin
-                tracked_frame[tracker] <= 16'd0;
+            for (tracker = 0; tracker < 4; tracker = tracker + 1)
                 tracked_scales[tracker] <= 10'd0;
-            end
         end else begin
-            frame_written_valid <= 1'b0;
-            if (row_done_valid && done_last_row) begin
-                tracked_frame[done_buffer] <= row_done_frame;
+            frame_written_valid <= done_valid && done_scales == 10'h3ff;
+            if (done_valid)
                 tracked_scales[done_buffer] <= done_scales == 10'h3ff ? 10'd0 : done_scales;
-                frame_written_valid <= done_scales == 10'h3ff;
-            end
         end
-        frame_written_camera <= row_done_camera;
-        frame_written_frame <= row_done_frame;
+        frame_written_camera <= done_camera;
+        frame_written_frame <= done_frame;
     end
+
+`ifndef SYNTHESIS
+    // Check the spacing of row reports that the tracker relies on
+    always @(posedge clk) begin
+        if (!rst && row_done_valid && done_valid) begin
+            $display("pyramid_writer: row reports one cycle apart");
+            $stop;
+        end
+    end
+`endif
 
 endmodule
 

@@ -199,13 +199,20 @@ module resample_group (
                                {1'b0, take_row} > {1'b0, target_y0[check]} + 9'd2;
     end
 
+    // Register the slot check. Rows only move forward while a cell waits here, so a result one
+    // cycle old can hold a cell back but never lets it overwrite a row in use.
+    reg  slot_clear;
+
+    always @(posedge clk)
+        slot_clear <= slot_busy == 7'd0;
+
     // A new frame waits until the engine has finished every row it can still make.
     // The ready flags lag a row completion by one cycle, so the check waits one cycle too.
     reg  take_settled;
     wire octave_in_use = (row_open && target_octave(row_index) == take_octave) ||
                          (read_valid && target_octave(read_index) == take_octave);
-    wire frame_clear = take_settled && !octave_in_use && (target_ready & take_targets) == 7'd0;
-    wire take_allowed = !take_store || (take_new_frame ? frame_clear : slot_busy == 7'd0);
+    wire frame_clear = !octave_in_use && (target_ready & take_targets) == 7'd0;
+    wire take_allowed = !take_store || (take_settled && (take_new_frame ? frame_clear : slot_clear));
 
     // Forward the cell and store its first nine bytes one cycle after the check passes.
     // Nothing but this stage can make a passed check fail again, so the result is registered.
@@ -218,7 +225,7 @@ module resample_group (
     wire        take_row_end = {2'b00, take_col} == octave_width(take_octave) - 11'd1;
 
     always @(posedge clk) begin
-        take_settled <= !rst && take_valid && !take_second && !(in_valid && in_ready);
+        take_settled <= take_valid && !take_second && !(in_valid && in_ready);
 
         if (rst || (in_valid && in_ready))
             take_go <= 1'b0;
@@ -284,12 +291,14 @@ module resample_group (
         .read_data(ram_read_data)
     );
 
-    // Flag rows whose source rows are complete
+    // Flag rows whose source rows are complete. The flags and plan_valid need no reset of their
+    // own. The reset clears target_active, so they are clear two cycles after it, before any use:
+    // the filter picks no row until beat first reaches 9, and a new frame waits for take_settled.
     integer rated;
 
     always @(posedge clk) begin
         for (rated = 0; rated < 7; rated = rated + 1) begin
-            target_ready[rated] <= !rst && target_active[rated] &&
+            target_ready[rated] <= target_active[rated] &&
                 (target_y0[rated] == source_last_row(rated[2:0]) ?
                     target_y0[rated] : target_y0[rated] + 8'd1)
                 < rows_done[target_octave(rated[2:0])];
@@ -359,7 +368,7 @@ module resample_group (
     end
 
     always @(posedge clk) begin
-        plan_valid <= !rst && candidates != 7'd0;
+        plan_valid <= candidates != 7'd0;
         plan_index <= first_candidate;
         row_at_last <= row_col == row_target_last;
     end
@@ -393,6 +402,25 @@ module resample_group (
     wire [1:0]  load_slot1 = load_y0 == source_last_row(row_index) ? load_slot0 :
                              (load_slot0 == 2'd2 ? 2'd0 : load_slot0 + 2'd1);
 
+    // Look up the row bases a cycle later still, after the slot choice is registered
+    reg         row_place;
+    reg  [1:0]  place_octave;
+    reg  [1:0]  place_slot0;
+    reg  [1:0]  place_slot1;
+
+    always @(posedge clk) begin
+        row_place <= row_load;
+        if (row_load) begin
+            place_octave <= load_octave;
+            place_slot0 <= load_slot0;
+            place_slot1 <= load_slot1;
+        end
+        if (row_place) begin
+            row_base0 <= slot_base(place_octave, place_slot0);
+            row_base1 <= slot_base(place_octave, place_slot1);
+        end
+    end
+
     always @(posedge clk) begin
         if (pick)
             row_index <= plan_index;
@@ -402,8 +430,6 @@ module resample_group (
             row_frame <= octave_frame[load_octave];
             row_number <= target_row[row_index];
             row_fy <= target_fy[row_index];
-            row_base0 <= slot_base(load_octave, load_slot0);
-            row_base1 <= slot_base(load_octave, load_slot1);
             row_source_last <= source_last_col(row_index);
             row_target_last <= scale_cells_w(load_scale) - 9'd1;
             row_step <= scale_step_x(load_scale);
@@ -433,11 +459,15 @@ module resample_group (
                                                    {1'b0, source_last_row(read_index)});
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The advance is used ten cycles after read_index changes, so each step has its own register
+    reg  [15:0] advance_sample;
+
     always @(posedge clk) begin
         advance_accumulator <= target_accumulator[read_index] +
                                {7'd0, scale_step_y(target_scale(read_index)), 1'b0};
-        advance_y0 <= advance_position[15:8];
-        advance_fy <= advance_position[7:0];
+        advance_sample <= advance_position[15:0];
+        advance_y0 <= advance_sample[15:8];
+        advance_fy <= advance_sample[7:0];
         advance_row <= target_row[read_index] + 8'd1;
         advance_active <= target_row[read_index] + 8'd1 < scale_cells_h(target_scale(read_index));
         case ({target_slot[read_index], advance_step})
@@ -555,42 +585,49 @@ module resample_group (
         endcase
     end
 
-    // Collect the four source cells as their words return
-    reg  [79:0] stage_cell_00, stage_cell_01, stage_cell_10, stage_cell_11;
-    reg  [7:0]  spare_byte;
+    // Register every ring word before any selection, because the block RAM's clock-to-output
+    // takes half the period
+    reg  [71:0] ring_word;
 
+    always @(posedge clk)
+        ring_word <= ram_read_data;
+
+    // Collect the four source cells as their words return. The last O5 byte arrives with the
+    // end of the period and goes straight into the work set.
+    reg  [71:0] stage_cell_00, stage_cell_01, stage_cell_10, stage_cell_11;
+    reg  [7:0]  stage_spare_00, stage_spare_01, stage_spare_10;
+    reg  [7:0]  spare_byte;
     reg  [2:0]  spare_lane;
 
     always @* begin
         case (beat)
-            4'd5: spare_lane = read_lane_00;
-            4'd6: spare_lane = read_address_01[2:0];
-            4'd7: spare_lane = read_address_10[2:0];
+            4'd6: spare_lane = read_lane_00;
+            4'd7: spare_lane = read_address_01[2:0];
+            4'd8: spare_lane = read_address_10[2:0];
             default: spare_lane = read_address_11[2:0];
         endcase
 
         case (spare_lane)
-            3'd0: spare_byte = ram_read_data[7:0];
-            3'd1: spare_byte = ram_read_data[16:9];
-            3'd2: spare_byte = ram_read_data[25:18];
-            3'd3: spare_byte = ram_read_data[34:27];
-            3'd4: spare_byte = ram_read_data[43:36];
-            3'd5: spare_byte = ram_read_data[52:45];
-            3'd6: spare_byte = ram_read_data[61:54];
-            default: spare_byte = ram_read_data[70:63];
+            3'd0: spare_byte = ring_word[7:0];
+            3'd1: spare_byte = ring_word[16:9];
+            3'd2: spare_byte = ring_word[25:18];
+            3'd3: spare_byte = ring_word[34:27];
+            3'd4: spare_byte = ring_word[43:36];
+            3'd5: spare_byte = ring_word[52:45];
+            3'd6: spare_byte = ring_word[61:54];
+            default: spare_byte = ring_word[70:63];
         endcase
     end
 
     always @(posedge clk) begin
         case (beat)
-            4'd1: stage_cell_00[71:0] <= ram_read_data;
-            4'd2: stage_cell_01[71:0] <= ram_read_data;
-            4'd3: stage_cell_10[71:0] <= ram_read_data;
-            4'd4: stage_cell_11[71:0] <= ram_read_data;
-            4'd5: stage_cell_00[79:72] <= spare_byte;
-            4'd6: stage_cell_01[79:72] <= spare_byte;
-            4'd7: stage_cell_10[79:72] <= spare_byte;
-            4'd8: stage_cell_11[79:72] <= spare_byte;
+            4'd2: stage_cell_00 <= ring_word;
+            4'd3: stage_cell_01 <= ring_word;
+            4'd4: stage_cell_10 <= ring_word;
+            4'd5: stage_cell_11 <= ring_word;
+            4'd6: stage_spare_00 <= spare_byte;
+            4'd7: stage_spare_01 <= spare_byte;
+            4'd8: stage_spare_10 <= spare_byte;
             default: ;
         endcase
     end
@@ -615,10 +652,10 @@ module resample_group (
 
     always @(posedge clk) begin
         if (period_end) begin
-            work_cell_00 <= stage_cell_00;
-            work_cell_01 <= stage_cell_01;
-            work_cell_10 <= stage_cell_10;
-            work_cell_11 <= stage_cell_11;
+            work_cell_00 <= {stage_spare_00, stage_cell_00};
+            work_cell_01 <= {stage_spare_01, stage_cell_01};
+            work_cell_10 <= {stage_spare_10, stage_cell_10};
+            work_cell_11 <= {spare_byte, stage_cell_11};
             work_frame <= read_frame;
             work_scale <= read_scale;
             work_row <= read_row;

@@ -16,9 +16,9 @@ def main():
     args = parser.parse_args()
 
     failed = False
-    print("%-16s %9s  %s" % ("unit", "fmax MHz", "  ".join("%12s" % name for name in RESOURCES)))
+    print("%-22s %9s  %s" % ("unit", "fmax MHz", "  ".join("%12s" % name for name in RESOURCES)))
     for path in args.reports:
-        unit = os.path.basename(path).split(".")[0]
+        unit = os.path.basename(path).replace(".report.json", "")
         try:
             with open(path) as handle:
                 report = json.load(handle)
@@ -28,7 +28,7 @@ def main():
             print("timing_check: FAIL %s: cannot read the report (%s)" % (unit, error))
             failed = True
             continue
-        print("%-16s %9.2f  %s" % (unit, achieved, "  ".join("%12d" % value for value in used)))
+        print("%-22s %9.2f  %s" % (unit, achieved, "  ".join("%12d" % value for value in used)))
         if achieved < args.clock_mhz:
             print("timing_check: FAIL %s reaches %.2f MHz, below %.2f MHz" % (unit, achieved, args.clock_mhz))
             failed = True
