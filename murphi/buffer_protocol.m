@@ -63,13 +63,13 @@ var
   fc: array[Buf] of record
     st: BufState; f: Fno; ended: boolean; written: boolean;
     rows: RowCount; next_band: RowCount; bands_done: RowCount;
-    status: Status; flushing: boolean;
+    status: Status; flushing: boolean; sent: boolean; later: boolean;
   end;
   unsettled: array[Buf] of boolean;
   fc_cam: array[Cam] of record lost: boolean; capturing: boolean; f: Fno; taken: boolean; end;
 
   -- close receiver
-  expect: array[Buf] of record open: boolean; f: Fno; bad_data: boolean; end;
+  expect: array[Buf] of record open: boolean; f: Fno; bad_data: boolean; later: boolean; end;
 
 ------------------------------------------------------------------------------
 -- Functions
@@ -82,6 +82,12 @@ end;
 function cam_of(b: Buf): Cam;
 begin
   return b / 2;
+end;
+
+-- the other buffer of the same camera
+function pair_of(b: Buf): Buf;
+begin
+  return 2 * (b / 2) + 1 - b % 2;
 end;
 
 -- drop_buffer[b]
@@ -103,18 +109,34 @@ begin
   if !fc[b].written then unsettled[b] := true; end;
 end;
 
-procedure close(b: Buf; s: Status);
+-- close_valid has no ready, so the receiver takes the close when it is sent
+procedure send_close(b: Buf);
+var s: Status;
 begin
-  -- close_valid has no ready, so the receiver takes the close when it is sent
+  s := fc[b].status;
   assert expect[b].open & expect[b].f = fc[b].f "close of a frame that is not open";
-  assert windows[b] = 0 "close before every window is done";
+  assert !expect[b].later "close before the close of an earlier frame of its camera";
   if s = ST_GOOD | s = ST_PARTIAL then
     assert !expect[b].bad_data "frame published from wrong cells";
   end;
   expect[b].open := false;
   undefine expect[b].f;
   undefine expect[b].bad_data;
+  undefine expect[b].later;
+  if expect[pair_of(b)].open then expect[pair_of(b)].later := false; end;
+  fc[b].sent := true;
+  if fc[pair_of(b)].st != B_FREE then fc[pair_of(b)].later := false; end;
+end;
+
+-- The frame is closed at once. Its close is sent in the same step unless an earlier frame of its
+-- camera has not sent its own, which keeps the states of the other closes as they were.
+procedure close(b: Buf; s: Status);
+begin
+  assert windows[b] = 0 "close before every window is done";
   fc[b].st := B_CLOSED;
+  fc[b].status := s;
+  fc[b].sent := false;
+  if !fc[b].later then send_close(b); end;
 end;
 
 procedure clear_buffer(b: Buf);
@@ -128,6 +150,8 @@ begin
   undefine fc[b].bands_done;
   undefine fc[b].status;
   undefine fc[b].flushing;
+  undefine fc[b].sent;
+  undefine fc[b].later;
 end;
 
 procedure pop_cap(c: Cam);
@@ -383,10 +407,12 @@ ruleset c: Cam do
         fc[b].next_band := 0;
         fc[b].bands_done := 0;
         fc[b].flushing := false;
+        fc[b].later := fc[pair_of(b)].st != B_FREE & !(fc[pair_of(b)].st = B_CLOSED & fc[pair_of(b)].sent);
         fc_cam[c].taken := true;
         expect[b].open := true;
         expect[b].f := m.f;
         expect[b].bad_data := false;
+        expect[b].later := expect[pair_of(b)].open;
       else
         -- dropped: its cells may still pass the writer after this buffer frees
         fc_cam[c].taken := false;
@@ -510,10 +536,17 @@ ruleset b: Buf do
     close(b, fc[b].status);
   end;
 
+  rule "send close in frame order"
+    fc[b].st = B_CLOSED & !fc[b].sent & !fc[b].later
+  ==>
+  begin
+    send_close(b);
+  end;
+
   -- The cells left in a released buffer are of no use to anyone, so they are
   -- marked invalid, which any read of them before a new write will notice.
   rule "release buffer when reads drain"
-    fc[b].st = B_CLOSED & !(reader.busy & reader.b = b)
+    fc[b].st = B_CLOSED & fc[b].sent & !(reader.busy & reader.b = b)
   ==>
   begin
     clear_buffer(b);

@@ -46,6 +46,7 @@ var
   head_in_ring: boolean;
   head_moved: boolean;
   head_ready: Col;
+  head_wide: boolean;
   head_new: boolean;
 
   -- offered window and the one behind it, ring updates a cycle later
@@ -203,6 +204,7 @@ begin
   head_in_ring := true;
   head_moved := true;
   head_ready := 0;
+  head_wide := false;
   head_new := true;
   undefine win;
   win.valid := false;
@@ -291,6 +293,7 @@ var
   -- sched_ring combinational
   reader_slot: 0..1; reader_band: boolean;
   head_valid: boolean; head_buf: Buf; head_live: boolean; head_end: boolean; head_windows: boolean;
+  head_full: boolean;
   head_cols: Col; head_ahead: Seq;
   walk_skip: boolean; walk_window: boolean; walk_tail: boolean; walk_close: boolean;
   head_finish: boolean; retire: boolean; retire_slot: Slot;
@@ -349,9 +352,16 @@ begin
     head_cols := reader.cols_ready;
   end;
 
+  -- the first window column also needs the second chunk, or the whole band
+  if head_valid then
+    head_full := head_cols > CHUNK | head_cols = band_width(slot[0].band);
+  else
+    head_full := false;
+  end;
+
   walk_skip := head_valid & !head_end & !head_live & slot[0].read_done & head_in_ring & !head_moved;
   walk_window := head_valid & !head_end & head_live & head_windows & !hold.valid & !head_new
-                 & head_ready >= WIN + walk_col;
+                 & head_ready >= WIN + walk_col & (walk_col != 0 | head_wide);
   walk_tail := head_valid & !head_end & head_live & !head_windows & !head_new & head_ready >= 1 + walk_col;
   walk_close := walk_skip | walk_tail | (walk_window & walk_row = band_last_row(slot[0].band));
   head_finish := head_valid & head_end & slot[0].read_done;
@@ -708,6 +718,7 @@ begin
   head_in_ring := head_ahead < RING;
   head_moved := head_finish | walk_skip | walk_tail | walk_window;
   head_ready := head_cols;
+  head_wide := head_full;
   head_new := head_finish | (add & add_slot = 0);
   win := n_win;
   hold := n_hold;

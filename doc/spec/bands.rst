@@ -132,6 +132,14 @@ bands-test``, seeds 3 and 1). The ring then receives 0.657 cells a cycle, which 
 the reader because a row of 16 cells costs 24 words. The cycle model of the engines lets the
 reader write up to a cell a cycle and should use this ceiling instead.
 
+The full-size top-level run reaches this ceiling while a frame arrives. In the cycles in which
+the engines had windows in flight but the walker waited for ``cols_ready``, the reader took 0.98
+words a cycle, with its descriptor queue full 79% of the time and 311 words owed on average, so
+neither the SDRAM pair nor the cache write port held it back. Over the same run it waited on
+``ring_limit`` for 36% of its busy time. The reader is therefore held back by the ring while
+windows are deep and too slow for the engines while they are shallow (``sched.rst``, "Fetch rate
+while a frame arrives").
+
 One 1280x720 frame, read band by band, costs 657,378 words (5.26 MB) and writes 425,813 ring
 cells (same run). That is 2.77 reads for each of the frame's 189,934 cells, against the
 architecture's estimate of 2.32, because each 16-column chunk also reads the cell on each side

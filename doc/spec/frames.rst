@@ -21,8 +21,11 @@ finite and has no cycles, so a state without successors other than the settled e
 
 It checks that no buffer is written for one frame while another frame reads it, that every write
 goes to the frame that holds the buffer, that every frame closes once with all its windows done,
-that no frame closes good or partial with windows scored on wrong cells, and that every run ends
-with all buffers free.
+that no frame closes good or partial with windows scored on wrong cells, that the receiver gets
+the closes in the order of the frame starts, and that every run ends with all buffers free. A
+frame's close is sent in the step that closes it, unless the earlier frame of its camera has not
+sent its own. It then waits and is sent in a later step, and its buffer is released only after
+the send.
 
 It leaves out the second camera, more than one cell row and band a frame, the disable sequence,
 scale geometry, the share between cameras and dropped-frame closes. Buffers of the two cameras are
@@ -63,10 +66,10 @@ Rule  How ``detect_sched`` holds it                               Case          
       buffer whose frame number matches, and the buffer stays
       unsettled for the drain time after its frame's capture
       ends.
-3     A closed buffer is freed only once ``close_sent`` shows     ``relost``          ``release``,
-      that its close was taken. A dropped close waits while an                        ``order``
-      earlier frame with its number holds the buffer and its
-      close has not been taken.
+3     A closed buffer is freed only once ``close_sent`` shows     ``relost``,         ``release``,
+      that its close was taken. The closes of a camera leave in   ``overtake``        ``repeat``
+      the order of its frame starts, so a dropped close follows
+      the close of the earlier frame with its number.
 4     A frame dropped, or killed before ``frame_written``, marks  ``short``,          ``drain``
       its buffer unsettled. The drain counter runs only while     ``restart``
       the camera captures no frame of that parity and
@@ -82,15 +85,22 @@ Rule  How ``detect_sched`` holds it                               Case          
 
 Rule 3 differs from the model in form. The model's ``close_valid`` has no ready and is taken in
 the cycle it is sent. The unit's close port has ``close_ready``, and the release waits for the
-handshake instead, which gives the same order at the receiver.
+handshake instead, which gives the same order at the receiver. The model sends the closes in
+frame order as the unit does, and its receiver stops the run on a close that overtakes an
+earlier frame's.
 
 Rule 3 also had to be extended, because the model sends no close for a dropped frame while the
 unit does. After a camera restarts its numbering, a new frame 0 can be dropped because the old
-frame 0 still holds the buffer. Its dropped close would then reach the candidate unit while the
-old frame 0 still collects candidates, and the unit would end that frame with an empty list. The
-dropped close therefore waits until the old frame's close has been taken. The test is registered,
-so it also holds the close for one cycle after the queue head changes or a buffer opens. The
-queue is shared, so a waiting head also delays the dropped closes of the other camera.
+frame 0 still holds the buffer. Its dropped close must not reach the candidate unit while the old
+frame 0 still collects candidates, or the unit would end that frame with an empty list. The unit
+first held such a dropped close at the head of a queue of drops shared by both cameras, while
+buffer closes went ahead of every drop. That kept the numbers apart but not the order: a bad or
+lost close could overtake the close of the camera's previous frame, and a drop waiting behind the
+other camera's held head was overtaken by the close of its own camera's next frame. Both break
+the candidate unit's rule that the closes of one camera come in frame order. Each camera now
+queues one entry per frame start that opens or drops a frame and closes them strictly in that
+order (``sched.rst``, "Close port"), which also keeps every dropped close behind the close of the
+earlier frame with its number.
 
 Rule 6 is held by the arbiter's contract (``sdram.rst``, "Reset behaviour"). The unit does not
 gate ``port_up`` itself. A read that returned lost cells would still need a complete chunk of 47
@@ -107,9 +117,15 @@ while frame 0 is still open, with camera 0 back after 2,000 cycles and camera 1 
 cycles. Camera 1's closes are held from its loss until 20,000 cycles after its new frame 0
 starts. ``reset_at_timer`` resets the SDRAM
 two cycles before camera 0 frame 2's close timer fires, with a 30,000-cycle close timer so that
-reads are in flight, and the ``sdram_reset_seen`` pulse 20 cycles after the reset. Each new case
-checks that it met the situation it was written for, and the testbench checks these rules on
-every case:
+reads are in flight, and the ``sdram_reset_seen`` pulse 20 cycles after the reset.
+``overtake`` loses camera 0 in frame 1 while frame 0 is open, so its new frame 0 is dropped and
+its close must wait, and ends camera 1 frames 101 to 103 bad after 5% of their active time, so
+frame 102 is dropped and frame 103 starts while that dropped close waits. With the shared drop
+queue, frame 103 took the free buffer and closed bad at cycle 191,209, and the dropped close of
+frame 102 followed at cycle 266,098 (``camera 1 frame 102 closed dropped after frame 103``). The
+same RTL also failed ``lost`` and ``relost`` on the order check, where a lost close overtook the
+good or partial close of the frame before it. Each new case checks that it met the situation it
+was written for, and the testbench checks these rules on every case:
 
 * a row is written only into a buffer that is free or held by its own frame
   (``write into a buffer owned by another frame``);
@@ -119,8 +135,8 @@ every case:
 
 The faults are the planted RTL faults of ``make sched-plant`` (see ``sched.rst``), each caught
 by the check named above in the case of its row. ``drain`` takes a buffer without the drain time,
-``release`` frees a closed buffer without waiting for the handshake, and ``order`` sends a
-dropped close without the wait. Removing the SDRAM reset from the kill conditions was also tried
+``release`` frees a closed buffer without waiting for the handshake, and ``repeat`` lets a
+camera's oldest close entry be used again in the cycle in which it leaves the queue. Removing the SDRAM reset from the kill conditions was also tried
 by hand: the ``sdram`` case fails on the ring cell check, and ``reset_at_timer`` does not, because
 the read errors kill its open frames first.
 
@@ -129,8 +145,8 @@ Ring pipeline model
 
 The ring model follows ``sched_ring.v`` register by register, one rule firing per clock cycle.
 It holds the two band slots, the allocation and retire pointers, the per-column window counts,
-closed marks and registered free flags, the walker with its registered column count, new-band and
-in-ring flags, the offered window and the one behind it, the registered count and close updates,
+closed marks and registered free flags, the walker with its registered column count, new-band,
+in-ring and second-chunk flags, the offered window and the one behind it, the registered count and close updates,
 the start handshake, the registered ring limit and the registered abort. From ``detect_sched.v``
 it takes the output slice, the registered done reports, the windows in flight of each buffer and
 the flush sequencer. The only bypass is the one the specification states: a flush waits while any
@@ -163,8 +179,9 @@ of a chunk's reads with the previous chunk's writes, the scheduler's choice and 
 second kill in one run, the cell data apart from a band and column tag per ring column, and
 rings larger than 8 columns.
 
-The model found no fault in ``sched_ring``. It also shows two terms that these properties do not
-need: the retirement term in the registered free flag, and the new-band flag after a band enters
+The walker's wait for the second chunk before window column 0 is in the model as a registered
+flag, set when the band's ready columns pass one chunk or reach its width. The model found no
+fault in ``sched_ring``. It also shows two terms that these properties do not need: the retirement term in the registered free flag, and the new-band flag after a band enters
 an empty ring. Removing either leaves the model without an error. Both stay in the RTL.
 
 Results
@@ -173,12 +190,17 @@ Results
 ==================  ==========  ======  ==============================
 Model               States      Time    Result
 ==================  ==========  ======  ==============================
-buffer_protocol     14,966,835  136 s   no error
-ring_pipeline       457,560     28 s    no error
+buffer_protocol     18,274,209  189 s   no error
+ring_pipeline       350,646     23 s    no error
 ==================  ==========  ======  ==============================
 
-The times are from ``make model`` with two threads. Each planted bug of ``make model-planted``
-is found:
+The times are from ``make model`` with two threads, on a machine with a load average of about 20
+on 15 cores. Before the closes were sent in order, the buffer model had 14,966,835 states (136 s
+on a less loaded machine). A first version of the order step, in which every close waited for a
+step of its own, had 23,640,024 states and needed 568 s under a higher load, past the five-minute
+limit, so a close that waits for no earlier frame is now sent in the step that closes it. The ring
+model had 457,560 states before the wait for the second chunk. Each planted bug of ``make
+model-planted`` is found:
 
 ===============  ================================================  =================================
 Model            Planted bug                                       Reported
@@ -194,4 +216,6 @@ ring_pipeline    flush without waiting for the window registers    a flushed fra
 ring_pipeline    flush that ignores the output slice               window reaches the engines after
                                                                    its frame's flush
 ring_pipeline    tail columns closed one column late               deadlock
+buffer_protocol  close sent while an earlier frame's close waits   close before the close of an
+                                                                   earlier frame of its camera
 ===============  ================================================  =================================

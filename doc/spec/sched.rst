@@ -95,6 +95,12 @@ When the balance is zero the cameras alternate. With equal bands this is plain a
 with unequal bands it shares windows rather than bands. The choice is pipelined over two cycles
 and is held off for three cycles after each start.
 
+The second stage also looks up the band's width, window columns and last window row from its
+scale and index, and registers them with the choice. The ring therefore loads a new band from
+registers alone. When the ring looked the geometry up itself, synthesis merged the scale register
+into the lookup table as its address register and moved it behind the table, which left the
+choice logic, a route across the die and the table in one cycle (13.42 ns in the whole image).
+
 Ring admission and retirement
 -----------------------------
 
@@ -110,6 +116,13 @@ free. The walker admits the head band's windows in column order, then row order,
 once ``cols_ready`` is at least c + 16, with ``win_ring_col`` = (S + c) mod 64 and
 ``win_ring_row`` the window row less 16b. After the last window of a column it marks the column
 closed. The last 15 columns of a band start no window and are marked closed once written.
+
+Window column 0 is the exception. It waits until ``cols_ready`` is above 16 or equals the band
+width, that is until the reader has also written the band's second chunk. Every other window
+column of the band needs that chunk, so column 0 alone would keep 16 windows in the engines for
+the 1,176 cycles the reader spends on it (49 rows of 24 words) and nothing else. While a frame
+arrives, most bands find the engines idle, and this wait takes about 0.9% of the busy time out of
+the full-size run ("Fetch rate while a frame arrives" below).
 
 The walker loads at most one window a cycle into two registers, the offered window and one behind
 it, and loads only while the second is empty, so it never waits on ``win_ready`` in the same
@@ -188,17 +201,27 @@ camera's next frame start.
 Close port
 ~~~~~~~~~~
 
-Closes leave one at a time through a register held until ``close_ready``. Buffer closes go first,
-the older frame of camera 0, then its newer frame, then camera 1 the same way. Dropped-frame closes
-follow from a queue of four in the order of the drops. A fifth drop while four wait loses its close,
-which takes the close port blocked for four frame starts.
+Closes leave one at a time through a register held until ``close_ready``. The closes of each
+camera leave in the order of its frame starts, whatever their status, because the candidate unit
+ends a frame's collection when its close arrives. Each camera has a queue of eight entries, and
+every frame start that opens or drops a frame while detection is enabled adds one, with the frame
+number and a dropped flag. The oldest entry of a camera leaves when it is a drop, or when its
+frame's buffer is closed. When both cameras have a close ready, camera 0 goes first.
 
-A dropped close waits at the head of the queue while its buffer holds an earlier frame with the
-same number whose close has not been taken. This happens only after a camera numbers its frames
-from 0 again, and it keeps the candidate unit from ending the open frame with the drop. The wait
-is registered, so a dropped close also waits for one cycle after the queue head changes, after a
-drop is queued and after a buffer opens. ``counters`` count every kill by status
-in the cycle it happens and every drop while enabled.
+A frame that opens a buffer always finds room, because at most two entries of a camera belong to
+open buffers. A drop gets an entry only while fewer than six closes of its camera wait, so a drop
+while six wait loses its close. That takes the close port blocked for six frame starts of the
+camera.
+
+The readiness of each camera's oldest entry is registered, together with the entry. It is held
+low in the cycle in which that camera's close is issued, because the entry leaves the queue only
+with that close. A close is therefore issued one cycle after its buffer closes at the earliest,
+and two cycles after the previous close of its camera. ``counters`` count every kill by status in the cycle it happens and
+every drop while enabled, including a drop whose close is lost.
+
+The order also covers the frame numbering restart. After a camera numbers its frames from 0
+again, a new frame 0 can be dropped because the old frame 0 still holds its buffer. Its dropped
+close then follows the old frame's close, so the candidate unit never ends the old frame with it.
 
 Decisions
 ~~~~~~~~~
@@ -211,8 +234,9 @@ These points were left open by the unit interfaces and were decided here:
   protocol model treats an aborted band of an open frame as an error.
 * Only the parity of ``done_frame`` is used. With ``done_camera`` it names the buffer.
 * The share between cameras counts windows, not bands, as described above.
-* A dropped close waits while an earlier frame with its number holds the buffer, because the
-  candidate unit keys its stores by frame number.
+* Closes of a camera follow its frame starts, so a dropped, bad or lost close never overtakes
+  the close of an earlier frame, and a dropped close after a numbering restart never reaches the
+  candidate unit while the earlier frame with its number collects candidates.
 
 Verification
 ------------
@@ -238,7 +262,7 @@ It checks every cell of every admitted window (16 columns by 32 rows) against ``
 the model, that no ring column is written while an admitted or offered window uses it, that every
 window is admitted at most once and, for a good close, that every window of every band was
 admitted, that a close comes after every done report of its frame and only with an allowed status,
-that good and partial closes of a camera come in frame order, that no buffer is written while an
+that every close of a camera comes in the order of its frame starts, that no buffer is written while an
 earlier frame holds it or a read of it is in flight, that no window is admitted after a flush, a
 close or a disable, the counters, ``channel_flush``, ``detect_idle`` and the valid and ready rules of
 every stream. After a disable, at most four windows (the ring's two window registers and the two of
@@ -274,6 +298,11 @@ relost          both cameras lost in frame 1 while frame 0 is open, back after 2
                 cycles with frames numbered from 0, camera 1's closes held over its return
 reset_at_timer  SDRAM reset two cycles before a close timer fires, close timer 30,000 cycles,
                 ``sdram_reset_seen`` 20 cycles after the reset
+overtake        camera 0 lost in frame 1 while frame 0 is open, its new frame 0 dropped 3,020
+                cycles later, camera 1 frames 101 to 103 ending bad after 5% of their active
+                time with each next frame 1,000 cycles later, and later scales running half a
+                period past the frame end, so camera 1 frame 103 starts while the dropped close
+                of frame 102 waits
 1280x720        basic, two frames a camera, period 1,500,000 cycles
 ==============  ===============================================================================
 
@@ -281,53 +310,127 @@ The reader withdraws an offered read command in the cycle after it stops on an a
 error, as ``doc/spec/bands.rst`` states and the arbiter allows, so the testbench reads the
 registered abort (``tb/sched/sched_tb.vlt``) and accepts a withdrawal only then.
 
-All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (3 min 10 s with the
-builds, on a shared machine). The thirteen 320x256 cases also pass with seeds 2 to 6. Some
+All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (8 min 31 s with the
+builds, on a shared machine). The fourteen 320x256 cases also pass with seeds 2 to 6. Some
 figures from the seed 1 logs:
 
 ==============  =================================================================================
 Case            Result
 ==============  =================================================================================
 basic           8 good closes, 32,896 windows, 254,480 words read
-lost            frame 101 still open at the loss and closed good 4,804 cycles after it with all
-                4,112 windows, frame 102 closed lost 6 cycles after the loss, frames 0 to 2 after
-                the return good
-disable         the frame in capture closed partial 6 cycles after the disable, the frame before
-                it partial 8 cycles after, frames from frame 4 on good
+lost            frame 101 still open at the loss and closed good 4,805 cycles after it with all
+                4,112 windows, frame 102 closed lost 182 cycles later, frames 0 to 2 after the
+                return good
+disable         the frame in capture closed partial 481 cycles after the disable, once the
+                windows of camera 1's open frame were done, and that frame partial 3 cycles
+                later, frames from frame 4 on good
 drop            camera 0 frames 2 and 3 and camera 1 frame 102 dropped and closed with status 4
-                while the close port was held, all others good
-share           camera 0 16,577 and camera 1 16,071 windows (50.8%), all 16 frames partial
+                once the close port was free, each after the closes of the frames before it,
+                all others good
+share           camera 0 16,543 and camera 1 16,036 windows (50.8%), all 16 frames partial
 short           camera 0 frames 0 and 1 bad, frames 2 and 3 dropped while a late row of the frame
                 two before was still to come (it came at cycles 9,859 and 13,303), frame 4 and
                 every camera 1 frame good
-restart         old frame 0 bad, new frame 0 dropped 4 cycles after its start with the old
+restart         old frame 0 bad, new frame 0 dropped 7 cycles after its start with the old
                 frame's late row still to come at cycle 47,021, frames 1 to 3 good
 relost          camera 0 old frame 0 partial, because its last rows were discarded while the new
-                frame 0 was captured into its parity, and the new frame 0's dropped close 174
-                cycles after it. Camera 1 frame 100 good once its closes were no longer held, its
-                new frame 0 dropped, later frames good
-reset_at_timer  camera 0 frame 2 partial with 4,087 windows, because its timer fired before the
-                reset was taken, camera 1 frame 102 bad with 757 windows, all other frames
+                frame 0 was captured into its parity, then its lost frame 1 and the new frame 0's
+                dropped close. Camera 1 frame 100 good once its closes were no longer held, then
+                its lost frame 101 and its dropped new frame 0, later frames good
+reset_at_timer  camera 0 frame 2 partial with 3,914 windows, because its timer fired before the
+                reset was taken, camera 1 frame 102 bad with 1,040 windows, all other frames
                 partial
+overtake        camera 0 frame 0 partial, frame 1 lost and the new frame 0 dropped, in that
+                order. Camera 1 frame 100 partial at cycle 274,010, then frame 101 bad and
+                frames 102 to 104 dropped, each within 300 cycles of the one before
 1280x720        4 good closes, 517,560 windows, 2,629,512 words read
 ==============  =================================================================================
+
+Before the close queues were added, the close check only held good and partial closes to frame
+order. Checking every close, the previous RTL failed ``lost`` (``camera 1 frame 101 closed good
+after frame 102``), ``relost`` and the new ``overtake`` case (``camera 1 frame 102 closed dropped
+after frame 103``), and passed the other cases.
 
 Six faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
 must be caught: one expected ring byte changed (caught by the ring cell check), ring columns
 retired without waiting for their windows (caught by the column reuse check), a good close
 without waiting for the done reports (caught by the close check), a buffer taken again without
-the drain time (caught by the write check in ``short``), a dropped close sent while an earlier
-frame with its number holds the buffer (caught by the close check in ``relost``) and a closed
-buffer released before its close is taken (caught by the buffer check in ``relost``). The third
-one is run with every scale ending at the frame end (``+tail=0``), because with the later scales
-running on, the writer's report comes long after the last window is done and the fault has no
-effect.
+the drain time (caught by the write check in ``short``), a camera's oldest close entry used again
+in the cycle in which it leaves the queue (``repeat``, caught in ``basic`` by the check that a
+close names the frame that holds its buffer, because the repeated close comes after the release)
+and a closed buffer released before its close is taken (caught by the buffer check in
+``relost``). The third one is run with every scale ending at the frame end (``+tail=0``), because
+with the later scales running on, the writer's report comes long after the last window is done
+and the fault has no effect.
 
-The last four cases reproduce the counterexamples of the protocol model, as ``frames.rst``
-describes.
+The cases ``short`` to ``reset_at_timer`` reproduce the counterexamples of the protocol model,
+and ``overtake`` the overtaking close, as ``frames.rst`` describes.
 
 Not run: a reset of the unit in mid-traffic, a four-state simulation, a coverage measurement and a
 simulation with the real writer, arbiter and engines.
+
+Fetch rate while a frame arrives
+--------------------------------
+
+The full-size top-level run (``make tb-full``) measures the fetch rate over every cycle in which a
+window is in the engines, and it gave 607.6 million fetches a second against the 650 million of
+``budgets.rst``. To find where the engines wait, the run was repeated with a copy of the
+testbench wrapper that counts, in every core cycle with a window in flight, whether the engines
+refused the offered window, took it, or were offered none and why. The copy is not kept in the
+repository. Its counts for the four frames a camera of that run are below.
+
+==============================================  ==========  ========
+Core cycles with a window in the engines        Cycles      Share
+==============================================  ==========  ========
+all                                             6,887,805   100%
+window offered and refused, engines full        5,022,752   72.9%
+window offered and taken                        1,034,540   15.0%
+no window, head band waits for ``cols_ready``   780,833     11.3%
+no window, no band in the ring                  45,709      0.7%
+no window, other                                3,971       0.1%
+==============================================  ==========  ========
+
+The loss is the walker waiting for the band reader. A second instrumented run counted the reader
+itself. In the cycles in which the walker waited, the reader took 0.98 words a cycle from the
+arbiter, its descriptor queue was full 79% of the time and 311 words were owed on average, so it
+ran at its own ceiling of one word a cycle (0.667 cells a cycle, ``bands.rst``) with neither the
+SDRAM pair nor the cache write port holding it back. A chunk of a full band holds 256 windows,
+which the engines finish in about 1,700 cycles at the budget table's mean of 24.36 trees, but
+bands whose windows leave after a few trees are finished in less than the 1,176 cycles the reader
+needs for the chunk. In the other direction, while windows are deep, the reader waited on
+``ring_limit`` for 36% of its busy time, because the 64-column ring holds only two chunks ahead
+of the walker. The cycle model gives 651.4 million with the reader at 0.55 cells a cycle, but it
+starts with every band in memory. While a frame arrives, most bands start with the engines idle
+and end with them draining (the run counted 580 such starts), and the reader's ceiling is felt at
+the start and end of each.
+
+Holding window column 0 until the second chunk is in (see "Ring admission and retirement")
+removed the stretches in which the engines held only that column's 16 windows. It does not make
+the frame finish sooner, and it raised the measured rate by 5.3 million a second.
+
+=========================================  =======================  =======================
+Run                                        Before                   After
+=========================================  =======================  =======================
+``make tb-full``, table over SPI           607.6 M/s in 76.531 ms   612.9 M/s in 75.871 ms
+table through the engines' port            607.6 M/s in 76.534 ms   613.1 M/s in 75.851 ms
+=========================================  =======================  =======================
+
+Every run scored the same 46,503,212 fetches and matched the model in every check except the
+fetch rate. The second pair loads the tree table through the engines' table port
+(``--table-load port``) instead of SPI, which saves the 49 ms of the SPI load. After the change,
+the list of each frame reached the mailbox at most 2,760.0 us (camera 0) and 2,755.5 us (camera 1)
+after its last line, against 2,763.6 and 2,768.2 us before, and each output frame still carried
+the list of two frames before.
+
+The rate therefore stays below 650 million. The reader would need more cells per word or more
+words per cycle. Three changes would give that, and none of them has been made or tried:
+
+* keep the boundary cells of each row of a chunk for the next chunk and read 20 words a row
+  instead of 24 (22 if only the left cell is kept), which costs a store of up to 49 rows of 180
+  bits (80 bits for the left cell alone),
+* a client port that delivers more than one word a core cycle, since the SDRAM pair peaks at
+  1.39 words a core cycle,
+* a deeper ring, so that the reader can run ahead while windows are deep.
 
 Timing and resources
 --------------------
@@ -339,16 +442,24 @@ the 1280x720 geometry, fails on any Yosys warning, and places and routes it out 
 ==========================  ==========  =====  =====  =======  ======  ==========
 Unit                        Fmax (MHz)  LUTs   FFs    LUT RAM  DP16KD  MULT18X18D
 ==========================  ==========  =====  =====  =======  ======  ==========
-detect_sched with reader    129.58      7,056  3,003  58       2       0
+detect_sched with reader    133.14      7,180  3,259  58       2       0
 ==========================  ==========  =====  =====  =======  ======  ==========
 
 The LUT RAM and both block RAMs belong to the band reader. Synthesized without flattening
-(``synth_ecp5 -nowidelut -noflatten``), the three modules of this unit take 3,147 LUT4 and 450
-carry cells (``sched_ring`` 1,093 and 268, ``sched_pick`` 896 and 34, ``detect_sched`` 1,158 and
-148) and 1,928 flip-flops. The 64 column counters and the band tables are most of it.
+(``synth_ecp5 -nowidelut -noflatten``), the three modules of this unit take 3,308 LUT4 and 453
+carry cells (``sched_ring`` 1,084 and 271, ``sched_pick`` 1,120 and 34, ``detect_sched`` 1,104 and
+148) and 2,210 flip-flops. The 64 column counters, the band tables and the two close queues are
+most of it.
 
-The first place and route of the dropped-close wait, with the test of the queue head against the
-buffer's frame number combinational, reached 113.92 MHz. Its critical path ran from
-the band choice in ``sched_pick`` into the band geometry of ``sched_ring`` and did not pass
-through the new test, so the loss came from a different placement. The committed version
-registers the test and reaches 129.58 MHz.
+The critical path is now inside the band reader, from the column register of the smoother's
+vertical stage through a row-memory read and a channel sum (7.51 ns). Before the geometry moved
+into the band choice and the close tests were registered, the unit reached 129.58 MHz with 7,056
+LUTs and 3,003 flip-flops, and its critical path ran from a buffer's window count through the good
+close and kill tests to ``close_wanted`` (7.72 ns). In the whole image the same tests had taken
+10.74 to 11.07 ns. The close decision now reads only registered flags (``windows_idle``,
+``bands_clear`` and ``timer_zero``, each set from the next value of its count), and a close is
+issued from the registered head of a close queue.
+
+In the synthesized netlist the ring's ``slot_width`` registers are fed by the ``pick_width``
+registers of ``sched_pick`` and the slot control alone, with no scale or share logic in front of
+them, so the register between the band choice and the ring survives synthesis.

@@ -107,7 +107,7 @@ module detect_sched #(
                                    + {2'd0, scale_bands(4'd6)} + {2'd0, scale_bands(4'd7)}
                                    + {2'd0, scale_bands(4'd8)} + {2'd0, scale_bands(4'd9)};
 
-    integer b, c, e, f, h, j;
+    integer b, c, e, f, h, j, o, p;
 
     // Register the inputs
     reg        enable_q;
@@ -174,15 +174,18 @@ module detect_sched #(
     (* mem2reg *) reg [DRAIN_BITS-1:0] drain [0:3];
     reg [3:0]  ended, written, stopped, flush_wanted, close_wanted, close_sent, unsettled;
 
+    // Registered tests of the counts, each set from the count's next value
+    reg [3:0]  windows_idle, bands_clear, timer_zero;
+
     // Capture state per camera
     reg [1:0]  capturing, taken, newest_parity;
     (* mem2reg *) reg [15:0] capture_frame [0:1];
 
-    // Dropped-frame closes, in order of the drops
-    (* mem2reg *) reg [16:0] drop_queue [0:3];
-    reg [2:0]  drop_write, drop_read;
-    wire       drop_wanted = drop_write != drop_read;
-    wire [16:0] drop_head = drop_queue[drop_read[1:0]];
+    // Close order of each camera, an entry for each frame start that opens or drops a frame with
+    // a dropped flag and the frame number, camera c in entries 8c to 8c + 7
+    (* mem2reg *) reg [16:0] order_entry [0:15];
+    (* mem2reg *) reg [3:0]  order_write [0:1];
+    (* mem2reg *) reg [3:0]  order_read  [0:1];
 
     // Counters per camera: dropped, partial, bad, lost
     (* mem2reg *) reg [7:0]  count_dropped [0:1];
@@ -204,6 +207,8 @@ module detect_sched #(
     wire        pick_valid;
     wire [1:0]  pick_buffer;
     wire [3:0]  pick_scale, pick_band;
+    wire [8:0]  pick_width, pick_win_cols;
+    wire [3:0]  pick_last_row;
     wire        band_room;
     reg         flush_active;
     reg  [1:0]  flush_buffer;
@@ -220,9 +225,19 @@ module detect_sched #(
 
     wire take = pick_valid && band_room && buffer_eligible[pick_buffer];
 
+    // Window loads and done reports per buffer
+    wire [3:0] window_loaded, window_done;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_windows
+            assign window_loaded[g] = load_valid && load_buffer == g;
+            assign window_done[g] = done_valid_q && {done_camera_q, done_parity_q} == g;
+        end
+    endgenerate
+
     // Disabled frames close together once every window of them is done
-    wire stop_drained = (!stopped[0] || windows[0] == 11'd0) && (!stopped[1] || windows[1] == 11'd0)
-                        && (!stopped[2] || windows[2] == 11'd0) && (!stopped[3] || windows[3] == 11'd0);
+    wire stop_drained = (!stopped[0] || windows_idle[0]) && (!stopped[1] || windows_idle[1])
+                        && (!stopped[2] || windows_idle[2]) && (!stopped[3] || windows_idle[3]);
 
     // Per-buffer events
     reg [3:0] open_now, drop_now, kill_now, good_close;
@@ -246,10 +261,10 @@ module detect_sched #(
             end
 
             if (state[e] == BUFFER_OPEN) begin
-                good_close[e] = ended[e] && written[e] && bands_left[e] == 6'd0 && windows[e] == 11'd0;
+                good_close[e] = ended[e] && written[e] && bands_clear[e] && windows_idle[e];
 
                 // close timer and disable
-                if (((ended[e] && timer[e] == 24'd0) || (stopped[e] && stop_drained)) && !good_close[e]) begin
+                if (((ended[e] && timer_zero[e]) || (stopped[e] && stop_drained)) && !good_close[e]) begin
                     kill_now[e] = 1'b1;
                     kill_status[e] = STATUS_PARTIAL;
                 end
@@ -288,50 +303,41 @@ module detect_sched #(
 
     // Drops of frame starts while enabled
     wire [1:0] dropped = {enable_q && (drop_now[2] || drop_now[3]), enable_q && (drop_now[0] || drop_now[1])};
-    wire [2:0] drop_space = 3'd4 - (drop_write - drop_read);
-    wire       drop_full = drop_space == 3'd0;
-    wire [2:0] drop_pushes = (dropped == 2'b11) ? ((drop_space >= 3'd2) ? 3'd2 : drop_space) :
-                             (dropped != 2'b00 && !drop_full) ? 3'd1 : 3'd0;
+    wire [1:0] opened = {open_now[2] || open_now[3], open_now[0] || open_now[1]};
 
-    // A dropped close waits while its buffer holds an earlier frame with the same number and
-    // that frame's close has not been taken. This happens only after a camera numbers its frames
-    // from 0 again, and the candidate unit would otherwise end the open frame with the drop. The
-    // test is registered, so it is also held for the cycle after a new head or a buffer opens.
-    wire [1:0] drop_home = {drop_head[16], drop_head[0]};
-    reg        drop_blocked;
-
-    // Close arbiter: older frame of each camera first, dropped frames last
-    reg        close_pick_valid;
-    reg [2:0]  close_pick;
+    // Closes of one camera leave in the order of its frame starts, because the candidate unit
+    // ends a frame's collection at its close. At most two entries belong to opened frames, whose
+    // buffers are held until their closes are taken. A drop gets an entry only while fewer than
+    // six closes of its camera wait, so an opened frame always finds room.
+    reg [1:0]  order_push;
+    (* mem2reg *) reg [3:0] order_used [0:1];
 
     always @(*) begin
-        close_pick_valid = 1'b1;
-        if (close_wanted[{1'b0, ~newest_parity[0]}])
-            close_pick = {1'b0, 1'b0, ~newest_parity[0]};
-        else if (close_wanted[{1'b0, newest_parity[0]}])
-            close_pick = {1'b0, 1'b0, newest_parity[0]};
-        else if (close_wanted[{1'b1, ~newest_parity[1]}])
-            close_pick = {1'b0, 1'b1, ~newest_parity[1]};
-        else if (close_wanted[{1'b1, newest_parity[1]}])
-            close_pick = {1'b0, 1'b1, newest_parity[1]};
-        else if (drop_wanted && !drop_blocked)
-            close_pick = {2'b10, drop_head[16]};
-        else begin
-            close_pick_valid = 1'b0;
-            close_pick = 3'b000;
+        for (o = 0; o < 2; o = o + 1) begin
+            order_used[o] = order_write[o] - order_read[o];
+            order_push[o] = opened[o] || (dropped[o] && order_used[o] < 4'd6);
         end
     end
+
+    // Register each camera's oldest entry and whether it can close. The test is held low in the
+    // cycle of a close, because the entry only leaves the queue with it.
+    (* mem2reg *) reg [16:0] order_head [0:1];
+    reg [1:0]  order_ready;
+    wire       close_pick_camera = !order_ready[0];
+    wire       close_pick_valid = order_ready != 2'b00;
+    wire [16:0] close_pick = order_head[close_pick_camera];
+    wire [1:0] close_pick_buffer = {close_pick_camera, close_pick[0]};
 
     wire       close_free = !close_valid || close_ready;
     wire       close_issue = close_free && close_pick_valid;
 
     always @(posedge clk) begin
-        if (rst)
-            drop_blocked <= 1'b1;
-        else
-            drop_blocked <= (state[drop_home] != BUFFER_FREE && !close_sent[drop_home]
-                             && frame[drop_home] == drop_head[15:0])
-                            || (close_issue && close_pick[2]) || drop_pushes != 3'd0 || open_now != 4'd0;
+        for (p = 0; p < 2; p = p + 1) begin
+            order_head[p] <= order_entry[{p[0], order_read[p][2:0]}];
+            order_ready[p] <= !rst && order_used[p] != 4'd0 && !(close_issue && close_pick_camera == p[0])
+                              && (order_entry[{p[0], order_read[p][2:0]}][16]
+                                  || close_wanted[{p[0], order_entry[{p[0], order_read[p][2:0]}][0]}]);
+        end
     end
 
     reg  [2:0] close_source;
@@ -348,16 +354,10 @@ module detect_sched #(
                 close_valid <= 1'b0;
             if (close_issue) begin
                 close_valid <= 1'b1;
-                close_source <= close_pick;
-                if (close_pick[2]) begin
-                    close_camera <= close_pick[0];
-                    close_frame <= drop_head[15:0];
-                    close_status <= STATUS_DROPPED;
-                end else begin
-                    close_camera <= close_pick[1];
-                    close_frame <= frame[close_pick[1:0]];
-                    close_status <= status[close_pick[1:0]];
-                end
+                close_source <= {close_pick[16], close_pick_buffer};
+                close_camera <= close_pick_camera;
+                close_frame <= close_pick[15:0];
+                close_status <= close_pick[16] ? STATUS_DROPPED : status[close_pick_buffer];
             end
         end
     end
@@ -400,8 +400,9 @@ module detect_sched #(
             capturing <= 2'd0;
             taken <= 2'd0;
             newest_parity <= 2'd0;
-            drop_write <= 3'd0;
-            drop_read <= 3'd0;
+            windows_idle <= 4'hf;
+            bands_clear <= 4'hf;
+            timer_zero <= 4'hf;
             flush_active <= 1'b0;
             flush_buffer <= 2'd0;
             flush_camera <= 1'b0;
@@ -409,6 +410,8 @@ module detect_sched #(
             drop_buffer <= 4'hf;
             channel_flush <= 2'd0;
             for (c = 0; c < 2; c = c + 1) begin
+                order_write[c] <= 4'd0;
+                order_read[c] <= 4'd0;
                 capture_frame[c] <= 16'd0;
                 count_dropped[c] <= 8'd0;
                 count_partial[c] <= 8'd0;
@@ -437,41 +440,43 @@ module detect_sched #(
                 count_lost[c] <= count_lost[c] + {6'd0, kills_lost[2*c+1 -: 2] == 2'b11, ^kills_lost[2*c+1 -: 2]};
             end
 
-            // Queue the closes of dropped frames. A full queue loses the close, which takes the
-            // close port blocked for four frame starts.
-            if (close_issue && close_pick[2])
-                drop_read <= drop_read + 3'd1;
-            if (dropped[0] && !drop_full) begin
-                drop_queue[drop_write[1:0]] <= {1'b0, number_q[15:0]};
-                if (dropped[1] && drop_space > 3'd1)
-                    drop_queue[drop_write[1:0] + 2'd1] <= {1'b1, number_q[31:16]};
-            end else if (dropped[1] && !drop_full) begin
-                drop_queue[drop_write[1:0]] <= {1'b1, number_q[31:16]};
+            // queue the closes in frame order
+            for (c = 0; c < 2; c = c + 1) begin
+                if (order_push[c]) begin
+                    order_entry[{c[0], order_write[c][2:0]}] <= {!opened[c], number_q[16*c +: 16]};
+                    order_write[c] <= order_write[c] + 4'd1;
+                end
+                if (close_issue && close_pick_camera == c[0])
+                    order_read[c] <= order_read[c] + 4'd1;
             end
-            drop_write <= drop_write + drop_pushes;
 
             for (b = 0; b < 4; b = b + 1) begin
                 c = b / 2;
 
                 // windows in flight
-                windows[b] <= windows[b] + {10'd0, load_valid && load_buffer == b[1:0]}
-                              - {10'd0, done_valid_q && {done_camera_q, done_parity_q} == b[1:0]};
+                windows[b] <= windows[b] + {10'd0, window_loaded[b]} - {10'd0, window_done[b]};
+                windows_idle[b] <= (windows[b] == 11'd0 && window_loaded[b] == window_done[b])
+                                   || (windows[b] == 11'd1 && window_done[b] && !window_loaded[b]);
 
                 // close timer, started at a good end
                 if (state[b] == BUFFER_OPEN && capturing[c] && taken[c] && capture_frame[c][0] == b[0]
                     && end_q[c] && good_q[c]) begin
                     ended[b] <= 1'b1;
                     timer[b] <= close_timer;
+                    timer_zero[b] <= close_timer == 24'd0;
                 end else if (timer[b] != 24'd0) begin
                     timer[b] <= timer[b] - 24'd1;
+                    timer_zero[b] <= timer[b] == 24'd1;
                 end
 
                 if (written_valid_q && {written_camera_q, written_frame_q[0]} == b[1:0]
                     && state[b] == BUFFER_OPEN && frame[b] == written_frame_q)
                     written[b] <= 1'b1;
 
-                if (band_done_valid && band_done_buffer == b[1:0])
+                if (band_done_valid && band_done_buffer == b[1:0]) begin
                     bands_left[b] <= bands_left[b] - 6'd1;
+                    bands_clear[b] <= bands_left[b] == 6'd1;
+                end
 
                 if (!enable_q && state[b] == BUFFER_OPEN)
                     stopped[b] <= 1'b1;
@@ -482,6 +487,7 @@ module detect_sched #(
                     frame[b] <= number_q[16*c +: 16];
                     status[b] <= STATUS_GOOD;
                     bands_left[b] <= TOTAL_BANDS;
+                    bands_clear[b] <= 1'b0;
                     ended[b] <= 1'b0;
                     written[b] <= 1'b0;
                     stopped[b] <= 1'b0;
@@ -493,14 +499,14 @@ module detect_sched #(
                 end else if (good_close[b]) begin
                     state[b] <= BUFFER_CLOSED;
                     close_wanted[b] <= 1'b1;
-                end else if (state[b] == BUFFER_KILLED && !flush_wanted[b] && windows[b] == 11'd0) begin
+                end else if (state[b] == BUFFER_KILLED && !flush_wanted[b] && windows_idle[b]) begin
                     state[b] <= BUFFER_CLOSED;
                     close_wanted[b] <= 1'b1;
                 end else if (state[b] == BUFFER_CLOSED && close_sent[b] && !buffer_busy[b]) begin
                     state[b] <= BUFFER_FREE;
                 end
 
-                if (close_issue && close_pick == {1'b0, b[1:0]})
+                if (close_issue && !close_pick[16] && close_pick_buffer == b[1:0])
                     close_wanted[b] <= 1'b0;
                 if (close_valid && close_ready && close_source == {1'b0, b[1:0]})
                     close_sent[b] <= 1'b1;
@@ -531,7 +537,7 @@ module detect_sched #(
                     flush_wanted[flush_buffer] <= 1'b0;
                 end
             end else if (flush_pick_valid) begin
-                if (windows[flush_pick] == 11'd0) begin
+                if (windows_idle[flush_pick]) begin
                     flush_wanted[flush_pick] <= 1'b0;
                 end else begin
                     flush_active <= 1'b1;
@@ -551,7 +557,8 @@ module detect_sched #(
         else
             detect_idle <= !enable_q && !detect_enable && state[0] == BUFFER_FREE && state[1] == BUFFER_FREE
                            && state[2] == BUFFER_FREE && state[3] == BUFFER_FREE && ring_empty && slice_empty
-                           && !reader_busy && engines_idle_q && !close_valid && !drop_wanted
+                           && !reader_busy && engines_idle_q && !close_valid
+                           && order_write[0] == order_read[0] && order_write[1] == order_read[1]
                            && !flush_active && flush_wanted == 4'd0;
     end
 
@@ -575,6 +582,9 @@ module detect_sched #(
         .pick_buffer     (pick_buffer),
         .pick_scale      (pick_scale),
         .pick_band       (pick_band),
+        .pick_width      (pick_width),
+        .pick_win_cols   (pick_win_cols),
+        .pick_last_row   (pick_last_row),
         .take            (take)
     );
 
@@ -596,6 +606,9 @@ module detect_sched #(
         .band_frame        (frame[pick_buffer]),
         .band_scale        (pick_scale),
         .band_index        (pick_band),
+        .band_width        (pick_width),
+        .band_win_cols     (pick_win_cols),
+        .band_last_row     (pick_last_row),
         .buffer_live       (buffer_live),
         .buffer_hold       (stopped),
         .start_valid       (start_valid),

@@ -48,7 +48,8 @@ $(SCHED_MODEL_LIB):
 	$(MAKE) -C model lib
 
 # Short runs, 320x256, both cameras, random stalls on every port
-SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share short restart relost reset_at_timer
+SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share short restart relost reset_at_timer \
+	overtake
 
 sched-test: sched-lint sched-plant $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_BUILD)/full/Vdetect_sched
 	@status=0; for run in $(SCHED_CI_RUNS); do \
@@ -82,7 +83,7 @@ $(SCHED_PLANT)/retire/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 
 $(SCHED_PLANT)/close/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 	@mkdir -p $(SCHED_PLANT)/close/rtl
-	sed 's/bands_left\[e\] == 6.d0 && windows\[e\] == 11.d0;/bands_left[e] == 6'"'"'d0;/' \
+	sed 's/bands_clear\[e\] \&\& windows_idle\[e\];/bands_clear[e];/' \
 	  rtl/sched/detect_sched.v > $(SCHED_PLANT)/close/rtl/detect_sched.v
 	@if cmp -s rtl/sched/detect_sched.v $(SCHED_PLANT)/close/rtl/detect_sched.v; then \
 		echo "sched-plant: FAILED, the close fault was not planted"; exit 1; fi
@@ -101,10 +102,10 @@ $(SCHED_PLANT)/$(1)/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 endef
 
 $(eval $(call SCHED_RULE_PLANT,drain,s/state\[e\] == BUFFER_FREE \&\& !unsettled\[e\]/state[e] == BUFFER_FREE/))
-$(eval $(call SCHED_RULE_PLANT,order,s/else if (drop_wanted \&\& !drop_blocked)/else if (drop_wanted)/))
+$(eval $(call SCHED_RULE_PLANT,repeat,s/ \&\& !(close_issue \&\& close_pick_camera == p\[0\])//))
 $(eval $(call SCHED_RULE_PLANT,release,s/BUFFER_CLOSED \&\& close_sent\[b\] \&\& !buffer_busy/BUFFER_CLOSED \&\& !buffer_busy/))
 
-SCHED_RULE_PLANTS := $(SCHED_PLANT)/drain/Vdetect_sched $(SCHED_PLANT)/order/Vdetect_sched \
+SCHED_RULE_PLANTS := $(SCHED_PLANT)/drain/Vdetect_sched $(SCHED_PLANT)/repeat/Vdetect_sched \
 	$(SCHED_PLANT)/release/Vdetect_sched
 
 sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched $(SCHED_PLANT)/close/Vdetect_sched \
@@ -125,10 +126,10 @@ sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched
 	@if $(SCHED_PLANT)/drain/Vdetect_sched +case=short > $(SCHED_PLANT)/drain.log; then \
 		echo "sched-plant: FAILED, the missing drain time was not caught"; exit 1; fi
 	@grep -m1 "FAIL at.*write into a buffer owned by another frame" $(SCHED_PLANT)/drain.log
-	@echo "sched-plant: dropped close sent while its number is open, the close check must fail"
-	@if $(SCHED_PLANT)/order/Vdetect_sched +case=relost > $(SCHED_PLANT)/order.log; then \
-		echo "sched-plant: FAILED, the early dropped close was not caught"; exit 1; fi
-	@grep -m1 "FAIL at.*dropped close of camera 0 frame 0 while" $(SCHED_PLANT)/order.log
+	@echo "sched-plant: close queue head used again in the cycle it leaves, the close check must fail"
+	@if $(SCHED_PLANT)/repeat/Vdetect_sched +case=basic +frames=2 > $(SCHED_PLANT)/repeat.log; then \
+		echo "sched-plant: FAILED, the repeated close was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*close of camera .* which holds no buffer" $(SCHED_PLANT)/repeat.log
 	@echo "sched-plant: buffer released before its close is taken, the buffer check must fail"
 	@if $(SCHED_PLANT)/release/Vdetect_sched +case=relost > $(SCHED_PLANT)/release.log; then \
 		echo "sched-plant: FAILED, the early release was not caught"; exit 1; fi

@@ -25,6 +25,9 @@ module sched_pick (
     output reg  [1:0]  pick_buffer,
     output reg  [3:0]  pick_scale,
     output reg  [3:0]  pick_band,
+    output reg  [8:0]  pick_width,
+    output reg  [8:0]  pick_win_cols,
+    output reg  [3:0]  pick_last_row,
     input  wire        take
 );
 
@@ -125,6 +128,23 @@ module sched_pick (
         end
     end
 
+    // Look up the geometry here, so the ring loads a new band from the choice registers alone.
+    // With the tables in the ring, synthesis folded the choice register into them and left the
+    // choice logic and the tables in one cycle.
+    (* mem2reg *) reg [8:0] buffer_width    [0:3];
+    (* mem2reg *) reg [8:0] buffer_win_cols [0:3];
+    (* mem2reg *) reg [3:0] buffer_last_row [0:3];
+    reg [7:0] rows_left;
+
+    always @(*) begin
+        for (m = 0; m < 4; m = m + 1) begin
+            buffer_width[m] = scale_cells_w(buffer_scale[m]);
+            buffer_win_cols[m] = scale_win_cols(buffer_scale[m]);
+            rows_left = scale_win_rows(buffer_scale[m]) - {buffer_band[m], 4'd0};
+            buffer_last_row[m] = rows_left >= 8'd16 ? 4'd15 : rows_left[3:0] - 4'd1;
+        end
+    end
+
     // Stage 2: older frame of each camera first, then the share between cameras
     wire [1:0] older0 = {1'b0, ~newest_parity[0]};
     wire [1:0] newer0 = {1'b0, newest_parity[0]};
@@ -153,6 +173,9 @@ module sched_pick (
             pick_buffer <= 2'd0;
             pick_scale <= 4'd0;
             pick_band <= 4'd0;
+            pick_width <= 9'd0;
+            pick_win_cols <= 9'd0;
+            pick_last_row <= 4'd0;
             pick_shared <= 1'b0;
             settle <= 2'd0;
         end else begin
@@ -164,6 +187,9 @@ module sched_pick (
             pick_buffer <= choice;
             pick_scale <= buffer_scale[choice];
             pick_band <= buffer_band[choice];
+            pick_width <= buffer_width[choice];
+            pick_win_cols <= buffer_win_cols[choice];
+            pick_last_row <= buffer_last_row[choice];
             pick_shared <= camera0_any && camera1_any;
         end
     end

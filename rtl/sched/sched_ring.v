@@ -12,6 +12,9 @@ module sched_ring (
     input  wire [15:0] band_frame,
     input  wire [3:0]  band_scale,
     input  wire [3:0]  band_index,
+    input  wire [8:0]  band_width,
+    input  wire [8:0]  band_win_cols,
+    input  wire [3:0]  band_last_row,
 
     // Frame state per buffer
     input  wire [3:0]  buffer_live,
@@ -57,12 +60,6 @@ module sched_ring (
     output wire [3:0]  buffer_queued,
     output wire        empty
 );
-
-    /* verilator lint_off UNUSEDPARAM */
-    /* verilator lint_off UNUSEDSIGNAL */
-`include "geometry.vh"
-    /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_on UNUSEDPARAM */
 
     integer i, j;
 
@@ -118,6 +115,11 @@ module sched_ring (
     // within a band and is ignored for a cycle after a band enters the head slot.
     reg  [9:0]  head_ready;
     reg         head_new;
+
+    // The first window column of a band waits until the second chunk is in the ring too, or the
+    // band is complete. Alone it would give the engines 16 windows for the whole time the reader
+    // spends on the second chunk, which every later window of the band needs.
+    reg         head_wide;
     reg  [9:0]  need_window;
     reg  [9:0]  need_tail;
 
@@ -143,7 +145,8 @@ module sched_ring (
     // Walker decisions
     wire walk_skip = head_valid && !head_end && !head_live && slot_read_done[0] && head_in_ring && !head_moved;
     wire walk_window = head_valid && !head_end && head_live && !head_hold && head_windows
-                       && !hold_valid && !head_new && head_ready >= need_window;
+                       && !hold_valid && !head_new && head_ready >= need_window
+                       && (walk_col != 9'd0 || head_wide);
     wire walk_tail = head_valid && !head_end && head_live && !head_windows
                      && !head_new && head_ready >= need_tail;
     wire walk_close = walk_skip || walk_tail || (walk_window && walk_row == slot_last_row[0]);
@@ -154,14 +157,6 @@ module sched_ring (
     reg  [63:0] column_free;
     wire [5:0]  retire_slot = retire_pointer[5:0];
     wire        retire = retire_pointer != alloc_pointer && column_free[retire_slot];
-
-    // Band geometry of a new band
-    wire [8:0] new_width = scale_cells_w(band_scale);
-    wire [8:0] new_win_cols = scale_win_cols(band_scale);
-    wire [7:0] new_win_rows = scale_win_rows(band_scale);
-    wire [7:0] new_first = {band_index, 4'd0};
-    wire [7:0] new_rows_left = new_win_rows - new_first;
-    wire [3:0] new_last_row = (new_rows_left >= 8'd16) ? 4'd15 : new_rows_left[3:0] - 4'd1;
 
     wire add = band_valid && band_room;
     assign band_room = !start_valid && !reader_band && !(slot_valid[0] && slot_valid[1]);
@@ -249,13 +244,13 @@ module sched_ring (
                 slot_scale[add_slot] <= band_scale;
                 slot_index[add_slot] <= band_index;
                 slot_start[add_slot] <= alloc_pointer;
-                slot_width[add_slot] <= new_width;
-                slot_win_cols[add_slot] <= new_win_cols;
-                slot_last_row[add_slot] <= new_last_row;
+                slot_width[add_slot] <= band_width;
+                slot_win_cols[add_slot] <= band_win_cols;
+                slot_last_row[add_slot] <= band_last_row;
                 slot_started[add_slot] <= 1'b0;
                 slot_read_done[add_slot] <= 1'b0;
                 slot_read_ok[add_slot] <= 1'b0;
-                alloc_pointer <= alloc_pointer + {3'd0, new_width};
+                alloc_pointer <= alloc_pointer + {3'd0, band_width};
                 start_valid <= 1'b1;
                 start_buffer <= band_buffer;
                 start_scale <= band_scale;
@@ -286,6 +281,7 @@ module sched_ring (
         head_in_ring <= head_ahead < 12'd64;
         head_moved <= rst || head_finish || walk_skip || walk_tail || walk_window;
         head_ready <= head_cols;
+        head_wide <= head_cols > 10'd16 || head_cols == {1'b0, slot_width[0]};
         head_new <= rst || head_finish || (add && !add_slot);
     end
 

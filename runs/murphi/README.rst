@@ -65,6 +65,28 @@ deadlock check, quiet cycles only without inputs       451,610       26 s       
 deadlock check, pipeline steps count (committed)       457,560       28 s        no error
 =====================================================  ============  ==========  ==========
 
+Per-camera close order
+----------------------
+
+Closes of one camera now leave in frame-start order, whatever their status, so the buffer model
+sends closes in frame order and stops a run in which a close overtakes an earlier one of its
+camera (a seventh planted bug). The first version of that step queued every close, and the run
+went past the five-minute limit. Sending a close in the same step when no earlier close of its
+camera is waiting brought it back under. The ring model gained the rule that window column 0 of
+a band waits for the band's second chunk.
+
+=====================================================  ============  ==========  ==========
+Run                                                    States        Time        Result
+=====================================================  ============  ==========  ==========
+buffer model, closes queued in frame order             23,640,024    568 s       no error,
+                                                                                 too long
+buffer model, close sent in the same step (committed)  18,274,209    189 s       no error
+ring model, column 0 waits for the second chunk        350,646       23 s        no error
+=====================================================  ============  ==========  ==========
+
+These runs were made under a machine load of about 30, so their times are longer than an idle run
+would give. ``make model-planted`` caught all seven planted bugs.
+
 Removing the retirement term from the registered free flag, or the new-band flag after a band
 enters an empty ring, also leaves the model without an error. Both terms stay in the RTL.
 

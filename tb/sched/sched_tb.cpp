@@ -97,6 +97,7 @@ struct Settings {
     int disable_frame = -1, enable_frame = -1;
     int hold_camera = -1, hold_frame = -1, hold_until = -1;
     bool share = false;
+    bool expect_held = true;
     int plant = 0;
 };
 
@@ -349,6 +350,10 @@ void Bench::plan() {
             if (capture.restarted) capture.allowed = {kGood, kDropped};
             if (capture.must_be_open_at_loss) capture.allowed = {kGood, kPartial};
         }
+    // Rows of camera 1 frame 100 are discarded while its dropped frames are captured
+    if (s_.name == "overtake")
+        for (auto& capture : captures_)
+            if (capture.camera == 1 && capture.index == 0) capture.allowed = {kGood, kPartial};
 
     // rows of every scale, later scales lagging into the next frame
     for (auto& capture : captures_) {
@@ -455,7 +460,7 @@ void Bench::drive_inputs(uint64_t now) {
             const int buffer = camera * 2 + (capture.number & 1);
             // A frame that follows a restart or a short frame must meet an earlier frame's buffer
             // still held or still being written
-            if (s_.restart_gap > 0 && (capture.restarted || capture.allowed.count(kDropped))) {
+            if (s_.restart_gap > 0 && s_.expect_held && (capture.restarted || capture.allowed.count(kDropped))) {
                 if (holder_[buffer] >= 0)
                     std::printf("sched-test: camera %d frame %d starts at cycle %llu while frame %d holds buffer %d\n",
                                 camera, capture.number, static_cast<unsigned long long>(now),
@@ -777,11 +782,12 @@ void Bench::take_close(uint64_t now) {
         fail(format("%s closed good after %zu of %llu windows", where.c_str(), capture.admitted.size(),
                     static_cast<unsigned long long>(capture.windows_total)));
     if (status == kDropped && !capture.admitted.empty()) fail("dropped frame had windows: " + where);
-    if (status == kGood || status == kPartial) {
-        if (capture.id < last_ordered_[camera])
-            fail(format("%s closed after a later frame of its camera", where.c_str()));
+    // Every close of a camera, dropped ones too, must follow the order of the frame starts
+    if (capture.id < last_ordered_[camera])
+        fail(format("%s closed %s after frame %d, a later frame of its camera", where.c_str(),
+                    kStatusNames[status & 7], captures_[last_ordered_[camera]].number));
+    else
         last_ordered_[camera] = capture.id;
-    }
     capture.closed = true;
     capture.status = status;
     capture.close_cycle = now;
@@ -968,6 +974,23 @@ void Bench::final_checks() {
             if (capture.camera == s_.hold_camera && capture.status == kDropped) dropped = true;
         if (!dropped) fail("no frame was dropped while the close was held");
     }
+    if (s_.name == "overtake") {
+        // Check that camera 1 frame 102 was dropped and its close still waited when frame 103 started
+        const Capture* dropped = nullptr;
+        const Capture* later = nullptr;
+        for (const auto& capture : captures_) {
+            if (capture.camera != 1) continue;
+            if (capture.number == 102) dropped = &capture;
+            if (capture.number == 103) later = &capture;
+        }
+        if (!dropped || !later || dropped->status != kDropped || later->start >= dropped->close_cycle)
+            fail("camera 1 frame 103 did not start while the dropped close of frame 102 waited");
+        else
+            std::printf("sched-test: dropped close of camera 1 frame 102 taken at cycle %llu, frame 103 started "
+                        "at cycle %llu and closed %s\n",
+                        static_cast<unsigned long long>(dropped->close_cycle),
+                        static_cast<unsigned long long>(later->start), kStatusNames[later->status & 7]);
+    }
     if (s_.share) {
         const double total = static_cast<double>(windows_by_camera_[0] + windows_by_camera_[1]);
         const double share = total > 0 ? windows_by_camera_[0] / total : 0.0;
@@ -1123,6 +1146,21 @@ Settings preset(const std::string& name) {
         s.restart_gap = 500;
         s.tail_after_cut = true;
         s.stray_delay = 1000;
+    } else if (name == "overtake") {
+        // camera 0 lost in frame 1 and back numbering from 0, so its new frame 0 is dropped while
+        // the old frame 0 is still scored. Meanwhile camera 1 frames 101 to 103 end bad early, 102
+        // is dropped and 103 may take the buffer of 101.
+        s.frames = 5;
+        s.phase = 8000;
+        s.tail = 0.5;
+        s.lost_frame = {{1, -1}};
+        s.lost_cycles[0] = 2000;
+        s.restart_gap = 1000;
+        s.expect_held = false;
+        s.bad_camera = 1;
+        s.bad_frame = 1;
+        s.bad_count = 3;
+        s.bad_fraction = 0.05;
     } else if (name == "reset_at_timer") {
         // SDRAM reset a few cycles before a close timer fires, over budget
         s.frames = 5;
