@@ -200,6 +200,29 @@ The budget table meets the limit of 32 trees a window on every test frame, not o
 On the short 320x256 cases the same tables average 45 and 86 trees a window because people cover
 a larger share of their 8,224 windows. The budget applies to full-size frames only.
 
+Table at the budget limit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third table, ``tests/cases/table_limit.tbl``, loads the engines for the full-size testbench
+cases. It is a load case and not a detector. It was tuned on the very frames that those cases send
+(frames 0 to 11 of both test sequences), so its detection rates mean nothing and are not reported.
+
+``tools/scenes/limit_table.py`` lowers every cascade threshold of the budget table by one offset
+and keeps its trees, leaves and detection threshold. The offset is found by bisection so that the
+24 frames average 31 trees a window as ``pdet_model`` counts them, and the generator fails unless
+every frame lies between 30.0 and 32.0. The table format holds records only, so the generator
+writes its name, the offset and the range into ``tests/cases/table_limit.txt``, the threshold file
+that the limit cases read.
+
+=====================  =======  ==================  ===========================
+Table                  Offset   Trees a window      Threshold
+=====================  =======  ==================  ===========================
+``table_limit.tbl``    136      30.10 to 31.85      1986, as the budget table
+=====================  =======  ==================  ===========================
+
+The lowest frame is camera 1 frame 0 and the highest camera 0 frame 6. ``make limit-table``
+regenerates both files in about two minutes.
+
 Running the tools
 ~~~~~~~~~~~~~~~~~
 
@@ -219,6 +242,7 @@ Target            Result
                   32 trees a window, the deep table fewer than 48, or either finds nobody
 ``scene-cases``   the committed 320x256 testbench cases in ``tests/cases/``
 ``scenes-tools``  the three programs only
+``limit-table``   the table at the budget limit and its threshold file in ``tests/cases/``
 ================  ==========================================================================
 
 To look at a frame, convert it with ``tools/scenes/preview.py NAME FRAME OUT.ppm``, which draws the

@@ -130,6 +130,8 @@ Point               Module                Signals
                                           ``list_boxes``
 ``SDRAM_CLIENTS``   ``sdram_pair``        ``c0_cmd_*``, ``c1_cmd_*``, ``sdram_reset_seen``
 ``REFRESH``         ``sdram_controller``  ``refresh_count``, used to add refreshes
+``PIXEL_RESET``     ``capture_port``      ``camera_pclk_rst``, the reset of the camera's pixel
+                                          logic
 ==================  ====================  ==================================================
 
 No unit interface carries the score of a window, so ``detect_engines`` must provide the
@@ -171,17 +173,21 @@ Check                       What is compared
 ``octave cells``            every octave cell against the model, and the count of each frame
 ``pyramid cells``           every byte of every cell row of all ten scales in the SDRAM
                             devices, 20 us after the frame closes (padding must be 0)
-``windows``                 every window of a good frame admitted once and done once
+``windows``                 every window of a good frame admitted once and done once, and every
+                            window admitted for a partial frame done by its close
 ``window scores``           score and exit tree of every reported window
 ``window coverage``         every window of a good frame reported
 ``candidates``              each candidate is a window that passed with a score at or above
-                            the threshold, clamped score, count per frame
+                            the threshold, clamped score, count per frame (for a partial frame,
+                            the count the model gives on the windows the design reported)
 ``frame close``             close status against what the case expects
 ``published lists``         each list at the list write port against the model's list (boxes,
-                            flags, candidate count), or empty with status bad or lost
+                            flags, candidate count), or empty with status bad or lost. The list
+                            of a partial frame is compared with the model's candidate and
+                            suppression rules applied to exactly the windows that were reported
 ``mailbox lists``           each list read over SPI, the same way
-``list latency``            each good list published within one frame period of its frame's
-                            last line
+``list latency``            each good or partial list published within one frame period of its
+                            frame's last line
 ``drawn list report``       the output frame number in the mailbox header names the frame
                             being output
 ``drawn list age``          the drawn list is one or two frames older than the output frame
@@ -194,8 +200,8 @@ Check                       What is compared
 ==========================  ===================================================================
 
 The cases add ``refresh pressure``, ``lost camera``, ``reset access``, ``reset isolation``,
-``table write rejected``, ``detection idle``, ``fetch rate`` and ``harness self-test``, described
-below. The harness also reports the video delay, the time from each frame's last line to its list
+``table write rejected``, ``detection idle``, ``fetch rate``, ``harness self-test`` and the checks
+of the full-size cases, described below. The harness also reports the video delay, the time from each frame's last line to its list
 at the list port and in the mailbox, the list drawn on each output frame with its age, the feature
 fetch rate while any window is in flight (two fetches for each tree the model says a reported
 window evaluated), and the SDRAM words of each client.
@@ -233,10 +239,13 @@ Case          What it does                                                      
 ``resets``    each domain reset alone in the middle of a frame: camera 0 and camera  R6, D3
               1 and the SDRAM through ``RESET_REQUEST``, the core by holding its
               request for 2 us. A select starts in the first core cycle after the
-              core reset, the frames after each reset must be good, every frame
-              open at the SDRAM reset must close bad, and no SDRAM command may be
-              granted while the SDRAM domain is in reset. A camera is reset
-              after the mailbox header of its output frame has been read
+              core reset, and a pixel arrives on the first pixel clock after a
+              camera's pixel logic leaves reset and must not be passed on before
+              the next frame start. The frames after each reset must be good,
+              every frame open at the SDRAM reset must close bad, and no SDRAM
+              command may be granted while the SDRAM domain is in reset. A
+              camera is reset after the mailbox header of its output frame has
+              been read
 ``table``     runs detection on the table the block RAMs hold after configuration,   R8
               writes a record (rejected, index unchanged), disables detection,
               waits for ``DETECT_IDLE``, loads ``table_deep.tbl`` over SPI and
@@ -246,7 +255,63 @@ Case          What it does                                                      
 ============  =====================================================================  ===========
 
 The short cases use ``tests/cases/ci_cam0.yc`` and ``ci_cam1.yc``, and ``full`` uses the
-full-size test scenes of ``tools/scenes/`` (``build/scenes/test_cam0.yc``). The ``stalls`` case
+full-size test scenes of ``tools/scenes/`` (``build/scenes/test_cam0.yc``).
+
+Full-size cases
+~~~~~~~~~~~~~~~
+
+These cases run outside CI at the product's timing: 1280 x 720, 3300 clocks a line, 750 lines a
+frame at 74.25 MHz (33.333 ms a frame), with the tables loaded through the table port. Each sends
+its frames of the full-size test scenes from frame 0 on, followed by two frames that carry the
+last lists. In the cases marked in phase, camera 1 sends its first frame 7.5 us after camera 0
+and the cameras run at most 60 ppm apart, so the last lines of each frame pair stay within one
+line (44.4 us) over the whole run. The limit table is a load case tuned on these very frames
+("Synthetic scenes and tree tables"), so the boxes it gives say nothing about detection rates.
+
+=================  ==========================================================================
+Case               What it does
+=================  ==========================================================================
+``limit-inphase``  ``table_limit.tbl``, ten frames a camera, in phase (+30 and -30 ppm, camera 1
+                   with 25 ppm of drift). Every frame must close good and match the model in
+                   every check, and the fetch rate while busy must reach 650 million a second
+``limit-phase``    the same with camera 1 started 0.37 frame periods after camera 0, at +50 and
+                   -70 ppm with 25 ppm of drift
+``budget-long``    as ``limit-inphase`` on ``table_budget.tbl``
+``deep-full``      ``table_deep.tbl``, seven frames a camera, in phase. The first frames may
+                   close good while the engines' backlog builds up, but once a camera closes a
+                   frame partial every later frame of it must close partial, and at least four
+                   frames a camera must. Every reported window must match the model, the lists
+                   must be published on time and match the model on the windows that were
+                   reported, every output pixel is compared, and the video sync must never slip
+``cut-full``       ``table_budget.tbl``, nine frames a camera, in phase (+20 and -20 ppm, 10 ppm of
+                   drift). Camera 1's clock stops in the middle of its frame 2 for 2.25 frame
+                   periods (75 ms) and returns in frame 4. Camera 1 must be flagged lost within
+                   two frame periods, frame 2 must close lost, frames 3 and 4 must not be
+                   started, frame 5 must start numbered 0 and frames 5 to 8 must be good. No
+                   list from before the cut may be drawn after it, and camera 0 must lose
+                   nothing
+=================  ==========================================================================
+
+The full-size cases add these checks.
+
+================  ==========================================================================
+Check             What is compared
+================  ==========================================================================
+``camera phase``  the last lines of the two frames of each pair are at most one line apart
+``tails meet``    each frame pair has a moment after both last lines with windows of both
+                  frames in the engines
+``camera share``  for each pair of partial frames, the windows admitted for the two cameras
+                  differ by at most two of the largest bands (2 x 4,880 windows at 1280 x 720)
+``recovery``      no frame of the lost camera is started while its clock is away, and the
+                  first frame back is numbered 0 and closes good
+``stale boxes``   each list drawn on the lost camera's video after the cut belongs to a frame
+                  captured after the clock came back and before the output frame
+================  ==========================================================================
+
+The share bound follows from the band choice of the scheduler specification. While both cameras
+have a band waiting, the camera given fewer windows is served, so the balance stays within one
+band. The frames of a pair end at most a line apart, and in that line the engines admit far fewer
+windows than a band holds. The ``stalls`` case
 adds refreshes by holding the refresh counter of ``sdram_controller`` at zero for one cycle,
 which is always legal for the devices. The design has no other input that may stall, so the
 back-pressure of the case is the host holding a mailbox buffer while lists are published.
@@ -261,7 +326,16 @@ Target                     Result
 ``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets`` and
                            ``table``, two at a time, ending with ``N passed, N failed``
 ``make tb-full``           the full-size scenes and ``build/tb/full/Vtb_top``, then ``full``
+``make tb-limit-inphase``  one full-size case each, printing its figures and check table
+``make tb-limit-phase``
+``make tb-budget-long``
+``make tb-deep-full``
+``make tb-cut-full``
+``make tb-long``           the five full-size cases, ``TB_JOBS`` (2) at a time
 =========================  ================================================================
+
+Each full-size case takes one core. On a shared machine with four cases side by side a simulated
+millisecond takes about 7 s, so a ten-frame case runs for about an hour.
 
 The logs are in ``build/tb/ci/logs/``. To run one case by hand, start the binary from the
 repository root, because the design reads its tables from there::
@@ -300,12 +374,33 @@ Choices where the specification leaves room
   has no expected status, and its list is compared only if it is good.
 * The pyramid of a frame is compared 20 us after its close (or its list, when the close is not
   observable). Two frames pass before its buffer is written again.
+* Which windows a partial frame scored depends on when it was ended, so the harness records every
+  window reported for the frame and applies the model's candidate collection, suppression and box
+  limit to exactly those windows.
+* For the pixel after a camera reset, the sensor model moves forward to the first pixel of the
+  line it is sending or, past its pixels, of the next line. This cuts one line short in a frame
+  that the reset has already ended, and no line is sent twice. The sync comparison skips that
+  camera until the output repeats the next frame start.
+* No request is placed on an SDRAM client port in the first cycle after an SDRAM reset. A request
+  forced onto the writer's port was tried, but in Verilator 5.046 the released port net kept the
+  forced value until its driver next changed, so the read was granted again every cycle.
 
 Results
 -------
 
-The committed ``pdet_top`` holds the clocks, resets and pads, with the units tied off. On it
-``make tb-short`` builds, ``harness`` passes and every other case fails with the host port not
+The first ``pdet_top`` held the clocks, resets and pads, with the units tied off. On it
+``make tb-short`` built, ``harness`` passed and every other case failed with the host port not
 answering (``host port: the identity register never read PDET over SPI within 2000.000 us``) and
 no output frame seen. Each comparison was seen to fail on a corrupted input in the ``harness``
-case. The cases are run again as the units are integrated.
+case.
+
+The runs on the integrated design are recorded in "Top-level simulation runs" (``runs/``). On
+commit 66ccf89 both limit cases closed every frame good and bit-exact and failed only on the fetch
+rate, ``deep-full`` and ``cut-full`` passed, and the six short cases passed in 16.9 minutes two at
+a time.
+The ``harness`` case drives the checks of the full-size cases on made-up frame records, once right
+and once wrong (``camera phase``, ``tails meet``, ``camera share``, ``recovery``, ``stale boxes``,
+and the list and close of a partial frame). Both halves of the pixel access of ``reset access`` were
+seen to fail in a copy of the harness that checked the first pixel clock after the reset request
+instead of after the reset: camera 0 had no pixel on that clock, and camera 1 passed pixel words
+of the frame still running.

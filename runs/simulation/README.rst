@@ -39,6 +39,85 @@ The list drawn on each output frame is two frames old (frame N carries the list 
 as the arithmetic in the specification's latency section predicts for a list completed 2.76 ms
 after the last line, later than the vertical blanking.
 
+Long full-size cases
+--------------------
+
+Commands: ``make tb-limit-inphase``, ``tb-limit-phase``, ``tb-deep-full``, ``tb-cut-full`` and
+``tb-budget-long``, four at a time on a shared machine. The design is commit 66ccf89 with
+uncommitted changes: the cases ran in an export of that commit (``git archive``) with this
+change's testbench files, ``table_limit.tbl`` and its threshold file added, so the RTL is exactly
+the committed one. ``limit-inphase``, ``limit-phase`` and ``cut-full`` ran on an earlier state of
+those files, which differs only in the rule of ``deep-full``, the reset accesses and the latency
+figure described below. Each case loads its table through the table port and sends frames 0 onward of
+the full-size test scenes at 3300 x 750 clocks and 74.25 MHz, with the offsets, drift and phase
+that "Top-level verification" gives for it.
+
+=================  =======  ===========  ========  =======================================
+Case               Result   Simulated    Wall      Failed checks
+=================  =======  ===========  ========  =======================================
+``limit-inphase``  fail     435.2 ms     3,363 s   fetch rate (636.7 million a second)
+``limit-phase``    fail     447.5 ms     3,481 s   fetch rate (635.5 million a second)
+``deep-full``      pass     335.1 ms     2,509 s   none
+``cut-full``       pass     402.4 ms     3,017 s   none
+``budget-long``    fail     435.7 ms     3,156 s   fetch rate (607.3 million a second)
+=================  =======  ===========  ========  =======================================
+
+On the limit table (30.10 to 31.85 trees a window) every frame of both cameras closed good, in
+phase and 0.37 frame periods apart. All twelve frames a camera matched the model bit for bit:
+1,814,424 octave cells, 24 pyramids, 3,105,360 window scores, 814 candidates, 24 published and 24
+mailbox lists and 24 output frames, with 64.4 million output clocks compared for sync. The only
+failed check is the fetch rate, which stays below the 650 million a second that the budget
+assumes, although no frame was cut short by it.
+
+===========================================  ==============  ==============  ==============
+Figure                                       limit-inphase   limit-phase     bound
+===========================================  ==============  ==============  ==============
+camera 0 last line to list in the mailbox    4.88 ms         4.49 ms         33.33 ms
+camera 1 last line to list in the mailbox    5.08 ms         2.44 ms         33.33 ms
+video delay, both cameras                    4 clocks        4 clocks        6,600 clocks
+age of the list drawn                        2 frames        2 frames        1 or 2
+last lines of a frame pair apart             27.5 us         12,373 us       44.4 us in phase
+fetch rate while any window is in flight     636.7 M/s       635.5 M/s       650 M/s
+===========================================  ==============  ==============  ==============
+
+``budget-long`` ran the same way on the budget table and also closed all twelve frames a camera
+good and bit-exact, with lists in the mailbox at most 3.01 ms after the last line and the same
+failed fetch rate (607.3 million a second). As in the earlier full-size run, the figure includes
+the stretches in which the engines wait for bands while a frame arrives, and these weigh more on
+the lighter table.
+
+In ``limit-inphase`` each frame pair ended within 27.5 us, and windows of both cameras' frames were
+in the engines together after both last lines in all ten pairs. The lists take about 2 ms longer
+than on the budget table. The "last line to list read over SPI" line of these logs is up to 34 ms
+because it counted the two frames that only carry the last lists, whose interrupts the harness no
+longer serves. The harness now leaves those frames out of both latency figures.
+
+The deep table (55 to 57 trees a window on these frames) closed frames 0 and 1 of both cameras
+good, because the engines' backlog builds up over the first frames, and frames 2 to 8 partial.
+Every one of the 1,954,631 reported windows matched the model, and each partial list matched the
+model's list on exactly the windows that were reported. Lists reached the mailbox at most 32.0 ms
+after the last line, the close timer of one frame period less 1.37 ms, and no output clock
+slipped. The cameras were given 49.7% to 50.7% of the windows of each partial frame pair (camera
+0 given 100,670 to 110,371 windows a frame), inside the bound of two 4,880-window bands.
+
+::
+
+    tb:   frame 3: camera 1 last line +15.5 us from camera 0's, windows 101781 and 102891 admitted, 101781 and 102766 reported, tails met in the engines
+    tb:   fetch rate while any window is in flight: 665.4 million a second (213626132 fetches in 321.048 ms)
+
+The first try of ``deep-full`` expected frames 1 to 4 partial and failed on frame 1 of both
+cameras, which closed good. The case was wrong, not the design, and now allows good frames until a
+camera's first partial frame and requires every later frame to be partial.
+
+In ``cut-full``, camera 1's clock stopped 16.7 ms into its frame 2 for 75 ms. The camera was
+flagged lost 168 us after the cut, its frame 2 closed lost, frames 3 and 4 were never started,
+and frame 5 started numbered 0, 8.3 ms after the clock came back, and closed good. The first
+list drawn on camera 1 after the cut was that of the new frame 0, and camera 0 lost nothing: its
+eleven frames closed good and matched the model. Lists reached the mailbox at most 3.0 ms after
+the last line on both cameras.
+
+Not run: these cases on any later RTL, and ``tb-long`` as one target.
+
 Short cases at 320x256
 ----------------------
 
@@ -56,3 +135,12 @@ at the variable's next assignment, so record 2046 was written twice and record 2
 window that passed all 2048 trees then missed its last leaf (12 or -24 in these scenes). The
 loader now changes and forces each record at the falling edge and checks at every transfer that
 the port carries the record it holds. With it, all six short cases pass on the same design.
+
+With the reset accesses added to the ``resets`` case (a pixel on the first pixel clock after each
+camera's pixel logic leaves reset), ``make tb-short`` on the same export of commit 66ccf89 passed
+all six cases in 1,012 s two at a time: harness 0 s, smoke 181 s, stalls 189 s, faults 337 s,
+resets 408 s and table 494 s. An earlier try of the pixel access moved the sensor back to the
+start of the line it was sending, which sent that line twice, and the output frame after the
+camera 1 reset differed from the model in 39,509 pixels. The sensor now moves forward. A read
+forced onto the writer's SDRAM port after the SDRAM reset was granted again every cycle once
+released, because the released port net kept the forced value, so that access was dropped.

@@ -94,6 +94,17 @@ void Sensor::tick(uint64_t t_ps) {
     // Outputs for this clock
     int active_line = line_ - timing_.v_active;
     bool active = active_line >= 0 && active_line < active_lines_;
+    if (force_pixel_) {
+        force_pixel_ = false;
+        int x = column_ - timing_.h_active;
+        if (active && x < 0) {
+            column_ = timing_.h_active;
+        } else if (x >= timing_.width && active_line + 1 < active_lines_) {
+            line_++;
+            active_line++;
+            column_ = timing_.h_active;
+        }
+    }
     const FaultPlan* frame_fault = fault_for(ordinal_, -1);
     const FaultPlan* line_fault = active ? fault_for(ordinal_, active_line) : nullptr;
 

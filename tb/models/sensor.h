@@ -65,6 +65,10 @@ public:
     void hold(bool held) { held_ = held; }
     bool held() const { return held_; }
 
+    // Drive DE at the next clock. The position moves forward to the first pixel of this line or,
+    // after its pixels, of the next line, so one line of the frame is cut short.
+    void force_pixel() { force_pixel_ = true; }
+
     // Advance one pixel clock. Called on every falling edge of the sensor clock, also while the
     // pin is cut, so the stream keeps its own timing.
     void tick(uint64_t t_ps);
@@ -95,6 +99,7 @@ private:
     int active_lines_ = 0;
     bool de_last_ = false;
     bool held_ = false;
+    bool force_pixel_ = false;
     SensorPins pins_;
 };
 

@@ -53,6 +53,10 @@ void VideoChecker::output_edge(const SensorPins& pins, uint64_t t_ps) {
     // Compare the syncs with the input the delay ago
     if (delay_ >= 0) {
         const Sample& in = history_[(cycle - static_cast<uint64_t>(delay_)) % history_.size()];
+        if (in.ordinal >= 0 && t_ps >= resume_after_) {
+            excuse_until_ = 0;
+            resume_after_ = UINT64_MAX;
+        }
         if (in.hsync != pins.hsync || in.vsync != pins.vsync || in.de != pins.de) {
             if (t_ps < excuse_until_) {
                 excused_++;

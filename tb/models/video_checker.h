@@ -37,6 +37,12 @@ public:
     // Skip the sync comparison of outputs up to this time (a known disturbance)
     void excuse_until(uint64_t t_ps) { excuse_until_ = t_ps; }
 
+    // Skip it from now until the output repeats the first input frame start after t_ps
+    void excuse_until_frame_after(uint64_t t_ps) {
+        excuse_until_ = UINT64_MAX;
+        resume_after_ = t_ps;
+    }
+
     // The camera's domain reset rose: the lines of this output frame still to come carry no box
     void overlay_reset() {
         if (in_frame_ && current_.list_cleared < 0)
@@ -70,6 +76,7 @@ private:
     bool output_vsync_last_ = false;
     long delay_ = -1;
     uint64_t excuse_until_ = 0;
+    uint64_t resume_after_ = UINT64_MAX;
 
     uint64_t compared_ = 0;
     uint64_t mismatches_ = 0;

@@ -59,6 +59,7 @@ const char* expect_name(FrameExpect expect) {
     case FrameExpect::kBad: return "bad";
     case FrameExpect::kLost: return "lost";
     case FrameExpect::kAny: return "any";
+    case FrameExpect::kPartial: return "partial";
     }
     return "?";
 }
@@ -217,6 +218,16 @@ double Bench::frame_period_ps() const {
     return static_cast<double>(timing_.line_total) * timing_.frame_lines * 1e12 / 74.25e6;
 }
 
+double Bench::line_ps() const { return static_cast<double>(timing_.line_total) * 1e12 / 74.25e6; }
+
+int Bench::largest_band_windows() const {
+    int largest = 0;
+    for (const auto& scale : reference_.geometry().scales)
+        if (scale.windows > 0)
+            largest = std::max(largest, std::min(16, scale.win_rows) * scale.win_cols);
+    return largest;
+}
+
 // Time
 
 void Bench::at(uint64_t t_ps, std::function<void()> action) {
@@ -255,6 +266,18 @@ void Bench::apply_camera_edge(int c) {
         }
     } else if (pin) {
         video_[c].input_edge(sensor.pins(), sensor.frames_started() - 1, now_);
+        if (pixel_access_[c] == kAccessFirstEdge) {
+            if (!sensor.pins().de) {
+                checks_.fail("reset access", "camera " + std::to_string(c) +
+                                                 " sent no pixel on the first pixel clock after its reset");
+                pixel_access_[c] = kAccessIdle;
+            } else {
+                progress("camera " + std::to_string(c) + " pixel on the first pixel clock after its reset");
+                svSetScope(svGetScopeFromName("TOP.tb_top"));
+                tb_watch_pixels(c, 1);
+                pixel_access_[c] = kAccessWatching;
+            }
+        }
     }
     bool value = pin && level;
     if (c)
@@ -326,6 +349,17 @@ void Bench::step() {
             }
         }
         reset_last_ = resets;
+    }
+    uint8_t pixel_resets = top_->pixel_reset;
+    if (pixel_resets != pixel_reset_last_) {
+        for (int c = 0; c < 2; c++) {
+            bool ended = (pixel_reset_last_ >> c & 1) && !(pixel_resets >> c & 1);
+            if (ended && pixel_access_[c] == kAccessArmed) {
+                sensor_[c].force_pixel();
+                pixel_access_[c] = kAccessFirstEdge;
+            }
+        }
+        pixel_reset_last_ = pixel_resets;
     }
 
     while (!timers_.empty() && timers_.top().t <= now_) {
@@ -623,10 +657,56 @@ const Expected* Bench::expected_of(int c, const FrameRecord& frame) {
     return &reference_.get(c, frame.source, frame.table);
 }
 
+// The model's candidates and list on the windows that a partial frame reported
+const Expected& Bench::partial_expected(int c, FrameRecord& frame) {
+    if (frame.partial)
+        return *frame.partial;
+    const Expected* full = expected_of(c, frame);
+    std::vector<pdet::WindowResult> scored;
+    for (size_t i = 0; i < frame.reported.size() && i < full->windows.size(); i++)
+        if (frame.reported[i])
+            scored.push_back(full->windows[i]);
+    auto expected = std::make_shared<Expected>();
+    pdet::collect_candidates(scored, reference_.threshold(frame.table), &expected->candidates);
+    pdet::select_held_boxes(expected->candidates, reference_.geometry(), &expected->list);
+    frame.partial = expected;
+    return *expected;
+}
+
+// Both cameras' frames of one ordinal have windows in the engines after both last lines
+void Bench::note_tails(int c, const FrameRecord& frame) {
+    size_t ordinal = static_cast<size_t>(&frame - cameras_[c].frames.data());
+    auto& others = cameras_[1 - c].frames;
+    if (ordinal >= others.size())
+        return;
+    FrameRecord& other = others[ordinal];
+    if (!frame.last_line_ps || !other.last_line_ps)
+        return;
+    if (frame.windows_started > frame.windows_done && other.windows_started > other.windows_done) {
+        cameras_[c].frames[ordinal].tails_met = true;
+        other.tails_met = true;
+    }
+}
+
 // Observers
 
 void Bench::on_capture_word(int c, int kind, int data) {
     CameraState& cam = cameras_[c];
+    if ((kind == 0 || kind == 1) && pixel_access_[c] == kAccessWatching) {
+        svSetScope(svGetScopeFromName("TOP.tb_top"));
+        tb_watch_pixels(c, 0);
+        pixel_access_[c] = kAccessIdle;
+        if (kind == 0) {
+            checks_.fail("reset access", "camera " + std::to_string(c) +
+                                             " passed a pixel word on before the first frame start after its reset");
+            return;
+        }
+        checks_.pass("reset access");
+        progress("camera " + std::to_string(c) + " passed no pixel on before frame " + std::to_string(data) +
+                 " started");
+    }
+    if (kind == 0)
+        return;
     if (kind == 1) {
         // A frame start belongs to the frame whose VSYNC fell last
         int ordinal = sensor_[c].frames_started() - 1;
@@ -705,12 +785,15 @@ void Bench::on_window_start(int c, int number, int scale, int row, int col) {
         checks_.fail("windows", "window (" + std::to_string(scale) + ", " + std::to_string(row) + ", " +
                                     std::to_string(col) + ") does not exist");
     frame->windows_started++;
+    note_tails(c, *frame);
 }
 
 void Bench::on_window_done(int c, int number) {
     FrameRecord* frame = record(c, number, "windows");
-    if (frame)
+    if (frame) {
         frame->windows_done++;
+        note_tails(c, *frame);
+    }
     if (--in_flight_ == 0)
         busy_ps_ += now_ - busy_since_;
     if (in_flight_ < 0) {
@@ -731,6 +814,14 @@ void Bench::on_window_report(int c, int number, int scale, int row, int col, int
     }
     const pdet::WindowResult& want = expected_of(c, *frame)->windows[static_cast<size_t>(index)];
     frame->windows_reported++;
+    if (frame->expect == FrameExpect::kPartial) {
+        if (frame->reported.empty())
+            frame->reported.assign(static_cast<size_t>(reference_.total_windows()), 0);
+        if (frame->reported[static_cast<size_t>(index)]++)
+            checks_.fail("window scores", "camera " + std::to_string(c) + " frame " + std::to_string(number) +
+                                              " reported window (" + std::to_string(scale) + ", " +
+                                              std::to_string(row) + ", " + std::to_string(col) + ") twice");
+    }
     useful_fetches_ += 2u * static_cast<uint64_t>(want.trees_evaluated());
     // The report carries the 28-bit score
     int32_t got = (score << 4) >> 4;
@@ -781,7 +872,19 @@ void Bench::on_close(int unit, int c, int number, int status) {
     frame->close_status = status;
     frame->close_ps = now_;
     int ordinal = ordinal_of(c, number);
+    // A frame may complete while the engines catch up, but never after a partial one of its camera
+    if (frame->expect == FrameExpect::kPartial && frame->may_complete && status == 0) {
+        bool after_partial = false;
+        for (const FrameRecord& earlier : cameras_[c].frames) {
+            if (&earlier == frame)
+                break;
+            after_partial = after_partial || earlier.close_status == 1;
+        }
+        if (!after_partial)
+            frame->expect = FrameExpect::kGood;
+    }
     bool as_expected = (frame->expect == FrameExpect::kGood && status == 0) ||
+                       (frame->expect == FrameExpect::kPartial && status == 1) ||
                        (frame->expect == FrameExpect::kBad && status == 2) ||
                        (frame->expect == FrameExpect::kLost && status == 3) || frame->expect == FrameExpect::kAny;
     if (!as_expected)
@@ -827,6 +930,27 @@ void Bench::on_close(int unit, int c, int number, int status) {
                 checks_.pass("octave cells");
         }
     }
+    // A partial frame has every admitted window done, and the candidates of the windows it reported
+    if (status == 1 && frame->expect == FrameExpect::kPartial) {
+        std::string name = "camera " + std::to_string(c) + " frame " + std::to_string(number);
+        if (has_tap("WINDOWS")) {
+            if (frame->windows_started != frame->windows_done || frame->windows_reported > frame->windows_done)
+                checks_.fail("windows", name + ": " + std::to_string(frame->windows_started) + " admitted, " +
+                                            std::to_string(frame->windows_done) + " done and " +
+                                            std::to_string(frame->windows_reported) + " reported at a partial close");
+            else
+                checks_.pass("windows");
+        }
+        if (has_tap("CANDIDATES")) {
+            const Expected& e = partial_expected(c, *frame);
+            if (frame->candidates != e.candidates.arrived)
+                checks_.fail("candidates", name + ": " + std::to_string(frame->candidates) +
+                                               " candidates, model on the reported windows " +
+                                               std::to_string(e.candidates.arrived));
+            else
+                checks_.pass("candidates");
+        }
+    }
     if (status == 0 || status == 1)
         schedule_pyramid(c, number, ordinal);
 }
@@ -859,7 +983,7 @@ void Bench::on_list_publish(int unit, int number, int status, int overflow, int 
     compare_list(unit, *frame, "published lists", status, overflow, box_limit, candidates, list);
 
     // The list must reach the mailbox within one frame period of the frame's last line
-    if (frame->last_line_ps > 0 && status == 0) {
+    if (frame->last_line_ps > 0 && (status == 0 || status == 1)) {
         uint64_t latency = now_ - frame->last_line_ps;
         if (static_cast<double>(latency) > frame_period_ps())
             checks_.fail("list latency", "camera " + std::to_string(unit) + " frame " + std::to_string(number) +
@@ -962,13 +1086,17 @@ void Bench::compare_list(int c, FrameRecord& frame, const std::string& check, in
             checks_.pass(check);
         return;
     }
-    if (status != 0) {
+    if (expect == FrameExpect::kPartial && status != 1) {
+        checks_.fail(check, name + " list is " + status_name(status) + ", expected partial");
+        return;
+    }
+    if (status != 0 && expect != FrameExpect::kPartial) {
         if (expect == FrameExpect::kGood)
             checks_.fail(check, name + " list is " + status_name(status) + ", expected good");
         return;
     }
-    const Expected* e = expected_of(c, frame);
-    const pdet::DetectionList& want = e->list;
+    const pdet::DetectionList& want =
+        expect == FrameExpect::kPartial ? partial_expected(c, frame).list : expected_of(c, frame)->list;
     std::string problem;
     if (boxes.size() != want.boxes.size())
         problem = std::to_string(boxes.size()) + " boxes, model " + std::to_string(want.boxes.size());
@@ -1009,6 +1137,7 @@ void Bench::read_mailbox(int c, bool for_drawn, int output_ordinal) {
         int mapped = ordinal_of(c, report.output_frame);
         bool settled = output_ordinal < static_cast<int>(cameras_[c].frames.size()) &&
                        (cameras_[c].frames[static_cast<size_t>(output_ordinal)].expect == FrameExpect::kGood ||
+                        cameras_[c].frames[static_cast<size_t>(output_ordinal)].expect == FrameExpect::kPartial ||
                         cameras_[c].frames[static_cast<size_t>(output_ordinal)].expect == FrameExpect::kBad);
         if (has_tap("CAPTURE_STREAM") && mapped != output_ordinal && settled)
             checks_.fail("drawn list report", "camera " + std::to_string(c) + " header names output frame " +
@@ -1113,7 +1242,7 @@ void Bench::compare_video(int c) {
             continue;
         }
         if (!out.regular || out.lines != timing_.height) {
-            if (in.expect == FrameExpect::kGood)
+            if (in.expect == FrameExpect::kGood || in.expect == FrameExpect::kPartial)
                 checks_.fail("output video pixels", name + " has " + std::to_string(out.lines) + " lines" +
                                                         (out.regular ? "" : " of irregular length"));
             frames.pop_front();
@@ -1194,7 +1323,8 @@ bool Bench::frames_settled() const {
             bool published = has_tap("LIST") ? f.publish_status >= 0 : f.mailbox_status >= 0;
             if (!published)
                 return false;
-            if (f.expect == FrameExpect::kGood && f.pyramid_scheduled && !f.pyramid_compared)
+            bool detected = f.expect == FrameExpect::kGood || f.expect == FrameExpect::kPartial;
+            if (detected && f.pyramid_scheduled && !f.pyramid_compared)
                 return false;
         }
         if (!sensor_[c].idle())
@@ -1235,9 +1365,10 @@ void Bench::finish_checks() {
                 checks_.fail("frame close", name + " was never closed");
             if (f.publish_status < 0)
                 checks_.fail("published lists", name + " was never published");
-            if (f.mailbox_status < 0 && f.expect == FrameExpect::kGood)
+            bool detected = f.expect == FrameExpect::kGood || f.expect == FrameExpect::kPartial;
+            if (f.mailbox_status < 0 && detected)
                 checks_.fail("mailbox lists", name + " list was never read from the mailbox");
-            if (f.expect == FrameExpect::kGood && !f.pyramid_compared)
+            if (detected && !f.pyramid_compared)
                 checks_.fail("pyramid cells", name + " pyramid was never compared (no close or list seen)");
         }
     }
@@ -1259,25 +1390,55 @@ void Bench::print_figures() const {
         double worst_publish = 0;
         double worst_mailbox = 0;
         int counted = 0;
+        int good = 0;
+        int partial = 0;
         for (const FrameRecord& f : cameras_[c].frames) {
-            if (f.last_line_ps == 0)
+            good += f.close_status == 0;
+            partial += f.close_status == 1;
+
+            // The last two frames only carry lists to the video, and the harness stops serving the
+            // interrupt while they pass
+            if (f.last_line_ps == 0 || f.expect == FrameExpect::kAny)
                 continue;
-            if (f.publish_status == 0 && f.publish_ps > f.last_line_ps) {
+            bool listed = f.publish_status == 0 || f.publish_status == 1;
+            if (listed && f.publish_ps > f.last_line_ps) {
                 worst_publish = std::max(worst_publish, (f.publish_ps - f.last_line_ps) / 1e6);
                 counted++;
             }
-            if (f.mailbox_status == 0 && f.mailbox_ps > f.last_line_ps)
+            bool read = f.mailbox_status == 0 || f.mailbox_status == 1;
+            if (read && f.mailbox_ps > f.last_line_ps)
                 worst_mailbox = std::max(worst_mailbox, (f.mailbox_ps - f.last_line_ps) / 1e6);
         }
+        std::printf("tb:   camera %d frames closed good %d, partial %d\n", c, good, partial);
         if (counted)
             std::printf("tb:   camera %d last line to list published: at most %.1f us over %d frames (frame period %.1f us)\n",
                         c, worst_publish, counted, frame_period_ps() / 1e6);
         if (worst_mailbox > 0)
             std::printf("tb:   camera %d last line to list read over SPI: at most %.1f us\n", c, worst_mailbox);
-        for (const auto& [ordinal, report] : cameras_[c].drawn)
-            if (report.valid)
-                std::printf("tb:   camera %d output frame %d (capture %d) carries list %d, age %d\n", c, ordinal,
-                            report.output_frame, report.list_frame, (report.output_frame - report.list_frame) & 0xffff);
+        int oldest = -1;
+        int youngest = -1;
+        for (const auto& [ordinal, report] : cameras_[c].drawn) {
+            if (!report.valid)
+                continue;
+            int age = (report.output_frame - report.list_frame) & 0xffff;
+            oldest = std::max(oldest, age);
+            youngest = youngest < 0 ? age : std::min(youngest, age);
+            std::printf("tb:   camera %d output frame %d (capture %d) carries list %d, age %d\n", c, ordinal,
+                        report.output_frame, report.list_frame, age);
+        }
+        if (oldest >= 0)
+            std::printf("tb:   camera %d drawn list age from %d to %d frames\n", c, youngest, oldest);
+    }
+    for (size_t o = 0; o < cameras_[0].frames.size() && o < cameras_[1].frames.size(); o++) {
+        const FrameRecord& f0 = cameras_[0].frames[o];
+        const FrameRecord& f1 = cameras_[1].frames[o];
+        if (!f0.last_line_ps || !f1.last_line_ps)
+            continue;
+        double apart = (static_cast<double>(f1.last_line_ps) - static_cast<double>(f0.last_line_ps)) / 1e6;
+        std::printf("tb:   frame %zu: camera 1 last line %+.1f us from camera 0's, windows %" PRIu64 " and %" PRIu64
+                    " admitted, %" PRIu64 " and %" PRIu64 " reported%s\n",
+                    o, apart, f0.windows_started, f1.windows_started, f0.windows_reported, f1.windows_reported,
+                    f0.tails_met ? ", tails met in the engines" : "");
     }
     if (busy_ps_ > 0)
         std::printf("tb:   fetch rate while any window is in flight: %.1f million a second (%" PRIu64

@@ -73,13 +73,14 @@ private:
     std::map<std::string, Item> items_;
 };
 
-enum class FrameExpect { kGood, kBad, kLost, kAny };
+enum class FrameExpect { kGood, kBad, kLost, kAny, kPartial };
 
 // What the design did with one frame of the sensor stream
 struct FrameRecord {
     int source = -1;
     int table = 0;
     FrameExpect expect = FrameExpect::kGood;
+    bool may_complete = false;     // a partial frame that may also close good
     uint64_t start_ps = 0;
     uint64_t last_line_ps = 0;
     bool sensor_fault = false;     // the sensor breaks a timing rule in this frame
@@ -99,6 +100,9 @@ struct FrameRecord {
     uint64_t windows_done = 0;
     uint64_t windows_reported = 0;
     uint64_t candidates = 0;
+    bool tails_met = false;        // windows of both cameras' frames in the engines after both last lines
+    std::vector<uint8_t> reported; // windows reported, for a partial frame
+    std::shared_ptr<Expected> partial;
 };
 
 struct DrawnReport {
@@ -151,6 +155,7 @@ public:
     VideoChecker& video(int camera) { return video_[camera]; }
     const SensorTiming& timing() const { return timing_; }
     double frame_period_ps() const;
+    double line_ps() const;
     void expect_errors(uint8_t bits) { expected_errors_ = bits; }
     void force_core_reset(bool on);
     bool domain_in_reset(int domain) const;
@@ -181,6 +186,7 @@ public:
     void expect_frame(int camera, int ordinal, FrameExpect expect);
     CameraState& camera(int c) { return cameras_[c]; }
     int ordinal_of(int camera, int number) const;
+    int largest_band_windows() const;
 
     // Service loop: interrupts, mailbox reads, drawn-list reads, video comparison
     void service();
@@ -211,11 +217,19 @@ public:
     void on_sdram_command(int client, int write, int words);
     void on_sdram_reset_seen();
 
+    // A pixel on the first pixel clock after the camera's pixel logic leaves reset
+    void arm_pixel_access(int camera) { pixel_access_[camera] = kAccessArmed; }
+    bool access_settled() const {
+        return pixel_access_[0] == kAccessIdle && pixel_access_[1] == kAccessIdle;
+    }
+
 private:
     void step();
     void apply_camera_edge(int camera);
     FrameRecord* record(int camera, int number, const std::string& check);
     const Expected* expected_of(int camera, const FrameRecord& frame);
+    const Expected& partial_expected(int camera, FrameRecord& frame);
+    void note_tails(int camera, const FrameRecord& frame);
     void schedule_pyramid(int camera, int number, int ordinal);
     void compare_pyramid(int camera, int number, int ordinal);
     void read_mailbox(int camera, bool for_drawn, int output_ordinal);
@@ -256,6 +270,9 @@ private:
 
     uint8_t expected_errors_ = 0;
     uint8_t reset_last_ = 0xf;
+    uint8_t pixel_reset_last_ = 0x3;
+    enum { kAccessIdle, kAccessArmed, kAccessFirstEdge, kAccessWatching };
+    std::array<int, 2> pixel_access_{{kAccessIdle, kAccessIdle}};
     std::array<std::vector<std::function<void()>>, 4> release_actions_;
     std::array<uint64_t, 4> reset_rise_ps_{};
 

@@ -2,6 +2,7 @@
 #include "cases.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 
 #include "host_map.h"
@@ -100,12 +101,14 @@ void run_stream(Bench& b, const std::function<void()>& extra = {}) {
         b.checks().fail("run", "simulated time limit reached before every frame settled");
 }
 
-void expect_common(Bench& b) {
+void expect_common(Bench& b, bool complete_frames = true) {
     for (const char* name : {"host port", "register access", "camera status", "frame numbering", "octave cells",
-                             "pyramid cells", "windows", "window scores", "window coverage", "candidates",
-                             "frame close", "published lists", "mailbox lists", "list latency", "drawn list report",
+                             "pyramid cells", "windows", "window scores", "candidates", "frame close",
+                             "published lists", "mailbox lists", "list latency", "drawn list report",
                              "drawn list age", "output video sync", "video delay", "output video pixels"})
         b.checks().expect(name);
+    if (complete_frames)
+        b.checks().expect("window coverage");
 }
 
 bool smoke(Bench& b) {
@@ -337,11 +340,10 @@ bool resets(Bench& b) {
         // The video of a camera whose own logic is reset is low until its next frame, and after
         // a core reset both cameras wait 1 ms for their clock monitors first
         uint64_t period = static_cast<uint64_t>(b.frame_period_ps());
-        uint64_t next_frame = frame.start_ps + period;
         if (domain == 2)
-            b.video(0).excuse_until(next_frame);
+            b.video(0).excuse_until_frame_after(b.now());
         if (domain == 3)
-            b.video(1).excuse_until(next_frame);
+            b.video(1).excuse_until_frame_after(b.now());
         if (domain == 0) {
             b.video(0).excuse_until(b.now() + 1200 * kUs + period);
             b.video(1).excuse_until(b.now() + 1200 * kUs + period);
@@ -376,6 +378,8 @@ bool resets(Bench& b) {
             }
         });
 
+        if (domain >= 2)
+            b.arm_pixel_access(domain - 2);
         if (domain == 0) {
             b.force_core_reset(true);
             b.run_for(2 * kUs);
@@ -392,7 +396,7 @@ bool resets(Bench& b) {
                 b.checks().pass("reset access");
             else
                 b.checks().fail("reset access", "identity read in the first cycle after the core reset failed");
-        } else {
+        } else if (domain == 1) {
             b.checks().pass("reset access");
         }
         if (!b.checks().failed("reset isolation"))
@@ -400,6 +404,8 @@ bool resets(Bench& b) {
     });
     if (next_plan < plans.size())
         b.checks().fail("reset access", "only " + std::to_string(next_plan) + " of 4 domain resets were made");
+    if (!b.access_settled())
+        b.checks().fail("reset access", "an access made after a reset never completed");
     return true;
 }
 
@@ -462,9 +468,342 @@ bool table(Bench& b) {
     return true;
 }
 
+// Full-size cases
+
+// Camera 1 sends its first frame this long after camera 0, and in-phase cases check the phase
+struct Phase {
+    double delay_ms;
+    bool in_phase;
+};
+
+Phase case_phase(const Bench& b) {
+    const std::string& name = b.options().case_name;
+    if (name == "limit-phase")
+        return {0.37 * b.frame_period_ps() / 1e9, false};
+    return {0.0075, true};
+}
+
+void queue_both(Bench& b, const std::vector<int>& sources, FrameExpect expect, const Phase& phase) {
+    b.queue_frames(0, sources, expect);
+    b.queue_frames(0, {static_cast<int>(sources.size()), static_cast<int>(sources.size()) + 1}, FrameExpect::kAny);
+    b.run_for(static_cast<uint64_t>(phase.delay_ms * kMs));
+    b.queue_frames(1, sources, expect);
+    b.queue_frames(1, {static_cast<int>(sources.size()), static_cast<int>(sources.size()) + 1}, FrameExpect::kAny);
+}
+
+// Both frames of an ordinal end within one line, and their last windows share the engines
+void check_phase(Bench& b, bool in_phase) {
+    double line = b.line_ps();
+    double widest = 0;
+    for (size_t o = 0; o < b.camera(0).frames.size() && o < b.camera(1).frames.size(); o++) {
+        const FrameRecord& f0 = b.camera(0).frames[o];
+        const FrameRecord& f1 = b.camera(1).frames[o];
+        if (f0.expect == FrameExpect::kAny || f1.expect == FrameExpect::kAny || !f0.last_line_ps || !f1.last_line_ps)
+            continue;
+        double apart = std::fabs(static_cast<double>(f1.last_line_ps) - static_cast<double>(f0.last_line_ps));
+        widest = std::max(widest, apart);
+        if (!in_phase)
+            continue;
+        if (apart > line)
+            b.checks().fail("camera phase", "frame " + std::to_string(o) + " last lines " +
+                                                std::to_string(apart / 1e6) + " us apart, more than one line");
+        else
+            b.checks().pass("camera phase");
+        if (!f0.tails_met)
+            b.checks().fail("tails meet", "frame " + std::to_string(o) +
+                                              " never had windows of both cameras in the engines after both last lines");
+        else
+            b.checks().pass("tails meet");
+    }
+    char text[120];
+    std::snprintf(text, sizeof text, "last lines of the two cameras at most %.1f us apart (a line is %.1f us)",
+                  widest / 1e6, line / 1e6);
+    b.progress(text);
+}
+
+void check_fetch_rate(Bench& b) {
+    if (b.fetch_rate() < 650e6)
+        b.checks().fail("fetch rate", std::to_string(b.fetch_rate() / 1e6) + " million fetches a second while busy");
+    else
+        b.checks().pass("fetch rate");
+}
+
+// Ten frames a camera at the product's timing, every frame complete and bit-exact
+bool long_run(Bench& b) {
+    expect_common(b);
+    b.checks().expect("table load");
+    b.checks().expect("fetch rate");
+    Phase phase = case_phase(b);
+    if (phase.in_phase) {
+        b.checks().expect("camera phase");
+        b.checks().expect("tails meet");
+    }
+    if (!bring_up(b, Load::kPort))
+        return false;
+
+    std::vector<int> sources;
+    for (int i = 0; i < b.options().frames; i++)
+        sources.push_back(i % static_cast<int>(b.reference().frames(0).size()));
+    queue_both(b, sources, FrameExpect::kGood, phase);
+    b.progress("sensors streaming, camera 1 " + std::to_string(phase.delay_ms) + " ms behind camera 0");
+    run_stream(b);
+    check_phase(b, phase.in_phase);
+    check_fetch_rate(b);
+    return true;
+}
+
+// While both cameras have bands waiting, the one given fewer windows goes next. The balance stays
+// within one band, and the frame ends, at most a line apart, add less than another.
+void check_share(Bench& b) {
+    int bound = 2 * b.largest_band_windows();
+    for (size_t o = 0; o < b.camera(0).frames.size() && o < b.camera(1).frames.size(); o++) {
+        const FrameRecord& f0 = b.camera(0).frames[o];
+        const FrameRecord& f1 = b.camera(1).frames[o];
+        if (f0.close_status != 1 || f1.close_status != 1)
+            continue;
+        double w0 = static_cast<double>(f0.windows_started);
+        double w1 = static_cast<double>(f1.windows_started);
+        char text[200];
+        std::snprintf(text, sizeof text, "frame %zu: camera 0 given %.0f windows, camera 1 %.0f (%.1f%% to camera 0)",
+                      o, w0, w1, 100 * w0 / std::max(1.0, w0 + w1));
+        b.progress(text);
+        if (std::fabs(w0 - w1) > bound)
+            b.checks().fail("camera share", std::string(text) + ", more than " + std::to_string(bound) + " apart");
+        else
+            b.checks().pass("camera share");
+    }
+}
+
+// Deep table: every frame partial, and the cameras share the engines by the windows they are given
+bool deep_run(Bench& b) {
+    expect_common(b, false);
+    b.checks().expect("table load");
+    b.checks().expect("camera phase");
+    b.checks().expect("tails meet");
+    b.checks().expect("camera share");
+    if (!bring_up(b, Load::kPort))
+        return false;
+
+    // The first frames may still complete while the backlog builds up, and from the first partial
+    // frame on every frame must be partial
+    std::vector<int> sources;
+    for (int i = 0; i < b.options().frames; i++)
+        sources.push_back(i % static_cast<int>(b.reference().frames(0).size()));
+    Phase phase = case_phase(b);
+    queue_both(b, sources, FrameExpect::kPartial, phase);
+    for (int c = 0; c < 2; c++)
+        for (int o = 0; o < b.options().frames; o++)
+            b.camera(c).frames[static_cast<size_t>(o)].may_complete = true;
+    b.progress("sensors streaming on the deep table");
+    run_stream(b);
+    check_phase(b, true);
+    check_share(b);
+
+    // At least four partial frames a camera
+    for (int c = 0; c < 2; c++) {
+        int partial = 0;
+        for (const FrameRecord& f : b.camera(c).frames)
+            partial += f.expect == FrameExpect::kPartial && f.close_status == 1;
+        if (partial < 4)
+            b.checks().fail("frame close", "camera " + std::to_string(c) + " closed " + std::to_string(partial) +
+                                               " frames partial, fewer than four");
+    }
+    return true;
+}
+
+// Back at a frame start of its own, numbered from 0, with nothing captured before it
+void check_recovery(Bench& b, int cut_frame, int first_back) {
+    const auto& frames1 = b.camera(1).frames;
+    bool clean = true;
+    for (int o = cut_frame + 1; o < first_back; o++)
+        if (frames1[static_cast<size_t>(o)].number >= 0) {
+            b.checks().fail("recovery", "camera 1 started frame " + std::to_string(o) + " while its clock was away");
+            clean = false;
+        }
+    const FrameRecord& back = frames1[first_back];
+    if (back.number != 0)
+        b.checks().fail("recovery", "camera 1 frame " + std::to_string(first_back) + " was numbered " +
+                                        std::to_string(back.number) + ", not 0");
+    else if (back.close_status != 0)
+        b.checks().fail("recovery", "camera 1 frame " + std::to_string(first_back) + " did not close good");
+    else if (clean)
+        b.checks().pass("recovery");
+}
+
+// Every list drawn after the cut belongs to a frame captured after the clock came back
+void check_stale_boxes(Bench& b, int cut_frame, int first_back) {
+    for (const auto& [ordinal, report] : b.camera(1).drawn) {
+        if (ordinal <= cut_frame || !report.valid)
+            continue;
+        int list = b.ordinal_of(1, report.list_frame);
+        if (list < first_back || list >= ordinal)
+            b.checks().fail("stale boxes", "camera 1 output frame " + std::to_string(ordinal) + " carries list " +
+                                               std::to_string(report.list_frame) + " (ordinal " + std::to_string(list) +
+                                               ")");
+        else
+            b.checks().pass("stale boxes");
+    }
+}
+
+// Camera 1's cable cut for 2.25 frame periods in the middle of its frame 2
+bool cut_run(Bench& b) {
+    expect_common(b);
+    b.checks().expect("table load");
+    b.checks().expect("lost camera");
+    b.checks().expect("recovery");
+    b.checks().expect("stale boxes");
+    if (!bring_up(b, Load::kPort))
+        return false;
+
+    // Frames 3 and 4 of camera 1 pass while its clock is stopped, and the clock returns in frame 4
+    const int cut_frame = 2;
+    const int first_back = 5;
+    int frames = b.options().frames;
+    std::vector<int> sources;
+    for (int i = 0; i < frames; i++)
+        sources.push_back(i % static_cast<int>(b.reference().frames(0).size()));
+    Phase phase = case_phase(b);
+    queue_both(b, sources, FrameExpect::kGood, phase);
+    b.expect_frame(1, cut_frame, FrameExpect::kLost);
+    for (int o = cut_frame + 1; o < first_back; o++)
+        b.expect_frame(1, o, FrameExpect::kAny);
+
+    uint64_t period = static_cast<uint64_t>(b.frame_period_ps());
+    uint64_t cut_length = period * 9 / 4;
+    uint64_t cut_at = 0;
+    uint64_t flagged_at = 0;
+    std::function<void()> watch_cut = [&]() {
+        const FrameRecord& frame = b.camera(1).frames[cut_frame];
+        if (b.sensor(1).frames_started() <= cut_frame || !frame.start_ps) {
+            b.at(b.now() + 100 * kUs, watch_cut);
+            return;
+        }
+        uint64_t middle = frame.start_ps + period / 2;
+        if (b.now() < middle) {
+            b.at(middle, watch_cut);
+            return;
+        }
+        cut_at = b.now();
+        b.camera_clock(1).stop_pin(cut_at, cut_length);
+        b.video(1).excuse_until_frame_after(cut_at + cut_length);
+        char text[160];
+        std::snprintf(text, sizeof text, "camera 1 clock cut for %.3f ms in the middle of frame %d",
+                      cut_length / 1e9, cut_frame);
+        b.progress(text);
+        b.at(cut_at + cut_length, [&b] { b.progress("camera 1 clock back"); });
+    };
+    b.at(b.now(), watch_cut);
+
+    b.progress("sensors streaming, camera 1 to be cut");
+    run_stream(b, [&] {
+        if (cut_at && !flagged_at) {
+            uint8_t status = b.read_reg(host::kCamera + 0x40 + host::kCameraStatus, 1)[0];
+            if (status & 1) {
+                flagged_at = b.now();
+                b.progress("camera 1 flagged lost " + std::to_string((flagged_at - cut_at) / 1000000) +
+                           " us after the cut");
+            }
+        }
+    });
+
+    // Flagged within two frame periods of the cut
+    if (!cut_at)
+        b.checks().fail("lost camera", "the clock was never cut");
+    else if (!flagged_at || static_cast<double>(flagged_at - cut_at) > 2 * b.frame_period_ps())
+        b.checks().fail("lost camera", "camera 1 was not flagged lost within two frames of the cut");
+    else
+        b.checks().pass("lost camera");
+
+    check_recovery(b, cut_frame, first_back);
+    if (cut_at && b.camera(1).frames[first_back].start_ps) {
+        char text[120];
+        std::snprintf(text, sizeof text, "camera 1 frame %d started %.3f ms after the clock came back", first_back,
+                      (static_cast<double>(b.camera(1).frames[first_back].start_ps) -
+                       static_cast<double>(cut_at + cut_length)) / 1e9);
+        b.progress(text);
+    }
+    check_stale_boxes(b, cut_frame, first_back);
+    return true;
+}
+
+// The checks of the full-size cases on made-up frame records, once right and once wrong
+bool case_self_test(Bench& b) {
+    int failures = 0;
+    auto trial = [&](const std::string& check, const std::function<void()>& good, const std::function<void()>& bad) {
+        Checks saved = b.checks();
+        b.checks() = Checks{};
+        b.checks().set_quiet(true);
+        good();
+        bool good_clean = !b.checks().failed(check) && !b.checks().first_message(check).size();
+        b.checks() = Checks{};
+        b.checks().set_quiet(true);
+        bad();
+        bool bad_caught = b.checks().failed(check);
+        std::string message = b.checks().first_message(check);
+        b.checks() = saved;
+        std::printf("tb: self-test %-20s correct input %s, corrupted input %s%s\n", check.c_str(),
+                    good_clean ? "passed" : "FAILED", bad_caught ? "caught: " : "NOT CAUGHT", message.c_str());
+        failures += !(good_clean && bad_caught);
+    };
+
+    // Two frames a camera: last lines half a line apart and tails met, or a line and a half apart
+    uint64_t line = static_cast<uint64_t>(b.line_ps());
+    auto pair = [&](uint64_t apart, bool tails, int status, uint64_t w0, uint64_t w1) {
+        for (int c = 0; c < 2; c++) {
+            b.camera(c).frames.assign(2, FrameRecord{});
+            for (FrameRecord& f : b.camera(c).frames) {
+                f.last_line_ps = 1000000000 + (c ? apart : 0);
+                f.tails_met = tails;
+                f.close_status = status;
+                f.windows_started = c ? w1 : w0;
+            }
+        }
+    };
+    trial("camera phase", [&] { pair(line / 2, true, 0, 0, 0); check_phase(b, true); },
+          [&] { pair(line * 3 / 2, true, 0, 0, 0); check_phase(b, true); });
+    trial("tails meet", [&] { pair(line / 2, true, 0, 0, 0); check_phase(b, true); },
+          [&] { pair(line / 2, false, 0, 0, 0); check_phase(b, true); });
+
+    // Shares of partial frames: equal, then apart by more than two bands
+    uint64_t band = static_cast<uint64_t>(b.largest_band_windows());
+    trial("camera share", [&] { pair(0, true, 1, 50000, 50000 + band); check_share(b); },
+          [&] { pair(0, true, 1, 50000, 50000 + 2 * band + 1); check_share(b); });
+
+    // Cut camera: numbered from 0 at the first frame back, or started during the cut
+    auto cut = [&](bool started_in_cut, int list_frame) {
+        CameraState& cam = b.camera(1);
+        cam.frames.assign(8, FrameRecord{});
+        cam.number_to_ordinal.clear();
+        cam.drawn.clear();
+        for (int o = 0; o < 8; o++) {
+            FrameRecord& f = cam.frames[static_cast<size_t>(o)];
+            f.number = o < 3 ? o : o >= 5 ? o - 5 : -1;
+            f.close_status = o == 2 ? 3 : 0;
+            if (f.number >= 0)
+                cam.number_to_ordinal[f.number] = o;
+        }
+        if (started_in_cut)
+            cam.frames[4].number = 7;
+        DrawnReport report;
+        report.valid = true;
+        report.list_frame = list_frame;
+        report.output_frame = 2;
+        cam.drawn[7] = report;
+        check_recovery(b, 2, 5);
+        check_stale_boxes(b, 2, 5);
+    };
+    trial("recovery", [&] { cut(false, 0); }, [&] { cut(true, 0); });
+    trial("stale boxes", [&] { cut(false, 0); }, [&] { cut(false, 2); });
+
+    if (failures)
+        b.checks().fail("harness self-test", std::to_string(failures) + " case checks did not behave");
+    return failures == 0;
+}
+
 bool harness(Bench& b) {
     b.checks().expect("harness self-test");
-    return b.self_test();
+    bool ok = b.self_test();
+    return case_self_test(b) && ok;
 }
 
 }  // namespace
@@ -478,6 +817,11 @@ const std::vector<CaseInfo>& case_list() {
         {"table", true, 0, 150.0, table},
         {"full", false, 2, 600.0, smoke},
         {"harness", true, 1, 1.0, harness, false},
+        {"limit-inphase", false, 10, 520.0, long_run, true, "tests/cases/table_limit.tbl", "tests/cases/table_limit.txt"},
+        {"limit-phase", false, 10, 540.0, long_run, true, "tests/cases/table_limit.tbl", "tests/cases/table_limit.txt"},
+        {"budget-long", false, 10, 520.0, long_run},
+        {"deep-full", false, 7, 400.0, deep_run, true, "tests/cases/table_deep.tbl"},
+        {"cut-full", false, 9, 450.0, cut_run},
     };
     return cases;
 }

@@ -15,6 +15,8 @@ struct CaseInfo {
     double limit_ms;      // simulated time limit
     bool (*run)(Bench&);
     bool simulates = true;
+    std::string table;        // first table, when not the budget table
+    std::string thresholds;
 };
 
 const std::vector<CaseInfo>& case_list();

@@ -31,6 +31,7 @@ TAPS = [
       "c1_cmd_valid", "c1_cmd_ready", "c1_cmd_write", "c1_cmd_len", "sdram_reset_seen"]),
     ("REFRESH", "sdram_controller", False, ["clk", "rst", "refresh_count"]),
     ("TABLE_PORT", "detect_engines", False, ["clk", "tbl_wr_valid", "tbl_wr_ready", "tbl_wr_addr", "tbl_wr_data"]),
+    ("PIXEL_RESET", "capture_port", True, ["pclk", "camera_pclk_rst"]),
 ]
 
 

@@ -12,7 +12,8 @@ namespace {
 void usage() {
     std::printf(
         "usage: Vtb_top --case NAME [options]\n"
-        "  --case NAME          smoke, stalls, faults, resets, table or full\n"
+        "  --case NAME          smoke, stalls, faults, resets, table, full, limit-inphase, limit-phase,\n"
+        "                       budget-long, deep-full or cut-full\n"
         "  --cam0 FILE          camera 0 video (NAME.txt sidecar beside it)\n"
         "  --cam1 FILE          camera 1 video\n"
         "  --table FILE         tree table loaded first\n"
@@ -48,6 +49,12 @@ void case_clocks(const std::string& name, tb::Options* o) {
     } else if (name == "table") {
         o->camera_ppm = {{10, -10}};
         o->camera_phase_ns = {{0, 45600}};
+    } else if (name == "limit-inphase" || name == "budget-long" || name == "deep-full") {
+        // 60 ppm apart, so the frames drift by under 30 us in twelve frames
+        o->camera_ppm = {{30, -30}};
+    } else if (name == "cut-full") {
+        o->camera_ppm = {{20, -20}};
+        o->camera_drift_ppm = {{0, 10}};
     }
 }
 
@@ -120,11 +127,11 @@ int main(int argc, char** argv) {
     if (options.video[1].empty())
         options.video[1] = full ? "build/scenes/test_cam1.yc" : "tests/cases/ci_cam1.yc";
     if (options.table.empty())
-        options.table = "tests/cases/table_budget.tbl";
+        options.table = chosen->table.empty() ? "tests/cases/table_budget.tbl" : chosen->table;
     if (options.second_table.empty() && options.case_name == "table")
         options.second_table = "tests/cases/table_deep.tbl";
     if (options.thresholds.empty())
-        options.thresholds = "tests/cases/detection_thresholds.txt";
+        options.thresholds = chosen->thresholds.empty() ? "tests/cases/detection_thresholds.txt" : chosen->thresholds;
     if (options.frames <= 0)
         options.frames = chosen->frames;
     case_clocks(options.case_name, &options);

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--extra", default="", help="options passed to every case")
     parser.add_argument("--known-misses", default="", help="listed misses: case | check | reason")
+    parser.add_argument("--figures", action="store_true", help="print each case's figures and checks")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -72,6 +73,10 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             case, ok, seconds, log_path, lines = future.result()
             checks = failed_checks(lines)
+            if args.figures:
+                start = next((i for i, line in enumerate(lines) if line == "tb: figures of this run"), len(lines))
+                for line in lines[start:]:
+                    print(line, flush=True)
             listed = known.get(case, {})
             if ok:
                 passed += 1

@@ -252,6 +252,30 @@ bool Bench::self_test() {
     };
     trial("output video sync", [&] { sync(false); }, [&] { sync(true); });
 
+    // A partial frame of camera 1: the model's list on the windows it reported, then with one box moved
+    queue_frames(1, {0}, FrameExpect::kPartial);
+    FrameRecord& part = cameras_[1].frames[0];
+    part.number = 9;
+    part.start_ps = 1;
+    cameras_[1].number_to_ordinal[9] = 0;
+    part.reported.assign(static_cast<size_t>(reference_.total_windows()), 0);
+    for (size_t i = 0; i < part.reported.size(); i++)
+        part.reported[i] = i % 3 != 0;
+    const pdet::DetectionList& partial = partial_expected(1, part).list;
+    auto publish_partial = [&](bool corrupt) {
+        for (size_t i = 0; i < partial.boxes.size(); i++) {
+            std::array<uint8_t, 12> bytes = pdet::pack_box(partial.boxes[i]);
+            if (corrupt && i == 0)
+                bytes[2] ^= 1;
+            on_list_box(1, static_cast<int>(i), bytes.data());
+        }
+        int candidates = partial.candidates + (corrupt && partial.boxes.empty() ? 1 : 0);
+        on_list_publish(1, 9, 1, partial.candidate_overflow, partial.box_limit, candidates,
+                        static_cast<int>(partial.boxes.size()));
+    };
+    trial("published lists", [&] { publish_partial(false); }, [&] { publish_partial(true); });
+    trial("frame close", [&] { on_close(1, 1, 9, 1); }, [&] { on_close(1, 1, 9, 0); });
+
     if (failures)
         checks_.fail("harness self-test", std::to_string(failures) + " comparisons did not behave");
     else

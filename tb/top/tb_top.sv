@@ -43,7 +43,8 @@ module tb_top (
     output logic [1:0]  LED,
 
     input  logic        force_core_reset,
-    output logic [3:0]  domain_reset
+    output logic [3:0]  domain_reset,
+    output logic [1:0]  pixel_reset
 );
 
     // Design under test
@@ -114,6 +115,13 @@ module tb_top (
 
     // Domain resets (core, sdram, cam0, cam1) as the harness watches them
     assign domain_reset = {dut.rst_cam1, dut.rst_cam0, dut.rst_sdram, dut.rst_core};
+
+    // Reset of each camera's pixel logic, which ends after the camera's domain reset
+`ifdef TAP_PIXEL_RESET0
+    assign pixel_reset = {`TAP_PIXEL_RESET1.camera_pclk_rst, `TAP_PIXEL_RESET0.camera_pclk_rst};
+`else
+    assign pixel_reset = 2'b11;
+`endif
 
     // SDRAM devices. The pads tell which DQ pins the design drives, and the devices drive the
     // others, so the bus has one driver at any time.
@@ -241,18 +249,29 @@ module tb_top (
 `ifdef TAP_TABLE_PORT
         tb_tap_present("TABLE_PORT");
 `endif
+`ifdef TAP_PIXEL_RESET0
+        tb_tap_present("PIXEL_RESET");
+`endif
     end
+
+    // Pixel words are reported only while the harness watches a camera after its reset
+    bit [1:0] watch_pixels = 2'b00;
+
+    export "DPI-C" function tb_watch_pixels;
+    function automatic void tb_watch_pixels(input int camera, input int on);
+        watch_pixels[camera] = on != 0;
+    endfunction
 
 `ifdef TAP_CAPTURE_STREAM0
     // Frame start and end words of the capture streams
     always @(posedge `TAP_CAPTURE_STREAM0.clk)
         if (`TAP_CAPTURE_STREAM0.cap_valid && `TAP_CAPTURE_STREAM0.cap_ready &&
-            `TAP_CAPTURE_STREAM0.cap_kind != 2'd0)
+            (`TAP_CAPTURE_STREAM0.cap_kind != 2'd0 || watch_pixels[0]))
             tb_capture_word(0, int'(`TAP_CAPTURE_STREAM0.cap_kind), int'(`TAP_CAPTURE_STREAM0.cap_data));
 
     always @(posedge `TAP_CAPTURE_STREAM1.clk)
         if (`TAP_CAPTURE_STREAM1.cap_valid && `TAP_CAPTURE_STREAM1.cap_ready &&
-            `TAP_CAPTURE_STREAM1.cap_kind != 2'd0)
+            (`TAP_CAPTURE_STREAM1.cap_kind != 2'd0 || watch_pixels[1]))
             tb_capture_word(1, int'(`TAP_CAPTURE_STREAM1.cap_kind), int'(`TAP_CAPTURE_STREAM1.cap_data));
 `endif
 

@@ -12,6 +12,7 @@ TB_MODEL_LIB := build/model/libpdetmodel.a
 TB_DEFINES := -DPDET_SIM_PLL -DPDET_SIM_CELLS
 TB_SHORT_CASES := harness smoke stalls faults resets table
 TB_JOBS ?= 2
+TB_BUILD_JOBS ?= 2
 
 .PHONY: tb-build tb-build-full tb-short tb-full
 .PRECIOUS: $(TB_BUILD)/%/taps.svh
@@ -27,7 +28,7 @@ $(TB_BUILD)/%/taps.svh: $(TB_FILES) $(TB_RTL) $(TB_MODELS) tb/top/find_taps.py
 
 $(TB_BUILD)/%/Vtb_top: $(TB_BUILD)/%/taps.svh $(TB_RTL) $(TB_MODELS) $(TB_WRAPPER) $(TB_CPP) $(TB_HEADERS) $(TB_MODEL_LIB)
 	@echo "tb: building the top-level testbench ($* geometry)"
-	verilator --cc --exe --build -j 2 --timing -Wno-fatal -Wno-lint -Wno-style $(TB_DEFINES) \
+	verilator --cc --exe --build -j $(TB_BUILD_JOBS) --timing -Wno-fatal -Wno-lint -Wno-style $(TB_DEFINES) \
 	    -I$(TB_BUILD)/$* -Irtl/common -Irtl/geometry/$* --top-module tb_top --Mdir $(TB_BUILD)/$*/obj \
 	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
 	    -CFLAGS "-std=c++17 -O2 -I$(abspath model/include)" -LDFLAGS "$(abspath $(TB_MODEL_LIB))" \
@@ -50,3 +51,17 @@ tb-short: tb-build
 # Full-size run, outside CI: needs the full-size scenes of tools/scenes
 tb-full: tb-build-full build/scenes/test_cam0.txt build/scenes/test_cam1.txt
 	python3 tb/top/run_cases.py --binary $(TB_BUILD)/full/Vtb_top --logs $(TB_BUILD)/full/logs --jobs 1 full
+
+# Long full-size cases, outside CI, one target each. Each takes one core for 40 to 60 minutes.
+TB_LONG_CASES := limit-inphase limit-phase budget-long deep-full cut-full
+TB_LONG_TARGETS := $(addprefix tb-,$(TB_LONG_CASES))
+
+.PHONY: tb-long $(TB_LONG_TARGETS)
+
+$(TB_LONG_TARGETS): tb-%: tb-build-full build/scenes/test_cam0.txt build/scenes/test_cam1.txt
+	python3 tb/top/run_cases.py --binary $(TB_BUILD)/full/Vtb_top --logs $(TB_BUILD)/full/logs --figures \
+	    --known-misses tests/known_misses.txt $*
+
+tb-long: tb-build-full build/scenes/test_cam0.txt build/scenes/test_cam1.txt
+	python3 tb/top/run_cases.py --binary $(TB_BUILD)/full/Vtb_top --logs $(TB_BUILD)/full/logs --jobs $(TB_JOBS) \
+	    --figures --known-misses tests/known_misses.txt $(TB_LONG_CASES)

@@ -23,7 +23,7 @@ SCENES_VALIDATE := $(SCENES_BUILD)/validate_cam0 $(SCENES_BUILD)/validate_cam1
 SCENES_TEST := $(SCENES_BUILD)/test_cam0 $(SCENES_BUILD)/test_cam1
 SCENES_CI := $(SCENES_CASES)/ci_cam0 $(SCENES_CASES)/ci_cam1
 
-.PHONY: scenes tables rates scene-cases scenes-tools scenes-model scenes-clean
+.PHONY: scenes tables rates scene-cases scenes-tools scenes-model scenes-clean limit-table
 
 scenes: $(addsuffix .txt,$(SCENES_TRAIN) $(SCENES_VALIDATE) $(SCENES_TEST))
 
@@ -86,6 +86,10 @@ rates: $(SCENES_RATES) $(SCENES_MODEL_TOOL) $(addsuffix .txt,$(SCENES_TEST))
 			--misses $(SCENES_BUILD)/rates_$$table.misses $(SCENES_TEST) > $(SCENES_BUILD)/rates_$$table.txt; \
 		status=$$?; cat $(SCENES_BUILD)/rates_$$table.txt; [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Table at the budget limit, a load case tuned on the frames that the full-size testbench cases send
+limit-table: $(SCENES_MODEL_TOOL) $(addsuffix .txt,$(SCENES_TEST))
+	python3 tools/scenes/limit_table.py --model $(SCENES_MODEL_TOOL)
 
 scenes-clean:
 	rm -rf $(SCENES_BUILD)
