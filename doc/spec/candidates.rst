@@ -30,7 +30,7 @@ Port                       Width  Dir  Meaning
 ``cand_valid``             1      in   candidate present
 ``cand_ready``             1      out  candidate taken, only when ``cand_camera`` is ``CAMERA``
 ``cand_camera``            1      in   camera of the candidate
-``cand_frame``             16     in   frame number
+``cand_frame``             2      in   two low bits of the frame number
 ``cand_scale``             4      in   k, 0 to 9
 ``cand_row``               8      in   window row in cells
 ``cand_col``               9      in   window column in cells
@@ -119,13 +119,14 @@ boxes, zero candidates and no flags. A bad, lost or dropped close also discards 
 store holds for that frame.
 
 The unit takes one close at a time. ``close_ready`` is low from a close until its list is published.
-It is also low while the input register holds a candidate whose frame number agrees with
-``close_frame`` in its two low bits, so the store has every candidate of the frame before its
-flush. Two bits tell the closed frame from every other frame that can have candidates in flight
-(one before it, and one or two after it in the early case below), and keep the comparison out of
-the close stream's timing. The engines send a candidate's done report once the input register has
-taken it, so that wait takes the place of the wait on ``cand_ready`` that the stream had before,
-and the close bound below counts from the close taken.
+It is also low while the input register holds a candidate whose two frame bits equal the two low
+bits of ``close_frame``, so the store has every candidate of the frame before its flush. Two bits
+tell the closed frame from every other frame that can have candidates in flight (one before it,
+and one or two after it in the early case below), so the candidates carry no more than that. A
+store keeps the same two bits of its frame, and the flush compares them with the close. The
+engines send a candidate's done report once the input register has taken it, so that wait takes
+the place of the wait on ``cand_ready`` that the stream had before, and the close bound below
+counts from the close taken.
 
 Rescale and suppression
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +139,8 @@ of them gives ``3 * I > area_a + area_b``. A box that survives is written to the
 index and added to the kept boxes. The unit stops after the last held candidate or after the 64th
 box, and sets the box-limit flag when a held candidate follows the 64th box.
 
-The four comparisons of a cycle use the four multipliers for the intersection areas. The same
+The four comparisons of a cycle use the four multipliers for the intersection areas. The height
+of each overlap enters its multiplier tripled, so the product is already ``3 * I``. The same
 multipliers compute the products for x and y and the area in cycles where no intersection is
 multiplied. A candidate examined while K boxes are kept takes ``ceil(K / 4) + 4`` cycles, so a
 candidate against 63 kept boxes takes 20 cycles. Its comparison pipeline has four stages (read the
@@ -235,8 +237,10 @@ Resets
 ~~~~~~
 
 A core reset empties both stores and the staging buffers, stops a merge or a suppression, and
-drops the list being built without a publish. The mailbox and the overlay's list side are in the
-same domain and are reset with it. No candidate or close is taken while ``rst`` is high, and both
+drops the list being built without a publish. Only the control registers are reset. Keys, boxes
+and the box and index fields of the list port keep stale values until they are next loaded, and
+nothing reads them before that. The mailbox and the overlay's list side are in the same domain
+and are reset with it. No candidate or close is taken while ``rst`` is high, and both
 ports take transfers from the first cycle after it.
 
 Verification
@@ -266,7 +270,9 @@ cases are:
   followed by a candidate and a close in the first cycle after the reset.
 
 The testbench also records the longest wait of any candidate and the longest time from a close to
-its list, and fails when either exceeds the bounds above.
+its list, and fails when either exceeds the bounds above. No candidate of the case with early
+candidates of F + 2 is held to the stall bound, because such a candidate in the input register
+stalls the whole stream until F is published.
 
 .. list-table::
    :header-rows: 1
@@ -278,56 +284,86 @@ its list, and fails when either exceeds the bounds above.
      - 65 of 65
      - 65 of 65
    * - longest ``cand_ready`` wait
-     - 3,351 cycles
-     - 3,389 cycles
+     - 2,088 cycles
+     - 2,088 cycles
    * - longest close to publish
      - 37,731 cycles
      - 42,397 cycles
 
 The small geometry has room for only 33 non-overlapping boxes of scale 0 in the worst-case frame,
 so its longest close is shorter. Seeds 2 to 6 (``--seed=N``) were also run on both geometries and
-passed.
+passed. While the testbench held the candidates of F and F + 1 in the early case to the stall
+bound, seeds 4 and 5 failed at 320x256 on a candidate of F + 1 that waited 30,193 and 28,240
+cycles behind one of F + 2, on the unit before and after the changes under Resources and timing
+alike. The earlier longest waits of 3,351 and 3,389 cycles came from the same case.
 
 ``make candidates-mutants`` builds seven broken copies of the unit under ``build/`` and runs the
 1280x720 testbench on each. It fails unless the testbench fails on every copy. The copies ignore
 the fourth comparison lane, keep 2047 candidates, round x down, stop at 63 boxes, never set the
 overflow flag, take a candidate in reset, and let the merge read past the first store entry. All
-seven were caught. Run with ``--close-bound=40000 --stall-bound=3000``, the 1280x720 testbench
-failed on both bounds as it should.
+seven were caught. The copy that takes a candidate in reset used to remove the reset from the
+ready of the stores, behind the input register. The testbench passed that copy, also on the unit
+before the changes under Resources and timing, because the same reset clears the input register
+and a candidate taken by the stores in reset changes no state. The copy now removes the reset from
+``cand_ready``. Run with ``--close-bound=40000``, the 1280x720 testbench failed on the close
+bound, and run with ``--close-bound=40000 --stall-bound=2000`` it also failed on the stall bound,
+as it should.
 
 Resources and timing
 --------------------
 
 ``make candidates-timing`` synthesizes ``candidate_unit`` at the product geometry with
 ``synth_ecp5 -nowidelut`` and places and routes it out of context at 120 MHz with the static
-placer.
+placer. The target also writes the cells of each module to ``stat_modules.txt``. LUTs are the
+``TRELLIS_COMB`` cells of the nextpnr report, which include the LUT RAM. The first column is the
+unit with the 16-bit frame number, the second the unit as it stands.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - LUTs
-     - FFs
-     - DP16KD
-     - MULT18X18D
-     - Core clock
-   * - ``candidate_unit``
-     - 3,341
+   * - Figure (``make candidates-timing``)
+     - Before
+     - After
+   * - LUTs
+     - 3,327
+     - 3,133
+   * - FFs
      - 1,676
-     - 10
-     - 4
-     - 122.9 MHz
+     - 1,640
+   * - DP16KD, MULT18X18D
+     - 10, 4
+     - 10, 4
+   * - ``candidate_keep`` LUT4, CCU2C, LUT RAM cells
+     - 890, 131, 24
+     - 806, 131, 24
+   * - ``candidate_suppress`` LUT4, CCU2C, LUT RAM cells
+     - 564, 357, 64
+     - 518, 329, 64
+   * - ``candidate_unit`` LUT4
+     - 73
+     - 72
+   * - Core clock alone
+     - 122.7 MHz
+     - 139.4 MHz
 
-LUTs are the ``TRELLIS_COMB`` cells of the nextpnr report, which include the LUT RAM. The target also
-writes the cells of each module to ``stat_modules.txt``. The keep logic has 890 LUT4, 131 carry
-cells and the 24 staging RAM cells, and the suppression has 564 LUT4, 357 carry cells and the 64
-kept-box RAM cells.
+The LUTs went down by these changes, none of which costs a cycle of the bounds above (the
+testbench figures did not move):
 
-The unit is well over the plan's 1,200 LUTs and one block per unit. The blocks follow from the
-store size above. Most of the LUTs go to the four comparison lanes (four 11-bit comparisons, two
-subtractions and three 21 to 24-bit additions or comparisons each), to the kept-box LUT RAM, and to
-the 45-bit key paths of the insertion and the merge. Two lanes would halve the lane logic, but by
-the sum above they would raise the close bound to about 77,900 cycles (0.87 ms).
+* Candidates and stores carry two frame bits instead of 16, which takes three 16-bit comparisons
+  and their registers out of the accept and flush logic.
+* Only control registers are reset. The data of the suppression pipeline (about 930 bits) and the
+  keys of the insertion and the merge (about 280) lost their reset, which also took the reset out
+  of their load enables.
+* The overlap height enters its multiplier tripled, so four 13-bit additions replace the four
+  24-bit additions that formed ``3 * I`` after the product.
+
+The unit stays well over the plan's 1,200 LUTs and one block per unit. The blocks follow from the
+store size above. What is left serves the function. Most of the LUTs go to the four comparison
+lanes (four 11-bit comparisons with their selects, two subtractions, a tripling, an addition and a
+22-bit comparison each), to the kept-box and staging LUT RAM, and to the 45-bit key paths of the
+insertion and the merge (six 45-bit selects and three 45-bit comparisons). Two lanes would halve
+the lane logic, but by the sum above they would raise the close bound to about 77,900 cycles
+(0.87 ms).
 
 The first routed runs reached 81 to 119 MHz, and none of the fixes below costs a cycle of the
 bounds above. The first run also carried read-during-write logic on both stores, which
@@ -338,5 +374,17 @@ candidate in the cycle it was taken, and now only registers it. Synthesis had mo
 table of ``scale_box_q`` behind the store output by merging its address register, and the gated
 address keeps it between registers. In the routed full image the engines' output register reached
 its own load enable through the frame comparison of the store, so the input register described
-under Ports now stands between them. Its longest path out of context (8.14 ns) runs from the held
-frame number through the store's accept logic into the staging address.
+under Ports now stands between them.
+
+The routed full image then had the suppression's end test at 12.18 ns. It compared the box index
+with the candidate count less one and the kept count with 63 before it ended the list. Both tests
+are now registered as the box enters the pipeline, so the end takes a few gates after the keep
+decision. Out of context the longest path (8.15 ns) ran from the held frame number through the
+store's accept logic into the staging address, and two more followed once it was shortened: the
+first read address of a merge, which subtracted one from the store count behind a select, and the
+insertion scan, whose 45-bit comparison chose whether the read address stepped. The first address
+is now kept as a register beside the count, and the scan steps its index and read address in
+every cycle, because both are loaded again before they are next used. The longest path is now the
+size of a merge, from the staging count through the sum and the 2048 limit into the merge's write
+address (7.18 ns). The full image has not been routed again with these changes, and the unit was
+placed and routed with the default seed only.

@@ -35,10 +35,10 @@ Port                Dir  Width   Meaning
 ``done_valid``      out  1       one cycle per finished window, at most one a cycle
 ``done_ring_col``   out  6       ring column of the window's first cell column
 ``done_camera``     out  1
-``done_frame``      out  16
+``done_frame``      out  2       frame tag of the window
 ``flush_valid``     in   1       one-cycle request to abandon every window of a frame
 ``flush_camera``    in   1
-``flush_frame``     in   16
+``flush_frame``     in   2       frame tag to abandon
 ``flush_done``      out  1       one cycle after the last done report of the flushed frame
 ``cand_*``          out          candidate, fields of the unit interfaces, score clamped to 24 bits
 ``cand_ready``      in   1
@@ -47,6 +47,22 @@ Port                Dir  Width   Meaning
 ``tbl_wr_ready``    out  1       high only while ``engines_idle`` is set
 ``engines_idle``    out  1       no window anywhere in the unit
 ==================  ===  ======  ================================================================
+
+The frame fields (``win_frame``, ``done_frame``, ``flush_frame``, ``cand_frame``) carry a tag of
+``FRAME_BITS`` bits, the low bits of the frame number. The image sets it to 2, and the engine
+targets of the makefile pass the same value (``ENGINES_FRAME_BITS``).
+
+Frame tag
+~~~~~~~~~
+
+Frame F of camera c uses pyramid buffer 2c + F[0] ("Frame control and band scheduler", section
+"Frame buffers"), and a buffer is freed only after every window of its frame is done. At most two
+frames of a camera, F and F + 1, therefore have windows in the engines at once, and the engines'
+own flush would need only F[0]. The candidate stream needs one bit more. The candidate unit can
+still hold the store of frame F when the first candidate of F + 2 arrives, and it tells the two
+apart by the two low bits of the frame number ("Candidate units", section "Closing a frame"). The
+tag is therefore two bits wide, and it is the only frame number that the window word, the finish
+records and the candidates carry.
 
 For simulation the module also holds the ``report_*`` signals that the top-level testbench
 expects (``doc/spec/verification.rst``), plus ``report_flushed``. They go with the done report
@@ -78,12 +94,15 @@ read ports.
 Crossbar
 --------
 
-Each engine presents at most one fetch a cycle. For every bank, the first requester in a rotating
-priority order takes port A and the second takes port B unless a write holds it. A request that
-loses is presented again two cycles later, ahead of the engine's other requests. A granted fetch
-returns its byte to the engine four cycles after the request register: one cycle for the
-arbitration, one for the bank address, one for the bank and one for its output register and the
-return multiplexer.
+Each engine presents at most one fetch a cycle. The cache registers the requests of all engines
+next to the arbiter, because the placer puts the engines far from it. For every bank, the first
+requester in a rotating priority order takes port A and the second takes port B unless a write
+holds it. The grants are registered already decoded by bank, so the address of each bank port is
+an AND-OR of the granted words. A request that loses is reported two cycles after the engine's
+request register and presented again in the next cycle, ahead of the engine's other requests. A
+granted fetch returns its byte to the engine five cycles after the request register: one cycle
+for the input register, one for the arbitration, one for the bank address, one for the bank and
+one for its output register and the return multiplexer.
 
 Engines
 -------
@@ -103,33 +122,36 @@ neighbour. It takes, in this order:
 Cases 3 and 4 start trees before the previous one has passed the cascade test. Trees behind an
 exit are fetched and then discarded at the commit.
 
-The source is chosen in the cycle before the engine's phase, from masks registered in the phase
-before and from the entries that are open in the choice cycle, so the start itself only compares
-registers. It is dropped when the commit or handover probe of the choice cycle closed the chosen
-entry, or when that entry started its tree 2047 in the phase before, because the entry is marked
-spent a cycle after that start. Tree pointers are written in the cycle after the start, and the
-commit that tests for the last tree in flight also counts a start still being written. The
-round-robin order of each source moves at a start and reaches the masks one start later, so an
-extra tree of a window can start twice in a row. This changes which window gets a start, never
-a score.
+The source is chosen in the cycle before the engine's phase, from candidate masks registered in
+the phase before with the round-robin order already applied, so neither the choice nor the start
+reads an entry flag. A commit, a handover probe or the start of tree 2047 in the two cycles
+between the masks and the start can close the chosen entry. Its tree then starts anyway and is
+discarded at its commit, where the entry is no longer live, like a tree behind an exit. To keep
+such a tree from reaching a window admitted later into the same entry, an entry is released only
+when its finished flag has been set for a cycle, nothing of it is in flight and no tree of it
+starts in that cycle. Tree pointers are written in the cycle after the start, and the commit that
+tests for the last tree in flight also counts a start still being written. The round-robin order
+of each source moves at a start and reaches the masks one start later, so an extra tree of a
+window can start twice in a row. This changes which window gets a start, never a score.
 
 =============================  =====  ==============================================
 Step                           Cycle  Notes
 =============================  =====  ==============================================
 start, table address           0      engine's phase only
 table record                   3      output register of the table block
-root request in the crossbar   6      bank and word computed in two stages
-root byte                      10     threshold test, child chosen
-child request in the crossbar  14
-child byte, leaf index         18
-commit stage                   19     leaf chosen, tree order kept by the slot order
-score read                     20     bypass from the two commits ahead chosen
-score added, cascade tested    21
-window updated                 22
-next tree of the window        26     a home window with one tree in flight
+root request register          6      bank and word computed in two stages
+root request arbitrated        7      in the crossbar's input register
+root byte                      11     threshold test, child chosen
+child request register         15
+child byte, leaf index         20
+commit stage                   21     leaf chosen, tree order kept by the slot order
+score read                     22     bypass from the two commits ahead chosen
+score added, cascade tested    23
+window updated                 24
+next tree of the window        28     a home window with one tree in flight
 =============================  =====  ==============================================
 
-A window with one tree in flight therefore runs a tree every 26 cycles. The 16 slots cover a loop
+A window with one tree in flight therefore runs a tree every 28 cycles. The 16 slots cover a loop
 of 32 cycles at one start every two cycles, which leaves room for lost requests. The score of a
 window is kept in 28 bits. A tree that reaches the adder one or two cycles after another tree of
 the same window takes that tree's score from a bypass, because the score RAM is read a cycle
@@ -216,7 +238,9 @@ Throughput
 
 The cycle model in ``cyclemodel/`` follows this design cycle by cycle: the engines with their
 slots, home windows and start rules, the crossbar with its banks and write slots, the help unit,
-and the ring with column admission and retirement. It runs a frame pair of both cameras at
+and the ring with column admission and retirement. It has no crossbar input register, so its
+fetches return one cycle earlier and its lost requests are presented one cycle earlier than in the
+RTL. On the engine testbench's windows this leaves the RTL about 1% below the model. It runs a frame pair of both cameras at
 1280x720, bands alternating between the cameras, with every band ready in memory. The band
 reader writes a cell a cycle when the ring has room unless a lower rate is given. Window depths
 come from geometric distributions or from a file that the engine testbench writes from the
@@ -238,7 +262,9 @@ The deep case places 1,950 windows that pass every tree in each camera's frame, 
 49th window column of every band, with shallow windows around them so that the frame still
 averages 32 trees. Under the plan the frame pair takes 39.1 ms against 33.3 ms, and with the help
 unit 27.2 ms. A single passing window among windows that exit at the first tree finishes in 9.1 us
-instead of 47.6 us. The deeper table is over the budget in both, and its frames close partial.
+instead of 47.6 us. The RTL runs the same depths in ``make engines-scattered`` with a table of
+its own, on which the cycle model gives 27.35 ms. The RTL takes 29.69 ms, 8% longer, and fits the
+33.3 ms frame period. The deeper table is over the budget in both, and its frames close partial.
 
 The same run gives the reasons for the sizes. Each line changes one parameter of the design on
 the budget case.
@@ -302,48 +328,112 @@ windows and table, with the band reader at 0.9 cells a cycle like the testbench.
 if the RTL is more than 10% below the model. ``make engines-rate`` does the same on a full-size
 frame pair and also requires 650 million a second.
 
+``make engines-scattered`` runs the deep case of the cycle model on the RTL at full size, outside
+CI. The testbench draws the depths exactly as the cycle model's ``--workload deep`` does (1,950
+passing windows a camera in every 49th window column, a geometric crowd around them, the model's
+generator and seed) and writes them into the ring itself. The root of tree t compares channel
+t % 9 of the window's cell in column 0 and row 2 (t % 9) with t / 9 + 1, and a failed root ends the
+window with a large negative leaf, so those nine bytes set each window's depth. Each byte belongs
+to one window, and the nine lie in different banks, so a deep window's roots spread over the banks
+as a trained table's do. The testbench checks with the reference model that every window ends at
+its drawn depth (``--corrupt depth`` flips one byte and the check fails), then runs the frame pair
+with every score and exit compared as in the other cases. ``compare_rate.py`` runs the cycle model on the
+same depths and table and fails if the RTL is more than 10% below it or if the frame pair takes
+longer than the 33.3 ms frame period at 90 MHz.
+
 Resources and timing
 --------------------
 
-``make engines-timing`` synthesizes ``detect_engines`` alone with ``synth_ecp5 -nowidelut`` and
-places and routes it out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 8
---placer static --freq 120``. nextpnr also writes its JSON report with the timing of every net.
-``tb/engines/timing_summary.py`` reads the log and the report, lists the registers whose inputs
-arrive later than 8.33 ns, and compares the results with the unit's budget.
+The unit must route at 120 MHz alone, a third above the 90 MHz core clock, because the whole image
+gives that much back to placement across the die. ``make engines-timing`` synthesizes
+``detect_engines`` alone with ``synth_ecp5 -nowidelut`` and ``FRAME_BITS`` 2, then places and
+routes it out of context on seeds 1 and 2 side by side with ``nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --placer static --freq 120``. ``tb/engines/timing_summary.py``
+reads each log and JSON report, lists the registers whose inputs arrive later than 8.33 ns, and
+compares the results with the unit's budget. ``ENGINES_SEEDS`` and ``ENGINES_SYNTH`` change the
+seeds and the synthesis command. ``make engines-area`` synthesizes with the hierarchy kept, and
+``tb/engines/area_summary.py`` lists the cells of each module.
 
-==================  ==========  ==================================================
-Figure              Result      Budget
-==================  ==========  ==================================================
-TRELLIS_COMB        31,522      19,600 (18,000 engines, 1,600 tables and sequencer)
-TRELLIS_FF          11,818
-DP16KD              48          48 (16 cache, 32 tables)
-MULT18X18D          0
-clock               116.2 MHz   120 MHz
-==================  ==========  ==================================================
+==================  ===========  ===========  ==================================================
+Figure              Before       Now          Budget
+==================  ===========  ===========  ==================================================
+clock, seed 1       116.2 MHz    125.5 MHz    120 MHz
+clock, seed 2                    125.8 MHz    120 MHz
+TRELLIS_COMB        31,522       30,519       19,600 (18,000 engines, 1,600 tables and sequencer)
+TRELLIS_FF          11,818       12,161
+DP16KD              48           48           48 (16 cache, 32 tables)
+MULT18X18D          0            0
+==================  ===========  ===========  ==================================================
 
-Neither the LUT budget nor the clock target is met. The same logic reached 120.1 MHz in the run
-before the last edit, which only moved declarations and comments, so the clock is within the
-run-to-run variation of the target. Synthesis of each module alone gives the split below,
-counting two cells for each carry cell and six for each 16x4 LUT RAM, as nextpnr packs them.
+The clock target is met on both seeds and the LUT budget is not. The split by module below counts
+LUT4 equivalents: two for each carry cell and six for each 16x4 LUT RAM, as nextpnr packs them.
+"Before" is the logic with 16-bit frame numbers at 116.2 MHz.
 
-==================  ==========  ==================================================
-Module              Cells       Main contents
-==================  ==========  ==================================================
-``tree_engine``     2,569       per engine, 20,552 for eight; 108 LUT RAMs
-``window_cache``    5,386       crossbar, write placement, return path
-``engine_help``     1,750       handover, claims, summaries, finish queue
-remainder           3,834       admission, output stage, table ports, packing
-==================  ==========  ==================================================
+==================  ======  ========  ========  ======  ======  =======  =======
+Module              Copies  LUT4 eq.  LUT4 eq.  FF      FF      LUT RAM  LUT RAM
+                            before    now       before  now     before   now
+==================  ======  ========  ========  ======  ======  =======  =======
+``tree_engine``     8       2,570     2,515     1,275   1,271   108      101
+``window_cache``    1       5,386     5,396     839     1,351   0        0
+``engine_help``     1       1,754     1,596     416     389     39       35
+``detect_engines``  1       2,431     2,298     489     433     56       52
+``tree_tables``     1       67        67        157     157     0        0
+total                       30,198    29,473    12,101  12,498  959      895
+==================  ======  ========  ========  ======  ======  =======  =======
 
-The eight engines alone take more than the whole budget. Their slot and window state sits in 108
-LUT RAMs of 16x4 each, 648 cells an engine, and the crossbar steers 8 requesters to 32 bank ports
-and 32 ports back to 8 engines. The cycle model shows that the sizes that cost the most are the
-ones the rate needs: 12 home windows an engine lose 5% of the rate and port groups 10%.
+The frame tag takes 14 bits out of every window word, finish record, staging entry and flush
+comparison. In an engine this removes four of the 24 LUT RAMs of the finish queue and three of the
+14 of the window RAM, and the help unit and the output stage each lose four LUT RAMs and the
+matching width of their record selects. Together the LUT4 equivalents fall by 725 (2.4%). The
+crossbar's input register, its registered comparisons and the grants decoded by bank add 512
+registers to the cache, and its LUTs stay level because the address steering no longer decodes
+banks.
 
-The routed clock was limited by long control paths, each of which was pipelined in turn without a
-change of results (``make engines-test`` after every change, ``make engines-rate`` on the final
-logic). Every run below used the commands of ``make engines-timing`` and reports one worst path,
-and from the 112.9 MHz run on, the number of late endpoints.
+The eight engines still take more than the whole budget. Their slot and window state sits in 101
+LUT RAMs of 16x4 each, about 600 cells an engine, and the crossbar steers 8 requesters to 32 bank
+ports and 32 ports back to 8 engines. The cycle model shows that the sizes that cost the most are
+the ones the rate needs: 12 home windows an engine lose 5% of the rate and port groups 10%.
+
+Wide multiplexers and ABC9
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project maps with ``synth_ecp5 -nowidelut``, so every multiplexer wider than 4:1 is built from
+levels of LUT4. Without ``-nowidelut``, yosys may pack 8:1 and 16:1 multiplexers into LUT4 pairs
+with PFUMX and L6MUX21 cells, which nextpnr places in the same slice. The crossbar's return path,
+which picks one of 32 bytes for each engine, and the engines' 16-entry flag selects are the
+multiplexer-heavy parts. Both mappings were run on the final logic.
+
+=========================================  ==================  ==================
+Figure                                     ``-nowidelut``      wide LUTs
+=========================================  ==================  ==================
+LUT4, flat synthesis                       19,849              19,962
+PFUMX / L6MUX21, flat synthesis            0 / 0               1,836 / 11
+``window_cache`` LUT4 eq., hierarchy kept  5,396               6,645
+``tree_engine`` LUT4 eq., hierarchy kept   2,512 to 2,517      2,707 to 2,815
+TRELLIS_COMB after packing                 30,519              30,614
+clock, seeds 1 and 2                       125.5, 125.8 MHz    128.5, 119.3 MHz
+worst endpoint, seeds 1 and 2              7.97, 7.95 ns       7.78, 8.38 ns
+``cache.rsp_data`` latest, seeds 1 and 2   7.62, 7.34 ns       7.45, 8.12 ns
+=========================================  ==================  ==================
+
+Packed by nextpnr, the wide mapping costs 95 more cells (0.3%), much less than the synthesis with
+the hierarchy kept suggests, because in the flat netlist yosys builds the wide selects with PFUMX
+and hardly any L6MUX21. It saves no area, and its clock spreads further with placement: seed 1
+gains 3 MHz and seed 2 loses 6.5 MHz and misses 120 MHz, with the return path into ``rsp_data``
+0.78 ns later than without wide LUTs. ``detect_engines`` therefore stays with
+``synth_ecp5 -nowidelut``, like the rest of the image.
+
+``-abc9`` changes nothing with the installed yosys (0.69), whose ``synth_lattice`` maps every
+design with ``abc9 -W 300`` already: with and without the option the netlists have the same cells
+in every module.
+
+Timing history
+~~~~~~~~~~~~~~
+
+Each change below was made without a change of results (``make engines-test`` after every change,
+``make engines-rate`` and ``make engines-scattered`` on the final logic). Every run used the
+commands of ``make engines-timing`` and reports its worst path, and from the 112.9 MHz run on, the
+number of late endpoints.
 
 =========  ====================================================  =====================================
 Clock      Worst path                                            Change before the next run
@@ -388,11 +478,32 @@ Clock      Worst path                                            Change before t
                                                                  engine idle registered
 120.1 MHz  help unit: handover arrival into the combining        declarations and comments moved, no
            sequence (0 late)                                     change of logic
-116.2 MHz  engine: entry flags through the lowest-candidate      not yet changed
-           carry chain into the source choice (2 late)
+116.2 MHz  engine: entry flags through the lowest-candidate      choice from registered masks, closures
+           carry chain into the source choice (2 late)           compared at the start; oldest window
+                                                                 copied into each engine; cache grants
+                                                                 decoded by bank; two-bit frame tag
+125.5 MHz  crossbar: arbitration into the port B grants          arbitration counted in two groups
+           (0 late, 7.97 ns)
+114.8 MHz  engine: closure compare at the start into the slot    trees of closed entries started and
+           count (5 late)                                        discarded; picks registered; crossbar
+                                                                 input register
+119.2 MHz  engine: oldest-window flag (0 late, 8.25 ns)          bank comparisons, priority order and
+                                                                 write hold registered at the crossbar
+                                                                 input; one-hot source and oldest entry;
+                                                                 help unit steady flag registered
+122.4 MHz  admission: engines' free flags into the pick          other engines indexed by loop variables
+           (0 late, 8.17 ns)                                     only, so no latch is inferred
+125.5 MHz  output stage: oldest-window lookup into the engines'  none, the target is met on both seeds
+           oldest-ready flag (0 late, 7.97 ns; seed 2 125.8)
 =========  ====================================================  =====================================
 
-The figures vary by a few megahertz from run to run with placement. In the last run 9 endpoints
-arrive later than 8.0 ns: the engines' source choice (8.61 ns), their oldest-window flag and
-start masks, and the address inputs of two cache banks (8.15 ns). These are the next paths to
-pipeline. The crossbar and the return path have not appeared as the worst path in these runs.
+The figures vary by a few megahertz from run to run with placement, so from the 114.8 MHz run on
+every run routed seeds 1 and 2, and the table gives seed 1. The 114.8, 119.2 and 122.4 MHz runs
+synthesized the arbitration with six latches, because a bit select indexed by a variable counted
+inside the loop is not resolved by yosys, so their figures belong to a different netlist.
+``timing_summary.py`` now fails on any latch in the synthesis log.
+
+The last run meets 120 MHz on both seeds with 4.6% to spare. Its worst paths, at 7.95 to 7.97 ns,
+run from ``seq_head`` through the busy flags and the owner RAM into the oldest window and on into
+the engines' oldest-ready flags, and three quarters of their delay is routing. They are the next to
+pipeline if the whole image needs more margin.

@@ -85,7 +85,7 @@ the client and length of every granted write whose data have not all arrived (16
 every granted read whose data have not all returned (16 entries). Write data are taken only from
 the client that owns the oldest of those writes.
 
-The controller starts a write command only when all its words are in the write FIFO, and it
+The controller starts a write command only when all its words have arrived, and it
 starts each read burst only when the read FIFO has room for it and two bursts more. The second
 spare burst covers the cycle between a READ and its count in the words in flight, which is taken
 from the first stage of the strobe pipe next to the capture logic. The core drains read data at one
@@ -106,7 +106,12 @@ refills from the command FIFO whenever it is empty. In a cycle that the current 
 use (none is current, or its row is open and the bus is busy with its previous burst), the next
 command precharges its bank or activates its row, provided it uses another bank. Each bank has a
 counter and a ready flag for tRCD, for the earliest PRECHARGE and for the earliest ACTIVE, and
-the scheduler decides from these registered flags only.
+the scheduler decides from these registered flags only. The current and the next command keep
+their own copies of their bank's flags, so the decision never selects a flag by bank. Each copy is
+loaded with the flag that its bank will have in the next cycle, and the command of this cycle
+enters that value last, through whether it used the same bank. The write conditions of the current
+command (READ to WRITE turnaround, all words present or first burst issued) are joined into one
+register in the same way.
 
 The device figures are assumed and must be replaced by those of the chosen part.
 
@@ -128,8 +133,20 @@ READ to PRECHARGE        one burst      2        no burst is cut short
 =======================  =============  =======  ======================================
 
 A WRITE sends its first word with the command and the second on the next clock. The data come
-from two local slots that refill from the write FIFO whenever one is empty, so neither FIFO waits
-on a scheduling decision. DQM is low except for masked bytes of write words.
+from two local slots, which refill from a spare register, which refills from the write FIFO, so
+neither FIFO waits on a scheduling decision. A burst may start when the first slot is full and
+either the second slot or the spare register is, so the burst decision reads registers of the
+controller only and never the FIFO's valid, which carries the link reset. The spare register
+counts with the slots and the FIFO towards the words that a write command needs before it starts.
+
+The DQ enable and DQM follow the state of the current command, not the burst decision. Their
+registers feed the pad stage of 64 and 8 pins and are pulled towards them, away from the decision
+logic. DQ is driven for the second word of a burst and whenever a write is current and the READ
+to WRITE turnaround has passed, which is the earliest a WRITE could issue. DQM carries the mask of
+the second slot with a second word, is low in the two clocks after a READ, and otherwise carries
+the mask of the first slot. The devices only use DQM on write data edges and two clocks before
+read data, so its value on other edges has no effect. While a write waits for its data, DQ is
+therefore driven with a stale word that no device takes.
 
 Reset behaviour
 ---------------
@@ -376,44 +393,67 @@ Out-of-context timing
 
 ``make -f rtl/sdram/sdram.mk sdram-timing SDRAM_SEED=N`` synthesizes ``sdram_pair`` with
 ``synth_ecp5 -nowidelut`` and places and routes it alone at 167 MHz for ``sdram_clk`` and
-``capture_clk`` and 120 MHz for ``core_clk`` (``rtl/sdram/sdram_ooc.py``).
+``capture_clk`` and 120 MHz for ``core_clk`` (``rtl/sdram/sdram_ooc.py``). The 167 MHz is a third
+above the product clock, which leaves room for the longer routes of the full image.
 
-==============================  ===========  ===========  ===========  ===========
-Clock or path                   Seed 1       Seed 2       Seed 3       Seed 4
-==============================  ===========  ===========  ===========  ===========
-sdram_clk                       154.0 MHz    176.0 MHz    163.6 MHz    163.0 MHz
-capture_clk                     238.8 MHz    243.1 MHz    233.1 MHz    226.0 MHz
-core_clk                        145.7 MHz    142.1 MHz    137.5 MHz    150.1 MHz
-strobe, falling edge to         0.76 ns      0.91 ns      0.91 ns      0.91 ns
+=======================  ==============  ===========  ===========  ===========  ===========
+Clock or path            Before, seed 1  Seed 1       Seed 2       Seed 3       Seed 4
+=======================  ==============  ===========  ===========  ===========  ===========
+sdram_clk                157.3 MHz       172.6 MHz    173.8 MHz    170.4 MHz    167.7 MHz
+capture_clk              239.9 MHz       236.9 MHz    236.8 MHz    203.9 MHz    219.9 MHz
+core_clk                 164.2 MHz       154.0 MHz    143.4 MHz    153.7 MHz    139.5 MHz
+strobe, falling edge to  0.91 ns         0.91 ns      0.94 ns      1.19 ns      0.77 ns
 ``capture_clk``
-==============================  ===========  ===========  ===========  ===========
+=======================  ==============  ===========  ===========  ===========  ===========
 
-``sdram_clk`` misses 167 MHz on seeds 1, 3 and 4, by up to 7.8% on seed 1, and nextpnr then exits
-with an error, so ``sdram-timing`` fails on those seeds. The failing paths are in the controller:
-from the command FIFO output through the row comparison of the next command (seed 1, seven LUTs),
-and from the current bank through the burst decision (seeds 3 and 4, six or seven LUTs), with
-about 0.7 ns of routing a LUT. Before the capture clock moved, seeds 1 and 4 missed on the same
-kind of path by up to 2.2%. The controller is unchanged and the netlist has one flop more and two
-LUTs fewer, so the changed figures come from placement. Every seed
-leaves at least 23% over the 125 MHz of the product. The path from the strobe register to its
-falling-edge flop is timed by nextpnr at half the period and is not among the failing paths. The
-falling-edge flop is the only source of the ``negedge sdram_clk`` to ``capture_clk`` pair, so the
-report gives the strobe's own delay, well inside its 4.1 ns bound.
+The first column is the controller in which the burst decision fed DQM and the DQ enable. Its
+longest path ran eight LUTs from the local SDRAM reset register through the link reset, the valid
+of the write data FIFO and the burst decision into the promotion of the next command (6.36 ns). In
+the routed full image the worst SDRAM paths ended at the DQM register, from the link reset
+(8.44 ns) and from the reset register (10.34 ns) through the burst decision and ``issue_write``.
+The changes are:
 
-The table above is from the netlist before ``sdram_rst`` got its local register. An input port
-starts no timed path out of context, so those runs never timed the reset. With the register, seed 1
-gives 137.5 MHz for ``sdram_clk``, 243.8 MHz for ``capture_clk``, 148.4 MHz for ``core_clk`` and
-0.91 ns for the strobe, and ``sdram-timing`` fails. Its longest path now starts at the reset
-register and runs through the link reset, the valid of the write data FIFO, the write slot check,
-the burst decision and the promotion of the next command into ``same_bank``, eight LUTs and
-7.27 ns. That is inside the 8.0 ns of the product clock but 1.3 ns over the 167 MHz target, and it
-stays listed as not met.
+* DQM and the DQ enable follow the current command's state, so the burst decision no longer
+  reaches them.
+* The write slots are fed through a spare register, so the FIFO's valid, which carries the link
+  reset, no longer enters the burst decision.
+* The current and next command keep their bank's timer flags, their write conditions and the
+  count of held write words as registers, the sequencer keeps its wait flag as a register instead
+  of a 16-bit comparison, and the command of the cycle enters each next value last.
+* The running test is left out where a current command implies it, and the link reset is folded
+  into ``nxt_known``.
 
-Synthesis gives 1,072 LUT4, 159 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
-capture and arbiter queues), 1,142 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
-MULT18X18D. nextpnr packs this into 1,728 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
-block RAMs. The pads add 28 flops for the command stage and, for each DQ pin, one rising-edge and
-one falling-edge flop for the data and for the enable, 284 in all.
+The schedule did not change. The unit testbench gives the same efficiencies, cycle counts and
+reset figures as before, cycle for cycle.
+
+The path from the strobe register to its falling-edge flop is timed by nextpnr at half the period
+and is not among the longest paths. The falling-edge flop is the only source of the ``negedge
+sdram_clk`` to ``capture_clk`` pair, so the report gives the strobe's own delay, well inside its
+4.1 ns bound.
+
+All four seeds now pass 167 MHz, but none reaches the 175 MHz that would leave margin. All four
+stop on the write side of the read data FIFO in ``rtl/common/async_fifo.v``, where the incremented
+write pointer, the fill level after the write and its comparison with the depth form two carry
+chains and two LUTs in one cycle (5.75 to 5.96 ns). A copy of ``async_fifo`` that keeps the
+incremented write pointer in a register, as its read side already does, reached 176.1 and
+180.2 MHz on seeds 1 and 2 and passed the unit testbench with the same figures. That copy is not
+part of the design. Its longest path then ran from the
+sequencer state through the refresh precharge into the ACTIVE flags of the banks (5.68 ns). The
+full image has not been routed again with these changes.
+
+Resets still reach logic in the SDRAM domain where a port must take no transfer in reset. The link
+reset stops the command and write data FIFOs (``cmd_ready``, the spare register), clears the read
+check, masks a second write word and the read data valid, and is folded into ``nxt_known``. Inside
+``reset_bridge`` and ``async_fifo`` it is the OR of the bridge's held request and the local reset
+register, and it gates the FIFOs' valid outputs. After these changes it reaches the next-command
+register and its bank flags through ``cmd_ready``, but no longer the burst decision.
+
+Synthesis gives 1,098 LUT4, 158 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
+capture and arbiter queues), 1,252 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
+MULT18X18D. nextpnr packs this into 1,752 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
+block RAMs. The spare write register accounts for 72 of the flip-flops added. The pads add 28
+flops for the command stage and, for each DQ pin, one rising-edge and one falling-edge flop for the
+data and for the enable, 284 in all.
 
 Shared crossing primitives
 --------------------------

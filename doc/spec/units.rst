@@ -101,7 +101,7 @@ Signal            Width  Meaning
 win_valid         1      window present
 win_ready         1      an engine takes it
 win_camera        1
-win_frame         16
+win_frame         2      two low bits of the frame number
 win_scale         4
 win_row           8      window row in cells
 win_col           9      window column in cells
@@ -110,9 +110,12 @@ win_ring_row      4      ring row of the window's first cell row
 ================  =====  ==============================================
 
 The engines report every finished window with ``done_valid``, ``done_ring_col``, ``done_camera``
-and ``done_frame``, at most one a cycle, and only after the window's candidate, if any, has been
-accepted by its candidate unit. ``flush_valid`` with ``flush_camera`` and ``flush_frame`` asks the
-engines to abandon every window of that frame. Each abandoned window is still reported done, and
+and ``done_frame`` (two bits), at most one a cycle, and only after the window's candidate, if any, has been
+accepted by its candidate unit. ``flush_valid`` with ``flush_camera`` and ``flush_frame`` (two bits)
+asks the engines to abandon every window of that frame. The engines and the candidate units carry
+only the two low bits of the frame number. A camera has at most frames F and F + 1 in the engines,
+and the candidate unit must tell F from F + 2, so two bits are enough. The scheduler keeps the
+full number for the close and the mailbox. Each abandoned window is still reported done, and
 ``flush_done`` follows the last of them.
 
 Candidates
@@ -124,7 +127,7 @@ Signal            Width  Meaning
 cand_valid        1
 cand_ready        1
 cand_camera       1
-cand_frame        16
+cand_frame        2      two low bits of the frame number
 cand_scale        4
 cand_row          8
 cand_col          9
@@ -154,6 +157,7 @@ status is set.
 .. include:: budgets.rst
 .. include:: clocks.rst
 .. include:: pins.rst
+.. include:: floorplan.rst
 .. include:: capture.rst
 .. include:: channels.rst
 .. include:: pyramid.rst
@@ -167,4 +171,5 @@ status is set.
 .. include:: scenes.rst
 .. include:: model.rst
 .. include:: verification.rst
+.. include:: release.rst
 .. include:: timing.rst

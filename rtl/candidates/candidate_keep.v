@@ -7,11 +7,11 @@ module candidate_keep (
 
     input  wire        in_valid,
     output wire        in_ready,
-    input  wire [15:0] in_frame,
+    input  wire [1:0]  in_frame,
     input  wire [44:0] in_key,
 
     input  wire        flush_valid,
-    input  wire [15:0] flush_frame,
+    input  wire [1:0]  flush_frame,
     input  wire        flush_keep,
     output reg         flush_done,
     output reg         flush_found,
@@ -44,8 +44,10 @@ module candidate_keep (
     // Store state, one set per frame parity
     reg        active [0:1];
     reg        closing [0:1];
-    reg [15:0] frame [0:1];
+    reg [1:0]  frame [0:1];
     reg [11:0] count [0:1];
+    // Last entry of each store beside its count, so the merge's first read address is a register
+    reg [10:0] count_last [0:1];
     reg [4:0]  stage_count [0:1];
     reg [11:0] arrived [0:1];
     reg [3:0]  stage_addr [0:1];
@@ -55,7 +57,7 @@ module candidate_keep (
     reg        insert_busy;
     reg        insert_scan;
     reg        insert_store;
-    reg [15:0] insert_frame;
+    reg [1:0]  insert_frame;
     reg [44:0] insert_key;
     reg [44:0] insert_entry;
     reg [4:0]  insert_index;
@@ -69,6 +71,7 @@ module candidate_keep (
     reg [10:0] merge_write;
     reg [4:0]  merge_drop;
     reg [11:0] merge_total;
+    reg [10:0] merge_last;
     reg        merge_take_store;
     reg [44:0] merge_head;
     reg [44:0] merge_next;
@@ -80,7 +83,7 @@ module candidate_keep (
     // Flush
     reg [1:0]  flush_state;
     reg        flush_select;
-    reg [15:0] flush_number;
+    reg [1:0]  flush_number;
     reg        flush_keeping;
 
     wire merge_busy = merge_state != MERGE_IDLE;
@@ -142,7 +145,7 @@ module candidate_keep (
             MERGE_PRIME1: merge_addr = merge_index[10:0] - 11'd1;
             MERGE_PRIME2: merge_addr = merge_back2;
             MERGE_RUN:    merge_addr = merge_take_store ? merge_back3 : merge_back2;
-            default:      merge_addr = count[merge_store][10:0] - 11'd1;
+            default:      merge_addr = count_last[merge_store];
         endcase
     end
 
@@ -214,8 +217,9 @@ module candidate_keep (
             for (s = 0; s < 2; s = s + 1) begin
                 active[s] <= 1'b0;
                 closing[s] <= 1'b0;
-                frame[s] <= 16'd0;
+                frame[s] <= 2'd0;
                 count[s] <= 12'd0;
+                count_last[s] <= 11'h7ff;
                 stage_count[s] <= 5'd0;
                 arrived[s] <= 12'd0;
                 overflow[s] <= 1'b0;
@@ -224,28 +228,20 @@ module candidate_keep (
             insert_busy <= 1'b0;
             insert_scan <= 1'b0;
             insert_store <= 1'b0;
-            insert_frame <= 16'd0;
-            insert_key <= 45'd0;
-            insert_entry <= 45'd0;
             insert_index <= 5'd0;
             merge_state <= MERGE_IDLE;
             merge_store <= 1'b0;
             merge_index <= 12'd0;
             merge_stage_index <= 5'd0;
-            merge_stage <= 45'd0;
             merge_write <= 11'd0;
             merge_drop <= 5'd0;
             merge_total <= 12'd0;
             merge_take_store <= 1'b0;
-            merge_head <= 45'd0;
-            merge_next <= 45'd0;
             write_en <= 1'b0;
             write_store <= 1'b0;
-            write_addr <= 11'd0;
-            write_data <= 45'd0;
             flush_state <= FLUSH_IDLE;
             flush_select <= 1'b0;
-            flush_number <= 16'd0;
+            flush_number <= 2'd0;
             flush_keeping <= 1'b0;
             flush_done <= 1'b0;
             flush_found <= 1'b0;
@@ -261,8 +257,6 @@ module candidate_keep (
                 insert_busy <= 1'b1;
                 insert_scan <= 1'b0;
                 insert_store <= in_store;
-                insert_frame <= in_frame;
-                insert_key <= in_key;
                 stage_addr[in_store] <= stage_count[in_store][3:0] - 4'd1;
             end
 
@@ -280,16 +274,15 @@ module candidate_keep (
                 end
                 insert_scan <= 1'b1;
                 insert_index <= stage_count[insert_store] - 5'd1;
-                insert_entry <= insert_q;
                 stage_addr[insert_store] <= stage_addr[insert_store] - 4'd1;
             end
 
+            // Step the scan whether or not the entry moves. The index and read address are
+            // loaded again before the next insertion, so the comparison reaches only the stop.
             if (insert_write) begin
-                if (insert_move) begin
-                    insert_index <= insert_index - 5'd1;
-                    insert_entry <= insert_q;
-                    stage_addr[insert_store] <= stage_addr[insert_store] - 4'd1;
-                end else begin
+                insert_index <= insert_index - 5'd1;
+                stage_addr[insert_store] <= stage_addr[insert_store] - 4'd1;
+                if (!insert_move) begin
                     insert_busy <= 1'b0;
                     insert_scan <= 1'b0;
                     stage_count[insert_store] <= stage_count[insert_store] + 5'd1;
@@ -312,15 +305,11 @@ module candidate_keep (
                     merge_write <= pick_last;
                     merge_drop <= pick_over ? pick_total[4:0] : 5'd0;
                     merge_total <= pick_kept;
+                    merge_last <= pick_last;
                     merge_state <= MERGE_PRIME1;
                 end
-                MERGE_PRIME1: begin
-                    merge_head <= merge_q;
-                    merge_state <= MERGE_PRIME2;
-                end
+                MERGE_PRIME1: merge_state <= MERGE_PRIME2;
                 MERGE_PRIME2: begin
-                    merge_next <= merge_q;
-                    merge_stage <= merge_stage_q;
                     merge_take_store <= !merge_index[11] && merge_head_later;
                     stage_addr[merge_store] <= stage_addr[merge_store] - 4'd1;
                     merge_state <= MERGE_RUN;
@@ -332,11 +321,8 @@ module candidate_keep (
                         merge_take_store <= merge_choice;
                         if (merge_take_store) begin
                             merge_index <= merge_index - 12'd1;
-                            merge_head <= merge_next;
-                            merge_next <= merge_q;
                         end else begin
                             merge_stage_index <= merge_stage_index - 5'd1;
-                            merge_stage <= merge_stage_q;
                             stage_addr[merge_store] <= stage_addr[merge_store] - 4'd1;
                         end
                         if (merge_drop != 5'd0) begin
@@ -344,14 +330,13 @@ module candidate_keep (
                         end else begin
                             write_en <= 1'b1;
                             write_store <= merge_store;
-                            write_addr <= merge_write;
-                            write_data <= merge_out;
                             merge_write <= merge_write - 11'd1;
                         end
                     end
                 end
                 MERGE_FINISH: begin
                     count[merge_store] <= merge_total;
+                    count_last[merge_store] <= merge_last;
                     stage_count[merge_store] <= 5'd0;
                     merge_state <= MERGE_IDLE;
                 end
@@ -401,10 +386,37 @@ module candidate_keep (
                 active[free_store] <= 1'b0;
                 closing[free_store] <= 1'b0;
                 count[free_store] <= 12'd0;
+                count_last[free_store] <= 11'h7ff;
                 stage_count[free_store] <= 5'd0;
                 arrived[free_store] <= 12'd0;
                 overflow[free_store] <= 1'b0;
             end
+        end
+    end
+
+    // Keys, loaded before use and never reset
+    wire merge_step = merge_state == MERGE_RUN && merge_has_stage;
+
+    always @(posedge clk) begin
+        if (accept) begin
+            insert_frame <= in_frame;
+            insert_key <= in_key;
+        end
+        if (insert_busy)
+            insert_entry <= insert_q;
+
+        if (merge_state == MERGE_PRIME1)
+            merge_head <= merge_q;
+        else if (merge_step && merge_take_store)
+            merge_head <= merge_next;
+        if (merge_state == MERGE_PRIME2 || (merge_step && merge_take_store))
+            merge_next <= merge_q;
+        if (merge_state == MERGE_PRIME2 || (merge_step && !merge_take_store))
+            merge_stage <= merge_stage_q;
+
+        if (merge_step && merge_drop == 5'd0) begin
+            write_addr <= merge_write;
+            write_data <= merge_out;
         end
     end
 

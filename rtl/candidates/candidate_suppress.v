@@ -43,6 +43,7 @@ module candidate_suppress (
     // Fetch state
     reg        busy;
     reg [11:0] total;
+    reg [10:0] last_index;
     reg [11:0] fetch_index;
     reg        fetch_pending;
     reg        fetched;
@@ -60,7 +61,7 @@ module candidate_suppress (
     reg [7:0]  operand_row;
     reg [14:0] operand_q;
     reg [27:0] rescale_key;
-    reg [10:0] rescale_index;
+    reg        rescale_last;
     reg [10:0] rescale_w;
     reg [10:0] rescale_h;
 
@@ -72,11 +73,12 @@ module candidate_suppress (
     reg [10:0] box_x_end;
     reg [10:0] box_y_end;
     reg [27:0] box_key;
-    reg [10:0] box_index;
+    reg        box_last;
     reg [19:0] box_area;
 
     // Compare pipeline: read and bound, overlap sides, products, test
     reg [6:0]  kept;
+    reg        kept_limit;
     reg [3:0]  read_group;
     reg [4:0]  group_total;
     reg [4:0]  group_next;
@@ -91,7 +93,7 @@ module candidate_suppress (
     reg [79:0] bound_area;
     reg        side_valid;
     reg [43:0] side_width;
-    reg [43:0] side_height;
+    reg [51:0] side_triple;
     reg [79:0] side_area;
     reg        product_valid;
     reg [83:0] product_sum;
@@ -134,11 +136,11 @@ module candidate_suppress (
 
     // Four multipliers, shared by the rescale in cycles where no group is multiplied
     wire [10:0] mul0_a = stage_multiply ? {2'd0, operand_col} : side_width[10:0];
-    wire [14:0] mul0_b = stage_multiply ? operand_q : {4'd0, side_height[10:0]};
+    wire [14:0] mul0_b = stage_multiply ? operand_q : {2'd0, side_triple[12:0]};
     wire [10:0] mul1_a = stage_multiply ? {3'd0, operand_row} : side_width[21:11];
-    wire [14:0] mul1_b = stage_multiply ? operand_q : {4'd0, side_height[21:11]};
+    wire [14:0] mul1_b = stage_multiply ? operand_q : {2'd0, side_triple[25:13]};
     wire [10:0] mul2_a = stage3 ? box_w : side_width[32:22];
-    wire [10:0] mul2_b = stage3 ? box_h : side_height[32:22];
+    wire [12:0] mul2_b = stage3 ? {2'd0, box_h} : side_triple[38:26];
     wire [21:0] whole0 = mul0_a * mul0_b;
     wire [21:0] whole1 = mul1_a * mul1_b;
     reg  [21:0] product0;
@@ -150,7 +152,7 @@ module candidate_suppress (
         product0 <= whole0;
         product1 <= whole1;
         product2 <= mul2_a * mul2_b;
-        product3 <= side_width[43:33] * side_height[43:33];
+        product3 <= side_width[43:33] * side_triple[51:39];
     end
 
     // Box position: x = (col * q + 512) >> 10, and the end cut at the image edge
@@ -176,22 +178,20 @@ module candidate_suppress (
         end
     end
 
-    // Suppression test 3 * I > area_a + area_b of each lane
-    wire [23:0] triple0 = {2'd0, product0} + {1'b0, product0, 1'b0};
-    wire [23:0] triple1 = {2'd0, product1} + {1'b0, product1, 1'b0};
-    wire [23:0] triple2 = {2'd0, product2} + {1'b0, product2, 1'b0};
-    wire [23:0] triple3 = {2'd0, product3} + {1'b0, product3, 1'b0};
-    wire        lane_hit = (triple0 > {3'd0, product_sum[20:0]}) || (triple1 > {3'd0, product_sum[41:21]})
-                           || (triple2 > {3'd0, product_sum[62:42]}) || (triple3 > {3'd0, product_sum[83:63]});
+    // Suppression test 3 * I > area_a + area_b of each lane. The lane products are already
+    // 3 * I, because the overlap height enters the multiplier tripled.
+    wire        lane_hit = (product0 > {1'b0, product_sum[20:0]}) || (product1 > {1'b0, product_sum[41:21]})
+                           || (product2 > {1'b0, product_sum[62:42]}) || (product3 > {1'b0, product_sum[83:63]});
 
     // The area of the box is in the product register in its first group's multiply cycle
     wire [19:0] area_now = stage4 ? product2[19:0] : box_area;
 
-    // Decision on the box under test
+    // Decision on the box under test. The last-candidate and 63-box tests are registered as
+    // the box enters the pipeline, so the end test is a few gates and not two comparisons.
     wire decide = busy && ending2;
     wire keep = !(hit_seen || (test_valid && test_hit));
-    wire last = {1'b0, box_index} == total - 12'd1;
-    wire full = keep && kept == BOX_LIMIT - 7'd1;
+    wire last = box_last;
+    wire full = keep && kept_limit;
     wire finish = decide && (last || full);
 
     always @(posedge clk) begin
@@ -205,65 +205,30 @@ module candidate_suppress (
         end
     end
 
+    // Control, with reset
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
-            total <= 12'd0;
-            fetch_index <= 12'd0;
             fetch_pending <= 1'b0;
             fetched <= 1'b0;
-            fetched_key <= 45'd0;
             go_pending <= 1'b0;
-            go_index <= 11'd0;
             stage_multiply <= 1'b0;
             stage1 <= 1'b0;
             stage2 <= 1'b0;
             stage3 <= 1'b0;
             stage4 <= 1'b0;
-            operand_col <= 9'd0;
-            operand_row <= 8'd0;
-            operand_q <= 15'd0;
-            rescale_key <= 28'd0;
-            rescale_index <= 11'd0;
-            rescale_w <= 11'd0;
-            rescale_h <= 11'd0;
-            box_x <= 11'd0;
-            box_y <= 11'd0;
-            box_w <= 11'd0;
-            box_h <= 11'd0;
-            box_x_end <= 11'd0;
-            box_y_end <= 11'd0;
-            box_key <= 28'd0;
-            box_index <= 11'd0;
-            box_area <= 20'd0;
-            kept <= 7'd0;
-            read_group <= 4'd0;
             group_total <= 5'd0;
             group_next <= 5'd0;
             phase <= 5'd0;
             ending2 <= 1'b0;
             bound_valid <= 1'b0;
-            bound_present <= 4'd0;
             side_valid <= 1'b0;
             product_valid <= 1'b0;
             test_valid <= 1'b0;
             test_hit <= 1'b0;
             hit_seen <= 1'b0;
-            bound_left <= 44'd0;
-            bound_right <= 44'd0;
-            bound_top <= 44'd0;
-            bound_bottom <= 44'd0;
-            bound_area <= 80'd0;
-            side_width <= 44'd0;
-            side_height <= 44'd0;
-            side_area <= 80'd0;
-            product_sum <= 84'd0;
             done <= 1'b0;
-            boxes <= 7'd0;
-            box_limit <= 1'b0;
             list_wr_valid <= 1'b0;
-            list_wr_index <= 6'd0;
-            list_wr_box <= 96'd0;
         end else begin
             done <= 1'b0;
             list_wr_valid <= 1'b0;
@@ -271,37 +236,21 @@ module candidate_suppress (
             // Start on a closed store
             if (start) begin
                 busy <= 1'b1;
-                total <= count;
-                fetch_index <= 12'd0;
                 go_pending <= 1'b1;
-                go_index <= 11'd0;
-                kept <= 7'd0;
-                box_limit <= 1'b0;
             end
 
-            // Fetch
-            if (fetch_issue) begin
+            // Fetch the next candidate
+            if (fetch_issue)
                 fetch_pending <= 1'b1;
-                fetch_index <= fetch_index + 12'd1;
-            end
             if (fetch_pending) begin
                 fetch_pending <= 1'b0;
                 fetched <= 1'b1;
-                fetched_key <= rd_data;
             end
 
-            // Rescale: operands, products, position and end, size, then the area
+            // Start the rescale
             if (go) begin
-                operand_col <= fetched_key[8:0];
-                operand_row <= fetched_key[16:9];
-                operand_q <= fetched_q;
-                rescale_key <= {fetched_key[44], ~fetched_key[43:21], fetched_scale};
-                rescale_index <= go_index;
-                rescale_w <= {1'b0, width_sum[15:6]};
-                rescale_h <= height_sum[15:5];
                 fetched <= 1'b0;
                 go_pending <= 1'b0;
-                go_index <= go_index + 11'd1;
             end else if (ending0) begin
                 go_pending <= 1'b1;
             end
@@ -311,29 +260,7 @@ module candidate_suppress (
             stage3 <= stage2;
             stage4 <= stage3;
 
-            if (stage1) begin
-                box_x <= start_x;
-                box_y <= start_y;
-                box_x_end <= reach_x > WIDTH ? WIDTH[10:0] : reach_x[10:0];
-                box_y_end <= reach_y > HEIGHT ? HEIGHT[10:0] : reach_y[10:0];
-                box_key <= rescale_key;
-                box_index <= rescale_index;
-            end
-
-            if (stage2) begin
-                box_w <= span_x[11] ? 11'd0 : span_x[10:0];
-                box_h <= span_y[11] ? 11'd0 : span_y[10:0];
-            end
-
-            if (stage4)
-                box_area <= product2[19:0];
-
-            // Compare against the kept boxes, four a cycle
-            if (stage1)
-                read_group <= 4'd0;
-            else if (read)
-                read_group <= read_group + 4'd1;
-
+            // Count the groups of kept boxes
             if (stage2) begin
                 group_total <= groups;
                 group_next <= groups != 5'd0 ? 5'd1 : 5'd0;
@@ -346,27 +273,9 @@ module candidate_suppress (
             end
             ending2 <= ending1;
 
+            // Move the lane results down the pipeline
             bound_valid <= read;
-            bound_present[0] <= {1'b0, lane_base} < kept;
-            bound_present[1] <= {1'b0, lane_base} + 7'd1 < kept;
-            bound_present[2] <= {1'b0, lane_base} + 7'd2 < kept;
-            bound_present[3] <= {1'b0, lane_base} + 7'd3 < kept;
-            for (index = 0; index < 4; index = index + 1) begin
-                bound_left[index * 11 +: 11] <= larger(box_x, entry[index * 64 +: 11]);
-                bound_top[index * 11 +: 11] <= larger(box_y, entry[index * 64 + 11 +: 11]);
-                bound_right[index * 11 +: 11] <= smaller(box_x_end, entry[index * 64 + 22 +: 11]);
-                bound_bottom[index * 11 +: 11] <= smaller(box_y_end, entry[index * 64 + 33 +: 11]);
-                bound_area[index * 20 +: 20] <= entry[index * 64 + 44 +: 20];
-            end
-
             side_valid <= bound_valid;
-            for (index = 0; index < 4; index = index + 1) begin
-                side_width[index * 11 +: 11] <= overlap_ok[index] ? overlap_x[index * 12 +: 11] : 11'd0;
-                side_height[index * 11 +: 11] <= overlap_ok[index] ? overlap_y[index * 12 +: 11] : 11'd0;
-                side_area[index * 20 +: 20] <= bound_area[index * 20 +: 20];
-                product_sum[index * 21 +: 21] <= {1'b0, area_now} + {1'b0, side_area[index * 20 +: 20]};
-            end
-
             product_valid <= side_valid;
             test_valid <= product_valid;
             test_hit <= product_valid && lane_hit;
@@ -376,20 +285,14 @@ module candidate_suppress (
             else if (test_valid && test_hit)
                 hit_seen <= 1'b1;
 
-            // Keep or drop the box, and stop at the last candidate or the 64th box
-            if (decide && keep) begin
-                kept <= kept + 7'd1;
+            // Write a kept box to the list
+            if (decide && keep)
                 list_wr_valid <= 1'b1;
-                list_wr_index <= kept[5:0];
-                list_wr_box <= {4'd0, box_key[3:0], box_key[27:4], 5'd0, box_h, 5'd0, box_w,
-                                5'd0, box_y, 5'd0, box_x};
-            end
 
+            // Stop at the last candidate or the 64th box
             if (finish) begin
                 busy <= 1'b0;
                 done <= 1'b1;
-                boxes <= kept + {6'd0, keep};
-                box_limit <= full && !last;
                 fetched <= 1'b0;
                 fetch_pending <= 1'b0;
                 go_pending <= 1'b0;
@@ -399,6 +302,95 @@ module candidate_suppress (
                 stage3 <= 1'b0;
                 stage4 <= 1'b0;
             end
+        end
+    end
+
+    // Data, loaded before use and never reset
+    always @(posedge clk) begin
+        // Start on a closed store
+        if (start) begin
+            total <= count;
+            last_index <= count[10:0] - 11'd1;
+            fetch_index <= 12'd0;
+            go_index <= 11'd0;
+            kept <= 7'd0;
+            kept_limit <= 1'b0;
+            box_limit <= 1'b0;
+        end
+
+        // Fetch
+        if (fetch_issue)
+            fetch_index <= fetch_index + 12'd1;
+        if (fetch_pending)
+            fetched_key <= rd_data;
+
+        // Rescale: operands, products, position and end, size, then the area
+        if (go) begin
+            operand_col <= fetched_key[8:0];
+            operand_row <= fetched_key[16:9];
+            operand_q <= fetched_q;
+            rescale_key <= {fetched_key[44], ~fetched_key[43:21], fetched_scale};
+            rescale_last <= go_index == last_index;
+            rescale_w <= {1'b0, width_sum[15:6]};
+            rescale_h <= height_sum[15:5];
+            go_index <= go_index + 11'd1;
+        end
+
+        if (stage1) begin
+            box_x <= start_x;
+            box_y <= start_y;
+            box_x_end <= reach_x > WIDTH ? WIDTH[10:0] : reach_x[10:0];
+            box_y_end <= reach_y > HEIGHT ? HEIGHT[10:0] : reach_y[10:0];
+            box_key <= rescale_key;
+            box_last <= rescale_last;
+        end
+
+        if (stage2) begin
+            box_w <= span_x[11] ? 11'd0 : span_x[10:0];
+            box_h <= span_y[11] ? 11'd0 : span_y[10:0];
+        end
+
+        if (stage4)
+            box_area <= product2[19:0];
+
+        // Compare against the kept boxes, four a cycle
+        if (stage1)
+            read_group <= 4'd0;
+        else if (read)
+            read_group <= read_group + 4'd1;
+
+        bound_present[0] <= {1'b0, lane_base} < kept;
+        bound_present[1] <= {1'b0, lane_base} + 7'd1 < kept;
+        bound_present[2] <= {1'b0, lane_base} + 7'd2 < kept;
+        bound_present[3] <= {1'b0, lane_base} + 7'd3 < kept;
+        for (index = 0; index < 4; index = index + 1) begin
+            bound_left[index * 11 +: 11] <= larger(box_x, entry[index * 64 +: 11]);
+            bound_top[index * 11 +: 11] <= larger(box_y, entry[index * 64 + 11 +: 11]);
+            bound_right[index * 11 +: 11] <= smaller(box_x_end, entry[index * 64 + 22 +: 11]);
+            bound_bottom[index * 11 +: 11] <= smaller(box_y_end, entry[index * 64 + 33 +: 11]);
+            bound_area[index * 20 +: 20] <= entry[index * 64 + 44 +: 20];
+        end
+
+        for (index = 0; index < 4; index = index + 1) begin
+            side_width[index * 11 +: 11] <= overlap_ok[index] ? overlap_x[index * 12 +: 11] : 11'd0;
+            side_triple[index * 13 +: 13] <= overlap_ok[index] ? {2'd0, overlap_y[index * 12 +: 11]}
+                                                                 + {1'b0, overlap_y[index * 12 +: 11], 1'b0} : 13'd0;
+            side_area[index * 20 +: 20] <= bound_area[index * 20 +: 20];
+            product_sum[index * 21 +: 21] <= {1'b0, area_now} + {1'b0, side_area[index * 20 +: 20]};
+        end
+
+        // Keep the box, and flag the 64th box when a held candidate follows it
+        if (decide && keep) begin
+            kept <= kept + 7'd1;
+            kept_limit <= kept == BOX_LIMIT - 7'd2;
+            list_wr_index <= kept[5:0];
+            list_wr_box <= {4'd0, box_key[3:0], box_key[27:4], 5'd0, box_h, 5'd0, box_w,
+                            5'd0, box_y, 5'd0, box_x};
+        end
+
+        if (finish) begin
+            boxes <= kept + {6'd0, keep};
+            box_limit <= full && !last;
         end
     end
 

@@ -6,11 +6,13 @@ module candidate_unit #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        cand_port_rst,
+    input  wire        close_port_rst,
 
     input  wire        cand_valid,
     output wire        cand_ready,
     input  wire        cand_camera,
-    input  wire [15:0] cand_frame,
+    input  wire [1:0]  cand_frame,
     input  wire [3:0]  cand_scale,
     input  wire [7:0]  cand_row,
     input  wire [8:0]  cand_col,
@@ -70,16 +72,18 @@ module candidate_unit #(
     // does not wait on the store's frame comparison.
     wire        keep_ready;
     reg         held_valid;
-    reg  [15:0] held_frame;
+    reg  [1:0]  held_frame;
     reg  [44:0] held_key;
 
-    assign cand_ready = !rst && !held_valid && cand_camera == OWN_CAMERA;
+    // Gate the two readies with copies of the reset placed by the engines and the scheduler,
+    // which enter and leave reset in the same cycles as rst.
+    assign cand_ready = !cand_port_rst && !held_valid && cand_camera == OWN_CAMERA;
 
     // A close waits while a candidate of its frame is held, so the store has every candidate of
-    // the frame before the flush. Two bits of the frame number are enough to tell the frame from
-    // the others that can be in flight (one before, one or two after), and keep the close short.
-    assign close_ready = !rst && close_camera == OWN_CAMERA && close_state == CLOSE_IDLE
-                         && !(held_valid && held_frame[1:0] == close_frame[1:0]);
+    // the frame before the flush. Candidates carry only the two low bits of the frame number,
+    // which tell the frame from the others that can be in flight (one before, one or two after).
+    assign close_ready = !close_port_rst && close_camera == OWN_CAMERA && close_state == CLOSE_IDLE
+                         && !(held_valid && held_frame == close_frame[1:0]);
 
     // Order key: smaller is earlier, higher score first, then smaller scale, row and column
     wire [44:0] cand_key = {cand_score[23], ~cand_score[22:0], cand_scale, cand_row, cand_col};
@@ -106,7 +110,7 @@ module candidate_unit #(
         .in_frame       (held_frame),
         .in_key         (held_key),
         .flush_valid    (flush_valid),
-        .flush_frame    (close_number),
+        .flush_frame    (close_number[1:0]),
         .flush_keep     (close_builds),
         .flush_done     (flush_done),
         .flush_found    (flush_found),

@@ -46,7 +46,7 @@ module async_fifo #(
     reg  [ADDR_BITS:0] wr_far;
     reg                wr_full;
     wire [ADDR_BITS:0] wr_far_gray;
-    wire [ADDR_BITS:0] wr_pointer_plus = wr_pointer + 1'b1;
+    reg  [ADDR_BITS:0] wr_pointer_plus;
     wire [ADDR_BITS:0] wr_used = wr_pointer - wr_far;
     wire [ADDR_BITS:0] wr_used_plus = wr_pointer_plus - wr_far;
 
@@ -62,6 +62,7 @@ module async_fifo #(
     always @(posedge wr_clk) begin
         if (wr_rst) begin
             wr_pointer <= {(ADDR_BITS+1){1'b0}};
+            wr_pointer_plus <= {{ADDR_BITS{1'b0}}, 1'b1};
             wr_gray <= {(ADDR_BITS+1){1'b0}};
             wr_far <= {(ADDR_BITS+1){1'b0}};
             wr_full <= 1'b0;
@@ -70,6 +71,7 @@ module async_fifo #(
             wr_far <= from_gray(wr_far_gray);
             if (wr_take) begin
                 wr_pointer <= wr_pointer_plus;
+                wr_pointer_plus <= wr_pointer_plus + 1'b1;
                 wr_gray <= to_gray(wr_pointer_plus);
                 wr_level <= wr_used_plus;
                 wr_full <= wr_used_plus == DEPTH[ADDR_BITS:0];

@@ -9,10 +9,11 @@ module reset_pipe #(
     output wire rst_out
 );
 
-    // Keep each copy so that synthesis does not merge the registers of different units, which
-    // would bring back one net spanning the die.
-    (* keep *) reg [STAGES-1:0] stage;
+    reg [STAGES-1:0] stage;
 
+    // Keep each copy so that synthesis does not merge the registers of different units, which
+    // would bring back one net spanning the die. Yosys drops keep on the variable itself.
+    (* keep *)
     always @(posedge clk)
         stage <= {stage[STAGES-2:0], rst_in};
 

@@ -1,7 +1,9 @@
 // Detection engines
 `default_nettype none
 
-module detect_engines (
+module detect_engines #(
+    parameter FRAME_BITS = 16
+) (
     input  wire         clk,
     input  wire         rst,
 
@@ -14,7 +16,7 @@ module detect_engines (
     input  wire         win_valid,
     output wire         win_ready,
     input  wire         win_camera,
-    input  wire [15:0]  win_frame,
+    input  wire [FRAME_BITS-1:0] win_frame,
     input  wire [3:0]   win_scale,
     input  wire [7:0]   win_row,
     input  wire [8:0]   win_col,
@@ -24,17 +26,17 @@ module detect_engines (
     output reg          done_valid,
     output reg  [5:0]   done_ring_col,
     output reg          done_camera,
-    output reg  [15:0]  done_frame,
+    output reg  [FRAME_BITS-1:0] done_frame,
 
     input  wire         flush_valid,
     input  wire         flush_camera,
-    input  wire [15:0]  flush_frame,
+    input  wire [FRAME_BITS-1:0] flush_frame,
     output reg          flush_done,
 
     output wire         cand_valid,
     input  wire         cand_ready,
     output wire         cand_camera,
-    output wire [15:0]  cand_frame,
+    output wire [FRAME_BITS-1:0] cand_frame,
     output wire [3:0]   cand_scale,
     output wire [7:0]   cand_row,
     output wire [8:0]   cand_col,
@@ -51,6 +53,11 @@ module detect_engines (
 );
 
     localparam ENGINES = 8;
+    localparam WINDOW_BITS = FRAME_BITS + 40;
+    localparam RECORD_BITS = FRAME_BITS + 36;
+    localparam FINISH_BITS = FRAME_BITS + 78;
+    localparam SCORE = RECORD_BITS, EXIT = RECORD_BITS + 28, FLUSHED = RECORD_BITS + 40,
+               MARKER = RECORD_BITS + 41;
 
     integer e;
 
@@ -66,7 +73,7 @@ module detect_engines (
     wire [ENGINES-1:0]     handover_valid, handover_cancel;
     wire [ENGINES*12-1:0]  handover_next;
     wire [ENGINES*28-1:0]  handover_score;
-    wire [ENGINES*56-1:0]  handover_window;
+    wire [ENGINES*WINDOW_BITS-1:0] handover_window;
     wire [ENGINES-1:0]     handover_request;
     wire [3:0]             handover_entry;
     wire [ENGINES-1:0]     chunk_request, chunk_grant;
@@ -87,7 +94,7 @@ module detect_engines (
     wire [ENGINES-1:0]     flush_busy, engine_idle;
     wire [ENGINES:0]       finish_valid;
     reg  [ENGINES:0]       finish_ready;
-    wire [(ENGINES+1)*94-1:0] finish_record;
+    wire [(ENGINES+1)*FINISH_BITS-1:0] finish_record;
     wire                   help_idle;
 
     // Admit in turn to engines with a free entry, from registered per-engine summaries. The engine
@@ -145,8 +152,8 @@ module detect_engines (
         end
     end
 
-    wire [55:0] admit_window = {seq_tail, win_ring_row, win_ring_col, win_col, win_row, win_scale, win_frame,
-                                win_camera};
+    wire [WINDOW_BITS-1:0] admit_window = {win_ring_row, win_frame, seq_tail, win_ring_col, win_col, win_row,
+                                           win_scale, win_camera};
 
     // Pop one finish record a cycle with a registered grant into a four-entry staging queue. A grant
     // is given while two entries are free, which leaves room for the record of the grant before it.
@@ -155,24 +162,24 @@ module detect_engines (
     reg  [ENGINES:0]   grant_mask;
     reg  [2:0]         stage_count;
     reg  [1:0]         stage_head, stage_tail;
-    reg  [93:0]        stage_record [0:3];
+    reg  [FINISH_BITS-1:0] stage_record [0:3];
     reg                out_valid;
-    reg  [93:0]        out_record;
+    reg  [FINISH_BITS-1:0] out_record;
     reg                out_cand;
 
-    wire out_marker = out_record[93];
+    wire out_marker = out_record[MARKER];
     wire out_complete = out_valid & (out_marker | ~out_cand | cand_ready);
     wire out_load = ~out_valid | out_complete;
 
     wire [ENGINES:0] take = grant & finish_valid;
     wire             taken = |take;
-    reg  [93:0]      taken_record;
+    reg  [FINISH_BITS-1:0] taken_record;
     integer          s;
 
     always @(*) begin
-        taken_record = 94'd0;
+        taken_record = {FINISH_BITS{1'b0}};
         for (s = 0; s <= ENGINES; s = s + 1)
-            if (grant[s]) taken_record = taken_record | finish_record[s*94 +: 94];
+            if (grant[s]) taken_record = taken_record | finish_record[s*FINISH_BITS +: FINISH_BITS];
         finish_ready = grant;
     end
 
@@ -185,18 +192,18 @@ module detect_engines (
     wire stage_room = (stage_count <= 3'd2);
 
     // test for a candidate: passed, at or above the threshold
-    wire [93:0] next_record = stage_record[stage_head];
+    wire [FINISH_BITS-1:0] next_record = stage_record[stage_head];
     wire [27:0] threshold_wide = {{4{det_threshold[23]}}, det_threshold};
-    wire        next_cand = ~next_record[93] & ~next_record[92] & (next_record[91:80] == 12'd2048) &
-                            ($signed(next_record[79:52]) >= $signed(threshold_wide));
+    wire        next_cand = ~next_record[MARKER] & ~next_record[FLUSHED] & (next_record[EXIT +: 12] == 12'd2048) &
+                            ($signed(next_record[SCORE +: 28]) >= $signed(threshold_wide));
 
     assign cand_valid = out_valid & out_cand;
     assign cand_camera = out_record[0];
-    assign cand_frame = out_record[16:1];
-    assign cand_scale = out_record[20:17];
-    assign cand_row = out_record[28:21];
-    assign cand_col = out_record[37:29];
-    wire [27:0] out_score = out_record[79:52];
+    assign cand_frame = out_record[36 +: FRAME_BITS];
+    assign cand_scale = out_record[4:1];
+    assign cand_row = out_record[12:5];
+    assign cand_col = out_record[21:13];
+    wire [27:0] out_score = out_record[SCORE +: 28];
     assign cand_score = ($signed(out_score) > $signed(28'h07fffff)) ? 24'h7fffff :
                         ($signed(out_score) < $signed(28'hf800000)) ? 24'h800000 : out_score[23:0];
 
@@ -205,7 +212,7 @@ module detect_engines (
     /* verilator lint_off UNUSEDSIGNAL */
     reg         report_valid;
     reg         report_camera;
-    reg  [15:0] report_frame;
+    reg  [FRAME_BITS-1:0] report_frame;
     reg  [3:0]  report_scale;
     reg  [7:0]  report_row;
     reg  [8:0]  report_col;
@@ -245,27 +252,27 @@ module detect_engines (
                 out_cand <= next_cand;
             end
             done_valid <= out_complete & ~out_marker;
-            report_valid <= out_complete & ~out_marker & ~out_record[92];
+            report_valid <= out_complete & ~out_marker & ~out_record[FLUSHED];
 
             // track the oldest admitted window still out
             if (admit)
                 seq_busy[seq_tail] <= 1'b1;
             if (out_complete & ~out_marker)
-                seq_busy[out_record[51:44]] <= 1'b0;
+                seq_busy[out_record[35:28]] <= 1'b0;
             if (seq_head != seq_tail && !seq_busy[seq_head])
                 seq_head <= seq_head + 8'd1;
         end
         done_camera <= out_record[0];
-        done_frame <= out_record[16:1];
-        done_ring_col <= out_record[43:38];
+        done_frame <= out_record[36 +: FRAME_BITS];
+        done_ring_col <= out_record[27:22];
         report_camera <= out_record[0];
-        report_frame <= out_record[16:1];
-        report_scale <= out_record[20:17];
-        report_row <= out_record[28:21];
-        report_col <= out_record[37:29];
+        report_frame <= out_record[36 +: FRAME_BITS];
+        report_scale <= out_record[4:1];
+        report_row <= out_record[12:5];
+        report_col <= out_record[21:13];
         report_score <= out_score;
-        report_exit <= out_record[91:80];
-        report_flushed <= out_record[92];
+        report_exit <= out_record[EXIT +: 12];
+        report_flushed <= out_record[FLUSHED];
     end
 
     reg        oldest_valid;
@@ -280,7 +287,7 @@ module detect_engines (
     // source sends a marker through the output stage.
     reg        flush_active, flush_queued, flush_start, flush_check, flush_marker;
     reg        flush_camera_q, queued_camera;
-    reg [15:0] flush_frame_q, queued_frame;
+    reg [FRAME_BITS-1:0] flush_frame_q, queued_frame;
     reg [2:0]  flush_wait;
     reg        scanning;
 
@@ -333,7 +340,7 @@ module detect_engines (
     genvar g;
     generate
         for (g = 0; g < ENGINES; g = g + 1) begin : g_engine
-            tree_engine #(.PHASE(g % 2)) engine (
+            tree_engine #(.PHASE(g % 2), .FRAME_BITS(FRAME_BITS)) engine (
                 .clk(clk),
                 .rst(rst),
                 .phase(phase),
@@ -350,7 +357,7 @@ module detect_engines (
                 .handover_cancel(handover_cancel[g]),
                 .handover_next(handover_next[g*12 +: 12]),
                 .handover_score(handover_score[g*28 +: 28]),
-                .handover_window(handover_window[g*56 +: 56]),
+                .handover_window(handover_window[g*WINDOW_BITS +: WINDOW_BITS]),
                 .chunk_request(chunk_request[g]),
                 .chunk_grant(chunk_grant[g]),
                 .chunk_seq(chunk_seq),
@@ -377,13 +384,13 @@ module detect_engines (
                 .flush_busy(flush_busy[g]),
                 .finish_valid(finish_valid[g]),
                 .finish_ready(finish_ready[g]),
-                .finish_record(finish_record[g*94 +: 94]),
+                .finish_record(finish_record[g*FINISH_BITS +: FINISH_BITS]),
                 .idle(engine_idle[g])
             );
         end
     endgenerate
 
-    engine_help #(.ENGINES(ENGINES)) help (
+    engine_help #(.ENGINES(ENGINES), .FRAME_BITS(FRAME_BITS)) help (
         .clk(clk),
         .rst(rst),
         .oldest_valid(oldest_valid),
@@ -415,7 +422,7 @@ module detect_engines (
         .flush_marker(flush_marker),
         .finish_valid(finish_valid[ENGINES]),
         .finish_ready(finish_ready[ENGINES]),
-        .finish_record(finish_record[ENGINES*94 +: 94]),
+        .finish_record(finish_record[ENGINES*FINISH_BITS +: FINISH_BITS]),
         .idle(help_idle)
     );
 

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module engine_help #(
-    parameter ENGINES = 8
+    parameter ENGINES = 8,
+    parameter FRAME_BITS = 2
 ) (
     input  wire                  clk,
     input  wire                  rst,
@@ -18,7 +19,7 @@ module engine_help #(
     input  wire [ENGINES-1:0]    handover_cancel,
     input  wire [ENGINES*12-1:0] handover_next,
     input  wire [ENGINES*28-1:0] handover_score,
-    input  wire [ENGINES*56-1:0] handover_window,
+    input  wire [ENGINES*(FRAME_BITS+40)-1:0] handover_window,
 
     input  wire [ENGINES-1:0]    chunk_request,
     output reg  [ENGINES-1:0]    chunk_grant,
@@ -36,22 +37,26 @@ module engine_help #(
 
     input  wire                  flush_check,
     input  wire                  flush_camera,
-    input  wire [15:0]           flush_frame,
+    input  wire [FRAME_BITS-1:0] flush_frame,
     input  wire                  flush_marker,
 
     output wire                  finish_valid,
     input  wire                  finish_ready,
-    output wire [93:0]           finish_record,
+    output wire [FRAME_BITS+77:0] finish_record,
 
     output wire                  idle
 );
+
+    localparam WINDOW_BITS = FRAME_BITS + 40;
+    localparam RECORD_BITS = FRAME_BITS + 36;
+    localparam FINISH_BITS = FRAME_BITS + 78;
 
     integer e;
 
     // hold the target window
     reg        active, pending;
     reg [2:0]  pending_engine;
-    reg [55:0] window;
+    reg [WINDOW_BITS-1:0] window;
     reg [27:0] score;
     reg [11:0] next_claim;
     reg        rerun;
@@ -59,11 +64,11 @@ module engine_help #(
     reg        marker_pending;
 
     // queue finished windows
-    reg [93:0] finish_queue [0:3];
+    reg [FINISH_BITS-1:0] finish_queue [0:3];
     reg [1:0]  finish_head, finish_tail;
     reg [2:0]  finish_count;
     reg        finish_push;
-    reg [93:0] finish_entry;
+    reg [FINISH_BITS-1:0] finish_entry;
 
     assign finish_valid = (finish_count != 3'd0);
     assign finish_record = finish_queue[finish_head];
@@ -117,12 +122,13 @@ module engine_help #(
     wire [4:0]  claim_count = claim_stop[4:0] - next_claim[4:0];
     // Limit open claims to fifteen, so sequence numbers never wrap. No claim is made while a
     // summary is applied or the target is flushed, so a claim never meets a rewind or a retire.
+    reg         combine_stage, combine_apply;
+    wire        flushed;
     wire [3:0]  claim_span_used = claim_seq - combine_seq;
     wire        claim = active & ~draining & ~combine_apply & ~flushed & ~next_claim[11] &
                         (claim_span_used != 4'd15) & (outstanding != 5'd16) & claim_any;
 
     // combine the next summary in claim order
-    reg        combine_stage, combine_apply;
     reg [19:0] combine_sum;
     reg [20:0] combine_bound;
     reg        combine_bounded;
@@ -157,17 +163,20 @@ module engine_help #(
     // window is registered first, so its match comes a cycle after the window, and the match of
     // the target before it is ignored in that cycle.
     reg         flush_match, target_new;
-    reg  [16:0] window_seen;
+    reg  [FRAME_BITS:0] window_seen;
+    wire [WINDOW_BITS-1:0] arrival = handover_window[pending_engine*WINDOW_BITS +: WINDOW_BITS];
     wire        arriving = pending & handover_valid[pending_engine];
     always @(posedge clk) begin
-        window_seen <= arriving ? handover_window[pending_engine*56 +: 17] : window[16:0];
-        flush_match <= ~rst & flush_check & (window_seen[0] == flush_camera) & (window_seen[16:1] == flush_frame);
+        window_seen <= arriving ? {arrival[36 +: FRAME_BITS], arrival[0]} : {window[36 +: FRAME_BITS], window[0]};
+        flush_match <= ~rst & flush_check & (window_seen[0] == flush_camera) &
+                       (window_seen[FRAME_BITS:1] == flush_frame);
         target_new <= arriving;
     end
-    wire        flushed = flush_check & active & flush_match & ~target_new;
+    assign flushed = flush_check & active & flush_match & ~target_new;
 
-    // register the oldest window's readiness, and wait for its engine and entry to settle
-    reg         oldest_any, idle_seen;
+    // Register the oldest window's readiness, and wait for its engine and entry to settle. The
+    // comparison is registered too, so the target is the one seen a cycle ago, unchanged for a cycle.
+    reg         oldest_any, idle_seen, oldest_steady;
     reg  [2:0]  oldest_engine_q;
     reg  [3:0]  oldest_entry_q;
 
@@ -175,12 +184,12 @@ module engine_help #(
         oldest_any <= ~rst & oldest_valid & (|oldest_ready);
         oldest_engine_q <= oldest_engine;
         oldest_entry_q <= oldest_entry;
+        oldest_steady <= (oldest_engine_q == oldest_engine) & (oldest_entry_q == oldest_entry);
         idle_seen <= ~rst & (|chunk_request);
         request_q <= rst ? {ENGINES{1'b0}} : chunk_request;
     end
 
-    wire        start_help = ~active & ~pending & (outstanding == 5'd0) & oldest_any & idle_seen &
-                             (oldest_engine_q == oldest_engine) & (oldest_entry_q == oldest_entry);
+    wire        start_help = ~active & ~pending & (outstanding == 5'd0) & oldest_any & idle_seen & oldest_steady;
 
     wire        rewind = combine_apply & ~flushed & exits & ~rerun;
     wire        retire = flushed | (combine_apply & ((exits & rerun) | (~exits & combine_final)));
@@ -190,11 +199,11 @@ module engine_help #(
     wire        marker_push = marker_pending & ~flush_check & ~flushed & ~exit_found & ~passed &
                               (finish_count < 3'd3);
 
-    wire [51:0] record = {window[55:48], window[43:0]};
+    wire [RECORD_BITS-1:0] record = window[RECORD_BITS-1:0];
 
     always @(*) begin
         finish_push = 1'b0;
-        finish_entry = {2'b10, 92'd0};
+        finish_entry = {2'b10, {(FINISH_BITS-2){1'b0}}};
         if (flushed) begin
             finish_push = 1'b1;
             finish_entry = {2'b01, 12'd0, 28'd0, record};
@@ -226,7 +235,7 @@ module engine_help #(
         if (pending & handover_valid[pending_engine]) begin
             pending <= 1'b0;
             active <= 1'b1;
-            window <= handover_window[pending_engine*56 +: 56];
+            window <= arrival;
             score <= handover_score[pending_engine*28 +: 28];
             next_claim <= handover_next[pending_engine*12 +: 12];
             rerun <= 1'b0;
@@ -240,7 +249,7 @@ module engine_help #(
             chunk_seq <= claim_seq;
             chunk_start <= next_claim;
             chunk_count <= claim_count;
-            chunk_ring <= window[47:38];
+            chunk_ring <= {window[WINDOW_BITS-1 -: 4], window[27:22]};
             claim_ram[claim_seq] <= {claim_stop[11], next_claim};
             claim_seq <= claim_seq + 4'd1;
             next_claim <= claim_stop;

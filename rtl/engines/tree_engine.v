@@ -2,14 +2,15 @@
 `default_nettype none
 
 module tree_engine #(
-    parameter PHASE = 0
+    parameter PHASE = 0,
+    parameter FRAME_BITS = 2
 ) (
     input  wire         clk,
     input  wire         rst,
     input  wire         phase,
 
     input  wire         admit,
-    input  wire [55:0]  admit_window,
+    input  wire [FRAME_BITS+39:0] admit_window,
     output reg          free_any,
     output reg  [3:0]   admit_entry,
 
@@ -23,7 +24,7 @@ module tree_engine #(
     output reg          handover_cancel,
     output reg  [11:0]  handover_next,
     output reg  [27:0]  handover_score,
-    output reg  [55:0]  handover_window,
+    output reg  [FRAME_BITS+39:0] handover_window,
 
     output wire         chunk_request,
     input  wire         chunk_grant,
@@ -50,31 +51,34 @@ module tree_engine #(
 
     input  wire         flush_start,
     input  wire         flush_camera,
-    input  wire [15:0]  flush_frame,
+    input  wire [FRAME_BITS-1:0] flush_frame,
     output wire         flush_busy,
 
     output wire         finish_valid,
     input  wire         finish_ready,
-    output wire [93:0]  finish_record,
+    output wire [FRAME_BITS+77:0] finish_record,
 
     output reg          idle
 );
 
-    // Window word: camera [0], frame [16:1], scale [20:17], row [28:21], col [37:29],
-    // ring column [43:38], ring row [47:44], admission sequence [55:48].
-    // Finish record: window word without the ring row [51:0], score [79:52],
-    // exit tree [91:80] (2048 when passed), flushed [92], flush marker [93].
+    // Window word: camera [0], scale [4:1], row [12:5], col [21:13], ring column [27:22],
+    // admission sequence [35:28], frame tag [F+35:36], ring row [F+39:F+36].
+    // Finish record: window word without the ring row [R-1:0], score [R+27:R],
+    // exit tree [R+39:R+28] (2048 when passed), flushed [R+40], flush marker [R+41].
+    localparam WINDOW_BITS = FRAME_BITS + 40;
+    localparam RECORD_BITS = FRAME_BITS + 36;
+    localparam FINISH_BITS = FRAME_BITS + 78;
 
     // hold entry state
     // Tree pointers live in two copies of a small RAM, read at the start and at the commit, and are
     // written a cycle after the start. An entry that has started no tree reads as tree 0, so
     // admission never writes the RAM. The start copy also marks the pointer of tree 2047.
     reg [15:0] entry_valid, entry_done, entry_handover, entry_long, entry_help, entry_fresh;
-    reg [15:0] entry_unstarted, entry_spent, inflight_zero;
+    reg [15:0] entry_unstarted, entry_spent, inflight_zero, done_seen;
     reg [11:0] next_ram [0:15];
     reg [11:0] next_copy [0:15];
 
-    reg [55:0] window_ram [0:15];
+    reg [WINDOW_BITS-1:0] window_ram [0:15];
     reg [9:0]  ring_ram [0:15];
     reg [27:0] score_ram [0:15];
 
@@ -85,6 +89,16 @@ module tree_engine #(
         admit_entry <= 4'd0;
         for (k = 15; k >= 0; k = k - 1)
             if (!entry_valid[k]) admit_entry <= k[3:0];
+    end
+
+    // Keep a registered copy of the oldest window for the start masks. It may be a cycle old, which
+    // only changes which window gets an extra tree.
+    reg [3:0]  oldest_seen_entry;
+    reg [15:0] oldest_seen_hot;
+
+    always @(posedge clk) begin
+        oldest_seen_entry <= oldest_entry;
+        oldest_seen_hot <= (~rst & oldest_here) ? 16'h0001 << oldest_entry : 16'h0000;
     end
 
     // offer the oldest window to the help unit
@@ -120,10 +134,11 @@ module tree_engine #(
     // Register the start masks a phase ahead, with the round-robin order applied. The entry that
     // may start in this phase is left out of the home mask. The order moves at that start, so it
     // reaches the masks one start late.
-    reg  [15:0] home_mask, spec_mask, home_high, spec_high;
-    reg         home_high_any, spec_high_any;
+    reg  [15:0] home_pick, spec_pick;
+    reg         home_any, spec_any;
     reg         oldest_spec;
     reg  [3:0]  oldest_q;
+    reg  [15:0] oldest_q_hot, source_hot;
     reg  [15:0] home_round, spec_round;
     reg  [1:0]  source;
     reg  [3:0]  source_entry;
@@ -131,36 +146,32 @@ module tree_engine #(
 
     localparam SOURCE_NONE = 2'd0, SOURCE_HOME = 2'd1, SOURCE_SPEC = 2'd2, SOURCE_CHUNK = 2'd3;
     wire        guess = source_go & (source == SOURCE_HOME || source == SOURCE_SPEC);
-    wire [15:0] guess_bit = guess ? (16'h0001 << source_entry) : 16'h0000;
+    wire [15:0] guess_bit = guess ? source_hot : 16'h0000;
     wire [15:0] home_base = entry_valid & ~entry_done & inflight_zero & ~entry_spent & ~guess_bit;
     wire [15:0] spec_base = entry_valid & ~entry_done & ~entry_handover & ~entry_spent & entry_long;
 
     always @(posedge clk) begin
         if (rst) begin
-            home_mask <= 16'h0000;
-            spec_mask <= 16'h0000;
-            home_high_any <= 1'b0;
-            spec_high_any <= 1'b0;
+            home_pick <= 16'h0000;
+            spec_pick <= 16'h0000;
+            home_any <= 1'b0;
+            spec_any <= 1'b0;
             oldest_spec <= 1'b0;
         end else if (start_phase) begin
-            home_mask <= home_base;
-            spec_mask <= spec_base;
-            home_high <= home_base & home_round;
-            spec_high <= spec_base & spec_round;
-            home_high_any <= |(home_base & home_round);
-            spec_high_any <= |(spec_base & spec_round);
-            oldest_spec <= oldest_here & entry_valid[oldest_entry] & ~entry_done[oldest_entry] &
-                           ~entry_handover[oldest_entry] & ~entry_spent[oldest_entry];
-            oldest_q <= oldest_entry;
+            home_pick <= |(home_base & home_round) ? home_base & home_round : home_base;
+            spec_pick <= |(spec_base & spec_round) ? spec_base & spec_round : spec_base;
+            home_any <= |home_base;
+            spec_any <= |spec_base;
+            oldest_spec <= |(oldest_seen_hot & entry_valid & ~entry_done & ~entry_handover & ~entry_spent);
+            oldest_q <= oldest_seen_entry;
+            oldest_q_hot <= oldest_seen_hot;
         end
     end
 
-    // choose the next tree source between the phases, from entries that can start now
-    wire [15:0] home_open = entry_valid & ~entry_done & ~entry_spent;
-    wire [15:0] spec_open = home_open & ~entry_handover;
-    wire [15:0] home_pick = (home_high_any ? home_high : home_mask) & home_open;
-    wire [15:0] spec_pick = (spec_high_any ? spec_high : spec_mask) & spec_open;
-
+    // Choose the next tree source between the phases from the registered masks alone. The chosen
+    // entry may have been closed since the masks were taken, by a commit, a handover probe or the
+    // start of its tree 2047. Its tree is then started anyway and discarded at its commit, because
+    // the entry is no longer live there. The start stays free of the entry flags this way.
     function [3:0] encode;
         input [15:0] bits;
         integer m;
@@ -183,6 +194,7 @@ module tree_engine #(
         if (rst) begin
             source <= SOURCE_NONE;
             source_entry <= 4'd0;
+            source_hot <= 16'h0000;
             source_go <= 1'b0;
             idle_phase <= 1'b0;
         end else if (!start_phase) begin
@@ -193,17 +205,20 @@ module tree_engine #(
             end else if (chunks_started != 2'd0) begin
                 source <= SOURCE_CHUNK;
                 source_go <= 1'b1;
-            end else if (|home_pick) begin
+            end else if (home_any) begin
                 source <= SOURCE_HOME;
                 source_entry <= home_first;
+                source_hot <= home_first_bit;
                 source_go <= 1'b1;
             end else if (oldest_spec) begin
                 source <= SOURCE_SPEC;
                 source_entry <= oldest_q;
-                source_go <= spec_open[oldest_q];
-            end else if (|spec_pick) begin
+                source_hot <= oldest_q_hot;
+                source_go <= 1'b1;
+            end else if (spec_any) begin
                 source <= SOURCE_SPEC;
                 source_entry <= spec_first;
+                source_hot <= spec_first_bit;
                 source_go <= 1'b1;
             end else begin
                 source <= SOURCE_NONE;
@@ -216,26 +231,14 @@ module tree_engine #(
 
     assign chunk_request = idle_phase & (chunks_held != 2'd2);
 
-    // Start a tree in the engine's phase. The entry was open when it was chosen, and a commit or a
-    // handover probe in that cycle may have closed it since, so the last update is compared here.
-    reg        closed_finish, closed_handover;
-    reg [3:0]  closed_tag;
-
-    always @(posedge clk) begin
-        closed_finish <= w2_finishes;
-        closed_handover <= w2_valid && w2_probe == PROBE_HANDOVER && live;
-        closed_tag <= w2_tag;
-    end
-
+    // start a tree in the engine's phase
     reg        final_hold;
     reg [3:0]  final_entry;
-    wire entry_closed = ((closed_finish | (closed_handover & (source == SOURCE_SPEC))) & (closed_tag == source_entry)) |
-                        (final_hold & (final_entry == source_entry));
     wire [11:0] entry_pointer = next_ram[source_entry];
-    wire        entry_fresh_start = entry_unstarted[source_entry];
+    wire        entry_fresh_start = |(entry_unstarted & source_hot);
     wire [10:0] entry_tree = entry_fresh_start ? 11'd0 : entry_pointer[10:0];
     wire        entry_final = ~entry_fresh_start & entry_pointer[11];
-    wire start_home = source_go & (source == SOURCE_HOME || source == SOURCE_SPEC) & ~entry_closed;
+    wire start_home = source_go & (source == SOURCE_HOME || source == SOURCE_SPEC);
     wire start_chunk = source_go & (source == SOURCE_CHUNK);
     wire start = start_home | start_chunk;
 
@@ -380,10 +383,14 @@ module tree_engine #(
 
     wire [13:0] child_place = place_from(rc2_col, rc2_row, rc2_pair);
 
-    // issue one request a cycle: a lost request first, then child, then root
+    // Issue one request a cycle: a lost request first, then child, then root. The crossbar reports
+    // a lost request two cycles after this register, so the request is kept for two cycles.
     reg        prev_valid, prev_child, prev_zero, prev_byte;
     reg [3:0]  prev_slot, prev_bank;
     reg [9:0]  prev_word;
+    reg        held_valid, held_child, held_zero, held_byte;
+    reg [3:0]  held_slot, held_bank;
+    reg [9:0]  held_word;
     reg        req_child, req_zero;
     reg [3:0]  req_slot;
 
@@ -401,17 +408,24 @@ module tree_engine #(
         prev_bank <= req_bank;
         prev_word <= req_word;
         prev_byte <= req_byte;
+        held_valid <= prev_valid;
+        held_slot <= prev_slot;
+        held_child <= prev_child;
+        held_zero <= prev_zero;
+        held_bank <= prev_bank;
+        held_word <= prev_word;
+        held_byte <= prev_byte;
 
         if (rst) begin
             req_valid <= 1'b0;
         end else if (take_retry) begin
             req_valid <= 1'b1;
-            req_slot <= prev_slot;
-            req_child <= prev_child;
-            req_zero <= prev_zero;
-            req_bank <= prev_bank;
-            req_word <= prev_word;
-            req_byte <= prev_byte;
+            req_slot <= held_slot;
+            req_child <= held_child;
+            req_zero <= held_zero;
+            req_bank <= held_bank;
+            req_word <= held_word;
+            req_byte <= held_byte;
         end else if (take_child) begin
             req_valid <= 1'b1;
             {req_slot, req_zero, req_byte, req_bank, req_word} <= child_entry;
@@ -455,10 +469,10 @@ module tree_engine #(
 
     // follow granted requests to their value
     always @(posedge clk) begin
-        track2_valid <= prev_valid & ~req_lost & ~rst;
-        track2_slot <= prev_slot;
-        track2_child <= prev_child;
-        track2_zero <= prev_zero;
+        track2_valid <= held_valid & ~req_lost & ~rst;
+        track2_slot <= held_slot;
+        track2_child <= held_child;
+        track2_zero <= held_zero;
         track3_valid <= track2_valid & ~rst;
         track3_slot <= track2_slot;
         track3_child <= track2_child;
@@ -478,7 +492,7 @@ module tree_engine #(
     reg        flush_active;
     reg [4:0]  flush_index;
     reg        flush_camera_q;
-    reg [15:0] flush_frame_q;
+    reg [FRAME_BITS-1:0] flush_frame_q;
     reg        handover_wait;
     reg [3:0]  handover_entry_q;
 
@@ -497,8 +511,20 @@ module tree_engine #(
     reg        w2_final;
     reg [27:0] w2_sum;
     reg [19:0] w2_part;
-    reg [55:0] w2_window;
-    wire [51:0] w2_record = {w2_window[55:48], w2_window[43:0]};
+    reg [WINDOW_BITS-1:0] w2_window;
+    wire [RECORD_BITS-1:0] w2_record = w2_window[RECORD_BITS-1:0];
+
+    // Later stages, used ahead
+    reg         w2_exits, w2_cascade_on, w2_last, w2_live, w2_handover, w2_tree_last, w2_flush_match;
+    reg         x_valid, x_chunk, x_last, x_first, x_fresh, x_from_w2, x_from_w3, x_cascade_on;
+    reg  [4:0]  finish_first, finish_next;
+    reg         started_home;
+    reg  [3:0]  started_entry;
+    wire        home_commit;
+    wire        live;
+    wire        w2_finishes;
+    wire [3:0]  start_entry;
+    wire [4:0]  finish_count;
 
     // The room conditions of a commit are registered. The finish queue counts as full at 11 entries,
     // seen a cycle late, which still leaves room for the commits in flight. The summary has room
@@ -547,7 +573,6 @@ module tree_engine #(
 
     // Read the score a stage before the adder. The adder takes the score of the commit just ahead
     // from one of two bypasses, chosen here, because the RAM read may precede that commit's write.
-    reg         x_valid, x_chunk, x_last, x_first, x_fresh, x_from_w2, x_from_w3, x_cascade_on;
     reg  [1:0]  x_probe;
     reg  [3:0]  x_tag;
     reg  [10:0] x_tree;
@@ -555,7 +580,7 @@ module tree_engine #(
     reg  [16:0] x_cascade;
     reg  [17:0] x_exit_level;
     reg  [27:0] x_score;
-    reg  [55:0] x_window;
+    reg  [WINDOW_BITS-1:0] x_window;
     wire        x_home = x_valid & (x_probe == PROBE_NONE) & ~x_chunk;
 
     always @(posedge clk) begin
@@ -592,7 +617,6 @@ module tree_engine #(
     wire [19:0] part_sum = part_in + {{4{x_leaf[15]}}, x_leaf};
     wire [11:0] x_next = next_copy[x_tag];
 
-    reg         w2_exits, w2_cascade_on, w2_last, w2_live, w2_handover, w2_tree_last, w2_flush_match;
     reg  [20:0] w2_bound_here;
 
     // The entry's flags are read a stage early. The commit ahead may finish the same entry in this
@@ -620,19 +644,19 @@ module tree_engine #(
         w2_live <= x_live & ~(w2_same & w2_finishes);
         w2_handover <= entry_handover[x_tag] | (w2_same & (w2_probe == PROBE_HANDOVER) & live);
         w2_tree_last <= (x_tree == 11'd2047);
-        w2_flush_match <= (x_window[0] == flush_camera_q) & (x_window[16:1] == flush_frame_q);
+        w2_flush_match <= (x_window[0] == flush_camera_q) & (x_window[36 +: FRAME_BITS] == flush_frame_q);
         if (x_valid & x_chunk)
             chunk_sum <= part_sum;
     end
 
     // update the window
     wire        exits = w2_exits;
-    wire        home_commit = w2_valid & (w2_probe == PROBE_NONE) & ~w2_chunk;
-    wire        live = w2_live;
+    assign home_commit = w2_valid & (w2_probe == PROBE_NONE) & ~w2_chunk;
+    assign live = w2_live;
     wire        ends = exits | w2_tree_last;
     wire        last_in_flight = w2_final;
     wire        flush_hit = w2_valid & (w2_probe == PROBE_FLUSH) & live & w2_flush_match;
-    wire        w2_finishes = (home_commit & live & (ends | (w2_handover & last_in_flight))) | flush_hit;
+    assign w2_finishes = (home_commit & live & (ends | (w2_handover & last_in_flight))) | flush_hit;
 
     // bound the chunk: the score before it must reach max(cascade - partial sum)
     reg  [20:0] chunk_bound;
@@ -642,11 +666,10 @@ module tree_engine #(
     wire        bounded_next = (w2_first ? 1'b0 : chunk_bounded) | w2_cascade_on;
 
     // queue finished windows
-    reg  [93:0] finish_queue [0:15];
-    reg  [4:0]  finish_first, finish_next;
-    wire [4:0]  finish_count = finish_next - finish_first;
+    reg  [FINISH_BITS-1:0] finish_queue [0:15];
+    assign finish_count = finish_next - finish_first;
     reg         finish_push;
-    reg  [93:0] finish_entry;
+    reg  [FINISH_BITS-1:0] finish_entry;
 
     always @(*) begin
         finish_push = 1'b0;
@@ -659,7 +682,7 @@ module tree_engine #(
             finish_entry = {2'b01, 12'd0, 28'd0, w2_record};
         end else if (w2_valid & (w2_probe == PROBE_MARKER)) begin
             finish_push = 1'b1;
-            finish_entry = {2'b10, 12'd0, 28'd0, 52'd0};
+            finish_entry = {2'b10, 12'd0, 28'd0, {RECORD_BITS{1'b0}}};
         end
     end
 
@@ -727,7 +750,7 @@ module tree_engine #(
     end
 
     // update entries and slots
-    wire [3:0] start_entry = source_entry;
+    assign start_entry = source_entry;
     integer r;
 
     always @(posedge clk) begin
@@ -735,6 +758,7 @@ module tree_engine #(
             entry_valid <= 16'h0000;
             entry_done <= 16'h0000;
             entry_handover <= 16'h0000;
+            done_seen <= 16'h0000;
             slot_first <= 5'd0;
             slot_next <= 5'd0;
             slot_done <= 16'h0000;
@@ -756,13 +780,17 @@ module tree_engine #(
                 entry_fresh[admit_entry] <= 1'b1;
                 entry_unstarted[admit_entry] <= 1'b1;
                 window_ram[admit_entry] <= admit_window;
-                ring_ram[admit_entry] <= admit_window[47:38];
+                ring_ram[admit_entry] <= {admit_window[WINDOW_BITS-1 -: 4], admit_window[27:22]};
             end
 
-            // release finished entries once nothing of them is in flight
+            // Release finished entries once nothing of them is in flight. The flag must have been set
+            // for a cycle and no tree of the entry may start now, because a start chosen before the
+            // entry finished can still come in the two cycles after.
             for (r = 0; r < 16; r = r + 1)
-                if (entry_valid[r] & entry_done[r] & inflight_zero[r] & ~(admit && admit_entry == r[3:0]))
+                if (entry_valid[r] & entry_done[r] & done_seen[r] & inflight_zero[r] &
+                    ~(admit && admit_entry == r[3:0]) & ~(start_home && start_entry == r[3:0]))
                     entry_valid[r] <= 1'b0;
+            done_seen <= entry_done;
 
             // start a tree
             if (start_home) begin
@@ -847,8 +875,6 @@ module tree_engine #(
 
     // Write the tree pointers a cycle after the start. The start of tree 2047 marks the entry spent a
     // cycle later and is held until the next phase, whose choice could not see it yet.
-    reg        started_home;
-    reg [3:0]  started_entry;
     reg [10:0] started_tree;
 
     always @(posedge clk) begin

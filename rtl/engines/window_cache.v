@@ -85,9 +85,10 @@ module window_cache #(
         w2_data <= bank_data;
     end
 
-    // rotate the priority: hp[i*ENGINES+j] is set when engine j wins over engine i
+    // rotate the priority: order_next[i*ENGINES+j] is set when engine j wins over engine i in the
+    // arbitration of the next cycle
     reg [2:0] rotation;
-    reg [ENGINES*ENGINES-1:0] hp, hp_next;
+    reg [ENGINES*ENGINES-1:0] order_next;
     reg [2:0] pos_i, pos_j;
 
     integer i, j;
@@ -96,46 +97,95 @@ module window_cache #(
             for (j = 0; j < ENGINES; j = j + 1) begin
                 pos_i = i[2:0] - rotation - 3'd1;
                 pos_j = j[2:0] - rotation - 3'd1;
-                hp_next[i*ENGINES+j] = (i != j) && (pos_j < pos_i);
+                order_next[i*ENGINES+j] = (i != j) && (pos_j < pos_i);
             end
     end
 
     always @(posedge clk) begin
         rotation <= rst ? 3'd0 : rotation + 3'd1;
-        hp <= hp_next;
     end
 
-    // arbitrate: the first requester of a bank takes port A, the second port B unless a write holds it
-    reg [ENGINES-1:0]    grant_a, grant_b;
-    reg [ENGINES-1:0]    win_a, win_b;
-    reg [ENGINES*4-1:0]  bank_d;
-    reg [ENGINES*10-1:0] word_d;
-    reg [ENGINES-1:0]    byte_d;
-    reg [ENGINES-1:0]    ahead;
-    reg                  ahead_any, ahead_two;
+    // Register the requests next to the arbiter, because the engines are placed far from it. The bank
+    // comparisons, the priority order of the next cycle and the write hold of each request's bank are
+    // registered with them, so the arbitration starts from registers. A fetch then returns five
+    // cycles after the engine's request register, and a lost request is reported two cycles after it.
+    reg [ENGINES-1:0]         fetch_valid;
+    reg [ENGINES*4-1:0]       fetch_bank;
+    reg [ENGINES*10-1:0]      fetch_word;
+    reg [ENGINES-1:0]         fetch_byte;
+    reg [ENGINES*ENGINES-1:0] fetch_ahead;
+    reg [16*ENGINES-1:0]      fetch_hot;
+    reg [ENGINES-1:0]         fetch_hold;
 
-    integer ai, aj, ak;
-    always @(*) begin
-        for (ai = 0; ai < ENGINES; ai = ai + 1) begin
-            for (aj = 0; aj < ENGINES; aj = aj + 1)
-                ahead[aj] = hp[ai*ENGINES+aj] & req_valid[aj] & (req_bank[aj*4 +: 4] == req_bank[ai*4 +: 4]);
-            ahead_any = |ahead;
-            ahead_two = 1'b0;
-            for (aj = 0; aj < ENGINES; aj = aj + 1)
-                for (ak = aj + 1; ak < ENGINES; ak = ak + 1)
-                    ahead_two = ahead_two | (ahead[aj] & ahead[ak]);
-            win_a[ai] = req_valid[ai] & ~ahead_any;
-            win_b[ai] = req_valid[ai] & ahead_any & ~ahead_two & ~(w1_valid & w1_mask[req_bank[ai*4 +: 4]]);
+    wire [15:0] w0_mask = w0_mask_wide[15:0] | w0_mask_wide[31:16];
+    integer fi, fj, fb;
+
+    always @(posedge clk) begin
+        fetch_valid <= rst ? {ENGINES{1'b0}} : req_valid;
+        fetch_bank <= req_bank;
+        fetch_word <= req_word;
+        fetch_byte <= req_byte;
+        for (fi = 0; fi < ENGINES; fi = fi + 1) begin
+            for (fj = 0; fj < ENGINES; fj = fj + 1)
+                fetch_ahead[fi*ENGINES+fj] <= order_next[fi*ENGINES+fj] & req_valid[fj] &
+                                              (req_bank[fi*4 +: 4] == req_bank[fj*4 +: 4]);
+            for (fb = 0; fb < 16; fb = fb + 1)
+                fetch_hot[fb*ENGINES+fi] <= ~rst & req_valid[fi] & (req_bank[fi*4 +: 4] == fb[3:0]);
+            fetch_hold[fi] <= w0_valid & ~rst & w0_mask[req_bank[fi*4 +: 4]];
         end
     end
 
+    // arbitrate: the first requester of a bank takes port A, the second port B unless a write holds it
+    reg [ENGINES-1:0]    grant_b;
+    reg [ENGINES-1:0]    win_a, win_b, second;
+    reg [ENGINES*4-1:0]  bank_d;
+    reg [ENGINES*10-1:0] word_d;
+    reg [ENGINES-1:0]    byte_d;
+    reg [ENGINES-2:0]    others;
+    reg [15:0]           write_hold;
+    reg                  any_low, any_high, two_low, two_high;
+
+    function at_least_two;
+        input [3:0] bits;
+        at_least_two = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) |
+                       (bits[2] & bits[3]);
+    endfunction
+
+    // Count the requesters ahead of each engine on its bank in two groups of at most four. The other
+    // engines are indexed from the loop variables alone, because yosys makes latches of a bit
+    // select that depends on a variable counted inside the loop.
+    integer ai, aj;
+    always @(*) begin
+        write_hold = w1_valid ? w1_mask : 16'h0000;
+        for (ai = 0; ai < ENGINES; ai = ai + 1) begin
+            for (aj = 0; aj < ENGINES - 1; aj = aj + 1)
+                others[aj] = fetch_ahead[ai*ENGINES + (aj < ai ? aj : aj + 1)];
+            any_low = |others[3:0];
+            any_high = |others[ENGINES-2:4];
+            two_low = at_least_two(others[3:0]);
+            two_high = at_least_two({{(9-ENGINES){1'b0}}, others[ENGINES-2:4]});
+            win_a[ai] = fetch_valid[ai] & ~any_low & ~any_high;
+            second[ai] = fetch_valid[ai] & (any_low | any_high) & ~two_low & ~two_high & ~(any_low & any_high);
+            win_b[ai] = second[ai] & ~fetch_hold[ai];
+        end
+    end
+
+    // Register each grant already decoded by bank, so the address of a bank port is a plain
+    // AND-OR of the granted words. A written bank has no port B grant, so its write address is ORed in.
+    reg [16*ENGINES-1:0] port_a, port_b;
+    integer di, db;
+
     always @(posedge clk) begin
-        grant_a <= rst ? {ENGINES{1'b0}} : win_a;
         grant_b <= rst ? {ENGINES{1'b0}} : win_b;
-        lost <= rst ? {ENGINES{1'b0}} : req_valid & ~win_a & ~win_b;
-        bank_d <= req_bank;
-        word_d <= req_word;
-        byte_d <= req_byte;
+        lost <= rst ? {ENGINES{1'b0}} : fetch_valid & ~win_a & ~win_b;
+        for (db = 0; db < 16; db = db + 1)
+            for (di = 0; di < ENGINES; di = di + 1) begin
+                port_a[db*ENGINES+di] <= ~rst & win_a[di] & fetch_hot[db*ENGINES+di];
+                port_b[db*ENGINES+di] <= ~rst & second[di] & ~write_hold[db] & fetch_hot[db*ENGINES+di];
+            end
+        bank_d <= fetch_bank;
+        word_d <= fetch_word;
+        byte_d <= fetch_byte;
     end
 
     // steer granted addresses to the bank ports
@@ -144,23 +194,17 @@ module window_cache #(
 
     integer sb, si;
     always @(*) begin
-        addr_a = {16*10{1'b0}};
-        addr_b = {16*10{1'b0}};
-        byte_a = 16'h0000;
-        byte_b = 16'h0000;
         for (sb = 0; sb < 16; sb = sb + 1) begin
+            addr_a[sb*10 +: 10] = 10'd0;
+            addr_b[sb*10 +: 10] = w2_enable[sb] ? w2_word[sb*10 +: 10] : 10'd0;
+            byte_a[sb] = 1'b0;
+            byte_b[sb] = 1'b0;
             for (si = 0; si < ENGINES; si = si + 1) begin
-                if (grant_a[si] && bank_d[si*4 +: 4] == sb[3:0]) begin
-                    addr_a[sb*10 +: 10] = addr_a[sb*10 +: 10] | word_d[si*10 +: 10];
-                    byte_a[sb] = byte_a[sb] | byte_d[si];
-                end
-                if (grant_b[si] && bank_d[si*4 +: 4] == sb[3:0]) begin
-                    addr_b[sb*10 +: 10] = addr_b[sb*10 +: 10] | word_d[si*10 +: 10];
-                    byte_b[sb] = byte_b[sb] | byte_d[si];
-                end
+                addr_a[sb*10 +: 10] = addr_a[sb*10 +: 10] | ({10{port_a[sb*ENGINES+si]}} & word_d[si*10 +: 10]);
+                addr_b[sb*10 +: 10] = addr_b[sb*10 +: 10] | ({10{port_b[sb*ENGINES+si]}} & word_d[si*10 +: 10]);
+                byte_a[sb] = byte_a[sb] | (port_a[sb*ENGINES+si] & byte_d[si]);
+                byte_b[sb] = byte_b[sb] | (port_b[sb*ENGINES+si] & byte_d[si]);
             end
-            if (w2_enable[sb])
-                addr_b[sb*10 +: 10] = w2_word[sb*10 +: 10];
         end
     end
 

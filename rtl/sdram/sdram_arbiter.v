@@ -6,6 +6,8 @@ module sdram_arbiter #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         read_port_rst,
+    input  wire         write_port_rst,
     input  wire         link_rst,
     input  wire         far_reset,
     input  wire         far_ready,
@@ -66,11 +68,12 @@ module sdram_arbiter #(
     wire                  read_last = read_taken + 6'd1 == {read_entry[4:0], 1'b0};
     wire                  read_losing = read_lost != {(QUEUE_BITS+1){1'b0}};
 
-    // Ports stay quiet while this side is in reset
+    // Ports stay quiet while this side is in reset. The read and write ports take copies of rst
+    // placed by the band reader and the writer, which leave reset in the same cycle as this side.
     reg  [1:0] rdata_valid_reg;
     reg        port_up_reg;
 
-    assign rdata_valid = rdata_valid_reg & {2{!rst}};
+    assign rdata_valid = rdata_valid_reg & {2{!read_port_rst}};
     assign port_up = port_up_reg && !link_rst;
 
     // Grant one command a cycle, round robin between the clients
@@ -107,8 +110,8 @@ module sdram_arbiter #(
     wire write_done = write_take && write_last;
 
     always @* begin
-        wdata_ready[0] = !rst && write_pending && !write_client && (write_dropping || fifo_wdata_ready);
-        wdata_ready[1] = !rst && write_pending && write_client && (write_dropping || fifo_wdata_ready);
+        wdata_ready[0] = !write_port_rst && write_pending && !write_client && (write_dropping || fifo_wdata_ready);
+        wdata_ready[1] = !write_port_rst && write_pending && write_client && (write_dropping || fifo_wdata_ready);
         fifo_wdata_valid = write_pending && !write_dropping && wdata_valid[write_client];
         fifo_wdata_data = write_client ? {wmask[15:8], wdata[127:64]} : {wmask[7:0], wdata[63:0]};
     end

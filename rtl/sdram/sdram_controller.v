@@ -126,6 +126,7 @@ module sdram_controller #(
 
     reg  [3:0]  state;
     reg  [15:0] wait_count;
+    reg         wait_done;
 
     // Bank state, with a flag for each timer that has run out. The arrays are kept out of
     // memory inference, because yosys mapped them with a false combinational loop.
@@ -134,7 +135,6 @@ module sdram_controller #(
     (* mem2reg *) reg [3:0]  rcd_count [0:3];
     (* mem2reg *) reg [3:0]  pre_count [0:3];
     (* mem2reg *) reg [3:0]  act_count [0:3];
-    reg  [3:0]  rw_ok;
     reg  [3:0]  pre_ok;
     reg  [3:0]  act_ok;
     reg  [3:0]  rrd_count;
@@ -159,6 +159,10 @@ module sdram_controller #(
     reg         cur_started;
     reg         cur_open;
     reg         cur_hit;
+    reg         cur_rw_ok;
+    reg         cur_pre_ok;
+    reg         cur_act_ok;
+    reg         write_ok;
 
     // Next command, taken from the FIFO whenever this register is empty, so the FIFO never
     // waits on a decision. Its flags are valid from its second cycle here, and nxt_known also
@@ -174,14 +178,21 @@ module sdram_controller #(
     reg         nxt_open;
     reg         nxt_hit;
     reg  [3:0]  nxt_match;
+    reg         nxt_pre_ok;
+    reg         nxt_act_ok;
 
-    // Write data slots for the two words of the next burst. They refill from the FIFO whenever
-    // one is empty, so the FIFO never waits on a decision either.
+    // Write data slots for the two words of the next burst, fed through a spare register from
+    // the FIFO. Each refills whenever it is empty, so the FIFO never waits on a decision either.
+    // The spare register keeps the FIFO's valid, which carries the link reset, out of the burst
+    // decision, and still lets a burst start while its second slot fills.
     (* mem2reg *) reg slot_full [0:1];
     (* mem2reg *) reg [71:0] slot_data [0:1];
-    wire        slot_fill = !link_rst && !(slot_full[0] && slot_full[1]);
-    wire        slots_ready = slot_full[0] && (slot_full[1] || wdata_valid);
-    wire [1:0]  slot_count = {1'b0, slot_full[0]} + {1'b0, slot_full[1]};
+    reg         spare_full;
+    reg  [71:0] spare_data;
+    wire        slot_fill = !link_rst && spare_full && !(slot_full[0] && slot_full[1]);
+    wire        spare_fill = !link_rst && (!spare_full || slot_fill);
+    wire        slots_ready = slot_full[0] && (slot_full[1] || spare_full);
+    reg  [1:0]  slot_count;
 
     // Write burst second word and read tracking
     reg         write_second;
@@ -190,9 +201,8 @@ module sdram_controller #(
 
     // Data checks, registered a cycle ahead. The read check leaves room for two more bursts,
     // because a READ is counted in flight only a cycle after it issues, and the write check
-    // counts out the word still to leave for the previous burst.
+    // (in write_ok) counts out the word still to leave for the previous burst.
     reg read_room;
-    reg write_ready;
 
     wire [RDATA_ADDR_BITS+1:0] read_need = {1'b0, rdata_level} + {{(RDATA_ADDR_BITS-3){1'b0}}, read_inflight}
                                          + {{(RDATA_ADDR_BITS+1){1'b0}}, rdata_valid}
@@ -209,7 +219,10 @@ module sdram_controller #(
     // fault also uses the tRCD wait, where an ACTIVE can follow the current one at once.
     reg  run_state;
 
-    wire wait_done = wait_count == 16'd0;
+    // Waits of the sequencer, in clocks less one
+    wire [15:0] rp_wait = {12'd0, t_rp} - 16'd1;
+    wire [15:0] rfc_wait = {12'd0, t_rfc} - 16'd1;
+    wire [15:0] mrd_wait = mrd_fault ? 16'd0 : {12'd0, t_mrd} - 16'd1;
     wire all_pre_ok = &(pre_ok | ~bank_open);
     wire all_act_ok = &act_ok;
     reg  same_bank;
@@ -222,22 +235,25 @@ module sdram_controller #(
     wire [3:0] cur_bank_bit = 4'b0001 << cur_bank;
     wire [3:0] nxt_bank_bit = 4'b0001 << nxt_bank;
 
-    // Each command is formed bank by bank, so no bank flag passes through a selector
-    wire cur_burst_base = running && cur_valid && cur_hit && bus_ok &&
-                          (cur_write ? (turn_ok && slots_ready && (cur_started || write_ready)) : read_room);
-    wire cur_pre_base = running && cur_valid && cur_open && !cur_hit;
-    wire cur_act_base = running && cur_valid && !cur_open && rrd_ok;
-    wire rcd_slot = rrd_fault && cur_hit && !(|(rw_ok & cur_bank_bit));
+    // Each command reads the timer flags of its own bank from registers that follow cur_bank and
+    // nxt_bank, so no bank flag passes through a selector in the decision. A current command
+    // implies a running scheduler, because the refresh waits for it and a link reset clears it,
+    // and nxt_known already includes the link reset, so neither term repeats them.
+    wire cur_burst_base = cur_valid && cur_hit && bus_ok && cur_rw_ok &&
+                          (cur_write ? (write_ok && slots_ready) : read_room);
+    wire cur_pre_base = cur_valid && cur_open && !cur_hit && cur_pre_ok;
+    wire cur_act_base = cur_valid && !cur_open && rrd_ok && cur_act_ok;
+    wire rcd_slot = rrd_fault && cur_hit && !cur_rw_ok;
     wire nxt_slot = !cur_valid || (!same_bank && cur_hit && (!bus_ok || rcd_slot));
-    wire nxt_go = !link_rst_seen && nxt_known && nxt_slot;
-    wire nxt_pre_base = nxt_go && nxt_open && !nxt_hit;
-    wire nxt_act_base = nxt_go && !nxt_open && rrd_ok;
+    wire nxt_go = nxt_known && nxt_slot;
+    wire nxt_pre_base = nxt_go && nxt_open && !nxt_hit && nxt_pre_ok;
+    wire nxt_act_base = nxt_go && !nxt_open && rrd_ok && nxt_act_ok;
 
-    wire [3:0] burst_at = {4{cur_burst_base}} & cur_bank_bit & rw_ok;
-    wire [3:0] cur_pre_at = {4{cur_pre_base}} & cur_bank_bit & pre_ok;
-    wire [3:0] cur_act_at = {4{cur_act_base}} & cur_bank_bit & act_ok;
-    wire [3:0] nxt_pre_at = {4{nxt_pre_base}} & nxt_bank_bit & pre_ok;
-    wire [3:0] nxt_act_at = {4{nxt_act_base}} & nxt_bank_bit & act_ok;
+    wire [3:0] burst_at = {4{cur_burst_base}} & cur_bank_bit;
+    wire [3:0] cur_pre_at = {4{cur_pre_base}} & cur_bank_bit;
+    wire [3:0] cur_act_at = {4{cur_act_base}} & cur_bank_bit;
+    wire [3:0] nxt_pre_at = {4{nxt_pre_base}} & nxt_bank_bit;
+    wire [3:0] nxt_act_at = {4{nxt_act_base}} & nxt_bank_bit;
 
     wire burst_go = |burst_at;
     wire cur_pre_go = |cur_pre_at;
@@ -266,7 +282,7 @@ module sdram_controller #(
                             ({3{issue_act}} & CODE_ACTIVE) | ({3{issue_pre}} & CODE_PRECHARGE) |
                             ({3{issue_refresh}} & CODE_REFRESH) | ({3{mode_go}} & CODE_MODE) |
                             ({3{issue_nop}} & CODE_NOP);
-    wire [1:0] issue_bank = (nxt_pre_go || nxt_act_go) ? nxt_bank : cur_bank;
+    wire [1:0] issue_bank = mode_go ? 2'b00 : (nxt_pre_go || nxt_act_go) ? nxt_bank : cur_bank;
     wire [12:0] issue_addr = ({13{issue_burst}} & {4'd0, cur_col}) | ({13{cur_act_go}} & cur_row) |
                              ({13{nxt_act_go}} & nxt_row) | ({13{issue_pre_all}} & 13'h0400) |
                              ({13{mode_go}} & mode_word);
@@ -304,12 +320,60 @@ module sdram_controller #(
     (* mem2reg *) reg [3:0] act_next [0:3];
     (* mem2reg *) reg [3:0] act_base [0:3];
     (* mem2reg *) reg [3:0] act_after_pre [0:3];
-    reg [3:0] rw_ok_next;
+    reg [3:0] rw_hold;
+    reg [3:0] pre_hold;
+    reg [3:0] act_hold;
+    reg [3:0] act_after_pre_ok;
     reg [3:0] pre_ok_next;
     reg [3:0] act_ok_next;
     reg [3:0] rrd_next;
     reg [1:0] bus_next;
     reg [3:0] turn_next;
+
+    // Banks of the current and next command in the next cycle
+    wire [1:0] cmd_bank = cmd_data[15:14];
+    wire [1:0] cur_bank_next = promote ? nxt_bank : cur_bank;
+    wire [1:0] nxt_bank_next = cmd_ready ? cmd_bank : nxt_bank;
+
+    // Timer flags of those banks for the next cycle. This cycle's command enters last, through
+    // whether it hits the bank, so the bank selection does not wait for the decision.
+    wire cur_on_cur = !promote || same_bank;
+    wire nxt_on_cur = promote || same_bank;
+    wire cur_on_nxt = cmd_ready ? cmd_bank == cur_bank : same_bank;
+    wire nxt_on_nxt = !cmd_ready || cmd_bank == nxt_bank;
+
+    wire cur_bank_act = (cur_act_go && cur_on_cur) || (nxt_act_go && nxt_on_cur);
+    wire cur_bank_pre = issue_pre_all || (cur_pre_go && cur_on_cur) || (nxt_pre_go && nxt_on_cur);
+    wire cur_bank_burst = burst_go && cur_on_cur;
+    wire nxt_bank_act = (cur_act_go && cur_on_nxt) || (nxt_act_go && nxt_on_nxt);
+    wire nxt_bank_pre = issue_pre_all || (cur_pre_go && cur_on_nxt) || (nxt_pre_go && nxt_on_nxt);
+    wire nxt_bank_burst = burst_go && cur_on_nxt;
+
+    wire cur_rw_hold = promote ? rw_hold[nxt_bank] : rw_hold[cur_bank];
+    wire cur_pre_hold = promote ? pre_hold[nxt_bank] : pre_hold[cur_bank];
+    wire cur_act_hold = promote ? act_hold[nxt_bank] : act_hold[cur_bank];
+    wire cur_after_pre = promote ? act_after_pre_ok[nxt_bank] : act_after_pre_ok[cur_bank];
+    wire nxt_pre_hold = cmd_ready ? pre_hold[cmd_bank] : pre_hold[nxt_bank];
+    wire nxt_act_hold = cmd_ready ? act_hold[cmd_bank] : act_hold[nxt_bank];
+    wire nxt_after_pre = cmd_ready ? act_after_pre_ok[cmd_bank] : act_after_pre_ok[nxt_bank];
+
+    // A REFRESH or LOAD MODE REGISTER loads every bank's ACTIVE timer, and its state decode
+    // enters last as well
+    wire act_load = issue_refresh || (mode_go && !mrd_fault);
+    wire act_load_ok = issue_refresh ? t_rfc <= 4'd1 : t_mrd <= 4'd1;
+
+    wire cur_rw_ok_next = cur_bank_act ? t_rcd <= 4'd1 : cur_rw_hold;
+    wire cur_pre_ok_next = cur_bank_act ? t_ras <= 4'd1 : !cur_bank_burst && cur_pre_hold;
+    wire cur_act_ok_next = cur_bank_act ? t_rc <= 4'd1 : cur_bank_pre ? cur_after_pre :
+                           act_load ? act_load_ok : cur_act_hold;
+    wire nxt_pre_ok_next = nxt_bank_act ? t_ras <= 4'd1 : !nxt_bank_burst && nxt_pre_hold;
+    wire nxt_act_ok_next = nxt_bank_act ? t_rc <= 4'd1 : nxt_bank_pre ? nxt_after_pre :
+                           act_load ? act_load_ok : nxt_act_hold;
+
+    // Write conditions of the next cycle, joined into write_ok
+    wire turn_ok_next = issue_read ? t_read_to_write <= 4'd1 : turn_count <= 4'd1;
+    wire started_next = !link_rst && !promote && (cur_started || issue_burst);
+    wire write_ready_next = !issue_write && (promote ? nxt_data_ready : cur_data_ready);
 
     integer b;
     integer n;
@@ -319,7 +383,8 @@ module sdram_controller #(
     always @* begin
         for (n = 0; n < 4; n = n + 1) begin
             rcd_next[n] = act_at[n] ? t_rcd - 4'd1 : count_down(rcd_count[n]);
-            rw_ok_next[n] = act_at[n] ? t_rcd <= 4'd1 : rcd_count[n] <= 4'd1;
+            rw_hold[n] = rcd_count[n] <= 4'd1;
+            pre_hold[n] = pre_count[n] <= 4'd1;
 
             if (act_at[n])
                 pre_next[n] = t_ras - 4'd1;
@@ -332,7 +397,7 @@ module sdram_controller #(
             else if (burst_at[n])
                 pre_ok_next[n] = 1'b0;
             else
-                pre_ok_next[n] = pre_count[n] <= 4'd1;
+                pre_ok_next[n] = pre_hold[n];
 
             if (issue_refresh)
                 act_base[n] = t_rfc - 4'd1;
@@ -341,12 +406,14 @@ module sdram_controller #(
             else
                 act_base[n] = count_down(act_count[n]);
             act_after_pre[n] = at_least(count_down(act_count[n]), t_rp - 4'd1);
+            act_hold[n] = act_count[n] <= 4'd1;
+            act_after_pre_ok[n] = act_after_pre[n] == 4'd0;
             if (act_at[n]) begin
                 act_next[n] = t_rc - 4'd1;
                 act_ok_next[n] = t_rc <= 4'd1;
             end else if (pre_at[n]) begin
                 act_next[n] = act_after_pre[n];
-                act_ok_next[n] = act_after_pre[n] == 4'd0;
+                act_ok_next[n] = act_after_pre_ok[n];
             end else begin
                 act_next[n] = act_base[n];
                 act_ok_next[n] = act_base[n] == 4'd0;
@@ -362,6 +429,7 @@ module sdram_controller #(
         if (rst) begin
             state <= S_POWER;
             wait_count <= 16'd0;
+            wait_done <= 1'b1;
             bank_open <= 4'd0;
             rrd_count <= 4'd0;
             bus_count <= 2'd0;
@@ -370,7 +438,12 @@ module sdram_controller #(
             rrd_ok <= 1'b1;
             bus_ok <= 1'b1;
             turn_ok <= 1'b1;
-            rw_ok <= 4'hf;
+            cur_rw_ok <= 1'b1;
+            cur_pre_ok <= 1'b1;
+            cur_act_ok <= 1'b1;
+            nxt_pre_ok <= 1'b1;
+            nxt_act_ok <= 1'b1;
+            write_ok <= 1'b0;
             pre_ok <= 4'hf;
             act_ok <= 4'hf;
             refresh_count <= 16'd0;
@@ -391,7 +464,6 @@ module sdram_controller #(
                 rcd_count[b] <= rcd_next[b];
                 pre_count[b] <= pre_next[b];
                 act_count[b] <= act_next[b];
-                rw_ok[b] <= rw_ok_next[b];
                 pre_ok[b] <= pre_ok_next[b];
                 act_ok[b] <= act_ok_next[b];
             end
@@ -400,9 +472,17 @@ module sdram_controller #(
             turn_count <= turn_next;
             rrd_ok <= issue_act ? t_rrd <= 4'd1 : rrd_count <= 4'd1;
             bus_ok <= issue_burst ? burst_fault : bus_count <= 2'd1;
-            turn_ok <= issue_read ? t_read_to_write <= 4'd1 : turn_count <= 4'd1;
-            if (!wait_done)
+            turn_ok <= turn_ok_next;
+            cur_rw_ok <= cur_rw_ok_next;
+            cur_pre_ok <= cur_pre_ok_next;
+            cur_act_ok <= cur_act_ok_next;
+            nxt_pre_ok <= nxt_pre_ok_next;
+            nxt_act_ok <= nxt_act_ok_next;
+            write_ok <= turn_ok_next && (started_next || write_ready_next);
+            if (!wait_done) begin
                 wait_count <= wait_count - 16'd1;
+                wait_done <= wait_count == 16'd1;
+            end
 
             // Open rows
             for (b = 0; b < 4; b = b + 1) begin
@@ -429,6 +509,7 @@ module sdram_controller #(
                 S_POWER: begin
                     state <= S_WAIT;
                     wait_count <= init_wait;
+                    wait_done <= init_wait == 16'd0;
                 end
                 S_WAIT: begin
                     if (wait_done)
@@ -437,7 +518,8 @@ module sdram_controller #(
                 S_INIT_PRE: begin
                     if (init_pre_go) begin
                         state <= S_INIT_REF1;
-                        wait_count <= {12'd0, t_rp} - 16'd1;
+                        wait_count <= rp_wait;
+                        wait_done <= rp_wait == 16'd0;
                     end
                 end
                 // The tMRD fault loads the mode register between the two refreshes and
@@ -445,19 +527,22 @@ module sdram_controller #(
                 S_INIT_REF1: begin
                     if (init_ref_go) begin
                         state <= mrd_fault ? S_INIT_MODE : S_INIT_REF2;
-                        wait_count <= {12'd0, t_rfc} - 16'd1;
+                        wait_count <= rfc_wait;
+                        wait_done <= rfc_wait == 16'd0;
                     end
                 end
                 S_INIT_REF2: begin
                     if (init_ref_go) begin
                         state <= mrd_fault ? S_INIT_MRD : S_INIT_MODE;
-                        wait_count <= {12'd0, t_rfc} - 16'd1;
+                        wait_count <= rfc_wait;
+                        wait_done <= rfc_wait == 16'd0;
                     end
                 end
                 S_INIT_MODE: begin
                     if (mode_go) begin
                         state <= mrd_fault ? S_INIT_REF2 : S_INIT_MRD;
-                        wait_count <= mrd_fault ? 16'd0 : {12'd0, t_mrd} - 16'd1;
+                        wait_count <= mrd_wait;
+                        wait_done <= mrd_wait == 16'd0;
                     end
                 end
                 S_INIT_MRD: begin
@@ -483,13 +568,14 @@ module sdram_controller #(
                         state <= S_RUN;
                         run_state <= 1'b1;
                         refresh_due <= 1'b0;
-                        wait_count <= {12'd0, t_rfc} - 16'd1;
+                        wait_count <= rfc_wait;
+                        wait_done <= rfc_wait == 16'd0;
                     end
                 end
             endcase
 
             // Current and next command
-            nxt_known <= running && nxt_valid && !promote && !refresh_due &&
+            nxt_known <= running && !link_rst && nxt_valid && !promote && !refresh_due &&
                          !(init_done && refresh_count == 16'd0);
             nxt_open <= head_open;
             nxt_hit <= head_hit;
@@ -501,7 +587,7 @@ module sdram_controller #(
                 nxt_valid <= 1'b0;
             if (cmd_ready)
                 nxt_data <= cmd_data;
-            same_bank <= (promote ? nxt_bank : cur_bank) == (cmd_ready ? cmd_data[15:14] : nxt_bank);
+            same_bank <= cur_bank_next == nxt_bank_next;
 
             // Which open rows match the next command, compared once as it arrives
             for (b = 0; b < 4; b = b + 1) begin
@@ -513,13 +599,18 @@ module sdram_controller #(
                     nxt_match[b] <= !cur_act_go || same_row;
             end
 
+            // Load the fields on a promotion even in a link reset, which clears only the
+            // valid flag, so that the bank flags follow cur_bank in every cycle
+            if (promote) begin
+                cur_write <= nxt_write;
+                cur_bank <= nxt_bank;
+            end
+
             if (link_rst) begin
                 cur_valid <= 1'b0;
                 cur_started <= 1'b0;
             end else if (promote) begin
                 cur_valid <= 1'b1;
-                cur_write <= nxt_write;
-                cur_bank <= nxt_bank;
                 cur_row <= nxt_row;
                 cur_col <= nxt_col;
                 cur_bursts <= nxt_bursts;
@@ -547,30 +638,33 @@ module sdram_controller #(
 
     assign sdram_dq_oe = {64{dq_drive}};
 
-    always @* wdata_ready = slot_fill;
+    always @* wdata_ready = spare_fill;
+
+    // Count the words held in the slots and the spare register, from their next states
+    wire first_next = (slot_fill && !slot_full[0]) || (slot_full[0] && !issue_write);
+    wire second_next = (slot_fill && slot_full[0]) || (slot_full[1] && !write_second);
+    wire spare_next = spare_fill ? wdata_valid : spare_full;
 
     always @(posedge clk) begin
         if (rst || link_rst) begin
             slot_full[0] <= 1'b0;
             slot_full[1] <= 1'b0;
+            spare_full <= 1'b0;
+            slot_count <= 2'd0;
         end else begin
-            if (issue_write)
-                slot_full[0] <= 1'b0;
-            if (write_second)
-                slot_full[1] <= 1'b0;
-            if (wdata_valid && slot_fill) begin
-                if (!slot_full[0])
-                    slot_full[0] <= 1'b1;
-                else
-                    slot_full[1] <= 1'b1;
-            end
+            slot_full[0] <= first_next;
+            slot_full[1] <= second_next;
+            spare_full <= spare_next;
+            slot_count <= {1'b0, first_next} + {1'b0, second_next} + {1'b0, spare_next};
         end
-        if (wdata_valid && slot_fill) begin
+        if (slot_fill) begin
             if (!slot_full[0])
-                slot_data[0] <= wdata_data;
+                slot_data[0] <= spare_data;
             else
-                slot_data[1] <= wdata_data;
+                slot_data[1] <= spare_data;
         end
+        if (spare_fill && wdata_valid)
+            spare_data <= wdata_data;
     end
 
     // Output registers
@@ -594,16 +688,23 @@ module sdram_controller #(
             sdram_a <= issue_addr;
             write_second <= issue_write;
 
-            // Drive write data, and mask a second word lost to a link reset. DQ is loaded every
-            // cycle, because it only matters while it is driven.
+            // Load write data. DQ is loaded every cycle, because it only matters while it is
+            // driven.
             sdram_dq_out <= write_second ? slot_data[1][63:0] : slot_data[0][63:0];
-            dq_drive <= issue_write || (write_second && !drive_fault);
+
+            // Drive DQ and DQM from the state of the current command, never from the burst
+            // decision, because these registers sit by the pad stage of their pins. DQ is driven
+            // whenever a write is current and the read turnaround has passed, which is as early
+            // as a WRITE could issue. DQM carries the first slot's mask except two clocks before
+            // read data, where it must be low, and masks a second word lost to a link reset. The
+            // devices ignore it on every other edge.
+            dq_drive <= write_second ? !drive_fault : cur_valid && cur_write && turn_ok;
             if (write_second)
                 sdram_dqm <= link_rst ? 8'hff : ~slot_data[1][71:64];
-            else if (issue_write)
-                sdram_dqm <= ~slot_data[0][71:64];
-            else
+            else if (read_pipe[1] || read_pipe[2])
                 sdram_dqm <= {8{dqm_fault && read_pipe[1]}};
+            else
+                sdram_dqm <= ~slot_data[0][71:64];
         end
     end
 
@@ -618,14 +719,13 @@ module sdram_controller #(
         end
     end
 
+    reg discard;
+
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             read_room <= 1'b0;
-            write_ready <= 1'b0;
-        end else begin
+        else
             read_room <= read_need <= RDATA_DEPTH && !link_rst && !discard;
-            write_ready <= !issue_write && (promote ? nxt_data_ready : cur_data_ready);
-        end
     end
 
     always @(posedge clk)
@@ -634,7 +734,6 @@ module sdram_controller #(
     // Read return. After a link reset every read word still in flight is dropped, and no read
     // is issued until they have all arrived. A READ is counted from the first stage of the strobe
     // pipe, because the counter sits by the capture logic, away from the command decision.
-    reg discard;
 
     wire [4:0] inflight_less = read_inflight - 5'd1;
     wire [4:0] inflight_more = read_inflight + 5'd1;

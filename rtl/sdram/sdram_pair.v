@@ -8,6 +8,8 @@ module sdram_pair #(
 ) (
     input  wire         core_clk,
     input  wire         core_rst,
+    input  wire         core_read_port_rst,
+    input  wire         core_write_port_rst,
     input  wire         sdram_clk,
     input  wire         sdram_rst,
     input  wire         capture_clk,
@@ -121,6 +123,8 @@ module sdram_pair #(
     sdram_arbiter arbiter (
         .clk              (core_clk),
         .rst              (core_rst),
+        .read_port_rst    (core_read_port_rst),
+        .write_port_rst   (core_write_port_rst),
         .link_rst         (core_link_rst),
         .far_reset        (core_far_reset),
         .far_ready        (core_sdram_ready),

@@ -103,9 +103,14 @@ module pdet_top (
     wire        video0_vsync;
     wire        video0_de;
 
+    // Reset the video output registers from a copy by the video pins
+    wire video0_rst;
+
+    reset_pipe video0_reset (.clk(CAM0_PCLK), .rst_in(rst_cam0), .rst_out(video0_rst));
+
     camera_pads cam0_pads (
         .pclk(CAM0_PCLK),
-        .rst(rst_cam0),
+        .rst(video0_rst),
         .pad_sensor_data(CAM0_D),
         .pad_sensor_hsync(CAM0_HSYNC),
         .pad_sensor_vsync(CAM0_VSYNC),
@@ -135,9 +140,14 @@ module pdet_top (
     wire        video1_vsync;
     wire        video1_de;
 
+    // Reset the video output registers from a copy by the video pins
+    wire video1_rst;
+
+    reset_pipe video1_reset (.clk(CAM1_PCLK), .rst_in(rst_cam1), .rst_out(video1_rst));
+
     camera_pads cam1_pads (
         .pclk(CAM1_PCLK),
-        .rst(rst_cam1),
+        .rst(video1_rst),
         .pad_sensor_data(CAM1_D),
         .pad_sensor_hsync(CAM1_HSYNC),
         .pad_sensor_vsync(CAM1_VSYNC),
@@ -294,7 +304,7 @@ module pdet_top (
     wire         cand_valid;
     wire         cand_ready;
     wire         cand_camera;
-    wire [15:0]  cand_frame;
+    wire [1:0]   cand_frame;
     wire [3:0]   cand_scale;
     wire [7:0]   cand_row;
     wire [8:0]   cand_col;
@@ -318,13 +328,34 @@ module pdet_top (
             // Local reset registers of the camera's core-side units
             wire capture_rst;
             wire channel_rst;
+            wire resample_rst;
+            wire overlay_rst;
             wire candidate_rst;
 
             reset_pipe capture_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(capture_rst));
-            reset_pipe channel_reset (.clk(clk_core), .rst_in(camera_rst[camera]), .rst_out(channel_rst));
             reset_pipe candidate_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(candidate_rst));
 
-            assign camera_rst_local[camera] = channel_rst;
+            // Copies for the candidate unit's two readies, one by the engines and one by the
+            // scheduler
+            wire cand_port_rst;
+            wire close_port_rst;
+
+            reset_pipe cand_port_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(cand_port_rst));
+            reset_pipe close_port_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(close_port_rst));
+
+            // Give every user of the camera reset its own copy, all with the same delay, so that
+            // the channel unit, resampler, overlay and scheduler leave reset in one cycle.
+            reset_pipe channel_reset (.clk(clk_core), .rst_in(camera_rst[camera]), .rst_out(channel_rst));
+            reset_pipe resample_reset (.clk(clk_core), .rst_in(camera_rst[camera]), .rst_out(resample_rst));
+            reset_pipe overlay_reset (.clk(clk_core), .rst_in(camera_rst[camera]), .rst_out(overlay_rst));
+            reset_pipe sched_camera_reset (.clk(clk_core), .rst_in(camera_rst[camera]),
+                                           .rst_out(camera_rst_local[camera]));
+
+            // The overlay's pixel side sits by the video pins, far from the capture's
+            wire overlay_pclk_rst;
+
+            reset_pipe overlay_pclk_reset (.clk(pclk[camera]), .rst_in(camera_pclk_rst[camera]),
+                                           .rst_out(overlay_pclk_rst));
 
             // Capture and its crossing into the core
             capture_port #(.CORE_HZ(90000000)) capture (
@@ -384,7 +415,7 @@ module pdet_top (
             // Intermediate scales
             resample_group resample (
                 .clk       (clk_core),
-                .rst       (channel_rst),
+                .rst       (resample_rst),
                 .in_valid  (oct_valid[camera]),
                 .in_ready  (oct_ready[camera]),
                 .in_frame  (oct_frame[16*camera +: 16]),
@@ -405,6 +436,8 @@ module pdet_top (
             candidate_unit #(.CAMERA(camera)) candidates (
                 .clk                 (clk_core),
                 .rst                 (candidate_rst),
+                .cand_port_rst       (cand_port_rst),
+                .close_port_rst      (close_port_rst),
                 .cand_valid          (cu_cand_valid[camera]),
                 .cand_ready          (cu_cand_ready[camera]),
                 .cand_camera         (cand_camera),
@@ -433,7 +466,7 @@ module pdet_top (
             // Box overlay and video output
             overlay_unit overlay (
                 .pclk               (pclk[camera]),
-                .camera_pclk_rst    (camera_pclk_rst[camera]),
+                .camera_pclk_rst    (overlay_pclk_rst),
                 .sensor_data        (sensor_data[16*camera +: 16]),
                 .sensor_hsync       (sensor_hsync[camera]),
                 .sensor_vsync       (sensor_vsync[camera]),
@@ -444,7 +477,7 @@ module pdet_top (
                 .video_vsync        (video_vsync[camera]),
                 .video_de           (video_de[camera]),
                 .clk                (clk_core),
-                .camera_rst         (channel_rst),
+                .camera_rst         (overlay_rst),
                 .detect_enable      (detect_enable),
                 .overlay_enable     (overlay_enable[camera]),
                 .overlay_color      (overlay_color[24*camera +: 24]),
@@ -485,15 +518,25 @@ module pdet_top (
     wire         frame_written_camera;
     wire [15:0]  frame_written_frame;
 
-    // The writer and the arbiter's core side share one reset, since a reset of one alone in the
-    // middle of a burst would leave the arbiter waiting for write data.
+    // The writer and the arbiter's core side leave reset in the same cycle, since a reset of one
+    // alone in the middle of a burst would leave the arbiter waiting for write data. Each has its
+    // own copy of the reset, with the same delay.
+    wire writer_rst;
     wire memory_rst;
 
+    reset_pipe writer_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(writer_rst));
     reset_pipe memory_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(memory_rst));
+
+    // Copies for the arbiter's read and write ports, by the band reader and the writer
+    wire memory_read_port_rst;
+    wire memory_write_port_rst;
+
+    reset_pipe memory_read_port_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(memory_read_port_rst));
+    reset_pipe memory_write_port_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(memory_write_port_rst));
 
     pyramid_writer writer (
         .clk                  (clk_core),
-        .rst                  (memory_rst),
+        .rst                  (writer_rst),
         .cam0_valid           (sc_valid[0]),
         .cam0_ready           (sc_ready[0]),
         .cam0_frame           (sc_frame[15:0]),
@@ -545,6 +588,8 @@ module pdet_top (
     sdram_pair memory (
         .core_clk         (clk_core),
         .core_rst         (memory_rst),
+        .core_read_port_rst  (memory_read_port_rst),
+        .core_write_port_rst (memory_write_port_rst),
         .sdram_clk        (clk_sdram),
         .sdram_rst        (rst_sdram),
         .capture_clk      (clk_capture),
@@ -596,10 +641,15 @@ module pdet_top (
     wire [5:0]   cache_wr_row;
     wire [79:0]  cache_wr_data;
 
+    // The engines carry the two low bits of the frame number, which tell apart the frames of a
+    // camera that can be in flight at once
     wire         win_valid;
     wire         win_ready;
     wire         win_camera;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0]  win_frame;
+    wire [15:0]  flush_frame;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   win_scale;
     wire [7:0]   win_row;
     wire [8:0]   win_col;
@@ -609,10 +659,9 @@ module pdet_top (
     wire         done_valid;
     wire [5:0]   done_ring_col;
     wire         done_camera;
-    wire [15:0]  done_frame;
+    wire [1:0]   done_frame;
     wire         flush_valid;
     wire         flush_camera;
-    wire [15:0]  flush_frame;
     wire         flush_done;
     wire         engines_idle;
 
@@ -674,7 +723,7 @@ module pdet_top (
         .done_valid           (done_valid),
         .done_ring_col        (done_ring_col),
         .done_camera          (done_camera),
-        .done_frame           (done_frame),
+        .done_frame           ({14'd0, done_frame}),
         .flush_valid          (flush_valid),
         .flush_camera         (flush_camera),
         .flush_frame          (flush_frame),
@@ -698,7 +747,7 @@ module pdet_top (
 
     reset_pipe engines_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(engines_rst));
 
-    detect_engines engines (
+    detect_engines #(.FRAME_BITS(2)) engines (
         .clk            (clk_core),
         .rst            (engines_rst),
         .cache_wr_valid (cache_wr_valid),
@@ -709,7 +758,7 @@ module pdet_top (
         .win_valid      (win_valid),
         .win_ready      (win_ready),
         .win_camera     (win_camera),
-        .win_frame      (win_frame),
+        .win_frame      (win_frame[1:0]),
         .win_scale      (win_scale),
         .win_row        (win_row),
         .win_col        (win_col),
@@ -721,7 +770,7 @@ module pdet_top (
         .done_frame     (done_frame),
         .flush_valid    (flush_valid),
         .flush_camera   (flush_camera),
-        .flush_frame    (flush_frame),
+        .flush_frame    (flush_frame[1:0]),
         .flush_done     (flush_done),
         .cand_valid     (cand_valid),
         .cand_ready     (cand_ready),

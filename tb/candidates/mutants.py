@@ -12,7 +12,7 @@ RTL = ["candidate_unit.v", "candidate_keep.v", "candidate_suppress.v"]
 # Name, file, text to replace (must occur exactly once), replacement
 MUTANTS = [
     ("lane 3 never suppresses", "candidate_suppress.v",
-     " || (triple3 > {3'd0, product_sum[83:63]})", ""),
+     " || (product3 > {1'b0, product_sum[83:63]})", ""),
     ("keeps 2047 candidates", "candidate_keep.v",
      "KEEP_LIMIT = 12'd2048", "KEEP_LIMIT = 12'd2047"),
     ("x rounds down", "candidate_suppress.v",
@@ -22,9 +22,9 @@ MUTANTS = [
      "BOX_LIMIT = 7'd64", "BOX_LIMIT = 7'd63"),
     ("overflow never flagged", "candidate_keep.v",
      "overflow[insert_store] <= 1'b1;", "overflow[insert_store] <= 1'b0;"),
-    ("ready in reset", "candidate_keep.v",
-     "assign in_ready = !rst && store_open[in_store] && in_match;",
-     "assign in_ready = store_open[in_store] && in_match;"),
+    ("ready in reset", "candidate_unit.v",
+     "assign cand_ready = !cand_port_rst && !held_valid && cand_camera == OWN_CAMERA;",
+     "assign cand_ready = !held_valid && cand_camera == OWN_CAMERA;"),
     ("merge reads past the first entry", "candidate_keep.v",
      "wire        merge_more = merge_index != 12'd0 && !merge_index[11];",
      "wire        merge_more = !merge_index[11];"),

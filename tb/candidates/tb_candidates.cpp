@@ -46,7 +46,7 @@ struct CandItem {
     pdet::Candidate cand;
     int gap;
     int after_published;  // offered only once this many lists are published
-    bool early;           // breaks the two-open-frames rule on purpose, not held to the stall bound
+    bool early;           // in a case that breaks the two-open-frames rule, not held to the stall bound
 };
 
 struct CloseItem {
@@ -80,9 +80,13 @@ public:
                     windows_.push_back({k, r, c});
         idle_inputs();
         dut_->rst = 1;
+        dut_->cand_port_rst = 1;
+        dut_->close_port_rst = 1;
         for (int i = 0; i < 4; ++i)
             tick();
         dut_->rst = 0;
+        dut_->cand_port_rst = 0;
+        dut_->close_port_rst = 0;
     }
 
     std::mt19937& rng() { return rng_; }
@@ -166,7 +170,9 @@ public:
             int after = 0;
             if (keep_rule && which >= 2)
                 after = published_base_ + which - 1;
-            cand_queue_.push_back({order[p].first, order[p].second, gap(rng_), after, !keep_rule && which >= 2});
+            // A held candidate of F + 2 stalls the whole stream until F is published, so no
+            // candidate of such a case is held to the stall bound
+            cand_queue_.push_back({order[p].first, order[p].second, gap(rng_), after, !keep_rule});
         }
         for (size_t i = 0; i < ids.size(); ++i) {
             // Let up to lead of the next frame's candidates go first, never one of the frame after
@@ -219,7 +225,7 @@ public:
         idle_inputs();
         dut_->cand_valid = 1;
         dut_->cand_camera = 1;
-        dut_->cand_frame = 7;
+        dut_->cand_frame = 3;
         dut_->close_valid = 1;
         dut_->close_camera = 1;
         dut_->close_frame = 7;
@@ -239,6 +245,8 @@ public:
                     "%zu boxes written)\n",
                     cycles, cycle_, cand_queue_.size(), close_queue_.size(), pending_closes_, list_.size());
         dut_->rst = 1;
+        dut_->cand_port_rst = 1;
+        dut_->close_port_rst = 1;
         dut_->cand_valid = 1;
         dut_->cand_camera = 0;
         dut_->close_valid = 1;
@@ -252,6 +260,8 @@ public:
                 fail("a list was written in reset");
         }
         dut_->rst = 0;
+        dut_->cand_port_rst = 0;
+        dut_->close_port_rst = 0;
         idle_inputs();
         cand_queue_.clear();
         close_queue_.clear();
@@ -372,7 +382,8 @@ private:
                     const pdet::Candidate& c = item.cand;
                     dut_->cand_valid = 1;
                     dut_->cand_camera = 0;
-                    dut_->cand_frame = instances_[item.instance].frame;
+                    // The unit takes the two low bits of the frame number only
+                    dut_->cand_frame = instances_[item.instance].frame & 3;
                     dut_->cand_scale = c.scale;
                     dut_->cand_row = c.row;
                     dut_->cand_col = c.col;

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--reader-rate", default="0.9", help="cells a cycle that the testbench writes")
     parser.add_argument("--tolerance", type=float, default=10.0, help="percent the RTL may fall below the model")
     parser.add_argument("--target", type=float, default=0.0, help="million fetches a second the RTL must reach")
+    parser.add_argument("--time-limit", type=float, default=0.0, help="milliseconds at 90 MHz the frame pair may take")
     args = parser.parse_args()
 
     for path in (args.cyclemodel, args.prefix + ".txt", args.prefix + ".rate", args.table):
@@ -24,7 +25,11 @@ def main():
             return 1
 
     with open(args.prefix + ".rate") as f:
-        rtl = float(f.read().split()[0])
+        fields = f.read().split()
+    rtl = float(fields[0])
+    if args.time_limit and len(fields) < 2:
+        print("compare_rate: FAILED, no cycle count in %s.rate" % args.prefix)
+        return 1
 
     command = [args.cyclemodel, "--size", args.size, "--workload", "file:" + args.prefix + ".txt",
                "--table", args.table, "--reader-rate", args.reader_rate]
@@ -35,11 +40,12 @@ def main():
         print(run.stderr, end="")
         print("compare_rate: FAILED, cycle model exit status %d" % run.returncode)
         return 1
-    match = re.search(r"^summary .* rate_mps=([0-9.]+) ", run.stdout, re.M)
+    match = re.search(r"^summary .* rate_mps=([0-9.]+) time_ms=([0-9.]+) ", run.stdout, re.M)
     if not match:
         print("compare_rate: FAILED, no summary line from the cycle model")
         return 1
     model = float(match.group(1))
+    model_ms = float(match.group(2))
 
     ratio = rtl / model
     print("compare_rate: RTL %.1f, cycle model %.1f million fetches a second, ratio %.3f" % (rtl, model, ratio))
@@ -50,6 +56,14 @@ def main():
     if args.target and rtl < args.target:
         print("compare_rate: FAILED, RTL below the target of %.0f million a second" % args.target)
         ok = False
+    if args.time_limit:
+        # from the first admission to the last done report, at the 90 MHz core clock
+        rtl_ms = int(fields[1]) / 90e3
+        print("compare_rate: frame pair %.2f ms in the RTL, %.2f ms in the cycle model, limit %.1f ms"
+              % (rtl_ms, model_ms, args.time_limit))
+        if rtl_ms > args.time_limit:
+            print("compare_rate: FAILED, the frame pair takes longer than %.1f ms" % args.time_limit)
+            ok = False
     print("compare_rate: %s" % ("passed" if ok else "FAILED"))
     return 0 if ok else 1
 

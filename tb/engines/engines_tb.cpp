@@ -22,6 +22,8 @@ namespace {
 
 constexpr int kRingColumns = 64;
 constexpr double kClockMhz = 90.0;
+// the engines carry the two low bits of the frame number
+constexpr int kFrameMask = 3;
 
 int failures = 0;
 
@@ -105,6 +107,99 @@ pdet::TreeTable deep_windows_table(const pdet::TreeTable& base, const std::vecto
     return table;
 }
 
+// Scattered deep windows: the root of tree t compares channel t % 9 of the window's cell in column 0
+// and row 2 * (t % 9) with t / 9 + 1, and a failed root ends the window at that tree, so those nine
+// bytes set each window's depth exactly. Each byte belongs to one window only, and the nine lie in
+// different banks, so consecutive roots of a window do not meet in one bank.
+constexpr int kDepthChannels = 9;
+
+pdet::TreeTable scattered_table(const pdet::TreeTable& base) {
+    pdet::TreeTable table = base;
+    for (int t = 0; t < pdet::kTrees; ++t) {
+        pdet::Tree& tree = table.trees[t];
+        int ch = t % kDepthChannels;
+        tree.nodes[0].feature = static_cast<uint16_t>((ch << 9) | ((2 * ch) << 4));
+        tree.nodes[0].threshold = static_cast<uint8_t>(t / kDepthChannels + 1);
+        tree.leaves = {-32768, -32768, 1, 1};
+        tree.cascade = 0;
+    }
+    return table;
+}
+
+// Draw the depths of the cycle model's deep case: 1950 passing windows a camera, spread evenly over
+// every 49th band column, and a geometric crowd that keeps the mean at 32 trees. Windows are in
+// ring order (scale, band, camera, column, row), and the generator and its seed are the model's.
+std::vector<int> scattered_depths(const pdet::Geometry& geometry, int cameras) {
+    constexpr int kDeepPerCamera = 1950, kSpacing = 49;
+    constexpr double kMean = 32.0;
+    std::vector<std::pair<int, int>> order;
+    for (int k = 0; k < pdet::kScales; ++k) {
+        const auto& s = geometry.scales[k];
+        for (int b = 0; b < s.bands; ++b)
+            for (int cam = 0; cam < cameras; ++cam)
+                for (int col = 0; col < s.win_cols; ++col)
+                    for (int r = 0; r < std::min(16, s.win_rows - 16 * b); ++r) order.emplace_back(cam, col);
+    }
+    std::vector<char> deep(order.size(), 0);
+    for (int cam = 0; cam < cameras; ++cam) {
+        std::vector<long> candidates;
+        for (long i = 0; i < static_cast<long>(order.size()); ++i)
+            if (order[i].first == cam && order[i].second % kSpacing == kSpacing / 2) candidates.push_back(i);
+        long n = std::min<long>(kDeepPerCamera, static_cast<long>(candidates.size()));
+        for (long j = 0; j < n; ++j) deep[candidates[j * candidates.size() / n]] = 1;
+    }
+    long total = static_cast<long>(order.size());
+    long ndeep = std::count(deep.begin(), deep.end(), 1);
+    double crowd = (kMean * total - static_cast<double>(ndeep) * pdet::kTrees) / (total - ndeep);
+    std::mt19937_64 rng(1);
+    std::vector<int> depths(order.size());
+    for (long i = 0; i < total; ++i) {
+        if (deep[i]) {
+            depths[i] = pdet::kTrees;
+        } else if (crowd <= 1.0) {
+            depths[i] = 1;
+        } else {
+            std::geometric_distribution<int> dist(1.0 / crowd);
+            depths[i] = std::min(pdet::kTrees, 1 + dist(rng));
+        }
+    }
+    return depths;
+}
+
+// Cells for the scattered case: noise, with each window's nine depth bytes
+std::vector<pdet::Pyramid> scattered_pyramids(const pdet::Geometry& geometry, const std::vector<int>& depths,
+                                              int cameras) {
+    std::vector<pdet::Pyramid> pyramids(cameras);
+    for (int cam = 0; cam < cameras; ++cam) {
+        std::mt19937 rng(77 + cam);
+        for (int k = 0; k < pdet::kScales; ++k) {
+            pdet::CellImage& cells = pyramids[cam].smoothed[k];
+            cells.width = geometry.scales[k].cells_w;
+            cells.height = geometry.scales[k].cells_h;
+            cells.data.resize(static_cast<size_t>(cells.width) * cells.height * pdet::kChannels);
+            for (uint8_t& value : cells.data) value = static_cast<uint8_t>(rng());
+        }
+    }
+    long i = 0;
+    for (int k = 0; k < pdet::kScales; ++k) {
+        const auto& s = geometry.scales[k];
+        for (int b = 0; b < s.bands; ++b)
+            for (int cam = 0; cam < cameras; ++cam)
+                for (int col = 0; col < s.win_cols; ++col)
+                    for (int r = 0; r < std::min(16, s.win_rows - 16 * b); ++r, ++i) {
+                        pdet::CellImage& cells = pyramids[cam].smoothed[k];
+                        int exit = depths[i] - 1;
+                        for (int ch = 0; ch < kDepthChannels; ++ch) {
+                            int value = depths[i] >= pdet::kTrees ? 255
+                                        : exit / kDepthChannels + (ch < exit % kDepthChannels ? 1 : 0);
+                            cells.data[(static_cast<size_t>(16 * b + r + 2 * ch) * cells.width + col) * pdet::kChannels +
+                                       ch] = static_cast<uint8_t>(value);
+                        }
+                    }
+    }
+    return pyramids;
+}
+
 struct Band {
     int camera, scale, index, first_row, rows_read, cells_w, win_rows, win_cols;
     long first_column;
@@ -141,7 +236,7 @@ public:
         for (int i = 0; i < 4; ++i) tick();
     }
 
-    bool run(const Case& c, const std::string& depth_path, double* rate);
+    bool run(const Case& c, const std::string& depth_path, double* rate, long* cycles);
 
 private:
     void tick() {
@@ -233,7 +328,7 @@ void Bench::plan(const Case& c) {
     columns_ = column;
 }
 
-bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
+bool Bench::run(const Case& c, const std::string& depth_path, double* rate, long* cycles_out) {
     std::printf("case %s: loading table\n", c.name.c_str());
     std::fflush(stdout);
     load_table(c.table);
@@ -297,7 +392,7 @@ bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
                 if (w.camera == flush_cam) ++camera_done;
                 last_done = cycle_;
                 last_progress = cycle_;
-                if (top_->done_frame != w.frame || top_->done_ring_col != w.column % kRingColumns)
+                if (top_->done_frame != (w.frame & kFrameMask) || top_->done_ring_col != w.column % kRingColumns)
                     fail("done fields of window %d/%d/%d: frame %d ring col %d", w.scale, w.row, w.col,
                          top_->done_frame, top_->done_ring_col);
                 bool expect_candidate = w.expect.exit_tree == pdet::kTrees && w.expect.score >= c.threshold;
@@ -310,7 +405,7 @@ bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
                 } else {
                     int32_t score = static_cast<int32_t>(root->detect_engines__DOT__report_score << 4) >> 4;
                     int exit_tree = root->detect_engines__DOT__report_exit;
-                    if (!report || root->detect_engines__DOT__report_frame != w.frame)
+                    if (!report || root->detect_engines__DOT__report_frame != (w.frame & kFrameMask))
                         fail("window %d/%d/%d done without its report", w.scale, w.row, w.col);
                     if (exit_tree != w.expect.exit_tree || score != w.expect.score)
                         fail("window camera %d scale %d row %d col %d: exit %d score %d, model exit %d score %d",
@@ -339,7 +434,7 @@ bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
                 int32_t clamped = std::clamp(w.expect.score, -(1 << 23), (1 << 23) - 1);
                 int32_t score = static_cast<int32_t>(top_->cand_score << 8) >> 8;
                 if (w.candidate_seen || w.done || w.expect.exit_tree != pdet::kTrees ||
-                    w.expect.score < c.threshold || score != clamped || top_->cand_frame != w.frame)
+                    w.expect.score < c.threshold || score != clamped || top_->cand_frame != (w.frame & kFrameMask))
                     fail("candidate window %d/%d/%d score %d (model exit %d score %d)", w.scale, w.row, w.col, score,
                          w.expect.exit_tree, w.expect.score);
                 w.candidate_seen = true;
@@ -382,7 +477,7 @@ bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
         if (offer) {
             const Window& w = windows_[next_window];
             top_->win_camera = w.camera;
-            top_->win_frame = w.frame;
+            top_->win_frame = w.frame & kFrameMask;
             top_->win_scale = w.scale;
             top_->win_row = w.row;
             top_->win_col = w.col;
@@ -397,7 +492,7 @@ bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
         if (flush_now) {
             flush_frame = 100 + flush_cam;
             top_->flush_camera = flush_cam;
-            top_->flush_frame = flush_frame;
+            top_->flush_frame = flush_frame & kFrameMask;
             top_->eval();
             for (long i = 0; i < next_window; ++i) {
                 Window& w = windows_[i];
@@ -488,6 +583,7 @@ bool Bench::run(const Case& c, const std::string& depth_path, double* rate) {
     }
     long cycles = last_done - first_admit;
     *rate = cycles > 0 ? useful * kClockMhz / cycles : 0.0;
+    *cycles_out = cycles;
     std::printf("case %s: %ld cycles from first admission to last done, %ld useful fetches, %.1f million a second\n",
                 c.name.c_str(), cycles, useful, *rate);
     }
@@ -533,15 +629,21 @@ int main(int argc, char** argv) {
     }
     pdet::Geometry geometry = pdet::Geometry::make(width, height);
     std::vector<pdet::Pyramid> pyramids(2);
-    for (int cam = 0; cam < 2; ++cam) {
-        std::printf("computing the pyramid of camera %d (%dx%d)\n", cam, width, height);
-        std::fflush(stdout);
-        pdet::compute_pyramid(make_frame(width, height, 7 + 31 * cam), geometry, &pyramids[cam]);
+    std::vector<const pdet::CellImage*> scales;
+    std::unique_ptr<Bench> bench;
+    if (cases != "scattered") {
+        for (int cam = 0; cam < 2; ++cam) {
+            std::printf("computing the pyramid of camera %d (%dx%d)\n", cam, width, height);
+            std::fflush(stdout);
+            pdet::compute_pyramid(make_frame(width, height, 7 + 31 * cam), geometry, &pyramids[cam]);
+        }
+        bench = std::make_unique<Bench>(geometry, pyramids, 12345);
+        for (const auto& p : pyramids) scales.push_back(&p.smoothed[0]);
     }
 
-    Bench bench(geometry, pyramids, 12345);
-    std::vector<const pdet::CellImage*> scales;
-    for (const auto& p : pyramids) scales.push_back(&p.smoothed[0]);
+    // the scattered case writes its own cells into the ring and runs on a bench of its own
+    std::vector<pdet::Pyramid> scattered;
+    std::unique_ptr<Bench> scattered_bench;
 
     // a bad reference shows that the comparison fails
     auto reference = [&](pdet::TreeTable table) {
@@ -570,6 +672,30 @@ int main(int argc, char** argv) {
             } else if (name == "flushhelp") {
                 c.flush_help = true;
             }
+        } else if (name == "scattered") {
+            c.table = scattered_table(budget);
+            std::printf("case scattered: drawing the depths and writing them into the cells\n");
+            std::fflush(stdout);
+            std::vector<int> depths = scattered_depths(geometry, 2);
+            scattered = scattered_pyramids(geometry, depths, 2);
+            // a bad depth byte shows that the construction check fails
+            if (corrupt == "depth") scattered[0].smoothed[0].data[0] ^= 1;
+            // check the construction: every window must end exactly at its drawn depth
+            long i = 0, wrong = 0;
+            for (int k = 0; k < pdet::kScales; ++k) {
+                const auto& sg = geometry.scales[k];
+                for (int b = 0; b < sg.bands; ++b)
+                    for (int cam = 0; cam < 2; ++cam)
+                        for (int col = 0; col < sg.win_cols; ++col)
+                            for (int r = 0; r < std::min(16, sg.win_rows - 16 * b); ++r, ++i)
+                                if (pdet::score_window(scattered[cam].smoothed[k], k, 16 * b + r, col, c.table)
+                                        .trees_evaluated() != depths[i])
+                                    ++wrong;
+            }
+            if (wrong != 0) fail("scattered case: %ld windows do not end at their drawn depth", wrong);
+            if (!depth_prefix.empty() && !c.table.save(depth_prefix + "_scattered.tbl"))
+                fail("cannot write %s_scattered.tbl", depth_prefix.c_str());
+            scattered_bench = std::make_unique<Bench>(geometry, scattered, 54321);
         } else {
             std::printf("FAIL: unknown case %s\n", name.c_str());
             return 2;
@@ -577,11 +703,13 @@ int main(int argc, char** argv) {
         c.threshold = 0;
         c.reference = reference(c.table);
         double rate = 0.0;
+        long cycles = 0;
         std::string depth_path = depth_prefix.empty() ? "" : depth_prefix + "_" + name + ".txt";
-        if (!bench.run(c, depth_path, &rate)) result = 1;
+        Bench& target = name == "scattered" ? *scattered_bench : *bench;
+        if (!target.run(c, depth_path, &rate, &cycles)) result = 1;
         if (!depth_prefix.empty()) {
             std::ofstream out(depth_prefix + "_" + name + ".rate");
-            out << rate << "\n";
+            out << rate << " " << cycles << "\n";
         }
     }
     std::printf("%s: %d failures\n", result ? "FAIL" : "PASS", failures);

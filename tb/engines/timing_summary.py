@@ -11,12 +11,12 @@ DP16KD_BUDGET = 16 + 32
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: timing_summary.py BUILD_DIR MHZ")
+    if len(sys.argv) != 4:
+        print("usage: timing_summary.py SYNTH_DIR PNR_DIR MHZ")
         return 2
-    folder, target = sys.argv[1], float(sys.argv[2])
+    synth, folder, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
     log_path = os.path.join(folder, "pnr.log")
-    stat_path = os.path.join(folder, "synth_stat.txt")
+    stat_path = os.path.join(synth, "synth_stat.txt")
     report_path = os.path.join(folder, "report.json")
     for path in (log_path, stat_path, report_path):
         if not os.path.exists(path):
@@ -24,6 +24,17 @@ def main():
             return 1
     with open(log_path) as f:
         log = f.read()
+
+    # a latch in the netlist cuts the paths through it, so its timing would mean nothing
+    synth_log = os.path.join(synth, "synth.log")
+    if not os.path.exists(synth_log):
+        print("timing: FAILED, missing %s" % synth_log)
+        return 1
+    with open(synth_log) as f:
+        latches = f.read().count("Latch inferred")
+    if latches:
+        print("timing: FAILED, synthesis inferred %d latches (see %s)" % (latches, synth_log))
+        return 1
 
     # the last report of each clock is the one after routing
     fmax = {}
@@ -48,15 +59,17 @@ def main():
         return 1
     period = 1000.0 / target
     late = {}
+    worst = 0.0
     for net in nets:
         for end in net["endpoints"]:
             delay = end["delay"][1] if isinstance(end["delay"], list) else end["delay"]
+            worst = max(worst, delay)
             if delay > period:
                 name = re.sub(r"\[\d+\]", "[*]", end["cell"])
                 name = re.split(r"_(?:TRELLIS|LUT4|CCU2C|PFUMX|L6MUX)|\$|\.\d", name)[0]
                 late.setdefault(name, []).append(delay)
     count = sum(len(v) for v in late.values())
-    print("timing: %d endpoints over %.2f ns" % (count, period))
+    print("timing: %d endpoints over %.2f ns, the latest net arrival %.2f ns" % (count, period, worst))
     for name, delays in sorted(late.items(), key=lambda item: -max(item[1]))[:12]:
         print("timing:   %6.2f ns  %4d  %s" % (max(delays), len(delays), name))
 

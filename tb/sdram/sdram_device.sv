@@ -361,6 +361,8 @@ module sdram_device #(
                         if (!precharged)
                             violation("initialization", "LOAD MODE REGISTER before the first PRECHARGE ALL");
                         check_idle("LOAD MODE REGISTER");
+                        if (ba !== 2'b00)
+                            violation("command", "LOAD MODE REGISTER with BA not 0");
                         decode_mode(a);
                         last_mode = cycle;
                         if (!mode_set)

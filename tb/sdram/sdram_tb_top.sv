@@ -44,6 +44,8 @@ module sdram_tb_top (
     sdram_pair dut (
         .core_clk         (core_clk),
         .core_rst         (core_rst),
+        .core_read_port_rst  (core_rst),
+        .core_write_port_rst (core_rst),
         .sdram_clk        (sdram_clk),
         .sdram_rst        (sdram_rst),
         .capture_clk      (capture_clk),
