@@ -24,6 +24,7 @@ export BUILD
 -include rtl/sched/sched.mk
 -include flow/checks.mk
 -include flow/release.mk
+-include flow/floorplan.mk
 
 # Check that the generated tables match their generator
 tables-check:

@@ -17,11 +17,12 @@ FLOW_DEPENDS := $(addprefix $(FLOW_ROOT)/,$(FLOW_SOURCES)) $(FLOW_DIR)/files.f \
 FLOW_NETLIST := $(FLOW_BUILD)/pdet_top.json
 FLOW_PACKED := $(FLOW_BUILD)/packed.json
 
-.PHONY: synth pack pnr bit pnr-seeds pincheck pins-test lint-top flow-selftest
-.PRECIOUS: $(FLOW_BUILD)/seed%/pdet_top.config $(FLOW_BUILD)/sweep/seed%/status
+.PHONY: synth reset-check pack pnr bit pnr-seeds pincheck pins-test lint-top flow-selftest
+.PRECIOUS: $(FLOW_BUILD)/seed%/status $(FLOW_BUILD)/seed%/pdet_top.config $(FLOW_BUILD)/sweep/seed%/status
 
-# Synthesis
+# Synthesis, then the check that no two units share a reset register
 synth: $(FLOW_NETLIST)
+	python3 $(FLOW_DIR)/reset_check.py $(FLOW_NETLIST)
 
 $(FLOW_NETLIST): $(FLOW_DEPENDS)
 	mkdir -p $(FLOW_BUILD)
@@ -30,6 +31,9 @@ $(FLOW_NETLIST): $(FLOW_DEPENDS)
 	    -p "synth_ecp5 -nowidelut -top pdet_top -json $@.tmp" \
 	    -p "tee -o $(FLOW_BUILD)/synth_stat.txt stat"
 	mv $@.tmp $@
+
+reset-check: $(FLOW_NETLIST)
+	python3 $(FLOW_DIR)/reset_check.py $(FLOW_NETLIST) --list
 
 # Pin check of the LPF against the frozen map and the top-level ports
 pincheck:
@@ -48,16 +52,47 @@ $(FLOW_PACKED): $(FLOW_NETLIST) $(FLOW_LPF)
 	python3 $(FLOW_DIR)/pack_check.py $@.tmp
 	mv $@.tmp $@
 
-# Place and route on one seed, then the clock targets
-pnr: $(FLOW_BUILD)/seed$(SEED)/pdet_top.config
+# Extra nextpnr options, such as a floorplan script, and the time after which a run counts as failed
+FLOW_PNR_EXTRA ?=
+FLOW_PNR_TIMEOUT ?= 90m
 
-$(FLOW_BUILD)/seed%/pdet_top.config: $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
-	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --seed $* --report $(dir $@)report.json --write $(dir $@)routed.json \
-	    --textcfg $@.tmp -q -l $(dir $@)pnr.log
-	python3 $(FLOW_DIR)/timing_report.py $(dir $@)report.json --log $(dir $@)pnr.log
-	mv $@.tmp $@
+# One routed run in the folder of its status file. nextpnr exits with 1 when a clock fails but
+# still writes the routed design, the SDF and the report, so every check runs on every run and
+# the status records the outcome.
+define flow_route
+	mkdir -p $(@D)
+	rm -f $(@D)/status $(@D)/report.json $(@D)/routed.json $(@D)/routed.sdf $(@D)/pdet_top.config \
+	    $(@D)/placement.png
+	cd $(FLOW_ROOT) && start=$$(date +%s); \
+	timeout $(FLOW_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
+	    --placer static --seed $* $(FLOW_PNR_EXTRA) --report $(@D)/report.json \
+	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/pdet_top.config.tmp \
+	    -q -l $(@D)/pnr.log; \
+	echo $$? > $(@D)/nextpnr.rc; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+	python3 $(FLOW_DIR)/timing_report.py $(@D)/report.json --log $(@D)/pnr.log > $(@D)/timing.txt 2>&1; \
+	echo $$? > $(@D)/timing.rc; cat $(@D)/timing.txt
+	python3 $(FLOW_DIR)/hold_check.py $(@D)/routed.sdf --log $(@D)/pnr.log > $(@D)/hold.txt 2>&1; \
+	echo $$? > $(@D)/hold.rc; cat $(@D)/hold.txt
+	if [ -f $(@D)/routed.json ]; then python3 $(FLOW_DIR)/placement_png.py $(@D)/routed.json \
+	    --out $(@D)/placement.png || echo "seed $*: no placement picture"; fi
+	cd $(@D) && if [ "$$(cat nextpnr.rc)" = 124 ]; then echo TIMEOUT > status; \
+	elif [ "$$(cat nextpnr.rc) $$(cat timing.rc) $$(cat hold.rc)" = "0 0 0" ]; then \
+	    mv pdet_top.config.tmp pdet_top.config; echo PASS > status; \
+	else echo FAIL > status; fi; \
+	echo "seed $*: $$(cat status) after $$(cat seconds) s, nextpnr exit $$(cat nextpnr.rc)"
+endef
+
+FLOW_ROUTE_INPUTS := $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
+
+# Place and route on the committed seed, then the clock targets and hold
+pnr: $(FLOW_BUILD)/seed$(SEED)/status
+	python3 $(FLOW_DIR)/seed_summary.py --committed $(SEED) --single $(FLOW_BUILD)/seed$(SEED)
+
+$(FLOW_BUILD)/seed%/status: $(FLOW_ROUTE_INPUTS)
+	$(flow_route)
+
+$(FLOW_BUILD)/seed%/pdet_top.config: $(FLOW_BUILD)/seed%/status
+	test "$$(cat $<)" = PASS
 
 # Bitstream
 bit: $(FLOW_BUILD)/seed$(SEED)/pdet_top.bit
@@ -65,22 +100,13 @@ bit: $(FLOW_BUILD)/seed$(SEED)/pdet_top.bit
 $(FLOW_BUILD)/seed%/pdet_top.bit: $(FLOW_BUILD)/seed%/pdet_top.config
 	ecppack --compress --input $< --bit $@
 
-# Four seeds side by side, each run recorded whether it passes or not
+# Four seeds side by side (make -j4), each run recorded whether it passes or not
 pnr-seeds: $(foreach seed,$(SEEDS),$(FLOW_BUILD)/sweep/seed$(seed)/status)
 	python3 $(FLOW_DIR)/seed_summary.py --committed $(SEED) \
 	    $(foreach seed,$(SEEDS),$(FLOW_BUILD)/sweep/seed$(seed))
 
-$(FLOW_BUILD)/sweep/seed%/status: $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
-	mkdir -p $(dir $@)
-	rm -f $(dir $@)report.json
-	if nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	        --placer static --seed $* --report $(dir $@)report.json \
-	        --write $(dir $@)routed.json \
-	        --textcfg $(dir $@)pdet_top.config.tmp -q -l $(dir $@)pnr.log && \
-	    python3 $(FLOW_DIR)/timing_report.py $(dir $@)report.json --log $(dir $@)pnr.log \
-	        > $(dir $@)timing.txt; \
-	then mv $(dir $@)pdet_top.config.tmp $(dir $@)pdet_top.config; echo PASS > $@; \
-	else echo FAIL > $@; fi
+$(FLOW_BUILD)/sweep/seed%/status: $(FLOW_ROUTE_INPUTS)
+	$(flow_route)
 
 # Lint of the shell with the vendor cell models where yosys installs them
 FLOW_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -90,6 +116,10 @@ lint-top:
 	    -I$(FLOW_CELLS) $(FLOW_INCLUDES) --top-module pdet_top $(FLOW_DIR)/lint.vlt \
 	    -v $(FLOW_CELLS)/cells_bb.v -v $(FLOW_CELLS)/cells_sim.v $(FLOW_SOURCES)
 
-# Checks seen to fail on broken inputs
-flow-selftest: $(FLOW_PACKED) $(FLOW_BUILD)/seed$(SEED)/pdet_top.config
-	python3 $(FLOW_DIR)/test_checks.py --build $(FLOW_BUILD) --seed $(SEED)
+# Checks seen to fail on broken copies of the routed run of the committed seed, and on other runs
+# named with --met RUN and --missed RUN. --routed-netlist NETLIST routes a smaller netlist with the
+# raised LPF.
+FLOW_SELFTEST_RUNS ?=
+
+flow-selftest: $(FLOW_PACKED) $(FLOW_BUILD)/seed$(SEED)/status
+	python3 $(FLOW_DIR)/test_checks.py --build $(FLOW_BUILD) --seed $(SEED) $(FLOW_SELFTEST_RUNS)

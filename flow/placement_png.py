@@ -30,7 +30,7 @@ OTHER = (170, 170, 170)
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 
-def write_png(path, width, height, pixels):
+def write_png(path, width, height, pixels, label):
     raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
     def chunk(kind, data):
@@ -40,6 +40,7 @@ def write_png(path, width, height, pixels):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"tEXt", b"Description\x00" + label.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         handle.write(chunk(b"IEND", b""))
 
@@ -56,7 +57,13 @@ def main():
     modules = design.get("modules", {})
     if not modules:
         sys.exit("placement_png: FAILED, no module in %s" % args.design)
-    cells = next(iter(modules.values())).get("cells", {})
+    module = next(iter(modules.values()))
+    cells = module.get("cells", {})
+
+    # Label the picture by whether nextpnr routed the design
+    nets = module.get("netnames", {})
+    routed = sum(1 for net in nets.values() if net.get("attributes", {}).get("ROUTING", "").strip())
+    label = "routed placement" if routed else "placement only, not routed"
     placed = []
     for name, cell in cells.items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
@@ -86,8 +93,9 @@ def main():
             for dx in range(scale - 1):
                 offset = ((y * scale + dy) * width + x * scale + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
-    write_png(args.out, width, height, pixels)
-    print("placement_png: %d placed cells on %dx%d tiles, %s" % (len(placed), columns, rows, args.out))
+    write_png(args.out, width, height, pixels, "%s of %s" % (label, args.design))
+    print("placement_png: %d placed cells on %dx%d tiles, %d of %d nets routed, %s, %s"
+          % (len(placed), columns, rows, routed, len(nets), label, args.out))
 
 
 if __name__ == "__main__":

@@ -22,10 +22,10 @@ def read_targets(path):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) != 4 or fields[0] not in ("clock", "crossing", "pll-input"):
+            if len(fields) != 4 or fields[0] not in ("clock", "crossing", "phase", "skew", "pll-input"):
                 raise ValueError("%s:%d: cannot parse '%s'" % (path, number, line))
             kind, name, value, unit = fields
-            expected_unit = "ns" if kind == "crossing" else "MHz"
+            expected_unit = "MHz" if kind in ("clock", "pll-input") else "ns"
             if unit != expected_unit:
                 raise ValueError("%s:%d: %s needs a value in %s" % (path, number, kind, expected_unit))
             targets.append((kind, name, float(value)))

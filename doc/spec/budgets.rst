@@ -61,6 +61,75 @@ estimate did not carry the octave-1 and octave-2 line buffers, finding R11), the
 sized for 2048 candidates (finding D2) and the capture FIFOs. The count is neither padded nor cut
 to match the estimate.
 
+Resources by unit
+~~~~~~~~~~~~~~~~~
+
+The table below sets each row of the customer's unit estimate against the logic that the design
+spends on it. ``make unit-resources`` synthesizes ``pdet_top`` at 1280x720 with every unit kept as
+its own module (``synth_ecp5 -nowidelut -noflatten``), and ``flow/unit_resources.py`` adds up the
+cells of the instances that make each row and writes the table. Run it again after any RTL change.
+The script fails if an instance is missing, if a cell type is not counted, or if the rows do not
+cover every cell of the design exactly once.
+
+LUTs count a LUT4 as one, a carry cell (CCU2C) as two and a 16x4 LUT RAM (TRELLIS_DPR16X4) as six,
+which is what nextpnr packs them into (four storage LUTs and the two LUTs of the write-port slice).
+FFs are TRELLIS_FF cells and LUT RAM counts TRELLIS_DPR16X4 cells. The estimates are the customer's
+totals over all copies.
+
+.. include:: unit_resources.rst
+
+Two effects separate the total from the routed image. Synthesis with the hierarchy kept cannot
+merge logic across unit boundaries, so it gives slightly more LUTs than the flat netlist (69,525
+against 68,318 by the same count, within 2%, for the RTL of the second round of timing fixes in
+``runs/pnr/``, which differed between the two runs only in its reset registers). nextpnr then adds a feed cell at each end of most carry chains, which no unit owns
+(5,292 in that netlist), so its routed image held 73,612 ``TRELLIS_COMB`` (88% of 83,640).
+
+===========================================  ==============================================================
+Customer row                                 Instances of ``pdet_top``
+===========================================  ==============================================================
+Capture, color and three-octave channels     ``cam[k].capture`` without its clock monitor,
+                                             ``cam[k].channels``, the camera pads and their reset registers
+Intermediate-scale resampler                 ``cam[k].resample``
+Pyramid writer and window caches             ``writer``, ``frames.reader`` (band reader), ``engines.cache``
+Tree engine with cascade exit                ``engines`` without the cache and the tables (eight
+                                             ``tree_engine``, ``engine_help``, admission and output stage)
+Tree tables and sequencer                    ``engines.tables``, ``frames`` without the band reader
+                                             (frame control, ``sched_pick``, ``sched_ring``)
+Candidate rescale, sort, suppression         ``cam[k].candidates``
+SDRAM pair controller and arbiter            ``memory``, ``sdram`` (pad registers)
+Box overlay                                  ``cam[k].overlay`` and the video reset registers
+Host registers, mailbox, clock monitors      ``host``, ``clocks`` (PLLs and reset synchronizers),
+                                             ``cam[k].capture.monitor``
+===========================================  ==============================================================
+
+The difference in each row has its own cause:
+
+* **Capture and channels**, 2,670 LUTs, 26 blocks and 6 multipliers over. The estimate did not
+  carry the octave-1 and octave-2 pipeline (``octave12``, 2,190 LUTs and 11 blocks a camera,
+  finding R11). The color stage (``channel_color``) takes 13 of each camera's 21 multipliers and
+  each octave pipeline 4. The capture FIFOs add 3 blocks a camera.
+* **Resampler**, 890 LUTs, 2 blocks and 26 multipliers under. The design has one group a camera
+  for all seven scales instead of six copies, so the interpolator and the three-row source ring
+  (8 blocks, the least that holds 1,680 cells) are shared.
+* **Writer and window caches**, 6,864 LUTs and 6 blocks over. The window cache (5,396 LUTs) is
+  mostly its crossbar from eight engines to 16 banks and back, which the estimate did not carry,
+  and the band reader (2,470 LUTs, 2 blocks) is counted in this row.
+* **Tree engines**, 6,798 LUTs over and 40 blocks under. Each engine keeps the state of its twelve
+  slots and windows in 108 LUT RAMs (648 LUTs an engine), and the help unit, admission and output
+  stage add 4,190 LUTs to the 20,608 of the eight engines. The estimate's 40 blocks sit in the tree
+  tables instead.
+* **Tables and sequencer**, 2,658 LUTs and 14 blocks over. The scheduler's ring-column counters,
+  band tables and frame control take 4,191 LUTs. The table is held twice (32 blocks), because every
+  engine reads a 144-bit record for every two feature fetches.
+* **Candidate units**, 3,283 LUTs and 18 blocks over. Each unit stores 2048 keys of 45 bits twice
+  (ten blocks, finding D2), and its four comparison lanes, the 45-bit key paths and 88 LUT RAMs
+  for the staging buffers and kept boxes take most of the LUTs.
+* **SDRAM pair**, 366 LUTs and 4 blocks under. The command and capture queues fit in LUT RAM, so
+  only the write and read FIFOs use blocks.
+* **Overlays**, 148 LUTs under and on the block estimate.
+* **Host**, 575 LUTs and 2 blocks over. The status snapshot and its byte multiplexer take most of
+  ``host_regs`` (916 LUTs), and each mailbox needs a 72-bit write port, so two blocks a camera.
+
 Latency
 ~~~~~~~
 

@@ -369,9 +369,10 @@ SDRAM write data
 ----------------
 
 Write data and the DQ enables leave the controller on the same ``clk_sdram`` edge as the command
-bits. In ``sdram_pads`` they pass a flop on the falling edge of ``clk_sdram`` and enter the output
-and tristate registers of the I/O cells on the ``clk_capture`` edge 0.4 ns after the next rising
-edge, the edge on which the command register launches the command. The device samples data and
+bits. In ``sdram_pads`` they pass the rising-edge stage that the command bits also pass, then a
+flop on the falling edge of ``clk_sdram``, and enter the output and tristate registers of the I/O
+cells on the ``clk_capture`` edge 0.4 ns after the next rising edge, the edge on which the command
+register launches the command. The device samples data and
 command at the device clock edge of that ``clk_sdram`` edge, 4.0 ns later plus the ``ODDRX1F``,
 and the data change again at the next ``clk_capture`` edge, 8.4 ns after the rising edge.
 
@@ -454,9 +455,33 @@ Phase  Read setup  Read hold  Write setup  Write hold  Smallest
 
 The design uses 0.4 ns (``CLKOS_CPHASE`` 2, ``CLKOS_FPHASE`` 2). Its smallest margin is within
 0.05 ns of the best, and its read setup of 1.48 ns, against 1.28 ns at 0.2 ns, is kept for traces
-longer than assumed. The sampling edge comes one period later than with the former 5.6 ns phase.
-The falling-edge stage of the strobe adds the same period, so ``READ_DELAY`` stays at CAS
-latency + 1 (``doc/spec/sdram.rst``).
+longer than assumed.
+
+Read delay
+----------
+
+The controller's strobe must reach the capture FIFO with the first word of a burst. The table
+follows a READ that enters the command register of the controller on edge n, with CAS latency 3.
+
+=====================================================  ============================================
+Step                                                   Edge
+=====================================================  ============================================
+READ in the rising-edge stage of ``sdram_pads``        n + 1
+READ in the command pad register, at the devices       n + 2, device edge 7.06 to 7.44 ns later
+first word driven by the devices                       after the device edge of n + 4
+first word in the DQ input registers                   ``clk_capture`` edge 0.4 ns after n + 6
+``capture_strobe`` high (``READ_DELAY`` 5)             after n + 5 and n + 6
+strobe in the falling-edge flop of ``sdram_capture``   falling edge after n + 5
+strobe in ``strobe_sample``                            ``clk_capture`` edge 0.4 ns after n + 6
+=====================================================  ============================================
+
+The strobe and the first word are therefore taken on the same ``clk_capture`` edge and enter the
+capture FIFO together on the next one. Counted from edge n, the word needs two edges through the
+pads, CAS latency - 1 edges in the devices and two more from the internal edge of n + 4 to the
+sampling edge, which comes 16.4 ns after it (see the read capture budget above), six edges in all. The strobe needs
+``READ_DELAY`` edges and one more through its falling-edge flop, so ``READ_DELAY`` is 5, CAS
+latency + 2. Without the rising-edge stage of the pads it would be CAS latency + 1. The controller
+parameters are in ``doc/spec/sdram.rst``.
 
 Transfers into the capture clock
 --------------------------------
@@ -475,13 +500,14 @@ falling-edge flop to ``clk_capture`` register       4.1          ``make cdc-rout
                                                                  ``flow/timing_targets.txt``
 ==================================================  ===========  ====================================
 
-The hold check of the second step falls on the ``clk_capture`` edge 3.6 ns before the launch and
-always passes. nextpnr times only the first step and is free to place the falling-edge flops of
-the pads next to the DQ pins, so the half period from the controller to them is the step to watch
-when the controller is placed far from the pins. In the ``make cdc-routed`` run above the strobe
-takes 0.76 ns against its 4.10 ns bound. The write data and enable paths get their figures once
-the controller drives the pads, because the shell removes them. Until then ``make pnr`` on the
-shell fails its ``clk_sdram>clk_capture`` line with the crossing missing from the report.
+The hold check of the second step falls on the ``clk_capture`` edge 3.6 ns before the launch.
+``flow/hold_check.py`` times it from the ``phase`` and ``skew`` lines of
+``flow/timing_targets.txt`` (see "Checks of every routed run" below). nextpnr times only the first
+step. Because the write data and enables pass the rising-edge stage of the pads first, that half
+period runs between two flops of the pads and carries no route from the controller. In the
+``make cdc-routed`` run above the strobe takes 0.76 ns against its 4.10 ns bound. In the two
+whole-image runs of the second round of fixes (``runs/pnr/README.rst``) the slowest transfer was
+a DQ enable into its tristate register, 2.85 ns on seed 1 and 3.00 ns on seed 2.
 
 SPI
 ---
@@ -524,3 +550,161 @@ margin at 6 MHz                                       16.33
 The routing figures of this interface are assumed until the host unit is in the routed
 ``pdet_top``. The ``make cdc-routed`` run of the full image will then give the pin to
 synchronizer delays, and they should replace the 3.0 ns above.
+
+Checks of every routed run
+--------------------------
+
+``make pnr`` places and routes ``pdet_top`` on the committed seed (``SEED``, default 1) into
+``build/flow/full/seedN``, and ``make -j4 pnr-seeds`` does the same for ``SEEDS`` (1 to 4) side by
+side into ``build/flow/full/sweep/seedN``. Each run keeps ``pnr.log``, ``report.json``,
+``routed.json``, ``routed.sdf`` and ``placement.png``. nextpnr exits with 1 when a clock misses
+its target but still writes the routed design, the SDF and the report, so the checks below run on
+every run that finishes, failed or not, and ``placement.png`` always shows the routed placement.
+The picture carries its label (``routed placement`` or ``placement only, not routed``) in a PNG
+text chunk, and ``flow/placement_png.py`` prints it.
+
+======================================  ===========================================================
+Check                                   Fails when
+======================================  ===========================================================
+``flow/timing_report.py``               a clock of ``flow/timing_targets.txt`` misses its target,
+                                        is missing from the report or was constrained at another
+                                        frequency, a clock in the report has no target, the
+                                        ``clk_sdram>clk_capture`` crossing exceeds 4.1 ns, or a PLL
+                                        input is not constrained at 25 MHz
+``flow/hold_check.py``                  the nextpnr log reports a hold violation or holds no timing
+                                        analysis, an endpoint has negative hold slack in the SDF,
+                                        or the SDF cannot be read to its end
+``flow/reset_check.py``                 a register drives the reset of flip-flops in two units
+======================================  ===========================================================
+
+A run passes only when nextpnr exits with 0 and both routed checks pass. A run that is still going
+after ``FLOW_PNR_TIMEOUT`` (default ``90m``) is stopped by ``timeout`` and recorded as
+``TIMEOUT``, which counts as a failure. ``FLOW_PNR_EXTRA`` is passed to every place and route
+command, for example ``make pnr FLOW_PNR_EXTRA="--pre-place flow/floorplan.py"``. Each run folder
+holds ``status``, ``nextpnr.rc``, ``seconds``, ``timing.txt`` and ``hold.txt``, and
+``flow/seed_summary.py`` prints one line a seed with its status, the Fmax of every clock, the
+worst hold slack, the LUT, flip-flop, block RAM and multiplier use and the time taken.
+
+Hold
+~~~~
+
+nextpnr prints hold violations only when it finds one, and it times them with one routing delay
+for both limits. The SDF that it writes carries every routing and cell delay as min:typ:max and
+the hold requirement of every clocked input, both from the Trellis database of speed grade 8.
+``flow/hold_check.py`` takes the minimum of each delay and the largest hold requirement,
+propagates the earliest arrival from every clock pin through routing and logic, and compares it
+with the hold edge of the capturing register. Between two registers of one clock the hold edge is
+the launch edge, or the edge half a period before it when the two use opposite edges. Between
+``clk_sdram`` and ``clk_capture`` the check places the edges by the ``phase`` line (0.4 ns) and
+takes off the skew line of the pair (0.3 ns). Paths between unrelated clocks are left to the
+crossing checks above.
+
+===============================  ===============  ==================================
+Input                            Hold (ns)        Database cell
+===============================  ===============  ==================================
+flip-flop DI, M and CE           0.232, 0.231,    ``SLOGICB``
+                                 0.116
+flip-flop LSR                    0                ``SLOGICB``
+distributed RAM WAD and WD       0.278, 0.224     ``SDPRAME``
+block RAM inputs                 0.005 to 0.323   ``DP16KD``
+I/O registers                    0                ``IOLOGIC``
+===============================  ===============  ==================================
+
+The global clock nets have no delay in the SDF, so the check takes the assumed leaf skew of
+0.1 ns (the ``skew leaf`` line) off every path within one tree. The clock to output of a
+flip-flop is at least 0.329 ns, so a path within one tree fails hold only through a larger skew,
+which neither nextpnr nor the database gives, or at a block RAM input behind a fast route.
+
+Resets
+~~~~~~
+
+``make synth`` runs ``flow/reset_check.py`` on the netlist it writes. The check finds the units
+from the scope cells that yosys leaves when it flattens (every instance of ``pdet_top`` except the
+clocks, the pads and the ``reset_pipe`` copies). A flip-flop belongs to the unit whose modules
+hold its source line, because yosys may name a register after the port of another unit that it
+feeds. For each flip-flop of a unit it follows the LSR input back
+through logic to registers, and does the same for every input port of the unit whose name is a
+reset (``rst``, ``camera_rst``, ``sdram_rst`` and so on), which also covers resets that synthesis
+moved into the data logic. A register counts as a reset driver only when a net named as a reset
+leaves it, because synthesis also maps synchronous clears of data (a frame start, a flush) to LSR.
+The check fails when one reset driver serves flip-flops of two units, when a flip-flop cannot be
+given a unit, or when the netlist has no scope cells. ``make reset-check`` prints the reset
+drivers of every unit as well.
+
+Self-test
+~~~~~~~~~
+
+``make flow-selftest`` runs ``flow/test_checks.py`` on the routed run of the committed seed. It
+requires the timing report to fail exactly the clocks that nextpnr failed in that run, runs every
+check on broken copies of the report, the targets, the SDF, the log, the netlist and the packed
+design, and routes the netlist once with ``clk_sdram`` raised to 400 MHz in a copy of the LPF. Add
+more routed runs with ``FLOW_SELFTEST_RUNS="--met RUN --missed RUN"``, and route a smaller netlist
+with the raised LPF with ``--routed-netlist``. Two runs were made, both with the netlist that
+keeps every ``reset_pipe`` copy for the reset cases, and every case gave the expected result.
+
+========================================================  =====================  =====  =======
+Routed run of the test                                    Other runs             Cases  Minutes
+========================================================  =====================  =====  =======
+SDRAM probe, seed 1 (raised LPF routed on its netlist)    both seeds of the      30     2.9
+                                                          second round, missed
+full image, second round of fixes, seed 1 (raised LPF     SDRAM probe, met       27     5.9
+left out)
+========================================================  =====================  =====  =======
+
+Results
+~~~~~~~
+
+These runs were made on existing netlists and routed runs, on short routes of the SDRAM probe and
+on one whole-image ``make pnr`` of a netlist synthesized from RTL changes that were not yet
+committed (every ``reset_pipe`` copy kept). That route is not a release figure, because it did
+not come from a commit.
+
+=================================================  ===================  ==============================
+Input                                              Check                Result
+=================================================  ===================  ==============================
+full image, second round of fixes, seed 1          timing report        fails, ``clk_core`` 74.53 MHz
+                                                                        and ``clk_sdram`` 118.48 MHz,
+                                                                        ``clk_capture`` 205.85 MHz
+                                                                        passes
+same run                                           hold                 passes, 120,406 endpoints,
+                                                                        worst 0.217 ns (``clk_core``)
+same run, seed 2                                   hold                 passes, worst 0.217 ns
+same SDF with every flip-flop hold at 20 ns        hold                 fails
+full image, uncommitted RTL with every             ``make pnr``         passes, nextpnr exit 0,
+``reset_pipe`` copy kept, seed 1                                        ``clk_core`` 96.31,
+                                                                        ``clk_sdram`` 135.46,
+                                                                        ``clk_capture`` 190.04,
+                                                                        ``CAM0_PCLK`` 113.90,
+                                                                        ``CAM1_PCLK`` 76.18 MHz,
+                                                                        crossing 2.73 ns, hold worst
+                                                                        0.217 ns, 72 minutes,
+                                                                        ``placement.png`` of the
+                                                                        routed design
+SDRAM probe (an earlier top level with the shell   ``make pnr``         passes, every clock met,
+and the SDRAM pair only), seed 1                                        hold worst 0.259 ns, 75 s
+SDRAM probe, ``make pnr-seeds`` on seeds 1 to 4,   seed summary         seeds 1 and 4 pass, seeds 2
+seeds 2 and 3 with ``FLOW_PNR_TIMEOUT=40s``                             and 3 recorded as ``TIMEOUT``
+netlist of the first whole-image run               reset check          fails, the ``rst_core``
+                                                                        register drives all 15 units
+netlist of the second round of fixes               reset check          fails, one merged
+                                                                        ``reset_pipe`` register
+                                                                        drives eight units
+netlist with ``keep`` on the ``always`` block of   reset check          fails, 7 shared drivers
+``reset_pipe`` and one copy per camera user                             (below)
+SDRAM probe netlist (one unit)                     reset check          passes
+=================================================  ===================  ==============================
+
+With every ``reset_pipe`` copy kept, no merged copy is left, and the check still finds these
+shared drivers:
+
+* The pixel reset of each camera resets the capture unit and, through ``camera_pclk_rst`` of
+  ``capture_port``, the pixel side of the overlay.
+* The candidate reset of each camera reaches the close logic of the scheduler through the close
+  ready of the candidate unit.
+* The channel reset of each camera reaches the capture output slice through the channel unit's
+  ready and the resampler through the output FIFO's valid.
+* The writer and the arbiter share one reset register by design, and the same register reaches
+  the band reader of the scheduler through the arbiter's read error flag.
+
+Each is a reset net that leaves its unit through logic, so it can cross the die as the merged
+copies did.

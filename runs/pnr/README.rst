@@ -200,6 +200,49 @@ Neither clock is met, and no seed was routed from a clean checkout. These causes
 Not run: seeds 3 and 4 of either round, the top-level testbench on the changed units, the
 netlist smoke test and a hold check beyond what nextpnr reports.
 
+Third round: pipelined engines and kept reset copies
+---------------------------------------------------
+
+The third netlist holds the engines' pipelined control paths (``detect_engines`` at 116.2 MHz out
+of context), ``keep`` on the ``always`` block of ``reset_pipe`` and a separate copy of each
+camera's reset for the channel unit, the resampler, the overlay and the scheduler. It was
+synthesized from commit 66ccf89 with those two top-level files changed and routed on seeds 1
+and 2 with ``--sdf`` (seeds 3 and 4 were stopped in placement to free the machine). It filled
+73,389 ``TRELLIS_COMB`` (87%), 42,880 flip-flops, 1,549 ``TRELLIS_RAMW``, 164 DP16KD and 60
+MULT18X18D. nextpnr exited with an error on the failed clocks but wrote the routed design, the SDF
+and the report.
+
+==============  ==========  ====================  ==========  ==========
+Clock           Target      Second round, best    Seed 1      Seed 2
+==============  ==========  ====================  ==========  ==========
+``clk_core``    90 MHz      77.33 MHz             85.71 MHz   86.84 MHz
+``clk_sdram``   125 MHz     118.48 MHz            129.18 MHz  114.03 MHz
+``clk_capture`` 125 MHz     not reported          187.23 MHz  194.10 MHz
+``CAM0_PCLK``   75 MHz      94.89 MHz             116.71 MHz  97.63 MHz
+``CAM1_PCLK``   75 MHz      98.67 MHz             106.68 MHz  96.81 MHz
+==============  ==========  ====================  ==========  ==========
+
+``flow/hold_check.py`` passed on both seeds (worst slack 0.259 and 0.163 ns). The SDF listing at
+a 10 ns limit counted 181 and 157 core endpoints and 13 and 68 sdram endpoints over 7.2 ns::
+
+    seed 1 core   11.67 ns  frames.reader idle -> arrival -> ring abort -> chunk end
+                            -> smoother skid (3.17 and 3.21 ns routes)
+    seed 1 core   11.40 ns  cam[1].candidate_reset (2.98 ns route) -> engines output sequencing
+    seed 2 core   11.52 ns  cam[1].candidate_reset -> engines, 140 endpoints
+    seed 2 core   10.76 ns  cam[1].resample internal
+    seed 1 core   10.73 ns  frames close timer -> kill status -> drain
+    seed 2 sdram   8.77 ns  memory.capture link reset -> link bridge -> controller turnaround
+
+The candidate unit gated its ready with its own reset, so that reset register drove the engines'
+output logic across the die. The fourth netlist gives the candidate unit's two readies, and the
+arbiter's read and write ports, copies of the reset placed by the unit on the other side, gives
+the writer and the arbiter separate copies with the same delay, registers the overlay's pixel
+reset and the video pads' reset by their own pins, and takes the resampler's, writer's,
+scheduler's and controller's fixes of their unit records (``doc/spec/pyramid.rst``,
+``doc/spec/sched.rst``, ``doc/spec/sdram.rst``). ``flow/reset_check.py`` fails on the second and
+third netlists (one register drives the writer's and the arbiter's reset ports) and passes on the
+fourth.
+
 Placement picture
 -----------------
 
