@@ -1,7 +1,7 @@
 Release checks
 ==============
 
-Three simulation checks are run at a release, outside CI and besides place and route. A short
+Three simulation checks are run at a release, outside CI and in addition to place and route. A short
 four-state run in Icarus shows that no control output of ``pdet_top`` stays unknown after reset.
 The smoke case of the top-level testbench is run on the synthesized netlist in Verilator. The
 short cases of the same testbench are run with line coverage, which must reach 90 % of the RTL
@@ -11,10 +11,10 @@ lines. Each check is one make target, builds under ``build/release/`` and prints
 Target                     Result
 =========================  ==================================================================
 ``make four-state``        Icarus run of ``pdet_top`` at RTL, ``four-state: PASS`` or a list
-                           of the outputs found unknown
+                           of the outputs and SDRAM commands found unknown
 ``make four-state-plant``  the same run with one reset removed, which must fail
-``make netlist-smoke``     synthesis at 320 x 256, the testbench built on the netlist, then
-                           the ``smoke`` case
+``make netlist-smoke``     the cell model test, synthesis at 320 x 256, the testbench built
+                           on the netlist, then the ``smoke`` case
 ``make coverage``          the short cases with line coverage, a table of files and the
                            total, failing below 90 %
 ``make coverage-plant``    the coverage report on a run that simulates no design, which must
@@ -39,11 +39,18 @@ it is reduced to what a reset needs:
   (``SPI_CS_N`` high, ``SPI_SCLK`` and ``SPI_MOSI`` low).
 * No SDRAM device is connected, so ``SDRAM_DQ`` floats whenever the design releases it.
 
+The Icarus on the path (version 13) requires every net, variable and parameter to be declared
+before its first use, as IEEE 1800-2017 section 6.5 does, and stops at elaboration on each use
+that comes first. Icarus 12, the Debian package in ``/usr/bin``, accepts such uses. You can pick
+it with ``make four-state ICARUS_BIN=/usr/bin/``, and each version builds in a folder of its own
+(``four_state/full/icarus-12.0``) because the VPI module fits one version only.
+
 Registers start unknown. Icarus starts every RTL register at X, and the design keeps only the
-initial values that it declares itself (the reset handshake of ``reset_bridge`` and the
-synchronizer chains of ``sync_bits`` declare them). The cell models would start at their GSR
-value, which the run does not rely on, so the VPI task ``$register_start``
-(``tb/release/register_state.c``) sets these registers to X 1 ps after the start:
+initial values that it declares itself (the reset handshake of ``reset_bridge``, the
+synchronizer chains of ``sync_bits`` and the toggle flop of ``clock_monitor`` declare them). The
+cell models would start at their GSR value, which the run does not rely on, so the VPI task
+``$register_start`` (``tb/release/register_state.c``) sets these registers to X 1 ps after the
+start:
 
 ================  =====================================  ==========================================
 Cell              Model                                  Registers set to X
@@ -77,13 +84,26 @@ The run fails when any of these bits is X or Z at any sample:
 ``SPI_MISO``, ``HOST_IRQ_N``, ``CAM0_RESET_N``, ``CAM0_PWDN``, ``CAM1_RESET_N``, ``CAM1_PWDN`` and
 ``LED[1:0]``.
 
+The SDRAM address pins are also judged at every command that reads them, on each rising edge of
+``SDRAM_CLK[0]`` at which ``SDRAM_CKE`` is high and ``SDRAM_CS_N`` low:
+
+================  =============================================
+Command           Pins that must be known
+================  =============================================
+LOAD MODE         ``SDRAM_BA``, ``SDRAM_A``
+ACTIVE            ``SDRAM_BA``, ``SDRAM_A``
+READ, WRITE       ``SDRAM_BA``, ``SDRAM_A[10:0]``
+PRECHARGE         ``SDRAM_A[10]``, and ``SDRAM_BA`` when it is 0
+================  =============================================
+
 Each output that turns unknown is printed with the time, and so is its return to a known value,
 up to eight times each. The summary gives, per output, the time it first became known, the first
-and last unknown sample and the number of unknown samples. ``SDRAM_BA``, ``SDRAM_A``,
-``SDRAM_DQM`` and both ``VIDn_D`` buses are reported in a note when they hold X or Z, without
-failing the run. At the end ``$register_unknown`` lists every register of the design that is
-still unknown in ``unknown_registers.txt``, and the make target prints the 40 largest groups. An
-unknown output is traced from that list to the register that lacks its reset.
+and last unknown sample and the number of unknown samples, then per command the number issued and
+the number with an unknown address. ``SDRAM_BA``, ``SDRAM_A``, ``SDRAM_DQM`` and both ``VIDn_D``
+buses are also reported in a note when they hold X or Z at any sample, which does not fail the
+run. At the end ``$register_unknown`` lists every register of the design that is still unknown
+in ``unknown_registers.txt``, and the make target prints the 40 largest groups. An unknown output
+is traced from that list to the register that lacks its reset.
 
 The run does not check data values, the SDRAM initialization sequence or any behaviour after a
 sensor starts. It covers one reset from power-up, not the reset of one domain alone, and it
@@ -111,6 +131,9 @@ The synthesized design then goes through these steps before it is written with
   its clock, because the block RAM model of ``tb/models/ecp5_cells.v`` does not declare them.
 * Bidirectional ``TRELLIS_IO`` cells are written as ``BB``, the same buffer, because Verilator
   does not accept the test for a floating ``T`` in the yosys model.
+* ``DP16KD`` cells with both data widths at 36, the pseudo dual-port mode that yosys uses for
+  wide memories, are written as ``DP16KD_WIDE``, because the block RAM model of
+  ``tb/models/ecp5_cells.v`` covers the widths up to 18 only.
 * The kept instances get plain names (``cam_0__channels``), which the tap macros can reach.
 
 ``tb/release/netlist_taps.py`` then finds the observation points in the netlist and writes
@@ -124,16 +147,33 @@ Cells                                               Model
 ``TRELLIS_DPR16X4``
 ``CCU2C``                                           yosys ``ccu2c_sim.vh``
 ``DP16KD``, ``ODDRX1F``, ``BB``                     ``tb/models/ecp5_cells.v``
+``DP16KD_WIDE``                                     ``tb/release/dp16kd_wide_model.v``
 ``EHXPLLL``                                         ``tb/models/ehxplll.v``
 ``MULT18X18D``                                      ``tb/release/mult18x18d_model.v``
 ==================================================  =================================================
 
 yosys describes ``DP16KD``, ``ODDRX1F``, ``EHXPLLL`` and ``MULT18X18D`` only as black boxes. The
 multiplier model covers the unregistered multiply that ``synth_ecp5`` infers and stops the
-simulation on any registered, bypass or shift configuration. The testbench is built from the
+simulation on any registered, bypass or shift configuration. The wide block RAM model writes
+512 words of 36 bits on port A with a byte enable on each of ``ADA0`` to ``ADA3``, reads them on
+port B, and stops the simulation on any other configuration.
+
+Before the netlist is simulated, ``make netlist-model-test`` checks the models against RTL.
+``tb/release/model_test.v`` holds a 512 x 36 memory with byte enables, initial contents and a
+read reset, a 2048 x 9 memory, a signed, an unsigned and a mixed multiplier, a 16 x 8
+distributed memory and a 36-bit adder. It is synthesized and converted as the design is, and
+the netlist runs beside its RTL for 200,000 cycles of random inputs, with a third of the
+accesses crowded onto eight addresses. Any difference fails the test. Run with a copy of the multiplier
+model that ignores ``SIGNEDA`` in place of the model (``make netlist-model-test
+NETLIST_MODELS=...``), it fails on 99,705 cycles, and with a copy of the wide memory model that
+swaps the halves of its initial words, on 3,703 cycles. The testbench is built from the
 wrapper, harness and models of ``tb/top/top.mk`` with the netlist in place of the RTL and run with
 ``tb/top/run_cases.py`` on the ``smoke`` case, so its checks and its verdict are those of the RTL
 run.
+
+The netlist gives about 200 MB of C++. The code that runs once is compiled with ``-O0`` and the
+rest with ``-O1`` (``NETLIST_OPT``), which took 37 minutes on one core. The smoke case then runs
+about 20 times slower than at RTL, 82 minutes on a loaded machine.
 
 The netlist is simulated without delays, so the test finds synthesis and simulation mismatches,
 missing initial values and wrong cell use, not timing faults. Kept hierarchy stops optimization
@@ -146,7 +186,8 @@ Line coverage
 
 ``make coverage`` builds the testbench of ``tb/top/`` with ``verilator --coverage-line`` into
 ``build/release/coverage/`` and runs each short case of ``tb/top/top.mk`` (``harness``,
-``smoke``, ``stalls``, ``faults``, ``resets`` and ``table``), two at a time. The harness of the
+``smoke``, ``stalls``, ``faults``, ``resets`` and ``table``), two at a time (``RELEASE_JOBS``
+sets the number of cases and of compile jobs). The harness of the
 testbench does not write the counters, so ``tb/release/coverage_write.sv`` binds a module into
 ``tb_top`` whose final block calls ``tb/release/coverage_write.cpp``, which writes them to the
 file given by ``+verilator+coverage+file+``. A case that fails its checks still counts its lines,
@@ -162,6 +203,9 @@ its lines and hits, then the total, and fails when:
 * a file under ``rtl/`` has line points but is not in the design list,
 * no RTL line was measured, or the lcov file has a record it does not know.
 
+Every uncovered line is written with its text, file by file, to ``uncovered.txt`` in the build
+folder.
+
 Only the testbench and the simulation models are excluded, and the report names each excluded
 file with its line count: ``tb/top/tb_top.sv``, ``tb/sdram/``, ``tb/models/``,
 ``tb/release/coverage_write.sv`` and the yosys cell files. Lines in ``ifdef`` blocks that the
@@ -173,54 +217,20 @@ simulates no design, and passes only when the report fails.
 Results
 -------
 
-The figures below come from the commit ``6fd212a``, on which ``flow/files.f`` holds only the
-top-level shell of ``rtl/top/`` with the units tied off. They show that each check runs, not
-that the design passes.
+The runs, their figures and what failed are recorded in ``runs/release/README.rst``. In short,
+on commit 66ccf89 with uncommitted changes to two RTL files:
 
 =========================  =================================================================
 Command                    Result
 =========================  =================================================================
-``make four-state``        ``four-state: PASS`` in 40 s. 380,000 samples from 22 us to
-                           402 us, every control output known from 0.060 us or earlier.
-                           64 of 377 registers unknown at the end, all of them the DQ input
-                           registers of ``sdram_pads``, which sample the floating bus.
-``make four-state-plant``  cannot run: ``plant: FAILED, rtl/sdram/sdram_controller.v is
-                           not in flow/files.f``. It runs once the SDRAM controller is
-                           integrated.
-``make netlist-smoke``     netlist of 2 ``EHXPLLL``, 4 ``ODDRX1F``, 64 ``BB``, 68 ``LUT4``
-                           and 433 ``TRELLIS_FF``, against 4 ``LUT4`` and 305
-                           ``TRELLIS_FF`` in the product netlist. The extra cells are the
-                           falling-edge retiming flops of ``sdram_pads`` and their
-                           inverters, whose inputs are constant in the shell. The product
-                           folds them away, but not across a kept boundary. ``smoke``
-                           fails with ``host port: the identity register never read PDET
-                           over SPI within 2000.000 us`` and no output frame, and its check
-                           table is the same line for line as that of the RTL run.
-``make coverage``          fails: 12 of 28 RTL lines (42.9 %). ``reset_sync.v``,
-                           ``sdram_pads.v`` and ``pdet_top.v`` are fully covered and
-                           ``camera_pads.v`` not at all, because every case stops before the
-                           pixel clocks start. 36 Verilog files under ``rtl/`` are not part
-                           of ``pdet_top`` and are listed as failures. Every case except
-                           ``harness`` fails as above.
-``make coverage-plant``    passes: the report fails the ``harness`` counters at 3 of 28
-                           lines (10.7 %).
+``make coverage``          passes, 4653 of 4826 RTL lines (96.4 %), every case passes
+``make coverage-plant``    passes, the report fails the ``harness`` counters at 10.0 %
+``make four-state``        fails with Icarus 13, which rejects 29 names used before their
+                           declaration. With ``ICARUS_BIN=/usr/bin/`` every control output
+                           is known, and the run fails because the LOAD MODE command
+                           carries an unknown ``SDRAM_BA``.
+``make four-state-plant``  passes with ``ICARUS_BIN=/usr/bin/``, five SDRAM command pins
+                           unknown in every sample
+``make netlist-smoke``     passes, the model test and every check of ``smoke`` on the
+                           netlist, in 82 minutes of simulation
 =========================  =================================================================
-
-Known problems
-~~~~~~~~~~~~~~
-
-Icarus rejects a name used before its declaration, which yosys and Verilator accept. The
-four-state run cannot compile these files until each declaration is moved above its first use
-(``iverilog -g2012 -o /dev/null -Irtl/common -Irtl/geometry/full`` on the unit's files shows
-them):
-
-========================================  ==================================  ================
-Use                                       Names                               Declared
-========================================  ==================================  ================
-``rtl/channels/channel_color.v:83-86``    ``red_chroma``, ``green_blue``,     lines 93 to 96
-                                          ``green_red``, ``blue_chroma``
-``rtl/pyramid/pyramid_writer.v:196,200``  ``send_state``, ``SEND_IDLE``,      lines 323 to 329
-                                          ``send_index``
-``rtl/sdram/sdram_controller.v:625``      ``discard``                         line 635
-========================================  ==================================  ================
-

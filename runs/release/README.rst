@@ -1,0 +1,281 @@
+Release checks
+==============
+
+The runs below used one copy of the design, taken at 22:57 UTC from the working tree at commit
+66ccf89 with uncommitted changes in ``rtl/common/reset_pipe.v`` and ``rtl/top/pdet_top.v`` (a
+local reset register for each user of a camera reset) and the release files of
+``flow/release.mk`` and ``tb/release/``. The copy was placed in a folder of its own so that the
+runs saw one state of the RTL while other changes went on. The four-state run and the coverage
+were repeated on a second copy, taken at 00:33 UTC at commit 1e04866 with uncommitted changes
+in 15 RTL files.
+
+Line coverage
+-------------
+
+Command: ``make coverage RELEASE_JOBS=1``. The testbench of ``tb/top/`` was built with
+``--coverage-line`` at 320 x 256, and the build and the six short cases, one after the other,
+took 51 minutes on a loaded machine. Every case passed its own checks.
+
+::
+
+    coverage: smoke.log: tb: smoke: PASS
+    coverage: resets.log: tb: resets: PASS
+    coverage: table.log: tb: table: PASS
+    coverage: rtl/bands/band_smoother.v                     74      60    81.1%
+    coverage: rtl/engines/detect_engines.v                 121     100    82.6%
+    coverage: total 4653 of 4826 RTL lines, 96.4% (at least 90% needed)
+    coverage: passed
+
+The bar of 90 % is met. The files with uncovered lines are listed below by unit, with what the
+lines do and the test that would reach them. Every other file of ``flow/files.f`` is fully covered,
+and ``clock_forward.v``, ``clock_reset.v``, ``host.v``, ``overlay_unit.v`` and ``pdet_top.v``
+hold no line points, because they only connect cells and units.
+
+==========  ===============================  =====  =====  ========  ====================================
+Unit        File                             Lines  Hit    Coverage  Uncovered lines
+==========  ===============================  =====  =====  ========  ====================================
+Geometry    ``geometry/ci/geometry.vh``        156    109    69.9 %  20, 37, 49-54, 66-71, 88, 95, 99,
+                                                                     103, 105, 112, 116, 120, 122, 129,
+                                                                     133, 137, 139, 149-156, 163, 167,
+                                                                     171, 173, 180, 184, 188, 190, 197,
+                                                                     201, 205, 207
+Bands       ``band_smoother.v``                 74     60    81.1 %  194-200, 209-215
+Engines     ``detect_engines.v``               121    100    82.6 %  299-301, 304-313, 316-320, 324,
+                                                                     326-327
+Scheduler   ``detect_sched.v``                 264    243    92.0 %  318, 353-355, 430, 443-447, 449,
+                                                                     528-531, 536-541
+Pyramid     ``pyramid_writer.v``               259    246    95.0 %  73-84, 426
+Engines     ``engine_help.v``                  147    140    95.2 %  198-200, 208, 313-314, 316
+Host        ``spi_port.v``                      84     80    95.2 %  125-127, 152
+Engines     ``tree_engine.v``                  423    408    96.5 %  657-659, 661-662, 704, 820, 825-827,
+                                                                     829-831, 843-844
+Channels    ``channel_unit.v``                 185    179    96.8 %  151-152, 160-162, 207
+Host        ``host_regs.v``                    219    212    96.8 %  182, 187, 326, 419-420, 426-427
+SDRAM       ``sdram_arbiter.v``                 89     87    97.8 %  196, 210
+Candidates  ``candidate_keep.v``               194    190    97.9 %  277, 343, 358, 396
+Host        ``mailbox.v``                      104    102    98.1 %  125-126
+Candidates  ``candidate_unit.v``                70     69    98.6 %  207
+Scheduler   ``sched_pick.v``                    78     77    98.7 %  61
+Scheduler   ``sched_ring.v``                   164    162    98.8 %  212-213
+Candidates  ``candidate_suppress.v``           193    191    99.0 %  203, 343
+Bands       ``band_reader.v``                  169    168    99.4 %  256
+Video       ``overlay.v``                      222    221    99.5 %  326
+SDRAM       ``sdram_controller.v``             252    251    99.6 %  510
+Pyramid     ``resample_group.v``               386    385    99.7 %  108
+==========  ===============================  =====  =====  ========  ====================================
+
+Files are under ``rtl/`` in the folder of their unit, and line numbers are those of the copy.
+
+Most of the misses fall into a few groups:
+
+* Frame flush and dropped frames. The flush of a killed buffer through the engines
+  (``detect_engines.v`` 299-327, ``tree_engine.v`` 657-662 and 825-844, ``engine_help.v`` 198-208
+  and 313-316, ``detect_sched.v`` 528-541) and the queue of dropped frame starts
+  (``detect_sched.v`` 318-355 and 430-449, ``mailbox.v`` 125) never run. A short case that cuts a
+  sensor clock or sends a bad frame while windows of that frame are still in the engines would
+  reach the flush, and one that starts frames faster than the buffers are freed would reach the
+  drops.
+* Resets in mid-traffic. The SDRAM arbiter's draining of writes and reads granted before a link
+  reset (``sdram_arbiter.v`` 196, 210) and the read error of the ring (``sched_ring.v`` 212-213)
+  were not reached by the one reset of the SDRAM domain in the ``resets`` case. A reset placed
+  while band reads and pyramid writes are granted and not yet finished would reach them.
+* Back-pressure on the band smoother. The skid register of ``band_smoother.v`` (194-215) is
+  never filled, because the window cache always accepts the smoother's cells at 320 x 256. A case
+  that holds the cache write port would cover it.
+* The CI geometry. ``geometry.vh`` holds default branches and the entries of scales that the
+  320 x 256 frame does not have, and ``pyramid_writer.v`` 73-84 picks cell groups for columns
+  from 80 up, which the CI frame never reaches. These lines are reached only at full size.
+* Rare host and sensor events. An SPI command byte that is neither read nor write
+  (``spi_port.v`` 125-127), writes to the sensor power-down registers at 0x85 and 0xC5
+  (``host_regs.v`` 182, 187), the LED counters, which wrap only after 2^27 core clocks
+  (``host_regs.v`` 419-427), and a frame that the channel unit abandons and skips
+  (``channel_unit.v`` 151-162, 207).
+* Default branches of state machines, and limits that the short scenes never reach
+  (``candidate_keep.v`` 277 at 2048 candidates of one frame).
+
+On the second copy, with the testbench of that copy, the total was
+4715 of 4901 lines (96.2 %), with the same misses and ``channel_octave.v`` at 93.1 %, but the
+``faults`` case failed one check on that copy:
+
+::
+
+    tb: FAIL mailbox lists: camera 0 sensor frame 4 list was never read from the mailbox
+    tb: mailbox lists                        18        4  FAIL
+    coverage: total 4715 of 4901 RTL lines, 96.2% (at least 90% needed)
+
+The failure was not traced, because that copy held changes still in progress.
+
+``make coverage-plant`` ran the report on the counters of the ``harness`` case alone, which
+simulates no design. The report failed as it must:
+
+::
+
+    coverage: total 485 of 4826 RTL lines, 10.0% (at least 90% needed)
+    coverage: FAILED, 10.0% is below 90%
+    coverage-plant: passed, the report failed the harness-only counters
+
+Four-state run
+--------------
+
+Command: ``make four-state``. The Icarus on the path (13.0) stopped at elaboration with 185
+errors, all from names used before their declaration, which IEEE 1800-2017 section 6.5 forbids
+and Icarus 13 enforces. yosys and Verilator accept these uses. The 29 names in six files were:
+
+=======================================  =========================================================
+File                                     Names used before their declaration (first use line)
+=======================================  =========================================================
+``rtl/channels/channel_color.v``         ``red_chroma``, ``green_blue``, ``green_red``,
+                                         ``blue_chroma`` (83 to 86)
+``rtl/pyramid/pyramid_writer.v``         ``send_state``, ``SEND_IDLE``, ``send_index`` (196)
+``rtl/sdram/sdram_controller.v``         ``discard`` (626)
+``rtl/sched/detect_sched.v``             ``reader_busy`` (554), ``ring_win_valid``,
+                                         ``ring_win_ready``, ``ring_win`` (613 to 615)
+``rtl/engines/engine_help.v``            ``combine_apply``, ``flushed`` (121)
+``rtl/engines/tree_engine.v``            ``w2_finishes``, ``w2_valid``, ``w2_probe``,
+                                         ``PROBE_HANDOVER``, ``live``, ``w2_tag`` (225 to 227),
+                                         ``w2_last``, ``finish_count``, ``x_valid``, ``x_chunk``,
+                                         ``x_last`` (511 to 516), ``home_commit`` (576),
+                                         ``start_entry``, ``started_home``, ``started_entry``
+                                         (618, 619)
+=======================================  =========================================================
+
+The run was then made with Icarus 12.0, the Debian package in ``/usr/bin``, which accepts them:
+``make four-state ICARUS_BIN=/usr/bin/``. It took 8 minutes 43 seconds. Every control output was
+known from 0.071 us at the latest and stayed known in all 380,000 samples from 22 us to 402 us,
+but the run failed on the check of the SDRAM address at each command:
+
+::
+
+    four-state: SDRAM_CKE          0.060 us            -            -          0  pass
+    four-state: SPI_MISO           0.071 us            -            -          0  pass
+    four-state: HOST_IRQ_N         0.071 us            -            -          0  pass
+    four-state: note, data output SDRAM_BA has X or Z in 380000 samples from 22.000 us
+    four-state: LOAD MODE command with BA xx and A 0000000110001 at 210.480 us
+    four-state: LOAD MODE           1 commands,      1 with an unknown address from 210.480 us  FAIL
+    four-state: PRECHARGE           1 commands, address known  pass
+    four-state: 2769 of 5146 registers unknown at the end
+    four-state: FAIL, 1 control outputs or SDRAM commands unknown after 22.000 us
+
+The bank pins of the LOAD MODE command of the SDRAM initialization come from ``cur_bank`` of
+``rtl/sdram/sdram_controller.v`` (``issue_bank`` at line 269), which has no reset and is first
+loaded by the first access. The devices need BA at 0 for this command. At power-up GSR clears the
+register, so the first initialization is correct on the board, but after a reset of the SDRAM
+domain alone the command carries the bank of the last access. The fix is to drive
+``issue_bank`` to zero while ``mode_go`` is asserted, or to reset ``cur_bank``. The SDRAM bus
+model of the testbench does not check BA on LOAD MODE (the ``3'b000`` branch of the command
+decoder in ``tb/sdram/sdram_device.sv``), so the top-level cases cannot see it.
+
+On the second copy the run took 10 minutes and gave the same result: all 23
+control outputs known from 0.071 us, and the one LOAD MODE command at 210.480 us with
+``SDRAM_BA`` unknown. 2951 of 5259 registers were unknown at the end.
+
+Most of the 2769 registers still unknown at the end hold data that no valid bit has yet
+qualified: the DQ pad registers of ``sdram_pads``, which sample the floating bus, the output
+latches of the table block RAMs, the pipeline registers of the tree engines and the resampler
+line store. They were not traced one by one.
+
+Command: ``make four-state-plant ICARUS_BIN=/usr/bin/``. With ``state <= S_POWER;`` removed from
+the reset of the SDRAM sequencer in a copy of ``rtl/sdram/sdram_controller.v``, the command pins
+stayed unknown in every sample and the target passed:
+
+::
+
+    four-state: SDRAM_CKE          0.060 us    22.000 us   401.999 us     380000  FAIL
+    four-state: SDRAM_WE_N         0.060 us    22.000 us   401.999 us     380000  FAIL
+    four-state: FAIL, 5 control outputs or SDRAM commands unknown after 22.000 us
+    four-state-plant: passed, the missing reset shows on SDRAM_CKE
+
+The check of the address at each command has no planted fault of its own. It was seen to fail
+on the real fault above.
+
+Netlist smoke test
+------------------
+
+Command: ``make netlist-smoke RELEASE_JOBS=1``. The cell model test ran first and passed:
+
+::
+
+    model-test: 200000 cycles compared, 0 mismatches
+    model-test: PASS
+
+Synthesis at 320 x 256 with the testbench's modules kept took 9 minutes. The product netlist,
+synthesized in the same way without kept modules, is given beside it for comparison. Every cell
+type has a simulation model:
+
+===================  =============  =======
+Cell                 Smoke netlist  Product
+===================  =============  =======
+``LUT4``             43,202         43,171
+``TRELLIS_FF``       43,212         43,105
+``CCU2C``            7,493          7,516
+``TRELLIS_DPR16X4``  1,545          1,545
+``DP16KD``           106            106
+``DP16KD_WIDE``      28             28
+``MULT18X18D``       60             60
+``BB``               64             64
+``ODDRX1F``          4              4
+``EHXPLLL``          2              2
+===================  =============  =======
+
+yosys warned of drivers conflicting with a constant on ``half`` of ``rtl/pyramid/pyramid_writer.v``,
+an integer loop index shared by the combinational block at line 346 and the clocked block at
+line 560. ``half`` is read only inside the two loops, which synthesis unrolls, so the register
+with the conflicting drivers should drive nothing. This was not checked in the netlist, and each
+block should have an index of its own.
+
+Verilator turned the netlist into 207 C++ files of 200 MB in 12 minutes. A first build at
+``-O2`` was stopped at the start of compilation to save time, and the target now compiles the
+code that runs once at ``-O0`` and the rest at ``-O1``. With these flags the build took 37 minutes
+on one core. No build at ``-O2`` was finished, so the time saved is not known.
+
+The ``smoke`` case was then run on the netlist with ``tb/top/run_cases.py``, the last step of
+the target, while the product netlist was synthesized beside it. The build of the testbench had
+been finished by running the make file that Verilator wrote, with the flags of the target,
+rather than by Verilator again. The case passed every check in 4900 seconds (81.7 minutes),
+against 232 seconds for the same case at RTL in the coverage build:
+
+::
+
+    tb:   fetch rate while any window is in flight: 561.6 million a second (2952228 fetches in 5.257 ms)
+    tb: octave cells                      53768        0  pass
+    tb: window scores                     32896        0  pass
+    tb: candidates                          146        0  pass
+    tb: output video sync               2974756        0  pass
+    tb: output video pixels                   8        0  pass
+    tb: smoke: 21.454 ms simulated in 4899.7 s
+    tb: smoke: PASS
+
+Every count and figure of the check table, the list latencies and the fetch rate are the same as
+in the RTL run, cycle for cycle as far as the testbench can see.
+
+Cell model plants
+~~~~~~~~~~~~~~~~~
+
+The model test was run twice more, each time with one model replaced by a faulty copy through
+``NETLIST_MODELS``, and failed both times:
+
+=======================================================  ======================================
+Copy                                                     Result
+=======================================================  ======================================
+``MULT18X18D`` model that treats ``A`` as unsigned       FAIL, 99,705 of 200,000 cycles differ
+``DP16KD_WIDE`` model with the 18-bit halves of its      FAIL, 3,703 of 200,000 cycles differ
+initial words swapped
+=======================================================  ======================================
+
+No fault was planted in the netlist itself, so the smoke case on the netlist has not been seen
+to fail on a wrong netlist. Such a run needs a new synthesis, build and case, about three hours
+on one core of this machine, and it did not fit.
+
+What failed or was not checked
+------------------------------
+
+* ``make four-state`` fails with the Icarus on the path until the names in the table above are
+  declared before their use, and it fails with Icarus 12 until the LOAD MODE command drives
+  ``SDRAM_BA`` to zero.
+* Only the ``smoke`` case ran on the netlist, and the netlist was simulated without delays.
+* The four-state run covers one reset from power-up with idle sensors. It does not reset one
+  domain alone, so the stale bank after an SDRAM reset was inferred from the RTL, not seen.
+* Coverage counts lines, not branches or toggles, and only at 320 x 256.
+* No run was made from a clean checkout. The netlist smoke test and the planted faults ran on
+  the first copy only, and no run used the full-size testbench.
+* The ``faults`` case failed on the second copy (mailbox lists) and was not traced.
