@@ -223,6 +223,16 @@ The order also covers the frame numbering restart. After a camera numbers its fr
 again, a new frame 0 can be dropped because the old frame 0 still holds its buffer. Its dropped
 close then follows the old frame's close, so the candidate unit never ends the old frame with it.
 
+A bad, lost or dropped close can wait for the close of the camera's previous frame, which that
+frame's close timer bounds. It is then issued two cycles after that close. The candidate unit takes
+it once the earlier list is published and publishes an empty list at once, so both lists reach the
+mailbox within one frame period of the earlier frame's last line. The earlier list is the mailbox's
+newest for only a few cycles, however. The host reads the later list and can tell from ``SEQUENCE``
+that it missed one, as the interface guide allows ("Mailbox"), and the overlay draws the later,
+empty list. In the ``faults`` case of the top-level testbench, the good list of camera 1 frame 1
+was replaced after 44 ns by the list of frame 2, which closed lost and was published about 537 us
+after the clock cut (frame period 3,852 us).
+
 Decisions
 ~~~~~~~~~
 

@@ -142,13 +142,18 @@ Signal             Width  Meaning
 =================  =====  ========================================================
 ``report_valid``   1      one cycle for each window whose result is final
 ``report_camera``  1
-``report_frame``   16
+``report_frame``   2      two low bits of the frame number (``FRAME_BITS``)
 ``report_scale``   4
 ``report_row``     8      window row in cells
 ``report_col``     9      window column in cells
 ``report_score``   28     signed score at the exit or after tree 2047
 ``report_exit``    12     tree at which the cascade test failed, 2048 if none did
 =================  =====  ========================================================
+
+The engines carry only the two low bits of the frame number on ``win_frame``, ``done_frame``,
+``cand_frame`` and ``report_frame``. The wrapper passes each port's width to the harness, which
+assigns such a value to the newest started frame of the camera with those bits, and for done
+reports, scores and candidates to the newest one with windows in flight.
 
 Windows abandoned by a flush are not reported. The wrapper also forces the top-level net
 ``core_reset_request`` for the ``resets`` case, and reads ``clk_capture`` and the four ``rst_*``
@@ -185,7 +190,12 @@ Check                       What is compared
                             flags, candidate count), or empty with status bad or lost. The list
                             of a partial frame is compared with the model's candidate and
                             suppression rules applied to exactly the windows that were reported
-``mailbox lists``           each list read over SPI, the same way
+``mailbox lists``           each list read over SPI, the same way, and its ``SEQUENCE`` against
+                            the camera's count of lists at the list port since the core reset.
+                            A good or partial list that is never read passes only if the
+                            camera's next list replaced it within 1 us of its publish with no
+                            mailbox read of that camera started in between, or while one read
+                            held the mailbox from before its publish until the replacement
 ``list latency``            each good or partial list published within one frame period of its
                             frame's last line
 ``drawn list report``       the output frame number in the mailbox header names the frame

@@ -338,6 +338,12 @@ void Bench::step() {
             bool is = resets & (1 << d);
             if (!was && is) {
                 reset_rise_ps_[d] = t;
+                if (d == 0) {
+                    for (CameraState& cam : cameras_) {
+                        cam.lists_published = 0;
+                        cam.newest_list = -1;
+                    }
+                }
                 if (d >= 2)
                     video_[d - 2].overlay_reset();
             }
@@ -451,11 +457,16 @@ std::vector<uint8_t> Bench::read_reg(uint16_t address, size_t count) {
     mosi.resize(4 + count, 0);
     while (!spi_.ready(now_) && !out_of_time())
         step();
+    uint64_t start = now_;
     spi_begin(mosi);
     spi_.watch_margin_from(4);
     std::vector<uint8_t> miso = spi_wait();
     if (spi_.busy())
         checks_.fail("host port", "SPI read cut short by the time limit");
+
+    // Note each select that locks a mailbox buffer
+    if (address >= host::kMailbox && address < 3 * host::kMailbox)
+        cameras_[address / host::kMailbox - 1].mailbox_selects.emplace_back(start, now_);
     return std::vector<uint8_t>(miso.begin() + 4, miso.end());
 }
 
@@ -975,6 +986,16 @@ void Bench::on_list_publish(int unit, int number, int status, int overflow, int 
     for (int i = 0; i < boxes && i < 64; i++)
         list.push_back(cam.pending_boxes[static_cast<size_t>(i)]);
     cam.pending_box_mask = 0;
+
+    // Count the lists that the mailbox takes, as its SEQUENCE field does
+    if (!domain_in_reset(0)) {
+        cam.lists_published++;
+        if (cam.newest_list >= 0 && !cam.frames[static_cast<size_t>(cam.newest_list)].replaced_ps)
+            cam.frames[static_cast<size_t>(cam.newest_list)].replaced_ps = now_;
+        cam.newest_list = frame ? static_cast<int>(frame - cam.frames.data()) : -1;
+        if (frame)
+            frame->sequence = cam.lists_published;
+    }
     if (!frame)
         return;
     frame->publish_status = status;
@@ -1170,12 +1191,70 @@ void Bench::read_mailbox(int c, bool for_drawn, int output_ordinal) {
         frame->mailbox_status = status;
         frame->mailbox_ps = now_;
         cameras_[c].lists_read++;
+        int sequence = full[12] | full[13] << 8;
+        if (frame->sequence > 0 && sequence != frame->sequence)
+            checks_.fail("mailbox lists", "camera " + std::to_string(c) + " frame " + std::to_string(number) +
+                                              " list reads SEQUENCE " + std::to_string(sequence) +
+                                              ", but it was the camera's list " + std::to_string(frame->sequence) +
+                                              " at the list port");
         compare_list(c, *frame, "mailbox lists", status, overflow, box_limit, candidates, list);
         if (frame->published_boxes.empty() && !has_tap("LIST"))
             frame->published_boxes = list;
         if (status == 0 || status == 1)
             schedule_pyramid(c, number, ordinal_of(c, number));
     }
+}
+
+// An unread list passes only if the camera's next list replaced it before a read could lock it, or
+// while one read held the lock throughout, as the interface allows. A bad, lost or dropped list
+// follows the list before it within a few cycles.
+void Bench::check_unread_list(int c, const FrameRecord& f, const std::string& name) {
+    constexpr uint64_t kReplacedAtOnce = 1000000;
+    if (!has_tap("LIST") || f.publish_status < 0 || !f.replaced_ps) {
+        checks_.fail("mailbox lists", name + " list was never read from the mailbox");
+        return;
+    }
+    bool started = false;
+    bool held = false;
+    for (const auto& [start, end] : cameras_[c].mailbox_selects) {
+        started = started || (start >= f.publish_ps && start < f.replaced_ps);
+        held = held || (start < f.publish_ps && end >= f.replaced_ps);
+    }
+    uint64_t newest_ps = f.replaced_ps - f.publish_ps;
+    if (held || (!started && newest_ps <= kReplacedAtOnce)) {
+        checks_.pass("mailbox lists");
+        char text[200];
+        std::snprintf(text, sizeof text, "%s list was replaced by the next list %.3f us after its publish%s", name.c_str(),
+                      newest_ps / 1e6, held ? ", while a read held the mailbox" : ", before a read could start");
+        progress(text);
+        return;
+    }
+    checks_.fail("mailbox lists", name + " list was never read from the mailbox, though it was the newest for " +
+                                      us(newest_ps) + (started ? " and a read started meanwhile" : ""));
+}
+
+// The engines' frame ports may carry only the low bits of the frame number. Such a value names the
+// newest started frame of the camera with those bits, preferring one with windows in flight.
+int Bench::port_frame(int c, int value, const std::string& port) const {
+    auto found = frame_bits_.find(port);
+    int bits = found == frame_bits_.end() ? 16 : found->second;
+    if (bits >= 16 || c < 0 || c > 1)
+        return value;
+    int mask = (1 << bits) - 1;
+    int newest = -1;
+    int busy = -1;
+    const auto& frames = cameras_[c].frames;
+    for (auto f = frames.rbegin(); f != frames.rend(); ++f) {
+        if (f->number < 0 || (f->number & mask) != value)
+            continue;
+        if (newest < 0)
+            newest = f->number;
+        if (busy < 0 && f->windows_started > f->windows_done)
+            busy = f->number;
+    }
+    if (port != "win_frame" && busy >= 0)
+        return busy;
+    return newest >= 0 ? newest : value;
 }
 
 void Bench::service_irq() {
@@ -1367,7 +1446,7 @@ void Bench::finish_checks() {
                 checks_.fail("published lists", name + " was never published");
             bool detected = f.expect == FrameExpect::kGood || f.expect == FrameExpect::kPartial;
             if (f.mailbox_status < 0 && detected)
-                checks_.fail("mailbox lists", name + " list was never read from the mailbox");
+                check_unread_list(c, f, name);
             if (detected && !f.pyramid_compared)
                 checks_.fail("pyramid cells", name + " pyramid was never compared (no close or list seen)");
         }

@@ -90,6 +90,8 @@ struct FrameRecord {
     uint64_t close_ps = 0;
     int publish_status = -1;
     uint64_t publish_ps = 0;
+    int sequence = 0;              // the camera's lists at the list port since the core reset, as SEQUENCE counts
+    uint64_t replaced_ps = 0;      // the camera's next list published
     std::vector<std::array<uint8_t, 12>> published_boxes;
     int mailbox_status = -1;
     uint64_t mailbox_ps = 0;
@@ -122,6 +124,9 @@ struct CameraState {
     uint64_t pending_box_mask = 0;
     std::array<std::array<uint8_t, 12>, 64> pending_boxes{};
     uint64_t lists_read = 0;
+    int lists_published = 0;
+    int newest_list = -1;                                     // ordinal of the last list published
+    std::vector<std::pair<uint64_t, uint64_t>> mailbox_selects;  // start and end of each mailbox read
 };
 
 class Bench {
@@ -203,6 +208,8 @@ public:
 
     // Entry points of the observers in the wrapper
     void tap_present(const std::string& name) { taps_.insert(name); }
+    void set_frame_bits(const std::string& port, int bits) { frame_bits_[port] = bits; }
+    int port_frame(int camera, int value, const std::string& port) const;
     bool has_tap(const std::string& name) const { return taps_.count(name) > 0; }
     void on_capture_word(int camera, int kind, int data);
     void on_octave_cell(int camera, int number, int scale, int row, int col, const uint8_t* data);
@@ -233,6 +240,7 @@ private:
     void schedule_pyramid(int camera, int number, int ordinal);
     void compare_pyramid(int camera, int number, int ordinal);
     void read_mailbox(int camera, bool for_drawn, int output_ordinal);
+    void check_unread_list(int camera, const FrameRecord& frame, const std::string& name);
     void compare_list(int camera, FrameRecord& frame, const std::string& check, int status, bool overflow,
                       bool box_limit, int candidates, const std::vector<std::array<uint8_t, 12>>& boxes);
     void compare_video(int camera);
@@ -246,6 +254,7 @@ private:
     Checks checks_;
     std::mt19937_64 random_;
     std::set<std::string> taps_;
+    std::map<std::string, int> frame_bits_;
 
     uint64_t now_ = 0;
     uint64_t deadline_ = UINT64_MAX;

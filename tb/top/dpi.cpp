@@ -26,18 +26,27 @@ void tb_octave_cell(int camera, int frame, int scale, int row, int col, const sv
     tb::current_bench()->on_octave_cell(camera, frame, scale, row, col, bytes);
 }
 
+void tb_frame_bits(const char* port, int bits) { tb::current_bench()->set_frame_bits(port, bits); }
+
 void tb_window_start(int camera, int frame, int scale, int row, int col) {
-    tb::current_bench()->on_window_start(camera, frame, scale, row, col);
+    tb::Bench* bench = tb::current_bench();
+    bench->on_window_start(camera, bench->port_frame(camera, frame, "win_frame"), scale, row, col);
 }
 
-void tb_window_done(int camera, int frame) { tb::current_bench()->on_window_done(camera, frame); }
+void tb_window_done(int camera, int frame) {
+    tb::Bench* bench = tb::current_bench();
+    bench->on_window_done(camera, bench->port_frame(camera, frame, "done_frame"));
+}
 
 void tb_window_report(int camera, int frame, int scale, int row, int col, int score, int exit_tree) {
-    tb::current_bench()->on_window_report(camera, frame, scale, row, col, score, exit_tree);
+    tb::Bench* bench = tb::current_bench();
+    bench->on_window_report(camera, bench->port_frame(camera, frame, "report_frame"), scale, row, col, score,
+                            exit_tree);
 }
 
 void tb_candidate(int camera, int frame, int scale, int row, int col, int score) {
-    tb::current_bench()->on_candidate(camera, frame, scale, row, col, score);
+    tb::Bench* bench = tb::current_bench();
+    bench->on_candidate(camera, bench->port_frame(camera, frame, "cand_frame"), scale, row, col, score);
 }
 
 void tb_close(int unit, int camera, int frame, int status) {

@@ -103,6 +103,31 @@ bool Bench::self_test() {
     };
     trial("mailbox lists", [&] { mailbox(false); }, [&] { mailbox(true); });
 
+    // Unread list: replaced 44 ns after its publish, then left as the newest for 500 us
+    bool had_list_tap = has_tap("LIST");
+    taps_.insert("LIST");
+    auto unread = [&](uint64_t newest_ps) {
+        FrameRecord listed = frame;
+        listed.publish_status = 0;
+        listed.publish_ps = now_;
+        listed.replaced_ps = now_ + newest_ps;
+        check_unread_list(0, listed, "camera 0 sensor frame 0");
+    };
+    trial("mailbox lists", [&] { unread(44000); }, [&] { unread(500000000); });
+    if (!had_list_tap)
+        taps_.erase("LIST");
+
+    // Windows on 2-bit frame ports: frame 5 as 1, then as 2
+    auto port_bits = frame_bits_;
+    frame_bits_["win_frame"] = 2;
+    frame_bits_["done_frame"] = 2;
+    auto window = [&](int value) {
+        on_window_start(0, port_frame(0, value, "win_frame"), w.scale, w.row, w.col);
+        on_window_done(0, port_frame(0, value, "done_frame"));
+    };
+    trial("windows", [&] { window(5 & 3); }, [&] { window(6 & 3); });
+    frame_bits_ = port_bits;
+
     // End of a frame in the capture stream
     trial("capture", [&] { on_capture_word(0, 2, 5); }, [&] { on_capture_word(0, 3, 5); });
 

@@ -216,6 +216,7 @@ module tb_top (
     import "DPI-C" function void tb_sdram_command(input int client, input int write, input int words);
     import "DPI-C" function void tb_sdram_reset_seen();
     import "DPI-C" function void tb_tap_present(input string name);
+    import "DPI-C" function void tb_frame_bits(input string port, input int bits);
 
     initial begin
         tb_tap_present("SDRAM_PADS");
@@ -227,12 +228,16 @@ module tb_top (
 `endif
 `ifdef TAP_WINDOWS
         tb_tap_present("WINDOWS");
+        tb_frame_bits("win_frame", $bits(`TAP_WINDOWS.win_frame));
+        tb_frame_bits("done_frame", $bits(`TAP_WINDOWS.done_frame));
 `endif
 `ifdef TAP_CANDIDATES
         tb_tap_present("CANDIDATES");
+        tb_frame_bits("cand_frame", $bits(`TAP_CANDIDATES.cand_frame));
 `endif
 `ifdef TAP_WINDOW_REPORT
         tb_tap_present("WINDOW_REPORT");
+        tb_frame_bits("report_frame", $bits(`TAP_WINDOW_REPORT.report_frame));
 `endif
 `ifdef TAP_CLOSE0
         tb_tap_present("CLOSE");
