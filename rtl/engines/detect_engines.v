@@ -221,6 +221,9 @@ module detect_engines #(
     reg         report_flushed;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    reg       retire_valid;
+    reg [7:0] retire_seq;
+
     reg [3:0] markers;
     always @(posedge clk) begin
         if (taken)
@@ -236,6 +239,7 @@ module detect_engines #(
             report_valid <= 1'b0;
             seq_head <= 8'd0;
             seq_busy <= 256'd0;
+            retire_valid <= 1'b0;
         end else begin
             grant <= stage_room ? pick_one : {(ENGINES+1){1'b0}};
             if (|grant)
@@ -252,16 +256,21 @@ module detect_engines #(
                 out_cand <= next_cand;
             end
             done_valid <= out_complete & ~out_marker;
+            retire_valid <= out_complete & ~out_marker;
             report_valid <= out_complete & ~out_marker & ~out_record[FLUSHED];
 
             // track the oldest admitted window still out
+            // The retirement is applied a cycle after the output completes, so the candidate ready
+            // only reaches a register and not the 256-entry decode. The oldest flag may then be a
+            // cycle late, which only changes which window gets help.
             if (admit)
                 seq_busy[seq_tail] <= 1'b1;
-            if (out_complete & ~out_marker)
-                seq_busy[out_record[35:28]] <= 1'b0;
+            if (retire_valid)
+                seq_busy[retire_seq] <= 1'b0;
             if (seq_head != seq_tail && !seq_busy[seq_head])
                 seq_head <= seq_head + 8'd1;
         end
+        retire_seq <= out_record[35:28];
         done_camera <= out_record[0];
         done_frame <= out_record[36 +: FRAME_BITS];
         done_ring_col <= out_record[27:22];

@@ -90,6 +90,14 @@ module detect_sched #(
     /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_on UNUSEDPARAM */
 
+    // Ring and reader signals used by the frame logic ahead of their instances
+    wire        end_valid, reader_abort, reader_busy;
+    wire        ring_win_valid;
+    wire [47:0] ring_win;
+    wire        ring_win_ready;
+    reg         spare_valid;
+    reg  [47:0] spare_win;
+
     localparam [1:0] BUFFER_FREE   = 2'd0;
     localparam [1:0] BUFFER_OPEN   = 2'd1;
     localparam [1:0] BUFFER_KILLED = 2'd2;
@@ -594,7 +602,6 @@ module detect_sched #(
     wire [3:0]  start_scale, start_band;
     wire [5:0]  start_ring_col;
     wire [9:0]  ring_limit, cols_ready;
-    wire        end_valid, reader_abort, reader_busy;
     wire [1:0]  end_status;
 
     sched_ring ring (
@@ -648,12 +655,7 @@ module detect_sched #(
     // Window output slice. The engines sit across the die from the ring, so the window stream
     // leaves through a register pair with a registered ready on the ring side. A window in the
     // slice counts as queued, so a flush of its frame waits until the engines have taken it.
-    wire        ring_win_valid;
-    wire [47:0] ring_win;
-    reg         spare_valid;
-    reg  [47:0] spare_win;
-
-    wire ring_win_ready = !spare_valid;
+    assign ring_win_ready = !spare_valid;
     wire slice_free = !win_valid || win_ready;
 
     always @(posedge clk) begin
