@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed before design work by working concrete cases through it: rates,
 buffer depths, clock crossings, resources and pins. Each row below is a fault that a case showed,
 with its fix and the test or run that must cover it. Rows D1 to D6 come from a second reading of
-the plan against the requirements, in which nothing was run. The status of each cover is kept in
+the plan against the requirements, in which nothing was run. Rows D7 to D11 are faults of the plan
+that the whole-image routes, the full-size cases and the release checks showed. The status of each cover is kept in
 the README's known issues until the cover has run.
 
 .. list-table::
@@ -161,3 +162,45 @@ the README's known issues until the cover has run.
      - When both cameras have ready bands, engine time is shared equally, and close-time order
        applies within each camera.
      - Frame-control testbench equal-share case with an over-budget table.
+   * - D7
+     - Synthesis merged the per-unit reset registers of the plan into one, and units that gated a
+       ready with their own reset carried that reset into the logic of the unit across the
+       port, so reset nets crossed the die (11.4 ns paths at 90 MHz).
+     - major
+     - Every unit, and every ready that another unit sees, takes its own kept reset register of
+       the same delay. ``flow/reset_check.py`` fails ``make synth`` when one register drives the
+       reset ports of two units.
+     - ``make synth`` (reset check), seen failing on the second and third whole-image netlists
+       and on a planted tie in ``flow/test_checks.py``.
+   * - D8
+     - Both cameras shared one queue of dropped-frame closes, and buffer closes went ahead of
+       drops, so a dropped frame's close could reach the candidate unit after a later close of
+       the same camera.
+     - major
+     - Each camera has its own queue, and its closes leave in frame-start order whatever their
+       status.
+     - Scheduler testbench case ``overtake``, seen failing on the previous RTL; buffer model with
+       the order rule and a planted overtaking close.
+   * - D9
+     - With closes in frame order, a bad, lost or dropped frame's empty list follows the good list
+       of the frame before it within a few cycles. The mailbox keeps the newest list, so the host
+       cannot read the good list, and the overlay draws the empty one.
+     - minor
+     - None yet. The interface guide states the behaviour, and ``SEQUENCE`` tells the host how
+       many lists it missed.
+     - Top-level ``faults`` case, which checks ``SEQUENCE`` and the time each list stayed newest.
+   * - D10
+     - The band reader moves one 64-bit word a cycle, 0.667 cells, and the engines wait on it while
+       a frame arrives, so the sustained fetch rate at full size is 607 to 637 million a second
+       against the 650 million of the budget.
+     - major
+     - None yet. Three fixes are open: keep each row's boundary cells between chunks, a client
+       port of more than one word a cycle, or a deeper ring.
+     - Fetch rate of the long full-size cases, a listed miss.
+   * - D11
+     - The SDRAM controller put the bank of the last command on ``BA`` during LOAD MODE, which is
+       unknown after power-up.
+     - minor
+     - LOAD MODE drives ``BA`` 0, and the SDRAM bus model rejects any other value.
+     - Four-state run and ``make sdram-test``, seen failing on a planted bank.
+

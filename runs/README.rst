@@ -13,4 +13,7 @@ Folder                 Runs
 ``cyclemodel/``        engine, crossbar and ring cycle model
 ``murphi/``            protocol model checking
 ``pnr/``               place and route of the whole image
+``engines/``           tree engines alone: clock, fetch rate and the scattered deep-window case
+``simulation/``        full-size and long top-level testbench cases
+``release/``           line coverage, netlist smoke test and four-state run
 =====================  =========================================================================

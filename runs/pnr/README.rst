@@ -243,6 +243,43 @@ scheduler's and controller's fixes of their unit records (``doc/spec/pyramid.rst
 third netlists (one register drives the writer's and the arbiter's reset ports) and passes on the
 fourth.
 
+Fourth round: reset copies for the ports and the units' own fixes
+-----------------------------------------------------------------
+
+The fourth netlist was synthesized from the working tree of commit 1e04866 with the changes later
+committed as 3b23ab1 and 29f1981 (engines of that moment, before their last crossbar change), and
+routed on seeds 1 and 2. It filled 71,256 ``TRELLIS_COMB`` (85%), 43,331 flip-flops, 1,489
+``TRELLIS_RAMW``, 164 DP16KD and 60 MULT18X18D. ``flow/reset_check.py`` passed on it with 28 reset
+drivers, each serving one unit, and ``flow/hold_check.py`` passed on both seeds (worst slack 0.163
+and 0.217 ns).
+
+==============  ==========  ==========  ==========
+Clock           Target      Seed 1      Seed 2
+==============  ==========  ==========  ==========
+``clk_core``    90 MHz      88.58 MHz   87.57 MHz
+``clk_sdram``   125 MHz     115.13 MHz  147.80 MHz
+``clk_capture`` 125 MHz     236.41 MHz  236.29 MHz
+``CAM0_PCLK``   75 MHz      110.18 MHz  105.12 MHz
+``CAM1_PCLK``   75 MHz      107.76 MHz  89.02 MHz
+==============  ==========  ==========  ==========
+
+At a 10.5 ns limit the SDF listing counted 26 and 161 core endpoints, and 73 and 0 sdram endpoints
+over 7.6 ns::
+
+    seed 2 core   11.42 ns  engine output register -> candidate ready (camera select)
+                            -> engines' 256-entry busy decode (4.62 ns route), 103 endpoints
+    seed 1 core   11.29 ns  cam[1].resample reset register (3.30 ns route) -> row count enable
+    seed 2 core   11.20 ns  cam[0].channels busy flag -> frame start -> octave pipeline clear
+                            (3.88 and 4.80 ns routes)
+    seed 2 core   11.11 ns  host.mailbox1 block RAM output (4.10 ns) -> header flags -> read data
+    seed 1 core   10.82 ns  engine output marker -> candidate ready -> busy decode
+    seed 1 sdram   8.69 ns  memory.capture link reset -> controller, 70 endpoints
+
+The worst core path of both seeds ran from the candidate ready into the decode that retires a
+window's sequence number. The engines now apply the retirement from a register a cycle later
+(commit 84ecf63), which leaves the ready with the output register and the stage pointers only.
+The other paths are single placements of long nets inside a unit and were left as they are.
+
 Placement picture
 -----------------
 

@@ -188,6 +188,16 @@ module four_state_tb;
     integer unknown_registers;
     reg [8*256-1:0] listing;
 
+    // SDRAM commands whose address pins are judged
+    localparam integer COMMANDS = 5;
+
+    reg [COMMANDS-1:0] command_seen = {COMMANDS{1'b0}};
+    integer command_count [0:COMMANDS-1];
+    integer command_bad [0:COMMANDS-1];
+    reg [63:0] command_first_bad [0:COMMANDS-1];
+    integer command;
+    reg     address_unknown;
+
     initial begin
         for (i = 0; i < CONTROLS; i = i + 1) begin
             first_known[i] = 0;
@@ -258,14 +268,6 @@ module four_state_tb;
 
     // Address pins at each SDRAM command that reads them. The device samples the command on
     // the rising edge of SDRAM_CLK, so the pins are judged there and not on the sample grid.
-    localparam integer COMMANDS = 5;
-
-    reg [COMMANDS-1:0] command_seen = {COMMANDS{1'b0}};
-    integer command_count [0:COMMANDS-1];
-    integer command_bad [0:COMMANDS-1];
-    reg [63:0] command_first_bad [0:COMMANDS-1];
-    integer command;
-    reg     address_unknown;
 
     function [8*16-1:0] command_name;
         input integer index;
