@@ -217,20 +217,19 @@ simulates no design, and passes only when the report fails.
 Results
 -------
 
-The runs, their figures and what failed are recorded in ``runs/release/README.rst``. In short,
-on commit 66ccf89 with uncommitted changes to two RTL files:
+The runs, their figures and what failed are recorded in ``runs/release/README.rst``. On commit
+84ecf63, the RTL of the closing place-and-route run:
 
 =========================  =================================================================
 Command                    Result
 =========================  =================================================================
-``make coverage``          passes, 4653 of 4826 RTL lines (96.4 %), every case passes
-``make coverage-plant``    passes, the report fails the ``harness`` counters at 10.0 %
-``make four-state``        fails with Icarus 13, which rejects 29 names used before their
-                           declaration. With ``ICARUS_BIN=/usr/bin/`` every control output
-                           is known, and the run fails because the LOAD MODE command
-                           carries an unknown ``SDRAM_BA``.
-``make four-state-plant``  passes with ``ICARUS_BIN=/usr/bin/``, five SDRAM command pins
-                           unknown in every sample
-``make netlist-smoke``     passes, the model test and every check of ``smoke`` on the
-                           netlist, in 82 minutes of simulation
+``make coverage``          passes, 4717 of 4903 RTL lines (96.2 %), every case passes
+``make four-state``        passes with Icarus 13, every control output known from 0.071 us
+                           and the address pins known at every SDRAM command of the run
+``make netlist-smoke``     passed on 66ccf89 with the reset changes, 82 minutes of simulation
 =========================  =================================================================
+
+On earlier copies, ``make coverage-plant`` failed the ``harness`` counters at 10.0 % as it must,
+and ``make four-state-plant`` found five SDRAM command pins unknown in every sample. The first
+four-state run found the LOAD MODE command with an unknown ``SDRAM_BA``, which the controller now
+drives to 0.

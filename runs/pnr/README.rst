@@ -280,15 +280,71 @@ window's sequence number. The engines now apply the retirement from a register a
 (commit 84ecf63), which leaves the ready with the output register and the stage pointers only.
 The other paths are single placements of long nets inside a unit and were left as they are.
 
-Placement picture
------------------
+Closing run: commit 84ecf63
+----------------------------
 
-``placement.png`` shows the placement of the netlist of the first round of fixes on seed 2, one
-colour per unit: engines red, scheduler and band reader orange, channel units blue, resamplers
-green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey, overlays pink,
-capture light green. Because nextpnr writes no routed design when a clock fails, the picture comes
-from a separate placement-only run made for it (``nextpnr-ecp5 ... --placer static --seed 2
---no-route --timing-allow-fail --write placed.json``, then ``python3 flow/placement_png.py
-placed.json --out placement.png``); that run is not a timing result. The engines fill the middle
-of the die and the channel units sit on both sides of them, so the window stream from the
-scheduler on the right and the camera paths from the sensors on the left cross the engines' area.
+The closing netlist is commit 84ecf63, synthesized once from a clean export of that commit with
+``make synth pack GEOMETRY=full`` (the reset check passed: 28 reset drivers, each serving one
+unit) and routed with ``make -j4 pnr-seeds GEOMETRY=full`` on seeds 1 to 4 side by side, with no
+``--timing-allow-fail`` or allow-unconstrained option and the flow's 90-minute limit a seed. It
+filled 71,261 ``TRELLIS_COMB`` (85%), 43,339 flip-flops, 1,489 ``TRELLIS_RAMW``, 164 of 208
+DP16KD and 60 of 156 MULT18X18D. Each figure below comes from the seed's ``timing.txt`` and
+``hold.txt``.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      93.41 MHz   98.13 MHz   84.20 MHz   80.30 MHz
+``clk_sdram``       125 MHz     134.84 MHz  82.59 MHz   137.01 MHz  134.66 MHz
+``clk_capture``     125 MHz     247.59 MHz  242.25 MHz  269.32 MHz  228.21 MHz
+``CAM0_PCLK``       75 MHz      117.36 MHz  96.92 MHz   85.70 MHz   116.18 MHz
+``CAM1_PCLK``       75 MHz      123.75 MHz  89.38 MHz   99.54 MHz   100.68 MHz
+sdram to capture    4.10 ns     2.55 ns     2.81 ns     2.51 ns     2.42 ns
+Hold, worst slack   0 ns        0.217 ns    0.163 ns    0.163 ns    0.163 ns
+Result                          PASS        FAIL        FAIL        FAIL
+Minutes             90 at most  38.7        39.7        52.6        41.6
+==================  ==========  ==========  ==========  ==========  ==========
+
+The committed seed (1) meets every clock and hold. Its worst core path is the scheduler's enable
+register into the frame status (10.71 ns, a 3.77 ns route), and its worst sdram path the
+controller's bank conditions (7.42 ns). The worst path of each failing seed is one long placement
+inside a unit:
+
+* Seed 2, ``clk_sdram`` (12.11 ns): the capture side's link reset into the link bridge, the
+  controller's slot flags and the write FIFO's full flag, into ``slot_count``, with routes of
+  2.88, 3.56 and 3.72 ns across the memory unit. The link reset still reaches the slot count
+  through the FIFO's valid, which ``doc/spec/sdram.rst`` lists among the remaining reset uses.
+* Seed 4, ``clk_core`` (12.45 ns): the ring's retire pointer through eight LUTs into the column
+  free flags (routes of 3.71, 1.76 and 1.77 ns inside ``frames.ring``).
+* Seed 3, ``clk_core`` (11.88 ns): the scheduler's reset register through a 5.46 ns route into the
+  arbiter's read-space test, its grant, the band reader's command ready and the reader's
+  in-flight count. The band reader gates its command request with its own reset, so that reset
+  again reaches the logic of the unit across the port, the case that the top level already
+  solved for the candidate units and the arbiter with reset copies of their own.
+
+None of these paths appeared in another seed. The cure for each is a register or a reset copy
+(the link reset registered before the slot logic, the retire decision registered before the
+column counts, a reset copy for the band reader's request placed by the arbiter). They were not
+made in this round, because any RTL change would need the whole run and the long simulations
+again. The release rule, every clock on the committed seed and on at least one of the three
+others, is therefore not met: the committed seed passes and seeds 2, 3 and 4 each miss one clock.
+``seed_summary.py`` ends the run with ``FAIL no other seed meets every target``.
+
+``placement.png`` is the routed placement of seed 1, drawn by ``make pnr-seeds`` from
+``routed.json``, one colour per unit: engines red, scheduler and band reader orange, channel units
+blue, resamplers green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey,
+overlays pink, capture light green.
+
+The routed crossing delays of the units come from ``make cdc-routed-units`` (each unit routed out
+of context on the RTL of commit 84ecf63): every listed crossing is within its bound, 4 in the
+reset bridge, 9 in the capture port, 15 in the overlay unit, 22 in the SDRAM pair and 4 in the host
+(whose three SPI pin synchronizers start at ports and are not routed out of context). The
+smallest slack is 3.19 ns, on the SDRAM pair's read strobe into ``clk_capture`` (0.91 ns against
+4.10 ns). The top level's crossing list in ``tools/cdc/crossings.txt`` holds only its
+reset synchronizers, so ``make cdc-top`` reports the other 79 crossings of the image as unlisted;
+the one timed crossing of the top level, ``clk_sdram`` to ``clk_capture``, is checked on every
+seed by ``flow/timing_report.py`` (row above).
+
+An experiment routed the same four placements with ``--router router2 --tmg-ripup``. After 46
+minutes seeds 1 and 2 were still in timing rip-up with every net routed, and seeds 3 and 4 still
+had overused wires, so the run was stopped and the flow keeps the default router.

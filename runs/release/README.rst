@@ -9,6 +9,35 @@ runs saw one state of the RTL while other changes went on. The four-state run an
 were repeated on a second copy, taken at 00:33 UTC at commit 1e04866 with uncommitted changes
 in 15 RTL files.
 
+Runs on commit 84ecf63
+----------------------
+
+The release checks were run again on clean exports of commit 84ecf63, the RTL of the closing
+place-and-route run, each in its own build folder, while the long full-size cases and the routes
+ran beside them. The four-state run used the testbench of commit b51fd86, which only moves the
+declarations of its command tables ahead of their use so that Icarus 13 elaborates it.
+
+================================  ===========================================================
+Command                           Result
+================================  ===========================================================
+``make coverage RELEASE_JOBS=2``  passes: 4717 of 4903 RTL lines (96.2 %), all six cases pass
+``make four-state``               passes with Icarus 13: all 23 control outputs known from
+                                  0.071 us in 380,000 samples, and the address pins known at
+                                  the LOAD MODE and PRECHARGE commands of the run
+``make netlist-smoke``            running when this record was written; it passed on 66ccf89 (below)
+================================  ===========================================================
+
+The files under 90 % are the CI geometry header (69.9 %, the constants of scales that the
+320 x 256 image does not use), the band smoother (81.1 %, its skid register, which fills only when
+the window cache's write port refuses a cell while one is on offer) and ``detect_engines.v``
+(83.1 %, the whole flush sequence: no short case flushes a frame in the engines, which the engine
+testbench covers with two flushes in mid-window). The lines are listed in
+``build/release/coverage/uncovered.txt`` of the run. ``SDRAM_BA`` and ``SDRAM_DQM`` carry unknown
+values between commands after 22 us, which the run reports as a note: no device samples them
+then, and every command that reads them sees known values.
+
+The earlier runs below were made on older copies of the design and are kept for their fixes.
+
 Line coverage
 -------------
 

@@ -39,8 +39,53 @@ The list drawn on each output frame is two frames old (frame N carries the list 
 as the arithmetic in the specification's latency section predicts for a list completed 2.76 ms
 after the last line, later than the vertical blanking.
 
-Long full-size cases
---------------------
+Long full-size cases on commit 84ecf63
+--------------------------------------
+
+Command: ``make tb-long`` (all five cases, side by side) on a clean export of commit 84ecf63, the
+RTL of the closing place-and-route run, in a machine loaded with four routes and the release
+checks. Each case sends both cameras at 1280x720, 30 frames a second (3300 x 750 at 74.25 MHz)
+with offset and drift.
+
+=================  =======================  ===========  ========  ============================
+Case               Result                   Simulated    Wall      Failed checks
+=================  =======================  ===========  ========  ============================
+``limit-inphase``  listed miss              435.4 ms     2,440 s   fetch rate 634.2 M/s (650)
+``limit-phase``    listed miss              447.2 ms     2,487 s   fetch rate 634.6 M/s (650)
+``budget-long``    listed miss              435.7 ms     2,430 s   fetch rate 606.6 M/s (650)
+``deep-full``      pass                     335.1 ms     1,892 s   none
+``cut-full``       pass                     402.4 ms     2,224 s   none
+=================  =======================  ===========  ========  ============================
+
+On the limit table and the budget table, twelve frames a camera closed good, and all of them
+matched the model: 1,814,424 octave cells, 3,105,360 window scores, 814 candidates, 24 published
+lists, 24 mailbox lists and every output pixel. Each camera's video left 4 pixel clocks after it
+arrived, and the list drawn on each output frame was two frames old.
+
+===========================================  =============  =============  =============
+Last line to list published, at most         limit-inphase  limit-phase    budget-long
+===========================================  =============  =============  =============
+Camera 0                                     4.86 ms        4.53 ms        3.04 ms
+Camera 1                                     5.22 ms        2.47 ms        2.97 ms
+===========================================  =============  =============  =============
+
+On the deep table both cameras closed frames 0 and 1 good and frames 2 to 8 partial. Every one of
+the 1,950,285 reported window scores matched the model, each partial list matched the model's
+lists on exactly the reported windows, lists reached the mailbox at most 31.99 ms after the last
+line (bound 33.33 ms), the video never slipped, the equal-share check passed on all seven partial
+frame pairs, and the fetch rate was 664.4 million a second.
+
+In ``cut-full``, camera 1's clock stopped in the middle of its frame 2 for 75 ms. The camera was
+flagged lost 168 us after the cut, came back at a frame start without a reset and closed its
+following frames good; no box from before the cut was drawn afterwards. Camera 0 closed all 11 of
+its frames good and bit-exact.
+
+The fetch rate is the only failed check, and it is listed in ``tests/known_misses.txt``, so the
+three cases count as neither passed nor failed. The cause is the band reader's rate
+(``doc/design_review.rst`` row D10).
+
+Long full-size cases on commit 66ccf89
+--------------------------------------
 
 Commands: ``make tb-limit-inphase``, ``tb-limit-phase``, ``tb-deep-full``, ``tb-cut-full`` and
 ``tb-budget-long``, four at a time on a shared machine. The design is commit 66ccf89 with

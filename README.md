@@ -8,7 +8,8 @@ Detection follows the aggregate channel features method: LUV, gradient magnitude
 orientation channels in 4x4 cells, three computed octaves and seven resampled scales, 128x64
 windows scored by 2048 depth-2 boosted trees with soft-cascade exit, and greedy suppression.
 
-- `doc/specification.rst`: the design, its fixed-point arithmetic, the units and their budgets.
+- `doc/specification.rst`: the design, its fixed-point arithmetic, the units, their budgets and
+  resources, the floorplan, the timing budgets and the release checks.
 - `doc/interface.rst`: ports and pins, sensor and video timing, SPI protocol, registers, mailbox.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
 - `runs/`: records of the runs that decided something, with their figures.
@@ -22,17 +23,22 @@ make test
 `make test` checks the generated constant tables, builds and tests the bit-exact reference
 model, checks the pin map against the frozen list, lints the top level, runs every unit
 testbench and the short top-level testbench at 320x256, synthesizes the whole 1280x720 design,
-packs it for the device and runs the planted-fault checks. CI runs it through `.ci/run`, which
-installs the Debian packages it uses. Runs outside CI:
+checks that no reset register serves two units, packs it for the device and runs the
+planted-fault checks. CI runs it through `.ci/run`, which installs the Debian packages it uses.
+Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make tb-full` | full-length 1280x720 two-camera run on the budget table (about 17 minutes) |
-| `make pnr-seeds GEOMETRY=full` | place and route of the whole image on four seeds, side by side |
+| `make -j4 pnr-seeds GEOMETRY=full` | place and route of the whole image on seeds 1 to 4 side by side, each with the clock, hold and picture checks |
+| `make pnr GEOMETRY=full` | the committed seed alone |
+| `make tb-long` | the five long full-size cases (`tb-limit-inphase`, `tb-limit-phase`, `tb-budget-long`, `tb-deep-full`, `tb-cut-full`, one target each, 40 to 60 minutes each) |
+| `make tb-full` | the four-frame full-size case on the budget table |
+| `make coverage`, `make netlist-smoke`, `make four-state` | release checks: line coverage, smoke case on the netlist, four-state Icarus run |
 | `make model` | Murphi models of the buffer ownership protocol and the ring pipeline |
-| `make scenes tables rates` | synthetic scenes, both tree tables and the detection rates |
+| `make scenes tables rates limit-table` | synthetic scenes, the tree tables, the detection rates and the limit table |
 | `make -C cyclemodel run` | cycle model of the engines, crossbar and ring |
 | `make cdc cdc-routed` | clock-crossing inventory and routed crossing delays |
+| `make unit-resources` | the resource table of `doc/spec/unit_resources.rst` |
 
 ## Status
 
@@ -40,30 +46,53 @@ Figures below name the commit and run they come from.
 
 ### Met
 
+- **Every clock met on the committed seed** (closing run, commit 84ecf63, `runs/pnr/`): seed 1
+  routes `clk_core` at 93.41 MHz (target 90), `clk_sdram` at 134.84 MHz (125), `clk_capture` at
+  247.59 MHz (125) and the pixel clocks at 117.36 and 123.75 MHz (75), with hold met (worst slack
+  0.217 ns) and the SDRAM-to-capture crossing at 2.55 ns (limit 4.10 ns), with no allow-fail
+  option. The image fills 71,261 `TRELLIS_COMB` (85%), 164 of 208 DP16KD and 60 MULT18X18D.
 - Whole design at full size: two channel units, two resampler groups making the seven
   intermediate scales, the pyramid writer, band reader, scheduler, eight tree engines with
   2048-tree tables, two candidate units, the SDRAM pair controller, host port and mailbox, and
   two overlays, integrated in `rtl/top/pdet_top.v` on the frozen pins.
-- Full-size run (`make tb-full`, commit 8c9fb91, `runs/simulation/`): four 1280x720 frames a
-  camera on the budget table match the model bit for bit in 604,808 octave cells, every pyramid
-  cell, 1,035,120 window scores, 218 candidates, 8 lists, 8 mailbox lists and every output pixel.
-  Lists reach the mailbox at most 2.76 ms after their frame's last line (bound: one frame period).
-  Video passes each camera in 4 pixel clocks (bound: two lines).
-- Short top-level cases (`make tb-short`): harness, smoke, stalls, faults, resets and table pass
-  every check, including every window score, candidate, list and output pixel.
+- Long full-size cases (`make tb-long`, commit 84ecf63, `runs/simulation/`): on a table at 30.1
+  to 31.9 trees a window (a load case made by `tools/scenes/limit_table.py`), twelve 1280x720
+  frames a camera, cameras in phase and 0.37 frame periods apart, every frame closes good and
+  matches the model bit for bit in 1,814,424 octave cells, 3,105,360 window scores, 814
+  candidates, 24 lists, 24 mailbox lists and every output pixel. Lists reach the mailbox at most
+  5.22 ms after the last line (bound 33.3 ms), video passes in 4 pixel clocks (bound two lines).
+  The budget table gives the same with at most 3.04 ms. On the deep table frames 2 to 8 close
+  partial, all 1,950,285 reported window scores and every partial list match, lists arrive within
+  31.99 ms, the cameras share the engines equally and video never slips. A 75 ms cut of camera 1's
+  clock is flagged after 168 us, the camera recovers at a frame start without a reset and draws
+  no old box, and camera 0 closes all 11 frames good.
+- Short top-level cases (`make tb-short`, commit 84ecf63): harness, smoke, stalls, faults, resets
+  and table pass every check, including a pixel on the first pixel clock after each camera reset.
+- Units alone at a third above their clocks: `detect_engines` 125.5 and 125.8 MHz (seeds 1 and 2,
+  before the retirement register of 84ecf63), channel unit 137.1 and 143.1 MHz, resampler 145.2
+  and 146.3, writer 152.7 and 149.5, candidate unit 139.4, scheduler 133.1, band reader 133.6, SDRAM
+  pair 176.1 and 180.2 MHz on `sdram_clk` against 167 (unit records in `doc/spec/`).
+- One reset register per unit: `make synth` runs `flow/reset_check.py`, which passes on the
+  closing netlist (28 reset drivers, each serving one unit) and fails on the earlier netlists and
+  on a planted tie.
+- Engines: the fetch rate at full size is 656.3 million a second against the cycle model's 668.4,
+  and the scattered deep-window case takes 29.69 ms on the RTL engines (cycle model 27.35 ms,
+  bound 33.3 ms) (`runs/engines/`).
+- Release checks (`runs/release/`): line coverage of the short cases 96.2% of the RTL lines
+  (commit 84ecf63, bar 90%); the four-state Icarus run shows every one of 23 control outputs known
+  from 0.071 us after power-up and every SDRAM command's address known (commit 84ecf63);
+  the smoke case passes every check on the synthesized netlist with the device's cell models
+  (a copy of commit 66ccf89 with the first reset changes, 82 minutes of simulation).
 - Tree tables (`runs/scenes/`): the budget table averages 24.36 trees a window on 120 full-size
   test frames (target at most 32), the deep table 58.99 (target at least 48). Recall 0.789 of the
   people a window can reach, 0.042 false positives a frame, measured by the model alone.
-- Cycle model (`runs/cyclemodel/`): 667 million fetches a second sustained on the budget workload
-  with every band in memory, and 27.2 ms for the frame pair of the deep-window case (33.3 ms
-  bound).
-- Murphi (`make model`, `runs/murphi/`): the buffer ownership model passes (14,966,835 states,
-  136 s) and the ring model of `sched_ring.v` passes (457,560 states, 28 s); every planted
-  protocol bug is found (`make model-planted`).
+- Murphi (`make model`, `runs/murphi/`): the buffer ownership model, which now checks each
+  camera's close order, passes (18,274,209 states, 189 s) and the ring model of `sched_ring.v`
+  passes (350,646 states, 23 s); all seven planted protocol bugs are found (commit 3b23ab1).
 - Pin plan: 187 ports on their CABGA554 sites and banks; `make pincheck` fails on any moved,
   missing or re-typed pin (`tests/pins/`).
 - SDRAM pair: 88.6% data-bus efficiency on the pyramid pattern (`make sdram-test`), against the
-  70% the budget assumes; the bus model checks every device timing rule.
+  70% the budget assumes; the bus model checks every device timing rule and the bank at LOAD MODE.
 - Planted faults (`tests/mutants.tsv`, `make mutants`): rows 1 (pin move), 2, 4 and 7 are caught;
   rows 5 and 6 are listed as equivalent with their reasons; row 3 left the table when its line was
   rewritten.
@@ -71,66 +100,72 @@ Figures below name the commit and run they come from.
 
 ### Open
 
-- Timing: no whole-image route meets the core or SDRAM clock yet (`runs/pnr/`). The first route
-  (commit 12e3b8a) reached 77.8, 75.8 and 71.7 MHz on the core clock (target 90 MHz) and 87.7,
-  102.7 and 101.4 MHz on the SDRAM clock (target 125 MHz) on seeds 2 to 4; both pixel clocks met
-  75 MHz; seed 1 did not finish routing. The image fills 86% of the LUTs, 164 of 208 DP16KD and
-  60 of 156 multipliers. The first round of fixes (local reset registers, a pad register stage,
-  the scheduler's output slice) reached 76.1 and 73.0 MHz on the core clock and 102.9 and
-  94.2 MHz on the SDRAM clock on seeds 1 and 2; the second round (capture and candidate slices,
-  channel start flag, the committed RTL) reached 74.5 and 77.3 MHz and 118.5 and 96.7 MHz, with
-  1,679 and 2,394 core endpoints still over 9 ns (`runs/pnr/`). Seeds 3 and 4 of the fixed
-  netlist were not run.
-- Sustained fetch rate measured in the full-size run: 608.2 million a second against 650.
+- The release asks for every clock on the committed seed and on at least one of three others.
+  In the closing run (commit 84ecf63) seed 1 meets every clock, but seeds 2, 3 and 4 each miss
+  one: `clk_sdram` 82.59 MHz on seed 2, `clk_core` 84.20 MHz on seed 3 and 80.30 MHz on seed 4
+  (`runs/pnr/`).
+- Sustained fetch rate at full size: 634.2 and 634.6 million a second on the limit table, 606.6 on
+  the budget table, against 650 (listed misses in `tests/known_misses.txt`).
 - The video carries the list of frame N - 2, not of the previous frame: see Known issues.
-- Release checks not yet run on the integrated image: the four-state Icarus run, the netlist
-  smoke test and line coverage.
 
 ## Known issues
 
+- **Clocks on the other seeds of the closing run.** Seed 2 misses `clk_sdram` (82.59 MHz) on a
+  placement of the link reset into the controller's slot count, seed 3 misses `clk_core`
+  (84.20 MHz) on the scheduler's reset reaching the arbiter's grant through the band reader's
+  command request, and seed 4 misses `clk_core` (80.30 MHz) on the ring's retire pointer into its
+  column flags. Each is one long route that the other seeds did not have; the fixes (the link
+  reset registered before the slot logic, a reset copy for the band reader's request, the retire
+  decision registered) are not built (`runs/pnr/`). Since the first route (71.7 to 77.8 MHz on the core
+  clock), five rounds of fixes brought the seeds to the figures above.
+- **Fetch rate.** 634.2 and 634.6 million a second in the limit cases and 606.6 on the budget
+  table against 650 million. The band reader moves one word a cycle while the engines wait for
+  the bands of an arriving frame. Keeping each row's boundary cells between chunks, a wider client
+  port or a deeper ring would raise it; none is built. Every frame still completes at the limit.
 - **Previous-frame boxes.** The requirement that video carry the previous frame's boxes
   conflicts with the customer's own rate figures: no k = 0 band is complete before line 188, 42%
   of the windows become ready after line 540, and the last bands must be read back after the last
-  line, so a list completes after the 1.33 ms vertical blanking (2.76 ms in the full-size run).
+  line, so a list completes after the 1.33 ms vertical blanking (up to 5.2 ms in the long cases).
   The overlay draws the newest list complete at vertical sync, two frames old, and the mailbox
   header of each frame says which list was drawn. The mailbox bound, which carries the warning
   time, is met. The arithmetic is in the specification's latency section.
-- **Core and SDRAM clocks not met** in any whole-image route (figures above). The worst
-  paths were resets used in unit logic over long nets, the window admission between the
-  scheduler and the engines, and the SDRAM controller's path to the pad registers.
-- **Engines over their estimate and slow alone.** `detect_engines` takes 30,399 LUTs against the
-  customer's estimate of 19,600 for engines and tables, and closes at 91.7 MHz out of context
-  against 120 MHz (`make engines-timing`).
-- **LUT count over the estimate.** The image uses 71,774 logic cells against the customer's
-  estimate of 47,400; the estimate is neither padded nor cut to, and the largest differences are
-  the engines, the channel units (14,832 for two) and the candidate units (3,329 each, sized for
-  2048 candidates).
+- **A good list hidden by the next frame's empty one.** Closes of a camera now leave in frame
+  order, so a bad, lost or dropped frame's empty list follows the good list before it within a
+  few cycles. The mailbox keeps the newest list, so the host cannot read the good one (`SEQUENCE`
+  counts it) and the overlay draws the empty one (`doc/design_review.rst` row D9).
+- **No SDRAM access in the first cycle after an SDRAM reset.** The `resets` case places a host
+  access after the core reset and a pixel after each camera reset, but no SDRAM request in the
+  first SDRAM cycle after an SDRAM reset: forcing one onto a client port in Verilator left the
+  forced value on the net after its release.
+- **LUT count over the estimate.** The units take 68,850 LUTs against the customer's estimate of
+  47,400 (`doc/spec/unit_resources.rst`, with the cause of each row's difference in the
+  specification's resources section); the largest differences are the engines (30,519 against
+  19,600 for engines and tables), the channel units (14,172 for two) and the candidate units
+  (3,133 each, sized for 2048 candidates). The estimate is neither padded nor cut to.
 - **Block RAM over the estimate.** 164 against 144, from the channel line buffers, the
   2048-candidate stores and the capture FIFOs (specification, "Sizes, rates and margins").
-- **Fetch rate.** 608.2 million a second measured in the full-size run against 650 million; the
-  engines wait on the band reader while a frame is arriving.
+- **Floorplan not used.** `flow/floorplan.py` applies regions or block anchors from
+  `constraints/floorplan.txt`; anchoring made the placer's estimate worse on every clock, and
+  region placement of the whole image did not finish legalisation, so the flow leaves it off
+  (`doc/spec/floorplan.rst`).
+- **Top-level crossing list incomplete.** `tools/cdc/crossings.txt` lists only the reset
+  synchronizers of `pdet_top`, so `make cdc-top` reports the other 79 crossings of the image as
+  unlisted. Each unit's crossings are listed and routed out of context (`make cdc-routed-units`),
+  and the one timed crossing of the top level is checked on every route.
 - **Murphi models leave out** the second camera, the disable sequence and more than one row a
   frame in the buffer model, and the ring model uses 8 columns; `doc/spec/frames.rst` lists them.
-- **Placement picture from a placement-only run.** nextpnr writes no routed design when a clock
-  fails, so `runs/pnr/placement.png` comes from a separate placement-only run of the same netlist
-  and seed, not from a routed result.
-- **Resets still cross the die.** Synthesis merges some of the local reset registers, and one
-  register per camera drives the channel unit, the resampler and the overlay (`runs/pnr/`).
-- **Dropped-frame closes can overtake.** A dropped frame's close can reach the candidate unit
-  after a later frame's close of the same camera, while that unit expects each camera's closes in
-  frame order, and the scheduler's queue of dropped closes is shared by both cameras
-  (`doc/spec/sched.rst`). No test has shown a wrong list from it yet.
-- **Flow timing check lacks the capture clock.** `flow/timing_report.py` fails every routed run
-  because `clk_capture` has no line in `flow/timing_targets.txt`; the capture clock itself passes
-  (193 to 241 MHz against 125). `doc/spec/timing.rst` still gives the read delay before the pad
-  register stage (now `READ_DELAY` 5).
-- **SDRAM pair alone** reaches 157.3 MHz against the 167 MHz out-of-context target, on an
-  eight-LUT burst decision.
 - **SDRAM pad timing rests on assumed figures.** The read and write margins (1.23 ns smallest) use
   assumed board trace and device figures, marked in `doc/spec/timing.rst`.
-- **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
-  on the channel unit, so its unit figures come from the heap placer.
-- **Reads above the plan.** The band reader reads each cell 2.77 times (plan 2.32), so detection
-  reads 315 MB/s for both cameras; the SDRAM load is still about 49% of what the pair delivers.
 - **Sensor input timing** depends on the clock insertion delay, which neither nextpnr nor the
   Trellis database gives; the budget holds if it lies between 0 and 5.65 ns.
+- **Reads above the plan.** The band reader reads each cell 2.77 times (plan 2.32), so detection
+  reads 315 MB/s for both cameras; the SDRAM load is still about 49% of what the pair delivers.
+- **Release check limits.** The four-state run covers the power-up reset with idle sensors; no
+  fault was planted in the synthesized netlist itself; no short top-level case flushes a frame in
+  the engines (the engine testbench does); a reset left off a state register whose
+  unknown value falls into a `case` default is not caught by the units' reset tests.
+- **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
+  on the channel unit, so its unit figures come from the heap placer.
+- **Candidate stall bound.** The candidate testbench does not hold the early frame F + 2 case to
+  the stall bound, because a candidate of F + 2 in the input register stalls the next F + 1
+  candidate (`doc/spec/candidates.rst`).
