@@ -168,6 +168,15 @@ def cmd_run(args):
     selected = [r for r in rows if not args.only or r["id"] in args.only]
     for row in selected:
         if row["note"].startswith("equivalent"):
+            # An equivalent row still needs its line; a row whose text is gone leaves the table
+            with open(os.path.join(ROOT, row["file"])) as f:
+                present = any(line.strip() == row["original"] for line in f.read().split("\n"))
+            if not present:
+                print("mutants: %s FAILED, line %s:%s is gone (%r); remove the row and draw another" % (
+                    row["id"], row["file"], row["line"], row["original"]))
+                failures += 1
+                results.append((row["id"], "line gone"))
+                continue
             print("mutants: %s listed as equivalent: %s" % (row["id"], row["note"]))
             results.append((row["id"], "equivalent"))
             continue
@@ -199,9 +208,17 @@ def cmd_run(args):
             row["id"], row["operator"], row["file"], number, row["check"]), flush=True)
         start = time.time()
         env = dict(os.environ, BUILD=os.path.join(destination, "build"))
-        proc = subprocess.run(row["check"], shell=True, cwd=destination, env=env,
-                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                              timeout=args.timeout)
+        # A check that does not finish has not passed, so the time-out counts as caught
+        try:
+            proc = subprocess.run(row["check"], shell=True, cwd=destination, env=env,
+                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                  timeout=args.timeout, start_new_session=True)
+        except subprocess.TimeoutExpired:
+            subprocess.run(["pkill", "-KILL", "-f", destination], check=False)
+            print("mutants: %s caught (time-out after %d s)" % (row["id"], args.timeout))
+            results.append((row["id"], "caught"))
+            shutil.rmtree(destination, ignore_errors=True)
+            continue
         elapsed = time.time() - start
         log = os.path.join(work, "%s.log" % row["id"])
         with open(log, "w") as f:
@@ -229,7 +246,7 @@ def main():
     draw.add_argument("--check", required=True)
     draw.add_argument("files", nargs="+")
     run = sub.add_parser("run")
-    run.add_argument("--timeout", type=int, default=1800)
+    run.add_argument("--timeout", type=int, default=300)
     run.add_argument("--only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":

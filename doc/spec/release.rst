@@ -226,7 +226,8 @@ Command                    Result
 ``make coverage``          passes, 4717 of 4903 RTL lines (96.2 %), every case passes
 ``make four-state``        passes with Icarus 13, every control output known from 0.071 us
                            and the address pins known at every SDRAM command of the run
-``make netlist-smoke``     passed on 66ccf89 with the reset changes, 82 minutes of simulation
+``make netlist-smoke``     passes, the cell model test and every check of ``smoke`` on
+                           the netlist (21.45 ms simulated in 2,304 s)
 =========================  =================================================================
 
 On earlier copies, ``make coverage-plant`` failed the ``harness`` counters at 10.0 % as it must,

@@ -143,3 +143,26 @@ this logic, and the top level still connects 16-bit frame numbers, so ``FRAME_BI
 in the engine testbench and the out-of-context runs. The per-seed exit status that
 ``make engines-timing`` now keeps was added after the last run and was checked with ``make -n``
 only.
+
+Final RTL, commit 84ecf63
+-------------------------
+
+Commit 84ecf63 applies a finished window's retirement to the 256-entry busy flags a cycle after
+its output completes, because in the whole image the candidate ready reached that decode through
+nine LUTs. The engine runs were repeated on it:
+
+==========================  ===========================================================
+Command                     Result
+==========================  ===========================================================
+``make engines-test``       passes, bit-exact; RTL 579.3 against 588.4 M/s (0.985)
+``make engines-rate``       656.4 against 668.4 M/s (0.982) at 1280x720
+``make engines-scattered``  29.71 ms against 27.35 ms in the cycle model, limit 33.3 ms
+``make engines-timing``     seed 1 117.56 MHz, one endpoint late (the engines'
+                            ``oldest_ready`` at 8.51 ns); seed 2 126.18 MHz;
+                            30,539 ``TRELLIS_COMB``
+==========================  ===========================================================
+
+Seed 1 misses the 120 MHz of the unit target by one endpoint of the oldest-window flag, which the
+earlier logic met at 7.97 ns on the same seed; the whole image met 90 MHz on its committed seed
+with this RTL (``runs/pnr/``).
+

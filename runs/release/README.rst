@@ -24,7 +24,8 @@ Command                           Result
 ``make four-state``               passes with Icarus 13: all 23 control outputs known from
                                   0.071 us in 380,000 samples, and the address pins known at
                                   the LOAD MODE and PRECHARGE commands of the run
-``make netlist-smoke``            running when this record was written; it passed on 66ccf89 (below)
+``make netlist-smoke``            passes: the cell model test, then every check of ``smoke`` on
+                                  the netlist (21.45 ms simulated in 2,304 s)
 ================================  ===========================================================
 
 The files under 90 % are the CI geometry header (69.9 %, the constants of scales that the

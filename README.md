@@ -68,21 +68,21 @@ Figures below name the commit and run they come from.
   no old box, and camera 0 closes all 11 frames good.
 - Short top-level cases (`make tb-short`, commit 84ecf63): harness, smoke, stalls, faults, resets
   and table pass every check, including a pixel on the first pixel clock after each camera reset.
-- Units alone at a third above their clocks: `detect_engines` 125.5 and 125.8 MHz (seeds 1 and 2,
-  before the retirement register of 84ecf63), channel unit 137.1 and 143.1 MHz, resampler 145.2
+- Units alone at a third above their clocks: `detect_engines` 126.2 MHz on seed 2 (commit
+  84ecf63; seed 1 reaches 117.6 MHz, one endpoint late, see Known issues), channel unit 137.1 and 143.1 MHz, resampler 145.2
   and 146.3, writer 152.7 and 149.5, candidate unit 139.4, scheduler 133.1, band reader 133.6, SDRAM
   pair 176.1 and 180.2 MHz on `sdram_clk` against 167 (unit records in `doc/spec/`).
 - One reset register per unit: `make synth` runs `flow/reset_check.py`, which passes on the
   closing netlist (28 reset drivers, each serving one unit) and fails on the earlier netlists and
   on a planted tie.
-- Engines: the fetch rate at full size is 656.3 million a second against the cycle model's 668.4,
-  and the scattered deep-window case takes 29.69 ms on the RTL engines (cycle model 27.35 ms,
-  bound 33.3 ms) (`runs/engines/`).
+- Engines (commit 84ecf63, `runs/engines/`): the fetch rate at full size is 656.4 million a
+  second against the cycle model's 668.4, and the scattered deep-window case takes 29.71 ms on
+  the RTL engines (cycle model 27.35 ms, bound 33.3 ms).
 - Release checks (`runs/release/`): line coverage of the short cases 96.2% of the RTL lines
   (commit 84ecf63, bar 90%); the four-state Icarus run shows every one of 23 control outputs known
   from 0.071 us after power-up and every SDRAM command's address known (commit 84ecf63);
   the smoke case passes every check on the synthesized netlist with the device's cell models
-  (a copy of commit 66ccf89 with the first reset changes, 82 minutes of simulation).
+  (commit 84ecf63, 21.45 ms simulated in 2,304 s).
 - Tree tables (`runs/scenes/`): the budget table averages 24.36 trees a window on 120 full-size
   test frames (target at most 32), the deep table 58.99 (target at least 48). Recall 0.789 of the
   people a window can reach, 0.042 false positives a frame, measured by the model alone.
@@ -93,9 +93,9 @@ Figures below name the commit and run they come from.
   missing or re-typed pin (`tests/pins/`).
 - SDRAM pair: 88.6% data-bus efficiency on the pyramid pattern (`make sdram-test`), against the
   70% the budget assumes; the bus model checks every device timing rule and the bank at LOAD MODE.
-- Planted faults (`tests/mutants.tsv`, `make mutants`): rows 1 (pin move), 2, 4 and 7 are caught;
-  rows 5 and 6 are listed as equivalent with their reasons; row 3 left the table when its line was
-  rewritten.
+- Planted faults (`tests/mutants.tsv`, `make mutants`): rows 1 (pin move), 2, 4, 7 and 8 are
+  caught; row 6 is listed as equivalent with its reason; rows 3 and 5 left the table when their
+  lines were removed from the RTL, which `tools/mutants.py` now reports for equivalent rows too.
 - Every unit testbench passes bit-exact against the model (`make unit-tests`).
 
 ### Open
@@ -164,8 +164,15 @@ Figures below name the commit and run they come from.
   fault was planted in the synthesized netlist itself; no short top-level case flushes a frame in
   the engines (the engine testbench does); a reset left off a state register whose
   unknown value falls into a `case` default is not caught by the units' reset tests.
+- **Engines alone on seed 1.** On commit 84ecf63 `make engines-timing` reaches 117.6 MHz on seed 1
+  (the oldest-window flag at 8.51 ns, one endpoint) and 126.2 MHz on seed 2, against the unit
+  target of 120 MHz; the earlier logic reached 125.5 MHz on seed 1.
 - **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
   on the channel unit, so its unit figures come from the heap placer.
+- **Candidate testbench without a watchdog.** With planted row 8 (a phase test of the suppression
+  flipped) `make candidates-test` did not finish in 15 minutes, where it normally takes under one;
+  `tools/mutants.py` counts the row caught at its 300 s time-out, because no failure message
+  says why.
 - **Candidate stall bound.** The candidate testbench does not hold the early frame F + 2 case to
   the stall bound, because a candidate of F + 2 in the input register stalls the next F + 1
   candidate (`doc/spec/candidates.rst`).
