@@ -68,10 +68,13 @@ Figures below name the commit and run they come from.
   no old box, and camera 0 closes all 11 frames good.
 - Short top-level cases (`make tb-short`, commit 84ecf63): harness, smoke, stalls, faults, resets
   and table pass every check, including a pixel on the first pixel clock after each camera reset.
-- Units alone at a third above their clocks: `detect_engines` 126.2 MHz on seed 2 (commit
-  84ecf63; seed 1 reaches 117.6 MHz, one endpoint late, see Known issues), channel unit 137.1 and 143.1 MHz, resampler 145.2
-  and 146.3, writer 152.7 and 149.5, candidate unit 139.4, scheduler 133.1, band reader 133.6, SDRAM
-  pair 176.1 and 180.2 MHz on `sdram_clk` against 167 (unit records in `doc/spec/`).
+- Units alone at a third above their clocks, each on the commit that last changed it (records
+  in the units' sections of `doc/spec/`): `detect_engines` 126.2 MHz on seed 2 (commit 84ecf63;
+  seed 1 reaches 117.6 MHz, see Known issues), channel unit 137.1 and 143.1 MHz, resampler 145.2
+  and 146.3, writer 152.7 and 149.5 (commit 1e04866), scheduler 133.1 and band reader 133.6
+  (commit 3b23ab1), candidate unit 139.4 (commit 29f1981), SDRAM pair 176.1 and 180.2 MHz on
+  `sdram_clk` against 167 with the FIFO write-side change of 29f1981, routed before the LOAD MODE
+  bank change of the same commit.
 - One reset register per unit: `make synth` runs `flow/reset_check.py`, which passes on the
   closing netlist (28 reset drivers, each serving one unit) and fails on the earlier netlists and
   on a planted tie.
@@ -116,8 +119,8 @@ Figures below name the commit and run they come from.
   command request, and seed 4 misses `clk_core` (80.30 MHz) on the ring's retire pointer into its
   column flags. Each is one long route that the other seeds did not have; the fixes (the link
   reset registered before the slot logic, a reset copy for the band reader's request, the retire
-  decision registered) are not built (`runs/pnr/`). Since the first route (71.7 to 77.8 MHz on the core
-  clock), five rounds of fixes brought the seeds to the figures above.
+  decision registered) are not built (`runs/pnr/`). Since the first route (71.7 to 77.8 MHz on
+  the core clock), five rounds of fixes brought the seeds to the figures above.
 - **Fetch rate.** 634.2 and 634.6 million a second in the limit cases and 606.6 on the budget
   table against 650 million. The band reader moves one word a cycle while the engines wait for
   the bands of an arriving frame. Keeping each row's boundary cells between chunks, a wider client
@@ -138,8 +141,9 @@ Figures below name the commit and run they come from.
   first SDRAM cycle after an SDRAM reset: forcing one onto a client port in Verilator left the
   forced value on the net after its release.
 - **LUT count over the estimate.** The units take 68,850 LUTs against the customer's estimate of
-  47,400 (`doc/spec/unit_resources.rst`, with the cause of each row's difference in the
-  specification's resources section); the largest differences are the engines (30,519 against
+  47,400 (`doc/spec/unit_resources.rst`, generated from the RTL as it stood after commit 1e04866,
+  with the cause of each row's difference in the specification's resources section), and the
+  closing image packs into 71,261 `TRELLIS_COMB`; the largest differences are the engines (30,519 against
   19,600 for engines and tables), the channel units (14,172 for two) and the candidate units
   (3,133 each, sized for 2048 candidates). The estimate is neither padded nor cut to.
 - **Block RAM over the estimate.** 164 against 144, from the channel line buffers, the
@@ -170,7 +174,7 @@ Figures below name the commit and run they come from.
 - **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
   on the channel unit, so its unit figures come from the heap placer.
 - **Candidate testbench without a watchdog.** With planted row 8 (a phase test of the suppression
-  flipped) `make candidates-test` did not finish in 15 minutes, where it normally takes under one;
+  flipped) `make candidates-test` did not finish in 15 minutes, where it normally finishes within about a minute;
   `tools/mutants.py` counts the row caught at its 300 s time-out, because no failure message
   says why.
 - **Candidate stall bound.** The candidate testbench does not hold the early frame F + 2 case to
