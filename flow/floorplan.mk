@@ -5,7 +5,7 @@ FLOORPLAN_BUILD := $(abspath $(or $(BUILD),$(FLOORPLAN_ROOT)/build))/floorplan
 FLOORPLAN_SCRIPT := $(FLOORPLAN_ROOT)/flow/floorplan.py
 FLOORPLAN_REGIONS := $(FLOORPLAN_ROOT)/constraints/floorplan.txt
 
-.PHONY: unit-resources floorplan-place floorplan-route
+.PHONY: unit-resources floorplan-place floorplan-route floorplan-report
 
 # Synthesis with every unit kept as its own module, then the table of the specification
 unit-resources: $(FLOORPLAN_BUILD)/hier/pdet_top.json
@@ -55,3 +55,20 @@ floorplan-route: $(FLOW_PACKED) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_REGIONS)
 	    -q -l $(FLOORPLAN_BUILD)/seed$(SEED)/route/pnr.log
 	python3 $(FLOORPLAN_ROOT)/flow/timing_report.py $(FLOORPLAN_BUILD)/seed$(SEED)/route/report.json \
 	    --log $(FLOORPLAN_BUILD)/seed$(SEED)/route/pnr.log
+
+# Unit regions of a routed seed, table and picture for the specification. The header line names
+# the commit of this checkout, so give FLOORPLAN_SOURCE with a FLOORPLAN_ROUTED from elsewhere.
+FLOORPLAN_ROUTED ?= $(FLOW_BUILD)/sweep/seed$(SEED)/routed.json
+FLOORPLAN_SOURCE ?=
+
+floorplan-report:
+	@test -f $(FLOORPLAN_ROUTED) || { echo "floorplan-report: FAILED, no routed design at $(FLOORPLAN_ROUTED)"; exit 1; }
+	mkdir -p $(FLOORPLAN_BUILD)/report
+	rm -f $(FLOORPLAN_BUILD)/report/sites.txt
+	FLOORPLAN_SITES=$(FLOORPLAN_BUILD)/report/sites.txt nextpnr-ecp5 $(FLOW_DEVICE) \
+	    --run $(FLOORPLAN_ROOT)/flow/floorplan_regions.py -q
+	python3 $(FLOORPLAN_ROOT)/flow/floorplan_regions.py $(FLOORPLAN_ROUTED) \
+	    --sites $(FLOORPLAN_BUILD)/report/sites.txt \
+	    --source "$(or $(FLOORPLAN_SOURCE),seed $(SEED) of commit $$(git -C $(FLOORPLAN_ROOT) rev-parse --short HEAD))" \
+	    --table $(FLOORPLAN_ROOT)/doc/spec/floorplan_regions.rst \
+	    --picture $(FLOORPLAN_ROOT)/runs/pnr/floorplan_regions.png

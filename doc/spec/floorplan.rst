@@ -1,29 +1,137 @@
 Floorplan
 ---------
 
-The floorplan gives every unit a rectangle of the die between its pins and the units it streams
-to, so that the data crosses the die once, from the sensors on the left to the SDRAM pair on the
-right, and comes back into the engines from the band reader on the right. The block RAMs and
-multipliers of each unit are fixed on sites inside its rectangle, so that the placer draws each
-unit's logic towards its own blocks and pins. On the present netlist this does not yet improve
-the placement (see Runs below), so the flow does not use it by default. ``constraints/floorplan.txt`` lists the
-rectangles by unit, and ``flow/floorplan.py`` applies them as a nextpnr ``--pre-place`` script.
+The release image is placed by the static placer of nextpnr with no region, anchor or location
+constraint other than the frozen pins. Every unit ends up where its nets and its pins draw it, and
+the floorplan of the image is that placement, measured unit by unit from the routed design of the
+committed seed.
 
-You enable it in any place-and-route target of the flow with
-``FLOW_PNR_EXTRA="--pre-place flow/floorplan.py"``. ``make floorplan-place`` runs the placement
-alone on ``SEED`` with and without the floorplan and prints the placer's estimate of each clock,
-and ``make floorplan-route`` routes one seed with it. ``FLOORPLAN`` names another regions file.
+The table and the picture below are generated files. They are regenerated from the routed
+committed seed of the release run, and the first line of the table names the seed and commit that
+they came from. The version in this document comes from seed 1 of the closing run (commit 84ecf63,
+Whole-image place and route, section "Closing run: commit 84ecf63"), which met every clock.
+
+Regenerating the table
+~~~~~~~~~~~~~~~~~~~~~~
+
+You regenerate both files with ``make floorplan-report SEED=1``. The target reads
+``build/flow/full/sweep/seed1/routed.json`` from ``make pnr-seeds``, lists the sites of the
+LFE5U-85F through nextpnr's chip database and runs ``flow/floorplan_regions.py``, which writes
+``doc/spec/floorplan_regions.rst`` and ``runs/pnr/floorplan_regions.png``. It fails with a message
+when the routed design is missing, has no placement, is placed but not routed, was made for
+another device, or holds a cell on a tile where the site list has no site of its kind.
+
+=====================  ==========================================================================
+Variable               Use
+=====================  ==========================================================================
+``SEED``               seed folder of ``make pnr-seeds`` (default 1, the committed seed)
+``FLOORPLAN_ROUTED``   another routed design, for example a release folder outside the checkout
+``FLOORPLAN_SOURCE``   the seed and commit for the header line, needed with ``FLOORPLAN_ROUTED``
+                       because the default names the commit of the checkout
+=====================  ==========================================================================
+
+The committed version was made with::
+
+    make floorplan-report SEED=1 \
+        FLOORPLAN_ROUTED=<closing run>/flow/full/sweep/seed1/routed.json \
+        FLOORPLAN_SOURCE="seed 1 of commit 84ecf63"
+
+Unit regions
+~~~~~~~~~~~~
+
+A unit is the set of cells whose hierarchical name starts with its instance name, in the grouping
+and colours of ``flow/placement_png.py``. The overlays and the capture units are listed by camera
+because each pair shares a colour in the picture. The carry feed cells that nextpnr adds
+(``$nextpnr_CCU2C_...``) count with the unit of their carry chain. Pins count with the unit that
+they serve: ``CAMn_*`` with the capture unit, ``VIDn_*`` with the overlay, ``SDRAM_*`` with the SDRAM
+pair and ``SPI_*``, ``HOST_*`` and ``LED`` with the host port. The top-level shell holds the rest,
+which is the reset copies, the clock logic, ``REF_CLK`` and 297 LUTs that synthesis named after the
+``CAM0_PWDN`` and ``CAM1_PWDN`` ports.
+
+=================  ==============================================================================
+Column             Meaning
+=================  ==============================================================================
+Box                bounding box of the unit's LUTs, flip-flops, LUT RAM, block RAMs and
+                   multipliers, in tiles (x to the right, y downwards), pins not included
+90% box            the box shrunk one edge column or row at a time, always at the edge with the
+                   fewest of the unit's cells, for as long as it still holds 90% of them
+Cell counts        the unit's ``TRELLIS_COMB`` (carry and LUT RAM included), ``TRELLIS_FF``,
+                   ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` cells in the whole image
+Pins               bounding box of the unit's I/O cells
+LUT and FF fill    the unit's LUTs or flip-flops inside the 90% box against the box's sites
+All LUTs           the LUTs of every unit inside the 90% box against its sites
+DP16KD, MULT fill  the unit's blocks inside the 90% box, then the box's sites of that kind
+=================  ==============================================================================
+
+.. include:: floorplan_regions.rst
+
+The die holds 71,261 of 83,640 LUTs (85%), and every 90% box is between 81% and 91% full of LUTs
+from all units. The boxes therefore overlap, and each unit shares its area with its neighbours.
+The engines are the only unit dense in their own box (66% of its LUTs).
+
+``runs/pnr/floorplan_regions.png`` shows each tile in a pale shade of the colour of the unit with
+most cells on it, and each 90% box as an outline in the unit's own colour: engines red, scheduler
+and band reader orange, channel units blue, resamplers green, candidate units purple, writer brown,
+SDRAM pair yellow, host dark grey, overlays pink and capture light green. The shell is grey and
+has no outline.
+
+.. image:: ../../runs/pnr/floorplan_regions.png
+
+Pins and the units they pull
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin plan (Pins and banks) puts the sensors on the left, the SDRAM data on the right, the
+SDRAM command bus and both video outputs along the top and the host port on the bottom edge. The
+I/O tiles are columns 0 and 126 and rows 0 and 95. The placement follows the pins as below.
+
+=========================  ======================  ================================================
+Interface                  Pins (x, y)             Units placed by them (90% box)
+=========================  ======================  ================================================
+Camera 0                   0, 17-44                capture of both cameras (4-18, 2-28 and 2-26,
+                                                   2-29), in the upper left corner
+Camera 1                   0, 47-74                as camera 0, above its own pins
+Video 0 and video 1        4-51, 0 and 54-76, 0    both overlays (2-25, 3-21 and 2-30, 3-29),
+                                                   with the candidate units beside them along the
+                                                   top edge (13-67, 2-18 and 39-83, 2-20)
+SDRAM command and clocks   96-119, 0               SDRAM pair
+SDRAM data and masks       126, 11-92              SDRAM pair (111-124, 3-73), then the writer
+                                                   (99-124, 16-50), both resamplers (79-99, 4-47
+                                                   and 104-120, 7-51) and the scheduler and band
+                                                   reader (77-124, 2-89)
+SPI, interrupt, LEDs       107-114, 95             none
+=========================  ======================  ================================================
+
+The sensor pins and the video pins together pull the pixel logic of both cameras into the upper
+left corner. Each overlay takes its sensor bus from the input registers in the pads and drives
+its video pins on the top edge, and the capture unit reads the same bus. Camera 1's capture unit
+sits next to its overlay at y 2 to 29, above its own pins rather than beside them.
+The channel units are not held on the left. They fill the bottom of the die across its width
+(rows 47 to 93).
+
+The SDRAM pins pull the SDRAM pair to the right edge, and the units that read and write through it
+gather beside it in the upper right of the die. The engines take the left and centre (2-85, 24-90), with
+the candidate units above them and the channel units below.
+
+The host pins on the bottom edge pull nothing. The host port is placed in the upper left (15-44,
+9-47) among the capture and candidate units that feed its monitors and mailboxes, so the SPI
+signals cross the die between their pads and the port. Those routes are in the SPI budget of
+Clock crossings and interface timing (section "SPI"), which takes them from the routed SDF of
+each release run.
+
+The free placement differs from the rectangles of ``constraints/floorplan.txt`` (below). Those
+put the camera front ends on the left and the engines in columns 50 to 106, while the placer puts
+the engines on the left and centre and the channel units along the bottom.
 
 Device grid
 ~~~~~~~~~~~
 
-The figures come from the nextpnr chip database of the LFE5U-85F, read through the script's own
-bel list. Tile coordinates grow to the right (x) and downwards (y).
+The figures come from the nextpnr chip database of the LFE5U-85F, read through its bel list.
 
 ==========================  ============================================================
 Item                        Value
 ==========================  ============================================================
 Tile grid                   127 x 96, logic tiles at x 2 to 124 and y 2 to 93
+I/O tiles                   x 0 and 126, y 0 and 95
 Logic tiles                 10,455 (123 columns by 85 rows), each 8 LUTs and 8 flip-flops
 DP16KD rows                 y 22, 46, 70 and 82, 52 blocks each
 MULT18X18D rows             y 10, 34 and 58, 52 multipliers each
@@ -35,32 +143,83 @@ MULT18X18D columns          4 5 8 9 13 14 17 18 22 23 26 27 31 32 35 36 40 41 44
                             105 106 109 110 114 115 118 119
 ==========================  ============================================================
 
-The rows of block RAMs and multipliers hold no logic, so a unit with blocks needs a rectangle that
-crosses one of those rows, and the block count often sets a rectangle's size before its LUTs do.
+The rows of block RAMs and multipliers hold no logic, so a box that holds a unit's blocks must
+cross one of those rows. The 90% boxes of the candidate units cross no block RAM row, which is why
+their DP16KD fill reads 0/0 although each unit has 10 block RAMs.
 
-Pins
-~~~~
+Why no unit is constrained
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  =============================  ======================================
-Interface                  Pins (tile)                    Units placed beside them
-=========================  =============================  ======================================
-Camera 0                   left edge, y 17 to 44          capture and channels of camera 0
-Camera 1                   left edge, y 47 to 74          capture and channels of camera 1
-Video 0                    top edge, x 4 to 51            overlay of camera 0
-Video 1                    top edge, x 54 to 76           overlay of camera 1
-SDRAM command and clocks   top edge, x 96 to 119          SDRAM pair, pyramid writer
-SDRAM data and masks       right edge, y 11 to 92         SDRAM pair
-SPI, interrupt, LEDs       bottom edge, x 107 to 114      host port and mailboxes
-PLLs                       x 125, y 4 (upper right)
-=========================  =============================  ======================================
+``flow/floorplan.py`` can constrain the units to the rectangles of ``constraints/floorplan.txt``
+as a nextpnr ``--pre-place`` script, and neither of its two modes improved the placement. With
+``mode anchors`` the placer's estimate was worse on every clock, and with ``mode regions`` the
+whole image never finished legalization. You should therefore not add the floorplan to the
+whole-image routes. The closing run met every clock on the committed seed without it.
 
-Regions
-~~~~~~~
+Every run below placed the netlist of the second round of timing fixes (Whole-image place and
+route, section "Second round of fixes") on seed 1 with ``--placer static --threads 1 --no-route
+--timing-allow-fail``, so the clock figures are the placer's own estimates after placement, not
+routed results. The free run gives the same figures as the placement of that round's routed
+seed 1, so one thread does not change the result.
 
-The rectangles below were sized for the netlist of the second round of timing fixes
-(``runs/pnr/``). Need and hold are the cells that the script gives the region against the sites
-inside it, as the script prints them at the start of every run. The LUTs include the carry feed
-cells that nextpnr adds.
+=================================  ==================  ==================  ================================
+Run                                ``clk_core``        ``clk_sdram``       Outcome
+=================================  ==================  ==================  ================================
+Free (no floorplan)                60.05 MHz           91.13 MHz           16 min solve, 28 min annealing
+``mode regions``, blocks and       none                none                stopped after 40 min of strict
+logic in regions                                                           legalization
+``mode regions``, logic only       none                none                stopped after 80 min of strict
+                                                                           legalization
+``mode regions``, heap placer      none                none                failed: no legal site for a
+                                                                           ``frames`` LUT after 28 min
+``mode anchors``                   59.00 MHz           67.32 MHz           about 16 min solve, 13 min
+                                                                           annealing
+=================================  ==================  ==================  ================================
+
+The anchored run is worse than the free run on every clock. Its pixel clocks also fail (70.62 and
+68.60 MHz for ``CAM0_PCLK`` and ``CAM1_PCLK`` against 80.03 and 86.60 MHz free, target 75 MHz).
+The fixed blocks hold each unit's memories in place, but the logic does not follow them. The
+engines spread over the right two thirds of the die, including the columns kept for the
+scheduler, the writer and the SDRAM pair, and much of the scheduler's logic ends up on the left
+among the channel units and the host port near x 40 to 55 on the bottom edge, far from its
+blocks and from the SDRAM and SPI pins. The long paths from the scheduler and writer to the SDRAM
+pair are a likely cause of the lower ``clk_sdram`` estimate, which was not traced further.
+
+With ``mode regions`` and the blocks in their regions, the blocks were legalized into their
+rectangles first, and the logic solve then stayed at 20% LUT overlap for about 650 iterations more
+than the free run before the legalizer started. The regions were earlier versions of the
+committed ones, and their sizes did not cause the stall, because every region was below 90% LUT
+fill.
+
+On small designs the region constraints work as expected. 992 cells of a chain of sixteen 32-bit
+adders constrained to an 11 x 11 tile rectangle were all placed inside it, a multiplier
+constrained to a rectangle that crosses a multiplier row was placed on that row, and an I/O cell
+with a pin location kept its pin although its region did not contain it. With a first version of
+the script, which also gave unnamed cells the region of most of their neighbours, the same adder
+design did not finish its legalization before it was stopped, while the committed assignment
+finished, so that step was removed.
+
+No routed run with the floorplan was made, no seed other than 1 was placed with it, and the runs
+were not repeated on the closing netlist.
+
+``runs/pnr/floorplan.png`` shows the placement of the anchored run, drawn with
+``python3 flow/placement_png.py placed.json --out runs/pnr/floorplan.png`` in the colours of the
+unit regions picture. It is a placement only and was never routed.
+
+.. image:: ../../runs/pnr/floorplan.png
+
+Region constraints
+~~~~~~~~~~~~~~~~~~
+
+The script stays in the flow for experiments. You enable it in any place-and-route target with
+``FLOW_PNR_EXTRA="--pre-place flow/floorplan.py"``. ``make floorplan-place`` runs the placement
+alone on ``SEED`` with and without the floorplan and prints the placer's estimate of each clock,
+and ``make floorplan-route`` routes one seed with it. ``FLOORPLAN`` names another regions file.
+
+The rectangles were sized for the netlist of the second round of timing fixes, to give every unit
+an area between its pins and the units it streams to. Need and hold are the cells that the script
+gives the region against the sites inside it, as the script prints them at the start of every
+run. The LUTs include the carry feed cells.
 
 ===================  =============  =============================  ===============  ====  =======  =======
 Region               Tiles (x, y)   Units                          LUTs need/hold   Fill  DP16KD   MULT
@@ -84,116 +243,33 @@ Region               Tiles (x, y)   Units                          LUTs need/hol
 Of the 118,288 cells that can move, 117,504 get a region. The other 784 are top-level glue and
 unnamed cells outside any carry chain or LUT RAM, and they are never constrained.
 
-Sizes
-~~~~~
+Each rectangle must hold the unit's block RAMs and multipliers, and its LUTs must not exceed 90% of
+the rectangle's. A block RAM row gives a rectangle one DP16KD for about every 2.4 columns, so the
+39 blocks of a camera front end in two rows need 20 block columns, and the block count often sets
+a rectangle's size before its LUTs do. The engines need 31,747 LUTs, so at 90% they need 35,275
+LUT sites, which is 4,410 tiles or 52 columns of 85 rows. Their rectangle takes the 57 columns
+from x 50 to 106 (82%). The whole die holds 73,612 of 83,640 LUTs (88%) on that netlist, so the
+units cannot all have rectangles of their own with that margin, and the smaller rectangles overlap
+the camera front ends and the engines.
 
-Each rectangle is drawn in three steps.
-
-#. It must hold the unit's block RAMs and multipliers. A block RAM row gives a rectangle one DP16KD
-   for about every 2.4 columns, so the 39 blocks of a camera front end in two rows need 20 block
-   columns. The camera 0 front end reaches x 50 and takes the block rows at y 22 and 46 (42 blocks)
-   and the multiplier rows at y 10, 34 and 58. The camera 1 front end takes y 47 to 93 with the
-   block rows at 70 and 82, so its 26 multipliers must come from the one row at y 58, which needs
-   the columns up to x 64 (28 sites).
-#. Its LUTs must not exceed 90% of the rectangle's. The engines need 31,747 LUTs, so at 90% they
-   need 35,275 LUT sites, which is 4,410 tiles or 52 columns of 85 rows. Their rectangle takes the
-   57 columns from x 50 to 106 (38,760 LUTs, 82%).
-#. Neighbouring rectangles may overlap. The whole die holds 73,612 of 83,640 LUTs (88%), inside
-   the same 90%, so the units cannot all have rectangles of their own with that margin.
-
-The candidate units and the overlays are small, so their rectangles overlap the camera front ends
-and the engines, and they only keep each unit together near its outputs.
-
-Modes
-~~~~~
-
-The first line of the regions file chooses one of two modes.
-
-``mode anchors`` (the committed setting, because it is the one that finishes) fixes every DP16KD and MULT18X18D of a region on a site
+The first line of the regions file chooses the mode. ``mode anchors`` (the committed setting,
+because it is the one that finishes) fixes every DP16KD and MULT18X18D of a region on a site
 inside it and constrains no logic. The script serves the regions with the fewest spare sites
 first, and each region takes the free sites that the fewest other regions could use, nearest its
-centre first. Because the blocks are fixed before the placer starts, its analytic solve treats
-them as fixed points like the pins, and the logic of each unit is drawn towards them.
-
-``mode regions`` also constrains every logic cell to its rectangle with
+centre first. ``mode regions`` also constrains every logic cell to its rectangle with
 ``ctx.constrainCellToRegion``. The static placer of nextpnr 0.11.1 keeps such regions only in its
 strict legalization and its final annealing, and its analytic solve ignores them, so each cell is
 first placed as in a free run and then moved into its region by a random search outwards from its
-solved position. On the whole image this did not finish (see below), so the mode is kept for
-smaller designs and experiments.
-
-How cells are assigned
-~~~~~~~~~~~~~~~~~~~~~~
+solved position.
 
 The script matches each cell's hierarchical name against the prefixes of the regions, the longest
 first. A carry chain or a LUT RAM with its write port is then put whole into the region that most
-of its cells have, which also places the carry feed cells that nextpnr names
-``$nextpnr_CCU2C_...``. The placer moves such a cluster as one piece, and the heap placer cannot
+of its cells have, because the placer moves such a cluster as one piece and the heap placer cannot
 place a cluster that is split between a region and no region. Cells on I/O sites, PLLs and clock
 buffers keep their sites and get no region.
 
-Before it changes anything, the script counts the sites inside each rectangle from the chip
-database and stops nextpnr with an error when a region holds fewer LUTs, flip-flops, LUT RAM
-slices, block RAMs or multipliers than its cells need, or when a line of the file cannot be read.
-This check matters because nextpnr does not fail on such a region: a DP16KD constrained to a
-rectangle without a block RAM site kept the static legalizer searching for 10 minutes on a small
-test design until the run was stopped.
-
-Runs
-~~~~
-
-Every run below placed the netlist of the second round of timing fixes (``runs/pnr/``) on seed 1
-with ``--placer static --threads 1 --no-route --timing-allow-fail``, so the clock figures are the
-placer's own estimates after placement, not routed results. The free run gives the same figures
-as the placement of that round's routed seed 1, so one thread does not change the result.
-
-=================================  ==================  ==================  ================================
-Run                                ``clk_core``        ``clk_sdram``       Outcome
-=================================  ==================  ==================  ================================
-Free (no floorplan)                60.05 MHz           91.13 MHz           16 min solve, 28 min annealing
-``mode regions``, blocks and       none                none                stopped after 40 min of strict
-logic in regions                                                           legalization
-``mode regions``, logic only       none                none                stopped after 80 min of strict
-                                                                           legalization
-``mode regions``, heap placer      none                none                failed: no legal site for a
-                                                                           ``frames`` LUT after 28 min
-``mode anchors``                   59.00 MHz           67.32 MHz           about 16 min solve, 13 min
-                                                                           annealing
-=================================  ==================  ==================  ================================
-
-The anchored run is worse than the free run on every clock. Its pixel clocks also fail (70.62 and
-68.60 MHz for ``CAM0_PCLK`` and ``CAM1_PCLK`` against 80.03 and 86.60 MHz free, target 75 MHz).
-The fixed blocks hold each unit's memories in place, but the logic does not follow them: the
-engines spread over the right two thirds of the die, including the columns kept for the scheduler,
-the writer and the SDRAM pair. Much of the scheduler's logic ends up on the left among the channel
-units and the host port near x 40 to 55 on the bottom edge, far from their blocks and from the
-SDRAM and SPI pins. The long paths from the
-scheduler and writer to the SDRAM pair are a likely cause of the lower ``clk_sdram`` estimate,
-which was not traced further. You should therefore not add the floorplan to the whole-image routes
-as it stands.
-
-With ``mode regions`` and the blocks in their regions, the blocks were legalized into their
-rectangles first, and the logic solve then stayed at 20% LUT overlap for about 650 iterations
-more than the free run before the legalizer started. The regions were earlier versions of the
-committed ones, and their sizes did not cause the stall: every region was below 90% LUT fill.
-
-On small designs the region constraints work as expected. 992 cells of a chain of sixteen 32-bit
-adders constrained to a 11 x 11 tile rectangle were all placed inside it, a multiplier
-constrained to a rectangle that crosses a multiplier row was placed on that row, and an I/O cell
-with a pin location kept its pin although its region did not contain it. With a first version of
-the script, which also gave unnamed cells the region of most of their neighbours, the same adder
-design did not finish its legalization before it was stopped, while the committed assignment
-finished, so that step was removed.
-
-No routed run with the floorplan was made, and no seed other than 1 was placed.
-
-Picture
-~~~~~~~
-
-``runs/pnr/floorplan.png`` shows the placement of the anchored run, drawn with
-``python3 flow/placement_png.py placed.json --out runs/pnr/floorplan.png`` in the colours of
-``runs/pnr/placement.png``: engines red, scheduler and band reader orange, channel units blue,
-resamplers green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey,
-overlays pink and capture light green. It is a placement only and was never routed.
-
-.. image:: ../../runs/pnr/floorplan.png
+Before it changes anything, the script counts the sites inside each rectangle and stops nextpnr
+with an error when a region holds fewer LUTs, flip-flops, LUT RAM slices, block RAMs or
+multipliers than its cells need, or when a line of the file cannot be read. nextpnr does not fail
+on such a region by itself. A DP16KD constrained to a rectangle without a block RAM site kept the
+static legalizer searching for 10 minutes on a small test design until the run was stopped.
