@@ -17,8 +17,9 @@ FLOW_DEPENDS := $(addprefix $(FLOW_ROOT)/,$(FLOW_SOURCES)) $(FLOW_DIR)/files.f \
 FLOW_NETLIST := $(FLOW_BUILD)/pdet_top.json
 FLOW_PACKED := $(FLOW_BUILD)/packed.json
 
-.PHONY: synth reset-check pack pnr bit pnr-seeds pincheck pins-test lint-top flow-selftest
-.PRECIOUS: $(FLOW_BUILD)/seed%/status $(FLOW_BUILD)/seed%/pdet_top.config $(FLOW_BUILD)/sweep/seed%/status
+.PHONY: synth reset-check pack pnr bit bit-seeds pnr-seeds pincheck pins-test lint-top flow-selftest
+.PRECIOUS: $(FLOW_BUILD)/seed%/status $(FLOW_BUILD)/seed%/pdet_top.config $(FLOW_BUILD)/sweep/seed%/status \
+          $(FLOW_BUILD)/sweep/seed%/pdet_top.config
 
 # Synthesis, then the check that no two units share a reset register
 synth: $(FLOW_NETLIST)
@@ -98,6 +99,15 @@ $(FLOW_BUILD)/seed%/pdet_top.config: $(FLOW_BUILD)/seed%/status
 bit: $(FLOW_BUILD)/seed$(SEED)/pdet_top.bit
 
 $(FLOW_BUILD)/seed%/pdet_top.bit: $(FLOW_BUILD)/seed%/pdet_top.config
+	ecppack --compress --input $< --bit $@
+
+# Bitstream of the committed seed of the last four-seed run, without another route
+bit-seeds: $(FLOW_BUILD)/sweep/seed$(SEED)/pdet_top.bit
+
+$(FLOW_BUILD)/sweep/seed%/pdet_top.config: $(FLOW_BUILD)/sweep/seed%/status
+	test "$$(cat $<)" = PASS
+
+$(FLOW_BUILD)/sweep/seed%/pdet_top.bit: $(FLOW_BUILD)/sweep/seed%/pdet_top.config
 	ecppack --compress --input $< --bit $@
 
 # Four seeds side by side (make -j4), each run recorded whether it passes or not

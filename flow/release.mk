@@ -8,7 +8,7 @@ RELEASE_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 RELEASE_DEPENDS = $(foreach file,$(RELEASE_RTL),$(if $(filter /%,$(file)),,$(RELEASE_ROOT)/)$(file)) \
                   $(wildcard $(RELEASE_ROOT)/rtl/common/* $(RELEASE_ROOT)/rtl/geometry/*/*)
 
-.PHONY: release-recheck four-state four-state-plant
+.PHONY: release-recheck four-state four-state-plant release-runs
 
 RELEASE_JOBS ?= 2
 
@@ -265,3 +265,11 @@ coverage-plant: coverage-build
 	else \
 	    echo "coverage-plant: passed, the report failed the harness-only counters"; \
 	fi
+
+# Every release run of one commit, from a clean clone into an empty folder
+RELEASE_COMMIT ?= HEAD
+RELEASE_FOLDER ?=
+
+release-runs:
+	@test -n "$(RELEASE_FOLDER)" || (echo "release-runs: FAILED, set RELEASE_FOLDER to an empty place"; exit 1)
+	$(RELEASE_ROOT)/flow/release_runs.sh $$(git -C $(RELEASE_ROOT) rev-parse $(RELEASE_COMMIT)) $(RELEASE_FOLDER)
