@@ -32,6 +32,7 @@ tables-check:
 	@python3 tools/gen_tables.py
 	@git diff --exit-code -- rtl/common rtl/geometry model/include/pdet/tables.h \
 	  || (echo "tables-check: FAILED, generated tables differ from the committed ones"; exit 1)
+	@python3 tools/pin_table.py --check
 	@echo "tables-check: passed"
 
 model-lib:

@@ -193,8 +193,40 @@ the ``syn_useioff`` attribute.
 The sensor bus is sampled on the rising edge of ``CAMn_PCLK`` after the
 global clock tree. This assumes a sensor that launches data on the falling
 edge of its clock, so the data is stable around the rising edge at the pin.
-The margin depends on the clock insertion delay, which nextpnr does not
-report, and is not checked.
+The margin depends on the clock insertion delay, which neither nextpnr nor
+the Trellis database gives. The sensor budget in ``doc/spec/timing.rst``
+holds for an insertion of 0 to 5.65 ns and shows how you measure it on the
+board against ``VIDn_PCLK``.
+
+Pin table
+---------
+
+The interface guide lists every port with its direction, site, bank, bank
+voltage, I/O type, drive and slew rate. ``tools/pin_table.py`` writes that
+table (``doc/pin_table.rst``) from ``constraints/pinmap.frozen``, the
+``IOBUF`` lines of ``constraints/pdet.lpf`` and the ports of
+``rtl/top/pdet_top.v``. It fails on a port missing from any of them or an
+I/O type that differs between the map and the LPF. A 1.8 V output shows the
+drive as "default", because the LPF sets none and the bitstream then keeps
+the device default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Held by
+   * - site, bank, I/O type
+     - ``make pincheck`` against the frozen map and the Trellis database
+   * - bank voltage
+     - ``make pincheck``, which fails on a bank with two I/O voltages
+   * - drive and slew rate
+     - ``make pincheck`` for their presence, ``make pins-test`` for the
+       generator's LPF byte for byte, ``make tables-check`` for the table
+   * - direction
+     - ``make pincheck`` for a port without a pin, ``make tables-check`` for
+       the table
+   * - pad register
+     - ``make pack`` (``flow/pack_check.py``)
 
 Checks
 ------
@@ -220,6 +252,12 @@ Checks
      - runs the pin check on the synthesized netlist, packs with the frozen
        LPF and runs ``flow/pack_check.py``, which checks every pad site,
        I/O type and pad register in the packed netlist.
+   * - ``make tables-check``
+     - runs ``python3 tools/pin_table.py --check``, which fails when
+       ``doc/pin_table.rst`` differs from what the generator writes. It
+       failed as it should on the earlier four-column table, on a copy of
+       the LPF with one ``DRIVE`` changed, on one with one ``SLEWRATE``
+       changed and on a top level with an extra port.
 
 You can check a modified LPF with
 ``python3 tools/pincheck.py --lpf FILE``.

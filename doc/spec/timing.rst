@@ -250,10 +250,9 @@ I/O cell figures
 ----------------
 
 The figures below are the minimum and maximum values in ``ECP5/timing/speed_8/cells.json`` of
-the Trellis database. The database has one figure per I/O
-type, so drive strength and slew rate are not reflected. nextpnr has no delay for the global
-clock trees, and neither has the database, so clock insertion is either cancelled between two
-leaves of one tree or left as a variable.
+the Trellis database. The database has one figure per I/O type, so drive strength and slew rate
+are not reflected. nextpnr has no delay for the global clock trees, and neither has the database,
+so clock insertion is either cancelled between two leaves of one tree or left as a variable.
 
 =====================================  ==============  ======================================
 Figure                                 Value (ns)      Database cell and arc
@@ -267,6 +266,30 @@ output register clock to output        1.018           ``IOLOGIC:MODE=OREG`` CLK
 tristate register clock to output      0.763           ``IOLOGIC:MODE=TSREG`` CLK to IOLTO
 ``ODDRX1F`` clock to output            0.739 to 0.743  ``IOLOGIC:MODE=ODDRX1F`` CLK to IOLDO
 =====================================  ==============  ======================================
+
+The routed SDF of the closing run (commit 84ecf63, ``make pnr-seeds``, seed 1, ``routed.sdf``)
+adds the routes between the I/O cells and the fabric. The I/O register routes are fixed by the
+tile and the same on every run. The SPI routes depend on placement and hold for the closing run
+only.
+
+=========================================  ==============  ==============================================
+Route                                      Value (ns)      SDF ``INTERCONNECT`` entry
+=========================================  ==============  ==============================================
+sensor pad to its input register           0.050           ``CAMn_D[i]$tr_io/O`` to ``$IOL/PADDI``
+pixel clock pad to its clock buffer        0.250           ``CAMn_PCLK$tr_io/O`` to
+                                                           ``$gbuf$CAMn_PCLK$TRELLIS_IO_IN/CLKI``
+clock buffer to every register of a tree   0               ``$gbuf$.../CLKO`` to ``.../CLK``
+output register to its pad                 0.100           ``$IOL/IOLDO`` to ``$tr_io/IOLDO``
+``SPI_SCLK`` pad to its synchronizer       5.520 to 6.156  ``SPI_SCLK$tr_io/O`` to
+                                                           ``host.spi.sync_pins.chain_TRELLIS_FF_Q/M``
+``SPI_MOSI`` pad to its synchronizer       5.696 to 6.397  ``SPI_MOSI$tr_io/O`` to ``..._FF_Q_2/M``
+``SPI_CS_N`` pad to its synchronizer       4.886 to 5.407  ``SPI_CS_N$tr_io/O`` to ``..._FF_Q_1/M``
+MISO register to its pad                   6.160 to 7.012  ``host.spi.spi_miso_TRELLIS_FF_Q/Q`` to
+                                                           ``SPI_MISO$tr_io/I``
+=========================================  ==============  ==============================================
+
+The same SDF gives a fabric flip-flop 0.329 to 0.395 ns from clock to output, no setup and up to
+0.231 ns of hold at its ``M`` input.
 
 The budgets below use the following assumed figures as well.
 
@@ -295,8 +318,8 @@ The budgets below use the following assumed figures as well.
      - 0.2 ns
    * - SDRAM tAC, tOH, tIS and tIH
      - 5.4, 2.7, 1.5 and 0.8 ns
-   * - SPI routing from pin to synchronizer, and from the MISO register to its pin
-     - 3.0 ns each
+   * - delay difference between two output buffers of one type in one bank, which track
+     - 0 ns
    * - ``SPI_MISO`` slow slew at 4 mA, beyond the database figure
      - 2.0 ns
    * - SPI board delay, also taken as the skew between two SPI traces
@@ -304,12 +327,54 @@ The budgets below use the following assumed figures as well.
    * - SPI host setup
      - 10.0 ns
 
+Where each budget is checked
+----------------------------
+
+Every budget below stands on the database and SDF figures above and on assumed board and device
+figures. On a board you measure each interface at the FPGA balls or the device pins with an
+oscilloscope of at least 1 GHz bandwidth, triggered on the clock of the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Smallest margin (ns)
+     - Measured at
+     - Figures re-read from
+   * - sensor input
+     - 0.04
+     - ``CAMn_PCLK`` against ``VIDn_PCLK`` at the FPGA (insertion), ``CAMn_D`` and ``CAMn_DE``
+       against ``CAMn_PCLK`` at the FPGA
+     - routed SDF (pad routes above)
+   * - video output
+     - 3.62
+     - ``VIDn_D`` and ``VIDn_DE`` against ``VIDn_PCLK`` at the receiver
+     - routed SDF (output register routes)
+   * - SDRAM command
+     - 1.92
+     - command, address and ``SDRAM_DQM`` pins against ``SDRAM_CLK`` at each device
+     - none, every term is an I/O cell or board figure
+   * - SDRAM write data
+     - 1.23
+     - ``SDRAM_DQ`` against ``SDRAM_CLK`` at each device, first word of a burst
+     - ``make cdc-routed`` and ``timing.txt`` of each routed run (crossing into
+       ``clk_capture``)
+   * - SDRAM read
+     - 1.48
+     - ``SDRAM_DQ`` and ``SDRAM_CLK`` at the FPGA during a read burst
+     - ``make sdram-test`` (capture window)
+   * - SPI
+     - 2.74 (MOSI setup)
+     - ``SPI_SCLK``, ``SPI_MOSI`` and ``SPI_MISO`` at the FPGA and at the host
+     - routed SDF (SPI routes above), ``make host-test``
+
 Sensor input
 ------------
 
-The sensor launches data on the falling edge of PCLK (assumed), and the input register samples
-it on the rising edge after the global clock tree. At 75 MHz with a 45% duty cycle the low and
-high times are 6.00 ns each at least.
+The sensor launches data on the falling edge of PCLK (assumed), and the input register of each
+I/O cell samples it on the rising edge of ``CAMn_PCLK`` after the global clock tree
+(``camera_pads``). At 75 MHz with a 45% duty cycle the low and high times are 6.00 ns each at
+least.
 
 ====================================================  ===========  ===========
 Term                                                  Setup        Hold
@@ -319,22 +384,41 @@ sensor data change (assumed)                          -5.00        +0.50
 board skew (assumed)                                  -0.50        -0.50
 margin at the FPGA pins                               0.50         6.00
 mismatch of two LVCMOS18 input buffers                -0.09        -0.09
+pad to input register route (SDF)                     -0.05        +0.05
 input register setup and hold                         -0.32        -0.26
 clock insertion after the PCLK input buffer           +Tins        -Tins
-margin                                                0.09 + Tins  5.65 - Tins
+margin                                                0.04 + Tins  5.70 - Tins
 ====================================================  ===========  ===========
 
-The sensor bus is therefore sampled correctly for any clock insertion Tins from 0 to 5.65 ns.
-Tins is the path from the PCLK input buffer through the primary clock input and the global tree
-to the input register, which neither nextpnr nor the database gives. It has to be measured on
-the board before you rely on this margin.
+The sensor bus is sampled correctly for any clock insertion Tins from 0 to 5.65 ns, with at least
+0.04 ns left at either end. Tins is the path from the PCLK input buffer through the primary clock
+input, the clock buffer and the global tree to the input registers. Neither nextpnr nor the
+Trellis database gives it. In the routed SDF of the closing run the pad to clock buffer entry
+(``CAM0_PCLK$tr_io/O`` to ``$gbuf$CAM0_PCLK$TRELLIS_IO_IN/CLKI``, and the same for camera 1) is a
+fixed 0.250 ns, the ``DCCA`` cell of the clock buffer has a zero ``CLKI`` to ``CLKO`` path, and
+every ``$gbuf$CAMn_PCLK$TRELLIS_IO_IN/CLKO`` to ``CAMn_D[i]$tr_io$IOL/CLK`` entry is 0. The
+interconnect file of the database (``ECP5/timing/speed_8/interconnect.json``) has no global clock
+wires at all. The range 0 to 5.65 ns therefore stays, and Tins must be measured on the board
+before you rely on this margin.
+
+Every ``VIDn_PCLK`` is an ``ODDRX1F`` on the same global tree, so it brings the insertion out to a
+pin. Trigger on the rising edge of ``CAMn_PCLK`` at its ball (N6 for camera 0, H2 for camera 1)
+and measure the falling edge of ``VIDn_PCLK`` at its ball (A2, E10) as Tvid. Then::
+
+    Tins = Tvid - (1.145 to 1.237) - (0.739 to 0.743) - 0.100 - (1.819 to 2.193)
+
+for the LVCMOS18 input buffer, the ``ODDRX1F``, the route to the pad and the LVCMOS33 output
+buffer. The result carries 0.47 ns of spread from the database corners. The input registers of
+the sensor and the ``ODDRX1F`` sit on different leaves of one tree, which differ by the assumed
+leaf skew of 0.1 ns.
 
 Video output
 ------------
 
 Each video output register launches on the rising edge of ``CAMn_PCLK``, and ``VIDn_PCLK`` from
 an ``ODDRX1F`` rises at the falling edge, so the receiver samples in the middle of the bit. Both
-registers sit on the same clock tree in the same bank, and their LVCMOS33 buffers cancel.
+registers sit on the same clock tree in the same bank. Their 0.100 ns routes to the pads are equal,
+and their LVCMOS33 buffers are taken to track (assumed), so both cancel.
 
 ====================================================  ========  ========
 Term                                                  Setup     Hold
@@ -352,7 +436,8 @@ SDRAM command
 
 Commands, addresses and masks leave output registers on ``clk_sdram``, and each ``SDRAM_CLK``
 leaves an ``ODDRX1F`` on the same clock, inverted, so the device samples half a period (4.0 ns)
-after the command changes. Clock and command use the same bank and buffer type.
+after the command changes. Clock and command use the same buffer type. ``SDRAM_DQM`` sits with
+the data in banks 2 and 3 but is launched like a command bit, so this budget covers it.
 
 ====================================================  ========  ========
 Term                                                  Setup     Hold
@@ -507,49 +592,63 @@ step. Because the write data and enables pass the rising-edge stage of the pads 
 period runs between two flops of the pads and carries no route from the controller. In the
 ``make cdc-routed`` run above the strobe takes 0.76 ns against its 4.10 ns bound. In the two
 whole-image runs of the second round of fixes (``runs/pnr/README.rst``) the slowest transfer was
-a DQ enable into its tristate register, 2.85 ns on seed 1 and 3.00 ns on seed 2.
+a DQ enable into its tristate register, 2.85 ns on seed 1 and 3.00 ns on seed 2. In the closing
+run (seed 1) the slowest transfer took 2.55 ns, into the tristate register of ``SDRAM_DQ[0]``.
 
 SPI
 ---
 
-The three SPI inputs pass one two-flop synchronizer in the core clock, so the port needs no
-timing relation between SCLK and the core. MOSI is taken from the same core sample as the first
-high sample of SCLK.
+The three SPI inputs pass one two-flop synchronizer in the core clock (``spi_port``), so the port
+needs no timing relation between SCLK and the core. MOSI is taken from the same core sample as
+the first high sample of SCLK, and MISO is a core register. A level that reaches a synchronizer
+flop inside the hold window of an edge may be taken on that edge, and one that just misses an edge
+is taken a core period later, so every requirement on the inputs carries one core period or the
+hold window.
 
-.. list-table::
-   :header-rows: 1
+The paths from the pins to the synchronizer are the LVCMOS33 input buffer and the routed SPI
+routes of the closing run: ``SPI_SCLK`` 6.441 to 7.126 ns, ``SPI_MOSI`` 6.617 to 7.367 ns and
+``SPI_CS_N`` 5.807 to 6.377 ns. The flop hold is 0.231 ns and the setup 0.
 
-   * - Requirement
-     - Needed
-     - Interface
-   * - MOSI setup before SCLK rise (path and board skew)
-     - 4.05 ns
-     - 5 ns
-   * - MOSI hold after SCLK rise (one core period, skew and synchronizer hold)
-     - 15.39 ns
-     - 25 ns
-   * - SCLK high and low time (one core period, skew and synchronizer hold)
-     - 14.39 ns
-     - 83 ns
+============================  ========================================================  ======  =========
+Requirement at the FPGA pins  Terms (ns)                                                Needed  Interface
+============================  ========================================================  ======  =========
+MOSI setup before SCLK rise   7.367 - 6.441 + 0.231 + leaf skew 0.10 + board skew 1.00  2.26    5
+MOSI hold after SCLK rise     11.111 + 7.126 - 6.617 + 0.231 + 0.10 + 1.00              12.95   25
+SCLK high time and low time   11.111 + 0.231 + SCLK path spread 0.685 + 1.00            13.03   83
+CS_N fall to first SCLK rise  11.111 + 6.377 - 6.441 + 0.231 + 0.10 + 1.00              12.38   83
+last SCLK rise to CS_N rise   11.111 + 7.126 - 5.807 + 0.231 + 0.10 + 1.00              13.76   83
+CS_N high between selects     11.111 + 0.231 + CS_N path spread 0.570 + 1.00            12.91   100
+============================  ========================================================  ======  =========
 
-MISO must settle within half an SCLK period, 83.33 ns at 6 MHz, after the falling edge. It is a
-core register updated two to four core cycles after the edge reaches the synchronizer.
+The CS_N rows hold because a select starts only in the core cycle after CS_N is seen low, and a
+byte is taken only while CS_N is still seen low.
+
+MISO must settle within half an SCLK period after the falling edge, 83.33 ns at 6 MHz. The MISO
+register changes on the second core edge after the one that first samples SCLK low.
 
 ====================================================  ==========
 Term                                                  Value (ns)
 ====================================================  ==========
-SCLK input buffer and routing to the synchronizer     3.97
-synchronizer and update, four core cycles             44.44
+SCLK input buffer and route to the synchronizer       7.13
+wait for the first edge that samples SCLK low         11.11
+two more core edges to the MISO register              22.22
+leaf skew (assumed)                                   0.10
 MISO register clock to output                         0.40
-routing, output buffer and slow slew                  7.19
-board and host setup (assumed)                        11.00
-total                                                 67.00
-margin at 6 MHz                                       16.33
+route to the pad                                      7.01
+LVCMOS33 output buffer                                2.19
+slow slew at 4 mA (assumed)                           2.00
+MISO valid at the FPGA pin                            52.16
+board delay and host setup (assumed)                  11.00
+total                                                 63.16
+margin at 6 MHz                                       20.17
 ====================================================  ==========
 
-The routing figures of this interface are assumed until the host unit is in the routed
-``pdet_top``. The ``make cdc-routed`` run of the full image will then give the pin to
-synchronizer delays, and they should replace the 3.0 ns above.
+The earliest change of MISO is 6.441 - 0.231 + 22.222 + 0.329 + 6.160 + 1.819 = 36.74 ns after
+the falling edge. The interface guide gives 53 ns as the latest MISO change at the pin. The
+routes differ from run to run and no check reads them, so compare the four SPI entries in the SDF
+of a new routed run with the figures above by hand. ``make host-test`` checks the register
+timing without the pads, and saw MISO settle 50.0 ns or more before every rising SCLK edge at
+6 MHz, which agrees with the 33.33 ns of the three core edges.
 
 Checks of every routed run
 --------------------------
