@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -162,7 +163,7 @@ def cmd_run(args):
         raise SystemExit("mutants: FAILED, the table holds %d rows, at least 3 are required" % len(rows))
     if not any(r["file"].endswith(".lpf") or r["file"].startswith("flow/") for r in rows):
         raise SystemExit("mutants: FAILED, no row plants a fault in constraints or flow settings")
-    work = os.path.join(ROOT, "build", "mutants")
+    work = os.path.join(ROOT, os.environ.get("BUILD") or "build", "mutants")
     failures = 0
     results = []
     selected = [r for r in rows if not args.only or r["id"] in args.only]
@@ -207,25 +208,41 @@ def cmd_run(args):
         print("mutants: %s planting %s at %s:%d, running '%s'" % (
             row["id"], row["operator"], row["file"], number, row["check"]), flush=True)
         start = time.time()
-        env = dict(os.environ, BUILD=os.path.join(destination, "build"))
-        # A check that does not finish has not passed, so the time-out counts as caught
+        # Drop the make variables of a calling make, whose BUILD would override the copy's own
+        env = {k: v for k, v in os.environ.items()
+               if k not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+        env["BUILD"] = os.path.join(destination, "build")
+        log = os.path.join(work, "%s.log" % row["id"])
+        proc = subprocess.Popen(row["check"], shell=True, cwd=destination, env=env,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                start_new_session=True)
+        # A check that does not finish gave no verdict, so the row fails
         try:
-            proc = subprocess.run(row["check"], shell=True, cwd=destination, env=env,
-                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                  timeout=args.timeout, start_new_session=True)
+            output, _ = proc.communicate(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            subprocess.run(["pkill", "-KILL", "-f", destination], check=False)
-            print("mutants: %s caught (time-out after %d s)" % (row["id"], args.timeout))
-            results.append((row["id"], "caught"))
+            os.killpg(proc.pid, signal.SIGKILL)
+            output, _ = proc.communicate()
+            with open(log, "w") as f:
+                f.write(output)
+            print("mutants: %s FAILED, '%s' gave no verdict within %d s (log %s)" % (
+                row["id"], row["check"], args.timeout, log))
+            failures += 1
+            results.append((row["id"], "time-out"))
             shutil.rmtree(destination, ignore_errors=True)
             continue
         elapsed = time.time() - start
-        log = os.path.join(work, "%s.log" % row["id"])
         with open(log, "w") as f:
-            f.write(proc.stdout)
-        if proc.returncode != 0:
-            print("mutants: %s caught (exit %d, %.0f s)" % (row["id"], proc.returncode, elapsed))
+            f.write(output)
+        # A check catches the fault only by a failure it reports, never by a build error
+        first = next((line.strip() for line in output.split("\n") if "FAIL" in line), None)
+        if proc.returncode != 0 and first:
+            print("mutants: %s caught (exit %d, %.0f s): %s" % (row["id"], proc.returncode, elapsed, first))
             results.append((row["id"], "caught"))
+        elif proc.returncode != 0:
+            print("mutants: %s FAILED, '%s' stopped with exit %d but reported no FAIL (%.0f s, log %s)" % (
+                row["id"], row["check"], proc.returncode, elapsed, log))
+            failures += 1
+            results.append((row["id"], "no verdict"))
         else:
             print("mutants: %s FAILED, not caught by '%s' (%.0f s, log %s)" % (
                 row["id"], row["check"], elapsed, log))

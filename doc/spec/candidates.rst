@@ -274,6 +274,26 @@ its list, and fails when either exceeds the bounds above. No candidate of the ca
 candidates of F + 2 is held to the stall bound, because such a candidate in the input register
 stalls the whole stream until F is published.
 
+A watchdog stops the run as soon as one handshake has waited twice its longest legal wait. A hang
+then fails within about a second with the stalled handshake named, and a wait that only overruns a
+bound still ends with its measured figure. The limits follow from the stall bound S and the close
+bound C above, or from the values given with ``--stall-bound`` and ``--close-bound``.
+
+=============================  =================================================  ===========
+Handshake                      Longest legal wait                                 Watchdog
+                                                                                  (cycles)
+=============================  =================================================  ===========
+candidate on offer             S                                                  8,320
+early candidate of F + 2       2C + S, until the close of F is taken and its      189,120
+                               list is published
+close on offer                 C + S, for the list before it and a candidate of   98,720
+                               its frame in the input register
+list after its close           C                                                  90,400
+=============================  =================================================  ===========
+
+The message has the form ``FAIL watchdog: list_publish missing 90401 cycles after the close of
+frame 1 was taken``, and the next line gives the state of the other handshakes.
+
 .. list-table::
    :header-rows: 1
 
@@ -289,13 +309,22 @@ stalls the whole stream until F is published.
    * - longest close to publish
      - 37,731 cycles
      - 42,397 cycles
+   * - longest wait of an early candidate of F + 2
+     - 28,923 cycles
+     - 5,096 cycles
+   * - longest wait of a close on offer
+     - 29,732 cycles
+     - 2,556 cycles
 
 The small geometry has room for only 33 non-overlapping boxes of scale 0 in the worst-case frame,
 so its longest close is shorter. Seeds 2 to 6 (``--seed=N``) were also run on both geometries and
 passed. While the testbench held the candidates of F and F + 1 in the early case to the stall
 bound, seeds 4 and 5 failed at 320x256 on a candidate of F + 1 that waited 30,193 and 28,240
 cycles behind one of F + 2, on the unit before and after the changes under Resources and timing
-alike. The earlier longest waits of 3,351 and 3,389 cycles came from the same case.
+alike. The earlier longest waits of 3,351 and 3,389 cycles came from the same case. With the
+watchdog, seeds 2 to 6 passed again on both geometries. Their longest waits were 57,320 cycles for
+an early candidate (320x256, seed 3) and 29,026 cycles for a close on offer, each under half its
+watchdog limit.
 
 ``make candidates-mutants`` builds seven broken copies of the unit under ``build/`` and runs the
 1280x720 testbench on each. It fails unless the testbench fails on every copy. The copies ignore
@@ -307,7 +336,15 @@ before the changes under Resources and timing, because the same reset clears the
 and a candidate taken by the stores in reset changes no state. The copy now removes the reset from
 ``cand_ready``. Run with ``--close-bound=40000``, the 1280x720 testbench failed on the close
 bound, and run with ``--close-bound=40000 --stall-bound=2000`` it also failed on the stall bound,
-as it should.
+as it should. Run with ``--stall-bound=1000`` it stopped on the candidate watchdog at 2,001
+cycles, and with ``--close-bound=20000`` on the list watchdog at 40,001 cycles.
+
+Row 8 of the planted-fault table (``tests/mutants.tsv``) inverts the test that counts down the
+phase of the suppression, so the first list with candidates is never published and the testbench
+used to run without end. It now stops on the list watchdog 90,401 cycles after that close, and
+``python3 tools/mutants.py run --only 8`` took 37 s including the builds. The planted-fault run
+counts a fault as caught only when its check fails with a reported ``FAIL``. A check that reaches
+its time-out, or stops on a build error, fails the row.
 
 Resources and timing
 --------------------

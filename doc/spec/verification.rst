@@ -393,7 +393,10 @@ Choices where the specification leaves room
   camera until the output repeats the next frame start.
 * No request is placed on an SDRAM client port in the first cycle after an SDRAM reset. A request
   forced onto the writer's port was tried, but in Verilator 5.046 the released port net kept the
-  forced value until its driver next changed, so the read was granted again every cycle.
+  forced value until its driver next changed, so the read was granted again every cycle. The reset
+  bench of the SDRAM unit covers that access instead, with client models that drive their own
+  requests and hold them across the end of ``sdram_rst`` (SDRAM pair controller specification,
+  "Reset bench").
 
 Results
 -------

@@ -17,7 +17,8 @@ SDRAM_FAULTS := 1:tRCD 2:tRP 3:tRAS 4:tRC 5:tWR 6:tRFC 7:refresh_interval 8:tMRD
 
 .PHONY: sdram-test sdram-lint sdram-phase sdram-faults sdram-window sdram-compare sdram-timing
 
-sdram-test: sdram-lint sdram-phase $(SDRAM_BUILD)/tb/Vsdram_tb_top sdram-faults sdram-window sdram-compare
+sdram-test: sdram-lint sdram-phase $(SDRAM_BUILD)/tb/Vsdram_tb_top sdram-faults sdram-window sdram-compare \
+	sdram-reset sdram-reset-plant sdram-reset-break
 	@echo "sdram: running the unit testbench"
 	$(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=1 | tee $(SDRAM_BUILD)/tb.log
 	@grep -q '^PASS' $(SDRAM_BUILD)/tb.log
@@ -145,3 +146,76 @@ sdram-timing: $(SDRAM_RTL) rtl/sdram/sdram_ooc.py
 		--pre-pack rtl/sdram/sdram_ooc.py --seed $(SDRAM_SEED) --json $(SDRAM_OOC)/sdram_pair.json \
 		--report $(SDRAM_OOC)/report.json --log $(SDRAM_OOC)/pnr.log > /dev/null 2>&1; \
 		status=$$?; grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD" $(SDRAM_OOC)/pnr.log | tail -8; exit $$status
+
+# Reset bench: requests held across the end of an SDRAM reset, and in mid-traffic
+SDRAM_RESET_TB := tb/models/ecp5_cells.v $(SDRAM_MODEL) tb/sdram/sdram_tb_top.sv tb/sdram/reset_bench_top.sv \
+	tb/sdram/reset_bench.cpp
+SDRAM_RESET_VERILATOR := $(subst --top-module sdram_tb_top,--top-module reset_bench_top,$(SDRAM_VERILATOR))
+
+.PHONY: sdram-reset sdram-reset-plant sdram-reset-break
+
+$(SDRAM_BUILD)/reset/Vreset_bench_top: $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_RESET_TB)
+	@echo "sdram: building the reset bench"
+	mkdir -p $(SDRAM_BUILD)/reset
+	$(SDRAM_RESET_VERILATOR) --Mdir $(SDRAM_BUILD)/reset $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_RESET_TB)
+
+sdram-reset: $(SDRAM_BUILD)/reset/Vreset_bench_top
+	@echo "sdram: running the reset bench"
+	$(SDRAM_BUILD)/reset/Vreset_bench_top | tee $(SDRAM_BUILD)/reset.log
+	@grep -q '^PASS' $(SDRAM_BUILD)/reset.log
+	@echo "sdram: reset bench passed"
+
+# Copies of the arbiter that take a command while the port is down, each of which must fail the
+# reset bench with its message. The gate copy accepts whenever a client asks, and the port_up copy
+# accepts whenever the command FIFO has room.
+SDRAM_PLANTS := gate port_up
+SDRAM_PLANT_EDIT_gate := s/accepting = port_up \&\& fifo_cmd_ready;/accepting = 1'b1;/
+SDRAM_PLANT_EDIT_port_up := s/accepting = port_up \&\& fifo_cmd_ready;/accepting = fifo_cmd_ready;/
+SDRAM_PLANT_MESSAGE_gate := accepted while sdram_rst is asserted
+SDRAM_PLANT_MESSAGE_port_up := accepted [0-9]* core cycles after the sdram reset ended, before port_up rose
+
+.PRECIOUS: $(SDRAM_BUILD)/plant_%/sdram_arbiter.v
+
+$(SDRAM_BUILD)/plant_%/sdram_arbiter.v: rtl/sdram/sdram_arbiter.v
+	mkdir -p $(dir $@)
+	sed "$(SDRAM_PLANT_EDIT_$*)" $< > $@
+	! cmp -s $< $@
+
+$(SDRAM_BUILD)/plant_%/Vreset_bench_top: $(SDRAM_BUILD)/plant_%/sdram_arbiter.v $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_RESET_TB)
+	@echo "sdram: building the reset bench with the $* plant"
+	$(SDRAM_RESET_VERILATOR) --Mdir $(dir $@) $(filter-out rtl/sdram/sdram_arbiter.v,$(SDRAM_RTL)) $< \
+		$(SDRAM_PADS) $(SDRAM_RESET_TB)
+
+# Run one plant, which must fail with its message
+define sdram_plant_run
+	@echo "sdram: reset bench on the $(1) plant, expecting '$(SDRAM_PLANT_MESSAGE_$(1))'"
+	@if $(SDRAM_BUILD)/plant_$(1)/Vreset_bench_top > $(SDRAM_BUILD)/plant_$(1).log 2>&1; then \
+		echo "sdram: the $(1) plant passed the reset bench"; exit 1; fi
+	@grep -m1 "^FAIL.*$(SDRAM_PLANT_MESSAGE_$(1))" $(SDRAM_BUILD)/plant_$(1).log \
+		|| { echo "sdram: the $(1) plant failed without its message"; tail -5 $(SDRAM_BUILD)/plant_$(1).log; exit 1; }
+
+endef
+
+sdram-reset-plant: $(foreach plant,$(SDRAM_PLANTS),$(SDRAM_BUILD)/plant_$(plant)/Vreset_bench_top)
+	$(foreach plant,$(SDRAM_PLANTS),$(call sdram_plant_run,$(plant)))
+	@echo "sdram: both plants failed the reset bench as expected"
+
+# Broken expectations of the reset bench, each of which must fail its own check
+SDRAM_RESET_BREAKS := 1 2 3 4
+SDRAM_RESET_BREAK_1 := port_up rose [0-9]* core cycles after the devices were initialized, more than 1
+SDRAM_RESET_BREAK_2 := held across the sdram reset not taken in port_up cycle 1, the first
+SDRAM_RESET_BREAK_3 := traffic did not complete
+SDRAM_RESET_BREAK_4 := port_up still high 5 core cycles after sdram_rst rose
+
+define sdram_break_run
+	@echo "sdram: reset bench with +break=$(1), expecting '$(SDRAM_RESET_BREAK_$(1))'"
+	@if $(SDRAM_BUILD)/reset/Vreset_bench_top +break=$(1) > $(SDRAM_BUILD)/reset_break$(1).log 2>&1; then \
+		echo "sdram: +break=$(1) passed the reset bench"; exit 1; fi
+	@grep -m1 "^FAIL.*$(SDRAM_RESET_BREAK_$(1))" $(SDRAM_BUILD)/reset_break$(1).log \
+		|| { echo "sdram: +break=$(1) failed without its message"; tail -5 $(SDRAM_BUILD)/reset_break$(1).log; exit 1; }
+
+endef
+
+sdram-reset-break: $(SDRAM_BUILD)/reset/Vreset_bench_top
+	$(foreach check,$(SDRAM_RESET_BREAKS),$(call sdram_break_run,$(check)))
+	@echo "sdram: every broken expectation failed the reset bench"

@@ -22,6 +22,15 @@ namespace {
 long kStallBound = 4160;
 long kCloseBound = 45200;
 
+// The watchdog stops the run at twice the longest legal wait of a handshake, so that a wait that
+// only overruns a bound still ends with its measured figure. A close on offer waits for the list
+// before it and for a candidate of its frame in the input register. An early candidate of F + 2
+// may wait for the close of F to be taken and for its list.
+long candidate_limit() { return 2 * kStallBound; }
+long early_limit() { return 2 * (2 * kCloseBound + kStallBound); }
+long close_offer_limit() { return 2 * (kCloseBound + kStallBound); }
+long list_limit() { return 2 * kCloseBound; }
+
 int failures = 0;
 
 void fail(const std::string& what) {
@@ -266,6 +275,7 @@ public:
         cand_queue_.clear();
         close_queue_.clear();
         expected_.clear();
+        close_cycles_.clear();
         pending_closes_ = 0;
         list_.clear();
         cand_offered_ = false;
@@ -288,6 +298,8 @@ public:
 
     int stalls_over() const { return stalls_over_; }
     long worst_stall() const { return worst_stall_; }
+    long worst_early() const { return worst_early_; }
+    long worst_close_offer() const { return worst_close_offer_; }
     long worst_close() const { return worst_close_; }
     long cycle() const { return cycle_; }
     int published() const { return published_; }
@@ -371,6 +383,47 @@ private:
         ++matched_;
     }
 
+    // Stop the run when a handshake makes no progress, naming it and the state of the others
+    void watchdog() {
+        char text[320];
+        std::string stalled;
+        if (cand_offered_) {
+            const CandItem& item = cand_queue_.front();
+            long limit = item.early ? early_limit() : candidate_limit();
+            if (cand_wait_ > limit) {
+                std::snprintf(text, sizeof text, "cand_ready low for %ld cycles with a%s candidate of frame %u on offer",
+                              cand_wait_, item.early ? "n early" : "", instances_[item.instance].frame);
+                stalled = text;
+            }
+        }
+        if (stalled.empty() && pending_closes_ > 0 && cycle_ - close_cycles_.front() > list_limit()) {
+            std::snprintf(text, sizeof text, "list_publish missing %ld cycles after the close of frame %u was taken",
+                          cycle_ - close_cycles_.front(), expected_.front().frame);
+            stalled = text;
+        }
+        if (stalled.empty() && close_offered_ && close_wait_ > close_offer_limit()) {
+            std::snprintf(text, sizeof text, "close_ready low for %ld cycles with the close of frame %u on offer",
+                          close_wait_, instances_[close_queue_.front().instance].frame);
+            stalled = text;
+        }
+        if (stalled.empty())
+            return;
+
+        std::printf("candidates-test: FAIL watchdog: %s\n", stalled.c_str());
+        ++failures;
+        std::snprintf(text, sizeof text,
+                      "cycle %ld: candidate %s, close %s, %d lists owed, %zu boxes written since the last publish, "
+                      "%d lists published",
+                      cycle_, cand_offered_ ? "on offer" : "idle", close_offered_ ? "on offer" : "idle",
+                      pending_closes_, list_.size(), published_);
+        std::printf("candidates-test: watchdog state at %s\n", text);
+        std::printf("candidates-test: watchdog limits %ld cycles for a candidate, %ld for an early candidate, %ld for "
+                    "a close on offer, %ld for a list\n",
+                    candidate_limit(), early_limit(), close_offer_limit(), list_limit());
+        std::printf("candidates-test: FAILED, %d failures\n", failures);
+        std::exit(1);
+    }
+
     void step() {
         // Drive the candidate stream
         if (!cand_offered_ && !cand_queue_.empty()) {
@@ -404,6 +457,7 @@ private:
                     dut_->close_frame = instances_[item.instance].frame;
                     dut_->close_status = instances_[item.instance].status;
                     close_offered_ = true;
+                    close_wait_ = 0;
                 }
             }
         }
@@ -442,12 +496,17 @@ private:
         bool cand_fire = dut_->cand_valid && dut_->cand_ready;
         bool close_fire = dut_->close_valid && dut_->close_ready;
         tick();
+        if (close_offered_ && !close_fire)
+            ++close_wait_;
+        watchdog();
 
         if (cand_offered_) {
             if (cand_fire) {
                 const CandItem& item = cand_queue_.front();
                 ++cand_accepted_;
-                if (!item.early) {
+                if (item.early) {
+                    worst_early_ = std::max(worst_early_, cand_wait_);
+                } else {
                     worst_stall_ = std::max(worst_stall_, cand_wait_);
                     if (cand_wait_ > kStallBound) {
                         ++stalls_over_;
@@ -463,6 +522,8 @@ private:
             }
         }
         if (close_offered_ && close_fire) {
+            worst_close_offer_ = std::max(worst_close_offer_, close_wait_);
+            close_wait_ = 0;
             expect(close_queue_.front().instance);
             close_queue_.pop_front();
             close_offered_ = false;
@@ -494,7 +555,10 @@ private:
     bool cand_offered_ = false;
     bool close_offered_ = false;
     long cand_wait_ = 0;
+    long close_wait_ = 0;
     long worst_stall_ = 0;
+    long worst_early_ = 0;
+    long worst_close_offer_ = 0;
     long worst_close_ = 0;
     int stalls_over_ = 0;
 
@@ -767,6 +831,9 @@ int main(int argc, char** argv) {
     std::printf("candidates-test: worst cand_ready stall %ld cycles (bound %ld), worst close to publish %ld cycles "
                 "(bound %ld)\n",
                 bench.worst_stall(), kStallBound, bench.worst_close(), kCloseBound);
+    std::printf("candidates-test: worst early candidate wait %ld cycles (watchdog %ld), worst close on offer %ld "
+                "cycles (watchdog %ld)\n",
+                bench.worst_early(), early_limit(), bench.worst_close_offer(), close_offer_limit());
     if (failures) {
         std::printf("candidates-test: FAILED, %d failures\n", failures);
         return 1;
