@@ -8,8 +8,14 @@ CDC_DEVICE := --85k --package CABGA554 --speed 8
 CDC_INCLUDES := -Irtl/common -Irtl/geometry/full
 CDC_SEED ?= 1
 CDC_TOP_NETLIST := $(or $(FLOW_NETLIST),$(CDC_ROOT)/build/flow/full/pdet_top.json)
-CDC_TOP_LPF := $(CDC_ROOT)/constraints/pdet.lpf
 CDC_TOP_SEED := $(or $(SEED),1)
+
+# Whole-image runs for the routed check: the folder that holds the netlist of make synth, the
+# route of make pnr (seedN) and those of make pnr-seeds (sweep/seedN)
+CDC_FLOW ?= $(or $(FLOW_BUILD),$(CDC_ROOT)/build/flow/full)
+CDC_SEEDS ?= $(or $(SEEDS),1 2 3 4)
+CDC_RUN ?= $(CDC_FLOW)/seed$(CDC_TOP_SEED)
+CDC_ROUTED := $(CDC_BUILD)/routed
 
 cdc_sources = $(patsubst $(CDC_ROOT)/%,%,$(wildcard $(addprefix $(CDC_ROOT)/,$(1))))
 
@@ -31,7 +37,8 @@ CDC_CLOCKS_overlay_unit := pclk:75 clk:90
 CDC_CLOCKS_sdram_pair := core_clk:90 sdram_clk:125 capture_clk:125
 CDC_CLOCKS_host := clk:90
 
-.PHONY: cdc cdc-units cdc-top cdc-routed cdc-routed-units cdc-routed-top cdc-selftest
+.PHONY: cdc cdc-units cdc-top cdc-routed cdc-routed-units cdc-routed-top cdc-routed-seeds \
+        cdc-routed-inventory cdc-selftest cdc-selftest-top cdc-plant-top cdc-plant-routed
 
 # Crossing inventory of every unit and of the top level
 cdc: cdc-units cdc-top
@@ -82,17 +89,61 @@ $(CDC_BUILD)/%/delays.json: $(CDC_BUILD)/%/crossings.json $(CDC_BUILD)/%/routed.
 	    --json $@.tmp
 	mv $@.tmp $@
 
-# The top level routed as make pnr routes it, with the routed design and its delays kept
-cdc-routed-top: $(CDC_BUILD)/top/delays.json
+# Routed delays of the whole image. The netlist is read as it is, without a rule that could
+# synthesize it again, because the inventory must describe exactly the netlist that was routed.
+CDC_SEED_CHECKS := $(addprefix cdc-routed-seed,$(sort $(CDC_SEEDS) $(CDC_TOP_SEED)))
+.PHONY: $(CDC_SEED_CHECKS)
 
-$(CDC_BUILD)/top/routed.json: $(CDC_TOP_NETLIST) $(CDC_TOP_LPF)
-	@echo "cdc: routing pdet_top with the frozen LPF, seed $(CDC_TOP_SEED)"
-	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(CDC_DEVICE) --json $(CDC_TOP_NETLIST) --lpf $(CDC_TOP_LPF) \
-	    --placer static --threads 1 --seed $(CDC_TOP_SEED) --report $(dir $@)report.json \
-	    --write $@.tmp --sdf $(dir $@)routed.sdf -q -l $(dir $@)pnr.log
-	mv $@.tmp $@
+cdc-routed-inventory:
+	@echo "cdc: inventory of $(CDC_FLOW)/pdet_top.json for the routed checks"
+	mkdir -p $(CDC_ROUTED)
+	python3 $(CDC_TOOLS)/crossings.py $(CDC_FLOW)/pdet_top.json --design pdet_top \
+	    --json $(CDC_ROUTED)/crossings.json.tmp
+	mv $(CDC_ROUTED)/crossings.json.tmp $(CDC_ROUTED)/crossings.json
+
+# The route of make pnr, or any other run folder given as CDC_RUN
+cdc-routed-top: cdc-routed-inventory
+	@echo "cdc: routed crossings of $(CDC_RUN)"
+	mkdir -p $(CDC_ROUTED)/run
+	python3 $(CDC_TOOLS)/routed.py $(CDC_ROUTED)/crossings.json --whole \
+	    --netlist $(CDC_FLOW)/pdet_top.json --routed $(CDC_RUN)/routed.json --sdf $(CDC_RUN)/routed.sdf \
+	    --json $(CDC_ROUTED)/run/delays.json
+
+# Every seed of make pnr-seeds. Each seed is checked even when another fails, and the summary
+# fails on a seed without results.
+cdc-routed-seeds: $(addprefix cdc-routed-seed,$(CDC_SEEDS))
+	python3 $(CDC_TOOLS)/seeds.py \
+	    $(foreach seed,$(CDC_SEEDS),$(seed)=$(CDC_ROUTED)/seed$(seed)/delays.json)
+
+$(CDC_SEED_CHECKS): cdc-routed-seed%: cdc-routed-inventory
+	@echo "cdc: routed crossings of $(CDC_FLOW)/sweep/seed$*"
+	mkdir -p $(CDC_ROUTED)/seed$*
+	rm -f $(CDC_ROUTED)/seed$*/delays.json
+	python3 $(CDC_TOOLS)/routed.py $(CDC_ROUTED)/crossings.json --whole \
+	    --netlist $(CDC_FLOW)/pdet_top.json --routed $(CDC_FLOW)/sweep/seed$*/routed.json \
+	    --sdf $(CDC_FLOW)/sweep/seed$*/routed.sdf --json $(CDC_ROUTED)/seed$*/delays.json \
+	    > $(CDC_ROUTED)/seed$*/routed.txt 2>&1; \
+	echo "seed $*: routed check exit $$?, report in $(CDC_ROUTED)/seed$*/routed.txt"; \
+	grep "^routed: " $(CDC_ROUTED)/seed$*/routed.txt | cut -c1-200
 
 # Checks seen to fail on planted faults
 cdc-selftest: $(CDC_BUILD)/capture_port/delays.json
 	python3 $(CDC_TOOLS)/selftest.py --build $(CDC_BUILD)/selftest --routed $(CDC_BUILD)/capture_port
+
+# Edited lists against the image of make synth, which also checks the committed list (about 20 s)
+cdc-selftest-top: $(CDC_TOP_NETLIST)
+	python3 $(CDC_TOOLS)/top_selftest.py lists --netlist $(CDC_TOP_NETLIST) --build $(CDC_BUILD)/selftest-top
+
+test: cdc-selftest-top
+
+# An unsynchronized crossing planted in a copy of the RTL, with the whole image synthesized again
+# (about 10 minutes)
+cdc-plant-top:
+	python3 $(CDC_TOOLS)/top_selftest.py rtl --build $(CDC_BUILD)/plant-top
+
+# One crossing of the committed seed of make pnr-seeds routed past its bound in a copy of the SDF
+cdc-plant-routed: cdc-routed-seed$(CDC_TOP_SEED)
+	python3 $(CDC_TOOLS)/top_selftest.py sdf --build $(CDC_BUILD)/plant-routed \
+	    --inventory $(CDC_ROUTED)/crossings.json --delays $(CDC_ROUTED)/seed$(CDC_TOP_SEED)/delays.json \
+	    --routed $(CDC_FLOW)/sweep/seed$(CDC_TOP_SEED)/routed.json \
+	    --sdf $(CDC_FLOW)/sweep/seed$(CDC_TOP_SEED)/routed.sdf

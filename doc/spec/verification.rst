@@ -342,6 +342,11 @@ Target                     Result
 ``make tb-deep-full``
 ``make tb-cut-full``
 ``make tb-long``           the five full-size cases, ``TB_JOBS`` (2) at a time
+``make cdc-selftest-top``  every clock crossing of the synthesized image listed with its
+                           kind, and five edited lists that must fail (in ``make test``)
+``make cdc-routed-seeds``  every crossing of each ``make pnr-seeds`` route within its bound
+``make cdc-plant-top``     the inventory failing on an unsynchronized crossing planted in a
+                           copy of the RTL
 =========================  ================================================================
 
 Each full-size case takes one core. On a shared machine with four cases side by side a simulated

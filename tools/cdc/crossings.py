@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -26,7 +27,6 @@ class Inventory:
         self.port_domain = {}
         self.memo = {}
         self.chains = {}
-        self.explored = {}
         self.flop_cones = {}
 
     # Domains
@@ -308,9 +308,12 @@ class Inventory:
                 if len(from_domain) != 1 or not from_domain[0]["direct"]:
                     group["decoded"] = True
 
-        # Judge each synchronizer by its width and, for a bus, by the Gray test
+        # Judge each synchronizer by its inputs, its width and, for a bus, by the Gray test
         for key, group in groups.items():
             source_domain, domain, _, sources = key
+            if all(leaf["async"] for leaf in group["leaves"]):
+                group["method"] = "reset"
+                continue
             if len(group["bits"]) == 1:
                 group["method"] = "sync"
                 continue
@@ -366,14 +369,19 @@ class Inventory:
                 continue
             source_domain, domain = key[0], key[1]
             related = self.design.related.get((source_domain, domain))
-            found = set()
             controls = set()
             for element in group["elements"]:
                 connections = netlist.cells[element.cell]["connections"]
                 starts = [bit for port in element.data_ports for bit in connections.get(port, [])]
-                for method, head in self.qualifiers(starts, domain, source_domain, synchronizers):
-                    found.add(method)
-                    controls.add((method, head))
+                controls |= self.qualifiers(starts, domain, source_domain, synchronizers)
+
+            # Keep the synchronizers closest to the destination in the hierarchy, so that one of
+            # a neighbouring unit that lies a few flops back cannot decide the method
+            if controls:
+                nearest = max(shared_scope(head[2], key[2]) for _, head in controls)
+                controls = set((method, head) for method, head in controls
+                               if shared_scope(head[2], key[2]) == nearest)
+            found = set(method for method, _ in controls)
             if source_domain == "async":
                 group["method"] = "unknown"
             elif "gray" in found:
@@ -385,17 +393,32 @@ class Inventory:
             else:
                 group["method"] = "unknown"
             kept = {"gray": "gray", "handshake": "sync"}.get(group["method"])
-            group["controls"] = sorted(head for method, head in controls if method == kept)
+            group["controls"] = sorted("%s (%s)" % (head[2], ",".join(head[3]))
+                                       for method, head in controls if method == kept)
         return groups
 
     def qualifiers(self, starts, domain, source_domain, synchronizers):
         """Synchronizers from the source domain within a few flops behind a crossing's load."""
         found = set()
-        for flop in self.cone_flops(starts, domain):
-            for source, method, key in self.explore(flop, QUALIFIER_DEPTH - 1, domain, synchronizers):
-                if source == source_domain:
-                    found.add((method, "%s (%s)" % (key[2], ",".join(key[3]))))
+        level = self.cone_flops(starts, domain)
+        seen = set(level)
+        for _ in range(QUALIFIER_DEPTH):
+            behind = set()
+            for flop in level:
+                heads = chain_heads(flop, synchronizers, self.chains)
+                found |= set((method, key) for source, method, key in heads if source == source_domain)
+                if not heads:
+                    behind |= self.flop_cone(flop, domain)
+            level = behind - seen
+            seen |= level
         return found
+
+    def flop_cone(self, flop, domain):
+        if flop not in self.flop_cones:
+            connections = self.netlist.cells[flop]["connections"]
+            bits = [bit for port in ("DI", "CE", "LSR", "M") for bit in connections.get(port, [])]
+            self.flop_cones[flop] = self.cone_flops(bits, domain)
+        return self.flop_cones[flop]
 
     def cone_flops(self, starts, domain):
         """Flops of a domain in the combinational cone of some nets, reset nets left out."""
@@ -426,27 +449,29 @@ class Inventory:
                 stack.extend(cell["connections"][input_port])
         return flops
 
-    def explore(self, flop, levels, domain, synchronizers):
-        """Synchronizer heads reached from a flop through at most some more flops."""
-        key = (flop, levels)
-        if key in self.explored:
-            return self.explored[key]
-        self.explored[key] = set()
-        heads = chain_heads(flop, synchronizers, self.chains)
-        if heads:
-            result = set(heads)
-        elif levels == 0:
-            result = set()
+
+def brief(sources):
+    """Sources for a message, with names that differ only in their indices folded together."""
+    families = {}
+    for source in sources:
+        families.setdefault(re.sub(r"\[\d+\]", "[*]", source), []).append(source)
+    names = []
+    for pattern, members in families.items():
+        if len(members) > 1:
+            names.append("%s (%d)" % (pattern, len(members)))
         else:
-            if flop not in self.flop_cones:
-                connections = self.netlist.cells[flop]["connections"]
-                bits = [bit for port in ("DI", "CE", "LSR", "M") for bit in connections.get(port, [])]
-                self.flop_cones[flop] = self.cone_flops(bits, domain)
-            result = set()
-            for other in self.flop_cones[flop]:
-                result |= self.explore(other, levels - 1, domain, synchronizers)
-        self.explored[key] = result
-        return result
+            names.extend(members)
+    return ",".join(sorted(names))
+
+
+def shared_scope(first, second):
+    """Number of leading hierarchy levels that two register names share."""
+    count = 0
+    for left, right in zip(first.split(".")[:-1], second.split(".")[:-1]):
+        if left != right:
+            break
+        count += 1
+    return count
 
 
 def chain_heads(cell, synchronizers, chains):
@@ -461,13 +486,15 @@ def bound_for(design, method, source_domain, destination_domain):
     clocks = design.clocks
     periods = {name: 1000.0 / mhz for name, (mhz, _) in clocks.items()}
     if source_domain == "async":
+        if method == "sync":
+            return periods[destination_domain], "destination period"
         return None, "asynchronous source"
     if method == "phase":
         offset, skew = design.related[(source_domain, destination_domain)]
         return offset - skew, "phase offset %.2f ns less %.2f ns skew" % (offset, skew)
     if method == "quasi-static":
         return periods[destination_domain], "destination period"
-    if method in ("sync", "gray", "handshake"):
+    if method in ("sync", "gray", "handshake", "reset"):
         fast = min(periods[source_domain], periods[destination_domain])
         return fast, "period of the faster clock"
     return None, "none"
@@ -486,11 +513,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        designs = read_list(args.list)
-        if args.design not in designs:
-            raise CheckError("design %s is not in %s" % (args.design, args.list))
-        design = designs[args.design]
-        lines = expected_lines(designs, args.design)
+        design, lines = read_design(args.list, args.design)
         print("crossings: reading %s" % args.netlist)
         netlist = Netlist(args.netlist, args.top, args.root)
         inventory = Inventory(netlist, design)
@@ -499,72 +522,7 @@ def main():
         print("crossings: FAIL %s" % error)
         return 1
 
-    problems = []
-    used = set()
-    rows = []
-    for key in sorted(groups, key=lambda k: (k[0], k[1], k[2])):
-        group = groups[key]
-        source_domain, domain, destination = key[0], key[1], key[2]
-        sources = sorted(set(inventory.source_name(leaf) for leaf in group["leaves"]))
-        files = set()
-        for bit in group["bits"]:
-            files |= netlist.cell_files(bit.split(":")[0])
-        for leaf in group["leaves"]:
-            if leaf["kind"] != "port":
-                files |= netlist.cell_files(leaf["name"])
-        method = group["method"]
-        bound, rule = bound_for(design, method, source_domain, domain)
-        label = "%s -> %s" % (",".join(sources), destination)
-        candidates = [line for line in lines
-                      if line.source_domain == source_domain and line.destination_domain == domain
-                      and matches(line.destination, destination)
-                      and all(any(matches(p, s) for p in line.sources) for s in sources)
-                      and all(any(matches(p, s) for s in sources) for p in line.sources)]
-        status = "listed"
-        if method == "unknown":
-            status = "UNKNOWN"
-            problems.append("unknown crossing %s -> %s: %s" % (source_domain, domain, label))
-        if not candidates:
-            status = "UNLISTED" if status == "listed" else status
-            problems.append("unlisted crossing %s -> %s %s: %s"
-                            % (source_domain, domain, method, label))
-        else:
-            line = candidates[0]
-            used.add(id(line))
-            if line.method != method:
-                status = "MISMATCH"
-                problems.append("%s: listed as %s, found %s: %s" % (line.where, line.method, method, label))
-            if line.path not in files:
-                status = "FILE"
-                problems.append("%s: %s does not implement %s (found in %s)"
-                                % (line.where, line.path, label, ", ".join(sorted(files))))
-            elif not os.path.exists(os.path.join(args.root, line.path)):
-                status = "FILE"
-                problems.append("%s: %s does not exist" % (line.where, line.path))
-        note = ""
-        if group.get("decoded"):
-            note = "source through logic"
-        if group.get("test"):
-            note = group["test"]
-        if group.get("controls"):
-            note = "load follows " + ", ".join(group["controls"])
-        rows.append((source_domain, domain, method, len(group["bits"]), label, status, note))
-        home = netlist.home_file(group["bits"][0].split(":")[0])
-        group["line"] = "crossing %s %s %s %s %s %s" % (source_domain, domain, method,
-                                                         ",".join(sources), destination, home)
-        group["record"] = {
-            "from": source_domain, "to": domain, "method": method, "kind": group["kind"],
-            "bits": len(group["bits"]),
-            "sources": sources, "destination": destination,
-            "bound_ns": bound, "bound_rule": rule, "note": note,
-            "endpoints": endpoint_records(netlist, group),
-        }
-
-    for line in lines:
-        if id(line) not in used:
-            problems.append("%s: listed crossing %s -> %s %s %s -> %s was not found"
-                            % (line.where, line.source_domain, line.destination_domain,
-                               line.method, ",".join(line.sources), line.destination))
+    rows, problems = compare(inventory, groups, lines, args.root)
 
     print("crossings: design %s, top %s, %d clocked elements, %d groups"
           % (args.design, netlist.top, len(netlist.elements), len(rows)))
@@ -595,6 +553,87 @@ def main():
     return 0
 
 
+def read_design(path, name):
+    """Section of the crossing list for one design, with the lines of its instances."""
+    designs = read_list(path)
+    if name not in designs:
+        raise CheckError("design %s is not in %s" % (name, path))
+    return designs[name], expected_lines(designs, name)
+
+
+def compare(inventory, groups, lines, root):
+    """Rows of the crossing table and the problems found against the list."""
+    netlist = inventory.netlist
+    design = inventory.design
+    problems = []
+    used = set()
+    rows = []
+    for key in sorted(groups, key=lambda k: (k[0], k[1], k[2])):
+        group = groups[key]
+        source_domain, domain, destination = key[0], key[1], key[2]
+        sources = sorted(set(inventory.source_name(leaf) for leaf in group["leaves"]))
+        files = set()
+        for bit in group["bits"]:
+            files |= netlist.cell_files(bit.split(":")[0])
+        for leaf in group["leaves"]:
+            if leaf["kind"] != "port":
+                files |= netlist.cell_files(leaf["name"])
+        method = group["method"]
+        bound, rule = bound_for(design, method, source_domain, domain)
+        label = "%s -> %s" % (brief(sources), destination)
+        candidates = [line for line in lines
+                      if line.source_domain == source_domain and line.destination_domain == domain
+                      and matches(line.destination, destination)
+                      and all(any(matches(p, s) for p in line.sources) for s in sources)
+                      and all(any(matches(p, s) for s in sources) for p in line.sources)]
+        status = "listed"
+        if method == "unknown":
+            status = "UNKNOWN"
+            problems.append("unknown crossing %s -> %s: %s" % (source_domain, domain, label))
+        if not candidates:
+            status = "UNLISTED" if status == "listed" else status
+            problems.append("unlisted crossing %s -> %s %s: %s"
+                            % (source_domain, domain, method, label))
+        else:
+            line = candidates[0]
+            used.add(id(line))
+            if line.method != method:
+                status = "MISMATCH"
+                problems.append("%s: listed as %s, found %s: %s" % (line.where, line.method, method, label))
+            if line.path not in files:
+                status = "FILE"
+                problems.append("%s: %s does not implement %s (found in %s)"
+                                % (line.where, line.path, label, ", ".join(sorted(files))))
+            elif not os.path.exists(os.path.join(root, line.path)):
+                status = "FILE"
+                problems.append("%s: %s does not exist" % (line.where, line.path))
+        note = ""
+        if group.get("decoded"):
+            note = "source through logic"
+        if group.get("test"):
+            note = group["test"]
+        if group.get("controls"):
+            note = "load follows " + ", ".join(group["controls"])
+        rows.append((source_domain, domain, method, len(group["bits"]), label, status, note))
+        home = netlist.home_file(group["bits"][0].split(":")[0])
+        group["line"] = "crossing %s %s %s %s %s %s" % (source_domain, domain, method,
+                                                         ",".join(sources), destination, home)
+        group["record"] = {
+            "from": source_domain, "to": domain, "method": method, "kind": group["kind"],
+            "bits": len(group["bits"]),
+            "sources": sources, "destination": destination, "label": label,
+            "bound_ns": bound, "bound_rule": rule, "note": note,
+            "endpoints": endpoint_records(netlist, group),
+        }
+
+    for line in lines:
+        if id(line) not in used:
+            problems.append("%s: listed crossing %s -> %s %s %s -> %s was not found"
+                            % (line.where, line.source_domain, line.destination_domain,
+                               line.method, ",".join(line.sources), line.destination))
+    return rows, problems
+
+
 def endpoint_records(netlist, group):
     """Cells to look for in the routed design, with their sources."""
     cells = unique([bit.split(":")[0] for bit in group["bits"]])
@@ -620,29 +659,41 @@ def unique(entries):
 def routed_names(netlist, cell):
     """Names the cell may carry after nextpnr packs it, most likely first."""
     names = [cell]
-    connections = netlist.cells[cell]["connections"]
-    for port, bits in connections.items():
+    for bits in netlist.cells[cell]["connections"].values():
         for bit in bits:
             if is_const(bit):
                 continue
-            for top_port, index, _ in netlist.port_of_bit.get(bit, []):
-                width = len(netlist.ports[top_port]["bits"])
-                base = "%s[%d]" % (top_port, index) if width > 1 else top_port
-                names.append(base + "$tr_io$IOL")
-            neighbours = list(netlist.sinks.get(bit, []))
-            driver = netlist.driver.get(bit)
-            if driver and driver[0] == "cell":
-                neighbours.append((driver[1], driver[2], driver[3]))
-            for other, _, _ in neighbours:
-                if netlist.cells[other]["type"] == "TRELLIS_IO":
-                    names.append(other + "$IOL")
-                    pad = netlist.cells[other]["connections"].get("B", [])
-                    for pad_bit in pad:
-                        for top_port, index, _ in netlist.port_of_bit.get(pad_bit, []):
-                            width = len(netlist.ports[top_port]["bits"])
-                            base = "%s[%d]" % (top_port, index) if width > 1 else top_port
-                            names.append(base + "$tr_io$IOL")
+            names.extend(port_names(netlist, bit))
+            for other in io_cells(netlist).get(bit, []):
+                names.append(other + "$IOL")
+                for pad_bit in netlist.cells[other]["connections"].get("B", []):
+                    names.extend(port_names(netlist, pad_bit))
     return unique(names)
+
+
+def port_names(netlist, bit):
+    """Packed I/O register names of the top-level port bits on a net."""
+    names = []
+    if is_const(bit):
+        return names
+    for top_port, index, _ in netlist.port_of_bit.get(bit, []):
+        width = len(netlist.ports[top_port]["bits"])
+        base = "%s[%d]" % (top_port, index) if width > 1 else top_port
+        names.append(base + "$tr_io$IOL")
+    return names
+
+
+def io_cells(netlist):
+    """I/O buffer cells on each net, found once, because clock nets have many thousand sinks."""
+    if not hasattr(netlist, "io_cells"):
+        netlist.io_cells = {}
+        for name, cell in netlist.cells.items():
+            if cell["type"] == "TRELLIS_IO":
+                for bits in cell["connections"].values():
+                    for bit in bits:
+                        if not is_const(bit):
+                            netlist.io_cells.setdefault(bit, []).append(name)
+    return netlist.io_cells
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 import random
 import re
 
-from netlist import CheckError, is_const, lut_bits
+from netlist import CheckError, auto_name, is_const, lut_bits
 
 RESET_NAME = re.compile(r"(^|_)rst(_|$)")
 
@@ -74,7 +74,12 @@ def xor(a, b):
 
 def forced_value(netlist, bit):
     """Value held on a reset net during the test, or None for other nets."""
-    for name, _, _, _, _ in netlist.names.get(bit, []):
+    for name, _, _, hidden, _ in netlist.names.get(bit, []):
+
+        # Skip the names that yosys makes up from a cell's inputs, such as cmd_rst_LUT4_B_Z for
+        # a request gated by a reset, because they do not carry the reset itself
+        if hidden or auto_name(name):
+            continue
         last = name.split(".")[-1]
         if RESET_NAME.search(last):
             return 1 if last.endswith("_n") else 0

@@ -383,7 +383,7 @@ def source_file(src):
 
 # Crossing list
 
-METHODS = ("sync", "gray", "handshake", "quasi-static", "phase")
+METHODS = ("sync", "gray", "handshake", "quasi-static", "phase", "reset")
 
 
 class Design:

@@ -254,12 +254,17 @@ def main():
     parser.add_argument("--sdf", required=True, help="SDF from nextpnr --sdf of the same run")
     parser.add_argument("--speed", default="8")
     parser.add_argument("--json", help="write the results here")
+    parser.add_argument("--whole", action="store_true",
+                        help="the whole image is routed, so every port source must be found")
+    parser.add_argument("--netlist", help="netlist of the inventory, which must be older than the route")
     args = parser.parse_args()
 
     try:
         with open(args.inventory) as handle:
             inventory = json.load(handle)
         print("routed: %s, %s, %s" % (args.inventory, args.routed, args.sdf))
+        if args.netlist:
+            stale(args.netlist, args.routed)
         design = Design(args.routed)
         timing = Timing(args.sdf)
         dpr_launch = dpr_write_delay(args.speed)
@@ -269,10 +274,11 @@ def main():
 
     problems = []
     results = []
+    smallest = None
     print("%-7s %-7s %-12s %8s %8s %8s  %s" % ("from", "to", "method", "routed", "bound", "slack",
                                                "source -> destination"))
     for group in inventory["crossings"]:
-        label = "%s -> %s" % (",".join(group["sources"]), group["destination"])
+        label = group.get("label") or "%s -> %s" % (",".join(group["sources"]), group["destination"])
         try:
             best, reason = check_group(group, design, timing, dpr_launch)
         except CheckError as error:
@@ -287,7 +293,8 @@ def main():
             print("%-7s %-7s %-12s %8s %8s %8s  %s" % (group["from"], group["to"], group["method"],
                                                        "-", fmt(bound), "-", label))
             print("%46s %s" % ("", reason))
-            if not reason.startswith(("inside the block RAM", "port source")):
+            if not reason.startswith("inside the block RAM") \
+                    and (args.whole or not reason.startswith("port source")):
                 problems.append("%s: %s" % (label, reason))
         else:
             total, steps, cell, port, setup = best
@@ -301,15 +308,25 @@ def main():
                   % ("", cell, port, steps[0][2], route,
                      sum(1 for step in steps if step[3] == "routing"),
                      sum(step[2] for step in steps if step[3] == "logic"), setup))
+            if slack is not None:
+                entry["slack_ns"] = round(slack, 3)
+                if smallest is None or slack < smallest[0]:
+                    smallest = (slack, label)
             if slack is not None and slack < 0:
                 problems.append("%s: routed %.3f ns exceeds the %.3f ns bound (%s)"
                                 % (label, total, bound, group["bound_rule"]))
         results.append(entry)
 
+    if smallest is not None:
+        print("routed: smallest slack %.3f ns, %s" % smallest)
+    elif args.whole:
+        problems.append("no crossing with a bound has a routed figure")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"inventory": args.inventory, "routed": args.routed, "sdf": args.sdf,
-                       "crossings": results}, handle, indent=1)
+                       "smallest_slack_ns": None if smallest is None else round(smallest[0], 3),
+                       "smallest_slack_crossing": None if smallest is None else smallest[1],
+                       "problems": problems, "crossings": results}, handle, indent=1)
     for problem in problems:
         print("routed: FAIL %s" % problem)
     if problems:
@@ -317,6 +334,16 @@ def main():
         return 1
     print("routed: passed, %d crossings within their bounds" % len(results))
     return 0
+
+
+def stale(netlist, routed):
+    """Refuse a route that is older than the netlist whose crossings it is checked for."""
+    try:
+        if os.path.getmtime(netlist) > os.path.getmtime(routed):
+            raise CheckError("%s is newer than %s, so the route does not hold this netlist"
+                             % (netlist, routed))
+    except OSError as error:
+        raise CheckError(str(error))
 
 
 def fmt(value):
