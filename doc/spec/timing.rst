@@ -63,11 +63,16 @@ of its own. Each crossing gets one of the methods below, and any other structure
      - a transfer from a falling-edge flop of ``clk_sdram`` into ``clk_capture`` with no
        synchronizer
      - offset less 0.3 ns skew
+   * - reset
+     - a two-flop synchronizer whose every source enters the asynchronous set of both flops
+     - none from a pin, the shorter period from a register
 
 The Gray test simulates the source register and the flops that feed it directly for 256 random
 lanes at once, with reset nets held inactive. It passes when no cycle changes two bits and every
 bit changes at least once. A load counts as controlled when a synchronizer from the source domain
-lies within five flops behind the enable or data path, reset nets left out.
+lies within five flops behind the enable or data path. Of those, only the synchronizers that share
+the most hierarchy levels with the destination count, and only nets named in the RTL count as
+reset nets.
 
 The bound of a two-flop synchronizer, a Gray pointer or a handshake is one period of the faster
 clock, so a pointer or request is never older than a cycle when it is sampled. A quasi-static
@@ -94,9 +99,10 @@ Command                   What it does
 ========================  ===========================================================================
 ``make cdc``              synthesizes each unit with crossings alone and checks it, then checks
                           ``pdet_top`` from ``make synth`` (about 20 s)
-``make cdc-routed``       routes each unit out of context at its product clocks and ``pdet_top`` with
-                          the frozen LPF on the committed seed, keeps the routed JSON and SDF, and
-                          checks every crossing against its bound (about 2 minutes)
+``make cdc-routed``       routes each unit out of context at its product clocks and checks every
+                          crossing against its bound, then checks ``pdet_top`` on the route of
+                          ``make pnr`` (about 2 minutes)
+``make cdc-routed-seeds`` checks every crossing of ``pdet_top`` on each seed of ``make pnr-seeds``
 ``make cdc-selftest``     plants faults and requires each check to catch them
 ========================  ===========================================================================
 
@@ -236,15 +242,12 @@ or leaves it passes only through codes that decode low. The reset synchronizers 
 asynchronous set through the OR of lock, reset pin and request. A glitch there can only assert
 a reset early or hold it, because the release needs two clock edges with the set low.
 
-The table does not yet hold the crossings between units, which appear only when ``pdet_top``
-holds the units. The port-driven rows get their routed figures at the same time, and so do the
-write data and enable paths of ``sdram_pads``. The shell ties the controller outputs off, so
-synthesis removes the falling-edge flops of those paths and no ``clk_sdram`` to ``clk_capture``
-crossing is left in it. Their lines are in the ``sdram_pads`` section of the list, and ``make
-sdram-test`` checks them on ``sdram_pads`` synthesized alone. When the controller drives the
-pads, add ``instance sdram sdram_pads sdram=sdram capture=capture`` to the ``pdet_top`` section.
-The check cannot tell which data a synchronizer protects, so every handshake and FIFO line of the
-list stands for a protocol that the unit's own document describes.
+The table above holds the units synthesized alone. The crossings between units, those driven
+by ports, and the write data and enable paths of ``sdram_pads`` appear only in ``pdet_top``, whose
+list takes the units in through ``instance`` lines. Their bounds and routed figures are in the
+clock section (clocks and resets specification, "Clock crossings"). The check cannot tell which
+data a synchronizer protects, so every handshake and FIFO line of the list stands for a protocol
+that the unit's own document describes.
 
 I/O cell figures
 ----------------
