@@ -175,6 +175,16 @@ skips an engine granted in the last two cycles. An engine holds at most two chun
 cycle that applies a summary or drops a flushed target, so a claim never meets a rewind. A summary
 is stored a cycle after it is taken and counts as outstanding until then.
 
+The output stage finds the oldest admitted window from the admission sequence numbers. A number is
+marked busy at admission and cleared a cycle after the window's done report, and the head moves
+past cleared numbers. The oldest window's engine and entry are registered from the head and
+registered again in every engine as a one-hot entry. From that copy the engine offers the window
+to the help unit while it is live, not handed over and past 64 trees. The offer therefore belongs
+to the oldest window of two cycles before, and the help unit asks for a handover only when the
+engine and entry have not changed for three cycles. A stale target changes which window is
+helped, never a score, because the engine hands over whatever window holds the entry at the probe
+and cancels the request when the entry is not live.
+
 An engine runs a chunk's trees at full rate, with no cascade test, and commits them in order into
 a summary: the sum ``P`` of the chunk's leaves and the bound ``M``, the largest value of
 ``cascade(t) - P(t)`` over the chunk's trees with an enabled test, where ``P(t)`` sums the leaves up
@@ -357,17 +367,18 @@ seeds and the synthesis command. ``make engines-area`` synthesizes with the hier
 ==================  ===========  ===========  ==================================================
 Figure              Before       Now          Budget
 ==================  ===========  ===========  ==================================================
-clock, seed 1       116.2 MHz    125.5 MHz    120 MHz
-clock, seed 2                    125.8 MHz    120 MHz
-TRELLIS_COMB        31,522       30,519       19,600 (18,000 engines, 1,600 tables and sequencer)
-TRELLIS_FF          11,818       12,161
+clock, seed 1       116.2 MHz    131.0 MHz    120 MHz
+clock, seed 2                    123.6 MHz    120 MHz
+TRELLIS_COMB        31,522       30,411       19,600 (18,000 engines, 1,600 tables and sequencer)
+TRELLIS_FF          11,818       12,176
 DP16KD              48           48           48 (16 cache, 32 tables)
 MULT18X18D          0            0
 ==================  ===========  ===========  ==================================================
 
 The clock target is met on both seeds and the LUT budget is not. The split by module below counts
 LUT4 equivalents: two for each carry cell and six for each 16x4 LUT RAM, as nextpnr packs them.
-"Before" is the logic with 16-bit frame numbers at 116.2 MHz.
+"Before" is the logic with 16-bit frame numbers at 116.2 MHz, and "now" the logic of the 125.5 MHz
+run.
 
 ==================  ======  ========  ========  ======  ======  =======  =======
 Module              Copies  LUT4 eq.  LUT4 eq.  FF      FF      LUT RAM  LUT RAM
@@ -394,6 +405,10 @@ LUT RAMs of 16x4 each, about 600 cells an engine, and the crossbar steers 8 requ
 ports and 32 ports back to 8 engines. The cycle model shows that the sizes that cost the most are
 the ones the rate needs: 12 home windows an engine lose 5% of the rate and port groups 10%.
 
+The current logic, with the retirement register and the engines' own oldest-window offer, gives
+2,472 to 2,486 LUT4 equivalents an engine, 1,601 for ``engine_help``, 2,265 for
+``detect_engines`` and 29,161 in all, with 12,513 registers.
+
 Wide multiplexers and ABC9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -401,7 +416,7 @@ The project maps with ``synth_ecp5 -nowidelut``, so every multiplexer wider than
 levels of LUT4. Without ``-nowidelut``, yosys may pack 8:1 and 16:1 multiplexers into LUT4 pairs
 with PFUMX and L6MUX21 cells, which nextpnr places in the same slice. The crossbar's return path,
 which picks one of 32 bytes for each engine, and the engines' 16-entry flag selects are the
-multiplexer-heavy parts. Both mappings were run on the final logic.
+multiplexer-heavy parts. Both mappings were run on the logic of the 125.5 MHz run.
 
 =========================================  ==================  ==================
 Figure                                     ``-nowidelut``      wide LUTs
@@ -493,8 +508,14 @@ Clock      Worst path                                            Change before t
                                                                  help unit steady flag registered
 122.4 MHz  admission: engines' free flags into the pick          other engines indexed by loop variables
            (0 late, 8.17 ns)                                     only, so no latch is inferred
-125.5 MHz  output stage: oldest-window lookup into the engines'  none, the target is met on both seeds
-           oldest-ready flag (0 late, 7.97 ns; seed 2 125.8)
+125.5 MHz  output stage: oldest-window lookup into the engines'  retirement applied from a register,
+           oldest-ready flag (0 late, 7.97 ns; seed 2 125.8)     for the candidate ready of the whole
+                                                                 image
+117.6 MHz  engine: central oldest entry through a 16-way select  ready flag from the engine's one-hot
+           of four entry flags into the oldest-ready flag        copy, help unit target held for three
+           (1 late, 8.51 ns; seed 2 126.2)                       cycles
+131.0 MHz  engine: start masks into the source choice            none, the target is met on both seeds
+           (0 late, 7.64 ns; seed 2 123.6)
 =========  ====================================================  =====================================
 
 The figures vary by a few megahertz from run to run with placement, so from the 114.8 MHz run on
@@ -503,7 +524,16 @@ synthesized the arbitration with six latches, because a bit select indexed by a 
 inside the loop is not resolved by yosys, so their figures belong to a different netlist.
 ``timing_summary.py`` now fails on any latch in the synthesis log.
 
-The last run meets 120 MHz on both seeds with 4.6% to spare. Its worst paths, at 7.95 to 7.97 ns,
-run from ``seq_head`` through the busy flags and the owner RAM into the oldest window and on into
-the engines' oldest-ready flags, and three quarters of their delay is routing. They are the next to
-pipeline if the whole image needs more margin.
+In the 117.6 MHz run the oldest entry crossed the die to engine 4 in a 3.21 ns route, and the
+select of the entry flags that it indexed took seven more LUT levels (8.51 ns, 6.67 ns of it
+routing).
+The engine now offers the oldest window from its own registered one-hot copy, so the offer is an
+AND-OR of local registers and the long route ends at a register.
+
+The last run meets 120 MHz on seed 1 with 9.1% to spare and on seed 2 with 3.0%. The worst path of
+seed 1 runs from an engine's start masks into its source choice (7.64 ns). On seed 2 it runs from
+``admit_ok`` to the write enable of an engine's ring RAM (8.09 ns with setup, 6.89 ns routing), and
+the crossbar return path into ``rsp_data`` arrives at 7.90 ns. Seeds 3 and 4 reach 123.9 and
+132.7 MHz on the same netlist, seed 3 with the ``admit_ok`` path as its worst (8.07 ns). The
+admission broadcast and the return path are the next to pipeline if the whole image needs more
+margin.

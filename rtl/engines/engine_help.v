@@ -174,17 +174,22 @@ module engine_help #(
     end
     assign flushed = flush_check & active & flush_match & ~target_new;
 
-    // Register the oldest window's readiness, and wait for its engine and entry to settle. The
-    // comparison is registered too, so the target is the one seen a cycle ago, unchanged for a cycle.
+    // Register the oldest window's readiness, and wait for its engine and entry to settle. An
+    // engine's ready flag belongs to the oldest window of two cycles before, so the target must be
+    // unchanged over the last three cycles. The comparison is registered too, so the target is the
+    // one seen a cycle ago.
     reg         oldest_any, idle_seen, oldest_steady;
-    reg  [2:0]  oldest_engine_q;
-    reg  [3:0]  oldest_entry_q;
+    reg  [2:0]  oldest_engine_q, oldest_engine_qq;
+    reg  [3:0]  oldest_entry_q, oldest_entry_qq;
 
     always @(posedge clk) begin
         oldest_any <= ~rst & oldest_valid & (|oldest_ready);
         oldest_engine_q <= oldest_engine;
         oldest_entry_q <= oldest_entry;
-        oldest_steady <= (oldest_engine_q == oldest_engine) & (oldest_entry_q == oldest_entry);
+        oldest_engine_qq <= oldest_engine_q;
+        oldest_entry_qq <= oldest_entry_q;
+        oldest_steady <= (oldest_engine_q == oldest_engine) & (oldest_entry_q == oldest_entry) &
+                         (oldest_engine_qq == oldest_engine_q) & (oldest_entry_qq == oldest_entry_q);
         idle_seen <= ~rst & (|chunk_request);
         request_q <= rst ? {ENGINES{1'b0}} : chunk_request;
     end

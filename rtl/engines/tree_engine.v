@@ -101,10 +101,11 @@ module tree_engine #(
         oldest_seen_hot <= (~rst & oldest_here) ? 16'h0001 << oldest_entry : 16'h0000;
     end
 
-    // offer the oldest window to the help unit
+    // Offer the oldest window to the help unit from the registered copy, a cycle after it changes,
+    // so the central register that crosses the die no longer indexes the entry flags. The help unit
+    // waits for the target to hold for that extra cycle.
     always @(posedge clk)
-        oldest_ready <= ~rst & oldest_here & entry_valid[oldest_entry] & ~entry_done[oldest_entry] &
-                        entry_help[oldest_entry] & ~entry_handover[oldest_entry];
+        oldest_ready <= ~rst & |(oldest_seen_hot & entry_valid & ~entry_done & entry_help & ~entry_handover);
 
     // allocate and commit slots in order
     // slot pointers with a wrap bit, so their difference counts the slots in use

@@ -166,3 +166,70 @@ Seed 1 misses the 120 MHz of the unit target by one endpoint of the oldest-windo
 earlier logic met at 7.97 ns on the same seed; the whole image met 90 MHz on its committed seed
 with this RTL (``runs/pnr/``).
 
+
+Oldest-window offer, working tree after 84ecf63
+-----------------------------------------------
+
+On commit 84ecf63 seed 1 missed the unit target by one endpoint. Every engine computed its
+``oldest_ready`` flag from the central ``oldest_entry`` register, which indexed four 16-entry flag
+vectors of the engine (valid, done, help, handover). The entry went through one LUT next to its
+register, crossed the die to engine 4 in a 3.21 ns route, and then went through seven more LUT
+levels::
+
+    Info: Max frequency for clock 'clk': 117.56 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source oldest_entry_TRELLIS_FF_Q.Q
+    Info:    routing  3.21  4.36 Net ... (66,71) -> (88,35)
+    Info:      setup  0.00  8.51 Source g_engine[4].engine.oldest_ready_TRELLIS_FF_Q.DI
+    Info: 1.84 ns logic, 6.67 ns routing
+    timing:     8.51 ns     1  g_engine[*].engine.oldest_ready
+
+The earlier logic met 120 MHz with the same path at 7.97 ns, so the retirement register of
+84ecf63 only moved the placement. The engine already kept a registered one-hot copy of the oldest
+entry for its start masks. The flag is now the AND-OR of that copy with the entry flags, all local
+registers, so the long route ends at a register. The flag is a cycle later than before, and the
+help unit now requires the oldest engine and entry to be unchanged over three cycles instead of
+two, so the flag it sees still belongs to the target that it asks for. The change touches
+``tree_engine.v`` and ``engine_help.v``. ``detect_engines.v`` is unchanged.
+
+====================================  ================  ================
+Figure                                84ecf63           Working tree
+====================================  ================  ================
+clock, seed 1                         117.56 MHz        130.96 MHz
+clock, seed 2                         126.18 MHz        123.59 MHz
+latest arrival, seed 1                8.51 ns           7.64 ns
+latest arrival, seed 2                7.93 ns           7.90 ns
+endpoints over 8.33 ns, seeds 1, 2    1, 0              0, 0
+TRELLIS_COMB                          30,539            30,411
+TRELLIS_FF                            12,169            12,176
+``make engines-test``, budget case    579.3 M/s         581.4 M/s
+``make engines-rate``                 656.4 M/s         656.9 M/s
+``make engines-scattered``            29.71 ms          29.72 ms
+====================================  ================  ================
+
+``make engines-test`` passes bit-exact in all six cases, and the cycle model gives 588.4 M/s on
+the budget case (ratio 0.988). The rate run gives 656.9 against 668.4 M/s in the model (0.983),
+and the scattered case takes 29.72 ms against 27.35 ms, within the 33.3 ms limit. Lines from the
+timing run::
+
+    engines-timing: seed 1, nextpnr exit status 0
+    timing: clock clk achieved 130.96 MHz against 120.0 MHz: met
+    timing: 0 endpoints over 8.33 ns, the latest net arrival 7.64 ns
+    engines-timing: seed 2, nextpnr exit status 0
+    timing: clock clk achieved 123.59 MHz against 120.0 MHz: met
+    timing: 0 endpoints over 8.33 ns, the latest net arrival 7.90 ns
+    timing: TRELLIS_COMB 30411 (budget 19600 LUTs), TRELLIS_FF 12176, DP16KD 48 (budget 48), MULT18X18D 0
+    timing: FAILED, LUTs over the budget
+
+The worst path of seed 1 is now an engine's start masks into its source choice (2.46 ns logic,
+5.18 ns routing). Seed 2 lost 2.6 MHz with placement, and its worst path runs from ``admit_ok`` to
+the write enable of an engine's ring RAM (8.09 ns with setup, 6.89 ns of it routing), with the
+crossbar return path into ``rsp_data`` at 7.90 ns. ``make engines-timing`` still exits with an
+error, because the unit takes 30,411 cells against the 19,600 LUTs of its budget.
+
+The same netlist was also routed on seeds 3 and 4 (``make engines-timing ENGINES_SEEDS="3 4"``).
+Both meet the target, seed 3 at 123.85 MHz with the same ``admit_ok`` path as seed 2 (8.07 ns) and
+seed 4 at 132.68 MHz (7.54 ns, entry flags into the start masks). The admission broadcast to the
+engines' window RAMs is therefore the path with the least margin on three of the four seeds.
+
+``make tb-short`` passed all seven cases (harness and six short cases) on the working tree with
+this change. The whole image was not placed and routed with it.
