@@ -167,7 +167,7 @@ earlier logic met at 7.97 ns on the same seed; the whole image met 90 MHz on its
 with this RTL (``runs/pnr/``).
 
 
-Oldest-window offer, working tree after 84ecf63
+Oldest-window offer, commit 0e91816
 -----------------------------------------------
 
 On commit 84ecf63 seed 1 missed the unit target by one endpoint. Every engine computed its
