@@ -38,6 +38,7 @@ var
   column_count: array[Slot] of Count;
   column_closed: array[Slot] of boolean;
   column_free: array[Slot] of boolean;
+  retire: boolean;
 
   -- walker over the head band and its registered inputs
   walk_col: Col;
@@ -181,7 +182,7 @@ function finished(): boolean;
 begin
   return next_band = NBAND & !slot[0].valid & !slot[1].valid & reader.phase = R_IDLE & !reader.end_pulse
          & !start_valid & !win.valid & !hold.valid & !slice.valid & !spare.valid & !done_q.valid
-         & !update_load & !update_close & !load_valid & retire_pointer = alloc_pointer
+         & !update_load & !update_close & !load_valid & retire_pointer = alloc_pointer & !retire
          & !flush_active & !flush_valid & !flush_done_q & !flush_pending
          & (forall b: Buf do !flush_wanted[b] end)
          & (forall e: Engine do !engine[e].valid end);
@@ -198,6 +199,7 @@ begin
     column_closed[s] := false;
     column_free[s] := false;
   end;
+  retire := false;
   walk_col := 0;
   walk_row := 0;
   head_column := 0;
@@ -296,7 +298,7 @@ var
   head_full: boolean;
   head_cols: Col; head_ahead: Seq;
   walk_skip: boolean; walk_window: boolean; walk_tail: boolean; walk_close: boolean;
-  head_finish: boolean; retire: boolean; retire_slot: Slot;
+  head_finish: boolean; retire_slot: Slot; retire_next: boolean;
   band_room: boolean; add: boolean; add_slot: 0..1;
   out_free: boolean; ring_ready: boolean; new_window: Window;
   start_fire: boolean; end_valid: boolean;
@@ -366,8 +368,14 @@ begin
   walk_close := walk_skip | walk_tail | (walk_window & walk_row = band_last_row(slot[0].band));
   head_finish := head_valid & head_end & slot[0].read_done;
 
+  -- the retire decision is a register, taken from the free flag of the column at the pointer,
+  -- or of the next column while one retires
   retire_slot := retire_pointer % RING;
-  retire := retire_pointer != alloc_pointer & column_free[retire_slot];
+  if retire then
+    retire_next := seq_add(retire_pointer, 1) != alloc_pointer & column_free[(retire_slot + 1) % RING];
+  else
+    retire_next := retire_pointer != alloc_pointer & column_free[retire_slot];
+  end;
 
   -- the scheduler starts no band of a killed frame
   band_room := !start_valid & !reader_band & !(slot[0].valid & slot[1].valid);
@@ -711,6 +719,7 @@ begin
   column_count := n_count;
   column_closed := n_closed;
   column_free := n_free;
+  retire := retire_next;
   update_column := head_column % RING;
   walk_col := n_walk_col;
   walk_row := n_walk_row;

@@ -31,11 +31,12 @@ end_valid        out  1      one-cycle pulse when the band has finished or stopp
 end_status       out  2      0 complete, 1 aborted, 2 read error, valid with ``end_valid``
 abort            in   1      abandon the band in progress
 busy             out  1      a band is in progress or its reads are still draining
-cmd_valid        out  1      read command present, low while ``rst`` is high
+cmd_rst          in   1      copy of ``rst`` with the same timing, for ``cmd_valid`` alone
+cmd_valid        out  1      read command present, low while ``cmd_rst`` is high
 cmd_ready        in   1      granted
 cmd_write        out  1      always 0
 cmd_addr         out  24     first word, even
-cmd_len          out  6      words, even, 4 to 24, within one 512-word SDRAM row
+cmd_len          out  6      words, even, 2 to 22, within one 512-word SDRAM row
 rdata_valid      in   1      read word, always taken
 rdata            in   64     read word
 rdata_error      in   1      word of a read lost in an SDRAM reset
@@ -54,14 +55,18 @@ Chunks and rows
 ~~~~~~~~~~~~~~~
 
 The reader splits the band into chunks of 16 band columns, the last one narrower when
-``cells_w`` is not a multiple of 16. It takes the chunks from left to right. For chunk m it reads
-cells ``16m - 1`` to ``16m + 16`` of every cell row from the row above the band to the row below
-it, one read command a row, and writes the 16 smoothed cells of each row before those of the next.
-Cells ``16m - 1`` to ``16m + 16`` lie in bytes ``160m - 10`` to ``160m + 169`` of the cell row,
-which are words ``20m - 2`` to ``20m + 21``, so a row of an inner chunk takes exactly 24 words.
-Chunk 0 starts at word 0 and needs 22 words. The last chunk ends at the last word of the row, and
-its length is rounded up to an even number with the padding word that the pyramid writer adds.
-The address of a command is ``{1'b0, buffer, k, row, word}`` of the pyramid memory map.
+``cells_w`` is not a multiple of 16. It takes the chunks from left to right. Chunk m needs cells
+``16m - 1`` to ``16m + 16`` of every cell row from the row above the band to the row below it. The
+reader issues one read command a row and writes the 16 smoothed cells of each row before those of
+the next. The address of a command is ``{1'b0, buffer, k, row, word}`` of the pyramid memory map.
+
+Chunk 0 reads cells 0 to 16, which are words 0 to 21. Each later chunk reads only what the chunk
+before it did not, because the two cells left of the chunk and the first six bytes of cell
+``16m + 1`` are kept from the previous chunk's row in the boundary store (below). A row of an inner
+chunk then reads words ``20m + 2`` to ``20m + 21``, exactly 20 words for 16 cells. The last chunk
+ends at the last word of the row, and its length is rounded up to an even number with the padding
+word that the pyramid writer adds. A last chunk of one column (``cells_w`` = 16m + 1) has no cell
+of its own to read, so it is read whole from word ``20m - 2`` without the store, in 4 words.
 
 Before the first command of a chunk, the reader waits until every column of the chunk is below
 ``ring_limit``, that is until ``16m + width <= ring_limit``. It checks this once a chunk, so
@@ -73,7 +78,22 @@ Unpacking
 A cell of ten bytes starts at an even byte of a word, so it always spans exactly two consecutive
 words, and no word holds the end of two cells. The unpacker therefore keeps the previous word and
 completes at most one cell with each word it takes. It takes one word a cycle while the smoothing
-stages accept cells, so a 24-word row costs 24 cycles, and the next row follows without a gap.
+stages accept cells, so a 20-word row costs 20 cycles, and the next row follows without a gap. A
+restored row starts with the kept six bytes as its previous word, so its first word already
+completes cell ``16m + 1``.
+
+Boundary store
+~~~~~~~~~~~~~~
+
+At the last word of every row of a chunk that is not the last, the reader keeps the row's two last
+cells (``16m - 1`` and ``16m`` of the next chunk) and the upper six bytes of that word. The 208
+bits are written as six 36-bit words into one block RAM, at the cell row less ``16b + 1``, modulo
+64, which differs for each of the 49 rows of a band. While a row is being unpacked, the reader
+reads the store for the descriptor at the head of the queue, six words in eight cycles, and holds
+the load of that descriptor until they are in. The two cells travel with the row's first cell to
+the smoother, which adds them in place of its own two previous cells. Every band has at least 32
+rows, so 31 other rows are unpacked between the write of a row and its read, and the two never
+meet.
 
 Smoothing
 ~~~~~~~~~
@@ -109,15 +129,16 @@ Sizes
 Store                  Size                     Reason
 =====================  =======================  ===========================================
 Receive buffer         512 x 64 bits, 2 DP16KD  64-bit words need two blocks in any shape
-Row descriptor queue   16 x 32 bits, LUT RAM    one entry a command in flight
+Row descriptor queue   16 x 33 bits, LUT RAM    one entry a command in flight
 Row memories           2 x 16 x 100 bits,       two rows of 16 horizontal sums of ten
                        LUT RAM                  10-bit channels
+Boundary store         512 x 36 bits, 1 DP16KD  64 ring rows of six words, 208 bits used
 =====================  =======================  ===========================================
 
 Read data are always taken, so the reader must have room for every word it asks for. Each command
 and each flush row enters the descriptor queue when it is offered, and a row leaves the unpacker
 only when all its words have been taken. Every word in the receive buffer therefore belongs to
-one of at most 17 rows (16 queued and the current one) of at most 24 words, which is 408 words,
+one of at most 17 rows (16 queued and the current one) of at most 22 words, which is 374 words,
 so the 512-word buffer never overflows and no separate count of free words is kept. Sixteen
 commands in flight also match the 16 reads that the arbiter keeps.
 
@@ -125,28 +146,35 @@ Bandwidth
 ---------
 
 The reader takes at most one word a cycle, which is 720 MB/s at 90 MHz. With an ideal port (every
-command taken at once, 30 cycles of latency, no gaps) the first band of scale 0 took 22,893
-cycles for 22,848 words at 1280x720 and 5,613 cycles for 5,568 words at 320x256, which is 0.998
-and 0.992 words a cycle, or 719 and 714 MB/s (rate band of ``make -f rtl/bands/bands.mk
-bands-test``, seeds 3 and 1). The ring then receives 0.657 cells a cycle, which is the ceiling of
-the reader because a row of 16 cells costs 24 words. The cycle model of the engines lets the
-reader write up to a cell a cycle and should use this ceiling instead.
+command taken at once, 30 cycles of latency, no gaps) the first band of scale 0 took 19,292
+cycles for 19,200 words at 1280x720 and 4,892 cycles for 4,800 words at 320x256, which is 0.995
+and 0.981 words a cycle, or 717 and 706 MB/s (rate band of ``make -f rtl/bands/bands.mk
+bands-test``, seeds 3 and 1). The ring then receives 0.780 cells a cycle. Because a row of 16
+cells costs 20 words, 0.8 cells a cycle is the ceiling of the reader. The cycle model of the
+engines lets the reader write up to a cell a cycle and should use this ceiling instead.
 
-The full-size top-level run reaches this ceiling while a frame arrives. In the cycles in which
-the engines had windows in flight but the walker waited for ``cols_ready``, the reader took 0.98
-words a cycle, with its descriptor queue full 79% of the time and 311 words owed on average, so
-neither the SDRAM pair nor the cache write port held it back. Over the same run it waited on
-``ring_limit`` for 36% of its busy time. The reader is therefore held back by the ring while
-windows are deep and too slow for the engines while they are shallow (``sched.rst``, "Fetch rate
-while a frame arrives").
+One 1280x720 frame, read band by band, costs 553,158 words (4.43 MB) and writes 425,813 ring
+cells (same run). That is 2.33 reads for each of the frame's 189,934 cells, close to the
+architecture's estimate of 2.32. The rest comes from the 31 rows that successive bands share, the
+rows above and below each band, and the whole words at the ends of a row. Two cameras at 30
+frames a second need 265.5 MB/s of reads and 0.28 ring cells a cycle. With the writer's
+114 MB/s the pair carries 380 MB/s, which is within its 700 MB/s at 70% efficiency. At one word a
+cycle the reader is busy for 1.11 million of the 3 million core cycles of a frame period, 37% of
+the time.
 
-One 1280x720 frame, read band by band, costs 657,378 words (5.26 MB) and writes 425,813 ring
-cells (same run). That is 2.77 reads for each of the frame's 189,934 cells, against the
-architecture's estimate of 2.32, because each 16-column chunk also reads the cell on each side
-and whole words. Two cameras at 30 frames a second need 315.5 MB/s of reads instead of the
-estimated 265 MB/s, and 0.28 ring cells a cycle. With the writer's 114 MB/s the pair carries
-430 MB/s, which is within its 700 MB/s at 70% efficiency. At one word a cycle the reader is busy
-for 1.32 million of the 3 million core cycles of a frame period, 44% of the time.
+Choice of the boundary store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the boundary store, every chunk read its neighbour cells again, a row of 16 cells cost 24
+words, and the reader's ceiling was 0.667 cells a cycle. The instrumented full-size run of
+``sched.rst`` ("Fetch rate while a frame arrives") found the walker waiting for ``cols_ready`` in
+780,833 of the 6,887,805 cycles with a window in the engines, while the reader took 0.98 words a
+cycle with its descriptor queue full 79% of the time. The reader's own word rate was therefore the
+limit, not the SDRAM pair, so the store was chosen over a wider client port. A deeper ring would
+also have changed the window cache and the engines' 6-bit ring columns, while the store changes
+the reader alone and cuts a chunk of a full band from 1,176 to 980 cycles. The full-size rate
+rose by only 2.4 million a second, because the reader then waited on ``ring_limit`` for 46.9% of
+its busy time, and ``sched.rst`` gives the counts.
 
 Special cases
 -------------
@@ -169,6 +197,11 @@ The following behaviour is decided by this unit. Users of the reader can rely on
   core reset. Both are in the core domain, so ``rst_core`` does this. During reset
   ``start_ready``, ``cmd_valid``, ``cache_wr_valid`` and ``end_valid`` are low, and a start is
   taken in the first cycle after it.
+* ``cmd_valid`` is gated by ``cmd_rst`` instead of ``rst``. In ``pdet_top`` both are copies of
+  ``rst_core`` with the same two-register delay, and the copy for ``cmd_rst`` drives only that gate,
+  so the placer can keep it by the arbiter. Without it, the reader's reset register reached the
+  arbiter's read-space test, its grant and the reader's in-flight count in one cycle, across the
+  die (a 5.46 ns route on seed 3 of the closing run in ``runs/pnr/``).
 
 Verification
 ------------
@@ -220,10 +253,16 @@ reset                     a core reset of 1 to 4 cycles after 700 cells, with a 
 =============================  ==========  ======  ===============  ============
 Run                            Bands       Result  Cycles           Cells
 =============================  ==========  ======  ===============  ============
-320x256, seed 1                52          pass    357,213          124,738
-320x256, seed 2                52          pass    331,103          125,977
-1280x720, seed 3               188         pass    5,283,045        1,844,497
+320x256, seed 1                52          pass    350,839          124,840
+320x256, seed 2                52          pass    320,990          126,006
+1280x720, seed 3               188         pass    5,009,577        1,844,555
 =============================  ==========  ======  ===============  ============
+
+The boundary store is checked by the cell check, because a wrong kept cell changes the first two
+columns of a chunk. The first version of the store started a second read of the same row while the
+first was still arriving, and the 320x256 run with seed 1 failed at band columns 16 and 17 of
+band 1. Only the 1280x720 run has a last chunk of one column (scale 6, 113 cells wide) and a
+last chunk of two (scale 2, 226 cells wide, a 2-word command).
 
 ``bands-plant`` runs the 320x256 testbench once for each fault below, planted in the checker's
 expectations or in its port model, and requires the named failure.
@@ -272,23 +311,31 @@ geometry and places and routes it out of context at 120 MHz, a third above the 9
 ``rtl/bands/bands_timing.py`` fails if the unit misses it or a report is missing. Set
 ``BANDS_SEED`` to choose the placer seed.
 
-==========  ===========  ===========  ===========  ===========
-Clock       Seed 1       Seed 2       Seed 3       Seed 4
-==========  ===========  ===========  ===========  ===========
-clk         133.6 MHz    135.0 MHz    128.6 MHz    130.1 MHz
-==========  ===========  ===========  ===========  ===========
+==========================  ===========  ===========  ===========  ===========
+Clock                       Seed 1       Seed 2       Seed 3       Seed 4
+==========================  ===========  ===========  ===========  ===========
+clk, without the store      133.6 MHz    135.0 MHz    128.6 MHz    130.1 MHz
+clk, with the store         128.65 MHz   not run      not run      not run
+==========================  ===========  ===========  ===========  ===========
 
 The critical path runs from the column register of the vertical stage through a row-memory read
-and the three-input 12-bit sum of one channel to the output register.
+and the three-input 12-bit sum of one channel to the output register (7.77 ns). The first version
+of the store took the kept cells from the cell multiplexer and reached only 123.76 MHz, with the
+path from the receive buffer's output through that multiplexer into the save register (8.08 ns).
+The cells are now taken from the token registers a cycle later.
 
-=============  =====  =====  =========  ======  ==========
-Unit           LUTs   FFs    LUT RAM    DP16KD  MULT18X18D
-=============  =====  =====  =========  ======  ==========
-band_reader    2,598  1,046  58         2       0
-=============  =====  =====  =========  ======  ==========
+=====================  =====  =====  =========  ======  ==========
+Unit                   LUTs   FFs    LUT RAM    DP16KD  MULT18X18D
+=====================  =====  =====  =========  ======  ==========
+band_reader            3,123  1,653  59         3       0
+without the store      2,598  1,046  58         2       0
+=====================  =====  =====  =========  ======  ==========
 
 LUTs are the ``TRELLIS_COMB`` cells of nextpnr, each a LUT4 or half a carry cell, and LUT RAM is
-counted in ``TRELLIS_RAMW``. Synthesis gives 1,656 LUT4, 204 CCU2C and 58 TRELLIS_DPR16X4. The two
-block RAMs are the last 2 of the 22 that the architecture gives the writer, band reader and window
-cache. Together with the writer's 2,175 LUTs, the reader exceeds the customer's estimate of 3,000
-LUTs for the writer and the window caches before the window cache is counted.
+counted in ``TRELLIS_RAMW``. Synthesis gives 2,169 LUT4, 205 CCU2C and 59 TRELLIS_DPR16X4. The
+store adds 525 LUTs, mostly the multiplexers that put the kept cells in front of the horizontal sum
+and select the six store words, and 607 flip-flops for the cells on their way in and out. Its block
+RAM is one more than the 22 that the architecture gives the writer, band reader and window cache,
+so the whole image needs 165 of the 208 (``make synth``). Together with the writer's 2,175 LUTs,
+the reader exceeds the customer's estimate of 3,000 LUTs for the writer and the window caches
+before the window cache is counted.

@@ -143,14 +143,15 @@ the read errors kill its open frames first.
 Ring pipeline model
 -------------------
 
-The ring model follows ``sched_ring.v`` register by register, one rule firing per clock cycle.
-It holds the two band slots, the allocation and retire pointers, the per-column window counts,
-closed marks and registered free flags, the walker with its registered column count, new-band,
-in-ring and second-chunk flags, the offered window and the one behind it, the registered count and close updates,
-the start handshake, the registered ring limit and the registered abort. From ``detect_sched.v``
-it takes the output slice, the registered done reports, the windows in flight of each buffer and
-the flush sequencer. The only bypass is the one the specification states: a flush waits while any
-window of its frame is in the ring's window registers or the slice.
+The ring model follows ``sched_ring.v`` register by register, one rule firing per clock cycle. It
+holds the two band slots, the allocation and retire pointers, the per-column window counts, closed
+marks and registered free flags, the registered retire decision, the walker with its registered
+column count, new-band, in-ring and second-chunk flags, the offered window and the one behind it,
+the registered count and close updates, the start handshake, the registered ring limit and the
+registered abort. From ``detect_sched.v`` it takes the output slice, the registered done reports,
+the windows in flight of each buffer and the flush sequencer. The only bypass is the one the
+specification states: a flush waits while any window of its frame is in the ring's window registers
+or the slice.
 
 The environment is the band reader, the engines, the scheduler and the kills. The reader takes a
 started band, reads its chunks one at a time, waits until the ring limit covers a chunk, writes
@@ -191,15 +192,16 @@ Results
 Model               States      Time    Result
 ==================  ==========  ======  ==============================
 buffer_protocol     18,274,209  189 s   no error
-ring_pipeline       350,646     23 s    no error
+ring_pipeline       434,259     31 s    no error
 ==================  ==========  ======  ==============================
 
-The times are from ``make model`` with two threads, on a machine with a load average of about 20
-on 15 cores. Before the closes were sent in order, the buffer model had 14,966,835 states (136 s
-on a less loaded machine). A first version of the order step, in which every close waited for a
-step of its own, had 23,640,024 states and needed 568 s under a higher load, past the five-minute
-limit, so a close that waits for no earlier frame is now sent in the step that closes it. The ring
-model had 457,560 states before the wait for the second chunk. Each planted bug of ``make
+The times are from ``make model`` with two threads, on a machine with a load average of about 20 on
+15 cores, and for the ring model from a later run at a load of about 8. Before the closes were sent
+in order, the buffer model had 14,966,835 states (136 s on a less loaded machine). A first version
+of the order step, in which every close waited for a step of its own, had 23,640,024 states and
+needed 568 s under a higher load, past the five-minute limit, so a close that waits for no earlier
+frame is now sent in the step that closes it. The ring model had 457,560 states before the wait for
+the second chunk and 350,646 before the retire decision was registered. Each planted bug of ``make
 model-planted`` is found:
 
 ===============  ================================================  =================================
@@ -218,4 +220,6 @@ ring_pipeline    flush that ignores the output slice               window reache
 ring_pipeline    tail columns closed one column late               deadlock
 buffer_protocol  close sent while an earlier frame's close waits   close before the close of an
                                                                    earlier frame of its camera
+ring_pipeline    retire decision that reads the retiring column    pointers in ring order
+                 again
 ===============  ================================================  =================================

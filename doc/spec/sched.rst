@@ -120,7 +120,7 @@ closed. The last 15 columns of a band start no window and are marked closed once
 Window column 0 is the exception. It waits until ``cols_ready`` is above 16 or equals the band
 width, that is until the reader has also written the band's second chunk. Every other window
 column of the band needs that chunk, so column 0 alone would keep 16 windows in the engines for
-the 1,176 cycles the reader spends on it (49 rows of 24 words) and nothing else. While a frame
+the 980 cycles the reader spends on it (49 rows of 20 words) and nothing else. While a frame
 arrives, most bands find the engines idle, and this wait takes about 0.9% of the busy time out of
 the full-size run ("Fetch rate while a frame arrives" below).
 
@@ -144,6 +144,13 @@ and down on each done report. The oldest column retires when it is closed and it
 A closed column with no window stays so until it retires, so this condition is registered per
 column and can only be late. Retiring in order is enough, because a window that uses column j
 starts at one of the columns j - 15 .. j, all of which retire before or with j.
+
+The decision to retire is registered as well. It is taken from the free flag of the column at R,
+or of column R + 1 while R retires, so columns still retire one a cycle. Each column retires one
+cycle after its flag is set, and R, the ring limit and the walker's in-ring test move a cycle later
+than before. When the decision was combinational, it ran from R through the 64-way flag select and
+the comparison with the allocation pointer into the free flags and closed marks of every column,
+eight LUTs in one cycle (12.45 ns in the whole image, seed 4 of the closing run).
 
 Ending a frame early
 --------------------
@@ -403,16 +410,16 @@ no window, other                                3,971       0.1%
 The loss is the walker waiting for the band reader. A second instrumented run counted the reader
 itself. In the cycles in which the walker waited, the reader took 0.98 words a cycle from the
 arbiter, its descriptor queue was full 79% of the time and 311 words were owed on average, so it
-ran at its own ceiling of one word a cycle (0.667 cells a cycle, ``bands.rst``) with neither the
-SDRAM pair nor the cache write port holding it back. A chunk of a full band holds 256 windows,
-which the engines finish in about 1,700 cycles at the budget table's mean of 24.36 trees, but
-bands whose windows leave after a few trees are finished in less than the 1,176 cycles the reader
-needs for the chunk. In the other direction, while windows are deep, the reader waited on
-``ring_limit`` for 36% of its busy time, because the 64-column ring holds only two chunks ahead
-of the walker. The cycle model gives 651.4 million with the reader at 0.55 cells a cycle, but it
-starts with every band in memory. While a frame arrives, most bands start with the engines idle
-and end with them draining (the run counted 580 such starts), and the reader's ceiling is felt at
-the start and end of each.
+ran at its own ceiling of one word a cycle (then 0.667 cells a cycle, ``bands.rst``) with neither
+the SDRAM pair nor the cache write port holding it back. A chunk of a full band holds 256 windows,
+which the engines finish in about 1,700 cycles at the budget table's mean of 24.36 trees, but bands
+whose windows leave after a few trees are finished in less than the 1,176 cycles the reader needs
+for the chunk. In the other direction, while windows are deep, the reader waited on ``ring_limit``
+for 36% of its busy time, because the 64-column ring holds only two chunks ahead of the walker. The
+cycle model gives 651.4 million with the reader at 0.55 cells a cycle, but it starts with every
+band in memory. While a frame arrives, most bands start with the engines idle and end with them
+draining (the run counted 580 such starts), and the reader's ceiling is felt at the start and end
+of each.
 
 Holding window column 0 until the second chunk is in (see "Ring admission and retirement")
 removed the stretches in which the engines held only that column's 16 windows. It does not make
@@ -432,15 +439,43 @@ the list of each frame reached the mailbox at most 2,760.0 us (camera 0) and 2,7
 after its last line, against 2,763.6 and 2,768.2 us before, and each output frame still carried
 the list of two frames before.
 
-The rate therefore stays below 650 million. The reader would need more cells per word or more
-words per cycle. Three changes would give that, and none of them has been made or tried:
+The reader needed more cells per word or more words per cycle. Three changes were open: keep the
+boundary cells of each row of a chunk for the next chunk, a client port that delivers more than
+one word a core cycle (the SDRAM pair peaks at 1.39), or a deeper ring so that the reader can run
+ahead while windows are deep. The band reader now keeps the boundary cells (``bands.rst``,
+"Boundary store"), which changes no other unit and raises its ceiling from 0.667 to 0.8 cells a
+cycle.
 
-* keep the boundary cells of each row of a chunk for the next chunk and read 20 words a row
-  instead of 24 (22 if only the left cell is kept), which costs a store of up to 49 rows of 180
-  bits (80 bits for the left cell alone),
-* a client port that delivers more than one word a core cycle, since the SDRAM pair peaks at
-  1.39 words a core cycle,
-* a deeper ring, so that the reader can run ahead while windows are deep.
+=========================================  =======================  =======================
+Run                                        Before the store         With the store
+=========================================  =======================  =======================
+``make tb-full``, table over SPI           612.9 M/s in 75.871 ms   615.3 M/s in 75.575 ms
+=========================================  =======================  =======================
+
+The run scored the same 46,503,212 fetches and passed every other check. The rate rose by only
+2.4 million a second, so the same instrumented count was taken again, with the reader's state
+added. It is not kept in the repository either.
+
+==============================================  ==========  ========  ==========  ========
+Core cycles with a window in the engines        Before      Share     With store  Share
+==============================================  ==========  ========  ==========  ========
+all                                             6,887,805   100%      6,799,716   100%
+window offered and refused, engines full        5,022,752   72.9%     5,247,467   77.2%
+window offered and taken                        1,034,540   15.0%     1,034,782   15.2%
+no window, reader taking a word                                       381,803     5.6%
+no window, reader waiting on ``ring_limit``                           76,088      1.1%
+no window, reader idle and no band ready                              48,835      0.7%
+no window, other                                                      10,741      0.2%
+no window, all                                  830,513     12.1%     517,467     7.6%
+==============================================  ==========  ========  ==========  ========
+
+The stretches without a window fell by 38%, but most of the windows they held back now wait in
+front of full engines, so the busy time fell by only 1.3%. The reader waited on ``ring_limit`` in
+46.9% of its busy cycles, and in 5.6% of the engines' busy cycles no window was offered while the
+reader was taking words. The remaining loss is therefore the depth of the ring. The reader
+has spare rate on average but cannot store it ahead while windows are deep, and a faster client
+port would not change that. The deeper ring is the change left open, and it reaches into the
+window cache, the engines' 6-bit ring columns and the scheduler.
 
 Timing and resources
 --------------------
@@ -453,6 +488,7 @@ the 1280x720 geometry, fails on any Yosys warning, and places and routes it out 
 Unit                        Fmax (MHz)  LUTs   FFs    LUT RAM  DP16KD  MULT18X18D
 ==========================  ==========  =====  =====  =======  ======  ==========
 detect_sched with reader    133.14      7,180  3,259  58       2       0
+registered retire decision  125.64      7,272  3,272  58       2       0
 ==========================  ==========  =====  =====  =======  ======  ==========
 
 The LUT RAM and both block RAMs belong to the band reader. Synthesized without flattening
@@ -469,6 +505,11 @@ close and kill tests to ``close_wanted`` (7.72 ns). In the whole image the same 
 10.74 to 11.07 ns. The close decision now reads only registered flags (``windows_idle``,
 ``bands_clear`` and ``timer_zero``, each set from the next value of its count), and a close is
 issued from the registered head of a close queue.
+
+The second row is commit 84ecf63 with the registered retire decision. Its critical path is the same
+smoother path (7.96 ns). In its routed delays the longest path into the retire decision, from the
+allocation pointer through the comparison with R, takes 6.00 ns, and no path into the free flags or
+the closed marks reaches 6.0 ns.
 
 In the synthesized netlist the ring's ``slot_width`` registers are fed by the ``pick_width``
 registers of ``sched_pick`` and the slot control alone, with no scale or share logic in front of

@@ -138,6 +138,9 @@ neither FIFO waits on a scheduling decision. A burst may start when the first sl
 either the second slot or the spare register is, so the burst decision reads registers of the
 controller only and never the FIFO's valid, which carries the link reset. The spare register
 counts with the slots and the FIFO towards the words that a write command needs before it starts.
+The registered count covers the two slots alone, and the spare's flag enters the sum as its carry
+in. The spare's data register loads in every cycle in which the spare may fill, so the FIFO's
+valid enters only the spare's flag.
 
 The DQ enable and DQM follow the state of the current command, not the burst decision. Their
 registers feed the pad stage of 64 and 8 pins and are pulled towards them, away from the decision
@@ -156,9 +159,17 @@ of all three crossing FIFOs together. A port takes no transfer while its side is
 
 ``sdram_rst`` passes two flip-flops inside ``sdram_pair`` before it reaches the bridge, the
 controller and the capture logic, because the reset synchronizer is placed by the PLLs, far from
-the controller. The pads hold their own registers in reset from the first cycle of ``sdram_rst``
-until a cycle after the controller's reset ends, so no command that the controller issues in the
-two cycles before its reset reaches the pins, and CKE stays low throughout.
+the controller. Each of the three has its own kept copy of these two flip-flops, so each copy is
+placed by the logic it resets, and all three leave reset in the same cycle. The pads hold their
+own registers in reset from the first cycle of ``sdram_rst`` until a cycle after the controller's
+reset ends, so no command that the controller issues in the two cycles before its reset reaches
+the pins, and CKE stays low throughout.
+
+The controller takes the bridge's link reset a cycle late, from a register of its own, for the
+command FIFO's ready, the write slots and the spare register. This keeps the reset out of the
+command and slot logic, and it is safe because both FIFOs hold their valid low from the first
+cycle of the link reset and raise it again only several cycles after it ends. A ready that is
+high in that first cycle therefore takes no word.
 
 An SDRAM reset clears the controller, the capture logic and both sides of every FIFO. Queued
 commands and write data are lost. Because refresh stops and the devices are initialized again,
@@ -337,6 +348,9 @@ core reset               reset in mid-traffic, commands waiting when it ends mus
 SDRAM reset              held 20 cycles and 1 cycle in mid-traffic: one ``sdram_reset_seen``, error
                          words only for reads granted before ``port_up`` fell, waiting commands
                          taken on the first ``port_up`` cycle
+held request             reset bench below: a write, a read and a write and read of one address
+                         placed while ``sdram_rst`` is asserted and held across its end, then
+                         resets of 20 cycles and 1 cycle in mid-traffic
 =======================  ===========================================================================
 
 Every check was seen to fail once. The fault build (``-DSDRAM_FAULTS``) takes ``+fault=N`` and
@@ -369,6 +383,63 @@ Fault  Change in the controller                                    Rule reported
 tRC cannot fail alone at this clock, because tRAS and tRP together already exceed it, so fault 4
 breaks those as well. The first-access check has no planted fault. It failed while the
 testbench was written, on a command held back by a full queue, and now allows for that case.
+The reset bench below plants faults for the same rule.
+
+Reset bench
+~~~~~~~~~~~
+
+``tb/sdram/reset_bench.cpp`` runs the unit on the same top with the bus model, through
+``tb/sdram/reset_bench_top.sv``, which adds a flag that is set once both devices have had their
+PRECHARGE ALL, two refreshes and mode register. Each client model drives its own request and holds
+it until it is taken. Run it with ``make -f rtl/sdram/sdram.mk sdram-reset``, which
+``sdram-test`` also runs. Once built, it takes under a second.
+
+The earliest cycle in which a port may take a command after an SDRAM reset is the first core cycle
+with ``port_up`` high, because ``port_up`` rises only when the memory has been initialized again
+("Reset behaviour"). A command held while ``port_up`` is low must be taken in that cycle, or in
+the next when the other client takes that one or the arbiter's queue for its kind is full. The
+bench also fails when any of these does not hold:
+
+* ``port_up`` falls in the cycle of the ``sdram_reset_seen`` pulse, by the seventh core edge after
+  the SDRAM edge that raises ``sdram_rst`` (three SDRAM clocks to the bridge's request, two core
+  clocks of synchronizer and one for the link reset),
+* no command is taken while ``port_up`` is low,
+* ``port_up`` rises after ``sdram_rst`` has ended and after the devices are initialized, at most
+  five core edges after they see the LOAD MODE REGISTER (``init_done`` follows it within tMRD,
+  then two synchronizer flops and the ``port_up`` register),
+* every command is taken once and completes within the case, and every read word equals the
+  reference, which after an SDRAM reset holds the bus model's pattern for words never written,
+* error words come only for reads granted before ``port_up`` fell, with ``rdata`` zero,
+* ``sdram_reset_seen`` pulses once for each SDRAM reset and never otherwise.
+
+With seed 1, ``port_up`` fell 6 core cycles after ``sdram_rst`` rose in all five resets and rose
+18,037 to 18,038 core cycles after each reset ended, 2 or 3 cycles after the devices were
+initialized. Every held command was taken in the first ``port_up`` cycle, and in the second where
+both clients held one. The resets in mid-traffic completed 203 and 163 read words with
+``rdata_error``.
+
+``sdram-reset-plant`` builds two copies of ``sdram_arbiter`` in the build folder with ``sed`` and
+requires the bench to fail on each with the message given below. ``sdram-reset-break`` runs the
+bench with ``+break=N``, which breaks one expectation, and requires the named check to fail.
+
+=================================================  ==============================================
+Copy or argument                                   First failure
+=================================================  ==============================================
+``accepting`` always high                          write accepted while ``sdram_rst`` is asserted
+``accepting`` from the command FIFO's ready only   write accepted 5 core cycles after the SDRAM
+                                                   reset ended, before ``port_up`` rose
+``+break=1``, rise within one core edge            ``port_up`` rose 3 core cycles after the
+                                                   devices were initialized
+``+break=2``, no allowance for the other client    read held across the reset not taken in the
+                                                   first ``port_up`` cycle
+``+break=3``, held commands withdrawn              traffic did not complete
+``+break=4``, fall within five core edges          ``port_up`` still high after 5 core cycles
+=================================================  ==============================================
+
+The second copy completes every transfer with the right data, because its commands wait in the
+command FIFO until the controller is initialized, so only the port check catches it. In the first
+copy the held write is lost and the held read returns error words, which the data checks also
+report.
 
 Results
 ~~~~~~~
@@ -441,19 +512,57 @@ part of the design. Its longest path then ran from the
 sequencer state through the refresh precharge into the ACTIVE flags of the banks (5.68 ns). The
 full image has not been routed again with these changes.
 
-Resets still reach logic in the SDRAM domain where a port must take no transfer in reset. The link
-reset stops the command and write data FIFOs (``cmd_ready``, the spare register), clears the read
-check, masks a second write word and the read data valid, and is folded into ``nxt_known``. Inside
-``reset_bridge`` and ``async_fifo`` it is the OR of the bridge's held request and the local reset
-register, and it gates the FIFOs' valid outputs. After these changes it reaches the next-command
-register and its bank flags through ``cmd_ready``, but no longer the burst decision.
+In seed 2 of the closing whole-image run of commit 84ecf63 (record of the whole-image place and
+route runs, "Closing run: commit 84ecf63"), ``clk_sdram`` reached only 82.59 MHz. One register held
+the local SDRAM reset for the bridge, the controller and the capture logic and was placed apart
+from all three. Its path ran through the bridge's reset output, the slot fill and a LUT by the
+write FIFO, which joined the FIFO's valid with the fill for the spare's data enable and the slot
+count, and back into ``slot_count`` (12.11 ns, routes of 2.88, 3.56 and 3.72 ns). The same register
+also reached the capture FIFO's read side (8.23 ns) and the read FIFO's write side (7.47 ns). The
+changes are:
 
-Synthesis gives 1,098 LUT4, 158 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command,
-capture and arbiter queues), 1,252 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no
-MULT18X18D. nextpnr packs this into 1,752 TRELLIS_COMB, against a budget of 2,200 LUTs and 8
-block RAMs. The spare write register accounts for 72 of the flip-flops added. The pads add 28
-flops for the command stage and, for each DQ pin, one rising-edge and one falling-edge flop for the
-data and for the enable, 284 in all.
+* The bridge, the controller and the capture logic each have their own kept reset copy of the
+  same delay.
+* The command FIFO's ready, the slots and the spare register take the link reset from
+  ``link_rst_seen``, a register in the controller. "Reset behaviour" gives the reason this is
+  safe.
+* The spare's data register loads whenever the spare may fill, and ``slot_count`` counts the two
+  slots alone, with the spare's flag as the carry in of the word sum. Only the spare's flag still
+  depends on the FIFO's valid.
+
+The unit testbench output of seed 1 is identical, line for line, to that of commit 84ecf63, and
+``sdram-test`` passes with every planted check caught.
+
+The same make target gives the figures below, against 167.7 to 173.8 MHz for ``sdram_clk`` before
+(table above).
+
+====  ==============  ==============  ============  =========================================
+Seed  ``sdram_clk``   ``capture_clk`` ``core_clk``  Strobe, falling edge to ``capture_clk``
+====  ==============  ==============  ============  =========================================
+1     177.8 MHz       273.9 MHz       150.7 MHz     0.97 ns
+2     182.0 MHz       236.0 MHz       153.1 MHz     0.94 ns
+3     183.5 MHz       267.4 MHz       150.9 MHz     0.91 ns
+4     176.4 MHz       274.7 MHz       158.0 MHz     0.78 ns
+====  ==============  ==============  ============  =========================================
+
+The longest ``sdram_clk`` paths are now inside the controller: the sequencer state into the
+command register (5.62 ns, seed 1), the spare's flag through the word sum into ``write_ok``
+(5.49 ns, seed 2), the command FIFO's output into the next command's row match (5.45 ns, seed 3)
+and the open-bank flags into the ACTIVE timers (5.67 ns, seed 4). The write side of the read data
+FIFO no longer limits any seed.
+
+The link reset still clears the read check, masks a second write word and the read data valid,
+and is folded into ``nxt_known``. Inside ``reset_bridge`` and ``async_fifo`` it is the OR of the
+bridge's held request and the bridge's reset copy, and it gates the FIFOs' valid outputs. It no
+longer reaches the burst decision, the next-command register or the write slots.
+
+Synthesis gives 1,106 LUT4, 161 CCU2C, 28 TRELLIS_DPR16X4 (distributed RAM for the command, capture
+and arbiter queues), 1,286 flip-flops, 4 DP16KD (write and read FIFOs, two each) and no MULT18X18D.
+nextpnr packs this into 1,766 TRELLIS_COMB, against a budget of 2,200 LUTs and 8 block RAMs. Commit
+84ecf63 gave 1,108 LUT4, 160 CCU2C and 1,282 flip-flops with the same synthesis, so the two extra
+reset copies add four flip-flops and the slot changes none. The pads add 28 flops for the command
+stage and, for each DQ pin, one rising-edge and one falling-edge flop for the data and for the
+enable, 284 in all.
 
 Shared crossing primitives
 --------------------------

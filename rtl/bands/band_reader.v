@@ -23,6 +23,7 @@ module band_reader (
     output wire        busy,
 
     // SDRAM arbiter client port 1
+    input  wire        cmd_rst,
     output wire        cmd_valid,
     input  wire        cmd_ready,
     output wire        cmd_write,
@@ -80,7 +81,9 @@ module band_reader (
     assign start_ready = idle && !rst;
     assign busy = !idle;
     assign end_valid = end_pulse && !rst;
-    assign cmd_valid = command_pending && !rst;
+    // The request is gated by its own copy of the reset, placed by the arbiter, so that the
+    // reader's reset register does not reach the arbiter's grant logic across the die.
+    assign cmd_valid = command_pending && !cmd_rst;
     assign cmd_write = 1'b0;
 
     // Band geometry
@@ -97,8 +100,11 @@ module band_reader (
     wire [7:0] band_top = {band_number, 4'b0000};
     wire [8:0] band_bottom = {1'b0, band_top} + 9'd47;
 
-    // Chunk of up to 16 band columns, with one cell more on each side where the scale has it
+    // Chunk of up to 16 band columns, with one cell more on each side where the scale has it. From
+    // the second chunk on, the two cells left of the chunk and the start of its first cell come
+    // from the boundary store, so a row of 16 cells reads 20 words instead of 24.
     reg  [4:0] chunk;
+    reg        chunk_restore;
     reg  [4:0] chunk_width;
     reg        chunk_right_pad;
     reg  [8:0] chunk_last_cell;
@@ -110,6 +116,8 @@ module band_reader (
     wire [8:0] chunk_col = {chunk, 4'b0000};
     wire [8:0] chunk_remaining = band_width - chunk_col;
     wire       chunk_left_pad = chunk == 5'd0;
+    // A last chunk of one column has no cell of its own to read and is read whole
+    wire       chunk_restores = !chunk_left_pad && chunk_remaining != 9'd1;
     // Only the word index of the last byte is used
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] last_byte = {1'b0, chunk_last_cell, 3'b000} + {3'b000, chunk_last_cell, 1'b0} + 13'd9;
@@ -118,7 +126,7 @@ module band_reader (
     wire       chunk_allowed = {1'b0, chunk_col} + {5'd0, chunk_width} <= ring_limit;
 
     // Descriptor slots. Every word in the receive buffer belongs to a queued or the current
-    // descriptor, so 17 rows of at most 24 words always fit its 512 words.
+    // descriptor, so 17 rows of at most 22 words always fit its 512 words.
     reg  [9:0] in_flight;
     reg  [4:0] queue_write;
     reg  [4:0] queue_read;
@@ -134,11 +142,11 @@ module band_reader (
     wire [5:0] flush_ring = last_row[5:0] - band_top[5:0];
 
     // Descriptor of one row of a chunk
-    localparam DESCRIPTOR_BITS = 32;
+    localparam DESCRIPTOR_BITS = 33;
     wire [DESCRIPTOR_BITS-1:0] descriptor_in = flush_issue ?
-        {1'b1, flush_ring, chunk_ring_base, chunk_width, chunk_right_pad, chunk_left_pad, chunk_width,
+        {1'b0, 1'b1, flush_ring, chunk_ring_base, chunk_width, chunk_right_pad, chunk_left_pad, chunk_width,
          5'd0, MODE_FLUSH} :
-        {last_issue, row_ring, chunk_ring_base, chunk_width, chunk_right_pad, chunk_left_pad,
+        {chunk_restore, last_issue, row_ring, chunk_ring_base, chunk_width, chunk_right_pad, chunk_left_pad,
          chunk_tokens, chunk_len[4:0], row_mode};
 
     // Sequence the chunks and their rows
@@ -196,11 +204,19 @@ module band_reader (
                         chunk_width <= (chunk_remaining >= 9'd16) ? 5'd16 : chunk_remaining[4:0];
                         chunk_right_pad <= chunk_remaining <= 9'd16;
                         chunk_last_cell <= (chunk_remaining <= 9'd16) ? band_width - 9'd1 : chunk_col + 9'd16;
-                        if (chunk_remaining <= 9'd16)
+                        chunk_restore <= chunk_restores;
+                        if (chunk_restores)
+                            chunk_tokens <= (chunk_remaining <= 9'd16) ? chunk_remaining[4:0] - 5'd1 : 5'd16;
+                        else if (chunk_remaining <= 9'd16)
                             chunk_tokens <= chunk_remaining[4:0] + {4'd0, !chunk_left_pad};
                         else
-                            chunk_tokens <= chunk_left_pad ? 5'd17 : 5'd18;
-                        chunk_word <= chunk_left_pad ? 9'd0 : chunk_col + {2'b00, chunk, 2'b00} - 9'd2;
+                            chunk_tokens <= 5'd17;
+                        if (chunk_left_pad)
+                            chunk_word <= 9'd0;
+                        else if (chunk_restores)
+                            chunk_word <= chunk_col + {2'b00, chunk, 2'b00} + 9'd2;
+                        else
+                            chunk_word <= chunk_col + {2'b00, chunk, 2'b00} - 9'd2;
                         state <= STATE_SIZE;
                     end
 
@@ -303,6 +319,7 @@ module band_reader (
     end
 
     // Current descriptor of the unpacker
+    reg        current_restore;
     reg        current_final;
     reg  [5:0] current_ring_row;
     reg  [5:0] current_ring_base;
@@ -318,6 +335,7 @@ module band_reader (
     reg        last_word;
     reg        fresh;
 
+    wire       head_restore = queue_head[32];
     wire       head_final = queue_head[31];
     wire [5:0] head_ring_row = queue_head[30:25];
     wire [5:0] head_ring_base = queue_head[24:19];
@@ -345,8 +363,14 @@ module band_reader (
     reg  [5:0]  token_ring_base;
     reg  [5:0]  token_ring_row;
     reg         token_final;
+    reg         token_restore;
     reg         token_started;
     wire        token_ready;
+
+    // Boundary store, read ahead for the descriptor at the head of the queue
+    reg          restore_ready;
+    reg          restore_in_use;
+    reg  [215:0] restore_data;
 
     wire        token_free = !token_valid || token_ready;
     wire        current_real = current_mode != MODE_FLUSH;
@@ -355,7 +379,8 @@ module band_reader (
     wire        emit_flush = current_valid && !current_real && tokens_left && token_free && !draining;
     wire        emit = emit_word || emit_flush;
     wire        current_done = (take && last_word) || (emit_flush && last_token);
-    wire        load = (!current_valid || current_done) && !queue_empty && !draining;
+    wire        load = (!current_valid || current_done) && !queue_empty && !draining &&
+                       (!head_restore || restore_ready);
     wire [127:0] pair = {word, previous_word};
     wire [79:0] pair_cell = pair[{1'b0, offset[1:0], 4'b0000} +: 80];
 
@@ -378,6 +403,7 @@ module band_reader (
     // Load a descriptor, or count down the current one
     always @(posedge clk) begin
         if (load) begin
+            current_restore <= head_restore;
             current_final <= head_final;
             current_ring_row <= head_ring_row;
             current_ring_base <= head_ring_base;
@@ -418,6 +444,13 @@ module band_reader (
                 offset <= offset + 3'd1;
         end
 
+        // Start a restored row inside its first cell, whose first six bytes were kept
+        if (load && head_restore) begin
+            previous_word <= {restore_data[207:160], 16'd0};
+            offset <= 3'd1;
+            fresh <= 1'b0;
+        end
+
         if (emit) begin
             token_data <= pair_cell;
             token_first <= !token_started;
@@ -429,6 +462,101 @@ module band_reader (
             token_ring_base <= current_ring_base;
             token_ring_row <= current_ring_row;
             token_final <= current_final;
+            token_restore <= current_restore && !token_started;
+        end
+    end
+
+    // Keep the two last cells and the last word of every row of a chunk that has a chunk after it.
+    // The cells are taken from the token registers a cycle after the last word, which keeps the
+    // save off the path from the receive buffer through the cell multiplexer.
+    localparam [2:0] STORE_PHASES = 3'd6;
+
+    wire         save_start = take && last_word && current_real && !current_right_pad;
+    reg  [79:0]  token_previous;
+    reg  [79:0]  save_previous_cell;
+    reg  [79:0]  save_last_cell;
+    reg  [47:0]  save_word;
+    reg  [5:0]   save_row;
+    reg  [2:0]   save_phase;
+    reg          save_capture;
+    reg          save_busy;
+    wire [215:0] save_data = {8'd0, save_word, save_last_cell, save_previous_cell};
+
+    always @(posedge clk) begin
+        if (emit) token_previous <= token_data;
+        if (save_capture) begin
+            save_previous_cell <= token_previous;
+            save_last_cell <= token_data;
+        end
+
+        if (save_start) begin
+            save_word <= word[63:16];
+            save_row <= current_ring_row;
+        end
+
+        if (save_capture)
+            save_phase <= 3'd0;
+        else if (save_busy)
+            save_phase <= save_phase + 3'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst || draining) begin
+            save_capture <= 1'b0;
+            save_busy <= 1'b0;
+        end else begin
+            save_capture <= save_start;
+            if (save_capture)
+                save_busy <= 1'b1;
+            else if (save_phase == STORE_PHASES - 3'd1)
+                save_busy <= 1'b0;
+        end
+    end
+
+    // Boundary store, one row of six 36-bit words for each ring row in one block RAM
+    reg  [35:0] store_memory [0:511];
+    reg  [35:0] store_word;
+    reg  [2:0]  fetch_phase;
+    reg         fetching;
+    reg         fetch_arrival;
+    reg         fetch_last;
+    wire        fetch_start = !fetching && !fetch_arrival && !restore_ready && !restore_in_use && !queue_empty &&
+                              head_restore && !draining;
+    wire        restore_taken = token_valid && token_ready && token_restore;
+
+    always @(posedge clk) begin
+        if (save_busy) store_memory[{save_row, save_phase}] <= save_data[36 * save_phase +: 36];
+        if (fetching) store_word <= store_memory[{head_ring_row, fetch_phase}];
+        if (fetch_arrival) restore_data <= {store_word, restore_data[215:36]};
+    end
+
+    // Read the head's boundary cells ahead, and keep them until the smoother has taken the row's
+    // first cell, which carries them
+    always @(posedge clk) begin
+        if (rst || draining) begin
+            fetching <= 1'b0;
+            fetch_arrival <= 1'b0;
+            fetch_last <= 1'b0;
+            restore_ready <= 1'b0;
+            restore_in_use <= 1'b0;
+        end else begin
+            if (fetch_start) begin
+                fetching <= 1'b1;
+                fetch_phase <= 3'd0;
+            end else if (fetching) begin
+                fetch_phase <= fetch_phase + 3'd1;
+                if (fetch_phase == STORE_PHASES - 3'd1) fetching <= 1'b0;
+            end
+            fetch_arrival <= fetching;
+            fetch_last <= fetching && fetch_phase == STORE_PHASES - 3'd1;
+            if (fetch_last) restore_ready <= 1'b1;
+
+            if (load && head_restore) begin
+                restore_ready <= 1'b0;
+                restore_in_use <= 1'b1;
+            end else if (restore_taken) begin
+                restore_in_use <= 1'b0;
+            end
         end
     end
 
@@ -453,6 +581,8 @@ module band_reader (
         .token_ring_base(token_ring_base),
         .token_ring_row(token_ring_row),
         .token_final(token_final),
+        .token_restore(token_restore),
+        .token_restore_cells(restore_data[159:0]),
         .cache_wr_valid(cache_wr_valid),
         .cache_wr_ready(cache_wr_ready),
         .cache_wr_col(cache_wr_col),

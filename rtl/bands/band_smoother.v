@@ -19,6 +19,9 @@ module band_smoother (
     input  wire [5:0]  token_ring_base,
     input  wire [5:0]  token_ring_row,
     input  wire        token_final,
+    // The first cell of a restored row brings the two cells left of it
+    input  wire        token_restore,
+    input  wire [159:0] token_restore_cells,
 
     // Window cache ring
     output wire        cache_wr_valid,
@@ -76,18 +79,22 @@ module band_smoother (
     wire take = token_valid && token_ready;
 
     // Sum one row of three cells per channel
+    wire        restored = token_restore && !tail;
+    wire [79:0] sum_left = restored ? token_restore_cells[79:0] : left;
+    wire [79:0] sum_centre = restored ? token_restore_cells[159:80] : centre;
     wire [79:0] right = tail ? centre : token_data;
     wire [99:0] row_sum;
     genvar channel;
     generate
         for (channel = 0; channel < 10; channel = channel + 1) begin : horizontal
-            assign row_sum[channel*10 +: 10] = {2'b00, left[channel*8 +: 8]} + {1'b0, centre[channel*8 +: 8], 1'b0} +
+            assign row_sum[channel*10 +: 10] = {2'b00, sum_left[channel*8 +: 8]} +
+                                               {1'b0, sum_centre[channel*8 +: 8], 1'b0} +
                                                {2'b00, right[channel*8 +: 8]};
         end
     endgenerate
 
     wire token_real = token_mode != MODE_FLUSH;
-    wire token_output = !token_real || (!token_first && have_pair);
+    wire token_output = !token_real || (token_first ? token_restore : have_pair);
 
     // Count the columns of a row, with one more at the right edge of the scale
     always @(posedge clk) begin
@@ -107,7 +114,7 @@ module band_smoother (
                 column_count <= (token_first ? 4'd0 : column_count) + {3'd0, token_output};
                 if (token_real) begin
                     tail <= token_last && token_right_pad;
-                    have_pair <= token_first ? token_left_pad : 1'b1;
+                    have_pair <= token_first ? token_left_pad || token_restore : 1'b1;
                 end
             end else begin
                 h_valid <= 1'b0;
@@ -127,7 +134,7 @@ module band_smoother (
                 h_final <= token_final;
             end
             if (take && token_real) begin
-                left <= token_first ? token_data : centre;
+                left <= !token_first ? centre : token_restore ? token_restore_cells[159:80] : token_data;
                 centre <= token_data;
             end
         end

@@ -33,6 +33,7 @@ module detect_sched #(
     output reg  [3:0]   drop_buffer,
 
     // SDRAM arbiter client port 1
+    input  wire         cmd_rst,
     output wire         cmd_valid,
     input  wire         cmd_ready,
     output wire         cmd_write,
@@ -700,6 +701,7 @@ module detect_sched #(
         .end_status     (end_status),
         .abort          (reader_abort),
         .busy           (reader_busy),
+        .cmd_rst        (cmd_rst),
         .cmd_valid      (cmd_valid),
         .cmd_ready      (cmd_ready),
         .cmd_write      (cmd_write),

@@ -153,10 +153,16 @@ module sched_ring (
     wire head_finish = head_valid && head_end && slot_read_done[0];
 
     // Retirement of the oldest column. A column that is closed with no window in use stays so
-    // until it retires, so its registered free flag can only be late, never early.
+    // until it retires, so its registered free flag can only be late, never early. The retire
+    // decision is registered too, from the flag at the pointer or, while a column retires, at the
+    // next one, so columns still retire one a cycle.
     reg  [63:0] column_free;
+    reg         retire;
+    reg  [11:0] retire_next_pointer;
     wire [5:0]  retire_slot = retire_pointer[5:0];
-    wire        retire = retire_pointer != alloc_pointer && column_free[retire_slot];
+    wire [5:0]  retire_next_slot = retire_next_pointer[5:0];
+    wire        retire_here = retire_pointer != alloc_pointer && column_free[retire_slot];
+    wire        retire_ahead = retire_next_pointer != alloc_pointer && column_free[retire_next_slot];
 
     wire add = band_valid && band_room;
     assign band_room = !start_valid && !reader_band && !(slot_valid[0] && slot_valid[1]);
@@ -380,9 +386,13 @@ module sched_ring (
                               && !(retire && retire_slot == j[5:0]);
     end
 
+    always @(posedge clk)
+        retire <= !rst && (retire ? retire_ahead : retire_here);
+
     always @(posedge clk) begin
         if (rst) begin
             retire_pointer <= 12'd0;
+            retire_next_pointer <= 12'd1;
             column_closed <= 64'd0;
             for (i = 0; i < 64; i = i + 1)
                 column_count[i] <= 5'd0;
@@ -395,7 +405,8 @@ module sched_ring (
                 column_closed[update_column] <= 1'b1;
             if (retire) begin
                 column_closed[retire_slot] <= 1'b0;
-                retire_pointer <= retire_pointer + 12'd1;
+                retire_pointer <= retire_next_pointer;
+                retire_next_pointer <= retire_next_pointer + 12'd1;
             end
         end
     end

@@ -184,13 +184,16 @@ module sdram_controller #(
     // Write data slots for the two words of the next burst, fed through a spare register from
     // the FIFO. Each refills whenever it is empty, so the FIFO never waits on a decision either.
     // The spare register keeps the FIFO's valid, which carries the link reset, out of the burst
-    // decision, and still lets a burst start while its second slot fills.
+    // decision, and still lets a burst start while its second slot fills. The slots take the
+    // link reset a cycle late from a local register, because the FIFO's valid is already low in
+    // its first cycle.
     (* mem2reg *) reg slot_full [0:1];
     (* mem2reg *) reg [71:0] slot_data [0:1];
     reg         spare_full;
     reg  [71:0] spare_data;
-    wire        slot_fill = !link_rst && spare_full && !(slot_full[0] && slot_full[1]);
-    wire        spare_fill = !link_rst && (!spare_full || slot_fill);
+    reg         link_rst_seen;
+    wire        slot_fill = !link_rst_seen && spare_full && !(slot_full[0] && slot_full[1]);
+    wire        spare_fill = !link_rst_seen && (!spare_full || slot_fill);
     wire        slots_ready = slot_full[0] && (slot_full[1] || spare_full);
     reg  [1:0]  slot_count;
 
@@ -209,7 +212,9 @@ module sdram_controller #(
                                          + {{(RDATA_ADDR_BITS-1){1'b0}}, 3'd6};
     wire [WDATA_ADDR_BITS:0] cur_need = {{(WDATA_ADDR_BITS-5){1'b0}}, cur_bursts, write_second};
     wire [WDATA_ADDR_BITS:0] nxt_need = {{(WDATA_ADDR_BITS-5){1'b0}}, nxt_bursts, write_second};
-    wire [WDATA_ADDR_BITS:0] write_words = wdata_level + {{(WDATA_ADDR_BITS-1){1'b0}}, slot_count};
+    // The spare's word enters the sum as the carry in
+    wire [WDATA_ADDR_BITS:0] write_words = wdata_level + {{(WDATA_ADDR_BITS-1){1'b0}}, slot_count}
+                                         + {{WDATA_ADDR_BITS{1'b0}}, spare_full};
     wire cur_data_ready = write_words >= cur_need;
     wire nxt_data_ready = write_words >= nxt_need;
 
@@ -229,7 +234,6 @@ module sdram_controller #(
 
     // The scheduler sees a link reset a cycle late. A read it issues in that cycle is dropped
     // with the others, and nothing else it does reaches the far side.
-    reg  link_rst_seen;
     wire running = run_state && !link_rst_seen;
 
     wire [3:0] cur_bank_bit = 4'b0001 << cur_bank;
@@ -287,7 +291,8 @@ module sdram_controller #(
                              ({13{nxt_act_go}} & nxt_row) | ({13{issue_pre_all}} & 13'h0400) |
                              ({13{mode_go}} & mode_word);
 
-    always @* cmd_ready = !nxt_valid && !link_rst;
+    // The FIFOs hold their valid low in a link reset, so the ready may see it a cycle late
+    always @* cmd_ready = !nxt_valid && !link_rst_seen;
 
     // Effect of this cycle's command on each bank
     wire [3:0] act_at = cur_act_at | nxt_act_at;
@@ -640,13 +645,15 @@ module sdram_controller #(
 
     always @* wdata_ready = spare_fill;
 
-    // Count the words held in the slots and the spare register, from their next states
+    // Fill the slots and the spare register. The spare's data register loads whenever it may
+    // fill, word or not, and slot_count counts the slots alone, so that only the spare's flag
+    // waits on the FIFO's valid.
     wire first_next = (slot_fill && !slot_full[0]) || (slot_full[0] && !issue_write);
     wire second_next = (slot_fill && slot_full[0]) || (slot_full[1] && !write_second);
     wire spare_next = spare_fill ? wdata_valid : spare_full;
 
     always @(posedge clk) begin
-        if (rst || link_rst) begin
+        if (rst || link_rst_seen) begin
             slot_full[0] <= 1'b0;
             slot_full[1] <= 1'b0;
             spare_full <= 1'b0;
@@ -655,7 +662,7 @@ module sdram_controller #(
             slot_full[0] <= first_next;
             slot_full[1] <= second_next;
             spare_full <= spare_next;
-            slot_count <= {1'b0, first_next} + {1'b0, second_next} + {1'b0, spare_next};
+            slot_count <= {1'b0, first_next} + {1'b0, second_next};
         end
         if (slot_fill) begin
             if (!slot_full[0])
@@ -663,7 +670,7 @@ module sdram_controller #(
             else
                 slot_data[1] <= spare_data;
         end
-        if (spare_fill && wdata_valid)
+        if (spare_fill)
             spare_data <= wdata_data;
     end
 

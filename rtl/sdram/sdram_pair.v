@@ -63,17 +63,34 @@ module sdram_pair #(
     localparam WDATA_BITS = 9;
     localparam RDATA_BITS = 9;
 
-    // Local copy of the sdram reset. The reset synchronizer sits by the PLLs, far from this
-    // unit, and its net would otherwise start every path through the controller's decisions.
-    reg  [1:0] sdram_rst_pipe;
-    wire       sdram_rst_local = sdram_rst_pipe[1];
+    // Local copies of the sdram reset for the link bridge, the controller and the read capture,
+    // all of the same delay. The reset synchronizer sits by the PLLs, far from this unit, and a
+    // single copy shared by the three was placed away from each of them.
+    reg  [1:0] link_rst_pipe;
+    reg  [1:0] controller_rst_pipe;
+    reg  [1:0] capture_rst_pipe;
+    wire       link_rst_local = link_rst_pipe[1];
+    wire       controller_rst_local = controller_rst_pipe[1];
+    wire       capture_rst_local = capture_rst_pipe[1];
 
-    initial sdram_rst_pipe = 2'b11;
+    initial begin
+        link_rst_pipe = 2'b11;
+        controller_rst_pipe = 2'b11;
+        capture_rst_pipe = 2'b11;
+    end
 
-    // Kept, or synthesis merges the first stage with the pads' copy of the same reset
+    // Kept, or synthesis merges the copies with each other and with the pads' copy
     (* keep *)
     always @(posedge sdram_clk)
-        sdram_rst_pipe <= {sdram_rst_pipe[0], sdram_rst};
+        link_rst_pipe <= {link_rst_pipe[0], sdram_rst};
+
+    (* keep *)
+    always @(posedge sdram_clk)
+        controller_rst_pipe <= {controller_rst_pipe[0], sdram_rst};
+
+    (* keep *)
+    always @(posedge sdram_clk)
+        capture_rst_pipe <= {capture_rst_pipe[0], sdram_rst};
 
     // Joint reset of the three crossing FIFOs
     wire core_link_rst;
@@ -91,7 +108,7 @@ module sdram_pair #(
         .a_rst_out   (core_link_rst),
         .a_far_reset (core_far_reset),
         .b_clk       (sdram_clk),
-        .b_rst_in    (sdram_rst_local),
+        .b_rst_in    (link_rst_local),
         .b_rst_out   (sdram_link_rst),
         .b_far_reset (sdram_far_reset)
     );
@@ -250,7 +267,7 @@ module sdram_pair #(
         .WDATA_ADDR_BITS  (WDATA_BITS)
     ) controller (
         .clk            (sdram_clk),
-        .rst            (sdram_rst_local),
+        .rst            (controller_rst_local),
         .link_rst       (sdram_link_rst),
         .cmd_valid      (cmd_pop_valid),
         .cmd_ready      (cmd_pop_ready),
@@ -280,7 +297,7 @@ module sdram_pair #(
 
     sdram_capture capture (
         .sdram_clk   (sdram_clk),
-        .sdram_rst   (sdram_rst_local),
+        .sdram_rst   (capture_rst_local),
         .strobe      (capture_strobe),
         .word_valid  (capture_valid),
         .word_data   (capture_data),

@@ -674,6 +674,11 @@ module pdet_top (
 
     reset_pipe sched_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(sched_rst));
 
+    // Copy for the band reader's read request, which the placer can keep by the arbiter
+    wire sched_cmd_rst;
+
+    reset_pipe sched_cmd_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(sched_cmd_rst));
+
     detect_sched frames (
         .clk                  (clk_core),
         .rst                  (sched_rst),
@@ -696,6 +701,7 @@ module pdet_top (
         .frame_written_camera (frame_written_camera),
         .frame_written_frame  (frame_written_frame),
         .drop_buffer          (drop_buffer),
+        .cmd_rst              (sched_cmd_rst),
         .cmd_valid            (rd_cmd_valid),
         .cmd_ready            (rd_cmd_ready),
         .cmd_write            (rd_cmd_write),

@@ -173,10 +173,10 @@ public:
             smoothed.data[(static_cast<size_t>(smoothed.height / 3) * smoothed.width + smoothed.width / 2) * 10 + 4] ^= 0x10;
         }
         top_->clk = 0;
-        top_->rst = 1;
+        set_reset(1);
         idle_inputs();
         for (int i = 0; i < 4; ++i) step();
-        top_->rst = 0;
+        set_reset(0);
     }
 
     bool run(std::vector<Job>& jobs);
@@ -193,6 +193,12 @@ private:
         top_->port_up = 1;
         top_->cache_wr_ready = 0;
         top_->ring_limit = 0;
+    }
+
+    // The request's reset copy has the same delay as the reader's reset in the product
+    void set_reset(int value) {
+        top_->rst = value;
+        top_->cmd_rst = value;
     }
 
     // Verilator renames the port because abort is also a C library name
@@ -565,10 +571,10 @@ void Bench::check_end() {
 void Bench::core_reset() {
     const int hold = between(1, 4);
     std::printf("bands-test: core reset for %d cycles after %d cells\n", hold, writes_);
-    top_->rst = 1;
+    set_reset(1);
     for (int i = 0; i < hold + (plant_ == "reset" ? 1 : 0); ++i) {
         if (i == hold) {
-            top_->rst = 0;
+            set_reset(0);
             checker_reset_ = true;
         }
         drive_inputs();
@@ -583,7 +589,7 @@ void Bench::core_reset() {
         commands_open_ = 0;
         last_due_ = cycle;
     }
-    top_->rst = 0;
+    set_reset(0);
     checker_reset_ = false;
     active_ = false;
     job_ = nullptr;

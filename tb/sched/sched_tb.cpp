@@ -1023,6 +1023,7 @@ int Bench::run() {
 
     // reset
     top.rst = 1;
+    top.cmd_rst = 1;
     top.clk = 0;
     top.eval();
     for (int i = 0; i < 4; ++i) {
@@ -1032,6 +1033,7 @@ int Bench::run() {
         top.eval();
     }
     top.rst = 0;
+    top.cmd_rst = 0;
 
     uint64_t idle_at = kNever;
     for (cycle = 0; cycle < limit; ++cycle) {
