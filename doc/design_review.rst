@@ -184,19 +184,28 @@ the README's known issues until the cover has run.
    * - D9
      - With closes in frame order, a bad, lost or dropped frame's empty list follows the good list
        of the frame before it within a few cycles. The mailbox keeps the newest list, so the host
-       cannot read the good list, and the overlay draws the empty one.
-     - minor
-     - None yet. The interface guide states the behaviour, and ``SEQUENCE`` tells the host how
-       many lists it missed.
-     - Top-level ``faults`` case, which checks ``SEQUENCE`` and the time each list stayed newest.
+       cannot read the good list, and the overlay draws the empty one. A partial list can also be
+       published 33.3 ms after its frame's last line and replaced by the next good list a few ms
+       later.
+     - major
+     - A bad, lost or dropped list is status only (``CLOSE_FRAME``, ``CLOSE_STATUS``, counters,
+       ``LISTn``). The mailbox keeps the newest and the previous good or partial list, so each
+       stays readable for at least 33.3 ms, in the same block RAMs. The overlay keeps the newest
+       good or partial list and never draws a list on its own frame.
+     - Top-level ``kept`` case, seen failing on the previous RTL. ``faults`` checks that every
+       good or partial list is read and stays readable for a frame period. Host and overlay
+       testbench cases.
    * - D10
      - The band reader moves one 64-bit word a cycle, 0.667 cells, and the engines wait on it while
        a frame arrives, so the sustained fetch rate at full size is 607 to 637 million a second
        against the 650 million of the budget.
      - major
-     - None yet. Three fixes are open: keep each row's boundary cells between chunks, a client
-       port of more than one word a cycle, or a deeper ring.
-     - Fetch rate of the long full-size cases, a listed miss.
+     - The reader keeps each row's two boundary cells and the start of the next cell between
+       chunks in a store of one block RAM, so a row of 16 cells reads 20 words instead of 24
+       (0.8 cells a cycle, 2.33 reads a cell). ``make tb-full`` rose from 612.9 to 615.3 million
+       a second. The rest is the depth of the 64-column ring, and a deeper ring is still open.
+     - Fetch rate of the long full-size cases, a listed miss. The cell check of ``make
+       bands-test`` covers the store and was seen failing on a row fetched twice.
    * - D11
      - The SDRAM controller put the bank of the last command on ``BA`` during LOAD MODE, which is
        unknown after power-up.

@@ -66,7 +66,8 @@ Ports
    * - ``SPI_MISO``
      - out
      - 3.3 V
-     - SPI data to the controller, always driven, low while ``SPI_CS_N`` is high
+     - SPI data to the controller, low while ``SPI_CS_N`` is high. It is never
+       released, so another device on the same MISO line needs a buffer.
    * - ``HOST_IRQ_N``
      - out
      - 3.3 V
@@ -74,7 +75,7 @@ Ports
    * - ``LED[0]``, ``LED[1]``
      - out
      - 3.3 V
-     - heartbeat and fault lamps, high lights the lamp
+     - heartbeat and fault lamps, high lights the lamp (see "Lamps")
    * - ``SDRAM_*``
      - both
      - 3.3 V
@@ -83,10 +84,68 @@ Ports
 Pins
 ----
 
-The site, bank and I/O type of every pin are listed in ``constraints/pinmap.frozen``, which is
-frozen with the board layout, and this section lists them in the same order.
+The table gives every pin with its direction, site, bank, bank voltage (VCCIO), I/O type, drive
+and slew rate, in the order of ``constraints/pinmap.frozen``, which is frozen with the board
+layout. The 1.8 V outputs keep the device's default drive. The constraints set no pull mode, so
+every input keeps the device's default bias. Give ``SPI_CS_N`` and ``HOST_RESET_N`` a pull-up on
+the board so that they stay high while nothing drives them.
 
 .. include:: pin_table.rst
+
+Bringing the unit up
+--------------------
+
+Bring a new board up in this order. Each step names what you should see before you go on.
+
+1. Power. Banks 6 and 7 (the sensors) take 1.8 V on VCCIO and banks 0 to 4 take 3.3 V. Supply the
+   core, auxiliary and configuration bank as the ECP5 data sheet requires, and configure the
+   device.
+2. Clocks. Apply the 25 MHz reference on ``REF_CLK`` (A24). Both PLLs lock on it. Nothing runs in
+   the core domain until PLL A has locked, and ``HOST_RESET_N`` low holds every domain in reset.
+3. Reset. Raise ``HOST_RESET_N``. The core leaves reset on the second or third 90 MHz edge after
+   both PLL A lock and ``HOST_RESET_N`` are high. ``LED[0]`` then toggles every 0.5 s, and
+   ``CAMn_RESET_N`` rises one core cycle after the reset.
+4. Identification. Raise ``SPI_CS_N`` at least once after the reset, then read ``ID`` at 0x0000.
+   It returns ``PDET``, ``VERSION_MAJOR`` reads 1 and the geometry reads 1280 by 720. Check that
+   ``SDRAM_LOCKED`` is set in ``STATUS``. The memories are initialized about 200 us after the SDRAM
+   reset ends, which the table load below always outlasts.
+5. Cameras. Set ``SENSOR_CONTROL`` if your sensors need a reset or power-down sequence. Each
+   camera shows ``LOST`` until its pixel clock has run for 1 ms. ``CAMn_CHANGE`` is then set in
+   ``IRQ_STATUS``, ``PCLK_KHZ`` reads about 74,250, and the video output follows the sensor.
+6. Settings. Write ``DET_THRESHOLD``, ``CLOSE_TIMER``, the overlay settings and ``IRQ_ENABLE``.
+7. Table. Load the tree table as "Loading the tree table" describes and check it.
+8. Enable. Write ``CONTROL`` = 1. Detection starts at each camera's next frame, and ``LIST0`` and
+   ``LIST1`` follow within one frame period of each frame's last line.
+
+If the ID read returns zeros, the core is still in reset. Check ``REF_CLK``, ``HOST_RESET_N`` and
+that ``SPI_CS_N`` went high after the reset. If ``LED[1]`` is lit or blinks, a camera is lost or
+an error is flagged (see "Interrupts and lamps").
+
+Board timing
+------------
+
+The pin budgets of the specification ("Clock crossings and interface timing") assume the board
+and device figures below. Check your layout and parts against them, and measure each interface
+where that section says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Interface
+     - Assumed figures
+   * - sensors
+     - sensor outputs change 0.5 to 5.0 ns after the falling PCLK edge, PCLK duty cycle 45 to
+       55%, skew between PCLK and any data line at most 0.5 ns
+   * - video
+     - skew between ``VIDn_PCLK`` and any data line at most 0.5 ns at the receiver, receiver setup
+       and hold 1.5 and 1.0 ns
+   * - SDRAM
+     - two 512 Mbit x32 SDR devices at 125 MHz with CAS latency 3, tAC 5.4 ns, tOH 2.7 ns,
+       tIS 1.5 ns and tIH 0.8 ns, every trace 0.5 ns with at most 0.2 ns between two traces.
+       The read capture allows up to 0.74 ns more on the clock and data traces of one device.
+   * - SPI
+     - board delay and skew between two SPI lines at most 1.0 ns, host setup 10 ns
 
 Sensor timing
 -------------
@@ -95,6 +154,13 @@ The detector samples ``CAMn_D``, ``CAMn_HSYNC``, ``CAMn_VSYNC`` and ``CAMn_DE`` 
 registers of the I/O cells on the rising edge of ``CAMn_PCLK``. All three sync signals are high
 active. DE marks the active pixels and is the only signal that decides which samples are pixels.
 HSYNC and VSYNC are checked for presence, not for their width or position.
+
+At the FPGA balls, ``CAMn_D``, ``CAMn_HSYNC``, ``CAMn_VSYNC`` and ``CAMn_DE`` must be stable from
+0.5 ns before to 6.0 ns after each rising edge of ``CAMn_PCLK``, with PCLK at most 75 MHz and a
+duty cycle of 45 to 55%. A sensor that changes its outputs 0.5 to 5.0 ns after the falling edge
+of PCLK meets this over a board skew of 0.5 ns. The window holds for a clock insertion delay of up
+to 5.65 ns, which has to be measured on the board (specification, "Clock crossings and interface
+timing", "Sensor input").
 
 A sensor in either of these modes meets every requirement below: 720p30 with 3300 clocks a line
 and 750 lines a frame at 74.25 MHz, or 1650 clocks a line and 750 lines at 37.125 MHz. Your sensor
@@ -149,14 +215,23 @@ the frame number back at 0. A clock that stops again during that millisecond res
 ``PCLK_KHZ`` shows the pixel clock counted over the last millisecond, so you can tell a 74.25 MHz
 sensor from a 37.125 MHz one.
 
+Recovery needs nothing from you. On ``CAMn_CHANGE``, read ``CAMERA_STATUS`` to see whether the
+camera was lost or has returned. While it is lost its video outputs are low and its lists carry
+the lost status only for the frame that was cut. After it returns, its frame numbers start again
+from 0, so order its lists by ``SEQUENCE`` rather than by ``FRAME``. If your sensor needs a reset
+after its cable is reconnected, pulse ``SENSOR_RESET``. A domain reset through ``RESET_REQUEST``
+is not needed.
+
 Video output timing
 -------------------
 
 Each video output carries its sensor's bus four pixel clocks later, with the same HSYNC, VSYNC
 and DE, which are never changed. ``VIDn_PCLK`` is the inverse of ``CAMn_PCLK``, so every output
 changes on the falling edge of ``VIDn_PCLK`` and is stable for half a clock period before its
-rising edge (6.7 ns at 75 MHz, before pad and board skew). Your monitor samples on the rising edge
-of ``VIDn_PCLK``.
+rising edge. Your monitor samples on the rising edge of ``VIDn_PCLK``. At the FPGA balls, with
+PCLK at 75 MHz and a 45% duty cycle, the data is valid from 5.62 ns before to 6.18 ns after that
+edge, which leaves 3.62 ns of setup and 4.68 ns of hold for a receiver that needs 1.5 and 1.0 ns
+behind a board skew of 0.5 ns.
 
 The boxes are the outlines of the newest list of that camera, two pixels thick inside each box.
 A drawn pixel takes Y from ``COLOR_Y`` and C from ``COLOR_CB`` on even columns or ``COLOR_CR``
@@ -205,9 +280,9 @@ writes to them or to read-only registers are ignored.
     WRITE  | 0x02 | A[15:8] | A[7:0] | D0 | D1 | ... |
     READ   | 0x03 | A[15:8] | A[7:0] | dummy | D0 | D1 | ... |
 
-The port samples the pins with the 90 MHz core clock, which sets the limits below. MISO is
-updated 22 to 44 ns after SCLK falls, plus the output pad delay, and must be valid at your next
-rising edge.
+The port samples the pins with the 90 MHz core clock, which sets the limits below. They apply at
+the FPGA balls and include the routes of the closing place and route run (specification, "Clock
+crossings and interface timing", "SPI").
 
 ==============================================  =========  =========
 Parameter                                       Min        Max
@@ -219,12 +294,12 @@ last SCLK rise to CS_N rise                     83 ns
 CS_N high between selects                       100 ns
 MOSI setup before SCLK rise                     5 ns
 MOSI hold after SCLK rise                       25 ns
-MISO valid after SCLK fall, before pad delay               44.4 ns
+MISO held after SCLK fall                       36 ns
+MISO valid after SCLK fall                                 53 ns
 ==============================================  =========  =========
 
-The 44.4 ns is four core cycles, the worst case of the pin synchronizer. At 6 MHz it leaves
-38.9 ns for the output pad, the board and your setup time. Run SCLK slower if your board needs
-more.
+At 6 MHz the 53 ns leave 30.3 ns of the half period for the board and your setup time. Run SCLK
+slower if your board needs more. MISO returns to 0 at most 52 ns after ``SPI_CS_N`` rises.
 
 Register map
 ------------
@@ -233,9 +308,10 @@ All registers are bytes. A field of several bytes is stored least significant by
 lower address. When you write such a field, its lower bytes are held until its most significant
 byte is written, and the whole field then changes at once, so write it lowest byte first in one
 select, as the auto-increment does. When you read, every status byte of one select (``STATUS``,
-``ERROR``, ``IRQ_STATUS``, camera status and counters) is taken at the same instant, when the
-address has arrived. RW1C bits are cleared by writing 1, and an event in the same cycle as the
-clear leaves the bit set.
+``ERROR``, ``IRQ_STATUS``, camera status, counters and close registers) is taken at the same
+instant, when the address has arrived. RW1C bits are cleared by writing 1, and an event in the same cycle as the
+clear leaves the bit set. A field reads back its committed value, so lower bytes that wait for
+their top byte do not show.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -331,9 +407,9 @@ Global registers
 ``DETECT_IDLE`` is set while detection has stopped and every open frame has been closed.
 ``TABLE_BUSY`` is set while a tree record waits to be written. ``SETTINGS_PENDING`` is set while
 a written ``DET_THRESHOLD`` or ``CLOSE_TIMER`` has not yet reached the detector. ``LIST0`` and
-``LIST1`` are set for each published list, ``CAM0_CHANGE`` and ``CAM1_CHANGE`` whenever the lost
-flag of that camera changes either way, ``ERROR`` whenever a bit of ``ERROR`` is set, and
-``IDLE`` when ``DETECT_IDLE`` rises. ``HOST_IRQ_N`` is low while any bit of ``IRQ_STATUS`` is set
+``LIST1`` are set for each published list of any status, ``CAM0_CHANGE`` and ``CAM1_CHANGE``
+whenever the lost flag of that camera changes either way, ``ERROR`` whenever a bit of ``ERROR``
+is set, and ``IDLE`` when ``DETECT_IDLE`` rises. ``HOST_IRQ_N`` is low while any bit of ``IRQ_STATUS`` is set
 with its enable. The reset value of ``CLOSE_TIMER`` (32.0 ms) leaves 1.33 ms of the 33.33 ms
 frame period for suppression. The frame control's specification derives the close time, and you
 set ``CLOSE_TIMER`` from it.
@@ -414,15 +490,52 @@ Camera 0 uses 0x0080 to 0x00BF and camera 1 uses 0x00C0 to 0x00FF, at the offset
      - R
      - 0
      - lists with status dropped
+   * - 0x18-0x19
+     - ``CLOSE_FRAME``
+     - R
+     - 0
+     - frame number of the camera's most recent list, of any status
+   * - 0x1A
+     - ``CLOSE_STATUS``
+     - R
+     - 0x00
+     - bits 2:0 status of that list, as in ``LIST_STATUS``, bit 7 ``VALID`` (a list has arrived
+       since the last core reset)
 
 The counters are 16 bits and wrap. They count from the last core reset.
+
+Interrupts and lamps
+~~~~~~~~~~~~~~~~~~~~
+
+``HOST_IRQ_N`` is a core register, low from the core cycle after any bit of ``IRQ_STATUS`` is set
+with its enable. Setting an enable for a bit that is already set pulls the line low as well. A
+handler works in this order:
+
+1. Read ``IRQ_STATUS``.
+2. Write back 1 to the bits you will handle. An event after this write sets its bit again.
+3. Read the state that each bit points to: the mailbox for ``LIST0`` and ``LIST1``, ``STATUS``
+   and the camera registers for ``CAM0_CHANGE`` and ``CAM1_CHANGE``, ``ERROR`` for ``ERROR``,
+   ``STATUS`` for ``IDLE``.
+
+A bit counts events only as set or clear, so two lists before your handler runs leave one
+``LIST0``. ``SEQUENCE`` in the mailbox and the list counters tell you how many arrived.
+
+==========  =============================================================================
+Lamp        Pattern
+==========  =============================================================================
+``LED[0]``  toggles every 0.5 s while the core runs, off while it is in reset
+``LED[1]``  lit while either camera is lost, otherwise blinks at 4 Hz while any ``ERROR``
+            bit is set, off otherwise
+==========  =============================================================================
 
 Mailbox
 -------
 
-Each camera has a mailbox with its newest complete detection list: camera 0 at 0x0400 and camera
-1 at 0x0800. A list is a 16-byte header followed by one 12-byte record for each box, in the order
-of the list (highest score first). Bytes beyond the last box read as 0.
+Each camera has a mailbox that holds its two newest good or partial detection lists. You read the
+newest at 0x0400 for camera 0 and 0x0800 for camera 1, and the one before it, the previous list,
+at 0x1400 and 0x1800. Both have the layout below. A list is a 16-byte header followed by one
+12-byte record for each box, in the order of the list (highest score first). Bytes beyond the
+last box read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -436,11 +549,11 @@ of the list (highest score first). Bytes beyond the last box read as 0.
      - frame number of the list
    * - 0x002
      - ``LIST_STATUS``
-     - 0 good, 1 partial (closed by the timer), 2 bad, 3 lost, 4 dropped
+     - 0 good, 1 partial (closed by the timer)
    * - 0x003
      - ``LIST_FLAGS``
-     - bit 0 candidate overflow, bit 1 box limit, bit 7 ``VALID`` (a list has arrived
-       since the last core reset)
+     - bit 0 candidate overflow, bit 1 box limit, bit 7 ``VALID`` (this place holds a list
+       published since the last core reset)
    * - 0x004-0x005
      - ``CANDIDATES``
      - candidates kept for the frame, 0 to 2048
@@ -458,7 +571,8 @@ of the list (highest score first). Bytes beyond the last box read as 0.
      - frame number of that output frame
    * - 0x00C-0x00D
      - ``SEQUENCE``
-     - number of this list among the camera's lists since the last core reset, from 1
+     - number of this list among the camera's lists of every status since the last core
+       reset, from 1
    * - 0x00E-0x00F
      -
      - 0
@@ -471,12 +585,31 @@ A box word holds x in bits 10:0, y in 26:16, w in 42:32, h in 58:48, the score (
 1 of the record, y at 2 and 3, w at 4 and 5, h at 6 and 7, the score at 8 to 10, and the scale in
 the low four bits of offset 11.
 
-The mailbox has two buffers. A read of any byte of a camera's mailbox locks the buffer you are
-reading until ``SPI_CS_N`` rises, and lists published in the meantime wait in the other buffer.
+When a good or partial list is published, the newest list becomes the previous one and the old
+previous list is discarded. A bad, lost or dropped frame has no boxes, and its list never enters
+the mailbox. It still takes the next ``SEQUENCE`` number, sets ``LISTn``, counts in ``LISTS`` and
+in its status counter, and sets ``CLOSE_FRAME`` and ``CLOSE_STATUS``. The good list of the frame
+before it therefore stays the newest.
+
+Every good or partial list can be read for at least one frame period after it is published, as
+long as the sensor keeps the rules of "Sensor timing". The list of frame N is published at most
+33.3 ms after the frame's last line (``CLOSE_TIMER`` of 32.0 ms plus suppression). It is discarded
+only by the publish of a second later list, which comes after the last line of frame N + 2, at
+least 66.7 ms after that of frame N. It therefore stays readable for at least 66.7 - 33.3 = 33.3
+ms. With one list, a partial list of frame N could be replaced a few ms after its publish by the
+good list of frame N + 1. A frame cut short by an early VSYNC or a restart of the camera shortens
+this time, and a core reset or a select held over three publishes discards lists sooner.
+
+A read of any byte of either list of a camera locks both until ``SPI_CS_N`` rises. Lists
+published in the meantime are held and enter the mailbox in order when ``SPI_CS_N`` rises. If
+more than two good or partial lists are published during one select, only the two newest enter.
 To read a consistent list, read its header and the boxes you need in one select, starting at the
-header. A typical handler reads 16 + 12 x ``BOXES`` bytes from 0x0400 after ``LIST0`` and then
-clears ``LIST0``. If more than one list is published during your select, you see the newest
-afterwards, and ``SEQUENCE`` tells you how many you missed.
+header.
+
+A typical handler for ``LIST0`` clears the bit, reads ``CLOSE_FRAME`` and ``CLOSE_STATUS`` at
+0x0098, and reads 16 + 12 x ``BOXES`` bytes from 0x0400 if the status is good or partial. If the
+``SEQUENCE`` of the newest list is more than one above that of the last list you read, read the
+previous list at 0x1400 as well. ``SEQUENCE`` and the counters tell you how many lists you missed.
 
 Loading the tree table
 ----------------------
@@ -486,11 +619,19 @@ table. You load it in 18-byte records, least significant byte first: byte n of a
 8n + 7 to 8n. The detector writes each record to both table copies when its byte 17 is written.
 
 1. Write ``CONTROL`` = 0 and wait for ``DETECT_IDLE`` (or the ``IDLE`` interrupt).
-2. Write ``TABLE_INDEX`` with the first record's index.
-3. Write the records to ``TABLE_DATA`` starting at 0x0030. The address wraps inside the window,
-   so all 2048 records (36,864 bytes) can go in one select.
-4. Read ``ERROR`` and check that ``TABLE_REJECTED`` is clear.
-5. Write ``CONTROL`` = 1. Detection starts at each camera's next frame.
+2. Write 1 to ``TABLE_REJECTED`` in ``ERROR`` to clear an old rejection.
+3. Write ``TABLE_INDEX`` with the first record's index.
+4. Write the records to ``TABLE_DATA`` starting at 0x0030. The address wraps inside the window,
+   so all 2048 records (36,864 bytes, 49.2 ms at 6 MHz) can go in one select.
+5. Check the load. ``TABLE_REJECTED`` and ``TABLE_BUSY`` must be clear, and ``TABLE_INDEX`` must
+   read the first index plus the number of records, modulo 2048 (0 after a whole table from 0).
+6. Write ``CONTROL`` = 1. Detection starts at each camera's next frame.
+
+The table cannot be read back, so the index and the error flag are the whole check. If it fails,
+load the whole table again. After configuration the table holds zeros, so every window scores 0,
+which the reset threshold of 0 accepts. Never enable detection before the first load. A core reset keeps the table memory
+but drops a record that was still waiting and sets ``TABLE_INDEX`` to 0, so load the table again
+after a core reset that met a load.
 
 ``TABLE_INDEX`` advances by one after each accepted record and wraps from 2047 to 0. A record is
 rejected, ``TABLE_REJECTED`` is set and ``TABLE_INDEX`` stays put if ``DETECT_ENABLE`` is set,
@@ -498,8 +639,55 @@ if ``DETECT_IDLE`` is clear, or if the previous record is still waiting (``TABLE
 record takes a few core cycles, so at 6 MHz the last case cannot arise unless the table memory is
 held in reset. The bytes of a partly written record are kept across selects.
 
+Frame status
+------------
+
+Every frame that starts while detection is enabled ends with one status, and the candidate unit
+publishes one list for it. A frame that starts while detection is disabled gets no list. The
+camera's counters (``GOOD`` to ``DROPPED``) count the lists by status, and the mailbox section
+says how each shows in the mailbox.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 16 22
+
+   * - Status
+     - Cause
+     - Boxes
+     - Also shown by
+   * - 0 good
+     - every window of the frame was scored
+     - all
+     -
+   * - 1 partial
+     - the close timer ran out (``CLOSE_TIMER`` after the frame's last line), or you cleared
+       ``DETECT_ENABLE`` while the frame was open
+     - those of the windows scored
+     - ``PARTIAL``
+   * - 2 bad
+     - the sensor broke a rule of "Sensor timing", a camera reset (``RESET_REQUEST`` bit 2 or 3)
+       came during the frame's capture, an SDRAM reset (``RESET_REQUEST`` bit 1 or a loss of the
+       SDRAM PLL lock) came while the frame was open, or a read of its pyramid failed
+     - none
+     - ``FAULT_CAUSE`` for a sensor fault, ``BAD``
+   * - 3 lost
+     - the pixel clock stopped during the frame's capture
+     - none
+     - ``LOST``, ``CAMn_CHANGE``, ``LOST_COUNT``, ``LOST_FRAMES``
+   * - 4 dropped
+     - the frame's pyramid buffer was still held by the camera's frame before last, so the frame
+       was not taken
+     - none
+     - ``DROPPED``
+
+A frame is dropped mostly just after a camera returns, when its new frame 0 meets the old frame 0
+still in its buffer. The video timing never depends on the status.
+
 When requests meet
 ------------------
+
+The SPI port is the only master of the registers, so two host accesses never meet. The rows below
+give the outcome where a host access meets the detector's own events or another resource.
 
 .. list-table::
    :header-rows: 1
@@ -507,19 +695,34 @@ When requests meet
 
    * - Requests
      - Outcome
-   * - A read of a camera's mailbox and a publish of a new list for that camera
-     - The read locks the buffer at its first mailbox byte and gets one whole list. The new list
-       becomes readable when ``SPI_CS_N`` rises. A publish in the same core cycle as the first
-       mailbox byte is treated as after the lock.
-   * - Two publishes during one locked read
-     - The second overwrites the first in the waiting buffer. You see the newest, and
-       ``SEQUENCE`` counts both.
+   * - A read of a camera's mailbox and a publish of a good or partial list for that camera
+     - The read locks both lists of the camera at its first mailbox byte and gets one whole list.
+       The new list enters the mailbox when ``SPI_CS_N`` rises. A publish in the same core cycle
+       as the first mailbox byte is treated as after the lock.
+   * - Two good or partial lists published during one locked read
+     - Both enter when ``SPI_CS_N`` rises, the later as the newest and the earlier as the previous
+       list.
+   * - Three or more good or partial lists published during one locked read
+     - The two newest enter when ``SPI_CS_N`` rises and the others are lost. ``SEQUENCE`` counts
+       every list.
+   * - A bad, lost or dropped list published during a locked read
+     - ``CLOSE_FRAME``, ``CLOSE_STATUS``, the counters and ``LISTn`` change at once. Neither the
+       list you read nor a held one is touched.
+   * - A bad, lost or dropped list in the core cycle in which a lock ends
+     - The held lists enter as usual, and the bad, lost or dropped list changes only the close
+       registers, the counters and ``LISTn``.
+   * - A good or partial list published while held lists wait to enter
+     - It enters after them and becomes the newest.
+   * - A bad, lost or dropped list a few cycles after the good list of the frame before it
+     - The good list stays the newest. This follows every bad, lost or dropped frame, because a
+       camera's closes come in frame order.
    * - Lists of both cameras in the same cycle
      - Independent, the order is free.
    * - A write of 1 to an RW1C bit and a new event for that bit in the same cycle
      - The bit stays set.
    * - ``DET_THRESHOLD`` or ``CLOSE_TIMER`` written while detection runs
-     - The value reads back at once and reaches the detector when ``DETECT_IDLE`` is next set.
+     - The value reads back at once. It reaches the detector in the next cycle while
+       ``DETECT_IDLE`` is set, and otherwise when ``DETECT_IDLE`` is next set.
        ``SETTINGS_PENDING`` shows the wait.
    * - ``CONTROL`` written while a tree record waits
      - The detector sees ``DETECT_ENABLE`` only after the record has been written.
@@ -531,12 +734,76 @@ When requests meet
    * - A list published near a camera's VSYNC
      - A list published before the overlay asks for it, a few pixel clocks after VSYNC rises, is
        drawn on that frame, and a later one on the next frame.
+   * - A bad, lost or dropped list and the overlay
+     - The overlay keeps the newest good or partial list, which is drawn while it is one or two
+       frames older than the output frame. If the bad, lost or dropped list has a frame number
+       that is not later than that list's, the camera has restarted its numbering, and the
+       overlay's list is emptied so that boxes from before the restart are never drawn.
    * - Writes to one field from two selects
      - The field takes the lower bytes last written when its top byte arrives.
    * - ``RESET_REQUEST`` bit 0 (core)
      - The core resets at once. The rest of the select that wrote it is ignored.
    * - A select during a reset of the core
      - Ignored until ``SPI_CS_N`` has been seen high after the reset.
+   * - A status read and an event
+     - The snapshot is taken in the core cycle after the address arrives. An event that sets its
+       register before then shows in this read, and a later one in the next read.
+   * - ``IRQ_ENABLE`` set for a bit that is already set in ``IRQ_STATUS``
+     - ``HOST_IRQ_N`` falls one core cycle after the write.
+   * - ``RESET_REQUEST`` with several bits set
+     - Every domain named resets. Each request is held for 16 core cycles, except that with bit 0
+       the core reset ends all of them after one or two cycles, which still sets every
+       synchronizer named.
+   * - ``RESET_REQUEST`` bit 2 or 3 while that camera is lost
+     - No effect beyond the loss, which already holds the camera in reset.
+   * - ``TABLE_INDEX`` written while a record waits
+     - The waiting record keeps the index it was accepted with, and the next record takes the new
+       index.
+   * - ``TABLE_DATA`` bytes 0 to 16 written while detecting
+     - Stored as usual. Only the completion of a record at byte 17 is checked.
+   * - A tree record write and the engines' table reads
+     - A record is written only while the engines report idle and ``DETECT_ENABLE`` is held low
+       for it, so no window reads a record in the middle of its write.
+   * - ``CONTROL`` cleared while frames are open
+     - Open frames take no more windows and close as partial once their windows have drained,
+       except a frame that is already complete, which closes good. ``DETECT_IDLE`` then sets.
+   * - ``CONTROL`` set while a camera is capturing a frame
+     - That frame is not taken and gets no list. Detection starts at the camera's next frame.
+
+The units inside the detector meet at the SDRAM arbiter. Its clients are the pyramid writer
+(client 0) and the band reader (client 1), and the specification's "SDRAM pair controller"
+section ("Ordering and arbitration", "Reset behaviour") gives the rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Commands of both clients in the same cycle
+     - One command is granted a cycle. When both are eligible, the client not granted last wins,
+       so neither waits for more than one command of the other.
+   * - A command whose kind already has 16 granted commands outstanding (writes still owed data,
+       or reads still owed words)
+     - Held until one of them completes. A command of the other kind can be granted meanwhile.
+   * - Any command while the port is down or the command FIFO is full
+     - Held. The port is down during an SDRAM reset and until the memories are initialized again.
+   * - Write data offered by both clients
+     - Taken only from the client that owns the oldest granted write still owed data, one word a
+       cycle, in grant order.
+   * - A read granted after a write to the same address
+     - Returns the written data, because the controller performs the transfers in grant order.
+   * - Read data for both clients
+     - Returned in grant order, one word a cycle, and always taken, so neither client holds back
+       the other's data.
+   * - An SDRAM reset with commands outstanding
+     - Every read granted before it returns its full length, the missing words with the read
+       error flag set and zero data. Write data still owed are taken and dropped, so the client
+       finishes its command. The frames that were open close as bad.
+   * - A core reset with commands outstanding
+     - The arbiter and both sides of every FIFO clear. The controller drops its current and next
+       command, masks the rest of a write burst it had started and keeps refreshing, so the
+       memory keeps every completed write.
 
 Reset behaviour
 ---------------

@@ -148,19 +148,27 @@ list the candidate unit can produce. Storing w and h as well would need 40 bits 
 block.
 
 When VSYNC rises, the overlay raises a request. The core side answers with the newest published
-list (valid, slot, frame number, box count) and an acknowledge. The overlay takes the answer once
+good or partial list (valid, slot, frame number, box count) and an acknowledge. The overlay takes the answer once
 the acknowledge has crossed, drops the request, and the core drops the acknowledge. The four slots
 cover every state of this handshake. The pixel side may still draw from the slot shown before the
 request, the answer names a second, a list published meanwhile sits in a third, and the candidate
 unit fills the fourth. The core frees the old slot only when the request has fallen. A list whose
 publish arrives in the same core cycle as the answer is drawn one frame later.
 
+A bad, lost or dropped list has no boxes and leaves the newest good or partial list in place, so
+the list of the frame before a faulty one is still drawn on the next output frame. The exception
+is a bad, lost or dropped list whose frame number is not later than the kept list's (modulo 2^16,
+a difference of 1 to 32,767 is later). Such a list follows a restart of the camera's frame
+numbers, and it replaces the kept list as before, with no boxes. Without it, a list finished
+after a camera reset could be drawn on the new frames with the same numbers.
+
 The answer is taken a few cycles after VSYNC rises, before the spans of row 0 are built, so row 0
 always comes from the same list as the rest of the frame. An answer that arrives after the first
 active line has started is recorded but not drawn on that frame. The overlay draws the list only
-when ``OVERLAY_ENABLE`` of its camera is set and the list is at most two frames old. The age is
+when ``OVERLAY_ENABLE`` of its camera is set and the list is one or two frames old. The age is
 the output frame number (``frame_number`` of the capture path at VSYNC) minus the list's frame
-number, modulo 2^16. After a capture reset the frame numbers restart from 0, so a list from before
+number, modulo 2^16. A list is published after its own frame has ended, so an age of 0 can only
+come from a list that was finished after a restart of the numbering, and it is not drawn. After a capture reset the frame numbers restart from 0, so a list from before
 the reset is far older than two frames and is not drawn. The core side answers with an empty list
 while ``detect_enable`` is low and ignores publications meanwhile. A lost camera resets both sides,
 so it also starts with no list. Enable and color cross as quasi-static values. The enable is
@@ -273,22 +281,25 @@ measured clock at 74.25 and 37.125 MHz            74,250 and 37,124
 ``make video-test`` lints ``overlay_unit`` and runs ``tb/video/tb_overlay.cpp`` against the
 reference model: each expected frame is the input frame passed through ``pdet::draw_boxes`` with
 the list the overlay must draw, and lists are built with ``pdet::rescale`` at scales 0 to 9,
-written one box per core cycle. Every pixel, sync and DE of 19 frames is compared, together with
+written one box per core cycle. Every pixel, sync and DE of 22 frames is compared, together with
 every drawn-list report. The cases are: no list, two lists with different boxes on row 0 in
 consecutive frames, two lists published in one frame (only the newer is drawn), a list drawn at
 ages 1 and 2 and dropped at age 3, overlay disabled and enabled with a new color, detection
-disabled (list cleared, publications ignored), a 64-box list, a camera reset in mid-frame, lines
-of 400 clocks with a small list (no late row), and lines of 400 clocks with 64 boxes of scale 9 on
-one row, which must report late rows. The last run compared 108,675 drawn pixels and 22 reports
-with no mismatch and saw 2 late rows in the last case. The testbenches ran with a 15-bit
-``scale_box_q`` in ``geometry.vh``. With a 14-bit one, boxes of scales 8 and 9 come out too small
+disabled (list cleared, publications ignored), a 64-box list, a camera reset in mid-frame, a list
+not drawn at age 0 that a bad list of the next frame leaves drawn at age 1 and a dropped list of
+an earlier frame number then empties, lines of 400 clocks with a small list (no late row), and
+lines of 400 clocks with 64 boxes of scale 9 on one row, which must report late rows. The last
+run at 320 x 256 compared 81,415 drawn pixels and 25 reports with no mismatch and saw 2 late
+rows in the last case. The testbenches ran with a 15-bit ``scale_box_q`` in ``geometry.vh``. With a 14-bit one, boxes of scales 8 and 9 come out too small
 and the overlay testbench reports 18,278 mismatches.
 
 Each testbench was seen to fail on broken copies of the RTL, built under ``build/`` and never
 committed. The capture testbench failed with the long-line limit one pixel late, HSYNC remembered
 across lines, the loss limit at 200 us and the gap check of the steady run removed. The overlay
 testbench failed with the age limit raised to 3, the outline widened to 3 pixels, the write-stage
-merge removed, Cb and Cr swapped, and row 0 built at VSYNC from the outgoing list.
+merge removed, Cb and Cr swapped, row 0 built at VSYNC from the outgoing list, bad, lost and
+dropped lists replacing the kept list, a list drawn at age 0, and a dropped list of an earlier
+frame number that keeps the list.
 
 Resources and timing
 --------------------
@@ -315,16 +326,18 @@ at 100 MHz and the core clock at 120 MHz.
      - 195.4 MHz
      - 208.6 MHz
    * - ``overlay_unit`` (``make video-timing``)
-     - 930
-     - 868
+     - 953
+     - 870
      - 2
      - 0
-     - 118.9 MHz
-     - 274.7 MHz
+     - 132.0 MHz
+     - 159.6 MHz
 
 LUTs are the ``TRELLIS_COMB`` cells of the nextpnr utilization report. The overlay's first
 routed run reached only 97.0 MHz on the pixel clock, because the path from the mask RAM output
 through the 32-to-1 bit select went straight to the output register. The bit select now takes the
-word from a register one stage later, which added one clock of video delay. Two overlays and two
-capture paths use 2,928 LUTs and 10 block RAMs, against the plan's 1,800 LUTs and 4 block RAMs for
+word from a register one stage later, which added one clock of video delay. The frame-number test
+that keeps a good list past a bad, lost or dropped one added 21 LUTs and is now the core clock's
+slowest path (932 LUTs, 128.2 and 280.0 MHz without it in the same run). Two overlays and two
+capture paths use 2,966 LUTs and 10 block RAMs, against the plan's 1,800 LUTs and 4 block RAMs for
 the overlays. The capture FIFOs are counted in the channel units' block budget.

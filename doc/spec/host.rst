@@ -4,8 +4,9 @@ Host port, registers and mailbox
 The host unit gives the vehicle controller its view of the detector. It runs entirely in the core
 domain. ``spi_port`` samples the SPI pins and turns each select into byte reads and writes,
 ``host_regs`` holds the registers, the table load port, the interrupt and the lamps, and one
-``mailbox`` per camera keeps the newest detection list. The protocol, register map and mailbox
-layout as the host sees them are in ``doc/interface.rst``. This section covers how they are built.
+``mailbox`` per camera keeps the two newest good or partial detection lists. The protocol,
+register map and mailbox layout as the host sees them are in ``doc/interface.rst``. This section
+covers how they are built.
 
 Ports
 -----
@@ -96,8 +97,9 @@ whose lower bytes wait in a stage register until the most significant byte arriv
 and close timer are then held until ``detect_idle`` is set before they reach the detector. Status
 bytes (``STATUS``, ``ERROR``, ``IRQ_STATUS``, camera status and counters, drawn-list report) are
 copied into a snapshot in the cycle after the address of a read arrives, and every byte of that
-read comes from the snapshot. The snapshot is 350 flip-flops.
+read comes from the snapshot. The snapshot is 390 flip-flops.
 
+Address bit 12 selects the previous list, so 0x1400 and 0x1800 decode like 0x0400 and 0x0800.
 The mailbox offset of a box byte is split into box and byte as ``(offset - 16) / 12``, computed as
 ``((offset - 16) >> 2) * 171 >> 9`` with shifts and adds, which is exact for every offset below
 1024. Offsets beyond the last box of the list read as 0. The host testbench reads every offset of
@@ -111,17 +113,47 @@ clock finds the pixel logic already in reset.
 Mailbox
 -------
 
-Each camera's mailbox holds two buffers of 64 boxes in 72-bit words (x, y, w and h in 11 bits,
-score in 24 bits and scale in 4), in two DP16KD blocks. The candidate unit always writes the back
-buffer. A publish stores the header fields with the back buffer and swaps the buffers unless the
-host holds a lock. A read of any byte of the camera's mailbox sets the lock, and the end of the
-select clears it. While locked, a published list stays complete in the back buffer and is swapped
-in when the lock clears. A later list that starts writing into the back buffer first marks it
-incomplete, so the swap then waits for that list's publish. The swap test includes the lock set in
-the same cycle, so a publish that meets the first header read leaves the front buffer in place.
+Each camera's mailbox holds five slots of 64 boxes in 72-bit words (x, y, w and h in 11 bits,
+score in 24 bits and scale in 4). A slot plays one of five roles, and each role has one slot:
 
-The box memory needs a 72-bit write in every cycle that a candidate unit may write, and a DP16KD
-writes at most 36 bits a cycle, so each camera takes two blocks. The plan gave the host unit two
+==================  ==============================================================
+Role                Contents
+==================  ==============================================================
+``newest``          the newest good or partial list, read at 0x0400
+``previous``        the list before it, read at 0x1400
+``held``            the newest list published while the host held the lock
+``held_previous``   the list before that one, also published during the lock
+``fill``            the list the candidate unit is writing
+==================  ==============================================================
+
+The candidate unit always writes the ``fill`` slot, and a box write in the cycle of the publish
+still goes there. A publish of a good or partial list moves the slots in one of three ways, and
+each of them rotates or swaps roles, so the five slots always differ:
+
+* No lock and nothing held: ``fill`` becomes ``newest``, ``newest`` becomes ``previous``, and the
+  old ``previous`` slot is the next ``fill``.
+* Locked, or lists already held: ``fill`` becomes ``held``, ``held`` becomes ``held_previous``,
+  and the old ``held_previous`` slot is the next ``fill``. ``held_count`` counts up to 2, so a
+  third list during one lock pushes out the oldest held one.
+* In a later cycle with no lock and no publish, the held lists move into the view. One held list
+  rotates ``held``, ``newest`` and ``previous``. Two swap ``held`` with ``newest`` and
+  ``held_previous`` with ``previous``.
+
+The lock test includes the lock set in the same cycle, so a publish that meets the first mailbox
+read leaves the view in place. A publish in the cycle in which held lists would move in is held
+as well, and the move follows in the next cycle without one. Each role carries its 54-bit header
+(frame, partial flag, both list flags, candidates, boxes and ``SEQUENCE``) in flip-flops, and the
+header and the box word of a read come from ``newest`` or ``previous`` as address bit 12 says.
+
+A bad, lost or dropped list writes no box and moves no slot. Like every list it counts in
+``count_lists`` and its status counter, raises ``published`` for ``LISTn``, and sets
+``close_frame`` and ``close_status``, which ``host_regs`` shows as ``CLOSE_FRAME`` and
+``CLOSE_STATUS``.
+
+The five slots need 320 words of 72 bits. The box memory needs a 72-bit write in every cycle that
+a candidate unit may write, and a DP16KD writes at most 36 bits a cycle, so each camera takes two
+blocks in their 512 x 36 shape, which hold up to eight slots. The second list and the lock
+therefore cost no block RAM over the two buffers they replace. The plan gave the host unit two
 blocks in all. Four blocks keep the list port free of back-pressure, as the unit interfaces
 require.
 
@@ -152,8 +184,13 @@ difference.
   rejected while the previous one is still held.
 * A bad command, overlay settings, camera status fields, the lost interrupt and the fault lamp.
 * Lists of 5 and 64 boxes on both ports at once, read back with a zero box beyond the end, the
-  drawn-list report, a locked read during two publications (the old list is returned whole and
-  the newest is seen afterwards), status counters of all five kinds, sequence numbers.
+  drawn-list report, a locked read during four publications of which one is bad (the old list is
+  returned whole, and the two newest good or partial lists are the newest and previous lists
+  afterwards), status counters of all five kinds, sequence numbers.
+* A dropped list that leaves both lists in place and sets ``LIST0``, ``CLOSE_FRAME`` and
+  ``CLOSE_STATUS``, three status lists among four good or partial ones on camera 1, and a list
+  held by a read of the previous list with a status list 0 to 7 core cycles after ``SPI_CS_N``
+  rises, which covers the cycle in which the held list moves in.
 * The heartbeat half period, sensor control pins, domain reset requests (16 cycles), a lost camera
   raising its request, a core reset through the reset register, and a reset in the middle of a
   write select.
@@ -171,7 +208,11 @@ heartbeat half period at a 90 kHz core            45,000 cycles
 The testbench was seen to fail on broken copies of the RTL, built under ``build/`` and never
 committed: a mailbox that swaps regardless of the lock, a table port that ignores
 ``detect_idle``, an SPI port that accepts a select spanning a reset, and a MISO path that loads
-the stale shift register. Run with SCLK at 16.7 MHz, the MISO check failed as it should.
+the stale shift register. Run with SCLK at 16.7 MHz, the MISO check failed as it should. With
+the five-slot mailbox, copies in which bad, lost and dropped lists take a slot, and in which two
+held lists move in as one, failed, and so did the previous two-buffer RTL. A copy that ignores the
+lock set in the same cycle as a publish passed, because no test places a publish in exactly that
+cycle, so that rule of "When requests meet" has no cover yet.
 
 Resources and timing
 --------------------
@@ -189,12 +230,16 @@ context at 120 MHz.
      - MULT18X18D
      - Core clock
    * - ``host``
-     - 1,719
-     - 1,522
+     - 2,159
+     - 2,153
      - 4
      - 0
-     - 129.0 MHz
+     - 121.4 MHz
 
 The first synthesis mapped the division by 12 to a MULT18X18D, and the product is now written as
 shifts. The unit is over the plan's 1,400 LUTs, which also had to cover the clock monitors (now in
-``capture_port``), mostly because of the status snapshot and its byte multiplexer.
+``capture_port``), mostly because of the status snapshot and its byte multiplexer. The five-slot
+mailbox and the close registers added 440 LUTs and 631 flip-flops to the two-buffer unit (1,719
+LUTs, 1,522 flip-flops, 129.0 MHz in the same run), most of them for the four header registers of
+each camera and the paths that move them. The slowest path still runs from the box memory output
+through the byte select to ``rd_data``. At 121.4 MHz the unit is 35% above the 90 MHz core clock.

@@ -86,6 +86,7 @@ module host #(
     wire [191:0] list_counts;
     wire [1:0]   mailbox_lock;
     wire [1:0]   mailbox_rd_en;
+    wire         mailbox_rd_previous;
     wire [5:0]   mailbox_rd_box;
     wire [3:0]   mailbox_rd_byte;
     wire         mailbox_rd_header;
@@ -93,6 +94,9 @@ module host #(
     wire [1:0]   snap_drawn_valid;
     wire [31:0]  snap_drawn_list_frame;
     wire [31:0]  snap_drawn_output_frame;
+    wire [1:0]   close_valid;
+    wire [31:0]  close_frame;
+    wire [5:0]   close_status;
 
     // Domain reset requests. A lost camera holds its pixel domain in reset as well as the
     // core side of its crossings, so no pixel logic runs on a returning clock before the
@@ -156,8 +160,12 @@ module host #(
         .drawn_output_frame      (drawn_output_frame),
         .published               (published),
         .list_counts             (list_counts),
+        .close_valid             (close_valid),
+        .close_frame             (close_frame),
+        .close_status            (close_status),
         .mailbox_lock            (mailbox_lock),
         .mailbox_rd_en           (mailbox_rd_en),
+        .mailbox_rd_previous     (mailbox_rd_previous),
         .mailbox_rd_box          (mailbox_rd_box),
         .mailbox_rd_byte         (mailbox_rd_byte),
         .mailbox_rd_header       (mailbox_rd_header),
@@ -191,6 +199,7 @@ module host #(
         .lock_set            (mailbox_lock[0]),
         .lock_release        (bus_end),
         .rd_en               (mailbox_rd_en[0]),
+        .rd_previous         (mailbox_rd_previous),
         .rd_box              (mailbox_rd_box),
         .rd_byte             (mailbox_rd_byte),
         .rd_header           (mailbox_rd_header),
@@ -202,6 +211,9 @@ module host #(
         .count_bad           (list_counts[63:48]),
         .count_lost          (list_counts[79:64]),
         .count_dropped       (list_counts[95:80]),
+        .close_valid         (close_valid[0]),
+        .close_frame         (close_frame[15:0]),
+        .close_status        (close_status[2:0]),
         .drawn_valid         (snap_drawn_valid[0]),
         .drawn_list_frame    (snap_drawn_list_frame[15:0]),
         .drawn_output_frame  (snap_drawn_output_frame[15:0])
@@ -223,6 +235,7 @@ module host #(
         .lock_set            (mailbox_lock[1]),
         .lock_release        (bus_end),
         .rd_en               (mailbox_rd_en[1]),
+        .rd_previous         (mailbox_rd_previous),
         .rd_box              (mailbox_rd_box),
         .rd_byte             (mailbox_rd_byte),
         .rd_header           (mailbox_rd_header),
@@ -234,6 +247,9 @@ module host #(
         .count_bad           (list_counts[159:144]),
         .count_lost          (list_counts[175:160]),
         .count_dropped       (list_counts[191:176]),
+        .close_valid         (close_valid[1]),
+        .close_frame         (close_frame[31:16]),
+        .close_status        (close_status[5:3]),
         .drawn_valid         (snap_drawn_valid[1]),
         .drawn_list_frame    (snap_drawn_list_frame[31:16]),
         .drawn_output_frame  (snap_drawn_output_frame[31:16])

@@ -43,9 +43,13 @@ module host_regs #(
 
     input  wire [1:0]   published,
     input  wire [191:0] list_counts,
+    input  wire [1:0]   close_valid,
+    input  wire [31:0]  close_frame,
+    input  wire [5:0]   close_status,
 
     output reg  [1:0]   mailbox_lock,
     output reg  [1:0]   mailbox_rd_en,
+    output reg          mailbox_rd_previous,
     output reg  [5:0]   mailbox_rd_box,
     output reg  [3:0]   mailbox_rd_byte,
     output reg          mailbox_rd_header,
@@ -221,6 +225,9 @@ module host_regs #(
     reg [31:0]  snap_lost_count;
     reg [33:0]  snap_rate;
     reg [191:0] snap_counts;
+    reg [1:0]   snap_close_valid;
+    reg [31:0]  snap_close_frame;
+    reg [5:0]   snap_close_status;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -232,6 +239,9 @@ module host_regs #(
             snap_lost_count <= 32'd0;
             snap_rate <= 34'd0;
             snap_counts <= 192'd0;
+            snap_close_valid <= 2'd0;
+            snap_close_frame <= 32'd0;
+            snap_close_status <= 6'd0;
             snap_drawn_valid <= 2'd0;
             snap_drawn_list_frame <= 32'd0;
             snap_drawn_output_frame <= 32'd0;
@@ -245,14 +255,17 @@ module host_regs #(
             snap_lost_count <= cam_lost_count;
             snap_rate <= cam_rate_khz;
             snap_counts <= list_counts;
+            snap_close_valid <= close_valid;
+            snap_close_frame <= close_frame;
+            snap_close_status <= close_status;
             snap_drawn_valid <= drawn_valid;
             snap_drawn_list_frame <= drawn_list_frame;
             snap_drawn_output_frame <= drawn_output_frame;
         end
     end
 
-    // Read, stage 1: split the address
-    wire       in_mailbox = bus_addr[15:12] == 4'h0 && (bus_addr[11:10] == 2'd1 || bus_addr[11:10] == 2'd2);
+    // Read, stage 1: split the address. Bit 12 picks the previous list.
+    wire       in_mailbox = bus_addr[15:13] == 3'd0 && (bus_addr[11:10] == 2'd1 || bus_addr[11:10] == 2'd2);
     wire       mailbox_camera = bus_addr[11];
     wire [9:0] offset = bus_addr[9:0];
     wire [9:0] box_offset = offset - 10'd16;
@@ -281,6 +294,7 @@ module host_regs #(
         if (rst) begin
             mailbox_lock <= 2'd0;
             mailbox_rd_en <= 2'd0;
+            mailbox_rd_previous <= 1'b0;
             mailbox_rd_box <= 6'd0;
             mailbox_rd_byte <= 4'd0;
             mailbox_rd_header <= 1'b0;
@@ -299,7 +313,7 @@ module host_regs #(
             read_stage4 <= read_stage3;
             bus_rd_valid <= read_stage4;
 
-            // A read of a camera's mailbox holds its front buffer until the select ends
+            // A read of either list of a camera holds both until the select ends
             mailbox_lock <= 2'd0;
             mailbox_rd_en <= 2'd0;
             if (bus_rd_req) begin
@@ -311,6 +325,7 @@ module host_regs #(
                     mailbox_lock <= mailbox_camera ? 2'b10 : 2'b01;
                     mailbox_rd_en <= mailbox_camera ? 2'b10 : 2'b01;
                 end
+                mailbox_rd_previous <= bus_addr[12];
                 mailbox_rd_header <= offset < 10'd16;
                 mailbox_rd_box <= box_index < 7'd64 ? box_index[5:0] : 6'd0;
                 mailbox_rd_byte <= offset < 10'd16 ? offset[3:0] : box_index < 7'd64 ? box_byte : 4'd15;
@@ -356,6 +371,9 @@ module host_regs #(
             6'h15: camera_byte = snap_counts[camera*96 + 72 +: 8];
             6'h16: camera_byte = snap_counts[camera*96 + 80 +: 8];
             6'h17: camera_byte = snap_counts[camera*96 + 88 +: 8];
+            6'h18: camera_byte = snap_close_frame[camera*16 +: 8];
+            6'h19: camera_byte = snap_close_frame[camera*16 + 8 +: 8];
+            6'h1a: camera_byte = {snap_close_valid[camera], 4'd0, snap_close_status[camera*3 +: 3]};
             default: camera_byte = 8'd0;
         endcase
     end

@@ -486,6 +486,7 @@ module pdet_top (
                 .list_wr_box        (list_wr_box[96*camera +: 96]),
                 .list_publish       (list_publish[camera]),
                 .list_pub_frame     (list_pub_frame[16*camera +: 16]),
+                .list_pub_status    (list_pub_status[3*camera +: 3]),
                 .list_pub_boxes     (list_pub_boxes[7*camera +: 7]),
                 .drawn_update       (drawn_update[camera]),
                 .drawn_valid        (drawn_valid[camera]),

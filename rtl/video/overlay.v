@@ -97,7 +97,10 @@ module overlay (
     wire        ask_list = vsync_rise && !list_req && !list_ack_sync;
     wire        take_list = list_req && list_ack_sync;
     wire [15:0] list_age = output_frame - list_info[22:7];
-    wire        next_draw = frame_enable && list_info[25] && list_age <= 16'd2 && rows_seen == 11'd0;
+    // A list is published after its own frame, so an age of 0 can only be a list from before a
+    // restart of the frame numbers, and it is not drawn
+    wire        next_draw = frame_enable && list_info[25] && list_age != 16'd0 && list_age <= 16'd2 &&
+                            rows_seen == 11'd0;
 
     wire [11:0] column_now = de_rise ? 12'd0 : column;
 

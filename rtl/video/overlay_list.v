@@ -14,6 +14,7 @@ module overlay_list (
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        list_publish,
     input  wire [15:0] list_pub_frame,
+    input  wire [2:0]  list_pub_status,
     input  wire [6:0]  list_pub_boxes,
 
     output reg         ram_wr_en,
@@ -62,7 +63,12 @@ module overlay_list (
 
     wire answer = list_req_sync && !list_ack;
     wire finish = !list_req_sync && list_ack;
-    wire publish = list_publish && !clear;
+    // A bad, lost or dropped list leaves the newest good or partial one in place, unless its frame
+    // number is not later than that list's. The camera has then restarted its numbering, and the
+    // old list is replaced by the empty one so that it is never drawn on the new frames.
+    wire [15:0] frame_step = list_pub_frame - latest_frame;
+    wire        later = latest_valid && frame_step != 16'd0 && !frame_step[15];
+    wire        publish = list_publish && !clear && (list_pub_status <= 3'd1 || !later);
     wire [1:0] showing_next = answer ? latest : showing;
 
     // Pick a slot that is not in use

@@ -27,6 +27,7 @@ module overlay_unit (
     input  wire [95:0] list_wr_box,
     input  wire        list_publish,
     input  wire [15:0] list_pub_frame,
+    input  wire [2:0]  list_pub_status,
     input  wire [6:0]  list_pub_boxes,
 
     output wire        drawn_update,
@@ -60,6 +61,7 @@ module overlay_unit (
         .list_wr_box        (list_wr_box),
         .list_publish       (list_publish),
         .list_pub_frame     (list_pub_frame),
+        .list_pub_status    (list_pub_status),
         .list_pub_boxes     (list_pub_boxes),
         .ram_wr_en          (ram_wr_en),
         .ram_wr_addr        (ram_wr_addr),

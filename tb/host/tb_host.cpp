@@ -358,8 +358,9 @@ List random_list(std::mt19937& rng, uint16_t frame, int status, int count) {
     return list;
 }
 
-void check_list(Bench& bench, int camera, const List& list, int sequence, const std::string& what) {
-    int base = 0x400 * (camera + 1);
+void check_list(Bench& bench, int camera, const List& list, int sequence, const std::string& what,
+                bool previous = false) {
+    int base = 0x400 * (camera + 1) + (previous ? 0x1000 : 0);
     std::vector<uint8_t> got = bench.read(base, 16 + 12 * static_cast<int>(list.boxes.size()) + 12);
     std::vector<uint8_t> want = header_bytes(list, sequence, false, 0, 0);
     for (const Box& b : list.boxes)
@@ -372,12 +373,19 @@ void check_list(Bench& bench, int camera, const List& list, int sequence, const 
             continue;
         if (got[i] != want[i]) {
             char text[160];
-            std::snprintf(text, sizeof text, "%s: mailbox %d byte %zu is 0x%02x, expected 0x%02x", what.c_str(),
-                          camera, i, got[i], want[i]);
+            std::snprintf(text, sizeof text, "%s: %s list of camera %d byte %zu is 0x%02x, expected 0x%02x",
+                          what.c_str(), previous ? "previous" : "newest", camera, i, got[i], want[i]);
             fail(text, bench.us());
             return;
         }
     }
+}
+
+// CLOSE_FRAME and CLOSE_STATUS of a camera
+void check_close(Bench& bench, int camera, const List& list, const std::string& what) {
+    std::vector<uint8_t> got = bench.read(0x80 + 0x40 * camera + 0x18, 3);
+    bench.expect(what + ": CLOSE_FRAME", got[0] | (got[1] << 8), list.frame);
+    bench.expect(what + ": CLOSE_STATUS", got[2], static_cast<uint32_t>(0x80 | list.status));
 }
 
 }  // namespace
@@ -579,9 +587,12 @@ int main(int argc, char** argv) {
     bench.expect("drawn list frame", drawn[1] | (drawn[2] << 8), 99);
     bench.expect("drawn output frame", drawn[3] | (drawn[4] << 8), 101);
 
-    // A read that starts with the header keeps its list while new ones are published
+    // A read that starts with the header keeps its list while new ones are published. Of the four
+    // lists published meanwhile, the two newest good or partial ones are seen afterwards.
     List b0 = random_list(bench.rng, 101, 0, 40);
-    List c0 = random_list(bench.rng, 102, 2, 3);
+    List c0 = random_list(bench.rng, 102, 2, 0);
+    List e0 = random_list(bench.rng, 103, 1, 7);
+    List f0 = random_list(bench.rng, 104, 0, 12);
     bench.miso_margin = ~0ull;
     bench.select();
     bench.spi_byte(0x03);
@@ -591,10 +602,14 @@ int main(int argc, char** argv) {
     std::vector<uint8_t> during;
     for (int i = 0; i < 16 + 12 * 5; ++i) {
         during.push_back(bench.spi_byte(0));
-        if (i == 20)
+        if (i == 16)
             bench.publish(0, b0);
-        if (i == 50)
+        if (i == 30)
             bench.publish(0, c0);
+        if (i == 44)
+            bench.publish(0, e0);
+        if (i == 58)
+            bench.publish(0, f0);
     }
     bench.deselect();
     std::vector<uint8_t> want = header_bytes(a0, 1, true, 99, 101);
@@ -604,27 +619,83 @@ int main(int argc, char** argv) {
     bool same = during.size() == want.size();
     for (size_t i = 0; same && i < want.size(); ++i)
         same = during[i] == want[i];
-    std::printf("host-test: read during two publications returned the %s list\n", same ? "old" : "WRONG");
+    std::printf("host-test: read during four publications returned the %s list\n", same ? "old" : "WRONG");
     if (!same)
         fail("list changed during a locked read", bench.us());
     dut->drawn_valid = 0;
-    check_list(bench, 0, c0, 3, "newest list after a locked read");
+    check_list(bench, 0, f0, 5, "newest list after a locked read");
+    check_list(bench, 0, e0, 4, "previous list after a locked read", true);
+    check_close(bench, 0, f0, "after a locked read");
+
+    // A bad, lost or dropped list is status only
+    bench.write(0x14, {0x3f});
+    List g0 = random_list(bench.rng, 105, 4, 0);
+    bench.publish_now(0, g0);
+    bench.expect("LIST0 after a dropped list", bench.read_value(0x14, 1) & 0x01, 0x01);
+    check_close(bench, 0, g0, "after a dropped list");
+    check_list(bench, 0, f0, 5, "newest list after a dropped list");
+    check_list(bench, 0, e0, 4, "previous list after a dropped list", true);
+    bench.write(0x14, {0x3f});
+    std::printf("host-test: dropped list checked against the newest and previous lists\n");
 
     // Counters by status
     const int statuses[] = {0, 0, 1, 2, 3, 4, 4};
-    for (int s : statuses)
-        bench.publish_now(1, random_list(bench.rng, 300, s, 1));
+    List last_kept;
+    List second_kept;
+    for (int s : statuses) {
+        List list = random_list(bench.rng, static_cast<uint16_t>(300 + s), s, 1);
+        if (s <= 1) {
+            second_kept = last_kept;
+            last_kept = list;
+        }
+        bench.publish_now(1, list);
+    }
     std::vector<uint8_t> counts = bench.read(0xcc, 12);
     const int want_counts[] = {8, 2, 2, 1, 1, 2};
     for (int i = 0; i < 6; ++i)
         bench.expect("camera 1 counter " + std::to_string(i), counts[2 * i] | (counts[2 * i + 1] << 8),
                      want_counts[i]);
-    bench.expect("camera 0 lists", bench.read_value(0x8c, 2), 3);
+    bench.expect("camera 0 lists", bench.read_value(0x8c, 2), 6);
+    check_list(bench, 1, last_kept, 4, "newest list of camera 1 after three status lists");
+    check_list(bench, 1, second_kept, 3, "previous list of camera 1 after three status lists", true);
 
     // A publication in mid-write of the next list after an unlock
-    List d0 = random_list(bench.rng, 103, 0, 10);
+    List d0 = random_list(bench.rng, 106, 0, 10);
     bench.publish_now(0, d0);
-    check_list(bench, 0, d0, 4, "list published after a locked read");
+    check_list(bench, 0, d0, 7, "list published after a locked read");
+    check_list(bench, 0, f0, 5, "previous list after a locked read", true);
+
+    // A list held by a read of the previous list, then a status list at each cycle around the
+    // end of the select. The held list must come in whatever the order.
+    int sequence = 7;
+    int kept_sequence = 7;
+    List kept = d0;
+    for (int offset = 0; offset < 8; ++offset) {
+        List held = random_list(bench.rng, static_cast<uint16_t>(400 + offset), offset & 1, 3 + offset);
+        List status = random_list(bench.rng, static_cast<uint16_t>(500 + offset), 2 + offset % 3, 0);
+        bench.select();
+        bench.spi_byte(0x03);
+        bench.spi_byte(0x14);
+        bench.spi_byte(0x00);
+        bench.spi_byte(0x00);
+        bench.spi_byte(0);
+        bench.publish_now(0, held);
+        bench.spi_byte(0);
+        bench.wait_ps(100000);
+        dut->spi_cs_n = 1;
+        dut->eval();
+        bench.wait_cycles(offset);
+        bench.publish_now(0, status);
+        bench.wait_ps(200000);
+        sequence += 2;
+        check_list(bench, 0, held, sequence - 1, "held list, status list " + std::to_string(offset) +
+                                                     " cycles after the select");
+        check_list(bench, 0, kept, kept_sequence, "previous of a held list", true);
+        check_close(bench, 0, status, "status list at the end of a select");
+        kept = held;
+        kept_sequence = sequence - 1;
+    }
+    std::printf("host-test: status lists checked at 0 to 7 cycles after the end of a select\n");
 
     // Heartbeat period
     bench.wait_cycles(kCoreHz * 2 / 2 + 10);
@@ -655,6 +726,8 @@ int main(int argc, char** argv) {
     bench.expect("CONTROL after a reset in mid-transaction", bench.read_value(0x10, 1), 0);
     bench.expect("IRQ_ENABLE after a reset in mid-transaction", bench.read_value(0x13, 1), 0);
     bench.expect("mailbox valid flag after reset", bench.read_value(0x403, 1), 0);
+    bench.expect("previous valid flag after reset", bench.read_value(0x1403, 1), 0);
+    bench.expect("CLOSE_STATUS after reset", bench.read_value(0x9a, 1), 0);
 
     // Sensor control pins
     bench.write(0x85, {0x03});

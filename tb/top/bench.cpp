@@ -341,7 +341,17 @@ void Bench::step() {
                 if (d == 0) {
                     for (CameraState& cam : cameras_) {
                         cam.lists_published = 0;
+                        for (int held : {cam.newest_list, cam.previous_list}) {
+                            if (held < 0)
+                                continue;
+                            FrameRecord& f = cam.frames[static_cast<size_t>(held)];
+                            if (!f.retired_ps) {
+                                f.retired_ps = t;
+                                f.retired_by_reset = true;
+                            }
+                        }
                         cam.newest_list = -1;
+                        cam.previous_list = -1;
                     }
                 }
                 if (d >= 2)
@@ -464,9 +474,10 @@ std::vector<uint8_t> Bench::read_reg(uint16_t address, size_t count) {
     if (spi_.busy())
         checks_.fail("host port", "SPI read cut short by the time limit");
 
-    // Note each select that locks a mailbox buffer
-    if (address >= host::kMailbox && address < 3 * host::kMailbox)
-        cameras_[address / host::kMailbox - 1].mailbox_selects.emplace_back(start, now_);
+    // Note each select that locks a camera's mailbox, through either of its lists
+    uint16_t list_address = address & static_cast<uint16_t>(~host::kPrevious);
+    if (list_address >= host::kMailbox && list_address < 3 * host::kMailbox)
+        cameras_[list_address / host::kMailbox - 1].mailbox_selects.emplace_back(start, now_);
     return std::vector<uint8_t>(miso.begin() + 4, miso.end());
 }
 
@@ -987,14 +998,18 @@ void Bench::on_list_publish(int unit, int number, int status, int overflow, int 
         list.push_back(cam.pending_boxes[static_cast<size_t>(i)]);
     cam.pending_box_mask = 0;
 
-    // Count the lists that the mailbox takes, as its SEQUENCE field does
+    // Count the lists that the mailbox takes, as its SEQUENCE field does. A good or partial list
+    // becomes the newest and retires the one two places before it.
     if (!domain_in_reset(0)) {
         cam.lists_published++;
-        if (cam.newest_list >= 0 && !cam.frames[static_cast<size_t>(cam.newest_list)].replaced_ps)
-            cam.frames[static_cast<size_t>(cam.newest_list)].replaced_ps = now_;
-        cam.newest_list = frame ? static_cast<int>(frame - cam.frames.data()) : -1;
         if (frame)
             frame->sequence = cam.lists_published;
+        if (status == 0 || status == 1) {
+            if (cam.previous_list >= 0 && !cam.frames[static_cast<size_t>(cam.previous_list)].retired_ps)
+                cam.frames[static_cast<size_t>(cam.previous_list)].retired_ps = now_;
+            cam.previous_list = cam.newest_list;
+            cam.newest_list = frame ? static_cast<int>(frame - cam.frames.data()) : -1;
+        }
     }
     if (!frame)
         return;
@@ -1205,32 +1220,36 @@ void Bench::read_mailbox(int c, bool for_drawn, int output_ordinal) {
     }
 }
 
-// An unread list passes only if the camera's next list replaced it before a read could lock it, or
-// while one read held the lock throughout, as the interface allows. A bad, lost or dropped list
-// follows the list before it within a few cycles.
+// A good or partial list stays readable until the second later one is published. It may go unread
+// only if one read held the mailbox from before its publish until then.
 void Bench::check_unread_list(int c, const FrameRecord& f, const std::string& name) {
-    constexpr uint64_t kReplacedAtOnce = 1000000;
-    if (!has_tap("LIST") || f.publish_status < 0 || !f.replaced_ps) {
+    if (!has_tap("LIST") || f.publish_status < 0 || !f.retired_ps) {
         checks_.fail("mailbox lists", name + " list was never read from the mailbox");
         return;
     }
-    bool started = false;
     bool held = false;
-    for (const auto& [start, end] : cameras_[c].mailbox_selects) {
-        started = started || (start >= f.publish_ps && start < f.replaced_ps);
-        held = held || (start < f.publish_ps && end >= f.replaced_ps);
-    }
-    uint64_t newest_ps = f.replaced_ps - f.publish_ps;
-    if (held || (!started && newest_ps <= kReplacedAtOnce)) {
+    for (const auto& [start, end] : cameras_[c].mailbox_selects)
+        held = held || (start < f.publish_ps && end >= f.retired_ps);
+    if (held) {
         checks_.pass("mailbox lists");
-        char text[200];
-        std::snprintf(text, sizeof text, "%s list was replaced by the next list %.3f us after its publish%s", name.c_str(),
-                      newest_ps / 1e6, held ? ", while a read held the mailbox" : ", before a read could start");
-        progress(text);
+        progress(name + " list was retired while one read held the mailbox");
         return;
     }
-    checks_.fail("mailbox lists", name + " list was never read from the mailbox, though it was the newest for " +
-                                      us(newest_ps) + (started ? " and a read started meanwhile" : ""));
+    checks_.fail("mailbox lists", name + " list was never read from the mailbox, though it was readable for " +
+                                      us(f.retired_ps - f.publish_ps));
+}
+
+// Every good or partial list stays readable for at least one frame period, unless a core reset
+// empties the mailbox first
+void Bench::check_readable_time(const FrameRecord& f, const std::string& name) {
+    if (f.publish_status < 0 || f.publish_status > 1 || !f.retired_ps || f.retired_by_reset)
+        return;
+    uint64_t readable = f.retired_ps - f.publish_ps;
+    if (static_cast<double>(readable) < frame_period_ps())
+        checks_.fail("mailbox lists", name + " list was readable for only " + us(readable) +
+                                          ", less than a frame period");
+    else
+        checks_.pass("mailbox lists");
 }
 
 // The engines' frame ports may carry only the low bits of the frame number. Such a value names the
@@ -1447,6 +1466,7 @@ void Bench::finish_checks() {
             bool detected = f.expect == FrameExpect::kGood || f.expect == FrameExpect::kPartial;
             if (f.mailbox_status < 0 && detected)
                 check_unread_list(c, f, name);
+            check_readable_time(f, name);
             if (detected && !f.pyramid_compared)
                 checks_.fail("pyramid cells", name + " pyramid was never compared (no close or list seen)");
         }
@@ -1468,6 +1488,7 @@ void Bench::print_figures() const {
                         c, v.delay_clocks(), v.delay_clocks() / 74.25e6 * 1e9, v.excused());
         double worst_publish = 0;
         double worst_mailbox = 0;
+        double shortest_readable = 0;
         int counted = 0;
         int good = 0;
         int partial = 0;
@@ -1487,6 +1508,10 @@ void Bench::print_figures() const {
             bool read = f.mailbox_status == 0 || f.mailbox_status == 1;
             if (read && f.mailbox_ps > f.last_line_ps)
                 worst_mailbox = std::max(worst_mailbox, (f.mailbox_ps - f.last_line_ps) / 1e6);
+            if (listed && f.retired_ps && !f.retired_by_reset) {
+                double readable = (f.retired_ps - f.publish_ps) / 1e6;
+                shortest_readable = shortest_readable > 0 ? std::min(shortest_readable, readable) : readable;
+            }
         }
         std::printf("tb:   camera %d frames closed good %d, partial %d\n", c, good, partial);
         if (counted)
@@ -1494,6 +1519,9 @@ void Bench::print_figures() const {
                         c, worst_publish, counted, frame_period_ps() / 1e6);
         if (worst_mailbox > 0)
             std::printf("tb:   camera %d last line to list read over SPI: at most %.1f us\n", c, worst_mailbox);
+        if (shortest_readable > 0)
+            std::printf("tb:   camera %d good or partial list readable in the mailbox: at least %.1f us\n", c,
+                        shortest_readable);
         int oldest = -1;
         int youngest = -1;
         for (const auto& [ordinal, report] : cameras_[c].drawn) {

@@ -91,7 +91,8 @@ struct FrameRecord {
     int publish_status = -1;
     uint64_t publish_ps = 0;
     int sequence = 0;              // the camera's lists at the list port since the core reset, as SEQUENCE counts
-    uint64_t replaced_ps = 0;      // the camera's next list published
+    uint64_t retired_ps = 0;       // the second later good or partial list of the camera published
+    bool retired_by_reset = false; // a core reset emptied the mailbox first
     std::vector<std::array<uint8_t, 12>> published_boxes;
     int mailbox_status = -1;
     uint64_t mailbox_ps = 0;
@@ -125,7 +126,8 @@ struct CameraState {
     std::array<std::array<uint8_t, 12>, 64> pending_boxes{};
     uint64_t lists_read = 0;
     int lists_published = 0;
-    int newest_list = -1;                                     // ordinal of the last list published
+    int newest_list = -1;                                     // ordinals of the two newest good or
+    int previous_list = -1;                                   // partial lists published
     std::vector<std::pair<uint64_t, uint64_t>> mailbox_selects;  // start and end of each mailbox read
 };
 
@@ -241,6 +243,7 @@ private:
     void compare_pyramid(int camera, int number, int ordinal);
     void read_mailbox(int camera, bool for_drawn, int output_ordinal);
     void check_unread_list(int camera, const FrameRecord& frame, const std::string& name);
+    void check_readable_time(const FrameRecord& frame, const std::string& name);
     void compare_list(int camera, FrameRecord& frame, const std::string& check, int status, bool overflow,
                       bool box_limit, int candidates, const std::vector<std::array<uint8_t, 12>>& boxes);
     void compare_video(int camera);

@@ -726,6 +726,173 @@ bool cut_run(Bench& b) {
     return true;
 }
 
+// Read one list of a camera's mailbox and compare it with the model's list of a frame
+bool mailbox_holds(Bench& b, int c, bool previous, const FrameRecord& want, const std::string& check) {
+    const pdet::DetectionList& list = b.reference().get(c, want.source, want.table).list;
+    uint16_t base = static_cast<uint16_t>(host::kMailbox * (c + 1) + (previous ? host::kPrevious : 0));
+    std::vector<uint8_t> got = b.read_reg(base, host::kHeaderBytes + host::kBoxBytes * list.boxes.size());
+    int frame = got[0] | got[1] << 8;
+    int status = got[2];
+    size_t boxes = got[6] & 0x7f;
+    std::string name = "camera " + std::to_string(c) + (previous ? " previous" : " newest") + " list";
+    std::string problem;
+    if (!(got[3] & 0x80))
+        problem = "is not valid";
+    else if (frame != want.number || status != 0)
+        problem = "is frame " + std::to_string(frame) + " with status " + std::to_string(status) +
+                  ", expected good frame " + std::to_string(want.number);
+    else if (boxes != list.boxes.size())
+        problem = "has " + std::to_string(boxes) + " boxes, model " + std::to_string(list.boxes.size());
+    for (size_t i = 0; problem.empty() && i < boxes; i++) {
+        std::array<uint8_t, 12> model = pdet::pack_box(list.boxes[i]);
+        if (!std::equal(model.begin(), model.end(), got.begin() + host::kHeaderBytes + host::kBoxBytes * i))
+            problem = "box " + std::to_string(i) + " differs from the model";
+    }
+    if (!problem.empty()) {
+        b.checks().fail(check, name + " " + problem);
+        return false;
+    }
+    b.checks().pass(check);
+    b.progress(name + " is good frame " + std::to_string(frame) + " with its " + std::to_string(boxes) +
+               " boxes, as the model");
+    return true;
+}
+
+// CLOSE_FRAME, CLOSE_STATUS and the counters after a bad, lost or dropped close
+void check_close(Bench& b, int c, const FrameRecord& closed, int status) {
+    std::string name = "camera " + std::to_string(c);
+    if (closed.publish_status != status) {
+        b.checks().fail("close status", name + " frame " + std::to_string(closed.number) + " closed with status " +
+                                            std::to_string(closed.publish_status) + ", expected " +
+                                            std::to_string(status));
+        return;
+    }
+    uint16_t camera = static_cast<uint16_t>(host::kCamera + 0x40 * c);
+    std::vector<uint8_t> close = b.read_reg(camera + host::kCloseFrame, 3);
+    std::vector<uint8_t> counts = b.read_reg(camera + host::kListCounters, 12);
+    int frame = close[0] | close[1] << 8;
+    int lists = counts[0] | counts[1] << 8;
+    int of_status = counts[2 * (status + 1)] | counts[2 * (status + 1) + 1] << 8;
+    if (close[2] != (0x80 | status) || frame != closed.number)
+        b.checks().fail("close status", name + " CLOSE_FRAME " + std::to_string(frame) + " and CLOSE_STATUS " +
+                                            std::to_string(close[2]) + ", expected frame " +
+                                            std::to_string(closed.number) + " and " + std::to_string(0x80 | status));
+    else if (lists != b.camera(c).lists_published || of_status != 1)
+        b.checks().fail("close status", name + " counts " + std::to_string(lists) + " lists and " +
+                                            std::to_string(of_status) + " of status " + std::to_string(status) +
+                                            ", expected " + std::to_string(b.camera(c).lists_published) + " and 1");
+    else
+        b.checks().pass("close status");
+}
+
+// A good frame with boxes followed once by a bad frame (camera 0) and once by a dropped frame
+// (camera 1). The host reads the good list after the close that follows it and as the previous
+// list after the next good one, and camera 0 draws it on the output frame after the bad one.
+bool kept(Bench& b) {
+    expect_common(b);
+    for (const char* name : {"table load", "kept list", "previous list", "close status", "kept boxes drawn",
+                             "stale boxes"})
+        b.checks().expect(name);
+    if (!bring_up(b, Load::kPort))
+        return false;
+
+    // The source frame with the most boxes carries the person
+    std::array<int, 2> person{{0, 0}};
+    for (int c = 0; c < 2; c++) {
+        size_t most = 0;
+        for (size_t s = 0; s < b.reference().frames(c).size(); s++) {
+            size_t boxes = b.reference().get(c, static_cast<int>(s), 0).list.boxes.size();
+            if (boxes > most) {
+                most = boxes;
+                person[c] = static_cast<int>(s);
+            }
+        }
+        if (!most) {
+            b.checks().fail("kept list", "no source frame of camera " + std::to_string(c) + " has a box");
+            return true;
+        }
+    }
+
+    // Frame 2 of each camera shows the person. Camera 0's frame 3 has a short line, and camera 1's
+    // domain is reset between the last line of frame 2 and the start of frame 3, so its new frame 0
+    // finds frame 2 still holding the buffer and is dropped.
+    const int good = 2;
+    const int closed = 3;
+    const int next = 4;
+    for (int c = 0; c < 2; c++) {
+        int other = (person[c] + 1) % static_cast<int>(b.reference().frames(c).size());
+        b.queue_frames(c, {other, other, person[c], other, other, other}, FrameExpect::kGood);
+        b.queue_frames(c, {other, other}, FrameExpect::kAny);
+    }
+    b.expect_frame(0, closed, FrameExpect::kBad);
+    b.add_fault(0, {closed, SensorFault::kShortLine, 100, 6});
+    b.expect_frame(1, closed, FrameExpect::kAny);
+
+    b.progress("sensors streaming, camera 1 to be reset after frame 2");
+    auto last_line_sent = [&b] { return b.camera(1).frames[good].last_line_ps > 0; };
+    while (!last_line_sent() && !b.out_of_time()) {
+        b.run_until([&] { return b.irq() || header_due(b) || last_line_sent() || b.out_of_time(); }, UINT64_MAX / 2,
+                    "", "");
+        if (!last_line_sent())
+            b.service();
+    }
+
+    // Reset 30 us into the VSYNC of frame 3, so that the reset ends before VSYNC falls. Resets
+    // 5 and 55 us after the last line ended frame 2 bad and partial.
+    b.run_until([&b] { return b.sensor(1).pins().vsync; }, 500 * kUs, "kept list", "the VSYNC after frame 2");
+    b.run_for(30 * kUs);
+    b.video(1).excuse_until_frame_after(b.now());
+    b.write_reg(host::kResetRequest, {0x08});
+    char text[120];
+    std::snprintf(text, sizeof text, "camera 1 domain reset %.1f us after the last line of frame %d",
+                  (b.now() - b.camera(1).frames[good].last_line_ps) / 1e6, good);
+    b.progress(text);
+
+    // Read the good list once the close after it is published, and again as the previous list
+    // once the next good list is
+    std::array<bool, 2> read_kept{{false, false}};
+    std::array<bool, 2> read_previous{{false, false}};
+    const std::array<int, 2> status{{2, 4}};
+    run_stream(b, [&] {
+        for (int c = 0; c < 2; c++) {
+            const auto& frames = b.camera(c).frames;
+            if (!read_kept[c] && frames[closed].publish_status >= 0) {
+                read_kept[c] = true;
+                mailbox_holds(b, c, false, frames[good], "kept list");
+                check_close(b, c, frames[closed], status[static_cast<size_t>(c)]);
+            }
+            if (!read_previous[c] && frames[next].publish_status >= 0) {
+                read_previous[c] = true;
+                mailbox_holds(b, c, true, frames[good], "previous list");
+            }
+        }
+    });
+    for (int c = 0; c < 2; c++) {
+        if (!read_kept[c])
+            b.checks().fail("kept list", "camera " + std::to_string(c) + " frame 3 was never published");
+        if (!read_previous[c])
+            b.checks().fail("previous list", "camera " + std::to_string(c) + " frame 4 was never published");
+    }
+
+    // Camera 0 draws the good list on the output frame after the bad one
+    auto drawn = b.camera(0).drawn.find(next);
+    int number = b.camera(0).frames[good].number;
+    if (drawn == b.camera(0).drawn.end())
+        b.checks().fail("kept boxes drawn", "no header read told which list camera 0 output frame 4 carries");
+    else if (!drawn->second.valid || drawn->second.list_frame != number)
+        b.checks().fail("kept boxes drawn", "camera 0 output frame 4 carries " +
+                                                (drawn->second.valid ? "the list of frame " +
+                                                                           std::to_string(drawn->second.list_frame)
+                                                                     : std::string("no list")) +
+                                                ", expected the list of frame " + std::to_string(number));
+    else
+        b.checks().pass("kept boxes drawn");
+
+    // Camera 1 never draws a list from before its reset on the frames after it
+    check_stale_boxes(b, good, closed);
+    return true;
+}
+
 // The checks of the full-size cases on made-up frame records, once right and once wrong
 bool case_self_test(Bench& b) {
     int failures = 0;
@@ -815,6 +982,7 @@ const std::vector<CaseInfo>& case_list() {
         {"faults", true, 0, 100.0, faults},
         {"resets", true, 0, 120.0, resets},
         {"table", true, 0, 150.0, table},
+        {"kept", true, 0, 100.0, kept},
         {"full", false, 2, 600.0, smoke},
         {"harness", true, 1, 1.0, harness, false},
         {"limit-inphase", false, 10, 520.0, long_run, true, "tests/cases/table_limit.tbl", "tests/cases/table_limit.txt"},

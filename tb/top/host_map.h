@@ -40,10 +40,13 @@ constexpr uint16_t kOverlayEnable = 0x00;
 constexpr uint16_t kOverlayColor = 0x01;   // Y, Cb, Cr, taken on the third byte
 constexpr uint16_t kCameraStatus = 0x04;   // bit 0 lost, bits 6:4 fault cause
 constexpr uint16_t kListCounters = 0x0c;   // lists, good, partial, bad, lost, dropped (16 bits each)
+constexpr uint16_t kCloseFrame = 0x18;     // frame of the camera's last list of any status (16 bits)
+constexpr uint16_t kCloseStatus = 0x1a;    // bit 7 valid, bits 2:0 status of that list
 
 // Mailbox of camera c at kMailbox * (c + 1): a 16-byte header, then 12 bytes a box
 constexpr uint16_t kMailbox = 0x400;
 constexpr int kHeaderBytes = 16;
 constexpr int kBoxBytes = 12;
+constexpr uint16_t kPrevious = 0x1000;     // added to a mailbox address for the previous good or partial list
 
 }  // namespace tb::host

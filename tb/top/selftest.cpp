@@ -103,17 +103,32 @@ bool Bench::self_test() {
     };
     trial("mailbox lists", [&] { mailbox(false); }, [&] { mailbox(true); });
 
-    // Unread list: replaced 44 ns after its publish, then left as the newest for 500 us
+    // Unread list: retired while one read held the mailbox throughout, then with no read at all
     bool had_list_tap = has_tap("LIST");
     taps_.insert("LIST");
-    auto unread = [&](uint64_t newest_ps) {
+    auto selects = cameras_[0].mailbox_selects;
+    auto unread = [&](bool held) {
         FrameRecord listed = frame;
         listed.publish_status = 0;
         listed.publish_ps = now_;
-        listed.replaced_ps = now_ + newest_ps;
+        listed.retired_ps = now_ + 500000000;
+        cameras_[0].mailbox_selects.clear();
+        if (held)
+            cameras_[0].mailbox_selects.emplace_back(now_ - 1000000, now_ + 600000000);
         check_unread_list(0, listed, "camera 0 sensor frame 0");
     };
-    trial("mailbox lists", [&] { unread(44000); }, [&] { unread(500000000); });
+    trial("mailbox lists", [&] { unread(true); }, [&] { unread(false); });
+    cameras_[0].mailbox_selects = selects;
+
+    // Readable time: retired one and a half frame periods after its publish, then half a period
+    auto readable = [&](double periods) {
+        FrameRecord listed = frame;
+        listed.publish_status = 0;
+        listed.publish_ps = now_;
+        listed.retired_ps = now_ + static_cast<uint64_t>(periods * frame_period_ps());
+        check_readable_time(listed, "camera 0 sensor frame 0");
+    };
+    trial("mailbox lists", [&] { readable(1.5); }, [&] { readable(0.5); });
     if (!had_list_tap)
         taps_.erase("LIST");
 

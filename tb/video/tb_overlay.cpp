@@ -37,6 +37,7 @@ uint16_t pattern(int seq, int line, int col) {
 
 struct ListPlan {
     uint16_t frame = 0;
+    int status = 0;
     std::vector<pdet::Box> boxes;
 };
 
@@ -116,8 +117,8 @@ struct Bench {
 
     // Start of a frame's output: decide what must be drawn on it
     void frame_begins() {
-        bool draw = !pixel_in_reset && overlay_enable && latest_valid &&
-                    static_cast<uint16_t>(frame_number - latest.frame) <= 2;
+        uint16_t age = static_cast<uint16_t>(frame_number - latest.frame);
+        bool draw = !pixel_in_reset && overlay_enable && latest_valid && age >= 1 && age <= 2;
         expected.width = width;
         expected.height = height;
         expected.y.assign(static_cast<size_t>(width) * height, 0);
@@ -293,8 +294,11 @@ struct Bench {
         core_tasks.push_back([this, plan]() {
             dut->list_publish = 1;
             dut->list_pub_frame = plan.frame;
+            dut->list_pub_status = static_cast<uint32_t>(plan.status);
             dut->list_pub_boxes = static_cast<uint32_t>(plan.boxes.size());
-            if (detect_enable && !pixel_in_reset) {
+            uint16_t step = static_cast<uint16_t>(plan.frame - latest.frame);
+            bool later = latest_valid && step != 0 && step < 0x8000;
+            if (detect_enable && !pixel_in_reset && (plan.status <= 1 || !later)) {
                 latest = plan;
                 latest_valid = true;
             }
@@ -415,11 +419,30 @@ int main(int argc, char** argv) {
     bench.publish(bench.random_list(1, 20, 9));
     bench.run_to(17, 0);
 
+    // A list is not drawn on its own frame, a bad list of the next frame keeps it on the frame
+    // after, and a dropped list with an earlier frame number empties it
+    bench.run_to(17, 40);
+    ListPlan kept = bench.random_list(bench.frame_number, 6, 9);
+    bench.publish(kept);
+    bench.run_to(18, 40);
+    ListPlan bad;
+    bad.frame = static_cast<uint16_t>(kept.frame + 1);
+    bad.status = 2;
+    bench.publish(bad);
+    bench.run_to(19, 40);
+    ListPlan dropped;
+    dropped.frame = static_cast<uint16_t>(kept.frame - 1);
+    dropped.status = 4;
+    bench.publish(dropped);
+    bench.run_to(21, 0);
+    std::printf("video-test: status lists of frames %u and %u published after the list of frame %u\n", bad.frame,
+                dropped.frame, kept.frame);
+
     // Short lines with a small list still draw every box
     bench.line_total = IMAGE_WIDTH < 1280 ? 400 : 1650;
-    bench.run_to(18, 30);
+    bench.run_to(21, 30);
     bench.publish(bench.random_list(3, 4, 4));
-    bench.run_to(20, 0);
+    bench.run_to(23, 0);
     int late_before = bench.late_events;
     std::printf("video-test: %d late rows with 400-clock lines and 4 boxes\n", late_before);
     if (late_before != 0)
@@ -429,13 +452,13 @@ int main(int argc, char** argv) {
     // worst-case build shows this, and the product geometry has no such line.
     if (bench.width < 1000) {
         bench.compare_next = false;
-        bench.run_to(20, 30);
+        bench.run_to(23, 30);
         ListPlan crowded;
         crowded.frame = 5;
         for (int i = 0; i < 64; ++i)
             crowded.boxes.push_back(bench.box_at(9, 0, 0));
         bench.publish(crowded);
-        bench.run_to(22, 0);
+        bench.run_to(25, 0);
         std::printf("video-test: %d late rows with 400-clock lines and 64 boxes on one row\n",
                     bench.late_events - late_before);
         if (bench.late_events == late_before)
