@@ -191,18 +191,19 @@ Results
 ==================  ==========  ======  ==============================
 Model               States      Time    Result
 ==================  ==========  ======  ==============================
-buffer_protocol     18,274,209  189 s   no error
+buffer_protocol     18,274,209  204 s   no error
 ring_pipeline       434,259     31 s    no error
 ==================  ==========  ======  ==============================
 
-The times are from ``make model`` with two threads, on a machine with a load average of about 20 on
-15 cores, and for the ring model from a later run at a load of about 8. Before the closes were sent
+The figures are from ``make model`` and ``make model-planted`` on commit aa15146, whose models are
+those of commit d5e9597, with two threads on a machine with a load average of about 19 on 15 cores.
+An earlier run of the buffer model took 189 s at a load of about 20. Before the closes were sent
 in order, the buffer model had 14,966,835 states (136 s on a less loaded machine). A first version
 of the order step, in which every close waited for a step of its own, had 23,640,024 states and
 needed 568 s under a higher load, past the five-minute limit, so a close that waits for no earlier
 frame is now sent in the step that closes it. The ring model had 457,560 states before the wait for
 the second chunk and 350,646 before the retire decision was registered. Each planted bug of ``make
-model-planted`` is found:
+model-planted`` is found, the slowest after 111,986 states in 10 s:
 
 ===============  ================================================  =================================
 Model            Planted bug                                       Reported

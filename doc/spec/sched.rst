@@ -32,6 +32,7 @@ row_done_*                               in             writer report: camera, f
 frame_written_*                          in             writer report: camera, frame
 drop_buffer                              out     4      the writer discards cells for buffer b while bit b is set
 cmd_*, rdata*, port_up                   out/in         SDRAM arbiter client port 1, passed to the band reader
+cmd_rst                                  in      1      copy of ``rst`` that gates only the reader's ``cmd_valid``
 sdram_reset_seen                         in      1      one-cycle pulse after an SDRAM reset
 cache_wr_*                               out/in         ring write port, passed from the band reader
 win_*                                    out/in         window stream to the engines
@@ -368,16 +369,26 @@ order. Checking every close, the previous RTL failed ``lost`` (``camera 1 frame 
 after frame 102``), ``relost`` and the new ``overtake`` case (``camera 1 frame 102 closed dropped
 after frame 103``), and passed the other cases.
 
-Six faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
+The testbench also follows the ring's retire decision, both pointers and the column free flags.
+In every cycle the column at R, or at R + 1 while R retires, must retire in the next cycle exactly
+when its free flag is set and it has been allocated, and R must move only by a retirement. Each
+case reports how often the flag of the column after a retiring one rose in the retire cycle or in
+the cycle after it, the case in which the registered decision reads the flag before it rises and
+retires the column a cycle later. With seed 1, ``basic`` retired 4,136 columns with 4 and 3 such
+rises and ``sdram`` 4,566 columns with 9 and 58.
+
+Seven faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
 must be caught: one expected ring byte changed (caught by the ring cell check), ring columns
 retired without waiting for their windows (caught by the column reuse check), a good close
 without waiting for the done reports (caught by the close check), a buffer taken again without
 the drain time (caught by the write check in ``short``), a camera's oldest close entry used again
 in the cycle in which it leaves the queue (``repeat``, caught in ``basic`` by the check that a
-close names the frame that holds its buffer, because the repeated close comes after the release)
-and a closed buffer released before its close is taken (caught by the buffer check in
-``relost``). The third one is run with every scale ending at the frame end (``+tail=0``), because
-with the later scales running on, the writer's report comes long after the last window is done
+close names the frame that holds its buffer, because the repeated close comes after the
+release), a closed buffer released before its close is taken (caught by the buffer check in
+``relost``) and a ring that never retires two columns in a row (``pace``, caught in ``basic`` by
+the retire check, which gives all of its first 40 failures, because the ring only runs slower).
+The third one is run with every scale ending at the frame end (``+tail=0``), because with the
+later scales running on, the writer's report comes long after the last window is done
 and the fault has no effect.
 
 The cases ``short`` to ``reset_at_timer`` reproduce the counterexamples of the protocol model,
@@ -489,9 +500,12 @@ Unit                        Fmax (MHz)  LUTs   FFs    LUT RAM  DP16KD  MULT18X18
 ==========================  ==========  =====  =====  =======  ======  ==========
 detect_sched with reader    133.14      7,180  3,259  58       2       0
 registered retire decision  125.64      7,272  3,272  58       2       0
+d5e9597, default seed       126.45      7,792  3,879  59       3       0
+d5e9597, seed 1             131.96      7,792  3,879  59       3       0
+d5e9597, seed 2             124.83      7,792  3,879  59       3       0
 ==========================  ==========  =====  =====  =======  ======  ==========
 
-The LUT RAM and both block RAMs belong to the band reader. Synthesized without flattening
+The LUT RAM and the block RAMs belong to the band reader, whose boundary store adds the third. Synthesized without flattening
 (``synth_ecp5 -nowidelut -noflatten``), the three modules of this unit take 3,308 LUT4 and 453
 carry cells (``sched_ring`` 1,084 and 271, ``sched_pick`` 1,120 and 34, ``detect_sched`` 1,104 and
 148) and 2,210 flip-flops. The 64 column counters, the band tables and the two close queues are
@@ -510,6 +524,14 @@ The second row is commit 84ecf63 with the registered retire decision. Its critic
 smoother path (7.96 ns). In its routed delays the longest path into the retire decision, from the
 allocation pointer through the comparison with R, takes 6.00 ns, and no path into the free flags or
 the closed marks reaches 6.0 ns.
+
+The last three rows are commit d5e9597, which has the registered retire decision, the reset copy
+for the reader's request (``cmd_rst``) and the band reader's boundary store. They come from ``make
+-f rtl/sched/sched.mk sched-timing`` with nextpnr's default seed and with ``SCHED_SEED=1`` and
+``SCHED_SEED=2``, run on commit aa15146, which leaves these sources as they were. The lowest figure,
+124.83 MHz on seed 2, is 39% above the 90 MHz core clock and meets the 120 MHz target. On all three
+seeds the critical path is the smoother path from its column register to its output register
+(7.58 to 8.01 ns), and no path of the ring or of ``cmd_valid`` is the longest.
 
 In the synthesized netlist the ring's ``slot_width`` registers are fed by the ``pick_width``
 registers of ``sched_pick`` and the slot control alone, with no scale or share logic in front of

@@ -165,11 +165,20 @@ own registers in reset from the first cycle of ``sdram_rst`` until a cycle after
 reset ends, so no command that the controller issues in the two cycles before its reset reaches
 the pins, and CKE stays low throughout.
 
-The controller takes the bridge's link reset a cycle late, from a register of its own, for the
-command FIFO's ready, the write slots and the spare register. This keeps the reset out of the
-command and slot logic, and it is safe because both FIFOs hold their valid low from the first
-cycle of the link reset and raise it again only several cycles after it ends. A ready that is
-high in that first cycle therefore takes no word.
+The controller takes the bridge's link reset a cycle late, from a register of its own
+(``link_rst_seen``), for the command FIFO's ready, the write slots and the spare register. This
+keeps the reset out of the command and slot logic. It is safe because the read sides of the
+command and write FIFOs are reset by the same net as the controller's ``link_rst``
+(``sdram_link_rst`` in ``sdram_pair.v``), and ``async_fifo`` holds its valid low while its read
+side is in reset (``rd_valid = rd_full && !rd_rst``) and ignores a read in that time. A ready that
+is high in the first cycle of the link reset therefore takes no word. The valid rises again only
+for a word written after the reset, which needs at least three SDRAM cycles to cross, so the
+cycle after the reset ends, in which ``link_rst_seen`` is still high, has no word to refuse either.
+
+In the first cycle of a link reset the current command is still valid, so a write burst can
+start, and its second word is masked with DQM. The slots may also take the spare's word in that
+cycle. From the second cycle until the cycle after the reset ends, the slots and the spare are
+held empty, so no word from before the reset reaches a later write.
 
 An SDRAM reset clears the controller, the capture logic and both sides of every FIFO. Queued
 commands and write data are lost. Because refresh stops and the devices are initialized again,
@@ -324,6 +333,7 @@ Argument                       Meaning
 ``+return_ps=N``               board and input buffer delay back to the pads, 1450 by default
 ``+fault=N``                   planted controller fault, in the fault build only
 ``+corrupt=N``, ``+break=N``   broken checks of ``sdram-compare``
+``+case=held_words``           the held write words case alone, after power-up
 =============================  ==============================================================
 
 ``sdram-phase`` synthesizes ``sdram_pads`` and ``sdram_pair`` alone, runs the crossing inventory
@@ -345,6 +355,9 @@ random traffic           1,200 commands of random length, address in six rows of
                          direction and byte mask on both clients, with gaps in the write data
 core reset               reset in mid-traffic, commands waiting when it ends must be taken on the
                          first ``port_up`` cycle, later reads of older data must match
+held write words         at the end, a core reset while a 32-word write waits behind ten reads of
+                         one bank, so both write slots and the spare hold words when the link reset
+                         starts (checked), then a write and a read of one address
 SDRAM reset              held 20 cycles and 1 cycle in mid-traffic: one ``sdram_reset_seen``, error
                          words only for reads granted before ``port_up`` fell, waiting commands
                          taken on the first ``port_up`` cycle
@@ -379,6 +392,15 @@ Fault  Change in the controller                                    Rule reported
 14     READ to WRITE two clocks short                              DQ contention
 15     second write word not driven                                DQ write data
 =====  ==========================================================  ===================
+
+``sdram-slots-plant`` builds a copy of the controller whose slots and spare are cleared by
+``rst`` alone and requires the held write words case, run alone, to fail the read-back. With seed 1
+it stopped at the first word of the write placed after the reset (``client 1: address 1bbe80 read
+6ac1f425ff4780eb expected afbe864cc8874c1a``), because the three words from before the reset
+were written ahead of it. The whole bench fails the same copy earlier, in the core reset case,
+whose link reset also found three words with seed 1. The held write words case makes that
+condition certain and checks it. The check of the three words failed (``the link reset found 0
+write words``) on a copy of the testbench that starts the reset before the write's words arrive.
 
 tRC cannot fail alone at this clock, because tRAS and tRP together already exceed it, so fault 4
 breaks those as well. The first-access check has no planted fault. It failed while the
@@ -530,11 +552,14 @@ changes are:
   slots alone, with the spare's flag as the carry in of the word sum. Only the spare's flag still
   depends on the FIFO's valid.
 
-The unit testbench output of seed 1 is identical, line for line, to that of commit 84ecf63, and
-``sdram-test`` passes with every planted check caught.
+On commit d5e9597 the unit testbench output of seed 1 is identical, line for line, to that of
+commit 84ecf63, and ``sdram-test`` passes with every planted check caught.
 
-The same make target gives the figures below, against 167.7 to 173.8 MHz for ``sdram_clk`` before
-(table above).
+On commit d5e9597, ``make -f rtl/sdram/sdram.mk sdram-timing SDRAM_SEED=N`` gives the figures
+below, against 167.7 to 173.8 MHz for ``sdram_clk`` before (table above). Seeds 1 and 2 were run
+again on commit aa15146, which leaves the unit as it was, and gave the same figures to the last
+digit. The lowest ``sdram_clk`` figure, 176.4 MHz, is 41% above the 125 MHz product clock, and the
+lowest ``core_clk`` figure, 150.7 MHz, is 67% above 90 MHz.
 
 ====  ==============  ==============  ============  =========================================
 Seed  ``sdram_clk``   ``capture_clk`` ``core_clk``  Strobe, falling edge to ``capture_clk``

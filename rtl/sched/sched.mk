@@ -108,8 +108,18 @@ $(eval $(call SCHED_RULE_PLANT,release,s/BUFFER_CLOSED \&\& close_sent\[b\] \&\&
 SCHED_RULE_PLANTS := $(SCHED_PLANT)/drain/Vdetect_sched $(SCHED_PLANT)/repeat/Vdetect_sched \
 	$(SCHED_PLANT)/release/Vdetect_sched
 
+# Ring copy that never retires two columns in a row
+$(SCHED_PLANT)/pace/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
+	@mkdir -p $(SCHED_PLANT)/pace/rtl
+	sed 's/retire <= !rst \&\& (retire ? retire_ahead : retire_here);/retire <= !rst \&\& !retire \&\& retire_here;/' \
+	  rtl/sched/sched_ring.v > $(SCHED_PLANT)/pace/rtl/sched_ring.v
+	@if cmp -s rtl/sched/sched_ring.v $(SCHED_PLANT)/pace/rtl/sched_ring.v; then \
+		echo "sched-plant: FAILED, the pace fault was not planted"; exit 1; fi
+	$(call SCHED_VERILATE,$(dir $@),ci,$(filter-out rtl/sched/sched_ring.v,$(SCHED_RTL)) \
+	  $(SCHED_PLANT)/pace/rtl/sched_ring.v,$(SCHED_CI_PARAMETERS))
+
 sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched $(SCHED_PLANT)/close/Vdetect_sched \
-	$(SCHED_RULE_PLANTS)
+	$(SCHED_RULE_PLANTS) $(SCHED_PLANT)/pace/Vdetect_sched
 	@echo "sched-plant: one expected ring byte changed, the ring check must fail"
 	@if $(SCHED_BUILD)/ci/Vdetect_sched +case=basic +frames=1 +plant=1 > $(SCHED_PLANT)/expected.log; then \
 		echo "sched-plant: FAILED, the wrong expected byte was not caught"; exit 1; fi
@@ -134,10 +144,16 @@ sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched
 	@if $(SCHED_PLANT)/release/Vdetect_sched +case=relost > $(SCHED_PLANT)/release.log; then \
 		echo "sched-plant: FAILED, the early release was not caught"; exit 1; fi
 	@grep -m1 "FAIL at.*released before the close" $(SCHED_PLANT)/release.log
-	@echo "sched-plant: all six caught"
+	@echo "sched-plant: a free column left a cycle at the retire pointer, the retire check must fail"
+	@if $(SCHED_PLANT)/pace/Vdetect_sched +case=basic +frames=1 > $(SCHED_PLANT)/pace.log; then \
+		echo "sched-plant: FAILED, the missed retirement was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*free at the retire pointer" $(SCHED_PLANT)/pace.log
+	@echo "sched-plant: all seven caught"
 
-# Out-of-context timing at 120 MHz, product geometry
+# Out-of-context timing at 120 MHz, product geometry. SCHED_SEED picks a placer seed, and left
+# empty it gives nextpnr's own default.
 SCHED_TIMING := $(SCHED_BUILD)/timing
+SCHED_SEED ?=
 
 sched-timing:
 	@mkdir -p $(SCHED_TIMING)
@@ -147,8 +163,9 @@ sched-timing:
 	  tee -q -o $(SCHED_TIMING)/detect_sched.stat stat"
 	@if grep -i warning $(SCHED_TIMING)/yosys.log | grep -v -e 'geometry.vh' -e '^Warnings: ' -e 'ABC: Warning: The network is combinational'; then \
 		echo "sched-timing: FAILED, yosys warnings above"; exit 1; fi
-	@echo "sched-timing: placing and routing detect_sched at 120 MHz"
+	@echo "sched-timing: placing and routing detect_sched at 120 MHz$(if $(SCHED_SEED), on seed $(SCHED_SEED))"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \
+	  $(if $(SCHED_SEED),--seed $(SCHED_SEED)) \
 	  --json $(SCHED_TIMING)/detect_sched.json --report $(SCHED_TIMING)/detect_sched.report.json \
 	  -q -l $(SCHED_TIMING)/detect_sched.pnr.log
 	@grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(SCHED_TIMING)/detect_sched.pnr.log | tail -6

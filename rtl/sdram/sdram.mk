@@ -18,7 +18,7 @@ SDRAM_FAULTS := 1:tRCD 2:tRP 3:tRAS 4:tRC 5:tWR 6:tRFC 7:refresh_interval 8:tMRD
 .PHONY: sdram-test sdram-lint sdram-phase sdram-faults sdram-window sdram-compare sdram-timing
 
 sdram-test: sdram-lint sdram-phase $(SDRAM_BUILD)/tb/Vsdram_tb_top sdram-faults sdram-window sdram-compare \
-	sdram-reset sdram-reset-plant sdram-reset-break
+	sdram-reset sdram-reset-plant sdram-reset-break sdram-slots-plant
 	@echo "sdram: running the unit testbench"
 	$(SDRAM_BUILD)/tb/Vsdram_tb_top +seed=1 | tee $(SDRAM_BUILD)/tb.log
 	@grep -q '^PASS' $(SDRAM_BUILD)/tb.log
@@ -219,3 +219,26 @@ endef
 sdram-reset-break: $(SDRAM_BUILD)/reset/Vreset_bench_top
 	$(foreach check,$(SDRAM_RESET_BREAKS),$(call sdram_break_run,$(check)))
 	@echo "sdram: every broken expectation failed the reset bench"
+
+# A copy of the controller whose write slots and spare survive a link reset must fail the read-back
+# of a write placed after a core reset, in the held-word case run alone
+SDRAM_SLOTS_PLANT := $(SDRAM_BUILD)/plant_slots
+
+.PHONY: sdram-slots-plant
+
+$(SDRAM_SLOTS_PLANT)/sdram_controller.v: rtl/sdram/sdram_controller.v
+	mkdir -p $(dir $@)
+	sed 's/if (rst || link_rst_seen) begin/if (rst) begin/' $< > $@
+	! cmp -s $< $@
+
+$(SDRAM_SLOTS_PLANT)/Vsdram_tb_top: $(SDRAM_SLOTS_PLANT)/sdram_controller.v $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_TB)
+	@echo "sdram: building the testbench with the slots plant"
+	$(SDRAM_VERILATOR) --Mdir $(dir $@) $(filter-out rtl/sdram/sdram_controller.v,$(SDRAM_RTL)) $< \
+		$(SDRAM_PADS) $(SDRAM_TB)
+
+sdram-slots-plant: $(SDRAM_SLOTS_PLANT)/Vsdram_tb_top
+	@echo "sdram: write slots kept across a link reset, expecting a failed read-back"
+	@if $(SDRAM_SLOTS_PLANT)/Vsdram_tb_top +seed=1 +case=held_words > $(SDRAM_BUILD)/plant_slots.log 2>&1; then \
+		echo "sdram: the slots plant passed the testbench"; exit 1; fi
+	@grep -m1 "^FAIL.*read .* expected" $(SDRAM_BUILD)/plant_slots.log \
+		|| { echo "sdram: the slots plant failed without a read-back error"; tail -5 $(SDRAM_BUILD)/plant_slots.log; exit 1; }

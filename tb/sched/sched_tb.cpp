@@ -228,6 +228,14 @@ private:
     int late_windows_ = 0;
     uint64_t read_words_ = 0;
     uint64_t last_progress_ = 0;
+    bool retire_known_ = false;
+    bool retire_last_ = false;
+    int retire_pointer_last_ = 0;
+    int alloc_last_ = 0;
+    uint64_t free_last_ = 0;
+    uint64_t retirements_ = 0;
+    uint64_t flag_rise_retiring_ = 0;
+    uint64_t flag_rise_after_ = 0;
     bool idle_seen_while_disabled_ = false;
     bool loss_checked_ = false;
     bool last_enable_ = false;
@@ -250,6 +258,7 @@ private:
     void write_cache();
     void final_checks();
     void track_buffers();
+    void check_retire(uint64_t now);
     Capture* held(int camera, int number, const char* what);
 };
 
@@ -938,6 +947,39 @@ void Bench::track_buffers() {
     }
 }
 
+// The column at the retire pointer, or the one after it while a column retires, retires in the
+// next cycle exactly when its free flag is set and it has been allocated
+void Bench::check_retire(uint64_t now) {
+    Vdetect_sched& top = *top_;
+    const bool retire = top.rootp->detect_sched__DOT__ring__DOT__retire;
+    const int pointer = top.rootp->detect_sched__DOT__ring__DOT__retire_pointer;
+    const int alloc = top.rootp->detect_sched__DOT__ring__DOT__alloc_pointer;
+    const uint64_t free = top.rootp->detect_sched__DOT__ring__DOT__column_free;
+    if (retire_known_) {
+        const int at = retire_last_ ? (retire_pointer_last_ + 1) & 4095 : retire_pointer_last_;
+        const bool ready = at != alloc_last_ && ((free_last_ >> (at & 63)) & 1);
+        if (pointer != at) fail(format("retire pointer at %d, expected %d", pointer, at));
+        if (ready && !retire)
+            fail(format("ring column %d free at the retire pointer in cycle %llu but not retired in the next",
+                        at & 63, static_cast<unsigned long long>(now - 1)));
+        if (retire && !ready) fail(format("ring column %d retired before its free flag was set", at & 63));
+        if (retire) ++retirements_;
+
+        // Count the flags of the column after a retiring one that rise during the retirement
+        // or in the cycle after it
+        const int next = (pointer + 1) & 63;
+        if (retire && ((pointer + 1) & 4095) != alloc && ((free >> next) & 1) && !((free_last_ >> next) & 1))
+            ++flag_rise_retiring_;
+        if (retire_last_ && at != alloc && ((free >> (at & 63)) & 1) && !((free_last_ >> (at & 63)) & 1))
+            ++flag_rise_after_;
+    }
+    retire_known_ = true;
+    retire_last_ = retire;
+    retire_pointer_last_ = pointer;
+    alloc_last_ = alloc;
+    free_last_ = free;
+}
+
 void Bench::final_checks() {
     Vdetect_sched& top = *top_;
     int expected = 0, closed = 0;
@@ -951,6 +993,10 @@ void Bench::final_checks() {
                 fail(format("camera %d frame %d never closed", capture.camera, capture.number));
         }
     }
+    std::printf("sched-test: %llu ring columns retired, the next column's flag rose in %llu retire cycles "
+                "and in %llu cycles after one\n",
+                static_cast<unsigned long long>(retirements_), static_cast<unsigned long long>(flag_rise_retiring_),
+                static_cast<unsigned long long>(flag_rise_after_));
     if (!engine_.empty()) fail(format("%zu windows left in the engines", engine_.size()));
     if (!rows_.empty()) fail(format("%zu rows never written", rows_.size()));
 
@@ -1044,6 +1090,7 @@ int Bench::run() {
         top.clk = 1;
         top.eval();
         track_buffers();
+        check_retire(cycle);
 
         if (cycle % 200000 == 0 && cycle > 0)
             std::printf("sched-test: cycle %llu, %llu windows admitted, %zu in the engines\n",

@@ -27,6 +27,9 @@ module reset_bench_top (
     output logic         read_fifo_overflow,
     output logic         capture_fifo_overflow,
     output logic         forward_mismatch,
+    output int           link_resets,
+    output int           link_reset_words,
+    output logic         words_held,
     output logic         memory_ready
 );
 

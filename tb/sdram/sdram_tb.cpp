@@ -78,6 +78,9 @@ public:
         arg = context->commandArgsPlusMatch("break=");
         if (arg && *arg)
             break_check = std::atoi(arg + 7);
+        arg = context->commandArgsPlusMatch("case=");
+        if (arg && *arg)
+            only_case = arg + 6;
         arg = context->commandArgsPlusMatch("corrupt=");
         if (arg && *arg)
             corrupt_word = std::atoll(arg + 9);
@@ -92,6 +95,7 @@ public:
     int fault = 0;
     int failures = 0;
     int break_check = 0;
+    std::string only_case;
 
     // Advance to just after the next rising edge of the core clock
     void step_core() {
@@ -408,6 +412,69 @@ public:
         step_core();
         first_accesses("core");
         wait_idle(100000);
+        std::printf("  the link reset found %d write words in the controller's slots and spare\n",
+                    top->link_reset_words);
+    }
+
+    // A core reset while the controller holds write words in both slots and the spare, which
+    // it must drop. The write waits behind a queue of reads on other rows of one bank, so its
+    // words stay in the controller until the link reset, and a write placed after the reset is
+    // read back.
+    void held_words_reset() {
+        int gap = clients[0].wdata_gap;
+        clients[0].wdata_gap = 0;
+        for (int n = 0; n < 10; n++)
+            queue_command(1, false, (static_cast<uint32_t>(0x0300 + 7 * n) << 11) | (1u << 9), 32, false);
+        while (clients[1].commands.size() > 7)
+            step_core();
+        queue_command(0, true, (0x0377u << 11) | (2u << 9) | 0x40u, 32, false);
+        int waited = 0;
+        while (!top->words_held) {
+            step_core();
+            if (++waited > 2000) {
+                fail("the controller never held write words in both slots and the spare");
+                finish();
+            }
+        }
+        int resets_before = top->link_resets;
+        top->core_rst = 1;
+        client_rst = true;
+        step_core();
+        for (Client& c : clients) {
+            c.commands.clear();
+            c.staged.clear();
+            c.outgoing.clear();
+            c.expected.clear();
+            c.writes_open.clear();
+            c.reads_open.clear();
+        }
+        for (const Command& w : recent_writes)
+            for (int i = 0; i < w.len; i++)
+                memory.erase(w.addr + i);
+        recent_writes.clear();
+        wait_core(8);
+        if (top->link_resets != resets_before + 1)
+            fail("the core reset gave " + std::to_string(top->link_resets - resets_before) + " link resets, not one");
+        else if (top->link_reset_words != 3)
+            fail("the link reset found " + std::to_string(top->link_reset_words) +
+                 " write words in the controller's slots and spare, not 3");
+        std::printf("  the link reset found %d write words in the controller's slots and spare\n",
+                    top->link_reset_words);
+
+        // Write and read back one address after the reset
+        const uint32_t base = (0x0377u << 11) | (3u << 9) | 0x80u;
+        queue_command(0, true, base, 16, false);
+        queue_command(1, false, base, 16, false);
+        queue_command(0, true, base + 16, 2, false);
+        queue_command(1, false, base + 16, 2, false);
+        top->core_rst = 0;
+        client_rst = false;
+        reset_end_cycle = core_cycles;
+        port_up_delay = -1;
+        step_core();
+        first_accesses("core");
+        wait_idle(100000);
+        clients[0].wdata_gap = gap;
     }
 
     void summary() {
@@ -615,6 +682,14 @@ int main(int argc, char** argv) {
     if (bench.fault)
         bench.fault_run();
 
+    // Run the held-word case alone, straight after power-up
+    if (bench.only_case == "held_words") {
+        std::printf("CASE core reset with write words in the controller's slots and spare\n");
+        bench.held_words_reset();
+        bench.summary();
+        bench.finish();
+    }
+
     std::printf("CASE pyramid fill\n");
     for (int row = 0; row < 47; row++)
         bench.queue_row_write(0, 0, row);
@@ -652,6 +727,9 @@ int main(int argc, char** argv) {
     bench.queue_random(0, 150, 50);
     bench.queue_random(1, 150, 30);
     bench.wait_idle(400000);
+
+    std::printf("CASE core reset with write words in the controller's slots and spare\n");
+    bench.held_words_reset();
 
     bench.summary();
     if (bench.clients[0].error_words + bench.clients[1].error_words == 0)

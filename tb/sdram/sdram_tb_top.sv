@@ -26,7 +26,10 @@ module sdram_tb_top (
     output longint       data_edges,
     output logic         read_fifo_overflow,
     output logic         capture_fifo_overflow,
-    output logic         forward_mismatch
+    output logic         forward_mismatch,
+    output int           link_resets,
+    output int           link_reset_words,
+    output logic         words_held
 );
 
     logic        sdram_cke;
@@ -159,6 +162,24 @@ module sdram_tb_top (
         forward_mismatch <= pad_clk != {2{~sdram_clk}};
 
     assign data_edges = model.dev0.data_cycles;
+
+    // Count the write words that the controller holds in its slots and spare at the first cycle
+    // of each link reset that leaves the controller running
+    wire [1:0] held_words = {1'b0, dut.controller.slot_full[0]} + {1'b0, dut.controller.slot_full[1]} +
+                            {1'b0, dut.controller.spare_full};
+
+    assign words_held = held_words == 2'd3;
+
+    initial begin
+        link_resets = 0;
+        link_reset_words = -1;
+    end
+
+    always @(posedge sdram_clk)
+        if (dut.sdram_link_rst && !dut.controller.link_rst_seen && !dut.controller.rst) begin
+            link_resets <= link_resets + 1;
+            link_reset_words <= int'(held_words);
+        end
 
     // Words pushed into full crossing FIFOs would be lost
     assign read_fifo_overflow = dut.rdata_push_valid && !dut.rdata_push_ready && !dut.sdram_link_rst;
