@@ -192,9 +192,14 @@ the README's known issues until the cover has run.
        ``LISTn``). The mailbox keeps the newest and the previous good or partial list, so each
        stays readable for at least 33.3 ms, in the same block RAMs. The overlay keeps the newest
        good or partial list and never draws a list on its own frame.
-     - Top-level ``kept`` case, seen failing on the previous RTL. ``faults`` checks that every
-       good or partial list is read and stays readable for a frame period. Host and overlay
-       testbench cases.
+     - Top-level ``kept`` case of ``make tb-short``. Built against the RTL of commit d5e9597, it
+       fails ``kept list``, ``previous list``, ``close status`` and ``kept boxes drawn`` ("camera 0
+       newest list is frame 3 with status 2, expected good frame 2", "camera 0 output frame 4
+       carries the list of frame 3, expected the list of frame 2"). ``faults`` checks that every
+       good or partial list is read and stays readable for a frame period. The host testbench
+       soak checks at every read that the newest and previous good or partial lists are shown,
+       with reads held across one to three publishes, and was seen failing on four planted
+       mailbox faults. Overlay testbench case with status lists after a good list.
    * - D10
      - The band reader moves one 64-bit word a cycle, 0.667 cells, and the engines wait on it while
        a frame arrives, so the sustained fetch rate at full size is 607 to 637 million a second

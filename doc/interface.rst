@@ -499,8 +499,8 @@ Camera 0 uses 0x0080 to 0x00BF and camera 1 uses 0x00C0 to 0x00FF, at the offset
      - ``CLOSE_STATUS``
      - R
      - 0x00
-     - bits 2:0 status of that list, as in ``LIST_STATUS``, bit 7 ``VALID`` (a list has arrived
-       since the last core reset)
+     - bits 2:0 status of that list (0 good to 4 dropped, as in "Frame status"), bit 7 ``VALID``
+       (a list has arrived since the last core reset)
 
 The counters are 16 bits and wrap. They count from the last core reset.
 
@@ -591,6 +591,11 @@ the mailbox. It still takes the next ``SEQUENCE`` number, sets ``LISTn``, counts
 in its status counter, and sets ``CLOSE_FRAME`` and ``CLOSE_STATUS``. The good list of the frame
 before it therefore stays the newest.
 
+On every close, the mailbox, the counters, ``CLOSE_FRAME`` and ``CLOSE_STATUS`` change in one core
+cycle, and ``LISTn`` is set in the next. When you see ``LISTn`` or ``HOST_IRQ_N`` low, all of them
+already show the list, except that a good or partial list published during a locked read enters
+the mailbox only when that select ends.
+
 Every good or partial list can be read for at least one frame period after it is published, as
 long as the sensor keeps the rules of "Sensor timing". The list of frame N is published at most
 33.3 ms after the frame's last line (``CLOSE_TIMER`` of 32.0 ms plus suppression). It is discarded
@@ -600,16 +605,19 @@ ms. With one list, a partial list of frame N could be replaced a few ms after it
 good list of frame N + 1. A frame cut short by an early VSYNC or a restart of the camera shortens
 this time, and a core reset or a select held over three publishes discards lists sooner.
 
-A read of any byte of either list of a camera locks both until ``SPI_CS_N`` rises. Lists
-published in the meantime are held and enter the mailbox in order when ``SPI_CS_N`` rises. If
-more than two good or partial lists are published during one select, only the two newest enter.
-To read a consistent list, read its header and the boxes you need in one select, starting at the
-header.
+A read of any byte of either list of a camera locks both until ``SPI_CS_N`` rises. The port
+fetches each byte one byte ahead, so a read that ends on the byte just before a list also takes the
+lock, and it ends with that select as well. Lists published in the meantime are held and enter the
+mailbox in order when ``SPI_CS_N`` rises. If more than two good or partial lists are published
+during one select, only the two newest enter. To read a consistent list, read its header and the
+boxes you need in one select, starting at the header.
 
 A typical handler for ``LIST0`` clears the bit, reads ``CLOSE_FRAME`` and ``CLOSE_STATUS`` at
 0x0098, and reads 16 + 12 x ``BOXES`` bytes from 0x0400 if the status is good or partial. If the
 ``SEQUENCE`` of the newest list is more than one above that of the last list you read, read the
-previous list at 0x1400 as well. ``SEQUENCE`` and the counters tell you how many lists you missed.
+previous list at 0x1400 as well, and use it only if its ``SEQUENCE`` lies between the two. The
+lists can move between the two selects, and the ``SEQUENCE`` of each shows whether you already
+have it. ``SEQUENCE`` and the counters tell you how many lists you missed.
 
 Loading the tree table
 ----------------------
@@ -699,6 +707,9 @@ give the outcome where a host access meets the detector's own events or another 
      - The read locks both lists of the camera at its first mailbox byte and gets one whole list.
        The new list enters the mailbox when ``SPI_CS_N`` rises. A publish in the same core cycle
        as the first mailbox byte is treated as after the lock.
+   * - The end of a select and the fetch of the byte after its last byte
+     - The lock ends with the select, also when that fetch reaches a list in the core cycle in
+       which the select ends.
    * - Two good or partial lists published during one locked read
      - Both enter when ``SPI_CS_N`` rises, the later as the newest and the earlier as the previous
        list.

@@ -140,7 +140,10 @@ each of them rotates or swaps roles, so the five slots always differ:
   ``held_previous`` with ``previous``.
 
 The lock test includes the lock set in the same cycle, so a publish that meets the first mailbox
-read leaves the view in place. A publish in the cycle in which held lists would move in is held
+read leaves the view in place. The end of a select clears the lock even when a lock is set in the
+same cycle. The fetch of the byte after the last one can reach the mailbox in the cycle in which
+``bus_end`` arrives, when ``SPI_CS_N`` rises about 8 to 18 ns after the last SCLK fall, and a lock set
+then would outlive the select until the end of the next one. A publish in the cycle in which held lists would move in is held
 as well, and the move follows in the next cycle without one. Each role carries its 54-bit header
 (frame, partial flag, both list flags, candidates, boxes and ``SEQUENCE``) in flip-flops, and the
 header and the box word of a read come from ``newest`` or ``previous`` as address bit 12 says.
@@ -191,6 +194,17 @@ difference.
   ``CLOSE_STATUS``, three status lists among four good or partial ones on camera 1, and a list
   held by a read of the previous list with a status list 0 to 7 core cycles after ``SPI_CS_N``
   rises, which covers the cycle in which the held list moves in.
+* A header read whose ``SPI_CS_N`` rises 0 to 30 ns after the last SCLK fall, in 2 ns steps,
+  followed by a publish that the next read must show as the newest list.
+* A read that starts at box 0 while a list is published in each of 24 cycles around the lock,
+  which must return box 0 whole from either the old or the new list.
+* A soak of 200 frames on camera 0. Each frame's list is published in frame order within one
+  period (1 ms) of the frame's end, with 55% good, 15% partial and the rest bad, lost or dropped a
+  few us after the list before. The host reads the newest or previous list at random times, and a
+  quarter of the reads hold the select for up to 3.5 periods between the header and the boxes.
+  Every read must return one whole list, and it must be the newest or previous good or partial
+  list published before the lock, which includes every such list published less than one period
+  earlier. The soak fails unless held reads saw one, two and three or more lists published.
 * The heartbeat half period, sensor control pins, domain reset requests (16 cycles), a lost camera
   raising its request, a core reset through the reset register, and a reset in the middle of a
   write select.
@@ -203,6 +217,8 @@ MISO settled before each rising SCLK edge         50.0 ns or more
 domain reset request length                       16 cycles
 core reset request length                         1 cycle
 heartbeat half period at a 90 kHz core            45,000 cycles
+soak reads                                        268
+held reads over 0, 1, 2, 3 or more lists          10, 26, 20, 8
 ================================================  ===================
 
 The testbench was seen to fail on broken copies of the RTL, built under ``build/`` and never
@@ -211,8 +227,13 @@ committed: a mailbox that swaps regardless of the lock, a table port that ignore
 the stale shift register. Run with SCLK at 16.7 MHz, the MISO check failed as it should. With
 the five-slot mailbox, copies in which bad, lost and dropped lists take a slot, and in which two
 held lists move in as one, failed, and so did the previous two-buffer RTL. A copy that ignores the
-lock set in the same cycle as a publish passed, because no test places a publish in exactly that
-cycle, so that rule of "When requests meet" has no cover yet.
+lock set in the same cycle as a publish passed these cases, and the box 0 case now fails on it at
+one offset. The soak failed on copies in which the slot released by a publish is the newest one
+(a list being written shows in the previous list), in which a list published during a lock is
+dropped, in which bad lists take a slot, and in which two held lists move in as one, and it failed
+its coverage check when run for three frames. The select-end case failed on the RTL before the
+end of a select took priority over a lock set in the same cycle, with ``SPI_CS_N`` rising 8 to
+18 ns after the last SCLK fall.
 
 Resources and timing
 --------------------
@@ -230,11 +251,11 @@ context at 120 MHz.
      - MULT18X18D
      - Core clock
    * - ``host``
-     - 2,159
+     - 2,162
      - 2,153
      - 4
      - 0
-     - 121.4 MHz
+     - 125.0 MHz
 
 The first synthesis mapped the division by 12 to a MULT18X18D, and the product is now written as
 shifts. The unit is over the plan's 1,400 LUTs, which also had to cover the clock monitors (now in
@@ -242,4 +263,5 @@ shifts. The unit is over the plan's 1,400 LUTs, which also had to cover the cloc
 mailbox and the close registers added 440 LUTs and 631 flip-flops to the two-buffer unit (1,719
 LUTs, 1,522 flip-flops, 129.0 MHz in the same run), most of them for the four header registers of
 each camera and the paths that move them. The slowest path still runs from the box memory output
-through the byte select to ``rd_data``. At 121.4 MHz the unit is 35% above the 90 MHz core clock.
+through the byte select to ``rd_data``. At 125.0 MHz (after the lock priority change) the unit is
+39% above the 90 MHz core clock. The run before that change gave 121.4 MHz and 2,159 LUTs.

@@ -110,10 +110,12 @@ module mailbox (
         end else begin
             published <= list_publish;
 
-            if (lock_set)
-                locked <= 1'b1;
-            else if (lock_release)
+            // Let the end of a select win. The fetch of the byte after the last one can set the
+            // lock in the cycle in which the select ends, and that lock would outlive it.
+            if (lock_release)
                 locked <= 1'b0;
+            else if (lock_set)
+                locked <= 1'b1;
 
             if (list_publish) begin
                 close_valid <= 1'b1;

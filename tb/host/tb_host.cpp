@@ -1,7 +1,9 @@
 // Host port testbench: SPI registers, table load, mailbox
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <deque>
 #include <memory>
 #include <random>
@@ -68,6 +70,15 @@ struct Bench {
     // List port work, one box per cycle
     std::deque<std::pair<int, List>> lists_to_send;
     size_t send_index = 0;
+
+    // Lists to start at given times, and the time of each publish pulse
+    struct Timed {
+        uint64_t at;
+        int camera;
+        List list;
+    };
+    std::deque<Timed> schedule;
+    std::vector<Timed> published;
 
     Bench() : context(new VerilatedContext), dut(new Vhost(context.get())) {
         dut->clk = 0;
@@ -165,6 +176,10 @@ struct Bench {
         dut->rst = reset_pin || dut->core_reset_request || reset_release > 0;
 
         // Drive the list ports
+        if (lists_to_send.empty() && !schedule.empty() && schedule.front().at <= now) {
+            publish(schedule.front().camera, schedule.front().list);
+            schedule.pop_front();
+        }
         set_list_inputs(0, false, 0, nullptr, false, nullptr);
         set_list_inputs(1, false, 0, nullptr, false, nullptr);
         for (int camera = 0; camera < 2; ++camera) {
@@ -175,8 +190,10 @@ struct Bench {
                 if (send_index < list.boxes.size())
                     set_list_inputs(camera, true, static_cast<int>(send_index), &list.boxes[send_index], false,
                                     &list);
-                else if (send_index == list.boxes.size())
+                else if (send_index == list.boxes.size()) {
                     set_list_inputs(camera, false, 0, nullptr, true, &list);
+                    published.push_back({now, camera, list});
+                }
             }
         }
         if (!lists_to_send.empty()) {
@@ -386,6 +403,153 @@ void check_close(Bench& bench, int camera, const List& list, const std::string& 
     std::vector<uint8_t> got = bench.read(0x80 + 0x40 * camera + 0x18, 3);
     bench.expect(what + ": CLOSE_FRAME", got[0] | (got[1] << 8), list.frame);
     bench.expect(what + ": CLOSE_STATUS", got[2], static_cast<uint32_t>(0x80 | list.status));
+}
+
+// A good or partial list with its SEQUENCE and the time of its publish pulse
+struct Kept {
+    List list;
+    int sequence;
+    uint64_t at;
+};
+
+// Compare one read of a mailbox list with the list of its SEQUENCE. Returns that SEQUENCE, 0 for
+// an empty place, or -1 after a failure.
+int match_read(Bench& bench, const std::vector<uint8_t>& got, const std::vector<Kept>& kept, const std::string& what) {
+    if (!(got[3] & 0x80))
+        return 0;
+    int sequence = got[12] | got[13] << 8;
+    const Kept* found = nullptr;
+    for (const Kept& k : kept)
+        if (k.sequence == sequence)
+            found = &k;
+    if (!found) {
+        fail(what + ": SEQUENCE " + std::to_string(sequence) + " is not a good or partial list", bench.us());
+        return -1;
+    }
+    std::vector<uint8_t> want = header_bytes(found->list, sequence, false, 0, 0);
+    for (const Box& b : found->list.boxes)
+        for (uint8_t v : box_bytes(b))
+            want.push_back(v);
+    want.resize(got.size(), 0);
+    for (size_t i = 0; i < want.size(); ++i) {
+        if (i >= 7 && i < 12)
+            continue;
+        if (got[i] != want[i]) {
+            char text[200];
+            std::snprintf(text, sizeof text, "%s: byte %zu of the list with SEQUENCE %d is 0x%02x, expected 0x%02x",
+                          what.c_str(), i, sequence, got[i], want[i]);
+            fail(text, bench.us());
+            return -1;
+        }
+    }
+    return sequence;
+}
+
+// Lists of camera 0 in frame order at random latencies below one frame period, and reads of either
+// list at random times. A quarter of the reads hold the select across up to three publishes
+// between the header and the boxes.
+void mailbox_soak(Bench& bench, int frames) {
+    constexpr uint64_t kFrame = 1000000000ull;  // ps
+    constexpr uint64_t kNear = 300000;          // ps either side of the lock
+    constexpr int kMostBoxes = 12;
+    std::mt19937 rng(91);
+    int first_sequence = static_cast<int>(bench.read_value(0x8c, 2) - bench.published.size()) + 1;
+
+    // Frame k ends at start + k periods. Its list is published within the period, a bad, lost or
+    // dropped one a few us after the list before it.
+    uint64_t start = bench.now + kFrame;
+    uint64_t last = bench.now;
+    for (int k = 0; k < frames; ++k) {
+        int draw = static_cast<int>(rng() % 100);
+        int status = draw < 55 ? 0 : draw < 70 ? 1 : 2 + draw % 3;
+        uint64_t latency = status <= 1 ? kFrame / 50 + rng() % (kFrame * 46 / 50) : rng() % (kFrame / 100);
+        uint64_t at = std::max(start + k * kFrame + latency, last + 2000000);
+        int boxes = status <= 1 ? static_cast<int>(rng() % (kMostBoxes + 1)) : 0;
+        bench.schedule.push_back({at, 0, random_list(rng, static_cast<uint16_t>(2000 + k), status, boxes)});
+        last = at;
+    }
+
+    // The good or partial lists published since the core reset
+    auto kept_lists = [&bench, first_sequence] {
+        std::vector<Kept> kept;
+        for (size_t i = 0; i < bench.published.size(); ++i)
+            if (bench.published[i].list.status <= 1)
+                kept.push_back({bench.published[i].list, first_sequence + static_cast<int>(i), bench.published[i].at});
+        return kept;
+    };
+
+    // SEQUENCE of the newest or previous list when the lock was taken at a time
+    auto expected = [](const std::vector<Kept>& kept, uint64_t time, bool previous) {
+        int place = 0;
+        for (const Kept& k : kept)
+            if (k.at < time)
+                ++place;
+        place -= previous ? 2 : 1;
+        return place < 0 ? 0 : kept[static_cast<size_t>(place)].sequence;
+    };
+
+    std::array<int, 4> spans{};
+    int reads = 0;
+    uint64_t finish = last + 2 * kFrame;
+    while (bench.now < finish) {
+        bench.wait_ps(rng() % (kFrame / 4));
+        bool previous = rng() % 3 == 0;
+        bool held = rng() % 4 == 0;
+        int base = previous ? 0x1400 : 0x400;
+
+        // Header first, then the boxes, in one select
+        bench.select();
+        bench.spi_byte(0x03);
+        bench.spi_byte(static_cast<uint8_t>(base >> 8));
+        bench.spi_byte(static_cast<uint8_t>(base));
+        uint64_t lock_at = bench.now;
+        bench.spi_byte(0x00);
+        std::vector<uint8_t> got;
+        for (int i = 0; i < 16; ++i)
+            got.push_back(bench.spi_byte(0));
+        if (held)
+            bench.wait_ps(rng() % (kFrame * 7 / 2));
+        for (int i = 0; i < 12 * kMostBoxes + 12; ++i)
+            got.push_back(bench.spi_byte(0));
+        uint64_t unlock_at = bench.now;
+        bench.deselect();
+        ++reads;
+
+        std::vector<Kept> kept = kept_lists();
+        if (held) {
+            int during = 0;
+            for (const Kept& k : kept)
+                if (k.at > lock_at && k.at < unlock_at)
+                    ++during;
+            ++spans[static_cast<size_t>(std::min(during, 3))];
+        }
+
+        // The list read is whole, and it is the newest or previous one at the lock
+        std::string what = std::string(previous ? "previous" : "newest") + " list in the soak";
+        int sequence = match_read(bench, got, kept, what);
+        if (sequence < 0)
+            continue;
+        int early = expected(kept, lock_at - kNear, previous);
+        int late = expected(kept, lock_at + kNear, previous);
+        if (sequence != early && sequence != late) {
+            char text[200];
+            const Kept* want = nullptr;
+            for (const Kept& k : kept)
+                if (k.sequence == late)
+                    want = &k;
+            double age = want ? (static_cast<double>(lock_at) - static_cast<double>(want->at)) / 1e6 : 0.0;
+            std::snprintf(text, sizeof text,
+                          "%s has SEQUENCE %d, expected %d, published %.1f us before the read (frame period %.1f us)",
+                          what.c_str(), sequence, late, age, kFrame / 1e6);
+            fail(text, bench.us());
+        }
+    }
+
+    std::printf("host-test: mailbox soak of %d frames, %d reads, held reads over 0, 1, 2 and 3 or more lists: "
+                "%d, %d, %d, %d\n", frames, reads, spans[0], spans[1], spans[2], spans[3]);
+    for (int span = 1; span <= 3; ++span)
+        if (!spans[static_cast<size_t>(span)])
+            fail("no held read in the soak saw " + std::to_string(span) + " list(s) published", bench.us());
 }
 
 }  // namespace
@@ -757,6 +921,60 @@ int main(int argc, char** argv) {
     if (bench.core_requests < 1 || bench.core_requests > 2)
         fail("core reset request held " + std::to_string(bench.core_requests) + " cycles", bench.us());
     bench.expect("IRQ_ENABLE after a core reset request", bench.read_value(0x13, 1), 0);
+
+    bench.published.clear();
+
+    // End a header read with CS_N rising 0 to 30 ns after the last SCLK fall. The fetch of the
+    // next byte may lock the mailbox in the cycle in which the select ends.
+    for (int step = 0; step <= 15; ++step) {
+        List list = random_list(bench.rng, static_cast<uint16_t>(600 + step), step & 1, 2 + step % 3);
+        bench.select();
+        bench.spi_byte(0x03);
+        bench.spi_byte(0x04);
+        bench.spi_byte(0x00);
+        bench.spi_byte(0x00);
+        for (int i = 0; i < 16; ++i)
+            bench.spi_byte(0);
+        bench.wait_ps(2000ull * step);
+        dut->spi_cs_n = 1;
+        dut->eval();
+        bench.wait_ps(300000);
+        bench.publish_now(0, list);
+        check_list(bench, 0, list, step + 1,
+                   "list published after a select that ended " + std::to_string(2 * step) + " ns after SCLK fell");
+    }
+    std::printf("host-test: selects ending 0 to 30 ns after the last SCLK fall release the mailbox\n");
+
+    // Start a read at box 0 while a list is published in each of 24 cycles around the lock. The
+    // box must come whole from the list before or from the new one.
+    for (int offset = 0; offset < 24; ++offset) {
+        List before = bench.published.back().list;
+        List after = random_list(bench.rng, static_cast<uint16_t>(700 + offset), 0, 3);
+        bench.select();
+        bench.spi_byte(0x03);
+        bench.spi_byte(0x04);
+        uint64_t last_rise = bench.now + 15 * bench.sclk_half;
+        bench.schedule.push_back({last_rise + (offset - 8) * 2 * kCoreHalf, 0, after});
+        bench.spi_byte(0x10);
+        bench.spi_byte(0x00);
+        std::vector<uint8_t> got;
+        for (int i = 0; i < 12; ++i)
+            got.push_back(bench.spi_byte(0));
+        bench.deselect();
+        if (got != box_bytes(before.boxes[0]) && got != box_bytes(after.boxes[0]))
+            fail("box 0 read with a publish " + std::to_string(offset - 8) +
+                     " cycles after the address mixes two lists", bench.us());
+        if (!bench.schedule.empty() || bench.published.back().list.frame != after.frame)
+            fail("list at offset " + std::to_string(offset) + " was not published", bench.us());
+    }
+    std::printf("host-test: box reads whole with a publish in each cycle around the lock\n");
+
+    // Soak of the mailbox, 200 frames unless --soak-frames says otherwise
+    int soak_frames = 200;
+    for (int i = 1; i + 1 < argc; ++i)
+        if (std::string(argv[i]) == "--soak-frames")
+            soak_frames = std::atoi(argv[i + 1]);
+    mailbox_soak(bench, soak_frames);
 
     std::printf("host-test: MISO settled at least %.1f ns before each rising SCLK edge\n", bench.miso_worst / 1000.0);
     std::printf("host-test: %d failure(s)\n", failures);
