@@ -12,6 +12,12 @@ folder=${2:?usage: release_runs.sh COMMIT FOLDER}
 origin=$(cd "$(dirname "$0")/.." && pwd)
 logs=$folder/logs
 
+# Install the Debian packages that the release runs use beyond CI's
+if ! command -v rumur >/dev/null; then
+    echo "release: installing rumur"
+    apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur || exit 1
+fi
+
 # Clone the commit into an empty folder
 if [ -e "$folder" ]; then
     echo "release: FAILED, $folder exists, give an empty place"

@@ -86,8 +86,10 @@ for the output pad, the board and the host's setup time.
 
 A read fetches its first byte when the address is complete. The host then clocks one dummy byte,
 so the fetch has a whole byte time rather than half a bit. Each later byte is fetched when the
-previous one is loaded into the MISO shift register, again a byte time ahead. The fetch takes four
-core cycles (address split, mailbox RAM, byte select, output register).
+previous one is loaded into the MISO shift register, again a byte time ahead. The fetch takes five
+core cycles (address split, mailbox RAM, byte select, list choice, output register). The box RAM
+has no output register, so its byte is selected and registered before the choice between header,
+box and zero.
 
 Registers and snapshot
 ----------------------
@@ -251,17 +253,19 @@ context at 120 MHz.
      - MULT18X18D
      - Core clock
    * - ``host``
-     - 2,162
-     - 2,153
+     - 2,134
+     - 2,190
      - 4
      - 0
-     - 125.0 MHz
+     - 131.1 MHz
 
 The first synthesis mapped the division by 12 to a MULT18X18D, and the product is now written as
 shifts. The unit is over the plan's 1,400 LUTs, which also had to cover the clock monitors (now in
 ``capture_port``), mostly because of the status snapshot and its byte multiplexer. The five-slot
 mailbox and the close registers added 440 LUTs and 631 flip-flops to the two-buffer unit (1,719
 LUTs, 1,522 flip-flops, 129.0 MHz in the same run), most of them for the four header registers of
-each camera and the paths that move them. The slowest path still runs from the box memory output
-through the byte select to ``rd_data``. At 125.0 MHz (after the lock priority change) the unit is
-39% above the 90 MHz core clock. The run before that change gave 121.4 MHz and 2,159 LUTs.
+each camera and the paths that move them. The slowest path ran from the box memory output through
+the byte select to ``rd_data``: 125.0 MHz out of context, and 10.66 to 11.14 ns in the whole image
+on three of four seeds. The selected bytes are now registered before the choice between header,
+box and zero, which adds a core cycle to the fetch and gives 131.1 MHz (``make host-timing``,
+commit of this change), 46% above the 90 MHz core clock.

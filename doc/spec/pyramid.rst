@@ -357,6 +357,13 @@ to 6.69 ns, 1.64 ns slack). In the whole-image route the group had internal path
 the writer's group select 10.55 to 10.87 ns. Those figures have not been remeasured, because no
 whole-image route was made with this RTL.
 
+In the whole-image route of commit aa15146 the core clock of seed 1 missed by 0.35 ns on one path of
+camera 0's group (11.46 ns): the picked row's index went through the octave decode to the new-frame
+check of the input stage and on to ``take_go``, with three routes of 1.90 to 2.57 ns across the
+unit. The octave of the picked row and of the row being read now has a register of its own, set
+with ``row_index`` and ``read_index``, so the check compares two registers. Out of context the
+group then reaches 143.31 and 146.41 MHz on seeds 1 and 2 (``make pyramid-timing``).
+
 The two groups stay within the resamplers' budget of 5,400 LUTs, 18 block RAMs and 36
 multipliers. The writer's 4 blocks leave 2 of the 22 that the plan gives the writer, band reader
 and window cache for the band reader. Its 2,117 LUTs use most of the 3,000 that the customer's

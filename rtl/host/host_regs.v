@@ -285,6 +285,7 @@ module host_regs #(
     reg        read_stage2;
     reg        read_stage3;
     reg        read_stage4;
+    reg        read_stage5;
     reg        read_mailbox;
     reg        read_camera;
     reg [7:0]  read_reg_addr;
@@ -301,6 +302,7 @@ module host_regs #(
             read_stage2 <= 1'b0;
             read_stage3 <= 1'b0;
             read_stage4 <= 1'b0;
+            read_stage5 <= 1'b0;
             read_mailbox <= 1'b0;
             read_camera <= 1'b0;
             read_reg_addr <= 8'd0;
@@ -311,7 +313,8 @@ module host_regs #(
             read_stage2 <= bus_rd_req;
             read_stage3 <= read_stage2;
             read_stage4 <= read_stage3;
-            bus_rd_valid <= read_stage4;
+            read_stage5 <= read_stage4;
+            bus_rd_valid <= read_stage5;
 
             // A read of either list of a camera holds both until the select ends
             mailbox_lock <= 2'd0;
@@ -332,7 +335,7 @@ module host_regs #(
             end
 
             // Pick the byte once the mailbox has answered
-            if (read_stage4) begin
+            if (read_stage5) begin
                 if (read_mailbox)
                     bus_rd_data <= read_camera ? mailbox_rd_data[15:8] : mailbox_rd_data[7:0];
                 else if (read_in_regs)

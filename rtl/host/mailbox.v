@@ -244,6 +244,10 @@ module mailbox (
     end
 
     wire [6:0] read_boxes = rd_previous ? previous_header[37:31] : newest_header[37:31];
+    reg  [7:0] rd_header_byte;
+    reg  [7:0] rd_box_byte;
+    reg        rd_use_header;
+    reg        rd_use_box;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -259,8 +263,17 @@ module mailbox (
                 rd_header_last <= rd_header;
                 rd_box_present <= {1'b0, rd_box} < read_boxes;
             end
-            rd_data <= rd_header_last ? header_byte : rd_box_present ? box_byte : 8'd0;
+            rd_data <= rd_use_header ? rd_header_byte : rd_use_box ? rd_box_byte : 8'd0;
         end
+    end
+
+    // Register the selected bytes before the final choice. The box RAM has no output register,
+    // and its read was the core clock's slowest path in the whole image.
+    always @(posedge clk) begin
+        rd_header_byte <= header_byte;
+        rd_box_byte <= box_byte;
+        rd_use_header <= rd_header_last;
+        rd_use_box <= rd_box_present;
     end
 
 endmodule

@@ -168,9 +168,11 @@ module resample_group (
     // Engine state read by the input stage
     reg         row_open;
     reg  [2:0]  row_index;
+    reg  [1:0]  row_octave;
     reg         read_valid;
     reg         read_last;
     reg  [2:0]  read_index;
+    reg  [1:0]  read_octave;
 
     // Input cell register
     reg         take_valid;
@@ -209,8 +211,8 @@ module resample_group (
     // A new frame waits until the engine has finished every row it can still make.
     // The ready flags lag a row completion by one cycle, so the check waits one cycle too.
     reg  take_settled;
-    wire octave_in_use = (row_open && target_octave(row_index) == take_octave) ||
-                         (read_valid && target_octave(read_index) == take_octave);
+    wire octave_in_use = (row_open && row_octave == take_octave) ||
+                         (read_valid && read_octave == take_octave);
     wire frame_clear = !octave_in_use && (target_ready & take_targets) == 7'd0;
     wire take_allowed = !take_store || (take_settled && (take_new_frame ? frame_clear : slot_clear));
 
@@ -395,7 +397,7 @@ module resample_group (
     end
 
     // Load the row context in the cycle after the pick, well before its first issue
-    wire [1:0]  load_octave = target_octave(row_index);
+    wire [1:0]  load_octave = row_octave;
     wire [3:0]  load_scale = target_scale(row_index);
     wire [7:0]  load_y0 = target_y0[row_index];
     wire [1:0]  load_slot0 = target_slot[row_index];
@@ -422,8 +424,12 @@ module resample_group (
     end
 
     always @(posedge clk) begin
-        if (pick)
+        // Keep the octave of the picked row in a register of its own, which the input stage's
+        // new-frame check reads across the unit
+        if (pick) begin
             row_index <= plan_index;
+            row_octave <= target_octave(plan_index);
+        end
 
         if (row_load) begin
             row_scale <= load_scale;
@@ -555,6 +561,7 @@ module resample_group (
     always @(posedge clk) begin
         if (issue) begin
             read_index <= row_index;
+            read_octave <= row_octave;
             read_frame <= row_frame;
             read_scale <= row_scale;
             read_row <= row_number;

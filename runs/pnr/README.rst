@@ -340,10 +340,12 @@ of context on the RTL of commit 84ecf63): every listed crossing is within its bo
 reset bridge, 9 in the capture port, 15 in the overlay unit, 22 in the SDRAM pair and 4 in the host
 (whose three SPI pin synchronizers start at ports and are not routed out of context). The
 smallest slack is 3.19 ns, on the SDRAM pair's read strobe into ``clk_capture`` (0.91 ns against
-4.10 ns). The top level's crossing list in ``tools/cdc/crossings.txt`` holds only its
-reset synchronizers, so ``make cdc-top`` reports the other 79 crossings of the image as unlisted;
-the one timed crossing of the top level, ``clk_sdram`` to ``clk_capture``, is checked on every
-seed by ``flow/timing_report.py`` (row above).
+4.10 ns). The whole-image list of ``tools/cdc/crossings.txt`` was completed after this run (83
+crossings, ``make cdc-top``), and ``make cdc-routed-seeds`` then checked every crossing on the
+routed SDF of each seed of this run. The smallest slacks were 1.553, 1.286, 1.589 and 1.683 ns on
+seeds 1 to 4, all on the SDRAM pads' falling-edge launch into ``dq_release_q`` (bound 4.1 ns).
+Without the phase crossings they were 4.000, 4.186, 3.524 and 4.569 ns, on the overlay's
+``frame_draw`` word (bound 11.11 ns).
 
 An experiment routed the same four placements with ``--router router2 --tmg-ripup``. After 46
 minutes seeds 1 and 2 were still in timing rip-up with every net routed, and seeds 3 and 4 still
