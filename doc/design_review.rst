@@ -207,8 +207,11 @@ the README's known issues until the cover has run.
      - major
      - The reader keeps each row's two boundary cells and the start of the next cell between
        chunks in a store of one block RAM, so a row of 16 cells reads 20 words instead of 24
-       (0.8 cells a cycle, 2.33 reads a cell). ``make tb-full`` rose from 612.9 to 615.3 million
-       a second. The rest is the depth of the 64-column ring, and a deeper ring is still open.
+       (0.8 cells a cycle, 2.33 reads a cell). On commit aa15146 the rate is 637.6 million a
+       second in ``make tb-limit-inphase`` (634.2 on 84ecf63), 615.4 in ``make tb-budget-long``
+       (606.6) and 615.5 in ``make tb-full``. The engines still wait on the reader in stretches
+       of shallow windows inside a band, after the 64-column ring has capped its lead. A deeper
+       ring or a client port of more than one word a cycle is still open.
      - Fetch rate of the long full-size cases, a listed miss. The cell check of ``make
        bands-test`` covers the store and was seen failing on a row fetched twice.
    * - D11

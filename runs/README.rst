@@ -13,6 +13,7 @@ Folder                 Runs
 ``cyclemodel/``        engine, crossbar and ring cycle model
 ``murphi/``            protocol model checking
 ``pnr/``               place and route of the whole image
+``bands/``             band reader: fetch rate of the long cases and where the engines wait
 ``engines/``           tree engines alone: clock, fetch rate and the scattered deep-window case
 ``simulation/``        full-size and long top-level testbench cases
 ``release/``           line coverage, netlist smoke test and four-state run

@@ -172,9 +172,40 @@ words, and the reader's ceiling was 0.667 cells a cycle. The instrumented full-s
 cycle with its descriptor queue full 79% of the time. The reader's own word rate was therefore the
 limit, not the SDRAM pair, so the store was chosen over a wider client port. A deeper ring would
 also have changed the window cache and the engines' 6-bit ring columns, while the store changes
-the reader alone and cuts a chunk of a full band from 1,176 to 980 cycles. The full-size rate
-rose by only 2.4 million a second, because the reader then waited on ``ring_limit`` for 46.9% of
-its busy time, and ``sched.rst`` gives the counts.
+the reader alone and cuts a chunk of a full band from 1,176 to 980 cycles.
+
+Fetch rate at full size
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the store the fetch rate still misses the 650 million a second of the budget. The figures
+below are the fetch rate while any window is in the engines, measured on commit aa15146 and,
+before the store, on commit 84ecf63.
+
+=============================  ===========  ===========
+Make target                    84ecf63      aa15146
+=============================  ===========  ===========
+``make tb-limit-inphase``      634.2 M/s    637.6 M/s
+``make tb-limit-phase``        634.6 M/s    not run
+``make tb-budget-long``        606.6 M/s    615.4 M/s
+``make tb-full``               not run      615.5 M/s
+=============================  ===========  ===========
+
+The engines alone would reach 666 to 671 million a second over the cycles in which a window is
+offered to them. The loss comes from the 5.0% to 7.6% of the busy cycles in which no window is
+offered. In most of them the reader is moving the words of a row at its ceiling, with its
+descriptor queue full and neither the SDRAM pair nor the cache holding it back. Leaving out only
+those cycles would give 650.7 million in ``make tb-full`` and 649.7 on the budget table, while the
+cycles in which the reader waits on ``ring_limit`` with no window offered are only 1.1% to 1.2%.
+
+These waits fall inside a band, not at its start. In ``make tb-full`` 77.5% of the cycles without a
+window in which the reader was busy fell in the third or a later chunk of the band that the walker
+was admitting, and in 89% of them the reader had already been held by ``ring_limit`` earlier in
+the same band. The reader has spare time while windows are deep, but the 64-column ring caps how
+far it can run ahead of the walker. A later stretch of shallow windows, which the engines
+finish faster than the 980 cycles of a chunk, drains that lead, and the engines then wait on the
+reader. A deeper ring would let the reader bank more lead, and a client port of more than one
+word a cycle would raise its ceiling. The counts do not show which of the two alone would reach
+650 million. The run record "Band reader fetch rate" gives the counts of all three runs.
 
 Special cases
 -------------
@@ -315,14 +346,14 @@ geometry and places and routes it out of context at 120 MHz, a third above the 9
 Clock                       Seed 1       Seed 2       Seed 3       Seed 4
 ==========================  ===========  ===========  ===========  ===========
 clk, without the store      133.6 MHz    135.0 MHz    128.6 MHz    130.1 MHz
-clk, with the store         128.65 MHz   not run      not run      not run
+clk, with the store         128.65 MHz   134.73 MHz   130.96 MHz   129.27 MHz
 ==========================  ===========  ===========  ===========  ===========
 
-The critical path runs from the column register of the vertical stage through a row-memory read
-and the three-input 12-bit sum of one channel to the output register (7.77 ns). The first version
-of the store took the kept cells from the cell multiplexer and reached only 123.76 MHz, with the
-path from the receive buffer's output through that multiplexer into the save register (8.08 ns).
-The cells are now taken from the token registers a cycle later.
+On every seed the critical path runs from the column register of the vertical stage through a
+row-memory read and the three-input 12-bit sum of one channel to the output register (7.42 to
+7.77 ns). The first version of the store took the kept cells from the cell multiplexer and
+reached only 123.76 MHz, with the path from the receive buffer's output through that multiplexer
+into the save register (8.08 ns). The cells are now taken from the token registers a cycle later.
 
 =====================  =====  =====  =========  ======  ==========
 Unit                   LUTs   FFs    LUT RAM    DP16KD  MULT18X18D

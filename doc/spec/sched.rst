@@ -460,7 +460,7 @@ cycle.
 =========================================  =======================  =======================
 Run                                        Before the store         With the store
 =========================================  =======================  =======================
-``make tb-full``, table over SPI           612.9 M/s in 75.871 ms   615.3 M/s in 75.575 ms
+``make tb-full``, table over SPI           612.9 M/s in 75.871 ms   615.5 M/s in 75.552 ms
 =========================================  =======================  =======================
 
 The run scored the same 46,503,212 fetches and passed every other check. The rate rose by only

@@ -350,3 +350,49 @@ Without the phase crossings they were 4.000, 4.186, 3.524 and 4.569 ns, on the o
 An experiment routed the same four placements with ``--router router2 --tmg-ripup``. After 46
 minutes seeds 1 and 2 were still in timing rip-up with every net routed, and seeds 3 and 4 still
 had overused wires, so the run was stopped and the flow keeps the default router.
+
+Fifth round: the seed cures of the closing run
+----------------------------------------------
+
+The fifth netlist holds the three cures named above (commit d5e9597: the link reset registered
+before the controller's slot logic, the ring's retire decision registered, and the band reader's
+request gated by a reset copy of its own), the engines' oldest-window flag from each engine's
+registered one-hot copy (commit 0e91816), the band reader's boundary store and the five-slot
+mailbox. It is the tree of commit aa15146, synthesized and routed with ``make -j4 pnr-seeds
+GEOMETRY=full`` into a build folder of its own, with no allow-fail option. The reset check passed
+with 29 reset drivers, each serving one unit. It filled 72,236 ``TRELLIS_COMB`` (86%), 44,603
+flip-flops, 1,490 ``TRELLIS_RAMW``, 165 of 208 DP16KD (one more for the boundary store) and 60
+MULT18X18D.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      87.26 MHz   89.74 MHz   93.46 MHz   93.81 MHz
+``clk_sdram``       125 MHz     155.11 MHz  136.02 MHz  142.03 MHz  137.46 MHz
+``clk_capture``     125 MHz     244.02 MHz  238.89 MHz  244.80 MHz  226.71 MHz
+``CAM0_PCLK``       75 MHz      84.55 MHz   91.73 MHz   85.40 MHz   97.27 MHz
+``CAM1_PCLK``       75 MHz      102.93 MHz  100.16 MHz  99.93 MHz   98.46 MHz
+sdram to capture    4.10 ns     2.40 ns     2.43 ns     2.38 ns     2.51 ns
+Hold, worst slack   0 ns        0.259 ns    0.163 ns    0.259 ns    0.259 ns
+Result                          FAIL        FAIL        PASS        PASS
+Minutes             90 at most  39          51          46          45
+==================  ==========  ==========  ==========  ==========  ==========
+
+Every path that failed a seed of the closing run is gone: no seed has an sdram endpoint over
+7.4 ns in the SDF listing (``runs/pnr/sdf_paths.py`` with ``--limit clk_core=10.5 --limit
+clk_sdram=7.4``), and the core endpoints over 10.5 ns fall into two groups::
+
+    seed 1 core   11.46 ns  cam[0].resample.row_index -> octave decode (1.90 ns route)
+                            -> new-frame check (2.16 ns route) -> slot check (2.57 ns route)
+                            -> cam[0].resample.take_go, 1 endpoint
+    seed 2 core   11.14 ns  host.mailbox0 box RAM output (4.10 ns) -> byte select (2.08 and
+                            1.66 ns routes) -> host.mailbox0.rd_data, 3 endpoints
+    seed 3 core   10.70 ns  the same mailbox path, 1 endpoint
+    seed 4 core   10.66 ns  the same mailbox path, 1 endpoint
+
+Neither is a reset used as logic or a ready gated across a port. The resampler's path is a decode
+of a register that the new-frame check and the row load both read, placed at the far end of the
+unit, and the mailbox's path starts at a block RAM without an output register. Both are fixed in
+commit a9f6b9e: the resampler keeps the octave of the picked and read rows in registers of their
+own, and the mailbox registers the selected byte before the choice between header, box and zero,
+which costs a core cycle of the SPI fetch (``doc/spec/pyramid.rst``, ``doc/spec/host.rst``).

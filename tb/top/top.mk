@@ -50,7 +50,8 @@ tb-short: tb-build
 
 # Full-size run, outside CI: needs the full-size scenes of tools/scenes
 tb-full: tb-build-full build/scenes/test_cam0.txt build/scenes/test_cam1.txt
-	python3 tb/top/run_cases.py --binary $(TB_BUILD)/full/Vtb_top --logs $(TB_BUILD)/full/logs --jobs 1 full
+	python3 tb/top/run_cases.py --binary $(TB_BUILD)/full/Vtb_top --logs $(TB_BUILD)/full/logs --jobs 1 \
+	    --known-misses tests/known_misses.txt full
 
 # Long full-size cases, outside CI, one target each. Each takes one core for 40 to 60 minutes.
 TB_LONG_CASES := limit-inphase limit-phase budget-long deep-full cut-full
