@@ -48,6 +48,8 @@ run model model
 run four-state four-state
 run tb-build-full tb-build-full
 run coverage-build coverage-build
+# Build the full-size scenes once, before the long cases and tb-full, which would race to build them
+run scenes build/scenes/test_cam0.txt build/scenes/test_cam1.txt
 wait
 
 # Stage 2: routes, long cases and the other release checks

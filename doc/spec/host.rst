@@ -79,10 +79,11 @@ SPI sampling
 The three SPI inputs pass through one ``sync_bits`` that has no reset, so the first cycle after a
 reset already sees the pins as they are. An edge of SCLK is acted on two to three core cycles after
 it reaches the pin. A select is accepted only if CS_N was seen high after the last reset, which
-makes a select that spans the end of a reset inert until CS_N rises. MISO is a register updated in
-the third core cycle after SCLK falls (at most 44.4 ns later at 90 MHz) and must be valid at the
-host's next rising edge, half an SCLK period after the fall. At 6 MHz that leaves at least 38.9 ns
-for the output pad, the board and the host's setup time.
+makes a select that spans the end of a reset inert until CS_N rises. MISO is a register updated on
+the third core edge that can see SCLK low at the synchronizer (at most 33.3 ns after the fall at
+90 MHz) and must be valid at the host's next rising edge, half an SCLK period after the fall. At
+6 MHz that leaves at least 50.0 ns for the input and output routes, the pads, the board and the
+host's setup time, which the SPI budget of the timing section divides.
 
 A read fetches its first byte when the address is complete. The host then clocks one dummy byte,
 so the fetch has a whole byte time rather than half a bit. Each later byte is fetched when the
