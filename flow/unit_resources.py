@@ -25,12 +25,15 @@ ROWS = [
         ("engines_reset",), ("engines",), ("-", "engines", "cache"), ("-", "engines", "tables")]),
     ("Tree tables and sequencer", 1, 1600, 18, 0, [
         ("engines", "tables"), ("sched_reset",), ("cam[0].sched_camera_reset",),
-        ("cam[1].sched_camera_reset",), ("frames",), ("-", "frames", "reader")]),
+        ("cam[1].sched_camera_reset",), ("sched_cmd_reset",), ("frames",), ("-", "frames", "reader")]),
     ("Candidate rescale, sort, suppression", 2, 2400, 2, 8, [
         ("cam[0].candidate_reset",), ("cam[1].candidate_reset",),
+        ("cam[0].cand_port_reset",), ("cam[1].cand_port_reset",),
+        ("cam[0].close_port_reset",), ("cam[1].close_port_reset",),
         ("cam[0].candidates",), ("cam[1].candidates",)]),
     ("SDRAM pair controller and arbiter", 1, 2200, 8, 0, [
-        ("memory_reset",), ("memory",), ("sdram",)]),
+        ("memory_reset",), ("memory_read_port_reset",), ("memory_write_port_reset",), ("memory",),
+        ("sdram",)]),
     ("Box overlay", 2, 1800, 4, 0, [
         ("cam[0].overlay_reset",), ("cam[1].overlay_reset",),
         ("cam[0].overlay_pclk_reset",), ("cam[1].overlay_pclk_reset",),

@@ -102,33 +102,37 @@ Host registers, mailbox, clock monitors      ``host``, ``clocks`` (PLLs and rese
                                              ``cam[k].capture.monitor``
 ===========================================  ==============================================================
 
-The difference in each row has its own cause:
+The difference in each row has its own cause. The sub-unit figures in the list come from the
+table of commit 1e04866, before the band reader's boundary store, the engines' registered
+oldest-window copies and the five-slot mailbox.
 
 * **Capture and channels**, 2,670 LUTs, 26 blocks and 6 multipliers over. The estimate did not
   carry the octave-1 and octave-2 pipeline (``octave12``, 2,190 LUTs and 11 blocks a camera,
   finding R11). The color stage (``channel_color``) takes 13 of each camera's 21 multipliers and
   each octave pipeline 4. The capture FIFOs add 3 blocks a camera.
-* **Resampler**, 890 LUTs, 2 blocks and 26 multipliers under. The design has one group a camera
+* **Resampler**, 904 LUTs, 2 blocks and 26 multipliers under. The design has one group a camera
   for all seven scales instead of six copies, so the interpolator and the three-row source ring
   (8 blocks, the least that holds 1,680 cells) are shared.
-* **Writer and window caches**, 6,864 LUTs and 6 blocks over. The window cache (5,396 LUTs) is
+* **Writer and window caches**, 7,366 LUTs and 7 blocks over. The window cache (5,396 LUTs) is
   mostly its crossbar from eight engines to 16 banks and back, which the estimate did not carry,
-  and the band reader (2,470 LUTs, 2 blocks) is counted in this row.
-* **Tree engines**, 6,798 LUTs over and 40 blocks under. Each engine keeps the state of its twelve
+  and the band reader (2,470 LUTs and 2 blocks, now with a third block for its boundary store) is
+  counted in this row.
+* **Tree engines**, 5,822 LUTs over and 40 blocks under. Each engine keeps the state of its twelve
   slots and windows in 108 LUT RAMs (648 LUTs an engine), and the help unit, admission and output
   stage add 4,190 LUTs to the 20,608 of the eight engines. The estimate's 40 blocks sit in the tree
   tables instead.
-* **Tables and sequencer**, 2,658 LUTs and 14 blocks over. The scheduler's ring-column counters,
+* **Tables and sequencer**, 2,726 LUTs and 14 blocks over. The scheduler's ring-column counters,
   band tables and frame control take 4,191 LUTs. The table is held twice (32 blocks), because every
   engine reads a 144-bit record for every two feature fetches.
-* **Candidate units**, 3,283 LUTs and 18 blocks over. Each unit stores 2048 keys of 45 bits twice
+* **Candidate units**, 3,284 LUTs and 18 blocks over. Each unit stores 2048 keys of 45 bits twice
   (ten blocks, finding D2), and its four comparison lanes, the 45-bit key paths and 88 LUT RAMs
   for the staging buffers and kept boxes take most of the LUTs.
-* **SDRAM pair**, 366 LUTs and 4 blocks under. The command and capture queues fit in LUT RAM, so
+* **SDRAM pair**, 376 LUTs and 4 blocks under. The command and capture queues fit in LUT RAM, so
   only the write and read FIFOs use blocks.
-* **Overlays**, 148 LUTs under and on the block estimate.
-* **Host**, 575 LUTs and 2 blocks over. The status snapshot and its byte multiplexer take most of
+* **Overlays**, 146 LUTs under and on the block estimate.
+* **Host**, 1,014 LUTs and 2 blocks over. The status snapshot and its byte multiplexer take most of
   ``host_regs`` (916 LUTs), and each mailbox needs a 72-bit write port, so two blocks a camera.
+  The five list slots of each mailbox and their headers added about 440 LUTs.
 
 Latency
 ~~~~~~~
