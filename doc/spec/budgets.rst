@@ -26,18 +26,19 @@ SDRAM traffic
 ~~~~~~~~~~~~~
 
 The writer stores every cell once: 189,934 cells of 10 bytes, 30 times a second, is 57.0 MB/s a
-camera. The band reader reads each cell 2.77 times on average (``doc/spec/bands.rst``): the 31
-rows shared by successive bands, the row above and below for smoothing, and the neighbouring
-columns and whole words of each 16-column chunk. That is 157.8 MB/s a camera. Both cameras need
-430 MB/s. The pair moves 1,000 MB/s at 125 MHz, and the SDRAM testbench measured 88.6% data-bus
-efficiency on the pyramid pattern (``make sdram-test``), so the load is about 49% of what the
-pair delivers, against the 70% the plan assumed.
+camera. The band reader reads each cell 2.33 times on average (``doc/spec/bands.rst``): the 31
+rows shared by successive bands, the row above and below for smoothing, and the whole words at the
+ends of each row of a 16-column chunk, whose boundary cells the reader keeps for the next chunk.
+That is 132.8 MB/s a camera. Both cameras need 380 MB/s. The pair moves 1,000 MB/s at 125 MHz,
+and the SDRAM testbench measured 88.6% data-bus efficiency on the pyramid pattern (``make
+sdram-test``), so the load is about 43% of what the pair delivers, against the 70% the plan
+assumed.
 
 Block RAM and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every unit's block RAM count follows from its storage arithmetic in its own section. The whole
-image at 1280x720 synthesizes to 164 DP16KD of 208 and 60 MULT18X18D of 156 (``make synth
+image at 1280x720 synthesizes to 165 DP16KD of 208 and 60 MULT18X18D of 156 (``make synth
 GEOMETRY=full``).
 
 ===================================  ======  ======  ==========================================
@@ -46,14 +47,14 @@ Unit                                 Copies  DP16KD  Storage
 Channel unit                         2       56      line buffers packed to bit capacity
 Resampler group                      2       16      three source rows per octave
 Pyramid writer                       1       4       50 staging words for each of 20 streams
-Band reader                          1       2       512-word receive buffer
+Band reader                          1       3       512-word receive buffer, boundary store
 Window cache and tree tables         1       48      16 cache banks, two 2048x144 table copies
 Candidate unit                       2       20      two stores of 2048 x 45 bits each
 SDRAM pair                           1       4       command, write and read FIFOs
 Capture                              2       6       one line of pixels across the crossing
 Overlay                              2       4       box lists
-Host port and mailbox                1       4       two lists a camera
-Total                                        164
+Host port and mailbox                1       4       five list slots a camera
+Total                                        165
 ===================================  ======  ======  ==========================================
 
 The customer's estimate was 144 blocks. The largest differences are the channel units (the
