@@ -46,4 +46,5 @@ lint: lint-top
 mutants:
 	python3 tools/mutants.py run
 
-test: tables-check model-lib model-test pins-test pincheck lint unit-tests tb-short synth pack mutants
+test: tables-check model-lib model-test pins-test pincheck lint unit-tests tb-short synth pack mutants \
+	spi-budget-selftest

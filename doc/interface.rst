@@ -281,8 +281,8 @@ writes to them or to read-only registers are ignored.
     READ   | 0x03 | A[15:8] | A[7:0] | dummy | D0 | D1 | ... |
 
 The port samples the pins with the 90 MHz core clock, which sets the limits below. They apply at
-the FPGA balls and include the routes of the closing place and route run (specification, "Clock
-crossings and interface timing", "SPI").
+the FPGA balls and hold for SPI routes of 4.5 to 8.5 ns, which every routed run is checked
+against (specification, "Clock crossings and interface timing", "SPI").
 
 ==============================================  =========  =========
 Parameter                                       Min        Max
@@ -294,11 +294,11 @@ last SCLK rise to CS_N rise                     83 ns
 CS_N high between selects                       100 ns
 MOSI setup before SCLK rise                     5 ns
 MOSI hold after SCLK rise                       25 ns
-MISO held after SCLK fall                       36 ns
-MISO valid after SCLK fall                                 53 ns
+MISO held after SCLK fall                       33 ns
+MISO valid after SCLK fall                                 56 ns
 ==============================================  =========  =========
 
-At 6 MHz the 53 ns leave 30.3 ns of the half period for the board and your setup time. Run SCLK
+At 6 MHz the 56 ns leave 27.3 ns of the half period for the board and your setup time. Run SCLK
 slower if your board needs more. MISO returns to 0 at most 52 ns after ``SPI_CS_N`` rises.
 
 Register map

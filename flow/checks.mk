@@ -147,3 +147,37 @@ cdc-plant-routed: cdc-routed-seed$(CDC_TOP_SEED)
 	    --inventory $(CDC_ROUTED)/crossings.json --delays $(CDC_ROUTED)/seed$(CDC_TOP_SEED)/delays.json \
 	    --routed $(CDC_FLOW)/sweep/seed$(CDC_TOP_SEED)/routed.json \
 	    --sdf $(CDC_FLOW)/sweep/seed$(CDC_TOP_SEED)/routed.sdf
+
+# SPI pin budget of every seed of make pnr-seeds. Each seed is checked even when another fails,
+# and the summary fails on a seed without a result.
+SPI_BUILD := $(abspath $(or $(BUILD),$(CDC_ROOT)/build))/spi
+SPI_SEED_CHECKS := $(addprefix spi-budget-seed,$(CDC_SEEDS))
+.PHONY: spi-budget-seeds spi-budget-selftest spi-budget-plant $(SPI_SEED_CHECKS)
+
+spi-budget-seeds: $(SPI_SEED_CHECKS)
+	@failed=""; \
+	for seed in $(CDC_SEEDS); do \
+	    rc=$$(cat $(SPI_BUILD)/seed$$seed/rc 2>/dev/null); \
+	    echo "spi-budget: seed $$seed exit $${rc:-missing}, $$(tail -n 1 $(SPI_BUILD)/seed$$seed/budget.txt 2>/dev/null)"; \
+	    [ "$$rc" = 0 ] || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spi-budget: FAILED on seeds$$failed"; exit 1; fi; \
+	echo "spi-budget: every seed passes"
+
+$(SPI_SEED_CHECKS): spi-budget-seed%:
+	@echo "spi-budget: checking $(CDC_FLOW)/sweep/seed$*/routed.sdf"
+	mkdir -p $(SPI_BUILD)/seed$*
+	rm -f $(SPI_BUILD)/seed$*/rc
+	python3 $(CDC_ROOT)/tools/spi_budget.py $(CDC_FLOW)/sweep/seed$*/routed.sdf \
+	    > $(SPI_BUILD)/seed$*/budget.txt 2>&1; \
+	echo $$? > $(SPI_BUILD)/seed$*/rc; \
+	sed "s/^/seed $*: /" $(SPI_BUILD)/seed$*/budget.txt
+
+# The check on a small SDF of the closing run and on broken copies of it (about 2 s)
+spi-budget-selftest:
+	python3 $(CDC_ROOT)/tests/spi_budget/selftest.py --build $(SPI_BUILD)/selftest
+
+# The same broken copies made from the routed SDF of the committed seed
+spi-budget-plant:
+	python3 $(CDC_ROOT)/tests/spi_budget/selftest.py --build $(SPI_BUILD)/plant \
+	    --sdf $(CDC_FLOW)/sweep/seed$(CDC_TOP_SEED)/routed.sdf

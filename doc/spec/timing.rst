@@ -367,9 +367,9 @@ oscilloscope of at least 1 GHz bandwidth, triggered on the clock of the interfac
      - ``SDRAM_DQ`` and ``SDRAM_CLK`` at the FPGA during a read burst
      - ``make sdram-test`` (capture window)
    * - SPI
-     - 2.74 (MOSI setup)
+     - 2.43 (MISO held, seed 2 of commit aa15146)
      - ``SPI_SCLK``, ``SPI_MOSI`` and ``SPI_MISO`` at the FPGA and at the host
-     - routed SDF (SPI routes above), ``make host-test``
+     - ``make spi-budget-seeds`` on every routed seed, ``make host-test``
 
 Sensor input
 ------------
@@ -609,8 +609,9 @@ is taken a core period later, so every requirement on the inputs carries one cor
 hold window.
 
 The paths from the pins to the synchronizer are the LVCMOS33 input buffer and the routed SPI
-routes of the closing run: ``SPI_SCLK`` 6.441 to 7.126 ns, ``SPI_MOSI`` 6.617 to 7.367 ns and
-``SPI_CS_N`` 5.807 to 6.377 ns. The flop hold is 0.231 ns and the setup 0.
+routes. In the closing run (commit 84ecf63, seed 1) they take ``SPI_SCLK`` 6.441 to 7.126 ns,
+``SPI_MOSI`` 6.617 to 7.367 ns and ``SPI_CS_N`` 5.807 to 6.377 ns. The flop hold is 0.231 ns and
+the setup 0. The two tables below give the figures of that run.
 
 ============================  ========================================================  ======  =========
 Requirement at the FPGA pins  Terms (ns)                                                Needed  Interface
@@ -647,11 +648,150 @@ margin at 6 MHz                                       20.17
 ====================================================  ==========
 
 The earliest change of MISO is 6.441 - 0.231 + 22.222 + 0.329 + 6.160 + 1.819 = 36.74 ns after
-the falling edge. The interface guide gives 53 ns as the latest MISO change at the pin. The
-routes differ from run to run and no check reads them, so compare the four SPI entries in the SDF
-of a new routed run with the figures above by hand. ``make host-test`` checks the register
-timing without the pads, and saw MISO settle 50.0 ns or more before every rising SCLK edge at
-6 MHz, which agrees with the 33.33 ns of the three core edges.
+the falling edge.
+
+The figures of the interface guide do not follow one run. Each SPI input (buffer and route) and
+the MISO register's route to its pad are budgeted at 4.5 to 8.5 ns, where five routed runs gave
+5.1 to 7.5 ns. The latest MISO change at the pin is then 8.5 + 11.11 + 22.22 + 0.10 + 0.40 + 8.5 +
+2.19 + 2.00 = 55.02 ns, given as 56 ns, and the earliest 4.5 - 0.231 + 22.222 + 0.329 + 4.5 +
+1.819 = 33.14 ns, given as 33 ns. An earlier version of the guide gave the closing run's own
+figures rounded (53 and 36 ns), which the route of another seed missed (table below).
+
+``make host-test`` checks the register timing without the pads, and saw MISO settle 50.0 ns or
+more before every rising SCLK edge at 6 MHz, which agrees with the 33.33 ns of the three core
+edges.
+
+Check of every routed run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routes differ from run to run, so ``tools/spi_budget.py`` computes both tables again from the
+routed SDF of a run. It follows each SPI input from its pad buffer (``SPI_SCLK$tr_io/O``) to the
+one flop of ``host.spi.sync_pins`` that it drives, and the MISO register from its ``Q`` to
+``SPI_MISO$tr_io/I``. From the SDF it takes the minimum and maximum of each of these four routes,
+the clock to output of the MISO register and the setup and hold of the synchronizer flops, and it
+checks that each of these flops is clocked by ``clk_core``. The buffer figures are those of the
+database table above, the core period and the leaf skew come from ``flow/timing_targets.txt`` and
+the limits from the SPI table of the interface guide. The check fails when a requirement needs
+more than its interface figure, when MISO can change later or earlier after the falling SCLK edge
+than the guide's figures (56 and 33 ns), or when the MISO margin at 6 MHz is negative. It also fails when a pad, a
+flop, a route or a delay is missing from the SDF, when the SDF is cut short and when the interface
+table cannot be read. The 52 ns from ``SPI_CS_N`` rising to MISO low is not computed by the check.
+
+==============================  =============================================================
+Command                         What it does
+==============================  =============================================================
+``make spi-budget-seeds``       the check on ``FLOW_BUILD/sweep/seedN/routed.sdf`` of every seed
+                                of ``make pnr-seeds``, each seed checked even when another
+                                fails, reports in ``build/spi/seedN/budget.txt`` (about 25 s a
+                                seed)
+``make spi-budget-selftest``    the check on a small SDF with the routes of the closing run,
+                                which must give the figures of the two tables above, and on
+                                copies with the MOSI route raised past its setup budget, the MISO
+                                route raised past its valid time, the ``SPI_CS_N`` route or the MISO clock
+                                to output removed, and the file cut short, and with a row of the
+                                interface table removed (part of ``make test``, about 2 s)
+``make spi-budget-plant``       the same broken copies made from the routed SDF of the committed
+                                seed of ``make pnr-seeds``
+==============================  =============================================================
+
+The routed run of commit aa15146, seeds 1 to 4, gives the figures below, in ns. Against the
+guide's earlier figures seed 2 failed: its SCLK path and MISO route are the shortest of the four,
+so MISO can change 35.43 ns after the falling SCLK edge, 0.57 ns before 36 ns, and seed 1 kept
+only 0.67 ns below 53 ns. With the route budget above every seed passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Interface
+   * - ``SPI_SCLK`` input buffer and route
+     - 6.210 to 6.812
+     - 5.656 to 6.306
+     - 5.865 to 6.428
+     - 5.695 to 6.389
+     -
+   * - ``SPI_MOSI`` input buffer and route
+     - 5.878 to 6.491
+     - 5.158 to 5.669
+     - 6.143 to 6.769
+     - 5.740 to 6.335
+     -
+   * - ``SPI_CS_N`` input buffer and route
+     - 5.882 to 6.545
+     - 5.126 to 5.647
+     - 6.115 to 6.708
+     - 5.336 to 5.925
+     -
+   * - MISO register to its pad
+     - 6.644 to 7.498
+     - 5.636 to 6.417
+     - 6.482 to 7.323
+     - 6.480 to 7.367
+     -
+   * - MOSI setup before SCLK rise
+     - 1.61
+     - 1.34
+     - 2.24
+     - 1.97
+     - 5
+   * - MOSI hold after SCLK rise
+     - 13.38
+     - 13.59
+     - 12.73
+     - 13.09
+     - 25
+   * - SCLK high time and low time
+     - 12.94
+     - 12.99
+     - 12.91
+     - 13.04
+     - 83
+   * - CS_N fall to first SCLK rise
+     - 12.78
+     - 12.43
+     - 13.29
+     - 12.67
+     - 83
+   * - last SCLK rise to CS_N rise
+     - 13.37
+     - 13.62
+     - 12.76
+     - 13.50
+     - 83
+   * - CS_N high between selects
+     - 13.01
+     - 12.86
+     - 12.94
+     - 12.93
+     - 100
+   * - MISO valid at the FPGA pin
+     - 52.33
+     - 50.74
+     - 51.77
+     - 51.78
+     - 56 at most
+   * - earliest MISO change
+     - 36.99
+     - 35.43
+     - 36.49
+     - 36.31
+     - 33 at least
+   * - MISO margin at 6 MHz
+     - 20.00
+     - 21.59
+     - 20.56
+     - 20.56
+     - 0 at least
+   * - result
+     - pass
+     - fail
+     - pass
+     - pass
+     -
 
 Checks of every routed run
 --------------------------
