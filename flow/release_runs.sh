@@ -63,6 +63,7 @@ wait
 run engines-rate engines-rate
 run cdc-top cdc-top
 run cdc-routed-seeds cdc-routed-seeds
+run spi-budget-seeds spi-budget-seeds
 run floorplan-report floorplan-report SEED=1
 run bit bit-seeds GEOMETRY=full
 wait
