@@ -53,7 +53,9 @@ $(FLOW_PACKED): $(FLOW_NETLIST) $(FLOW_LPF)
 	python3 $(FLOW_DIR)/pack_check.py $@.tmp
 	mv $@.tmp $@
 
-# Extra nextpnr options, such as a floorplan script, and the time after which a run counts as failed
+# Block RAM anchors of constraints/anchors.txt, extra nextpnr options and the time after which a
+# run counts as failed
+FLOW_ANCHORS ?= $(FLOW_ROOT)/constraints/anchors.txt
 FLOW_PNR_EXTRA ?=
 FLOW_PNR_TIMEOUT ?= 90m
 
@@ -65,8 +67,9 @@ define flow_route
 	rm -f $(@D)/status $(@D)/report.json $(@D)/routed.json $(@D)/routed.sdf $(@D)/pdet_top.config \
 	    $(@D)/placement.png
 	cd $(FLOW_ROOT) && start=$$(date +%s); \
-	timeout $(FLOW_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --seed $* $(FLOW_PNR_EXTRA) --report $(@D)/report.json \
+	FLOORPLAN=$(FLOW_ANCHORS) timeout $(FLOW_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) \
+	    --lpf $(FLOW_LPF) --placer static --seed $* --pre-place $(FLOW_DIR)/floorplan.py $(FLOW_PNR_EXTRA) \
+	    --report $(@D)/report.json \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/pdet_top.config.tmp \
 	    -q -l $(@D)/pnr.log; \
 	echo $$? > $(@D)/nextpnr.rc; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
@@ -83,7 +86,7 @@ define flow_route
 	echo "seed $*: $$(cat status) after $$(cat seconds) s, nextpnr exit $$(cat nextpnr.rc)"
 endef
 
-FLOW_ROUTE_INPUTS := $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt
+FLOW_ROUTE_INPUTS := $(FLOW_PACKED) $(FLOW_DIR)/timing_targets.txt $(FLOW_ANCHORS) $(FLOW_DIR)/floorplan.py
 
 # Place and route on the committed seed, then the clock targets and hold
 pnr: $(FLOW_BUILD)/seed$(SEED)/status

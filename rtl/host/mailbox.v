@@ -223,29 +223,30 @@ module mailbox (
     end
 
     // Box bytes, rebuilt from the packed word in the order of the list port
-    reg [7:0] box_byte;
+    reg [7:0]  box_byte;
+    reg [71:0] box_word_held;
+    reg [3:0]  rd_byte_held;
 
     always @(*) begin
-        case (rd_byte_last)
-            4'd0:  box_byte = box_word[7:0];
-            4'd1:  box_byte = {5'd0, box_word[10:8]};
-            4'd2:  box_byte = box_word[18:11];
-            4'd3:  box_byte = {5'd0, box_word[21:19]};
-            4'd4:  box_byte = box_word[29:22];
-            4'd5:  box_byte = {5'd0, box_word[32:30]};
-            4'd6:  box_byte = box_word[40:33];
-            4'd7:  box_byte = {5'd0, box_word[43:41]};
-            4'd8:  box_byte = box_word[51:44];
-            4'd9:  box_byte = box_word[59:52];
-            4'd10: box_byte = box_word[67:60];
-            4'd11: box_byte = {4'd0, box_word[71:68]};
+        case (rd_byte_held)
+            4'd0:  box_byte = box_word_held[7:0];
+            4'd1:  box_byte = {5'd0, box_word_held[10:8]};
+            4'd2:  box_byte = box_word_held[18:11];
+            4'd3:  box_byte = {5'd0, box_word_held[21:19]};
+            4'd4:  box_byte = box_word_held[29:22];
+            4'd5:  box_byte = {5'd0, box_word_held[32:30]};
+            4'd6:  box_byte = box_word_held[40:33];
+            4'd7:  box_byte = {5'd0, box_word_held[43:41]};
+            4'd8:  box_byte = box_word_held[51:44];
+            4'd9:  box_byte = box_word_held[59:52];
+            4'd10: box_byte = box_word_held[67:60];
+            4'd11: box_byte = {4'd0, box_word_held[71:68]};
             default: box_byte = 8'd0;
         endcase
     end
 
     wire [6:0] read_boxes = rd_previous ? previous_header[37:31] : newest_header[37:31];
     reg  [7:0] rd_header_byte;
-    reg  [7:0] rd_box_byte;
     reg        rd_use_header;
     reg        rd_use_box;
 
@@ -263,15 +264,17 @@ module mailbox (
                 rd_header_last <= rd_header;
                 rd_box_present <= {1'b0, rd_box} < read_boxes;
             end
-            rd_data <= rd_use_header ? rd_header_byte : rd_use_box ? rd_box_byte : 8'd0;
+            rd_data <= rd_use_header ? rd_header_byte : rd_use_box ? box_byte : 8'd0;
         end
     end
 
-    // Register the selected bytes before the final choice. The box RAM has no output register,
-    // and its read was the core clock's slowest path in the whole image.
+    // Hold the box word a cycle before its byte select, a register that synthesis can take into
+    // the block RAM's output. Without it the RAM's 4.1 ns clock to output and the route to a
+    // select placed far from the RAM made the core clock's slowest path of the whole image.
     always @(posedge clk) begin
+        box_word_held <= box_word;
+        rd_byte_held <= rd_byte_last;
         rd_header_byte <= header_byte;
-        rd_box_byte <= box_byte;
         rd_use_header <= rd_header_last;
         rd_use_box <= rd_box_present;
     end

@@ -185,9 +185,9 @@ module resample_group (
     reg  [10:0] take_address;
 
     wire [1:0]  take_octave = take_scale[3:2];
-    wire        take_store = take_scale[1:0] == 2'd0 && take_octave != 2'd3;
+    reg         take_store;
     reg         take_new_frame;
-    wire [6:0]  take_targets = octave_targets(take_octave);
+    reg  [6:0]  take_targets;
 
     assign in_ready = !rst && (!take_valid || take_second);
 
@@ -254,6 +254,9 @@ module resample_group (
         if (in_valid && in_ready) begin
             take_frame <= in_frame;
             take_scale <= in_scale;
+            // Decode the scale on the way in, which keeps the decode off the checks of the next cycles
+            take_store <= in_scale[1:0] == 2'd0 && in_scale[3:2] != 2'd3;
+            take_targets <= octave_targets(in_scale[3:2]);
             take_row <= in_row;
             take_col <= in_col;
             take_data <= in_data;
