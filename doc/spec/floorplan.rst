@@ -1,10 +1,13 @@
 Floorplan
 ---------
 
-The release image is placed by the static placer of nextpnr with no region, anchor or location
-constraint other than the frozen pins. Every unit ends up where its nets and its pins draw it, and
-the floorplan of the image is that placement, measured unit by unit from the routed design of the
-committed seed.
+The release image is placed by the static placer of nextpnr with the frozen pins and twelve block
+RAM anchors, and with no other region or location constraint. The anchors
+(``constraints/anchors.txt``) hold the SDRAM pair's four FIFO RAMs by the controller on the right
+edge, each overlay's box RAMs by its video pins on the top edge and the mailboxes' box RAMs by the
+host port, so that each RAM sits by the logic that reads it. Every other cell ends up where its
+nets and its pins draw it, and the floorplan of the image is that placement, measured unit by unit
+from the routed design of the committed seed.
 
 The table and the picture below are generated files. They are regenerated from the routed
 committed seed of the release run, and the first line of the table names the seed and commit that
@@ -147,14 +150,23 @@ The rows of block RAMs and multipliers hold no logic, so a box that holds a unit
 cross one of those rows. The 90% boxes of the candidate units cross no block RAM row, which is why
 their DP16KD fill reads 0/0 although each unit has 10 block RAMs.
 
-Why no unit is constrained
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Why only twelve block RAMs are anchored
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/floorplan.py`` can constrain the units to the rectangles of ``constraints/floorplan.txt``
-as a nextpnr ``--pre-place`` script, and neither of its two modes improved the placement. With
-``mode anchors`` the placer's estimate was worse on every clock, and with ``mode regions`` the
-whole image never finished legalization. You should therefore not add the floorplan to the
-whole-image routes. The closing run met every clock on the committed seed without it.
+In the release route of commit a9f6b9e, placed with no anchor, four of the six paths that failed
+a clock ran between a block RAM and logic on its other port across the die (Whole-image place and
+route, section "Release run: commit a9f6b9e"). Each of these RAMs is written from one side of the
+die and read on the other, and the placer drew it to its write port. The route therefore anchors
+those RAMs alone, through ``flow/floorplan.py`` in ``mode anchors`` with
+``constraints/anchors.txt``, on every run of ``make pnr`` and ``make pnr-seeds`` (``FLOW_ANCHORS``
+in ``flow/flow.mk``).
+
+``flow/floorplan.py`` can also constrain whole units to the rectangles of
+``constraints/floorplan.txt``, and neither of its two modes improved the placement. With ``mode
+anchors`` on every unit's blocks the placer's estimate was worse on every clock, and with ``mode
+regions`` the whole image never finished legalization. You should therefore not add that file to
+the whole-image routes. The closing run of commit 84ecf63 met every clock on the committed seed
+without it.
 
 Every run below placed the netlist of the second round of timing fixes (Whole-image place and
 route, section "Second round of fixes") on seed 1 with ``--placer static --threads 1 --no-route
@@ -211,8 +223,9 @@ unit regions picture. It is a placement only and was never routed.
 Region constraints
 ~~~~~~~~~~~~~~~~~~
 
-The script stays in the flow for experiments. You enable it in any place-and-route target with
-``FLOW_PNR_EXTRA="--pre-place flow/floorplan.py"``. ``make floorplan-place`` runs the placement
+Every route of ``make pnr`` and ``make pnr-seeds`` runs the script with the file that
+``FLOW_ANCHORS`` names (default ``constraints/anchors.txt``), so you route with the unit regions
+of ``constraints/floorplan.txt`` by giving ``FLOW_ANCHORS=constraints/floorplan.txt``. ``make floorplan-place`` runs the placement
 alone on ``SEED`` with and without the floorplan and prints the placer's estimate of each clock,
 and ``make floorplan-route`` routes one seed with it. ``FLOORPLAN`` names another regions file.
 

@@ -821,8 +821,10 @@ Check                                   Fails when
 
 A run passes only when nextpnr exits with 0 and both routed checks pass. A run that is still going
 after ``FLOW_PNR_TIMEOUT`` (default ``90m``) is stopped by ``timeout`` and recorded as
-``TIMEOUT``, which counts as a failure. ``FLOW_PNR_EXTRA`` is passed to every place and route
-command, for example ``make pnr FLOW_PNR_EXTRA="--pre-place flow/floorplan.py"``. Each run folder
+``TIMEOUT``, which counts as a failure. Every place and route command runs
+``flow/floorplan.py`` with the block RAM anchors that ``FLOW_ANCHORS`` names (default
+``constraints/anchors.txt``), and ``FLOW_PNR_EXTRA`` is passed to it, for example
+``make pnr FLOW_PNR_EXTRA="--router router2"``. Each run folder
 holds ``status``, ``nextpnr.rc``, ``seconds``, ``timing.txt`` and ``hold.txt``, and
 ``flow/seed_summary.py`` prints one line a seed with its status, the Fmax of every clock, the
 worst hold slack, the LUT, flip-flop, block RAM and multiplier use and the time taken.

@@ -396,3 +396,54 @@ unit, and the mailbox's path starts at a block RAM without an output register. B
 commit a9f6b9e: the resampler keeps the octave of the picked and read rows in registers of their
 own, and the mailbox registers the selected byte before the choice between header, box and zero,
 which costs a core cycle of the SPI fetch (``doc/spec/pyramid.rst``, ``doc/spec/host.rst``).
+
+Release run: commit a9f6b9e
+---------------------------
+
+The release runs of commit a9f6b9e (``make release-runs``, a clone of the commit in an empty
+folder) synthesized the image once and routed it with ``make -j4 pnr-seeds GEOMETRY=full`` beside
+the long simulations. The reset check passed (29 reset drivers, each serving one unit). The image
+filled 72,215 ``TRELLIS_COMB`` (86%), 44,648 flip-flops, 1,490 ``TRELLIS_RAMW``, 165 DP16KD and
+60 MULT18X18D. Every seed missed at least one clock, and ``seed_summary.py`` ended the run with
+``FAIL committed seed 1 is FAIL``.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      83.51 MHz   97.89 MHz   87.30 MHz   92.46 MHz
+``clk_sdram``       125 MHz     122.03 MHz  123.40 MHz  143.99 MHz  107.33 MHz
+``clk_capture``     125 MHz     241.60 MHz  231.86 MHz  225.17 MHz  210.08 MHz
+``CAM0_PCLK``       75 MHz      73.02 MHz   93.76 MHz   95.64 MHz   104.54 MHz
+``CAM1_PCLK``       75 MHz      90.18 MHz   95.84 MHz   106.15 MHz  112.13 MHz
+sdram to capture    4.10 ns     2.47 ns     2.95 ns     2.53 ns     2.47 ns
+Hold, worst slack   0 ns        0.163 ns    0.217 ns    0.217 ns    0.163 ns
+Result                          FAIL        FAIL        FAIL        FAIL
+Minutes             90 at most  59.7        51.2        49.6        58.0
+==================  ==========  ==========  ==========  ==========  ==========
+
+The worst path of each failing clock::
+
+    seed 1 core    11.98 ns  host.mailbox1 box RAM at (8,22), 4.10 ns clock to output
+                             -> byte select at (92,23) (3.62 ns route) -> rd_box_byte at (35,21)
+                             (2.59 ns route)
+    seed 1 sdram    8.19 ns  memory.controller.read_room at (124,87) (2.91 ns route)
+                             -> write_ok -> burst_go -> promote -> cur_act_ok at (124,23)
+    seed 1 CAM0    13.69 ns  CAM0_DE input register -> overlay paint logic -> box_rd_en
+                             (3.75 ns route) -> cam[0].overlay.ram at (69,46), clock enable
+    seed 2 sdram    8.10 ns  memory.controller.read_room at (123,66) (2.90 ns route)
+                             -> the same burst decision
+    seed 3 core    11.45 ns  cam[1].resample.take_scale -> new-frame and slot checks
+                             (1.85, 2.95 and 3.40 ns routes, x 111 -> 77 -> 18 -> 101) -> take_go
+    seed 4 sdram    9.32 ns  memory.controller.slot_full -> spare_fill -> wdata_fifo.rd_load
+                             (3.78 ns route) -> wdata_fifo RAM at (31,46), clock enable
+
+Four of the six paths end at, or start from, a block RAM placed far from the logic on its other
+port: the write data FIFO's RAM followed its core-side writer to x 31, the mailbox's box RAM sat
+at the left edge while its byte select was in the middle of the die, and the overlay's box RAM
+was 45 columns from the overlay. The ``read_room`` register follows the read FIFO's level, and so
+the read FIFO's RAM. The resampler's path is the same new-frame check as in the fifth round,
+spread over the whole width of the die. Commit 8b84b2d anchors the block RAMs of the SDRAM pair,
+the overlays and the mailboxes inside rectangles by their readers (``constraints/anchors.txt``,
+applied by ``flow/floorplan.py`` on every route), holds the mailbox box word a cycle before its
+byte select at the same fetch latency, and registers the resampler's scale decode with its input
+cell.
