@@ -8,6 +8,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
+from hold_check import CheckError, split_pin, unescape  # noqa: E402
 from timing_report import read_targets  # noqa: E402
 
 # The SDF leaves the pad buffers empty, so their LVCMOS33 figures come from the Trellis database
@@ -35,24 +36,6 @@ INTERFACE_ROWS = {
     "miso_held": ("MISO held after SCLK fall", "min", "ns"),
     "miso_valid": ("MISO valid after SCLK fall", "max", "ns"),
 }
-
-
-class CheckError(Exception):
-    pass
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def split_pin(text):
-    # Split at the last divider that is not escaped
-    index = len(text) - 1
-    while index >= 0 and not (text[index] == "/" and (index == 0 or text[index - 1] != "\\")):
-        index -= 1
-    if index < 0:
-        raise CheckError("pin without a divider: %s" % text)
-    return unescape(text[:index]), unescape(text[index + 1:])
 
 
 def corners(*texts):
