@@ -330,8 +330,8 @@ again. The release rule, every clock on the committed seed and on at least one o
 others, is therefore not met: the committed seed passes and seeds 2, 3 and 4 each miss one clock.
 ``seed_summary.py`` ends the run with ``FAIL no other seed meets every target``.
 
-``placement.png`` is the routed placement of seed 1, drawn by ``make pnr-seeds`` from
-``routed.json``, one colour per unit: engines red, scheduler and band reader orange, channel units
+``placement.png`` is the routed placement of seed 1 of the release run of commit 8b84b2d (below),
+drawn by ``make pnr-seeds`` from ``routed.json``, one colour per unit: engines red, scheduler and band reader orange, channel units
 blue, resamplers green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey,
 overlays pink, capture light green.
 
@@ -447,3 +447,51 @@ the overlays and the mailboxes inside rectangles by their readers (``constraints
 applied by ``flow/floorplan.py`` on every route), holds the mailbox box word a cycle before its
 byte select at the same fetch latency, and registers the resampler's scale decode with its input
 cell.
+
+Release run: commit 8b84b2d
+---------------------------
+
+The release runs of commit 8b84b2d routed the image with the block RAM anchors of
+``constraints/anchors.txt`` (``make -j4 pnr-seeds GEOMETRY=full`` in a clone of the commit with an
+empty build folder, no allow-fail option). The reset check passed (29 reset drivers, each serving
+one unit), and the pre-place script fixed the 12 block RAMs on every seed. The image filled 72,425
+``TRELLIS_COMB`` (87%), 44,792 flip-flops, 165 DP16KD and 60 MULT18X18D.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      93.58 MHz   84.28 MHz   84.71 MHz   86.17 MHz
+``clk_sdram``       125 MHz     160.10 MHz  144.95 MHz  150.78 MHz  153.61 MHz
+``clk_capture``     125 MHz     250.38 MHz  262.26 MHz  216.59 MHz  218.91 MHz
+``CAM0_PCLK``       75 MHz      115.01 MHz  101.62 MHz  111.50 MHz  103.99 MHz
+``CAM1_PCLK``       75 MHz      95.31 MHz   95.21 MHz   94.45 MHz   90.03 MHz
+sdram to capture    4.10 ns     2.34 ns     2.47 ns     2.48 ns     2.41 ns
+Hold, worst slack   0 ns        0.259 ns    0.163 ns    0.258 ns    0.259 ns
+Result                          PASS        FAIL        FAIL        FAIL
+Minutes             90 at most  48.9        41.7        38.1        40.4
+==================  ==========  ==========  ==========  ==========  ==========
+
+The committed seed meets every clock and hold, but no other seed does, and ``seed_summary.py``
+ended with ``FAIL no other seed meets every target``. The anchors did what they were for: every
+seed's ``clk_sdram`` rose to 144.95 MHz or more (107.33 to 143.99 MHz in the run of a9f6b9e), the
+pixel clocks to 90.03 MHz or more, and no seed has an sdram endpoint over 7.4 ns. The core clock
+now fails on two groups (SDF listing, core endpoints over 10.5 ns)::
+
+    seed 1 core   10.69 ns  frames.win_valid (3.66 ns route) -> engines.admit (1.92 ns route)
+                            -> g_engine[4].admit (3.25 ns route) -> window LUT RAM write enable,
+                            16 endpoints, met
+    seed 2 core   11.87 ns  the same admission path into g_engine[7], 56 endpoints
+                  10.93 ns  writer -> writer, 2 endpoints
+    seed 3 core   11.80 ns  the same admission path into g_engine[0] and [6], 174 endpoints
+    seed 4 core   11.61 ns  writer.pick_local -> stream frame LUT RAM -> send_camera
+                            -> half_behind reset, routes of 2.90, 2.52 and 2.26 ns, 13 endpoints
+
+The window offer of the scheduler's output slice fans out through the engines' admission decision
+to the window LUT RAM write enables of all eight engines, which spread over the right two thirds
+of the die; three routes of 2 to 4 ns make the path. The cure is a register stage for the offer
+inside the engines, by the admission logic, with the ready taken a cycle earlier; it changes the
+engines' handshake and their cycle model, and was not built. The writer's path is its stream
+select crossing the writer twice. Three rounds with fixes taken from the reports (commits aa15146,
+a9f6b9e and 8b84b2d) have not met the rule on a second seed, so the miss is listed. The best
+figures are seed 1 of this run (every clock and hold) and seeds 3 and 4 of the fifth round (every
+clock and hold, commit aa15146, with seed 1 at 87.26 MHz).

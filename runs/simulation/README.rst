@@ -1,6 +1,54 @@
 Top-level simulation runs
 =========================
 
+Release runs of commit 8b84b2d
+------------------------------
+
+Commands: ``make tb-long TB_JOBS=5`` and ``make tb-full``, run by ``make release-runs`` in a clone of
+commit 8b84b2d with an empty build folder, beside the four routes and the other release checks.
+Each long case sends both cameras at 1280x720, 30 frames a second (3300 x 750 at 74.25 MHz), with
+the offsets, drift and phase that "Top-level verification" gives for it.
+
+=================  ======================  ===========  ========  ==================================
+Case               Result                  Simulated    Wall      Failed checks
+=================  ======================  ===========  ========  ==================================
+``limit-inphase``  listed miss             435.1 ms     2,760 s   fetch rate 637.6 M/s (650)
+``limit-phase``    listed miss             447.5 ms     2,788 s   fetch rate 637.8 M/s (650)
+``budget-long``    listed miss             435.4 ms     2,716 s   fetch rate 615.4 M/s (650)
+``deep-full``      pass                    335.1 ms     2,068 s   none
+``cut-full``       pass                    402.1 ms     2,452 s   none
+``full``           listed miss             218.2 ms     1,308 s   fetch rate 615.5 M/s (650)
+=================  ======================  ===========  ========  ==================================
+
+On the limit and budget tables every one of the twelve frames a camera closed good and matched the
+model bit for bit: 1,814,424 octave cells, 3,105,360 window scores, 814 candidates, 44 mailbox
+lists and every output pixel. Each good or partial list stayed readable in the mailbox for at
+least 65.9 ms, two frame periods, and each camera's video left 4 pixel clocks after it arrived.
+
+===========================================  =============  =============  =============
+Last line to list published, at most         limit-inphase  limit-phase    budget-long
+===========================================  =============  =============  =============
+Camera 0                                     4.68 ms        4.45 ms        2.86 ms
+Camera 1                                     5.02 ms        2.39 ms        2.79 ms
+===========================================  =============  =============  =============
+
+On the deep table both cameras closed frames 0 and 1 good and frames 2 to 8 partial, every one of
+the 1,955,066 reported window scores matched the model, lists reached the mailbox at most 31.99 ms
+after the last line (bound 33.33 ms), and the fetch rate was 665.6 million a second. In
+``cut-full`` camera 1 was flagged lost 232 us after its clock stopped, came back at a frame start
+without a reset and closed its following frames good, and camera 0 closed all 11 of its frames
+good. ``make tb-full`` passed every check of four frames a camera on the budget table except the
+fetch rate (604,808 octave cells, 1,035,120 window scores, 218 candidates).
+
+The fetch rate is the only failed check and is listed in ``tests/known_misses.txt``. The band
+reader's boundary store raised it from 634.2, 634.6 and 606.6 million a second on commit 84ecf63
+(below); ``runs/bands/fetch_rate.rst`` traces what remains.
+
+The same cases on commit a9f6b9e gave the same figures. Their first start in that release run
+stopped at once, because ``tb-long`` and ``tb-full`` both built the full-size scenes and one of
+them found the generator's binary busy; the release script now builds the scenes once before
+them.
+
 Full-size run on the budget table
 ---------------------------------
 
