@@ -11,8 +11,9 @@ from the routed design of the committed seed.
 
 The table and the picture below are generated files. They are regenerated from the routed
 committed seed of the release run, and the first line of the table names the seed and commit that
-they came from. The version in this document comes from seed 1 of the closing run (commit 84ecf63,
-Whole-image place and route, section "Closing run: commit 84ecf63"), which met every clock.
+they came from. The version in this document comes from seed 1 of the release run of commit
+8b84b2d (Whole-image place and route, section "Release run: commit 8b84b2d"), which met every clock
+and hold.
 
 Regenerating the table
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -36,8 +37,8 @@ Variable               Use
 The committed version was made with::
 
     make floorplan-report SEED=1 \
-        FLOORPLAN_ROUTED=<closing run>/flow/full/sweep/seed1/routed.json \
-        FLOORPLAN_SOURCE="seed 1 of commit 84ecf63"
+        FLOORPLAN_ROUTED=<release folder>/src/build/flow/full/sweep/seed1/routed.json \
+        FLOORPLAN_SOURCE="seed 1 of commit 8b84b2d"
 
 Unit regions
 ~~~~~~~~~~~~
@@ -48,8 +49,7 @@ because each pair shares a colour in the picture. The carry feed cells that next
 (``$nextpnr_CCU2C_...``) count with the unit of their carry chain. Pins count with the unit that
 they serve: ``CAMn_*`` with the capture unit, ``VIDn_*`` with the overlay, ``SDRAM_*`` with the SDRAM
 pair and ``SPI_*``, ``HOST_*`` and ``LED`` with the host port. The top-level shell holds the rest,
-which is the reset copies, the clock logic, ``REF_CLK`` and 297 LUTs that synthesis named after the
-``CAM0_PWDN`` and ``CAM1_PWDN`` ports.
+which is the reset copies, the clock logic, ``REF_CLK`` and 77 LUTs of the top level's own logic.
 
 =================  ==============================================================================
 Column             Meaning
@@ -68,9 +68,10 @@ DP16KD, MULT fill  the unit's blocks inside the 90% box, then the box's sites of
 
 .. include:: floorplan_regions.rst
 
-The die holds 71,261 of 83,640 LUTs (85%), and every 90% box is between 81% and 91% full of LUTs
+The die holds 72,425 of 83,640 LUTs (87%), and every 90% box is between 81% and 94% full of LUTs
 from all units. The boxes therefore overlap, and each unit shares its area with its neighbours.
-The engines are the only unit dense in their own box (66% of its LUTs).
+Only the engines (64%), camera 0's candidate unit (72%), overlay (57%) and resampler (54%) fill
+more than half of their own box.
 
 ``runs/pnr/floorplan_regions.png`` shows each tile in a pale shade of the colour of the unit with
 most cells on it, and each 90% box as an outline in the unit's own colour: engines red, scheduler
@@ -90,40 +91,40 @@ I/O tiles are columns 0 and 126 and rows 0 and 95. The placement follows the pin
 =========================  ======================  ================================================
 Interface                  Pins (x, y)             Units placed by them (90% box)
 =========================  ======================  ================================================
-Camera 0                   0, 17-44                capture of both cameras (4-18, 2-28 and 2-26,
-                                                   2-29), in the upper left corner
-Camera 1                   0, 47-74                as camera 0, above its own pins
-Video 0 and video 1        4-51, 0 and 54-76, 0    both overlays (2-25, 3-21 and 2-30, 3-29),
-                                                   with the candidate units beside them along the
-                                                   top edge (13-67, 2-18 and 39-83, 2-20)
+Camera 0                   0, 17-44                capture of camera 0 (2-18, 3-24) and its overlay
+                                                   (2-14, 12-28), in the upper left corner
+Camera 1                   0, 47-74                capture of camera 1 (3-47, 2-25), above its own
+                                                   pins rather than beside them
+Video 0 and video 1        4-51, 0 and 54-76, 0    both overlays (2-14, 12-28 and 29-65, 5-30),
+                                                   their box RAMs anchored by these pins
 SDRAM command and clocks   96-119, 0               SDRAM pair
-SDRAM data and masks       126, 11-92              SDRAM pair (111-124, 3-73), then the writer
-                                                   (99-124, 16-50), both resamplers (79-99, 4-47
-                                                   and 104-120, 7-51) and the scheduler and band
-                                                   reader (77-124, 2-89)
+SDRAM data and masks       126, 11-92              SDRAM pair (102-124, 2-40, its FIFO RAMs
+                                                   anchored there), then the writer (55-103,
+                                                   2-23), both resamplers (57-89, 2-18 and 59-121,
+                                                   15-35) and the scheduler and band reader
+                                                   (24-124, 2-55) in the upper half
 SPI, interrupt, LEDs       107-114, 95             none
 =========================  ======================  ================================================
 
-The sensor pins and the video pins together pull the pixel logic of both cameras into the upper
-left corner. Each overlay takes its sensor bus from the input registers in the pads and drives
-its video pins on the top edge, and the capture unit reads the same bus. Camera 1's capture unit
-sits next to its overlay at y 2 to 29, above its own pins rather than beside them.
-The channel units are not held on the left. They fill the bottom of the die across its width
-(rows 47 to 93).
+The sensor pins and the video pins together pull the capture units and camera 0's overlay into
+the upper left corner, and camera 1's overlay lies along the top edge beside its video pins. Each
+overlay takes its sensor bus from the input registers in the pads and drives its video pins on the
+top edge, and the capture unit reads the same bus. The channel units are not held on the left.
+They fill the centre and the right of the die (30-124, 14-63 and 56-124, 30-93).
 
-The SDRAM pins pull the SDRAM pair to the right edge, and the units that read and write through it
-gather beside it in the upper right of the die. The engines take the left and centre (2-85, 24-90), with
-the candidate units above them and the channel units below.
+The SDRAM pins pull the SDRAM pair to the upper right, and the units that read and write through
+it gather along the top of the die. The engines take the left and centre of the lower two thirds
+(2-96, 33-93), with the candidate units on the left edge above them.
 
-The host pins on the bottom edge pull nothing. The host port is placed in the upper left (15-44,
-9-47) among the capture and candidate units that feed its monitors and mailboxes, so the SPI
-signals cross the die between their pads and the port. Those routes are in the SPI budget of
-Clock crossings and interface timing (section "SPI"), which takes them from the routed SDF of
-each release run.
+The host pins on the bottom edge pull nothing. The host port is placed in the upper left (12-42,
+5-60) with its mailbox RAMs anchored there, among the capture and candidate units that feed its
+monitors and mailboxes, so the SPI signals cross the die between their pads and the port. Those
+routes are in the SPI budget of Clock crossings and interface timing (section "SPI"), which
+``make spi-budget-seeds`` checks on every routed seed.
 
-The free placement differs from the rectangles of ``constraints/floorplan.txt`` (below). Those
-put the camera front ends on the left and the engines in columns 50 to 106, while the placer puts
-the engines on the left and centre and the channel units along the bottom.
+The placement differs from the rectangles of ``constraints/floorplan.txt`` (below). Those put the
+camera front ends on the left and the engines in columns 50 to 106, while the placer puts the
+engines on the left and centre and the channel units in the centre and on the right.
 
 Device grid
 ~~~~~~~~~~~
@@ -147,8 +148,8 @@ MULT18X18D columns          4 5 8 9 13 14 17 18 22 23 26 27 31 32 35 36 40 41 44
 ==========================  ============================================================
 
 The rows of block RAMs and multipliers hold no logic, so a box that holds a unit's blocks must
-cross one of those rows. The 90% boxes of the candidate units cross no block RAM row, which is why
-their DP16KD fill reads 0/0 although each unit has 10 block RAMs.
+cross one of those rows. The 90% box of camera 0's resampler crosses no block RAM row, which is
+why its DP16KD fill reads 0/0 although the unit has 8 block RAMs.
 
 Why only twelve block RAMs are anchored
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
