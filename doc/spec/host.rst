@@ -88,9 +88,9 @@ host's setup time, which the SPI budget of the timing section divides.
 A read fetches its first byte when the address is complete. The host then clocks one dummy byte,
 so the fetch has a whole byte time rather than half a bit. Each later byte is fetched when the
 previous one is loaded into the MISO shift register, again a byte time ahead. The fetch takes five
-core cycles (address split, mailbox RAM, byte select, list choice, output register). The box RAM
-has no output register, so its byte is selected and registered before the choice between header,
-box and zero.
+core cycles (address split, mailbox RAM, box word register, byte select with the choice between
+header, box and zero, output register). The box RAM has no output register, so its word is held
+in a register before any logic.
 
 Registers and snapshot
 ----------------------
@@ -254,11 +254,11 @@ context at 120 MHz.
      - MULT18X18D
      - Core clock
    * - ``host``
-     - 2,134
-     - 2,190
+     - 2,229
+     - 2,326
      - 4
      - 0
-     - 131.1 MHz
+     - 139.3 MHz
 
 The first synthesis mapped the division by 12 to a MULT18X18D, and the product is now written as
 shifts. The unit is over the plan's 1,400 LUTs, which also had to cover the clock monitors (now in
@@ -267,6 +267,10 @@ mailbox and the close registers added 440 LUTs and 631 flip-flops to the two-buf
 LUTs, 1,522 flip-flops, 129.0 MHz in the same run), most of them for the four header registers of
 each camera and the paths that move them. The slowest path ran from the box memory output through
 the byte select to ``rd_data``: 125.0 MHz out of context, and 10.66 to 11.14 ns in the whole image
-on three of four seeds. The selected bytes are now registered before the choice between header,
-box and zero, which adds a core cycle to the fetch and gives 131.1 MHz (``make host-timing``,
-commit of this change), 46% above the 90 MHz core clock.
+on three of four seeds. The selected bytes were then registered before the choice between header,
+box and zero, which added a core cycle to the fetch and gave 131.1 MHz (``make host-timing``,
+commit a9f6b9e). In the release route of that commit the box RAM still sat at the left edge with
+its byte select in the middle of the die (11.98 ns), so the box word is now held a cycle straight
+after the RAM and the byte is selected from that register, at the same fetch latency, and the
+route anchors the RAMs by the host port. The unit then reaches 139.3 MHz (``make host-timing``,
+commit 8b84b2d), 55% above the 90 MHz core clock.

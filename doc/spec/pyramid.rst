@@ -362,7 +362,11 @@ camera 0's group (11.46 ns): the picked row's index went through the octave deco
 check of the input stage and on to ``take_go``, with three routes of 1.90 to 2.57 ns across the
 unit. The octave of the picked row and of the row being read now has a register of its own, set
 with ``row_index`` and ``read_index``, so the check compares two registers. Out of context the
-group then reaches 143.31 and 146.41 MHz on seeds 1 and 2 (``make pyramid-timing``).
+group then reaches 143.31 and 146.41 MHz on seeds 1 and 2 (``make pyramid-timing``, commit
+a9f6b9e). In the release route of that commit seed 3 missed on the same check of camera 1's group,
+now from the input cell's scale through its decode (11.45 ns), so the store flag and the target
+mask are decoded from the scale as the cell is taken in. The group then reaches 146.69 and 146.89
+MHz (commit 8b84b2d).
 
 The two groups stay within the resamplers' budget of 5,400 LUTs, 18 block RAMs and 36
 multipliers. The writer's 4 blocks leave 2 of the 22 that the plan gives the writer, band reader

@@ -1,6 +1,58 @@
 Release checks
 ==============
 
+Release 1.0: commit 8b84b2d
+---------------------------
+
+``make release-runs RELEASE_FOLDER=<empty folder> RELEASE_COMMIT=8b84b2d`` cloned commit 8b84b2d
+into an empty folder and ran every release run there, several side by side. The runs of stage 3
+(``engines-rate``, ``cdc-top``, ``cdc-routed-seeds``, ``spi-budget-seeds``, ``floorplan-report``
+and the bitstream) were started by hand in the same clone with the same make commands while the
+netlist smoke test was still running, so that their results came earlier.
+
+==========================================  =========  ==================================================
+Command                                     Minutes    Result
+==========================================  =========  ==================================================
+``make -j4 test``                           23         passes, the seven short cases included
+``make model``                              4          both models pass (18,274,209 and 434,259 states)
+``make four-state``                         7          passes with Icarus 13, all 23 control outputs
+                                                       known from 0.071 us at the latest
+``make -j4 pnr-seeds GEOMETRY=full``        50         seed 1 (committed) passes every clock and hold;
+                                                       seeds 2 to 4 miss ``clk_core`` (``runs/pnr/``)
+``make tb-long TB_JOBS=5``                  46         ``deep-full`` and ``cut-full`` pass, the three
+                                                       others fail only on the listed fetch rate
+``make tb-full``                            22         every check but the listed fetch rate
+``make coverage RELEASE_JOBS=2``            23         4,826 of 5,031 RTL lines (95.9%), bar 90%
+``make netlist-smoke``                      @NSMIN@         @NSRES@
+``make engines-scattered``                  1          passes: 29.72 ms for the frame pair (bound
+                                                       33.3 ms), RTL 557.2 against the cycle model's
+                                                       605.6 million fetches a second
+``make engines-rate``                       1          passes: RTL 656.9 against the cycle model's
+                                                       668.4 million fetches a second (ratio 0.983)
+``make cdc-top``                            1          passes, 83 crossings listed and found
+``make cdc-routed-seeds``                   2          every crossing within its bound on all four
+                                                       seeds, smallest slack 1.764, 1.635, 1.623 and
+                                                       1.688 ns (the SDRAM pads' falling-edge launch)
+``make spi-budget-seeds``                   2          every seed passes, smallest margin 2.242 ns
+``make floorplan-report SEED=1``            1          ``doc/spec/floorplan_regions.rst``
+``make bit-seeds GEOMETRY=full``            1          ``ecppack`` packs seed 1 into a 1,779,312-byte
+                                                       compressed bitstream (not committed)
+==========================================  =========  ==================================================
+
+The files under 90% of the coverage run are the CI geometry header (69.9%, the constants of scales
+that the 320 x 256 image does not use), the band smoother (81.6%, its skid register), the engines
+(83.1%, the flush sequence, which the engine testbench covers) and the mailbox (84.2%, the held
+lists behind a locked read, which the host testbench's soak covers). ``SDRAM_BA`` and
+``SDRAM_DQM`` carry unknown values between commands after 22 us in the four-state run, which the
+run reports as a note: no device samples them then, and every command that reads them sees known
+values.
+
+The same runs on commit a9f6b9e, the first release candidate, gave the same simulation and check
+results, but every seed missed a clock (``runs/pnr/``, section "Release run: commit a9f6b9e"), and
+``tb-long`` stopped at once in that run because ``tb-long`` and ``tb-full`` built the full-size
+scenes at the same time. The release script now builds them once in its first stage.
+
+
 The runs below used one copy of the design, taken at 22:57 UTC from the working tree at commit
 66ccf89 with uncommitted changes in ``rtl/common/reset_pipe.v`` and ``rtl/top/pdet_top.v`` (a
 local reset register for each user of a camera reset) and the release files of
