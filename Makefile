@@ -25,6 +25,7 @@ export BUILD
 -include flow/checks.mk
 -include flow/release.mk
 -include flow/floorplan.mk
+include tools/regmap.mk
 
 # Check that the generated tables match their generator
 tables-check:
@@ -47,4 +48,4 @@ mutants:
 	python3 tools/mutants.py run
 
 test: tables-check model-lib model-test pins-test pincheck lint unit-tests tb-short synth pack mutants \
-	spi-budget-selftest
+	spi-budget-selftest regmap-selftest

@@ -238,6 +238,23 @@ its coverage check when run for three frames. The select-end case failed on the 
 end of a select took priority over a lock set in the same cycle, with ``SPI_CS_N`` rising 8 to
 18 ns after the last SCLK fall.
 
+``make regmap-check`` compares the register map of the interface guide with the RTL decode and
+with ``tb/top/host_map.h``. It reads the guide's global, camera and mailbox tables, the case labels
+of the read byte multiplexers and of the write decode in ``host_regs.v``, its mailbox address
+split, and the header byte case of ``mailbox.v``. It fails on any register byte that one of them
+decodes and another lacks or places elsewhere, on a byte whose read or write decode differs from
+its access in the guide, and on any decode line in a form it cannot read. Every constant of the
+header must name a register, bit or layout figure of the guide at the same value. Three registers
+(``SENSOR_CONTROL``, ``LOST_COUNT``, ``PCLK_KHZ``) have no constant because the top-level
+testbench does not use them, and the check lists them. The header's camera stride and mailbox rule
+are read from its comments, because the testbench writes them as literals. The check does not
+compare bit positions inside the RTL registers, reset values, the clearing of RW1C bits, the
+division of a box offset by 12 or the wrap of the table data window, which the host testbench
+covers. ``make regmap-selftest``, part of ``make test``, runs the check on the committed files,
+which must pass, and on eight broken copies (a register moved in the guide, a constant removed
+from the header, a read label and a write label moved, a mailbox header label moved, a list window
+moved, a label the check cannot read and a missing file), each of which must fail.
+
 Resources and timing
 --------------------
 
