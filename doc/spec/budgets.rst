@@ -111,7 +111,7 @@ oldest-window copies and the five-slot mailbox.
   carry the octave-1 and octave-2 pipeline (``octave12``, 2,190 LUTs and 11 blocks a camera,
   finding R11). The color stage (``channel_color``) takes 13 of each camera's 21 multipliers and
   each octave pipeline 4. The capture FIFOs add 3 blocks a camera.
-* **Resampler**, 904 LUTs, 2 blocks and 26 multipliers under. The design has one group a camera
+* **Resampler**, 876 LUTs, 2 blocks and 26 multipliers under. The design has one group a camera
   for all seven scales instead of six copies, so the interpolator and the three-row source ring
   (8 blocks, the least that holds 1,680 cells) are shared.
 * **Writer and window caches**, 7,366 LUTs and 7 blocks over. The window cache (5,396 LUTs) is
@@ -131,7 +131,7 @@ oldest-window copies and the five-slot mailbox.
 * **SDRAM pair**, 376 LUTs and 4 blocks under. The command and capture queues fit in LUT RAM, so
   only the write and read FIFOs use blocks.
 * **Overlays**, 146 LUTs under and on the block estimate.
-* **Host**, 1,014 LUTs and 2 blocks over. The status snapshot and its byte multiplexer take most of
+* **Host**, 1,072 LUTs and 2 blocks over. The status snapshot and its byte multiplexer take most of
   ``host_regs`` (916 LUTs), and each mailbox needs a 72-bit write port, so two blocks a camera.
   The five list slots of each mailbox and their headers added about 440 LUTs.
 
