@@ -432,7 +432,9 @@ bench also fails when any of these does not hold:
 * every command is taken once and completes within the case, and every read word equals the
   reference, which after an SDRAM reset holds the bus model's pattern for words never written,
 * error words come only for reads granted before ``port_up`` fell, with ``rdata`` zero,
-* ``sdram_reset_seen`` pulses once for each SDRAM reset and never otherwise.
+* ``sdram_reset_seen`` pulses once for each SDRAM reset and never otherwise,
+* ``wdata_ready`` is high only while the client owes a word of a granted write,
+* no word is pushed into the full read data FIFO or the full capture FIFO.
 
 With seed 1, ``port_up`` fell 6 core cycles after ``sdram_rst`` rose in all five resets and rose
 18,037 to 18,038 core cycles after each reset ended, 2 or 3 cycles after the devices were
@@ -440,28 +442,78 @@ initialized. Every held command was taken in the first ``port_up`` cycle, and in
 both clients held one. The resets in mid-traffic completed 203 and 163 read words with
 ``rdata_error``.
 
-``sdram-reset-plant`` builds two copies of ``sdram_arbiter`` in the build folder with ``sed`` and
-requires the bench to fail on each with the message given below. ``sdram-reset-break`` runs the
-bench with ``+break=N``, which breaks one expectation, and requires the named check to fail.
+``sdram-reset-plant`` runs the bench on each planted fault below and requires it to fail with the
+message given. Faults 1 to 8 each change one line of ``sdram_arbiter`` or ``sdram_controller``.
+``tb/sdram/reset_plants.sed`` makes copies of the two files in the build folder in which each of
+these lines depends on ``+plant=N``, so all eight share one build, and that build must pass with
+``+plant=0``. The two FIFO faults change a depth parameter, so each is a copy with its own build.
+``sdram-reset-break`` runs the normal build with ``+break=N``, which breaks one expectation of the
+bench, and requires the named check to fail. The first failures below are from seed 1.
 
-=================================================  ==============================================
-Copy or argument                                   First failure
-=================================================  ==============================================
-``accepting`` always high                          write accepted while ``sdram_rst`` is asserted
-``accepting`` from the command FIFO's ready only   write accepted 5 core cycles after the SDRAM
-                                                   reset ended, before ``port_up`` rose
-``+break=1``, rise within one core edge            ``port_up`` rose 3 core cycles after the
-                                                   devices were initialized
-``+break=2``, no allowance for the other client    read held across the reset not taken in the
-                                                   first ``port_up`` cycle
-``+break=3``, held commands withdrawn              traffic did not complete
-``+break=4``, fall within five core edges          ``port_up`` still high after 5 core cycles
-=================================================  ==============================================
+===================  ==============================================  ==============================================
+Plant or argument    Change                                          First failure
+===================  ==============================================  ==============================================
+``+plant=1``         ``accepting`` always high                       write accepted while ``sdram_rst`` is asserted
+``+plant=2``         ``accepting`` from the command FIFO's ready     write accepted 5 core cycles after the SDRAM
+                     only                                            reset ended, before ``port_up`` rose
+``+plant=3``         ``wdata_ready`` of client 0 without             ``wdata_ready`` with no write word owed, in
+                     ``write_pending``                               core cycle 17
+``+plant=4``         ``rdata`` not cleared for error words           error word with nonzero ``rdata``
+``+plant=5``         ``sdram_reset_seen`` follows ``far_reset``      pulse with no SDRAM reset at power-up, then
+                                                                     14 pulses for one SDRAM reset
+``+plant=6``         ``far_reset_seen`` cleared by ``rst``           pulse with no SDRAM reset at power-up
+``+plant=7``         ``sdram_reset_seen`` never raised               ``port_up`` fell without an
+                                                                     ``sdram_reset_seen`` pulse in the same cycle
+``+plant=8``         ``init_done`` kept through a controller reset   ``port_up`` rose before the devices had their
+                                                                     mode register and two refreshes
+read FIFO copy       read data FIFO of 16 words                      read data FIFO full on a push
+capture FIFO copy    capture FIFO of 8 words                         capture FIFO full on a push
+``+break=1``         rise within one core edge                       ``port_up`` rose 3 core cycles after the
+                                                                     devices were initialized
+``+break=2``         no allowance for the other client               read held across the reset not taken in the
+                                                                     first ``port_up`` cycle
+``+break=3``         held commands withdrawn                         traffic did not complete
+``+break=4``         fall within five core edges                     ``port_up`` still high after 5 core cycles
+``+break=5``         reset taken as asserted until ``port_up``       ``port_up`` rose while ``sdram_rst`` is
+                     rises                                           asserted
+``+break=6``         devices' loss of initialization not followed    the memory was not initialized again after
+                                                                     the SDRAM reset
+===================  ==============================================  ==============================================
 
-The second copy completes every transfer with the right data, because its commands wait in the
-command FIFO until the controller is initialized, so only the port check catches it. In the first
-copy the held write is lost and the held read returns error words, which the data checks also
-report.
+With fault 2 every transfer completes with the right data, because its commands wait in the
+command FIFO until the controller is initialized, so only the port check catches it. With fault 1
+the held write is lost and the held read returns error words. ``sdram-reset-plant`` also requires
+that run to report an error word for a read granted after the reset, which is the only fault on
+which that check fails. The capture FIFO of 8 words overflows on the first read of 16 words,
+because its write side sees a word leave about nine cycles after writing it. The read data FIFO of
+16 words overflows in the first mid-traffic case, because the controller still reserves room for
+512 words.
+
+Two checks have no planted fault, because no one-line change of the design provokes them, and
+fail only on a broken expectation:
+
+* ``port_up`` cannot rise while ``sdram_rst`` is asserted unless two things fail together. It is
+  gated by the core side's link reset, which the bridge holds for the whole SDRAM reset, and its
+  register also waits for the synchronized ``init_done``, which the controller's reset clears.
+  A bridge whose SDRAM side drops its request while its reset input is still high failed the
+  bench only on the pulse count (3 pulses for one reset). Together with fault 8 it failed with
+  ``port_up`` rising while ``sdram_rst`` is asserted.
+* The devices lose their initialization whenever CKE is low, and both the pads and the
+  controller drive CKE low in reset, so keeping the devices initialized needs a change in each.
+  Pads that hold CKE high in reset passed the bench, because the devices still saw CKE low from
+  the controller.
+
+These copies were built and run once by hand and are not part of ``sdram-test``.
+
+A copy in which ``port_up`` is not gated by the link reset passed the bench, because
+``port_up_reg`` then falls in the same cycle through ``far_ready``. The controller's reset clears
+``init_done`` in the SDRAM cycle in which the bridge raises its request, and both cross two flops.
+That fault is equivalent in this bench and is not kept, and fault 7 checks the pulse instead.
+
+These checks of the bench have not been seen to fail: a read word with no read outstanding, the
+two ``port_up`` outputs differing, a command taken while ``port_up`` is low outside an SDRAM
+reset, ``port_up`` never rising after power-up or never falling after ``sdram_rst``, and the bus
+model stopping the simulation (the unit testbench's planted faults stop the same bus model).
 
 Results
 ~~~~~~~

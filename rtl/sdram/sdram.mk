@@ -165,47 +165,91 @@ sdram-reset: $(SDRAM_BUILD)/reset/Vreset_bench_top
 	@grep -q '^PASS' $(SDRAM_BUILD)/reset.log
 	@echo "sdram: reset bench passed"
 
-# Copies of the arbiter that take a command while the port is down, each of which must fail the
-# reset bench with its message. The gate copy accepts whenever a client asks, and the port_up copy
-# accepts whenever the command FIFO has room.
-SDRAM_PLANTS := gate port_up
-SDRAM_PLANT_EDIT_gate := s/accepting = port_up \&\& fifo_cmd_ready;/accepting = 1'b1;/
-SDRAM_PLANT_EDIT_port_up := s/accepting = port_up \&\& fifo_cmd_ready;/accepting = fifo_cmd_ready;/
-SDRAM_PLANT_MESSAGE_gate := accepted while sdram_rst is asserted
-SDRAM_PLANT_MESSAGE_port_up := accepted [0-9]* core cycles after the sdram reset ended, before port_up rose
+# Faults of the arbiter and the controller, switched on one at a time by +plant=N in one planted
+# build (tb/sdram/reset_plants.sed). Each must fail the reset bench with its message, and
+# +plant=0 must pass.
+SDRAM_SWITCH := $(SDRAM_BUILD)/plant_switch
+SDRAM_SWITCH_PLANTS := 1 2 3 4 5 6 7 8
+SDRAM_SWITCH_MESSAGE_1 := accepted while sdram_rst is asserted
+SDRAM_SWITCH_MESSAGE_2 := accepted [0-9]* core cycles after the sdram reset ended, before port_up rose
+SDRAM_SWITCH_MESSAGE_3 := client 0: wdata_ready with no write word owed
+SDRAM_SWITCH_MESSAGE_4 := error word with nonzero rdata
+SDRAM_SWITCH_MESSAGE_5 := sdram_reset_seen pulsed [0-9]* times for one sdram reset
+SDRAM_SWITCH_MESSAGE_6 := sdram_reset_seen pulsed with no sdram reset
+SDRAM_SWITCH_MESSAGE_7 := port_up fell without an sdram_reset_seen pulse in the same cycle
+SDRAM_SWITCH_MESSAGE_8 := port_up rose before the devices had their mode register and two refreshes
 
-.PRECIOUS: $(SDRAM_BUILD)/plant_%/sdram_arbiter.v
+# The read that plant 1 takes during the reset must also come back as error words
+SDRAM_SWITCH_ALSO_1 := error word at [0-9a-f]* for a read of [0-9]* words at [0-9a-f]* granted after the sdram reset
 
-$(SDRAM_BUILD)/plant_%/sdram_arbiter.v: rtl/sdram/sdram_arbiter.v
+$(SDRAM_SWITCH)/sdram_arbiter.v $(SDRAM_SWITCH)/sdram_controller.v: $(SDRAM_SWITCH)/%: rtl/sdram/% tb/sdram/reset_plants.sed
 	mkdir -p $(dir $@)
-	sed "$(SDRAM_PLANT_EDIT_$*)" $< > $@
-	! cmp -s $< $@
+	sed -f tb/sdram/reset_plants.sed $< > $@
 
-$(SDRAM_BUILD)/plant_%/Vreset_bench_top: $(SDRAM_BUILD)/plant_%/sdram_arbiter.v $(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_RESET_TB)
-	@echo "sdram: building the reset bench with the $* plant"
-	$(SDRAM_RESET_VERILATOR) --Mdir $(dir $@) $(filter-out rtl/sdram/sdram_arbiter.v,$(SDRAM_RTL)) $< \
+$(SDRAM_SWITCH)/Vreset_bench_top: $(SDRAM_SWITCH)/sdram_arbiter.v $(SDRAM_SWITCH)/sdram_controller.v \
+		$(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_RESET_TB)
+	@for plant in $(SDRAM_SWITCH_PLANTS); do \
+		count=$$(cat $(filter %.v,$^) | grep -cw "plant [!=]= $$plant"); \
+		if [ "$$count" != 1 ]; then echo "sdram: plant $$plant is in $$count lines of the planted copies"; exit 1; fi; \
+	done
+	@echo "sdram: building the reset bench with the switched plants"
+	$(SDRAM_RESET_VERILATOR) --Mdir $(dir $@) \
+		$(filter-out rtl/sdram/sdram_arbiter.v rtl/sdram/sdram_controller.v,$(SDRAM_RTL)) \
+		$(SDRAM_SWITCH)/sdram_arbiter.v $(SDRAM_SWITCH)/sdram_controller.v $(SDRAM_PADS) $(SDRAM_RESET_TB)
+
+# Copies of the pair and of the capture logic whose crossing FIFO holds fewer words than can be
+# in flight, each of which must overflow. Their depth is a parameter, so each needs a build.
+SDRAM_DEPTH_PLANTS := read_fifo capture_fifo
+SDRAM_DEPTH_FILE_read_fifo := rtl/sdram/sdram_pair.v
+SDRAM_DEPTH_EDIT_read_fifo := s/\.ADDR_BITS (RDATA_BITS)/.ADDR_BITS (RDATA_BITS - 5)/
+SDRAM_DEPTH_MESSAGE_read_fifo := read data FIFO full on a push
+SDRAM_DEPTH_FILE_capture_fifo := rtl/sdram/sdram_capture.v
+SDRAM_DEPTH_EDIT_capture_fifo := s/\.ADDR_BITS (4)/.ADDR_BITS (3)/
+SDRAM_DEPTH_MESSAGE_capture_fifo := capture FIFO full on a push
+
+define sdram_depth_rules
+$(SDRAM_BUILD)/plant_$(1)/$(notdir $(SDRAM_DEPTH_FILE_$(1))): $(SDRAM_DEPTH_FILE_$(1))
+	mkdir -p $$(dir $$@)
+	sed "$(SDRAM_DEPTH_EDIT_$(1))" $$< > $$@
+	! cmp -s $$< $$@
+
+$(SDRAM_BUILD)/plant_$(1)/Vreset_bench_top: $(SDRAM_BUILD)/plant_$(1)/$(notdir $(SDRAM_DEPTH_FILE_$(1))) \
+		$(SDRAM_RTL) $(SDRAM_PADS) $(SDRAM_RESET_TB)
+	@echo "sdram: building the reset bench with the $(1) plant"
+	$(SDRAM_RESET_VERILATOR) --Mdir $$(dir $$@) $(filter-out $(SDRAM_DEPTH_FILE_$(1)),$(SDRAM_RTL)) $$< \
 		$(SDRAM_PADS) $(SDRAM_RESET_TB)
-
-# Run one plant, which must fail with its message
-define sdram_plant_run
-	@echo "sdram: reset bench on the $(1) plant, expecting '$(SDRAM_PLANT_MESSAGE_$(1))'"
-	@if $(SDRAM_BUILD)/plant_$(1)/Vreset_bench_top > $(SDRAM_BUILD)/plant_$(1).log 2>&1; then \
-		echo "sdram: the $(1) plant passed the reset bench"; exit 1; fi
-	@grep -m1 "^FAIL.*$(SDRAM_PLANT_MESSAGE_$(1))" $(SDRAM_BUILD)/plant_$(1).log \
-		|| { echo "sdram: the $(1) plant failed without its message"; tail -5 $(SDRAM_BUILD)/plant_$(1).log; exit 1; }
 
 endef
 
-sdram-reset-plant: $(foreach plant,$(SDRAM_PLANTS),$(SDRAM_BUILD)/plant_$(plant)/Vreset_bench_top)
-	$(foreach plant,$(SDRAM_PLANTS),$(call sdram_plant_run,$(plant)))
-	@echo "sdram: both plants failed the reset bench as expected"
+$(foreach plant,$(SDRAM_DEPTH_PLANTS),$(eval $(call sdram_depth_rules,$(plant))))
+
+# Run one plant, which must fail with its message
+define sdram_plant_run
+	@echo "sdram: reset bench $(2), expecting '$($(3))'"
+	@if $(1) > $(4) 2>&1; then echo "sdram: the reset bench passed $(2)"; exit 1; fi
+	@grep -m1 "^FAIL.*$($(3))" $(4) || { echo "sdram: no such failure $(2)"; tail -5 $(4); exit 1; }
+
+endef
+
+sdram-reset-plant: $(SDRAM_SWITCH)/Vreset_bench_top \
+		$(foreach plant,$(SDRAM_DEPTH_PLANTS),$(SDRAM_BUILD)/plant_$(plant)/Vreset_bench_top)
+	@echo "sdram: reset bench with +plant=0, expecting a pass"
+	@$(SDRAM_SWITCH)/Vreset_bench_top +plant=0 > $(SDRAM_BUILD)/plant_0.log 2>&1 \
+		|| { echo "sdram: +plant=0 failed the reset bench"; tail -5 $(SDRAM_BUILD)/plant_0.log; exit 1; }
+	$(foreach plant,$(SDRAM_SWITCH_PLANTS),$(call sdram_plant_run,$(SDRAM_SWITCH)/Vreset_bench_top +plant=$(plant),with +plant=$(plant),SDRAM_SWITCH_MESSAGE_$(plant),$(SDRAM_BUILD)/plant_$(plant).log))
+	@grep -m1 "^FAIL.*$(SDRAM_SWITCH_ALSO_1)" $(SDRAM_BUILD)/plant_1.log \
+		|| { echo "sdram: the read taken with +plant=1 did not fail as error words"; exit 1; }
+	$(foreach plant,$(SDRAM_DEPTH_PLANTS),$(call sdram_plant_run,$(SDRAM_BUILD)/plant_$(plant)/Vreset_bench_top,on the $(plant) copy,SDRAM_DEPTH_MESSAGE_$(plant),$(SDRAM_BUILD)/plant_$(plant).log))
+	@echo "sdram: every plant failed the reset bench as expected"
 
 # Broken expectations of the reset bench, each of which must fail its own check
-SDRAM_RESET_BREAKS := 1 2 3 4
+SDRAM_RESET_BREAKS := 1 2 3 4 5 6
 SDRAM_RESET_BREAK_1 := port_up rose [0-9]* core cycles after the devices were initialized, more than 1
 SDRAM_RESET_BREAK_2 := held across the sdram reset not taken in port_up cycle 1, the first
 SDRAM_RESET_BREAK_3 := traffic did not complete
 SDRAM_RESET_BREAK_4 := port_up still high 5 core cycles after sdram_rst rose
+SDRAM_RESET_BREAK_5 := port_up rose while sdram_rst is asserted
+SDRAM_RESET_BREAK_6 := the memory was not initialized again after the sdram reset
 
 define sdram_break_run
 	@echo "sdram: reset bench with +break=$(1), expecting '$(SDRAM_RESET_BREAK_$(1))'"

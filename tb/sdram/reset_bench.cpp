@@ -448,7 +448,7 @@ private:
         bool port_up = top->port_up & 1;
         if (((top->port_up >> 1) & 1) != port_up)
             fail("the two port_up outputs differ");
-        bool in_reset = top->sdram_rst;
+        bool in_reset = top->sdram_rst || (break_check == 5 && phase == Phase::down);
         bool memory_ready = top->memory_ready;
 
         // Follow the sdram reset on the core side
@@ -456,7 +456,7 @@ private:
             pulses++;
         if (phase == Phase::idle && top->sdram_reset_seen && !top->core_rst)
             fail("sdram_reset_seen pulsed with no sdram reset");
-        if (phase != Phase::idle && !memory_ready)
+        if (phase != Phase::idle && !memory_ready && break_check != 6)
             memory_lost = true;
         if (phase != Phase::idle && memory_lost && memory_ready && memory_back < 0)
             memory_back = core_cycles;
@@ -599,7 +599,9 @@ private:
     int reset_hold = 1 << 30;
 
     // Broken expectations, to see the checks fail: 1 a tighter port_up rise, 2 no second cycle
-    // when the other client wins the first, 3 held commands withdrawn, 4 a tighter port_up fall
+    // when the other client wins the first, 3 held commands withdrawn, 4 a tighter port_up fall,
+    // 5 the reset taken as asserted until port_up rises, 6 the devices' loss of initialization
+    // not followed
     int break_check = 0;
     int up_limit = UP_LIMIT;
     int down_limit = DOWN_LIMIT;
