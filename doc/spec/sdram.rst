@@ -613,14 +613,14 @@ again on commit aa15146, which leaves the unit as it was, and gave the same figu
 digit. The lowest ``sdram_clk`` figure, 176.4 MHz, is 41% above the 125 MHz product clock, and the
 lowest ``core_clk`` figure, 150.7 MHz, is 67% above 90 MHz.
 
-====  ==============  ==============  ============  =========================================
-Seed  ``sdram_clk``   ``capture_clk`` ``core_clk``  Strobe, falling edge to ``capture_clk``
-====  ==============  ==============  ============  =========================================
-1     177.8 MHz       273.9 MHz       150.7 MHz     0.97 ns
-2     182.0 MHz       236.0 MHz       153.1 MHz     0.94 ns
-3     183.5 MHz       267.4 MHz       150.9 MHz     0.91 ns
-4     176.4 MHz       274.7 MHz       158.0 MHz     0.78 ns
-====  ==============  ==============  ============  =========================================
+====  ==============  ===============  ============  =========================================
+Seed  ``sdram_clk``   ``capture_clk``  ``core_clk``  Strobe, falling edge to ``capture_clk``
+====  ==============  ===============  ============  =========================================
+1     177.8 MHz       273.9 MHz        150.7 MHz     0.97 ns
+2     182.0 MHz       236.0 MHz        153.1 MHz     0.94 ns
+3     183.5 MHz       267.4 MHz        150.9 MHz     0.91 ns
+4     176.4 MHz       274.7 MHz        158.0 MHz     0.78 ns
+====  ==============  ===============  ============  =========================================
 
 The longest ``sdram_clk`` paths are now inside the controller: the sequencer state into the
 command register (5.62 ns, seed 1), the spare's flag through the word sum into ``write_ok``

@@ -94,17 +94,17 @@ rising-edge stage.
 Running the checks
 ------------------
 
-========================  ===========================================================================
-Command                   What it does
-========================  ===========================================================================
-``make cdc``              synthesizes each unit with crossings alone and checks it, then checks
-                          ``pdet_top`` from ``make synth`` (about 20 s)
-``make cdc-routed``       routes each unit out of context at its product clocks and checks every
-                          crossing against its bound, then checks ``pdet_top`` on the route of
-                          ``make pnr`` (about 2 minutes)
-``make cdc-routed-seeds`` checks every crossing of ``pdet_top`` on each seed of ``make pnr-seeds``
-``make cdc-selftest``     plants faults and requires each check to catch them
-========================  ===========================================================================
+==========================  ===========================================================================
+Command                     What it does
+==========================  ===========================================================================
+``make cdc``                synthesizes each unit with crossings alone and checks it, then checks
+                            ``pdet_top`` from ``make synth`` (about 20 s)
+``make cdc-routed``         routes each unit out of context at its product clocks and checks every
+                            crossing against its bound, then checks ``pdet_top`` on the route of
+                            ``make pnr`` (about 2 minutes)
+``make cdc-routed-seeds``   checks every crossing of ``pdet_top`` on each seed of ``make pnr-seeds``
+``make cdc-selftest``       plants faults and requires each check to catch them
+==========================  ===========================================================================
 
 The targets are in ``flow/checks.mk`` and write under ``build/cdc/``. The inventory fails on an
 unknown crossing, on a crossing missing from ``tools/cdc/crossings.txt``, on a listed crossing

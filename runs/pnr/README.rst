@@ -212,15 +212,15 @@ and 2 with ``--sdf`` (seeds 3 and 4 were stopped in placement to free the machin
 MULT18X18D. nextpnr exited with an error on the failed clocks but wrote the routed design, the SDF
 and the report.
 
-==============  ==========  ====================  ==========  ==========
-Clock           Target      Second round, best    Seed 1      Seed 2
-==============  ==========  ====================  ==========  ==========
-``clk_core``    90 MHz      77.33 MHz             85.71 MHz   86.84 MHz
-``clk_sdram``   125 MHz     118.48 MHz            129.18 MHz  114.03 MHz
-``clk_capture`` 125 MHz     not reported          187.23 MHz  194.10 MHz
-``CAM0_PCLK``   75 MHz      94.89 MHz             116.71 MHz  97.63 MHz
-``CAM1_PCLK``   75 MHz      98.67 MHz             106.68 MHz  96.81 MHz
-==============  ==========  ====================  ==========  ==========
+===============  ==========  ====================  ==========  ==========
+Clock            Target      Second round, best    Seed 1      Seed 2
+===============  ==========  ====================  ==========  ==========
+``clk_core``     90 MHz      77.33 MHz             85.71 MHz   86.84 MHz
+``clk_sdram``    125 MHz     118.48 MHz            129.18 MHz  114.03 MHz
+``clk_capture``  125 MHz     not reported          187.23 MHz  194.10 MHz
+``CAM0_PCLK``    75 MHz      94.89 MHz             116.71 MHz  97.63 MHz
+``CAM1_PCLK``    75 MHz      98.67 MHz             106.68 MHz  96.81 MHz
+===============  ==========  ====================  ==========  ==========
 
 ``flow/hold_check.py`` passed on both seeds (worst slack 0.259 and 0.163 ns). The SDF listing at
 a 10 ns limit counted 181 and 157 core endpoints and 13 and 68 sdram endpoints over 7.2 ns::
@@ -253,15 +253,15 @@ routed on seeds 1 and 2. It filled 71,256 ``TRELLIS_COMB`` (85%), 43,331 flip-fl
 drivers, each serving one unit, and ``flow/hold_check.py`` passed on both seeds (worst slack 0.163
 and 0.217 ns).
 
-==============  ==========  ==========  ==========
-Clock           Target      Seed 1      Seed 2
-==============  ==========  ==========  ==========
-``clk_core``    90 MHz      88.58 MHz   87.57 MHz
-``clk_sdram``   125 MHz     115.13 MHz  147.80 MHz
-``clk_capture`` 125 MHz     236.41 MHz  236.29 MHz
-``CAM0_PCLK``   75 MHz      110.18 MHz  105.12 MHz
-``CAM1_PCLK``   75 MHz      107.76 MHz  89.02 MHz
-==============  ==========  ==========  ==========
+===============  ==========  ==========  ==========
+Clock            Target      Seed 1      Seed 2
+===============  ==========  ==========  ==========
+``clk_core``     90 MHz      88.58 MHz   87.57 MHz
+``clk_sdram``    125 MHz     115.13 MHz  147.80 MHz
+``clk_capture``  125 MHz     236.41 MHz  236.29 MHz
+``CAM0_PCLK``    75 MHz      110.18 MHz  105.12 MHz
+``CAM1_PCLK``    75 MHz      107.76 MHz  89.02 MHz
+===============  ==========  ==========  ==========
 
 At a 10.5 ns limit the SDF listing counted 26 and 161 core endpoints, and 73 and 0 sdram endpoints
 over 7.6 ns::
