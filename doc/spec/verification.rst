@@ -260,6 +260,12 @@ Case          What it does                                                      
               writes a record (rejected, index unchanged), disables detection,
               waits for ``DETECT_IDLE``, loads ``table_deep.tbl`` over SPI and
               checks the next frames against the model on the new table
+``kept``      frame 2 of each camera shows the most boxes; camera 0's frame 3 has a  D9, D4
+              short line (bad) and camera 1's domain is reset in the VSYNC after
+              frame 2, so its new frame 0 is dropped. The host must read frame 2's
+              list after the close that follows it and again as the previous list,
+              read the close as ``CLOSE_FRAME`` and ``CLOSE_STATUS`` with its
+              counter, and camera 0 must draw frame 2's list on output frame 4
 ``full``      1280 x 720, two frames a camera, budget table over SPI, and the fetch  R1, R12,
               rate while busy must reach 650 million a second                        R5, R13
 ============  =====================================================================  ===========
@@ -333,8 +339,9 @@ Running
 Target                     Result
 =========================  ================================================================
 ``make tb-build``          the model library and ``build/tb/ci/Vtb_top`` (320 x 256)
-``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets`` and
-                           ``table``, two at a time, ending with ``N passed, N failed``
+``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets``,
+                           ``table`` and ``kept``, two at a time, ending with ``N passed, N
+                           failed``
 ``make tb-full``           the full-size scenes and ``build/tb/full/Vtb_top``, then ``full``
 ``make tb-limit-inphase``  one full-size case each, printing its figures and check table
 ``make tb-limit-phase``
