@@ -218,16 +218,16 @@ Results
 -------
 
 The runs, their figures and what failed are recorded in ``runs/release/README.rst``. On commit
-84ecf63, the RTL of the closing place-and-route run:
+8b84b2d, release 1.0, from ``make release-runs``:
 
 =========================  =================================================================
 Command                    Result
 =========================  =================================================================
-``make coverage``          passes, 4717 of 4903 RTL lines (96.2 %), every case passes
+``make coverage``          passes, 4,826 of 5,031 RTL lines (95.9 %), every case passes
 ``make four-state``        passes with Icarus 13, every control output known from 0.071 us
                            and the address pins known at every SDRAM command of the run
 ``make netlist-smoke``     passes, the cell model test and every check of ``smoke`` on
-                           the netlist (21.45 ms simulated in 2,304 s)
+                           the netlist (21.45 ms simulated in 4,228 s)
 =========================  =================================================================
 
 On earlier copies, ``make coverage-plant`` failed the ``harness`` counters at 10.0 % as it must,

@@ -7,8 +7,10 @@ Release 1.0: commit 8b84b2d
 ``make release-runs RELEASE_FOLDER=<empty folder> RELEASE_COMMIT=8b84b2d`` cloned commit 8b84b2d
 into an empty folder and ran every release run there, several side by side. The runs of stage 3
 (``engines-rate``, ``cdc-top``, ``cdc-routed-seeds``, ``spi-budget-seeds``, ``floorplan-report``
-and the bitstream) were started by hand in the same clone with the same make commands while the
-netlist smoke test was still running, so that their results came earlier.
+and the bitstream) were also started by hand in the same clone with the same make commands while
+the netlist smoke test was still running, so that their results came earlier. The script then ran
+them itself, and every one passed again. Its summary ends with ``release: FAIL`` because
+``pnr-seeds`` exits 2 on the seeds other than the committed one.
 
 ==========================================  =========  ==================================================
 Command                                     Minutes    Result
@@ -23,7 +25,9 @@ Command                                     Minutes    Result
                                                        others fail only on the listed fetch rate
 ``make tb-full``                            22         every check but the listed fetch rate
 ``make coverage RELEASE_JOBS=2``            23         4,826 of 5,031 RTL lines (95.9%), bar 90%
-``make netlist-smoke``                      @NSMIN@         @NSRES@
+``make netlist-smoke``                      106        passes: the cell model test, then every check
+                                                       of ``smoke`` on the netlist (21.45 ms
+                                                       simulated in 4,228 s)
 ``make engines-scattered``                  1          passes: 29.72 ms for the frame pair (bound
                                                        33.3 ms), RTL 557.2 against the cycle model's
                                                        605.6 million fetches a second

@@ -8,9 +8,14 @@ Detection follows the aggregate channel features method: LUV, gradient magnitude
 orientation channels in 4x4 cells, three computed octaves and seven resampled scales, 128x64
 windows scored by 2048 depth-2 boosted trees with soft-cascade exit, and greedy suppression.
 
+This is release 1.0, made from commit 8b84b2d. Every full-size figure below comes from the release
+runs of that commit, made once from a clean checkout into an empty build folder
+(`make release-runs`), unless it names another commit.
+
 - `doc/specification.rst`: the design, its fixed-point arithmetic, the units, their budgets and
-  resources, the floorplan, the timing budgets and the release checks.
-- `doc/interface.rst`: ports and pins, sensor and video timing, SPI protocol, registers, mailbox.
+  resources, the floorplan, the clock and reset plan, the timing budgets and the release checks.
+- `doc/interface.rst`: the interface guide: ports and pins, sensor and video timing, SPI protocol,
+  registers, mailbox, interrupts, bring-up, and the outcome wherever two requests meet.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
 - `runs/`: records of the runs that decided something, with their figures.
 
@@ -20,163 +25,228 @@ windows scored by 2048 depth-2 boosted trees with soft-cascade exit, and greedy 
 make test
 ```
 
-`make test` checks the generated constant tables, builds and tests the bit-exact reference
-model, checks the pin map against the frozen list, lints the top level, runs every unit
-testbench and the short top-level testbench at 320x256, synthesizes the whole 1280x720 design,
-checks that no reset register serves two units, packs it for the device and runs the
-planted-fault checks. CI runs it through `.ci/run`, which installs the Debian packages it uses.
-Runs outside CI:
+`make test` checks the generated constant tables and the pin table, builds and tests the bit-exact
+reference model, checks the pin map against the frozen list, lints the top level, runs every unit
+testbench and the seven short top-level cases at 320x256, checks the whole-image crossing list and
+the SPI pin budget check against planted faults, compares the register map of the interface guide
+with the host RTL and the testbench, synthesizes the whole 1280x720 design, checks that no reset
+register serves two units, packs it for the device and runs the planted-fault table. CI runs it
+through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -j4 pnr-seeds GEOMETRY=full` | place and route of the whole image on seeds 1 to 4 side by side, each with the clock, hold and picture checks |
-| `make pnr GEOMETRY=full` | the committed seed alone |
+| `make release-runs RELEASE_FOLDER=DIR` | every release run below on one commit (`RELEASE_COMMIT`, default `HEAD`), cloned into an empty folder, several side by side; about two and a half hours |
+| `make -j4 pnr-seeds GEOMETRY=full` | place and route of the whole image on seeds 1 to 4 side by side, each with the clock, hold, crossing and picture checks |
+| `make pnr GEOMETRY=full`, `make bit-seeds` | the committed seed alone; the bitstream of the committed seed of the last four-seed run |
 | `make tb-long` | the five long full-size cases (`tb-limit-inphase`, `tb-limit-phase`, `tb-budget-long`, `tb-deep-full`, `tb-cut-full`, one target each, 40 to 60 minutes each) |
 | `make tb-full` | the four-frame full-size case on the budget table |
-| `make coverage`, `make netlist-smoke`, `make four-state` | release checks: line coverage, smoke case on the netlist, four-state Icarus run |
-| `make model` | Murphi models of the buffer ownership protocol and the ring pipeline |
+| `make coverage`, `make netlist-smoke`, `make four-state` | line coverage, the smoke case on the synthesized netlist, the four-state Icarus run |
+| `make model`, `make model-planted` | Murphi models of the buffer ownership protocol and the ring pipeline, and their planted bugs |
+| `make cdc-top`, `make cdc-routed-seeds` | the whole-image crossing list against the netlist, and every crossing's routed delay on each seed |
+| `make spi-budget-seeds` | the SPI pin budget recomputed from each seed's routed SDF against the interface guide |
+| `make floorplan-report SEED=1` | each unit's region from the routed placement, written to `doc/spec/floorplan_regions.rst` |
+| `make engines-rate`, `make engines-scattered` | the engines alone: fetch rate and the scattered deep-window case |
 | `make scenes tables rates limit-table` | synthetic scenes, the tree tables, the detection rates and the limit table |
 | `make -C cyclemodel run` | cycle model of the engines, crossbar and ring |
-| `make cdc cdc-routed` | clock-crossing inventory and routed crossing delays |
 | `make unit-resources` | the resource table of `doc/spec/unit_resources.rst` |
 
-## Status
-
-Figures below name the commit and run they come from.
+## Status of release 1.0
 
 ### Met
 
-- **Every clock met on the committed seed** (closing run, commit 84ecf63, `runs/pnr/`): seed 1
-  routes `clk_core` at 93.41 MHz (target 90), `clk_sdram` at 134.84 MHz (125), `clk_capture` at
-  247.59 MHz (125) and the pixel clocks at 117.36 and 123.75 MHz (75), with hold met (worst slack
-  0.217 ns) and the SDRAM-to-capture crossing at 2.55 ns (limit 4.10 ns), with no allow-fail
-  option. The image fills 71,261 `TRELLIS_COMB` (85%), 164 of 208 DP16KD and 60 MULT18X18D.
-- Whole design at full size: two channel units, two resampler groups making the seven
-  intermediate scales, the pyramid writer, band reader, scheduler, eight tree engines with
-  2048-tree tables, two candidate units, the SDRAM pair controller, host port and mailbox, and
-  two overlays, integrated in `rtl/top/pdet_top.v` on the frozen pins.
-- Long full-size cases (`make tb-long`, commit 84ecf63, `runs/simulation/`): on a table at 30.1
-  to 31.9 trees a window (a load case made by `tools/scenes/limit_table.py`), twelve 1280x720
-  frames a camera, cameras in phase and 0.37 frame periods apart, every frame closes good and
-  matches the model bit for bit in 1,814,424 octave cells, 3,105,360 window scores, 814
-  candidates, 24 lists, 24 mailbox lists and every output pixel. Lists reach the mailbox at most
-  5.22 ms after the last line (bound 33.3 ms), video passes in 4 pixel clocks (bound two lines).
-  The budget table gives the same with at most 3.04 ms. On the deep table frames 2 to 8 close
-  partial, all 1,950,285 reported window scores and every partial list match, lists arrive within
-  31.99 ms, the cameras share the engines equally and video never slips. A 75 ms cut of camera 1's
-  clock is flagged after 168 us, the camera recovers at a frame start without a reset and draws
-  no old box, and camera 0 closes all 11 frames good.
-- Short top-level cases (`make tb-short`, commit 84ecf63): harness, smoke, stalls, faults, resets
-  and table pass every check, including a pixel on the first pixel clock after each camera reset.
-- Units alone at a third above their clocks, each on the commit that last changed it (records
-  in the units' sections of `doc/spec/`): `detect_engines` 126.2 MHz on seed 2 (commit 84ecf63;
-  seed 1 reaches 117.6 MHz, see Known issues), channel unit 137.1 and 143.1 MHz, resampler 145.2
-  and 146.3, writer 152.7 and 149.5 (commit 1e04866), scheduler 133.1 and band reader 133.6
-  (commit 3b23ab1), candidate unit 139.4 (commit 29f1981), SDRAM pair 176.1 and 180.2 MHz on
-  `sdram_clk` against 167 with the FIFO write-side change of 29f1981, routed before the LOAD MODE
-  bank change of the same commit.
-- One reset register per unit: `make synth` runs `flow/reset_check.py`, which passes on the
-  closing netlist (28 reset drivers, each serving one unit) and fails on the earlier netlists and
-  on a planted tie.
-- Engines (commit 84ecf63, `runs/engines/`): the fetch rate at full size is 656.4 million a
-  second against the cycle model's 668.4, and the scattered deep-window case takes 29.71 ms on
-  the RTL engines (cycle model 27.35 ms, bound 33.3 ms).
-- Release checks (`runs/release/`): line coverage of the short cases 96.2% of the RTL lines
-  (commit 84ecf63, bar 90%); the four-state Icarus run shows every one of 23 control outputs known
-  from 0.071 us after power-up and every SDRAM command's address known (commit 84ecf63);
-  the smoke case passes every check on the synthesized netlist with the device's cell models
-  (commit 84ecf63, 21.45 ms simulated in 2,304 s).
-- Tree tables (`runs/scenes/`): the budget table averages 24.36 trees a window on 120 full-size
-  test frames (target at most 32), the deep table 58.99 (target at least 48). Recall 0.789 of the
-  people a window can reach, 0.042 false positives a frame, measured by the model alone.
-- Murphi (`make model`, `runs/murphi/`): the buffer ownership model, which now checks each
-  camera's close order, passes (18,274,209 states, 189 s) and the ring model of `sched_ring.v`
-  passes (350,646 states, 23 s); all seven planted protocol bugs are found (commit 3b23ab1).
-- Pin plan: 187 ports on their CABGA554 sites and banks; `make pincheck` fails on any moved,
-  missing or re-typed pin (`tests/pins/`).
-- SDRAM pair: 88.6% data-bus efficiency on the pyramid pattern (`make sdram-test`), against the
-  70% the budget assumes; the bus model checks every device timing rule and the bank at LOAD MODE.
-- Planted faults (`tests/mutants.tsv`, `make mutants`): rows 1 (pin move), 2, 4, 7 and 8 are
-  caught; row 6 is listed as equivalent with its reason; rows 3 and 5 left the table when their
-  lines were removed from the RTL, which `tools/mutants.py` now reports for equivalent rows too.
+- **Every clock and hold on the committed seed** (`make -j4 pnr-seeds GEOMETRY=full`, release runs
+  of 8b84b2d, `runs/pnr/`): seed 1 routes `clk_core` at 93.58 MHz (target 90), `clk_sdram` at
+  160.10 MHz (125), `clk_capture` at 250.38 MHz (125) and the pixel clocks at 115.01 and 95.31 MHz
+  (75), with hold met (worst slack 0.259 ns) and the SDRAM-to-capture crossing at 2.34 ns (limit
+  4.10 ns), with no allow-fail option. The image fills 72,425 `TRELLIS_COMB` (87%), 44,792
+  flip-flops, 165 of 208 DP16KD and 60 MULT18X18D. The route anchors twelve block RAMs by their
+  readers (`constraints/anchors.txt`) and places everything else freely. The other seeds miss the
+  core clock: see Not met.
+- **Every clock crossing listed, synchronized and bounded.** `tools/cdc/crossings.txt` lists all
+  83 crossings of the image with their clocks, signals, synchronizer kind and routed bound, and
+  `make cdc-top` passes on the release netlist; it fails on an unlisted crossing and on a
+  synchronizer of another kind (`make cdc-selftest-top`, in `make test`) and on a planted
+  unsynchronized crossing in the whole image (`make cdc-plant-top`). `make cdc-routed-seeds`
+  checks every crossing's routed delay against its bound on each seed: all 83 are within their
+  bounds on seeds 1 to 4, with the smallest slack 1.623 ns (the SDRAM pads' falling-edge launch,
+  bound 4.1 ns). The arithmetic is in the specification's clock section.
+- **Interface budgets** for both sensor inputs, both video outputs, the SDRAM read, write and
+  command paths and the SPI port, with every assumed board or device figure marked and the place
+  where it would be measured (`doc/spec/timing.rst`). `make spi-budget-seeds` recomputes the SPI
+  figures from each routed seed's SDF against the interface guide: every seed passes (smallest
+  margin 2.242 ns).
+- **Hand-off:** the pin and bank plan (every port with pin, bank, bank voltage, I/O standard,
+  direction, drive and slew, held by `make pincheck` and `tools/pin_table.py --check`), the clock
+  and reset plan (every clock with its source, frequency, phase and PLL settings, every reset with
+  its synchronizer, delay and units), the floorplan (each unit's region from the routed placement
+  of the release seed, `doc/spec/floorplan_regions.rst`, generated by `make floorplan-report
+  SEED=1` from 8b84b2d), and the interface guide.
+- **Long full-size cases** (`make tb-long`, 8b84b2d, `runs/simulation/`): on the limit table (30.1
+  to 31.9 trees a window) and on the budget table, twelve 1280x720 frames a camera, cameras in
+  phase and 0.37 frame periods apart, every frame closes good and matches the model bit for bit in
+  1,814,424 octave cells, 3,105,360 window scores, 814 candidates, 44 mailbox lists and every
+  output pixel. Lists reach the mailbox at most 5.02 ms after the last line (bound 33.3 ms), every
+  good list stays readable for at least 65.9 ms, and video passes in 4 pixel clocks. On the deep
+  table frames 2 to 8 close partial, all 1,955,066 reported window scores match, and lists arrive
+  within 31.99 ms. A 75 ms cut of camera 1's clock is flagged after 232 us, the camera recovers
+  without a reset, and camera 0 closes all 11 frames good. The only failed check is the listed
+  fetch rate.
+- **Four-frame full-size case** (`make tb-full`, 8b84b2d): every check of four frames a camera on
+  the budget table passes except the listed fetch rate (615.5 million a second).
+- **Short top-level cases** (`make tb-short`, in `make test`, 8b84b2d): harness, smoke, stalls,
+  faults, resets, table and kept pass every check. `kept` runs a good frame followed once by a bad
+  frame and once by a dropped frame; the host reads the good list after the close that follows it
+  and again as the previous list, and the overlay draws its boxes. It fails on the RTL before the
+  fix (commit d5e9597), as design review row D9 records.
+- **Release checks** (`runs/release/`, 8b84b2d): line coverage of the short cases 95.9% of the RTL
+  lines (4,826 of 5,031, bar 90%); the smoke case passes every check on the synthesized netlist
+  with the device's cell models (21.45 ms simulated in 4,228 s); the four-state Icarus run shows
+  all 23 control outputs known from 0.071 us after power-up and every SDRAM command's address
+  known. The bitstream of the committed seed packs with `ecppack` (1,779,312 bytes compressed, not
+  committed).
+- **Engines alone** (8b84b2d and `runs/engines/`): the fetch rate of the engines alone at full
+  size is 656.9 million a second against the cycle model's 668.4. The scattered deep-window case
+  takes 29.72 ms on the RTL engines against 27.35 ms in the cycle model and the 33.3 ms bound.
+  `detect_engines` routes alone at 130.96, 123.59, 123.85 and 132.68 MHz on seeds 1 to 4 (commit
+  0e91816, target 120).
+- **Units alone at a third above their clocks** (records in the units' sections of `doc/spec/`):
+  `host` 139.3 MHz, `resample_group` 146.7 and 146.9 MHz and `pyramid_writer` 152.7 and 149.5 MHz
+  (commit 8b84b2d); `overlay_unit` 159.6 MHz core and 132.0 MHz pixel clock, `detect_sched` 124.8
+  to 132.0 MHz on three seeds, the band reader 128.7 to 134.7 MHz on four seeds and `sdram_pair`
+  177.8 and 182.0 MHz on `sdram_clk` against 167 (commit aa15146); channel unit 137.1 and 143.1
+  MHz (commit 1e04866); candidate unit 139.4 MHz (commit 29f1981).
+- **A good list is never hidden by the close that follows it** (design review D9, now major). The
+  mailbox keeps the newest and the previous good or partial list of each camera, each readable for
+  at least one frame period; a bad, lost or dropped close reaches the host as `CLOSE_FRAME`,
+  `CLOSE_STATUS`, its counter and the list interrupt; the overlay keeps drawing the newest good or
+  partial list under the age rule. `make host-test` soaks the mailbox with 200 frames of random
+  and held reads.
+- **SDRAM request in the first cycle after an SDRAM reset:** the reset bench of `make sdram-test`
+  holds a client request across the end of `rst_sdram` and checks that it is not taken during the
+  reset, not lost, and completes with the right data; it fails on a planted port that accepts
+  during reset.
+- **Murphi** (`make model`, 8b84b2d): the buffer ownership model passes with 18,274,209 states
+  (185 s) and the ring model of `sched_ring.v`, with its registered retire decision, with 434,259
+  states (32 s); all eight planted protocol bugs of `make model-planted` are found.
+- **One reset register per unit:** `make synth` runs `flow/reset_check.py`, which passes on the
+  release netlist (29 reset drivers, each serving one unit) and fails on a planted tie.
+- **Tree tables** (`runs/scenes/`): the budget table averages 24.36 trees a window on 120
+  full-size test frames (target at most 32), the deep table 58.99 (target at least 48). Recall
+  0.789 of the people a window can reach, 0.042 false positives a frame, measured by the model.
+- **Pin plan:** 187 ports on their CABGA554 sites and banks; `make pincheck` fails on any moved,
+  missing or re-typed pin.
+- **SDRAM pair:** 88.6% data-bus efficiency on the pyramid pattern (`make sdram-test`), against
+  the 70% the budget assumes; the bus model checks every device timing rule.
+- **Planted faults** (`tests/mutants.tsv`, `make mutants`): rows 1 (pin move), 2, 4, 7 and 8 are
+  caught, row 8 by the candidate testbench's watchdog (`FAIL watchdog: list_publish missing ...`
+  in under a minute); row 6 is listed as equivalent with its reason; rows 3 and 5 left the table
+  when their lines were removed from the RTL. A row that times out or ends with no FAIL line
+  fails.
 - Every unit testbench passes bit-exact against the model (`make unit-tests`).
 
-### Open
+### Not met
 
-- The release asks for every clock on the committed seed and on at least one of three others.
-  In the closing run (commit 84ecf63) seed 1 meets every clock, but seeds 2, 3 and 4 each miss
-  one: `clk_sdram` 82.59 MHz on seed 2, `clk_core` 84.20 MHz on seed 3 and 80.30 MHz on seed 4
-  (`runs/pnr/`).
-- Sustained fetch rate at full size: 634.2 and 634.6 million a second on the limit table, 606.6 on
-  the budget table, against 650 (listed misses in `tests/known_misses.txt`).
-- The video carries the list of frame N - 2, not of the previous frame: see Known issues.
+- **Sustained fetch rate at full size:** 637.6 and 637.8 million fetches a second on the limit
+  table and 615.4 on the budget table (615.5 in `make tb-full`), against 650 million a second.
+  Listed misses in `tests/known_misses.txt`; see Known issues.
+- **Previous-frame boxes:** the video carries the list of frame N - 2, not of the previous frame.
+  See Known issues.
+- **LUT and block RAM estimates:** 68,948 LUTs and 165 block RAMs against the customer's 47,400
+  and 144. See Known issues.
+- **Every clock on a second seed:** seeds 2, 3 and 4 of the release route miss `clk_core` at
+  84.28, 84.71 and 86.17 MHz (`runs/pnr/`). See Known issues.
 
 ## Known issues
 
-- **Clocks on the other seeds of the closing run.** Seed 2 misses `clk_sdram` (82.59 MHz) on a
-  placement of the link reset into the controller's slot count, seed 3 misses `clk_core`
-  (84.20 MHz) on the scheduler's reset reaching the arbiter's grant through the band reader's
-  command request, and seed 4 misses `clk_core` (80.30 MHz) on the ring's retire pointer into its
-  column flags. Each is one long route that the other seeds did not have; the fixes (the link
-  reset registered before the slot logic, a reset copy for the band reader's request, the retire
-  decision registered) are not built (`runs/pnr/`). Since the first route (71.7 to 77.8 MHz on
-  the core clock), five rounds of fixes brought the seeds to the figures above.
-- **Fetch rate.** 634.2 and 634.6 million a second in the limit cases and 606.6 on the budget
-  table against 650 million. The band reader moves one word a cycle while the engines wait for
-  the bands of an arriving frame. Keeping each row's boundary cells between chunks, a wider client
-  port or a deeper ring would raise it; none is built. Every frame still completes at the limit.
-- **Previous-frame boxes.** The requirement that video carry the previous frame's boxes
-  conflicts with the customer's own rate figures: no k = 0 band is complete before line 188, 42%
-  of the windows become ready after line 540, and the last bands must be read back after the last
-  line, so a list completes after the 1.33 ms vertical blanking (up to 5.2 ms in the long cases).
-  The overlay draws the newest list complete at vertical sync, two frames old, and the mailbox
-  header of each frame says which list was drawn. The mailbox bound, which carries the warning
-  time, is met. The arithmetic is in the specification's latency section.
-- **A good list hidden by the next frame's empty one.** Closes of a camera now leave in frame
-  order, so a bad, lost or dropped frame's empty list follows the good list before it within a
-  few cycles. The mailbox keeps the newest list, so the host cannot read the good one (`SEQUENCE`
-  counts it) and the overlay draws the empty one (`doc/design_review.rst` row D9).
-- **No SDRAM access in the first cycle after an SDRAM reset.** The `resets` case places a host
-  access after the core reset and a pixel after each camera reset, but no SDRAM request in the
-  first SDRAM cycle after an SDRAM reset: forcing one onto a client port in Verilator left the
-  forced value on the net after its release.
-- **LUT count over the estimate.** The units take 68,850 LUTs against the customer's estimate of
-  47,400 (`doc/spec/unit_resources.rst`, generated from the RTL as it stood after commit 1e04866,
-  with the cause of each row's difference in the specification's resources section), and the
-  closing image packs into 71,261 `TRELLIS_COMB`; the largest differences are the engines (30,519 against
-  19,600 for engines and tables), the channel units (14,172 for two) and the candidate units
-  (3,133 each, sized for 2048 candidates). The estimate is neither padded nor cut to.
-- **Block RAM over the estimate.** 164 against 144, from the channel line buffers, the
-  2048-candidate stores and the capture FIFOs (specification, "Sizes, rates and margins").
-- **Floorplan not used.** `flow/floorplan.py` applies regions or block anchors from
-  `constraints/floorplan.txt`; anchoring made the placer's estimate worse on every clock, and
-  region placement of the whole image did not finish legalisation, so the flow leaves it off
-  (`doc/spec/floorplan.rst`).
-- **Top-level crossing list incomplete.** `tools/cdc/crossings.txt` lists only the reset
-  synchronizers of `pdet_top`, so `make cdc-top` reports the other 79 crossings of the image as
-  unlisted. Each unit's crossings are listed and routed out of context (`make cdc-routed-units`),
-  and the one timed crossing of the top level is checked on every route.
+- **Core clock on the other seeds.** In the release route seeds 2, 3 and 4 miss `clk_core` at
+  84.28, 84.71 and 86.17 MHz. On seeds 2 and 3 the window offer of the scheduler's output slice
+  fans out through the engines' admission decision to the window LUT RAM write enables of all
+  eight engines, which spread over two thirds of the die (11.87 and 11.80 ns, three routes of 2 to
+  4 ns); on seed 4 the writer's stream select crosses the writer twice (11.61 ns). Three rounds
+  with fixes taken from the reports (commits aa15146, a9f6b9e and 8b84b2d, `runs/pnr/`) each left
+  the rule unmet. The best figures are seed 1 of 8b84b2d, which meets every clock and hold, and
+  seeds 3 and 4 of aa15146, which met every clock and hold while its seed 1 reached 87.26 MHz. The
+  cure named for the admission path, a register stage for the window offer inside the engines,
+  changes their handshake and their cycle model and is not built.
+- **Fetch rate.** 637.6 and 637.8 million fetches a second on the limit table and 615.4 on the
+  budget table (release runs of 8b84b2d), against 650 million a second. Every frame still
+  completes at the limit. The band reader keeps each row's boundary cells between chunks (design
+  review D10), which raised the limit case from 634.2 and the budget case from 606.6 (commit
+  84ecf63). Stall counts of the long cases on commit aa15146 (`runs/bands/fetch_rate.rst`) put
+  most of the remaining gap in cycles where the reader moves words at its top rate after the
+  64-column ring has capped its lead; only 1.1 to 1.2% of the busy cycles wait on the ring limit
+  itself. A deeper ring or a client port of more than one word a cycle would each help; neither is
+  built, and which one alone reaches 650 was not simulated.
+- **Previous-frame boxes.** The requirement that video carry the previous frame's boxes conflicts
+  with the customer's own rate figures: no k = 0 band is complete before line 188, 42% of the
+  windows become ready after line 540, and the last bands must be read back after the last line,
+  so a list completes after the 1.33 ms vertical blanking (up to 5.2 ms in the long cases). The
+  overlay draws the newest good or partial list complete at vertical sync, two frames old, and the
+  mailbox header of each frame says which list was drawn. The mailbox bound, which carries the
+  warning time, is met. The arithmetic is in the specification's latency section.
+- **LUT count over the estimate.** The units take 68,948 LUTs against the customer's estimate of
+  47,400 (`doc/spec/unit_resources.rst`, generated from the RTL of the release, with the cause of
+  each row's difference in the specification's resources section), and the release image packs
+  into 72,425 `TRELLIS_COMB`. The largest differences are the window cache and band reader (10,366
+  against 3,000 for the writer row), the engines (23,822 against 18,000), the channel units
+  (14,270 for two against 11,600) and the candidate units (5,684 against 2,400, sized for 2048
+  candidates). The estimate is neither padded nor cut to.
+- **Block RAM over the estimate.** 165 against 144, from the channel line buffers, the
+  2048-candidate stores, the capture FIFOs and the band reader's boundary store (specification,
+  "Sizes, rates and margins").
+- **Few placement constraints.** The units are placed without regions: anchoring the block RAMs of
+  every unit made the placer's estimate worse on every clock, and region placement of the whole
+  image did not finish legalisation (`doc/spec/floorplan.rst`). Only twelve block RAMs are
+  anchored. The hand-off floorplan records where each unit lands on the release seed.
+- **Crossing check limits.** `make cdc-top` checks the structure of each crossing (kind,
+  synchronizer, signals) but not the protocol that holds a quasi-static word still, which rests on
+  the specification's argument and the unit testbenches. Where the SDF has no setup check (a
+  flop's direct M input), the routed check bounds the path delay alone.
+- **Interface budgets rest on assumed figures.** The SDRAM read and write margins (1.23 ns
+  smallest) use assumed board trace and device figures, marked in `doc/spec/timing.rst`. The
+  sensor input budget depends on the global clock's insertion delay, which neither nextpnr's SDF
+  and report nor the Trellis database gives; it holds if that delay lies between 0 and 5.65 ns.
+  The SPI figures of the interface guide follow from SPI routes budgeted at 4.5 to 8.5 ns, and
+  `make spi-budget-seeds` checks them on every seed. An earlier version of the guide gave one
+  route's own figures (MISO held 36 ns, valid 53 ns), which seed 2 of the route of aa15146 missed;
+  the guide now gives 33 and 56 ns.
 - **Murphi models leave out** the second camera, the disable sequence and more than one row a
   frame in the buffer model, and the ring model uses 8 columns; `doc/spec/frames.rst` lists them.
-- **SDRAM pad timing rests on assumed figures.** The read and write margins (1.23 ns smallest) use
-  assumed board trace and device figures, marked in `doc/spec/timing.rst`.
-- **Sensor input timing** depends on the clock insertion delay, which neither nextpnr nor the
-  Trellis database gives; the budget holds if it lies between 0 and 5.65 ns.
-- **Reads above the plan.** The band reader reads each cell 2.77 times (plan 2.32), so detection
-  reads 315 MB/s for both cameras; the SDRAM load is still about 49% of what the pair delivers.
+- **Mailbox under a long read.** A read that holds its select while three or more good or partial
+  lists of its camera are published loses the oldest of them, because the mailbox has five slots
+  (the interface guide says so). At 30 frames a second that needs a select held for about two
+  frame periods.
+- **Checks not seen failing.** The SDRAM reset bench's checks of a ready with no word owed, error
+  data, the reset count, the re-initialisation order and FIFO overflow fail on planted faults in
+  `make sdram-test`. Its checks of `port_up` during reset and of the memory's re-initialisation
+  fail only on broken expectations, because no one-line plant provokes them, and its checks of a
+  read word with no read outstanding, differing `port_up` outputs, a command taken while `port_up`
+  is low outside a reset and the bus model stopping the run were never seen failing. That the
+  FIFOs hold their valid low in the first cycle of a link reset was confirmed by reading the RTL
+  only. `make regmap-check` compares the register map of the guide, the RTL and
+  `tb/top/host_map.h` by address, size and access, not by bit position, reset value or clear rule.
+  `make sdram-timing` counts on nextpnr's exit code for a missed clock, which was not seen
+  failing.
+- **Build folders.** `BUILD=` does not move the reference model's library, which `tb/top/top.mk`,
+  `rtl/video/video.mk` and `model/Makefile` keep in `build/model`, and two unit makefiles give its
+  recipe twice, which make reports as a warning.
 - **Release check limits.** The four-state run covers the power-up reset with idle sensors; no
   fault was planted in the synthesized netlist itself; no short top-level case flushes a frame in
-  the engines (the engine testbench does); a reset left off a state register whose
-  unknown value falls into a `case` default is not caught by the units' reset tests.
-- **Engines alone on seed 1.** On commit 84ecf63 `make engines-timing` reaches 117.6 MHz on seed 1
-  (the oldest-window flag at 8.51 ns, one endpoint) and 126.2 MHz on seed 2, against the unit
-  target of 120 MHz; the earlier logic reached 125.5 MHz on seed 1.
+  the engines (the engine testbench does); a reset left off a state register whose unknown value
+  falls into a `case` default is not caught by the units' reset tests.
+- **Slim unit margins.** `detect_engines` alone reaches 123.59 and 123.85 MHz on seeds 2 and 3, 3%
+  above its 120 MHz unit target, on the admission broadcast and the crossbar's response data.
 - **Static placer on the channel unit alone.** Out of context, `--placer static` did not converge
   on the channel unit, so its unit figures come from the heap placer.
-- **Candidate testbench without a watchdog.** With planted row 8 (a phase test of the suppression
-  flipped) `make candidates-test` did not finish in 15 minutes, where it normally finishes within about a minute;
-  `tools/mutants.py` counts the row caught at its 300 s time-out, because no failure message
-  says why.
 - **Candidate stall bound.** The candidate testbench does not hold the early frame F + 2 case to
   the stall bound, because a candidate of F + 2 in the input register stalls the next F + 1
   candidate (`doc/spec/candidates.rst`).
+- **Release run record.** The stage-3 runs of the release (`engines-rate`, `cdc-top`,
+  `cdc-routed-seeds`, `spi-budget-seeds`, `floorplan-report`, the bitstream) were also started by
+  hand in the release clone while the netlist smoke test was still running, and the release script
+  then ran them again with the same results (`runs/release/`). The script's summary ends with
+  `release: FAIL` only because `pnr-seeds` exits on the seeds other than the committed one. `make
+  unit-resources` and the units' out-of-context timing are not part of the release runs; their
+  figures name their own commits. `make model-planted` last ran on commit aa15146, whose models
+  are those of the release.
+
