@@ -143,7 +143,7 @@ where that section says.
    * - SDRAM
      - two 512 Mbit x32 SDR devices at 125 MHz with CAS latency 3, tAC 5.4 ns, tOH 2.7 ns,
        tIS 1.5 ns and tIH 0.8 ns, every trace 0.5 ns with at most 0.2 ns between two traces.
-       The read capture allows up to 0.74 ns more on the clock and data traces of one device.
+       The read capture allows up to 0.66 ns more on the clock and data traces of one device.
    * - SPI
      - board delay and skew between two SPI lines at most 1.0 ns, host setup 10 ns
 
@@ -173,13 +173,16 @@ must keep to these rules.
   HSYNC on every line, blanking included, meet this.
 * VSYNC is high for at least one pixel clock once per frame, in the vertical blanking. A frame
   starts when VSYNC falls.
-* The line period (DE rise to DE rise) is at least 1000 pixel clocks, and VSYNC rises at least
-  1000 pixel clocks before the first DE of the frame. Shorter timing is still captured, but the
-  overlay may then leave lines without boxes.
+* The line period (DE rise to DE rise) is at least 3 x (``IMAGE_WIDTH`` + 2) core cycles, because
+  the channel unit takes three core cycles a pixel. At 1280 pixels that is 3,846 cycles, so give
+  lines of at least 42.8 us (3,210 pixel clocks at 75 MHz).
+* VSYNC rises at least 1000 pixel clocks before the first DE of the frame. With a shorter lead the
+  overlay may leave lines without boxes.
 
 The detector numbers frames from 0 after each reset of the camera. A frame that breaks a rule is
-reported as bad and its list carries the bad status. The detector then waits for the next VSYNC,
-so the frame after a fault is captured normally.
+reported as bad and its list carries the bad status. The detector then waits for the next VSYNC
+and captures the frame after it as usual, unless that frame is dropped as the table below and
+"Frame status" describe.
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +196,18 @@ so the frame after a fault is captured normally.
      - the frame is bad, ``FAULT_CAUSE`` 3
    * - lines continue after line 720 with no VSYNC
      - the frame is good, and the extra lines form one more frame that is bad,
-       ``FAULT_CAUSE`` 4
+       ``FAULT_CAUSE`` 4. The frame after that is dropped if it starts while the good frame
+       still holds its buffer.
    * - VSYNC before line 720
-     - the frame is bad, ``FAULT_CAUSE`` 5, and the next frame starts at this VSYNC
+     - the frame is bad, ``FAULT_CAUSE`` 5, and the next frame starts at this VSYNC. If the bad
+       frame followed a good frame within a few lines, the next frame starts while the good
+       frame still holds its buffer and is dropped.
+   * - lines shorter than the line period above
+     - every frame is bad, ``FAULT_CAUSE`` 6
    * - the pixel clock stops for 100 us
      - the camera is lost, as described below
 
-``FAULT_CAUSE`` 6 means that the core fell more than 2048 words behind the sensor, which
-ordinary operation never causes.
+``FAULT_CAUSE`` 6 means that the core fell more than 2048 words behind the sensor.
 
 Lost camera
 ~~~~~~~~~~~
@@ -230,8 +237,9 @@ and DE, which are never changed. ``VIDn_PCLK`` is the inverse of ``CAMn_PCLK``, 
 changes on the falling edge of ``VIDn_PCLK`` and is stable for half a clock period before its
 rising edge. Your monitor samples on the rising edge of ``VIDn_PCLK``. At the FPGA balls, with
 PCLK at 75 MHz and a 45% duty cycle, the data is valid from 5.62 ns before to 6.18 ns after that
-edge, which leaves 3.62 ns of setup and 4.68 ns of hold for a receiver that needs 1.5 and 1.0 ns
-behind a board skew of 0.5 ns.
+edge on camera 0, and from 5.25 ns before to 5.80 ns after it on camera 1, whose
+``VID1_D[15:8]`` are in another bank than ``VID1_PCLK``. That leaves at least 3.25 ns of setup
+and 4.30 ns of hold for a receiver that needs 1.5 and 1.0 ns behind a board skew of 0.5 ns.
 
 The boxes are the outlines of the newest list of that camera, two pixels thick inside each box.
 A drawn pixel takes Y from ``COLOR_Y`` and C from ``COLOR_CB`` on even columns or ``COLOR_CR``
@@ -252,8 +260,9 @@ SPI protocol
 The port is an SPI slave in mode 0 (SCLK idles low, data is sampled on the rising edge and
 changes after the falling edge), most significant bit first, with SCLK up to 6 MHz. Every select
 carries one command byte, a 16-bit byte address, most significant byte first, and then any number
-of data bytes. The address advances by one after each data byte, except inside the table data
-window, where it wraps from ``0x0041`` back to ``0x0030``.
+of data bytes. The address advances by one after each data byte and wraps from ``0xFFFF`` to
+``0x0000``, except inside the table data window, where it wraps from ``0x0041`` back to
+``0x0030``.
 
 =======  =======  ===========================================================
 Command  Name     Bytes after the command
@@ -307,7 +316,8 @@ Register map
 All registers are bytes. A field of several bytes is stored least significant byte first at the
 lower address. When you write such a field, its lower bytes are held until its most significant
 byte is written, and the whole field then changes at once, so write it lowest byte first in one
-select, as the auto-increment does. When you read, every status byte of one select (``STATUS``,
+select, as the auto-increment does. A lower byte not written since the last core reset is taken
+as 0, not as the field's reset value. When you read, every status byte of one select (``STATUS``,
 ``ERROR``, ``IRQ_STATUS``, camera status, counters and close registers) is taken at the same
 instant, when the address has arrived. RW1C bits are cleared by writing 1, and an event in the same cycle as the
 clear leaves the bit set. A field reads back its committed value, so lower bytes that wait for
@@ -382,7 +392,8 @@ Global registers
      - ``RESET_REQUEST``
      - W
      -
-     - write 1 to reset a domain: bit 0 core, bit 1 SDRAM, bit 2 camera 0, bit 3 camera 1
+     - write 1 to reset a domain: bit 0 core, bit 1 SDRAM, bit 2 camera 0, bit 3 camera 1, reads
+       as 0
    * - 0x0018-0x001A
      - ``DET_THRESHOLD``
      - RW
@@ -683,8 +694,9 @@ says how each shows in the mailbox.
      - none
      - ``LOST``, ``CAMn_CHANGE``, ``LOST_COUNT``, ``LOST_FRAMES``
    * - 4 dropped
-     - the frame's pyramid buffer was still held by the camera's frame before last, so the frame
-       was not taken
+     - the frame's pyramid buffer was still held by the camera's frame before last, or that frame
+       ended before its pyramid was written and its capture ended less than 65,536 core cycles
+       (0.73 ms) earlier, so the frame was not taken
      - none
      - ``DROPPED``
 
@@ -751,7 +763,8 @@ give the outcome where a host access meets the detector's own events or another 
        that is not later than that list's, the camera has restarted its numbering, and the
        overlay's list is emptied so that boxes from before the restart are never drawn.
    * - Writes to one field from two selects
-     - The field takes the lower bytes last written when its top byte arrives.
+     - The field takes the lower bytes last written when its top byte arrives, and 0 for a lower
+       byte not written since the last core reset.
    * - ``RESET_REQUEST`` bit 0 (core)
      - The core resets at once. The rest of the select that wrote it is ignored.
    * - A select during a reset of the core
@@ -831,9 +844,15 @@ resets the domains you select. A lost camera resets only that camera's domain.
      - What you see
    * - Core, during
      - ``SPI_MISO`` and both lamps low, ``HOST_IRQ_N`` high, ``CAMn_RESET_N`` low,
-       ``CAMn_PWDN`` low. SPI is ignored.
+       ``CAMn_PWDN`` low. SPI is ignored. A core reset through ``RESET_REQUEST`` bit 0 lasts two
+       to three core cycles, so ``CAMn_RESET_N`` is low for only about 33 ns. After a loss of
+       PLL A lock it is low for the loss plus about three cycles. Set ``SENSOR_RESET`` to give a
+       sensor a full reset after such a core reset.
    * - Core, after
      - Every register at its reset value, both mailboxes empty (``VALID`` 0), counters 0.
+       ``IRQ_STATUS`` then sets ``IDLE``, as ``DETECT_IDLE`` rises at the end of the reset, and
+       ``CAMn_CHANGE`` for each camera whose ``LOST`` the reset set, so it reads 0x2C with both
+       cameras running.
        ``CAMn_RESET_N`` rises one core cycle after the reset. A select that starts in the first
        core cycle after the reset is served, and one that began during the reset is ignored until
        ``SPI_CS_N`` rises. Each camera shows ``LOST`` until its pixel clock has run for 1 ms, and

@@ -196,10 +196,10 @@ priority over the builder.
 The worst row has 64 full spans of 304 pixels (scale 9), 11 words each, so a build takes at most
 40 clear cycles, 704 paint cycles, 40 cycles lost to output reads and a few cycles of pipeline, in
 all about 800 pixel clocks. Every line period of at least 1000 pixel clocks is therefore drawn in
-full, which covers both accepted sensor modes (3300 and 1650 clocks). The build of row 0 starts at
-the list answer, so VSYNC must rise at least 1000 pixel clocks before the first DE. If a line
-starts before its build has finished, that line is output without boxes, the builder moves on to
-the next line, and the core sees a late event (``OVERLAY0_LATE`` or ``OVERLAY1_LATE`` in
+full, which covers every line period that the interface guide allows at 1280 pixels. The build of
+row 0 starts at the list answer, so VSYNC must rise at least 1000 pixel clocks before the first
+DE. If a line starts before its build has finished, that line is output without boxes, the builder
+moves on to the next line, and the core sees a late event (``OVERLAY0_LATE`` or ``OVERLAY1_LATE`` in
 ``ERROR``).
 
 Clock crossings

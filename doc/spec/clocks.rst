@@ -143,18 +143,19 @@ Capture phase
 
 The SDRAM clock leaves through an ``ODDRX1F`` that drives the inverse of
 ``clk_sdram``. Its rising edge leaves the FPGA half a period after the
-internal edge, and the ``ODDRX1F``, the output buffer and the trace bring it
-to the devices 7.06 to 7.44 ns after that edge. A read word leaves the
-devices tAC after such a late edge and comes back through the trace and the
-input buffer, so it is valid at the DQ input registers from 14.31 to
-19.18 ns after the internal edge whose device edge it follows.
+internal edge, and the ``ODDRX1F``, its route to the pad, the output buffer
+and the trace bring it to the devices 7.16 to 7.54 ns after that edge. A read
+word leaves the devices tAC after such a late edge and comes back through the
+trace, the input buffer and the pad route, so it is valid at the DQ input
+registers from 14.46 to 19.33 ns after the internal edge whose device edge it
+follows.
 
 The output, tristate and input registers of a DQ pin share the clock of their
 I/O cell, so ``clk_capture`` times the read capture and the write data
 together. Its 0.4 ns phase samples read data on the edge 16.4 ns after the
-internal edge, with 1.48 ns of setup and 2.22 ns of hold, and launches write
-data 0.4 ns after the command's edge, with 1.23 ns of setup for the first
-word and 3.38 ns of hold at the devices. ``doc/spec/timing.rst`` derives
+internal edge, with 1.33 ns of setup and 2.37 ns of hold, and launches write
+data 0.4 ns after the command's edge, with 0.85 ns of setup for the first
+word and 3.00 ns of hold at the devices. ``doc/spec/timing.rst`` derives
 these margins, compares the phases from 0.2 to 0.8 ns and marks every
 assumed figure.
 

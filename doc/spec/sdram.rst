@@ -227,7 +227,7 @@ Every command, mask, data and enable bit passes one flip-flop on ``sdram_clk`` i
 the pad registers, so the route from the controller to the pins is split into two whole periods
 with no logic in them. A READ enters the command register of the controller on edge n, the pad
 stage on edge n + 1 and leaves the command pad register on edge n + 2. It is sampled by the devices
-at the device clock edge of n + 2, which reaches them 7.06 to 7.44 ns after edge n + 2. With CAS
+at the device clock edge of n + 2, which reaches them 7.16 to 7.54 ns after edge n + 2. With CAS
 latency 3 the DQ input registers take the first word on the ``capture_clk`` edge 0.4 ns after edge
 n + 6. The controller raises ``capture_strobe`` after edges n + 5 and n + 6 (``READ_DELAY`` is 5),
 ``sdram_capture`` moves it to a flop on the falling

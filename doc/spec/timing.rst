@@ -350,20 +350,20 @@ oscilloscope of at least 1 GHz bandwidth, triggered on the clock of the interfac
        against ``CAMn_PCLK`` at the FPGA
      - routed SDF (pad routes above)
    * - video output
-     - 3.62
+     - 3.25 (camera 1)
      - ``VIDn_D`` and ``VIDn_DE`` against ``VIDn_PCLK`` at the receiver
      - routed SDF (output register routes)
    * - SDRAM command
-     - 1.92
+     - 1.55 (``SDRAM_DQM``)
      - command, address and ``SDRAM_DQM`` pins against ``SDRAM_CLK`` at each device
      - none, every term is an I/O cell or board figure
    * - SDRAM write data
-     - 1.23
+     - 0.85
      - ``SDRAM_DQ`` against ``SDRAM_CLK`` at each device, first word of a burst
      - ``make cdc-routed`` and ``timing.txt`` of each routed run (crossing into
        ``clk_capture``)
    * - SDRAM read
-     - 1.48
+     - 1.33
      - ``SDRAM_DQ`` and ``SDRAM_CLK`` at the FPGA during a read burst
      - ``make sdram-test`` (capture window)
    * - SPI
@@ -420,18 +420,22 @@ Video output
 
 Each video output register launches on the rising edge of ``CAMn_PCLK``, and ``VIDn_PCLK`` from
 an ``ODDRX1F`` rises at the falling edge, so the receiver samples in the middle of the bit. Both
-registers sit on the same clock tree in the same bank. Their 0.100 ns routes to the pads are equal,
-and their LVCMOS33 buffers are taken to track (assumed), so both cancel.
+registers sit on the same clock tree, and their 0.100 ns routes to the pads are equal and cancel.
+Every video pin of camera 0 is in bank 0, where the LVCMOS33 buffers are taken to track
+(assumed). ``VID1_PCLK`` is in bank 0 and ``VID1_D[15:8]`` are in bank 1, so camera 1 is charged
+the whole spread of the buffer (1.819 to 2.193 ns).
 
 ====================================================  ========  ========
 Term                                                  Setup     Hold
 ====================================================  ========  ========
-PCLK high time before, low time after the video edge  6.00      6.00
-``ODDRX1F`` against output register                   -0.28     +0.28
-leaf skew (assumed)                                   -0.10     -0.10
-board skew (assumed)                                  -0.50     -0.50
-receiver setup and hold (assumed)                     -1.50     -1.00
-margin                                                3.62      4.68
+PCLK high time before, low time after the video edge  6.000     6.000
+``ODDRX1F`` against output register                   -0.279    +0.275
+LVCMOS33 buffers in two banks (camera 1)              -0.374    -0.374
+leaf skew (assumed)                                   -0.100    -0.100
+board skew (assumed)                                  -0.500    -0.500
+receiver setup and hold (assumed)                     -1.500    -1.000
+margin, camera 0                                      3.621     4.675
+margin, camera 1                                      3.247     4.301
 ====================================================  ========  ========
 
 SDRAM command
@@ -439,18 +443,22 @@ SDRAM command
 
 Commands, addresses and masks leave output registers on ``clk_sdram``, and each ``SDRAM_CLK``
 leaves an ``ODDRX1F`` on the same clock, inverted, so the device samples half a period (4.0 ns)
-after the command changes. Clock and command use the same buffer type. ``SDRAM_DQM`` sits with
-the data in banks 2 and 3 but is launched like a command bit, so this budget covers it.
+after the command changes. The clocks and the command and address pins are all in bank 1, where
+their LVCMOS33 buffers are taken to track (assumed). ``SDRAM_DQM`` sits with the data in banks 2
+and 3 but is launched like a command bit, so this budget covers it with the whole spread of the
+buffer (1.819 to 2.193 ns).
 
 ====================================================  ========  ========
 Term                                                  Setup     Hold
 ====================================================  ========  ========
-half period                                           4.00      4.00
-``ODDRX1F`` against output register                   -0.28     +0.28
-leaf skew (assumed)                                   -0.10     -0.10
-trace skew (assumed)                                  -0.20     -0.20
-device tIS and tIH (assumed)                          -1.50     -0.80
-margin                                                1.92      3.18
+half period                                           4.000     4.000
+``ODDRX1F`` against output register                   -0.279    +0.275
+LVCMOS33 buffers in two banks (``SDRAM_DQM``)         -0.374    -0.374
+leaf skew (assumed)                                   -0.100    -0.100
+trace skew (assumed)                                  -0.200    -0.200
+device tIS and tIH (assumed)                          -1.500    -0.800
+margin, command and address                           1.921     3.175
+margin, ``SDRAM_DQM``                                 1.547     2.801
 ====================================================  ========  ========
 
 SDRAM write data
@@ -462,22 +470,25 @@ flop on the falling edge of ``clk_sdram``, and enter the output and tristate reg
 cells on the ``clk_capture`` edge 0.4 ns after the next rising edge, the edge on which the command
 register launches the command. The device samples data and
 command at the device clock edge of that ``clk_sdram`` edge, 4.0 ns later plus the ``ODDRX1F``,
-and the data change again at the next ``clk_capture`` edge, 8.4 ns after the rising edge.
+and the data change again at the next ``clk_capture`` edge, 8.4 ns after the rising edge. The
+clocks are in bank 1 and every ``SDRAM_DQ`` pin is in bank 2 or 3, so the budget takes the whole
+spread of the LVCMOS33 output buffer (1.819 to 2.193 ns) between them.
 
 ====================================================  ========  ========
 Term                                                  Setup     Hold
 ====================================================  ========  ========
-device edge less launch edge, next launch less edge   3.60      4.40
-``ODDRX1F`` against output register                   -0.28     +0.28
-tree skew (assumed)                                   -0.30     -0.30
-trace skew (assumed)                                  -0.20     -0.20
-device tIS and tIH (assumed)                          -1.50     -0.80
-margin                                                1.32      3.38
+device edge less launch edge, next launch less edge   3.600     4.400
+``ODDRX1F`` against output register                   -0.279    +0.275
+LVCMOS33 buffers in two banks                         -0.374    -0.374
+tree skew (assumed)                                   -0.300    -0.300
+trace skew (assumed)                                  -0.200    -0.200
+device tIS and tIH (assumed)                          -1.500    -0.800
+margin                                                0.947     3.001
 ====================================================  ========  ========
 
 The first word of a burst is on the pin only once the driver is on. The tristate register
-(0.763 ns) and the LVCMOS33 enable (2.113 to 2.542 ns) turn it on at most 3.31 ns after the
-``clk_capture`` edge, 0.09 ns after the data (1.018 and 2.193 ns), so the first word has 1.23 ns
+(0.763 ns) and the LVCMOS33 enable (2.113 to 2.542 ns) turn it on at most 3.305 ns after the
+``clk_capture`` edge, 0.094 ns after the data (1.018 and 2.193 ns), so the first word has 0.853 ns
 of setup.
 
 The bus changes direction without overlap. Times below are at the device pins, from the edge on
@@ -486,8 +497,8 @@ which the first command leaves its pad register.
 ============================================================  ==========  ==========
 Turnaround                                                    Released    Driven
 ============================================================  ==========  ==========
-READ, then WRITE six clocks later (controller minimum)        44.84       51.78
-WRITE, then READ two clocks later (next burst)                20.21       40.06
+READ, then WRITE six clocks later (controller minimum)        44.94       51.78
+WRITE, then READ two clocks later (next burst)                20.21       40.16
 ============================================================  ==========  ==========
 
 After a read the devices release DQ tHZ (5.4 ns, assumed) after the edge of the second word, and
@@ -500,24 +511,25 @@ SDRAM read capture
 ------------------
 
 The device drives read data tAC after its clock edge and holds it tOH after the next one. Its
-clock edge comes 4.0 ns after the internal ``clk_sdram`` edge, plus the ``ODDRX1F``, the LVCMOS33
-output buffer and the trace, which is 7.06 to 7.44 ns. The data then pass the trace and the
-LVCMOS33 input buffer to the DQ input register, which samples on the ``clk_capture`` edge two
-periods and 0.4 ns after the internal edge.
+clock edge comes 4.0 ns after the internal ``clk_sdram`` edge, plus the ``ODDRX1F``, its 0.100 ns
+route to the pad, the LVCMOS33 output buffer and the trace, which is 7.158 to 7.536 ns. The data
+then pass the trace, the LVCMOS33 input buffer and the 0.050 ns pad route to the DQ input
+register, which samples on the ``clk_capture`` edge two periods and 0.4 ns after the internal
+edge.
 
 ====================================================  ==============
 Term                                                  Value (ns)
 ====================================================  ==============
-device clock edge after the internal edge             7.06 to 7.44
-data valid at the input register from                 14.31
-data valid at the input register until                19.18
-``clk_capture`` sampling edge                         16.40
-setup margin (tree skew, register setup)              1.48
-hold margin (tree skew, register hold)                2.22
+device clock edge after the internal edge             7.158 to 7.536
+data valid at the input register from                 14.456
+data valid at the input register until                19.329
+``clk_capture`` sampling edge                         16.400
+setup margin (tree skew, register setup)              1.327
+hold margin (tree skew, register hold)                2.371
 ====================================================  ==============
 
 A longer trace moves the read window later by twice its extra delay, so the setup margin allows
-0.74 ns more trace each way than the assumed 0.5 ns. The write data margins do not depend on the
+0.66 ns more trace each way than the assumed 0.5 ns. The write data margins do not depend on the
 trace, because clock and data travel together.
 
 Capture phase
@@ -535,14 +547,15 @@ above, with the first write word behind the enable.
 =====  ==========  =========  ===========  ==========  ========
 Phase  Read setup  Read hold  Write setup  Write hold  Smallest
 =====  ==========  =========  ===========  ==========  ========
-0.2    1.28        2.42       1.43         3.18        1.28
-0.4    1.48        2.22       1.23         3.38        1.23
-0.6    1.68        2.02       1.03         3.58        1.03
-0.8    1.88        1.82       0.83         3.78        0.83
+0.2    1.13        2.57       1.05         2.80        1.05
+0.4    1.33        2.37       0.85         3.00        0.85
+0.6    1.53        2.17       0.65         3.20        0.65
+0.8    1.73        1.97       0.45         3.40        0.45
 =====  ==========  =========  ===========  ==========  ========
 
-The design uses 0.4 ns (``CLKOS_CPHASE`` 2, ``CLKOS_FPHASE`` 2). Its smallest margin is within
-0.05 ns of the best, and its read setup of 1.48 ns, against 1.28 ns at 0.2 ns, is kept for traces
+The design uses 0.4 ns (``CLKOS_CPHASE`` 2, ``CLKOS_FPHASE`` 2). Its smallest margin, the
+0.85 ns of the first write word, is 0.20 ns below that of 0.2 ns, where read and write setup come
+closest. In exchange, its read setup of 1.33 ns, against 1.13 ns at 0.2 ns, allows for traces
 longer than assumed.
 
 Read delay
@@ -555,7 +568,7 @@ follows a READ that enters the command register of the controller on edge n, wit
 Step                                                   Edge
 =====================================================  ============================================
 READ in the rising-edge stage of ``sdram_pads``        n + 1
-READ in the command pad register, at the devices       n + 2, device edge 7.06 to 7.44 ns later
+READ in the command pad register, at the devices       n + 2, device edge 7.16 to 7.54 ns later
 first word driven by the devices                       after the device edge of n + 4
 first word in the DQ input registers                   ``clk_capture`` edge 0.4 ns after n + 6
 ``capture_strobe`` high (``READ_DELAY`` 5)             after n + 5 and n + 6

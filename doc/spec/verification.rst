@@ -73,10 +73,11 @@ Geometry          Line       Frame        HSYNC   DE      VSYNC        First DE
 320 x 256         1000       286 lines    12      78      lines 0-4    line 25
 ================  =========  ===========  ======  ======  ===========  ===========
 
-The short geometry keeps 30 blanking lines and the shortest line period that the interface guide
-allows (1000 pixel clocks), so a frame lasts 3.852 ms. On command the model breaks one rule in a
-chosen frame: a short line, a long line, a line without HSYNC, a frame without VSYNC, or a frame
-with fewer lines. The harness stops a pixel clock for a given time.
+The short geometry keeps 30 blanking lines and lines of 1000 pixel clocks, above the
+3 x (320 + 2) core cycles (797 pixel clocks at 74.25 MHz) that the interface guide requires at that
+width, so a frame lasts 3.852 ms. On command the model breaks one rule in a chosen frame: a short
+line, a long line, a line without HSYNC, a frame without VSYNC, or a frame with fewer lines. The
+harness stops a pixel clock for a given time.
 
 Host port
 ~~~~~~~~~

@@ -202,7 +202,7 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   synchronizer, signals) but not the protocol that holds a quasi-static word still, which rests on
   the specification's argument and the unit testbenches. Where the SDF has no setup check (a
   flop's direct M input), the routed check bounds the path delay alone.
-- **Interface budgets rest on assumed figures.** The SDRAM read and write margins (1.23 ns
+- **Interface budgets rest on assumed figures.** The SDRAM read and write margins (0.85 ns
   smallest) use assumed board trace and device figures, marked in `doc/spec/timing.rst`. The
   sensor input budget depends on the global clock's insertion delay, which neither nextpnr's SDF
   and report nor the Trellis database gives; it holds if that delay lies between 0 and 5.65 ns.
