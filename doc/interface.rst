@@ -454,7 +454,7 @@ Camera 0 uses 0x0080 to 0x00BF and camera 1 uses 0x00C0 to 0x00FF, at the offset
      - R
      -
      - bit 0 ``LOST``, bits 6:4 ``FAULT_CAUSE`` of the most recent bad frame, 0 after a reset of
-       the camera
+       the camera and while it is lost
    * - 0x05
      - ``SENSOR_CONTROL``
      - RW

@@ -24,7 +24,8 @@ start_ready      out  1      high only while idle and out of reset
 start_buffer     in   2      frame buffer (camera * 2 + parity)
 start_scale      in   4      k
 start_band       in   4      b, below ``scale_bands(k)``
-start_ring_col   in   6      ring column of band column 0
+start_chunk      in   5      first chunk f read, 0 for a whole band; band column c is cell 16f + c
+start_ring_col   in   6      ring column of cell column 0, so band column c lands at it plus 16f + c
 ring_limit       in   10     band columns below this index may be written
 cols_ready       out  10     band columns, from 0, whose every ring row has been written
 end_valid        out  1      one-cycle pulse when the band has finished or stopped
@@ -36,14 +37,14 @@ cmd_valid        out  1      read command present, low while ``cmd_rst`` is high
 cmd_ready        in   1      granted
 cmd_write        out  1      always 0
 cmd_addr         out  24     first word, even
-cmd_len          out  6      words, even, 2 to 22, within one 512-word SDRAM row
+cmd_len          out  6      words, even, 2 to 24, within one 512-word SDRAM row
 rdata_valid      in   1      read word, always taken
 rdata            in   64     read word
 rdata_error      in   1      word of a read lost in an SDRAM reset
 port_up          in   1      no new command is offered while it is low
 cache_wr_valid   out  1      smoothed cell present, low while ``rst`` is high
 cache_wr_ready   in   1      the cache takes it
-cache_wr_col     out  6      ring column, ``(start_ring_col + c) mod 64`` for band column c
+cache_wr_col     out  6      ring column, ``(start_ring_col + 16f + c) mod 64`` for band column c
 cache_wr_row     out  6      ring row, cell row minus ``16b``
 cache_wr_data    out  80     ten smoothed bytes, L in bits 7:0 to O5 in bits 79:72
 ===============  ===  =====  =================================================================
@@ -68,8 +69,13 @@ ends at the last word of the row, and its length is rounded up to an even number
 word that the pyramid writer adds. A last chunk of one column (``cells_w`` = 16m + 1) has no cell
 of its own to read, so it is read whole from word ``20m - 2`` without the store, in 4 words.
 
+The rest of a band cut by the scheduler starts at chunk f = ``start_chunk``. Its band columns
+count from cell ``16f``, so it ends when ``cols_ready`` reaches ``cells_w - 16f``. The store holds
+nothing of the band yet, so chunk f is read whole from word ``20f - 2``, cells ``16f - 1`` to
+``16f + 16`` in 24 words, and the chunks after it restore as usual.
+
 Before the first command of a chunk, the reader waits until every column of the chunk is below
-``ring_limit``, that is until ``16m + width <= ring_limit``. It checks this once a chunk, so
+``ring_limit``, that is until ``16(m - f) + width <= ring_limit``. It checks this once a chunk, so
 ``ring_limit`` must not fall while a band is in progress.
 
 Unpacking
@@ -138,7 +144,7 @@ Boundary store         512 x 36 bits, 1 DP16KD  64 ring rows of six words, 208 b
 Read data are always taken, so the reader must have room for every word it asks for. Each command
 and each flush row enters the descriptor queue when it is offered, and a row leaves the unpacker
 only when all its words have been taken. Every word in the receive buffer therefore belongs to
-one of at most 17 rows (16 queued and the current one) of at most 22 words, which is 374 words,
+one of at most 17 rows (16 queued and the current one) of at most 24 words, which is 408 words,
 so the 512-word buffer never overflows and no separate count of free words is kept. Sixteen
 commands in flight also match the 16 reads that the arbiter keeps.
 
@@ -254,8 +260,9 @@ The testbench checks the following in every band:
 * that no cell is written to a band column at or above ``ring_limit``, or beyond the scale
 * that ``cols_ready`` is 0 after the start, never falls and never counts a column that is not
   complete
-* every command (a read, even length, within one SDRAM row, inside the band's rows and buffer)
-  and that no new command follows a cycle with ``port_up`` low
+* every command (a read, even length, within one SDRAM row, inside the band's rows and buffer),
+  its exact address and length in chunk and row order, and that no new command follows a cycle
+  with ``port_up`` low
 * ``end_status``, that no read word is still owed at the end, and for a complete band that every
   cell was written
 * after an abort or read error, that no command is offered and that no cell other than the one on
@@ -279,14 +286,17 @@ error                     an SDRAM reset after 1, 300 and 1,500 words of a band,
                           a complete band
 reset                     a core reset of 1 to 4 cycles after 700 cells, with a new band
                           offered in the first cycle after it
+rest                      rests from chunk 1 of the top band, chunk 2 of a random band and the
+                          last chunk of the bottom band of every scale, on the slow ring, one
+                          aborted after 200 cells and one reset after 300 cells
 ========================  ===================================================================
 
 =============================  ==========  ======  ===============  ============
 Run                            Bands       Result  Cycles           Cells
 =============================  ==========  ======  ===============  ============
-320x256, seed 1                52          pass    350,839          124,840
-320x256, seed 2                52          pass    320,990          126,006
-1280x720, seed 3               188         pass    5,009,577        1,844,555
+320x256, seed 1                67          pass    396,885          143,464
+320x256, seed 2                67          pass    382,332          143,832
+1280x720, seed 3               222         pass    5,450,860        2,001,800
 =============================  ==========  ======  ===============  ============
 
 The boundary store is checked by the cell check, because a wrong kept cell changes the first two
@@ -317,6 +327,7 @@ reset       the checker keeps the reset one cycle longer            transfer off
 complete    the checker expects one cell more                       complete band short of cells
 hang        progress expected within 20 cycles                      reader hung
 held        the count of cells near ``ring_limit`` ignored          limit never held the reader
+rest        the checker expects every rest one chunk early          command not the expected read
 ==========  ======================================================  ============================
 
 These checks have no plant and were never seen to fail: ``cols_ready`` falling, beyond the scale

@@ -61,7 +61,7 @@ fall behind by more than one line without loss as long as it keeps up over a fra
      - pixel clock cycles counted in the last 1 ms window
    * - ``cam_fault_cause``
      - core
-     - cause of the most recent bad frame
+     - cause of the most recent bad frame, 0 while the camera is in reset or lost
 
 The checker follows the sensor with a five-state machine. After a reset it waits for VSYNC to
 rise, so it never starts inside a frame. The frame start word is written when VSYNC falls and
@@ -92,7 +92,9 @@ line, rather than at the following VSYNC, saves the five front-porch lines (0.22
 the deadline of its list. On an overflow the lost word is dropped, and the end bad word waits in
 the checker's output register until the FIFO takes it, so every frame start is followed by exactly
 one frame end unless a reset intervenes. The cause of the last bad frame crosses to the core as a
-quasi-static value, taken when two consecutive samples agree.
+quasi-static value, taken when two consecutive samples agree. The core copy is held at 0 while the
+bridge holds the core side in reset, because the pixel-side cause keeps its old value for as long
+as the pixel clock is stopped.
 
 Clock monitor
 -------------

@@ -59,7 +59,7 @@ counterexamples gave the rules below, and the table after them shows how the uni
 Rule  How ``detect_sched`` holds it                               Case                Fault
 ====  ==========================================================  ==================  ============
 1     Every event is registered once and acted on in the second   all cases           none
-      cycle. ``drop_buffer`` is set from the frame start of a
+      cycle. ``drop_new_frame`` is set from the frame start of a
       frame that is not taken, and the testbench's first row of
       a frame comes 2,000 cycles after its start.
 2     ``row_done`` and ``frame_written`` count only for an open   ``restart``         ``drain``

@@ -153,6 +153,7 @@ cam0_col               in   9
 cam0_data              in   80
 cam1_*                             the same for camera 1
 drop_buffer            in   4      discard cells addressed to buffer b while bit b is set
+drop_new_frame         in   4      discard a frame that starts on a stream while bit b is set
 cmd_valid              out  1      write command present, low while ``rst`` is high
 cmd_ready              in   1      granted
 cmd_write              out  1      always 1
@@ -242,6 +243,9 @@ The following behaviour is decided by this unit. Users of the writer can rely on
   of a dropped buffer is freed without a command. A command that is already offered when the bit
   rises stays offered until it is granted, as valid/ready requires, and its data and
   ``row_done`` follow.
+* The first cell of a frame on a stream (row 0, column 0) is discarded, with the rest of that
+  frame on the stream, when its buffer has its ``drop_new_frame`` bit set. Later cells of the frame
+  already held in the buffer still pass.
 * While ``port_up`` is low, the writer starts no new command. A command already offered stays
   offered, and the arbiter refuses it.
 * The writer must be reset together with the arbiter, because a reset in the middle of a burst
@@ -252,7 +256,9 @@ Verification
 ------------
 
 ``make pyramid-test`` lints both units with Verilator and Yosys for both geometries, shows that
-the testbench fails on a planted error (``pyramid-plant``) and then runs the testbench below. The
+the testbench fails on planted errors (``pyramid-plant``, and ``pyramid-refuse-plant``, in which
+the drive leaves ``drop_new_frame`` low or holds the refused frame back until the older one is
+written) and then runs the testbench below. The
 testbench drives octave cells from the reference model into both groups, in channel-unit order
 (a row of octave o + 1 after the two rows of octave o above it), with random gaps. It checks
 every cell on both merged streams against the model, models client port 0 and checks the command
@@ -274,6 +280,13 @@ Run                     What it covers                                          
                         the first cycle after it
 ``frame_order``         paced input with no blanking and octave 0's last row       pass
                         sent last, so a new frame follows it at once
+``refuse_new``          camera 1 frame 1 numbered two above frame 65535 and fed    pass
+                        while 65535 is still written, ``drop_new_frame`` set:
+                        65535 sent 296 more cells and 11 rows after it, no cell
+                        or report of frame 1 reached the port
+``refuse_restart``      camera 0 numbering restarts at 0 while the old frame 0 is  pass
+                        still written, 280 more cells and 10 rows of the old
+                        frame after the new one arrived
 1280x720                one frame a camera                                         pass
 ``make pyramid-full``   two 1280x720 frames a camera at the average input rate     pass
 ======================  =========================================================  ======
@@ -290,7 +303,10 @@ previous chunks at a new frame. The first five were caught, the fourth only by t
 word count and the fifth only by the ``frame_order`` run. The sixth was not caught by any run,
 even with the port slowed to 2% grants, because the resampler group always holds the first cell
 of a new frame back long enough for the writer to drain. The writer's wait is therefore not
-exercised. A testbench of the writer alone would be needed.
+exercised. A testbench of the writer alone would be needed. For the same reason the refused
+frame's first cell never reached the writer while the held frame still had chunks of that scale
+to write, so ``drop_new_frame`` was exercised only while the held frame still wrote other
+scales.
 
 Verilator has two states, so ``make pyramid-test`` also runs ``tb/pyramid/pyramid_reset_tb.v`` in
 Icarus with four-state values (``make pyramid-reset``). It drives both groups and the writer at

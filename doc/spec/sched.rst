@@ -31,6 +31,8 @@ channel_flush                            out     2      drop the frame in progre
 row_done_*                               in             writer report: camera, frame, scale, cell row
 frame_written_*                          in             writer report: camera, frame
 drop_buffer                              out     4      the writer discards cells for buffer b while bit b is set
+drop_new_frame                           out     4      the writer discards every frame that starts on a stream
+                                                        for buffer b while bit b is set
 cmd_*, rdata*, port_up                   out/in         SDRAM arbiter client port 1, passed to the band reader
 cmd_rst                                  in      1      copy of ``rst`` that gates only the reader's ``cmd_valid``
 sdram_reset_seen                         in      1      one-cycle pulse after an SDRAM reset
@@ -49,7 +51,8 @@ counters                                 out     64     per camera 8-bit counts 
 
 Every input event and report is registered once before it is used, so the unit reacts to a frame
 start, a report or a done in the second cycle after it. The parameter ``DRAIN_BITS`` (16) sets the
-drain time of an unsettled buffer, described below.
+drain time of an unsettled buffer, and ``SHARE_WAIT_BITS`` (17) the time a camera owed windows waits
+before the head band is cut, both described below.
 
 Frame buffers
 -------------
@@ -71,9 +74,12 @@ is not taken while detection is enabled is counted as dropped and gets a close w
 (dropped), so the candidate unit publishes an empty list and the host counts it. A frame that
 starts while detection is disabled is neither counted nor closed.
 
-``drop_buffer`` bit b is low only while buffer b is open and not yet reported written. It is also
-forced high while the camera captures a frame into that buffer's parity that was not taken, so a
-late cell of that frame can never reach the older frame still held there.
+``drop_buffer`` bit b is low only while buffer b is open and not yet reported written.
+``drop_new_frame`` bit b is set by a frame of that parity that is not taken and cleared when the
+buffer opens. The writer decides at the first cell of each scale of a frame, so while the bit is set
+every scale of a later frame is discarded whole, and the cells still owed to the frame held in the
+buffer are written. Frame numbers cannot tell these apart, because a camera that returns from a
+reset numbers from 0 again.
 
 Normal operation
 ~~~~~~~~~~~~~~~~
@@ -95,6 +101,20 @@ whenever a band is started while only one camera has work, so only contended tim
 When the balance is zero the cameras alternate. With equal bands this is plain alternation, and
 with unequal bands it shares windows rather than bands. The choice is pipelined over two cycles
 and is held off for three cycles after each start.
+
+A band whose windows take long can hold the head of the ring for longer than a frame, and the
+balance only acts when a band starts. The ring therefore cuts the head band when the other camera
+has been owed windows for 2^SHARE_WAIT_BITS cycles (1.46 ms), that is when the balance favours it
+and it has a band waiting in the scheduler or in the reader's slot. The cut is made at the next
+window column boundary, once the head band has admitted a window and when no band of the head's
+camera sits behind it. The walker stops admitting, the reader is aborted if it still reads the
+band, the remaining columns are skipped as for a killed band, and the rest is handed back as
+(buffer, scale, band, first window column). The scheduler keeps one rest per buffer and offers it
+before any other band of that buffer. A rest reads from the chunk holding its first window
+column, and the walker closes the columns before that column without windows. A cut band is not
+counted as done, so its frame closes good only once the rest has been read and admitted.
+Bands at the budget end well within the wait, so a cut only costs the re-read of at most 64
+columns where windows are so slow that the engines, not the reader, set the pace.
 
 The second stage also looks up the band's width, window columns and last window row from its
 scale and index, and registers them with the choice. The ring therefore loads a new band from
@@ -176,8 +196,9 @@ bad. A killed frame goes through these steps:
 A frame that was killed before it was reported written leaves its buffer unsettled, because a write
 command of it may still be offered to the arbiter. The buffer is settled again after 2^DRAIN_BITS
 cycles with ``port_up`` high, counted from the end of that frame's capture. A dropped frame makes
-its buffer unsettled in the same way. With 65,536 cycles (0.73 ms) the drain is far shorter than the
-two frame periods before the buffer is used again.
+its buffer unsettled in the same way. The drain of 65,536 cycles (0.73 ms) is far shorter than two
+frame periods, but a frame of the same parity that starts within it is dropped, which happens when
+faulty frames end at once at the next VSYNC.
 
 Lost camera
 ~~~~~~~~~~~
@@ -186,7 +207,8 @@ Lost camera
 lost (or bad without ``cam_lost``), and raises ``channel_flush`` for as long as either is high.
 Frames of that camera whose end had already arrived are finished as usual, and the other camera is
 not affected. After the camera returns, its frames are numbered from 0 again. A new frame 0 is
-simply dropped if an older frame of the same parity still holds the buffer.
+dropped if an older frame of the same parity still holds the buffer, and ``drop_new_frame`` keeps
+its cells out of that buffer while the older frame's last cells are still written.
 
 SDRAM reset
 ~~~~~~~~~~~
@@ -251,7 +273,8 @@ These points were left open by the unit interfaces and were decided here:
 * A band of an open frame that ends aborted or with a read error makes the frame bad, since the
   protocol model treats an aborted band of an open frame as an error.
 * Only the parity of ``done_frame`` is used. With ``done_camera`` it names the buffer.
-* The share between cameras counts windows, not bands, as described above.
+* The share between cameras counts windows, not bands, as described above, and a band that holds
+  the head while the other camera is owed windows is cut rather than waited for.
 * Closes of a camera follow its frame starts, so a dropped, bad or lost close never overtakes
   the close of an earlier frame, and a dropped close after a numbering restart never reaches the
   candidate unit while the earlier frame with its number collects candidates.
@@ -266,7 +289,8 @@ neighbours:
 
 * a writer that writes random cells of every scale of each frame into a memory model in the
   pyramid memory map, one row report a cycle, with rows of later scales running a quarter of a
-  frame period past the frame end, discarding a frame for good once its ``drop_buffer`` bit is seen;
+  frame period past the frame end, discarding a frame for good once its ``drop_buffer`` bit is seen,
+  or its ``drop_new_frame`` bit at its first row of a scale;
 * client port 1 with 75% command acceptance and 6 to 30 cycles of latency. An SDRAM reset loses
   the memory contents, and ``sdram_reset_seen`` and the fall of ``port_up`` follow it a few cycles
   later, as ``sdram.rst`` allows. Every read granted before the fall ends with error words;
@@ -293,7 +317,8 @@ waiting for ``detect_idle``.
 
 The 320x256 cases use a frame period of 160,000 cycles, so the band reads (31,810 words a camera
 frame) load the read port to about 40%, close to the 54% of the product. The close timer is 85% of
-the period and ``DRAIN_BITS`` is 12.
+the period, ``DRAIN_BITS`` is 12 and ``SHARE_WAIT_BITS`` is 12, so bands are cut and their rests
+read in every case where both cameras contend for slow windows.
 
 ==============  ===============================================================================
 Case            What it covers

@@ -72,6 +72,8 @@ The writer writes a cell row of frame F of camera c into buffer ``2c + F[0]``. I
 that row, which makes the row readable under the ordering rule of the SDRAM arbiter, and
 ``frame_written`` (camera, frame) after the last row of every scale. The frame control drives
 ``drop_buffer[3:0]``: while bit b is set the writer discards cells addressed to buffer b.
+``drop_new_frame[3:0]``: while bit b is set the writer discards every frame of buffer b's parity
+that starts on a stream, so only the frame already held there is written.
 
 Window cache write
 ~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,7 @@ module band_reader (
     input  wire [1:0]  start_buffer,
     input  wire [3:0]  start_scale,
     input  wire [3:0]  start_band,
+    input  wire [4:0]  start_chunk,
     input  wire [5:0]  start_ring_col,
     input  wire [9:0]  ring_limit,
     output reg  [9:0]  cols_ready,
@@ -92,6 +93,9 @@ module band_reader (
     reg  [3:0] band_number;
     reg  [5:0] band_ring_col;
     reg  [8:0] band_width;
+    reg  [4:0] first_chunk;
+    reg  [8:0] first_col;
+    reg  [8:0] read_width;
     reg  [7:0] band_height;
     reg  [7:0] first_row;
     reg  [7:0] last_row;
@@ -116,17 +120,19 @@ module band_reader (
     wire [8:0] chunk_col = {chunk, 4'b0000};
     wire [8:0] chunk_remaining = band_width - chunk_col;
     wire       chunk_left_pad = chunk == 5'd0;
-    // A last chunk of one column has no cell of its own to read and is read whole
-    wire       chunk_restores = !chunk_left_pad && chunk_remaining != 9'd1;
+    // The first chunk of a band's rest and a last chunk of one column, which has no cell of its
+    // own to read, are read whole
+    wire       chunk_restores = !chunk_left_pad && chunk != first_chunk && chunk_remaining != 9'd1;
     // Only the word index of the last byte is used
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] last_byte = {1'b0, chunk_last_cell, 3'b000} + {3'b000, chunk_last_cell, 1'b0} + 13'd9;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [5:0] chunk_words = last_byte[8:3] - chunk_word[5:0] + 6'd1;
-    wire       chunk_allowed = {1'b0, chunk_col} + {5'd0, chunk_width} <= ring_limit;
+    wire [8:0] chunk_offset = chunk_col - first_col;
+    wire       chunk_allowed = {1'b0, chunk_offset} + {5'd0, chunk_width} <= ring_limit;
 
     // Descriptor slots. Every word in the receive buffer belongs to a queued or the current
-    // descriptor, so 17 rows of at most 22 words always fit its 512 words.
+    // descriptor, so 17 rows of at most 24 words always fit its 512 words.
     reg  [9:0] in_flight;
     reg  [4:0] queue_write;
     reg  [4:0] queue_read;
@@ -175,6 +181,8 @@ module band_reader (
                         band_buffer <= start_buffer;
                         band_scale <= start_scale;
                         band_number <= start_band;
+                        first_chunk <= start_chunk;
+                        first_col <= {start_chunk, 4'd0};
                         band_ring_col <= start_ring_col;
                         error_seen <= 1'b0;
                         state <= STATE_SETUP;
@@ -196,7 +204,8 @@ module band_reader (
                             needs_flush <= 1'b0;
                         end
                         last_chunk <= band_width[8:4] - {4'd0, band_width[3:0] == 4'd0};
-                        chunk <= 5'd0;
+                        read_width <= band_width - first_col;
+                        chunk <= first_chunk;
                         state <= STATE_CHUNK;
                     end
 
@@ -210,7 +219,7 @@ module band_reader (
                         else if (chunk_remaining <= 9'd16)
                             chunk_tokens <= chunk_remaining[4:0] + {4'd0, !chunk_left_pad};
                         else
-                            chunk_tokens <= 5'd17;
+                            chunk_tokens <= chunk_left_pad ? 5'd17 : 5'd18;
                         if (chunk_left_pad)
                             chunk_word <= 9'd0;
                         else if (chunk_restores)
@@ -256,7 +265,7 @@ module band_reader (
                     end
 
                     // The last row of a chunk can end in a padding word that follows its last cell
-                    STATE_FINISH: if (cols_ready == {1'b0, band_width} && !current_valid && queue_empty &&
+                    STATE_FINISH: if (cols_ready == {1'b0, read_width} && !current_valid && queue_empty &&
                                       drained) begin
                         end_pulse <= 1'b1;
                         end_status <= 2'd0;

@@ -51,7 +51,8 @@ bands-test: bands-lint bands-plant $(BANDS_BUILD)/ci/Vband_reader $(BANDS_BUILD)
 # Each check must catch its planted fault
 BANDS_PLANTS := data:"channel" limit:"at or above ring_limit" ready:"ahead" abort:"ring write after abort" \
 	drain:"still owed" status:"end_status" twice:"written twice" command:"outside the band" \
-	port:"port_up low" reset:"during reset" complete:"complete band wrote" hang:"hung" held:"held the reader back"
+	port:"port_up low" reset:"during reset" complete:"complete band wrote" hang:"hung" held:"held the reader back" \
+	rest:"not the expected read"
 
 bands-plant: $(BANDS_BUILD)/ci/Vband_reader
 	@for plant in $(BANDS_PLANTS); do \

@@ -145,7 +145,9 @@ module capture_port #(
     assign cap_sol  = cap_word[16];
     assign cap_data = cap_word[15:0];
 
-    // Take the fault cause only when two samples agree, since its bits can change together
+    // Take the fault cause only when two samples agree, since its bits can change together. It
+    // is held at 0 through the camera's bridge reset, because the pixel-domain cause keeps its old
+    // value for as long as the pixel clock is stopped.
     wire [2:0] fault_core;
     reg  [2:0] fault_last;
 
@@ -156,7 +158,7 @@ module capture_port #(
     );
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (bridge_rst) begin
             fault_last <= 3'd0;
             cam_fault_cause <= 3'd0;
         end else begin

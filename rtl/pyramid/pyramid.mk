@@ -8,7 +8,8 @@ PYRAMID_MODEL_LIB := build/model/libpdetmodel.a
 PYRAMID_SIZE = $(shell sed -n 's/^localparam IMAGE_\(WIDTH\|HEIGHT\) = \([0-9]*\);/-DIMAGE_\1=\2/p' \
 	rtl/geometry/$(1)/geometry.vh)
 
-.PHONY: pyramid-test pyramid-full pyramid-lint pyramid-timing pyramid-plant pyramid-reset pyramid-reset-plant
+.PHONY: pyramid-test pyramid-full pyramid-lint pyramid-timing pyramid-plant pyramid-refuse-plant pyramid-reset \
+	pyramid-reset-plant
 
 # Lint both units with both geometries, and fail on any yosys warning from this unit's files
 pyramid-lint:
@@ -39,14 +40,17 @@ $(PYRAMID_MODEL_LIB):
 	$(MAKE) -C model lib
 
 # Short runs, all with random back-pressure on the client port
+PYRAMID_REFUSE_NEW := +frames=5+seed=7+refuse_camera=1+refuse_frame=2+cmd_ready=30
 PYRAMID_CI_RUNS := \
 	drop:+frames=6+seed=1+drop_camera=1+drop_frame=2 \
 	late_drop:+frames=6+seed=5+drop_camera=0+drop_frame=3+drop_late+port_down \
 	reset:+frames=5+seed=2+reset_frame=2+cmd_ready=30+wdata_ready=50 \
-	frame_order:+frames=3+seed=6+paced+no_gap+hold_last_row+cmd_ready=10+wdata_ready=30
+	frame_order:+frames=3+seed=6+paced+no_gap+hold_last_row+cmd_ready=10+wdata_ready=30 \
+	refuse_new:$(PYRAMID_REFUSE_NEW) \
+	refuse_restart:+frames=4+seed=8+refuse_camera=0+refuse_frame=1+refuse_restart
 
-pyramid-test: pyramid-lint pyramid-plant pyramid-reset pyramid-reset-plant $(PYRAMID_BUILD)/ci/Vpyramid_tb_top \
-		$(PYRAMID_BUILD)/full/Vpyramid_tb_top
+pyramid-test: pyramid-lint pyramid-plant pyramid-refuse-plant pyramid-reset pyramid-reset-plant \
+		$(PYRAMID_BUILD)/ci/Vpyramid_tb_top $(PYRAMID_BUILD)/full/Vpyramid_tb_top
 	@for run in $(PYRAMID_CI_RUNS); do \
 		name=$${run%%:*}; arguments=$$(echo $${run#*:} | sed 's/+/ +/g'); \
 		echo "pyramid-test: 320x256 run '$$name':$$arguments"; \
@@ -67,6 +71,22 @@ pyramid-plant: $(PYRAMID_BUILD)/ci/Vpyramid_tb_top
 		echo "pyramid-plant: FAILED, the planted error was not caught"; exit 1; fi
 	@grep -m1 "FAIL at" $(PYRAMID_BUILD)/plant.log
 	@echo "pyramid-plant: caught"
+
+# The refused-frame run must fail when the drive leaves drop_new_frame low, and when it holds the
+# refused frame back until the held frame is written
+pyramid-refuse-plant: $(PYRAMID_BUILD)/ci/Vpyramid_tb_top
+	@echo "pyramid-refuse-plant: run 'refuse_new' with drop_new_frame left low, the run must fail"
+	@if $(PYRAMID_BUILD)/ci/Vpyramid_tb_top $$(echo $(PYRAMID_REFUSE_NEW) | sed 's/+/ +/g') +plant=2 \
+		> $(PYRAMID_BUILD)/refuse_plant2.log; then \
+		echo "pyramid-refuse-plant: FAILED, the refused frame's writes were not caught"; exit 1; fi
+	@grep -m1 "FAIL at.* is refused" $(PYRAMID_BUILD)/refuse_plant2.log
+	@grep -m1 "FAIL at.*row_done for refused" $(PYRAMID_BUILD)/refuse_plant2.log
+	@echo "pyramid-refuse-plant: run 'refuse_new' with the refused frame fed after the held frame is written, the run must fail"
+	@if $(PYRAMID_BUILD)/ci/Vpyramid_tb_top $$(echo $(PYRAMID_REFUSE_NEW) | sed 's/+/ +/g') +plant=3 \
+		> $(PYRAMID_BUILD)/refuse_plant3.log; then \
+		echo "pyramid-refuse-plant: FAILED, the missing overlap was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*nothing was refused in mid-frame" $(PYRAMID_BUILD)/refuse_plant3.log
+	@echo "pyramid-refuse-plant: caught"
 
 # Four-state reset test in Icarus: no unknown output after reset, both units at 320x256
 PYRAMID_RESET := $(PYRAMID_BUILD)/reset

@@ -23,6 +23,7 @@ module pyramid_writer (
     input  wire [79:0] cam1_data,
 
     input  wire [3:0]  drop_buffer,
+    input  wire [3:0]  drop_new_frame,
 
     // SDRAM arbiter client port 0
     output wire        cmd_valid,
@@ -211,7 +212,10 @@ module pyramid_writer (
         end
     end
 
-    wire        cell_dropped = drop_buffer[{cell_camera, cell_frame[0]}];
+    // A frame that starts on a stream while its buffer refuses new frames is discarded whole,
+    // and the held frame's later cells still pass
+    wire [1:0]  cell_buffer = {cell_camera, cell_frame[0]};
+    wire        cell_dropped = drop_buffer[cell_buffer] || (cell_new_frame && drop_new_frame[cell_buffer]);
     wire        cell_known = (stream_known & cell_stream_select) != 20'd0;
     wire [2:0]  flags = cell_known ? stream_flags[cell_stream] : 3'd0;
     wire        stream_sending = send_state != SEND_IDLE && send_index[5:1] == cell_stream;

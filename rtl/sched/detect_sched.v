@@ -2,7 +2,8 @@
 `default_nettype none
 
 module detect_sched #(
-    parameter DRAIN_BITS = 16
+    parameter DRAIN_BITS = 16,
+    parameter SHARE_WAIT_BITS = 17
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -31,6 +32,7 @@ module detect_sched #(
     input  wire         frame_written_camera,
     input  wire [15:0]  frame_written_frame,
     output reg  [3:0]   drop_buffer,
+    output reg  [3:0]   drop_new_frame,
 
     // SDRAM arbiter client port 1
     input  wire         cmd_rst,
@@ -218,7 +220,15 @@ module detect_sched #(
     wire [3:0]  pick_scale, pick_band;
     wire [8:0]  pick_width, pick_win_cols;
     wire [3:0]  pick_last_row;
+    wire [8:0]  pick_first_col;
+    wire [3:0]  pick_skip;
     wire        band_room;
+    wire        cut_valid;
+    wire [1:0]  cut_buffer;
+    wire [3:0]  cut_scale, cut_band;
+    wire [8:0]  cut_col;
+    wire [3:0]  rest_pending;
+    wire [1:0]  camera_waiting, camera_favored;
     reg         flush_active;
     reg  [1:0]  flush_buffer;
 
@@ -417,6 +427,7 @@ module detect_sched #(
             flush_camera <= 1'b0;
             flush_frame <= 16'd0;
             drop_buffer <= 4'hf;
+            drop_new_frame <= 4'h0;
             channel_flush <= 2'd0;
             for (c = 0; c < 2; c = c + 1) begin
                 order_write[c] <= 4'd0;
@@ -533,10 +544,14 @@ module detect_sched #(
                         unsettled[b] <= 1'b0;
                 end
 
-                // Also drop while the camera captures a frame into this buffer that was not
-                // taken, so no cell of it can reach the older frame held there.
-                drop_buffer[b] <= !(state[b] == BUFFER_OPEN && !written[b]) || kill_now[b]
-                                  || (capturing[c] && !taken[c] && capture_frame[c][0] == b[0]);
+                drop_buffer[b] <= !(state[b] == BUFFER_OPEN && !written[b]) || kill_now[b];
+
+                // Refuse new frames of this parity from a drop until the next open, so the cells
+                // of a frame that was not taken never reach the older frame held in the buffer
+                if (open_now[b])
+                    drop_new_frame[b] <= 1'b0;
+                else if (drop_now[b])
+                    drop_new_frame[b] <= 1'b1;
             end
 
             // flush one killed frame at a time
@@ -587,6 +602,14 @@ module detect_sched #(
         .newest_parity   (newest_parity),
         .load_valid      (load_valid),
         .load_camera     (load_buffer[1]),
+        .cut_valid       (cut_valid),
+        .cut_buffer      (cut_buffer),
+        .cut_scale       (cut_scale),
+        .cut_band        (cut_band),
+        .cut_col         (cut_col),
+        .rest_pending    (rest_pending),
+        .camera_waiting  (camera_waiting),
+        .camera_favored  (camera_favored),
         .pick_valid      (pick_valid),
         .pick_buffer     (pick_buffer),
         .pick_scale      (pick_scale),
@@ -594,6 +617,8 @@ module detect_sched #(
         .pick_width      (pick_width),
         .pick_win_cols   (pick_win_cols),
         .pick_last_row   (pick_last_row),
+        .pick_first_col  (pick_first_col),
+        .pick_skip       (pick_skip),
         .take            (take)
     );
 
@@ -601,11 +626,12 @@ module detect_sched #(
     wire        start_valid, start_ready;
     wire [1:0]  start_buffer;
     wire [3:0]  start_scale, start_band;
+    wire [4:0]  start_chunk;
     wire [5:0]  start_ring_col;
     wire [9:0]  ring_limit, cols_ready;
     wire [1:0]  end_status;
 
-    sched_ring ring (
+    sched_ring #(.SHARE_WAIT_BITS(SHARE_WAIT_BITS)) ring (
         .clk               (clk),
         .rst               (rst),
         .band_valid        (take),
@@ -617,13 +643,24 @@ module detect_sched #(
         .band_width        (pick_width),
         .band_win_cols     (pick_win_cols),
         .band_last_row     (pick_last_row),
+        .band_first_col    (pick_first_col),
+        .band_skip         (pick_skip),
         .buffer_live       (buffer_live),
         .buffer_hold       (stopped),
+        .camera_waiting    (camera_waiting),
+        .camera_favored    (camera_favored),
+        .rest_pending      (rest_pending),
+        .cut_valid         (cut_valid),
+        .cut_buffer        (cut_buffer),
+        .cut_scale         (cut_scale),
+        .cut_band          (cut_band),
+        .cut_col           (cut_col),
         .start_valid       (start_valid),
         .start_ready       (start_ready),
         .start_buffer      (start_buffer),
         .start_scale       (start_scale),
         .start_band        (start_band),
+        .start_chunk       (start_chunk),
         .start_ring_col    (start_ring_col),
         .ring_limit        (ring_limit),
         .cols_ready        (cols_ready),
@@ -694,6 +731,7 @@ module detect_sched #(
         .start_buffer   (start_buffer),
         .start_scale    (start_scale),
         .start_band     (start_band),
+        .start_chunk    (start_chunk),
         .start_ring_col (start_ring_col),
         .ring_limit     (ring_limit),
         .cols_ready     (cols_ready),

@@ -9,8 +9,9 @@ SCHED_MODEL_LIB := build/model/libpdetmodel.a
 SCHED_SIZE = $(shell sed -n 's/^localparam IMAGE_\(WIDTH\|HEIGHT\) = \([0-9]*\);/-DIMAGE_\1=\2/p' \
 	rtl/geometry/$(1)/geometry.vh)
 
-# The short testbench frames are 60,000 cycles apart, so it drains for 4,096 cycles, not 65,536
-SCHED_CI_PARAMETERS := -GDRAIN_BITS=12
+# The short testbench frames are 60,000 cycles apart, so it drains for 4,096 cycles, not 65,536,
+# and a camera owed windows waits 4,096 cycles, not 131,072, before the head band is cut
+SCHED_CI_PARAMETERS := -GDRAIN_BITS=12 -GSHARE_WAIT_BITS=12
 
 # Build a testbench: $(1) directory, $(2) geometry, $(3) sources, $(4) parameters
 define SCHED_VERILATE

@@ -20,6 +20,18 @@ module sched_pick (
     input  wire        load_valid,
     input  wire        load_camera,
 
+    // Rest of a band cut at the head of the ring, from its first window column
+    input  wire        cut_valid,
+    input  wire [1:0]  cut_buffer,
+    input  wire [3:0]  cut_scale,
+    input  wire [3:0]  cut_band,
+    input  wire [8:0]  cut_col,
+    output reg  [3:0]  rest_pending,
+
+    // Share state for the ring: cameras with a waiting band, and the camera owed windows
+    output reg  [1:0]  camera_waiting,
+    output reg  [1:0]  camera_favored,
+
     // Choice, registered
     output reg         pick_valid,
     output reg  [1:0]  pick_buffer,
@@ -28,6 +40,8 @@ module sched_pick (
     output reg  [8:0]  pick_width,
     output reg  [8:0]  pick_win_cols,
     output reg  [3:0]  pick_last_row,
+    output reg  [8:0]  pick_first_col,
+    output reg  [3:0]  pick_skip,
     input  wire        take
 );
 
@@ -39,7 +53,10 @@ module sched_pick (
 
     localparam SCALES = 10;
 
-    integer b, k, m, n, q;
+    integer b, k, m, n, q, r;
+
+    // Whether the registered choice is the rest of a cut band
+    reg pick_rest;
 
     (* mem2reg *) reg [3:0] ready   [0:4*SCALES-1];
     (* mem2reg *) reg [3:0] started [0:4*SCALES-1];
@@ -90,7 +107,7 @@ module sched_pick (
                 end else begin
                     if (row_hit && {26'd0, row_entry} == b * SCALES + k && row_count > ready[b*SCALES+k])
                         ready[b*SCALES+k] <= row_count;
-                    if (take && {26'd0, take_entry} == b * SCALES + k)
+                    if (take && !pick_rest && {26'd0, take_entry} == b * SCALES + k)
                         started[b*SCALES+k] <= started[b*SCALES+k] + 4'd1;
                 end
             end
@@ -120,11 +137,36 @@ module sched_pick (
         end
     end
 
+    // A cut band's rest goes before any other band of its buffer
+    (* mem2reg *) reg [3:0] rest_scale [0:3];
+    (* mem2reg *) reg [3:0] rest_band  [0:3];
+    (* mem2reg *) reg [8:0] rest_col   [0:3];
+    reg [3:0] buffer_rest;
+    (* mem2reg *) reg [8:0] buffer_col [0:3];
+
     always @(posedge clk) begin
         for (q = 0; q < 4; q = q + 1) begin
-            buffer_any[q] <= !rst && found_any[q] && buffer_eligible[q] && !buffer_open[q];
-            buffer_scale[q] <= found_scale[q];
-            buffer_band[q] <= found_band[q];
+            buffer_any[q] <= !rst && (found_any[q] || rest_pending[q]) && buffer_eligible[q] && !buffer_open[q];
+            buffer_rest[q] <= rest_pending[q];
+            buffer_scale[q] <= rest_pending[q] ? rest_scale[q] : found_scale[q];
+            buffer_band[q] <= rest_pending[q] ? rest_band[q] : found_band[q];
+            buffer_col[q] <= rest_pending[q] ? rest_col[q] : 9'd0;
+        end
+    end
+
+    // Hold one rest per buffer until it is taken again
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            if (rst || buffer_open[r]) begin
+                rest_pending[r] <= 1'b0;
+            end else if (cut_valid && cut_buffer == r[1:0]) begin
+                rest_pending[r] <= 1'b1;
+                rest_scale[r] <= cut_scale;
+                rest_band[r] <= cut_band;
+                rest_col[r] <= cut_col;
+            end else if (take && pick_rest && pick_buffer == r[1:0]) begin
+                rest_pending[r] <= 1'b0;
+            end
         end
     end
 
@@ -136,10 +178,11 @@ module sched_pick (
     (* mem2reg *) reg [3:0] buffer_last_row [0:3];
     reg [7:0] rows_left;
 
+    // A rest is read from the chunk that holds its first window column
     always @(*) begin
         for (m = 0; m < 4; m = m + 1) begin
-            buffer_width[m] = scale_cells_w(buffer_scale[m]);
-            buffer_win_cols[m] = scale_win_cols(buffer_scale[m]);
+            buffer_width[m] = scale_cells_w(buffer_scale[m]) - {buffer_col[m][8:4], 4'd0};
+            buffer_win_cols[m] = scale_win_cols(buffer_scale[m]) - {buffer_col[m][8:4], 4'd0};
             rows_left = scale_win_rows(buffer_scale[m]) - {buffer_band[m], 4'd0};
             buffer_last_row[m] = rows_left >= 8'd16 ? 4'd15 : rows_left[3:0] - 4'd1;
         end
@@ -176,6 +219,9 @@ module sched_pick (
             pick_width <= 9'd0;
             pick_win_cols <= 9'd0;
             pick_last_row <= 4'd0;
+            pick_first_col <= 9'd0;
+            pick_skip <= 4'd0;
+            pick_rest <= 1'b0;
             pick_shared <= 1'b0;
             settle <= 2'd0;
         end else begin
@@ -190,8 +236,17 @@ module sched_pick (
             pick_width <= buffer_width[choice];
             pick_win_cols <= buffer_win_cols[choice];
             pick_last_row <= buffer_last_row[choice];
+            pick_first_col <= {buffer_col[choice][8:4], 4'd0};
+            pick_skip <= buffer_col[choice][3:0];
+            pick_rest <= buffer_rest[choice];
             pick_shared <= camera0_any && camera1_any;
         end
+    end
+
+    // Tell the ring which camera is owed windows, so it can cut a band that holds the head
+    always @(posedge clk) begin
+        camera_waiting <= rst ? 2'b00 : {camera1_any, camera0_any};
+        camera_favored <= rst ? 2'b00 : {balance > 14'sd0, balance < 14'sd0};
     end
 
     always @(posedge clk) begin

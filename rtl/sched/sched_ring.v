@@ -1,7 +1,9 @@
 // Ring admission and retirement
 `default_nettype none
 
-module sched_ring (
+module sched_ring #(
+    parameter SHARE_WAIT_BITS = 17
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -15,10 +17,22 @@ module sched_ring (
     input  wire [8:0]  band_width,
     input  wire [8:0]  band_win_cols,
     input  wire [3:0]  band_last_row,
+    input  wire [8:0]  band_first_col,
+    input  wire [3:0]  band_skip,
 
     // Frame state per buffer
     input  wire [3:0]  buffer_live,
     input  wire [3:0]  buffer_hold,
+
+    // Share state and the rest of a cut band
+    input  wire [1:0]  camera_waiting,
+    input  wire [1:0]  camera_favored,
+    input  wire [3:0]  rest_pending,
+    output reg         cut_valid,
+    output reg  [1:0]  cut_buffer,
+    output reg  [3:0]  cut_scale,
+    output reg  [3:0]  cut_band,
+    output reg  [8:0]  cut_col,
 
     // Band reader control
     output reg         start_valid,
@@ -26,6 +40,7 @@ module sched_ring (
     output reg  [1:0]  start_buffer,
     output reg  [3:0]  start_scale,
     output reg  [3:0]  start_band,
+    output reg  [4:0]  start_chunk,
     output reg  [5:0]  start_ring_col,
     output reg  [9:0]  ring_limit,
     input  wire [9:0]  cols_ready,
@@ -73,6 +88,9 @@ module sched_ring (
     (* mem2reg *) reg [8:0]  slot_width     [0:1];
     (* mem2reg *) reg [8:0]  slot_win_cols  [0:1];
     (* mem2reg *) reg [3:0]  slot_last_row  [0:1];
+    (* mem2reg *) reg [8:0]  slot_first_col [0:1];
+    (* mem2reg *) reg [3:0]  slot_skip      [0:1];
+    (* mem2reg *) reg        slot_cut       [0:1];
     (* mem2reg *) reg        slot_started   [0:1];
     (* mem2reg *) reg        slot_read_done [0:1];
     (* mem2reg *) reg        slot_read_ok   [0:1];
@@ -98,7 +116,8 @@ module sched_ring (
     // Head band
     wire        head_valid = slot_valid[0];
     wire [1:0]  head_buffer = slot_buffer[0];
-    wire        head_live = buffer_live[head_buffer];
+    wire        head_camera = head_buffer[1];
+    wire        head_live = buffer_live[head_buffer] && !slot_cut[0];
     wire        head_hold = buffer_hold[head_buffer];
     wire [11:0] head_ahead = head_column - retire_pointer;
 
@@ -142,9 +161,33 @@ module sched_ring (
     reg         update_close;
     reg  [5:0]  update_column;
 
+    // Cut the head band at a column boundary once the other camera has been owed windows for the
+    // wait time, and hand its rest back to the scheduler. A band of the same camera behind it
+    // would hold the head in turn, so it blocks the cut.
+    reg                     cut_wanted;
+    reg                     head_admitted;
+    reg                     wait_camera;
+    reg [SHARE_WAIT_BITS:0] wait_count;
+    wire other_in_slot = slot_valid[1] && slot_buffer[1][1] != head_camera;
+    wire same_in_slot = slot_valid[1] && slot_buffer[1][1] == head_camera;
+    wire other_owed = (head_camera ? camera_favored[0] : camera_favored[1])
+                      && ((head_camera ? camera_waiting[0] : camera_waiting[1]) || other_in_slot);
+    wire cut_now = cut_wanted && head_valid && !head_end && head_live && !head_hold && head_windows
+                   && !head_new && walk_row == 4'd0;
+
+    always @(posedge clk) begin
+        wait_camera <= head_camera;
+        if (rst || !head_valid || !other_owed || head_camera != wait_camera)
+            wait_count <= {(SHARE_WAIT_BITS+1){1'b0}};
+        else if (!wait_count[SHARE_WAIT_BITS])
+            wait_count <= wait_count + {{SHARE_WAIT_BITS{1'b0}}, 1'b1};
+        cut_wanted <= !rst && wait_count[SHARE_WAIT_BITS] && other_owed && !same_in_slot
+                      && !rest_pending[head_buffer] && head_admitted && !slot_cut[0] && !cut_now;
+    end
+
     // Walker decisions
     wire walk_skip = head_valid && !head_end && !head_live && slot_read_done[0] && head_in_ring && !head_moved;
-    wire walk_window = head_valid && !head_end && head_live && !head_hold && head_windows
+    wire walk_window = head_valid && !head_end && head_live && !head_hold && head_windows && !cut_now
                        && !hold_valid && !head_new && head_ready >= need_window
                        && (walk_col != 9'd0 || head_wide);
     wire walk_tail = head_valid && !head_end && head_live && !head_windows
@@ -172,7 +215,8 @@ module sched_ring (
     // after the band ends, while the reader is idle and ignores it, and no new band can be
     // accepted before the cycle after that.
     always @(posedge clk)
-        reader_abort <= !rst && reader_band && slot_started[reader_slot] && !buffer_live[slot_buffer[reader_slot]];
+        reader_abort <= !rst && reader_band && slot_started[reader_slot]
+                        && (!buffer_live[slot_buffer[reader_slot]] || slot_cut[reader_slot]);
 
     assign buffer_busy[0] = (slot_valid[0] && slot_buffer[0] == 2'd0) || (slot_valid[1] && slot_buffer[1] == 2'd0)
                             || (reader_busy && reader_buffer == 2'd0);
@@ -201,6 +245,8 @@ module sched_ring (
         if (rst) begin
             slot_valid[0] <= 1'b0;
             slot_valid[1] <= 1'b0;
+            slot_cut[0] <= 1'b0;
+            slot_cut[1] <= 1'b0;
             start_valid <= 1'b0;
             alloc_pointer <= 12'd0;
             reader_buffer <= 2'd0;
@@ -209,7 +255,8 @@ module sched_ring (
             if (end_valid && slot_valid[reader_slot]) begin
                 slot_read_done[reader_slot] <= 1'b1;
                 slot_read_ok[reader_slot] <= end_status == 2'd0;
-                if (end_status != 2'd0 && buffer_live[slot_buffer[reader_slot]]) begin
+                if (end_status != 2'd0 && buffer_live[slot_buffer[reader_slot]]
+                    && !(slot_cut[reader_slot] && end_status == 2'd1)) begin
                     read_error_valid <= 1'b1;
                     read_error_buffer <= slot_buffer[reader_slot];
                 end
@@ -220,6 +267,9 @@ module sched_ring (
                 slot_started[reader_slot] <= 1'b1;
                 reader_buffer <= start_buffer;
             end
+
+            if (cut_now)
+                slot_cut[0] <= 1'b1;
 
             // retire the head band once walked and read
             if (head_finish) begin
@@ -236,6 +286,9 @@ module sched_ring (
                 slot_width[0] <= slot_width[1];
                 slot_win_cols[0] <= slot_win_cols[1];
                 slot_last_row[0] <= slot_last_row[1];
+                slot_first_col[0] <= slot_first_col[1];
+                slot_skip[0] <= slot_skip[1];
+                slot_cut[0] <= slot_cut[1];
                 slot_started[0] <= slot_started[1] || (start_valid && start_ready);
                 slot_read_done[0] <= slot_read_done[1] || (end_valid && reader_slot);
                 slot_read_ok[0] <= (end_valid && reader_slot) ? end_status == 2'd0 : slot_read_ok[1];
@@ -253,6 +306,9 @@ module sched_ring (
                 slot_width[add_slot] <= band_width;
                 slot_win_cols[add_slot] <= band_win_cols;
                 slot_last_row[add_slot] <= band_last_row;
+                slot_first_col[add_slot] <= band_first_col;
+                slot_skip[add_slot] <= band_skip;
+                slot_cut[add_slot] <= 1'b0;
                 slot_started[add_slot] <= 1'b0;
                 slot_read_done[add_slot] <= 1'b0;
                 slot_read_ok[add_slot] <= 1'b0;
@@ -261,7 +317,8 @@ module sched_ring (
                 start_buffer <= band_buffer;
                 start_scale <= band_scale;
                 start_band <= band_index;
-                start_ring_col <= alloc_pointer[5:0];
+                start_chunk <= band_first_col[8:4];
+                start_ring_col <= alloc_pointer[5:0] - {band_first_col[5:4], 4'd0};
             end
         end
     end
@@ -303,12 +360,13 @@ module sched_ring (
             need_tail <= 10'd1;
         end else begin
             // The next head starts where the allocation stands when no band follows
+            // A rest's columns before its first window column are closed without windows
             if (head_finish) begin
                 walk_col <= 9'd0;
                 walk_row <= 4'd0;
                 head_column <= slot_valid[1] ? slot_start[1] : alloc_pointer;
                 head_end <= 1'b0;
-                head_windows <= 1'b1;
+                head_windows <= slot_valid[1] ? slot_skip[1] == 4'd0 : !add || band_skip == 4'd0;
                 need_window <= 10'd16;
                 need_tail <= 10'd1;
             end else if (walk_skip || walk_tail || (walk_window && walk_row == slot_last_row[0])) begin
@@ -316,11 +374,13 @@ module sched_ring (
                 walk_row <= 4'd0;
                 head_column <= head_column + 12'd1;
                 head_end <= walk_col + 9'd1 == slot_width[0];
-                head_windows <= walk_col + 9'd1 < slot_win_cols[0];
+                head_windows <= walk_col + 9'd1 >= {5'd0, slot_skip[0]} && walk_col + 9'd1 < slot_win_cols[0];
                 need_window <= need_window + 10'd1;
                 need_tail <= need_tail + 10'd1;
             end else if (walk_window) begin
                 walk_row <= walk_row + 4'd1;
+            end else if (add && !add_slot) begin
+                head_windows <= band_skip == 4'd0;
             end
 
             if (walk_window) begin
@@ -328,6 +388,16 @@ module sched_ring (
                 load_buffer <= head_buffer;
             end
         end
+    end
+
+    // Report the rest of a cut band from the column the walker stands at
+    always @(posedge clk) begin
+        head_admitted <= !rst && !head_finish && (head_admitted || walk_window);
+        cut_valid <= !rst && cut_now;
+        cut_buffer <= head_buffer;
+        cut_scale <= slot_scale[0];
+        cut_band <= slot_index[0];
+        cut_col <= slot_first_col[0] + walk_col;
     end
 
     // Window registers: the offered window and one behind it
@@ -357,7 +427,7 @@ module sched_ring (
             win_frame <= slot_frame[0];
             win_scale <= slot_scale[0];
             win_row <= {slot_index[0], walk_row};
-            win_col <= walk_col;
+            win_col <= slot_first_col[0] + walk_col;
             win_ring_col <= head_column[5:0];
             win_ring_row <= walk_row;
         end
@@ -367,7 +437,7 @@ module sched_ring (
             hold_frame <= slot_frame[0];
             hold_scale <= slot_scale[0];
             hold_row <= {slot_index[0], walk_row};
-            hold_col <= walk_col;
+            hold_col <= slot_first_col[0] + walk_col;
             hold_ring_col <= head_column[5:0];
             hold_ring_row <= walk_row;
         end

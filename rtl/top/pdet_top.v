@@ -510,6 +510,7 @@ module pdet_top (
     wire         wr_port_up;
 
     wire [3:0]   drop_buffer;
+    wire [3:0]   drop_new_frame;
     wire         row_done_valid;
     wire         row_done_camera;
     wire [15:0]  row_done_frame;
@@ -553,6 +554,7 @@ module pdet_top (
         .cam1_col             (sc_col[17:9]),
         .cam1_data            (sc_data[159:80]),
         .drop_buffer          (drop_buffer),
+        .drop_new_frame       (drop_new_frame),
         .cmd_valid            (wr_cmd_valid),
         .cmd_ready            (wr_cmd_ready),
         .cmd_write            (wr_cmd_write),
@@ -702,6 +704,7 @@ module pdet_top (
         .frame_written_camera (frame_written_camera),
         .frame_written_frame  (frame_written_frame),
         .drop_buffer          (drop_buffer),
+        .drop_new_frame       (drop_new_frame),
         .cmd_rst              (sched_cmd_rst),
         .cmd_valid            (rd_cmd_valid),
         .cmd_ready            (rd_cmd_ready),

@@ -117,6 +117,8 @@ uint32_t row_address(int buffer, int scale, int row) {
 
 int row_words(int cells_w) { return (10 * cells_w + 7) / 8; }
 
+int last_chunk(int cells_w) { return (cells_w - 1) / 16; }
+
 struct Settings {
     int cmd_ready_percent = 100;
     int max_commands = 16;
@@ -134,7 +136,7 @@ struct Settings {
 };
 
 struct Job {
-    int buffer = 0, scale = 0, band = 0, ring_col = 0;
+    int buffer = 0, scale = 0, band = 0, chunk = 0, ring_col = 0;
     Settings settings;
     int abort_after_writes = -1;     // abort once this many cells are in the ring
     int abort_after_cycles = -1;     // or this many cycles after the start
@@ -216,6 +218,7 @@ private:
     }
 
     void begin_band(const Job& job);
+    void check_command(uint32_t address, int length);
     void stop() {
         stopped_ = true;
         stop_cycle_ = cycle;
@@ -256,6 +259,8 @@ private:
     bool start_waiting_ = false;
     int start_delay_ = 0;
     int width_ = 0, height_ = 0, top_row_ = 0, first_in_ = 0, last_in_ = 0, rows_ = 0;
+    int cells_w_ = 0, first_chunk_ = 0, first_cell_ = 0, ring_origin_ = 0;
+    int next_chunk_ = 0, next_row_ = 0;
     uint64_t start_cycle_ = 0;
     uint64_t last_progress_ = 0;
     std::vector<uint8_t> written_;
@@ -288,6 +293,7 @@ private:
     uint64_t total_words_ = 0;
     uint64_t total_cells_ = 0;
     uint64_t near_limit_writes_ = 0;
+    uint64_t near_limit_rest_writes_ = 0;
     uint64_t frame_words_ = 0;
     uint64_t frame_cells_ = 0;
     bool previous_cmd_valid_ = false;
@@ -296,12 +302,20 @@ private:
 
 void Bench::begin_band(const Job& job) {
     const pdet::tables::ScaleGeometry& scale = geometry_.scales[job.scale];
-    width_ = scale.cells_w;
+    cells_w_ = scale.cells_w;
     height_ = scale.cells_h;
+
+    // Map a rest's band columns from cell 16f, one chunk early when the rest check is planted
+    first_chunk_ = plant_ == "rest" && job.chunk > 0 ? job.chunk - 1 : job.chunk;
+    first_cell_ = 16 * first_chunk_;
+    width_ = cells_w_ - first_cell_;
+    ring_origin_ = (job.ring_col + first_cell_) % kRingColumns;
+    next_chunk_ = first_chunk_;
     top_row_ = 16 * job.band;
     first_in_ = job.band == 0 ? 0 : top_row_ - 1;
     last_in_ = std::min(top_row_ + 47, height_ - 1);
     rows_ = std::min(top_row_ + 46, height_ - 1) - top_row_ + 1;
+    next_row_ = first_in_;
     written_.assign(static_cast<size_t>(width_) * rows_, 0);
     column_count_.assign(width_, 0);
     writes_ = 0;
@@ -323,6 +337,36 @@ void Bench::begin_band(const Job& job) {
     active_ = true;
 }
 
+// Check reads in order, chunk by chunk from the first and one command a row
+void Bench::check_command(uint32_t address, int length) {
+    const int row = (address >> 9) & 255;
+    const int word = address & 511;
+    const int last = last_chunk(cells_w_);
+    if (next_chunk_ > last) {
+        fail(format("command to row %d word %d after the band's last read", row, word));
+        return;
+    }
+
+    // Chunk 0, the first chunk of a rest and a last chunk of one column are read whole
+    const int chunk = next_chunk_;
+    const int words = row_words(cells_w_);
+    int first_word = 20 * chunk + 2;
+    if (chunk == 0)
+        first_word = 0;
+    else if (chunk == first_chunk_ || cells_w_ - 16 * chunk == 1)
+        first_word = 20 * chunk - 2;
+    const int end_word = chunk == last ? words + (words & 1) : 20 * chunk + 22;
+    if (row != next_row_ || word != first_word || length != end_word - first_word)
+        fail(format("command to row %d word %d length %d is not the expected read of row %d word %d length %d "
+                    "in chunk %d",
+                    row, word, length, next_row_, first_word, end_word - first_word, chunk));
+
+    if (++next_row_ > last_in_) {
+        next_row_ = first_in_;
+        ++next_chunk_;
+    }
+}
+
 void Bench::drive_inputs() {
     const Settings& settings = job_ ? job_->settings : Settings{};
 
@@ -334,6 +378,7 @@ void Bench::drive_inputs() {
             top_->start_buffer = job_->buffer;
             top_->start_scale = job_->scale;
             top_->start_band = job_->band;
+            top_->start_chunk = job_->chunk;
             top_->start_ring_col = job_->ring_col;
         } else {
             --start_delay_;
@@ -424,15 +469,16 @@ void Bench::observe() {
         const int scale = (address >> 17) & 15;
         const int buffer = (address >> 21) & 3;
         if (top_->cmd_write) fail("write command");
-        if (length < 2 || length > 32 || (length & 1)) fail(format("command length %d", length));
+        if (length < 2 || length > 24 || (length & 1)) fail(format("command length %d", length));
         if (column + length > 512) fail(format("command crosses the SDRAM row: column %d length %d", column, length));
         if (active_ && job_) {
-            const int words = row_words(width_);
+            const int words = row_words(cells_w_);
             const int last_in = plant_ == "command" ? last_in_ - 1 : last_in_;
             if ((address >> 23) || buffer != job_->buffer || scale != job_->scale || row < first_in_ || row > last_in ||
                 column + length > words + (words & 1))
                 fail(format("command outside the band: buffer %d scale %d row %d column %d length %d", buffer, scale,
                             row, column, length));
+            check_command(address, length);
         }
         const int latency = between(settings.latency_min, settings.latency_max);
         uint64_t due = std::max(cycle + latency, last_due_ + 1);
@@ -490,11 +536,16 @@ void Bench::observe() {
         if (active_) {
             const int ring_col = top_->cache_wr_col;
             const int ring_row = top_->cache_wr_row;
-            const int column = retired_ + ((ring_col - job_->ring_col - retired_) % kRingColumns + 2 * kRingColumns) % kRingColumns;
+            const int column = retired_ + ((ring_col - ring_origin_ - retired_) % kRingColumns + 2 * kRingColumns) % kRingColumns;
             const int limit = plant_ == "limit" ? ring_limit_ - 16 : ring_limit_;
-            if (column >= ring_limit_ - 16) ++near_limit_writes_;
+            if (column >= ring_limit_ - 16) {
+                ++near_limit_writes_;
+                if (job_->chunk > 0) ++near_limit_rest_writes_;
+            }
             if (column >= limit) fail(format("ring column %d is band column %d, at or above ring_limit %d", ring_col, column, limit));
-            if (column >= width_) fail(format("ring column %d is band column %d, beyond the scale", ring_col, column));
+            if (column >= width_)
+                fail(format("ring column %d is band column %d, beyond the band's %d columns", ring_col, column,
+                            width_));
             if (ring_row >= rows_) fail(format("ring row %d beyond the band's %d rows", ring_row, rows_));
             if (column < width_ && ring_row < rows_) {
                 uint8_t& mark = written_[static_cast<size_t>(column) * rows_ + ring_row];
@@ -504,10 +555,10 @@ void Bench::observe() {
                 const pdet::CellImage& expected = pyramids_[job_->buffer].smoothed[job_->scale];
                 for (int ch = 0; ch < 10; ++ch) {
                     const int got = (top_->cache_wr_data[ch / 4] >> (8 * (ch % 4))) & 0xff;
-                    const int want = expected.at(column, top_row_ + ring_row, ch);
+                    const int want = expected.at(first_cell_ + column, top_row_ + ring_row, ch);
                     if (got != want) {
                         fail(format("buffer %d scale %d cell row %d column %d channel %d: got %d, model %d", job_->buffer,
-                                    job_->scale, top_row_ + ring_row, column, ch, got, want));
+                                    job_->scale, top_row_ + ring_row, first_cell_ + column, ch, got, want));
                         break;
                     }
                 }
@@ -524,7 +575,7 @@ void Bench::observe() {
         if (plant_ == "ready" && cols_ready > 0) ++cols_ready;
         if (cycle == start_cycle_ + 1 && top_->cols_ready != 0) fail("cols_ready not 0 after start");
         if (cols_ready < cols_ready_) fail(format("cols_ready fell from %d to %d", cols_ready_, cols_ready));
-        if (cols_ready > width_) fail(format("cols_ready %d beyond the scale width %d", cols_ready, width_));
+        if (cols_ready > width_) fail(format("cols_ready %d beyond the band's %d columns", cols_ready, width_));
         for (int column = std::max(cols_ready_, 0); column < std::min(cols_ready, width_); ++column)
             if (column_count_[column] != rows_)
                 fail(format("cols_ready %d ahead: band column %d has %d of %d rows", cols_ready, column,
@@ -561,9 +612,10 @@ void Bench::check_end() {
         frame_words_ += band_words_;
         frame_cells_ += writes_;
     }
-    std::printf("bands-test: %-10s buffer %d scale %d band %d ring column %2d: status %d, %6d cells, %6d words, %7llu cycles\n",
-                job_->name.c_str(), job_->buffer, job_->scale, job_->band, job_->ring_col, status, writes_, band_words_,
-                static_cast<unsigned long long>(cycle - start_cycle_ + 1));
+    std::printf("bands-test: %-10s buffer %d scale %d band %d chunk %2d ring column %2d: status %d, %6d cells, %6d words, "
+                "%7llu cycles\n",
+                job_->name.c_str(), job_->buffer, job_->scale, job_->band, job_->chunk, job_->ring_col, status, writes_,
+                band_words_, static_cast<unsigned long long>(cycle - start_cycle_ + 1));
     active_ = false;
     job_ = nullptr;
 }
@@ -643,8 +695,9 @@ bool Bench::run(std::vector<Job>& jobs) {
     if (!words_.empty()) fail("read words left over after the last band");
 
     // The limit check means little unless the reader was held back by ring_limit
-    std::printf("bands-test: %llu ring cells written less than 16 columns below ring_limit\n",
-                static_cast<unsigned long long>(near_limit_writes_));
+    std::printf("bands-test: %llu ring cells written less than 16 columns below ring_limit, %llu of them in rests\n",
+                static_cast<unsigned long long>(near_limit_writes_),
+                static_cast<unsigned long long>(near_limit_rest_writes_));
     if (near_limit_writes_ == 0 || plant_ == "held") fail("ring_limit never held the reader back");
     return failures == 0;
 }
@@ -664,7 +717,7 @@ void Bench::report_rate() const {
                 static_cast<unsigned long long>(total_words_), static_cast<unsigned long long>(total_cells_));
 }
 
-Settings random_settings(std::mt19937& rng) {
+Settings random_settings(std::mt19937& rng, bool force_slow = false) {
     Settings settings;
     auto pick = [&rng](int n) { return std::uniform_int_distribution<int>(0, n - 1)(rng); };
     const int ready[] = {100, 70, 30};
@@ -677,7 +730,7 @@ Settings random_settings(std::mt19937& rng) {
     settings.gap_percent = pick(3) * 10;
     settings.cache_ready_percent = cache[pick(3)];
     // Half the bands have a slow ring, so that ring_limit holds the reader back
-    const bool slow = pick(2) == 0;
+    const bool slow = pick(2) == 0 || force_slow;
     settings.limit_lag = pick(2) ? 15 : 0;
     settings.retire_permille = slow ? 2 + pick(30) : 50 + pick(600);
     settings.limit_step_permille = slow ? 2 + pick(30) : 50 + pick(600);
@@ -798,6 +851,54 @@ int main(int argc, char** argv) {
     after_reset.ring_col = 63;
     after_reset.settings = random_settings(rng);
     jobs.push_back(after_reset);
+
+    // Rests of cut bands from chunk 1 of the top band, chunk 2 and the last chunk of the bottom band.
+    // Rests of several chunks get a slow ring, because a fast ring soon allows the 64 columns that
+    // most rests have, and ring_limit would then never hold them back.
+    for (int k = 0; k < pdet::kScales; ++k) {
+        const pdet::tables::ScaleGeometry& scale = geometry.scales[k];
+        const int last = last_chunk(scale.cells_w);
+        if (scale.bands == 0) continue;
+        for (int chunk : {1, 2, last}) {
+            if (chunk == 0 || chunk > last || (chunk == last && last <= 2)) continue;
+            Job job;
+            job.name = "rest";
+            job.buffer = pick(kBuffers);
+            job.scale = k;
+            job.band = chunk == 1 ? 0 : (chunk == last ? scale.bands - 1 : pick(scale.bands));
+            job.chunk = chunk;
+            job.ring_col = pick(kRingColumns);
+            job.settings = random_settings(rng, chunk < last);
+            jobs.push_back(job);
+        }
+    }
+
+    // Abort and core reset in a rest, each followed by a rest of the same band
+    Job rest_abort;
+    rest_abort.name = "rest abort";
+    rest_abort.buffer = pick(kBuffers);
+    rest_abort.band = pick(geometry.scales[0].bands);
+    rest_abort.chunk = 1 + pick(last_chunk(geometry.scales[0].cells_w));
+    rest_abort.ring_col = pick(kRingColumns);
+    rest_abort.settings = random_settings(rng);
+    rest_abort.abort_after_writes = 200;
+    jobs.push_back(rest_abort);
+    Job rest_after = rest_abort;
+    rest_after.name = "rest after";
+    rest_after.abort_after_writes = -1;
+    rest_after.settings = random_settings(rng);
+    jobs.push_back(rest_after);
+    Job rest_reset = rest_abort;
+    rest_reset.name = "rest reset";
+    rest_reset.chunk = 2;
+    rest_reset.abort_after_writes = -1;
+    rest_reset.reset_after_writes = 300;
+    rest_reset.settings = random_settings(rng);
+    jobs.push_back(rest_reset);
+    rest_after.chunk = 2;
+    rest_after.ring_col = pick(kRingColumns);
+    rest_after.settings = random_settings(rng);
+    jobs.push_back(rest_after);
 
     Bench bench(geometry, std::move(pyramids), seed, plant);
     const bool passed = bench.run(jobs);

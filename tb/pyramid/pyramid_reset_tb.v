@@ -56,6 +56,7 @@ module pyramid_reset_tb;
         .sc_col(sc_col),
         .sc_data(sc_data),
         .drop_buffer(4'd0),
+        .drop_new_frame(4'd0),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_write(cmd_write),

@@ -57,6 +57,9 @@ struct Options {
     bool hold_last_row = false;
     bool no_gap = false;
     bool port_down = false;
+    int refuse_camera = -1;
+    int refuse_frame = -1;
+    bool refuse_restart = false;
     uint16_t first_frame[2] = {0, 65534};
     int plant = 0;
 };
@@ -223,8 +226,14 @@ struct Bench {
     int frames_started[2] = {0, 0};
     uint64_t frame_gap_until[2] = {0, 0};
 
+    // Frames of each camera in the order they were fed. A refused frame may share its number
+    // with an expected frame, so the stream monitor finds its model by this order.
+    struct FedFrame { uint16_t number; const pdet::Pyramid* pyramid; };
+    std::vector<FedFrame> fed[2];
+    std::vector<std::unique_ptr<pdet::Pyramid>> refused_pyramids;
+
     // Stream monitor state per camera and scale
-    struct Stream { int frame = -1, row = 0, col = 0; bool complete = true; };
+    struct Stream { int frame = -1, row = 0, col = 0; bool complete = true; size_t current = 0, next = 0; };
     Stream stream[2][10];
     uint64_t stream_cells = 0;
 
@@ -257,7 +266,7 @@ struct Bench {
 
     void start_drop() {
         const int camera = options.drop_camera;
-        const uint16_t number = static_cast<uint16_t>(options.first_frame[camera] + options.drop_frame);
+        const uint16_t number = frame_number(camera, options.drop_frame);
         const int buffer = 2 * camera + (number & 1);
         drop |= static_cast<uint8_t>(1 << buffer);
         dropping_active = true;
@@ -265,6 +274,52 @@ struct Bench {
         std::printf("pyramid-test: cycle %llu, buffer %d dropped for camera %d frame %u%s\n",
                     (unsigned long long)cycle, buffer, camera, number, options.drop_late ? " in mid-frame" : "");
     }
+
+    // Refused frame, which starts while the held frame of its buffer is still being written
+    struct Refusal {
+        int buffer = -1;
+        uint16_t held = 0, number = 0;
+        size_t held_order = 0, order = 0;
+        bool bit = false, guarding = false;
+        uint64_t entry = 0;
+        int later_cells[10] = {-1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
+        uint64_t refused_cells = 0, held_cells_after = 0, held_rows_after = 0;
+        unsigned held_scales_after = 0, early_streams = 0;
+    } refusal;
+    uint8_t drop_new = 0;
+
+    bool is_refusal_camera(int camera) const { return camera == options.refuse_camera && refusal.buffer >= 0; }
+
+    void start_refusal(int camera, uint16_t number) {
+        refusal.buffer = 2 * camera + (number & 1);
+        refusal.held = frame_number(camera, options.refuse_frame - 1);
+        refusal.number = number;
+        refusal.held_order = fed[camera].size() - 2;
+        refusal.order = fed[camera].size() - 1;
+        refusal.guarding = true;
+        std::printf("pyramid-test: cycle %llu, buffer %d refuses new frames from camera %d frame %u, frame %u holds it\n",
+                    (unsigned long long)cycle, refusal.buffer, camera, number, refusal.held);
+        if (options.plant == 2) {
+            std::printf("pyramid-test: planted drive error, drop_new_frame left low\n");
+            return;
+        }
+        refusal.bit = true;
+        drop_new |= static_cast<uint8_t>(1 << refusal.buffer);
+    }
+
+    // Release the bit once the held frame is written and the writer has decided the refused
+    // frame's first cell on every stream. The writer holds one cell per camera ahead of its
+    // cell stage, so a first cell has been decided when two later cells of its camera are taken.
+    void maybe_release_refusal() {
+        if (!refusal.bit || !written.count({options.refuse_camera, refusal.held})) return;
+        for (int k = 0; k < 10; ++k)
+            if (refusal.later_cells[k] < 2) return;
+        std::printf("pyramid-test: cycle %llu, drop_new_frame released for buffer %d, the rest of frame %u must still be discarded\n",
+                    (unsigned long long)cycle, refusal.buffer, refusal.number);
+        refusal.bit = false;
+        drop_new = 0;
+    }
+
     bool reset_done = false;
     int reset_cycles = 0;
     bool check_first_access = false;
@@ -284,8 +339,16 @@ struct Bench {
         return (static_cast<uint32_t>(buffer) << 21) | (static_cast<uint32_t>(k) << 17) | (static_cast<uint32_t>(row) << 9);
     }
 
+    // Number the refused frame two above the frame before it, or restart the camera at 0 there
+    uint16_t frame_number(int camera, int index) const {
+        if (camera == options.refuse_camera && index >= options.refuse_frame)
+            return static_cast<uint16_t>(options.refuse_restart ? index - options.refuse_frame
+                                                                : options.first_frame[camera] + index + 1);
+        return static_cast<uint16_t>(options.first_frame[camera] + index);
+    }
+
     void prepare_frame(int camera, int index) {
-        const uint16_t number = static_cast<uint16_t>(options.first_frame[camera] + index);
+        const uint16_t number = frame_number(camera, index);
         auto pyramid = std::make_unique<pdet::Pyramid>();
         if ((index + camera) % 3 == 2 || (options.frames == 1 && camera == 1)) {
             random_octaves(geometry, rng, pyramid.get());
@@ -299,7 +362,19 @@ struct Bench {
         }
         if (options.plant == 1 && camera == 0 && index == 0) pyramid->cells[5].data[37] ^= 1;
         const pdet::Pyramid* source = pyramid.get();
-        expected[{camera, number}] = std::move(pyramid);
+        fed[camera].push_back({number, source});
+        if (camera == options.refuse_camera && index == options.refuse_frame) {
+            refused_pyramids.push_back(std::move(pyramid));
+            start_refusal(camera, number);
+        } else {
+            expected[{camera, number}] = std::move(pyramid);
+        }
+        if (is_refusal_camera(camera) && refusal.guarding && index > options.refuse_frame &&
+            2 * camera + (number & 1) == refusal.buffer) {
+            refusal.guarding = false;
+            std::printf("pyramid-test: cycle %llu, buffer %d taken again by camera %d frame %u\n",
+                        (unsigned long long)cycle, refusal.buffer, camera, number);
+        }
         feeder[camera].hold_last_row = options.hold_last_row;
         feeder[camera].start(source, number, cycle, options.paced);
         if (camera == options.drop_camera && index == options.drop_frame) {
@@ -312,7 +387,11 @@ struct Bench {
     void drive_inputs() {
         for (int camera = 0; camera < 2; ++camera) {
             Feeder& f = feeder[camera];
-            if (!f.active && frames_started[camera] < options.frames && cycle >= frame_gap_until[camera]) {
+            // Planted drive error: the refused frame waits for the held frame to be written
+            const bool late_refused = options.plant == 3 && camera == options.refuse_camera &&
+                                      frames_started[camera] == options.refuse_frame &&
+                                      !written.count({camera, frame_number(camera, options.refuse_frame - 1)});
+            if (!f.active && frames_started[camera] < options.frames && cycle >= frame_gap_until[camera] && !late_refused) {
                 prepare_frame(camera, frames_started[camera]);
                 ++frames_started[camera];
             }
@@ -354,6 +433,29 @@ struct Bench {
         return static_cast<uint32_t>((word >> (width * index)) & ((1ull << width) - 1));
     }
 
+    // Follow the refused frame's first cells and the held frame's cells that come after them
+    void note_refusal_cell(int camera, int k, int row, int col, size_t order) {
+        for (int& count : refusal.later_cells)
+            if (count >= 0) ++count;
+        if (order == refusal.order) {
+            ++refusal.refused_cells;
+            if (row == 0 && col == 0) {
+                refusal.later_cells[k] = 0;
+                if (!rows_reported.count({camera, refusal.held, k, geometry.scales[k].cells_h - 1}))
+                    refusal.early_streams |= 1u << k;
+                if (!refusal.entry) {
+                    refusal.entry = cycle;
+                    std::printf("pyramid-test: cycle %llu, camera %d frame %u reaches the writer on scale %d, frame %u %s\n",
+                                (unsigned long long)cycle, camera, refusal.number, k, refusal.held,
+                                written.count({camera, refusal.held}) ? "already written" : "still being written");
+                }
+            }
+        } else if (order == refusal.held_order && refusal.entry) {
+            ++refusal.held_cells_after;
+            refusal.held_scales_after |= 1u << k;
+        }
+    }
+
     // Check every cell on the merged stream in raster order per scale
     void monitor_stream(int camera) {
         if (!((dut->sc_valid >> camera) & 1) || !((dut->sc_ready >> camera) & 1)) return;
@@ -370,13 +472,19 @@ struct Bench {
                 fail(format("camera %d scale %d: frame %d ended before its last cell", camera, k, s.frame));
             s.frame = frame;
             s.complete = false;
+            s.current = s.next++;
+            if (s.current >= fed[camera].size() || fed[camera][s.current].number != frame) {
+                fail(format("camera %d scale %d: frame %d starts where the next frame fed was %d", camera, k, frame,
+                            s.current < fed[camera].size() ? fed[camera][s.current].number : -1));
+                return;
+            }
         } else if (frame != s.frame || row != s.row || col != s.col) {
             fail(format("camera %d scale %d: cell (%d, %d) of frame %d where (%d, %d) of frame %d was due",
                         camera, k, row, col, frame, s.row, s.col, s.frame));
         }
-        const auto found = expected.find({camera, frame});
-        if (found == expected.end()) { fail(format("camera %d: unknown frame %d", camera, frame)); return; }
-        const pdet::CellImage& cells = found->second->cells[k];
+        if (s.current >= fed[camera].size()) { fail(format("camera %d: unknown frame %d", camera, frame)); return; }
+        if (is_refusal_camera(camera)) note_refusal_cell(camera, k, row, col, s.current);
+        const pdet::CellImage& cells = fed[camera][s.current].pyramid->cells[k];
         if (row >= cells.height || col >= cells.width) {
             fail(format("camera %d scale %d: cell (%d, %d) outside %dx%d", camera, k, row, col, cells.width, cells.height));
             return;
@@ -394,6 +502,19 @@ struct Bench {
         s.row = row;
         if (s.col == cells.width) { s.col = 0; s.row = row + 1; }
         if (s.row == cells.height) s.complete = true;
+    }
+
+    // While a frame is refused, every command to its buffer must belong to an unfinished row of
+    // the held frame. Report each row once, to keep the log readable.
+    std::set<std::pair<int, int>> refused_rows;
+
+    void check_refused_command(int buffer, int k, int row) {
+        if (!refusal.guarding || buffer != refusal.buffer || k > 9) return;
+        const bool held_checked = checked.count({options.refuse_camera, refusal.held}) != 0;
+        if (!held_checked && row_words[{buffer, 0, k, row}] < row_word_count(k)) return;
+        if (refused_rows.insert({k, row}).second)
+            fail(format("command to buffer %d scale %d row %d while frame %u is refused, and frame %u %s", buffer, k, row,
+                        refusal.number, refusal.held, held_checked ? "is checked" : "has that row in full"));
     }
 
     // Client port rules, then storage
@@ -423,6 +544,7 @@ struct Bench {
             ++granted;
             ++burst_lengths[len];
             const int k = (addr >> 17) & 15, row = (addr >> 9) & 255;
+            check_refused_command(buffer, k, row);
             row_words[{buffer, 0, k, row}] += len;
         }
         if (dut->wdata_valid && dut->wdata_ready) {
@@ -445,14 +567,32 @@ struct Bench {
         }
     }
 
+    static std::string scale_list(unsigned scales) {
+        std::string text;
+        for (int k = 0; k < 10; ++k)
+            if ((scales >> k) & 1) text += " " + std::to_string(k);
+        return text.empty() ? " none" : text;
+    }
+
+    // A report of the refused frame, which shares its number with the held frame when the
+    // camera restarted at 0, so a repeat is also refused in that case
+    bool is_refused_report(int camera, int frame, bool repeated) const {
+        if (!is_refusal_camera(camera) || frame != refusal.number) return false;
+        return refusal.number != refusal.held || repeated;
+    }
+
     void monitor_reports() {
         if (dut->row_done_valid) {
             last_progress = cycle;
             const int camera = dut->row_done_camera, frame = dut->row_done_frame;
             const int k = dut->row_done_scale, row = dut->row_done_row;
             const RowKey key{camera, frame, k, row};
-            if (rows_reported.count(key)) fail(format("row_done repeated for camera %d frame %d scale %d row %d", camera, frame, k, row));
+            if (is_refused_report(camera, frame, rows_reported.count(key) != 0))
+                fail(format("row_done for refused camera %d frame %d scale %d row %d", camera, frame, k, row));
+            else if (rows_reported.count(key))
+                fail(format("row_done repeated for camera %d frame %d scale %d row %d", camera, frame, k, row));
             rows_reported.insert(key);
+            if (is_refusal_camera(camera) && refusal.entry && frame == refusal.held) ++refusal.held_rows_after;
             if (k > 9 || row >= geometry.scales[k].cells_h) fail(format("row_done for scale %d row %d", k, row));
             const int buffer = 2 * camera + (frame & 1);
             const int have = row_words[{buffer, 0, k, row}];
@@ -464,9 +604,22 @@ struct Bench {
             last_progress = cycle;
             const int camera = dut->frame_written_camera, frame = dut->frame_written_frame;
             std::printf("pyramid-test: cycle %llu, camera %d frame %d written\n", (unsigned long long)cycle, camera, frame);
-            if (written.count({camera, frame})) fail("frame_written repeated");
+            const bool refused = is_refused_report(camera, frame, written.count({camera, frame}) != 0);
+            if (refused)
+                fail(format("frame_written for refused camera %d frame %d", camera, frame));
+            else if (written.count({camera, frame}))
+                fail("frame_written repeated");
+            if (is_refusal_camera(camera) && frame == refusal.held && !refused)
+                std::printf("pyramid-test: after frame %u reached the writer, frame %u still sent %llu cells (scales%s) "
+                            "and reported %llu rows\n", refusal.number, refusal.held,
+                            (unsigned long long)refusal.held_cells_after, scale_list(refusal.held_scales_after).c_str(),
+                            (unsigned long long)refusal.held_rows_after);
             written.insert({camera, frame});
-            if (!expected.count({camera, frame})) fail(format("frame_written for unknown frame %d", frame));
+            if (refused) return;
+            if (!expected.count({camera, frame})) {
+                fail(format("frame_written for unknown frame %d", frame));
+                return;
+            }
             for (int k = 0; k < 10; ++k)
                 for (int row = 0; row < geometry.scales[k].cells_h; ++row)
                     if (!rows_reported.count({camera, frame, k, row})) {
@@ -530,7 +683,10 @@ struct Bench {
                 feeder[camera].active = false;
                 feeder[camera].holding = false;
                 for (auto& q : feeder[camera].queue) q.clear();
-                for (auto& s : stream[camera]) s.complete = true;
+                for (auto& s : stream[camera]) {
+                    s.complete = true;
+                    s.next = fed[camera].size();
+                }
             }
             for (const auto& check : pending_checks) abandoned.insert({check.camera, check.frame});
             completed += commands.size();
@@ -600,7 +756,7 @@ struct Bench {
     bool is_dropped(const std::pair<int, int>& frame) const {
         if (options.drop_camera < 0) return false;
         return frame.first == options.drop_camera &&
-               frame.second == static_cast<uint16_t>(options.first_frame[options.drop_camera] + options.drop_frame);
+               frame.second == frame_number(options.drop_camera, options.drop_frame);
     }
 
     bool finished() const {
@@ -632,18 +788,20 @@ struct Bench {
             dut->cmd_ready = dut->port_up && percent(rng) < options.cmd_ready_percent;
             if (drop_pending && options.drop_late) {
                 const Feeder& f = feeder[options.drop_camera];
-                if (f.active && f.frame == static_cast<uint16_t>(options.first_frame[options.drop_camera] + options.drop_frame) &&
+                if (f.active && f.frame == frame_number(options.drop_camera, options.drop_frame) &&
                     f.next_row[0] >= f.height(0) / 2)
                     start_drop();
             }
             dut->wdata_ready = percent(rng) < options.wdata_ready_percent;
             dut->drop_buffer = drop;
             if (!dut->rst) drive_inputs();
+            maybe_release_refusal();
+            dut->drop_new_frame = drop_new;
 
             // Keep the drop until the dropped frame has left the writer's input
             if (dropping_active) {
                 const int camera = options.drop_camera;
-                const uint16_t frame = static_cast<uint16_t>(options.first_frame[camera] + options.drop_frame);
+                const uint16_t frame = frame_number(camera, options.drop_frame);
                 bool through = !feeder[camera].active || feeder[camera].frame != frame;
                 for (const auto& s : stream[camera]) through = through && !(s.frame == frame && !s.complete);
                 if (through && drop_clear_at == 0) drop_clear_at = cycle + 64;
@@ -669,6 +827,24 @@ struct Bench {
             if (dropped && written.count(entry.first)) fail("a dropped frame was reported written");
             if (!dropped && !abandoned.count(entry.first) && !checked.count(entry.first))
                 fail(format("camera %d frame %d never checked", entry.first.first, entry.first.second));
+        }
+
+        // Check that the refused frame came while the held frame was still arriving
+        if (refusal.buffer >= 0) {
+            int streams = 0;
+            for (int count : refusal.later_cells) streams += count >= 0;
+            std::printf("pyramid-test: frame %u discarded, %llu cells on %d streams, frame %u sent %llu cells after its start\n",
+                        refusal.number, (unsigned long long)refusal.refused_cells, streams, refusal.held,
+                        (unsigned long long)refusal.held_cells_after);
+            std::printf("pyramid-test: first cells of frame %u that came before the last row of frame %u was reported, "
+                        "scales%s\n", refusal.number, refusal.held, scale_list(refusal.early_streams).c_str());
+            if (refusal.held_cells_after == 0)
+                fail(format("frame %u had no cells left when frame %u reached the writer, so nothing was refused "
+                            "in mid-frame", refusal.held, refusal.number));
+            if (refusal.bit)
+                fail(format("drop_new_frame never released, frame %u is %s and %d of 10 streams took the first cell of "
+                            "frame %u", refusal.held, written.count({options.refuse_camera, refusal.held}) ? "written" : "not written",
+                            streams, refusal.number));
         }
 
         uint64_t length_sum = 0, bursts = 0;
@@ -710,8 +886,22 @@ int main(int argc, char** argv) {
     options.hold_last_row = plus_flag(argc, argv, "hold_last_row");
     options.no_gap = plus_flag(argc, argv, "no_gap");
     options.port_down = plus_flag(argc, argv, "port_down");
+    options.refuse_camera = plus_int(argc, argv, "refuse_camera", -1);
+    options.refuse_frame = plus_int(argc, argv, "refuse_frame", -1);
+    options.refuse_restart = plus_flag(argc, argv, "refuse_restart");
+
+    // Check that the refused frame has a frame before it, and the same number after a restart
+    if (options.refuse_camera >= 0) {
+        const uint16_t held = static_cast<uint16_t>(options.first_frame[options.refuse_camera & 1] + options.refuse_frame - 1);
+        if (options.refuse_camera > 1 || options.refuse_frame < 1 || options.refuse_frame + 2 >= options.frames ||
+            (options.refuse_restart && held != 0)) {
+            std::printf("FAIL pyramid-test: refuse_frame %d of camera %d needs a frame before it, two frames after it and, "
+                        "with refuse_restart, frame 0 before it\n", options.refuse_frame, options.refuse_camera);
+            return 1;
+        }
+    }
     std::printf("pyramid-test: %dx%d, %d frames a camera, seed %u%s%s\n", kWidth, kHeight, options.frames, options.seed,
-                options.paced ? ", paced input" : "", options.plant ? ", planted model error" : "");
+                options.paced ? ", paced input" : "", options.plant ? ", planted error" : "");
     Bench bench(options);
     return bench.run();
 }

@@ -24,6 +24,7 @@ module pyramid_tb_top (
     output wire [159:0] sc_data,
 
     input  wire [3:0]   drop_buffer,
+    input  wire [3:0]   drop_new_frame,
 
     output wire         cmd_valid,
     input  wire         cmd_ready,
@@ -88,6 +89,7 @@ module pyramid_tb_top (
         .cam1_col(sc_col[17:9]),
         .cam1_data(sc_data[159:80]),
         .drop_buffer(drop_buffer),
+        .drop_new_frame(drop_new_frame),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_write(cmd_write),

@@ -119,6 +119,7 @@ struct Capture {
     uint64_t close_cycle = 0;
     int rows_total = 0, rows_written = 0, rows_due = 0;
     bool writer_dropped = false;
+    std::array<bool, 10> scale_started{};
     bool written_sent = false;
     int in_engine = 0;
     bool flushed = false;
@@ -557,7 +558,11 @@ void Bench::drive_inputs(uint64_t now) {
         rows_.erase(rows_.begin());
         Capture& capture = captures_[event.capture];
         const int buffer = capture.camera * 2 + (capture.number & 1);
-        if (!event.forced && !capture.writer_dropped && ((top.drop_buffer >> buffer) & 1)) {
+        // A frame whose first row of a scale meets the new-frame drop is discarded whole
+        const bool first_of_scale = !capture.scale_started[static_cast<size_t>(event.scale)];
+        capture.scale_started[static_cast<size_t>(event.scale)] = true;
+        const bool refused = first_of_scale && ((top.drop_new_frame >> buffer) & 1);
+        if (!event.forced && !capture.writer_dropped && (((top.drop_buffer >> buffer) & 1) || refused)) {
             capture.writer_dropped = true;
             // A write already offered when the bit rises is granted later, with its report
             if (s_.stray_delay > 0 && capture.rows_written > 0 && !capture.stray_sent) {
