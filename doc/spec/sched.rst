@@ -353,14 +353,14 @@ The reader withdraws an offered read command in the cycle after it stops on an a
 error, as ``doc/spec/bands.rst`` states and the arbiter allows, so the testbench reads the
 registered abort (``tb/sched/sched_tb.vlt``) and accepts a withdrawal only then.
 
-All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (8 min 31 s with the
-builds, on a shared machine). The fourteen 320x256 cases also pass with seeds 2 to 6. Some
-figures from the seed 1 logs:
+All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (2 min 0 s with the
+builds). The fourteen 320x256 cases also pass with seeds 2 to 6. Some figures from the seed 1
+logs:
 
 ==============  =================================================================================
 Case            Result
 ==============  =================================================================================
-basic           8 good closes, 32,896 windows, 254,480 words read
+basic           8 good closes, 32,896 windows, 218,032 words read
 lost            frame 101 still open at the loss and closed good 4,805 cycles after it with all
                 4,112 windows, frame 102 closed lost 182 cycles later, frames 0 to 2 after the
                 return good
@@ -370,23 +370,24 @@ disable         the frame in capture closed partial 481 cycles after the disable
 drop            camera 0 frames 2 and 3 and camera 1 frame 102 dropped and closed with status 4
                 once the close port was free, each after the closes of the frames before it,
                 all others good
-share           camera 0 16,543 and camera 1 16,036 windows (50.8%), all 16 frames partial
+share           camera 0 14,389 and camera 1 14,460 windows (49.9%), all 16 frames partial, with
+                bands cut and their rests read (320,288 words read)
 short           camera 0 frames 0 and 1 bad, frames 2 and 3 dropped while a late row of the frame
                 two before was still to come (it came at cycles 9,859 and 13,303), frame 4 and
                 every camera 1 frame good
 restart         old frame 0 bad, new frame 0 dropped 7 cycles after its start with the old
                 frame's late row still to come at cycle 47,021, frames 1 to 3 good
-relost          camera 0 old frame 0 partial, because its last rows were discarded while the new
-                frame 0 was captured into its parity, then its lost frame 1 and the new frame 0's
-                dropped close. Camera 1 frame 100 good once its closes were no longer held, then
-                its lost frame 101 and its dropped new frame 0, later frames good
-reset_at_timer  camera 0 frame 2 partial with 3,914 windows, because its timer fired before the
-                reset was taken, camera 1 frame 102 bad with 1,040 windows, all other frames
+relost          camera 0 old frame 0 good with its last rows written while the new frame 0 was
+                captured into its parity, then its lost frame 1 and the new frame 0's dropped
+                close. Camera 1 frame 100 good once its closes were no longer held, then its lost
+                frame 101 and its dropped new frame 0, later frames good
+reset_at_timer  camera 0 frame 2 partial with 4,087 windows, because its timer fired before the
+                reset was taken, camera 1 frame 102 bad with 793 windows, all other frames
                 partial
-overtake        camera 0 frame 0 partial, frame 1 lost and the new frame 0 dropped, in that
-                order. Camera 1 frame 100 partial at cycle 274,010, then frame 101 bad and
-                frames 102 to 104 dropped, each within 300 cycles of the one before
-1280x720        4 good closes, 517,560 windows, 2,629,512 words read
+overtake        camera 0 frame 0 good, frame 1 lost and the new frame 0 dropped, in that order.
+                Camera 1 frame 100 good at cycle 218,005, then frame 101 bad and frames 102 to
+                104 dropped, each within 400 cycles of the one before
+1280x720        4 good closes, 517,560 windows, 2,212,632 words read
 ==============  =================================================================================
 
 Before the close queues were added, the close check only held good and partial closes to frame
