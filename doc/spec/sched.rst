@@ -51,8 +51,7 @@ counters                                 out     64     per camera 8-bit counts 
 
 Every input event and report is registered once before it is used, so the unit reacts to a frame
 start, a report or a done in the second cycle after it. The parameter ``DRAIN_BITS`` (16) sets the
-drain time of an unsettled buffer, and ``SHARE_WAIT_BITS`` (17) the time a camera owed windows waits
-before the head band is cut, both described below.
+drain time of an unsettled buffer, described below.
 
 Frame buffers
 -------------
@@ -96,25 +95,29 @@ Band choice
 The scheduler considers every open, not disabled buffer with a ready band that has not been
 started. Within a camera the older frame goes first, then the smallest scale, then the band order.
 When both cameras have a band waiting, the camera that has been given fewer windows is served. A
-signed balance counts camera 0's admitted windows up and camera 1's down, and it is cleared
-whenever a band is started while only one camera has work, so only contended time is shared.
-When the balance is zero the cameras alternate. With equal bands this is plain alternation, and
-with unequal bands it shares windows rather than bands. The choice is pipelined over two cycles
-and is held off for three cycles after each start.
+signed balance counts camera 0's admitted windows up and camera 1's down, each only while the
+other camera has a band waiting in the scheduler or behind the ring's head, so only contended time
+is shared. The windows of a killed frame that are still in the engines when it is flushed are
+never scored, so their number is given back to that camera's side of the balance. When the
+balance is zero the cameras alternate. With equal bands this is plain alternation, and with
+unequal bands it shares windows rather than bands. The balance saturates at -8,192 and 8,191. The
+choice is pipelined over two cycles and is held off for three cycles after each start.
 
 A band whose windows take long can hold the head of the ring for longer than a frame, and the
 balance only acts when a band starts. The ring therefore cuts the head band when the other camera
-has been owed windows for 2^SHARE_WAIT_BITS cycles (1.46 ms), that is when the balance favours it
-and it has a band waiting in the scheduler or in the reader's slot. The cut is made at the next
-window column boundary, once the head band has admitted a window and when no band of the head's
-camera sits behind it. The walker stops admitting, the reader is aborted if it still reads the
-band, the remaining columns are skipped as for a killed band, and the rest is handed back as
-(buffer, scale, band, first window column). The scheduler keeps one rest per buffer and offers it
+has been owed windows for a sixteenth of ``close_timer``, and at least 4,096 cycles, that is while
+the balance favours it and it has a band waiting in the scheduler or in the reader's slot, so the
+engines change hands several times within a close time. The cut is made before the next window,
+once the head band has admitted a window and when no band of the head's camera sits behind it.
+The walker stops admitting, the reader is aborted if it still reads the band, the remaining
+columns are skipped as for a killed band, and the rest is handed back as (buffer, scale, band,
+first window column, first window row). The scheduler keeps one rest per buffer and offers it
 before any other band of that buffer. A rest reads from the chunk holding its first window
-column, and the walker closes the columns before that column without windows. A cut band is not
-counted as done, so its frame closes good only once the rest has been read and admitted.
-Bands at the budget end well within the wait, so a cut only costs the re-read of at most 64
-columns where windows are so slow that the engines, not the reader, set the pace.
+column, the walker closes the columns before that column without windows, and that column starts
+at the rest's first row. A cut band is not counted as done, so its frame closes good only once
+the rest has been read and admitted. With the product's close timer (2,880,000 cycles) the wait
+is 2 ms, and bands at the budget end well within it, so a cut only costs the re-read of at most
+64 columns where windows are so slow that the engines, not the reader, set the pace.
 
 The second stage also looks up the band's width, window columns and last window row from its
 scale and index, and registers them with the choice. The ring therefore loads a new band from
@@ -317,8 +320,8 @@ waiting for ``detect_idle``.
 
 The 320x256 cases use a frame period of 160,000 cycles, so the band reads (31,810 words a camera
 frame) load the read port to about 40%, close to the 54% of the product. The close timer is 85% of
-the period, ``DRAIN_BITS`` is 12 and ``SHARE_WAIT_BITS`` is 12, so bands are cut and their rests
-read in every case where both cameras contend for slow windows.
+the period and ``DRAIN_BITS`` is 12. The share wait is then 8,500 cycles, so bands are cut and
+their rests read in the cases where both cameras contend for slow windows.
 
 ==============  ===============================================================================
 Case            What it covers
@@ -333,6 +336,10 @@ timer           close timer of 1,500 cycles, every frame closes partial
 disable         detection disabled in camera 0 frame 1 and enabled again before frame 4
 drop            camera 0 closes held from frame 1 to frame 3, so later frames are dropped
 share           eight frames a camera half a period apart, engines at about half the budget
+deep_share      eight frames a camera a third of a period apart, 24 engine slots and windows of
+                9,000 to 11,000 cycles, so a scale-0 band outlasts the close timer. Every frame
+                is partial, and of the windows given to frames 1 to 6 of both cameras each
+                camera must have 45 to 55%
 short           camera 0 frames 0 to 2 end bad early, each next frame follows 500 cycles later
                 while earlier rows still arrive and one write is granted 1,000 cycles late
 restart         camera 0 reset in frame 0, a new frame 0 1,000 cycles later, a late write of the

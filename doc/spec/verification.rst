@@ -79,6 +79,18 @@ width, so a frame lasts 3.852 ms. On command the model breaks one rule in a chos
 line, a long line, a line without HSYNC, a frame without VSYNC, or a frame with fewer lines. The
 harness stops a pixel clock for a given time.
 
+A case may also set a VSYNC width in clocks instead of lines. The ``follow-fault`` and
+``deep-share`` cases use 257 lines of 1000 clocks (3.461 ms a frame) with VSYNC high for the first
+40 clocks of line 0 and the first DE at clock 78 of line 1, 1,078 clocks after VSYNC rises. Two
+more faults follow a frame at once: extra lines at the line period with no VSYNC (the frame before
+then ends with its last line, and the next VSYNC rises a given time after the last extra DE), and
+a VSYNC of a few clocks a given time after the last DE of the frame before, with no line before the
+next VSYNC. Each forms a frame of its own in the stream.
+
+A capture frame start belongs to the sensor frame whose VSYNC fell last. The start word is seen at
+the channel unit, behind the crossing FIFO, so when two VSYNCs fall within the 5,280 words of
+that FIFO (a frame with no line) it belongs to the older of those frames that has no number yet.
+
 Host port
 ~~~~~~~~~
 
@@ -211,8 +223,8 @@ Check                       What is compared
 ==========================  ===================================================================
 
 The cases add ``refresh pressure``, ``lost camera``, ``reset access``, ``reset isolation``,
-``table write rejected``, ``detection idle``, ``fetch rate``, ``harness self-test`` and the checks
-of the full-size cases, described below. The harness also reports the video delay, the time from each frame's last line to its list
+``table write rejected``, ``detection idle``, ``fetch rate``, ``harness self-test``, the checks
+of the full-size cases and those of the table below. The harness also reports the video delay, the time from each frame's last line to its list
 at the list port and in the mailbox, the list drawn on each output frame with its age, the feature
 fetch rate while any window is in flight (two fetches for each tree the model says a reported
 window evaluated), and the SDRAM words of each client.
@@ -270,6 +282,56 @@ Case          What it does                                                      
 ``full``      1280 x 720, two frames a camera, budget table over SPI, and the fetch  R1, R12,
               rate while busy must reach 650 million a second                        R5, R13
 ============  =====================================================================  ===========
+
+Three more short cases cover the frames next to a sensor fault, the fault cause across resets and
+the share of the engines with windows that outlast a band.
+
+================  =================================================================  ======
+Case              What it does                                                       Covers
+================  =================================================================  ======
+``follow-fault``  the timing above, a table of one record that ends every window at  R7
+                  tree 0 (written over SPI) and a close timer of 90,000 cycles (1
+                  ms). Camera 0 sends two lines after frame 1 at the line period
+                  with no VSYNC, which rises 1,200 clocks after the second. Camera
+                  1 pulses VSYNC for 3 clocks 30 to 230 clocks after the last DE of
+                  frame 1 and raises it again 100 to 300 clocks later (drawn with
+                  ``--seed``). Frames 0, 1, 4 and 5 of each camera must close good
+                  within 600 us of their last line, frame 2 bad with
+                  ``FAULT_CAUSE`` 4 and 5, frame 3 good or dropped, and the
+                  counters must show no partial list
+``cause-reset``   reads ``CAMERA_STATUS`` of both cameras (0x01) before their
+                  clocks start. Camera 0's frame 1 has no HSYNC before line 40
+                  (0x30, ``CLOSE_STATUS`` bad), then its clock stops for the rest
+                  of the case. Once ``CAM0_LOST`` is set, the core is reset through
+                  ``RESET_REQUEST`` and 25 us later both cameras must read 0x01.
+                  Then ``HOST_RESET_N`` is pulsed for 2 us, and camera 0 must read
+                  0x01 again
+``deep-share``    the timing above, the budget table without cascade exits (every    D6
+                  window runs 2048 trees), ``DET_THRESHOLD`` -2^23, a close timer
+                  of 225,000 cycles and camera 1 1.17 ms behind camera 0, four
+                  frames a camera, every frame partial. Of the windows scored in
+                  frames 1 to 3 of both cameras, each camera must have 45 to 55%
+================  =================================================================  ======
+
+==================  ==========================================================================
+Check               What is compared
+==================  ==========================================================================
+``good close``      each good frame of ``follow-fault`` closes good within 600 us of its last
+                    line (frames with nothing after them close after about 450 us)
+``fault close``     the frame after the good one closes bad, and the one after that good or
+                    dropped
+``fault cause``     ``FAULT_CAUSE`` and ``LOST`` in ``CAMERA_STATUS`` after a bad frame and
+                    after each reset
+``list counters``   ``LISTS`` to ``DROPPED`` of each camera at the end of ``follow-fault``
+``engine share``    the share of each camera in the windows scored in frames 1 to 3 of
+                    ``deep-share``
+==================  ==========================================================================
+
+In ``deep-share`` every frame is open from its first band, about 2.5 ms after its start, until
+its timer closes it 2.5 ms after its last line, so from frame 1 on both cameras have a band
+waiting all the time, and a fair choice gives their frames the same share. Only the windows in the
+engines when a frame is killed go unscored (up to 128), and each camera loses its own, which is
+under 5% of the 1,300 windows that the six frames score.
 
 The short cases use ``tests/cases/ci_cam0.yc`` and ``ci_cam1.yc``, and ``full`` uses the
 full-size test scenes of ``tools/scenes/`` (``build/scenes/test_cam0.yc``).
@@ -341,8 +403,8 @@ Target                     Result
 =========================  ================================================================
 ``make tb-build``          the model library and ``build/tb/ci/Vtb_top`` (320 x 256)
 ``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets``,
-                           ``table`` and ``kept``, two at a time, ending with ``N passed, N
-                           failed``
+                           ``table``, ``kept``, ``follow-fault``, ``cause-reset`` and
+                           ``deep-share``, two at a time, ending with ``N passed, N failed``
 ``make tb-full``           the full-size scenes and ``build/tb/full/Vtb_top``, then ``full``
 ``make tb-limit-inphase``  one full-size case each, printing its figures and check table
 ``make tb-limit-phase``

@@ -2,8 +2,7 @@
 `default_nettype none
 
 module detect_sched #(
-    parameter DRAIN_BITS = 16,
-    parameter SHARE_WAIT_BITS = 17
+    parameter DRAIN_BITS = 16
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -222,13 +221,18 @@ module detect_sched #(
     wire [3:0]  pick_last_row;
     wire [8:0]  pick_first_col;
     wire [3:0]  pick_skip;
+    wire [3:0]  pick_first_row;
     wire        band_room;
     wire        cut_valid;
     wire [1:0]  cut_buffer;
     wire [3:0]  cut_scale, cut_band;
     wire [8:0]  cut_col;
+    wire [3:0]  cut_row;
     wire [3:0]  rest_pending;
-    wire [1:0]  camera_waiting, camera_favored;
+    wire [1:0]  camera_waiting, camera_favored, ring_waiting;
+    reg         credit_valid;
+    reg         credit_camera;
+    reg  [10:0] credit_count;
     reg         flush_active;
     reg  [1:0]  flush_buffer;
 
@@ -574,6 +578,14 @@ module detect_sched #(
         end
     end
 
+    // Give a flushed frame's windows in the engines back to its camera's share, since they are
+    // never scored
+    always @(posedge clk) begin
+        credit_valid <= !rst && !flush_active && flush_pick_valid && !windows_idle[flush_pick];
+        credit_camera <= flush_pick[1];
+        credit_count <= windows[flush_pick];
+    end
+
     // Idle once disabled and drained
     always @(posedge clk) begin
         if (rst)
@@ -602,11 +614,16 @@ module detect_sched #(
         .newest_parity   (newest_parity),
         .load_valid      (load_valid),
         .load_camera     (load_buffer[1]),
+        .ring_waiting    (ring_waiting),
+        .credit_valid    (credit_valid),
+        .credit_camera   (credit_camera),
+        .credit_count    (credit_count),
         .cut_valid       (cut_valid),
         .cut_buffer      (cut_buffer),
         .cut_scale       (cut_scale),
         .cut_band        (cut_band),
         .cut_col         (cut_col),
+        .cut_row         (cut_row),
         .rest_pending    (rest_pending),
         .camera_waiting  (camera_waiting),
         .camera_favored  (camera_favored),
@@ -619,6 +636,7 @@ module detect_sched #(
         .pick_last_row   (pick_last_row),
         .pick_first_col  (pick_first_col),
         .pick_skip       (pick_skip),
+        .pick_first_row  (pick_first_row),
         .take            (take)
     );
 
@@ -631,7 +649,7 @@ module detect_sched #(
     wire [9:0]  ring_limit, cols_ready;
     wire [1:0]  end_status;
 
-    sched_ring #(.SHARE_WAIT_BITS(SHARE_WAIT_BITS)) ring (
+    sched_ring ring (
         .clk               (clk),
         .rst               (rst),
         .band_valid        (take),
@@ -645,8 +663,10 @@ module detect_sched #(
         .band_last_row     (pick_last_row),
         .band_first_col    (pick_first_col),
         .band_skip         (pick_skip),
+        .band_first_row    (pick_first_row),
         .buffer_live       (buffer_live),
         .buffer_hold       (stopped),
+        .share_wait        (close_timer[23:4]),
         .camera_waiting    (camera_waiting),
         .camera_favored    (camera_favored),
         .rest_pending      (rest_pending),
@@ -655,6 +675,8 @@ module detect_sched #(
         .cut_scale         (cut_scale),
         .cut_band          (cut_band),
         .cut_col           (cut_col),
+        .cut_row           (cut_row),
+        .ring_waiting      (ring_waiting),
         .start_valid       (start_valid),
         .start_ready       (start_ready),
         .start_buffer      (start_buffer),

@@ -9,9 +9,8 @@ SCHED_MODEL_LIB := build/model/libpdetmodel.a
 SCHED_SIZE = $(shell sed -n 's/^localparam IMAGE_\(WIDTH\|HEIGHT\) = \([0-9]*\);/-DIMAGE_\1=\2/p' \
 	rtl/geometry/$(1)/geometry.vh)
 
-# The short testbench frames are 60,000 cycles apart, so it drains for 4,096 cycles, not 65,536,
-# and a camera owed windows waits 4,096 cycles, not 131,072, before the head band is cut
-SCHED_CI_PARAMETERS := -GDRAIN_BITS=12 -GSHARE_WAIT_BITS=12
+# The short testbench frames are 60,000 cycles apart, so it drains for 4,096 cycles, not 65,536
+SCHED_CI_PARAMETERS := -GDRAIN_BITS=12
 
 # Build a testbench: $(1) directory, $(2) geometry, $(3) sources, $(4) parameters
 define SCHED_VERILATE
@@ -50,7 +49,7 @@ $(SCHED_MODEL_LIB):
 
 # Short runs, 320x256, both cameras, random stalls on every port
 SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share short restart relost reset_at_timer \
-	overtake
+	overtake deep_share
 
 sched-test: sched-lint sched-plant $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_BUILD)/full/Vdetect_sched
 	@status=0; for run in $(SCHED_CI_RUNS); do \
@@ -162,7 +161,8 @@ sched-timing:
 	yosys -q -l $(SCHED_TIMING)/yosys.log -p "read_verilog -Irtl/geometry/full $(SCHED_RTL); \
 	  synth_ecp5 -nowidelut -top detect_sched -json $(SCHED_TIMING)/detect_sched.json; \
 	  tee -q -o $(SCHED_TIMING)/detect_sched.stat stat"
-	@if grep -i warning $(SCHED_TIMING)/yosys.log | grep -v -e 'geometry.vh' -e '^Warnings: ' -e 'ABC: Warning: The network is combinational'; then \
+	@if grep -i warning $(SCHED_TIMING)/yosys.log | grep -v -e 'geometry.vh' -e '^Warnings: ' -e 'ABC: Warning: The network is combinational' \
+	    -e 'ABC: Warning: AIG with boxes has internal fanout'; then \
 		echo "sched-timing: FAILED, yosys warnings above"; exit 1; fi
 	@echo "sched-timing: placing and routing detect_sched at 120 MHz$(if $(SCHED_SEED), on seed $(SCHED_SEED))"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \

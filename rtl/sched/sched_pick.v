@@ -16,9 +16,13 @@ module sched_pick (
     input  wire [3:0]  buffer_eligible,
     input  wire [1:0]  newest_parity,
 
-    // Window admissions per camera
+    // Window admissions per camera, windows flushed unscored, and bands behind the ring's head
     input  wire        load_valid,
     input  wire        load_camera,
+    input  wire [1:0]  ring_waiting,
+    input  wire        credit_valid,
+    input  wire        credit_camera,
+    input  wire [10:0] credit_count,
 
     // Rest of a band cut at the head of the ring, from its first window column
     input  wire        cut_valid,
@@ -26,6 +30,7 @@ module sched_pick (
     input  wire [3:0]  cut_scale,
     input  wire [3:0]  cut_band,
     input  wire [8:0]  cut_col,
+    input  wire [3:0]  cut_row,
     output reg  [3:0]  rest_pending,
 
     // Share state for the ring: cameras with a waiting band, and the camera owed windows
@@ -42,6 +47,7 @@ module sched_pick (
     output reg  [3:0]  pick_last_row,
     output reg  [8:0]  pick_first_col,
     output reg  [3:0]  pick_skip,
+    output reg  [3:0]  pick_first_row,
     input  wire        take
 );
 
@@ -141,8 +147,10 @@ module sched_pick (
     (* mem2reg *) reg [3:0] rest_scale [0:3];
     (* mem2reg *) reg [3:0] rest_band  [0:3];
     (* mem2reg *) reg [8:0] rest_col   [0:3];
+    (* mem2reg *) reg [3:0] rest_row   [0:3];
     reg [3:0] buffer_rest;
     (* mem2reg *) reg [8:0] buffer_col [0:3];
+    (* mem2reg *) reg [3:0] buffer_row [0:3];
 
     always @(posedge clk) begin
         for (q = 0; q < 4; q = q + 1) begin
@@ -151,6 +159,7 @@ module sched_pick (
             buffer_scale[q] <= rest_pending[q] ? rest_scale[q] : found_scale[q];
             buffer_band[q] <= rest_pending[q] ? rest_band[q] : found_band[q];
             buffer_col[q] <= rest_pending[q] ? rest_col[q] : 9'd0;
+            buffer_row[q] <= rest_pending[q] ? rest_row[q] : 4'd0;
         end
     end
 
@@ -164,6 +173,7 @@ module sched_pick (
                 rest_scale[r] <= cut_scale;
                 rest_band[r] <= cut_band;
                 rest_col[r] <= cut_col;
+                rest_row[r] <= cut_row;
             end else if (take && pick_rest && pick_buffer == r[1:0]) begin
                 rest_pending[r] <= 1'b0;
             end
@@ -198,11 +208,10 @@ module sched_pick (
     wire [1:0] camera0_buffer = buffer_any[older0] ? older0 : newer0;
     wire [1:0] camera1_buffer = buffer_any[older1] ? older1 : newer1;
 
-    // Share: balance counts camera 0 windows up and camera 1 windows down, and is cleared
-    // whenever only one camera has work, so only contended time is shared.
+    // Share: balance counts camera 0 windows up and camera 1 windows down while the other camera
+    // waits, so only contended time is shared
     reg signed [13:0] balance;
     reg               last_camera;
-    reg               pick_shared;
     reg  [1:0]        settle;
 
     wire choose_camera1 = camera0_any && camera1_any ?
@@ -221,8 +230,8 @@ module sched_pick (
             pick_last_row <= 4'd0;
             pick_first_col <= 9'd0;
             pick_skip <= 4'd0;
+            pick_first_row <= 4'd0;
             pick_rest <= 1'b0;
-            pick_shared <= 1'b0;
             settle <= 2'd0;
         end else begin
             if (take)
@@ -238,8 +247,8 @@ module sched_pick (
             pick_last_row <= buffer_last_row[choice];
             pick_first_col <= {buffer_col[choice][8:4], 4'd0};
             pick_skip <= buffer_col[choice][3:0];
+            pick_first_row <= buffer_row[choice];
             pick_rest <= buffer_rest[choice];
-            pick_shared <= camera0_any && camera1_any;
         end
     end
 
@@ -249,22 +258,39 @@ module sched_pick (
         camera_favored <= rst ? 2'b00 : {balance > 14'sd0, balance < 14'sd0};
     end
 
+    // Step the balance by each admission while the other camera has a band waiting, and by each
+    // flush credit a cycle late. The credit is registered with the admission's -1, 0 and +1 already
+    // added, so one adder remains.
+    wire camera0_waiting = camera0_any || ring_waiting[0];
+    wire camera1_waiting = camera1_any || ring_waiting[1];
+    wire load_down = load_valid && load_camera && camera0_waiting;
+    wire load_up = load_valid && !load_camera && camera1_waiting;
+    wire signed [15:0] credit_count_signed = $signed({5'd0, credit_count});
+    wire signed [15:0] credit_step = !credit_valid ? 16'sd0 :
+                                     credit_camera ? credit_count_signed : -credit_count_signed;
+    reg  signed [15:0] step_down, step_zero, step_up;
+
+    always @(posedge clk) begin
+        step_down <= credit_step - 16'sd1;
+        step_zero <= credit_step;
+        step_up <= credit_step + 16'sd1;
+    end
+
+    wire signed [15:0] balance_step = load_down ? step_down : load_up ? step_up : step_zero;
+    wire signed [15:0] balance_sum = {{2{balance[13]}}, balance} + balance_step;
+    wire               balance_over = balance_sum[15:13] != 3'b000 && balance_sum[15:13] != 3'b111;
+
     always @(posedge clk) begin
         if (rst) begin
             balance <= 14'sd0;
             last_camera <= 1'b1;
         end else begin
-            if (take) begin
+            if (take)
                 last_camera <= pick_buffer[1];
-                if (!pick_shared)
-                    balance <= 14'sd0;
-            end
-            if (load_valid && !(take && !pick_shared)) begin
-                if (!load_camera && balance != 14'sd8191)
-                    balance <= balance + 14'sd1;
-                else if (load_camera && balance != -14'sd8192)
-                    balance <= balance - 14'sd1;
-            end
+            if (balance_over)
+                balance <= balance_sum[15] ? -14'sd8192 : 14'sd8191;
+            else
+                balance <= balance_sum[13:0];
         end
     end
 

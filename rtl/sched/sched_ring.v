@@ -1,9 +1,7 @@
 // Ring admission and retirement
 `default_nettype none
 
-module sched_ring #(
-    parameter SHARE_WAIT_BITS = 17
-) (
+module sched_ring (
     input  wire        clk,
     input  wire        rst,
 
@@ -19,12 +17,14 @@ module sched_ring #(
     input  wire [3:0]  band_last_row,
     input  wire [8:0]  band_first_col,
     input  wire [3:0]  band_skip,
+    input  wire [3:0]  band_first_row,
 
     // Frame state per buffer
     input  wire [3:0]  buffer_live,
     input  wire [3:0]  buffer_hold,
 
     // Share state and the rest of a cut band
+    input  wire [19:0] share_wait,
     input  wire [1:0]  camera_waiting,
     input  wire [1:0]  camera_favored,
     input  wire [3:0]  rest_pending,
@@ -33,6 +33,8 @@ module sched_ring #(
     output reg  [3:0]  cut_scale,
     output reg  [3:0]  cut_band,
     output reg  [8:0]  cut_col,
+    output reg  [3:0]  cut_row,
+    output reg  [1:0]  ring_waiting,
 
     // Band reader control
     output reg         start_valid,
@@ -90,6 +92,7 @@ module sched_ring #(
     (* mem2reg *) reg [3:0]  slot_last_row  [0:1];
     (* mem2reg *) reg [8:0]  slot_first_col [0:1];
     (* mem2reg *) reg [3:0]  slot_skip      [0:1];
+    (* mem2reg *) reg [3:0]  slot_first_row [0:1];
     (* mem2reg *) reg        slot_cut       [0:1];
     (* mem2reg *) reg        slot_started   [0:1];
     (* mem2reg *) reg        slot_read_done [0:1];
@@ -161,27 +164,34 @@ module sched_ring #(
     reg         update_close;
     reg  [5:0]  update_column;
 
-    // Cut the head band at a column boundary once the other camera has been owed windows for the
-    // wait time, and hand its rest back to the scheduler. A band of the same camera behind it
-    // would hold the head in turn, so it blocks the cut.
-    reg                     cut_wanted;
-    reg                     head_admitted;
-    reg                     wait_camera;
-    reg [SHARE_WAIT_BITS:0] wait_count;
+    // Cut the head band at the next window once the other camera has been owed windows for the
+    // share wait, at least 4,096 cycles, and hand its rest back to the scheduler.
+    // A band of the same camera behind it would hold the head in turn, so it blocks the cut.
+    reg        cut_wanted;
+    reg        head_admitted;
+    reg        wait_camera;
+    reg        wait_done;
+    reg [19:0] wait_count;
+    reg [19:0] wait_limit;
     wire other_in_slot = slot_valid[1] && slot_buffer[1][1] != head_camera;
     wire same_in_slot = slot_valid[1] && slot_buffer[1][1] == head_camera;
     wire other_owed = (head_camera ? camera_favored[0] : camera_favored[1])
                       && ((head_camera ? camera_waiting[0] : camera_waiting[1]) || other_in_slot);
     wire cut_now = cut_wanted && head_valid && !head_end && head_live && !head_hold && head_windows
-                   && !head_new && walk_row == 4'd0;
+                   && !head_new;
 
     always @(posedge clk) begin
+        wait_limit <= share_wait[19:12] == 8'd0 ? 20'd4096 : share_wait;
         wait_camera <= head_camera;
-        if (rst || !head_valid || !other_owed || head_camera != wait_camera)
-            wait_count <= {(SHARE_WAIT_BITS+1){1'b0}};
-        else if (!wait_count[SHARE_WAIT_BITS])
-            wait_count <= wait_count + {{SHARE_WAIT_BITS{1'b0}}, 1'b1};
-        cut_wanted <= !rst && wait_count[SHARE_WAIT_BITS] && other_owed && !same_in_slot
+        ring_waiting <= rst ? 2'b00 : {slot_valid[1] && slot_buffer[1][1], slot_valid[1] && !slot_buffer[1][1]};
+        if (rst || !head_valid || !other_owed || head_camera != wait_camera) begin
+            wait_count <= 20'd0;
+            wait_done <= 1'b0;
+        end else if (!wait_done) begin
+            wait_count <= wait_count + 20'd1;
+            wait_done <= wait_count >= wait_limit;
+        end
+        cut_wanted <= !rst && wait_done && other_owed && !same_in_slot
                       && !rest_pending[head_buffer] && head_admitted && !slot_cut[0] && !cut_now;
     end
 
@@ -288,6 +298,7 @@ module sched_ring #(
                 slot_last_row[0] <= slot_last_row[1];
                 slot_first_col[0] <= slot_first_col[1];
                 slot_skip[0] <= slot_skip[1];
+                slot_first_row[0] <= slot_first_row[1];
                 slot_cut[0] <= slot_cut[1];
                 slot_started[0] <= slot_started[1] || (start_valid && start_ready);
                 slot_read_done[0] <= slot_read_done[1] || (end_valid && reader_slot);
@@ -308,6 +319,7 @@ module sched_ring #(
                 slot_last_row[add_slot] <= band_last_row;
                 slot_first_col[add_slot] <= band_first_col;
                 slot_skip[add_slot] <= band_skip;
+                slot_first_row[add_slot] <= band_first_row;
                 slot_cut[add_slot] <= 1'b0;
                 slot_started[add_slot] <= 1'b0;
                 slot_read_done[add_slot] <= 1'b0;
@@ -359,11 +371,13 @@ module sched_ring #(
             need_window <= 10'd16;
             need_tail <= 10'd1;
         end else begin
-            // The next head starts where the allocation stands when no band follows
-            // A rest's columns before its first window column are closed without windows
+            // The next head starts where the allocation stands when no band follows. A rest's
+            // columns before its first window column are closed without windows, and that column
+            // starts at the rest's first row.
             if (head_finish) begin
                 walk_col <= 9'd0;
-                walk_row <= 4'd0;
+                walk_row <= slot_valid[1] ? (slot_skip[1] == 4'd0 ? slot_first_row[1] : 4'd0) :
+                            (add && band_skip == 4'd0 ? band_first_row : 4'd0);
                 head_column <= slot_valid[1] ? slot_start[1] : alloc_pointer;
                 head_end <= 1'b0;
                 head_windows <= slot_valid[1] ? slot_skip[1] == 4'd0 : !add || band_skip == 4'd0;
@@ -371,7 +385,7 @@ module sched_ring #(
                 need_tail <= 10'd1;
             end else if (walk_skip || walk_tail || (walk_window && walk_row == slot_last_row[0])) begin
                 walk_col <= walk_col + 9'd1;
-                walk_row <= 4'd0;
+                walk_row <= walk_col + 9'd1 == {5'd0, slot_skip[0]} ? slot_first_row[0] : 4'd0;
                 head_column <= head_column + 12'd1;
                 head_end <= walk_col + 9'd1 == slot_width[0];
                 head_windows <= walk_col + 9'd1 >= {5'd0, slot_skip[0]} && walk_col + 9'd1 < slot_win_cols[0];
@@ -380,6 +394,7 @@ module sched_ring #(
             end else if (walk_window) begin
                 walk_row <= walk_row + 4'd1;
             end else if (add && !add_slot) begin
+                walk_row <= band_skip == 4'd0 ? band_first_row : 4'd0;
                 head_windows <= band_skip == 4'd0;
             end
 
@@ -398,6 +413,7 @@ module sched_ring #(
         cut_scale <= slot_scale[0];
         cut_band <= slot_index[0];
         cut_col <= slot_first_col[0] + walk_col;
+        cut_row <= walk_row;
     end
 
     // Window registers: the offered window and one behind it

@@ -25,10 +25,10 @@ std::string SensorTiming::check() const {
     if (h_active + width + 4 > line_total)
         return "line of " + std::to_string(line_total) + " clocks cannot hold " + std::to_string(width) +
                " pixels after " + std::to_string(h_active) + " clocks of sync and porch";
-    if (v_active + height + 1 > frame_lines)
+    if (v_active + height > frame_lines)
         return "frame of " + std::to_string(frame_lines) + " lines cannot hold " + std::to_string(height) +
                " active lines after " + std::to_string(v_active);
-    if (vsync_lines < 1 || hsync_width < 1 || vsync_lines >= v_active || hsync_width >= h_active)
+    if (vsync_end() < 1 || hsync_width < 1 || vsync_end() >= v_active * line_total || hsync_width >= h_active)
         return "sync pulses must end before the active region";
     return "";
 }
@@ -41,6 +41,8 @@ const char* fault_name(SensorFault fault) {
     case SensorFault::kMissingHsync: return "missing HSYNC";
     case SensorFault::kMissingVsync: return "missing VSYNC";
     case SensorFault::kShortFrame: return "short frame";
+    case SensorFault::kExtraLines: return "extra lines";
+    case SensorFault::kEarlyVsync: return "early VSYNC";
     }
     return "?";
 }
@@ -55,7 +57,8 @@ const FaultPlan* Sensor::fault_for(int ordinal, int line) const {
     for (const FaultPlan& f : faults_) {
         if (f.ordinal != ordinal)
             continue;
-        bool whole_frame = f.kind == SensorFault::kMissingVsync || f.kind == SensorFault::kShortFrame;
+        bool whole_frame = f.kind == SensorFault::kMissingVsync || f.kind == SensorFault::kShortFrame ||
+                           f.kind == SensorFault::kExtraLines || f.kind == SensorFault::kEarlyVsync;
         if (whole_frame || f.line == line)
             return &f;
     }
@@ -69,10 +72,38 @@ void Sensor::begin_frame() {
     line_ = 0;
     column_ = 0;
     frame_lines_ = timing_.frame_lines;
+    frame_clocks_ = 0;
+    first_line_ = timing_.v_active;
+    vsync_end_ = timing_.vsync_end();
     active_lines_ = timing_.height;
     const FaultPlan* f = fault_for(ordinal_, -1);
     if (f && f->kind == SensorFault::kShortFrame)
         active_lines_ = timing_.height - f->amount;
+
+    // Extra lines start at once, with no VSYNC and no blanking before them
+    if (f && f->kind == SensorFault::kExtraLines) {
+        first_line_ = 0;
+        vsync_end_ = 0;
+        active_lines_ = f->amount;
+        frame_clocks_ = last_de_end() + f->gap;
+    }
+    if (f && f->kind == SensorFault::kEarlyVsync) {
+        vsync_end_ = f->amount;
+        active_lines_ = 0;
+        frame_clocks_ = f->amount + f->gap;
+    }
+
+    // End at the last line, or just after it, when the next frame begins there
+    const FaultPlan* next = fault_for(ordinal_ + 1, -1);
+    if (next && next->kind == SensorFault::kExtraLines)
+        frame_clocks_ = (first_line_ + active_lines_) * timing_.line_total;
+    if (next && next->kind == SensorFault::kEarlyVsync)
+        frame_clocks_ = last_de_end() + next->lead;
+}
+
+// First clock after the last DE of the frame
+int Sensor::last_de_end() const {
+    return (first_line_ + active_lines_ - 1) * timing_.line_total + timing_.h_active + timing_.width;
 }
 
 void Sensor::tick(uint64_t t_ps) {
@@ -92,7 +123,7 @@ void Sensor::tick(uint64_t t_ps) {
     }
 
     // Outputs for this clock
-    int active_line = line_ - timing_.v_active;
+    int active_line = line_ - first_line_;
     bool active = active_line >= 0 && active_line < active_lines_;
     if (force_pixel_) {
         force_pixel_ = false;
@@ -108,7 +139,8 @@ void Sensor::tick(uint64_t t_ps) {
     const FaultPlan* frame_fault = fault_for(ordinal_, -1);
     const FaultPlan* line_fault = active ? fault_for(ordinal_, active_line) : nullptr;
 
-    bool vsync = line_ < timing_.vsync_lines;
+    int clock = line_ * timing_.line_total + column_;
+    bool vsync = clock < vsync_end_;
     if (frame_fault && frame_fault->kind == SensorFault::kMissingVsync)
         vsync = false;
 
@@ -137,7 +169,7 @@ void Sensor::tick(uint64_t t_ps) {
     }
 
     // Report the frame start and the end of its last line
-    if (line_ == timing_.vsync_lines && column_ == 0 && events_.frame_start)
+    if (clock == vsync_end_ && events_.frame_start)
         events_.frame_start(ordinal_, source_, t_ps);
     if (de_last_ && !de && active_line == active_lines_ - 1 && events_.last_line_done)
         events_.last_line_done(ordinal_, source_, t_ps);
@@ -150,6 +182,8 @@ void Sensor::tick(uint64_t t_ps) {
         if (++line_ == frame_lines_)
             in_frame_ = false;
     }
+    if (frame_clocks_ > 0 && clock + 1 >= frame_clocks_)
+        in_frame_ = false;
 }
 
 }  // namespace tb

@@ -11,8 +11,8 @@
 namespace tb {
 
 // Line and frame timing in pixel clocks. HSYNC is high for the first hsync_width clocks of every
-// line, VSYNC is high for the first vsync_lines lines of every frame, and DE is high for width
-// clocks from h_active of each active line.
+// line, VSYNC is high for the first vsync_lines lines of every frame (or its first vsync_clocks
+// clocks when that is set), and DE is high for width clocks from h_active of each active line.
 struct SensorTiming {
     int width = 1280;
     int height = 720;
@@ -22,13 +22,24 @@ struct SensorTiming {
     int h_active = 260;
     int vsync_lines = 5;
     int v_active = 25;
+    int vsync_clocks = 0;
 
+    int vsync_end() const { return vsync_clocks > 0 ? vsync_clocks : vsync_lines * line_total; }
     static SensorTiming product();
     static SensorTiming scaled(int width, int height, int line_total, int frame_lines);
     std::string check() const;
 };
 
-enum class SensorFault { kNone, kShortLine, kLongLine, kMissingHsync, kMissingVsync, kShortFrame };
+enum class SensorFault {
+    kNone,
+    kShortLine,
+    kLongLine,
+    kMissingHsync,
+    kMissingVsync,
+    kShortFrame,
+    kExtraLines,  // amount lines at the line period after the frame before, no VSYNC
+    kEarlyVsync   // a VSYNC of amount clocks lead clocks after the last DE of the frame before, no line
+};
 
 const char* fault_name(SensorFault fault);
 
@@ -36,7 +47,9 @@ struct FaultPlan {
     int ordinal = -1;  // which frame of the stream, counted from 0
     SensorFault kind = SensorFault::kNone;
     int line = 0;      // active line it affects
-    int amount = 1;    // pixels or lines removed or added
+    int amount = 1;    // pixels or lines removed or added, or clocks of VSYNC
+    int lead = 0;      // clocks from the last DE of the frame before to this frame's VSYNC
+    int gap = 0;       // clocks from this frame's last DE, or its VSYNC fall, to the next VSYNC
 };
 
 struct SensorPins {
@@ -80,6 +93,7 @@ public:
 
 private:
     void begin_frame();
+    int last_de_end() const;
     const FaultPlan* fault_for(int ordinal, int line) const;
 
     int camera_ = 0;
@@ -96,6 +110,9 @@ private:
     int line_ = 0;
     int column_ = 0;
     int frame_lines_ = 0;
+    int frame_clocks_ = 0;  // the frame ends after this many clocks, 0 at the end of its last line
+    int first_line_ = 0;
+    int vsync_end_ = 0;
     int active_lines_ = 0;
     bool de_last_ = false;
     bool held_ = false;

@@ -97,6 +97,7 @@ struct Settings {
     int disable_frame = -1, enable_frame = -1;
     int hold_camera = -1, hold_frame = -1, hold_until = -1;
     bool share = false;
+    bool deep_share = false;
     bool expect_held = true;
     int plant = 0;
 };
@@ -258,6 +259,7 @@ private:
     void take_close(uint64_t now);
     void write_cache();
     void final_checks();
+    void check_deep_share();
     void track_buffers();
     void check_retire(uint64_t now);
     Capture* held(int camera, int number, const char* what);
@@ -351,6 +353,8 @@ void Bench::plan() {
     }
     if (s_.share)
         for (auto& capture : captures_) capture.allowed = {kGood, kPartial};
+    if (s_.deep_share)
+        for (auto& capture : captures_) capture.allowed = {kPartial};
     if (s_.hold_camera >= 0)
         for (auto& capture : captures_) capture.allowed.insert(kDropped);
     if (s_.name == "timer" || s_.name == "reset_at_timer")
@@ -1053,9 +1057,27 @@ void Bench::final_checks() {
         if (share < 0.4 || share > 0.6) fail("the cameras did not get about half of the windows each");
         if (partial == 0) fail("the share case was not over budget");
     }
+    if (s_.deep_share) check_deep_share();
     std::printf("sched-test: %d of %d expected closes, %llu windows admitted, %llu words read\n", closed,
                 expected, static_cast<unsigned long long>(admitted_total_),
                 static_cast<unsigned long long>(read_words_));
+}
+
+// Windows given to the frames after each camera's first and before its last. Every band outlasts
+// the close timer, so from the first frame on both cameras have a band waiting all the time and
+// each must get half. The engines hold at most engine_slots windows, under 3% of the count.
+void Bench::check_deep_share() {
+    std::array<uint64_t, 2> given{{0, 0}};
+    for (const auto& capture : captures_)
+        if (capture.index >= 1 && capture.index <= s_.frames - 2) given[capture.camera] += capture.admitted.size();
+    const double total = static_cast<double>(given[0] + given[1]);
+    const double share = total > 0 ? given[0] / total : 0.0;
+    std::printf("sched-test: frames 1 to %d, camera 0 given %llu windows, camera 1 %llu (%.1f%% to camera 0)\n",
+                s_.frames - 2, static_cast<unsigned long long>(given[0]), static_cast<unsigned long long>(given[1]),
+                100.0 * share);
+    if (share < 0.45 || share > 0.55)
+        fail(format("camera 0 was given %.1f%% of the windows while every band outlasts the close timer, "
+                    "not 45 to 55%%", 100.0 * share));
 }
 
 int Bench::run() {
@@ -1171,6 +1193,15 @@ Settings preset(const std::string& name) {
         s.engine_slots = 24;
         s.delay_min = 800;
         s.delay_max = 1200;
+        s.slow_percent = 0;
+    } else if (name == "deep_share") {
+        // Windows of about 10,000 cycles in 24 slots: a scale-0 band of 1,040 windows takes some
+        // 430,000 cycles, longer than the close timer and the frame period
+        s.frames = 8;
+        s.deep_share = true;
+        s.engine_slots = 24;
+        s.delay_min = 9000;
+        s.delay_max = 11000;
         s.slow_percent = 0;
     } else if (name == "restart") {
         // camera 0 reset in frame 0 and started again within the drain time, a row of the old

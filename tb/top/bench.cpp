@@ -214,6 +214,27 @@ bool Bench::setup(std::string* error) {
     return true;
 }
 
+// Sensor timing of a case, set before the pixel clocks start
+bool Bench::set_timing(const SensorTiming& timing, std::string* error) {
+    std::string problem = timing.check();
+    if (!problem.empty()) {
+        *error = "sensor timing: " + problem;
+        return false;
+    }
+    timing_ = timing;
+    for (int c = 0; c < 2; c++) {
+        sensor_[c].configure(c, timing_, &reference_.frames(c));
+        video_[c].configure(c, timing_);
+    }
+    char text[160];
+    std::snprintf(text, sizeof text,
+                  "sensor timing: line %d clocks, frame %d lines (%.3f ms), VSYNC %d clocks, first DE %d clocks after it",
+                  timing_.line_total, timing_.frame_lines, frame_period_ps() / 1e9, timing_.vsync_end(),
+                  timing_.v_active * timing_.line_total + timing_.h_active);
+    progress(text);
+    return true;
+}
+
 double Bench::frame_period_ps() const {
     return static_cast<double>(timing_.line_total) * timing_.frame_lines * 1e12 / 74.25e6;
 }
@@ -730,8 +751,19 @@ void Bench::on_capture_word(int c, int kind, int data) {
     if (kind == 0)
         return;
     if (kind == 1) {
-        // A frame start belongs to the frame whose VSYNC fell last
+        // A frame start belongs to the frame whose VSYNC fell last. When VSYNC fell twice within
+        // the 5,280 words of the crossing FIFO (a frame with no line), the start of the first may
+        // still be in it, so the oldest of those frames still without a number takes the word.
         int ordinal = sensor_[c].frames_started() - 1;
+        const uint64_t lag = static_cast<uint64_t>(5280 * 1e12 / 74.25e6);
+        uint64_t recent = now_ > lag ? now_ - lag : 0;
+        for (int o = std::max(0, ordinal - 3); o < ordinal && o < static_cast<int>(cam.frames.size()); o++) {
+            const FrameRecord& earlier = cam.frames[static_cast<size_t>(o)];
+            if (earlier.number < 0 && earlier.start_ps && earlier.start_ps >= recent) {
+                ordinal = o;
+                break;
+            }
+        }
         if (ordinal < 0 || ordinal >= static_cast<int>(cam.frames.size())) {
             checks_.fail("frame numbering", "camera " + std::to_string(c) + " started frame " + std::to_string(data) +
                                                 " with no sensor frame sent");

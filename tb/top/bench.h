@@ -161,6 +161,7 @@ public:
     Sensor& sensor(int camera) { return sensor_[camera]; }
     VideoChecker& video(int camera) { return video_[camera]; }
     const SensorTiming& timing() const { return timing_; }
+    bool set_timing(const SensorTiming& timing, std::string* error);
     double frame_period_ps() const;
     double line_ps() const;
     void expect_errors(uint8_t bits) { expected_errors_ = bits; }

@@ -2,6 +2,7 @@
 #include "cases.h"
 
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 
@@ -28,21 +29,16 @@ uint32_t close_timer(const Bench& b) {
 // the host's table path, which saves 49 ms of simulated time.
 enum class Load { kNone, kSpi, kPort };
 
-bool bring_up(Bench& b, Load load) {
-    const std::string& how = b.options().table_load;
-    if (load != Load::kNone && !how.empty())
-        load = how == "spi" ? Load::kSpi : how == "none" ? Load::kNone : Load::kPort;
+bool start_host(Bench& b) {
     b.start_reference();
     b.host_reset(true);
     b.run_for(2 * kUs);
     b.host_reset(false);
-    if (!b.wait_for_host(2 * kMs))
-        return false;
-    if (load == Load::kSpi && !b.load_table(0))
-        return false;
-    if (load == Load::kPort && !b.load_table_port(0))
-        return false;
-    if (!b.configure_detection(close_timer(b)))
+    return b.wait_for_host(2 * kMs);
+}
+
+bool start_cameras(Bench& b, uint32_t timer) {
+    if (!b.configure_detection(timer))
         return false;
     b.start_camera_clock(0);
     b.run_for(static_cast<uint64_t>(b.options().camera_phase_ns[1] * 1e3));
@@ -50,12 +46,32 @@ bool bring_up(Bench& b, Load load) {
     return b.wait_cameras_ready(4 * kMs);
 }
 
+bool bring_up(Bench& b, Load load) {
+    const std::string& how = b.options().table_load;
+    if (load != Load::kNone && !how.empty())
+        load = how == "spi" ? Load::kSpi : how == "none" ? Load::kNone : Load::kPort;
+    if (!start_host(b))
+        return false;
+    if (load == Load::kSpi && !b.load_table(0))
+        return false;
+    if (load == Load::kPort && !b.load_table_port(0))
+        return false;
+    return start_cameras(b, close_timer(b));
+}
+
 bool header_due(Bench& b) {
     for (int c = 0; c < 2; c++) {
         auto& requests = b.camera(c).header_requests;
         if (!requests.empty() && requests.front().first <= b.now())
             return true;
-        if (!b.video(c).frames().empty())
+        // An output frame shorter than half a frame (after an early VSYNC) waits for its header read
+        auto& frames = b.video(c).frames();
+        if (frames.empty())
+            continue;
+        bool waits = false;
+        for (const auto& request : requests)
+            waits = waits || request.second == frames.front().ordinal;
+        if (!waits)
             return true;
     }
     return false;
@@ -893,6 +909,420 @@ bool kept(Bench& b) {
     return true;
 }
 
+// Fault, reset and share cases
+
+// Lines of 1000 clocks, 257 a frame, and a VSYNC of a few clocks at the start of the first line,
+// so that the first DE follows 1,078 clocks after VSYNC rises. VSYNC is kept short so that the
+// frame after a fault starts while the frame before it still has cells to write.
+constexpr int kShortVsync = 40;
+
+bool compact_timing(Bench& b) {
+    const pdet::Geometry& g = b.reference().geometry();
+    SensorTiming timing = SensorTiming::scaled(g.width, g.height, 1000, g.height + 1);
+    timing.v_active = 1;
+    timing.vsync_clocks = kShortVsync;
+    std::string error;
+    if (b.set_timing(timing, &error))
+        return true;
+    b.checks().fail("capture", error);
+    return false;
+}
+
+// Serve the host port until the condition holds, reporting every simulated millisecond
+bool serve_until(Bench& b, const std::function<bool()>& done, uint64_t timeout_ps) {
+    uint64_t end = b.now() + timeout_ps;
+    uint64_t last_report = b.now();
+    while (!done()) {
+        if (b.now() >= end || b.out_of_time())
+            return false;
+        b.run_until(
+            [&] { return b.irq() || header_due(b) || done() || b.now() >= end || b.now() >= last_report + kMs; },
+            UINT64_MAX / 2, "", "");
+        b.service();
+        if (b.now() >= last_report + kMs) {
+            last_report = b.now();
+            char text[120];
+            std::snprintf(text, sizeof text, "camera 0 sent %d frames, camera 1 sent %d", b.sensor(0).frames_started(),
+                          b.sensor(1).frames_started());
+            b.progress(text);
+        }
+    }
+    return true;
+}
+
+uint8_t camera_status(Bench& b, int c) {
+    return b.read_reg(static_cast<uint16_t>(host::kCamera + 0x40 * c + host::kCameraStatus), 1)[0];
+}
+
+std::string hex_byte(uint8_t value) {
+    char text[8];
+    std::snprintf(text, sizeof text, "0x%02x", value);
+    return text;
+}
+
+// Tree 0 ends every window: its leaves add 0 and its cascade threshold is 1
+pdet::TreeTable first_exit_table() {
+    pdet::TreeTable table;
+    table.trees.assign(pdet::kTrees, pdet::Tree{});
+    table.trees[0].cascade = 1;
+    return table;
+}
+
+// Write tree record 0 alone over SPI
+bool load_first_record(Bench& b, int table) {
+    std::array<uint8_t, 18> bytes = pdet::TreeTable::pack(b.reference().table(table).trees[0]);
+    b.write_reg(host::kTableIndex, {0, 0});
+    b.write_reg(host::kTableRecord, std::vector<uint8_t>(bytes.begin(), bytes.end()));
+    std::vector<uint8_t> index = b.read_reg(host::kTableIndex, 2);
+    uint8_t errors = b.read_reg(host::kErrors, 1)[0];
+    int next = index[0] | (index[1] & 7) << 8;
+    if (next != 1 || (errors & host::kErrorTableRejected)) {
+        b.checks().fail("table load", "TABLE_INDEX reads " + std::to_string(next) + " and ERROR " + hex_byte(errors) +
+                                          " after record 0, expected 1 and no rejection");
+        return false;
+    }
+    b.checks().pass("table load");
+    b.progress("tree record 0 written over SPI, TABLE_INDEX reads 1");
+    return true;
+}
+
+// Camera 0 sends two more lines after frame 1 with no VSYNC, which rises 1,200 clocks after the
+// second. Camera 1 pulses VSYNC for three clocks just after the last line of frame 1 and raises it
+// again a few hundred clocks later. Frame 1 of each camera must close good on its own, long
+// before its close timer, and frame 2 bad with its cause. Frame 3 has the parity of frame 1 and
+// may be dropped, and the frames after it are good.
+constexpr uint32_t kFollowTimer = 90000;  // 1 ms
+
+// With this table a frame closes once its last scales are written, about 450 us after its last
+// line, and every good frame must close within 600 us, well before the 1 ms timer.
+constexpr uint64_t kFollowCloseBound = 600 * kUs;
+
+// Frame 2 of each camera is the fault, and frame 3 has the parity of frame 1
+constexpr int kFollowGood = 1;
+constexpr int kFollowFault = 2;
+constexpr int kFollowParity = 3;
+
+// Closes of one camera's frames around the fault
+void check_follow_closes(Bench& b, int c) {
+    const auto& frames = b.camera(c).frames;
+    std::string name = "camera " + std::to_string(c);
+
+    // Every good frame closes well before its timer, frame 1 too
+    for (int o : {0, kFollowGood, kFollowParity + 1, kFollowParity + 2}) {
+        const FrameRecord& f = frames[static_cast<size_t>(o)];
+        uint64_t closed = f.close_ps ? f.close_ps : f.publish_ps;
+        int status = f.close_ps ? f.close_status : f.publish_status;
+        if (!closed || !f.last_line_ps) {
+            b.checks().fail("good close", name + " frame " + std::to_string(o) + " never closed");
+            continue;
+        }
+        char text[160];
+        std::snprintf(text, sizeof text, "%s frame %d closed %s %.1f us after its last line", name.c_str(), o,
+                      status == 0 ? "good" : status == 1 ? "partial" : "with another status",
+                      (static_cast<double>(closed) - static_cast<double>(f.last_line_ps)) / 1e6);
+        b.progress(text);
+        if (status != 0 || closed > f.last_line_ps + kFollowCloseBound)
+            b.checks().fail("good close", std::string(text) + ", expected good within " +
+                                              std::to_string(kFollowCloseBound / kUs) + " us");
+        else
+            b.checks().pass("good close");
+    }
+
+    // Frame 2 bad, frame 3 good or dropped
+    const FrameRecord& bad = frames[kFollowFault];
+    bool closed_bad = bad.publish_status == 2 && (!b.has_tap("CLOSE") || bad.close_status == 2);
+    if (!closed_bad)
+        b.checks().fail("fault close", name + " frame " + std::to_string(kFollowFault) + " closed with status " +
+                                           std::to_string(bad.close_status) + " and published with " +
+                                           std::to_string(bad.publish_status) + ", expected bad (2)");
+    else
+        b.checks().pass("fault close");
+    const FrameRecord& next = frames[kFollowParity];
+    if (next.publish_status != 0 && next.publish_status != 4)
+        b.checks().fail("fault close", name + " frame " + std::to_string(kFollowParity) + " published with status " +
+                                           std::to_string(next.publish_status) + ", expected good (0) or dropped (4)");
+    else
+        b.checks().pass("fault close");
+}
+
+bool follow_fault(Bench& b) {
+    expect_common(b);
+    for (const char* name : {"table load", "capture", "good close", "fault close", "fault cause", "list counters"})
+        b.checks().expect(name);
+    if (!compact_timing(b) || !start_host(b))
+        return false;
+    int table = b.reference().add_table(first_exit_table(), "one record that ends every window at tree 0", 0);
+    b.set_table_in_use(table);
+    if (!load_first_record(b, table) || !start_cameras(b, kFollowTimer))
+        return false;
+
+    const std::array<int, 2> cause{{4, 5}};
+    for (int c = 0; c < 2; c++) {
+        b.queue_frames(c, {0, 1, 2, 3, 0, 1}, FrameExpect::kGood);
+        b.queue_frames(c, {2, 3}, FrameExpect::kAny);
+        b.expect_frame(c, kFollowParity, FrameExpect::kAny);
+    }
+    b.add_fault(0, {kFollowFault, SensorFault::kExtraLines, 0, 2, 0, 1200});
+    b.expect_frame(0, kFollowFault, FrameExpect::kBad);
+    std::uniform_int_distribution<int> lead(30, 230);
+    std::uniform_int_distribution<int> gap(100, 300);
+    FaultPlan early{kFollowFault, SensorFault::kEarlyVsync, 0, 3, lead(b.random()), gap(b.random())};
+    b.add_fault(1, early);
+    b.expect_frame(1, kFollowFault, FrameExpect::kAny);
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "camera 0: two lines after frame %d, VSYNC 1200 clocks after them; camera 1: VSYNC of 3 clocks "
+                  "%d clocks after frame %d, again %d clocks later",
+                  kFollowGood, early.lead, kFollowGood, early.gap);
+    b.progress(text);
+
+    // Read FAULT_CAUSE once the bad close is published, before any later fault
+    std::array<bool, 2> cause_read{{false, false}};
+    std::array<bool, 2> good_seen{{false, false}};
+    run_stream(b, [&] {
+        for (int c = 0; c < 2; c++) {
+            const auto& frames = b.camera(c).frames;
+            const FrameRecord& first = frames[kFollowGood];
+            if (!good_seen[c] && first.publish_status >= 0) {
+                good_seen[c] = true;
+                std::snprintf(text, sizeof text,
+                              "camera %d frame %d published with status %d, %.1f us after its last line", c,
+                              first.number, first.publish_status,
+                              (static_cast<double>(first.publish_ps) - static_cast<double>(first.last_line_ps)) / 1e6);
+                b.progress(text);
+            }
+            if (cause_read[c] || frames[kFollowFault].publish_status < 0)
+                continue;
+            cause_read[c] = true;
+            uint8_t status = camera_status(b, c);
+            int got = status >> 4 & 7;
+            std::string name = "camera " + std::to_string(c);
+            uint8_t want = static_cast<uint8_t>(cause[static_cast<size_t>(c)] << 4);
+            if (got != cause[static_cast<size_t>(c)] || (status & 1))
+                b.checks().fail("fault cause", name + " CAMERA_STATUS reads " + hex_byte(status) +
+                                                   " after the bad close, expected " + hex_byte(want));
+            else
+                b.checks().pass("fault cause");
+            b.progress(name + " CAMERA_STATUS " + hex_byte(status) + " after the close of frame " +
+                       std::to_string(frames[kFollowFault].number));
+        }
+    });
+
+    for (int c = 0; c < 2; c++) {
+        std::string name = "camera " + std::to_string(c);
+        if (!cause_read[c])
+            b.checks().fail("fault cause", name + " frame " + std::to_string(kFollowFault) + " was never published");
+
+        check_follow_closes(b, c);
+
+        // One bad list, none partial or lost, at most one dropped
+        uint16_t counters = static_cast<uint16_t>(host::kCamera + 0x40 * c + host::kListCounters);
+        std::vector<uint8_t> counts = b.read_reg(counters, 12);
+        std::array<int, 6> count{};
+        for (int i = 0; i < 6; i++)
+            count[static_cast<size_t>(i)] = counts[2 * i] | counts[2 * i + 1] << 8;
+        std::snprintf(text, sizeof text, "%s LISTS %d, GOOD %d, PARTIAL %d, BAD %d, LOST_FRAMES %d, DROPPED %d",
+                      name.c_str(), count[0], count[1], count[2], count[3], count[4], count[5]);
+        b.progress(text);
+        int lists = b.camera(c).lists_published;
+        if (count[0] != lists || count[2] != 0 || count[3] != 1 || count[4] != 0 || count[5] > 1)
+            b.checks().fail("list counters", std::string(text) + ", expected " + std::to_string(lists) +
+                                                 " lists with no partial or lost one, one bad and at most one dropped");
+        else
+            b.checks().pass("list counters");
+    }
+    return true;
+}
+
+// Camera 0 ends frame 1 bad for want of HSYNC before a line, then its pixel clock stops, and the
+// core is reset over SPI and the whole device through HOST_RESET_N while the clock is away. Its
+// FAULT_CAUSE must read 0 after each reset, as after power-up before any pixel clock has run.
+bool cause_reset(Bench& b) {
+    for (const char* name : {"host port", "register access", "camera status", "table load", "capture", "frame close",
+                             "published lists", "fault cause", "lost camera"})
+        b.checks().expect(name);
+    if (!start_host(b))
+        return false;
+
+    // Power-up, before either pixel clock has started
+    for (int c = 0; c < 2; c++) {
+        uint8_t status = camera_status(b, c);
+        std::string text = "camera " + std::to_string(c) + " CAMERA_STATUS reads " + hex_byte(status) +
+                           " after power-up with its pixel clock never started";
+        b.progress(text);
+        if (status != 0x01)
+            b.checks().fail("fault cause", text + ", expected 0x01");
+        else
+            b.checks().pass("fault cause");
+    }
+    if (!b.load_table_port(0) || !start_cameras(b, close_timer(b)))
+        return false;
+
+    const int bad = 1;
+    b.queue_frames(0, {0, 1}, FrameExpect::kGood);
+    b.queue_frames(0, {2, 3, 0, 1}, FrameExpect::kAny);
+    b.expect_frame(0, bad, FrameExpect::kBad);
+    b.add_fault(0, {bad, SensorFault::kMissingHsync, 40, 0});
+    b.queue_frames(1, {0}, FrameExpect::kGood);
+    b.queue_frames(1, {1, 2, 3, 0, 1}, FrameExpect::kAny);
+    b.progress("sensors streaming, camera 0 frame 1 without HSYNC before line 40");
+
+    // Serve the host until the good lists have been read and the bad close is published
+    const FrameRecord& closed = b.camera(0).frames[bad];
+    const FrameRecord& first0 = b.camera(0).frames[0];
+    const FrameRecord& first1 = b.camera(1).frames[0];
+    auto settled = [&] {
+        return closed.publish_status >= 0 && first0.mailbox_status >= 0 && first1.mailbox_status >= 0;
+    };
+    if (!serve_until(b, settled, 20 * kMs)) {
+        b.checks().fail("fault cause", "the lists of the frames 0 or the close of camera 0 frame 1 did not come in 20 ms");
+        return true;
+    }
+    uint8_t status = camera_status(b, 0);
+    std::vector<uint8_t> close = b.read_reg(host::kCamera + host::kCloseFrame, 3);
+    int frame = close[0] | close[1] << 8;
+    std::string seen = "camera 0 CAMERA_STATUS " + hex_byte(status) + ", CLOSE_FRAME " + std::to_string(frame) +
+                       ", CLOSE_STATUS " + hex_byte(close[2]) + " after the bad frame";
+    b.progress(seen);
+    if (status != 0x30 || frame != closed.number || close[2] != 0x82)
+        b.checks().fail("fault cause", seen + ", expected 0x30, frame " + std::to_string(closed.number) + " and 0x82");
+    else
+        b.checks().pass("fault cause");
+
+    // Stop camera 0's pixel clock for the rest of the case and wait for the loss
+    uint64_t stop = b.now();
+    b.camera_clock(0).stop_pin(stop, 100 * kMs);
+    b.video(0).excuse_until(stop + 100 * kMs);
+    b.progress("camera 0 pixel clock stopped");
+    uint64_t flagged = 0;
+    while (!flagged && b.now() < stop + 300 * kUs && !b.out_of_time()) {
+        if (b.read_reg(host::kStatus, 1)[0] & 0x02)
+            flagged = b.now();
+        else
+            b.run_for(10 * kUs);
+    }
+    if (!flagged || flagged > stop + 150 * kUs) {
+        b.checks().fail("lost camera", "CAM0_LOST not set within 150 us of the clock stop");
+        return true;
+    }
+    b.checks().pass("lost camera");
+    b.progress("CAM0_LOST set " + std::to_string((flagged - stop) / kUs) + " us after the clock stop");
+    if (b.now() < stop + 150 * kUs)
+        b.run_for(stop + 150 * kUs - b.now());
+
+    // Core reset over SPI, then camera 0's status 25 us later. Camera 1 waits 1 ms for its clock
+    // monitor and shows LOST meanwhile.
+    uint64_t period = static_cast<uint64_t>(b.frame_period_ps());
+    b.video(1).excuse_until(b.now() + 1200 * kUs + period);
+    b.write_reg(host::kResetRequest, {0x01});
+    uint64_t reset = b.now();
+    b.progress("core reset requested through RESET_REQUEST");
+    b.run_for(25 * kUs);
+    for (int c = 0; c < 2; c++) {
+        uint64_t asked = b.now();
+        status = camera_status(b, c);
+        char text[160];
+        std::snprintf(text, sizeof text, "camera %d CAMERA_STATUS reads %s in a read started %.1f us after the core reset",
+                      c, hex_byte(status).c_str(), (asked - reset) / 1e6);
+        b.progress(text);
+        if (status != 0x01)
+            b.checks().fail("fault cause", std::string(text) + ", expected 0x01");
+        else
+            b.checks().pass("fault cause");
+    }
+
+    // Reset the whole device with the clock still stopped
+    b.video(1).excuse_until(b.now() + 1200 * kUs + period);
+    b.host_reset(true);
+    b.run_for(2 * kUs);
+    b.host_reset(false);
+    reset = b.now();
+    b.progress("HOST_RESET_N low for 2 us");
+    if (!b.wait_for_host(2 * kMs))
+        return true;
+    uint64_t asked = b.now();
+    status = camera_status(b, 0);
+    std::string text = "camera 0 CAMERA_STATUS reads " + hex_byte(status) + " in a read started " +
+                       std::to_string((asked - reset) / kUs) +
+                       " us after HOST_RESET_N rose, its pixel clock stopped since before";
+    b.progress(text);
+    if (status != 0x01)
+        b.checks().fail("fault cause", text + ", expected 0x01");
+    else
+        b.checks().pass("fault cause");
+    return true;
+}
+
+// Every tree of a table with its cascade exit removed, so every window runs all 2048 trees
+pdet::TreeTable full_depth_table(const pdet::TreeTable& source) {
+    pdet::TreeTable table = source;
+    for (pdet::Tree& tree : table.trees)
+        tree.cascade = pdet::kCascadeDisabled;
+    return table;
+}
+
+// Windows scored for each camera's frames 1 to 3. Every frame is open from its first band, some
+// 2.5 ms after its start, until its timer closes it 2.5 ms after its last line, so from frame 1
+// on both cameras have bands waiting all the time and a fair choice gives each frame the same
+// share. Only the windows in the engines when a frame is killed go unscored (up to 128, 16 home
+// windows in each of the 8 engines), and each camera loses its own, so the scored windows of the
+// six frames (some 1,300) split within 5% of half.
+void check_engine_share(Bench& b) {
+    if (!b.has_tap("WINDOW_REPORT")) {
+        b.checks().fail("engine share", "no window report tap to count the windows scored");
+        return;
+    }
+    std::array<uint64_t, 2> scored{{0, 0}};
+    for (int c = 0; c < 2; c++) {
+        for (int o = 1; o <= 3; o++) {
+            const FrameRecord& f = b.camera(c).frames[static_cast<size_t>(o)];
+            if (f.close_status != 1) {
+                b.checks().fail("engine share", "camera " + std::to_string(c) + " frame " + std::to_string(o) +
+                                                    " did not close partial");
+                return;
+            }
+            scored[static_cast<size_t>(c)] += f.windows_reported;
+        }
+    }
+    double total = static_cast<double>(scored[0] + scored[1]);
+    double share = total > 0 ? scored[0] / total : 0.0;
+    char text[200];
+    std::snprintf(text, sizeof text, "frames 1 to 3: camera 0 scored %llu windows, camera 1 %llu (%.1f%% to camera 0)",
+                  static_cast<unsigned long long>(scored[0]), static_cast<unsigned long long>(scored[1]), 100 * share);
+    b.progress(text);
+    if (total == 0 || share < 0.45 || share > 0.55)
+        b.checks().fail("engine share", std::string(text) + ", each camera must get 45 to 55%");
+    else
+        b.checks().pass("engine share");
+}
+
+// Windows that outlast a band: the budget table without its cascade exits, every scored window a
+// candidate, camera 1 1.17 ms behind camera 0, every frame partial
+constexpr uint32_t kShareTimer = 225000;      // 2.5 ms
+constexpr uint64_t kShareDelay = 1170 * kUs;
+
+bool deep_share(Bench& b) {
+    expect_common(b, false);
+    b.checks().expect("table load");
+    b.checks().expect("engine share");
+    if (!compact_timing(b) || !start_host(b))
+        return false;
+    int table = b.reference().add_table(full_depth_table(b.reference().table(0)),
+                                        b.reference().table_path(0) + " without cascade exits", -(1 << 23));
+    if (!b.load_table_port(table) || !start_cameras(b, kShareTimer))
+        return false;
+
+    b.queue_frames(0, {0, 1, 2, 3}, FrameExpect::kPartial);
+    b.queue_frames(0, {0, 1}, FrameExpect::kAny);
+    b.run_for(kShareDelay);
+    b.queue_frames(1, {0, 1, 2, 3}, FrameExpect::kPartial);
+    b.queue_frames(1, {0, 1}, FrameExpect::kAny);
+    b.progress("sensors streaming, camera 1 1.17 ms behind camera 0, every window 2048 trees");
+    run_stream(b);
+    check_engine_share(b);
+    return true;
+}
+
 // The checks of the full-size cases on made-up frame records, once right and once wrong
 bool case_self_test(Bench& b) {
     int failures = 0;
@@ -962,6 +1392,42 @@ bool case_self_test(Bench& b) {
     trial("recovery", [&] { cut(false, 0); }, [&] { cut(true, 0); });
     trial("stale boxes", [&] { cut(false, 0); }, [&] { cut(false, 2); });
 
+    // Closes around a sensor fault: frame 1 good 450 us after its last line or partial at the
+    // 1 ms timer, frame 2 bad or good
+    auto follow = [&](int status, uint64_t after, int fault_status) {
+        CameraState& cam = b.camera(0);
+        cam.frames.assign(8, FrameRecord{});
+        for (size_t o = 0; o < cam.frames.size(); o++) {
+            FrameRecord& f = cam.frames[o];
+            f.last_line_ps = 1000000000 + o * static_cast<uint64_t>(b.frame_period_ps());
+            f.close_status = 0;
+            f.publish_status = 0;
+            f.close_ps = f.last_line_ps + 450 * kUs;
+        }
+        FrameRecord& first = cam.frames[kFollowGood];
+        first.close_status = status;
+        first.close_ps = first.last_line_ps + after;
+        cam.frames[kFollowFault].close_status = fault_status;
+        cam.frames[kFollowFault].publish_status = fault_status;
+        cam.frames[kFollowParity].publish_status = 4;
+        check_follow_closes(b, 0);
+    };
+    trial("good close", [&] { follow(0, 450 * kUs, 2); }, [&] { follow(1, 1006 * kUs, 2); });
+    trial("fault close", [&] { follow(0, 450 * kUs, 2); }, [&] { follow(0, 450 * kUs, 0); });
+
+    // Windows scored in frames 1 to 3 of both cameras: half each, or 68% to camera 0
+    auto scored = [&](uint64_t w0, uint64_t w1) {
+        for (int c = 0; c < 2; c++) {
+            b.camera(c).frames.assign(4, FrameRecord{});
+            for (FrameRecord& f : b.camera(c).frames) {
+                f.close_status = 1;
+                f.windows_reported = c ? w1 : w0;
+            }
+        }
+        check_engine_share(b);
+    };
+    trial("engine share", [&] { scored(210, 200); }, [&] { scored(286, 134); });
+
     if (failures)
         b.checks().fail("harness self-test", std::to_string(failures) + " case checks did not behave");
     return failures == 0;
@@ -983,6 +1449,9 @@ const std::vector<CaseInfo>& case_list() {
         {"resets", true, 0, 120.0, resets},
         {"table", true, 0, 150.0, table},
         {"kept", true, 0, 100.0, kept},
+        {"follow-fault", true, 0, 60.0, follow_fault},
+        {"cause-reset", true, 0, 40.0, cause_reset},
+        {"deep-share", true, 0, 60.0, deep_share},
         {"full", false, 2, 600.0, smoke},
         {"harness", true, 1, 1.0, harness, false},
         {"limit-inphase", false, 10, 520.0, long_run, true, "tests/cases/table_limit.tbl", "tests/cases/table_limit.txt"},

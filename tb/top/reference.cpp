@@ -46,6 +46,13 @@ int Reference::add_table(const std::string& path, int32_t threshold, std::string
     return static_cast<int>(tables_.size()) - 1;
 }
 
+int Reference::add_table(const pdet::TreeTable& table, const std::string& name, int32_t threshold) {
+    tables_.push_back(table);
+    table_paths_.push_back(name);
+    thresholds_.push_back(threshold);
+    return static_cast<int>(tables_.size()) - 1;
+}
+
 int Reference::window_index(int scale, int row, int col) const {
     if (scale < 0 || scale >= pdet::kScales)
         return -1;

@@ -23,6 +23,7 @@ class Reference {
 public:
     bool load_video(int camera, const std::string& path, std::string* error);
     int add_table(const std::string& path, int32_t threshold, std::string* error);
+    int add_table(const pdet::TreeTable& table, const std::string& name, int32_t threshold);
     int32_t threshold(int table) const { return thresholds_[static_cast<size_t>(table)]; }
     void plant(bool on) { plant_ = on; }
 
