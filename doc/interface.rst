@@ -423,7 +423,9 @@ whenever the lost flag of that camera changes either way, ``ERROR`` whenever a b
 is set, and ``IDLE`` when ``DETECT_IDLE`` rises. ``HOST_IRQ_N`` is low while any bit of ``IRQ_STATUS`` is set
 with its enable. The reset value of ``CLOSE_TIMER`` (32.0 ms) leaves 1.33 ms of the 33.33 ms
 frame period for suppression. The frame control's specification derives the close time, and you
-set ``CLOSE_TIMER`` from it.
+set ``CLOSE_TIMER`` from it. When a table is too slow for both cameras, the engines pass from one
+camera to the other about a sixteenth of ``CLOSE_TIMER`` after the other camera falls
+behind, so each camera is given about half of the windows.
 
 Camera registers
 ~~~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ Folder                 Runs
 ``murphi/``            protocol model checking
 ``pnr/``               place and route of the whole image
 ``bands/``             band reader: fetch rate of the long cases and where the engines wait
+``sched/``             frame control next to sensor faults, and the engine share with slow windows
 ``engines/``           tree engines alone: clock, fetch rate and the scattered deep-window case
 ``simulation/``        full-size and long top-level testbench cases
 ``release/``           line coverage, netlist smoke test and four-state run

@@ -536,6 +536,9 @@ registered retire decision  125.64      7,272  3,272  58       2       0
 d5e9597, default seed       126.45      7,792  3,879  59       3       0
 d5e9597, seed 1             131.96      7,792  3,879  59       3       0
 d5e9597, seed 2             124.83      7,792  3,879  59       3       0
+351ddc4, seed 1             129.90      8,275  4,328  59       3       0
+351ddc4, seed 2             122.76      8,275  4,328  59       3       0
+351ddc4, seed 3             124.24      8,275  4,328  59       3       0
 ==========================  ==========  =====  =====  =======  ======  ==========
 
 The LUT RAM and the block RAMs belong to the band reader, whose boundary store adds the third. Synthesized without flattening
@@ -565,6 +568,12 @@ for the reader's request (``cmd_rst``) and the band reader's boundary store. The
 124.83 MHz on seed 2, is 39% above the 90 MHz core clock and meets the 120 MHz target. On all three
 seeds the critical path is the smoother path from its column register to its output register
 (7.58 to 8.01 ns), and no path of the ring or of ``cmd_valid`` is the longest.
+
+The rows of commit 351ddc4 add the band cut, the rests and the share changes (483 LUTs and 449
+flip-flops more than at d5e9597). On all three seeds the critical path is again in the band reader, from the
+smoother's column register or the unpacker's queue pointer (7.70 to 8.14 ns). The balance update,
+which took 8.2 ns with the credit and the admission added in one cycle, now adds one registered
+step and is not the longest path.
 
 In the synthesized netlist the ring's ``slot_width`` registers are fed by the ``pick_width``
 registers of ``sched_pick`` and the slot control alone, with no scale or share logic in front of

@@ -330,8 +330,9 @@ Check               What is compared
 In ``deep-share`` every frame is open from its first band, about 2.5 ms after its start, until
 its timer closes it 2.5 ms after its last line, so from frame 1 on both cameras have a band
 waiting all the time, and a fair choice gives their frames the same share. Only the windows in the
-engines when a frame is killed go unscored (up to 128), and each camera loses its own, which is
-under 5% of the 1,300 windows that the six frames score.
+engines when a frame is killed go unscored (up to 133), and each camera loses its own. Which frames
+lose them depends on the phase of the two cameras, so the check can fail at other offsets while
+the windows given stay even (``runs/sched/``).
 
 The short cases use ``tests/cases/ci_cam0.yc`` and ``ci_cam1.yc``, and ``full`` uses the
 full-size test scenes of ``tools/scenes/`` (``build/scenes/test_cam0.yc``).
