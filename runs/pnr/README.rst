@@ -330,7 +330,7 @@ again. The release rule, every clock on the committed seed and on at least one o
 others, is therefore not met: the committed seed passes and seeds 2, 3 and 4 each miss one clock.
 ``seed_summary.py`` ends the run with ``FAIL no other seed meets every target``.
 
-``placement.png`` is the routed placement of seed 1 of the release run of commit 8b84b2d (below),
+``placement.png`` is the routed placement of seed 1 of the release run of commit 7dbab51 (below),
 drawn by ``make pnr-seeds`` from ``routed.json``, one colour per unit: engines red, scheduler and band reader orange, channel units
 blue, resamplers green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey,
 overlays pink, capture light green.
@@ -495,3 +495,44 @@ select crossing the writer twice. Three rounds with fixes taken from the reports
 a9f6b9e and 8b84b2d) have not met the rule on a second seed, so the miss is listed. The best
 figures are seed 1 of this run (every clock and hold) and seeds 3 and 4 of the fifth round (every
 clock and hold, commit aa15146, with seed 1 at 87.26 MHz).
+
+Release run: commit 7dbab51
+---------------------------
+
+Commit 7dbab51 adds the band cut and its rests, the share rule and ``drop_new_frame`` to the
+scheduler and the writer, and holds ``FAULT_CAUSE`` at 0 through a camera's bridge reset. The
+release runs routed it as before (``make -j4 pnr-seeds GEOMETRY=full`` in a clone of the commit
+with an empty build folder). The image filled 72,813 ``TRELLIS_COMB`` (87%), 45,241 flip-flops,
+165 DP16KD and 60 MULT18X18D. A route of the same netlist made beforehand in the working checkout
+gave the same figures on every seed.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      101.48 MHz  86.80 MHz   100.10 MHz  99.35 MHz
+``clk_sdram``       125 MHz     148.70 MHz  144.51 MHz  150.29 MHz  148.28 MHz
+``clk_capture``     125 MHz     240.56 MHz  256.67 MHz  260.28 MHz  251.95 MHz
+``CAM0_PCLK``       75 MHz      109.87 MHz  106.15 MHz  109.17 MHz  101.40 MHz
+``CAM1_PCLK``       75 MHz      94.08 MHz   91.75 MHz   94.76 MHz   89.86 MHz
+sdram to capture    4.10 ns     2.65 ns     2.94 ns     2.32 ns     2.81 ns
+Hold, worst slack   0 ns        0.259 ns    0.163 ns    0.259 ns    0.259 ns
+Result                          PASS        FAIL        PASS        PASS
+Minutes             90 at most  24.3        24.6        23.9        23.2
+==================  ==========  ==========  ==========  ==========  ==========
+
+``seed_summary.py`` ended with ``PASS on seed 1 and on seeds 3 4``, so the committed seed and two
+others meet every clock and hold. The runs took about 24 minutes each on this machine, against 38
+to 49 for the release 1.0 routes on an earlier one. The worst core paths of the passing seeds run
+inside the scheduler (seed 1, 9.85 ns into the walker's column flags), inside the host's SPI
+address register (seed 3, 9.99 ns) and through the writer's stream select (seed 4, 10.06 ns).
+Seed 2 misses on the close handshake::
+
+    seed 2 core   11.52 ns  frames.close_frame (3.10 ns route) -> cam[1] and cam[0] candidates
+                            close ready, 3 LUTs at x 9 to 13 (2.76 ns route) -> frames.close_issue
+                            at x 72 -> close_pick -> close_wanted reset (1.17 ns route)
+
+The candidate units' close ready is combinational from the close frame, and the two candidate
+units were placed on the left edge while the scheduler sat right of the middle. A registered
+close ready at the candidate units would cut the loop; it is not built. The engines' admission
+broadcast, which failed three seeds of release 1.0, is not the worst path on any seed of this
+run, but it is unchanged.

@@ -1,6 +1,35 @@
 Top-level simulation runs
 =========================
 
+Release runs of commit 7dbab51
+------------------------------
+
+Commands: ``make tb-long TB_JOBS=5`` and ``make tb-full``, run by ``make release-runs`` in a clone of
+commit 7dbab51 with an empty build folder, beside the four routes and the other release checks.
+The cases are those of the release runs of commit 8b84b2d below.
+
+=================  ======================  ===========  ========  ==================================
+Case               Result                  Simulated    Wall      Failed checks
+=================  ======================  ===========  ========  ==================================
+``limit-inphase``  listed miss             435.5 ms     1,774 s   fetch rate 637.7 M/s (650)
+``limit-phase``    listed miss             448.2 ms     1,834 s   fetch rate 637.7 M/s (650)
+``budget-long``    listed miss             435.7 ms     1,795 s   fetch rate 615.6 M/s (650)
+``deep-full``      pass                    335.1 ms     1,356 s   none
+``cut-full``       pass                    402.4 ms     1,639 s   none
+``full``           listed miss             218.2 ms     830 s     fetch rate 615.5 M/s (650)
+=================  ======================  ===========  ========  ==================================
+
+On the limit and budget tables every frame closed good and matched the model bit for bit, with
+the same counts as on commit 8b84b2d (1,814,424 octave cells, 3,105,360 window scores, 814
+candidates, 44 mailbox lists), lists reached the mailbox at most 5.05 ms after the last line, and
+every good or partial list stayed readable for at least 65.9 ms. At the budget no band held the
+head of the ring for the share wait of 2 ms, and the figures differ from those of 8b84b2d by at
+most 0.2 million fetches a second. On the deep table both cameras closed frames 0 and 1 good and
+frames 2 to 8 partial, each given 100,671 to 109,481 windows, all 1,954,216 reported window scores
+matched the model, and lists reached the mailbox at most 31.99 ms after the last line. In
+``cut-full`` camera 1 was flagged lost 232 us after its clock stopped, and camera 0 closed all 11
+of its frames good.
+
 Release runs of commit 8b84b2d
 ------------------------------
 
