@@ -160,8 +160,10 @@ the README's known issues until the cover has run.
        close-time order gave camera 1 about 2.6% of its frame's fetches.
      - major
      - When both cameras have ready bands, engine time is shared equally, and close-time order
-       applies within each camera.
-     - Frame-control testbench equal-share case with an over-budget table.
+       applies within each camera. A band that holds the ring's head while the other camera is
+       owed windows is cut, and its rest is read again later.
+     - Frame-control testbench equal-share cases with an over-budget table (``share``,
+       ``deep_share``) and the top-level ``deep-share`` case with windows that outlast a band.
    * - D7
      - Synthesis merged the per-unit reset registers of the plan into one, and units that gated a
        ready with their own reset carried that reset into the logic of the unit across the
