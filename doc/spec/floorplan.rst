@@ -12,7 +12,7 @@ from the routed design of the committed seed.
 The table and the picture below are generated files. They are regenerated from the routed
 committed seed of the release run, and the first line of the table names the seed and commit that
 they came from. The version in this document comes from seed 1 of the release run of commit
-8b84b2d (Whole-image place and route, section "Release run: commit 8b84b2d"), which met every clock
+7dbab51 (Whole-image place and route, section "Release run: commit 7dbab51"), which met every clock
 and hold.
 
 Regenerating the table
@@ -38,7 +38,7 @@ The committed version was made with::
 
     make floorplan-report SEED=1 \
         FLOORPLAN_ROUTED=<release folder>/src/build/flow/full/sweep/seed1/routed.json \
-        FLOORPLAN_SOURCE="seed 1 of commit 8b84b2d"
+        FLOORPLAN_SOURCE="seed 1 of commit 7dbab51"
 
 Unit regions
 ~~~~~~~~~~~~
@@ -68,10 +68,9 @@ DP16KD, MULT fill  the unit's blocks inside the 90% box, then the box's sites of
 
 .. include:: floorplan_regions.rst
 
-The die holds 72,425 of 83,640 LUTs (87%), and every 90% box is between 81% and 94% full of LUTs
+The die holds 72,813 of 83,640 LUTs (87%), and every 90% box is between 81% and 95% full of LUTs
 from all units. The boxes therefore overlap, and each unit shares its area with its neighbours.
-Only the engines (64%), camera 0's candidate unit (72%), overlay (57%) and resampler (54%) fill
-more than half of their own box.
+Only the engines (68%) and camera 0's candidate unit (68%) fill more than half of their own box.
 
 ``runs/pnr/floorplan_regions.png`` shows each tile in a pale shade of the colour of the unit with
 most cells on it, and each 90% box as an outline in the unit's own colour: engines red, scheduler
@@ -91,40 +90,40 @@ I/O tiles are columns 0 and 126 and rows 0 and 95. The placement follows the pin
 =========================  ======================  ================================================
 Interface                  Pins (x, y)             Units placed by them (90% box)
 =========================  ======================  ================================================
-Camera 0                   0, 17-44                capture of camera 0 (2-18, 3-24) and its overlay
-                                                   (2-14, 12-28), in the upper left corner
-Camera 1                   0, 47-74                capture of camera 1 (3-47, 2-25), above its own
+Camera 0                   0, 17-44                capture of camera 0 (6-50, 2-24) and its overlay
+                                                   (2-20, 6-25), in the upper left
+Camera 1                   0, 47-74                capture of camera 1 (2-38, 2-22), above its own
                                                    pins rather than beside them
-Video 0 and video 1        4-51, 0 and 54-76, 0    both overlays (2-14, 12-28 and 29-65, 5-30),
+Video 0 and video 1        4-51, 0 and 54-76, 0    both overlays (2-20, 6-25 and 40-68, 3-25),
                                                    their box RAMs anchored by these pins
 SDRAM command and clocks   96-119, 0               SDRAM pair
-SDRAM data and masks       126, 11-92              SDRAM pair (102-124, 2-40, its FIFO RAMs
-                                                   anchored there), then the writer (55-103,
-                                                   2-23), both resamplers (57-89, 2-18 and 59-121,
-                                                   15-35) and the scheduler and band reader
-                                                   (24-124, 2-55) in the upper half
+SDRAM data and masks       126, 11-92              SDRAM pair (112-124, 2-51, its FIFO RAMs
+                                                   anchored there), then the writer (74-115,
+                                                   2-25), both resamplers (69-93, 4-38 and 64-101,
+                                                   2-23) and the scheduler and band reader
+                                                   (53-124, 6-64) in the upper right
 SPI, interrupt, LEDs       107-114, 95             none
 =========================  ======================  ================================================
 
 The sensor pins and the video pins together pull the capture units and camera 0's overlay into
 the upper left corner, and camera 1's overlay lies along the top edge beside its video pins. Each
 overlay takes its sensor bus from the input registers in the pads and drives its video pins on the
-top edge, and the capture unit reads the same bus. The channel units are not held on the left.
-They fill the centre and the right of the die (30-124, 14-63 and 56-124, 30-93).
+top edge, and the capture unit reads the same bus. The channel units are not held on the left:
+camera 1's fills the left and centre (2-68, 21-80) and camera 0's the right (70-124, 29-93).
 
 The SDRAM pins pull the SDRAM pair to the upper right, and the units that read and write through
-it gather along the top of the die. The engines take the left and centre of the lower two thirds
-(2-96, 33-93), with the candidate units on the left edge above them.
+it gather along the top right of the die. The engines take most of the lower two thirds (13-106,
+37-93), with the candidate units on the left edge above them.
 
-The host pins on the bottom edge pull nothing. The host port is placed in the upper left (12-42,
-5-60) with its mailbox RAMs anchored there, among the capture and candidate units that feed its
+The host pins on the bottom edge pull nothing. The host port is placed in the upper left (23-54,
+2-71) with its mailbox RAMs anchored there, among the capture and candidate units that feed its
 monitors and mailboxes, so the SPI signals cross the die between their pads and the port. Those
 routes are in the SPI budget of Clock crossings and interface timing (section "SPI"), which
 ``make spi-budget-seeds`` checks on every routed seed.
 
 The placement differs from the rectangles of ``constraints/floorplan.txt`` (below). Those put the
 camera front ends on the left and the engines in columns 50 to 106, while the placer puts the
-engines on the left and centre and the channel units in the centre and on the right.
+engines across the lower two thirds and the channel units on either side of them.
 
 Device grid
 ~~~~~~~~~~~
@@ -148,8 +147,7 @@ MULT18X18D columns          4 5 8 9 13 14 17 18 22 23 26 27 31 32 35 36 40 41 44
 ==========================  ============================================================
 
 The rows of block RAMs and multipliers hold no logic, so a box that holds a unit's blocks must
-cross one of those rows. The 90% box of camera 0's resampler crosses no block RAM row, which is
-why its DP16KD fill reads 0/0 although the unit has 8 block RAMs.
+cross one of those rows.
 
 Why only twelve block RAMs are anchored
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -186,7 +186,8 @@ Line coverage
 
 ``make coverage`` builds the testbench of ``tb/top/`` with ``verilator --coverage-line`` into
 ``build/release/coverage/`` and runs each short case of ``tb/top/top.mk`` (``harness``,
-``smoke``, ``stalls``, ``faults``, ``resets`` and ``table``), two at a time (``RELEASE_JOBS``
+``smoke``, ``stalls``, ``faults``, ``resets``, ``table``, ``kept``, ``follow-fault``,
+``cause-reset`` and ``deep-share``), two at a time (``RELEASE_JOBS``
 sets the number of cases and of compile jobs). The harness of the
 testbench does not write the counters, so ``tb/release/coverage_write.sv`` binds a module into
 ``tb_top`` whose final block calls ``tb/release/coverage_write.cpp``, which writes them to the
@@ -218,16 +219,16 @@ Results
 -------
 
 The runs, their figures and what failed are recorded in ``runs/release/README.rst``. On commit
-8b84b2d, release 1.0, from ``make release-runs``:
+7dbab51, release 1.1, from ``make release-runs``:
 
 =========================  =================================================================
 Command                    Result
 =========================  =================================================================
-``make coverage``          passes, 4,826 of 5,031 RTL lines (95.9 %), every case passes
+``make coverage``          passes, 4,968 of 5,108 RTL lines (97.3 %), every case passes
 ``make four-state``        passes with Icarus 13, every control output known from 0.071 us
                            and the address pins known at every SDRAM command of the run
 ``make netlist-smoke``     passes, the cell model test and every check of ``smoke`` on
-                           the netlist (21.45 ms simulated in 4,228 s)
+                           the netlist (21.42 ms simulated in 1,942 s)
 =========================  =================================================================
 
 On earlier copies, ``make coverage-plant`` failed the ``harness`` counters at 10.0 % as it must,

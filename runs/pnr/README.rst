@@ -201,7 +201,7 @@ Not run: seeds 3 and 4 of either round, the top-level testbench on the changed u
 netlist smoke test and a hold check beyond what nextpnr reports.
 
 Third round: pipelined engines and kept reset copies
----------------------------------------------------
+----------------------------------------------------
 
 The third netlist holds the engines' pipelined control paths (``detect_engines`` at 116.2 MHz out
 of context), ``keep`` on the ``always`` block of ``reset_pipe`` and a separate copy of each

@@ -1,6 +1,59 @@
 Release checks
 ==============
 
+Release 1.1: commit 7dbab51
+---------------------------
+
+``make release-runs RELEASE_FOLDER=<empty folder> RELEASE_COMMIT=7dbab51`` cloned commit 7dbab51
+into an empty folder and ran every release run there, several side by side, from 03:02 to 04:11
+UTC. Every run exited 0 and the script ended with ``release: PASS``. The long full-size cases and
+``tb-full`` exit 0 because their only failed check is the fetch rate listed in
+``tests/known_misses.txt``.
+
+==========================================  =========  ==================================================
+Command                                     Minutes    Result
+==========================================  =========  ==================================================
+``make -j4 test``                           15         passes, the ten short cases included
+``make model``                              3          both models pass (18,274,209 and 434,259 states)
+``make four-state``                         4          passes with Icarus 13, all 23 control outputs
+                                                       known from 0.071 us at the latest
+``make -j4 pnr-seeds GEOMETRY=full``        25         seeds 1 (committed), 3 and 4 pass every clock
+                                                       and hold; seed 2 misses ``clk_core``
+                                                       (``runs/pnr/``)
+``make tb-long TB_JOBS=5``                  31         ``deep-full`` and ``cut-full`` pass, the three
+                                                       others fail only on the listed fetch rate
+``make tb-full``                            14         every check but the listed fetch rate
+``make coverage RELEASE_JOBS=2``            21         4,968 of 5,108 RTL lines (97.3%), bar 90%
+``make netlist-smoke``                      52         passes: the cell model test, then every check
+                                                       of ``smoke`` on the netlist (21.42 ms
+                                                       simulated in 1,942 s)
+``make engines-scattered``                  1          passes: 29.72 ms for the frame pair (bound
+                                                       33.3 ms), RTL 557.2 against the cycle model's
+                                                       605.6 million fetches a second
+``make engines-rate``                       1          passes: RTL 656.9 against the cycle model's
+                                                       668.4 million fetches a second (ratio 0.983)
+``make cdc-top``                            1          passes, 83 crossings listed and found
+``make cdc-routed-seeds``                   1          every crossing within its bound on all four
+                                                       seeds, smallest slack 1.445, 1.412, 1.785 and
+                                                       1.666 ns (the SDRAM pads' falling-edge launch)
+``make spi-budget-seeds``                   1          every seed passes, smallest margin 1.117 ns
+                                                       (seed 4, MISO held)
+``make floorplan-report SEED=1``            1          ``doc/spec/floorplan_regions.rst``
+``make bit-seeds GEOMETRY=full``            1          ``ecppack`` packs seed 1 into a 1,792,121-byte
+                                                       compressed bitstream (not committed)
+==========================================  =========  ==================================================
+
+The files under 90% of the coverage run are the CI geometry header (69.9%) and the band smoother
+(81.6%, its skid register). The engines (96.8%) and the mailbox (95.0%) now pass the bar, because
+``deep-share`` flushes frames with windows in the engines and ``follow-fault`` publishes lists
+next to faulty frames. As in release 1.0, ``SDRAM_BA`` and ``SDRAM_DQM`` carry unknown values
+between commands after 22 us in the four-state run, which it reports as a note.
+
+Also run on the RTL of this commit, outside the script: ``make model-planted`` (all eight planted
+bugs found), ``make unit-resources`` (``doc/spec/unit_resources.rst``) and the units' out-of-context
+timing of ``detect_sched``, the band reader, the pyramid writer and the capture port. The machine
+was faster than the one of release 1.0, so the minutes above are not comparable with those below.
+
 Release 1.0: commit 8b84b2d
 ---------------------------
 
