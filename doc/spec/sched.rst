@@ -98,7 +98,10 @@ When both cameras have a band waiting, the camera that has been given fewer wind
 signed balance counts camera 0's admitted windows up and camera 1's down, each only while the
 other camera has a band waiting in the scheduler or behind the ring's head, so only contended time
 is shared. The windows of a killed frame that are still in the engines when it is flushed are
-never scored, so their number is given back to that camera's side of the balance. When the
+never scored, so their number is given back to that camera's side of the balance, but no more
+than that camera's run of admissions counted since its last uncounted one: the windows in the
+engines are its latest admissions, and those made while the other camera had nothing waiting were
+never counted. When the
 balance is zero the cameras alternate. With equal bands this is plain alternation, and with
 unequal bands it shares windows rather than bands. The balance saturates at -8,192 and 8,191. The
 choice is pipelined over two cycles and is held off for three cycles after each start.
@@ -108,11 +111,15 @@ balance only acts when a band starts. The ring therefore cuts the head band when
 has been owed windows for a sixteenth of ``close_timer``, and at least 4,096 cycles, that is while
 the balance favours it and it has a band waiting in the scheduler or in the reader's slot, so the
 engines change hands several times within a close time. The cut is made before the next window,
-once the head band has admitted a window and when no band of the head's camera sits behind it.
-The walker stops admitting, the reader is aborted if it still reads the band, the remaining
-columns are skipped as for a killed band, and the rest is handed back as (buffer, scale, band,
-first window column, first window row). The scheduler keeps one rest per buffer and offers it
-before any other band of that buffer. A rest reads from the chunk holding its first window
+once the head band has admitted a window. The walker stops admitting, the reader is aborted if it
+still reads the band, the remaining columns are skipped as for a killed band, and the rest is
+handed back as (buffer, scale, band, first window column, first window row). A band of the head's
+camera in the reader's slot is cut in the same cycle, before any of its windows, because it would
+otherwise take the head next and keep the engines from the other camera. It is handed back whole:
+a band that was itself a rest becomes its buffer's rest again, and any other band is taken off
+its scale's count of started bands, so it is offered again in its place. The scheduler keeps one
+rest per buffer and offers it before any other band of that buffer, and it holds its choice off
+for three cycles after a cut, as after a start. A rest reads from the chunk holding its first window
 column, the walker closes the columns before that column without windows, and that column starts
 at the rest's first row. A cut band is not counted as done, so its frame closes good only once
 the rest has been read and admitted. With the product's close timer (2,880,000 cycles) the wait

@@ -228,6 +228,11 @@ module detect_sched #(
     wire [3:0]  cut_scale, cut_band;
     wire [8:0]  cut_col;
     wire [3:0]  cut_row;
+    wire        return_valid;
+    wire [1:0]  return_buffer;
+    wire [3:0]  return_scale, return_band;
+    wire [8:0]  return_col;
+    wire [3:0]  return_row;
     wire [3:0]  rest_pending;
     wire [1:0]  camera_waiting, camera_favored, ring_waiting;
     reg         credit_valid;
@@ -625,6 +630,12 @@ module detect_sched #(
         .cut_col         (cut_col),
         .cut_row         (cut_row),
         .rest_pending    (rest_pending),
+        .return_valid    (return_valid),
+        .return_buffer   (return_buffer),
+        .return_scale    (return_scale),
+        .return_band     (return_band),
+        .return_col      (return_col),
+        .return_row      (return_row),
         .camera_waiting  (camera_waiting),
         .camera_favored  (camera_favored),
         .pick_valid      (pick_valid),
@@ -676,6 +687,12 @@ module detect_sched #(
         .cut_band          (cut_band),
         .cut_col           (cut_col),
         .cut_row           (cut_row),
+        .return_valid      (return_valid),
+        .return_buffer     (return_buffer),
+        .return_scale      (return_scale),
+        .return_band       (return_band),
+        .return_col        (return_col),
+        .return_row        (return_row),
         .ring_waiting      (ring_waiting),
         .start_valid       (start_valid),
         .start_ready       (start_ready),

@@ -49,7 +49,7 @@ $(SCHED_MODEL_LIB):
 
 # Short runs, 320x256, both cameras, random stalls on every port
 SCHED_CI_RUNS := basic bad lost camreset sdram timer disable drop share short restart relost reset_at_timer \
-	overtake deep_share
+	overtake deep_share slot_share
 
 sched-test: sched-lint sched-plant $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_BUILD)/full/Vdetect_sched
 	@status=0; for run in $(SCHED_CI_RUNS); do \
@@ -118,8 +118,18 @@ $(SCHED_PLANT)/pace/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 	$(call SCHED_VERILATE,$(dir $@),ci,$(filter-out rtl/sched/sched_ring.v,$(SCHED_RTL)) \
 	  $(SCHED_PLANT)/pace/rtl/sched_ring.v,$(SCHED_CI_PARAMETERS))
 
+# Ring copy whose cut waits while a band of the head's camera is in the reader's slot
+$(SCHED_PLANT)/slot/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
+	@mkdir -p $(SCHED_PLANT)/slot/rtl
+	sed 's/cut_wanted <= !rst \&\& wait_done \&\& other_owed/& \&\& !(slot_valid[1] \&\& slot_buffer[1][1] == head_camera)/' \
+	  rtl/sched/sched_ring.v > $(SCHED_PLANT)/slot/rtl/sched_ring.v
+	@if cmp -s rtl/sched/sched_ring.v $(SCHED_PLANT)/slot/rtl/sched_ring.v; then \
+		echo "sched-plant: FAILED, the slot fault was not planted"; exit 1; fi
+	$(call SCHED_VERILATE,$(dir $@),ci,$(filter-out rtl/sched/sched_ring.v,$(SCHED_RTL)) \
+	  $(SCHED_PLANT)/slot/rtl/sched_ring.v,$(SCHED_CI_PARAMETERS))
+
 sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched $(SCHED_PLANT)/close/Vdetect_sched \
-	$(SCHED_RULE_PLANTS) $(SCHED_PLANT)/pace/Vdetect_sched
+	$(SCHED_RULE_PLANTS) $(SCHED_PLANT)/pace/Vdetect_sched $(SCHED_PLANT)/slot/Vdetect_sched
 	@echo "sched-plant: one expected ring byte changed, the ring check must fail"
 	@if $(SCHED_BUILD)/ci/Vdetect_sched +case=basic +frames=1 +plant=1 > $(SCHED_PLANT)/expected.log; then \
 		echo "sched-plant: FAILED, the wrong expected byte was not caught"; exit 1; fi
@@ -148,7 +158,11 @@ sched-plant: $(SCHED_BUILD)/ci/Vdetect_sched $(SCHED_PLANT)/retire/Vdetect_sched
 	@if $(SCHED_PLANT)/pace/Vdetect_sched +case=basic +frames=1 > $(SCHED_PLANT)/pace.log; then \
 		echo "sched-plant: FAILED, the missed retirement was not caught"; exit 1; fi
 	@grep -m1 "FAIL at.*free at the retire pointer" $(SCHED_PLANT)/pace.log
-	@echo "sched-plant: all seven caught"
+	@echo "sched-plant: cut held while the head's camera has a band in the reader's slot, the share check must fail"
+	@if $(SCHED_PLANT)/slot/Vdetect_sched +case=slot_share > $(SCHED_PLANT)/slot.log; then \
+		echo "sched-plant: FAILED, the held cut was not caught"; exit 1; fi
+	@grep -m1 "FAIL at.*given none for" $(SCHED_PLANT)/slot.log
+	@echo "sched-plant: all eight caught"
 
 # Out-of-context timing at 120 MHz, product geometry. SCHED_SEED picks a placer seed, and left
 # empty it gives nextpnr's own default.

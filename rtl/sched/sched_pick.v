@@ -33,6 +33,14 @@ module sched_pick (
     input  wire [3:0]  cut_row,
     output reg  [3:0]  rest_pending,
 
+    // Band of the cut band's camera handed back whole from behind the ring's head
+    input  wire        return_valid,
+    input  wire [1:0]  return_buffer,
+    input  wire [3:0]  return_scale,
+    input  wire [3:0]  return_band,
+    input  wire [8:0]  return_col,
+    input  wire [3:0]  return_row,
+
     // Share state for the ring: cameras with a waiting band, and the camera owed windows
     output reg  [1:0]  camera_waiting,
     output reg  [1:0]  camera_favored,
@@ -59,7 +67,7 @@ module sched_pick (
 
     localparam SCALES = 10;
 
-    integer b, k, m, n, q, r;
+    integer b, e, h, k, m, n, q, r;
 
     // Whether the registered choice is the rest of a cut band
     reg pick_rest;
@@ -103,7 +111,24 @@ module sched_pick (
 
     wire [5:0] take_entry = {1'b0, pick_buffer, 3'd0} + {3'd0, pick_buffer, 1'b0} + {2'd0, pick_scale};
 
-    // Count ready bands from row reports, and started bands from takes
+    // A rest never starts at the band's first window, so a returned band at column 0, row 0 was
+    // a whole band and goes back to its count. It was the last band started in its scale. The
+    // entry is decoded a cycle ahead, inside the choice's hold-off, to keep the adder of the
+    // entry number out of the count's enable.
+    wire       return_rest = return_col != 9'd0 || return_row != 4'd0;
+    wire [5:0] return_entry = {1'b0, return_buffer, 3'd0} + {3'd0, return_buffer, 1'b0} + {2'd0, return_scale};
+    reg  [4*SCALES-1:0] return_hit;
+    reg  [4*SCALES-1:0] take_hit;
+
+    always @(posedge clk)
+        for (e = 0; e < 4 * SCALES; e = e + 1)
+            return_hit[e] <= !rst && return_valid && !return_rest && {26'd0, return_entry} == e;
+
+    always @(*)
+        for (h = 0; h < 4 * SCALES; h = h + 1)
+            take_hit[h] = take && !pick_rest && {26'd0, take_entry} == h;
+
+    // Count ready bands from row reports, and started bands from takes and returns
     always @(posedge clk) begin
         for (b = 0; b < 4; b = b + 1) begin
             for (k = 0; k < SCALES; k = k + 1) begin
@@ -113,8 +138,10 @@ module sched_pick (
                 end else begin
                     if (row_hit && {26'd0, row_entry} == b * SCALES + k && row_count > ready[b*SCALES+k])
                         ready[b*SCALES+k] <= row_count;
-                    if (take && !pick_rest && {26'd0, take_entry} == b * SCALES + k)
+                    if (take_hit[b*SCALES+k] && !return_hit[b*SCALES+k])
                         started[b*SCALES+k] <= started[b*SCALES+k] + 4'd1;
+                    else if (return_hit[b*SCALES+k] && !take_hit[b*SCALES+k])
+                        started[b*SCALES+k] <= started[b*SCALES+k] - 4'd1;
                 end
             end
         end
@@ -174,6 +201,12 @@ module sched_pick (
                 rest_band[r] <= cut_band;
                 rest_col[r] <= cut_col;
                 rest_row[r] <= cut_row;
+            end else if (return_valid && return_rest && return_buffer == r[1:0]) begin
+                rest_pending[r] <= 1'b1;
+                rest_scale[r] <= return_scale;
+                rest_band[r] <= return_band;
+                rest_col[r] <= return_col;
+                rest_row[r] <= return_row;
             end else if (take && pick_rest && pick_buffer == r[1:0]) begin
                 rest_pending[r] <= 1'b0;
             end
@@ -218,7 +251,8 @@ module sched_pick (
                           (balance > 14'sd0 || (balance == 14'sd0 && !last_camera)) : camera1_any;
     wire [1:0] choice = choose_camera1 ? camera1_buffer : camera0_buffer;
 
-    // Hold the choice off for three cycles after a take, until both stages show the new count
+    // Hold the choice off for three cycles after a take, a cut or a return, until both stages show
+    // the new count
     always @(posedge clk) begin
         if (rst) begin
             pick_valid <= 1'b0;
@@ -234,11 +268,11 @@ module sched_pick (
             pick_rest <= 1'b0;
             settle <= 2'd0;
         end else begin
-            if (take)
+            if (take || cut_valid || return_valid)
                 settle <= 2'd3;
             else if (settle != 2'd0)
                 settle <= settle - 2'd1;
-            pick_valid <= (camera0_any || camera1_any) && !take && settle == 2'd0;
+            pick_valid <= (camera0_any || camera1_any) && !take && !cut_valid && !return_valid && settle == 2'd0;
             pick_buffer <= choice;
             pick_scale <= buffer_scale[choice];
             pick_band <= buffer_band[choice];
@@ -258,16 +292,44 @@ module sched_pick (
         camera_favored <= rst ? 2'b00 : {balance > 14'sd0, balance < 14'sd0};
     end
 
+    // Give back only flushed windows that the balance counted. The windows in the engines are a
+    // camera's latest admissions, so the credit is limited to its run of counted admissions, and
+    // a camera that ran alone gets nothing back. The limited credit is registered.
+    reg  [10:0] counted_run0, counted_run1;
+    reg         refund_valid;
+    reg         refund_camera;
+    reg  [10:0] refund_count;
+    wire [10:0] credit_run = credit_camera ? counted_run1 : counted_run0;
+
+    always @(posedge clk) begin
+        refund_valid <= !rst && credit_valid;
+        refund_camera <= credit_camera;
+        refund_count <= credit_count < credit_run ? credit_count : credit_run;
+    end
+
     // Step the balance by each admission while the other camera has a band waiting, and by each
-    // flush credit a cycle late. The credit is registered with the admission's -1, 0 and +1 already
-    // added, so one adder remains.
+    // limited credit a cycle late. The credit is registered with the admission's -1, 0 and +1
+    // already added, so one adder remains.
     wire camera0_waiting = camera0_any || ring_waiting[0];
     wire camera1_waiting = camera1_any || ring_waiting[1];
     wire load_down = load_valid && load_camera && camera0_waiting;
     wire load_up = load_valid && !load_camera && camera1_waiting;
-    wire signed [15:0] credit_count_signed = $signed({5'd0, credit_count});
-    wire signed [15:0] credit_step = !credit_valid ? 16'sd0 :
-                                     credit_camera ? credit_count_signed : -credit_count_signed;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            counted_run0 <= 11'd0;
+            counted_run1 <= 11'd0;
+        end else if (load_valid) begin
+            if (!load_camera)
+                counted_run0 <= !load_up ? 11'd0 : counted_run0 + {10'd0, counted_run0 != 11'h7ff};
+            else
+                counted_run1 <= !load_down ? 11'd0 : counted_run1 + {10'd0, counted_run1 != 11'h7ff};
+        end
+    end
+
+    wire signed [15:0] refund_count_signed = $signed({5'd0, refund_count});
+    wire signed [15:0] credit_step = !refund_valid ? 16'sd0 :
+                                     refund_camera ? refund_count_signed : -refund_count_signed;
     reg  signed [15:0] step_down, step_zero, step_up;
 
     always @(posedge clk) begin

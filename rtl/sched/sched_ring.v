@@ -34,6 +34,12 @@ module sched_ring (
     output reg  [3:0]  cut_band,
     output reg  [8:0]  cut_col,
     output reg  [3:0]  cut_row,
+    output reg         return_valid,
+    output reg  [1:0]  return_buffer,
+    output reg  [3:0]  return_scale,
+    output reg  [3:0]  return_band,
+    output reg  [8:0]  return_col,
+    output reg  [3:0]  return_row,
     output reg  [1:0]  ring_waiting,
 
     // Band reader control
@@ -165,16 +171,17 @@ module sched_ring (
     reg  [5:0]  update_column;
 
     // Cut the head band at the next window once the other camera has been owed windows for the
-    // share wait, at least 4,096 cycles, and hand its rest back to the scheduler.
-    // A band of the same camera behind it would hold the head in turn, so it blocks the cut.
+    // share wait, at least 4,096 cycles, and hand its rest back to the scheduler. A band of the
+    // same camera behind it would take the head in turn, so it is cut too and handed back whole.
     reg        cut_wanted;
     reg        head_admitted;
     reg        wait_camera;
     reg        wait_done;
     reg [19:0] wait_count;
     reg [19:0] wait_limit;
-    wire other_in_slot = slot_valid[1] && slot_buffer[1][1] != head_camera;
-    wire same_in_slot = slot_valid[1] && slot_buffer[1][1] == head_camera;
+    wire slot_waiting = slot_valid[1] && !slot_cut[1];
+    wire other_in_slot = slot_waiting && slot_buffer[1][1] != head_camera;
+    wire same_in_slot = slot_waiting && slot_buffer[1][1] == head_camera;
     wire other_owed = (head_camera ? camera_favored[0] : camera_favored[1])
                       && ((head_camera ? camera_waiting[0] : camera_waiting[1]) || other_in_slot);
     wire cut_now = cut_wanted && head_valid && !head_end && head_live && !head_hold && head_windows
@@ -183,7 +190,7 @@ module sched_ring (
     always @(posedge clk) begin
         wait_limit <= share_wait[19:12] == 8'd0 ? 20'd4096 : share_wait;
         wait_camera <= head_camera;
-        ring_waiting <= rst ? 2'b00 : {slot_valid[1] && slot_buffer[1][1], slot_valid[1] && !slot_buffer[1][1]};
+        ring_waiting <= rst ? 2'b00 : {slot_waiting && slot_buffer[1][1], slot_waiting && !slot_buffer[1][1]};
         if (rst || !head_valid || !other_owed || head_camera != wait_camera) begin
             wait_count <= 20'd0;
             wait_done <= 1'b0;
@@ -191,7 +198,7 @@ module sched_ring (
             wait_count <= wait_count + 20'd1;
             wait_done <= wait_count >= wait_limit;
         end
-        cut_wanted <= !rst && wait_done && other_owed && !same_in_slot
+        cut_wanted <= !rst && wait_done && other_owed
                       && !rest_pending[head_buffer] && head_admitted && !slot_cut[0] && !cut_now;
     end
 
@@ -280,6 +287,8 @@ module sched_ring (
 
             if (cut_now)
                 slot_cut[0] <= 1'b1;
+            if (cut_now && same_in_slot)
+                slot_cut[1] <= 1'b1;
 
             // retire the head band once walked and read
             if (head_finish) begin
@@ -414,6 +423,16 @@ module sched_ring (
         cut_band <= slot_index[0];
         cut_col <= slot_first_col[0] + walk_col;
         cut_row <= walk_row;
+    end
+
+    // Hand back a band of the head's camera from the reader's slot, cut with the head
+    always @(posedge clk) begin
+        return_valid <= !rst && cut_now && same_in_slot && buffer_live[slot_buffer[1]];
+        return_buffer <= slot_buffer[1];
+        return_scale <= slot_scale[1];
+        return_band <= slot_index[1];
+        return_col <= slot_first_col[1] | {5'd0, slot_skip[1]};
+        return_row <= slot_first_row[1];
     end
 
     // Window registers: the offered window and one behind it

@@ -98,6 +98,10 @@ struct Settings {
     int hold_camera = -1, hold_frame = -1, hold_until = -1;
     bool share = false;
     bool deep_share = false;
+    bool slot_share = false;
+    uint64_t fast_from = kNever;
+    int fast_slots = 96;
+    int fast_min = 40, fast_max = 1000;
     bool expect_held = true;
     int plant = 0;
 };
@@ -121,6 +125,9 @@ struct Capture {
     int rows_total = 0, rows_written = 0, rows_due = 0;
     bool writer_dropped = false;
     std::array<bool, 10> scale_started{};
+    std::array<int, 10> scale_rows{};
+    std::array<int, 160> band_admitted{};
+    int resumed_bands = 0;
     bool written_sent = false;
     int in_engine = 0;
     bool flushed = false;
@@ -222,6 +229,19 @@ private:
     // share
     std::array<uint64_t, 2> windows_by_camera_{{0, 0}};
 
+    // share as the bench sees it, camera 0 windows up and camera 1 windows down while the other
+    // camera has a band waiting
+    int64_t balance_ = 0;
+    uint64_t share_wait_ = 0, share_bound_ = 0;
+    std::array<uint64_t, 2> owed_since_{{kNever, kNever}};
+    std::array<uint64_t, 2> given_at_{{0, 0}};
+    std::array<bool, 2> owed_reported_{{false, false}};
+    std::array<uint64_t, 2> longest_wait_{{0, 0}};
+    std::array<int, 2> long_waits_{{0, 0}};
+    std::array<int64_t, 2> contended_{{0, 0}};
+    uint64_t contended_from_ = kNever;
+    int last_capture_ = -1, last_band_ = -1;
+
     // protocol state from the previous cycle
     bool last_win_stall_ = false, last_close_stall_ = false, last_cmd_stall_ = false, last_cache_stall_ = false;
     uint64_t last_win_key_ = 0, last_close_key_ = 0, last_cmd_key_ = 0, last_cache_key_ = 0;
@@ -260,6 +280,11 @@ private:
     void write_cache();
     void final_checks();
     void check_deep_share();
+    bool live(const Capture& capture, uint64_t now) const;
+    bool waiting(int camera, uint64_t now, uint64_t since = 0) const;
+    void follow_share(uint64_t now);
+    void check_slot_share();
+    bool fast(uint64_t now) const { return now >= s_.fast_from; }
     void track_buffers();
     void check_retire(uint64_t now);
     Capture* held(int camera, int number, const char* what);
@@ -355,6 +380,9 @@ void Bench::plan() {
         for (auto& capture : captures_) capture.allowed = {kGood, kPartial};
     if (s_.deep_share)
         for (auto& capture : captures_) capture.allowed = {kPartial};
+    if (s_.slot_share)
+        for (auto& capture : captures_)
+            if (!capture.allowed.count(kLost)) capture.allowed = {kGood, kPartial};
     if (s_.hold_camera >= 0)
         for (auto& capture : captures_) capture.allowed.insert(kDropped);
     if (s_.name == "timer" || s_.name == "reset_at_timer")
@@ -601,6 +629,7 @@ void Bench::drive_inputs(uint64_t now) {
                                 captures_[word.owner].number));
             row_owner_[index] = capture.id;
             ++capture.rows_written;
+            capture.scale_rows[event.scale] = std::max(capture.scale_rows[event.scale], event.row + 1);
             top.row_done_valid = 1;
             top.row_done_camera = capture.camera;
             top.row_done_frame = capture.number;
@@ -634,10 +663,13 @@ void Bench::drive_inputs(uint64_t now) {
     top.cache_wr_ready = percent() < s_.cache_ready_percent;
 
     // engines: one done report a cycle, flushed windows first
-    top.win_ready = static_cast<int>(engine_.size()) < s_.engine_slots && percent() < s_.win_ready_percent;
+    const int slots = fast(now) ? s_.fast_slots : s_.engine_slots;
+    const int delay_min = fast(now) ? s_.fast_min : s_.delay_min;
+    const int delay_max = fast(now) ? s_.fast_max : s_.delay_max;
+    top.win_ready = static_cast<int>(engine_.size()) < slots && percent() < s_.win_ready_percent;
     // The engines give the window of the oldest ring column more slots, so it never stays slow
-    if (!engine_.empty() && engine_.front().due > now + s_.delay_max)
-        engine_.front().due = now + between(s_.delay_min, s_.delay_max);
+    if (!engine_.empty() && engine_.front().due > now + delay_max)
+        engine_.front().due = now + between(delay_min, delay_max);
 
     top.done_valid = 0;
     int pick = -1;
@@ -732,7 +764,24 @@ void Bench::admit_window(uint64_t now) {
     }
     if (ring_row != row % 16) fail(format("ring row %d for %s", ring_row, where.c_str()));
     const uint32_t key = (static_cast<uint32_t>(k) << 20) | (row << 10) | col;
-    if (!capture.admitted.insert(key).second) fail("window admitted twice: " + where);
+    if (!capture.admitted.insert(key).second) {
+        fail("window admitted twice: " + where);
+    } else {
+        // A band whose windows resume after another band's was cut
+        const int band = k * 16 + row / 16;
+        if ((last_capture_ != capture.id || last_band_ != band) && capture.band_admitted[band] > 0)
+            ++capture.resumed_bands;
+        last_capture_ = capture.id;
+        last_band_ = band;
+        ++capture.band_admitted[band];
+
+        // share while the other camera waits
+        if (waiting(1 - camera, now)) {
+            balance_ += camera == 0 ? 1 : -1;
+            if (now >= contended_from_ && !fast(now)) ++contended_[camera];
+        }
+        given_at_[camera] = now;
+    }
 
     // every cell of the window must be in the ring
     const pdet::CellImage& expected = capture.smoothed[k];
@@ -753,7 +802,8 @@ void Bench::admit_window(uint64_t now) {
     ++capture.in_engine;
     for (int i = 0; i < 16; ++i) ++in_use_[(ring_col + i) % kRingColumns];
     const bool slow = percent() < s_.slow_percent;
-    const int delay = slow ? between(s_.slow_min, s_.slow_max) : between(s_.delay_min, s_.delay_max);
+    int delay = slow ? between(s_.slow_min, s_.slow_max) : between(s_.delay_min, s_.delay_max);
+    if (fast(now)) delay = between(s_.fast_min, s_.fast_max);
     engine_.push_back({capture.id, camera, number, ring_col, now + delay});
     ++windows_by_camera_[camera];
     ++admitted_total_;
@@ -886,6 +936,9 @@ void Bench::sample_outputs(uint64_t now) {
         if (holder && holder->closed) {
             fail(format("flush of camera %d frame %d, which is not open", camera, number));
         } else if (holder) {
+            // The flushed windows are never scored, so they go back to their camera's share
+            balance_ -= camera == 0 ? holder->in_engine : -holder->in_engine;
+            if (now >= contended_from_ && !fast(now)) contended_[camera] -= holder->in_engine;
             holder->flushed = true;
             for (auto& window : engine_)
                 if (window.camera == camera && window.number == number)
@@ -1058,6 +1111,7 @@ void Bench::final_checks() {
         if (partial == 0) fail("the share case was not over budget");
     }
     if (s_.deep_share) check_deep_share();
+    if (s_.slot_share) check_slot_share();
     std::printf("sched-test: %d of %d expected closes, %llu windows admitted, %llu words read\n", closed,
                 expected, static_cast<unsigned long long>(admitted_total_),
                 static_cast<unsigned long long>(read_words_));
@@ -1080,6 +1134,104 @@ void Bench::check_deep_share() {
                     "not 45 to 55%%", 100.0 * share));
 }
 
+// A frame can have bands read until its buffer is killed or closed. The bench knows every kill
+// of this case from its own events: the timer after a good end, a bad end and a loss.
+bool Bench::live(const Capture& capture, uint64_t now) const {
+    if (!capture.started || !capture.expect_close || capture.closed || capture.flushed || capture.writer_dropped)
+        return false;
+    if (now >= capture.cut) return false;
+    return !(capture.end_pulse && capture.end_good) || now < capture.end + s_.close_timer;
+}
+
+// A camera waits while a live frame of it, from the given start on, has a ready band with windows
+// not yet admitted
+bool Bench::waiting(int camera, uint64_t now, uint64_t since) const {
+    for (const auto& capture : captures_) {
+        if (capture.camera != camera || capture.start < since || !live(capture, now)) continue;
+        for (int k = 0; k < 10; ++k) {
+            const auto& geometry = scale(k);
+            for (int band = 0; band < geometry.bands; ++band) {
+                const int last_row = std::min(16 * band + 47, geometry.cells_h - 1);
+                if (capture.scale_rows[k] <= last_row) break;
+                const int windows = geometry.win_cols * std::min(16, geometry.win_rows - 16 * band);
+                if (capture.band_admitted[k * 16 + band] < windows) return true;
+            }
+        }
+    }
+    return false;
+}
+
+// Time how long a camera owed windows goes without one. The unit counts a window when its walker
+// loads it, and up to four windows (two ring registers and two of the output slice) wait between
+// the walker and the bench. When a camera starts to wait, the bench alone counts the other
+// camera's windows still in there, so a camera counts as owed only when it is more than eight
+// windows behind, which covers the two starts of contention in this case.
+void Bench::follow_share(uint64_t now) {
+    constexpr int64_t kSlack = 8;
+    const int lost_camera = s_.lost_frame[0] >= 0 ? 0 : 1;
+    const uint64_t back = camera_events_[lost_camera].reset_off;
+    if (contended_from_ == kNever && now >= back && waiting(lost_camera, now, back)) {
+        contended_from_ = now;
+        std::printf("sched-test: camera %d back with a band ready at cycle %llu, balance %lld\n", lost_camera,
+                    static_cast<unsigned long long>(now), static_cast<long long>(balance_));
+    }
+    for (int camera = 0; camera < 2; ++camera) {
+        const bool behind = camera == 0 ? balance_ < -kSlack : balance_ > kSlack;
+        const bool owed = behind && waiting(camera, now);
+        if (owed && owed_since_[camera] == kNever) {
+            owed_since_[camera] = now;
+            owed_reported_[camera] = false;
+        }
+        if (owed_since_[camera] == kNever) continue;
+        const uint64_t wait = now - owed_since_[camera];
+        if (!owed || given_at_[camera] >= owed_since_[camera]) {
+            // Report each wait that needed a cut, as it ends
+            if (wait > share_wait_) {
+                std::printf("sched-test: camera %d owed from cycle %llu waited %llu cycles\n", camera,
+                            static_cast<unsigned long long>(owed_since_[camera]),
+                            static_cast<unsigned long long>(wait));
+                ++long_waits_[camera];
+            }
+            owed_since_[camera] = kNever;
+            continue;
+        }
+        longest_wait_[camera] = std::max(longest_wait_[camera], wait);
+        if (wait > share_bound_ && !owed_reported_[camera]) {
+            fail(format("camera %d owed %lld windows with a band ready since cycle %llu and given none for %llu "
+                        "cycles", camera, static_cast<long long>(camera == 0 ? -balance_ : balance_),
+                        static_cast<unsigned long long>(owed_since_[camera]), static_cast<unsigned long long>(wait)));
+            owed_reported_[camera] = true;
+        }
+    }
+}
+
+void Bench::check_slot_share() {
+    std::printf("sched-test: longest wait of an owed camera %llu cycles (camera 0) and %llu cycles (camera 1), "
+                "bound %llu\n", static_cast<unsigned long long>(longest_wait_[0]),
+                static_cast<unsigned long long>(longest_wait_[1]), static_cast<unsigned long long>(share_bound_));
+    if (long_waits_[0] + long_waits_[1] == 0)
+        fail("no owed camera waited past the share wait, the cut is not exercised");
+
+    const double total = static_cast<double>(contended_[0] + contended_[1]);
+    const double share = total > 0 ? contended_[0] / total : 0.0;
+    std::printf("sched-test: contended windows after the return, camera 0 %lld, camera 1 %lld (%.1f%% to camera 0)\n",
+                static_cast<long long>(contended_[0]), static_cast<long long>(contended_[1]), 100.0 * share);
+    if (contended_from_ == kNever) fail("the lost camera never had a band ready after its return");
+    if (share < 0.45 || share > 0.55)
+        fail(format("camera 0 was given %.1f%% of the contended windows after the return, not 45 to 55%%",
+                    100.0 * share));
+
+    int good_after_cut = 0;
+    for (const auto& capture : captures_) {
+        if (capture.status != kGood || capture.resumed_bands == 0) continue;
+        ++good_after_cut;
+        std::printf("sched-test: camera %d frame %d closed good with all %zu windows after %d cut%s\n",
+                    capture.camera, capture.number, capture.admitted.size(), capture.resumed_bands,
+                    capture.resumed_bands == 1 ? "" : "s");
+    }
+    if (good_after_cut == 0) fail("no frame closed good after a cut, the rest is not exercised");
+}
+
 int Bench::run() {
     top_ = std::make_unique<Vdetect_sched>();
     Vdetect_sched& top = *top_;
@@ -1088,6 +1240,16 @@ int Bench::run() {
     std::printf("sched-test: case %s, %zu frames, %dx%d, period %llu cycles, close timer %u\n", s_.name.c_str(),
                 captures_.size(), geometry_.width, geometry_.height, static_cast<unsigned long long>(s_.period),
                 s_.close_timer);
+
+    // Bound the wait of a camera owed windows. After the share wait the head band is cut at its
+    // next window. The owed camera's band lies behind it in the ring, so its first window needs the
+    // cut band's windows out of the engines (delay_max) and its own first two chunks read (at most
+    // 49 rows of 24 and 20 words, which the reader takes in about 2,200 cycles, 2,500 allowed). If
+    // the head is in its last 15 columns, which have no window to cut at, the next band of the same
+    // camera takes the head and is cut at its first window, which costs the same again. The 100
+    // cycles cover the registers between the choice, the walker and the bench.
+    share_wait_ = std::max<uint64_t>(s_.close_timer / 16, 4096);
+    share_bound_ = share_wait_ + 2 * (static_cast<uint64_t>(s_.delay_max) + 2500) + 100;
 
     uint64_t last_start = 0;
     for (const auto& capture : captures_) last_start = std::max(last_start, capture.start);
@@ -1118,6 +1280,7 @@ int Bench::run() {
         top.eval();
         track_buffers();
         check_retire(cycle);
+        if (s_.slot_share) follow_share(cycle);
 
         if (cycle % 200000 == 0 && cycle > 0)
             std::printf("sched-test: cycle %llu, %llu windows admitted, %zu in the engines\n",
@@ -1203,6 +1366,22 @@ Settings preset(const std::string& name) {
         s.delay_min = 9000;
         s.delay_max = 11000;
         s.slow_percent = 0;
+    } else if (name == "slot_share") {
+        // Windows as deep as in deep_share, in 48 slots, so the reader ends a scale-0 band and the
+        // scheduler fills the reader's slot some 55,000 cycles after the band takes the head. Camera
+        // 1 starts 84,000 cycles after camera 0, so its first band is ready while camera 0 holds both
+        // slots, and it does so again when camera 1 returns from its loss in frame 2. The engines
+        // speed up at cycle 1,280,000, so that a frame with cut bands can still close good.
+        s.frames = 9;
+        s.slot_share = true;
+        s.phase = 84000;
+        s.engine_slots = 48;
+        s.delay_min = 9000;
+        s.delay_max = 11000;
+        s.slow_percent = 0;
+        s.lost_frame[1] = 2;
+        s.lost_cycles[1] = 100000;
+        s.fast_from = 1280000;
     } else if (name == "restart") {
         // camera 0 reset in frame 0 and started again within the drain time, a row of the old
         // frame 0 still being written after the new frame 0 starts
