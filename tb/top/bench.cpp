@@ -1228,7 +1228,15 @@ void Bench::read_mailbox(int c, bool for_drawn, int output_ordinal) {
     int count = full[6] & 0x7f;
     if (count != boxes)
         return;
-    FrameRecord* frame = record(c, number, "mailbox lists");
+    // Frame numbers start again after a lost camera, so a list kept from before may carry the
+    // number of a newer frame. Take the published list with that SEQUENCE first.
+    int sequence = full[12] | full[13] << 8;
+    FrameRecord* frame = nullptr;
+    for (FrameRecord& f : cameras_[c].frames)
+        if (f.number == number && f.publish_status >= 0 && (f.sequence & 0xffff) == sequence)
+            frame = &f;
+    if (!frame)
+        frame = record(c, number, "mailbox lists");
     if (!frame)
         return;
     std::vector<std::array<uint8_t, 12>> list(static_cast<size_t>(count));
@@ -1238,7 +1246,6 @@ void Bench::read_mailbox(int c, bool for_drawn, int output_ordinal) {
         frame->mailbox_status = status;
         frame->mailbox_ps = now_;
         cameras_[c].lists_read++;
-        int sequence = full[12] | full[13] << 8;
         if (frame->sequence > 0 && sequence != frame->sequence)
             checks_.fail("mailbox lists", "camera " + std::to_string(c) + " frame " + std::to_string(number) +
                                               " list reads SEQUENCE " + std::to_string(sequence) +
@@ -1248,7 +1255,7 @@ void Bench::read_mailbox(int c, bool for_drawn, int output_ordinal) {
         if (frame->published_boxes.empty() && !has_tap("LIST"))
             frame->published_boxes = list;
         if (status == 0 || status == 1)
-            schedule_pyramid(c, number, ordinal_of(c, number));
+            schedule_pyramid(c, number, static_cast<int>(frame - cameras_[c].frames.data()));
     }
 }
 

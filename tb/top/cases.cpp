@@ -5,6 +5,7 @@
 #include <array>
 #include <cmath>
 #include <cstdio>
+#include <map>
 
 #include "host_map.h"
 
@@ -1297,9 +1298,15 @@ void check_engine_share(Bench& b) {
 }
 
 // Windows that outlast a band: the budget table without its cascade exits, every scored window a
-// candidate, camera 1 1.17 ms behind camera 0, every frame partial
+// candidate, camera 1 behind camera 0 by the case's delay, every frame partial
 constexpr uint32_t kShareTimer = 225000;      // 2.5 ms
-constexpr uint64_t kShareDelay = 1170 * kUs;
+
+uint64_t share_delay(const std::string& name) {
+    static const std::map<std::string, uint64_t> delays{
+        {"deep-share", 1170}, {"deep-share-0.9", 900}, {"deep-share-1.4", 1400}, {"deep-share-1.7", 1700}};
+    auto found = delays.find(name);
+    return (found == delays.end() ? 1170 : found->second) * kUs;
+}
 
 bool deep_share(Bench& b) {
     expect_common(b, false);
@@ -1314,12 +1321,225 @@ bool deep_share(Bench& b) {
 
     b.queue_frames(0, {0, 1, 2, 3}, FrameExpect::kPartial);
     b.queue_frames(0, {0, 1}, FrameExpect::kAny);
-    b.run_for(kShareDelay);
+    uint64_t delay = share_delay(b.options().case_name);
+    b.run_for(delay);
     b.queue_frames(1, {0, 1, 2, 3}, FrameExpect::kPartial);
     b.queue_frames(1, {0, 1}, FrameExpect::kAny);
-    b.progress("sensors streaming, camera 1 1.17 ms behind camera 0, every window 2048 trees");
+    char text[120];
+    std::snprintf(text, sizeof text, "sensors streaming, camera 1 %.2f ms behind camera 0, every window 2048 trees",
+                  delay / 1e9);
+    b.progress(text);
     run_stream(b);
     check_engine_share(b);
+    return true;
+}
+
+// Camera 1 comes back from a stopped clock while camera 0 has had the engines to itself
+constexpr uint64_t kReturnDelay = 1000 * kUs;
+constexpr uint64_t kReturnStop = 150 * kUs;
+constexpr int kReturnFrames = 3;
+
+// Active lines of the cut frame sent before the stop. After 200 lines camera 1 is released only
+// after the next VSYNC, so it comes back a frame later than after 40 lines and meets camera 0's
+// turns at another phase.
+int return_stop_line(const std::string& name) { return name == "return-share-early" ? 40 : 200; }
+
+// Count camera 1's first three frames back and the three frames that camera 0 starts while camera
+// 1 sends them, from the start of its first frame back to the start of its fourth. Every frame is
+// scored from its first band, about 2.5 ms after its start, until its timer kills it 2.5 ms after
+// its last line, so all six are scored while the other camera has bands waiting, and a fair choice
+// gives each about half of the engines. Camera 0's frame that started before camera 1's first
+// frame back is left out, because it was scored alone until camera 1 had a band.
+void check_return_share(Bench& b, int first_back) {
+    if (!b.has_tap("WINDOWS") || !b.has_tap("WINDOW_REPORT")) {
+        b.checks().fail("return share", "no window or window report tap to count the windows given and scored");
+        return;
+    }
+    const auto& frames1 = b.camera(1).frames;
+    size_t after = static_cast<size_t>(first_back + kReturnFrames);
+    if (first_back < 0 || after >= frames1.size() || !frames1[after].start_ps) {
+        b.checks().fail("return share",
+                        "camera 1 did not send three frames and the start of a fourth after its return");
+        return;
+    }
+    uint64_t from = frames1[static_cast<size_t>(first_back)].start_ps;
+    uint64_t to = frames1[after].start_ps;
+
+    std::array<std::vector<int>, 2> counted;
+    for (int o = first_back; o < first_back + kReturnFrames; o++)
+        counted[1].push_back(o);
+    const auto& frames0 = b.camera(0).frames;
+    for (size_t o = 0; o < frames0.size(); o++)
+        if (frames0[o].start_ps >= from && frames0[o].start_ps < to)
+            counted[0].push_back(static_cast<int>(o));
+    if (counted[0].size() != kReturnFrames) {
+        b.checks().fail("return share", "camera 0 started " + std::to_string(counted[0].size()) +
+                                            " frames during camera 1's first three frames back, not three");
+        return;
+    }
+
+    // Per-frame figures, and every frame must close partial
+    std::array<uint64_t, 2> given{{0, 0}};
+    std::array<uint64_t, 2> scored{{0, 0}};
+    for (int c = 0; c < 2; c++) {
+        for (int o : counted[static_cast<size_t>(c)]) {
+            const FrameRecord& f = b.camera(c).frames[static_cast<size_t>(o)];
+            given[static_cast<size_t>(c)] += f.windows_started;
+            scored[static_cast<size_t>(c)] += f.windows_reported;
+            char text[200];
+            std::snprintf(text, sizeof text, "camera %d sensor frame %d (frame %d): given %llu windows, scored %llu, "
+                          "closed with status %d", c, o, f.number, static_cast<unsigned long long>(f.windows_started),
+                          static_cast<unsigned long long>(f.windows_reported), f.close_status);
+            b.progress(text);
+            if (f.close_status != 1)
+                b.checks().fail("return share", "camera " + std::to_string(c) + " sensor frame " + std::to_string(o) +
+                                                    " did not close partial");
+        }
+    }
+
+    // Each camera within 45 to 55% of the windows given and of those scored
+    auto share = [&](const char* what, const std::array<uint64_t, 2>& count) {
+        double total = static_cast<double>(count[0] + count[1]);
+        double part = total > 0 ? count[0] / total : 0.0;
+        char text[200];
+        std::snprintf(text, sizeof text, "camera 0 %s %llu windows, camera 1 %llu (%.1f%% to camera 0)", what,
+                      static_cast<unsigned long long>(count[0]), static_cast<unsigned long long>(count[1]),
+                      100 * part);
+        b.progress(text);
+        if (total == 0 || part < 0.45 || part > 0.55)
+            b.checks().fail("return share", std::string(text) + ", each camera must get 45 to 55%");
+        else
+            b.checks().pass("return share");
+    };
+    share("was given", given);
+    share("scored", scored);
+}
+
+// Camera 1 starts about 1 ms after camera 0. Once its first partial list is published, its pixel
+// clock stops for 150 us in the next frame it starts. It is flagged lost, comes back numbered from
+// 0 about 1 ms after the clock returns, and must then get half of the engines from camera 0.
+bool return_share(Bench& b) {
+    expect_common(b, false);
+    b.checks().expect("table load");
+    b.checks().expect("return share");
+    if (!compact_timing(b) || !start_host(b))
+        return false;
+    int table = b.reference().add_table(full_depth_table(b.reference().table(0)),
+                                        b.reference().table_path(0) + " without cascade exits", -(1 << 23));
+    if (!b.load_table_port(table) || !start_cameras(b, kShareTimer))
+        return false;
+
+    // Queue one camera's frames up to a count, cycling through the source frames
+    auto queue_to = [&b](int c, size_t count, FrameExpect expect) {
+        int sources = static_cast<int>(b.reference().frames(c).size());
+        while (b.camera(c).frames.size() < count)
+            b.queue_frames(c, {static_cast<int>(b.camera(c).frames.size()) % sources}, expect);
+    };
+
+    // Enough frames to reach camera 1's return, the rest once its first frame back is known
+    queue_to(0, 6, FrameExpect::kPartial);
+    b.run_for(kReturnDelay);
+    queue_to(1, 2, FrameExpect::kPartial);
+    queue_to(1, 5, FrameExpect::kAny);
+    char text[160];
+    std::snprintf(text, sizeof text, "sensors streaming, camera 1 %.2f ms behind camera 0, every window 2048 trees",
+                  kReturnDelay / 1e9);
+    b.progress(text);
+
+    // Stop camera 1's clock at the start of an active line of the first frame it starts after its
+    // first list is published
+    const SensorTiming& t = b.timing();
+    const double clock_ps = 1e12 / 74.25e6;
+    const int stop_line = return_stop_line(b.options().case_name);
+    int cut = -1;
+    uint64_t stop_at = 0;
+    std::function<void()> watch_stop = [&]() {
+        if (b.camera(1).frames[0].publish_status < 0) {
+            b.at(b.now() + 10 * kUs, watch_stop);
+            return;
+        }
+        if (cut < 0)
+            cut = b.sensor(1).frames_started();
+        if (cut >= static_cast<int>(b.camera(1).frames.size())) {
+            b.checks().fail("return share", "camera 1 sent every queued frame before its first list was published");
+            return;
+        }
+        const FrameRecord& frame = b.camera(1).frames[static_cast<size_t>(cut)];
+        if (!frame.start_ps) {
+            b.at(b.now() + 10 * kUs, watch_stop);
+            return;
+        }
+        int clocks = (t.v_active + stop_line) * t.line_total - t.vsync_end();
+        uint64_t at = frame.start_ps + static_cast<uint64_t>(clocks * clock_ps);
+        if (b.now() < at) {
+            b.at(at, watch_stop);
+            return;
+        }
+        stop_at = b.now();
+        b.expect_frame(1, cut, FrameExpect::kLost);
+        b.camera_clock(1).stop_pin(stop_at, kReturnStop);
+        b.video(1).excuse_until(stop_at + kReturnStop + 3 * kMs);
+        std::snprintf(text, sizeof text, "camera 1 clock stopped for %llu us at active line %d of sensor frame %d",
+                      static_cast<unsigned long long>(kReturnStop / kUs), stop_line, cut);
+        b.progress(text);
+        b.at(stop_at + kReturnStop, [&b] { b.progress("camera 1 clock back"); });
+    };
+    b.at(b.now(), watch_stop);
+
+    // Follow LOST, then take the first frame numbered 0 after the stop as the first frame back
+    int first_back = -1;
+    uint64_t flagged_at = 0;
+    uint64_t cleared_at = 0;
+    run_stream(b, [&] {
+        if (!stop_at)
+            return;
+        if (!cleared_at) {
+            bool lost = camera_status(b, 1) & 1;
+            if (lost && !flagged_at) {
+                flagged_at = b.now();
+                b.progress("camera 1 flagged lost " + std::to_string((flagged_at - stop_at) / kUs) +
+                           " us after the stop");
+            } else if (!lost && flagged_at) {
+                cleared_at = b.now();
+                b.progress("camera 1 LOST cleared " + std::to_string((cleared_at - stop_at - kReturnStop) / kUs) +
+                           " us after its clock came back");
+            }
+        }
+        if (first_back >= 0)
+            return;
+        const auto& frames1 = b.camera(1).frames;
+        for (size_t o = static_cast<size_t>(cut) + 1; o < frames1.size() && first_back < 0; o++)
+            if (frames1[o].number == 0)
+                first_back = static_cast<int>(o);
+        if (first_back < 0)
+            return;
+
+        // Camera 1: three counted frames, and one that keeps the engines contended while camera
+        // 0's last counted frame is scored
+        for (int o = first_back; o < first_back + kReturnFrames; o++)
+            b.expect_frame(1, o, FrameExpect::kPartial);
+        queue_to(1, static_cast<size_t>(first_back + kReturnFrames), FrameExpect::kPartial);
+        queue_to(1, static_cast<size_t>(first_back + kReturnFrames + 1), FrameExpect::kAny);
+
+        // Camera 0: up to its third frame started after camera 1's first frame back, then one more
+        uint64_t back_start = frames1[static_cast<size_t>(first_back)].start_ps;
+        size_t next0 = 0;
+        const auto& frames0 = b.camera(0).frames;
+        while (next0 < frames0.size() && frames0[next0].start_ps && frames0[next0].start_ps < back_start)
+            next0++;
+        queue_to(0, next0 + kReturnFrames, FrameExpect::kPartial);
+        queue_to(0, next0 + kReturnFrames + 1, FrameExpect::kAny);
+        double back_ms = (static_cast<double>(back_start) - static_cast<double>(stop_at + kReturnStop)) / 1e9;
+        std::snprintf(text, sizeof text, "camera 1 back with frame 0 in sensor frame %d, %.3f ms after its clock returned",
+                      first_back, back_ms);
+        b.progress(text);
+    });
+
+    if (!stop_at)
+        b.checks().fail("return share", "camera 1's clock was never stopped");
+    else if (!flagged_at || !cleared_at)
+        b.checks().fail("return share", "camera 1 was not flagged lost and released after the stop");
+    check_return_share(b, first_back);
     return true;
 }
 
@@ -1428,6 +1648,39 @@ bool case_self_test(Bench& b) {
     };
     trial("engine share", [&] { scored(210, 200); }, [&] { scored(286, 134); });
 
+    // Camera 1 back in sensor frame 4, camera 0 starting a third of a frame later. The frames
+    // around the counted ones are given far more, so counting one of them fails too.
+    using Three = std::array<uint64_t, 3>;
+    auto returned = [&](const Three& given0, const Three& given1, const Three& scored0, const Three& scored1,
+                        int middle_status) {
+        uint64_t period = static_cast<uint64_t>(b.frame_period_ps());
+        for (int c = 0; c < 2; c++) {
+            b.camera(c).frames.assign(9, FrameRecord{});
+            for (size_t o = 0; o < 9; o++) {
+                FrameRecord& f = b.camera(c).frames[o];
+                f.start_ps = 1000000000 + o * period + (c ? 0 : period / 3);
+                f.close_status = 1;
+                f.windows_started = 652;
+                f.windows_reported = 600;
+            }
+            for (size_t i = 0; i < 3; i++) {
+                FrameRecord& f = b.camera(c).frames[4 + i];
+                f.windows_started = (c ? given1 : given0)[i];
+                f.windows_reported = (c ? scored1 : scored0)[i];
+            }
+        }
+        b.camera(1).frames[5].close_status = middle_status;
+        check_return_share(b, 4);
+    };
+    const Three even{{266, 266, 266}};
+    const Three even_scored{{250, 240, 260}};
+    trial("return share", [&] { returned(even, even, even_scored, even_scored, 1); },
+          [&] { returned({{632, 396, 266}}, {{133, 266, 266}}, {{632, 396, 266}}, {{133, 266, 266}}, 1); });
+    trial("return share", [&] { returned(even, even, even_scored, even_scored, 1); },
+          [&] { returned(even, even, even_scored, {{133, 150, 140}}, 1); });
+    trial("return share", [&] { returned(even, even, even_scored, even_scored, 1); },
+          [&] { returned(even, even, even_scored, even_scored, 0); });
+
     if (failures)
         b.checks().fail("harness self-test", std::to_string(failures) + " case checks did not behave");
     return failures == 0;
@@ -1452,6 +1705,11 @@ const std::vector<CaseInfo>& case_list() {
         {"follow-fault", true, 0, 60.0, follow_fault},
         {"cause-reset", true, 0, 40.0, cause_reset},
         {"deep-share", true, 0, 60.0, deep_share},
+        {"deep-share-0.9", true, 0, 60.0, deep_share},
+        {"deep-share-1.4", true, 0, 60.0, deep_share},
+        {"deep-share-1.7", true, 0, 60.0, deep_share},
+        {"return-share", true, 0, 50.0, return_share},
+        {"return-share-early", true, 0, 50.0, return_share},
         {"full", false, 2, 600.0, smoke},
         {"harness", true, 1, 1.0, harness, false},
         {"limit-inphase", false, 10, 520.0, long_run, true, "tests/cases/table_limit.tbl", "tests/cases/table_limit.txt"},

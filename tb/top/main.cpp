@@ -13,8 +13,9 @@ void usage() {
     std::printf(
         "usage: Vtb_top --case NAME [options]\n"
         "  --case NAME          smoke, stalls, faults, resets, table, kept, follow-fault, cause-reset,\n"
-        "                       deep-share, full, limit-inphase, limit-phase, budget-long, deep-full\n"
-        "                       or cut-full\n"
+        "                       deep-share, deep-share-0.9, deep-share-1.4, deep-share-1.7,\n"
+        "                       return-share, return-share-early, full, limit-inphase,\n"
+        "                       limit-phase, budget-long, deep-full or cut-full\n"
         "  --cam0 FILE          camera 0 video (NAME.txt sidecar beside it)\n"
         "  --cam1 FILE          camera 1 video\n"
         "  --table FILE         tree table loaded first\n"
