@@ -132,6 +132,39 @@ registers alone. When the ring looked the geometry up itself, synthesis merged t
 into the lookup table as its address register and moved it behind the table, which left the
 choice logic, a route across the die and the table in one cycle (13.42 ns in the whole image).
 
+Late and urgent frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a frame's timer kills it, the windows of that frame still in the engines are flushed unscored.
+With windows that take long, these are a whole engine fill (133 windows at 320x256 with 2048 trees
+a window), and which camera loses them depends on the phase of its kills against the turns. So
+the unit starts no window that could not be scored before its frame's timer fires, and gives a
+frame that can take only one more fill the engines first.
+
+It measures the window latency as the cycles from the admission of a window in the first row of a
+ring column to the first done report of that column. No other window of the column can be in the
+engines at that admission, since the column was retired before its band took it. One sample runs
+at a time, a new one starts at the next such admission after it ends, and a flush ends a sample
+without a result. A frame whose timer runs is **late** once the timer is at most the latency and
+an eighth. A late frame is not eligible for a band, the ring skips the rest of its bands as for a
+killed frame, and neither the skipped bands nor a band of it in the reader's slot count as
+waiting. Skipped bands are not counted done, so a late frame closes good only if its bands were
+all done before; otherwise its timer closes it partial, normally with no window left to flush. A
+band whose last window was admitted in the cycles before its frame became late, but which had not
+yet left the head, is not counted done either.
+
+A frame whose timer runs and that is not late is **urgent** once the timer is at most the late
+limit plus one latency: a fill started now is scored, and a fill started after the current one
+ends is not. When both cameras have a band waiting and the next band of only one of them belongs
+to an urgent frame, the choice takes that camera whatever the balance, and the ring cuts the head
+band at once, without the share wait, when the other camera has an urgent band waiting and the
+head's frame is not urgent. An urgent head band is only cut for the share when the other camera's
+band is urgent too. The balance counts the urgent windows as any other, so the other camera is
+owed them afterwards. While no sample has ended the latency is 0, and no frame is late or urgent.
+The eighth is a margin for a latency longer than the sample: a frame that would have admitted and
+scored its last windows within that margin of its timer closes partial instead. Frames that
+complete well within their timer, as at the budget with the product's timer, meet neither rule.
+
 Ring admission and retirement
 -----------------------------
 

@@ -117,7 +117,7 @@ module detect_sched #(
                                    + {2'd0, scale_bands(4'd6)} + {2'd0, scale_bands(4'd7)}
                                    + {2'd0, scale_bands(4'd8)} + {2'd0, scale_bands(4'd9)};
 
-    integer b, c, e, f, h, j, o, p;
+    integer b, c, e, f, h, j, l, o, p;
 
     // Register the inputs
     reg        enable_q;
@@ -234,20 +234,28 @@ module detect_sched #(
     wire [8:0]  return_col;
     wire [3:0]  return_row;
     wire [3:0]  rest_pending;
-    wire [1:0]  camera_waiting, camera_favored, ring_waiting;
+    wire [1:0]  camera_waiting, camera_favored, camera_urgent, ring_waiting;
     reg         credit_valid;
     reg         credit_camera;
     reg  [10:0] credit_count;
     reg         flush_active;
     reg  [1:0]  flush_buffer;
 
+    // A frame whose close timer would fire before a window admitted now is scored is late: it is
+    // offered no band and the ring skips the rest of its bands as for a killed frame, so the
+    // engines go to frames whose windows can still be scored. Skipped bands are not counted done,
+    // so a late frame only closes good if its bands were all done before; otherwise its timer
+    // closes it partial.
+    reg [3:0] late;
+    reg [3:0] urgent;
+
     wire [3:0] buffer_live;
     wire [3:0] buffer_eligible;
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_live
-            assign buffer_live[g] = state[g] == BUFFER_OPEN;
-            assign buffer_eligible[g] = state[g] == BUFFER_OPEN && !stopped[g];
+            assign buffer_live[g] = state[g] == BUFFER_OPEN && !late[g];
+            assign buffer_eligible[g] = state[g] == BUFFER_OPEN && !late[g] && !stopped[g];
         end
     endgenerate
 
@@ -583,6 +591,53 @@ module detect_sched #(
         end
     end
 
+    // Window latency, sampled from the admission of a window in the first row of a ring column to
+    // the first done report of that column. No other window of the column can be in the engines
+    // then, since the column was retired before its band took it. A flush may remove the sampled
+    // window, so it ends the sample. A frame is late once its timer is below the latency and an
+    // eighth.
+    reg        probe_active;
+    reg [5:0]  probe_col;
+    reg [23:0] probe_count;
+    reg [23:0] latency;
+    reg [24:0] late_sum;
+    reg [23:0] late_limit;
+    reg [24:0] urgent_sum;
+    reg [23:0] urgent_limit;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            probe_active <= 1'b0;
+            probe_count <= 24'd0;
+            latency <= 24'd0;
+        end else if (probe_active) begin
+            probe_count <= probe_count + {23'd0, probe_count != 24'hffffff};
+            if (done_valid_q && done_col_q == probe_col) begin
+                probe_active <= 1'b0;
+                latency <= probe_count;
+            end else if (flush_active) begin
+                probe_active <= 1'b0;
+            end
+        end else if (win_valid && win_ready && win_ring_row == 4'd0 && !flush_active) begin
+            probe_active <= 1'b1;
+            probe_count <= 24'd2;
+        end
+        if (!probe_active)
+            probe_col <= win_ring_col;
+        late_sum <= {1'b0, latency} + {4'd0, latency[23:3]};
+        late_limit <= late_sum[24] ? 24'hffffff : late_sum[23:0];
+        urgent_sum <= {1'b0, late_limit} + {1'b0, latency};
+        urgent_limit <= urgent_sum[24] ? 24'hffffff : urgent_sum[23:0];
+        for (l = 0; l < 4; l = l + 1) begin
+            if (rst || open_now[l])
+                late[l] <= 1'b0;
+            else if (state[l] == BUFFER_OPEN && ended[l] && timer[l] != 24'd0 && timer[l] <= late_limit)
+                late[l] <= 1'b1;
+            urgent[l] <= !rst && !open_now[l] && state[l] == BUFFER_OPEN && ended[l] && timer[l] != 24'd0
+                         && timer[l] <= urgent_limit && !late[l];
+        end
+    end
+
     // Give a flushed frame's windows in the engines back to its camera's share, since they are
     // never scored
     always @(posedge clk) begin
@@ -620,6 +675,8 @@ module detect_sched #(
         .load_valid      (load_valid),
         .load_camera     (load_buffer[1]),
         .ring_waiting    (ring_waiting),
+        .buffer_urgent   (urgent),
+        .camera_urgent   (camera_urgent),
         .credit_valid    (credit_valid),
         .credit_camera   (credit_camera),
         .credit_count    (credit_count),
@@ -680,6 +737,8 @@ module detect_sched #(
         .share_wait        (close_timer[23:4]),
         .camera_waiting    (camera_waiting),
         .camera_favored    (camera_favored),
+        .camera_urgent     (camera_urgent),
+        .buffer_urgent     (urgent),
         .rest_pending      (rest_pending),
         .cut_valid         (cut_valid),
         .cut_buffer        (cut_buffer),

@@ -121,7 +121,7 @@ $(SCHED_PLANT)/pace/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 # Ring copy whose cut waits while a band of the head's camera is in the reader's slot
 $(SCHED_PLANT)/slot/Vdetect_sched: $(SCHED_RTL) $(SCHED_TB) $(SCHED_MODEL_LIB)
 	@mkdir -p $(SCHED_PLANT)/slot/rtl
-	sed 's/cut_wanted <= !rst \&\& wait_done \&\& other_owed/& \&\& !(slot_valid[1] \&\& slot_buffer[1][1] == head_camera)/' \
+	sed 's/(wait_done \&\& other_owed/& \&\& !(slot_valid[1] \&\& slot_buffer[1][1] == head_camera)/' \
 	  rtl/sched/sched_ring.v > $(SCHED_PLANT)/slot/rtl/sched_ring.v
 	@if cmp -s rtl/sched/sched_ring.v $(SCHED_PLANT)/slot/rtl/sched_ring.v; then \
 		echo "sched-plant: FAILED, the slot fault was not planted"; exit 1; fi

@@ -20,6 +20,7 @@ module sched_pick (
     input  wire        load_valid,
     input  wire        load_camera,
     input  wire [1:0]  ring_waiting,
+    input  wire [3:0]  buffer_urgent,
     input  wire        credit_valid,
     input  wire        credit_camera,
     input  wire [10:0] credit_count,
@@ -44,6 +45,7 @@ module sched_pick (
     // Share state for the ring: cameras with a waiting band, and the camera owed windows
     output reg  [1:0]  camera_waiting,
     output reg  [1:0]  camera_favored,
+    output reg  [1:0]  camera_urgent,
 
     // Choice, registered
     output reg         pick_valid,
@@ -247,8 +249,13 @@ module sched_pick (
     reg               last_camera;
     reg  [1:0]        settle;
 
+    // A camera whose next band belongs to an urgent frame goes first, whatever the balance: that
+    // frame can take one more engine fill before it is late. The balance still counts its windows.
+    wire camera0_urgent = buffer_urgent[camera0_buffer];
+    wire camera1_urgent = buffer_urgent[camera1_buffer];
     wire choose_camera1 = camera0_any && camera1_any ?
-                          (balance > 14'sd0 || (balance == 14'sd0 && !last_camera)) : camera1_any;
+                          (camera0_urgent != camera1_urgent ? camera1_urgent :
+                           (balance > 14'sd0 || (balance == 14'sd0 && !last_camera))) : camera1_any;
     wire [1:0] choice = choose_camera1 ? camera1_buffer : camera0_buffer;
 
     // Hold the choice off for three cycles after a take, a cut or a return, until both stages show
@@ -290,6 +297,7 @@ module sched_pick (
     always @(posedge clk) begin
         camera_waiting <= rst ? 2'b00 : {camera1_any, camera0_any};
         camera_favored <= rst ? 2'b00 : {balance > 14'sd0, balance < 14'sd0};
+        camera_urgent <= rst ? 2'b00 : {camera1_any && camera1_urgent, camera0_any && camera0_urgent};
     end
 
     // Give back only flushed windows that the balance counted. The windows in the engines are a

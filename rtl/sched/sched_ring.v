@@ -27,6 +27,8 @@ module sched_ring (
     input  wire [19:0] share_wait,
     input  wire [1:0]  camera_waiting,
     input  wire [1:0]  camera_favored,
+    input  wire [1:0]  camera_urgent,
+    input  wire [3:0]  buffer_urgent,
     input  wire [3:0]  rest_pending,
     output reg         cut_valid,
     output reg  [1:0]  cut_buffer,
@@ -179,11 +181,16 @@ module sched_ring (
     reg        wait_done;
     reg [19:0] wait_count;
     reg [19:0] wait_limit;
-    wire slot_waiting = slot_valid[1] && !slot_cut[1];
+    wire slot_waiting = slot_valid[1] && !slot_cut[1] && buffer_live[slot_buffer[1]];
     wire other_in_slot = slot_waiting && slot_buffer[1][1] != head_camera;
     wire same_in_slot = slot_waiting && slot_buffer[1][1] == head_camera;
     wire other_owed = (head_camera ? camera_favored[0] : camera_favored[1])
                       && ((head_camera ? camera_waiting[0] : camera_waiting[1]) || other_in_slot);
+    // A band of an urgent frame of the other camera is put at the head at once, and an urgent head
+    // band is only cut for the share when the other camera is urgent too
+    wire head_urgent = buffer_urgent[head_buffer];
+    wire other_urgent = (head_camera ? camera_urgent[0] : camera_urgent[1])
+                        || (other_in_slot && buffer_urgent[slot_buffer[1]]);
     wire cut_now = cut_wanted && head_valid && !head_end && head_live && !head_hold && head_windows
                    && !head_new;
 
@@ -198,7 +205,7 @@ module sched_ring (
             wait_count <= wait_count + 20'd1;
             wait_done <= wait_count >= wait_limit;
         end
-        cut_wanted <= !rst && wait_done && other_owed
+        cut_wanted <= !rst && ((wait_done && other_owed && !(head_urgent && !other_urgent)) || (other_urgent && !head_urgent))
                       && !rest_pending[head_buffer] && head_admitted && !slot_cut[0] && !cut_now;
     end
 

@@ -1134,13 +1134,18 @@ void Bench::check_deep_share() {
                     "not 45 to 55%%", 100.0 * share));
 }
 
-// A frame can have bands read until its buffer is killed or closed. The bench knows every kill
-// of this case from its own events: the timer after a good end, a bad end and a loss.
+// A frame can have bands read until its buffer is killed or closed, or its frame is late. The
+// bench knows every kill of this case from its own events: the timer after a good end, a bad end
+// and a loss. The unit makes a frame late once its timer is at most its sampled window latency and
+// an eighth; no window of the bench's engines takes longer than delay_max from its admission, so
+// the bench stops counting a frame as waiting once its timer is at most 9/8 of delay_max and 100
+// cycles for the registers.
 bool Bench::live(const Capture& capture, uint64_t now) const {
     if (!capture.started || !capture.expect_close || capture.closed || capture.flushed || capture.writer_dropped)
         return false;
     if (now >= capture.cut) return false;
-    return !(capture.end_pulse && capture.end_good) || now < capture.end + s_.close_timer;
+    const uint64_t late = static_cast<uint64_t>(s_.delay_max) * 9 / 8 + 100;
+    return !(capture.end_pulse && capture.end_good) || now + late < capture.end + s_.close_timer;
 }
 
 // A camera waits while a live frame of it, from the given start on, has a ready band with windows

@@ -12,7 +12,7 @@ TB_MODEL_LIB := build/model/libpdetmodel.a
 TB_DEFINES := -DPDET_SIM_PLL -DPDET_SIM_CELLS
 TB_SHORT_CASES := harness smoke stalls faults resets table kept follow-fault cause-reset deep-share \
 	deep-share-0.9 deep-share-1.4 deep-share-1.7 return-share return-share-early
-TB_JOBS ?= 2
+TB_JOBS ?= 6
 TB_BUILD_JOBS ?= 2
 
 .PHONY: tb-build tb-build-full tb-short tb-full
