@@ -380,6 +380,15 @@ deep_share      eight frames a camera a third of a period apart, 24 engine slots
                 9,000 to 11,000 cycles, so a scale-0 band outlasts the close timer. Every frame
                 is partial, and of the windows given to frames 1 to 6 of both cameras each
                 camera must have 45 to 55%
+slot_share      nine frames a camera, camera 1 84,000 cycles behind, 48 engine slots and windows
+                of 9,000 to 11,000 cycles, so the reader ends a scale-0 band and the scheduler
+                fills the reader's slot while the band holds the head; camera 1 lost in its
+                frame 2 for 100,000 cycles, engines ten times faster from cycle 1,280,000. A
+                camera owed more than eight windows, with a ready band of a frame that is neither
+                killed nor within 9/8 of the longest window delay of its timer (so not late),
+                must be given a window within the share wait plus twice the longest window
+                delay and a band read (35,600 cycles); the windows given after camera 1's return
+                must be 45 to 55% to each camera, and a frame with a cut band must close good
 short           camera 0 frames 0 to 2 end bad early, each next frame follows 500 cycles later
                 while earlier rows still arrive and one write is granted 1,000 cycles late
 restart         camera 0 reset in frame 0, a new frame 0 1,000 cycles later, a late write of the
@@ -400,8 +409,8 @@ The reader withdraws an offered read command in the cycle after it stops on an a
 error, as ``doc/spec/bands.rst`` states and the arbiter allows, so the testbench reads the
 registered abort (``tb/sched/sched_tb.vlt``) and accepts a withdrawal only then.
 
-All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (2 min 0 s with the
-builds). The fourteen 320x256 cases also pass with seeds 2 to 6. Some figures from the seed 1
+All cases pass with seed 1 in ``make -f rtl/sched/sched.mk sched-test`` (2 min 20 s with the
+builds). The sixteen 320x256 cases also pass with seeds 2 to 6. Some figures from the seed 1
 logs:
 
 ==============  =================================================================================
@@ -417,7 +426,7 @@ disable         the frame in capture closed partial 481 cycles after the disable
 drop            camera 0 frames 2 and 3 and camera 1 frame 102 dropped and closed with status 4
                 once the close port was free, each after the closes of the frames before it,
                 all others good
-share           camera 0 14,389 and camera 1 14,460 windows (49.9%), all 16 frames partial, with
+share           camera 0 14,284 and camera 1 14,077 windows (50.4%), all 16 frames partial, with
                 bands cut and their rests read (320,288 words read)
 short           camera 0 frames 0 and 1 bad, frames 2 and 3 dropped while a late row of the frame
                 two before was still to come (it came at cycles 9,859 and 13,303), frame 4 and
@@ -428,12 +437,16 @@ relost          camera 0 old frame 0 good with its last rows written while the n
                 captured into its parity, then its lost frame 1 and the new frame 0's dropped
                 close. Camera 1 frame 100 good once its closes were no longer held, then its lost
                 frame 101 and its dropped new frame 0, later frames good
-reset_at_timer  camera 0 frame 2 partial with 4,087 windows, because its timer fired before the
-                reset was taken, camera 1 frame 102 bad with 793 windows, all other frames
+reset_at_timer  camera 0 frame 2 partial with 4,112 windows, because its timer fired before the
+                reset was taken, camera 1 frame 102 bad with 637 windows, all other frames
                 partial
 overtake        camera 0 frame 0 good, frame 1 lost and the new frame 0 dropped, in that order.
                 Camera 1 frame 100 good at cycle 218,005, then frame 101 bad and frames 102 to
                 104 dropped, each within 400 cycles of the one before
+deep_share      frames 1 to 6: camera 0 given 642 and camera 1 625 windows (50.7%), all 16 frames
+                partial
+slot_share      longest wait of an owed camera 22,667 cycles (bound 35,600), windows given after
+                the return 645 and 628 (50.7%), camera 0 frame 7 good after a cut
 1280x720        4 good closes, 517,560 windows, 2,212,632 words read
 ==============  =================================================================================
 
@@ -450,7 +463,7 @@ the cycle after it, the case in which the registered decision reads the flag bef
 retires the column a cycle later. With seed 1, ``basic`` retired 4,136 columns with 4 and 3 such
 rises and ``sdram`` 4,566 columns with 9 and 58.
 
-Seven faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
+Eight faults are planted by ``sched-plant`` in copies of the RTL or the expected data, and each
 must be caught: one expected ring byte changed (caught by the ring cell check), ring columns
 retired without waiting for their windows (caught by the column reuse check), a good close
 without waiting for the done reports (caught by the close check), a buffer taken again without
@@ -458,8 +471,11 @@ the drain time (caught by the write check in ``short``), a camera's oldest close
 in the cycle in which it leaves the queue (``repeat``, caught in ``basic`` by the check that a
 close names the frame that holds its buffer, because the repeated close comes after the
 release), a closed buffer released before its close is taken (caught by the buffer check in
-``relost``) and a ring that never retires two columns in a row (``pace``, caught in ``basic`` by
-the retire check, which gives all of its first 40 failures, because the ring only runs slower).
+``relost``), a ring that never retires two columns in a row (``pace``, caught in ``basic`` by
+the retire check, which gives all of its first 40 failures, because the ring only runs slower)
+and a share cut held while a band of the head's camera is in the reader's slot (``slot``, caught
+in ``slot_share`` by the wait check, camera 1 owed 161 windows and given none for 35,601
+cycles).
 The third one is run with every scale ending at the frame end (``+tail=0``), because with the
 later scales running on, the writer's report comes long after the last window is done
 and the fault has no effect.

@@ -283,7 +283,7 @@ Case          What it does                                                      
               rate while busy must reach 650 million a second                        R5, R13
 ============  =====================================================================  ===========
 
-Three more short cases cover the frames next to a sensor fault, the fault cause across resets and
+Eight more short cases cover the frames next to a sensor fault, the fault cause across resets and
 the share of the engines with windows that outlast a band.
 
 ================  =================================================================  ======
@@ -311,6 +311,16 @@ Case              What it does                                                  
                   of 225,000 cycles and camera 1 1.17 ms behind camera 0, four
                   frames a camera, every frame partial. Of the windows scored in
                   frames 1 to 3 of both cameras, each camera must have 45 to 55%
+``deep-share-*``  ``deep-share-0.9``, ``-1.4`` and ``-1.7``: ``deep-share`` with     D6
+                  camera 1 0.9, 1.4 or 1.7 ms behind camera 0
+``return-share``  ``deep-share`` settings, camera 1 starting 1 ms after camera 0.    D6
+                  Once camera 1's first list is published, its pixel clock stops
+                  for 150 us at the start of active line 200 of the next frame it
+                  starts (line 40 in ``return-share-early``); it is flagged lost,
+                  comes back numbered from 0, and both cameras keep sending. Over
+                  camera 1's first three frames back and camera 0's three frames
+                  started in that time, every one closes partial and each camera
+                  must have 45 to 55% of the windows given and of those scored
 ================  =================================================================  ======
 
 ==================  ==========================================================================
@@ -324,15 +334,17 @@ Check               What is compared
                     after each reset
 ``list counters``   ``LISTS`` to ``DROPPED`` of each camera at the end of ``follow-fault``
 ``engine share``    the share of each camera in the windows scored in frames 1 to 3 of
-                    ``deep-share``
+                    ``deep-share`` and its offsets
+``return share``    the shares given and scored over the frames of ``return-share`` above
 ==================  ==========================================================================
 
 In ``deep-share`` every frame is open from its first band, about 2.5 ms after its start, until
 its timer closes it 2.5 ms after its last line, so from frame 1 on both cameras have a band
-waiting all the time, and a fair choice gives their frames the same share. Only the windows in the
-engines when a frame is killed go unscored (up to 133), and each camera loses its own. Which frames
-lose them depends on the phase of the two cameras, so the check can fail at other offsets while
-the windows given stay even (``runs/sched/``).
+waiting nearly all the time, and a fair choice gives their frames the same share. The engines
+pass between the cameras by whole fills of 133 windows (0.75 ms), so a frame is given two or three
+fills, and three frames of one camera may get one fill more than the other's. Frame control
+starts no window that its frame's timer would flush (``doc/spec/sched.rst``, "Late and urgent
+frames"), so every window given is scored.
 
 The short cases use ``tests/cases/ci_cam0.yc`` and ``ci_cam1.yc``, and ``full`` uses the
 full-size test scenes of ``tools/scenes/`` (``build/scenes/test_cam0.yc``).
@@ -404,8 +416,10 @@ Target                     Result
 =========================  ================================================================
 ``make tb-build``          the model library and ``build/tb/ci/Vtb_top`` (320 x 256)
 ``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets``,
-                           ``table``, ``kept``, ``follow-fault``, ``cause-reset`` and
-                           ``deep-share``, two at a time, ending with ``N passed, N failed``
+                           ``table``, ``kept``, ``follow-fault``, ``cause-reset``,
+                           ``deep-share``, ``deep-share-0.9``, ``-1.4``, ``-1.7``,
+                           ``return-share`` and ``return-share-early``, six at a time,
+                           ending with ``N passed, N failed``
 ``make tb-full``           the full-size scenes and ``build/tb/full/Vtb_top``, then ``full``
 ``make tb-limit-inphase``  one full-size case each, printing its figures and check table
 ``make tb-limit-phase``
