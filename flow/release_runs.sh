@@ -57,7 +57,7 @@ run pnr-seeds -j4 pnr-seeds GEOMETRY=full
 run tb-long tb-long TB_JOBS=5
 run tb-full tb-full
 run netlist-smoke netlist-smoke
-run coverage coverage RELEASE_JOBS=2
+run coverage coverage RELEASE_JOBS=4
 run engines-scattered engines-scattered
 wait
 run engines-rate engines-rate

@@ -87,7 +87,7 @@ whether that happens depends on the phase of the two cameras. The windows of a f
 given back to its camera's side of the balance, which evens this out over later frames but not
 within the three frames that the check counts. With camera 1 0.9, 1.4 and 1.7 ms behind camera 0
 instead of 1.17 ms, camera 0 had 50.0%, 54.4% and 40.6% of the scored windows: the last would fail
-the check. This remains a known issue.
+the check. This was a known issue of release 1.1, mended in the next section.
 
 The scheduler testbench's ``deep_share`` case, with windows of 9,000 to 11,000 cycles in 24
 engine slots, gives camera 0 50.1% of the windows given to frames 1 to 6, and ``share`` 51.0%.
@@ -96,3 +96,71 @@ admitted 1,959 windows with the final rule, against 63,840 words and 2,952 windo
 column-boundary cuts after a quarter of ``close_timer``. In that case the testbench's read port
 (75% of commands taken, up to 30 cycles of latency) is slower than the product's, and the
 top-level case admitted 3,691 windows in both versions.
+
+The engine share while a band of the head's camera waits behind it
+------------------------------------------------------------------
+
+On release 1.1 (commit 7dbab51) the ring made no cut while a band of the head's camera sat in
+the reader's slot behind the head, so that camera kept the engines until both bands ended or its
+timer killed the frame. The slot gets such a band whenever the other camera has nothing ready at
+the choice, at the start of each of its frames and after a flush credit. New cases, run on the
+RTL of 7dbab51 with the testbenches of this fix::
+
+    sched-test: FAIL at cycle 218548: camera 1 owed 161 windows with a band ready since cycle
+        182947 and given none for 35601 cycles                            (slot_share)
+    tb: FAIL return share: camera 0 scored 796 windows, camera 1 537 (59.7% to camera 0)
+    tb: FAIL return share: camera 0 was given 906 windows, camera 1 666 (57.6% to camera 0)
+    tb: FAIL return share: camera 0 scored 777 windows, camera 1 408 (65.6% to camera 0)
+                                                                      (return-share-early)
+    tb: FAIL engine share: frames 1 to 3: camera 0 scored 546 windows, camera 1 798
+        (40.6% to camera 0)                                               (deep-share-1.7)
+
+The first fix cuts a band of the head's camera in the reader's slot in the same cycle as the head
+and hands it back whole. That mended the wait (``slot_share`` passes, longest wait 22,667 cycles
+against 35,600) but not the scored share. A trace of the balance, the turns, the cuts, the kills
+and the flush credits, from ``$display`` lines added to a copy of the RTL (not committed), showed
+why: with windows of 2048 trees the eight engines finish their 133 windows together, so each turn
+is one engine fill of about 0.75 ms. A timer kill flushes the fill in flight when it is the killed
+frame's. With camera 1 1.7 ms behind, about two fills, both cameras' kills fell in camera 1's
+turns, and each of its frames was given 266 windows and scored 137. The flush credit gave 130
+windows back to camera 1, which shifts the balance by less than the 133 of one turn, so the turns
+kept alternating. These rules were tried, each on the top-level cases (camera 0's share; given
+and scored where both are checked; bounds 45 to 55%):
+
+===================================================  ======  ======  ======  ======  ===========  ===========
+Rule                                                 0.9 ms  1.17    1.4     1.7     return       return-early
+===================================================  ======  ======  ======  ======  ===========  ===========
+release 1.1                                          50.0    54.4    54.4    40.6    59.7 sc.     57.6 / 65.6
+slot band cut and handed back                        .       .       .       .       54.5 sc.     57.6 given
+the same, credit limited to counted admissions       50.0    54.4    54.4    59.7    53.8 / 50.8  53.8 / 51.0
+the same, the other camera's admissions after a      .       .       .       59.5    .            .
+flush also counted
+the same with credit limit and that counting         .       .       .       .       56.7 given   .
+credit limit and late frames                         pass    pass    pass    56.2    pass         pass
+the same, alone admissions repay an owed camera      pass    38.3    pass    56.2    pass         pass
+the same, a late frame's camera counted as waiting   pass    pass    pass    56.8    pass         pass
+credit limit, late and urgent frames (final)         46.1    53.7    46.6    53.3    53.8 / 53.8  53.8 / 53.8
+===================================================  ======  ======  ======  ======  ===========  ===========
+
+A dot is a case not run with that rule, and "pass" a case that passed without its figure kept.
+Late frames (``doc/spec/sched.rst``, "Late and urgent frames") stopped the flushes: in every run
+since, no frame was killed with a window in the engines, and at 1.7 ms the windows scored in frames
+1 to 3 rose from 1,340 to 1,800 (1,693 with the final rule). What remained was which camera got
+the engines at a fill boundary: in the trace of the last rule but one, at 1.7 ms, camera 1's frame
+2 could take one more fill before turning late, but camera 0, owed 39 windows, was given that fill,
+so the frame scored one fill. Counting the windows
+given while the other camera had nothing waiting, in either of two ways, did not help. Giving a
+frame within one more fill of turning late the engines first did: each frame then takes its last
+usable fill, and the balance still counts it. The final RTL was also run, in the traced copy with
+more offsets added to the case table, at 1.0, 1.05, 1.3, 1.5 and 1.6 ms: camera 0 had 54.3, 53.8,
+46.2, 54.2 and 53.2%. Since the engines pass by whole fills, three frames of one camera may get one
+fill more than the other's, about 7.5% of the windows of three frames, so the figures lie near 46
+or 54% rather than at 50%.
+
+The scheduler testbench counts a frame as waiting only until its timer is 9/8 of the longest
+window delay, since the unit stops offering a late frame; without that, ``slot_share`` counted
+waits of the late frame's camera (46,702 cycles). ``sched-test`` passes all sixteen 320 x 256
+cases on seeds 1 to 6 and catches all eight planted faults, including the slot fault (the cut term
+with the slot condition restored). ``detect_sched`` alone at 120 MHz (``make sched-timing``)
+routes at 129.40, 123.66 and 125.90 MHz on seeds 1 to 3; the worst path of seed 2 is in the band
+smoother, which this fix does not change.
