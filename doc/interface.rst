@@ -425,7 +425,9 @@ with its enable. The reset value of ``CLOSE_TIMER`` (32.0 ms) leaves 1.33 ms of 
 frame period for suppression. The frame control's specification derives the close time, and you
 set ``CLOSE_TIMER`` from it. When a table is too slow for both cameras, the engines pass from one
 camera to the other about a sixteenth of ``CLOSE_TIMER`` after the other camera falls
-behind, so each camera is given about half of the windows.
+behind, so each camera is given about half of the windows. No window is started that could not
+be scored before its frame's timer closes it, so every window given is scored, and a frame with
+time left for one more round of windows is served first.
 
 Camera registers
 ~~~~~~~~~~~~~~~~

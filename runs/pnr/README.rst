@@ -330,7 +330,7 @@ again. The release rule, every clock on the committed seed and on at least one o
 others, is therefore not met: the committed seed passes and seeds 2, 3 and 4 each miss one clock.
 ``seed_summary.py`` ends the run with ``FAIL no other seed meets every target``.
 
-``placement.png`` is the routed placement of seed 1 of the release run of commit 7dbab51 (below),
+``placement.png`` is the routed placement of seed 1 of the release run of commit ba19b0e (below),
 drawn by ``make pnr-seeds`` from ``routed.json``, one colour per unit: engines red, scheduler and band reader orange, channel units
 blue, resamplers green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey,
 overlays pink, capture light green.
@@ -536,3 +536,48 @@ units were placed on the left edge while the scheduler sat right of the middle. 
 close ready at the candidate units would cut the loop; it is not built. The engines' admission
 broadcast, which failed three seeds of release 1.0, is not the worst path on any seed of this
 run, but it is unchanged.
+
+Release run: commit ba19b0e
+---------------------------
+
+Commit ba19b0e adds to the scheduler the cut of a slot band of the head's camera, the window
+latency sample and the late and urgent frames (``doc/spec/sched.rst``). The release runs routed it
+as before. The image filled 73,665 ``TRELLIS_COMB`` (88%), 45,504 flip-flops, 165 DP16KD and 60
+MULT18X18D. A route of the same RTL made beforehand in the working checkout gave the same figures
+on every seed.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      94.82 MHz   83.02 MHz   93.03 MHz   91.63 MHz
+``clk_sdram``       125 MHz     141.20 MHz  146.71 MHz  153.40 MHz  139.90 MHz
+``clk_capture``     125 MHz     248.14 MHz  223.61 MHz  240.15 MHz  218.48 MHz
+``CAM0_PCLK``       75 MHz      110.49 MHz  95.78 MHz   99.21 MHz   103.58 MHz
+``CAM1_PCLK``       75 MHz      90.88 MHz   89.86 MHz   86.21 MHz   86.86 MHz
+sdram to capture    4.10 ns     2.44 ns     2.56 ns     2.32 ns     2.59 ns
+Hold, worst slack   0 ns        0.259 ns    0.259 ns    0.258 ns    0.163 ns
+Result                          PASS        FAIL        PASS        PASS
+Minutes             90 at most  66.8        70.2        58.2        59.6
+==================  ==========  ==========  ==========  ==========  ==========
+
+The committed seed and two others meet every clock and hold. The core clock kept less margin than
+in the route of 7dbab51 (94.82 against 101.48 MHz on seed 1), and each route took more than twice
+as long (the placer's estimates of ``clk_core`` were 60.10 to 75.69 MHz, and the routers ran
+about 500,000 iterations). The runs shared the machine with the long cases, the coverage run and
+the netlist simulation, so part of the time is load; the route in the working checkout, with less
+beside it, took 53 to 64 minutes. The worst core paths::
+
+    seed 1  10.55 ns  cam[0].channels.phase (1.11 ns route) -> p1_settled -> half2_free
+                      (1.36 ns route) -> p1_issue (2.15 ns route) -> half2_fifo.stored
+    seed 2  12.05 ns  frames.win_valid (3.97 ns route) -> engines.admit (1.65 ns route)
+                      -> g_engine[2].admit (4.00 ns route) -> ring_ram write enable
+    seed 3  10.75 ns  frames.late -> pick_valid -> frames.take (2.55 ns route)
+                      -> pick.started count
+    seed 4  10.91 ns  frames.win_valid (3.74 ns route) -> engines.admit (3.93 ns route)
+                      -> latency sample start -> probe_count enable
+
+Seed 2 misses on the engines' admission broadcast, the path that failed three seeds of release
+1.0. Two of the passing seeds' worst paths are new: the late flag now gates the band choice's
+take, and the latency sample starts on the engines' ready. Registering the admission before the
+sample starts would take the engines' ready out of the second, and the late flag could be folded
+into the registered eligibility one cycle earlier; neither is built, since the release seeds pass.

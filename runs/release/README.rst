@@ -1,6 +1,66 @@
 Release checks
 ==============
 
+Release 1.2: commit ba19b0e
+---------------------------
+
+``make release-runs RELEASE_FOLDER=<empty folder> RELEASE_COMMIT=ba19b0e`` cloned commit ba19b0e
+into an empty folder and ran every release run there, several side by side, from 18:35 UTC. The
+long full-size cases and ``tb-full`` exit 0 because their only failed check is the fetch rate
+listed in ``tests/known_misses.txt``. While the netlist simulation still ran, the runs of the
+script's last stage were also started by hand in the same clone, one after another; their
+figures below come from those runs.
+
+==========================================  =========  ==================================================
+Command                                     Minutes    Result
+==========================================  =========  ==================================================
+``make -j4 test``                           23         passes, the fifteen short cases included
+``make model``                              4          both models pass (18,274,209 and 434,259 states)
+``make four-state``                         6          passes with Icarus 13, all 23 control outputs
+                                                       known from 0.071 us at the latest
+``make -j4 pnr-seeds GEOMETRY=full``        71         seeds 1 (committed), 3 and 4 pass every clock
+                                                       and hold; seed 2 misses ``clk_core``
+                                                       (``runs/pnr/``)
+``make tb-long TB_JOBS=5``                  58         ``deep-full`` and ``cut-full`` pass, the three
+                                                       others fail only on the listed fetch rate
+``make tb-full``                            29         every check but the listed fetch rate
+``make coverage RELEASE_JOBS=4``            27         4,978 of 5,174 RTL lines (96.2%), bar 90%
+``make netlist-smoke``                      running    not finished when this record was written
+``make engines-scattered``                  1          passes: 29.72 ms for the frame pair (bound
+                                                       33.3 ms), RTL 557.2 against the cycle model's
+                                                       605.6 million fetches a second
+``make engines-rate``                       1          passes: RTL 656.9 against the cycle model's
+                                                       668.4 million fetches a second (ratio 0.983)
+``make cdc-top``                            1          passes, 83 crossings listed and found
+``make cdc-routed-seeds``                   1          every crossing within its bound on all four
+                                                       seeds, smallest slack 1.660, 1.542, 1.781 and
+                                                       1.508 ns (the SDRAM pads' falling-edge launch)
+``make spi-budget-seeds``                   1          every seed passes, smallest margin 2.362 ns
+                                                       (seed 3, MISO held)
+``make floorplan-report SEED=1``            1          ``doc/spec/floorplan_regions.rst``
+``make bit-seeds GEOMETRY=full``            1          ``ecppack`` packs seed 1 into a 1,810,455-byte
+                                                       compressed bitstream (not committed)
+==========================================  =========  ==================================================
+
+The runs took longer than those of release 1.1 on the same kind of machine: the routes 58 to 70
+minutes each against about 24, and the long cases 45 to 59 minutes against 23 to 31, with five
+long cases, four routes, four coverage jobs and the netlist simulation side by side. The figures
+of the long cases whose frames all close good, of ``tb-full``, of the engines and of the four-state
+run are the same as on release 1.1; ``deep-full``, whose frames close partial, now reports
+1,953,998 window scores (1,954,216 on release 1.1), each camera given 49.7 to 50.3% of each frame
+pair's windows.
+
+The coverage run finds 83.1% of ``rtl/engines/detect_engines.v``: the 21 lines of the engines'
+flush sequence no longer run in the short cases, because frame control now starts no window that
+a timer kill would flush, and ``deep-share`` was the case that flushed windows in the engines. The
+other files under 90% are the CI geometry header (69.9%) and the band smoother (81.6%), as before.
+``SDRAM_BA`` and ``SDRAM_DQM`` carry unknown values between commands after 22 us in the
+four-state run, which it reports as a note.
+
+Also run on the RTL of this commit, outside the script: ``make model-planted`` (all eight planted
+bugs found), ``make unit-resources`` (``doc/spec/unit_resources.rst``, 70,180 LUTs) and
+``detect_sched`` alone at 120 MHz (129.40, 123.66 and 125.90 MHz on seeds 1 to 3).
+
 Release 1.1: commit 7dbab51
 ---------------------------
 
