@@ -5,11 +5,13 @@ Release 1.2: commit ba19b0e
 ---------------------------
 
 ``make release-runs RELEASE_FOLDER=<empty folder> RELEASE_COMMIT=ba19b0e`` cloned commit ba19b0e
-into an empty folder and ran every release run there, several side by side, from 18:35 UTC. The
-long full-size cases and ``tb-full`` exit 0 because their only failed check is the fetch rate
-listed in ``tests/known_misses.txt``. While the netlist simulation still ran, the runs of the
-script's last stage were also started by hand in the same clone, one after another; their
-figures below come from those runs.
+into an empty folder and ran every release run there, several side by side, from 18:35 to 21:23
+UTC. Every run exited 0 and the script ended with ``release: PASS``. The long full-size cases and
+``tb-full`` exit 0 because their only failed check is the fetch rate listed in
+``tests/known_misses.txt``. While the netlist simulation still ran, the runs of the script's last
+stage were also started by hand in the same clone, one after another. Afterwards the script's
+``cdc-top`` and ``bit-seeds`` found their results up to date and did nothing, and its
+crossing-delay, SPI budget, floorplan and engine-rate runs gave the same figures.
 
 ==========================================  =========  ==================================================
 Command                                     Minutes    Result
@@ -25,7 +27,9 @@ Command                                     Minutes    Result
                                                        others fail only on the listed fetch rate
 ``make tb-full``                            29         every check but the listed fetch rate
 ``make coverage RELEASE_JOBS=4``            27         4,978 of 5,174 RTL lines (96.2%), bar 90%
-``make netlist-smoke``                      running    not finished when this record was written
+``make netlist-smoke``                      143        passes: the cell model test, then every check
+                                                       of ``smoke`` on the netlist (21.42 ms
+                                                       simulated in 5,929 s)
 ``make engines-scattered``                  1          passes: 29.72 ms for the frame pair (bound
                                                        33.3 ms), RTL 557.2 against the cycle model's
                                                        605.6 million fetches a second

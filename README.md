@@ -37,7 +37,7 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make release-runs RELEASE_FOLDER=DIR` | every release run below on one commit (`RELEASE_COMMIT`, default `HEAD`), cloned into an empty folder, several side by side; 69 minutes for release 1.1, more than two hours for release 1.2 |
+| `make release-runs RELEASE_FOLDER=DIR` | every release run below on one commit (`RELEASE_COMMIT`, default `HEAD`), cloned into an empty folder, several side by side; 69 minutes for release 1.1, 168 for release 1.2 |
 | `make -j4 pnr-seeds GEOMETRY=full` | place and route of the whole image on seeds 1 to 4 side by side, each with the clock, hold, crossing and picture checks |
 | `make pnr GEOMETRY=full`, `make bit-seeds` | the committed seed alone; the bitstream of the committed seed of the last four-seed run |
 | `make tb-long` | the five long full-size cases (`tb-limit-inphase`, `tb-limit-phase`, `tb-budget-long`, `tb-deep-full`, `tb-cut-full`, one target each, 45 to 59 minutes each in the release runs of ba19b0e, five side by side) |
@@ -129,8 +129,8 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   lines (4,978 of 5,174, bar 90%); the four-state Icarus run shows all 23 control outputs known
   from 0.071 us after power-up and every SDRAM command's address known. The bitstream of the
   committed seed packs with `ecppack` (1,810,455 bytes compressed, not committed). The smoke case
-  on the synthesized netlist with the device's cell models was still running when these figures
-  were written (see Known issues).
+  passes every check on the synthesized netlist with the device's cell models (21.42 ms simulated
+  in 5,929 s).
 - **Engines alone** (ba19b0e and `runs/engines/`): the fetch rate of the engines alone at full
   size is 656.9 million a second against the cycle model's 668.4. The scattered deep-window case
   takes 29.72 ms on the RTL engines against 27.35 ms in the cycle model and the 33.3 ms bound.
@@ -299,8 +299,10 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 - **Candidate stall bound.** The candidate testbench does not hold the early frame F + 2 case to
   the stall bound, because a candidate of F + 2 in the input register stalls the next F + 1
   candidate (`doc/spec/candidates.rst`).
-- **Release run record.** The release script ran every run of ba19b0e in one clone
-  (`runs/release/`); its last stage (crossing, SPI, floorplan and bitstream runs) was also run by
-  hand in the same clone while the netlist simulation still ran. `make unit-resources`, `make model-planted` and the
+- **Release run record.** The release script ran every run of ba19b0e in one clone and ended
+  with `release: PASS` after 2 hours 48 minutes (`runs/release/`); its last stage (crossing, SPI,
+  floorplan and bitstream runs) was also run by hand in the same clone while the netlist
+  simulation still ran; the script's own `cdc-top` and `bit-seeds` then found those results up
+  to date, and its other runs of that stage gave the same figures. `make unit-resources`, `make model-planted` and the
   units' out-of-context timing are not part of the release runs; they were run on the same RTL
   outside the script, and the figures of units whose sources did not change name earlier commits.
