@@ -427,7 +427,8 @@ set ``CLOSE_TIMER`` from it. When a table is too slow for both cameras, the engi
 camera to the other about a sixteenth of ``CLOSE_TIMER`` after the other camera falls
 behind, so each camera is given about half of the windows. No window is started that could not
 be scored before its frame's timer closes it, so every window given is scored, and a frame with
-time left for one more round of windows is served first.
+time left for one more round of windows is served first, unless the other camera is owed more
+than half a round.
 
 Camera registers
 ~~~~~~~~~~~~~~~~

@@ -94,23 +94,31 @@ Band choice
 
 The scheduler considers every open, not disabled buffer with a ready band that has not been
 started. Within a camera the older frame goes first, then the smallest scale, then the band order.
-When both cameras have a band waiting, the camera that has been given fewer windows is served. A
-signed balance counts camera 0's admitted windows up and camera 1's down, each only while the
-other camera has a band waiting in the scheduler or behind the ring's head, so only contended time
-is shared. The windows of a killed frame that are still in the engines when it is flushed are
-never scored, so their number is given back to that camera's side of the balance, but no more
-than that camera's run of admissions counted since its last uncounted one: the windows in the
-engines are its latest admissions, and those made while the other camera had nothing waiting were
-never counted. When the
-balance is zero the cameras alternate. With equal bands this is plain alternation, and with
-unequal bands it shares windows rather than bands. The balance saturates at -8,192 and 8,191. The
-choice is pipelined over two cycles and is held off for three cycles after each start.
+When both cameras have a band waiting, the camera that has had less engine time is served. A
+signed balance counts engine time in window-cycles: each cycle it adds the number of camera 0's
+windows in the engines while camera 1 has a band waiting in the scheduler or behind the ring's
+head, and subtracts the number of camera 1's windows in the engines while camera 0 has one
+waiting, so only contended time is shared. A camera that runs alone owes nothing for it. The
+windows of a flushed frame count as the engine time they held. When the balance is zero the
+cameras alternate. With equal bands this is plain alternation, and with unequal bands it shares
+engine time rather than bands.
+
+The balance is 32 bits wide and saturates at its ends. The step is registered, and the balance's
+sign and its comparison with the claim limit of "Late and urgent frames" are registered too, so the
+choice and the ring act on a count two to three cycles old. Windows that take long are admitted in
+bursts: once one camera's windows fill the engines, they end together about one latency later, and
+the next fill goes to one camera. Counting engine time rather than admissions charges a fill
+admitted while the other camera had nothing waiting for the time it holds the engines after that
+camera's band is ready. The choice is pipelined over two cycles and is held off for three cycles
+after each start.
 
 A band whose windows take long can hold the head of the ring for longer than a frame, and the
 balance only acts when a band starts. The ring therefore cuts the head band when the other camera
-has been owed windows for a sixteenth of ``close_timer``, and at least 4,096 cycles, that is while
-the balance favours it and it has a band waiting in the scheduler or in the reader's slot, so the
-engines change hands several times within a close time. The cut is made before the next window,
+has been owed engine time for a sixteenth of ``close_timer``, and at least 4,096 cycles, and has a
+band waiting in the scheduler or in the reader's slot, so the engines change hands several times
+within a close time. The wait counts while the balance favours the other camera, whether or not
+that camera has a band waiting, so a camera that falls behind while its next frame's first band is
+not yet ready takes the engines as soon as that band is, at the next fill. The cut is made before the next window,
 once the head band has admitted a window. The walker stops admitting, the reader is aborted if it
 still reads the band, the remaining columns are skipped as for a killed band, and the rest is
 handed back as (buffer, scale, band, first window column, first window row). A band of the head's
@@ -155,12 +163,16 @@ yet left the head, is not counted done either.
 
 A frame whose timer runs and that is not late is **urgent** once the timer is at most the late
 limit plus one latency: a fill started now is scored, and a fill started after the current one
-ends is not. When both cameras have a band waiting and the next band of only one of them belongs
-to an urgent frame, the choice takes that camera whatever the balance, and the ring cuts the head
-band at once, without the share wait, when the other camera has an urgent band waiting and the
-head's frame is not urgent. An urgent head band is only cut for the share when the other camera's
-band is urgent too. The balance counts the urgent windows as any other, so the other camera is
-owed them afterwards. While no sample has ended the latency is 0, and no frame is late or urgent.
+ends is not. When both cameras have a band waiting and the next band of
+only one of them belongs to an urgent frame, the choice takes that camera unless the other camera
+is owed more than the **claim limit**, half the engines' 128 home windows for one latency (64
+times the latency, in window-cycles). The ring cuts the head band at once, without the share wait,
+when the other camera has an urgent band waiting, the head's frame is not urgent and the head's
+camera is owed no more than the claim limit. An urgent head band is cut for the share only when
+the other camera's band is urgent too or the other camera is owed more than the claim limit. The
+balance counts the urgent windows as any other, so the other camera is owed them afterwards, and
+the claim limit keeps an urgent frame from taking a fill from a camera that is owed more than half
+a fill already. While no sample has ended the latency is 0, and no frame is late or urgent.
 The eighth is a margin for a latency longer than the sample: a frame that would have admitted and
 scored its last windows within that margin of its timer closes partial instead. Frames that
 complete well within their timer, as at the budget with the product's timer, meet neither rule.
@@ -316,8 +328,8 @@ These points were left open by the unit interfaces and were decided here:
 * A band of an open frame that ends aborted or with a read error makes the frame bad, since the
   protocol model treats an aborted band of an open frame as an error.
 * Only the parity of ``done_frame`` is used. With ``done_camera`` it names the buffer.
-* The share between cameras counts windows, not bands, as described above, and a band that holds
-  the head while the other camera is owed windows is cut rather than waited for.
+* The share between cameras counts engine time, not bands, as described above, and a band that
+  holds the head while the other camera is owed engine time is cut rather than waited for.
 * Closes of a camera follow its frame starts, so a dropped, bad or lost close never overtakes
   the close of an earlier frame, and a dropped close after a numbering restart never reaches the
   candidate unit while the earlier frame with its number collects candidates.
@@ -384,11 +396,13 @@ slot_share      nine frames a camera, camera 1 84,000 cycles behind, 48 engine s
                 of 9,000 to 11,000 cycles, so the reader ends a scale-0 band and the scheduler
                 fills the reader's slot while the band holds the head; camera 1 lost in its
                 frame 2 for 100,000 cycles, engines ten times faster from cycle 1,280,000. A
-                camera owed more than eight windows, with a ready band of a frame that is neither
-                killed nor within 9/8 of the longest window delay of its timer (so not late),
+                camera owed more than eight windows of the longest delay in engine time (the
+                testbench counts the balance as the unit does), with a ready band of a frame
+                that is neither killed nor within 9/8 of the longest window delay of its timer
+                (so not late),
                 must be given a window within the share wait plus twice the longest window
-                delay and a band read (35,600 cycles); the windows given after camera 1's return
-                must be 45 to 55% to each camera, and a frame with a cut band must close good
+                delay and a band read (35,600 cycles); the contended engine time after camera 1's
+                return must be 45 to 55% to each camera, and a frame with a cut band must close good
 short           camera 0 frames 0 to 2 end bad early, each next frame follows 500 cycles later
                 while earlier rows still arrive and one write is granted 1,000 cycles late
 restart         camera 0 reset in frame 0, a new frame 0 1,000 cycles later, a late write of the
@@ -443,10 +457,10 @@ reset_at_timer  camera 0 frame 2 partial with 4,112 windows, because its timer f
 overtake        camera 0 frame 0 good, frame 1 lost and the new frame 0 dropped, in that order.
                 Camera 1 frame 100 good at cycle 218,005, then frame 101 bad and frames 102 to
                 104 dropped, each within 400 cycles of the one before
-deep_share      frames 1 to 6: camera 0 given 642 and camera 1 625 windows (50.7%), all 16 frames
+deep_share      frames 1 to 6: camera 0 given 835 and camera 1 827 windows (50.2%), all 16 frames
                 partial
-slot_share      longest wait of an owed camera 22,667 cycles (bound 35,600), windows given after
-                the return 645 and 628 (50.7%), camera 0 frame 7 good after a cut
+slot_share      longest wait of an owed camera 31,276 cycles (bound 35,600), contended engine
+                time after the return 51.1% to camera 0, camera 0 frame 7 good after a cut
 1280x720        4 good closes, 517,560 windows, 2,212,632 words read
 ==============  =================================================================================
 
@@ -474,8 +488,8 @@ release), a closed buffer released before its close is taken (caught by the buff
 ``relost``), a ring that never retires two columns in a row (``pace``, caught in ``basic`` by
 the retire check, which gives all of its first 40 failures, because the ring only runs slower)
 and a share cut held while a band of the head's camera is in the reader's slot (``slot``, caught
-in ``slot_share`` by the wait check, camera 1 owed 161 windows and given none for 35,601
-cycles).
+in ``slot_share`` by the wait check, camera 1 owed 163.3 windows of 11,000 cycles and given
+none for 35,601 cycles).
 The third one is run with every scale ending at the frame end (``+tail=0``), because with the
 later scales running on, the writer's report comes long after the last window is done
 and the fault has no effect.

@@ -234,10 +234,8 @@ module detect_sched #(
     wire [8:0]  return_col;
     wire [3:0]  return_row;
     wire [3:0]  rest_pending;
-    wire [1:0]  camera_waiting, camera_favored, camera_urgent, ring_waiting;
-    reg         credit_valid;
-    reg         credit_camera;
-    reg  [10:0] credit_count;
+    wire [1:0]  camera_waiting, camera_favored, camera_claim, camera_urgent, ring_waiting;
+    reg  [11:0] flight0, flight1;
     reg         flush_active;
     reg  [1:0]  flush_buffer;
 
@@ -638,12 +636,10 @@ module detect_sched #(
         end
     end
 
-    // Give a flushed frame's windows in the engines back to its camera's share, since they are
-    // never scored
+    // Windows of each camera in the engines, for the share
     always @(posedge clk) begin
-        credit_valid <= !rst && !flush_active && flush_pick_valid && !windows_idle[flush_pick];
-        credit_camera <= flush_pick[1];
-        credit_count <= windows[flush_pick];
+        flight0 <= {1'b0, windows[0]} + {1'b0, windows[1]};
+        flight1 <= {1'b0, windows[2]} + {1'b0, windows[3]};
     end
 
     // Idle once disabled and drained
@@ -672,14 +668,13 @@ module detect_sched #(
         .row_row         (row_row_q),
         .buffer_eligible (buffer_eligible),
         .newest_parity   (newest_parity),
-        .load_valid      (load_valid),
-        .load_camera     (load_buffer[1]),
+        .flight0         (flight0),
+        .flight1         (flight1),
+        .latency         (latency),
         .ring_waiting    (ring_waiting),
         .buffer_urgent   (urgent),
         .camera_urgent   (camera_urgent),
-        .credit_valid    (credit_valid),
-        .credit_camera   (credit_camera),
-        .credit_count    (credit_count),
+        .camera_claim    (camera_claim),
         .cut_valid       (cut_valid),
         .cut_buffer      (cut_buffer),
         .cut_scale       (cut_scale),
@@ -737,6 +732,7 @@ module detect_sched #(
         .share_wait        (close_timer[23:4]),
         .camera_waiting    (camera_waiting),
         .camera_favored    (camera_favored),
+        .camera_claim      (camera_claim),
         .camera_urgent     (camera_urgent),
         .buffer_urgent     (urgent),
         .rest_pending      (rest_pending),

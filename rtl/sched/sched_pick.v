@@ -16,14 +16,13 @@ module sched_pick (
     input  wire [3:0]  buffer_eligible,
     input  wire [1:0]  newest_parity,
 
-    // Window admissions per camera, windows flushed unscored, and bands behind the ring's head
-    input  wire        load_valid,
-    input  wire        load_camera,
+    // Windows of each camera in the engines, the sampled window latency, bands behind the ring's
+    // head, and urgent frames
+    input  wire [11:0] flight0,
+    input  wire [11:0] flight1,
+    input  wire [23:0] latency,
     input  wire [1:0]  ring_waiting,
     input  wire [3:0]  buffer_urgent,
-    input  wire        credit_valid,
-    input  wire        credit_camera,
-    input  wire [10:0] credit_count,
 
     // Rest of a band cut at the head of the ring, from its first window column
     input  wire        cut_valid,
@@ -42,9 +41,11 @@ module sched_pick (
     input  wire [8:0]  return_col,
     input  wire [3:0]  return_row,
 
-    // Share state for the ring: cameras with a waiting band, and the camera owed windows
+    // Share state for the ring: cameras with a waiting band, the camera owed engine time, the
+    // camera owed more than half the engines for a window latency, and urgent cameras
     output reg  [1:0]  camera_waiting,
     output reg  [1:0]  camera_favored,
+    output reg  [1:0]  camera_claim,
     output reg  [1:0]  camera_urgent,
 
     // Choice, registered
@@ -243,19 +244,25 @@ module sched_pick (
     wire [1:0] camera0_buffer = buffer_any[older0] ? older0 : newer0;
     wire [1:0] camera1_buffer = buffer_any[older1] ? older1 : newer1;
 
-    // Share: balance counts camera 0 windows up and camera 1 windows down while the other camera
-    // waits, so only contended time is shared
-    reg signed [13:0] balance;
+    // Share: the balance counts engine time, in window-cycles, up for camera 0's windows in the
+    // engines while camera 1 waits and down for camera 1's while camera 0 waits, so only contended
+    // time is shared. Its sign and its claim bits are registered for the choice and the ring.
+    reg signed [31:0] balance;
+    reg               balance_up, balance_down;
+    reg               claim_up, claim_down;
     reg               last_camera;
     reg  [1:0]        settle;
 
-    // A camera whose next band belongs to an urgent frame goes first, whatever the balance: that
-    // frame can take one more engine fill before it is late. The balance still counts its windows.
+    // A camera whose next band belongs to an urgent frame goes first, unless the other camera is
+    // owed more than half the engines for a window latency: that frame can take one more engine
+    // fill before it is late, and the balance still counts its windows.
     wire camera0_urgent = buffer_urgent[camera0_buffer];
     wire camera1_urgent = buffer_urgent[camera1_buffer];
+    wire urgent_first1 = camera1_urgent && !camera0_urgent && !claim_down;
+    wire urgent_first0 = camera0_urgent && !camera1_urgent && !claim_up;
     wire choose_camera1 = camera0_any && camera1_any ?
-                          (camera0_urgent != camera1_urgent ? camera1_urgent :
-                           (balance > 14'sd0 || (balance == 14'sd0 && !last_camera))) : camera1_any;
+                          (urgent_first1 || (!urgent_first0 && (balance_up || (!balance_down && !last_camera)))) :
+                          camera1_any;
     wire [1:0] choice = choose_camera1 ? camera1_buffer : camera0_buffer;
 
     // Hold the choice off for three cycles after a take, a cut or a return, until both stages show
@@ -293,74 +300,55 @@ module sched_pick (
         end
     end
 
-    // Tell the ring which camera is owed windows, so it can cut a band that holds the head
+    // Tell the ring which camera is owed engine time, so it can cut a band that holds the head
     always @(posedge clk) begin
         camera_waiting <= rst ? 2'b00 : {camera1_any, camera0_any};
-        camera_favored <= rst ? 2'b00 : {balance > 14'sd0, balance < 14'sd0};
+        camera_favored <= rst ? 2'b00 : {balance_up, balance_down};
+        camera_claim <= rst ? 2'b00 : {claim_up, claim_down};
         camera_urgent <= rst ? 2'b00 : {camera1_any && camera1_urgent, camera0_any && camera0_urgent};
     end
 
-    // Give back only flushed windows that the balance counted. The windows in the engines are a
-    // camera's latest admissions, so the credit is limited to its run of counted admissions, and
-    // a camera that ran alone gets nothing back. The limited credit is registered.
-    reg  [10:0] counted_run0, counted_run1;
-    reg         refund_valid;
-    reg         refund_camera;
-    reg  [10:0] refund_count;
-    wire [10:0] credit_run = credit_camera ? counted_run1 : counted_run0;
-
-    always @(posedge clk) begin
-        refund_valid <= !rst && credit_valid;
-        refund_camera <= credit_camera;
-        refund_count <= credit_count < credit_run ? credit_count : credit_run;
-    end
-
-    // Step the balance by each admission while the other camera has a band waiting, and by each
-    // limited credit a cycle late. The credit is registered with the admission's -1, 0 and +1
-    // already added, so one adder remains.
+    // Step the balance by the windows in the engines of each camera while the other camera has a
+    // band waiting in the scheduler or in the reader's slot. The step is registered, and the sum
+    // saturates at the ends of its range.
     wire camera0_waiting = camera0_any || ring_waiting[0];
     wire camera1_waiting = camera1_any || ring_waiting[1];
-    wire load_down = load_valid && load_camera && camera0_waiting;
-    wire load_up = load_valid && !load_camera && camera1_waiting;
+    reg  signed [12:0] step_up, step_down;
+    reg  signed [13:0] balance_step;
 
     always @(posedge clk) begin
-        if (rst) begin
-            counted_run0 <= 11'd0;
-            counted_run1 <= 11'd0;
-        end else if (load_valid) begin
-            if (!load_camera)
-                counted_run0 <= !load_up ? 11'd0 : counted_run0 + {10'd0, counted_run0 != 11'h7ff};
-            else
-                counted_run1 <= !load_down ? 11'd0 : counted_run1 + {10'd0, counted_run1 != 11'h7ff};
-        end
+        step_up <= camera1_waiting && !rst ? $signed({1'b0, flight0}) : 13'sd0;
+        step_down <= camera0_waiting && !rst ? $signed({1'b0, flight1}) : 13'sd0;
+        balance_step <= {step_up[12], step_up} - {step_down[12], step_down};
     end
 
-    wire signed [15:0] refund_count_signed = $signed({5'd0, refund_count});
-    wire signed [15:0] credit_step = !refund_valid ? 16'sd0 :
-                                     refund_camera ? refund_count_signed : -refund_count_signed;
-    reg  signed [15:0] step_down, step_zero, step_up;
+    wire signed [32:0] balance_sum = {balance[31], balance} + {{19{balance_step[13]}}, balance_step};
+    wire               balance_over = balance_sum[32] != balance_sum[31];
+
+    // Half the engines' 128 home windows for one sampled window latency, the claim that urgency
+    // gives way to. The threshold and the comparisons are registered.
+    reg signed [31:0] claim_limit;
 
     always @(posedge clk) begin
-        step_down <= credit_step - 16'sd1;
-        step_zero <= credit_step;
-        step_up <= credit_step + 16'sd1;
-    end
-
-    wire signed [15:0] balance_step = load_down ? step_down : load_up ? step_up : step_zero;
-    wire signed [15:0] balance_sum = {{2{balance[13]}}, balance} + balance_step;
-    wire               balance_over = balance_sum[15:13] != 3'b000 && balance_sum[15:13] != 3'b111;
-
-    always @(posedge clk) begin
+        claim_limit <= $signed({2'b00, latency, 6'd0});
         if (rst) begin
-            balance <= 14'sd0;
+            balance <= 32'sd0;
+            balance_up <= 1'b0;
+            balance_down <= 1'b0;
+            claim_up <= 1'b0;
+            claim_down <= 1'b0;
             last_camera <= 1'b1;
         end else begin
             if (take)
                 last_camera <= pick_buffer[1];
             if (balance_over)
-                balance <= balance_sum[15] ? -14'sd8192 : 14'sd8191;
+                balance <= balance_sum[32] ? 32'sh80000000 : 32'sh7fffffff;
             else
-                balance <= balance_sum[13:0];
+                balance <= balance_sum[31:0];
+            balance_up <= balance > 32'sd0;
+            balance_down <= balance < 32'sd0;
+            claim_up <= balance > claim_limit;
+            claim_down <= balance < -claim_limit;
         end
     end
 

@@ -27,6 +27,7 @@ module sched_ring (
     input  wire [19:0] share_wait,
     input  wire [1:0]  camera_waiting,
     input  wire [1:0]  camera_favored,
+    input  wire [1:0]  camera_claim,
     input  wire [1:0]  camera_urgent,
     input  wire [3:0]  buffer_urgent,
     input  wire [3:0]  rest_pending,
@@ -172,7 +173,7 @@ module sched_ring (
     reg         update_close;
     reg  [5:0]  update_column;
 
-    // Cut the head band at the next window once the other camera has been owed windows for the
+    // Cut the head band at the next window once the other camera has been owed engine time for the
     // share wait, at least 4,096 cycles, and hand its rest back to the scheduler. A band of the
     // same camera behind it would take the head in turn, so it is cut too and handed back whole.
     reg        cut_wanted;
@@ -184,13 +185,16 @@ module sched_ring (
     wire slot_waiting = slot_valid[1] && !slot_cut[1] && buffer_live[slot_buffer[1]];
     wire other_in_slot = slot_waiting && slot_buffer[1][1] != head_camera;
     wire same_in_slot = slot_waiting && slot_buffer[1][1] == head_camera;
-    wire other_owed = (head_camera ? camera_favored[0] : camera_favored[1])
-                      && ((head_camera ? camera_waiting[0] : camera_waiting[1]) || other_in_slot);
-    // A band of an urgent frame of the other camera is put at the head at once, and an urgent head
-    // band is only cut for the share when the other camera is urgent too
+    wire other_favored = head_camera ? camera_favored[0] : camera_favored[1];
+    wire other_owed = other_favored && ((head_camera ? camera_waiting[0] : camera_waiting[1]) || other_in_slot);
+    // A band of an urgent frame of the other camera is put at the head at once, unless the head's
+    // camera is owed more than half the engines for a window latency. An urgent head band is cut
+    // for the share only when the other camera is urgent too or is owed more than that.
     wire head_urgent = buffer_urgent[head_buffer];
     wire other_urgent = (head_camera ? camera_urgent[0] : camera_urgent[1])
                         || (other_in_slot && buffer_urgent[slot_buffer[1]]);
+    wire head_claim = head_camera ? camera_claim[1] : camera_claim[0];
+    wire other_claim = head_camera ? camera_claim[0] : camera_claim[1];
     wire cut_now = cut_wanted && head_valid && !head_end && head_live && !head_hold && head_windows
                    && !head_new;
 
@@ -198,14 +202,15 @@ module sched_ring (
         wait_limit <= share_wait[19:12] == 8'd0 ? 20'd4096 : share_wait;
         wait_camera <= head_camera;
         ring_waiting <= rst ? 2'b00 : {slot_waiting && slot_buffer[1][1], slot_waiting && !slot_buffer[1][1]};
-        if (rst || !head_valid || !other_owed || head_camera != wait_camera) begin
+        if (rst || !head_valid || !other_favored || head_camera != wait_camera) begin
             wait_count <= 20'd0;
             wait_done <= 1'b0;
         end else if (!wait_done) begin
             wait_count <= wait_count + 20'd1;
             wait_done <= wait_count >= wait_limit;
         end
-        cut_wanted <= !rst && ((wait_done && other_owed && !(head_urgent && !other_urgent)) || (other_urgent && !head_urgent))
+        cut_wanted <= !rst && ((wait_done && other_owed && !(head_urgent && !other_urgent && !other_claim))
+                               || (other_urgent && !head_urgent && !head_claim))
                       && !rest_pending[head_buffer] && head_admitted && !slot_cut[0] && !cut_now;
     end
 

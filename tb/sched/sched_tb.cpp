@@ -229,8 +229,8 @@ private:
     // share
     std::array<uint64_t, 2> windows_by_camera_{{0, 0}};
 
-    // share as the bench sees it, camera 0 windows up and camera 1 windows down while the other
-    // camera has a band waiting
+    // share as the bench sees it, in window-cycles, camera 0 up and camera 1 down for each window
+    // in the engines while the other camera has a band waiting
     int64_t balance_ = 0;
     uint64_t share_wait_ = 0, share_bound_ = 0;
     std::array<uint64_t, 2> owed_since_{{kNever, kNever}};
@@ -775,11 +775,6 @@ void Bench::admit_window(uint64_t now) {
         last_band_ = band;
         ++capture.band_admitted[band];
 
-        // share while the other camera waits
-        if (waiting(1 - camera, now)) {
-            balance_ += camera == 0 ? 1 : -1;
-            if (now >= contended_from_ && !fast(now)) ++contended_[camera];
-        }
         given_at_[camera] = now;
     }
 
@@ -936,9 +931,6 @@ void Bench::sample_outputs(uint64_t now) {
         if (holder && holder->closed) {
             fail(format("flush of camera %d frame %d, which is not open", camera, number));
         } else if (holder) {
-            // The flushed windows are never scored, so they go back to their camera's share
-            balance_ -= camera == 0 ? holder->in_engine : -holder->in_engine;
-            if (now >= contended_from_ && !fast(now)) contended_[camera] -= holder->in_engine;
             holder->flushed = true;
             for (auto& window : engine_)
                 if (window.camera == camera && window.number == number)
@@ -1166,23 +1158,36 @@ bool Bench::waiting(int camera, uint64_t now, uint64_t since) const {
     return false;
 }
 
-// Time how long a camera owed windows goes without one. The unit counts a window when its walker
-// loads it, and up to four windows (two ring registers and two of the output slice) wait between
-// the walker and the bench. When a camera starts to wait, the bench alone counts the other
-// camera's windows still in there, so a camera counts as owed only when it is more than eight
-// windows behind, which covers the two starts of contention in this case.
+// Count engine time as the balance does and time how long a camera owed engine time goes without
+// a window. The unit counts a window from its walker's load, up to four windows (two ring
+// registers and two of the output slice) before the bench admits it, and those can wait there for
+// a whole window delay while the engines are full. A camera therefore counts as owed only when it
+// is more than eight windows of delay_max behind, which covers those windows at the two starts of
+// contention in this case.
 void Bench::follow_share(uint64_t now) {
-    constexpr int64_t kSlack = 8;
+    const int64_t window_time = s_.delay_max;
+    const int64_t slack = 8 * window_time;
     const int lost_camera = s_.lost_frame[0] >= 0 ? 0 : 1;
     const uint64_t back = camera_events_[lost_camera].reset_off;
     if (contended_from_ == kNever && now >= back && waiting(lost_camera, now, back)) {
         contended_from_ = now;
-        std::printf("sched-test: camera %d back with a band ready at cycle %llu, balance %lld\n", lost_camera,
-                    static_cast<unsigned long long>(now), static_cast<long long>(balance_));
+        std::printf("sched-test: camera %d back with a band ready at cycle %llu, balance %lld window-cycles\n",
+                    lost_camera, static_cast<unsigned long long>(now), static_cast<long long>(balance_));
     }
+
+    // add this cycle's contended engine time
+    std::array<int64_t, 2> in_engines{{0, 0}};
+    for (const auto& window : engine_) ++in_engines[window.camera];
+    const std::array<bool, 2> ready{{waiting(0, now), waiting(1, now)}};
     for (int camera = 0; camera < 2; ++camera) {
-        const bool behind = camera == 0 ? balance_ < -kSlack : balance_ > kSlack;
-        const bool owed = behind && waiting(camera, now);
+        if (!ready[1 - camera]) continue;
+        balance_ += camera == 0 ? in_engines[0] : -in_engines[1];
+        if (now >= contended_from_ && !fast(now)) contended_[camera] += in_engines[camera];
+    }
+
+    for (int camera = 0; camera < 2; ++camera) {
+        const bool behind = camera == 0 ? balance_ < -slack : balance_ > slack;
+        const bool owed = behind && ready[camera];
         if (owed && owed_since_[camera] == kNever) {
             owed_since_[camera] = now;
             owed_reported_[camera] = false;
@@ -1202,8 +1207,10 @@ void Bench::follow_share(uint64_t now) {
         }
         longest_wait_[camera] = std::max(longest_wait_[camera], wait);
         if (wait > share_bound_ && !owed_reported_[camera]) {
-            fail(format("camera %d owed %lld windows with a band ready since cycle %llu and given none for %llu "
-                        "cycles", camera, static_cast<long long>(camera == 0 ? -balance_ : balance_),
+            const int64_t owed_time = camera == 0 ? -balance_ : balance_;
+            fail(format("camera %d owed %lld window-cycles (%.1f windows of %lld cycles) with a band ready since "
+                        "cycle %llu and given none for %llu cycles", camera, static_cast<long long>(owed_time),
+                        static_cast<double>(owed_time) / window_time, static_cast<long long>(window_time),
                         static_cast<unsigned long long>(owed_since_[camera]), static_cast<unsigned long long>(wait)));
             owed_reported_[camera] = true;
         }
@@ -1219,11 +1226,12 @@ void Bench::check_slot_share() {
 
     const double total = static_cast<double>(contended_[0] + contended_[1]);
     const double share = total > 0 ? contended_[0] / total : 0.0;
-    std::printf("sched-test: contended windows after the return, camera 0 %lld, camera 1 %lld (%.1f%% to camera 0)\n",
+    std::printf("sched-test: contended engine time after the return, camera 0 %lld, camera 1 %lld window-cycles "
+                "(%.1f%% to camera 0)\n",
                 static_cast<long long>(contended_[0]), static_cast<long long>(contended_[1]), 100.0 * share);
     if (contended_from_ == kNever) fail("the lost camera never had a band ready after its return");
     if (share < 0.45 || share > 0.55)
-        fail(format("camera 0 was given %.1f%% of the contended windows after the return, not 45 to 55%%",
+        fail(format("camera 0 had %.1f%% of the contended engine time after the return, not 45 to 55%%",
                     100.0 * share));
 
     int good_after_cut = 0;
