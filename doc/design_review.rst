@@ -163,11 +163,14 @@ the README's known issues until the cover has run.
        applies within each camera. A band that holds the ring's head while the other camera is
        owed windows is cut, with a band of the same camera behind it, and the rest is read again
        later. No window is started that its frame's timer would flush, and a frame that can take
-       only one more engine fill goes first.
+       only one more engine fill goes first, unless the other camera is owed more than half a
+       fill.
      - Frame-control testbench equal-share cases with an over-budget table (``share``,
        ``deep_share``, ``slot_share``) and the top-level cases with windows that outlast a band,
-       camera 1 0.9 to 1.7 ms behind (``deep-share``, ``-0.9``, ``-1.4``, ``-1.7``) or back from a
-       stopped clock (``return-share``, ``return-share-early``), each scored share 45 to 55%.
+       camera 1 0.9 to 1.7 ms behind (``deep-share``, ``-0.9``, ``-0.97``, ``-1.4``, ``-1.455``,
+       ``-1.7``, and ``make tb-share-sweep`` in steps of 0.025 ms) or back from a stopped clock
+       (``return-share``, ``return-share-early``, ``return-share-1.15`` and the sweep's return
+       offsets), each scored share 45 to 55%.
    * - D7
      - Synthesis merged the per-unit reset registers of the plan into one, and units that gated a
        ready with their own reset carried that reset into the logic of the unit across the

@@ -66,6 +66,7 @@ run cdc-routed-seeds cdc-routed-seeds
 run spi-budget-seeds spi-budget-seeds
 run floorplan-report floorplan-report SEED=1
 run bit bit-seeds GEOMETRY=full
+run tb-share-sweep tb-share-sweep TB_JOBS=8
 wait
 
 # Summary

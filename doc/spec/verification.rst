@@ -311,8 +311,8 @@ Case              What it does                                                  
                   of 225,000 cycles and camera 1 1.17 ms behind camera 0, four
                   frames a camera, every frame partial. Of the windows scored in
                   frames 1 to 3 of both cameras, each camera must have 45 to 55%
-``deep-share-*``  ``deep-share-0.9``, ``-1.4`` and ``-1.7``: ``deep-share`` with     D6
-                  camera 1 0.9, 1.4 or 1.7 ms behind camera 0
+``deep-share-X``  ``deep-share`` with camera 1 X ms behind camera 0 (0.5 to 2.5).     D6
+                  The short cases are X = 0.9, 0.97, 1.4, 1.455 and 1.7
 ``return-share``  ``deep-share`` settings, camera 1 starting 1 ms after camera 0.    D6
                   Once camera 1's first list is published, its pixel clock stops
                   for 150 us at the start of active line 200 of the next frame it
@@ -320,7 +320,9 @@ Case              What it does                                                  
                   comes back numbered from 0, and both cameras keep sending. Over
                   camera 1's first three frames back and camera 0's three frames
                   started in that time, every one closes partial and each camera
-                  must have 45 to 55% of the windows given and of those scored
+                  must have 45 to 55% of the windows given and of those scored.
+                  ``return-share-X`` and ``return-share-early-X`` start camera 1
+                  X ms after camera 0, and ``return-share-1.15`` is a short case
 ================  =================================================================  ======
 
 ==================  ==========================================================================
@@ -417,9 +419,17 @@ Target                     Result
 ``make tb-build``          the model library and ``build/tb/ci/Vtb_top`` (320 x 256)
 ``make tb-short``          ``harness``, ``smoke``, ``stalls``, ``faults``, ``resets``,
                            ``table``, ``kept``, ``follow-fault``, ``cause-reset``,
-                           ``deep-share``, ``deep-share-0.9``, ``-1.4``, ``-1.7``,
-                           ``return-share`` and ``return-share-early``, six at a time,
-                           ending with ``N passed, N failed``
+                           ``deep-share``, ``deep-share-0.9``, ``-0.97``, ``-1.4``,
+                           ``-1.455``, ``-1.7``, ``return-share``, ``return-share-early``
+                           and ``return-share-1.15``, six at a time, ending with
+                           ``N passed, N failed``
+``make tb-share-sweep``    ``deep-share-X`` at X = 0.9 to 1.7 ms in steps of 0.025 ms,
+                           ``return-share-X`` in steps of 0.05 ms and
+                           ``return-share-early-X`` in steps of 0.1 ms over the same
+                           range, then ``build/tb/ci/share_sweep.txt``, a table of every
+                           share figure made by ``tb/top/share_table.py``. It fails on a
+                           figure outside 45 to 55% unless that case's check is in
+                           ``tests/known_misses.txt``
 ``make tb-full``           the full-size scenes and ``build/tb/full/Vtb_top``, then ``full``
 ``make tb-limit-inphase``  one full-size case each, printing its figures and check table
 ``make tb-limit-phase``

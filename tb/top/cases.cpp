@@ -1301,11 +1301,25 @@ void check_engine_share(Bench& b) {
 // candidate, camera 1 behind camera 0 by the case's delay, every frame partial
 constexpr uint32_t kShareTimer = 225000;      // 2.5 ms
 
+// The camera offset of a share case in microseconds: "deep-share" is 1.17 ms, "deep-share-X" and
+// "return-share-X" or "return-share-early-X" are X ms (0.5 to 2.5), and the return cases are 1 ms
+// without a suffix. Returns 0 for a name that is none of these.
+uint64_t offset_suffix_us(const std::string& name, const std::string& prefix) {
+    if (name.compare(0, prefix.size(), prefix) != 0 || name.size() == prefix.size())
+        return 0;
+    const std::string suffix = name.substr(prefix.size());
+    if (suffix.find_first_not_of("0123456789.") != std::string::npos || suffix.front() == '.' ||
+        suffix.back() == '.' || std::count(suffix.begin(), suffix.end(), '.') > 1)
+        return 0;
+    double ms = std::atof(suffix.c_str());
+    if (ms < 0.5 || ms > 2.5)
+        return 0;
+    return static_cast<uint64_t>(ms * 1000.0 + 0.5);
+}
+
 uint64_t share_delay(const std::string& name) {
-    static const std::map<std::string, uint64_t> delays{
-        {"deep-share", 1170}, {"deep-share-0.9", 900}, {"deep-share-1.4", 1400}, {"deep-share-1.7", 1700}};
-    auto found = delays.find(name);
-    return (found == delays.end() ? 1170 : found->second) * kUs;
+    uint64_t us = offset_suffix_us(name, "deep-share-");
+    return (us ? us : 1170) * kUs;
 }
 
 bool deep_share(Bench& b) {
@@ -1326,7 +1340,7 @@ bool deep_share(Bench& b) {
     b.queue_frames(1, {0, 1, 2, 3}, FrameExpect::kPartial);
     b.queue_frames(1, {0, 1}, FrameExpect::kAny);
     char text[120];
-    std::snprintf(text, sizeof text, "sensors streaming, camera 1 %.2f ms behind camera 0, every window 2048 trees",
+    std::snprintf(text, sizeof text, "sensors streaming, camera 1 %.3f ms behind camera 0, every window 2048 trees",
                   delay / 1e9);
     b.progress(text);
     run_stream(b);
@@ -1335,14 +1349,20 @@ bool deep_share(Bench& b) {
 }
 
 // Camera 1 comes back from a stopped clock while camera 0 has had the engines to itself
-constexpr uint64_t kReturnDelay = 1000 * kUs;
 constexpr uint64_t kReturnStop = 150 * kUs;
 constexpr int kReturnFrames = 3;
 
 // Active lines of the cut frame sent before the stop. After 200 lines camera 1 is released only
 // after the next VSYNC, so it comes back a frame later than after 40 lines and meets camera 0's
 // turns at another phase.
-int return_stop_line(const std::string& name) { return name == "return-share-early" ? 40 : 200; }
+bool return_early(const std::string& name) { return name.compare(0, 18, "return-share-early") == 0; }
+int return_stop_line(const std::string& name) { return return_early(name) ? 40 : 200; }
+
+// Camera 1's offset behind camera 0 before the stop: 1 ms, or the case name's suffix
+uint64_t return_delay(const std::string& name) {
+    uint64_t us = offset_suffix_us(name, return_early(name) ? "return-share-early-" : "return-share-");
+    return (us ? us : 1000) * kUs;
+}
 
 // Count camera 1's first three frames back and the three frames that camera 0 starts while camera
 // 1 sends them, from the start of its first frame back to the start of its fourth. Every frame is
@@ -1438,12 +1458,13 @@ bool return_share(Bench& b) {
 
     // Enough frames to reach camera 1's return, the rest once its first frame back is known
     queue_to(0, 6, FrameExpect::kPartial);
-    b.run_for(kReturnDelay);
+    const uint64_t return_offset = return_delay(b.options().case_name);
+    b.run_for(return_offset);
     queue_to(1, 2, FrameExpect::kPartial);
     queue_to(1, 5, FrameExpect::kAny);
     char text[160];
-    std::snprintf(text, sizeof text, "sensors streaming, camera 1 %.2f ms behind camera 0, every window 2048 trees",
-                  kReturnDelay / 1e9);
+    std::snprintf(text, sizeof text, "sensors streaming, camera 1 %.3f ms behind camera 0, every window 2048 trees",
+                  return_offset / 1e9);
     b.progress(text);
 
     // Stop camera 1's clock at the start of an active line of the first frame it starts after its
@@ -1708,8 +1729,11 @@ const std::vector<CaseInfo>& case_list() {
         {"deep-share-0.9", true, 0, 60.0, deep_share},
         {"deep-share-1.4", true, 0, 60.0, deep_share},
         {"deep-share-1.7", true, 0, 60.0, deep_share},
+        {"deep-share-0.97", true, 0, 60.0, deep_share},
+        {"deep-share-1.455", true, 0, 60.0, deep_share},
         {"return-share", true, 0, 50.0, return_share},
         {"return-share-early", true, 0, 50.0, return_share},
+        {"return-share-1.15", true, 0, 50.0, return_share},
         {"full", false, 2, 600.0, smoke},
         {"harness", true, 1, 1.0, harness, false},
         {"limit-inphase", false, 10, 520.0, long_run, true, "tests/cases/table_limit.tbl", "tests/cases/table_limit.txt"},
@@ -1719,6 +1743,35 @@ const std::vector<CaseInfo>& case_list() {
         {"cut-full", false, 9, 450.0, cut_run},
     };
     return cases;
+}
+
+// A listed case, or a share case at another camera offset, named as share_delay and return_delay
+// read it
+const CaseInfo* find_case(const std::string& name) {
+    for (const CaseInfo& c : case_list())
+        if (c.name == name)
+            return &c;
+    static std::map<std::string, CaseInfo> offsets;
+    auto made = offsets.find(name);
+    if (made != offsets.end())
+        return &made->second;
+    const char* base = nullptr;
+    if (offset_suffix_us(name, "deep-share-"))
+        base = "deep-share";
+    else if (offset_suffix_us(name, "return-share-early-"))
+        base = "return-share-early";
+    else if (name.compare(0, 18, "return-share-early") != 0 && offset_suffix_us(name, "return-share-"))
+        base = "return-share";
+    if (!base)
+        return nullptr;
+    for (const CaseInfo& c : case_list()) {
+        if (c.name == base) {
+            CaseInfo copy = c;
+            copy.name = name;
+            return &offsets.emplace(name, copy).first->second;
+        }
+    }
+    return nullptr;
 }
 
 }  // namespace tb

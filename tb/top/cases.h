@@ -21,4 +21,8 @@ struct CaseInfo {
 
 const std::vector<CaseInfo>& case_list();
 
+// The case of a name: a listed case, or deep-share-X, return-share-X or return-share-early-X with
+// camera 1 X ms behind camera 0. Null for any other name.
+const CaseInfo* find_case(const std::string& name);
+
 }  // namespace tb

@@ -15,7 +15,9 @@ void usage() {
         "  --case NAME          smoke, stalls, faults, resets, table, kept, follow-fault, cause-reset,\n"
         "                       deep-share, deep-share-0.9, deep-share-1.4, deep-share-1.7,\n"
         "                       return-share, return-share-early, full, limit-inphase,\n"
-        "                       limit-phase, budget-long, deep-full or cut-full\n"
+        "                       limit-phase, budget-long, deep-full or cut-full; deep-share-X,\n"
+        "                       return-share-X and return-share-early-X put camera 1 X ms\n"
+        "                       (0.5 to 2.5) behind camera 0\n"
         "  --cam0 FILE          camera 0 video (NAME.txt sidecar beside it)\n"
         "  --cam1 FILE          camera 1 video\n"
         "  --table FILE         tree table loaded first\n"
@@ -112,10 +114,7 @@ int main(int argc, char** argv) {
         }
     }
 
-    const tb::CaseInfo* chosen = nullptr;
-    for (const tb::CaseInfo& c : tb::case_list())
-        if (c.name == options.case_name)
-            chosen = &c;
+    const tb::CaseInfo* chosen = tb::find_case(options.case_name);
     if (!chosen) {
         std::printf("tb: FAIL no case named '%s'\n", options.case_name.c_str());
         usage();

@@ -11,7 +11,8 @@ TB_HEADERS := $(wildcard tb/top/*.h tb/models/*.h)
 TB_MODEL_LIB := build/model/libpdetmodel.a
 TB_DEFINES := -DPDET_SIM_PLL -DPDET_SIM_CELLS
 TB_SHORT_CASES := harness smoke stalls faults resets table kept follow-fault cause-reset deep-share \
-	deep-share-0.9 deep-share-1.4 deep-share-1.7 return-share return-share-early
+	deep-share-0.9 deep-share-1.4 deep-share-1.7 deep-share-0.97 deep-share-1.455 return-share \
+	return-share-early return-share-1.15
 TB_JOBS ?= 6
 TB_BUILD_JOBS ?= 2
 
@@ -48,6 +49,23 @@ tb-build-full: model-lib
 tb-short: tb-build
 	python3 tb/top/run_cases.py --binary $(TB_BUILD)/ci/Vtb_top --logs $(TB_BUILD)/ci/logs --jobs $(TB_JOBS) \
 	    --known-misses tests/known_misses.txt $(TB_SHORT_CASES)
+
+# Engine share of the deep-share case at camera offsets of 0.9 to 1.7 ms in steps of 0.025 ms, and
+# of both return cases at 0.9 to 1.7 ms in steps of 0.05 and 0.1 ms, with a table of every figure
+TB_SHARE_CASES := $(shell python3 -c "print(' '.join(['deep-share-%.3f' % (0.9 + 0.025 * i) for i in range(33)] \
+	+ ['return-share-%.3f' % (0.9 + 0.05 * i) for i in range(17)] \
+	+ ['return-share-early-%.3f' % (0.9 + 0.1 * i) for i in range(9)]))")
+
+.PHONY: tb-share-sweep
+
+tb-share-sweep: tb-build
+	@status=0; \
+	python3 tb/top/run_cases.py --binary $(TB_BUILD)/ci/Vtb_top --logs $(TB_BUILD)/ci/sweep --jobs $(TB_JOBS) \
+	    --known-misses tests/known_misses.txt $(TB_SHARE_CASES) || status=1; \
+	python3 tb/top/share_table.py --logs $(TB_BUILD)/ci/sweep --known-misses tests/known_misses.txt \
+	    $(TB_SHARE_CASES) > $(TB_BUILD)/ci/share_sweep.txt || status=1; \
+	cat $(TB_BUILD)/ci/share_sweep.txt; \
+	exit $$status
 
 # Full-size run, outside CI: needs the full-size scenes of tools/scenes
 tb-full: tb-build-full build/scenes/test_cam0.txt build/scenes/test_cam1.txt

@@ -29,7 +29,7 @@ make test
 
 `make test` checks the generated constant tables and the pin table, builds and tests the bit-exact
 reference model, checks the pin map against the frozen list, lints the top level, runs every unit
-testbench and the fifteen short top-level cases at 320x256, checks the whole-image crossing list and
+testbench and the eighteen short top-level cases at 320x256, checks the whole-image crossing list and
 the SPI pin budget check against planted faults, compares the register map of the interface guide
 with the host RTL and the testbench, synthesizes the whole 1280x720 design, checks that no reset
 register serves two units, packs it for the device and runs the planted-fault table. CI runs it
@@ -42,6 +42,7 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 | `make pnr GEOMETRY=full`, `make bit-seeds` | the committed seed alone; the bitstream of the committed seed of the last four-seed run |
 | `make tb-long` | the five long full-size cases (`tb-limit-inphase`, `tb-limit-phase`, `tb-budget-long`, `tb-deep-full`, `tb-cut-full`, one target each, 45 to 59 minutes each in the release runs of ba19b0e, five side by side) |
 | `make tb-full` | the four-frame full-size case on the budget table |
+| `make tb-share-sweep` | the engine share of `deep-share` at camera offsets of 0.9 to 1.7 ms in steps of 0.025 ms and of both return cases in steps of 0.05 and 0.1 ms, 59 short cases, with a table of every figure in `build/tb/ci/share_sweep.txt` |
 | `make coverage`, `make netlist-smoke`, `make four-state` | line coverage, the smoke case on the synthesized netlist, the four-state Icarus run |
 | `make model`, `make model-planted` | Murphi models of the buffer ownership protocol and the ring pipeline, and their planted bugs |
 | `make cdc-top`, `make cdc-routed-seeds` | the whole-image crossing list against the netlist, and every crossing's routed delay on each seed |
