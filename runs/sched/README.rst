@@ -164,3 +164,91 @@ cases on seeds 1 to 6 and catches all eight planted faults, including the slot f
 with the slot condition restored). ``detect_sched`` alone at 120 MHz (``make sched-timing``)
 routes at 129.40, 123.66 and 125.90 MHz on seeds 1 to 3; the worst path of seed 2 is in the band
 smoother, which this fix does not change.
+
+The engine share at every camera offset
+---------------------------------------
+
+Release 1.2 (commit ba19b0e) was checked at nine camera offsets. Swept from 0.9 to 1.7 ms in steps
+of 0.025 ms (``make tb-share-sweep``), the same RTL gave camera 0 46.0 to 61.5% of the windows
+scored in frames 1 to 3, with seven offsets outside 45 to 55%, and the return cases failed at seven
+of 26 offsets (41.1 to 61.3%)::
+
+    tb: FAIL engine share: frames 1 to 3: camera 0 scored 932 windows, camera 1 671 (58.1% to
+        camera 0), each camera must get 45 to 55%                             (deep-share-0.97)
+    tb: FAIL engine share: frames 1 to 3: camera 0 scored 931 windows, camera 1 668 (58.2% ...)
+                                                                              (deep-share-1.455)
+    tb: FAIL return share: camera 0 scored 1060 windows, camera 1 671 (61.2% to camera 0)
+                                                                              (return-share-1.15)
+
+A trace of the fills (``$display`` lines in a copy of the RTL, not committed) showed two causes.
+The urgent rule gave a frame its last fill whatever the balance, so at these offsets it took the
+fill that the balance owed the other camera. And the balance counted an admission only while the
+other camera had a band waiting, so a fill of 133 windows admitted a few microseconds before the
+other camera's first band was ready held the engines for 0.75 ms and was never counted. At 1.455 ms
+that happened once a frame period: the balance rose from 122 to 632 windows in camera 1's favour
+over frames 1 to 4, and camera 1 was never given them.
+
+The balance now counts engine time: each cycle, the windows of one camera in the engines while
+the other camera has a band waiting. The share wait counts while the balance favours the other
+camera, so a camera that falls behind while its next frame's first band is not ready takes the
+next fill once it is. An urgent frame goes first only while the other camera is owed no more than
+half the engines for one latency (the claim limit), and the flush credit is gone, since a flushed
+window counts as the engine time it held. These rules were tried on the sweep, each in the traced
+copy (camera 0's share over the 33 offsets, and the return sweep where it was run):
+
+=============================================================  ===========  =======  ===========
+Rule                                                           Share        Outside  Return fails
+=============================================================  ===========  =======  ===========
+release 1.2: admissions, urgent first whatever the balance     46.0-61.5    7        7 of 26
+admissions, no urgent rule                                     46.1-56.6    5        .
+the same, share wait counted while the other is favoured       45.5-57.1    5        .
+admissions, urgent within a claim of 64 windows, that wait     41.9-59.9    4        .
+the same with an urgent limit of twice the late limit          41.1-61.0    9        .
+admissions while the other camera has a frame open, within     40.1-58.1    2        .
+512 windows, claim
+admissions, uncounted windows in the engines counted when the  39.8-57.6    7        .
+other camera starts to wait, claim, favoured wait
+engine time, no urgent rule                                    37.7-53.1    10       .
+the same, favoured wait                                        39.0-53.2    4        .
+engine time, urgent first whatever the balance                 45.5-68.4    12       .
+the same, favoured wait                                        39.2-61.3    6        .
+engine time, claim limit (flush credit kept)                   45.1-53.9    0        2
+the same, favoured wait                                        45.1-53.9    0        1
+engine time, claim limit, urgent limit twice the late limit    45.1-53.3    0        4
+engine time while the other camera has a frame open, within    45.5-54.4    0        22
+512 latencies, claim, that urgent limit
+engine time counted twice while only the other camera waits    43.3-54.5    4        .
+engine time, claim limit, favoured wait, no credit             45.2-53.9    0        2
+the same, balance held within 256 latencies                    38.5-57.1    3        2
+the same, balance held within 1,024 latencies                  30.3-53.9    3        2
+=============================================================  ===========  =======  ===========
+
+A dot is a sweep not run with that rule. Counting admissions, in any of four ways, left at least
+two offsets outside the bounds. Counting engine time without the claim limit lost a frame's last
+fill at some offsets, and the urgent rule without it took fills from an owed camera again.
+
+The rule chosen is the one before the last two rows: engine time, the claim limit, the share wait
+counted while the other camera is favoured, and no flush credit (commit 5cc8364). On that RTL the
+sweep gives camera 0 45.2 to 53.9% at all 33 offsets, ``deep-share-0.97`` 50.0% and
+``deep-share-1.455`` 50.6%, ``return-share-1.15`` 49.8% of the windows given and scored, and the
+return cases pass at 24 of 26 offsets. They miss at 1.50 ms
+(camera 0 given and scored 791 windows, camera 1 1,012, 43.9%) and at 1.55 ms (1,014 and 800,
+55.9%), which ``tests/known_misses.txt`` lists.
+
+The figures lean towards camera 1, the later camera: 20 of the 33 offsets lie between 45.2 and
+47.0%. An account of the engine time in the trace at 1.1 ms, over about four frame periods, split
+by whether the other camera waited, shows why. Contended time came out even (613 and 584 window
+latencies), but camera 1 used 637 window latencies of the engines while camera 0 had nothing
+waiting, and camera 0 only 304 while camera 1 had nothing waiting. The last fill of a camera 1
+frame, taken just before it turns late, runs on into camera 0's idle stretch, and the balance does
+not count that stretch. Counting such time twice (the row "counted twice") and counting all time
+in which the other camera has a frame open (the row "has a frame open") were tried; both missed
+elsewhere.
+
+The balance has no bound short of its 32 bits, so engine time counted while every frame still
+completes stays in it. In ``deep-full`` on the same rule without the favoured wait, the first frame
+pair to close partial gave camera 0 98,981 windows and camera 1 119,506, outside the long case's
+bound of 9,760 apart, while the later pairs came within 6,986. Holding the balance within 256
+latencies brought that pair to 109,481 and 108,655 but put three offsets of the sweep outside 45
+to 55% (38.5% at 1.525 ms), and 1,024 latencies did too (30.3% at 1.575 ms). Neither bound is
+built.
