@@ -246,9 +246,10 @@ in which the other camera has a frame open (the row "has a frame open") were tri
 elsewhere.
 
 The balance has no bound short of its 32 bits, so engine time counted while every frame still
-completes stays in it. In ``deep-full`` on the same rule without the favoured wait, the first frame
-pair to close partial gave camera 0 98,981 windows and camera 1 119,506, outside the long case's
-bound of 9,760 apart, while the later pairs came within 6,986. Holding the balance within 256
+completes stays in it. In ``deep-full`` on the chosen rule, as on the same rule without the
+favoured wait, the first frame pair to close partial gave camera 0 98,981 windows and camera 1
+119,506, outside the long case's bound of 9,760 apart, while the later pairs came within 6,986
+(release 1.2: 49.7 to 50.3% of each pair). ``tests/known_misses.txt`` lists it. Holding the balance within 256
 latencies brought that pair to 109,481 and 108,655 but put three offsets of the sweep outside 45
 to 55% (38.5% at 1.525 ms), and 1,024 latencies did too (30.3% at 1.575 ms). Neither bound is
 built.
