@@ -122,12 +122,14 @@ oldest-window copies and the five-slot mailbox.
   slots and windows in 108 LUT RAMs (648 LUTs an engine), and the help unit, admission and output
   stage add 4,190 LUTs to the 20,608 of the eight engines. The estimate's 40 blocks sit in the tree
   tables instead.
-* **Tables and sequencer**, 2,726 LUTs and 14 blocks over. The scheduler's ring-column counters,
+* **Tables and sequencer**, 3,913 LUTs and 14 blocks over. The scheduler's ring-column counters,
   band tables and frame control take 4,191 LUTs. The table is held twice (32 blocks), because every
   engine reads a 144-bit record for every two feature fetches. The slot cut, the window latency
   sample and the late and urgent frames of ``doc/spec/sched.rst`` raised the row from 4,716 to
   5,480 LUTs (commits 7dbab51 and 6b0f8b5): the four 24-bit timer comparisons against each of the
-  two limits, the latency counter and the one-hot count updates of a handed-back band.
+  two limits, the latency counter and the one-hot count updates of a handed-back band. The
+  engine-time balance, 32 bits with its two 32-bit comparisons against the claim limit, replaced
+  the 14-bit window balance and the flush credit and took the row to 5,513 (commit 58d977c).
 * **Candidate units**, 3,284 LUTs and 18 blocks over. Each unit stores 2048 keys of 45 bits twice
   (ten blocks, finding D2), and its four comparison lanes, the 45-bit key paths and 88 LUT RAMs
   for the staging buffers and kept boxes take most of the LUTs.
