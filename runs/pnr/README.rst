@@ -330,7 +330,7 @@ again. The release rule, every clock on the committed seed and on at least one o
 others, is therefore not met: the committed seed passes and seeds 2, 3 and 4 each miss one clock.
 ``seed_summary.py`` ends the run with ``FAIL no other seed meets every target``.
 
-``placement.png`` is the routed placement of seed 1 of the release run of commit ba19b0e (below),
+``placement.png`` is the routed placement of seed 1 of the release run of commit 5cbea6e (below),
 drawn by ``make pnr-seeds`` from ``routed.json``, one colour per unit: engines red, scheduler and band reader orange, channel units
 blue, resamplers green, candidate units purple, writer brown, SDRAM pair yellow, host dark grey,
 overlays pink, capture light green.
@@ -581,3 +581,43 @@ Seed 2 misses on the engines' admission broadcast, the path that failed three se
 take, and the latency sample starts on the engines' ready. Registering the admission before the
 sample starts would take the engines' ready out of the second, and the late flag could be folded
 into the registered eligibility one cycle earlier; neither is built, since the release seeds pass.
+
+Release run: commit 5cbea6e
+---------------------------
+
+Commit 5cbea6e replaces the scheduler's window balance and flush credit with a 32-bit balance of
+engine time and its two comparisons against the claim limit (``doc/spec/sched.rst``). The release
+runs routed it as before. The image filled 73,701 ``TRELLIS_COMB`` (88%), 45,517 flip-flops, 165
+DP16KD and 60 MULT18X18D.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2      Seed 3      Seed 4
+==================  ==========  ==========  ==========  ==========  ==========
+``clk_core``        90 MHz      99.29 MHz   86.87 MHz   100.93 MHz  95.88 MHz
+``clk_sdram``       125 MHz     150.24 MHz  145.60 MHz  162.92 MHz  161.42 MHz
+``clk_capture``     125 MHz     269.25 MHz  202.02 MHz  258.40 MHz  243.25 MHz
+``CAM0_PCLK``       75 MHz      109.15 MHz  116.13 MHz  112.45 MHz  111.30 MHz
+``CAM1_PCLK``       75 MHz      90.93 MHz   93.97 MHz   96.13 MHz   94.43 MHz
+sdram to capture    4.10 ns     2.50 ns     2.57 ns     2.44 ns     2.43 ns
+Hold, worst slack   0 ns        0.259 ns    0.217 ns    0.163 ns    0.259 ns
+Result                          PASS        FAIL        PASS        PASS
+Minutes             90 at most  31.6        28.8        33.9        31.9
+==================  ==========  ==========  ==========  ==========  ==========
+
+The committed seed and two others meet every clock and hold, with more core margin than the
+routes of ba19b0e (99.29 against 94.82 MHz on seed 1), and the routes took 29 to 34 minutes
+against 58 to 70, with the same runs beside them. The worst core paths, read from the nextpnr reports::
+
+    seed 1  10.07 ns  cam[0].candidates.keep.merge_state -> store0 address (4.80 ns route)
+                      -> store0 block RAM
+    seed 2  11.51 ns  frames.state -> kill_now -> late (2.19 ns route) -> frames.take
+                      (1.86 ns route) -> pick_rest -> pick.started count
+    seed 3   9.91 ns  host.spi.bus_addr (3.83 ns route) -> mailbox read header
+                      (3.97 ns route) -> host.regs.error_flags
+    seed 4  10.43 ns  writer.send_index -> send_buffer (2.36 ns route) -> send_camera
+                      (2.11 ns route) -> writer.half_behind reset
+
+Seed 2 misses on the late flag's path into the band choice's take, the worst path of seed 3 in
+the route of ba19b0e. The new balance is on none of the four worst paths. Folding the late flag
+into the registered eligibility a cycle earlier would take it out of the take; it is not built,
+since the release seeds pass.

@@ -1,6 +1,141 @@
 Release checks
 ==============
 
+Release 1.3: commit 5cbea6e
+---------------------------
+
+``make release-runs RELEASE_FOLDER=<empty folder> RELEASE_COMMIT=5cbea6e`` cloned commit 5cbea6e
+into an empty folder and ran every release run there, several side by side, from 20:46 to 22:02
+UTC, and the script ended with ``release: FAIL`` after 1 hour 15 minutes. Every run exited 0 but
+``tb-long``, whose ``deep-full`` case failed the camera share check (below). The other long cases
+and ``tb-full`` exit 0 because their only failed check is the fetch rate listed in
+``tests/known_misses.txt``.
+
+==========================================  =========  ==================================================
+Command                                     Minutes    Result
+==========================================  =========  ==================================================
+``make -j4 test``                           11         passes, the eighteen short cases included
+``make model``                              3          both models pass (18,274,209 and 434,259 states)
+``make four-state``                         3          passes with Icarus 13, every control output
+                                                       known from 0.060 us at the latest
+``make -j4 pnr-seeds GEOMETRY=full``        34         seeds 1 (committed), 3 and 4 pass every clock
+                                                       and hold; seed 2 misses ``clk_core``
+                                                       (``runs/pnr/``)
+``make tb-long TB_JOBS=5``                  23         fails: ``deep-full`` misses the camera share
+                                                       of its first partial frame pair (below);
+                                                       ``cut-full`` passes and the three others fail
+                                                       only on the listed fetch rate
+``make tb-full``                            11         every check but the listed fetch rate
+``make coverage RELEASE_JOBS=4``            17         4,959 of 5,170 RTL lines (95.9%), bar 90%
+``make netlist-smoke``                      54         passes: the cell model test, then every check
+                                                       of ``smoke`` on the netlist (21.195 ms
+                                                       simulated in 1,780 s)
+``make engines-scattered``                  1          passes: 29.72 ms for the frame pair (bound
+                                                       33.3 ms), RTL 557.2 against the cycle model's
+                                                       605.6 million fetches a second
+``make engines-rate``                       1          passes: RTL 656.9 against the cycle model's
+                                                       668.4 million fetches a second (ratio 0.983)
+``make cdc-top``                            1          passes, 83 crossings listed and found
+``make cdc-routed-seeds``                   1          every crossing within its bound on all four
+                                                       seeds, smallest slack 1.605, 1.529, 1.660 and
+                                                       1.668 ns (the SDRAM pads' falling-edge launch)
+``make spi-budget-seeds``                   1          every seed passes, smallest margin 0.564 ns
+                                                       (seed 2, MOSI setup before the SCLK rise)
+``make floorplan-report SEED=1``            1          ``doc/spec/floorplan_regions.rst``
+``make bit-seeds GEOMETRY=full``            1          ``ecppack`` packs seed 1 into a 1,795,515-byte
+                                                       compressed bitstream (not committed)
+``make tb-share-sweep TB_JOBS=8``           11         passes: 33 ``deep-share`` offsets at 45.2 to
+                                                       53.9%, 24 of 26 return offsets within 45 to
+                                                       55% and the two others listed (below)
+==========================================  =========  ==================================================
+
+The ``deep-full`` case closes every frame from frame 2 on partial, and all 1,953,768 reported
+window scores match the model. Its camera share check fails on frame 2, the first pair to close
+partial: camera 0 was given 98,981 windows and camera 1 119,506 (45.3%), more than the 9,760
+allowed. The later pairs lie within 6,986 of each other (release 1.2: 49.7 to 50.3% of every
+pair). The share balance now counts engine time and has no bound, so the engine time counted while
+frames 0 and 1 still completed decides part of frame 2 (``runs/sched/``). The commit of this run
+did not list the check; ``tests/known_misses.txt`` lists it from commit 6a04e74 on, together with
+the two return offsets of the share sweep.
+
+The share sweep (``make tb-share-sweep``, the table of ``tb/top/share_table.py``) gave, for
+``deep-share`` at each offset in ms, the windows scored by camera 0 and camera 1 in frames 1 to 3,
+camera 0's share and the windows admitted to each camera in frames 0 to 5::
+
+    0.900    803    804   50.0%  396/266 266/267 268/268 269/269 381/267 266/268
+    0.925    804    805   50.0%  386/267 267/268 268/268 269/269 397/267 266/267
+    0.950    804    804   50.0%  396/266 267/267 268/268 269/269 263/397 263/264
+    0.975    804    803   50.0%  396/266 267/267 268/268 269/268 263/397 263/267
+    1.000    799    925   46.3%  397/266 267/267 269/268 263/390 267/266 268/268
+    1.025    784    911   46.3%  397/266 267/267 249/378 268/266 247/268 263/396
+    1.050    794    933   46.0%  397/266 268/267 263/269 263/397 263/264 269/269
+    1.075    795    933   46.0%  402/266 268/267 264/269 263/397 264/264 268/268
+    1.100    851    800   51.5%  397/267 188/397 394/134 269/269 263/397 263/264
+    1.125    776    928   45.5%  402/266 249/268 263/396 264/264 267/268 263/396
+    1.150    789    923   46.1%  397/267 263/265 263/394 263/264 269/269 263/397
+    1.175    786    926   45.9%  402/267 263/265 259/397 264/264 267/269 250/396
+    1.200    790    927   46.0%  397/267 263/266 263/397 264/264 268/269 263/396
+    1.225    798    906   46.8%  397/267 263/374 268/265 267/267 267/268 264/396
+    1.250    790    929   46.0%  402/267 263/268 263/397 264/264 263/374 267/265
+    1.275    791    932   45.9%  397/267 263/272 263/396 265/264 263/374 268/266
+    1.300    794    912   46.5%  398/267 264/381 263/264 267/267 263/396 264/264
+    1.325    796    913   46.6%  398/267 264/382 264/264 268/267 265/387 264/264
+    1.350    792    959   45.2%  398/267 265/384 264/264 263/311 267/268 264/396
+    1.375    791    904   46.7%  374/380 264/264 264/265 263/375 263/264 253/397
+    1.400    791    890   47.1%  374/377 264/264 264/362 263/264 267/268 264/396
+    1.425    929    803   53.6%  374/268 394/269 267/266 268/268 263/396 264/264
+    1.450    793    925   46.2%  375/396 264/264 265/265 264/396 264/264 264/374
+    1.475    905    902   50.1%  374/267 394/264 247/374 264/264 264/374 263/264
+    1.500    796    905   46.8%  375/380 264/264 268/377 264/264 264/265 263/394
+    1.525    779    923   45.8%  507/265 250/264 135/396 394/263 264/264 278/269
+    1.550    911    924   49.6%  375/268 396/264 267/266 248/394 264/269 264/374
+    1.575    792    923   46.2%  527/253 134/396 264/264 394/263 264/264 263/375
+    1.600    793    902   46.8%  394/394 264/264 265/374 264/264 264/265 264/396
+    1.625    901    791   53.3%  394/394 264/264 374/263 263/264 269/270 263/394
+    1.650    923    792   53.8%  395/396 264/264 265/265 394/263 264/264 264/393
+    1.675    923    791   53.9%  395/396 264/264 265/264 394/263 264/264 264/394
+    1.700    902    791   53.3%  395/394 264/264 374/263 264/264 264/374 263/264
+
+and for the return cases the windows given to camera 0 and camera 1 over the counted frames,
+camera 0's share of them and of the windows scored::
+
+    return-share       0.900  given   802 /   803  50.0%  scored  50.0%
+    return-share       0.950  given   804 /   803  50.0%  scored  50.0%
+    return-share       1.000  given   804 /   802  50.1%  scored  50.1%
+    return-share       1.050  given   786 /   895  46.8%  scored  46.8%
+    return-share       1.100  given   707 /   803  46.8%  scored  46.8%
+    return-share       1.150  given   799 /   804  49.8%  scored  49.8%
+    return-share       1.200  given   794 /   932  46.0%  scored  46.0%
+    return-share       1.250  given   793 /   850  48.3%  scored  48.3%
+    return-share       1.300  given   893 /   806  52.6%  scored  52.6%
+    return-share       1.350  given   793 /   927  46.1%  scored  46.1%
+    return-share       1.400  given   923 /   926  49.9%  scored  49.9%
+    return-share       1.450  given   825 /   928  47.1%  scored  47.1%
+    return-share       1.500  given   791 /  1012  43.9%  scored  43.9%  listed miss
+    return-share       1.550  given  1014 /   800  55.9%  scored  55.9%  listed miss
+    return-share       1.600  given   791 /   922  46.2%  scored  46.2%
+    return-share       1.650  given   775 /   910  46.0%  scored  46.0%
+    return-share       1.700  given   793 /   922  46.2%  scored  46.2%
+    return-share-early 0.900  given   803 /   803  50.0%  scored  50.0%
+    return-share-early 1.000  given   799 /   801  49.9%  scored  49.9%
+    return-share-early 1.100  given   776 /   799  49.3%  scored  49.3%
+    return-share-early 1.200  given   774 /   913  45.9%  scored  45.9%
+    return-share-early 1.300  given   790 /   924  46.1%  scored  46.1%
+    return-share-early 1.400  given   791 /   934  45.9%  scored  45.9%
+    return-share-early 1.500  given   912 /   795  53.4%  scored  53.4%
+    return-share-early 1.600  given   793 /   920  46.3%  scored  46.3%
+    return-share-early 1.700  given   793 /   901  46.8%  scored  46.8%
+
+All 33 ``deep-share`` offsets lie within 45 to 55% (45.2 to 53.9%). The return cases lie within
+them at 24 of 26 offsets; ``return-share-1.500`` and ``return-share-1.550`` are listed misses.
+
+In the long cases whose frames all close good every frame matches the model bit for bit (3,105,360
+window scores each on the limit and budget tables), lists reach the mailbox at most 5.03 ms after
+the last line, and the fetch rates are 637.8 and 637.7 million a second on the limit table (in
+phase and apart) and 615.6 on the budget table (615.5 in ``tb-full``). In ``cut-full`` camera 1 is
+flagged lost 232 us after the cut. The routes, the long cases and the netlist simulation took about
+half as long as in the release runs of ba19b0e.
+
 Release 1.2: commit ba19b0e
 ---------------------------
 

@@ -8,11 +8,14 @@ Detection follows the aggregate channel features method: LUV, gradient magnitude
 orientation channels in 4x4 cells, three computed octaves and seven resampled scales, 128x64
 windows scored by 2048 depth-2 boosted trees with soft-cascade exit, and greedy suppression.
 
-This is release 1.2, made from commit ba19b0e. Every full-size figure below comes from the release
+This is release 1.3, made from commit 5cbea6e. Every full-size figure below comes from the release
 runs of that commit, made once from a clean checkout into an empty build folder
-(`make release-runs`), unless it names another commit. Later commits change documents and run
-records only. Release 1.2 mends the engine share of release 1.1 (commit 7dbab51) while a band of
-the head's camera waits behind it, and starts no window that a frame's timer would flush.
+(`make release-runs`), unless it names another commit. Later commits change documents, run
+records and the known-miss list only. Release 1.3 mends the engine share of release 1.2 (commit
+ba19b0e) at camera offsets where an urgent frame took the fill that the balance owed the other
+camera: the balance counts engine time, and an urgent frame goes first only while the other camera
+is owed no more than half a fill. The release script ended with `release: FAIL`, on the camera
+share of `deep-full`'s first partial frame pair (see Not met).
 
 - `doc/specification.rst`: the design, its fixed-point arithmetic, the units, their budgets and
   resources, the floorplan, the clock and reset plan, the timing budgets and the release checks.
@@ -37,10 +40,10 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make release-runs RELEASE_FOLDER=DIR` | every release run below on one commit (`RELEASE_COMMIT`, default `HEAD`), cloned into an empty folder, several side by side; 69 minutes for release 1.1, 168 for release 1.2 |
+| `make release-runs RELEASE_FOLDER=DIR` | every release run below on one commit (`RELEASE_COMMIT`, default `HEAD`), cloned into an empty folder, several side by side; 69 minutes for release 1.1, 168 for release 1.2, 75 for release 1.3 |
 | `make -j4 pnr-seeds GEOMETRY=full` | place and route of the whole image on seeds 1 to 4 side by side, each with the clock, hold, crossing and picture checks |
 | `make pnr GEOMETRY=full`, `make bit-seeds` | the committed seed alone; the bitstream of the committed seed of the last four-seed run |
-| `make tb-long` | the five long full-size cases (`tb-limit-inphase`, `tb-limit-phase`, `tb-budget-long`, `tb-deep-full`, `tb-cut-full`, one target each, 45 to 59 minutes each in the release runs of ba19b0e, five side by side) |
+| `make tb-long` | the five long full-size cases (`tb-limit-inphase`, `tb-limit-phase`, `tb-budget-long`, `tb-deep-full`, `tb-cut-full`, one target each, 19 to 23 minutes each in the release runs of 5cbea6e, five side by side) |
 | `make tb-full` | the four-frame full-size case on the budget table |
 | `make tb-share-sweep` | the engine share of `deep-share` at camera offsets of 0.9 to 1.7 ms in steps of 0.025 ms and of both return cases in steps of 0.05 and 0.1 ms, 59 short cases, with a table of every figure in `build/tb/ci/share_sweep.txt` |
 | `make coverage`, `make netlist-smoke`, `make four-state` | line coverage, the smoke case on the synthesized netlist, the four-state Icarus run |
@@ -53,17 +56,17 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 | `make -C cyclemodel run` | cycle model of the engines, crossbar and ring |
 | `make unit-resources` | the resource table of `doc/spec/unit_resources.rst` |
 
-## Status of release 1.2
+## Status of release 1.3
 
 ### Met
 
 - **Every clock and hold on the committed seed and two others** (`make -j4 pnr-seeds
-  GEOMETRY=full`, release runs of ba19b0e, `runs/pnr/`): seed 1 routes `clk_core` at 94.82 MHz
-  (target 90), `clk_sdram` at 141.20 MHz (125), `clk_capture` at 248.14 MHz (125) and the pixel
-  clocks at 110.49 and 90.88 MHz (75), with hold met (worst slack 0.259 ns) and the
-  SDRAM-to-capture crossing at 2.44 ns (limit 4.10 ns), with no allow-fail option. Seeds 3 and 4
-  also meet every clock and hold (`clk_core` 93.03 and 91.63 MHz); seed 2 misses `clk_core` at
-  83.02 MHz (see Known issues). The image fills 73,665 `TRELLIS_COMB` (88%), 45,504 flip-flops,
+  GEOMETRY=full`, release runs of 5cbea6e, `runs/pnr/`): seed 1 routes `clk_core` at 99.29 MHz
+  (target 90), `clk_sdram` at 150.24 MHz (125), `clk_capture` at 269.25 MHz (125) and the pixel
+  clocks at 109.15 and 90.93 MHz (75), with hold met (worst slack 0.259 ns) and the
+  SDRAM-to-capture crossing at 2.50 ns (limit 4.10 ns), with no allow-fail option. Seeds 3 and 4
+  also meet every clock and hold (`clk_core` 100.93 and 95.88 MHz); seed 2 misses `clk_core` at
+  86.87 MHz (see Known issues). The image fills 73,701 `TRELLIS_COMB` (88%), 45,517 flip-flops,
   165 of 208 DP16KD and 60 MULT18X18D. The route anchors twelve block RAMs by their readers
   (`constraints/anchors.txt`) and places everything else freely.
 - **Every clock crossing listed, synchronized and bounded.** `tools/cdc/crossings.txt` lists all
@@ -72,35 +75,37 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   synchronizer of another kind (`make cdc-selftest-top`, in `make test`) and on a planted
   unsynchronized crossing in the whole image (`make cdc-plant-top`). `make cdc-routed-seeds`
   checks every crossing's routed delay against its bound on each seed: all 83 are within their
-  bounds on seeds 1 to 4, with the smallest slack 1.508 ns (the SDRAM pads' falling-edge launch,
+  bounds on seeds 1 to 4, with the smallest slack 1.529 ns (the SDRAM pads' falling-edge launch,
   bound 4.1 ns). The arithmetic is in the specification's clock section.
 - **Interface budgets** for both sensor inputs, both video outputs, the SDRAM read, write and
   command paths and the SPI port, with every assumed board or device figure marked and the place
   where it would be measured (`doc/spec/timing.rst`). `make spi-budget-seeds` recomputes the SPI
   figures from each routed seed's SDF against the interface guide: every seed passes (smallest
-  margin 2.362 ns, MISO hold on seed 3).
+  margin 0.564 ns, MOSI setup before the SCLK rise on seed 2).
 - **Hand-off:** the pin and bank plan (every port with pin, bank, bank voltage, I/O standard,
   direction, drive and slew, held by `make pincheck` and `tools/pin_table.py --check`), the clock
   and reset plan (every clock with its source, frequency, phase and PLL settings, every reset with
   its synchronizer, delay and units), the floorplan (each unit's region from the routed placement
   of the release seed, `doc/spec/floorplan_regions.rst`, generated by `make floorplan-report
-  SEED=1` from ba19b0e), and the interface guide.
-- **Long full-size cases** (`make tb-long`, ba19b0e, `runs/release/`): on the limit table (30.1
+  SEED=1` from 5cbea6e), and the interface guide.
+- **Long full-size cases** (`make tb-long`, 5cbea6e, `runs/release/`): on the limit table (30.1
   to 31.9 trees a window) and on the budget table, twelve 1280x720 frames a camera, cameras in
   phase and 0.37 frame periods apart, every frame closes good and matches the model bit for bit in
   1,814,424 octave cells, 3,105,360 window scores, 814 candidates, 44 mailbox lists and every
-  output pixel. Lists reach the mailbox at most 5.05 ms after the last line (bound 33.3 ms), every
-  good list stays readable for at least 65.9 ms, and video passes in 4 pixel clocks. On the deep
-  table seven frames a camera close partial with each camera given 49.7 to 50.3% of each frame
-  pair's windows, all 1,953,998 reported window scores match, and lists arrive within 31.99 ms. A 75 ms cut of camera 1's clock is flagged after 232 us, the camera recovers
-  without a reset, and camera 0 closes all 11 frames good. The only failed check is the listed
-  fetch rate.
-- **Four-frame full-size case** (`make tb-full`, ba19b0e): every check of four frames a camera on
+  output pixel. Lists reach the mailbox at most 5.03 ms after the last line (bound 33.3 ms), every
+  good list stays readable for at least 65.4 ms, and video passes in 4 pixel clocks. On the deep
+  table the frames from frame 2 on close partial, all 1,953,768 reported window scores match, and
+  lists arrive within 31.99 ms; its camera share fails on the first partial pair (see Not met). A
+  75 ms cut of camera 1's clock is flagged after 232 us, the camera recovers without a reset, and
+  camera 0 closes all 11 frames good. Apart from `deep-full`'s share, the only failed check is the
+  listed fetch rate.
+- **Four-frame full-size case** (`make tb-full`, 5cbea6e): every check of four frames a camera on
   the budget table passes except the listed fetch rate (615.5 million a second); all eight frames
   close good with 129,390 windows each.
-- **Short top-level cases** (`make tb-short`, in `make test`, ba19b0e): harness, smoke, stalls,
+- **Short top-level cases** (`make tb-short`, in `make test`, 5cbea6e): harness, smoke, stalls,
   faults, resets, table, kept, follow-fault, cause-reset, deep-share, deep-share-0.9,
-  deep-share-1.4, deep-share-1.7, return-share and return-share-early pass every check. `kept`
+  deep-share-0.97, deep-share-1.4, deep-share-1.455, deep-share-1.7, return-share,
+  return-share-early and return-share-1.15 pass every check. `kept`
   runs a good frame followed once by a bad frame and once by a dropped frame; the host reads the
   good list after the close that follows it and again as the previous list, and the overlay draws
   its boxes. It fails on the RTL before the fix (commit d5e9597), as design review row D9 records.
@@ -115,32 +120,35 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   `CAMERA_STATUS` reads 0x01 after a requested core reset and after `HOST_RESET_N` with the
   camera's pixel clock stopped (0x31 on release 1.0).
 - **The cameras share the engines when windows outlast a band** (design review D6,
-  `doc/spec/sched.rst`, "Band choice" and "Late and urgent frames", `runs/sched/`). The ring cuts
-  the head band when the other camera has been owed windows for a sixteenth of `CLOSE_TIMER`,
-  together with a band of the head's camera in the reader's slot, and hands both back. Frame
-  control starts no window that its frame's timer would flush, and serves first a frame that can
-  take only one more engine fill. With every window 2048 trees, camera 0 scores 53.7% of the
-  windows of frames 1 to 3 in `deep-share` (camera 1 1.17 ms behind), 46.1, 46.6 and 53.3% at
-  0.9, 1.4 and 1.7 ms (54.4, 54.4 and 40.6% on release 1.1), and after camera 1 returns from a
-  stopped clock 53.8% of the windows given and of those scored in both `return-share` cases
-  (scored 59.7 and 65.6% on release 1.1). No frame of these cases is killed with a window in the
-  engines. In the scheduler testbench `deep_share` gives camera 0 50.7%, and `slot_share` gives
-  an owed camera a window within 22,667 cycles (bound 35,600; 82,600 to 87,300 on release 1.1).
-- **Release checks** (`runs/release/`, ba19b0e): line coverage of the short cases 96.2% of the RTL
-  lines (4,978 of 5,174, bar 90%); the four-state Icarus run shows all 23 control outputs known
-  from 0.071 us after power-up and every SDRAM command's address known. The bitstream of the
-  committed seed packs with `ecppack` (1,810,455 bytes compressed, not committed). The smoke case
-  passes every check on the synthesized netlist with the device's cell models (21.42 ms simulated
-  in 5,929 s).
-- **Engines alone** (ba19b0e and `runs/engines/`): the fetch rate of the engines alone at full
+  `doc/spec/sched.rst`, "Band choice" and "Late and urgent frames", `runs/sched/`). The balance
+  counts engine time, the windows of each camera in the engines while the other camera has a band
+  waiting. The ring cuts the head band once the other camera has been owed engine time for a
+  sixteenth of `CLOSE_TIMER`, together with a band of the head's camera in the reader's slot, and
+  hands both back. Frame control starts no window that its frame's timer would flush, and serves
+  first a frame that can take only one more engine fill unless the other camera is owed more than
+  half a fill. With every window 2048 trees, `make tb-share-sweep` gives camera 0 45.2 to 53.9% of
+  the windows scored in frames 1 to 3 at all 33 camera offsets from 0.9 to 1.7 ms in steps of
+  0.025 ms (46.0 to 61.5% with seven offsets outside 45 to 55% on release 1.2). The short cases
+  `deep-share-0.97`, `deep-share-1.455` and `return-share-1.15` give 50.0, 50.6 and 49.8% (58.1,
+  58.2 and 61.2% on release 1.2), and the return cases pass at 24 of the sweep's 26 offsets (see
+  Known issues). No frame of these cases is killed with a window in the engines. In the scheduler
+  testbench `deep_share` gives camera 0 50.2%, and `slot_share` gives an owed camera a window
+  within 31,276 cycles (bound 35,600).
+- **Release checks** (`runs/release/`, 5cbea6e): line coverage of the short cases 95.9% of the RTL
+  lines (4,959 of 5,170, bar 90%); the four-state Icarus run shows all control outputs known from
+  0.060 us after power-up and every SDRAM command's address known. The bitstream of the committed
+  seed packs with `ecppack` (1,795,515 bytes compressed, not committed). The smoke case passes
+  every check on the synthesized netlist with the device's cell models (21.195 ms simulated in
+  1,780 s).
+- **Engines alone** (5cbea6e and `runs/engines/`): the fetch rate of the engines alone at full
   size is 656.9 million a second against the cycle model's 668.4. The scattered deep-window case
   takes 29.72 ms on the RTL engines against 27.35 ms in the cycle model and the 33.3 ms bound.
   `detect_engines` routes alone at 130.96, 123.59, 123.85 and 132.68 MHz on seeds 1 to 4 (commit
   0e91816, target 120).
 - **Units alone at a third above their clocks** (records in the units' sections of `doc/spec/`):
   `host` 139.3 MHz, `resample_group` 146.7 and 146.9 MHz and `pyramid_writer` 152.7 and 149.5 MHz
-  (commit 8b84b2d); `detect_sched` with the band reader 129.40, 123.66 and 125.90 MHz on seeds 1
-  to 3 (commit 9943a39, worst path of seed 2 in the band smoother); `pyramid_writer` 146.80 and 144.38 MHz, the band reader 132.84 MHz and
+  (commit 8b84b2d); `detect_sched` with the band reader 122.09 MHz on seed 1 (commit 5cc8364,
+  worst path in the band smoother; 129.40, 123.66 and 125.90 MHz on seeds 1 to 3 at 9943a39); `pyramid_writer` 146.80 and 144.38 MHz, the band reader 132.84 MHz and
   `capture_port` 185.80 MHz core and 198.45 MHz pixel clock (commit 523d21e, sources unchanged
   since); `overlay_unit` 159.6 MHz core and 132.0 MHz pixel clock and `sdram_pair` 177.8 and 182.0
   MHz on `sdram_clk` against 167 (commit aa15146); channel unit 137.1 and 143.1 MHz (commit
@@ -155,10 +163,10 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   holds a client request across the end of `rst_sdram` and checks that it is not taken during the
   reset, not lost, and completes with the right data; it fails on a planted port that accepts
   during reset.
-- **Murphi** (`make model`, ba19b0e): the buffer ownership model passes with 18,274,209 states
+- **Murphi** (`make model`, 5cbea6e): the buffer ownership model passes with 18,274,209 states
   (220 s) and the ring model of `sched_ring.v`, with its registered retire decision, with 434,259
-  states (29 s); all eight planted protocol bugs of `make model-planted` are found (run on the
-  same RTL).
+  states (17 s); all eight planted protocol bugs of `make model-planted` were found on the RTL of
+  ba19b0e (not run on 5cbea6e; the models are unchanged).
 - **One reset register per unit:** `make synth` runs `flow/reset_check.py`, which passes on the
   release netlist (29 reset drivers, each serving one unit) and fails on a planted tie.
 - **Tree tables** (`runs/scenes/`): the budget table averages 24.36 trees a window on 120
@@ -182,23 +190,27 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   Listed misses in `tests/known_misses.txt`; see Known issues.
 - **Previous-frame boxes:** the video carries the list of frame N - 2, not of the previous frame.
   See Known issues.
-- **LUT and block RAM estimates:** 70,180 LUTs and 165 block RAMs against the customer's 47,400
+- **Camera share of `deep-full`'s first partial frame pair:** camera 0 is given 98,981 windows and
+  camera 1 119,506 in frame 2 (45.3%), more than the case's 9,760 apart; the later pairs lie within
+  6,986. Listed in `tests/known_misses.txt` from commit 6a04e74 on, after the release runs. See
+  Known issues, "The share balance has no bound".
+- **Engine share after a return at two offsets:** `return-share-1.500` and `return-share-1.550` of
+  `make tb-share-sweep` give camera 0 43.9 and 55.9% of the windows given and scored (listed). See
+  Known issues.
+- **LUT and block RAM estimates:** 70,249 LUTs and 165 block RAMs against the customer's 47,400
   and 144. See Known issues.
 
 ## Known issues
 
-- **Core clock on seed 2, and slimmer core margins.** Seed 2 of the release route misses
-  `clk_core` at 83.02 MHz on the engines' window admission broadcast (12.05 ns, routes of 3.97 and
-  4.00 ns), the path that failed three seeds of release 1.0; on release 1.1 it missed on the close
-  handshake. Seeds 1, 3 and 4 meet every clock, so the committed seed and two others pass, but at
-  94.82, 93.03 and 91.63 MHz against 101.48, 100.10 and 99.35 MHz on release 1.1. Two of those
-  worst paths are new with the late and urgent frames: the late flag gates the band choice's take
-  (seed 3, 10.75 ns), and the latency sample starts on the engines' ready (seed 4, 10.91 ns).
-  Registering the admission before the sample and folding the late flag into the registered
-  eligibility would take both out; neither is built. The routes took 58 to 70 minutes each in the
-  release runs, against about 24 for release 1.1, with 90 minutes allowed (`runs/pnr/`).
+- **Core clock on seed 2.** Seed 2 of the release route misses `clk_core` at 86.87 MHz on the
+  late flag's path into the band choice's take (11.51 ns, routes of 2.19 and 1.86 ns), the worst
+  path of seed 3 in the route of release 1.2, where seed 2 missed on the engines' admission
+  broadcast. Seeds 1, 3 and 4 meet every clock at 99.29, 100.93 and 95.88 MHz. Folding the late
+  flag into the registered eligibility a cycle earlier would take that path out; it is not built.
+  The routes took 29 to 34 minutes each in the release runs, with 90 minutes allowed
+  (`runs/pnr/`).
 - **Fetch rate.** 637.7 million fetches a second on the limit table in both phases and 615.6 on
-  the budget table (release runs of ba19b0e, as on 7dbab51), against 650 million a second. Every frame still
+  the budget table (release runs of 5cbea6e, as on 7dbab51; 637.8 in the in-phase case), against 650 million a second. Every frame still
   completes at the limit. The band reader keeps each row's boundary cells between chunks (design
   review D10), which raised the limit case from 634.2 and the budget case from 606.6 (commit
   84ecf63). Stall counts of the long cases on commit aa15146 (`runs/bands/fetch_rate.rst`) put
@@ -206,22 +218,33 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   64-column ring has capped its lead; only 1.1 to 1.2% of the busy cycles wait on the ring limit
   itself. A deeper ring or a client port of more than one word a cycle would each help; neither is
   built, and which one alone reaches 650 was not simulated.
-- **Engine share by whole fills.** With windows that outlast a band, the engines pass between the
-  cameras by whole engine fills (133 windows, 0.75 ms, in the short cases), so three frames of one
-  camera may be given one fill more than the other's: camera 0's scored share of frames 1 to 3
-  lies near 46 or 54% rather than 50% (46.1 to 54.3% at camera offsets of 0.9 to 1.7 ms, eight of
-  them probed in a copy of the testbench, `runs/sched/`), inside the check's 45 to 55% with little
-  room. An urgent frame keeps the head without a share cut until it turns late, which may hold an
-  owed camera past the share wait by up to one window latency; the scheduler testbench's wait
-  bound does not allow for that, and no seed of `slot_share` came near it (longest wait 22,667
-  cycles against 35,600). A frame that would have scored its last windows within an eighth of a
-  latency of its timer closes partial instead, and a band whose last window was admitted in the
-  cycles before its frame turned late is not counted done. Each cut also re-reads up to 64
-  columns of the rest; at the budget no band holds the head for the 2 ms wait of the reset
-  `CLOSE_TIMER`, so no cut happens there.
+- **Engine share by whole fills, and after a return.** With windows that outlast a band, the
+  engines pass between the cameras by whole engine fills (133 windows, 0.75 ms, in the short
+  cases), so three frames of one camera may be given one fill more than the other's, about 7% of
+  their windows. The sweep's figures lean towards camera 1, the later camera (20 of 33 offsets at
+  45.2 to 47.0%), because the last fill of a camera 1 frame runs on into camera 0's idle stretch,
+  which the balance does not count. After a return from a stopped clock, the share misses at two
+  of the sweep's 26 return offsets, `return-share-1.500` (43.9% to camera 0) and
+  `return-share-1.550` (55.9%), both listed in `tests/known_misses.txt`. Eighteen rules were swept
+  (`runs/sched/`); each rule that counted admissions left at least two deep-share offsets outside
+  45 to 55%, and the two ways tried of counting camera 1's idle-stretch time each missed elsewhere.
+  A frame that would have scored its last windows within an eighth of a latency of its timer
+  closes partial instead, and a band whose last window was admitted in the cycles before its frame
+  turned late is not counted done. Each cut also re-reads up to 64 columns of the rest; at the
+  budget no band holds the head for the 2 ms wait of the reset `CLOSE_TIMER`, so no cut happens
+  there.
+- **The share balance has no bound.** Engine time counted while both cameras' frames still
+  complete stays in the 32-bit balance and later decides the first partial frames. In `deep-full`
+  the first frame pair to close partial gives camera 0 98,981 windows and camera 1 119,506, outside
+  the case's bound of 9,760 apart (release 1.2: 49.7 to 50.3% of every pair), while the later pairs
+  come within 6,986; the check is listed in `tests/known_misses.txt`. Holding the balance within
+  256 or 1,024 window latencies fixed that pair but put three offsets of the share sweep outside
+  45 to 55% (down to 30.3%), so no bound is built. After long stretches of complete frames with
+  contended engines, the balance may favour one camera for several frames once the table falls
+  behind.
 - **Engine flush not reached by the short cases.** Since no frame of the short cases is now
   killed with a window in the engines, the engines' flush sequence (`detect_engines.v`, 21 lines)
-  is not run in the coverage of the short cases (83.1% of that file, 96.2% of all RTL lines); the
+  is not run in the coverage of the short cases (83.1% of that file, 95.9% of all RTL lines); the
   engines testbench still flushes frames with windows in flight.
 - **Previous-frame boxes.** The requirement that video carry the previous frame's boxes conflicts
   with the customer's own rate figures: no k = 0 band is complete before line 188, 42% of the
@@ -230,10 +253,10 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   overlay draws the newest good or partial list complete at vertical sync, two frames old, and the
   mailbox header of each frame says which list was drawn. The mailbox bound, which carries the
   warning time, is met. The arithmetic is in the specification's latency section.
-- **LUT count over the estimate.** The units take 70,180 LUTs against the customer's estimate of
+- **LUT count over the estimate.** The units take 70,249 LUTs against the customer's estimate of
   47,400 (`doc/spec/unit_resources.rst`, generated from the RTL of the release, with the cause of
   each row's difference in the specification's resources section), and the release image packs
-  into 73,665 `TRELLIS_COMB`. The largest differences are the window cache and band reader (10,444
+  into 73,701 `TRELLIS_COMB`. The largest differences are the window cache and band reader (10,480
   against 3,000 for the writer row), the engines (23,822 against 18,000), the channel units
   (14,270 for two against 11,600) and the candidate units (5,684 against 2,400, sized for 2048
   candidates). The estimate is neither padded nor cut to.
@@ -258,7 +281,8 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   the guide now gives 33 and 56 ns.
 - **Murphi models leave out** the second camera, the disable sequence and more than one row a
   frame in the buffer model, and the ring model uses 8 columns; `doc/spec/frames.rst` lists them.
-  Neither model has the band cut and its rest, the slot cut, or late and urgent frames, and the
+  Neither model has the band cut and its rest, the slot cut, late and urgent frames or the share
+  balance, and the
   buffer model's writer discards by `drop_buffer` alone, without `drop_new_frame`.
 - **Mailbox under a long read.** A read that holds its select while three or more good or partial
   lists of its camera are published loses the oldest of them, because the mailbox has five slots
@@ -300,10 +324,11 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 - **Candidate stall bound.** The candidate testbench does not hold the early frame F + 2 case to
   the stall bound, because a candidate of F + 2 in the input register stalls the next F + 1
   candidate (`doc/spec/candidates.rst`).
-- **Release run record.** The release script ran every run of ba19b0e in one clone and ended
-  with `release: PASS` after 2 hours 48 minutes (`runs/release/`); its last stage (crossing, SPI,
-  floorplan and bitstream runs) was also run by hand in the same clone while the netlist
-  simulation still ran; the script's own `cdc-top` and `bit-seeds` then found those results up
-  to date, and its other runs of that stage gave the same figures. `make unit-resources`, `make model-planted` and the
-  units' out-of-context timing are not part of the release runs; they were run on the same RTL
-  outside the script, and the figures of units whose sources did not change name earlier commits.
+- **Release run record.** The release script ran every run of 5cbea6e in one clone and ended
+  with `release: FAIL` after 1 hour 15 minutes (`runs/release/`): every run exited 0 but
+  `tb-long`, on `deep-full`'s camera share, which that commit did not yet list. `make
+  unit-resources` and `detect_sched`'s out-of-context timing are not part of the release runs;
+  they were run outside the script on the same RTL (commits 58d977c and 5cc8364), and `make
+  model-planted` was not run for this release. A clean clone of 5cbea6e passed `.ci/run` with an
+  empty HOME in 14 minutes. The figures of units whose sources did not change name earlier
+  commits.
