@@ -236,12 +236,14 @@ return cases pass at 24 of 26 offsets. They miss at 1.50 ms
 55.9%), which ``tests/known_misses.txt`` lists.
 
 The figures lean towards camera 1, the later camera: 20 of the 33 offsets lie between 45.2 and
-47.0%. An account of the engine time in the trace at 1.1 ms, over about four frame periods, split
-by whether the other camera waited, shows why. Contended time came out even (613 and 584 window
-latencies), but camera 1 used 637 window latencies of the engines while camera 0 had nothing
-waiting, and camera 0 only 304 while camera 1 had nothing waiting. The last fill of a camera 1
-frame, taken just before it turns late, runs on into camera 0's idle stretch, and the balance does
-not count that stretch. Counting such time twice (the row "counted twice") and counting all time
+47.0%. An account of the engine time in a traced copy of the rule without the favoured wait, at
+1.1 ms over about four frame periods, split by whether the other camera waited, shows why.
+Contended time came out even (613 and 584 window latencies), but camera 1 used 637 window
+latencies of the engines while camera 0 had nothing waiting, and camera 0 only 304 while camera 1
+had nothing waiting. The last fill of a camera 1 frame, taken just before it turns late, runs on
+into the stretch in which only camera 0 has bands. The balance charges camera 1 for it and repays
+camera 0 in contended time, but it does not count the stretches in which only one camera waits,
+so camera 1 keeps the larger share of those. Counting such time twice (the row "counted twice") and counting all time
 in which the other camera has a frame open (the row "has a frame open") were tried; both missed
 elsewhere.
 

@@ -222,8 +222,10 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   engines pass between the cameras by whole engine fills (133 windows, 0.75 ms, in the short
   cases), so three frames of one camera may be given one fill more than the other's, about 7% of
   their windows. The sweep's figures lean towards camera 1, the later camera (20 of 33 offsets at
-  45.2 to 47.0%), because the last fill of a camera 1 frame runs on into camera 0's idle stretch,
-  which the balance does not count. After a return from a stopped clock, the share misses at two
+  45.2 to 47.0%). In a traced run the stretches in which only one camera had bands were used
+  unequally: the last fill of a camera 1 frame runs on into the stretch in which only camera 0 has
+  bands, and the balance repays camera 0 for it in contended time but does not count the stretches
+  in which only one camera waits. After a return from a stopped clock, the share misses at two
   of the sweep's 26 return offsets, `return-share-1.500` (43.9% to camera 0) and
   `return-share-1.550` (55.9%), both listed in `tests/known_misses.txt`. Eighteen rules were swept
   (`runs/sched/`); each rule that counted admissions left at least two deep-share offsets outside
@@ -238,8 +240,8 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   the first frame pair to close partial gives camera 0 98,981 windows and camera 1 119,506, outside
   the case's bound of 9,760 apart (release 1.2: 49.7 to 50.3% of every pair), while the later pairs
   come within 6,986; the check is listed in `tests/known_misses.txt`. Holding the balance within
-  256 or 1,024 window latencies fixed that pair but put three offsets of the share sweep outside
-  45 to 55% (down to 30.3%), so no bound is built. After long stretches of complete frames with
+  256 window latencies brought that pair to 109,481 and 108,655, but it and a bound of 1,024 each
+  put three offsets of the share sweep outside 45 to 55% (down to 30.3%), so no bound is built. After long stretches of complete frames with
   contended engines, the balance may favour one camera for several frames once the table falls
   behind.
 - **Engine flush not reached by the short cases.** Since no frame of the short cases is now
