@@ -53,8 +53,8 @@ The ``deep-full`` case closes every frame from frame 2 on partial, and all 1,953
 window scores match the model. Its camera share check fails on frame 2, the first pair to close
 partial: camera 0 was given 98,981 windows and camera 1 119,506 (45.3%), more than the 9,760
 allowed. The later pairs lie within 6,986 of each other (release 1.2: 49.7 to 50.3% of every
-pair). The share balance now counts engine time and has no bound, so the engine time counted while
-frames 0 and 1 still completed decides part of frame 2 (``runs/sched/``). The commit of this run
+pair). The share balance now counts engine time, so the camera whose windows take longer is given
+fewer of them (``runs/sched/``). The commit of this run
 did not list the check; ``tests/known_misses.txt`` lists it from commit 6a04e74 on, together with
 the two return offsets of the share sweep.
 

@@ -247,11 +247,13 @@ so camera 1 keeps the larger share of those. Counting such time twice (the row "
 in which the other camera has a frame open (the row "has a frame open") were tried; both missed
 elsewhere.
 
-The balance has no bound short of its 32 bits, so engine time counted while every frame still
-completes stays in it. In ``deep-full`` on the chosen rule, as on the same rule without the
-favoured wait, the first frame pair to close partial gave camera 0 98,981 windows and camera 1
-119,506, outside the long case's bound of 9,760 apart, while the later pairs came within 6,986
-(release 1.2: 49.7 to 50.3% of each pair). ``tests/known_misses.txt`` lists it. Holding the balance within 256
+Because the balance shares engine time, a camera whose windows take longer is given fewer of them.
+In ``deep-full`` on the chosen rule, as on the same rule without the favoured wait, the first frame
+pair to close partial gave camera 0 98,981 windows and camera 1 119,506, outside the long case's
+bound of 9,760 apart, and each later pair gave camera 1 1,033 to 6,986 more (release 1.2: 49.7 to
+50.3% of each pair). ``tests/known_misses.txt`` lists it. A copy that dropped a camera's claim
+when its frame closed good gave the first pair 98,981 and 120,458, so the engine time counted while
+frames 0 and 1 completed is not what sets it. Holding the balance within 256
 latencies brought that pair to 109,481 and 108,655 but put three offsets of the sweep outside 45
 to 55% (38.5% at 1.525 ms), and 1,024 latencies did too (30.3% at 1.575 ms). Neither bound is
 built.

@@ -193,7 +193,7 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
 - **Camera share of `deep-full`'s first partial frame pair:** camera 0 is given 98,981 windows and
   camera 1 119,506 in frame 2 (45.3%), more than the case's 9,760 apart; the later pairs lie within
   6,986. Listed in `tests/known_misses.txt` from commit 6a04e74 on, after the release runs. See
-  Known issues, "The share balance has no bound".
+  Known issues, "Windows of unequal scenes".
 - **Engine share after a return at two offsets:** `return-share-1.500` and `return-share-1.550` of
   `make tb-share-sweep` give camera 0 43.9 and 55.9% of the windows given and scored (listed). See
   Known issues.
@@ -235,15 +235,17 @@ through `.ci/run`, which installs the Debian packages it uses. Runs outside CI:
   turned late is not counted done. Each cut also re-reads up to 64 columns of the rest; at the
   budget no band holds the head for the 2 ms wait of the reset `CLOSE_TIMER`, so no cut happens
   there.
-- **The share balance has no bound.** Engine time counted while both cameras' frames still
-  complete stays in the 32-bit balance and later decides the first partial frames. In `deep-full`
-  the first frame pair to close partial gives camera 0 98,981 windows and camera 1 119,506, outside
-  the case's bound of 9,760 apart (release 1.2: 49.7 to 50.3% of every pair), while the later pairs
-  come within 6,986; the check is listed in `tests/known_misses.txt`. Holding the balance within
-  256 window latencies brought that pair to 109,481 and 108,655, but it and a bound of 1,024 each
-  put three offsets of the share sweep outside 45 to 55% (down to 30.3%), so no bound is built. After long stretches of complete frames with
-  contended engines, the balance may favour one camera for several frames once the table falls
-  behind.
+- **Windows of unequal scenes.** The balance shares engine time, so when one camera's windows
+  take longer than the other's, that camera is given fewer windows. In `deep-full` the first frame
+  pair to close partial gives camera 0 98,981 windows and camera 1 119,506, outside the case's
+  bound of 9,760 apart (release 1.2: 49.7 to 50.3% of every pair), and every later pair gives
+  camera 1 1,033 to 6,986 more; the check is listed in `tests/known_misses.txt`. That camera 0's
+  windows of the deep table take longer is inferred from those pairs, not measured. Holding the
+  balance within 256 window latencies brought the first pair to 109,481 and 108,655, but it and a
+  bound of 1,024 each put three offsets of the share sweep outside 45 to 55% (down to 30.3%), and
+  dropping a camera's claim when its frame closes good left the pair at 98,981 and 120,458 (both in
+  a scratch copy, not committed). No bound is built. The 32-bit balance also keeps engine time
+  from long stretches of complete frames.
 - **Engine flush not reached by the short cases.** Since no frame of the short cases is now
   killed with a window in the engines, the engines' flush sequence (`detect_engines.v`, 21 lines)
   is not run in the coverage of the short cases (83.1% of that file, 95.9% of all RTL lines); the
