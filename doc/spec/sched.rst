@@ -118,21 +118,21 @@ has been owed engine time for a sixteenth of ``close_timer``, and at least 4,096
 band waiting in the scheduler or in the reader's slot, so the engines change hands several times
 within a close time. The wait counts while the balance favours the other camera, whether or not
 that camera has a band waiting, so a camera that falls behind while its next frame's first band is
-not yet ready takes the engines as soon as that band is, at the next fill. The cut is made before the next window,
-once the head band has admitted a window. The walker stops admitting, the reader is aborted if it
-still reads the band, the remaining columns are skipped as for a killed band, and the rest is
-handed back as (buffer, scale, band, first window column, first window row). A band of the head's
-camera in the reader's slot is cut in the same cycle, before any of its windows, because it would
-otherwise take the head next and keep the engines from the other camera. It is handed back whole:
-a band that was itself a rest becomes its buffer's rest again, and any other band is taken off
-its scale's count of started bands, so it is offered again in its place. The scheduler keeps one
-rest per buffer and offers it before any other band of that buffer, and it holds its choice off
-for three cycles after a cut, as after a start. A rest reads from the chunk holding its first window
-column, the walker closes the columns before that column without windows, and that column starts
-at the rest's first row. A cut band is not counted as done, so its frame closes good only once
-the rest has been read and admitted. With the product's close timer (2,880,000 cycles) the wait
-is 2 ms, and bands at the budget end well within it, so a cut only costs the re-read of at most
-64 columns where windows are so slow that the engines, not the reader, set the pace.
+not yet ready takes the engines as soon as that band is, at the next fill. The cut is made before
+the next window, once the head band has admitted a window. The walker stops admitting, the reader
+is aborted if it still reads the band, the remaining columns are skipped as for a killed band, and
+the rest is handed back as (buffer, scale, band, first window column, first window row). A band of
+the head's camera in the reader's slot is cut in the same cycle, before any of its windows, because
+it would otherwise take the head next and keep the engines from the other camera. It is handed back
+whole: a band that was itself a rest becomes its buffer's rest again, and any other band is taken
+off its scale's count of started bands, so it is offered again in its place. The scheduler keeps
+one rest per buffer and offers it before any other band of that buffer, and it holds its choice off
+for three cycles after a cut, as after a start. A rest reads from the chunk holding its first
+window column, the walker closes the columns before that column without windows, and that column
+starts at the rest's first row. A cut band is not counted as done, so its frame closes good only
+once the rest has been read and admitted. With the product's close timer (2,880,000 cycles) the
+wait is 2 ms, and bands at the budget end well within it, so a cut only costs the re-read of at
+most 64 columns where windows are so slow that the engines, not the reader, set the pace.
 
 The second stage also looks up the band's width, window columns and last window row from its
 scale and index, and registers them with the choice. The ring therefore loads a new band from
@@ -162,20 +162,20 @@ band whose last window was admitted in the cycles before its frame became late, 
 yet left the head, is not counted done either.
 
 A frame whose timer runs and that is not late is **urgent** once the timer is at most the late
-limit plus one latency: a fill started now is scored, and a fill started after the current one
-ends is not. When both cameras have a band waiting and the next band of
-only one of them belongs to an urgent frame, the choice takes that camera unless the other camera
-is owed more than the **claim limit**, half the engines' 128 home windows for one latency (64
-times the latency, in window-cycles). The ring cuts the head band at once, without the share wait,
-when the other camera has an urgent band waiting, the head's frame is not urgent and the head's
-camera is owed no more than the claim limit. An urgent head band is cut for the share only when
-the other camera's band is urgent too or the other camera is owed more than the claim limit. The
-balance counts the urgent windows as any other, so the other camera is owed them afterwards, and
-the claim limit keeps an urgent frame from taking a fill from a camera that is owed more than half
-a fill already. While no sample has ended the latency is 0, and no frame is late or urgent.
-The eighth is a margin for a latency longer than the sample: a frame that would have admitted and
-scored its last windows within that margin of its timer closes partial instead. Frames that
-complete well within their timer, as at the budget with the product's timer, meet neither rule.
+limit plus one latency: a fill started now is scored, and a fill started after the current one ends
+is not. When both cameras have a band waiting and the next band of only one of them belongs to an
+urgent frame, the choice takes that camera unless the other camera is owed more than the **claim
+limit**, half the engines' 128 home windows for one latency (64 times the latency, in
+window-cycles). The ring cuts the head band at once, without the share wait, when the other camera
+has an urgent band waiting, the head's frame is not urgent and the head's camera is owed no more
+than the claim limit. An urgent head band is cut for the share only when the other camera's band is
+urgent too or the other camera is owed more than the claim limit. The balance counts the urgent
+windows as any other, so the other camera is owed them afterwards, and the claim limit keeps an
+urgent frame from taking a fill from a camera that is owed more than half a fill already. While no
+sample has ended the latency is 0, and no frame is late or urgent. The eighth is a margin for a
+latency longer than the sample: a frame that would have admitted and scored its last windows within
+that margin of its timer closes partial instead. Frames that complete well within their timer, as
+at the budget with the product's timer, meet neither rule.
 
 Ring admission and retirement
 -----------------------------
